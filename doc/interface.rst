@@ -1,0 +1,336 @@
+=====================================
+Kinglet-D2D interface specification
+=====================================
+
+This document specifies what is seen at the ports and registers of the die-to-die adapter ``d2d_adapter`` and of its partition ``d2d_module``. It is written to be verified from. Clocks, units and floorplan are described in the design specification (*Kinglet-D2D design specification*).
+
+1 Top-level ports
+=================
+
+The adapter has the ports below. Every port on a divided clock is registered at the boundary. Buses are little-endian: bit 0 of a half-flit is bit 0 of byte 0.
+
+.. table:: Top-level ports of ``d2d_adapter``
+
+   ============================  =====  ==========  ===========================================================
+   port                          dir    clock       function
+   ============================  =====  ==========  ===========================================================
+   ``clk_link``                  in     -           link clock, 1.125 GHz
+   ``rst_n``                     in     async       full reset, active low
+   ``rst_link_n``                in     async       link reset, active low
+   ``rst_mgmt_n``                in     async       management reset, active low
+   ``phyM_rx_data[135:0]``       in     clk_link    received lanes of PHY module M (M = 0 to 3)
+   ``phyM_rx_valid``             in     clk_link    received word valid
+   ``phyM_tx_data[135:0]``       out    clk_link    transmitted lanes of PHY module M
+   ``phyM_tx_valid``             out    clk_link    transmitted word valid
+   ``fdi_tx_data[1023:0]``       in     clk_flit    half-flit from the protocol layer
+   ``fdi_tx_valid``              in     clk_flit    transmit valid
+   ``fdi_tx_ready``              out    clk_flit    transmit ready
+   ``fdi_rx_data[1023:0]``       out    clk_flit    half-flit to the protocol layer
+   ``fdi_rx_valid``              out    clk_flit    receive valid
+   ``fdi_rx_ready``              in     clk_flit    receive ready
+   ``fdi_phase``                 out    clk_flit    toggles on every ``clk_flit`` rising edge
+   ``reg_req``                   in     clk_mgmt    register request
+   ``reg_write``                 in     clk_mgmt    1 for a write
+   ``reg_addr[15:0]``            in     clk_mgmt    byte address, bits [1:0] ignored
+   ``reg_wdata[31:0]``           in     clk_mgmt    write data
+   ``reg_ack``                   out    clk_mgmt    acknowledge, one cycle
+   ``reg_rdata[31:0]``           out    clk_mgmt    read data, valid with ``reg_ack``
+   ``reg_phase``                 out    clk_mgmt    toggles on every ``clk_mgmt`` rising edge
+   ``scan_clk``                  in     -           scan shift clock, 100 MHz
+   ``scan_mode``                 in     -           0 in function, 1 in shift
+   ``scan_en``                   in     -           0 in function, 1 in shift
+   ``scan_in[39:0]``             in     scan_clk    chain inputs; bit 8M+K is chain K of module M, bits [39:32] the top's chains
+   ``scan_out[39:0]``            out    scan_clk    chain outputs, numbered as ``scan_in``
+   ============================  =====  ==========  ===========================================================
+
+The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``. After ``rst_n``, both phase outputs are 0, and ``clk_flit`` and ``clk_mgmt`` make their first rising edge on the same ``clk_link`` edge.
+
+2 Partition ports
+=================
+
+The partition ``d2d_module`` has the ports below. Its ``half_`` and ``cfg_`` ports are on ``mod_half``, the partition's own divide-by-2 clock, which is edge-aligned with the top's ``clk_flit``.
+
+.. table:: Ports of ``d2d_module``
+
+   ==========================  =====  ==========  ===============================================================
+   port                        dir    clock       function
+   ==========================  =====  ==========  ===============================================================
+   ``clk_link``                in     -           link clock
+   ``rst_link_n``              in     clk_link    link reset, synchronous, active low
+   ``rst_cfg_n``               in     clk_link    configuration reset, synchronous, active low
+   ``phy_rx_data[135:0]``      in     clk_link    received lanes, lane P in bits [4P+3:4P]
+   ``phy_rx_valid``            in     clk_link    received word valid
+   ``phy_tx_data[135:0]``      out    clk_link    transmitted lanes
+   ``phy_tx_valid``            out    clk_link    transmitted word valid
+   ``half_rx_data[255:0]``     out    mod_half    received slice: first link word in [127:0]
+   ``half_rx_valid``           out    mod_half    slice valid, one cycle per slice
+   ``half_tx_data[255:0]``     in     mod_half    slice to send: first link word in [127:0]
+   ``half_tx_valid``           in     mod_half    slice valid
+   ``half_tx_mode``            in     mod_half    0 data, 1 lane pattern
+   ``cfg_req``                 in     mod_half    register request
+   ``cfg_write``               in     mod_half    1 for a write
+   ``cfg_addr[7:0]``           in     mod_half    byte address, bits [1:0] ignored
+   ``cfg_wdata[31:0]``         in     mod_half    write data
+   ``cfg_ack``                 out    mod_half    acknowledge, one cycle
+   ``cfg_rdata[31:0]``         out    mod_half    read data, valid with ``cfg_ack``
+   ``ctl_clk_en``              in     clk_link    clock enable of the whole partition
+   ``ctl_div_sync``            in     clk_link    divider load enable
+   ``ctl_phase``               in     clk_link    value that ``mod_half`` takes at the next edge while ``ctl_div_sync`` is 1
+   ``ctl_dsk_arm``             in     clk_link    0 empties the deskew buffer, 1 hunts for the marker and then holds lock
+   ``ctl_dsk_go``              in     clk_link    deskew read enable, one word
+   ``ctl_dsk_seen``            out    clk_link    one cycle for each word written from the marker on
+   ``ctl_dsk_err``             out    clk_link    deskew overflow, held until ``ctl_dsk_arm`` falls
+   ``scan_clk``                in     -           scan shift clock
+   ``scan_mode``               in     -           0 in function, 1 in shift
+   ``scan_en``                 in     -           0 in function, 1 in shift
+   ``scan_in[7:0]``            in     scan_clk    chain inputs
+   ``scan_out[7:0]``           out    scan_clk    chain outputs
+   ==========================  =====  ==========  ===============================================================
+
+The ``ctl_`` inputs are driven by ``clk_link`` registers of the top. ``ctl_dsk_seen`` and ``ctl_dsk_err`` are registers of the partition.
+
+3 Lanes, words and lane patterns
+================================
+
+3.1 Lanes
+---------
+
+A PHY module has 34 physical lanes of 4 bits per link cycle. Physical lane P is carried in bits [4P+3:4P] of ``phy_rx_data`` and ``phy_tx_data``, bit 4P earliest in time. After the lane repair remap, the partition works on 32 logical lanes: logical lane J is bits [4J+3:4J] of a 128-bit link word.
+
+3.2 Lane repair
+---------------
+
+Up to two failed physical lanes are removed by shifting the lanes above each failed one. Each direction has its own repair register (section 9.2) with two entries, ``fail0`` and ``fail1``, each a physical lane number and an enable bit. An enabled entry marks its lane as failed. Entry ``fail1`` counts only when ``fail0`` is also enabled and ``fail1`` is greater than ``fail0``; otherwise it is ignored.
+
+The receive remap gives logical lane J the J-th physical lane that is not failed, counted from 0. The transmit remap is the inverse: each not-failed physical lane in ascending order carries the next logical lane, and a failed or unused physical lane carries 0 in data mode. With no lane failed, logical lane J is physical lane J, and physical lanes 32 and 33 are unused.
+
+3.3 Lane patterns
+-----------------
+
+While ``half_tx_mode`` is 1, every physical lane carries its own PRBS-23 sequence (x^23 + x^18 + 1) instead of data, after the transmit remap, so spare and failed lanes carry a pattern too. The generator of physical lane P holds the last 23 bits sent, H[0] being the latest. Each next bit is H[22] xor H[17]; four bits are sent per link cycle, the first in bit 4P. While ``half_tx_mode`` is 0, each generator is loaded with the seed 0x0A5A5A + P, which is taken as H. Words are sent in pattern mode at the same pace as data: two link words for each ``half_tx_valid`` slice.
+
+Each physical lane has a checker, enabled by ``PATTERN_CTRL.check_en``. It is self-synchronizing: it keeps the last 23 received bits of its lane from valid words, and from the 24th received bit on it predicts each bit as above. A valid word counts one error when any of its four bits differs from the prediction, or when all 23 bits held are 0 (a lane stuck at 0). The lane's 16-bit error counter saturates at 0xFFFF. Clearing ``check_en`` empties the history and keeps the counters.
+
+4 Half-flits, markers and flits
+===============================
+
+4.1 Striping
+------------
+
+A half-flit is 1,024 bits. With four modules active, one half-flit is sent in one ``clk_flit`` cycle, and module M carries slice M, bits [256M+255:256M]. With two modules active (modules 0 and 1), a half-flit takes two cycles: slices 0 and 1 in the first, slices 2 and 3 in the second. In each module, the slice's bits [127:0] are sent in the first link cycle and bits [255:128] in the second.
+
+4.2 Pacing
+----------
+
+The transmitter sends in a cycle of nine ``clk_flit`` cycles. Cycles 0 to 7 can each carry a slice on every active module, and cycle 8 carries none (``half_tx_valid`` and ``phyM_tx_valid`` low). A flit starts only in cycles 0, 2, 4 and 6 with four modules, and in cycles 0 and 4 with two, so the empty cycle always falls between two flits. At the line rate this is 8 flits in 18 ``clk_flit`` cycles. A cycle in which the transmitter has nothing to send carries no slice.
+
+4.3 Alignment marker
+--------------------
+
+The marker is a half-flit whose every slice holds ``MARKER_WORD0`` (the byte 0xB5 sixteen times) in bits [127:0] and ``MARKER_WORD1`` (the byte 0x4A sixteen times) in bits [255:128]. It is sent only in the ALIGN state, once every 16 flits, in cycle 0 or 4 of the pacing cycle; the slot after it carries no slice, so the next half-flit is the first half of a flit.
+
+4.4 Flit format
+---------------
+
+A flit is two half-flits, sent first half first. The header lies in bits [31:0] of the first half, and each half ends with its CRC. The fields are given in the table below.
+
+.. table:: Flit fields
+
+   ====================  ===========  ===============================================================
+   field                 bits         meaning
+   ====================  ===========  ===============================================================
+   ``type``              H0[1:0]      0 IDLE, 1 DATA, 2 TRAIN, 3 reserved (the flit counts as bad)
+   ``ack``               H0[2]        ``ack_seq`` is valid
+   ``nak``               H0[3]        the sender asks for a replay from ``ack_seq`` + 1
+   ``aligned``           H0[4]        the sender's receiver is aligned and has taken a good flit
+   ``init``              H0[5]        the sender's sequence state is new since its last link reset
+   reserved              H0[7:6]      0
+   ``seq``               H0[15:8]     sequence number of a DATA flit, 0 otherwise
+   ``ack_seq``           H0[23:16]    last sequence number accepted by the sender's receiver
+   reserved              H0[31:24]    0
+   ``crc``               Hn[1023:1008]  CRC of bits [1007:0] of the same half
+   ====================  ===========  ===============================================================
+
+The CRC is CRC-16 with polynomial 0x1021 and initial value 0xFFFF, without reflection or final inversion, over bytes 0 to 125 of the half, byte 0 first and the most significant bit of each byte first. Byte 126 (bits [1015:1008]) holds CRC bits [15:8] and byte 127 (bits [1023:1016]) holds CRC bits [7:0]. For bytes 0x31 to 0x39 followed by 117 zero bytes the CRC is 0x5A85. A flit is good when both halves check and its type is not reserved.
+
+The protocol layer's payload is the flit less these 8 bytes: bytes 4 to 125 of the first half and bytes 0 to 125 of the second, 248 bytes in all. On ``fdi_tx`` the reserved bytes are ignored; on ``fdi_rx`` they read as 0.
+
+5 Protocol side
+===============
+
+5.1 Transmit
+------------
+
+A transfer happens in a ``clk_flit`` cycle in which ``fdi_tx_valid`` and ``fdi_tx_ready`` are both 1. Transfers come in pairs: the first transfer after any reset of the link is the first half of a flit, and halves alternate from then on. ``fdi_tx_ready`` is a register and is 0 while the link is not ACTIVE, while a replay is under way, while 128 flits minus the flits already in the transmit pipeline are unacknowledged, and in reset. Once ``fdi_tx_valid`` is 1 it need not stay so; data is taken only in transfer cycles. In steady state with acknowledgements flowing, ``fdi_tx_ready`` allows 16 transfers in every 18 cycles with four modules (8 in 18 with two).
+
+5.2 Receive
+-----------
+
+``fdi_rx`` delivers only the payload of good DATA flits accepted in order, each exactly once. A half-flit shown with ``fdi_rx_valid`` = 1 stays unchanged until it is taken (``fdi_rx_ready`` = 1); ``fdi_rx_valid`` never falls without a transfer, except by reset. The first half of a flit is shown only after both halves have checked, and the second half follows it. ``fdi_rx_ready`` may change in any cycle, including between the two halves.
+
+5.3 Latency
+-----------
+
+With no skew between modules, four modules active and ``fdi_rx_ready`` held at 1, the last half of a flit is on ``fdi_rx`` at most 10 ``clk_flit`` cycles after the flit's first link word is on the PHY inputs, at either phase of the marker.
+
+6 Link operation
+================
+
+6.1 States
+----------
+
+The link state machine has the states below. Its state is visible in ``LINK_STATUS.state``.
+
+.. table:: Link states
+
+   ========  =====================================================================================
+   state     transmitter
+   ========  =====================================================================================
+   RESET     silent (``phyM_tx_valid`` = 0); entered by any link reset or while ``LINK_CTRL.enable`` is 0
+   TRAIN     lane patterns on every active module, paced as in section 4.2
+   ALIGN     a marker every 16 flits, the flits between them TRAIN flits
+   ACTIVE    DATA flits, replays and IDLE flits
+   ========  =====================================================================================
+
+The transitions are as follows:
+
+- RESET to TRAIN when ``LINK_CTRL.enable`` is 1 and no reset is asserted.
+- TRAIN to ALIGN after ``TRAIN_LEN`` ``clk_flit`` cycles, counted once ``LINK_CTRL.hold_train`` is 0.
+- ALIGN to ACTIVE when the receiver is aligned (every active module has locked on a marker, the receiver has taken the marker half-flit and then a good flit) and the partner's latest good flit either has ``aligned`` = 1 or is an IDLE or DATA flit.
+- ALIGN to TRAIN when the receiver is not aligned 1,024 ``clk_flit`` cycles after entering ALIGN, or on a deskew error.
+- ACTIVE to TRAIN (retrain) on a write of 1 to ``LINK_CTRL.retrain``, on a change of ``LINK_CTRL.narrow``, after 16 bad flits in a row, when no good flit has arrived for 64 ``clk_flit`` cycles, or on a good TRAIN flit from the partner.
+- Any state to RESET when ``LINK_CTRL.enable`` is 0.
+
+A retrain keeps the sequence state. Flits not acknowledged before it are replayed once the link is ACTIVE again, so every flit is delivered once and in order across a retrain or a width change.
+
+6.2 Alignment
+-------------
+
+In ALIGN, the top sets ``ctl_dsk_arm`` for every active module. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed. A write to a full buffer sets ``ctl_dsk_err``, which the top treats as a deskew error: it clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN.
+
+Words read in lockstep are paired from the marker on into slices, which leave the partition on ``half_rx`` in the same ``mod_half`` cycle in every active module.
+
+6.3 Width change
+----------------
+
+``LINK_CTRL.narrow`` = 1 runs the link on modules 0 and 1. A change of the bit retrains the link at the new width. While the bit is 1, the clocks of modules 2 and 3 are stopped (``ctl_clk_en`` = 0); each stops only once its ``cfg_`` handshake is idle, and the register block starts no access to a module whose stop is pending. After a restart, ``ctl_div_sync`` is held for 8 link cycles, so the module's ``mod_half`` is back in phase before its first ``cfg_`` access. Both dies must be given the same width by their own software.
+
+6.4 Link reset of one side
+--------------------------
+
+Each side keeps a bit ``fresh``, set by its own link reset and cleared on entering ACTIVE, and sends it as ``init`` in its TRAIN flits. A side that is not fresh and takes a good TRAIN flit with ``init`` = 1 clears its sequence, acknowledgement and retry state, counts its unacknowledged flits in ``LOST_FLITS``, sets ``EVENTS.partner_reset``, sets ``fresh`` and retrains if it was ACTIVE. Flits already in its receive buffer are kept. No DATA flit is sent until both sides have entered ACTIVE after this exchange, so both restart from sequence number 0.
+
+7 Retry
+=======
+
+7.1 Transmitter
+---------------
+
+DATA flits get 8-bit sequence numbers in order from 0 after a link reset. At most 128 flits are unacknowledged. Each half of a DATA flit is written to the retry buffer at address {``seq``[6:0], half} as it goes out, without its ``ack``, ``nak``, ``ack_seq`` and CRC fields, and no write ever hits an address that holds an unacknowledged flit. Every flit that leaves, whether new, replayed, IDLE or TRAIN, carries the current ``ack``, ``nak`` and ``ack_seq`` and a fresh CRC.
+
+A good flit of any type with ``ack`` = 1 acknowledges every unacknowledged flit up to ``ack_seq``. An ``ack_seq`` outside the unacknowledged window is stale and ignored, so acknowledgements only move forward. A good flit with ``nak`` = 1 starts a replay from the oldest unacknowledged flit, after its acknowledgement has been taken. A nak during a replay restarts the replay. ``REPLAY_TIMEOUT`` ``clk_flit`` cycles with flits unacknowledged and no acknowledgement progress also start a replay. A replay sends every unacknowledged flit again in order, ahead of new flits.
+
+7.2 Receiver
+------------
+
+The receiver expects the sequence numbers in order and acknowledges the last accepted one in every flit it sends in ACTIVE. A good DATA flit with the expected number is accepted when the two-flit receive buffer has room; otherwise it is discarded and a nak is sent. A good DATA flit ahead of the expected number (by 1 to 127) is discarded and a nak is sent; one behind it (a duplicate from a replay) is discarded silently. A bad flit is discarded and a nak is sent. The acknowledgement fields of every good flit are taken, even when its payload is discarded, and IDLE and TRAIN flits never occupy the receive buffer. A nak is sent in exactly one flit; no further nak is sent until the expected flit has been received good, except that a good expected flit that finds the buffer full sends a new one. A side that is not ACTIVE discards DATA flits without a nak.
+
+8 Resets
+========
+
+8.1 Reset table
+---------------
+
+Each reset input is synchronized to ``clk_link`` once at the top. The synchronized reset is held inside for at least 16 further link cycles after the input is released, which covers four ``clk_mgmt`` cycles and the register stages that carry the reset to the partitions. Every register then resets synchronously. The effect of each reset is given in the table below.
+
+.. table:: Resets
+
+   ==============  ==============================================================================  ============================================
+   reset           clears                                                                           keeps
+   ==============  ==============================================================================  ============================================
+   ``rst_n``       everything; the dividers restart together when it is released                   nothing
+   ``rst_link_n``  link state, datapaths, receive buffer, retry and sequence state, deskew,         dividers, registers, repair maps and
+                   partition ``rst_link_n``                                                        counters
+   ``rst_mgmt_n``  register block and every configuration register and counter, partition         dividers, link state until it sees
+                   ``rst_cfg_n``                                                                    ``LINK_CTRL.enable`` = 0
+   ==============  ==============================================================================  ============================================
+
+The minimum length of each reset input is 4 ``clk_link`` cycles (3.6 ns). Any shorter pulse may be ignored. Resets may overlap in any way.
+
+8.2 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` or ``rst_link_n`` and the stretch that follows, ``fdi_tx_ready`` and ``fdi_rx_valid`` are 0, ``phyM_tx_valid`` is 0, and a half-flit shown on ``fdi_rx`` and not yet taken is dropped. During ``rst_n`` or ``rst_mgmt_n``, ``reg_ack`` is 0. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
+
+9 Registers
+===========
+
+9.1 Register port
+-----------------
+
+The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is 1 for one ``clk_mgmt`` cycle, and drops ``reg_req`` in the cycle after it. Each request is acknowledged once. An access to a top register is acknowledged within 4 ``clk_mgmt`` cycles, and an access to a module register within 16. Unmapped addresses read 0 and ignore writes. The ``cfg_`` port of a partition follows the same handshake on ``mod_half``.
+
+The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF and are cleared by any write.
+
+.. table:: Top registers
+
+   ========  ==================  ======  ==========================================================================
+   address   name                access  fields
+   ========  ==================  ======  ==========================================================================
+   0x0000    ``ID``              RO      0x4B440001
+   0x0004    ``LINK_CTRL``       RW      [0] ``enable``, [1] ``hold_train``, [2] ``narrow``, [3] ``retrain`` (write 1, reads 0)
+   0x0008    ``LINK_STATUS``     RO      [1:0] ``state`` (0 RESET, 1 TRAIN, 2 ALIGN, 3 ACTIVE), [2] ``rx_aligned``,
+                                         [3] ``partner_aligned``, [4] ``fresh``, [5] ``replaying``, [11:8] module clock running
+   0x000C    ``EVENTS``          W1C     [0] ``crc_error``, [1] ``deskew_error``, [2] ``partner_reset``, [3] ``retrain``,
+                                         [4] ``rx_full``
+   0x0010    ``TRAIN_LEN``       RW      [15:0] TRAIN state length in ``clk_flit`` cycles, 64 after reset, 16 at least
+   0x0014    ``REPLAY_TIMEOUT``  RW      [15:0] replay timer in ``clk_flit`` cycles, 512 after reset, 64 at least
+   0x0018    ``CRC_ERRORS``      RC      bad flits received
+   0x001C    ``NAKS_SENT``       RC      naks sent
+   0x0020    ``REPLAYS``         RC      replays started
+   0x0024    ``LOST_FLITS``      RC      unacknowledged flits dropped on a partner's link reset
+   ========  ==================  ======  ==========================================================================
+
+Values below the stated minimum of ``TRAIN_LEN`` and ``REPLAY_TIMEOUT`` are taken as the minimum.
+
+9.2 Module registers
+--------------------
+
+Module M's registers lie at 0x1000 + 0x100 * M + offset and are carried over its ``cfg_`` port, where the offset is ``cfg_addr``. They are listed below; the reset values are 0.
+
+.. table:: Module registers
+
+   ===============  =================  ======  ====================================================================
+   offset           name               access  fields
+   ===============  =================  ======  ====================================================================
+   0x00             ``RX_REPAIR``      RW      [5:0] ``fail0``, [6] ``fail0_en``, [13:8] ``fail1``, [14] ``fail1_en``
+   0x04             ``TX_REPAIR``      RW      as ``RX_REPAIR``, for the transmit remap
+   0x08             ``PATTERN_CTRL``   RW      [0] ``check_en``
+   0x0C             ``DESKEW_STATUS``  RO      [0] locked, [1] error, [7:4] buffer occupancy
+   0x40 + 4 * P     ``LANE_ERRORS``    RC      [15:0] error count of physical lane P, P = 0 to 33
+   ===============  =================  ======  ====================================================================
+
+An access to a module whose clock is stopped, or whose stop is pending, is answered by the top: reads return 0 and writes are ignored.
+
+10 Collisions
+=============
+
+Where two requests can meet on one register, counter or resource in the same cycle, the outcome is given below.
+
+.. table:: Outcomes of colliding requests
+
+   =====================================================  ==============================================================
+   collision                                              outcome
+   =====================================================  ==============================================================
+   register write and hardware increment of one counter  the write wins: the counter reads 0 and that increment is lost
+   write of 1 to an ``EVENTS`` bit and a new event      the event wins: the bit stays 1
+   access to a stopped module                            answered by the top, read data 0, write ignored
+   module stop and a ``cfg_`` handshake in flight        the stop waits until the handshake has ended
+   access to a module whose stop is pending              answered by the top as for a stopped module
+   nak received during a replay                          the replay restarts from the oldest unacknowledged flit
+   replay and new flits                                  the replay goes first; ``fdi_tx_ready`` is 0 during it
+   good expected DATA flit and a full receive buffer     the flit is discarded and a nak sent; its acknowledgement is taken
+   retrain or width change with flits in flight          unacknowledged flits are replayed after ALIGN; none is lost
+   ``LINK_CTRL`` write during TRAIN or ALIGN             ``narrow`` and ``retrain`` restart TRAIN at the new width
+   register request and ``rst_mgmt_n``                   the request is served after the reset ends
+   =====================================================  ==============================================================
