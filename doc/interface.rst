@@ -11,9 +11,9 @@ The adapter has the ports below. Every port on a divided clock is registered at 
 
 .. table:: Top-level ports of ``d2d_adapter``
 
-   ============================  =====  ==========  ===========================================================
+   ============================  =====  ==========  ============================================================================
    port                          dir    clock       function
-   ============================  =====  ==========  ===========================================================
+   ============================  =====  ==========  ============================================================================
    ``clk_link``                  in     -           link clock, 1.125 GHz
    ``rst_n``                     in     async       full reset, active low
    ``rst_link_n``                in     async       link reset, active low
@@ -41,7 +41,7 @@ The adapter has the ports below. Every port on a divided clock is registered at 
    ``scan_en``                   in     -           0 in function, 1 in shift
    ``scan_in[39:0]``             in     scan_clk    chain inputs; bit 8M+K is chain K of module M, bits [39:32] the top's chains
    ``scan_out[39:0]``            out    scan_clk    chain outputs, numbered as ``scan_in``
-   ============================  =====  ==========  ===========================================================
+   ============================  =====  ==========  ============================================================================
 
 The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``. After ``rst_n``, both phase outputs are 0, and ``clk_flit`` and ``clk_mgmt`` make their first rising edge on the same ``clk_link`` edge.
 
@@ -52,9 +52,9 @@ The partition ``d2d_module`` has the ports below. Its ``half_`` and ``cfg_`` por
 
 .. table:: Ports of ``d2d_module``
 
-   ==========================  =====  ==========  ===============================================================
+   ==========================  =====  ==========  ==========================================================================
    port                        dir    clock       function
-   ==========================  =====  ==========  ===============================================================
+   ==========================  =====  ==========  ==========================================================================
    ``clk_link``                in     -           link clock
    ``rst_link_n``              in     clk_link    link reset, synchronous, active low
    ``rst_cfg_n``               in     clk_link    configuration reset, synchronous, active low
@@ -85,7 +85,7 @@ The partition ``d2d_module`` has the ports below. Its ``half_`` and ``cfg_`` por
    ``scan_en``                 in     -           0 in function, 1 in shift
    ``scan_in[7:0]``            in     scan_clk    chain inputs
    ``scan_out[7:0]``           out    scan_clk    chain outputs
-   ==========================  =====  ==========  ===============================================================
+   ==========================  =====  ==========  ==========================================================================
 
 The ``ctl_`` inputs are driven by ``clk_link`` registers of the top. ``ctl_dsk_seen`` and ``ctl_dsk_err`` are registers of the partition.
 
@@ -136,20 +136,20 @@ A flit is two half-flits, sent first half first. The header lies in bits [31:0] 
 
 .. table:: Flit fields
 
-   ====================  ===========  ===============================================================
-   field                 bits         meaning
-   ====================  ===========  ===============================================================
-   ``type``              H0[1:0]      0 IDLE, 1 DATA, 2 TRAIN, 3 reserved (the flit counts as bad)
-   ``ack``               H0[2]        ``ack_seq`` is valid
-   ``nak``               H0[3]        the sender asks for a replay from ``ack_seq`` + 1
-   ``aligned``           H0[4]        the sender's receiver is aligned and has taken a good flit
-   ``init``              H0[5]        the sender's sequence state is new since its last link reset
-   reserved              H0[7:6]      0
-   ``seq``               H0[15:8]     sequence number of a DATA flit, 0 otherwise
-   ``ack_seq``           H0[23:16]    last sequence number accepted by the sender's receiver
-   reserved              H0[31:24]    0
+   ====================  =============  ===============================================================
+   field                 bits           meaning
+   ====================  =============  ===============================================================
+   ``type``              H0[1:0]        0 IDLE, 1 DATA, 2 TRAIN, 3 reserved (the flit counts as bad)
+   ``ack``               H0[2]          ``ack_seq`` is valid
+   ``nak``               H0[3]          the sender asks for a replay from ``ack_seq`` + 1
+   ``aligned``           H0[4]          the sender's receiver is aligned and has taken a good flit
+   ``init``              H0[5]          the sender's sequence state is new since its last link reset
+   reserved              H0[7:6]        0
+   ``seq``               H0[15:8]       sequence number of a DATA flit, 0 otherwise
+   ``ack_seq``           H0[23:16]      last sequence number accepted by the sender's receiver
+   reserved              H0[31:24]      0
    ``crc``               Hn[1023:1008]  CRC of bits [1007:0] of the same half
-   ====================  ===========  ===============================================================
+   ====================  =============  ===============================================================
 
 The CRC is CRC-16 with polynomial 0x1021 and initial value 0xFFFF, without reflection or final inversion, over bytes 0 to 125 of the half, byte 0 first and the most significant bit of each byte first. Byte 126 (bits [1015:1008]) holds CRC bits [15:8] and byte 127 (bits [1023:1016]) holds CRC bits [7:0]. For bytes 0x31 to 0x39 followed by 117 zero bytes the CRC is 0x5A85. A flit is good when both halves check and its type is not reserved.
 
@@ -183,14 +183,14 @@ The link state machine has the states below. Its state is visible in ``LINK_STAT
 
 .. table:: Link states
 
-   ========  =====================================================================================
+   ========  ============================================================================================
    state     transmitter
-   ========  =====================================================================================
+   ========  ============================================================================================
    RESET     silent (``phyM_tx_valid`` = 0); entered by any link reset or while ``LINK_CTRL.enable`` is 0
    TRAIN     lane patterns on every active module, paced as in section 4.2
    ALIGN     a marker every 16 flits, the flits between them TRAIN flits
    ACTIVE    DATA flits, replays and IDLE flits
-   ========  =====================================================================================
+   ========  ============================================================================================
 
 The transitions are as follows:
 
@@ -245,15 +245,15 @@ Each reset input is synchronized to ``clk_link`` once at the top. The synchroniz
 
 .. table:: Resets
 
-   ==============  ==============================================================================  ============================================
-   reset           clears                                                                           keeps
-   ==============  ==============================================================================  ============================================
-   ``rst_n``       everything; the dividers restart together when it is released                   nothing
-   ``rst_link_n``  link state, datapaths, receive buffer, retry and sequence state, deskew,         dividers, registers, repair maps and
-                   partition ``rst_link_n``                                                        counters
-   ``rst_mgmt_n``  register block and every configuration register and counter, partition         dividers, link state until it sees
-                   ``rst_cfg_n``                                                                    ``LINK_CTRL.enable`` = 0
-   ==============  ==============================================================================  ============================================
+   ==============  ================================================================================  ============================================
+   reset           clears                                                                            keeps
+   ==============  ================================================================================  ============================================
+   ``rst_n``       everything; the dividers restart together when it is released                     nothing
+   ``rst_link_n``  link state, datapaths, receive buffer, retry and sequence state, deskew,          dividers, registers, repair maps and
+                   partition ``rst_link_n``                                                          counters
+   ``rst_mgmt_n``  register block and every configuration register and counter, partition         d  ividers, link state until it sees
+                   ``rst_cfg_n``                                                                     ``LINK_CTRL.enable`` = 0
+   ==============  ================================================================================  ============================================
 
 The minimum length of each reset input is 4 ``clk_link`` cycles (3.6 ns). Any shorter pulse may be ignored. Resets may overlap in any way.
 
@@ -274,9 +274,9 @@ The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF a
 
 .. table:: Top registers
 
-   ========  ==================  ======  ==========================================================================
+   ========  ==================  ======  ======================================================================================
    address   name                access  fields
-   ========  ==================  ======  ==========================================================================
+   ========  ==================  ======  ======================================================================================
    0x0000    ``ID``              RO      0x4B440001
    0x0004    ``LINK_CTRL``       RW      [0] ``enable``, [1] ``hold_train``, [2] ``narrow``, [3] ``retrain`` (write 1, reads 0)
    0x0008    ``LINK_STATUS``     RO      [1:0] ``state`` (0 RESET, 1 TRAIN, 2 ALIGN, 3 ACTIVE), [2] ``rx_aligned``,
@@ -289,7 +289,7 @@ The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF a
    0x001C    ``NAKS_SENT``       RC      naks sent
    0x0020    ``REPLAYS``         RC      replays started
    0x0024    ``LOST_FLITS``      RC      unacknowledged flits dropped on a partner's link reset
-   ========  ==================  ======  ==========================================================================
+   ========  ==================  ======  ======================================================================================
 
 Values below the stated minimum of ``TRAIN_LEN`` and ``REPLAY_TIMEOUT`` are taken as the minimum.
 
@@ -300,15 +300,15 @@ Module M's registers lie at 0x1000 + 0x100 * M + offset and are carried over its
 
 .. table:: Module registers
 
-   ===============  =================  ======  ====================================================================
+   ===============  =================  ======  ======================================================================
    offset           name               access  fields
-   ===============  =================  ======  ====================================================================
+   ===============  =================  ======  ======================================================================
    0x00             ``RX_REPAIR``      RW      [5:0] ``fail0``, [6] ``fail0_en``, [13:8] ``fail1``, [14] ``fail1_en``
    0x04             ``TX_REPAIR``      RW      as ``RX_REPAIR``, for the transmit remap
    0x08             ``PATTERN_CTRL``   RW      [0] ``check_en``
    0x0C             ``DESKEW_STATUS``  RO      [0] locked, [1] error, [7:4] buffer occupancy
    0x40 + 4 * P     ``LANE_ERRORS``    RC      [15:0] error count of physical lane P, P = 0 to 33
-   ===============  =================  ======  ====================================================================
+   ===============  =================  ======  ======================================================================
 
 An access to a module whose clock is stopped, or whose stop is pending, is answered by the top: reads return 0 and writes are ignored.
 
@@ -319,18 +319,18 @@ Where two requests can meet on one register, counter or resource in the same cyc
 
 .. table:: Outcomes of colliding requests
 
-   =====================================================  ==============================================================
-   collision                                              outcome
-   =====================================================  ==============================================================
-   register write and hardware increment of one counter  the write wins: the counter reads 0 and that increment is lost
-   write of 1 to an ``EVENTS`` bit and a new event      the event wins: the bit stays 1
-   access to a stopped module                            answered by the top, read data 0, write ignored
-   module stop and a ``cfg_`` handshake in flight        the stop waits until the handshake has ended
-   access to a module whose stop is pending              answered by the top as for a stopped module
-   nak received during a replay                          the replay restarts from the oldest unacknowledged flit
-   replay and new flits                                  the replay goes first; ``fdi_tx_ready`` is 0 during it
-   good expected DATA flit and a full receive buffer     the flit is discarded and a nak sent; its acknowledgement is taken
-   retrain or width change with flits in flight          unacknowledged flits are replayed after ALIGN; none is lost
-   ``LINK_CTRL`` write during TRAIN or ALIGN             ``narrow`` and ``retrain`` restart TRAIN at the new width
-   register request and ``rst_mgmt_n``                   the request is served after the reset ends
-   =====================================================  ==============================================================
+   =======================================================  =================================================================
+   collision                                                outcome
+   =======================================================  =================================================================
+   register write and hardware increment of one counter  t  he write wins: the counter reads 0 and that increment is lost
+   write of 1 to an ``EVENTS`` bit and a new event      th  e event wins: the bit stays 1
+   access to a stopped module                            a  nswered by the top, read data 0, write ignored
+   module stop and a ``cfg_`` handshake in flight        t  he stop waits until the handshake has ended
+   access to a module whose stop is pending              a  nswered by the top as for a stopped module
+   nak received during a replay                          t  he replay restarts from the oldest unacknowledged flit
+   replay and new flits                                  t  he replay goes first; ``fdi_tx_ready`` is 0 during it
+   good expected DATA flit and a full receive buffer     t  he flit is discarded and a nak sent; its acknowledgement is taken
+   retrain or width change with flits in flight          u  nacknowledged flits are replayed after ALIGN; none is lost
+   ``LINK_CTRL`` write during TRAIN or ALIGN             `  `narrow`` and ``retrain`` restart TRAIN at the new width
+   register request and ``rst_mgmt_n``                   t  he request is served after the reset ends
+   =======================================================  =================================================================

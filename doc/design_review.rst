@@ -1,0 +1,130 @@
+=============================
+Kinglet-D2D design review
+=============================
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added cases S1 to S4. Each row below gives the failing case, its severity, the fix now in the design and the test or run that covers it. The last column names the testbench run (``+test=NAME``) or layout run, and its state is kept in the README's table of open items.
+
+1 Findings
+==========
+
+The findings of the first review are listed below.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Words paired by link-cycle parity and a deskew buffer written every cycle mispair words when each PHY module drops ``rx_valid`` at its own phase.
+     - Deskew written only with valid words, lockstep reads, elastic pairing outside ``DESKEW_DEPTH``, receive buffer that accepts a gap between halves.
+     - bench ``workload``: gaps at random phases per module; ``rx_cycles_per_flit``
+   * - R2
+     - serious
+     - Replayed flits carried stale acknowledgements, and idle flits had no CRC source.
+     - Sequence number and payload stored; acknowledgement and CRC added after the scheduler.
+     - bench ``crc_errors``; retry models
+   * - R3
+     - serious
+     - ``fdi_rx_ready`` falling between halves duplicated a first half or withdrew valid without a transfer.
+     - Valid/ready holds each half; two-flit receive buffer; nak only for a good flit that finds it full.
+     - bench ``rx_ready``; RTL assertions on ``fdi_rx`` hold
+   * - R4
+     - serious
+     - Pattern generators ahead of the transmit remap left the spare lanes without a pattern and shifted the seeds above a repair.
+     - Remap first, then 34 generators on the physical lanes.
+     - bench ``lanes``
+   * - R5
+     - serious
+     - The retry buffer's full signal came two assignments late, so flit X+128 overwrote unacknowledged flit X.
+     - Assigned sequence numbers counted, ``fdi_tx_ready`` dropped early, no write to an unacknowledged address.
+     - bench ``window``; RTL assertion on retry-buffer writes; retry models
+   * - R6
+     - serious
+     - A register access in flight when a module's clock stops never completes or completes late with stale data.
+     - Stop waits for an idle ``cfg_`` handshake; no access to a module whose stop is pending; the top answers stopped modules.
+     - bench ``module_stop``
+   * - R7
+     - serious
+     - Upright SRAMs in two rows forced every SRAM net and two partitions' buses over the eastern SRAMs on M6.
+     - SRAMs turned R90 in one column of facing pairs, pin channels running east.
+     - first top global route
+   * - R8
+     - serious
+     - A partition band without M6 straps drops about 25 mV.
+     - M6 straps at normal pitch through the band.
+     - sign-off IR check of the partition
+   * - R9
+     - serious
+     - The top's registers and CRC trees exceed the planned cells,    O and the first outline gave 54% to 57%.
+     - ne shared CRC generator and one checker; outline from about      f 4,300 um2 of top cells.
+     - irst top synthesis; utilization script
+   * - R10
+     - serious
+     - At a skew of ``DESKEW_DEPTH`` minus 2, a marker on the wrong phase was overwritten before it was read.
+     - Elastic pairing; a deskew error when a marker entry would be overwritten.
+     - bench ``skew``
+   * - R11
+     - minor
+     - The latency count stopped at the first half.
+     - Counted to the last half at the worse phase: 18 of 20 link cycles.
+     - bench ``latency``
+   * - R12
+     - minor
+     - An up-counter's second bit rises on ``clk_flit``'s falling edge.
+     - ``clk_mgmt`` rises only where ``clk_flit`` rises.
+     - divider alignment simulation
+   * - R13
+     - minor
+     - An asynchronous reset could move ``ctl_clk_en`` inside a cycle.
+     - Clock enable and divider synchronization reset synchronously on a flit-start cycle.
+     - divider alignment simulation
+   * - R14
+     - minor
+     - Up to 1,188 nets crossed under the notch.
+     - Top-facing pins in the west 60% of each partition; band sized at the first global route.
+     - first top global route
+   * - R15
+     - minor
+     - PHY registers at the far end of a tree missed the port-skew bar.
+     - Port registers held near their clock's mean arrival.
+     - sign-off clocks check of the partition
+
+2 Second review
+===============
+
+The cases of the second review are listed below. Each held for the plan as it stood and was fixed in the specification before the RTL was written.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - A link reset of one die alone restarts its sequence numbers while the partner keeps its own, so flits are lost silently or replayed forever.
+     - An ``init`` flag in TRAIN flits; the partner clears its sequence and retry state, counts the loss, and no DATA flit is sent until both sides are ACTIVE again.
+     - bench ``partner_reset``
+   * - S2
+     - serious
+     - Acknowledgements travelled only in flits that found the receive buffer full and were discarded with them, which can deadlock both sides.
+     - The acknowledgement fields of every good flit are taken, even when its payload is discarded; IDLE and TRAIN flits never occupy the buffer.
+     - bench ``rx_ready``; retry models
+   * - S3
+     - serious
+     - A partition cannot tell whether the others hold a word, so lockstep reads drift apart under independent gaps.
+     - ``ctl_dsk_seen`` pulses once per word written; the top counts them and drives ``ctl_dsk_go`` as the common read enable.
+     - bench ``skew`` and ``workload``
+   * - S4
+     - serious
+     - ``ctl_div_sync`` as a held level stops ``mod_half`` during ``rst_link_n``, which hangs a ``cfg_`` access made while the link is held in reset.
+     - A ``ctl_phase`` input: while ``ctl_div_sync`` is 1 the divider loads it, so ``mod_half`` keeps running.
+     - bench ``resets``; divider alignment simulation

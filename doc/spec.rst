@@ -1,0 +1,206 @@
+=====================================
+Kinglet-D2D design specification
+=====================================
+
+Kinglet-D2D is the die-to-die adapter of a compute chiplet, built in ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V, 100 C). It joins the protocol layer, which moves 1,024 bits each way in every flit-clock cycle, to four x32 advanced-package PHY modules on its south edge. Each module carries 32 data lanes and 2 repair lanes of 4 bits per link cycle, and the adapter runs them at the 512 Gb/s line rate in both directions. What the adapter shows at its ports and registers is given in the *Kinglet-D2D interface specification*; this document describes how it is built.
+
+1 Levels and units
+==================
+
+1.1 Levels
+----------
+
+The design has two levels. The top level ``d2d_adapter`` holds the flit datapath, the retry buffer of eight SRAMs and the control units. The partition ``d2d_module`` holds the lane side of one PHY module; it is hardened once and placed four times, as ``u_module0`` to ``u_module3`` from west to east. The planned sizes below are estimates from the requirements and are corrected by the first synthesis (section 7).
+
+.. table:: Planned sizes
+
+   ===============  ==============  =========================================================
+   level            planned cells   main contents
+   ===============  ==============  =========================================================
+   ``d2d_module``   22,000 each     34 lane checkers and generators, deskew buffer, gearboxes
+   ``d2d_adapter``  18,000          protocol registers, receive buffer, CRC, retry control
+   total            106,000         plus eight ``fakeram_256x128`` SRAMs
+   ===============  ==============  =========================================================
+
+1.2 Partition units
+-------------------
+
+The receive path of the partition runs on ``clk_link`` up to its gearbox. It has a PHY input register, one PRBS-23 checker on each of the 34 physical lanes, the receive remap from 34 physical to 32 logical lanes, the marker detector and the deskew buffer of ``DESKEW_DEPTH`` entries of 128 bits, and the pairing gearbox that builds 256-bit slices on ``mod_half``. The transmit path is the reverse: the ``half_tx`` input register on ``mod_half``, the gearbox to two link words, the transmit remap from 32 to 34 lanes, one PRBS-23 generator on each physical lane and the PHY output register. A register slice on ``mod_half`` holds the repair maps, the pattern control, the lane error counters and the deskew status.
+
+1.3 Top units
+-------------
+
+The top runs on ``clk_flit`` except where noted. Its units are listed below with their instance names.
+
+.. table:: Top-level units
+
+   ======================  =====================  ==========  =========================================================================
+   instance                module                 clock       function
+   ======================  =====================  ==========  =========================================================================
+   ``u_clocks``            d2d_clock_reset        clk_link    dividers, clock multiplexers, reset synchronizers and stretch
+   ``u_tx``                d2d_tx_path            clk_flit    sequence numbers, retry buffer, scheduler, acknowledgement, CRC, striping
+   ``u_rx``                d2d_rx_path            clk_flit    capture, destriping, CRC check, receive buffer, sequence and ack/nak
+   ``u_link``              d2d_link_fsm           clk_flit    link state machine
+   ``u_deskew``            d2d_deskew_ctrl        clk_link    deskew pulse counters and the common read enable
+   ``u_module_clocks``     d2d_module_clock_ctrl  clk_link    module clock enables, divider synchronization
+   ``u_regs``              d2d_reg_block          clk_mgmt    register port, registers, bridges to the ``cfg_`` ports
+   ``u_status``            d2d_status             clk_flit    error and event counters
+   ``u_module0`` to ``3``  d2d_module             -           the four partitions
+   ======================  =====================  ==========  =========================================================================
+
+The transmit path takes half-flits from the ``fdi_tx`` register, numbers each DATA flit and writes its two halves into the retry buffer as they go out. Its scheduler chooses, in every slot of the pacing cycle, a replayed flit, a new flit, an IDLE flit, a TRAIN flit or a marker, by link state. The acknowledgement fields and the CRC are added after the scheduler, so that every flit leaves with the current acknowledgement and a valid CRC. The half-flit is then striped over the active modules. The receive path captures the slices of all active modules, rebuilds each half-flit, checks its CRC and, for a good flit, applies the sequence and acknowledgement rules before the flit enters the two-flit receive buffer that feeds ``fdi_rx``.
+
+1.4 Wrappers
+------------
+
+Every SRAM, clock gate, clock multiplexer and synchronizer sits behind a wrapper, listed below, so that a change of kit touches only these files.
+
+.. table:: Wrappers
+
+   ==================  =====================================================================
+   wrapper             contents
+   ==================  =====================================================================
+   d2d_retry_ram       one ``fakeram_256x128`` single-port SRAM
+   d2d_clock_gate      one integrated clock gate (ICGx2)
+   d2d_clock_mux       an inverter and an AO22 cell that select the functional or scan clock
+   d2d_sync            two flip-flops
+   ==================  =====================================================================
+
+2 Clocks
+========
+
+2.1 Clock tree
+--------------
+
+All functional clocks come from ``clk_link``, so every crossing between them is synchronous and timed. The clocks are listed below.
+
+.. table:: Clocks
+
+   ============  ===============================================  ==========  ==========
+   clock         source                                           frequency   period
+   ============  ===============================================  ==========  ==========
+   ``clk_link``  port, chip PLL                                   1.125 GHz   888.9 ps
+   ``mod_half``  divide-by-2 flop in each partition               562.5 MHz   1,777.8 ps
+   ``clk_flit``  divide-by-2 at the top                           562.5 MHz   1,777.8 ps
+   ``clk_mgmt``  divide-by-4 at the top                           281.25 MHz  3,555.6 ps
+   ``scan_clk``  port, test controller, shift mode only           100 MHz     10 ns
+   ============  ===============================================  ==========  ==========
+
+The top's dividers are the two flops ``flit_q`` and ``mgmt_q``. ``flit_q`` toggles on every link edge, and ``mgmt_q`` toggles on every edge at which ``flit_q`` rises, so ``clk_mgmt`` rises only where ``clk_flit`` rises. An up-counter's second bit would rise on ``clk_flit``'s falling edge and halve the time of every crossing from ``clk_mgmt``.
+
+In each partition, ``clk_link`` first passes the clock gate controlled by ``ctl_clk_en`` and then feeds the partition's tree and its divider ``u_divider``. While ``ctl_div_sync`` is 1, the divider loads ``ctl_phase``, which the top drives as the value that ``clk_flit`` will take at the next link edge. A misaligned divider is corrected and an aligned one is left as it is, and the divider keeps running during ``rst_link_n``. The top changes ``ctl_clk_en`` only in the link cycle that starts a ``clk_flit`` cycle, so a stopped module always misses an even number of link edges.
+
+2.2 Scan clocking
+-----------------
+
+A clock multiplexer stands ahead of every clock tree, after the dividers and the clock gate. In mode ``shift`` (``scan_mode`` and ``scan_en`` at 1) it gives every register ``scan_clk``. Each partition has eight scan chains and the top has eight of its own. Lockup latches separate clock trees within a chain, and no chain ends on the first stage of a synchronizer.
+
+2.3 Crossings
+-------------
+
+The crossings between clocks and their budgets are listed below. Each is timed by the sign-off timer in mode ``func``; no crossing carries a false path.
+
+.. table:: Clock crossings
+
+   ========================================  ===========================  ======================================================
+   crossing                                  time allowed                 where
+   ========================================  ===========================  ======================================================
+   ``clk_link`` to and from ``mod_half``     one link period, 888.9 ps    partition gearboxes, register slice counters
+   ``mod_half`` to and from ``clk_flit``     one flit period, 1,777.8 ps  ``half_`` and ``cfg_`` ports, registered at both ends
+   ``clk_link`` to and from ``clk_flit``     one link period, 888.9 ps    top deskew control, resets, clock control
+   ``clk_flit`` to and from ``clk_mgmt``     one flit period, 1,777.8 ps  register block and status counters
+   ========================================  ===========================  ======================================================
+
+The gearbox paths get one link period, so the partition's ``clk_link`` tree is built to match the extra insertion of ``mod_half`` behind the divider.
+
+3 Resets and modes
+==================
+
+The three reset inputs are asynchronous. Each is synchronized once in ``u_clocks`` by a ``d2d_sync`` and then stretched, so that the internal reset stays asserted for at least 16 link cycles after the input is released. Every register resets synchronously, since no ASAP7 scan flop has an asynchronous reset. The partitions receive ``rst_link_n`` and ``rst_cfg_n`` from top flops through register stages of equal length and register them once more. The reset table, the minimum lengths and the behaviour of the ports during reset are given in section 8 of the interface specification.
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` they are 1, every register is clocked by ``scan_clk`` and the chains shift at 100 MHz.
+
+4 Link
+======
+
+4.1 Line rate and pacing
+------------------------
+
+The line rate of 512 Gb/s fills 8 of every 9 link cycles of a module. The transmitter sends its link words in pairs, 16 words in every 18 link cycles, and leaves one pair idle, which the PHY's transmit FIFO absorbs. On the flit clock that is one half-flit in 8 of every 9 cycles, 8 flits in 18 cycles, and the idle slot always falls between two flits. The receiver gets no such pattern: each PHY module drops ``rx_valid`` for one link cycle in about nine, at a phase of its own, so the receive path writes only valid words and pairs them wherever the gaps fall.
+
+4.2 Deskew
+----------
+
+Each partition writes valid words into its deskew buffer from the alignment marker on and reports each write on ``ctl_dsk_seen``. The top's ``u_deskew`` counts the reports of each active module and raises the common read enable ``ctl_dsk_go`` when every count is nonzero, so that all active modules read one word in the same link cycle. The round trip of two link cycles means that a skew of ``DESKEW_DEPTH`` minus 2 link cycles is absorbed. A module whose buffer would overflow reports a deskew error, and the link trains again.
+
+4.3 Retry
+---------
+
+The retry protocol is go-back-N over 8-bit sequence numbers with at most 128 unacknowledged flits. The two halves of a DATA flit are stored at SRAM address {sequence[6:0], half}, 1,024 bits across the eight SRAMs, without the acknowledgement fields and the CRC. The buffer is read only on replay, when nothing is written, so one port suffices. The rules are given in section 7 of the interface specification, and their model checking is described in *Kinglet-D2D retry protocol models*.
+
+5 Receive latency
+=================
+
+The receive latency is spent as listed below, in link cycles, with no skew between modules. It is counted from a flit's first link word on the PHY inputs to its last half on ``fdi_rx``.
+
+.. table:: Receive latency budget
+
+   ========================================  ========================
+   stage                                     link cycles
+   ========================================  ========================
+   PHY input register                        1
+   remap and deskew write                    1
+   minimum deskew fill (round trip)          2
+   deskew read                               1
+   pairing and ``half_rx`` register          2 (3 at the worse phase)
+   capture at the top                        2
+   second half-flit                          2
+   CRC check                                 2
+   first half on ``fdi_rx``                  2
+   last half on ``fdi_rx``                   2
+   total                                     18 (19)
+   ========================================  ========================
+
+The limit is 10 flit-clock cycles, which is 20 link cycles, so no stage can be added to this path.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The block is L-shaped. The partitions stand in a row along the whole south edge, with their PHY pins to the south, and the top logic and SRAMs fill the west 60% above them. The northeast notch is the mesh stop and lies outside the block. The first estimate of the outline is given below. A partition cell is taken as about 0.125 um2 after scan, so 22,000 cells need about 2,750 um2, which at 58% utilization is about 4,800 um2.
+
+.. table:: Outline, first estimate
+
+   =========================  ============================================================================
+   item                       extent
+   =========================  ============================================================================
+   partition                  56 um wide, 86 um tall, 58% utilization
+   partition row              y 3 to 89 um: ``u_module0`` x 0 to 56, ``u_module1`` 56 to 112,
+                              clock channel 112 to 118, ``u_module2`` 118 to 174, ``u_module3`` 174 to 230
+   south strip                y 0 to 3 um, full width, PHY port buffers of the top
+   die                        230 um by 289 um bounding box, 66,470 um2
+   west arm                   x 0 to 138 um, y 89 to 289 um, 52% with the SRAMs
+   notch                      x 138 to 230 um, y 101 to 289 um, outside the block
+   channel under the notch    y 89 to 101 um, 12 um
+   =========================  ============================================================================
+
+The top's area follows from its parts. The eight SRAMs cover 8 x 16.72 x 84 = 11,236 um2. The top's own cells are taken as about 4,300 um2, because its registers alone (about 7,000 scan flops) and the two CRC trees exceed the 18,000 planned cells. The free area of the arm, the channel under the notch, the clock channel and the south strip is about 29,900 um2, so the top stands at (11,236 + 4,300) / 29,900 = 52%.
+
+6.2 SRAMs and pins
+------------------
+
+The eight SRAMs are turned R90 and stand in one column of four facing pairs on the arm's west side, about 84 um wide and 176 um tall. Each pair's pin edges face a 10 um channel that runs east into the datapath and holds the SRAM drivers and hold buffers, so no SRAM net crosses another SRAM. A 6 um strip along the west edge holds the register port, the register block and the scan ports. The datapath fills the arm's east side, about 48 um wide, where the 2,052 protocol pins (about 11 a micrometre on M4 and M6) meet their registers. The clock enters mid-south at x = 115 um, rises in the clock channel and branches above the partitions to each partition's clock pin and into the arm.
+
+Each partition has its PHY pins along the whole south edge and its top-facing pins in the west 60% of its north edge. Most of ``u_module2``'s interface then lies under the arm, and the rest of it and all of ``u_module3``'s, about 840 nets, cross into the arm at x = 138 um under the notch. The 12 um channel carries about 500 of them on M2, M4 and M6; the others pass over the partitions on M6. Each partition therefore keeps a north band, about 40 um deep, free of its own M6 signal wiring, and its abstract leaves those M6 tracks open.
+
+6.3 Power grid
+--------------
+
+Each partition has M1 and M2 rails and M5 and M6 straps at one pitch everywhere, the band included, with its supply pins on M6. The top has M5 and M6 straps in the arm, straps over the SRAMs that reach their supply pins, and M7 straps over the whole die, which are its supply pins. The 3% static drop is shared as 1.0% in a partition and 2.0% at the top, since their drops add, and each SRAM counts 3 mW.
+
+7 Figures measured
+==================
+
+The figures of the first synthesis and placement, and the size of ``DESKEW_DEPTH`` chosen from them, are recorded in the run records under ``runs/`` and in the README's table of targets.
