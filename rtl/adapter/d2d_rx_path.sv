@@ -41,4 +41,73 @@ module d2d_rx_path
   output logic                         rx_full
 );
 
+  logic [HALF_BITS-1:0] half_data;
+  logic                 half_done;
+  logic                 half_valid;
+  logic                 half_second;
+  logic                 room;
+  logic                 accept;
+
+  // ---------------------------------------------------------------------------
+  // Capture and half phase
+  // ---------------------------------------------------------------------------
+
+  d2d_rx_capture u_capture (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .half_rx_data  (half_rx_data),
+    .half_rx_valid (half_rx_valid),
+    .link_state    (link_state),
+    .narrow        (narrow),
+    .half_data     (half_data),
+    .half_done     (half_done),
+    .half_valid    (half_valid),
+    .half_second   (half_second),
+    .rx_marker     (rx_marker)
+  );
+
+  // ---------------------------------------------------------------------------
+  // CRC, sequence and acknowledgement
+  // ---------------------------------------------------------------------------
+
+  d2d_rx_check u_check (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .half_data       (half_data),
+    .half_valid      (half_valid),
+    .half_second     (half_second),
+    .room            (room),
+    .accept          (accept),
+    .link_state      (link_state),
+    .seq_clear       (seq_clear),
+    .rx_flit_good    (rx_flit_good),
+    .rx_flit_bad     (rx_flit_bad),
+    .rx_flit_type    (rx_flit_type),
+    .rx_flit_aligned (rx_flit_aligned),
+    .rx_flit_init    (rx_flit_init),
+    .ack_seq_out     (ack_seq_out),
+    .nak_request     (nak_request),
+    .rx_ack_valid    (rx_ack_valid),
+    .rx_ack_seq      (rx_ack_seq),
+    .rx_nak          (rx_nak),
+    .rx_full         (rx_full)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Receive buffer and fdi_rx
+  // ---------------------------------------------------------------------------
+
+  d2d_rx_buffer u_buffer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .half_data    (half_data[CRC_LSB-1:0]),
+    .half_done    (half_done),
+    .half_second  (half_second),
+    .accept       (accept),
+    .room         (room),
+    .fdi_rx_data  (fdi_rx_data),
+    .fdi_rx_valid (fdi_rx_valid),
+    .fdi_rx_ready (fdi_rx_ready)
+  );
+
 endmodule
