@@ -65,9 +65,11 @@ set half_clock [at_mean_arrival mod_half]
 set phy_inputs  [get_ports {phy_rx_data[*] phy_rx_valid}]
 set phy_outputs [get_ports {phy_tx_data[*] phy_tx_valid}]
 
-set_input_delay  {*}$link_clock -max 355 $phy_inputs
+# The PHY's 355 ps, the top's port buffers (25 ps) and the skew between the top's
+# registers and the partition's (100 ps)
+set_input_delay  {*}$link_clock -max 480 $phy_inputs
 set_input_delay  {*}$link_clock -min   0 $phy_inputs
-set_output_delay {*}$link_clock -max 355 $phy_outputs
+set_output_delay {*}$link_clock -max 480 $phy_outputs
 set_output_delay {*}$link_clock -min   0 $phy_outputs
 
 # ------------------------------------------------------------------------------
@@ -77,6 +79,7 @@ set_output_delay {*}$link_clock -min   0 $phy_outputs
 set half_inputs  [get_ports {half_tx_data[*] half_tx_valid half_tx_mode cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set half_outputs [get_ports {half_rx_data[*] half_rx_valid cfg_ack cfg_rdata[*]}]
 
+# The top's 1,225 ps and 100 ps of skew
 set_input_delay  {*}$half_clock -max 1325 $half_inputs
 set_input_delay  {*}$half_clock -min    0 $half_inputs
 set_output_delay {*}$half_clock -max 1325 $half_outputs
@@ -88,6 +91,8 @@ set_output_delay {*}$half_clock -min    0 $half_outputs
 
 set clock_control [get_ports {ctl_clk_en ctl_div_sync ctl_phase}]
 
+# The top's 200 ps and 100 ps of skew. The gate and the divider are clocked
+# ahead of the tree, so the partition's insertion comes out of its 562 ps.
 set_input_delay  {*}$link_clock -max 300 $clock_control
 set_input_delay  {*}$link_clock -min   0 $clock_control
 
@@ -98,6 +103,7 @@ set_input_delay  {*}$link_clock -min   0 $clock_control
 set handshake_inputs  [get_ports {ctl_dsk_arm ctl_dsk_go rst_link_n rst_cfg_n}]
 set handshake_outputs [get_ports {ctl_dsk_seen ctl_dsk_err}]
 
+# The top's 462 ps and 100 ps of skew
 set_input_delay  {*}$link_clock -max 562 $handshake_inputs
 set_input_delay  {*}$link_clock -min   0 $handshake_inputs
 set_output_delay {*}$link_clock -max 562 $handshake_outputs
