@@ -1,0 +1,33 @@
+{
+  "top": "d2d_adapter",
+  "files": [
+    "rtl/common/d2d_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/module/*.sv",
+    "rtl/adapter/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_link", "period_ns": 0.88889, "target_ns": 0.88889}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_link_n", "active": "low", "sync": false},
+    {"port": "rst_mgmt_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "d2d_tb",
+    "files": ["tb/d2d_tb_pkg.sv", "tb/d2d_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/d2d_tb_pkg.sv",
+  "macros": ["fakeram_256x128", "d2d_module"],
+  "platform": "asap7",
+  "flow": {"config": "flow/d2d_adapter/config.mk", "sdc": ["constraints/d2d_adapter_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
