@@ -1,0 +1,1387 @@
+// -----------------------------------------------------------------------------
+// d2d_tb.sv: self-checking testbench of the adapter
+// -----------------------------------------------------------------------------
+
+module d2d_tb;
+
+  import d2d_pkg::*;
+  import d2d_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+
+  localparam bit [15:0] REG_ID             = 16'h0000;
+  localparam bit [15:0] REG_LINK_CTRL      = 16'h0004;
+  localparam bit [15:0] REG_LINK_STATUS    = 16'h0008;
+  localparam bit [15:0] REG_EVENTS         = 16'h000C;
+  localparam bit [15:0] REG_TRAIN_LEN      = 16'h0010;
+  localparam bit [15:0] REG_REPLAY_TIMEOUT = 16'h0014;
+  localparam bit [15:0] REG_CRC_ERRORS     = 16'h0018;
+  localparam bit [15:0] REG_NAKS_SENT      = 16'h001C;
+  localparam bit [15:0] REG_REPLAYS        = 16'h0020;
+  localparam bit [15:0] REG_LOST_FLITS     = 16'h0024;
+
+  localparam bit [7:0]  MOD_RX_REPAIR      = 8'h00;
+  localparam bit [7:0]  MOD_TX_REPAIR      = 8'h04;
+  localparam bit [7:0]  MOD_PATTERN_CTRL   = 8'h08;
+  localparam bit [7:0]  MOD_DESKEW_STATUS  = 8'h0C;
+  localparam bit [7:0]  MOD_LANE_ERRORS    = 8'h40;
+
+  localparam bit [31:0] CTRL_ENABLE  = 32'h1;
+  localparam bit [31:0] CTRL_HOLD    = 32'h2;
+  localparam bit [31:0] CTRL_NARROW  = 32'h4;
+  localparam bit [31:0] CTRL_RETRAIN = 32'h8;
+
+  localparam bit [31:0] EVENT_CRC           = 32'h01;
+  localparam bit [31:0] EVENT_DESKEW        = 32'h02;
+  localparam bit [31:0] EVENT_PARTNER_RESET = 32'h04;
+  localparam bit [31:0] EVENT_RETRAIN       = 32'h08;
+  localparam bit [31:0] EVENT_RX_FULL       = 32'h10;
+
+  localparam int DEPTH = DESKEW_DEPTH_DEFAULT;
+
+  // ===========================================================================
+  // Ports of the adapter
+  // ===========================================================================
+
+  logic                  clk_link = 0;
+  logic                  rst_n = 0;
+  logic                  rst_link_n = 0;
+  logic                  rst_mgmt_n = 0;
+  logic [PHY_BITS-1:0]   phy_rx_data [MODULES];
+  logic                  phy_rx_valid [MODULES];
+  logic [PHY_BITS-1:0]   phy_tx_data [MODULES];
+  logic                  phy_tx_valid [MODULES];
+  logic [HALF_BITS-1:0]  fdi_tx_data = '0;
+  logic                  fdi_tx_valid = 0;
+  logic                  fdi_tx_ready;
+  logic [HALF_BITS-1:0]  fdi_rx_data;
+  logic                  fdi_rx_valid;
+  logic                  fdi_rx_ready = 0;
+  logic                  fdi_phase;
+  logic                  reg_req = 0;
+  logic                  reg_write = 0;
+  logic [15:0]           reg_addr = '0;
+  logic [31:0]           reg_wdata = '0;
+  logic                  reg_ack;
+  logic [31:0]           reg_rdata;
+  logic                  reg_phase;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  initial
+    for (int m = 0; m < MODULES; m++) begin
+      phy_rx_data[m]  = '0;
+      phy_rx_valid[m] = 0;
+    end
+
+  d2d_adapter dut (
+    .clk_link      (clk_link),
+    .rst_n         (rst_n),
+    .rst_link_n    (rst_link_n),
+    .rst_mgmt_n    (rst_mgmt_n),
+    .phy0_rx_data  (phy_rx_data[0]),
+    .phy0_rx_valid (phy_rx_valid[0]),
+    .phy0_tx_data  (phy_tx_data[0]),
+    .phy0_tx_valid (phy_tx_valid[0]),
+    .phy1_rx_data  (phy_rx_data[1]),
+    .phy1_rx_valid (phy_rx_valid[1]),
+    .phy1_tx_data  (phy_tx_data[1]),
+    .phy1_tx_valid (phy_tx_valid[1]),
+    .phy2_rx_data  (phy_rx_data[2]),
+    .phy2_rx_valid (phy_rx_valid[2]),
+    .phy2_tx_data  (phy_tx_data[2]),
+    .phy2_tx_valid (phy_tx_valid[2]),
+    .phy3_rx_data  (phy_rx_data[3]),
+    .phy3_rx_valid (phy_rx_valid[3]),
+    .phy3_tx_data  (phy_tx_data[3]),
+    .phy3_tx_valid (phy_tx_valid[3]),
+    .fdi_tx_data   (fdi_tx_data),
+    .fdi_tx_valid  (fdi_tx_valid),
+    .fdi_tx_ready  (fdi_tx_ready),
+    .fdi_rx_data   (fdi_rx_data),
+    .fdi_rx_valid  (fdi_rx_valid),
+    .fdi_rx_ready  (fdi_rx_ready),
+    .fdi_phase     (fdi_phase),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .reg_phase     (reg_phase),
+    .scan_clk      (1'b0),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Clock
+  // ===========================================================================
+
+  real period_ns = 0.88889;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_link = ~clk_link;
+    end
+  end
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  string      test_name;
+  int         seed;
+  rng_t       gen;
+  flit_board  p2d;
+  flit_board  d2p;
+  link_partner partner;
+  phy_channel channel;
+
+  event       link_tick;
+  event       flit_tick;
+  event       mgmt_tick;
+
+  longint     cycle;
+  longint     max_cycles = 3_000_000;
+  bit         judging;
+  bit         fdi_phase_prev;
+  bit         reg_phase_prev;
+  longint     last_flit_edge;
+  longint     last_mgmt_edge;
+  bit         flit_edge;
+  bit         mgmt_edge;
+  int         partner_phase;
+  bit         first_edges_pending;
+  longint     flit_edges;
+
+  // Resets requested by the test, applied on the next falling edge
+  bit         want_rst_n = 0;
+  bit         want_rst_link_n = 0;
+  bit         want_rst_mgmt_n = 0;
+  int         link_reset_age;
+  int         link_release_age = 1000;
+  int         mgmt_reset_age;
+  int         mgmt_release_age = 1000;
+  int         full_reset_age;
+
+  // Protocol side
+  int         tx_percent;
+  bit         tx_half;
+  int         tx_tag = 32'h1000_0000;
+  half_t      tx_first;
+  half_t      tx_second;
+  int         tx_cached_tag = -1;
+  longint     tx_taken;
+  int         tx_stall_run;
+  int         rx_mode;
+  int         rx_percent = 100;
+  bit         rx_hold;
+  bit         rx_release_on_tx;
+  bit         rx_half;
+  half_t      rx_first;
+  bit         rx_prev_valid;
+  bit         rx_prev_taken;
+  half_t      rx_prev_data;
+  longint     rx_delivered;
+  bit         window_check;
+  int         window_base;
+
+  // Throughput and latency
+  int         measure_left;
+  bit         measure_done;
+  int         measure_tx;
+  int         measure_rx;
+  bit         latency_on;
+  int         latency_worst;
+  longint     arrival [int];
+  bit         phase_seen [2];
+  bit         narrow_check;
+
+  // Register port
+  bit         rq_valid;
+  bit         rq_write;
+  bit [15:0]  rq_addr;
+  bit [31:0]  rq_wdata;
+  bit [31:0]  rq_rdata;
+  event       rq_done;
+  int         reg_state;
+  int         reg_wait;
+  bit         reg_reset_seen;
+  int         reg_accesses;
+  bit         held_done;
+
+  // ===========================================================================
+  // Helpers
+  // ===========================================================================
+
+  function automatic bit [15:0] module_addr(int m, bit [7:0] offset);
+    return 16'h1000 + 16'(m) * 16'h100 + 16'(offset);
+  endfunction
+
+  function automatic bit [31:0] repair_word(repair_t map);
+    return {17'b0, map.fail1_en, 2'b0, map.fail1, 1'b0, map.fail0_en, map.fail0};
+  endfunction
+
+  function automatic half_t with_junk(half_t half, bit first);
+    if (first)
+      half[31:0] = gen.next();
+    half[1023:1008] = 16'(gen.next());
+    return half;
+  endfunction
+
+  // ===========================================================================
+  // Cycle process: sampled and driven on the falling edge of clk_link
+  // ===========================================================================
+
+  always @(negedge clk_link) begin
+    bit          valid [MODULES];
+    phy_t        data [MODULES];
+    lane_word_t  word [MODULES];
+    lane_word_t  out_word [MODULES];
+    bit          out_valid [MODULES];
+    bit          link_quiet;
+    bit          mgmt_quiet;
+
+    cycle++;
+    now_cycle = cycle;
+
+    // Resets
+    rst_n      = want_rst_n;
+    rst_link_n = want_rst_link_n;
+    rst_mgmt_n = want_rst_mgmt_n;
+    if (!rst_n || !rst_link_n) begin
+      link_reset_age++;
+      link_release_age = 0;
+    end else begin
+      link_release_age++;
+      if (link_release_age > 16)
+        link_reset_age = 0;
+    end
+    if (!rst_n || !rst_mgmt_n) begin
+      mgmt_reset_age++;
+      mgmt_release_age = 0;
+    end else begin
+      mgmt_release_age++;
+      if (mgmt_release_age > 16)
+        mgmt_reset_age = 0;
+    end
+    full_reset_age = rst_n ? 0 : full_reset_age + 1;
+    link_quiet = link_reset_age >= 6 && link_release_age < 16;
+    mgmt_quiet = mgmt_reset_age >= 6 && mgmt_release_age < 16;
+
+    // Divided clocks
+    flit_edge = fdi_phase !== fdi_phase_prev;
+    mgmt_edge = reg_phase !== reg_phase_prev;
+    fdi_phase_prev = fdi_phase;
+    reg_phase_prev = reg_phase;
+    if (judging) begin
+      if (full_reset_age >= 6 && (fdi_phase !== 0 || reg_phase !== 0))
+        fail("phase outputs not 0 during rst_n");
+      if (mgmt_edge && !flit_edge)
+        fail("clk_mgmt edge without a clk_flit edge");
+      if (flit_edge && rst_n && !first_edges_pending && cycle - last_flit_edge != 2)
+        fail($sformatf("clk_flit period of %0d link cycles", cycle - last_flit_edge));
+      if (mgmt_edge && rst_n && !first_edges_pending && cycle - last_mgmt_edge != 4)
+        fail($sformatf("clk_mgmt period of %0d link cycles", cycle - last_mgmt_edge));
+      if (first_edges_pending && (flit_edge || mgmt_edge)) begin
+        if (!(flit_edge && mgmt_edge))
+          fail("clk_flit and clk_mgmt do not start on the same link edge after rst_n");
+        first_edges_pending = 0;
+      end
+      if (!rst_n)
+        first_edges_pending = 1;
+    end
+    if (flit_edge) begin
+      last_flit_edge = cycle;
+      flit_edges++;
+    end
+    if (mgmt_edge)
+      last_mgmt_edge = cycle;
+
+    // Ports held quiet by reset
+    if (judging && link_quiet) begin
+      if (fdi_tx_ready !== 0)
+        fail("fdi_tx_ready high in link reset");
+      if (fdi_rx_valid !== 0)
+        fail("fdi_rx_valid high in link reset");
+      for (int m = 0; m < MODULES; m++)
+        if (phy_tx_valid[m] !== 0)
+          fail($sformatf("phy%0d_tx_valid high in link reset", m));
+    end
+    if (judging && mgmt_quiet && reg_ack !== 0)
+      fail("reg_ack high in management reset");
+    if (judging && narrow_check)
+      for (int m = 2; m < MODULES; m++)
+        if (phy_tx_valid[m] === 1)
+          fail($sformatf("phy%0d_tx_valid high while the link is narrow", m));
+
+    // Link partner and PHY channel
+    for (int m = 0; m < MODULES; m++) begin
+      valid[m] = phy_tx_valid[m] === 1;
+      data[m]  = phy_tx_data[m];
+    end
+    partner.receive(valid, data);
+    partner.transmit((cycle % 2) == partner_phase, valid, word);
+    for (int m = 0; m < MODULES; m++)
+      if (valid[m])
+        channel.push(m, word[m]);
+    channel.step(out_valid, out_word);
+    for (int m = 0; m < MODULES; m++) begin
+      phy_rx_valid[m] = out_valid[m];
+      phy_rx_data[m]  = out_word[m].data;
+      if (out_valid[m] && out_word[m].first && out_word[m].tag >= 0 && m == 0) begin
+        arrival[out_word[m].tag] = cycle;
+      end
+    end
+
+    if (flit_edge)
+      protocol_side(link_quiet);
+    if (mgmt_edge)
+      register_port();
+
+    if (cycle > max_cycles) begin
+      fail("watchdog: test ran past its cycle limit");
+      finish_test();
+    end
+
+    -> link_tick;
+    if (flit_edge)
+      -> flit_tick;
+    if (mgmt_edge)
+      -> mgmt_tick;
+  end
+
+  // ===========================================================================
+  // Protocol side, on clk_flit edges
+  // ===========================================================================
+
+  function automatic void protocol_side(bit link_quiet);
+    bit    ready;
+    bit    taken;
+    half_t half;
+
+    // Transmit
+    ready = fdi_tx_ready === 1;
+    if (tx_cached_tag != tx_tag) begin
+      make_payload(tx_tag, tx_first, tx_second);
+      tx_cached_tag = tx_tag;
+    end
+    fdi_tx_valid = tx_percent > 0 && gen.chance(tx_percent);
+    fdi_tx_data  = with_junk(tx_half ? tx_second : tx_first, !tx_half);
+    if (fdi_tx_valid && !ready)
+      tx_stall_run++;
+    else
+      tx_stall_run = 0;
+    if (fdi_tx_valid && ready) begin
+      if (tx_half) begin
+        d2p.add(tx_tag);
+        tx_tag++;
+        tx_taken++;
+        if (measure_left > 0)
+          measure_tx++;
+        if (rx_release_on_tx)
+          rx_hold = 0;
+        if (window_check && int'(tx_taken) - window_base - partner.dut_acked_total > 128)
+          fail($sformatf("adapter took %0d flits beyond the acknowledged ones",
+                         int'(tx_taken) - window_base - partner.dut_acked_total));
+      end
+      tx_half = !tx_half;
+    end
+
+    // Receive: shown data and valid hold until taken
+    case (rx_mode)
+      0: fdi_rx_ready = 1;
+      1: fdi_rx_ready = gen.chance(rx_percent);
+      default: fdi_rx_ready = 0;
+    endcase
+    if (rx_hold)
+      fdi_rx_ready = 0;
+    if (judging && rx_prev_valid && !rx_prev_taken && !link_quiet && link_release_age > 20) begin
+      if (fdi_rx_valid !== 1)
+        fail("fdi_rx_valid fell without a transfer");
+      else if (fdi_rx_data !== rx_prev_data)
+        fail("fdi_rx_data changed before it was taken");
+    end
+    taken = fdi_rx_valid === 1 && fdi_rx_ready;
+    rx_prev_valid = fdi_rx_valid === 1;
+    rx_prev_taken = taken;
+    rx_prev_data  = fdi_rx_data;
+    if (taken) begin
+      half = fdi_rx_data;
+      if (!rx_half) begin
+        rx_first = half;
+      end else begin
+        p2d.deliver(rx_first, half, 1);
+        rx_delivered++;
+        if (measure_left > 0)
+          measure_rx++;
+        if (latency_on && arrival.exists(payload_tag(rx_first))) begin
+          int latency;
+          latency = int'(cycle - arrival[payload_tag(rx_first)]);
+          if (latency > latency_worst)
+            latency_worst = latency;
+          phase_seen[(arrival[payload_tag(rx_first)] - last_flit_edge) % 2] = 1;
+          arrival.delete(payload_tag(rx_first));
+        end
+      end
+      rx_half = !rx_half;
+    end
+
+    if (measure_left > 0) begin
+      measure_left--;
+      if (measure_left == 0)
+        measure_done = 1;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Register port master, on clk_mgmt edges
+  // ===========================================================================
+
+  function automatic void register_port();
+    bit ack;
+    int bound;
+    ack   = reg_ack === 1;
+    bound = (rq_addr >= 16'h1000) ? 16 : 4;
+    case (reg_state)
+      0: begin
+        if (ack && judging)
+          fail("reg_ack without a request");
+        if (rq_valid) begin
+          reg_req        = 1;
+          reg_write      = rq_write;
+          reg_addr       = rq_addr;
+          reg_wdata      = rq_wdata;
+          reg_state      = 1;
+          reg_wait       = 0;
+          reg_reset_seen = 0;
+        end
+      end
+      1: begin
+        reg_wait++;
+        if (mgmt_reset_age > 0)
+          reg_reset_seen = 1;
+        if (ack) begin
+          rq_rdata = reg_rdata;
+          if (!reg_reset_seen && reg_wait > bound)
+            fail($sformatf("register access to %04h acknowledged after %0d cycles", rq_addr, reg_wait));
+          reg_state = 2;
+          reg_accesses++;
+        end else if (reg_wait > bound + (reg_reset_seen ? 400 : 0)) begin
+          fail($sformatf("register access to %04h never acknowledged", rq_addr));
+          finish_test();
+        end
+      end
+      2: begin
+        if (ack)
+          fail($sformatf("second reg_ack for one access to %04h", rq_addr));
+        reg_req   = 0;
+        reg_write = 0;
+        rq_valid  = 0;
+        reg_state = 3;
+        -> rq_done;
+      end
+      default: begin
+        if (ack)
+          fail("reg_ack after the request was dropped");
+        reg_state = 0;
+      end
+    endcase
+  endfunction
+
+  task automatic reg_rw(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                        output bit [31:0] rdata);
+    rq_write = write;
+    rq_addr  = addr;
+    rq_wdata = wdata;
+    rq_valid = 1;
+    @(rq_done);
+    rdata = rq_rdata;
+  endtask
+
+  task automatic reg_wr(input bit [15:0] addr, input bit [31:0] wdata);
+    bit [31:0] unused;
+    reg_rw(1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_rd(input bit [15:0] addr, output bit [31:0] rdata);
+    reg_rw(0, addr, 0, rdata);
+  endtask
+
+  task automatic expect_reg(input bit [15:0] addr, input bit [31:0] mask, input bit [31:0] value,
+                            input string what);
+    bit [31:0] rdata;
+    reg_rd(addr, rdata);
+    if ((rdata & mask) != (value & mask))
+      fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h",
+                     what, addr, rdata, value, mask));
+  endtask
+
+  // ===========================================================================
+  // Test steps
+  // ===========================================================================
+
+  task automatic flits(int count);
+    repeat (count) @(flit_tick);
+  endtask
+
+  task automatic links(int count);
+    repeat (count) @(link_tick);
+  endtask
+
+  function automatic void finish_test();
+    $display("summary: %0d flits to the partner (%0d lost by reset), %0d flits from the partner (%0d lost by reset), %0d register accesses, %0d link cycles",
+             d2p.delivered, d2p.lost, p2d.delivered, p2d.lost, reg_accesses, cycle);
+    $display("partner: crc_errors %0d naks_sent %0d naks_received %0d replays %0d retrains %0d clears %0d",
+             partner.crc_errors, partner.naks_sent, partner.naks_received, partner.replays,
+             partner.retrains, partner.clears);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  endfunction
+
+  task automatic reset_all(int length);
+    want_rst_n      = 0;
+    want_rst_link_n = 0;
+    want_rst_mgmt_n = 0;
+    links(length);
+    want_rst_n      = 1;
+    want_rst_link_n = 1;
+    want_rst_mgmt_n = 1;
+    reset_released(1, 1);
+    links(24);
+  endtask
+
+  // After a link or full reset the protocol side starts with a first half
+  task automatic reset_released(bit link, bit registers);
+    if (link) begin
+      tx_half = 0;
+      rx_half = 0;
+      p2d.allow_loss();
+      partner.epoch_pending = 1;
+    end
+  endtask
+
+  task automatic wait_active(int limit, string what);
+    bit [31:0] status;
+    int        waited;
+    waited = 0;
+    forever begin
+      reg_rd(REG_LINK_STATUS, status);
+      if (status[1:0] == LINK_ACTIVE && partner.state == LINK_ACTIVE)
+        return;
+      flits(16);
+      waited += 16;
+      if (waited > limit) begin
+        fail($sformatf("%s: link not ACTIVE after %0d flit cycles (adapter state %0d, partner state %0d)",
+                       what, waited, status[1:0], partner.state));
+        finish_test();
+      end
+    end
+  endtask
+
+  task automatic configure(bit narrow, bit hold);
+    reg_wr(REG_TRAIN_LEN, 32);
+    reg_wr(REG_LINK_CTRL, CTRL_ENABLE | (narrow ? CTRL_NARROW : 0) | (hold ? CTRL_HOLD : 0));
+  endtask
+
+  task automatic bring_up(bit narrow, string what);
+    partner.narrow     = narrow;
+    partner.enable     = 1;
+    partner.hold_train = 0;
+    configure(narrow, 0);
+    wait_active(4000, what);
+  endtask
+
+  // Stops new traffic and waits until every flit has arrived
+  task automatic drain(string what);
+    int waited;
+    tx_percent            = 0;
+    partner.send_percent  = 0;
+    waited = 0;
+    while (tx_half || d2p.expected.size() > d2p.lossable || p2d.expected.size() > p2d.lossable
+           || partner.outstanding > 0 || partner.rx_buffer.size() > 0) begin
+      flits(8);
+      waited += 8;
+      if (rx_mode == 2)
+        rx_mode = 0;
+      rx_hold = 0;
+      if (waited > 6000) begin
+        fail($sformatf("%s: traffic did not drain (%0d to the partner, %0d from it, %0d outstanding at the partner)",
+                       what, d2p.expected.size() - d2p.lossable, p2d.expected.size() - p2d.lossable,
+                       partner.outstanding));
+        finish_test();
+      end
+    end
+    flits(64);
+    d2p.lost += d2p.lossable;
+    repeat (d2p.lossable) void'(d2p.expected.pop_front());
+    d2p.lossable = 0;
+    p2d.lost += p2d.lossable;
+    repeat (p2d.lossable) void'(p2d.expected.pop_front());
+    p2d.lossable = 0;
+    if (d2p.expected.size() != 0 || p2d.expected.size() != 0)
+      fail($sformatf("%s: flits left undelivered", what));
+  endtask
+
+  task automatic traffic(int tx, int partner_send, int count);
+    tx_percent           = tx;
+    partner.send_percent = partner_send;
+    flits(count);
+  endtask
+
+  task automatic retrain_both(string what);
+    bit [31:0] control;
+    reg_rd(REG_LINK_CTRL, control);
+    reg_wr(REG_LINK_CTRL, control | CTRL_RETRAIN);
+    partner.enter_train();
+  endtask
+
+  task automatic clear_counters();
+    reg_wr(REG_CRC_ERRORS, 0);
+    reg_wr(REG_NAKS_SENT, 0);
+    reg_wr(REG_REPLAYS, 0);
+    reg_wr(REG_LOST_FLITS, 0);
+    reg_wr(REG_EVENTS, 32'h1F);
+  endtask
+
+  // ===========================================================================
+  // Register map after reset
+  // ===========================================================================
+
+  task automatic check_register_map();
+    bit [31:0] rdata;
+    expect_reg(REG_ID, '1, 32'h4B44_0001, "ID");
+    expect_reg(REG_LINK_CTRL, 32'hF, 0, "LINK_CTRL after reset");
+    expect_reg(REG_LINK_STATUS, 32'h3, LINK_RESET, "LINK_STATUS after reset");
+    expect_reg(REG_TRAIN_LEN, 32'hFFFF, 64, "TRAIN_LEN after reset");
+    expect_reg(REG_REPLAY_TIMEOUT, 32'hFFFF, 512, "REPLAY_TIMEOUT after reset");
+    expect_reg(REG_EVENTS, 32'h1F, 0, "EVENTS after reset");
+    for (bit [15:0] addr = REG_CRC_ERRORS; addr <= REG_LOST_FLITS; addr += 4)
+      expect_reg(addr, 32'hFFFF, 0, "counter after reset");
+    expect_reg(16'h0028, '1, 0, "unmapped top address");
+    reg_wr(16'h0028, 32'hFFFF_FFFF);
+    expect_reg(16'h0028, '1, 0, "unmapped top address after a write");
+    expect_reg(16'h0800, '1, 0, "unmapped address");
+    reg_wr(REG_ID, 32'h0);
+    expect_reg(REG_ID, '1, 32'h4B44_0001, "ID after a write");
+    reg_wr(REG_TRAIN_LEN, 32'h0001_1234);
+    expect_reg(REG_TRAIN_LEN, 32'hFFFF, 32'h1234, "TRAIN_LEN write");
+    reg_wr(REG_TRAIN_LEN, 64);
+    reg_wr(REG_LINK_CTRL, CTRL_RETRAIN);
+    expect_reg(REG_LINK_CTRL, 32'hF, 0, "LINK_CTRL.retrain reads 0");
+    for (int m = 0; m < MODULES; m++) begin
+      expect_reg(module_addr(m, MOD_RX_REPAIR), 32'h7F7F, 0, "RX_REPAIR after reset");
+      expect_reg(module_addr(m, MOD_TX_REPAIR), 32'h7F7F, 0, "TX_REPAIR after reset");
+      expect_reg(module_addr(m, MOD_PATTERN_CTRL), 32'h1, 0, "PATTERN_CTRL after reset");
+      reg_wr(module_addr(m, MOD_RX_REPAIR), 32'h0000_4A45 + m);
+      reg_wr(module_addr(m, MOD_TX_REPAIR), 32'h0000_6142 + m);
+      expect_reg(module_addr(m, MOD_RX_REPAIR), 32'h7F7F, 32'h4A45 + m, "RX_REPAIR write");
+      expect_reg(module_addr(m, MOD_TX_REPAIR), 32'h7F7F, 32'h6142 + m, "TX_REPAIR write");
+      expect_reg(module_addr(m, MOD_LANE_ERRORS + 4 * 33), 32'hFFFF, 0, "LANE_ERRORS after reset");
+      expect_reg(module_addr(m, 8'hF0), '1, 0, "unmapped module address");
+      reg_wr(module_addr(m, MOD_RX_REPAIR), 0);
+      reg_wr(module_addr(m, MOD_TX_REPAIR), 0);
+    end
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  // --- workload ---------------------------------------------------------------
+
+  task automatic run_workload();
+    real tx_cpf;
+    real rx_cpf;
+    check_register_map();
+    for (int m = 0; m < MODULES; m++)
+      channel.skew[m] = gen.range(0, 2);
+    bring_up(0, "workload");
+    clear_counters();
+    rx_mode = 0;
+    traffic(100, 100, 300);
+    measure_tx   = 0;
+    measure_rx   = 0;
+    measure_done = 0;
+    measure_left = 100 * 18;
+    while (!measure_done)
+      flits(1);
+    tx_cpf = 1800.0 / measure_tx;
+    rx_cpf = 1800.0 / measure_rx;
+    $display("FIGURE tx_cycles_per_flit %0.4f", tx_cpf);
+    $display("FIGURE rx_cycles_per_flit %0.4f", rx_cpf);
+    if (tx_cpf > 2.2501)
+      fail($sformatf("fdi_tx takes a flit per %0.4f cycles, below the line rate", tx_cpf));
+    if (rx_cpf > 2.2501)
+      fail($sformatf("fdi_rx gives a flit per %0.4f cycles, below the line rate", rx_cpf));
+    traffic(100, 100, 200);
+    drain("workload");
+    expect_reg(REG_CRC_ERRORS, 32'hFFFF, 0, "CRC_ERRORS in clean traffic");
+    expect_reg(REG_NAKS_SENT, 32'hFFFF, 0, "NAKS_SENT in clean traffic");
+    expect_reg(REG_REPLAYS, 32'hFFFF, 0, "REPLAYS in clean traffic");
+    if (partner.crc_errors != 0 || partner.pins_bad != 0)
+      fail($sformatf("partner saw %0d bad flits in clean traffic", partner.crc_errors));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // --- latency ----------------------------------------------------------------
+
+  task automatic run_latency();
+    int worst;
+    channel.direct = 1;
+    rx_mode = 0;
+    worst = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      partner_phase = phase;
+      if (phase == 0)
+        bring_up(0, "latency");
+      else begin
+        retrain_both("latency");
+        wait_active(4000, "latency retrain");
+      end
+      traffic(50, 40, 100);
+      phase_seen[0] = 0;
+      phase_seen[1] = 0;
+      latency_worst = 0;
+      latency_on    = 1;
+      traffic(50, 40, 600);
+      latency_on    = 0;
+      $display("latency at partner phase %0d: %0d link cycles, arrival phases seen %0d%0d",
+               phase, latency_worst, phase_seen[0], phase_seen[1]);
+      if (latency_worst == 0)
+        fail("no latency measured");
+      if (latency_worst > worst)
+        worst = latency_worst;
+      if (!phase_seen[phase == 0 ? 0 : 1] && !phase_seen[phase == 0 ? 1 : 0])
+        fail("no flit arrival phase recorded");
+    end
+    $display("FIGURE rx_latency_cycles %0.1f", worst / 2.0);
+    if (worst > 20)
+      fail($sformatf("receive latency %0.1f flit cycles, above 10", worst / 2.0));
+    drain("latency");
+  endtask
+
+  // --- crc_errors -------------------------------------------------------------
+
+  task automatic run_crc_errors();
+    bit [31:0] value;
+    int        base_replays;
+    int        base_crc;
+    int        base_naks;
+    bring_up(0, "crc_errors");
+    clear_counters();
+    partner.check_pins = 1;
+    rx_mode = 1;
+    rx_percent = 90;
+
+    // Adapter side idle, partner sends
+    base_replays = partner.replays;
+    base_crc     = partner.crc_errors;
+    base_naks    = partner.naks_sent;
+    traffic(0, 60, 100);
+    for (int error = 0; error < 4; error++) begin
+      partner.corrupt_tx = 1;
+      links(gen.range(0, 12));
+      partner.corrupt_rx = 1;
+      partner.corrupt_rx_data_only = 0;
+      flits(300);
+    end
+    if (partner.replays - base_replays != 4)
+      fail($sformatf("partner replayed %0d times for 4 errors", partner.replays - base_replays));
+    if (partner.crc_errors - base_crc != 4)
+      fail($sformatf("partner saw %0d bad flits for 4 injected", partner.crc_errors - base_crc));
+    if (partner.naks_sent - base_naks != 4)
+      fail($sformatf("partner sent %0d naks for 4 bad flits", partner.naks_sent - base_naks));
+    expect_reg(REG_CRC_ERRORS, 32'hFFFF, 4, "CRC_ERRORS after 4 errors");
+    expect_reg(REG_NAKS_SENT, 32'hFFFF, 4, "NAKS_SENT after 4 errors");
+    expect_reg(REG_EVENTS, EVENT_CRC, EVENT_CRC, "EVENTS.crc_error");
+    reg_rd(REG_REPLAYS, value);
+    $display("adapter replays with nothing outstanding: %0d", value[15:0]);
+    if (value[15:0] > 4)
+      fail($sformatf("adapter started %0d replays for 4 naks", value[15:0]));
+    drain("crc_errors idle adapter");
+    clear_counters();
+    expect_reg(REG_EVENTS, 32'h1F, 0, "EVENTS after write of ones");
+    expect_reg(REG_CRC_ERRORS, 32'hFFFF, 0, "CRC_ERRORS after a write");
+
+    // Partner idle, adapter sends, with stale acknowledgements
+    base_replays = partner.replays;
+    base_crc     = partner.crc_errors;
+    base_naks    = partner.naks_sent;
+    partner.stale_ack_percent = 10;
+    traffic(60, 0, 100);
+    for (int error = 0; error < 4; error++) begin
+      partner.corrupt_rx = 1;
+      partner.corrupt_rx_data_only = 1;
+      links(gen.range(0, 12));
+      partner.corrupt_tx = 1;
+      flits(300);
+    end
+    partner.stale_ack_percent = 0;
+    if (partner.crc_errors - base_crc != 4)
+      fail($sformatf("partner saw %0d bad flits for 4 injected", partner.crc_errors - base_crc));
+    if (partner.naks_sent - base_naks != 4)
+      fail($sformatf("partner sent %0d naks for 4 bad flits", partner.naks_sent - base_naks));
+    expect_reg(REG_REPLAYS, 32'hFFFF, 4, "REPLAYS after 4 naks");
+    expect_reg(REG_CRC_ERRORS, 32'hFFFF, 4, "CRC_ERRORS after 4 errors");
+    expect_reg(REG_NAKS_SENT, 32'hFFFF, 4, "NAKS_SENT after 4 errors");
+
+    // Both ways at once
+    traffic(70, 70, 100);
+    for (int error = 0; error < 3; error++) begin
+      partner.corrupt_rx = 1;
+      partner.corrupt_tx = 1;
+      flits(300);
+    end
+    drain("crc_errors");
+    if (partner.retrains != 0)
+      fail("partner had to retrain");
+  endtask
+
+  // --- rx_ready ---------------------------------------------------------------
+
+  task automatic run_rx_ready();
+    bit [31:0] value;
+    int        waited;
+    bring_up(0, "rx_ready");
+    clear_counters();
+    rx_mode = 1;
+    tx_percent = 50;
+    partner.send_percent = 100;
+    for (int burst = 0; burst < 12; burst++) begin
+      rx_percent = gen.range(20, 90);
+      flits(gen.range(100, 250));
+      rx_hold = 1;
+      flits(gen.range(10, 60));
+      rx_hold = 0;
+    end
+    rx_percent = 60;
+    flits(200);
+    expect_reg(REG_EVENTS, EVENT_RX_FULL, EVENT_RX_FULL, "EVENTS.rx_full after a full buffer");
+    reg_rd(REG_NAKS_SENT, value);
+    if (value[15:0] == 0)
+      fail("no nak for a full receive buffer");
+    drain("rx_ready random");
+
+    // Full buffer with the window closed: acknowledgements must still be taken
+    partner.hold_ack = 1;
+    tx_percent = 100;
+    waited = 0;
+    while (tx_stall_run < 40) begin
+      flits(1);
+      if (++waited > 3000) begin
+        fail("fdi_tx_ready never stayed low with acknowledgements withheld");
+        break;
+      end
+    end
+    rx_hold              = 1;
+    rx_release_on_tx     = 0;
+    partner.send_percent = 100;
+    flits(100);
+    rx_release_on_tx = 1;
+    partner.hold_ack = 0;
+    waited = 0;
+    while (rx_hold) begin
+      flits(1);
+      if (++waited > 3000) begin
+        fail("deadlock: acknowledgements in flits that met a full buffer were dropped");
+        break;
+      end
+    end
+    rx_release_on_tx = 0;
+    rx_hold = 0;
+    rx_mode = 0;
+    flits(200);
+    drain("rx_ready closed window");
+  endtask
+
+  // --- lanes ------------------------------------------------------------------
+
+  task automatic run_lanes();
+    repair_t rx_map [MODULES];
+    repair_t tx_map [MODULES];
+    bit [31:0] value;
+    bit [PHY_LANES-1:0] rx_failed;
+    for (int config_index = 0; config_index < 3; config_index++) begin
+      reg_wr(REG_LINK_CTRL, 0);
+      partner.enable = 0;
+      flits(20);
+
+      // Repair maps: modules get zero, one and two failed lanes in turn
+      for (int m = 0; m < MODULES; m++) begin
+        int count_rx;
+        int count_tx;
+        int lane_a;
+        int lane_b;
+        count_rx = (m + config_index) % 3;
+        count_tx = (m + config_index + 1) % 3;
+        rx_map[m] = '0;
+        tx_map[m] = '0;
+        lane_a = gen.range(0, 32);
+        lane_b = gen.range(lane_a + 1, 33);
+        if (config_index == 2 && m == 0) begin
+          lane_a = 0;
+          lane_b = 33;
+        end
+        if (count_rx >= 1) begin
+          rx_map[m].fail0 = 6'(lane_a);
+          rx_map[m].fail0_en = 1;
+        end
+        if (count_rx == 2) begin
+          rx_map[m].fail1 = 6'(lane_b);
+          rx_map[m].fail1_en = 1;
+        end
+        lane_a = gen.range(0, 32);
+        lane_b = gen.range(lane_a + 1, 33);
+        if (count_tx >= 1) begin
+          tx_map[m].fail0 = 6'(lane_a);
+          tx_map[m].fail0_en = 1;
+        end
+        if (count_tx == 2) begin
+          tx_map[m].fail1 = 6'(lane_b);
+          tx_map[m].fail1_en = 1;
+        end
+        reg_wr(module_addr(m, MOD_RX_REPAIR), repair_word(rx_map[m]));
+        reg_wr(module_addr(m, MOD_TX_REPAIR), repair_word(tx_map[m]));
+        expect_reg(module_addr(m, MOD_RX_REPAIR), 32'h7F7F, repair_word(rx_map[m]), "RX_REPAIR");
+        expect_reg(module_addr(m, MOD_TX_REPAIR), 32'h7F7F, repair_word(tx_map[m]), "TX_REPAIR");
+        for (int p = 0; p < PHY_LANES; p++)
+          reg_wr(module_addr(m, MOD_LANE_ERRORS + 8'(4 * p)), 0);
+        channel.stuck[m]   = failed_lanes(rx_map[m]);
+        partner.rx_stuck[m] = failed_lanes(tx_map[m]);
+        partner.tx_map[m]  = rx_map[m];
+        partner.rx_map[m]  = tx_map[m];
+        $display("lanes config %0d module %0d: adapter receive fails %09h, transmit fails %09h",
+                 config_index, m, channel.stuck[m], partner.rx_stuck[m]);
+      end
+      channel.noise_lanes = config_index == 1;
+      channel.flush();
+
+      // Patterns both ways with the link held in TRAIN
+      partner.hold_train = 1;
+      partner.enable     = 1;
+      configure(0, 1);
+      flits(60);
+      expect_reg(REG_LINK_STATUS, 32'h3, LINK_TRAIN, "LINK_STATUS with hold_train");
+      for (int m = 0; m < MODULES; m++) begin
+        partner.lane_check[m].clear_history();
+        partner.lane_check[m].clear_counts();
+        reg_wr(module_addr(m, MOD_PATTERN_CTRL), 1);
+      end
+      partner.checkers_on = 1;
+      flits(150);
+      partner.checkers_on = 0;
+      for (int m = 0; m < MODULES; m++)
+        reg_wr(module_addr(m, MOD_PATTERN_CTRL), 0);
+      for (int m = 0; m < MODULES; m++) begin
+        for (int p = 0; p < PHY_LANES; p++) begin
+          reg_rd(module_addr(m, MOD_LANE_ERRORS + 8'(4 * p)), value);
+          if (channel.stuck[m][p] && value[15:0] == 0)
+            fail($sformatf("module %0d lane %0d is failed but counts no errors", m, p));
+          if (!channel.stuck[m][p] && value[15:0] != 0)
+            fail($sformatf("module %0d lane %0d is good but counts %0d errors", m, p, value[15:0]));
+          if (partner.lane_check[m].errors[p] != 0 || partner.lane_check[m].words[p] < 50)
+            fail($sformatf("module %0d lane %0d: adapter's pattern gives %0d errors in %0d words",
+                           m, p, partner.lane_check[m].errors[p], partner.lane_check[m].words[p]));
+        end
+      end
+
+      // Traffic over the repaired lanes
+      partner.hold_train = 0;
+      configure(0, 0);
+      wait_active(4000, "lanes");
+      rx_mode = 1;
+      rx_percent = 80;
+      traffic(70, 70, 400);
+      drain("lanes");
+    end
+  endtask
+
+  // --- window -----------------------------------------------------------------
+
+  task automatic run_window();
+    int stalled;
+    bring_up(0, "window");
+    reg_wr(REG_REPLAY_TIMEOUT, 16'hFFFF);
+    clear_counters();
+    traffic(60, 30, 300);
+    drain("window warm-up");
+
+    // Withhold acknowledgements and lose the oldest flit
+    window_base  = int'(tx_taken) - partner.dut_acked_total;
+    window_check = 1;
+    partner.hold_ack = 1;
+    partner.corrupt_rx = 1;
+    partner.corrupt_rx_data_only = 1;
+    tx_percent = 100;
+    stalled = 0;
+    while (tx_stall_run < 100) begin
+      flits(1);
+      if (++stalled > 4000) begin
+        fail("fdi_tx_ready never stayed low with 128 flits outstanding");
+        break;
+      end
+    end
+    if (int'(tx_taken) - window_base - partner.dut_acked_total != 128)
+      fail($sformatf("window closed at %0d outstanding flits, 128 expected",
+                     int'(tx_taken) - window_base - partner.dut_acked_total));
+    expect_reg(REG_REPLAYS, 32'hFFFF, 0, "REPLAYS while acknowledgements are withheld");
+
+    // Nak and acknowledgement go out together; replay comes from the retry buffer
+    partner.hold_ack = 0;
+    flits(600);
+    expect_reg(REG_REPLAYS, 32'hFFFF, 1, "REPLAYS after one nak");
+    drain("window");
+    window_check = 0;
+  endtask
+
+  // --- module_stop ------------------------------------------------------------
+
+  task automatic run_module_stop();
+    bit [31:0] value;
+    bit [31:0] status;
+    int waited;
+    bring_up(0, "module_stop");
+    rx_mode = 1;
+    rx_percent = 80;
+    traffic(60, 60, 200);
+
+    // Narrow and widen in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      reg_wr(REG_LINK_CTRL, CTRL_ENABLE | CTRL_NARROW);
+      partner.narrow = 1;
+      partner.enter_train();
+      wait_active(4000, "narrow");
+      expect_reg(REG_LINK_STATUS, 32'hF00, 32'h300, "module clocks while narrow");
+      narrow_check = 1;
+      flits(300);
+      narrow_check = 0;
+      reg_wr(REG_LINK_CTRL, CTRL_ENABLE);
+      partner.narrow = 0;
+      partner.enter_train();
+      wait_active(4000, "widen");
+      expect_reg(REG_LINK_STATUS, 32'hF00, 32'hF00, "module clocks after widening");
+      flits(300);
+    end
+    drain("module_stop traffic");
+
+    // Stop swept across an access to module 2
+    partner.enable = 0;
+    for (int write = 0; write < 2; write++) begin
+      for (int delay = 0; delay < 20; delay++) begin
+        bit [31:0] old_value;
+        bit [31:0] new_value;
+        old_value = 32'h0000_4100 | 32'(delay);
+        new_value = 32'h0000_4200 | 32'(delay);
+        reg_wr(module_addr(2, MOD_TX_REPAIR), old_value);
+        reg_wr(REG_LINK_CTRL, CTRL_ENABLE | CTRL_NARROW);
+        repeat (delay) @(mgmt_tick);
+        if (write) begin
+          reg_wr(module_addr(2, MOD_TX_REPAIR), new_value);
+        end else begin
+          reg_rd(module_addr(2, MOD_TX_REPAIR), value);
+          if (value != 0 && (value & 32'h7F7F) != old_value)
+            fail($sformatf("read of a stopping module gives %08h", value));
+        end
+        reg_wr(REG_LINK_CTRL, CTRL_ENABLE);
+        waited = 0;
+        do begin
+          reg_rd(REG_LINK_STATUS, status);
+          waited++;
+        end while (status[11:8] != 4'hF && waited < 50);
+        if (status[11:8] != 4'hF)
+          fail("module clocks did not restart after widening");
+        @(mgmt_tick);
+        reg_rd(module_addr(2, MOD_TX_REPAIR), value);
+        value &= 32'h7F7F;
+        if (value != old_value && !(write && value == new_value))
+          fail($sformatf("module 2 TX_REPAIR reads %08h after widening (delay %0d, %s)",
+                         value, delay, write ? "write" : "read"));
+      end
+    end
+    reg_wr(module_addr(2, MOD_TX_REPAIR), 0);
+    bring_up(0, "module_stop end");
+    traffic(50, 50, 100);
+    drain("module_stop");
+  endtask
+
+  // --- skew -------------------------------------------------------------------
+
+  task automatic run_skew();
+    bit [31:0] value;
+    int common_phase;
+    bit skew_phase [DEPTH][2];
+    bring_up(0, "skew");
+    rx_mode = 0;
+
+    // Gaps of modules 0 and 1 four cycles apart, no skew
+    channel.gap_phase[0] = 5;
+    channel.gap_phase[1] = 0;
+    channel.gap_phase[2] = 2;
+    channel.gap_phase[3] = 7;
+    retrain_both("skew gaps");
+    channel.flush();
+    wait_active(4000, "skew gaps");
+    traffic(80, 80, 400);
+
+    // Skew up to the depth minus two at both marker phases
+    common_phase = gen.range(0, 8);
+    for (int skew = 0; skew <= DEPTH - 2; skew++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int m = 0; m < MODULES; m++)
+          channel.gap_phase[m] = common_phase;
+        channel.skew[0] = 0;
+        channel.skew[1] = skew;
+        channel.skew[2] = skew / 2;
+        channel.skew[3] = (phase == 0) ? skew : 0;
+        channel.prime_level = 4 + phase;
+        partner_phase = phase;
+        retrain_both("skew");
+        channel.flush();
+        wait_active(4000, $sformatf("skew %0d phase %0d", skew, phase));
+        phase_seen[0] = 0;
+        phase_seen[1] = 0;
+        latency_on = 1;
+        traffic(60, 60, 150);
+        latency_on = 0;
+        skew_phase[skew][0] |= phase_seen[0];
+        skew_phase[skew][1] |= phase_seen[1];
+      end
+      if (!(skew_phase[skew][0] && skew_phase[skew][1]))
+        fail($sformatf("skew %0d: flits arrived at one phase only", skew));
+    end
+    drain("skew sweep");
+
+    // One word beyond: deskew error
+    clear_counters();
+    channel.gaps_on = 0;
+    channel.skew[0] = 0;
+    channel.skew[1] = DEPTH - 1;
+    channel.skew[2] = 0;
+    channel.skew[3] = 0;
+    retrain_both("skew overflow");
+    channel.flush();
+    flits(600);
+    expect_reg(REG_EVENTS, EVENT_DESKEW, EVENT_DESKEW, "EVENTS.deskew_error at a skew of depth minus one");
+    reg_rd(REG_LINK_STATUS, value);
+    if (value[1:0] == LINK_ACTIVE)
+      fail("link ACTIVE at a skew of depth minus one");
+
+    channel.gaps_on = 1;
+    channel.skew[1] = 0;
+    retrain_both("skew restore");
+    channel.flush();
+    wait_active(4000, "skew restore");
+    traffic(50, 50, 200);
+    drain("skew");
+  endtask
+
+  // --- resets -----------------------------------------------------------------
+
+  // Applies one reset kind: 0 full, 1 link, 2 management, 3 all three
+  task automatic pulse_reset(int kind, int length);
+    if (kind == 0 || kind == 3) want_rst_n = 0;
+    if (kind == 1 || kind == 3) want_rst_link_n = 0;
+    if (kind == 2 || kind == 3) want_rst_mgmt_n = 0;
+    if (kind != 2)
+      partner.epoch_pending = 1;
+    links(length);
+    want_rst_n      = 1;
+    want_rst_link_n = 1;
+    want_rst_mgmt_n = 1;
+    reset_released(kind != 2, kind != 1);
+  endtask
+
+  task automatic recover_after(int kind, string what);
+    bit [31:0] value;
+    if (kind != 1) begin
+      expect_reg(REG_LINK_CTRL, 32'hF, 0, {what, ": LINK_CTRL cleared"});
+      configure(0, 0);
+    end
+    wait_active(4000, what);
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    string names [4] = '{"rst_n", "rst_link_n", "rst_mgmt_n", "all resets"};
+    check_register_map();
+
+    // Repair maps written while the link is held in reset
+    want_rst_link_n = 0;
+    links(8);
+    for (int m = 0; m < MODULES; m++) begin
+      reg_wr(module_addr(m, MOD_RX_REPAIR), 32'h0000_0045);
+      reg_wr(module_addr(m, MOD_TX_REPAIR), 32'h0000_0047);
+      expect_reg(module_addr(m, MOD_RX_REPAIR), 32'h7F7F, 32'h45, "RX_REPAIR in rst_link_n");
+      partner.tx_map[m] = repair_t'(15'h0045);
+      partner.rx_map[m] = repair_t'(15'h0047);
+      channel.stuck[m][5] = 1;
+      partner.rx_stuck[m][7] = 1;
+    end
+    configure(0, 0);
+    want_rst_link_n = 1;
+    reset_released(1, 0);
+    partner.enable = 1;
+    wait_active(4000, "repair maps in rst_link_n");
+    traffic(60, 60, 200);
+    drain("repaired");
+    reg_wr(REG_LINK_CTRL, 0);
+    partner.enable = 0;
+    for (int m = 0; m < MODULES; m++) begin
+      reg_wr(module_addr(m, MOD_RX_REPAIR), 0);
+      reg_wr(module_addr(m, MOD_TX_REPAIR), 0);
+      partner.tx_map[m] = '0;
+      partner.rx_map[m] = '0;
+      channel.stuck[m] = '0;
+      partner.rx_stuck[m] = '0;
+    end
+    flits(40);
+    bring_up(0, "resets");
+    rx_mode = 1;
+    rx_percent = 85;
+
+    // Each reset alone in mid-traffic, then at its minimum length, then all at once
+    for (int round = 0; round < 3; round++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        int length;
+        if (kind == 3 && round == 0)
+          continue;
+        length = (round == 2) ? 4 : gen.range(4, 40);
+        traffic(60, 60, gen.range(20, 300));
+        links(gen.range(0, 3));
+        $display("%s for %0d link cycles at cycle %0d", names[kind], length, cycle);
+        pulse_reset(kind, length);
+        reg_rd(REG_ID, value);
+        if (value != 32'h4B44_0001)
+          fail($sformatf("ID reads %08h in the first access after %s", value, names[kind]));
+        recover_after(kind, names[kind]);
+        flits(100);
+      end
+    end
+
+    // A register access held across each reset, asserted in each link cycle of it
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        bit [31:0] id;
+        traffic(60, 60, 50);
+        @(mgmt_tick);
+        held_done = 0;
+        fork
+          begin
+            reg_rd(REG_ID, id);
+            held_done = 1;
+          end
+        join_none
+        links(offset);
+        pulse_reset(kind, 4 + offset);
+        while (!held_done)
+          links(1);
+        if (id != 32'h4B44_0001)
+          fail($sformatf("access held across %s reads %08h", names[kind], id));
+        recover_after(kind, names[kind]);
+      end
+    end
+
+    // Reset while the link is training, from a random point
+    for (int kind = 0; kind < 3; kind++) begin
+      retrain_both("resets in training");
+      flits(gen.range(1, 120));
+      pulse_reset(kind, gen.range(4, 12));
+      recover_after(kind, names[kind]);
+    end
+    traffic(60, 60, 200);
+    drain("resets");
+  endtask
+
+  // --- partner_reset ----------------------------------------------------------
+
+  task automatic run_partner_reset();
+    bit [31:0] value;
+    int lost_before;
+    int dropped;
+    bring_up(0, "partner_reset");
+    rx_mode = 1;
+    rx_percent = 90;
+    for (int round = 0; round < 3; round++) begin
+      traffic(70, 70, gen.range(100, 400));
+      clear_counters();
+      lost_before = d2p.lost + d2p.lossable;
+      dropped = partner.rx_buffer.size();
+      $display("partner link reset at cycle %0d with %0d flits outstanding at the partner",
+               cycle, partner.outstanding);
+      partner.link_reset();
+      wait_active(4000, "partner reset");
+      traffic(70, 70, 300);
+      reg_rd(REG_EVENTS, value);
+      if (!value[2])
+        fail("EVENTS.partner_reset not set after the partner's link reset");
+      reg_rd(REG_LOST_FLITS, value);
+      $display("LOST_FLITS %0d, flits lost to the partner %0d (of which %0d in its receive buffer)",
+               value[15:0], d2p.lost - lost_before, dropped);
+      if (d2p.lost - lost_before - dropped > int'(value[15:0]))
+        fail($sformatf("%0d flits lost but LOST_FLITS reads %0d",
+                       d2p.lost - lost_before - dropped, value[15:0]));
+      expect_reg(REG_LINK_STATUS, 32'h13, LINK_ACTIVE, "LINK_STATUS after the restart");
+    end
+    drain("partner_reset");
+  endtask
+
+  // ===========================================================================
+  // Start
+  // ===========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    gen     = new(32'(seed) * 32'h2545_F491 + 32'h1);
+    p2d     = new("partner to adapter");
+    d2p     = new("adapter to partner");
+    partner = new(32'(seed) + 32'h55, p2d, d2p);
+    channel = new(32'(seed) + 32'hAA);
+    partner_phase = gen.range(0, 1);
+    if (!crc_self_test())
+      fail("CRC model fails its check value");
+    $display("test %s, seed %0d, period %0.5f ns, deskew depth %0d", test_name, seed, period_ns, DEPTH);
+
+    want_rst_n      = 0;
+    want_rst_link_n = 0;
+    want_rst_mgmt_n = 0;
+    links(8);
+    judging = 1;
+    links(12);
+    want_rst_n      = 1;
+    want_rst_link_n = 1;
+    want_rst_mgmt_n = 1;
+    links(24);
+
+    case (test_name)
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "crc_errors":    run_crc_errors();
+      "rx_ready":      run_rx_ready();
+      "lanes":         run_lanes();
+      "window":        run_window();
+      "module_stop":   run_module_stop();
+      "skew":          run_skew();
+      "resets":        run_resets();
+      "partner_reset": run_partner_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
