@@ -97,17 +97,30 @@ set_input_delay  {*}$link_clock -max 300 $clock_control
 set_input_delay  {*}$link_clock -min   0 $clock_control
 
 # ------------------------------------------------------------------------------
-# Deskew handshake and resets on clk_link
+# Deskew handshake on clk_link
 # ------------------------------------------------------------------------------
 
-set handshake_inputs  [get_ports {ctl_dsk_arm ctl_dsk_go rst_link_n rst_cfg_n}]
+set handshake_inputs  [get_ports {ctl_dsk_arm ctl_dsk_go}]
 set handshake_outputs [get_ports {ctl_dsk_seen ctl_dsk_err}]
 
-# The top's 462 ps and 100 ps of skew
-set_input_delay  {*}$link_clock -max 562 $handshake_inputs
+# The top's 362 ps and 100 ps of skew. ctl_dsk_go steers the read logic in the
+# cycle it arrives, so the partition keeps 400 ps.
+set_input_delay  {*}$link_clock -max 462 $handshake_inputs
 set_input_delay  {*}$link_clock -min   0 $handshake_inputs
+
+# The top's 462 ps and 100 ps of skew, for the route and the count in u_deskew
 set_output_delay {*}$link_clock -max 562 $handshake_outputs
 set_output_delay {*}$link_clock -min   0 $handshake_outputs
+
+# ------------------------------------------------------------------------------
+# Resets on clk_link, registered at the pin
+# ------------------------------------------------------------------------------
+
+set resets [get_ports {rst_link_n rst_cfg_n}]
+
+# The top's 462 ps and 100 ps of skew, for a reset stage that feeds all four partitions
+set_input_delay  {*}$link_clock -max 562 $resets
+set_input_delay  {*}$link_clock -min   0 $resets
 
 # ------------------------------------------------------------------------------
 # Scan chains, idle in this mode, on clk_link
