@@ -39,12 +39,18 @@ name      = ["ctl_clk_en", "ctl_div_sync", "ctl_phase"]
 modes     = ["func"]
 input_ns  = [0.0, 0.300]
 
-# Deskew handshake and resets: the top's 462 ps and 100 ps of skew
+# Deskew handshake: the top's 362 ps in and 462 ps out, and 100 ps of skew
 [[timing.port]]
-name      = ["ctl_dsk_*", "rst_*"]
+name      = ["ctl_dsk_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.462]
+output_ns = [0.0, 0.562]
+
+# Resets: the top's 462 ps and 100 ps of skew
+[[timing.port]]
+name      = ["rst_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.562]
-output_ns = [0.0, 0.562]
 
 # ------------------------------------------------------------------------------
 # Memories and scan
