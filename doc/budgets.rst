@@ -77,7 +77,7 @@ The crossings between the top's own clocks get one period of the faster clock, l
    ``clk_link`` to and from ``clk_flit``     836             deskew control, reset stages, clock control
    ``clk_flit`` to and from ``clk_mgmt``     1,671           register block and status counters
    ``clk_flit`` to the partitions            1,225           ``half_`` and ``cfg_`` registers to the pins
-   ``clk_link`` to the partitions            462 and 200     ``ctl_`` and reset stages to the pins
+   ``clk_link`` to the partitions            200 to 462      ``ctl_`` and reset stages to and from the pins
    ========================================  ==============  =============================================
 
 The retry SRAMs are on ``clk_flit``. With the derate, read data leaves an SRAM about 264 ps after its clock (240 ps in the typical view), which leaves about 1,430 ps for the read path to its register. A write must arrive 55 ps before the clock edge. These SRAM figures rest on the typical-only view and are estimates.
@@ -121,11 +121,13 @@ The ``ctl_`` ports and the two resets are on ``clk_link``. After the uncertainty
    =========================================================  =====  ===========  ===============
    ports                                                      top    partition    outside delay
    =========================================================  =====  ===========  ===============
-   ``ctl_dsk_`` ports, ``rst_link_n``, ``rst_cfg_n``          462    300          562
+   ``ctl_dsk_arm``, ``ctl_dsk_go`` (inputs)                   362    400          462
+   ``ctl_dsk_seen``, ``ctl_dsk_err`` (outputs)                462    300          562
+   ``rst_link_n``, ``rst_cfg_n``                              462    300          562
    ``ctl_clk_en``, ``ctl_div_sync``, ``ctl_phase``            200    562          300
    =========================================================  =====  ===========  ===============
 
-The deskew handshake and the resets get the larger share at the top, because ``u_deskew`` gathers ``ctl_dsk_seen`` from four partitions that span the 230 um row and sends ``ctl_dsk_go`` back to all of them, and the reset stages feed all four partitions. In the partition each of these ports meets one register near its pin.
+The deskew outputs and the resets get the larger share at the top. ``u_deskew`` gathers ``ctl_dsk_seen`` from four partitions that span the 230 um row and counts the reports of each, and each reset stage feeds all four partitions. In the partition these ports meet one register near the pin. ``ctl_dsk_go`` and ``ctl_dsk_arm`` are the reverse case: the top drives them from one flop over the row, while in the partition ``ctl_dsk_go`` steers the deskew read pointer and counters in the cycle in which it arrives. The first synthesis of the partition gave about 330 ps of logic behind ``ctl_dsk_go``, so the partition keeps 400 ps for these two inputs.
 
 The clock-control inputs end at the clock gate ``u_link_gate`` and the divider ``u_divider``, which are clocked ahead of the partition's tree. Their clock edge arrives one partition insertion delay earlier than the mean arrival from which the budget counts, so that insertion is spent out of the partition's 562 ps. At an insertion of about 300 ps (an estimate), about 260 ps remain for the route from the pin to the gate or the divider. The top therefore drives these three ports from flops placed beside each partition's pins, with 200 ps for the flop and one short route.
 
@@ -146,7 +148,9 @@ The partition's budgets, as its constraints set them and its sign-off configurat
    ==========================================================  ============  ===========  ========  ===========
    ``phy_rx_``, ``phy_tx_``                                    ``clk_link``  480          0         382
    ``half_``, ``cfg_``                                         ``mod_half``  1,325        0         400
-   ``ctl_dsk_``, ``rst_link_n``, ``rst_cfg_n``                 ``clk_link``  562          0         300
+   ``ctl_dsk_arm``, ``ctl_dsk_go``                             ``clk_link``  462          0         400
+   ``ctl_dsk_seen``, ``ctl_dsk_err``                           ``clk_link``  562          0         300
+   ``rst_link_n``, ``rst_cfg_n``                               ``clk_link``  562          0         300
    ``ctl_clk_en``, ``ctl_div_sync``, ``ctl_phase``             ``clk_link``  300          0         562
    ``scan_in``, ``scan_out`` (``func``)                        ``clk_link``  444          0         418
    every port but clocks (``shift``)                           ``scan_clk``  5,000        0         4,700
