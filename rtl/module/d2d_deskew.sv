@@ -36,6 +36,7 @@ module d2d_deskew
   // The write itself does not wait for go, because go arrives late in the
   // cycle: an overflowing write overwrites the oldest word and raises error.
   logic marker;
+  logic load;
   logic write;
   logic read;
   logic full;
@@ -43,7 +44,8 @@ module d2d_deskew
   logic overflow;
 
   assign marker   = word == MARKER_WORD0;
-  assign write    = armed && !error && word_valid && (locked || marker);
+  assign load     = armed && !error && word_valid;
+  assign write    = load && (locked || marker);
   assign full     = count == COUNT_BITS'(DEPTH);
   assign empty    = count == '0;
   assign read     = go && !empty;
@@ -80,7 +82,11 @@ module d2d_deskew
       error      <= error || overflow;
       seen       <= write;
       read_valid <= read;
-      count      <= count + COUNT_BITS'(write) - COUNT_BITS'(read);
+      if (write && !read) begin
+        count <= count + COUNT_BITS'(1);
+      end else if (read && !write) begin
+        count <= count - COUNT_BITS'(1);
+      end
       if (write) begin
         write_pointer <= step(write_pointer);
       end
@@ -91,9 +97,13 @@ module d2d_deskew
   end
 
   // Buffer entries
+  // The entry under the write pointer takes every valid word while armed, and
+  // only the marker hunt decides whether the pointer moves on. That keeps the
+  // 128-bit marker compare out of the entry enables. Before the marker the
+  // buffer is empty, so the entry is free.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     always_ff @(posedge clk_link) begin
-      if (write && (write_pointer == POINTER_BITS'(index))) begin
+      if (load && (write_pointer == POINTER_BITS'(index))) begin
         entry[index] <= word;
       end
     end
