@@ -1,0 +1,22 @@
+# -----------------------------------------------------------------------------
+# tools.mk: tool commands for synthesis, layout, simulation, equivalence
+# -----------------------------------------------------------------------------
+
+SYNTHESIS_EXE   := gatesyn
+LAYOUT_EXE      := /usr/local/bin/laypnr
+SIMULATOR_EXE   := poppy
+EQUIVALENCE_EXE := eqcheck
+
+# Synthesis of one level: $(1) top, $(2) output folder, $(3) constraints,
+# $(4) Liberty of the level's hard macros
+define synthesize
+	mkdir -p $(2)
+	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS_EXE) tools/synth.tcl $(1) $(2) $(3) $(NUM_CORES) $(4) > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(2)/synth.log
+endef
+
+# A layout script in batch: $(1) script; settings come from the environment
+define layout_script
+	$(LAYOUT_EXE) -exit $(1)
+endef
