@@ -1,0 +1,64 @@
+# -----------------------------------------------------------------------------
+# config.mk: module partition layout settings
+# -----------------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = d2d_module
+export DESIGN_NICKNAME = d2d_module
+export PLATFORM        = asap7
+
+# =============================================================================
+# Libraries and corners
+# =============================================================================
+
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# DFFHQx4 has no scan twin, and the platform would otherwise overwrite this list
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Core of 58.104 x 89.10 um (1,076 sites by 330 rows): the synthesized area
+# of 2,609 um2, 362 um2 for the scan flops and 28 um2 of taps fill 58% of it,
+# at the aspect ratio of the first estimate. Two rows of margin all round
+# hold the pins.
+export DIE_AREA  = 0 0 59.184 90.18
+export CORE_AREA = 0.54 0.54 58.644 89.64
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/module_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_insert.tcl
+export PDN_TCL            = $(FLOW_DIR)/scripts/module_pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/module_band.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# North band kept free of the partition's own M6 signal wiring
+export M6_BAND_HEIGHT = 40
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY         = 0.68
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS           = 8
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -1,0 +1,424 @@
+# -----------------------------------------------------------------------------
+# check_layout.tcl: floorplan, scan and constraint targets of a level
+# -----------------------------------------------------------------------------
+
+# Runs on the floorplan database (STAGE=floorplan) or the placed one
+# (STAGE=place) and exits 1 if any check fails.
+
+set level   $::env(LEVEL)
+set stage   $::env(STAGE)
+set results $::env(RESULTS)
+
+# =============================================================================
+# Targets of the specification, per level
+# =============================================================================
+
+set targets {
+  d2d_module {
+    utilization    0.58
+    top_layer      M6
+    supply_layer   M6
+    band_height    40
+    scan_chains    8
+    slvt_share     0.28
+    macro_orients  {}
+  }
+  d2d_adapter {
+    utilization    0.52
+    top_layer      M7
+    supply_layer   M7
+    band_height    0
+    scan_chains    8
+    slvt_share     0.28
+    macro_orients  { fakeram_256x128 {R90 MXR90} d2d_module {R0} }
+  }
+}
+set target [dict get $targets $level]
+
+# Settings of the flow, read from its configuration
+set settings {}
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] \n] {
+  if { [regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+    dict set settings $name $value
+  }
+}
+close $config
+
+# =============================================================================
+# Reporting
+# =============================================================================
+
+set failures 0
+proc check { name passed detail } {
+  if { $passed } {
+    puts [format "PASS  %-28s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-28s %s" $name $detail]
+    incr ::failures
+  }
+}
+proc figure { name value } {
+  puts [format "      %-28s %s" $name $value]
+}
+proc um { dbu } {
+  ord::dbu_to_microns $dbu
+}
+
+# =============================================================================
+# Design
+# =============================================================================
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach file [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*] {
+  read_liberty $file
+}
+foreach file [split [string trim [expr { [info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : "" }]]] {
+  if { $file ne "" } { read_liberty $file }
+}
+read_db $results/[dict get { floorplan 2_floorplan.odb place 3_place.odb } $stage]
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set tech  [ord::get_db_tech]
+
+# =============================================================================
+# Constraints: every query matches, every endpoint is timed
+# =============================================================================
+
+# The queries of the constraints are wrapped while the file is read, so a
+# pattern that finds nothing is caught. Queries with -quiet may find nothing.
+set unmatched {}
+foreach command { get_ports get_pins get_cells get_nets get_clocks } {
+  rename $command _check_$command
+  proc $command { args } [string map [list COMMAND $command] {
+    set found [_check_COMMAND {*}$args]
+    if { ![llength $found] && "-quiet" ni $args } {
+      lappend ::unmatched "COMMAND $args"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(CONSTRAINTS_SDC)
+foreach command { get_ports get_pins get_cells get_nets get_clocks } {
+  rename $command {}
+  rename _check_$command $command
+}
+check "constraints match" [expr { ![llength $unmatched] }] \
+  "[llength $unmatched] queries find nothing [lrange $unmatched 0 3]"
+
+if { $stage eq "place" } {
+  set report [with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  }]
+  set warnings [regexp -all -line {^Warning:.*$} $text]
+  check "timed endpoints" [expr { $warnings == 0 }] \
+    [expr { $warnings ? [join [lrange [split [string trim $text] \n] 0 5] " | "] : "every endpoint is constrained and clocked" }]
+}
+
+# =============================================================================
+# Supplies
+# =============================================================================
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ni { POWER GROUND } } continue
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne $type } {
+      incr open_supplies
+    }
+  }
+}
+check "supply pins joined" [expr { $open_supplies == 0 }] "$open_supplies open supply pins"
+
+foreach net_name { VDD VSS } {
+  set floorplanning [expr { $stage eq "floorplan" ? "-floorplanning" : "" }]
+  set grid_ok [expr { ![catch { check_power_grid -net $net_name {*}$floorplanning } message] }]
+  check "grid of $net_name" $grid_ok [expr { $grid_ok ? "every shape joined" : $message }]
+  set pins [lsort -unique [lmap box [[[$block findBTerm $net_name] getBPins] getBoxes] { [$box getTechLayer] getName }]]
+  check "$net_name pins" [expr { $pins eq [list [dict get $target supply_layer]] }] "on $pins"
+}
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+
+set top_layer [dict get $target top_layer]
+check "top routing layer" [expr { [dict get $settings MAX_ROUTING_LAYER] eq $top_layer }] \
+  "flow MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER], target $top_layer"
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [[$box getTechLayer] getRoutingLevel] > $top_level } { incr high_pins }
+    }
+  }
+}
+check "pins under top layer" [expr { $high_pins == 0 }] "$high_pins pin shapes above $top_layer"
+
+# =============================================================================
+# Utilization and macros
+# =============================================================================
+
+set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+set cell_area 0.0
+set macro_area 0.0
+set slvt 0
+set cells 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr { $cell_area + $area }]
+  incr cells
+  if { [string match *_SL [$master getName]] } { incr slvt }
+}
+set utilization [expr { $cell_area / ($core_area - $macro_area) }]
+if { $stage eq "floorplan" } {
+  check "utilization" [expr { $utilization <= [dict get $target utilization] }] \
+    [format "%.1f%% of %.0f um2 (%.0f um2 of cells), target %.0f%%" \
+      [expr { 100 * $utilization }] [expr { $core_area - $macro_area }] $cell_area \
+      [expr { 100 * [dict get $target utilization] }]]
+} else {
+  figure "placed utilization" [format "%.1f%% (%.0f um2 of cells in %d cells)" [expr { 100 * $utilization }] $cell_area $cells]
+  check "SLVT share" [expr { $slvt <= [dict get $target slvt_share] * $cells }] \
+    [format "%.1f%% of %d cells, limit %.0f%%" [expr { 100.0 * $slvt / $cells }] $cells [expr { 100 * [dict get $target slvt_share] }]]
+}
+
+set orients [dict get $target macro_orients]
+foreach macro $macros {
+  set master_name [[$macro getMaster] getName]
+  set box [$macro getBBox]
+  set legal [expr { [$macro getPlacementStatus] in { FIRM LOCKED COVER } }]
+  set inside [expr { [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax] }]
+  set orient_ok [expr { [dict exists $orients $master_name] && [$macro getOrient] in [dict get $orients $master_name] }]
+  set overlaps 0
+  foreach other $macros {
+    if { $other eq $macro } continue
+    set other_box [$other getBBox]
+    if { [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      incr overlaps
+    }
+  }
+  check "macro [$macro getName]" [expr { $legal && $inside && $orient_ok && !$overlaps }] \
+    "[$macro getPlacementStatus] [$macro getOrient] at ([um [$box xMin]], [um [$box yMin]]), inside $inside, overlaps $overlaps"
+}
+if { ![llength $macros] } {
+  figure "macros" "none at this level"
+}
+
+# =============================================================================
+# Pin sides
+# =============================================================================
+
+proc pin_centre { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  list [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc ports_matching { pattern } {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    if { ![string match $pattern [$bterm getName]] } continue
+    $bterm getName
+  }
+}
+
+set width  [um [$die xMax]]
+set height [um [$die yMax]]
+
+if { $level eq "d2d_module" } {
+  # PHY lanes along the south edge, in lane order
+  set south_off 0
+  set lane_order_ok 1
+  set previous -1.0
+  for { set bit 0 } { $bit < 136 } { incr bit } {
+    foreach port [list "phy_rx_data\[$bit\]" "phy_tx_data\[$bit\]"] {
+      lassign [pin_centre $port] x y
+      if { $y > 0.1 } { incr south_off }
+    }
+    lassign [pin_centre "phy_tx_data\[$bit\]"] x
+    if { $bit % 4 == 0 } {
+      lassign [pin_centre "phy_rx_data\[$bit\]"] lane_x
+      if { $lane_x < $previous } { set lane_order_ok 0 }
+      set previous $lane_x
+    }
+  }
+  set phy_span [lmap port [ports_matching phy_*] { lindex [pin_centre $port] 0 }]
+  set spread [expr { ([tcl::mathfunc::max {*}$phy_span] - [tcl::mathfunc::min {*}$phy_span]) / $width }]
+  check "PHY pins south" [expr { $south_off == 0 && $spread > 0.9 }] \
+    [format "%d off the edge, %.0f%% of the width" $south_off [expr { 100 * $spread }]]
+  check "PHY lane order" $lane_order_ok "lanes rise from west to east"
+
+  # Top-facing ports in the west 60% of the north edge, clocks at the centre
+  set north_off 0
+  foreach pattern { half_* cfg_* ctl_* rst_* scan_* } {
+    foreach port [ports_matching $pattern] {
+      if { $port eq "scan_clk" } continue
+      lassign [pin_centre $port] x y
+      if { $y < $height - 0.1 || $x > 0.6 * $width } { incr north_off }
+    }
+  }
+  check "top-facing pins north" [expr { $north_off == 0 }] "$north_off outside the west 60% of the north edge"
+  set clock_off 0
+  foreach port { clk_link scan_clk } {
+    lassign [pin_centre $port] x y
+    if { $y < $height - 0.1 || abs($x - $width / 2) > 1.0 } { incr clock_off }
+  }
+  check "clock pins north centre" [expr { $clock_off == 0 }] "$clock_off clock pins away from the centre"
+
+  # North band: no M6 signal track left open between the straps
+  set m6 [$tech findLayer M6]
+  set band_bottom [expr { [$die yMax] - [ord::microns_to_dbu [dict get $target band_height]] }]
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] eq $m6 && [$box yMin] >= $band_bottom - 1 } {
+      set blocked [expr { $blocked + [$box dy] }]
+    }
+  }
+  set strap_cover 0
+  foreach net_name { VDD VSS } {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box getTechLayer] eq $m6 && [$box yMax] > $band_bottom && [$box getDX] > [$box getDY] } {
+          set strap_cover [expr { $strap_cover + min([$box yMax], [$die yMax]) - max([$box yMin], $band_bottom) }]
+        }
+      }
+    }
+  }
+  set covered [expr { double($blocked + $strap_cover) / ([$die yMax] - $band_bottom) }]
+  check "M6 band" [expr { $covered > 0.999 && $strap_cover > 0 }] \
+    [format "%.1f%% of the north %s um blocked for signals or held by straps" [expr { 100 * $covered }] [dict get $target band_height]]
+}
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+if { $stage eq "place" } {
+  set plain [llength [lmap inst [$block getInsts] {
+    if { ![regexp {^DFF} [[$inst getMaster] getName]] } continue
+    set inst
+  }]]
+  check "no plain flops" [expr { $plain == 0 }] "$plain flops without scan"
+
+  # Each chain is traced from its input port, flop by flop, through the
+  # buffers and lockup latches that placement may have put between them.
+  proc next_scan_cells { net } {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [string match SDFH* $master_name] && $pin eq "SI" } {
+        lappend found $inst
+      } elseif { [string match DLL* $master_name] && $pin eq "D" } {
+        lappend found $inst
+      } elseif { [regexp {^(BUF|HB)} $master_name] } {
+        lappend found {*}[next_scan_cells [[$inst findITerm Y] getNet]]
+      }
+    }
+    return $found
+  }
+
+  # The flop behind a scan output, through buffers
+  proc scan_out_source { chain } {
+    set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+    while { 1 } {
+      set drivers [lmap iterm [$net getITerms] { if { ![$iterm isOutputSignal] } continue; $iterm getInst }]
+      if { [llength $drivers] != 1 } { return "" }
+      set driver [lindex $drivers 0]
+      if { ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } { return $driver }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+
+  set chained {}
+  set lengths {}
+  set chain_faults {}
+  for { set chain 0 } { $chain < [dict get $target scan_chains] } { incr chain } {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set trees {}
+    set last ""
+    while { 1 } {
+      set next [next_scan_cells $net]
+      if { [llength $next] != 1 } break
+      set cell [lindex $next 0]
+      if { [string match DLL* [[$cell getMaster] getName]] } {
+        set net [[$cell findITerm Q] getNet]
+        lappend trees lockup
+        continue
+      }
+      dict set chained [$cell getName] $chain
+      incr length
+      set last $cell
+      set net [[$cell findITerm QN] getNet]
+    }
+    if { $last eq "" || [scan_out_source $chain] ne $last } {
+      lappend chain_faults "chain $chain does not reach scan_out"
+    }
+    if { $last ne "" && [string match *first_stage* [$last getName]] } {
+      lappend chain_faults "chain $chain ends on a synchronizer's first stage"
+    }
+    lappend lengths $length
+  }
+  set scan_flops [llength [lmap inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } continue
+    set inst
+  }]]
+  check "chains cover every flop" [expr { [dict size $chained] == $scan_flops }] \
+    "[dict size $chained] of $scan_flops scan flops chained, lengths $lengths"
+  check "chains balanced" [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1 }] "lengths $lengths"
+  check "chains end at scan_out" [expr { ![llength $chain_faults] }] [expr { [llength $chain_faults] ? $chain_faults : "every chain ends at its port" }]
+
+  # A chain that changes clock tree does so only through a lockup latch. A
+  # tree is named by the first cell behind its buffers and inverters.
+  proc clock_root { inst } {
+    set net [[$inst findITerm CLK] getNet]
+    while { 1 } {
+      set drivers [lmap iterm [$net getITerms] { if { ![$iterm isOutputSignal] } continue; $iterm getInst }]
+      if { [llength $drivers] != 1 } { return [$net getName] }
+      set driver [lindex $drivers 0]
+      if { ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]] } { return [$driver getName] }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set tree_changes 0
+  foreach inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } continue
+    foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+      if { ![$iterm isOutputSignal] } continue
+      set driver [$iterm getInst]
+      if { [string match SDFH* [[$driver getMaster] getName]] && [clock_root $driver] ne [clock_root $inst] } {
+        incr tree_changes
+      }
+    }
+  }
+  check "lockup latches" [expr { $tree_changes == 0 }] "$tree_changes flop-to-flop links change clock tree without a latch"
+
+  # The scan enable reaches its flops through a buffer tree
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set direct [llength [lmap iterm [$enable_net getITerms] { if { ![$iterm isInputSignal] } continue; set iterm }]]
+  check "scan_en buffer tree" [expr { $direct < 100 }] "the port drives $direct pins directly"
+}
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+if { $failures } {
+  puts "$level $stage: $failures checks failed"
+  exit 1
+}
+puts "$level $stage: every check passed"
