@@ -62,6 +62,7 @@ module d2d_adapter
   logic               link_clk;
   logic               clk_flit;
   logic               clk_mgmt;
+  logic               divider_stop;
   logic               flit_start;
   logic               ctl_phase;
   logic               full_reset_n;
@@ -80,6 +81,7 @@ module d2d_adapter
     .link_clk            (link_clk),
     .clk_flit            (clk_flit),
     .clk_mgmt            (clk_mgmt),
+    .divider_stop        (divider_stop),
     .flit_start          (flit_start),
     .ctl_phase           (ctl_phase),
     .full_reset_n        (full_reset_n),
@@ -264,6 +266,7 @@ module d2d_adapter
     .mgmt_reset_n        (mgmt_reset_n),
     .module_link_reset_n (module_link_reset_n),
     .module_cfg_reset_n  (module_cfg_reset_n),
+    .divider_stop        (divider_stop),
     .flit_start          (flit_start),
     .module_active       (module_active),
     .cfg_busy            (cfg_busy),

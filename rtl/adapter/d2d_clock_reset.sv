@@ -19,6 +19,7 @@ module d2d_clock_reset
   output logic               clk_mgmt,
 
   // Link-clock timing
+  output logic               divider_stop,
   output logic               flit_start,
   output logic               ctl_phase,
 
@@ -103,7 +104,8 @@ module d2d_clock_reset
     phase_q <= full_sync_n && (divider_hold || flit_start_q);
   end
 
-  assign flit_start = flit_start_q;
+  assign divider_stop = !full_sync_n;
+  assign flit_start   = flit_start_q;
   assign ctl_phase  = phase_q;
 
   d2d_clock_mux u_flit_mux (

@@ -11,6 +11,7 @@ module d2d_module_clock_ctrl
   input  logic               mgmt_reset_n,
   input  logic [MODULES-1:0] module_link_reset_n,
   input  logic [MODULES-1:0] module_cfg_reset_n,
+  input  logic               divider_stop,
   input  logic               flit_start,
 
   // Requests and handshake state
@@ -71,9 +72,12 @@ module d2d_module_clock_ctrl
   // Divider sync
   // ---------------------------------------------------------------------------
 
+  // divider_stop leads the hold of the top's dividers by one edge, so the
+  // partitions load ctl_phase from the first held edge on.
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < MODULES; m++) begin
-      if (!link_reset_n) begin
+      if (!link_reset_n || divider_stop) begin
         sync_count[m]   <= '0;
         ctl_div_sync[m] <= 1'b1;
       end else if (restart[m]) begin
