@@ -41,4 +41,268 @@ module d2d_tx_path
   output logic [7:0]                   lost_flits
 );
 
+  // ---------------------------------------------------------------------------
+  // Control
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]  entry_load;
+  logic        buffer_room_next;
+  logic [1:0]  unassigned;
+  logic [7:0]  tx_next;
+  logic [7:0]  tx_oldest;
+  logic        window_open;
+  logic        replay_claim;
+  logic        data_planned;
+  logic        claim_slot;
+  logic        stamp_nak;
+  logic [2:0]  sel_entry;
+  logic        sel_replay;
+  logic        sel_marker;
+  logic        sel_hold;
+  logic        hdr_insert;
+  logic [15:0] hdr_base;
+  logic        plan_valid;
+  logic        plan_mode;
+  logic        plan_raw;
+  logic        plan_upper;
+  logic        plan_narrow;
+  logic        plan_store;
+  logic [7:0]  plan_seq;
+  logic        plan_second;
+  logic        ram_read;
+  logic [7:0]  ram_read_addr;
+  logic        read_data_valid;
+
+  d2d_tx_sched u_sched (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fdi_tx_valid     (fdi_tx_valid),
+    .fdi_tx_ready     (fdi_tx_ready),
+    .entry_load       (entry_load),
+    .buffer_room_next (buffer_room_next),
+    .unassigned       (unassigned),
+    .link_state       (link_state),
+    .narrow           (narrow),
+    .own_aligned      (own_aligned),
+    .fresh            (fresh),
+    .seq_clear        (seq_clear),
+    .replay_active    (replaying),
+    .replay_claim     (replay_claim),
+    .window_open      (window_open),
+    .tx_next          (tx_next),
+    .data_planned     (data_planned),
+    .claim_slot       (claim_slot),
+    .nak_request      (nak_request),
+    .stamp_nak        (stamp_nak),
+    .nak_sent         (nak_sent),
+    .sel_entry        (sel_entry),
+    .sel_replay       (sel_replay),
+    .sel_marker       (sel_marker),
+    .sel_hold         (sel_hold),
+    .hdr_insert       (hdr_insert),
+    .hdr_base         (hdr_base),
+    .plan_valid       (plan_valid),
+    .plan_mode        (plan_mode),
+    .plan_raw         (plan_raw),
+    .plan_upper       (plan_upper),
+    .plan_narrow      (plan_narrow),
+    .plan_store       (plan_store),
+    .plan_seq         (plan_seq),
+    .plan_second      (plan_second)
+  );
+
+  d2d_tx_retry u_retry (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .link_state       (link_state),
+    .narrow           (narrow),
+    .seq_clear        (seq_clear),
+    .replay_timeout   (replay_timeout),
+    .rx_ack_valid     (rx_ack_valid),
+    .rx_ack_seq       (rx_ack_seq),
+    .rx_nak           (rx_nak),
+    .data_planned     (data_planned),
+    .claim_slot       (claim_slot),
+    .buffer_room_next (buffer_room_next),
+    .unassigned       (unassigned),
+    .fdi_tx_ready     (fdi_tx_ready),
+    .tx_next          (tx_next),
+    .tx_oldest        (tx_oldest),
+    .window_open      (window_open),
+    .replay_active    (replaying),
+    .replay_claim     (replay_claim),
+    .ram_read         (ram_read),
+    .ram_read_addr    (ram_read_addr),
+    .read_data_valid  (read_data_valid),
+    .replay_start     (replay_start),
+    .lost_valid       (lost_valid),
+    .lost_flits       (lost_flits)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Input buffer, three half-flits
+  // ---------------------------------------------------------------------------
+
+  logic [HALF_BITS-1:0] entry_data [3];
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      if (entry_load[entry]) begin
+        entry_data[entry] <= fdi_tx_data;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retry buffer
+  // ---------------------------------------------------------------------------
+
+  logic                 store_q;
+  logic [7:0]           store_seq_q;
+  logic                 second_q;
+  logic [HALF_BITS-1:0] flit_q;
+  logic [HALF_BITS-1:0] store_data;
+  logic [HALF_BITS-1:0] read_data;
+  logic [HALF_BITS-1:0] replay_data;
+  logic                 ram_enable;
+  logic [7:0]           ram_addr;
+
+  // Acknowledgement fields are stored as 0
+  always_comb begin
+    store_data = flit_q;
+    if (!second_q) begin
+      store_data[HDR_ACK_BIT]                = 1'b0;
+      store_data[HDR_NAK_BIT]                = 1'b0;
+      store_data[HDR_ACK_SEQ_LSB +: 8]       = 8'h00;
+    end
+  end
+
+  assign ram_enable = store_q || ram_read;
+  assign ram_addr   = store_q ? {store_seq_q[6:0], second_q} : ram_read_addr;
+
+  d2d_retry_ram u_retry_ram0 (.clk(clk), .enable(ram_enable), .write(store_q), .addr(ram_addr),
+                              .wdata(store_data[0*128 +: 128]), .rdata(read_data[0*128 +: 128]));
+  d2d_retry_ram u_retry_ram1 (.clk(clk), .enable(ram_enable), .write(store_q), .addr(ram_addr),
+                              .wdata(store_data[1*128 +: 128]), .rdata(read_data[1*128 +: 128]));
+  d2d_retry_ram u_retry_ram2 (.clk(clk), .enable(ram_enable), .write(store_q), .addr(ram_addr),
+                              .wdata(store_data[2*128 +: 128]), .rdata(read_data[2*128 +: 128]));
+  d2d_retry_ram u_retry_ram3 (.clk(clk), .enable(ram_enable), .write(store_q), .addr(ram_addr),
+                              .wdata(store_data[3*128 +: 128]), .rdata(read_data[3*128 +: 128]));
+  d2d_retry_ram u_retry_ram4 (.clk(clk), .enable(ram_enable), .write(store_q), .addr(ram_addr),
+                              .wdata(store_data[4*128 +: 128]), .rdata(read_data[4*128 +: 128]));
+  d2d_retry_ram u_retry_ram5 (.clk(clk), .enable(ram_enable), .write(store_q), .addr(ram_addr),
+                              .wdata(store_data[5*128 +: 128]), .rdata(read_data[5*128 +: 128]));
+  d2d_retry_ram u_retry_ram6 (.clk(clk), .enable(ram_enable), .write(store_q), .addr(ram_addr),
+                              .wdata(store_data[6*128 +: 128]), .rdata(read_data[6*128 +: 128]));
+  d2d_retry_ram u_retry_ram7 (.clk(clk), .enable(ram_enable), .write(store_q), .addr(ram_addr),
+                              .wdata(store_data[7*128 +: 128]), .rdata(read_data[7*128 +: 128]));
+
+  // Read data registered before the scheduler
+  always_ff @(posedge clk) begin
+    if (read_data_valid) begin
+      replay_data <= read_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scheduler with header and acknowledgement
+  // ---------------------------------------------------------------------------
+
+  localparam logic [HALF_BITS-1:0] MARKER_HALF = {MODULES{MARKER_WORD1, MARKER_WORD0}};
+
+  logic [HALF_BITS-1:0] flit_next;
+  logic [15:0]          header_base;
+
+  // Reserved bytes of fdi_tx are dropped here
+  always_comb begin
+    flit_next = ({HALF_BITS{sel_replay}} & replay_data)
+              | ({HALF_BITS{sel_marker}} & MARKER_HALF)
+              | ({HALF_BITS{sel_hold}}   & flit_q);
+    for (int entry = 0; entry < 3; entry++) begin
+      flit_next[CRC_LSB-1:0] = flit_next[CRC_LSB-1:0] | ({CRC_LSB{sel_entry[entry]}} & entry_data[entry][CRC_LSB-1:0]);
+    end
+
+    header_base = hdr_base | ({16{sel_replay}} & replay_data[15:0]);
+    if (hdr_insert) begin
+      flit_next[31:0] = {8'h00, ack_seq_out, header_base[15:4], header_base[3:2] | {stamp_nak, 1'b1}, header_base[1:0]};
+    end
+  end
+
+  logic valid_q;
+  logic mode_q;
+  logic raw_q;
+  logic upper_q;
+  logic narrow_q;
+
+  always_ff @(posedge clk) begin
+    flit_q <= flit_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q     <= 1'b0;
+      mode_q      <= 1'b0;
+      raw_q       <= 1'b0;
+      upper_q     <= 1'b0;
+      narrow_q    <= 1'b0;
+      store_q     <= 1'b0;
+      store_seq_q <= 8'h00;
+      second_q    <= 1'b0;
+    end else begin
+      valid_q     <= plan_valid;
+      mode_q      <= plan_mode;
+      raw_q       <= plan_raw;
+      upper_q     <= plan_upper;
+      narrow_q    <= plan_narrow;
+      store_q     <= plan_store;
+      store_seq_q <= plan_seq;
+      second_q    <= plan_second;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // CRC and striping
+  // ---------------------------------------------------------------------------
+
+  logic [15:0]          crc;
+  logic [HALF_BITS-1:0] flit_out;
+
+  d2d_crc16 u_crc (
+    .data (flit_q[CRC_LSB-1:0]),
+    .crc  (crc)
+  );
+
+  assign flit_out = {raw_q ? flit_q[HALF_BITS-1:CRC_LSB] : {crc[7:0], crc[15:8]}, flit_q[CRC_LSB-1:0]};
+
+  // Two modules carry slices 0 and 1 first, then slices 2 and 3
+  always_ff @(posedge clk) begin
+    half_tx_data[HALF_BITS-1:HALF_BITS/2] <= flit_out[HALF_BITS-1:HALF_BITS/2];
+    half_tx_data[HALF_BITS/2-1:0]         <= upper_q ? flit_out[HALF_BITS-1:HALF_BITS/2]
+                                                     : flit_out[HALF_BITS/2-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_tx_valid <= '0;
+      half_tx_mode  <= 1'b0;
+    end else begin
+      half_tx_valid <= (valid_q && link_state != LINK_RESET) ? (narrow_q ? 4'b0011 : 4'b1111) : 4'b0000;
+      half_tx_mode  <= mode_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // The other flit that shares the written address must be acknowledged
+  logic [7:0] alias_seq;
+  logic       alias_pending;
+
+  assign alias_seq     = store_seq_q ^ 8'h80;
+  assign alias_pending = 8'(alias_seq - tx_oldest) < 8'(tx_next - tx_oldest);
+
+  write_unacknowledged: assert property (@(posedge clk) disable iff (!rst_n) !(store_q && alias_pending));
+  read_write_conflict:  assert property (@(posedge clk) disable iff (!rst_n) !(store_q && ram_read));
+
 endmodule
