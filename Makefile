@@ -47,7 +47,7 @@ endef
 # Partition
 # =============================================================================
 
-.PHONY: synth-module floorplan-module place-module check-module timing-module early-module
+.PHONY: synth-module floorplan-module place-module check-module timing-module early-module image-module
 
 synth-module: $(BUILD)/d2d_module/final/synth.v
 
@@ -65,6 +65,9 @@ timing-module:
 
 early-module:
 	signoff run signoff/d2d_module.toml --early $(BUILD)/d2d_module/place/placed.def
+
+image-module:
+	$(call stage_image,d2d_module)
 
 # =============================================================================
 # Top
@@ -128,6 +131,11 @@ define stage_timing
 	  REPORT_DIR=$(BUILD)/$(1)/place $(call layout_script,scripts/report_timing.tcl) \
 	  > $(BUILD)/$(1)/place/timing.log 2>&1 || { tail -30 $(BUILD)/$(1)/place/timing.log; exit 1; }
 	cat $(BUILD)/$(1)/place/timing_summary.rpt
+endef
+
+define stage_image
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/$(1)/place/placed.def IMAGE=$(BUILD)/$(1)/place/placed.png \
+	  openroad -exit scripts/save_image.tcl > $(BUILD)/$(1)/place/image.log 2>&1
 endef
 
 # =============================================================================
