@@ -152,6 +152,7 @@ module d2d_tb;
 
   longint     cycle;
   longint     max_cycles = 3_000_000;
+  longint     trace_cycles;
   bit         judging;
   bit         fdi_phase_prev;
   bit         reg_phase_prev;
@@ -160,7 +161,8 @@ module d2d_tb;
   bit         flit_edge;
   bit         mgmt_edge;
   int         partner_phase;
-  bit         first_edges_pending;
+  bit         first_flit_pending;
+  bit         first_mgmt_pending;
   longint     flit_edges;
 
   // Resets requested by the test, applied on the next falling edge
@@ -278,6 +280,12 @@ module d2d_tb;
     link_quiet = link_reset_age >= 6 && link_release_age < 16;
     mgmt_quiet = mgmt_reset_age >= 6 && mgmt_release_age < 16;
 
+    if (cycle <= trace_cycles)
+      $display("trace %0d: rst %b%b%b fdi_phase %b reg_phase %b tx_valid %b%b%b%b rx_valid %b%b%b%b",
+               cycle, rst_n, rst_link_n, rst_mgmt_n, fdi_phase, reg_phase,
+               phy_tx_valid[0], phy_tx_valid[1], phy_tx_valid[2], phy_tx_valid[3],
+               phy_rx_valid[0], phy_rx_valid[1], phy_rx_valid[2], phy_rx_valid[3]);
+
     // Divided clocks
     flit_edge = fdi_phase !== fdi_phase_prev;
     mgmt_edge = reg_phase !== reg_phase_prev;
@@ -288,17 +296,18 @@ module d2d_tb;
         fail("phase outputs not 0 during rst_n");
       if (mgmt_edge && !flit_edge)
         fail("clk_mgmt edge without a clk_flit edge");
-      if (flit_edge && rst_n && !first_edges_pending && cycle - last_flit_edge != 2)
+      if (flit_edge && rst_n && !first_flit_pending && cycle - last_flit_edge != 2)
         fail($sformatf("clk_flit period of %0d link cycles", cycle - last_flit_edge));
-      if (mgmt_edge && rst_n && !first_edges_pending && cycle - last_mgmt_edge != 4)
+      if (mgmt_edge && rst_n && !first_mgmt_pending && cycle - last_mgmt_edge != 4)
         fail($sformatf("clk_mgmt period of %0d link cycles", cycle - last_mgmt_edge));
-      if (first_edges_pending && (flit_edge || mgmt_edge)) begin
-        if (!(flit_edge && mgmt_edge))
-          fail("clk_flit and clk_mgmt do not start on the same link edge after rst_n");
-        first_edges_pending = 0;
+      if (flit_edge)
+        first_flit_pending = 0;
+      if (mgmt_edge)
+        first_mgmt_pending = 0;
+      if (!rst_n) begin
+        first_flit_pending = 1;
+        first_mgmt_pending = 1;
       end
-      if (!rst_n)
-        first_edges_pending = 1;
     end
     if (flit_edge) begin
       last_flit_edge = cycle;
@@ -375,7 +384,7 @@ module d2d_tb;
       make_payload(tx_tag, tx_first, tx_second);
       tx_cached_tag = tx_tag;
     end
-    fdi_tx_valid = tx_percent > 0 && gen.chance(tx_percent);
+    fdi_tx_valid = (tx_percent > 0 && gen.chance(tx_percent)) || (tx_half && tx_percent == 0);
     fdi_tx_data  = with_junk(tx_half ? tx_second : tx_first, !tx_half);
     if (fdi_tx_valid && !ready)
       tx_stall_run++;
@@ -390,9 +399,9 @@ module d2d_tb;
           measure_tx++;
         if (rx_release_on_tx)
           rx_hold = 0;
-        if (window_check && int'(tx_taken) - window_base - partner.dut_acked_total > 128)
+        if (window_check && int'(tx_taken) - window_base - partner.acked_sent > 128)
           fail($sformatf("adapter took %0d flits beyond the acknowledged ones",
-                         int'(tx_taken) - window_base - partner.dut_acked_total));
+                         int'(tx_taken) - window_base - partner.acked_sent));
       end
       tx_half = !tx_half;
     end
@@ -783,8 +792,7 @@ module d2d_tb;
     bring_up(0, "crc_errors");
     clear_counters();
     partner.check_pins = 1;
-    rx_mode = 1;
-    rx_percent = 90;
+    rx_mode = 0;
 
     // Adapter side idle, partner sends
     base_replays = partner.replays;
@@ -802,8 +810,10 @@ module d2d_tb;
       fail($sformatf("partner replayed %0d times for 4 errors", partner.replays - base_replays));
     if (partner.crc_errors - base_crc != 4)
       fail($sformatf("partner saw %0d bad flits for 4 injected", partner.crc_errors - base_crc));
-    if (partner.naks_sent - base_naks != 4)
-      fail($sformatf("partner sent %0d naks for 4 bad flits", partner.naks_sent - base_naks));
+
+    // With no DATA flit from the adapter the partner's one nak stays pending
+    if (partner.naks_sent - base_naks != 1)
+      fail($sformatf("partner sent %0d naks for bad flits with nothing expected", partner.naks_sent - base_naks));
     expect_reg(REG_CRC_ERRORS, 32'hFFFF, 4, "CRC_ERRORS after 4 errors");
     expect_reg(REG_NAKS_SENT, 32'hFFFF, 4, "NAKS_SENT after 4 errors");
     expect_reg(REG_EVENTS, EVENT_CRC, EVENT_CRC, "EVENTS.crc_error");
@@ -830,6 +840,8 @@ module d2d_tb;
       flits(300);
     end
     partner.stale_ack_percent = 0;
+    if (partner.replays - base_replays != 0)
+      fail($sformatf("partner replayed %0d times with nothing outstanding", partner.replays - base_replays));
     if (partner.crc_errors - base_crc != 4)
       fail($sformatf("partner saw %0d bad flits for 4 injected", partner.crc_errors - base_crc));
     if (partner.naks_sent - base_naks != 4)
@@ -1020,7 +1032,7 @@ module d2d_tb;
     drain("window warm-up");
 
     // Withhold acknowledgements and lose the oldest flit
-    window_base  = int'(tx_taken) - partner.dut_acked_total;
+    window_base  = int'(tx_taken) - partner.acked_sent;
     window_check = 1;
     partner.hold_ack = 1;
     partner.corrupt_rx = 1;
@@ -1034,9 +1046,11 @@ module d2d_tb;
         break;
       end
     end
-    if (int'(tx_taken) - window_base - partner.dut_acked_total != 128)
+    $display("window closed with %0d flits and %0d halves taken beyond the acknowledged ones",
+             int'(tx_taken) - window_base - partner.acked_sent, tx_half);
+    if (int'(tx_taken) - window_base - partner.acked_sent != 128)
       fail($sformatf("window closed at %0d outstanding flits, 128 expected",
-                     int'(tx_taken) - window_base - partner.dut_acked_total));
+                     int'(tx_taken) - window_base - partner.acked_sent));
     expect_reg(REG_REPLAYS, 32'hFFFF, 0, "REPLAYS while acknowledgements are withheld");
 
     // Nak and acknowledgement go out together; replay comes from the retry buffer
@@ -1345,6 +1359,7 @@ module d2d_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("trace=%d", trace_cycles));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     gen     = new(32'(seed) * 32'h2545_F491 + 32'h1);

@@ -496,6 +496,7 @@ package d2d_tb_pkg;
     bit [7:0] dut_ack_seq;
     bit       dut_seen_ack;
     int       dut_acked_total;
+    int       acked_sent;
     int       tx_window [18][MODULES];
     int       window_index;
 
@@ -654,6 +655,8 @@ package d2d_tb_pkg;
       ack_seq = expected_seq - 8'd1;
       if (ack && stale_ack_percent > 0 && gen.chance(stale_ack_percent))
         ack_seq = ack_seq - 8'(gen.range(1, 100));
+      if (ack)
+        acked_sent = dut_acked_total;
       nak = nak_out && !hold_ack;
       if (nak) begin
         nak_out = 0;
@@ -961,8 +964,10 @@ package d2d_tb_pkg;
       if (kind == FLIT_IDLE)
         idle_flits++;
 
-      // Own sequence state restarts on the adapter's init
-      if (kind == FLIT_TRAIN && init && !fresh) begin
+      // Own sequence state restarts on the adapter's init. TRAIN flits with
+      // aligned set that reach an ACTIVE partner were sent before the adapter
+      // saw it go ACTIVE, so they are taken as stale.
+      if (kind == FLIT_TRAIN && init && !fresh && !(state == LINK_ACTIVE && aligned)) begin
         lost_flits += outstanding;
         clear_sequence();
         if (state == LINK_ACTIVE)

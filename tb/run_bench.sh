@@ -38,7 +38,7 @@ for test in $tests; do
   start=$(date +%s.%N)
   timeout 120 "$build/obj/d2d_tb" +test="$test" +period_ns="$period" > "$build/$test.log" 2>&1
   finish=$(date +%s.%N)
-  last=$(tail -n 1 "$build/$test.log")
+  last=$(grep -v "^- " "$build/$test.log" | tail -n 1)
   seconds=$(echo "$finish - $start" | bc)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$build/$test.log"; then
     passed=$((passed + 1))
