@@ -63,18 +63,25 @@ module d2d_register_slice
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    write <= cfg_write;
-    index <= cfg_addr[7:2];
-    wdata <= {cfg_wdata[14:8], cfg_wdata[6:0]};
-  end
-
   // Address decode
+  // The lane number and its hit are decoded ahead of the input register,
+  // because the link-side read stage has only one link period for the
+  // 34-way counter multiplexer
+  logic [5:0] address_index;
+  logic [5:0] address_lane;
   logic [5:0] lane;
   logic       lane_hit;
 
-  assign lane     = index - LANE_ERRORS;
-  assign lane_hit = (index >= LANE_ERRORS) && (lane < 6'(PHY_LANES));
+  assign address_index = cfg_addr[7:2];
+  assign address_lane  = address_index - LANE_ERRORS;
+
+  always_ff @(posedge clk_half) begin
+    write    <= cfg_write;
+    index    <= address_index;
+    lane     <= address_lane;
+    lane_hit <= (address_index >= LANE_ERRORS) && (address_lane < 6'(PHY_LANES));
+    wdata    <= {cfg_wdata[14:8], cfg_wdata[6:0]};
+  end
 
   // Link-side read stage
   // Counters and status change on clk_link, so their read value is staged in a
