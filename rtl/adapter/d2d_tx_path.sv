@@ -48,6 +48,7 @@ module d2d_tx_path
   logic [2:0]  entry_load;
   logic        buffer_room_next;
   logic [1:0]  unassigned;
+  logic        next_first;
   logic [7:0]  tx_next;
   logic [7:0]  tx_oldest;
   logic        window_open;
@@ -55,10 +56,13 @@ module d2d_tx_path
   logic        data_planned;
   logic        claim_slot;
   logic        stamp_nak;
-  logic [2:0]  sel_entry;
-  logic        sel_replay;
-  logic        sel_marker;
-  logic        sel_hold;
+  localparam int BANKS     = 8;
+  localparam int BANK_BITS = HALF_BITS / BANKS;
+
+  logic [BANKS-1:0][2:0] sel_entry;
+  logic [BANKS-1:0] sel_replay;
+  logic [BANKS-1:0] sel_marker;
+  logic [BANKS-1:0] sel_hold;
   logic        hdr_insert;
   logic [15:0] hdr_base;
   logic        plan_valid;
@@ -71,9 +75,9 @@ module d2d_tx_path
   logic        plan_second;
   logic        ram_read;
   logic [7:0]  ram_read_addr;
-  logic        read_data_valid;
+  logic [BANKS-1:0] read_data_valid;
 
-  d2d_tx_sched u_sched (
+  d2d_tx_sched #(.COPIES(BANKS)) u_sched (
     .clk              (clk),
     .rst_n            (rst_n),
     .fdi_tx_valid     (fdi_tx_valid),
@@ -81,6 +85,7 @@ module d2d_tx_path
     .entry_load       (entry_load),
     .buffer_room_next (buffer_room_next),
     .unassigned       (unassigned),
+    .next_first       (next_first),
     .link_state       (link_state),
     .narrow           (narrow),
     .own_aligned      (own_aligned),
@@ -111,7 +116,7 @@ module d2d_tx_path
     .plan_second      (plan_second)
   );
 
-  d2d_tx_retry u_retry (
+  d2d_tx_retry #(.COPIES(BANKS)) u_retry (
     .clk              (clk),
     .rst_n            (rst_n),
     .link_state       (link_state),
@@ -125,6 +130,7 @@ module d2d_tx_path
     .claim_slot       (claim_slot),
     .buffer_room_next (buffer_room_next),
     .unassigned       (unassigned),
+    .next_first       (next_first),
     .fdi_tx_ready     (fdi_tx_ready),
     .tx_next          (tx_next),
     .tx_oldest        (tx_oldest),
@@ -199,8 +205,10 @@ module d2d_tx_path
 
   // Read data registered before the scheduler
   always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      replay_data <= read_data;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (read_data_valid[bank]) begin
+        replay_data[bank*BANK_BITS +: BANK_BITS] <= read_data[bank*BANK_BITS +: BANK_BITS];
+      end
     end
   end
 
@@ -215,14 +223,20 @@ module d2d_tx_path
 
   // Reserved bytes of fdi_tx are dropped here
   always_comb begin
-    flit_next = ({HALF_BITS{sel_replay}} & replay_data)
-              | ({HALF_BITS{sel_marker}} & MARKER_HALF)
-              | ({HALF_BITS{sel_hold}}   & flit_q);
-    for (int entry = 0; entry < 3; entry++) begin
-      flit_next[CRC_LSB-1:0] = flit_next[CRC_LSB-1:0] | ({CRC_LSB{sel_entry[entry]}} & entry_data[entry][CRC_LSB-1:0]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      flit_next[bank*BANK_BITS +: BANK_BITS] =
+          ({BANK_BITS{sel_replay[bank]}} & replay_data[bank*BANK_BITS +: BANK_BITS])
+        | ({BANK_BITS{sel_marker[bank]}} & MARKER_HALF[bank*BANK_BITS +: BANK_BITS])
+        | ({BANK_BITS{sel_hold[bank]}}   & flit_q[bank*BANK_BITS +: BANK_BITS]);
+      for (int entry = 0; entry < 3; entry++) begin
+        flit_next[bank*BANK_BITS +: BANK_BITS] = flit_next[bank*BANK_BITS +: BANK_BITS]
+          | ({BANK_BITS{sel_entry[bank][entry]}} & entry_data[entry][bank*BANK_BITS +: BANK_BITS]);
+      end
     end
+    flit_next[HALF_BITS-1:CRC_LSB] = ({(HALF_BITS-CRC_LSB){sel_marker[BANKS-1]}} & MARKER_HALF[HALF_BITS-1:CRC_LSB])
+                                   | ({(HALF_BITS-CRC_LSB){sel_hold[BANKS-1]}}   & flit_q[HALF_BITS-1:CRC_LSB]);
 
-    header_base = hdr_base | ({16{sel_replay}} & replay_data[15:0]);
+    header_base = hdr_base | ({16{sel_replay[0]}} & replay_data[15:0]);
     if (hdr_insert) begin
       flit_next[31:0] = {8'h00, ack_seq_out, header_base[15:4], header_base[3:2] | {stamp_nak, 1'b1}, header_base[1:0]};
     end
@@ -231,7 +245,7 @@ module d2d_tx_path
   logic valid_q;
   logic mode_q;
   logic raw_q;
-  logic upper_q;
+  logic [3:0] upper_q;
   logic narrow_q;
 
   always_ff @(posedge clk) begin
@@ -243,7 +257,7 @@ module d2d_tx_path
       valid_q     <= 1'b0;
       mode_q      <= 1'b0;
       raw_q       <= 1'b0;
-      upper_q     <= 1'b0;
+      upper_q     <= '0;
       narrow_q    <= 1'b0;
       store_q     <= 1'b0;
       store_seq_q <= 8'h00;
@@ -252,7 +266,7 @@ module d2d_tx_path
       valid_q     <= plan_valid;
       mode_q      <= plan_mode;
       raw_q       <= plan_raw;
-      upper_q     <= plan_upper;
+      upper_q     <= {4{plan_upper}};
       narrow_q    <= plan_narrow;
       store_q     <= plan_store;
       store_seq_q <= plan_seq;
@@ -277,8 +291,10 @@ module d2d_tx_path
   // Two modules carry slices 0 and 1 first, then slices 2 and 3
   always_ff @(posedge clk) begin
     half_tx_data[HALF_BITS-1:HALF_BITS/2] <= flit_out[HALF_BITS-1:HALF_BITS/2];
-    half_tx_data[HALF_BITS/2-1:0]         <= upper_q ? flit_out[HALF_BITS-1:HALF_BITS/2]
-                                                     : flit_out[HALF_BITS/2-1:0];
+    for (int part = 0; part < 4; part++) begin
+      half_tx_data[part*BANK_BITS +: BANK_BITS] <= upper_q[part] ? flit_out[HALF_BITS/2 + part*BANK_BITS +: BANK_BITS]
+                                                                 : flit_out[part*BANK_BITS +: BANK_BITS];
+    end
   end
 
   always_ff @(posedge clk) begin

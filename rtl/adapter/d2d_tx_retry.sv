@@ -4,6 +4,9 @@
 
 module d2d_tx_retry
   import d2d_pkg::*;
+#(
+  parameter int COPIES = 8
+)
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +27,7 @@ module d2d_tx_retry
   input  logic        claim_slot,
   input  logic        buffer_room_next,
   input  logic [1:0]  unassigned,
+  input  logic        next_first,
   output logic        fdi_tx_ready,
   output logic [7:0]  tx_next,
   output logic [7:0]  tx_oldest,
@@ -34,7 +38,7 @@ module d2d_tx_retry
   // Retry buffer reads
   output logic        ram_read,
   output logic [7:0]  ram_read_addr,
-  output logic        read_data_valid,
+  output logic [COPIES-1:0] read_data_valid,
 
   // Status
   output logic        replay_start,
@@ -168,13 +172,13 @@ module d2d_tx_retry
     if (!rst_n) begin
       ram_read        <= 1'b0;
       ram_read_addr   <= 8'h00;
-      read_data_valid <= 1'b0;
+      read_data_valid <= '0;
       second_wait     <= 2'd0;
       second_seq      <= 7'd0;
     end else begin
       ram_read        <= claim || second_wait == 2'd1;
       ram_read_addr   <= claim ? {replay_ptr[6:0], 1'b0} : {second_seq, 1'b1};
-      read_data_valid <= ram_read;
+      read_data_valid <= {COPIES{ram_read}};
       if (claim) begin
         second_wait <= narrow ? 2'd2 : 2'd1;
         second_seq  <= replay_ptr[6:0];
@@ -188,17 +192,20 @@ module d2d_tx_retry
   // Ready
   // ---------------------------------------------------------------------------
 
-  // Two transfers hold at most one first half, so a margin of one flit covers
-  // the transfer of this cycle and the one that the new ready allows
+  // A flit counts from its first half on. Of this cycle's transfer and the
+  // next one at most one is a first half, and none when ready is low and the
+  // next transfer completes a flit, so that flit is never stalled.
   logic [8:0] reserved;
+  logic       may_start;
 
-  assign reserved = {1'b0, outstanding} + {7'd0, unassigned};
+  assign may_start = fdi_tx_ready || next_first;
+  assign reserved  = {1'b0, outstanding} + {7'd0, unassigned} + {8'd0, may_start};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fdi_tx_ready <= 1'b0;
     end else begin
-      fdi_tx_ready <= active && !active_next && !seq_clear && buffer_room_next && reserved < WINDOW;
+      fdi_tx_ready <= active && !active_next && !seq_clear && buffer_room_next && reserved <= WINDOW;
     end
   end
 

@@ -4,6 +4,9 @@
 
 module d2d_tx_sched
   import d2d_pkg::*;
+#(
+  parameter int COPIES = 8
+)
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +17,7 @@ module d2d_tx_sched
   output logic [2:0]  entry_load,
   output logic        buffer_room_next,
   output logic [1:0]  unassigned,
+  output logic        next_first,
 
   // Link control
   input  logic [1:0]  link_state,
@@ -35,11 +39,11 @@ module d2d_tx_sched
   output logic        stamp_nak,
   output logic        nak_sent,
 
-  // Plan of the current cycle, registered
-  output logic [2:0]  sel_entry,
-  output logic        sel_replay,
-  output logic        sel_marker,
-  output logic        sel_hold,
+  // Plan of the current cycle, registered; selects in one copy per bank
+  output logic [COPIES-1:0][2:0] sel_entry,
+  output logic [COPIES-1:0] sel_replay,
+  output logic [COPIES-1:0] sel_marker,
+  output logic [COPIES-1:0] sel_hold,
   output logic        hdr_insert,
   output logic [15:0] hdr_base,
   output logic        plan_valid,
@@ -110,6 +114,7 @@ module d2d_tx_sched
 
   // Counters lag the transfer by one cycle, so fdi_tx_valid only reaches a flop
   logic       transfer_q;
+  logic       odd_halves;
   logic [1:0] write_entry;
   logic [1:0] plan_entry;
   logic [1:0] stored;
@@ -123,8 +128,9 @@ module d2d_tx_sched
   assign write_now   = transfer_q ? entry_after(write_entry) : write_entry;
   assign stored_now  = {1'b0, stored} + {2'b00, transfer_q};
   assign waiting_now = {1'b0, waiting} + {2'b00, transfer_q};
-  assign freed_now   = |sel_entry;
+  assign freed_now   = |sel_entry[0];
   assign unassigned  = 2'((waiting_now + 3'd1) >> 1);
+  assign next_first  = odd_halves == transfer_q;
 
   always_comb begin
     for (int entry = 0; entry < 3; entry++) begin
@@ -201,6 +207,7 @@ module d2d_tx_sched
   logic       valid_next;
   logic       raw_next;
   logic       store_next;
+  logic       hold_next;
 
   assign second_next = narrow_next ? position_next[1] : position_next[0];
   assign load_next   = !(narrow_next && position_next[0]);
@@ -246,6 +253,8 @@ module d2d_tx_sched
   end
 
   assign freed_next = |sel_entry_next;
+  assign hold_next  = !(freed_next || sel_replay_next || sel_marker_next
+                        || (load_next && (kind_next == SLOT_TRAIN || kind_next == SLOT_IDLE)));
 
   // Room for a transfer in the next cycle, counting one in this cycle
   assign buffer_room_next = stored_now + {2'b00, fdi_tx_ready} - {2'b00, freed_now}
@@ -254,6 +263,7 @@ module d2d_tx_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transfer_q   <= 1'b0;
+      odd_halves   <= 1'b0;
       write_entry  <= 2'd0;
       plan_entry   <= 2'd0;
       stored       <= 2'd0;
@@ -263,10 +273,10 @@ module d2d_tx_sched
       entry_second <= 2'd0;
       plan_narrow  <= 1'b0;
       plan_seq     <= 8'h00;
-      sel_entry    <= 3'b000;
-      sel_replay   <= 1'b0;
-      sel_marker   <= 1'b0;
-      sel_hold     <= 1'b1;
+      sel_entry    <= '0;
+      sel_replay   <= '0;
+      sel_marker   <= '0;
+      sel_hold     <= '1;
       hdr_insert   <= 1'b0;
       hdr_base     <= 16'h0000;
       plan_valid   <= 1'b0;
@@ -277,6 +287,7 @@ module d2d_tx_sched
       plan_second  <= 1'b0;
     end else begin
       transfer_q   <= fdi_tx_valid && fdi_tx_ready;
+      odd_halves   <= odd_halves ^ transfer_q;
       write_entry  <= write_now;
       plan_entry   <= data_planned ? entry_after(entry_after(plan_entry)) : plan_entry;
       stored       <= 2'(stored_now - {2'b00, freed_now});
@@ -286,11 +297,10 @@ module d2d_tx_sched
       entry_second <= entry_second_next;
       plan_narrow  <= narrow_next;
       plan_seq     <= seq_next;
-      sel_entry    <= sel_entry_next;
-      sel_replay   <= sel_replay_next;
-      sel_marker   <= sel_marker_next;
-      sel_hold     <= !(|sel_entry_next || sel_replay_next || sel_marker_next
-                        || (load_next && (kind_next == SLOT_TRAIN || kind_next == SLOT_IDLE)));
+      sel_entry    <= {COPIES{sel_entry_next}};
+      sel_replay   <= {COPIES{sel_replay_next}};
+      sel_marker   <= {COPIES{sel_marker_next}};
+      sel_hold     <= {COPIES{hold_next}};
       hdr_insert   <= hdr_insert_next;
       hdr_base     <= hdr_base_next;
       plan_valid   <= valid_next;
