@@ -220,22 +220,23 @@ module d2d_reg_block
   // ---------------------------------------------------------------------------
 
   always_comb begin
-    top_rdata = '0;
-    if (top_hit) begin
-      case (top_index)
-        ADDR_ID:             top_rdata = ID_VALUE;
-        ADDR_LINK_CTRL:      top_rdata = {29'd0, narrow_request, hold_train, link_enable};
-        ADDR_LINK_STATUS:    top_rdata = {20'd0, clock_running, 2'd0, replaying, fresh,
-                                          partner_aligned, rx_aligned, link_state};
-        ADDR_EVENTS:         top_rdata = {27'd0, events};
-        ADDR_TRAIN_LEN:      top_rdata = {16'd0, train_len_q};
-        ADDR_REPLAY_TIMEOUT: top_rdata = {16'd0, replay_timeout_q};
-        ADDR_CRC_ERRORS:     top_rdata = {16'd0, crc_errors};
-        ADDR_NAKS_SENT:      top_rdata = {16'd0, naks_sent};
-        ADDR_REPLAYS:        top_rdata = {16'd0, replays};
-        ADDR_LOST_FLITS:     top_rdata = {16'd0, lost_count};
-        default:             top_rdata = '0;
-      endcase
+    case (top_index)
+      ADDR_ID:             top_rdata = ID_VALUE;
+      ADDR_LINK_CTRL:      top_rdata = {29'd0, narrow_request, hold_train, link_enable};
+      ADDR_LINK_STATUS:    top_rdata = {20'd0, clock_running, 2'd0, replaying, fresh,
+                                        partner_aligned, rx_aligned, link_state};
+      ADDR_EVENTS:         top_rdata = {27'd0, events};
+      ADDR_TRAIN_LEN:      top_rdata = {16'd0, train_len_q};
+      ADDR_REPLAY_TIMEOUT: top_rdata = {16'd0, replay_timeout_q};
+      ADDR_CRC_ERRORS:     top_rdata = {16'd0, crc_errors};
+      ADDR_NAKS_SENT:      top_rdata = {16'd0, naks_sent};
+      ADDR_REPLAYS:        top_rdata = {16'd0, replays};
+      ADDR_LOST_FLITS:     top_rdata = {16'd0, lost_count};
+      default:             top_rdata = '0;
+    endcase
+
+    if (!top_hit) begin
+      top_rdata = '0;
     end
   end
 
