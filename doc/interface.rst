@@ -198,7 +198,7 @@ The transitions are as follows:
 - TRAIN to ALIGN after ``TRAIN_LEN`` ``clk_flit`` cycles, counted once ``LINK_CTRL.hold_train`` is 0.
 - ALIGN to ACTIVE when the receiver is aligned (every active module has locked on a marker, the receiver has taken the marker half-flit and then a good flit) and the partner's latest good flit either has ``aligned`` = 1 or is an IDLE or DATA flit.
 - ALIGN to TRAIN when the receiver is not aligned 1,024 ``clk_flit`` cycles after entering ALIGN, or on a deskew error.
-- ACTIVE to TRAIN (retrain) on a write of 1 to ``LINK_CTRL.retrain``, on a change of ``LINK_CTRL.narrow``, after 16 bad flits in a row, when no good flit has arrived for 64 ``clk_flit`` cycles, or on a good TRAIN flit from the partner.
+- ACTIVE to TRAIN (retrain) on a write of 1 to ``LINK_CTRL.retrain``, on a change of ``LINK_CTRL.narrow``, after 16 bad flits in a row, when no good flit has arrived for 64 ``clk_flit`` cycles, or on a good TRAIN flit from the partner with ``aligned`` = 0. A TRAIN flit with ``aligned`` = 1 is one that the partner sent before it saw this side's first flit in ACTIVE, so it does not retrain the link.
 - Any state to RESET when ``LINK_CTRL.enable`` is 0.
 
 A retrain keeps the sequence state. Flits not acknowledged before it are replayed once the link is ACTIVE again, so every flit is delivered once and in order across a retrain or a width change.
@@ -206,19 +206,19 @@ A retrain keeps the sequence state. Flits not acknowledged before it are replaye
 6.2 Alignment
 -------------
 
-In ALIGN, the top sets ``ctl_dsk_arm`` for every active module. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed. A write to a full buffer sets ``ctl_dsk_err``, which the top treats as a deskew error: it clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN.
+From ALIGN on, the top sets ``ctl_dsk_arm`` for every active module and keeps it set in ACTIVE, so the partitions hold their lock. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed. A write to a full buffer sets ``ctl_dsk_err``, which the top treats as a deskew error: it clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN.
 
 Words read in lockstep are paired from the marker on into slices, which leave the partition on ``half_rx`` in the same ``mod_half`` cycle in every active module.
 
 6.3 Width change
 ----------------
 
-``LINK_CTRL.narrow`` = 1 runs the link on modules 0 and 1. A change of the bit retrains the link at the new width. While the bit is 1, the clocks of modules 2 and 3 are stopped (``ctl_clk_en`` = 0); each stops only once its ``cfg_`` handshake is idle, and the register block starts no access to a module whose stop is pending. After a restart, ``ctl_div_sync`` is held for 8 link cycles, so the module's ``mod_half`` is back in phase before its first ``cfg_`` access. Both dies must be given the same width by their own software.
+``LINK_CTRL.narrow`` = 1 runs the link on modules 0 and 1. A change of the bit retrains the link at the new width. While the bit is 1, the clocks of modules 2 and 3 are stopped (``ctl_clk_en`` = 0); each stops only once its ``cfg_`` handshake is idle, and the register block starts no access to a module whose stop is pending. After a restart, ``ctl_div_sync`` is held for 8 link cycles, so the module's ``mod_half`` is back in phase before its first ``cfg_`` access; an access to the module in those cycles waits. The clocks of stopped modules run while any reset is asserted, so that every partition sees the reset, and stop again afterwards. ``ctl_clk_en`` changes at the link edge that ends a flit-start cycle, so a stopped ``mod_half`` stops and restarts low. Both dies must be given the same width by their own software.
 
 6.4 Link reset of one side
 --------------------------
 
-Each side keeps a bit ``fresh``, set by its own link reset and cleared on entering ACTIVE, and sends it as ``init`` in its TRAIN flits. A side that is not fresh and takes a good TRAIN flit with ``init`` = 1 clears its sequence, acknowledgement and retry state, counts its unacknowledged flits in ``LOST_FLITS``, sets ``EVENTS.partner_reset``, sets ``fresh`` and retrains if it was ACTIVE. Flits already in its receive buffer are kept. No DATA flit is sent until both sides have entered ACTIVE after this exchange, so both restart from sequence number 0.
+Each side keeps a bit ``fresh``, set by its own link reset and cleared on entering ACTIVE, and sends it as ``init`` in its TRAIN flits. A side that is not fresh and takes a good TRAIN flit with ``init`` = 1 and ``aligned`` = 0 clears its sequence, acknowledgement and retry state, counts its unacknowledged flits in ``LOST_FLITS``, sets ``EVENTS.partner_reset``, sets ``fresh`` and retrains if it was ACTIVE. Flits already in its receive buffer are kept. No DATA flit is sent until both sides have entered ACTIVE after this exchange, so both restart from sequence number 0.
 
 7 Retry
 =======
