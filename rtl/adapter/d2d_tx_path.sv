@@ -177,9 +177,9 @@ module d2d_tx_path
   always_comb begin
     store_data = flit_q;
     if (!second_q) begin
-      store_data[HDR_ACK_BIT]                = 1'b0;
-      store_data[HDR_NAK_BIT]                = 1'b0;
-      store_data[HDR_ACK_SEQ_LSB +: 8]       = 8'h00;
+      store_data[HDR_ACK_BIT]          = 1'b0;
+      store_data[HDR_NAK_BIT]          = 1'b0;
+      store_data[HDR_ACK_SEQ_LSB +: 8] = 8'h00;
     end
   end
 

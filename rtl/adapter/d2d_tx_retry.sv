@@ -182,6 +182,8 @@ module d2d_tx_retry
       if (claim) begin
         second_wait <= narrow ? 2'd2 : 2'd1;
         second_seq  <= replay_ptr[6:0];
+      end else if (seq_clear) begin
+        second_wait <= 2'd0;
       end else if (second_wait != 2'd0) begin
         second_wait <= second_wait - 2'd1;
       end
