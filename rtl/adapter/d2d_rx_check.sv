@@ -84,17 +84,22 @@ module d2d_rx_check
   // Flit decision
   // ---------------------------------------------------------------------------
 
-  // Everything but the second half's CRC comes from registers, so the
-  // decision adds only a few gates behind the CRC tree.
+  // Everything but the second half's CRC comes from registers, so each
+  // outcome is prepared early and the CRC result only selects it.
   logic       link_active;
   logic [7:0] expected;
   logic       nak_pending;
   logic [7:0] distance;
-  logic       header_good;
   logic       data_ready;
   logic       data_expected;
   logic       data_ahead;
   logic       flit_end;
+  logic       header_good;
+  logic       good_if_crc;
+  logic       accept_if_crc;
+  logic       full_if_crc;
+  logic       nak_if_crc;
+  logic       nak_if_error;
   logic       flit_good;
   logic       flit_bad;
   logic       buffer_full;
@@ -102,20 +107,26 @@ module d2d_rx_check
 
   assign link_active   = link_state == LINK_ACTIVE;
   assign distance      = header_seq - expected;
-  assign header_good   = first_ok && header_type != 2'd3;
   assign data_ready    = link_active && header_type == FLIT_DATA;
   assign data_expected = data_ready && distance == 8'd0;
   assign data_ahead    = data_ready && distance != 8'd0 && !distance[7];
 
-  assign flit_end    = half_valid && half_second;
-  assign flit_good   = flit_end && header_good && crc_ok;
-  assign flit_bad    = flit_end && !(header_good && crc_ok);
-  assign accept      = flit_good && data_expected && room;
-  assign buffer_full = flit_good && data_expected && !room;
+  assign flit_end      = half_valid && half_second;
+  assign header_good   = first_ok && header_type != 2'd3;
+  assign good_if_crc   = flit_end && header_good;
+  assign accept_if_crc = good_if_crc && data_expected && room;
+  assign full_if_crc   = good_if_crc && data_expected && !room;
 
   // A full buffer is a new error, so it is nak'd even with a nak pending
-  assign nak_needed = buffer_full
-                   || (!nak_pending && ((flit_bad && link_active) || (flit_good && data_ahead)));
+  assign nak_if_error  = flit_end && link_active && !nak_pending;
+  assign nak_if_crc    = full_if_crc || (good_if_crc && data_ahead && !nak_pending)
+                      || (nak_if_error && !header_good);
+
+  assign flit_good   = good_if_crc && crc_ok;
+  assign flit_bad    = flit_end && !(header_good && crc_ok);
+  assign accept      = accept_if_crc && crc_ok;
+  assign buffer_full = full_if_crc && crc_ok;
+  assign nak_needed  = crc_ok ? nak_if_crc : nak_if_error;
 
   // ---------------------------------------------------------------------------
   // Sequence state
