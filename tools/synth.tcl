@@ -48,7 +48,13 @@ if { $top eq "d2d_module" } {
 set_flatten_separator /
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+# The top's CRC units are written byte by byte, and synthesis keeps that form
+# as an XOR chain some 230 gates deep unless it rebuilds it as trees
+set design_rules { -same_polarity }
+if { $top eq "d2d_adapter" } {
+  lappend design_rules -rebuild parities
+}
+set_design_rules {*}$design_rules
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 set_thread_count $threads
