@@ -153,6 +153,7 @@ module d2d_tb;
   longint     cycle;
   longint     max_cycles = 3_000_000;
   longint     trace_cycles;
+  bit         verbose;
   bit         judging;
   bit         fdi_phase_prev;
   bit         reg_phase_prev;
@@ -230,7 +231,7 @@ module d2d_tb;
   endfunction
 
   function automatic bit [31:0] repair_word(repair_t map);
-    return {17'b0, map.fail1_en, 2'b0, map.fail1, 1'b0, map.fail0_en, map.fail0};
+    return {17'b0, map.fail1_en, map.fail1, 1'b0, map.fail0_en, map.fail0};
   endfunction
 
   function automatic half_t with_junk(half_t half, bit first);
@@ -588,6 +589,9 @@ module d2d_tb;
     waited = 0;
     forever begin
       reg_rd(REG_LINK_STATUS, status);
+      if (verbose)
+        $display("cycle %0d: adapter status %08h, partner state %0d locked %0d good flits %0d bad %0d",
+                 cycle, status, partner.state, partner.locked, partner.good_flits, partner.crc_errors);
       if (status[1:0] == LINK_ACTIVE && partner.state == LINK_ACTIVE)
         return;
       flits(16);
@@ -998,6 +1002,19 @@ module d2d_tb;
       for (int m = 0; m < MODULES; m++)
         reg_wr(module_addr(m, MOD_PATTERN_CTRL), 0);
       for (int m = 0; m < MODULES; m++) begin
+        int total_errors;
+        int fewest_words;
+        total_errors = 0;
+        fewest_words = 1 << 30;
+        for (int p = 0; p < PHY_LANES; p++) begin
+          total_errors += partner.lane_check[m].errors[p];
+          if (partner.lane_check[m].words[p] < fewest_words)
+            fewest_words = partner.lane_check[m].words[p];
+        end
+        $display("partner checkers on module %0d: %0d errors, at least %0d words a lane",
+                 m, total_errors, fewest_words);
+      end
+      for (int m = 0; m < MODULES; m++) begin
         for (int p = 0; p < PHY_LANES; p++) begin
           reg_rd(module_addr(m, MOD_LANE_ERRORS + 8'(4 * p)), value);
           if (channel.stuck[m][p] && value[15:0] == 0)
@@ -1360,6 +1377,7 @@ module d2d_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("trace=%d", trace_cycles));
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     gen     = new(32'(seed) * 32'h2545_F491 + 32'h1);

@@ -220,13 +220,14 @@ package d2d_tb_pkg;
     return physical;
   endfunction
 
-  function automatic bit [3:0] prbs_next4(ref bit [22:0] history);
+  // Four bits of one lane, first in bit 0; returns {new history, bits}
+  function automatic bit [26:0] prbs_step(bit [22:0] history);
     bit [3:0] bits;
     for (int k = 0; k < 4; k++) begin
       bits[k] = history[22] ^ history[17];
       history = {history[21:0], bits[k]};
     end
-    return bits;
+    return {history, bits};
   endfunction
 
   // Pattern checkers of one module's 34 physical lanes
@@ -855,14 +856,18 @@ package d2d_tb_pkg;
         word[m].data  = '0;
         word[m].tag   = current.tag;
         word[m].first = current.first && word_index == 0;
-        if (!current.pattern)
+        if (state != LINK_TRAIN)
           for (int p = 0; p < PHY_LANES; p++)
             prbs[m][p] = PRBS_SEED_BASE + 23'(p);
         if (current.valid && m < active_modules()) begin
           valid[m] = 1;
           if (current.pattern) begin
-            for (int p = 0; p < PHY_LANES; p++)
-              word[m].data[4*p +: 4] = prbs_next4(prbs[m][p]);
+            for (int p = 0; p < PHY_LANES; p++) begin
+              bit [26:0] step;
+              step = prbs_step(prbs[m][p]);
+              prbs[m][p] = step[26:4];
+              word[m].data[4*p +: 4] = step[3:0];
+            end
           end else begin
             logical = current.slice[m][WORD_BITS*word_index +: WORD_BITS];
             word[m].data = tx_remap(logical, tx_map[m]);
