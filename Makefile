@@ -47,15 +47,85 @@ endef
 # Partition
 # =============================================================================
 
-.PHONY: synth-module floorplan-module place-module check-module timing-module early-module image-module
+.PHONY: synth-module floorplan-module place-module cts-module grt-module route-module \
+        final-module views-module check-module timing-module early-module image-module \
+        signoff-module-se signoff-module
+
+MODULE_BUILD   := $(BUILD)/d2d_module
+MODULE_RESULTS := $(call results,d2d_module)
+
+# The flow reads the functional constraints and its own additions, which
+# leave scan_en free
+MODULE_FLOW_SDC := $(MODULE_BUILD)/flow.sdc
+
+$(MODULE_FLOW_SDC): constraints/d2d_module_func.sdc constraints/d2d_module_flow.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+module_flow = $(call flow,d2d_module,SDC_FILE=$(CURDIR)/$(MODULE_FLOW_SDC) CONSTRAINTS_SDC=$(CURDIR)/$(MODULE_FLOW_SDC) $(1))
+
+# Timing and clocks of a saved stage, per mode and corner: $(1) stage,
+# $(2) database, $(3) parasitics (placement, global_routing or extract)
+define module_report
+	mkdir -p $(MODULE_BUILD)/$(1)
+	for mode in func shift; do for corner in slow fast; do \
+	  LAYOUT_DB=$(2) PARASITICS=$(3) MODE=$$mode CORNER=$$corner \
+	    CONSTRAINTS_SDC=constraints/d2d_module_$$mode.sdc REPORT=$(MODULE_BUILD)/$(1)/$$mode.$$corner \
+	    $(LAYOUT_EXE) -exit scripts/module_report.tcl > $(MODULE_BUILD)/$(1)/$$mode.$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(MODULE_BUILD)/$(1)/*.summary.rpt; \
+	test $$status -eq 0 || { tail -n 5 $(MODULE_BUILD)/$(1)/*.log; exit 1; }
+endef
 
 synth-module: $(BUILD)/d2d_module/final/synth.v
 
-floorplan-module: $(BUILD)/d2d_module/final/synth.v
-	$(call stage_floorplan,d2d_module)
+floorplan-module: $(BUILD)/d2d_module/final/synth.v $(MODULE_FLOW_SDC)
+	mkdir -p $(MODULE_RESULTS) $(call logs,d2d_module)
+	cp $(BUILD)/d2d_module/final/synth.v $(MODULE_RESULTS)/1_2_yosys.v
+	cp $(MODULE_FLOW_SDC) $(MODULE_RESULTS)/1_2_yosys.sdc
+	$(call module_flow,do-1_synth do-floorplan)
 
-place-module:
-	$(call stage_place,d2d_module)
+place-module: $(MODULE_FLOW_SDC)
+	$(call module_flow,do-place)
+	mkdir -p $(MODULE_BUILD)/place
+	LAYOUT_DB=$(MODULE_RESULTS)/3_place.odb LAYOUT_DEF=$(MODULE_BUILD)/place/placed.def \
+	  $(call layout_script,flow/scripts/write_def.tcl)
+
+cts-module: $(MODULE_FLOW_SDC)
+	$(call module_flow,do-cts)
+	$(call module_report,cts,$(MODULE_RESULTS)/4_cts.odb,placement)
+
+# Global route, with repair on its parasitics. Detailed routing is started
+# separately once this has no overflow and timing is nearly met.
+grt-module: $(MODULE_FLOW_SDC)
+	$(call module_flow,do-5_1_grt)
+	$(call module_report,grt,$(MODULE_RESULTS)/5_1_grt.odb,global_routing)
+
+route-module: $(MODULE_FLOW_SDC)
+	$(call module_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, DEF, netlist and GDS, at the paths that sign-off reads
+final-module: $(MODULE_FLOW_SDC)
+	$(call module_flow,do-finish do-gds)
+	mkdir -p $(MODULE_BUILD)/final
+	cp $(MODULE_RESULTS)/6_final.def $(MODULE_BUILD)/final/final.def
+	cp $(MODULE_RESULTS)/6_final.gds $(MODULE_BUILD)/final/final.gds
+	cp $(MODULE_RESULTS)/6_final.v $(MODULE_BUILD)/final/final.v
+	$(call module_report,final,$(MODULE_RESULTS)/6_final.odb,extract)
+
+# Abstract, GDS and one timing view per corner, each corner in a session of
+# its own, from the constraints of both modes together
+views-module:
+	mkdir -p $(MODULE_BUILD)/views
+	for corner in slow typical fast; do \
+	  LAYOUT_DB=$(MODULE_RESULTS)/6_final.odb CORNER=$$corner VIEW_DIR=$(MODULE_BUILD)/views \
+	    M6_BAND_HEIGHT=40 $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
+	    > $(MODULE_BUILD)/views/$$corner.log 2>&1 || { tail -20 $(MODULE_BUILD)/views/$$corner.log; exit 1; }; \
+	done
+	cp $(MODULE_BUILD)/final/final.gds $(MODULE_BUILD)/views/d2d_module.gds
+	cp $(MODULE_BUILD)/final/final.v $(MODULE_BUILD)/views/d2d_module.v
+	grep -h '^View' $(MODULE_BUILD)/views/*.log
 
 check-module:
 	$(call stage_check,d2d_module)
@@ -68,6 +138,13 @@ early-module:
 
 image-module:
 	$(call stage_image,d2d_module)
+
+# Slack and electrical checks between layouts, then the whole sign-off
+signoff-module-se:
+	signoff run signoff/d2d_module.toml --only slack,electrical --out $(BUILD)/signoff_module_se
+
+signoff-module:
+	signoff run signoff/d2d_module.toml --out $(BUILD)/signoff_module
 
 # =============================================================================
 # Top

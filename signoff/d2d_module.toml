@@ -52,6 +52,14 @@ name      = ["rst_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.562]
 
+# Scan ports, idle in mode func, timed at half a link period there so that no
+# port or register is left unconstrained
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
 # ------------------------------------------------------------------------------
 # Memories and scan
 # ------------------------------------------------------------------------------

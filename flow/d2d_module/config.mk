@@ -58,7 +58,20 @@ export SCAN_CHAINS           = 8
 # Clock tree and repair
 # =============================================================================
 
+# Clock wires are estimated and routed on M4 and M5. The skew bound keeps the
+# port registers within the sign-off bar of their clock's mean arrival.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/module_clock_wires.tcl
+export CTS_ARGS               = -max_skew 30
+export SKIP_REPORT_METRICS    = 1
+
+# Repair after the tree runs on the constraints read again, at both corners
 export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/module_post_cts.tcl
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/module_clock_wires.tcl
