@@ -75,8 +75,6 @@ module d2d_rx_capture
 
   logic [MODULES-1:0] slice_marker;
   logic               marker_found;
-  logic               marker_swapped;
-  logic               phase_known;
 
   always_comb begin
     for (int index = 0; index < MODULES; index++) begin
@@ -88,36 +86,25 @@ module d2d_rx_capture
   // ACTIVE, where the partner may still be in ALIGN and sending markers.
   assign marker_found = looking && half_done && &slice_marker;
 
-  // Narrow link only, before the phase is known: a marker whose second pair
-  // landed in the lower part means the pairs are swapped. The next pair is
-  // then dropped to put the pointer in step for the following marker.
-  assign marker_swapped = looking && narrow && !phase_known && group_valid && !landed_upper
-                       && &slice_marker;
-
   // ---------------------------------------------------------------------------
   // Pair pointer and half phase
   // ---------------------------------------------------------------------------
 
-  logic pair_arriving;
-  logic skip_pending;
-  logic skip_pair;
+  // The partitions pair words from the marker on, so after ALIGN is entered
+  // the first pair is the marker's and lands in the lower part.
+  logic phase_known;
   logic second_next;
-
-  assign pair_arriving = narrow && &half_rx_valid[1:0];
-  assign skip_pair     = marker_swapped || skip_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !looking) begin
-      upper_next   <= 1'b0;
-      skip_pending <= 1'b0;
-      phase_known  <= 1'b0;
-      second_next  <= 1'b0;
-      rx_marker    <= 1'b0;
+      upper_next  <= 1'b0;
+      phase_known <= 1'b0;
+      second_next <= 1'b0;
+      rx_marker   <= 1'b0;
     end else begin
-      if (pair_arriving && !skip_pair) begin
+      if (narrow && &half_rx_valid[1:0]) begin
         upper_next <= !upper_next;
       end
-      skip_pending <= skip_pair && !pair_arriving;
 
       rx_marker <= marker_found && link_state == LINK_ALIGN;
 
@@ -130,7 +117,8 @@ module d2d_rx_capture
     end
   end
 
-  assign half_valid  = half_done && phase_known && !marker_found;
+  // A marker in place of a first half is overwritten by the next first half
+  assign half_valid  = half_done && phase_known;
   assign half_second = second_next;
 
 endmodule
