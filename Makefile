@@ -226,3 +226,99 @@ ci-flow:
 	$(MAKE) place-module
 	$(MAKE) check-module
 
+
+# =============================================================================
+# CI and own checks
+# =============================================================================
+
+.PHONY: ci divider reset-x eqcheck-module eqcheck-module-fault scan-module scan-module-fault \
+        scan-adapter ci-so-module ci-so-adapter ci-flow-module ci-eqcheck ci-early-module \
+        ci-early-adapter ci-check ci-divider ci-reset-x ci-scan
+
+CI_BUILD := $(BUILD)/ci
+
+# Sign-off checks run at every landing. Mutants join the list once the
+# testbench passes, and coverage at RTL freeze.
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+# Steps in order. CI stops at the first failure, and reports the steps that
+# were not run, unless CI_KEEP_GOING is set.
+CI_STEPS := so-module so-adapter flow-module eqcheck early-module early-adapter \
+            check divider reset-x scan
+CI_KEEP_GOING ?=
+
+ci:
+	@mkdir -p $(CI_BUILD); rm -f $(CI_BUILD)/steps.txt; passed=0; failed=0; stopped=; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$stopped" ]; then \
+	    echo "== ci $$step: FAIL, not run after the failure of $$stopped"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  echo "== ci $$step"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI_BUILD)/$$step.log; status=$${PIPESTATUS[0]}; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); [ -n "$(CI_KEEP_GOING)" ] || stopped=$$step; fi; \
+	  echo "== ci $$step: $$result in $$seconds s"; \
+	  printf '%-14s %s %6d s\n' $$step $$result $$seconds >> $(CI_BUILD)/steps.txt; \
+	done; \
+	echo "== ci: $$(( $$(date +%s) - begin )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-so-module:
+	signoff run signoff/d2d_module.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/so_module
+
+ci-so-adapter:
+	signoff run signoff/d2d_adapter.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/so_adapter
+
+ci-flow-module:
+	$(MAKE) --no-print-directory ci-flow
+
+ci-eqcheck: eqcheck-module
+
+ci-early-module:
+	signoff run signoff/d2d_module.toml --early $(BUILD)/d2d_module/place/placed.def --out $(CI_BUILD)/early_module
+
+# The top is not placed in CI. Its synthesis reads the partition's
+# provisional slow view, made from the placement above.
+ci-early-adapter:
+	$(MAKE) --no-print-directory views-provisional
+	$(MAKE) --no-print-directory synth-adapter
+	signoff run signoff/d2d_adapter.toml --early $(BUILD)/d2d_adapter/final/synth.v --out $(CI_BUILD)/early_adapter
+
+ci-check: check-module
+
+ci-divider: divider
+
+ci-reset-x: reset-x
+
+ci-scan: scan-module
+
+# Placed netlist of a level with its scan chains, from the flow's database
+$(CI_BUILD)/%_placed.v: $$(call results,$$*)/3_place.odb
+	mkdir -p $(dir $@)
+	printf '%s\n' 'read_db $<' 'write_verilog -remove_cells {TAPCELL*} $@' > $@.tcl
+	$(call layout_script,$@.tcl) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+eqcheck-module: $(CI_BUILD)/d2d_module_placed.v
+	tools/eqcheck_module.sh $< $(BUILD)/d2d_module/synth/stages
+
+eqcheck-module-fault: $(CI_BUILD)/d2d_module_placed.v
+	tools/eqcheck_module.sh --fault $< $(BUILD)/d2d_module/synth/stages
+
+scan-module: $(CI_BUILD)/d2d_module_placed.v
+	sim/run_scan_shift.sh d2d_module $(call logs,d2d_module)/3_3_place_gp.log $<
+
+scan-module-fault: $(CI_BUILD)/d2d_module_placed.v
+	sim/run_scan_shift.sh --fault d2d_module $(call logs,d2d_module)/3_3_place_gp.log $<
+
+# The top's chains run through the partition's netlist
+scan-adapter: $(CI_BUILD)/d2d_adapter_placed.v $(CI_BUILD)/d2d_module_placed.v
+	sim/run_scan_shift.sh d2d_adapter $(call logs,d2d_adapter)/3_3_place_gp.log $< \
+	  $(call logs,d2d_module)/3_3_place_gp.log $(CI_BUILD)/d2d_module_placed.v
+
+divider:
+	sim/run_divider.sh
+
+reset-x:
+	sim/run_reset_x.sh
