@@ -266,10 +266,10 @@ ci:
 	test $$failed -eq 0
 
 ci-so-module:
-	signoff run signoff/d2d_module.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/so_module
+	signoff run signoff/d2d_module.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_module
 
 ci-so-adapter:
-	signoff run signoff/d2d_adapter.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_BUILD)/so_adapter
+	signoff run signoff/d2d_adapter.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter
 
 ci-flow-module:
 	$(MAKE) --no-print-directory ci-flow
@@ -277,14 +277,14 @@ ci-flow-module:
 ci-eqcheck: eqcheck-module
 
 ci-early-module:
-	signoff run signoff/d2d_module.toml --early $(BUILD)/d2d_module/place/placed.def --out $(CI_BUILD)/early_module
+	signoff run signoff/d2d_module.toml --early $(BUILD)/d2d_module/place/placed.def -j $(NUM_CORES) --out $(CI_BUILD)/early_module
 
 # The top is not placed in CI. Its synthesis reads the partition's
 # provisional slow view, made from the placement above.
 ci-early-adapter:
 	$(MAKE) --no-print-directory views-provisional
 	$(MAKE) --no-print-directory synth-adapter
-	signoff run signoff/d2d_adapter.toml --early $(BUILD)/d2d_adapter/final/synth.v --out $(CI_BUILD)/early_adapter
+	signoff run signoff/d2d_adapter.toml --early $(BUILD)/d2d_adapter/final/synth.v -j $(NUM_CORES) --out $(CI_BUILD)/early_adapter
 
 ci-check: check-module
 
