@@ -117,8 +117,9 @@ module d2d_rx_check
   assign accept_if_crc = good_if_crc && data_expected && room;
   assign full_if_crc   = good_if_crc && data_expected && !room;
 
-  // A full buffer is a new error, so it is nak'd even with a nak pending
   assign nak_if_error  = flit_end && link_active && !nak_pending;
+
+  // A full buffer is a new error, so it is nak'd even with a nak pending
   assign nak_if_crc    = full_if_crc || (good_if_crc && data_ahead && !nak_pending)
                       || (nak_if_error && !header_good);
 
