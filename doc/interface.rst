@@ -127,7 +127,7 @@ The transmitter sends in a cycle of nine ``clk_flit`` cycles. Cycles 0 to 7 can 
 4.3 Alignment marker
 --------------------
 
-The marker is a half-flit whose every slice holds ``MARKER_WORD0`` (the byte 0xB5 sixteen times) in bits [127:0] and ``MARKER_WORD1`` (the byte 0x4A sixteen times) in bits [255:128]. It is sent only in the ALIGN state, once every 16 flits, in cycle 0 or 4 of the pacing cycle; the slot after it carries no slice, so the next half-flit is the first half of a flit.
+The marker is a half-flit whose every slice holds ``MARKER_WORD0`` (the byte 0xB5 sixteen times) in bits [127:0] and ``MARKER_WORD1`` (the byte 0x4A sixteen times) in bits [255:128]. It is sent only in the ALIGN state, once every 16 flits, in cycle 0 or 4 of the pacing cycle; the slot after it carries no slice, so the next half-flit is the first half of a flit. A receiver in ALIGN takes the marker to set its half-flit phase. A receiver in ACTIVE recognizes and drops markers, which a partner still in ALIGN can send, without changing its phase.
 
 4.4 Flit format
 ---------------
@@ -228,7 +228,7 @@ Each side keeps a bit ``fresh``, set by its own link reset and cleared on enteri
 
 DATA flits get 8-bit sequence numbers in order from 0 after a link reset. At most 128 flits are unacknowledged. Each half of a DATA flit is written to the retry buffer at address {``seq``[6:0], half} as it goes out, without its ``ack``, ``nak``, ``ack_seq`` and CRC fields, and no write ever hits an address that holds an unacknowledged flit. Every flit that leaves, whether new, replayed, IDLE or TRAIN, carries the current ``ack``, ``nak`` and ``ack_seq`` and a fresh CRC.
 
-A good flit of any type with ``ack`` = 1 acknowledges every unacknowledged flit up to ``ack_seq``. An ``ack_seq`` outside the unacknowledged window is stale and ignored, so acknowledgements only move forward. A good flit with ``nak`` = 1 starts a replay from the oldest unacknowledged flit, after its acknowledgement has been taken. A nak during a replay restarts the replay. ``REPLAY_TIMEOUT`` ``clk_flit`` cycles with flits unacknowledged and no acknowledgement progress also start a replay. A replay sends every unacknowledged flit again in order, ahead of new flits.
+A good flit of any type with ``ack`` = 1 acknowledges every unacknowledged flit up to ``ack_seq``. An ``ack_seq`` outside the unacknowledged window is stale and ignored, so acknowledgements only move forward. A good flit with ``nak`` = 1 starts a replay from the oldest unacknowledged flit, after its acknowledgement has been taken. A nak during a replay restarts the replay. ``REPLAY_TIMEOUT`` ``clk_flit`` cycles with flits unacknowledged and no acknowledgement progress also start a replay. A replay sends again, in order and ahead of new flits, every unacknowledged flit that has been written to the retry buffer; flits already numbered but still in the transmit pipeline leave after it as new flits. Acknowledgements that arrive during a replay move its start past the freed flits at the next flit boundary. ``fdi_tx_ready`` is 0 while a replay is requested or running.
 
 7.2 Receiver
 ------------
@@ -243,24 +243,29 @@ The receiver expects the sequence numbers in order and acknowledges the last acc
 
 Each reset input is synchronized to ``clk_link`` once at the top. The synchronized reset is held inside for at least 16 further link cycles after the input is released, which covers four ``clk_mgmt`` cycles and the register stages that carry the reset to the partitions. Every register then resets synchronously. The effect of each reset is given in the table below.
 
-.. table:: Resets
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 50 38
 
-   ==============  ================================================================================  ============================================
-   reset           clears                                                                            keeps
-   ==============  ================================================================================  ============================================
-   ``rst_n``       everything; the dividers restart together when it is released                     nothing
-   ``rst_link_n``  link state, datapaths, receive buffer, retry and sequence state, deskew,          dividers, registers, repair maps and
-                   partition ``rst_link_n``                                                          counters
-   ``rst_mgmt_n``  register block and every configuration register and counter, partition         d  ividers, link state until it sees
-                   ``rst_cfg_n``                                                                     ``LINK_CTRL.enable`` = 0
-   ==============  ================================================================================  ============================================
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n``
+     - everything; the dividers restart together when it is released
+     - nothing
+   * - ``rst_link_n``
+     - link state, datapaths, retry and sequence state, deskew, and the partitions' ``rst_link_n``
+     - dividers, registers, repair maps, counters and the receive buffer
+   * - ``rst_mgmt_n``
+     - register block, every configuration register and counter, and the partitions' ``rst_cfg_n``
+     - dividers; the link state until it sees ``LINK_CTRL.enable`` = 0
 
 The minimum length of each reset input is 4 ``clk_link`` cycles (3.6 ns). Any shorter pulse may be ignored. Resets may overlap in any way.
 
 8.2 Ports during reset
 ----------------------
 
-No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` or ``rst_link_n`` and the stretch that follows, ``fdi_tx_ready`` and ``fdi_rx_valid`` are 0, ``phyM_tx_valid`` is 0, and a half-flit shown on ``fdi_rx`` and not yet taken is dropped. During ``rst_n`` or ``rst_mgmt_n``, ``reg_ack`` is 0. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
+No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` or ``rst_link_n`` and the stretch that follows, ``fdi_tx_ready`` and ``phyM_tx_valid`` are 0. ``rst_n`` also empties the receive buffer, so ``fdi_rx_valid`` is 0 and a half-flit shown and not yet taken is dropped. ``rst_link_n`` keeps the receive buffer and ``fdi_rx``, because the flits in it have already been acknowledged to the partner; they are delivered during and after the reset. During ``rst_n`` or ``rst_mgmt_n``, ``reg_ack`` is 0. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
 
 9 Registers
 ===========
@@ -288,10 +293,10 @@ The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF a
    0x0018    ``CRC_ERRORS``      RC      bad flits received
    0x001C    ``NAKS_SENT``       RC      naks sent
    0x0020    ``REPLAYS``         RC      replays started
-   0x0024    ``LOST_FLITS``      RC      unacknowledged flits dropped on a partner's link reset
+   0x0024    ``LOST_FLITS``      RC      flits unacknowledged when a partner's link reset was seen
    ========  ==================  ======  ======================================================================================
 
-Values below the stated minimum of ``TRAIN_LEN`` and ``REPLAY_TIMEOUT`` are taken as the minimum.
+Values below the stated minimum of ``TRAIN_LEN`` and ``REPLAY_TIMEOUT`` are taken as the minimum. ``TRAIN_LEN`` must exceed the round trip to the partner and its lock time, and ``REPLAY_TIMEOUT`` the acknowledgement round trip; the values after reset meet both. ``LOST_FLITS`` counts flits that may have been lost: a retrain during link-up can apply the link reset rule twice, and the second time counts flits that the partner holds.
 
 9.2 Module registers
 --------------------

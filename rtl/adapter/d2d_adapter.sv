@@ -210,6 +210,7 @@ module d2d_adapter
   d2d_rx_path u_rx (
     .clk             (clk_flit),
     .rst_n           (link_reset_n),
+    .rst_buffer_n    (full_reset_n),
     .half_rx_data    (half_rx_data),
     .half_rx_valid   (half_rx_valid),
     .fdi_rx_data     (fdi_rx_data),

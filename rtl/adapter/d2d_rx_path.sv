@@ -7,6 +7,7 @@ module d2d_rx_path
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         rst_buffer_n,
 
   // From the partitions
   input  logic [MODULES*SLICE_BITS-1:0] half_rx_data,
@@ -97,9 +98,11 @@ module d2d_rx_path
   // Receive buffer and fdi_rx
   // ---------------------------------------------------------------------------
 
+  // The receive buffer keeps its flits through a link reset, because they have
+  // already been acknowledged to the partner
   d2d_rx_buffer u_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_buffer_n),
     .half_data    (half_data[CRC_LSB-1:0]),
     .half_done    (half_done),
     .half_second  (half_second),
