@@ -53,6 +53,7 @@ module d2d_tx_path
   logic [7:0]  tx_oldest;
   logic        window_open;
   logic        replay_claim;
+  logic        replay_request;
   logic        data_planned;
   logic        claim_slot;
   logic        stamp_nak;
@@ -93,6 +94,7 @@ module d2d_tx_path
     .seq_clear        (seq_clear),
     .replay_active    (replaying),
     .replay_claim     (replay_claim),
+    .replay_request   (replay_request),
     .window_open      (window_open),
     .tx_next          (tx_next),
     .data_planned     (data_planned),
@@ -137,6 +139,7 @@ module d2d_tx_path
     .window_open      (window_open),
     .replay_active    (replaying),
     .replay_claim     (replay_claim),
+    .replay_request   (replay_request),
     .ram_read         (ram_read),
     .ram_read_addr    (ram_read_addr),
     .read_data_valid  (read_data_valid),

@@ -34,6 +34,7 @@ module d2d_tx_retry
   output logic        window_open,
   output logic        replay_active,
   output logic        replay_claim,
+  output logic        replay_request,
 
   // Retry buffer reads
   output logic        ram_read,
@@ -102,10 +103,23 @@ module d2d_tx_retry
   logic [1:0] second_wait;
   logic [6:0] second_seq;
   logic       claim_q;
+  logic       claim_slot_q;
+  logic [7:0] claimed_seq;
+  logic [7:0] slot_seq;
+  logic       claim_live;
 
   // Unacknowledged flits from before a retrain go again once the link is up
-  assign link_up = active && !was_active;
-  assign start   = (rx_nak || timer_fire || link_up) && pending_after && !seq_clear;
+  assign link_up        = active && !was_active;
+  assign replay_request = rx_nak || timer_fire || link_up;
+  assign start          = replay_request && pending_after && !seq_clear;
+
+  // A claimed flit that an ack freed since its read, or frees now, leaves its
+  // slot to others
+  logic [7:0] slot_distance;
+
+  assign slot_distance = slot_seq - tx_oldest;
+  assign claim_live    = slot_distance < outstanding && !(ack_taken && freed > slot_distance);
+  assign replay_claim  = claim_slot_q && claim_live;
 
   // Reads wait until the last new half has been written
   assign claim = replay_active && active && claim_slot && store_wait == 2'd0 && !seq_clear;
@@ -135,7 +149,9 @@ module d2d_tx_retry
       replay_ptr    <= 8'h00;
       timer         <= 16'h0000;
       claim_q       <= 1'b0;
-      replay_claim  <= 1'b0;
+      claim_slot_q  <= 1'b0;
+      claimed_seq   <= 8'h00;
+      slot_seq      <= 8'h00;
     end else begin
       tx_next       <= next_after;
       tx_oldest     <= oldest_after;
@@ -143,7 +159,9 @@ module d2d_tx_retry
       replay_ptr    <= ptr_next;
       timer         <= (!timer_run || start) ? 16'h0000 : timer + 16'd1;
       claim_q       <= claim;
-      replay_claim  <= claim_q;
+      claim_slot_q  <= claim_q;
+      claimed_seq   <= replay_ptr;
+      slot_seq      <= claimed_seq;
     end
   end
 

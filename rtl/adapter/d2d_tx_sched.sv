@@ -29,6 +29,7 @@ module d2d_tx_sched
   // Retry control
   input  logic        replay_active,
   input  logic        replay_claim,
+  input  logic        replay_request,
   input  logic        window_open,
   input  logic [7:0]  tx_next,
   output logic        data_planned,
@@ -160,7 +161,7 @@ module d2d_tx_sched
   assign continuing = kind != SLOT_NONE && position != (plan_narrow ? 2'd3 : 2'd1);
   assign starting   = !continuing && slot_start(pace_next, narrow);
   assign marker_due = pace_next == 4'd0 && (narrow ? group_next == 3'd0 : group_next[1:0] == 2'd0);
-  assign data_ok    = !replay_active && window_open && waiting_now >= 3'd2 && !seq_clear;
+  assign data_ok    = !replay_active && !replay_request && window_open && waiting_now >= 3'd2 && !seq_clear;
 
   always_comb begin
     kind_next         = SLOT_NONE;
