@@ -28,6 +28,7 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 switch $::env(PARASITICS) {
   placement {
