@@ -96,7 +96,11 @@ start=$(date +%s)
 (cd "$work" && eqcheck --config job.yaml > run.log 2>&1)
 status=$?
 echo "equivalence of d2d_module: exit $status after $(( $(date +%s) - start )) s"
-grep -m 1 -E 'Verdict:' "$work/run.log" | sed 's/^.*\[eqcheck\] //'
+if grep -q 'Verdict:' "$work/run.log"; then
+  grep -m 1 'Verdict:' "$work/run.log" | sed 's/^.*\[eqcheck\] //'
+else
+  tail -5 "$work/run.log"
+fi
 grep -E 'diagnosis:' "$work/run.log" | head -5 | sed 's/^.*\[eqcheck\] //'
 
 if [ $fault -eq 1 ]; then
