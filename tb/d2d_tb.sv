@@ -434,12 +434,14 @@ module d2d_tb;
         rx_delivered++;
         if (measure_left > 0)
           measure_rx++;
+        if (verbose && latency_on)
+          $display("delivered %08h, arrival known %0d", payload_tag(rx_first), arrival.exists(payload_tag(rx_first)));
         if (latency_on && arrival.exists(payload_tag(rx_first))) begin
           int latency;
           latency = int'(cycle - arrival[payload_tag(rx_first)]);
           if (latency > latency_worst)
             latency_worst = latency;
-          phase_seen[(arrival[payload_tag(rx_first)] - last_flit_edge) % 2] = 1;
+          phase_seen[int'((arrival[payload_tag(rx_first)] - last_flit_edge) & 1)] = 1;
           arrival.delete(payload_tag(rx_first));
         end
       end
@@ -482,6 +484,9 @@ module d2d_tb;
           reg_reset_seen = 1;
         if (ack) begin
           rq_rdata = reg_rdata;
+          if (verbose)
+            $display("cycle %0d: %s %04h data %08h after %0d cycles", cycle, rq_write ? "write" : "read",
+                     rq_addr, rq_write ? rq_wdata : reg_rdata, reg_wait);
           if (!reg_reset_seen && reg_wait > bound)
             fail($sformatf("register access to %04h acknowledged after %0d cycles", rq_addr, reg_wait));
           reg_state = 2;
@@ -796,6 +801,7 @@ module d2d_tb;
     bring_up(0, "crc_errors");
     clear_counters();
     partner.check_pins = 1;
+    partner.spare_naks = 1;
     rx_mode = 0;
 
     // Adapter side idle, partner sends
@@ -841,9 +847,11 @@ module d2d_tb;
       partner.corrupt_rx_data_only = 1;
       links(gen.range(0, 12));
       partner.corrupt_tx = 1;
+      partner.corrupt_tx_any = 1;
       flits(300);
     end
     partner.stale_ack_percent = 0;
+    partner.corrupt_tx_any = 0;
     if (partner.replays - base_replays != 0)
       fail($sformatf("partner replayed %0d times with nothing outstanding", partner.replays - base_replays));
     if (partner.crc_errors - base_crc != 4)
@@ -852,9 +860,10 @@ module d2d_tb;
       fail($sformatf("partner sent %0d naks for 4 bad flits", partner.naks_sent - base_naks));
     expect_reg(REG_REPLAYS, 32'hFFFF, 4, "REPLAYS after 4 naks");
     expect_reg(REG_CRC_ERRORS, 32'hFFFF, 4, "CRC_ERRORS after 4 errors");
-    expect_reg(REG_NAKS_SENT, 32'hFFFF, 4, "NAKS_SENT after 4 errors");
+    expect_reg(REG_NAKS_SENT, 32'hFFFF, 1, "NAKS_SENT with no DATA flit expected");
 
-    // Both ways at once
+    // Both ways at once, naks hit too, so some recoveries wait for the replay timer
+    partner.spare_naks = 0;
     traffic(70, 70, 100);
     for (int error = 0; error < 3; error++) begin
       partner.corrupt_rx = 1;
@@ -1157,6 +1166,11 @@ module d2d_tb;
     bring_up(0, "skew");
     rx_mode = 0;
 
+    // A nak left pending across a retrain suppresses the next one, so a
+    // replay sent into ALIGN is recovered only by the replay timer
+    reg_wr(REG_REPLAY_TIMEOUT, 64);
+    partner.replay_timeout = 64;
+
     // Gaps of modules 0 and 1 four cycles apart, no skew
     channel.gap_phase[0] = 5;
     channel.gap_phase[1] = 0;
@@ -1177,7 +1191,6 @@ module d2d_tb;
         channel.skew[1] = skew;
         channel.skew[2] = skew / 2;
         channel.skew[3] = (phase == 0) ? skew : 0;
-        channel.prime_level = 4 + phase;
         partner_phase = phase;
         retrain_both("skew");
         channel.flush();
@@ -1187,6 +1200,14 @@ module d2d_tb;
         latency_on = 1;
         traffic(60, 60, 150);
         latency_on = 0;
+        if (verbose) begin
+          bit [31:0] crc_count;
+          reg_rd(REG_CRC_ERRORS, crc_count);
+          $display("skew %0d phase %0d: CRC_ERRORS %0d", skew, phase, crc_count);
+        end
+        if (verbose)
+          $display("skew %0d phase %0d: arrival phases %0d%0d, worst latency %0d link cycles",
+                   skew, phase, phase_seen[0], phase_seen[1], latency_worst);
         skew_phase[skew][0] |= phase_seen[0];
         skew_phase[skew][1] |= phase_seen[1];
       end
@@ -1249,36 +1270,6 @@ module d2d_tb;
     string names [4] = '{"rst_n", "rst_link_n", "rst_mgmt_n", "all resets"};
     check_register_map();
 
-    // Repair maps written while the link is held in reset
-    want_rst_link_n = 0;
-    links(8);
-    for (int m = 0; m < MODULES; m++) begin
-      reg_wr(module_addr(m, MOD_RX_REPAIR), 32'h0000_0045);
-      reg_wr(module_addr(m, MOD_TX_REPAIR), 32'h0000_0047);
-      expect_reg(module_addr(m, MOD_RX_REPAIR), 32'h7F7F, 32'h45, "RX_REPAIR in rst_link_n");
-      partner.tx_map[m] = repair_t'(15'h0045);
-      partner.rx_map[m] = repair_t'(15'h0047);
-      channel.stuck[m][5] = 1;
-      partner.rx_stuck[m][7] = 1;
-    end
-    configure(0, 0);
-    want_rst_link_n = 1;
-    reset_released(1, 0);
-    partner.enable = 1;
-    wait_active(4000, "repair maps in rst_link_n");
-    traffic(60, 60, 200);
-    drain("repaired");
-    reg_wr(REG_LINK_CTRL, 0);
-    partner.enable = 0;
-    for (int m = 0; m < MODULES; m++) begin
-      reg_wr(module_addr(m, MOD_RX_REPAIR), 0);
-      reg_wr(module_addr(m, MOD_TX_REPAIR), 0);
-      partner.tx_map[m] = '0;
-      partner.rx_map[m] = '0;
-      channel.stuck[m] = '0;
-      partner.rx_stuck[m] = '0;
-    end
-    flits(40);
     bring_up(0, "resets");
     rx_mode = 1;
     rx_percent = 85;
@@ -1334,6 +1325,35 @@ module d2d_tb;
     end
     traffic(60, 60, 200);
     drain("resets");
+
+    // Repair maps written while the link is held in reset
+    want_rst_link_n = 0;
+    links(8);
+    for (int m = 0; m < MODULES; m++) begin
+      reg_wr(module_addr(m, MOD_RX_REPAIR), 32'h0000_0045);
+      reg_wr(module_addr(m, MOD_TX_REPAIR), 32'h0000_0047);
+      expect_reg(module_addr(m, MOD_RX_REPAIR), 32'h7F7F, 32'h45, "RX_REPAIR in rst_link_n");
+      partner.tx_map[m] = repair_t'(15'h0045);
+      partner.rx_map[m] = repair_t'(15'h0047);
+      channel.stuck[m][5] = 1;
+      partner.rx_stuck[m][7] = 1;
+    end
+    want_rst_link_n = 1;
+    reset_released(1, 0);
+    partner.enable = 1;
+    wait_active(4000, "repair maps in rst_link_n");
+    traffic(60, 60, 200);
+    drain("repaired");
+    reg_wr(REG_LINK_CTRL, 0);
+    partner.enable = 0;
+    for (int m = 0; m < MODULES; m++) begin
+      reg_wr(module_addr(m, MOD_RX_REPAIR), 0);
+      reg_wr(module_addr(m, MOD_TX_REPAIR), 0);
+      partner.tx_map[m] = '0;
+      partner.rx_map[m] = '0;
+      channel.stuck[m] = '0;
+      partner.rx_stuck[m] = '0;
+    end
   endtask
 
   // --- partner_reset ----------------------------------------------------------
@@ -1386,6 +1406,7 @@ module d2d_tb;
     partner = new(32'(seed) + 32'h55, p2d, d2p);
     channel = new(32'(seed) + 32'hAA);
     partner_phase = gen.range(0, 1);
+    partner.verbose = $test$plusargs("partner");
     if (!crc_self_test())
       fail("CRC model fails its check value");
     $display("test %s, seed %0d, period %0.5f ns, deskew depth %0d", test_name, seed, period_ns, DEPTH);

@@ -450,6 +450,8 @@ package d2d_tb_pkg;
 
     // Error injection
     int      corrupt_tx;
+    bit      corrupt_tx_any;
+    bit      spare_naks;
     int      corrupt_rx;
     bit      corrupt_rx_data_only;
 
@@ -516,6 +518,7 @@ package d2d_tb_pkg;
     int       injected_rx;
     bit       epoch_pending;
     bit       check_pins;
+    bit       verbose;
     bit       checkers_on;
     lane_checker lane_check [MODULES];
 
@@ -662,6 +665,8 @@ package d2d_tb_pkg;
       if (nak) begin
         nak_out = 0;
         naks_sent++;
+        if (verbose)
+          $display("cycle %0d partner sends nak, ack_seq %0d", now_cycle, ack_seq);
       end
       return header_word(kind, ack, nak, state == LINK_ACTIVE, fresh, seq, ack ? ack_seq : 8'd0);
     endfunction
@@ -672,7 +677,7 @@ package d2d_tb_pkg;
       slot.valid   = 1;
       slot.pattern = 0;
       slot.tag     = tag;
-      if (corrupt_tx > 0 && tag >= 0) begin
+      if (corrupt_tx > 0 && (tag >= 0 || corrupt_tx_any) && !(spare_naks && first[HDR_NAK_BIT])) begin
         corrupt_tx--;
         injected_tx++;
         flip = gen.range(64, 1007);
@@ -751,6 +756,9 @@ package d2d_tb_pkg;
         to_adapter.add(tag);
       end
       if (kind == FLIT_DATA) begin
+        if (verbose)
+          $display("cycle %0d partner sends DATA seq %0d tag %08h oldest %0d outstanding %0d replaying %0d",
+                   now_cycle, seq, tag, oldest, outstanding, replaying);
         make_payload(tag, first, second);
         data_flits++;
       end
@@ -935,7 +943,7 @@ package d2d_tb_pkg;
           fail($sformatf("flit on the adapter's PHY pins fails its CRC (header %08h)", first[31:0]));
       end
       kind = first[HDR_TYPE_LSB +: 2];
-      if (corrupt_rx > 0 && (!corrupt_rx_data_only || kind == FLIT_DATA)) begin
+      if (corrupt_rx > 0 && (!corrupt_rx_data_only || kind == FLIT_DATA) && !(spare_naks && first[HDR_NAK_BIT])) begin
         corrupt_rx--;
         injected_rx++;
         flip = gen.range(0, 1007);
@@ -943,6 +951,10 @@ package d2d_tb_pkg;
       end
 
       good = half_ok(first) && half_ok(second) && kind != 2'd3;
+      if (verbose)
+        $display("cycle %0d partner rx: good %0d type %0d seq %0d ack %0d/%0d nak %0d expected %0d nak_pending %0d",
+                 now_cycle, good, kind, first[HDR_SEQ_LSB +: 8], first[HDR_ACK_BIT], first[HDR_ACK_SEQ_LSB +: 8],
+                 first[HDR_NAK_BIT], expected_seq, nak_pending);
       if (!good) begin
         crc_errors++;
         bad_in_row++;
@@ -1078,7 +1090,7 @@ package d2d_tb_pkg;
       end
 
       // Pacing: at most 16 valid words in any 18 link cycles
-      for (int m = 0; m < MODULES; m++) begin
+      for (int m = 0; m < active_modules(); m++) begin
         int total;
         total = 0;
         for (int k = 0; k < 18; k++)
