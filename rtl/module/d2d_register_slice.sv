@@ -89,12 +89,18 @@ module d2d_register_slice
   // read data register takes it
   logic [15:0] link_read;
 
+  // Counters padded to every value of the 6-bit lane number, so that no read
+  // falls outside the array
+  logic [63:0][15:0] padded_counts;
+
+  assign padded_counts = {{(64 - PHY_LANES){16'h0000}}, error_counts};
+
   always_ff @(posedge clk_link) begin
     if (half_first) begin
       if (index == DESKEW_STATUS) begin
         link_read <= {8'h00, deskew_occupancy, 2'b00, deskew_error, deskew_locked};
       end else if (lane_hit) begin
-        link_read <= error_counts[lane];
+        link_read <= padded_counts[lane];
       end else begin
         link_read <= '0;
       end
