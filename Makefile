@@ -102,8 +102,15 @@ grt-module: $(MODULE_FLOW_SDC)
 	$(call module_flow,do-5_1_grt)
 	$(call module_report,grt,$(MODULE_RESULTS)/5_1_grt.odb,global_routing)
 
+# Detailed route, then a fast-corner hold repair on the routed database in a
+# session of its own, then the fillers
 route-module: $(MODULE_FLOW_SDC)
-	$(call module_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call module_flow,do-5_2_route)
+	LAYOUT_DB=$(MODULE_RESULTS)/5_2_route.odb CONSTRAINTS_SDC=$(MODULE_FLOW_SDC) HOLD_MARGIN=5 \
+	  $(LAYOUT_EXE) -exit flow/scripts/module_eco.tcl > $(MODULE_BUILD)/eco.log 2>&1 \
+	  || { tail -n 20 $(MODULE_BUILD)/eco.log; exit 1; }
+	grep -E '^worst slack' $(MODULE_BUILD)/eco.log
+	$(call module_flow,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, DEF, netlist and GDS, at the paths that sign-off reads
 final-module: $(MODULE_FLOW_SDC)

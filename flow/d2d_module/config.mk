@@ -76,8 +76,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/module_post_cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/module_clock_wires.tcl
 
-# Repair on the extracted routes before the fillers. With both corners in
-# one session this step read hold on the fast corner up to 18 ps better than
-# a session of that corner alone, so it aims higher.
+# Repair on the extracted routes before the fillers, with the same hold
+# margin, under a name that the route step keeps
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/module_routed_repair.tcl
-export ROUTED_HOLD_MARGIN    = 30
+export ROUTED_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)

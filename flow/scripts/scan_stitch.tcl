@@ -84,6 +84,7 @@ proc serpentine { flops southward } {
 set by_x [lsort -real -index 0 [lmap flop $flops { list [lindex [location $flop] 0] $flop }]]
 set total [llength $by_x]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 set lockups 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
@@ -144,12 +145,22 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     odb::dbInst_destroy $tie
   }
   odb::dbNet_destroy $tied
-  $scan_out connect [[$previous findITerm QN] getNet]
+
+  # The last flop's output also feeds logic, so the port gets a buffer of
+  # its own
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  [$port_buffer findITerm A] connect [[$previous findITerm QN] getNet]
+  [$port_buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  lassign [$previous getLocation] x y
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
 
   puts [format "Scan chain %d: %d flops (%d mod_half, %d clk_link), ends at %s" \
     $chain [llength $order] [llength $half_flops] [llength $link_flops] [$previous getName]]
 }
-# The lockup latches join the supply nets
+# The lockup latches and port buffers join the supply nets
 global_connect
 
 puts "Scan stitching: $total flops in $chain_count chains, $lockups lockup latches"
