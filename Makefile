@@ -28,8 +28,8 @@ RTL_ADAPTER := $(wildcard rtl/adapter/*.sv)
 d2d_module_rtl  := $(RTL_COMMON) $(RTL_MODULE)
 d2d_adapter_rtl := $(RTL_COMMON) $(RTL_ADAPTER) rtl/module/d2d_module.sv
 d2d_adapter_check_libs = $(d2d_adapter_macros)
-d2d_adapter_macros := $(BUILD)/d2d_module/views/d2d_module_slow.lib \
-                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+d2d_adapter_macros = $(MODULE_VIEWS)/d2d_module_slow.lib \
+                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 # The stock flow in its own folder, taking the netlist of synthesis as given:
 # $(1) level, $(2) targets
@@ -157,7 +157,23 @@ signoff-module:
 # Top
 # =============================================================================
 
-.PHONY: synth-adapter floorplan-adapter place-adapter check-adapter timing-adapter early-adapter
+.PHONY: views-provisional synth-adapter floorplan-adapter place-adapter route-adapter \
+        check-adapter timing-adapter early-adapter image-adapter
+
+# The top reads the partition's routed views once they exist, and until then
+# a provisional abstract and slow view of the placed partition
+PROVISIONAL_VIEWS := $(BUILD)/d2d_adapter/provisional
+MODULE_VIEWS ?= $(CURDIR)/$(if $(wildcard $(BUILD)/d2d_module/views/d2d_module.lef),$(BUILD)/d2d_module/views,$(PROVISIONAL_VIEWS))
+export MODULE_VIEWS
+
+views-provisional:
+	mkdir -p $(PROVISIONAL_VIEWS)
+	cp $(call results,d2d_module)/3_place.odb $(PROVISIONAL_VIEWS)/d2d_module_place.odb
+	PARTITION_DB=$(PROVISIONAL_VIEWS)/d2d_module_place.odb PARTITION_SDC=constraints/d2d_module_func.sdc \
+	  VIEW_DIR=$(PROVISIONAL_VIEWS) M6_BAND_HEIGHT=40 \
+	  $(call layout_script,flow/scripts/adapter_provisional_views.tcl) > $(PROVISIONAL_VIEWS)/views.log 2>&1 \
+	  || { tail -20 $(PROVISIONAL_VIEWS)/views.log; exit 1; }
+	grep '^Provisional views' $(PROVISIONAL_VIEWS)/views.log
 
 synth-adapter: $(BUILD)/d2d_adapter/final/synth.v
 
@@ -167,11 +183,40 @@ floorplan-adapter: $(BUILD)/d2d_adapter/final/synth.v
 place-adapter:
 	$(call stage_place,d2d_adapter)
 
+# One global route of the placed top, with the track use of its crowded regions
+ADAPTER_ROUTE := $(BUILD)/d2d_adapter/route
+route-adapter:
+	mkdir -p $(ADAPTER_ROUTE)
+	LAYOUT_DB=$(call results,d2d_adapter)/3_place.odb CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(d2d_adapter_check_libs)" REPORT_DIR=$(ADAPTER_ROUTE) \
+	  M6_BAND_HEIGHT=$(shell sed -n 's/^export M6_BAND_HEIGHT *= *//p' flow/d2d_module/config.mk) \
+	  $(call layout_script,flow/scripts/adapter_global_route.tcl) > $(ADAPTER_ROUTE)/route.log 2>&1 \
+	  || { tail -30 $(ADAPTER_ROUTE)/route.log; exit 1; }
+	grep -E '^Global route timing|GRT-0' $(ADAPTER_ROUTE)/route.log | tail -12
+	cat $(ADAPTER_ROUTE)/track_use.rpt
+
+ADAPTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MODULE_VIEWS)/d2d_module.lef
+image-adapter:
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
+	  IMAGE=$(BUILD)/d2d_adapter/place/placed.png openroad -exit scripts/save_image.tcl > $(BUILD)/d2d_adapter/place/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_ROUTE)/routed_global.def \
+	  IMAGE=$(ADAPTER_ROUTE)/congestion.png openroad -exit scripts/adapter_congestion_image.tcl > $(ADAPTER_ROUTE)/image.log 2>&1
+
 check-adapter:
 	$(call stage_check,d2d_adapter)
 
+# Placed timing with the partitions' and SRAMs' views, and the worst paths
+# of each clock by start and end point
 timing-adapter:
-	$(call stage_timing,d2d_adapter)
+	LEVEL=d2d_adapter LAYOUT_DB=$(call results,d2d_adapter)/3_place.odb CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  MACRO_LIBS="$(d2d_adapter_check_libs)" REPORT_DIR=$(BUILD)/d2d_adapter/place \
+	  $(call layout_script,scripts/report_timing.tcl) > $(BUILD)/d2d_adapter/place/timing.log 2>&1 \
+	  || { tail -30 $(BUILD)/d2d_adapter/place/timing.log; exit 1; }
+	LAYOUT_DB=$(call results,d2d_adapter)/3_place.odb CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  MACRO_LIBS="$(d2d_adapter_check_libs)" REPORT_DIR=$(BUILD)/d2d_adapter/place \
+	  $(call layout_script,scripts/adapter_worst_paths.tcl) > $(BUILD)/d2d_adapter/place/paths.log 2>&1 \
+	  || { tail -30 $(BUILD)/d2d_adapter/place/paths.log; exit 1; }
+	cat $(BUILD)/d2d_adapter/place/timing_summary.rpt
 
 early-adapter:
 	signoff run signoff/d2d_adapter.toml --early $(BUILD)/d2d_adapter/place/placed.def

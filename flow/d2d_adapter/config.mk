@@ -1,0 +1,85 @@
+# -----------------------------------------------------------------------------
+# config.mk: adapter top-level layout settings
+# -----------------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = d2d_adapter
+export DESIGN_NICKNAME = d2d_adapter
+export PLATFORM        = asap7
+
+# =============================================================================
+# Libraries, corners and macros
+# =============================================================================
+
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# DFFHQx4 has no scan twin, and the platform would otherwise overwrite this list
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The partition's views come from MODULE_VIEWS, set by the Makefile: its routed
+# views once they exist, a provisional abstract of its placement until then.
+# The SRAM has a typical view only, which serves every corner.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(MODULE_VIEWS)/d2d_module.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(MODULE_VIEWS)/d2d_module_slow.lib
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Bounding box of the L-shaped block, all on the grid of 0.432 um that both
+# sites and the M3 and M5 tracks share, so partition pins stay on track:
+#   partition row  4 x 59.184 + 6.048 clock channel = 242.784 um wide
+#   height         2.97 strip + 90.18 partitions + 259.47 arm = 352.62 um
+# The arm's height sets the top's utilization, SRAMs counted as used area,
+# for the placed cells (scan, taps and repair buffers included):
+#   (11,236 um2 SRAMs + 9,600 um2 cells) / 40,220 um2 free = 51.8%
+export DIE_AREA  = 0 0 242.784 352.62
+export CORE_AREA = 0 0 242.784 352.62
+
+# Outline of the L, in um
+export ADAPTER_STRIP_HEIGHT   = 2.97
+export ADAPTER_CLOCK_CHANNEL  = 6.048
+export ADAPTER_ARM_WIDTH      = 145.692
+export ADAPTER_NOTCH_CHANNEL  = 11.88
+export ADAPTER_WEST_STRIP     = 6.048
+export ADAPTER_SRAM_CHANNEL   = 10.26
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/adapter_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_insert.tcl
+export PDN_TCL            = $(FLOW_DIR)/scripts/adapter_pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/scripts/adapter_post_pdn.tcl
+
+# Row keep-out around SRAMs and partitions
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/adapter_scan_stitch.tcl
+export SCAN_CHAINS            = 8
+export SCAN_FIRST_PORT        = 32
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl

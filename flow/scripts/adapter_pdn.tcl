@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# adapter_pdn.tcl: top power grid over arm, SRAMs and partitions
+# -----------------------------------------------------------------------------
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Straps stop at obstructions, so M5 and M6 are closed over the partitions
+# while the grid is built, and adapter_post_pdn.tcl opens them again. The
+# arm's straps then stay out of the partitions and their M6 bands.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "d2d_module" } continue
+  set box [$inst getBBox]
+  foreach layer { M5 M6 } {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# pdngen's own V6 arrays stand 34 nm apart where the rules ask 45
+set v6_pitch { 0.078 0.078 }
+
+# =============================================================================
+# Standard cells: rails, M5 and M6 straps at the partition's pitch, M7 on top
+# =============================================================================
+
+# The M7 straps are the top's supply pins and run over the whole block,
+# partitions and SRAMs included. The notch's obstructions cut every layer.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.000
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_pitch
+
+# =============================================================================
+# SRAMs: M6 straps across their M4 supply pins
+# =============================================================================
+
+# Turned R90, an SRAM's M4 supply pins run north to south, so M6 straps cross
+# them, with stacked vias down to M4, and the top's M7 straps cross those.
+define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE \
+  -halo { 0.54 0.27 0.54 0.27 } -grid_over_boundary
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_pitch
+
+# =============================================================================
+# Partitions: joined from M7 to their M6 supply pins
+# =============================================================================
+
+define_pdn_grid -macro -cells d2d_module -name partition -voltage_domains CORE \
+  -halo { 0 0 0 0 }
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $v6_pitch

@@ -1,0 +1,48 @@
+# -----------------------------------------------------------------------------
+# adapter_post_pdn.tcl: reopen M5 and M6 over the partitions
+# -----------------------------------------------------------------------------
+
+# Removes the obstructions that adapter_pdn.tcl put over the partitions for
+# the grid alone, so the top's signals may cross their M6 bands
+set block [ord::get_db_block]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "d2d_module" } continue
+  set box [$inst getBBox]
+  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [[$box getTechLayer] getName] ni { M5 M6 } } continue
+  if { [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $partition_boxes } {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if { $removed != 2 * [llength $partition_boxes] } {
+  error "removed $removed grid obstructions, expected [expr { 2 * [llength $partition_boxes] }]"
+}
+puts "Grid: $removed obstructions over the partitions removed"
+
+# Rails and straps that end on the die edge become pins as well, so the pins
+# are made anew from the M7 straps, which are the top's supply pins
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach net_name { VDD VSS } {
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set straps 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getTechLayer] ne $m7 } continue
+      odb::dbBox_create $bpin $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      incr straps
+    }
+  }
+  $bpin setPlacementStatus FIRM
+  puts "Grid: $net_name pins on $straps M7 straps"
+}
