@@ -20,6 +20,7 @@ set targets {
     supply_layer   M6
     band_height    40
     scan_chains    8
+    scan_first     0
     slvt_share     0.28
     macro_orients  {}
   }
@@ -29,8 +30,10 @@ set targets {
     supply_layer   M7
     band_height    0
     scan_chains    8
+    scan_first     32
     slvt_share     0.28
-    macro_orients  { fakeram_256x128 {R90 MXR90} d2d_module {R0} }
+    macro_orients  { fakeram_256x128 {R90 MYR90} d2d_module {R0} }
+    channel_width  12
   }
 }
 set target [dict get $targets $level]
@@ -164,7 +167,14 @@ check "pins under top layer" [expr { $high_pins == 0 }] "$high_pins pin shapes a
 # Utilization and macros
 # =============================================================================
 
+# Full placement blockages (the top's notch) are outside the block
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] in { 0 0.0 100 100.0 } } {
+    set box [$blockage getBBox]
+    set core_area [expr { $core_area - [um [$box dx]] * [um [$box dy]] }]
+  }
+}
 set cell_area 0.0
 set macro_area 0.0
 set slvt 0
@@ -301,6 +311,157 @@ if { $level eq "d2d_module" } {
 }
 
 # =============================================================================
+# Top: L-shaped outline, partition row, SRAM column, channels and pin sides
+# =============================================================================
+
+if { $level eq "d2d_adapter" } {
+  set strip         [dict get $settings ADAPTER_STRIP_HEIGHT]
+  set arm_width     [dict get $settings ADAPTER_ARM_WIDTH]
+  set channel_limit [dict get $target channel_width]
+  set partitions [lsort -dictionary -index 0 [lmap macro $macros {
+    if { [[$macro getMaster] getName] ne "d2d_module" } continue
+    list [$macro getName] $macro
+  }]]
+  set partitions [lmap item $partitions { lindex $item 1 }]
+  set srams [lmap macro $macros { if { [[$macro getMaster] getName] ne "fakeram_256x128" } continue; set macro }]
+  set arm_bottom [um [[[lindex $partitions 0] getBBox] yMax]]
+
+  # Notch: a hard placement blockage and wiring obstructions on every layer
+  set notch ""
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] || [$blockage getMaxDensity] ni { 0 0.0 100 100.0 } } continue
+    set box [$blockage getBBox]
+    if { abs([um [$box xMin]] - $arm_width) < 0.01 && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
+      set notch $box
+    }
+  }
+  check "notch blockage" [expr { $notch ne "" }] \
+    [expr { $notch ne "" ? [format "x %.3f to %.3f, y %.3f to %.3f um" [um [$notch xMin]] $width [um [$notch yMin]] $height] : "none at the arm's east edge" }]
+  if { $notch ne "" } {
+    set notch_bottom [um [$notch yMin]]
+    set covered {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if { abs([um [$box xMin]] - $arm_width) < 0.01 && [$box yMax] == [$die yMax] && [$box xMax] == [$die xMax] } {
+        lappend covered [[$box getTechLayer] getName]
+      }
+    }
+    set open_layers [lmap layer [$tech getLayers] {
+      if { [$layer getType] ne "ROUTING" || [$layer getName] in $covered } continue
+      $layer getName
+    }]
+    check "notch obstructions" [expr { ![llength $open_layers] }] \
+      [expr { [llength $open_layers] ? "open on $open_layers" : "every routing layer closed" }]
+    set notch_rows 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if { [$box xMax] > [$notch xMin] && [$box yMin] >= [$notch yMin] } { incr notch_rows }
+    }
+    check "no rows in the notch" [expr { $notch_rows == 0 }] "$notch_rows rows reach into it"
+  } else {
+    set notch_bottom $height
+  }
+
+  # Partitions in a row on the south strip; their gaps are the clock channel
+  set row_ok 1
+  set gaps {}
+  set previous_x 0.0
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    if { abs([um [$box yMin]] - $strip) > 0.001 } { set row_ok 0 }
+    lappend gaps [expr { [um [$box xMin]] - $previous_x }]
+    set previous_x [um [$box xMax]]
+  }
+  lappend gaps [expr { $width - $previous_x }]
+  check "partition row" [expr { $row_ok && [llength $partitions] == 4 && [lindex $gaps 2] > 0 && [lindex $gaps 0] == 0 && [lindex $gaps 1] == 0 && [lindex $gaps 3] == 0 && [lindex $gaps 4] == 0 }] \
+    [format "on the %.2f um south strip, gaps west to east %s um" $strip [lmap gap $gaps { format %.3f $gap }]]
+
+  # SRAMs: one column, each pin edge facing its pair's channel
+  set column [lsort -real -index 0 [lmap sram $srams { list [um [[$sram getBBox] yMin]] $sram }]]
+  set column_x [lsort -unique [lmap item $column { um [[[lindex $item 1] getBBox] xMin] }]]
+  set facing 0
+  set sram_channels {}
+  foreach { lower upper } [lmap item $column { lindex $item 1 }] {
+    set lower_pin [[$lower findITerm {addr_in[0]}] getBBox]
+    set upper_pin [[$upper findITerm {addr_in[0]}] getBBox]
+    if { [$lower_pin yMax] >= [[$lower getBBox] yMax] - 10 && [$upper_pin yMin] <= [[$upper getBBox] yMin] + 10 } {
+      incr facing
+    }
+    lappend sram_channels [expr { [um [[$upper getBBox] yMin]] - [um [[$lower getBBox] yMax]] }]
+  }
+  check "SRAM column" [expr { [llength $column_x] == 1 && [llength $srams] == 8 && $facing == 4 }] \
+    [format "%d SRAMs at x = %s um, %d of 4 pairs with pin edges facing" [llength $srams] $column_x $facing]
+
+  # Channels of the top
+  set clock_channel [lindex $gaps 2]
+  set notch_channel [expr { $notch_bottom - $arm_bottom }]
+  set widths [concat [list $clock_channel $notch_channel $strip] $sram_channels]
+  set widest [tcl::mathfunc::max {*}$widths]
+  check "channels" [expr { $widest <= $channel_limit }] \
+    [format "clock %.3f, under the notch %.2f, south strip %.2f, SRAM pairs %s um; limit %s" \
+      $clock_channel $notch_channel $strip [lmap channel $sram_channels { format %.2f $channel }] $channel_limit]
+
+  # Utilization of the specification: SRAMs and cells over the block's area
+  # outside the partitions and the notch
+  set sram_area 0.0
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set sram_area [expr { $sram_area + [um [$box dx]] * [um [$box dy]] }]
+  }
+  set partition_area 0.0
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set partition_area [expr { $partition_area + [um [$box dx]] * [um [$box dy]] }]
+  }
+  set free_area [expr { $core_area - $partition_area }]
+  set top_utilization [expr { ($sram_area + $cell_area) / $free_area }]
+  check "utilization with SRAMs" [expr { $top_utilization <= [dict get $target utilization] }] \
+    [format "%.1f%%: (%.0f um2 SRAMs + %.0f um2 cells) / %.0f um2, target %.0f%%" [expr { 100 * $top_utilization }] \
+      $sram_area $cell_area $free_area [expr { 100 * [dict get $target utilization] }]]
+
+  # PHY ports on the south edge, each right below its partition pin
+  set phy_off 0
+  set phy_count 0
+  set module 0
+  foreach partition $partitions {
+    foreach iterm [$partition getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { ![string match phy_* $pin] } continue
+      set box [$iterm getBBox]
+      lassign [pin_centre [string map [list phy_ phy${module}_] $pin]] x y
+      if { $y > 0.1 || abs($x - [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]) > 0.05 } { incr phy_off }
+      incr phy_count
+    }
+    incr module
+  }
+  check "PHY pins below partitions" [expr { $phy_off == 0 && $phy_count > 0 }] "$phy_off of $phy_count away from their partition pin"
+
+  lassign [pin_centre clk_link] x y
+  set channel_west [um [[[lindex $partitions 1] getBBox] xMax]]
+  check "clock pin mid-south" [expr { $y < 0.1 && $x > $channel_west && $x < $channel_west + $clock_channel }] \
+    [format "clk_link at (%.3f, %.3f)" $x $y]
+
+  set fdi_off 0
+  set fdi_ports [ports_matching fdi_*]
+  foreach port $fdi_ports {
+    lassign [pin_centre $port] x y
+    if { abs($x - $arm_width) > 0.5 || $y < $notch_bottom } { incr fdi_off }
+  }
+  check "protocol pins facing notch" [expr { $fdi_off == 0 }] "$fdi_off of [llength $fdi_ports] off the arm's east edge"
+
+  set west_off 0
+  set west_count 0
+  foreach pattern { reg_* rst_* scan_* } {
+    foreach port [ports_matching $pattern] {
+      lassign [pin_centre $port] x y
+      if { $x > 0.1 || $y < $arm_bottom } { incr west_off }
+      incr west_count
+    }
+  }
+  check "register, reset, scan pins west" [expr { $west_off == 0 }] "$west_off of $west_count off the arm's west edge"
+}
+
+# =============================================================================
 # Scan chains
 # =============================================================================
 
@@ -346,7 +507,8 @@ if { $stage eq "place" } {
   set chained {}
   set lengths {}
   set chain_faults {}
-  for { set chain 0 } { $chain < [dict get $target scan_chains] } { incr chain } {
+  for { set port [dict get $target scan_first] } { $port < [dict get $target scan_first] + [dict get $target scan_chains] } { incr port } {
+    set chain $port
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set trees {}
