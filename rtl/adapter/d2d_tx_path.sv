@@ -305,7 +305,7 @@ module d2d_tx_path
       half_tx_valid <= '0;
       half_tx_mode  <= 1'b0;
     end else begin
-      half_tx_valid <= (valid_q && link_state != LINK_RESET) ? (narrow_q ? 4'b0011 : 4'b1111) : 4'b0000;
+      half_tx_valid <= (valid_q && link_state != LINK_RESET) ? (narrow_q || narrow ? 4'b0011 : 4'b1111) : 4'b0000;
       half_tx_mode  <= mode_q;
     end
   end
