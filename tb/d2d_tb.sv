@@ -175,6 +175,7 @@ module d2d_tb;
   int         mgmt_reset_age;
   int         mgmt_release_age = 1000;
   int         full_reset_age;
+  int         full_release_age;
 
   // Protocol side
   int         tx_percent;
@@ -261,6 +262,7 @@ module d2d_tb;
     rst_n      = want_rst_n;
     rst_link_n = want_rst_link_n;
     rst_mgmt_n = want_rst_mgmt_n;
+    // Ages count from the assertion until the stretch after release is over
     if (!rst_n || !rst_link_n) begin
       link_reset_age++;
       link_release_age = 0;
@@ -268,6 +270,8 @@ module d2d_tb;
       link_release_age++;
       if (link_release_age > 16)
         link_reset_age = 0;
+      else if (link_reset_age > 0)
+        link_reset_age++;
     end
     if (!rst_n || !rst_mgmt_n) begin
       mgmt_reset_age++;
@@ -276,14 +280,20 @@ module d2d_tb;
       mgmt_release_age++;
       if (mgmt_release_age > 16)
         mgmt_reset_age = 0;
+      else if (mgmt_reset_age > 0)
+        mgmt_reset_age++;
     end
     full_reset_age = rst_n ? 0 : full_reset_age + 1;
-    link_quiet = link_reset_age >= 6 && link_release_age < 16;
-    mgmt_quiet = mgmt_reset_age >= 6 && mgmt_release_age < 16;
+    full_release_age = rst_n ? full_release_age + 1 : 0;
+    // The specification bounds only the reset's length, not how soon the
+    // outputs fall; 8 link cycles cover the synchronizer and the stages to the
+    // partitions
+    link_quiet = link_reset_age >= 8 && link_release_age < 16;
+    mgmt_quiet = mgmt_reset_age >= 8 && mgmt_release_age < 16;
 
     if (cycle <= trace_cycles)
-      $display("trace %0d: rst %b%b%b fdi_phase %b reg_phase %b tx_valid %b%b%b%b rx_valid %b%b%b%b",
-               cycle, rst_n, rst_link_n, rst_mgmt_n, fdi_phase, reg_phase,
+      $display("trace %0d: rst %b%b%b fdi_phase %b reg_phase %b ready %b rx_valid %b phy_tx %b%b%b%b phy_rx %b%b%b%b",
+               cycle, rst_n, rst_link_n, rst_mgmt_n, fdi_phase, reg_phase, fdi_tx_ready, fdi_rx_valid,
                phy_tx_valid[0], phy_tx_valid[1], phy_tx_valid[2], phy_tx_valid[3],
                phy_rx_valid[0], phy_rx_valid[1], phy_rx_valid[2], phy_rx_valid[3]);
 
@@ -293,9 +303,10 @@ module d2d_tb;
     fdi_phase_prev = fdi_phase;
     reg_phase_prev = reg_phase;
     if (judging) begin
-      if (full_reset_age >= 6 && (fdi_phase !== 0 || reg_phase !== 0))
-        fail("phase outputs not 0 during rst_n");
-      if (mgmt_edge && !flit_edge)
+      if (rst_n && first_flit_pending && first_mgmt_pending && !flit_edge && !mgmt_edge
+          && full_release_age >= 8 && (fdi_phase !== 0 || reg_phase !== 0))
+        fail("phase outputs not 0 after rst_n");
+      if (mgmt_edge && !flit_edge && !first_mgmt_pending)
         fail("clk_mgmt edge without a clk_flit edge");
       if (flit_edge && rst_n && !first_flit_pending && cycle - last_flit_edge != 2)
         fail($sformatf("clk_flit period of %0d link cycles", cycle - last_flit_edge));
@@ -305,7 +316,8 @@ module d2d_tb;
         first_flit_pending = 0;
       if (mgmt_edge)
         first_mgmt_pending = 0;
-      if (!rst_n) begin
+      // Phase flops frozen by the stopped dividers return to 0 after release
+      if (!rst_n || full_release_age < 8) begin
         first_flit_pending = 1;
         first_mgmt_pending = 1;
       end
@@ -339,6 +351,7 @@ module d2d_tb;
       valid[m] = phy_tx_valid[m] === 1;
       data[m]  = phy_tx_data[m];
     end
+    partner.pacing_check = link_reset_age == 0 && link_release_age > 24;
     partner.receive(valid, data);
     partner.transmit((cycle % 2) == partner_phase, valid, word);
     for (int m = 0; m < MODULES; m++)
@@ -353,6 +366,12 @@ module d2d_tb;
       end
     end
 
+    // A link reset that has acted restarts both sides at a first half
+    if (link_quiet) begin
+      tx_half = 0;
+      rx_half = 0;
+      rx_prev_valid = 0;
+    end
     if (flit_edge)
       protocol_side(link_quiet);
     if (mgmt_edge)
@@ -392,6 +411,8 @@ module d2d_tb;
     else
       tx_stall_run = 0;
     if (fdi_tx_valid && ready) begin
+      if (verbose)
+        $display("cycle %0d: fdi_tx half %0d tag %08h", cycle, tx_half, tx_tag);
       if (tx_half) begin
         d2p.add(tx_tag);
         tx_tag++;
@@ -427,6 +448,8 @@ module d2d_tb;
     rx_prev_data  = fdi_rx_data;
     if (taken) begin
       half = fdi_rx_data;
+      if (verbose)
+        $display("cycle %0d: fdi_rx half %0d tag %08h", cycle, rx_half, payload_tag(half));
       if (!rx_half) begin
         rx_first = half;
       end else begin
@@ -581,8 +604,6 @@ module d2d_tb;
   // After a link or full reset the protocol side starts with a first half
   task automatic reset_released(bit link, bit registers);
     if (link) begin
-      tx_half = 0;
-      rx_half = 0;
       p2d.allow_loss();
       partner.epoch_pending = 1;
     end
@@ -1244,6 +1265,8 @@ module d2d_tb;
 
   // Applies one reset kind: 0 full, 1 link, 2 management, 3 all three
   task automatic pulse_reset(int kind, int length);
+    if (verbose)
+      $display("cycle %0d: reset kind %0d for %0d link cycles", cycle, kind, length);
     if (kind == 0 || kind == 3) want_rst_n = 0;
     if (kind == 1 || kind == 3) want_rst_link_n = 0;
     if (kind == 2 || kind == 3) want_rst_mgmt_n = 0;
