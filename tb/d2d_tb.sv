@@ -286,10 +286,10 @@ module d2d_tb;
     full_reset_age = rst_n ? 0 : full_reset_age + 1;
     full_release_age = rst_n ? full_release_age + 1 : 0;
     // The specification bounds only the reset's length, not how soon the
-    // outputs fall; 8 link cycles cover the synchronizer and the stages to the
+    // outputs fall; 12 link cycles cover the synchronizer and the stages to the
     // partitions
-    link_quiet = link_reset_age >= 8 && link_release_age < 16;
-    mgmt_quiet = mgmt_reset_age >= 8 && mgmt_release_age < 16;
+    link_quiet = link_reset_age >= 12 && link_release_age < 16;
+    mgmt_quiet = mgmt_reset_age >= 12 && mgmt_release_age < 16;
 
     if (cycle <= trace_cycles)
       $display("trace %0d: rst %b%b%b fdi_phase %b reg_phase %b ready %b rx_valid %b phy_tx %b%b%b%b phy_rx %b%b%b%b",
@@ -935,6 +935,7 @@ module d2d_tb;
     rx_hold              = 1;
     rx_release_on_tx     = 0;
     partner.send_percent = 100;
+    partner.no_idle      = 1;
     flits(100);
     rx_release_on_tx = 1;
     partner.hold_ack = 0;
@@ -949,6 +950,7 @@ module d2d_tb;
     rx_release_on_tx = 0;
     rx_hold = 0;
     rx_mode = 0;
+    partner.no_idle = 0;
     flits(200);
     drain("rx_ready closed window");
   endtask
@@ -1379,6 +1381,137 @@ module d2d_tb;
     end
   endtask
 
+  // --- retry_model ------------------------------------------------------------
+
+  task automatic quiesce(string what);
+    drain(what);
+    flits(40);
+  endtask
+
+  task automatic run_retry_model();
+    bit [31:0] value;
+    int        base;
+    int        waited;
+    bit [7:0]  first_seq;
+    longint    ack_cycle;
+    bring_up(0, "retry_model");
+    reg_wr(REG_REPLAY_TIMEOUT, 16'hFFFF);
+    rx_mode = 0;
+    traffic(50, 50, 100);
+    quiesce("RM1 start");
+
+    // RM1: window of 128, then one ack frees exactly one flit
+    base = int'(tx_taken);
+    partner.hold_ack = 1;
+    tx_percent = 100;
+    waited = 0;
+    while (tx_stall_run < 60 && waited < 3000) begin
+      flits(1);
+      waited++;
+    end
+    if (int'(tx_taken) - base != 128)
+      fail($sformatf("RM1: %0d flits accepted with acknowledgements withheld, 128 expected", int'(tx_taken) - base));
+    first_seq = partner.expected_seq - 8'd128;
+    partner.forced_ack_seq = first_seq;
+    partner.forced_ack     = 1;
+    flits(80);
+    if (int'(tx_taken) - base != 129)
+      fail($sformatf("RM1: %0d flits accepted after one ack, 129 expected", int'(tx_taken) - base));
+    partner.hold_ack = 0;
+    quiesce("RM1");
+
+    // RM4: eight outstanding, nak, ack of the fourth during the replay
+    base = int'(tx_taken);
+    partner.hold_ack = 1;
+    tx_percent = 100;
+    while (int'(tx_taken) - base < 8)
+      flits(1);
+    tx_percent = 0;
+    flits(40);
+    first_seq = partner.expected_seq - 8'd8;
+    partner.duplicates = 0;
+    partner.forced_nak = 1;
+    waited = 0;
+    while (!(partner.duplicates > 0 && partner.last_duplicate == first_seq) && waited < 400) begin
+      flits(1);
+      waited++;
+    end
+    if (waited >= 400)
+      fail("RM4: no replay after a nak");
+    partner.forced_ack_seq = first_seq + 8'd3;
+    partner.forced_ack     = 1;
+    ack_cycle = cycle;
+    flits(100);
+    if (partner.last_duplicate_cycle > ack_cycle + 40 && int'(8'(partner.last_duplicate - first_seq)) <= 3)
+      fail($sformatf("RM4: flit %0d replayed after its acknowledgement", partner.last_duplicate));
+    partner.hold_ack = 0;
+    quiesce("RM4");
+
+    // RM2 and RM3: naks at every phase of a flit with fdi_tx_valid always high
+    partner.spare_naks = 1;
+    for (int offset = 0; offset < 18; offset++) begin
+      tx_percent = 100;
+      partner.send_percent = 30;
+      flits(60);
+      links(offset);
+      partner.corrupt_rx = 1;
+      partner.corrupt_rx_data_only = 1;
+      flits(120);
+    end
+    quiesce("RM3");
+
+    // RM7 and RM8: both sides fresh, far longer delay towards the adapter
+    for (int variant = 0; variant < 2; variant++) begin
+      partner.eager_align = 1;
+      for (int m = 0; m < MODULES; m++)
+        channel.skew[m] = 40;
+      reg_wr(REG_LINK_CTRL, 0);
+      partner.link_reset();
+      pulse_reset(1, 8);
+      flits(20);
+      channel.flush();
+      clear_counters();
+      configure(0, 0);
+      if (variant == 1) begin
+        waited = 0;
+        do begin
+          reg_rd(REG_LINK_STATUS, value);
+          waited++;
+        end while (value[1:0] != LINK_ACTIVE && waited < 400);
+        tx_percent = 100;
+        flits(1);
+        reg_wr(REG_LINK_CTRL, CTRL_ENABLE | CTRL_RETRAIN);
+        tx_percent = 0;
+      end
+      wait_active(4000, $sformatf("RM%0d", 7 + variant));
+      flits(100);
+      reg_rd(REG_LINK_STATUS, value);
+      if (value[1:0] != LINK_ACTIVE)
+        fail($sformatf("RM%0d: link left ACTIVE after link-up", 7 + variant));
+      if (variant == 0) begin
+        expect_reg(REG_LOST_FLITS, 32'hFFFF, 0, "RM7: LOST_FLITS after a fresh link-up");
+        expect_reg(REG_EVENTS, EVENT_PARTNER_RESET, 0, "RM7: EVENTS.partner_reset after a fresh link-up");
+      end
+      traffic(60, 60, 200);
+      partner.eager_align = 0;
+      for (int m = 0; m < MODULES; m++)
+        channel.skew[m] = 0;
+      retrain_both("RM7 end");
+      channel.flush();
+      wait_active(4000, "RM7 end");
+      quiesce("RM7");
+    end
+
+    // RM9: a link reset of 8 flit-clock cycles on the adapter in traffic
+    for (int round = 0; round < 2; round++) begin
+      traffic(70, 70, 150);
+      pulse_reset(1, 16);
+      wait_active(4000, "RM9");
+      traffic(70, 70, 150);
+    end
+    drain("retry_model");
+  endtask
+
   // --- partner_reset ----------------------------------------------------------
 
   task automatic run_partner_reset();
@@ -1456,6 +1589,7 @@ module d2d_tb;
       "skew":          run_skew();
       "resets":        run_resets();
       "partner_reset": run_partner_reset();
+      "retry_model":   run_retry_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

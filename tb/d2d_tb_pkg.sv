@@ -305,8 +305,19 @@ package d2d_tb_pkg;
     endfunction
 
     // Flits queued now may be lost by a reset; any that arrive still come in order
+    int    keep_first;
+
     function void allow_loss();
-      lossable = expected.size();
+      lossable   = expected.size();
+      keep_first = 0;
+    endfunction
+
+    // The first keep flits must still arrive; the rest may be lost
+    function void allow_loss_after(int keep);
+      if (keep < 0)
+        keep = 0;
+      keep_first = keep;
+      lossable   = expected.size() - keep;
     endfunction
 
     function void deliver(half_t first, half_t second, bit exact);
@@ -314,7 +325,7 @@ package d2d_tb_pkg;
       half_t want_first;
       half_t want_second;
       tag = payload_tag(first);
-      while (lossable > 0 && expected.size() > 0 && expected[0] != tag) begin
+      while (keep_first == 0 && lossable > 0 && expected.size() > 0 && expected[0] != tag) begin
         void'(expected.pop_front());
         lossable--;
         lost++;
@@ -336,7 +347,9 @@ package d2d_tb_pkg;
       if (first != want_first || second != want_second)
         fail($sformatf("%s: flit %08h payload differs", name, tag));
       void'(expected.pop_front());
-      if (lossable > 0)
+      if (keep_first > 0)
+        keep_first--;
+      else if (lossable > 0)
         lossable--;
       delivered++;
     endfunction
@@ -454,6 +467,14 @@ package d2d_tb_pkg;
     int      drain_percent;
     bit      hold_ack;
     int      stale_ack_percent;
+    bit      no_idle;
+    bit      eager_align;
+    bit      forced_ack;
+    bit [7:0] forced_ack_seq;
+    bit      forced_nak;
+    int      duplicates;
+    bit [7:0] last_duplicate;
+    longint  last_duplicate_cycle;
 
     // Error injection
     int      corrupt_tx;
@@ -638,7 +659,12 @@ package d2d_tb_pkg;
 
     // The far die's own rst_link_n
     function void link_reset();
+      int acknowledged;
+      acknowledged = to_adapter.expected.size() - outstanding;
       clear_sequence();
+
+      // Flits that the adapter has acknowledged must still reach fdi_rx
+      to_adapter.allow_loss_after(acknowledged);
       clears--;
       rx_buffer.delete();
       rx_first.delete();
@@ -665,18 +691,28 @@ package d2d_tb_pkg;
       bit       nak;
       ack     = state == LINK_ACTIVE && !hold_ack;
       ack_seq = expected_seq - 8'd1;
+      if (forced_ack && state == LINK_ACTIVE) begin
+        ack        = 1;
+        ack_seq    = forced_ack_seq;
+        forced_ack = 0;
+      end
       if (ack && stale_ack_percent > 0 && gen.chance(stale_ack_percent))
         ack_seq = ack_seq - 8'(gen.range(1, 100));
       if (ack)
         acked_sent = dut_acked_total;
-      nak = nak_out && !hold_ack;
+      nak = (nak_out && !hold_ack) || (forced_nak && state == LINK_ACTIVE);
+      if (forced_nak && state == LINK_ACTIVE) begin
+        forced_nak = 0;
+        naks_sent--;
+      end
       if (nak) begin
         nak_out = 0;
         naks_sent++;
         if (verbose)
           $display("cycle %0d partner sends nak, ack_seq %0d", now_cycle, ack_seq);
       end
-      return header_word(kind, ack, nak, state == LINK_ACTIVE, fresh, seq, ack ? ack_seq : 8'd0);
+      return header_word(kind, ack, nak, state == LINK_ACTIVE || (eager_align && locked && good_after_marker),
+                         fresh, seq, ack ? ack_seq : 8'd0);
     endfunction
 
     function void push_flit(half_t first, half_t second, int tag);
@@ -747,7 +783,9 @@ package d2d_tb_pkg;
       if (state == LINK_ALIGN) begin
         kind = FLIT_TRAIN;
         flits_since_marker++;
-      end else if (replaying) begin
+      end else if (replaying || (no_idle && outstanding > 0 && !(send_percent > 0 && outstanding < 128))) begin
+        if (!replaying)
+          start_replay();
         kind = FLIT_DATA;
         seq  = replay_ptr;
         tag  = retry_tag[replay_ptr];
@@ -931,6 +969,10 @@ package d2d_tb_pkg;
         end
       end else if (distance < 128) begin
         request_nak();
+      end else begin
+        duplicates++;
+        last_duplicate       = seq;
+        last_duplicate_cycle = now_cycle;
       end
     endfunction
 
@@ -1052,9 +1094,10 @@ package d2d_tb_pkg;
           all_marker &= is_marker_slice(slice);
         end
         if (all_marker) begin
-          locked            = 1;
-          half_index        = 0;
-          good_after_marker = 0;
+          if (!locked)
+            good_after_marker = 0;
+          locked     = 1;
+          half_index = 0;
           continue;
         end
         if (!locked)
