@@ -61,6 +61,25 @@ module d2d_tx_retry
   // Acknowledgement
   // ---------------------------------------------------------------------------
 
+  // The link FSM raises seq_clear one cycle after the partner's TRAIN flit
+  // with init = 1, whose own ack is stale. Acks are taken one cycle late, so
+  // that the clear lands with that ack and wins over it.
+  logic       ack_valid_q;
+  logic [7:0] ack_seq_q;
+  logic       nak_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_valid_q <= 1'b0;
+      ack_seq_q   <= 8'h00;
+      nak_q       <= 1'b0;
+    end else begin
+      ack_valid_q <= rx_ack_valid;
+      ack_seq_q   <= rx_ack_seq;
+      nak_q       <= rx_nak;
+    end
+  end
+
   // An ack_seq outside the unacknowledged flits is stale and ignored
   logic [7:0] freed;
   logic       ack_taken;
@@ -68,9 +87,9 @@ module d2d_tx_retry
   logic [7:0] next_after;
   logic       pending_after;
 
-  assign freed         = rx_ack_seq + 8'd1 - tx_oldest;
-  assign ack_taken     = rx_ack_valid && freed != 8'd0 && freed <= outstanding;
-  assign oldest_after  = ack_taken ? rx_ack_seq + 8'd1 : tx_oldest;
+  assign freed         = ack_seq_q + 8'd1 - tx_oldest;
+  assign ack_taken     = ack_valid_q && freed != 8'd0 && freed <= outstanding;
+  assign oldest_after  = ack_taken ? ack_seq_q + 8'd1 : tx_oldest;
   assign next_after    = tx_next + {7'd0, data_planned};
   assign pending_after = next_after != oldest_after;
 
@@ -110,7 +129,7 @@ module d2d_tx_retry
 
   // Unacknowledged flits from before a retrain go again once the link is up
   assign link_up        = active && !was_active;
-  assign replay_request = rx_nak || timer_fire || link_up;
+  assign replay_request = nak_q || timer_fire || link_up;
   assign start          = replay_request && pending_after && !seq_clear;
 
   // A claimed flit that an ack freed since its read, or frees now, leaves its
