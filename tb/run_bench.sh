@@ -21,10 +21,10 @@ while read -r pattern; do
       *) files+=("$file") ;;
     esac
   done
-done < tb/bench.f
+done < "${BENCH_LIST:-tb/bench.f}"
 
 # Build
-if ! verilator --binary --timing -j 4 --top-module d2d_tb -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 4 ${BENCH_FLAGS:-} --top-module d2d_tb -Wno-fatal -Wno-lint -Wno-style \
      --Mdir "$build/obj" -o d2d_tb "${files[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build failed"
