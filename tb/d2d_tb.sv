@@ -1140,6 +1140,28 @@ module d2d_tb;
     end
     drain("module_stop traffic");
 
+    // Link reset in each link cycle of a flit-clock period while narrow
+    reg_wr(REG_LINK_CTRL, CTRL_ENABLE | CTRL_NARROW);
+    partner.narrow = 1;
+    partner.enter_train();
+    wait_active(4000, "narrow before resets");
+    for (int offset = 0; offset < 4; offset++) begin
+      traffic(50, 50, 60);
+      @(flit_tick);
+      links(offset);
+      pulse_reset(1, 4 + offset);
+      wait_active(4000, $sformatf("narrow after rst_link_n at offset %0d", offset));
+      expect_reg(REG_LINK_STATUS, 32'hF00, 32'h300, "module clocks after rst_link_n while narrow");
+      traffic(50, 50, 100);
+    end
+    reg_wr(REG_LINK_CTRL, CTRL_ENABLE);
+    partner.narrow = 0;
+    partner.enter_train();
+    wait_active(4000, "widen after resets");
+    expect_reg(REG_LINK_STATUS, 32'hF00, 32'hF00, "module clocks after widening");
+    traffic(50, 50, 200);
+    drain("module_stop resets");
+
     // Stop swept across an access to module 2
     partner.enable = 0;
     for (int write = 0; write < 2; write++) begin
