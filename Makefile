@@ -199,8 +199,9 @@ ADAPTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MODULE_VIE
 image-adapter:
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
 	  IMAGE=$(BUILD)/d2d_adapter/place/placed.png openroad -exit scripts/save_image.tcl > $(BUILD)/d2d_adapter/place/image.log 2>&1
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_ROUTE)/routed_global.def \
-	  IMAGE=$(ADAPTER_ROUTE)/congestion.png openroad -exit scripts/adapter_congestion_image.tcl > $(ADAPTER_ROUTE)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
+	  IMAGE=$(BUILD)/d2d_adapter/place/congestion.png openroad -exit scripts/adapter_congestion_image.tcl \
+	  > $(BUILD)/d2d_adapter/place/congestion.log 2>&1
 
 check-adapter:
 	$(call stage_check,d2d_adapter)

@@ -198,8 +198,14 @@ without the partition's own obstructions, and are upper bounds.
 ----------
 
 ``make image-adapter`` draws the placed top
-(``build/d2d_adapter/place/placed.png``) and the congestion map of a global
-route in the picture tool (``build/d2d_adapter/route/congestion.png``).
+(``build/d2d_adapter/place/placed.png``) and a congestion map
+(``build/d2d_adapter/place/congestion.png``). The picture tool can't read the
+router's guides into its routing map, and its own global route of the top was
+stopped after 25 minutes, so the map is its estimate from the placement
+(RUDY). Its hottest places agree with the router's overflow: the arm's south
+edge above ``u_module1`` and ``u_module2``, where the partitions' buses enter
+the arm, the datapath east of the SRAM column, and the pin channel above the
+lowest SRAM.
 
 7 Not checked
 -------------

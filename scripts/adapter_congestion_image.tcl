@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# adapter_congestion_image.tcl: pictures of the globally routed top
+# adapter_congestion_image.tcl: congestion map of the placed top
 # -----------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -11,15 +11,18 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
-
-# The picture's own router takes the same layers and adjustment, because the
-# congestion map needs a route in this session. Unbuilt clock nets of some
-# 13,000 pins are left out, since they slow it most.
-set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion -congestion_iterations 20 -skip_large_fanout_nets 1000
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution 0.15 $::env(IMAGE)
+# The picture tool can't take the router's guides into its routing map, and
+# its own global route of the top ran for over 20 minutes, so the map is its
+# placement estimate (RUDY). The router's overflow stands in its own report.
+# Heat maps are drawn only inside the picture tool's window.
+proc draw_congestion {} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  save_image -resolution 0.3 $::env(IMAGE)
+}
+gui::show draw_congestion false
