@@ -176,6 +176,8 @@ module d2d_tb;
   int         mgmt_release_age = 1000;
   int         full_reset_age;
   int         full_release_age;
+  int         full_quiet_age;
+  bit         full_quiet;
 
   // Protocol side
   int         tx_percent;
@@ -284,11 +286,16 @@ module d2d_tb;
         mgmt_reset_age++;
     end
     full_reset_age = rst_n ? 0 : full_reset_age + 1;
+    if (!rst_n || (full_quiet_age > 0 && link_release_age <= 16))
+      full_quiet_age++;
+    else
+      full_quiet_age = 0;
     full_release_age = rst_n ? full_release_age + 1 : 0;
     // The specification bounds only the reset's length, not how soon the
     // outputs fall; 12 link cycles cover the synchronizer and the stages to the
     // partitions
     link_quiet = link_reset_age >= 12 && link_release_age < 16;
+    full_quiet = link_quiet && full_quiet_age >= 12;
     mgmt_quiet = mgmt_reset_age >= 12 && mgmt_release_age < 16;
 
     if (cycle <= trace_cycles)
@@ -333,8 +340,8 @@ module d2d_tb;
     if (judging && link_quiet) begin
       if (fdi_tx_ready !== 0)
         fail("fdi_tx_ready high in link reset");
-      if (fdi_rx_valid !== 0)
-        fail("fdi_rx_valid high in link reset");
+      if (fdi_rx_valid !== 0 && full_quiet)
+        fail("fdi_rx_valid high in rst_n");
       for (int m = 0; m < MODULES; m++)
         if (phy_tx_valid[m] !== 0)
           fail($sformatf("phy%0d_tx_valid high in link reset", m));
@@ -367,8 +374,9 @@ module d2d_tb;
     end
 
     // A link reset that has acted restarts both sides at a first half
-    if (link_quiet) begin
+    if (link_quiet)
       tx_half = 0;
+    if (full_quiet) begin
       rx_half = 0;
       rx_prev_valid = 0;
     end
@@ -436,7 +444,7 @@ module d2d_tb;
     endcase
     if (rx_hold)
       fdi_rx_ready = 0;
-    if (judging && rx_prev_valid && !rx_prev_taken && !link_quiet && link_release_age > 20) begin
+    if (judging && rx_prev_valid && !rx_prev_taken && !full_quiet && !(full_quiet_age > 0 && link_release_age < 20)) begin
       if (fdi_rx_valid !== 1)
         fail("fdi_rx_valid fell without a transfer");
       else if (fdi_rx_data !== rx_prev_data)
@@ -603,10 +611,10 @@ module d2d_tb;
 
   // After a link or full reset the protocol side starts with a first half
   task automatic reset_released(bit link, bit registers);
-    if (link) begin
-      p2d.allow_loss();
+    if (link)
       partner.epoch_pending = 1;
-    end
+    if (link && registers)
+      p2d.allow_loss();
   endtask
 
   task automatic wait_active(int limit, string what);

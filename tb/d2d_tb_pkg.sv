@@ -640,8 +640,10 @@ package d2d_tb_pkg;
       start_replay();
     endfunction
 
-    // Sequence, acknowledgement and retry state, as on a partner's init
+    // Sequence, acknowledgement and retry state, as on a partner's init; the
+    // adapter keeps the flits it has acknowledged, so they still arrive
     function void clear_sequence();
+      to_adapter.allow_loss_after(to_adapter.expected.size() - outstanding);
       next_seq     = 0;
       oldest       = 0;
       outstanding  = 0;
@@ -653,18 +655,12 @@ package d2d_tb_pkg;
       dut_ack_valid = 0;
       fresh        = 1;
       clears++;
-      to_adapter.allow_loss();
       epoch_pending = 1;
     endfunction
 
     // The far die's own rst_link_n
     function void link_reset();
-      int acknowledged;
-      acknowledged = to_adapter.expected.size() - outstanding;
       clear_sequence();
-
-      // Flits that the adapter has acknowledged must still reach fdi_rx
-      to_adapter.allow_loss_after(acknowledged);
       clears--;
       rx_buffer.delete();
       rx_first.delete();
@@ -1032,9 +1028,8 @@ package d2d_tb_pkg;
         idle_flits++;
 
       // Own sequence state restarts on the adapter's init. TRAIN flits with
-      // aligned set that reach an ACTIVE partner were sent before the adapter
-      // saw it go ACTIVE, so they are taken as stale.
-      if (kind == FLIT_TRAIN && init && !fresh && !(state == LINK_ACTIVE && aligned)) begin
+      // aligned set were sent before the adapter saw this side go ACTIVE.
+      if (kind == FLIT_TRAIN && init && !fresh && !aligned) begin
         lost_flits += outstanding;
         clear_sequence();
         if (state == LINK_ACTIVE)
