@@ -85,6 +85,8 @@ module divider_tb;
   // Each running partition's mod_half must equal clk_flit once its
   // ctl_div_sync window has ended, clk_mgmt may rise only where clk_flit
   // rises, and a stopped partition must miss an even number of link edges.
+  // Both clocks low for three edges or more is a divider hold, and the first
+  // clk_flit edge after it must come with a clk_mgmt edge.
   logic       flit_before     = 1'b0;
   logic       mgmt_before     = 1'b0;
   logic [3:0] enable_before   = '0;
@@ -96,10 +98,19 @@ module divider_tb;
   bit         checking        = 1'b0;
   bit         start_pending   = 1'b0;
   int         starts          = 0;
+  int         both_low        = 0;
 
   always @(posedge clk_link) begin
     #0.05;
     link_edge++;
+    if (!clk_flit && !clk_mgmt) begin
+      both_low++;
+    end else begin
+      both_low = 0;
+    end
+    if (both_low >= 3) begin
+      start_pending = 1'b1;
+    end
     if (start_pending && clk_flit && !flit_before) begin
       start_pending = 1'b0;
       starts++;
@@ -181,9 +192,6 @@ module divider_tb;
     endcase
     link_cycles(4);
     #0.1;
-    if (which == 0) begin
-      start_pending = 1'b1;
-    end
     rst_n      = 1'b1;
     rst_link_n = 1'b1;
     rst_mgmt_n = 1'b1;
@@ -195,7 +203,6 @@ module divider_tb;
     rst_link_n = 1'b1;
     rst_mgmt_n = 1'b1;
     #0.1;
-    start_pending = 1'b1;
     rst_n = 1'b1;
     checking = 1'b1;
     wait (dut.u_clocks.full_reset_n === 1'b1);

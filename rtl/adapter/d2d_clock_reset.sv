@@ -80,16 +80,26 @@ module d2d_clock_reset
   // Dividers
   // ---------------------------------------------------------------------------
 
-  // The dividers stop one stage after the synchronizer, so that ctl_phase,
-  // which must lead flit_q by one edge, can see the hold coming.
-  logic divider_hold;
-  logic flit_q;
-  logic mgmt_q;
-  logic flit_start_q;
-  logic phase_q;
+  // The dividers stop only HOLD_DELAY link cycles after the synchronized
+  // rst_n, so that every register on clk_flit and clk_mgmt takes the
+  // internal reset before its clock stops; the hold then gives all five
+  // divided clocks a common start. hold_coming is the value divider_hold
+  // takes at the next edge, which ctl_phase must see one edge ahead.
+  localparam int HOLD_DELAY = 8;
+
+  logic [HOLD_DELAY-1:0] hold_delay;
+  logic                  hold_coming;
+  logic                  divider_hold;
+  logic                  flit_q;
+  logic                  mgmt_q;
+  logic                  flit_start_q;
+  logic                  phase_q;
+
+  assign hold_coming = hold_delay[HOLD_DELAY-1];
 
   always_ff @(posedge link_clk) begin
-    divider_hold <= !full_sync_n;
+    hold_delay   <= {hold_delay[HOLD_DELAY-2:0], !full_sync_n};
+    divider_hold <= hold_coming;
 
     if (divider_hold) begin
       flit_q       <= 1'b0;
@@ -101,10 +111,10 @@ module d2d_clock_reset
       flit_start_q <= !flit_start_q;
     end
 
-    phase_q <= full_sync_n && (divider_hold || flit_start_q);
+    phase_q <= !hold_coming && (divider_hold || flit_start_q);
   end
 
-  assign divider_stop = !full_sync_n;
+  assign divider_stop = hold_coming;
   assign flit_start   = flit_start_q;
   assign ctl_phase  = phase_q;
 

@@ -27,7 +27,8 @@ module d2d_module_clock_ctrl
   output logic [MODULES-1:0] module_ready
 );
 
-  localparam int SYNC_CYCLES = 8;
+  localparam int SYNC_CYCLES  = 8;
+  localparam int DRAIN_CYCLES = 15;
 
   // Every clock runs while any reset is on its way to a partition, so that a
   // stopped partition still takes the reset before it is stopped again.
@@ -41,6 +42,29 @@ module d2d_module_clock_ctrl
                        && (&module_link_reset_n) && (&module_cfg_reset_n));
   assign wanted    = module_active | {MODULES{resetting}};
   assign restart   = {MODULES{flit_start}} & ~ctl_clk_en & wanted;
+
+  // Drain
+  // A partition keeps its clock for DRAIN_CYCLES link cycles after it is no
+  // longer wanted, so that its transmit gearbox and PHY output register have
+  // sent their last words and phy_tx_valid is low before the clock stops.
+  logic [3:0]         drain_count [MODULES];
+  logic [MODULES-1:0] drained;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MODULES; m++) begin
+      if (wanted[m]) begin
+        drain_count[m] <= '0;
+      end else if (!drained[m]) begin
+        drain_count[m] <= drain_count[m] + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MODULES; m++) begin
+      drained[m] = drain_count[m] == 4'(DRAIN_CYCLES);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Clock enables
@@ -59,7 +83,7 @@ module d2d_module_clock_ctrl
         for (int m = 0; m < MODULES; m++) begin
           if (wanted[m]) begin
             ctl_clk_en[m] <= 1'b1;
-          end else if (stop_pending[m] && !cfg_busy[m]) begin
+          end else if (stop_pending[m] && !cfg_busy[m] && drained[m]) begin
             ctl_clk_en[m] <= 1'b0;
           end
         end
