@@ -241,7 +241,7 @@ The receiver expects the sequence numbers in order and acknowledges the last acc
 8.1 Reset table
 ---------------
 
-Each reset input is synchronized to ``clk_link`` once at the top. The synchronized reset is held inside for at least 16 further link cycles after the input is released, which covers four ``clk_mgmt`` cycles and the register stages that carry the reset to the partitions. Every register then resets synchronously. The effect of each reset is given in the table below.
+Each reset input is synchronized to ``clk_link`` once at the top. The synchronized reset is held inside for 16 further link cycles after the input is released, which covers the register stages that carry the reset to the partitions. Every register resets synchronously. Under ``rst_n`` the dividers run on for 8 link cycles after the reset is synchronized, so that every register on ``clk_flit`` and ``clk_mgmt`` takes the reset, and then hold until 9 link cycles after the synchronized release, when all five divided clocks start together. The effect of each reset is given in the table below.
 
 .. list-table:: Resets
    :header-rows: 1

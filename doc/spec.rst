@@ -116,7 +116,7 @@ The gearbox paths get one link period, so the partition's ``clk_link`` tree is b
 3 Resets and modes
 ==================
 
-The three reset inputs are asynchronous. Each is synchronized once in ``u_clocks`` by a ``d2d_sync`` and then stretched, so that the internal reset stays asserted for at least 16 link cycles after the input is released. Every register resets synchronously, since no ASAP7 scan flop has an asynchronous reset. The partitions receive ``rst_link_n`` and ``rst_cfg_n`` from top flops through register stages of equal length and register them once more. The reset table, the minimum lengths and the behaviour of the ports during reset are given in section 8 of the interface specification.
+The three reset inputs are asynchronous. Each is synchronized once in ``u_clocks`` by a ``d2d_sync`` and then stretched, so that the internal reset stays asserted for 16 link cycles after the input is released. Under ``rst_n`` the top's dividers keep running for 8 link cycles, so that the registers on the divided clocks take the reset before their clocks stop, and the hold then gives all five divided clocks a common start. Every register resets synchronously, since no ASAP7 scan flop has an asynchronous reset. The partitions receive ``rst_link_n`` and ``rst_cfg_n`` from top flops through register stages of equal length and register them once more. The reset table, the minimum lengths and the behaviour of the ports during reset are given in section 8 of the interface specification.
 
 The modes are ``func`` and ``shift``. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` they are 1, every register is clocked by ``scan_clk`` and the chains shift at 100 MHz.
 
