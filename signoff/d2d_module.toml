@@ -74,3 +74,24 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0, scan_mode = 0 }
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted in the layout, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Clocking and structure
+# ------------------------------------------------------------------------------
+
+# The divider flop is clocked at the root of the link clock, ahead of the link
+# tree, so that the half-rate tree behind it arrives with the link tree. Its
+# inputs ctl_div_sync and ctl_phase are timed from that early clock.
+[[timing.offset]]
+name   = ["u_divider/half_q*"]
+reason = "the half-rate divider is clocked at the root of the link clock, ahead of the tree, so that the half-rate tree meets the link tree at the gearbox crossings"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the half-rate tree to the link tree, inserted when the chains are stitched"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[7]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register port carries byte addresses of 32-bit registers, and the partition's registers implement write data bits 14 to 8 and 6 to 0 alone"

@@ -59,9 +59,11 @@ export SCAN_CHAINS           = 8
 # =============================================================================
 
 # Clock wires are estimated and routed on M4 and M5. The skew bound keeps the
-# port registers within the sign-off bar of their clock's mean arrival.
+# port registers within the sign-off bar of their clock's mean arrival. The
+# clock gate and the multiplexers are not copied, because the link tree is
+# delayed after the tree at the one multiplexer output.
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/module_clock_wires.tcl
-export CTS_ARGS               = -max_skew 30
+export CTS_ARGS               = -max_skew 30 -no_gate_clones
 export SKIP_REPORT_METRICS    = 1
 
 # Repair after the tree runs on the constraints read again, at both corners

@@ -103,6 +103,16 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set order [concat [serpentine $half_flops 1] [serpentine $link_flops 0]]
 
+  # The divider flop is clocked at the root of the link clock once the tree
+  # is built, about 200 ps ahead of the registers around it, so it ends its
+  # chain, where it launches into no other flop
+  foreach flop $order {
+    if { [string match {u_divider*half_q*} [$flop getName]] } {
+      set order [concat [lsearch -all -inline -not -exact $order $flop] [list $flop]]
+      break
+    }
+  }
+
   # A chain must not end on the first stage of a synchronizer
   if { [string match *first_stage* [[lindex $order end] getName]] } {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
