@@ -121,6 +121,17 @@ module d2d_module_clock_ctrl
   // ---------------------------------------------------------------------------
 
   assign module_off   = ~ctl_clk_en | stop_pending;
-  assign module_ready = ctl_clk_en & ~stop_pending & ~ctl_div_sync;
+  // Accesses wait only for the sync window after a restart. ctl_div_sync is
+  // also held through rst_link_n, where mod_half keeps its phase from
+  // ctl_phase, so the register port must go on working there.
+  logic [MODULES-1:0] restart_window;
+
+  always_comb begin
+    for (int m = 0; m < MODULES; m++) begin
+      restart_window[m] = sync_count[m] != '0;
+    end
+  end
+
+  assign module_ready = ctl_clk_en & ~stop_pending & ~restart_window & ~{MODULES{divider_stop}};
 
 endmodule
