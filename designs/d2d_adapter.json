@@ -8,26 +8,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_link", "period_ns": 0.88889, "target_ns": 0.88889}
+    {
+      "port": "clk_link",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_link_n", "active": "low", "sync": false},
-    {"port": "rst_mgmt_n", "active": "low", "sync": false}
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mgmt_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "d2d_tb",
-    "files": ["tb/d2d_tb_pkg.sv", "tb/d2d_tb.sv"],
+    "files": [
+      "tb/d2d_tb_pkg.sv",
+      "tb/d2d_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=crc_errors",
+      "+test=rx_ready",
+      "+test=lanes",
+      "+test=window",
+      "+test=module_stop",
+      "+test=skew",
+      "+test=resets",
+      "+test=partner_reset",
+      "+test=retry_model"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/d2d_tb_pkg.sv",
-  "macros": ["fakeram_256x128", "d2d_module"],
+  "macros": [
+    "fakeram_256x128",
+    "d2d_module"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/d2d_adapter/config.mk", "sdc": ["constraints/d2d_adapter_func.sdc"]},
+  "flow": {
+    "config": "flow/d2d_adapter/config.mk",
+    "sdc": [
+      "constraints/d2d_adapter_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
