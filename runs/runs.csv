@@ -11,3 +11,5 @@ adapter-synth-4,d2d_adapter,synthesis,+3 (estimate),0,,,,7653,,adapter_first_pla
 adapter-place-2,d2d_adapter,global route,-826.3 (scan ports; registers +46.0),-15104.5,+20.0 (ideal clocks),766,,not counted,,adapter_first_placement.rst
 adapter-synth-5,d2d_adapter,synthesis,+1 (estimate),0,,,,7665,,adapter_first_placement.rst
 adapter-place-3,d2d_adapter,global route,-589.9 (scan ports; registers +50.5),-10588.1,+20.1 (ideal clocks),978,,9553,51.7% with SRAMs (placed),adapter_first_placement.rst
+adapter-synth-6,d2d_adapter,synthesis,+10 (estimate),0,,,,7665,,adapter_first_placement.rst
+adapter-place-4,d2d_adapter,global route,-119.5 (scan ports; registers +15.8),-301.6,+20.3 (ideal clocks),1570,,9583,51.8% with SRAMs (placed),adapter_first_placement.rst

@@ -79,11 +79,22 @@ adapter_place_column $fdi_ports [expr { $arm_width - 0.25 }] [expr { $notch_bott
 # West edge of the arm: register port, resets and scan
 # =============================================================================
 
+# From south to north. The partitions' chains only pass through the top and
+# run furthest, so they sit lowest, nearest the partitions, the farthest
+# modules first. The register port, with the longest budget, sits highest.
 set west_ports {}
-foreach name { reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata reg_phase } {
-  lappend west_ports {*}[adapter_port_bits $name]
+set partition_chains [expr { [llength [adapter_port_bits scan_in]] - 8 }]
+for { set module [expr { $partition_chains / 8 - 1 }] } { $module >= 0 } { incr module -1 } {
+  for { set chain 0 } { $chain < 8 } { incr chain } {
+    set bit [expr { 8 * $module + $chain }]
+    lappend west_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
 }
-foreach name { rst_n rst_link_n rst_mgmt_n scan_clk scan_mode scan_en scan_in scan_out } {
+lappend west_ports scan_clk scan_mode scan_en rst_n rst_link_n rst_mgmt_n
+for { set bit $partition_chains } { $bit < $partition_chains + 8 } { incr bit } {
+  lappend west_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+foreach name { reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata reg_phase } {
   lappend west_ports {*}[adapter_port_bits $name]
 }
 set west_pitch [expr { ($height - $arm_bottom - 1.0) / [llength $west_ports] }]
