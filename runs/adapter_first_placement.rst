@@ -22,12 +22,16 @@ adapter-synth-4     94d29b5   routed partition (LEF, slow Liberty)             n
 adapter-place-2     94d29b5   routed partition (LEF, slow Liberty)             242.784 x 352.62
 adapter-synth-5     e31713a   routed partition (LEF, slow Liberty)             n/a
 adapter-place-3     e31713a   routed partition (LEF, slow Liberty)             242.784 x 352.62
+adapter-synth-6     8a17eb4   routed partition (LEF, slow Liberty)             n/a
+adapter-place-4     8a17eb4   routed partition (LEF, slow Liberty)             242.784 x 352.62
 ==================  ========  ===============================================  ============
 
 The provisional views (``make views-provisional``) were written from the
 placed partition: a slow timing model with ideal clocks, and an abstract that
 closes M1 to M5 and the partition's M6 below its north band, leaving the band
-open between the supply straps.
+open between the supply straps. The working tree of adapter-synth-6 also held
+edits of the clock and module clock control units that were not yet
+committed.
 
 2 Outline
 ---------
@@ -36,8 +40,8 @@ The partition came out at 59.184 x 90.18 um, so the outline was derived
 again. Every x figure lies on a grid of 0.432 um, which both the sites and the
 M3 and M5 tracks share, so the partition pins stay on the top's tracks. The
 arm's height follows from the placed cells at 52% with the SRAMs counted as
-used area: (11,236 um2 of SRAMs + 9,553 um2 of cells) / 40,223 um2 = 51.7%.
-The table gives the figures of adapter-place-3.
+used area: (11,236 um2 of SRAMs + 9,583 um2 of cells) / 40,223 um2 = 51.8%.
+The table gives the figures of adapter-place-4.
 
 =========================  ==================================================================
 Item                       Extent (um)
@@ -66,7 +70,8 @@ it::
 
     FAIL  utilization with SRAMs       53.9%: (11236 um2 SRAMs + 9592 um2 cells) / 38649 um2, target 52%
 
-The arm was raised by 40 rows (10.8 um) and placed at 51.7%.
+The arm was raised by 40 rows (10.8 um), which placed at 51.7% and 51.8%
+in the later runs.
 
 3 Synthesis
 -----------
@@ -78,28 +83,28 @@ were kept as one long chain. Synthesis was set to rebuild XOR networks as
 trees, which brought the estimate to -43 ps (adapter-synth-2), and the CRC
 unit was then rewritten as sixteen masked parities (+15 ps, adapter-synth-3).
 
-The table counts the cells of the synthesis used by adapter-place-3, 51,843
+The table counts the cells of the synthesis used by adapter-place-4, 51,908
 instances in all, by type.
 
 ==========================  ========  =============
 Type                        Cells     Area (um2)
 ==========================  ========  =============
-flip-flops                  13,050    3,806.5
-AND-OR and OR-AND gates     18,196    2,247.8
-inverters and buffers       14,817    680.2
-full adders                 2,484     507.0
-XOR and XNOR gates          1,775     284.7
-NAND, NOR, AND and OR       1,484     137.5
+flip-flops                  13,076    3,814.5
+AND-OR and OR-AND gates     18,252    2,244.8
+inverters and buffers       14,813    676.4
+full adders                 2,527     515.8
+XOR and XNOR gates          1,704     273.3
+NAND, NOR, AND and OR       1,499     138.9
 tie cells                   25        1.1
-standard cells in all       51,831    7,664.8
+standard cells in all       51,896    7,664.8
 SRAMs                       8         11,236 (outline)
 partitions                  4         21,349 (outline)
 ==========================  ========  =============
 
 SLVT cells are 0.24% of the standard cells after synthesis and 0.2% after
-placement, against 28%. Placement brought the top to 68,697 cells in
-9,553 um2: the scan swap of all 13,050 flops, 5,432 tap and end cells, 2,688
-port buffers, 5 lockup latches, and about 8,800 buffers and inverters from
+placement, against 28%. Placement brought the top to 69,310 cells in
+9,583 um2: the scan swap of all 13,076 flops, 5,432 tap and end cells, 2,668
+port buffers, 4 lockup latches, and about 9,300 buffers and inverters from
 timing-driven global placement and repair.
 
 4 Placement
@@ -107,7 +112,7 @@ timing-driven global placement and repair.
 
 The floorplan check and the placed check passed on outline, notch, partition
 row, SRAM column, channels, pin sides, supply pins, grid and scan chains in
-adapter-place-3. Two findings on the way:
+adapter-place-3 and adapter-place-4. Three findings on the way:
 
 - adapter-place-1 failed the supply pin check (``VDD pins on M4``). Rails and
   straps that end on the die edge had become pins, the grid script had then
@@ -121,47 +126,69 @@ adapter-place-3. Two findings on the way:
   placement had put into the channel under the notch, next to the first
   ``fdi_rx`` pins. A soft blockage over the channel keeps placement out of it
   and still takes repair buffers. Overflow fell to 766, 137 on M6.
+- In adapter-place-3 the 48 failing endpoints were scan ports in functional
+  mode, most of them on the partition chains, which pass through the top from
+  the arm's west edge to ``u_module2`` and ``u_module3`` and back. The
+  register port had been placed lowest on that edge and the chains highest,
+  up to 400 um from the partitions. The chains now sit lowest, the farthest modules first, and
+  the register port, with its budget of 1,960 ps, highest.
+
+The table compares the scan port paths before and after the new pin order.
+
+=================================  ===============  ===============
+Scan ports, functional mode        adapter-place-3  adapter-place-4
+=================================  ===============  ===============
+worst partition chain (ps)         -589.9           -37.8
+worst top chain (ps)               -271.8           -119.5
+failing endpoints                  48               10
+TNS (ps)                           -10,588.1        -301.6
+=================================  ===============  ===============
 
 Placed timing at the slow corner, with ideal clocks, the 5% derate and the
-specification's uncertainty, is given by clock in the table (adapter-place-3).
+specification's uncertainty, is given by clock in the table (adapter-place-4).
 
 ===========  ============  ===========  ========================================================
 Clock        WNS (ps)      TNS (ps)     Worst path
 ===========  ============  ===========  ========================================================
-clk_link     +50.5         0            ``u_module3/ctl_dsk_seen`` to ``u_deskew/count[0][3]``
-clk_flit     +124.6        0            ``u_tx/flit_q[796]`` to ``u_tx/half_tx_data[497]``
-clk_mgmt     +141.9        0            scan lockup latch to ``u_regs/wdata_q[27]`` (SI);
+clk_link     +35.4         0            ``u_module3/ctl_dsk_seen`` to ``u_deskew/count[0][3]``
+clk_flit     +15.8         0            ``u_tx/flit_q[553]`` to ``u_tx/half_tx_data[501]``
+clk_mgmt     +104.5        0            scan lockup latch to ``u_regs/wdata_q[14]`` (SI);
                                         functional: ``u_clocks/mgmt_reset_n`` to
-                                        ``u_regs/access_req[0]``, +343.3
-scan ports   -589.9        -10,588.1    ``u_module3/scan_out[4]`` to ``scan_out[28]``
+                                        ``u_regs/reg_rdata[2]``, +300.9
+scan ports   -119.5        -301.6       ``u_tx/half_tx_data[920]`` (end of chain 39) to
+                                        ``scan_out[39]``; partition chains: ``u_module3/scan_out[7]``
+                                        to ``scan_out[31]``, -37.8
 ===========  ============  ===========  ========================================================
 
-Every register path meets. The 48 failing endpoints are the partition scan
-chains passed through the top in functional mode, from the arm's west edge to
-``u_module2`` and ``u_module3`` and back, over 250 to 400 um of wire that no
-step has buffered before the clock tree. A trial repair on the placed design
-(``repair_design`` and ``repair_timing``, not kept) brought them to -15.6 ps
-at one endpoint. Hold with ideal clocks is +20.1 ps. The worst paths of each
-clock are listed in ``build/d2d_adapter/place/worst_paths.rpt``.
+Every register path meets. The 10 failing endpoints are scan outputs in
+functional mode on wires that no step buffers before the clock tree: the last
+flops of the top's eastern chains, about 150 um from their ports on the west
+edge, and the chains of ``u_module3``. On adapter-place-2, with paths up to
+400 um long, a trial repair (``repair_design`` and ``repair_timing``, not
+kept) brought every scan path to -15.6 ps or better. Hold with ideal clocks
+is +20.3 ps. The clk_flit margin of the striping path fell from +124.6 to
++15.8 ps with the RTL of adapter-synth-6 and its placement. The worst paths
+of each clock are listed in ``build/d2d_adapter/place/worst_paths.rpt``.
 
 5 Global route
 --------------
 
-One global route of adapter-place-3 on M2 to M7, at the flow's layer
+One global route of adapter-place-4 on M2 to M7, at the flow's layer
 adjustment of 25%, with the partitions as abstracts, ended with the overflow
-given by layer below. Its tightest place is an SRAM pin channel at (80.9,
-197.2), at 107%, and 0.3% of the die is above 100%.
+given by layer below (978 in adapter-place-3). Its tightest place is the
+notch's corner at (145.9, 104.9), where the channel under the notch meets the
+arm and its first protocol pins, at 117%, and 0.3% of the die is above 100%.
 
 =======  ==========  ======  ==========
 Layer    Direction   Use     Overflow
 =======  ==========  ======  ==========
-M2       H           24.9%   142
-M3       V           33.1%   11
-M4       H           38.0%   238
-M5       V           31.8%   79
-M6       H           36.4%   139
-M7       V           30.6%   369
-total                32.7%   978
+M2       H           25.3%   317
+M3       V           33.7%   22
+M4       H           39.4%   411
+M5       V           31.9%   87
+M6       H           38.4%   315
+M7       V           29.7%   418
+total                33.1%   1,570
 =======  ==========  ======  ==========
 
 Track use in the crowded regions, from the route guides (an upper bound,
@@ -171,28 +198,28 @@ SRAM column, M2 to M4 are open only in the pin channels.
 ===========================  ======  ======  ======  ======  ======  ======
 Region                       M2      M3      M4      M5      M6      M7
 ===========================  ======  ======  ======  ======  ======  ======
-SRAM column                  49.6%   46.7%   59.6%   23.3%   35.5%   31.4%
-channel under the notch      37.5%   14.1%   44.9%   12.7%   43.0%   7.9%
+SRAM column                  49.3%   45.9%   58.8%   23.3%   34.7%   32.2%
+channel under the notch      38.7%   14.3%   46.3%   12.8%   45.0%   8.3%
 ===========================  ======  ======  ======  ======  ======  ======
 
 The M6 bands are measured across cuts every 2 um: at each cut, the nets whose
 M6 route crosses it against the open M6 tracks of the 40 um band (625 tracks,
 86 under the partition's straps). The table gives the worst cut of each band.
 
-============  ==========  ========  =============  =========================
-Partition     Cut x (um)  Nets      Use            adapter-place-1 (guides)
-============  ==========  ========  =============  =========================
-u_module0     55.0        98        18.2%          21%
-u_module1     114.2       344       63.8%          94%
-u_module2     125.4       305       56.6%          111%
-u_module3     184.6       199       36.9%          66%
-============  ==========  ========  =============  =========================
+============  ==========  ========  ======  ===============  =================
+Partition     Cut x (um)  Nets      Use     adapter-place-3  adapter-place-1
+============  ==========  ========  ======  ===============  =================
+u_module0     55.0        81        15.0%   18.2%            21% (guides)
+u_module1     114.2       301       55.8%   63.8%            94% (guides)
+u_module2     147.4       330       61.2%   56.6%            111% (guides)
+u_module3     184.6       190       35.3%   36.9%            66% (guides)
+============  ==========  ========  ======  ===============  =================
 
-The 40 um band holds the 70% target in every partition. The worst cut, next
-to the clock channel over ``u_module1``, would reach 70% in a band of about
-36.5 um, so the band keeps some 3.5 um for the clock tree and repair. The
-figures of adapter-place-1 count guides, not nets, against an abstract
-without the partition's own obstructions, and are upper bounds.
+The 40 um band holds the 70% target in every partition. The worst cut, over
+``u_module2`` just east of the arm, would reach 70% in a band of about 35 um,
+so the band keeps some 5 um for the clock tree and repair. The figures of
+adapter-place-1 count guides, not nets, against an abstract without the
+partition's own obstructions, and are upper bounds.
 
 6 Pictures
 ----------
@@ -219,3 +246,7 @@ lowest SRAM.
   doubled derate, so all slacks are estimates.
 - The band figures rest on the partition's abstract and on the route guides
   at gcell resolution.
+- The early sign-off run on the placed DEF of adapter-place-3 passed lock,
+  placement (taps), exceptions and constrained, and failed sdc: the scan
+  ports carry delays of 444 ps in the functional constraints that no port
+  budget of the sign-off configuration gives.
