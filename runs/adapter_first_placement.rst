@@ -24,6 +24,8 @@ adapter-synth-5     e31713a   routed partition (LEF, slow Liberty)             n
 adapter-place-3     e31713a   routed partition (LEF, slow Liberty)             242.784 x 352.62
 adapter-synth-6     8a17eb4   routed partition (LEF, slow Liberty)             n/a
 adapter-place-4     8a17eb4   routed partition (LEF, slow Liberty)             242.784 x 352.62
+adapter-synth-7     af54953   routed partition (LEF, slow Liberty)             n/a
+adapter-place-5     af54953   routed partition (LEF, slow Liberty)             242.784 x 352.62
 ==================  ========  ===============================================  ============
 
 The provisional views (``make views-provisional``) were written from the
@@ -220,6 +222,24 @@ The 40 um band holds the 70% target in every partition. The worst cut, over
 so the band keeps some 5 um for the clock tree and repair. The figures of
 adapter-place-1 count guides, not nets, against an abstract without the
 partition's own obstructions, and are upper bounds.
+
+The RTL changed again, and adapter-place-5 repeated the flow of
+adapter-place-4 on it without other changes. Synthesis gave 51,986
+instances (51,974 standard cells in 7,682 um2) with 13,076 flops, and the
+placed top stands at 51.8% with the SRAMs. The table compares the two runs.
+
+===============================  ===============  ===============
+Figure                           adapter-place-4  adapter-place-5
+===============================  ===============  ===============
+clk_link registers WNS (ps)      +35.4            +65.7
+clk_flit registers WNS (ps)      +15.8            +147.0 (SI), +150.8
+clk_mgmt registers WNS (ps)      +104.5 (SI)      +97.1 (SI)
+scan ports WNS, TNS (ps)         -119.5, -301.6   -136.1, -421.2
+hold, ideal clocks (ps)          +20.3            +20.1
+global route overflow            1,570            928
+worst M6 band use                61.2%            57.7%
+SLVT share                       0.2%             0.4%
+===============================  ===============  ===============
 
 6 Pictures
 ----------

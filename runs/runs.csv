@@ -13,3 +13,5 @@ adapter-synth-5,d2d_adapter,synthesis,+1 (estimate),0,,,,7665,,adapter_first_pla
 adapter-place-3,d2d_adapter,global route,-589.9 (scan ports; registers +50.5),-10588.1,+20.1 (ideal clocks),978,,9553,51.7% with SRAMs (placed),adapter_first_placement.rst
 adapter-synth-6,d2d_adapter,synthesis,+10 (estimate),0,,,,7665,,adapter_first_placement.rst
 adapter-place-4,d2d_adapter,global route,-119.5 (scan ports; registers +15.8),-301.6,+20.3 (ideal clocks),1570,,9583,51.8% with SRAMs (placed),adapter_first_placement.rst
+adapter-synth-7,d2d_adapter,synthesis,+2 (estimate),0,,,,7682,,adapter_first_placement.rst
+adapter-place-5,d2d_adapter,global route,-136.1 (scan ports; registers +65.7),-421.2,+20.1 (ideal clocks),928,,9595,51.8% with SRAMs (placed),adapter_first_placement.rst
