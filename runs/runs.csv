@@ -3,6 +3,17 @@ module-synth-1,d2d_module,synthesis,+6 (estimate),0,,,,2608,,module_first_placem
 module-place-1,d2d_module,floorplan check,,,,,,2999,58.6% (floorplan),module_first_placement.rst
 module-place-2,d2d_module,placement check,-30.4,-30.5,-9.3 (ideal clocks),,,3124,60.3% (placed),module_first_placement.rst
 module-place-3,d2d_module,placement,-30.4,-30.5,-9.3 (ideal clocks),,,3124,60.3% (placed),module_first_placement.rst
+module-synth-2,d2d_module,synthesis,-34 (estimate),,,,,2608,,module_clock_tree.rst
+module-place-4,d2d_module,placement check and early sign-off,+28.5,0,-9.3 (ideal clocks),,,3101,60.5% (placed),module_clock_tree.rst
+module-cts-1,d2d_module,clock tree,+3.0,0,-147.2,,,not counted,,module_clock_tree.rst
+module-cts-2,d2d_module,clock tree,-4.2,-4.2,+10.0,,,not counted,,module_clock_tree.rst
+module-cts-3,d2d_module,clock tree,+67.0,0,+10.0,,,not counted,,module_clock_tree.rst
+module-route-1,d2d_module,GDS,+101.7 (extracted),0,-48.1 (extracted),0 (2 edges over derated capacity),0,not counted,,module_route.rst
+module-route-2,d2d_module,GDS,+105.1 (extracted),0,-22.7 (extracted),0 (2 edges over derated capacity),0,3257,63.5%,module_route.rst
+module-route-3,d2d_module,GDS,+105.1 (extracted),0,-4.0 (extracted),0 (2 edges over derated capacity),0,not counted,,module_route.rst
+module-route-4,d2d_module,GDS and sign-off slack and electrical,+24.4 (sign-off),0,+28.7 (sign-off),0 (2 edges over derated capacity),0,3536,68.9%,module_route.rst
+module-grt-5,d2d_module,global route,+58.1 (estimate),0,+10.8 (estimate),0 (1 edge over derated capacity),,3257,63.5%,module_route.rst
+module-route-5,d2d_module,GDS and sign-off slack and electrical,+62.3 (sign-off),0,+13.0 (sign-off),0 (1 edge over derated capacity),0,3266,63.6%,module_route.rst
 adapter-synth-1,d2d_adapter,synthesis,-6263 (estimate),-367392 (estimate),,,,8297,,adapter_first_placement.rst
 adapter-synth-2,d2d_adapter,synthesis,-43 (estimate),,,,,7823,,adapter_first_placement.rst
 adapter-synth-3,d2d_adapter,synthesis,+15 (estimate),0,,,,7668,,adapter_first_placement.rst
@@ -13,5 +24,8 @@ adapter-synth-5,d2d_adapter,synthesis,+1 (estimate),0,,,,7665,,adapter_first_pla
 adapter-place-3,d2d_adapter,global route,-589.9 (scan ports; registers +50.5),-10588.1,+20.1 (ideal clocks),978,,9553,51.7% with SRAMs (placed),adapter_first_placement.rst
 adapter-synth-6,d2d_adapter,synthesis,+10 (estimate),0,,,,7665,,adapter_first_placement.rst
 adapter-place-4,d2d_adapter,global route,-119.5 (scan ports; registers +15.8),-301.6,+20.3 (ideal clocks),1570,,9583,51.8% with SRAMs (placed),adapter_first_placement.rst
+module-signoff-1,d2d_module,whole sign-off (FAIL),+62.3 (sign-off),0,+13.0 (sign-off),0 (1 edge over derated capacity),0,3266,63.6%,module_signoff.rst
+module-synth-3,d2d_module,synthesis,-7.9 (estimate),,,,,2609,,module_signoff.rst
+module-route-6,d2d_module,GDS and whole sign-off (FAIL on coverage and mutants),+69.0 (sign-off),0,+15.3 (sign-off),0 (3 edges over derated capacity),0,3254,63.4%,module_signoff.rst
 adapter-synth-7,d2d_adapter,synthesis,+2 (estimate),0,,,,7682,,adapter_first_placement.rst
 adapter-place-5,d2d_adapter,global route,-136.1 (scan ports; registers +65.7),-421.2,+20.1 (ideal clocks),928,,9595,51.8% with SRAMs (placed),adapter_first_placement.rst

@@ -1,0 +1,16 @@
+name,figure,value
+d2d_module,bench_cycles,6985
+d2d_module,bench_rx_cycles_per_flit,2.25
+d2d_module,bench_tx_cycles_per_flit,2.25
+d2d_module,cell_area_um2,3253.98
+d2d_module,core_area_um2,5177.07
+d2d_module,die_area_um2,5337.21
+d2d_module,excepted_endpoints,0
+d2d_module,exceptions,7
+d2d_module,hold_slack_ns,0.015308
+d2d_module,period_ns,0.88889
+d2d_module,power_mw,11.0775
+d2d_module,setup_slack_ns,0.069003
+d2d_module,synth_cells,17350
+d2d_module,timed_endpoints,20725
+d2d_module,wire_length_um,95646.5
