@@ -148,10 +148,10 @@ image-module:
 
 # Slack and electrical checks between layouts, then the whole sign-off
 signoff-module-se:
-	signoff run signoff/d2d_module.toml --only slack,electrical --out $(BUILD)/signoff_module_se
+	signoff run signoff/d2d_module.toml --only slack,electrical -j $(NUM_CORES) --out $(BUILD)/signoff_module_se
 
 signoff-module:
-	signoff run signoff/d2d_module.toml --out $(BUILD)/signoff_module
+	signoff run signoff/d2d_module.toml -j $(NUM_CORES) --out $(BUILD)/signoff_module
 
 # =============================================================================
 # Top
