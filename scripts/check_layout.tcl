@@ -115,9 +115,65 @@ if { $stage eq "place" } {
   set report [with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   }]
-  set warnings [regexp -all -line {^Warning:.*$} $text]
-  check "timed endpoints" [expr { $warnings == 0 }] \
-    [expr { $warnings ? [join [lrange [split [string trim $text] \n] 0 5] " | "] : "every endpoint is constrained and clocked" }]
+
+  # A hardened block's timing view holds the checks of both modes, so in one
+  # mode its clock pins of the other are held by case analysis and their
+  # checks have no clock. Such a pin is accepted only while it is held, and
+  # an endpoint that it leaves unconstrained only if another clock times it.
+  set sections {}
+  set section ""
+  foreach line [split $text \n] {
+    if { [regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section] } {
+      dict set sections $section {}
+    } elseif { $section ne "" && [regexp {^  (\S+)$} $line -> item] } {
+      dict lappend sections $section $item
+    } elseif { [regexp {^Warning:} $line] } {
+      dict set sections $line {}
+      set section ""
+    }
+  }
+  set held {}
+  set unexplained {}
+  set timed_elsewhere 0
+  dict for { section items } $sections {
+    if { $section eq "unclocked register/latch pins" } {
+      foreach item $items {
+        set pin [get_pins -quiet $item]
+        if { [llength $pin] && [sta::pin_sim_logic_value $pin] in { 0 1 } } {
+          lappend held $item
+        } else {
+          lappend unexplained "unclocked $item"
+        }
+      }
+    } elseif { $section eq "unconstrained endpoints" } {
+      set pins [get_pins -quiet $items]
+      set timed {}
+      if { [llength $pins] } {
+        foreach path_end [find_timing_paths -to $pins -group_path_count [llength $items] -endpoint_path_count 1] {
+          dict set timed [get_full_name [$path_end pin]] 1
+        }
+      }
+      foreach item $items {
+        if { [dict exists $timed $item] } {
+          incr timed_elsewhere
+        } else {
+          lappend unexplained "unconstrained $item"
+        }
+      }
+    } else {
+      lappend unexplained $section
+    }
+  }
+  if { [llength $held] && $timed_elsewhere == 0 } {
+    set detail "every endpoint is constrained and clocked, [llength $held] clock pins held by case analysis"
+  } elseif { [llength $held] } {
+    set detail "every endpoint is constrained and clocked, [llength $held] clock pins held by case analysis\
+      ([lrange $held 0 3]), $timed_elsewhere endpoints timed by another clock beside them"
+  } else {
+    set detail "every endpoint is constrained and clocked"
+  }
+  check "timed endpoints" [expr { ![llength $unexplained] }] \
+    [expr { [llength $unexplained] ? "[llength $unexplained] left: [lrange $unexplained 0 5]" : $detail }]
 }
 
 # =============================================================================

@@ -27,6 +27,18 @@ name = "shift"
 sdc  = ["constraints/d2d_adapter_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets of the project
+# ------------------------------------------------------------------------------
+
+# Scan ports, idle in mode func, timed at half a link period there so that no
+# port or register is left unconstrained
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
