@@ -43,7 +43,7 @@ The adapter has the ports below. Every port on a divided clock is registered at 
    ``scan_out[39:0]``            out    scan_clk    chain outputs, numbered as ``scan_in``
    ============================  =====  ==========  ============================================================================
 
-The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``. After ``rst_n``, both phase outputs are 0, and ``clk_flit`` and ``clk_mgmt`` make their first rising edge on the same ``clk_link`` edge.
+The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``. After ``rst_n``, both phase outputs are 0, and ``clk_flit`` and ``clk_mgmt`` make their first rising edge on the same ``clk_link`` edge. The phase outputs start to toggle once the internal reset has ended. Counting the first ``clk_link`` rising edge after ``rst_n`` rises as edge 1, ``fdi_phase`` first rises at edge 18 and ``reg_phase`` at edge 20, or one edge later where the reset synchronizer resolves late.
 
 2 Partition ports
 =================
