@@ -375,3 +375,60 @@ divider:
 
 reset-x:
 	sim/run_reset_x.sh
+
+# =============================================================================
+# Flat timing
+# =============================================================================
+
+.PHONY: flat-timing flat-estimate flat-timing-estimate
+
+# The top's netlist and parasitics with the partition's, read once for each
+# copy, in both modes at both corners
+FLAT_BUILD          ?= $(BUILD)/flat
+FLAT_TOP_NETLIST    ?= $(BUILD)/d2d_adapter/final/final.v
+FLAT_TOP_SPEF       ?= $(call results,d2d_adapter)/6_final.spef
+FLAT_MODULE_NETLIST ?= $(BUILD)/d2d_module/final/final.v
+FLAT_MODULE_SPEF    ?= $(call results,d2d_module)/6_final.spef
+FLAT_INPUTS         := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_MODULE_NETLIST) $(FLAT_MODULE_SPEF)
+
+flat-timing:
+	mkdir -p $(FLAT_BUILD)
+	rm -f $(FLAT_BUILD)/func_*.txt $(FLAT_BUILD)/shift_*.txt $(FLAT_BUILD)/summary.csv
+	for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat timing: $$file is missing"; exit 1; }; done
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner REPORT=$(FLAT_BUILD)/$${mode}_$$corner.txt \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    MODULE_NETLIST=$(FLAT_MODULE_NETLIST) MODULE_SPEF=$(FLAT_MODULE_SPEF) \
+	    $(LAYOUT_EXE) -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || tail -n 5 $(FLAT_BUILD)/*.log
+	python3 scripts/flat_figures.py $(FLAT_BUILD) $(FLAT_BUILD)/summary.csv
+
+# Until the top is routed, its latest placed or clock-tree database stands in,
+# as a netlist with parasitics estimated from the placement. These are no
+# sign-off figures.
+FLAT_ESTIMATE := $(BUILD)/flat/estimate
+FLAT_TOP_DB   ?= $(lastword $(wildcard $(call results,d2d_adapter)/3_place.odb $(call results,d2d_adapter)/4_cts.odb))
+
+flat-estimate:
+	mkdir -p $(FLAT_ESTIMATE)
+	test -f "$(FLAT_TOP_DB)" || { echo "flat timing: no placed database of the top"; exit 1; }
+	printf '%s\n' \
+	  'foreach file [glob $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*] { read_liberty $$file }' \
+	  'read_liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib' \
+	  'read_liberty $(MODULE_VIEWS)/d2d_module_slow.lib' \
+	  'read_db $(FLAT_TOP_DB)' \
+	  'read_sdc constraints/d2d_adapter_func.sdc' \
+	  'source $(FLOW_HOME)/platforms/asap7/setRC.tcl' \
+	  'set_wire_rc -clock -layer M5' \
+	  'set_extraction_rules_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules' \
+	  'estimate_parasitics -placement -spef_file $(FLAT_ESTIMATE)/d2d_adapter.spef' \
+	  'write_verilog -remove_cells {TAPCELL*} $(FLAT_ESTIMATE)/d2d_adapter.v' > $(FLAT_ESTIMATE)/write.tcl
+	$(call layout_script,$(FLAT_ESTIMATE)/write.tcl) > $(FLAT_ESTIMATE)/write.log 2>&1 \
+	  || { tail -5 $(FLAT_ESTIMATE)/write.log; exit 1; }
+	echo "$(FLAT_TOP_DB)" > $(FLAT_ESTIMATE)/database.txt
+
+flat-timing-estimate: flat-estimate
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_ESTIMATE) \
+	  FLAT_TOP_NETLIST=$(FLAT_ESTIMATE)/d2d_adapter.v FLAT_TOP_SPEF=$(FLAT_ESTIMATE)/d2d_adapter.spef
