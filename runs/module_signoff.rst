@@ -4,30 +4,33 @@ Partition sign-off
 1 Runs
 ------
 
-The routed partition was signed off whole twice (``make signoff-module``).
-The first run took the layout of route-5 in the routing record. The second
-took a layout rebuilt from a new synthesis, after the register slice's
-counters were padded to every lane number, and was run with ``--record``,
-which wrote ``runs/signoff.csv``. Each run took 12 minutes.
+The routed partition was signed off whole three times (``make
+signoff-module``). The first run took the layout of route-5 in the routing
+record. The second took a layout rebuilt from a new synthesis (route-6),
+after the register slice's counters were padded to every lane number, and
+was run with ``--record``, which wrote ``runs/signoff.csv``. The third ran
+on the same layout with the testbench's newer runs. Each took 12 to 14
+minutes.
 
-The results of both runs are listed below.
+The results of the three runs are listed below.
 
-============  =========================================  ==========================================
-check         first run                                  second run
-============  =========================================  ==========================================
-structure     fail: lockup latches, 20 unread inputs     pass
-rtl           fail: 16 ``u_registers.link_read`` bits    pass
-gatesim       fail: top outputs high in reset (seed 2)   pass
-clocks        fail: port skew of the divider flop        pass
-coverage      fail: 83.6% lines, 83.8% branches          fail: the same figures, on the pending list
-mutants       fail: 43.3% all, 15% control               fail: 46.7% all, 20% control, pending
-record        error: no row in ``runs/signoff.csv``      written
-other checks  pass (20)                                  pass (24)
-============  =========================================  ==========================================
+============  ====================================  ====================================  ====================================
+check         first run                             second run                            third run
+============  ====================================  ====================================  ====================================
+structure     fail: lockup latches, unread inputs   pass                                  pass
+rtl           fail: 16 ``link_read`` bits           pass                                  pass
+clocks        fail: port skew of the divider        pass                                  pass
+gatesim       fail: top outputs high in reset       pass                                  fail: resets test, seed 2 and ones
+coverage      fail: 83.6% lines, 83.8% branches     fail: the same                        pass
+mutants       fail: 43.3% all, 15% control          fail: 46.7% all, 20% control          fail: 76.7% all, control passes
+record        error: no ``runs/signoff.csv``        written                               fail: one new bench figure
+other checks  pass (20)                             pass (24)                             pass (23)
+============  ====================================  ====================================  ====================================
 
-The second run ended in SIGNOFF FAIL, on coverage and mutants alone. Both
-are now on the pending list, so the next whole run should end in SIGNOFF
-OPEN. The partition is not signed off.
+The third run ended in SIGNOFF FAIL on mutants, gatesim and record. The
+mutant and gate-level misses stand on the pending list with their figures,
+and the new bench figure (``bench_rx_latency_cycles``) was recorded with
+``--only bench --record``. The partition is not signed off.
 
 2 Findings
 ----------
@@ -66,15 +69,25 @@ The first run's gate-level failures were on the top's outputs
 (``fdi_tx_ready`` and ``reg_ack`` high in reset from cycle 9), and passed in
 the second run with the top's current RTL and bench.
 
-Coverage and mutants fail on what the bench exercises. No run enables the
-lane pattern checkers, reads ``DESKEW_STATUS`` or writes ``PATTERN_CTRL``,
-and the partition's file list counts ``d2d_crc16``, which the partition
-does not hold.
+In the first two runs, coverage and mutants failed on what the bench
+exercised: no run enabled the lane pattern checkers, read ``DESKEW_STATUS``
+or wrote ``PATTERN_CTRL``. With the bench's newer runs coverage passes and
+7 of 30 mutants survive, 4 of them in the lane checkers' counters and clear.
+
+In the third run the bench's resets test failed on both netlists, from random
+start 2 and from all ones, while the RTL passed it::
+
+    fail synth/test=resets: fails from seed2, ones: BENCH FAIL 785 errors, first: partner to adapter:
+      flit 2000011b delivered, 20000105 expected (lost, repeated or out of order)
+
+The first error follows an ``rst_n`` of 11 link cycles at cycle 5010. It is
+not yet diagnosed.
 
 3 Figures
 ---------
 
-The figures of the second run are listed below.
+The figures of the second and third runs, on the same layout, are listed
+below.
 
 =====================================  ==============================
 figure                                 value

@@ -26,6 +26,7 @@ adapter-synth-6,d2d_adapter,synthesis,+10 (estimate),0,,,,7665,,adapter_first_pl
 adapter-place-4,d2d_adapter,global route,-119.5 (scan ports; registers +15.8),-301.6,+20.3 (ideal clocks),1570,,9583,51.8% with SRAMs (placed),adapter_first_placement.rst
 module-signoff-1,d2d_module,whole sign-off (FAIL),+62.3 (sign-off),0,+13.0 (sign-off),0 (1 edge over derated capacity),0,3266,63.6%,module_signoff.rst
 module-synth-3,d2d_module,synthesis,-7.9 (estimate),,,,,2609,,module_signoff.rst
-module-route-6,d2d_module,GDS and whole sign-off (FAIL on coverage and mutants),+69.0 (sign-off),0,+15.3 (sign-off),0 (3 edges over derated capacity),0,3254,63.4%,module_signoff.rst
+module-route-6,d2d_module,GDS and whole sign-off (FAIL on coverage and mutants; signoff-2),+69.0 (sign-off),0,+15.3 (sign-off),0 (3 edges over derated capacity),0,3254,63.4%,module_signoff.rst
 adapter-synth-7,d2d_adapter,synthesis,+2 (estimate),0,,,,7682,,adapter_first_placement.rst
 adapter-place-5,d2d_adapter,global route,-136.1 (scan ports; registers +65.7),-421.2,+20.1 (ideal clocks),928,,9595,51.8% with SRAMs (placed),adapter_first_placement.rst
+module-signoff-3,d2d_module,whole sign-off (FAIL on mutants and the resets gate-level run),+69.0 (sign-off),0,+15.3 (sign-off),0 (3 edges over derated capacity),0,3254,63.4%,module_signoff.rst

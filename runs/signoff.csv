@@ -1,6 +1,7 @@
 name,figure,value
 d2d_module,bench_cycles,6985
 d2d_module,bench_rx_cycles_per_flit,2.25
+d2d_module,bench_rx_latency_cycles,9
 d2d_module,bench_tx_cycles_per_flit,2.25
 d2d_module,cell_area_um2,3253.98
 d2d_module,core_area_um2,5177.07
