@@ -21,6 +21,8 @@ def target(kind, name, scope):
     """Target in ps and whether the figure must stay above it."""
     if kind in ("setup_slack", "hold_slack"):
         return 0.0, "above"
+    if kind == "unannotated":
+        return 0.0, "below"
     if kind == "skew":
         return (100.0 if scope == "design" else 80.0), "below"
     if kind == "insertion":
@@ -37,7 +39,7 @@ def target(kind, name, scope):
 
 def expected(mode):
     """Figures that each session of a mode must give."""
-    keys = []
+    keys = [("unannotated", "clock_nets", "design")]
     for check in ("setup_slack", "hold_slack"):
         keys.append((check, "all", "design"))
         for scope in ["top"] + INSTANCES:

@@ -52,8 +52,6 @@ read_spef [dict get $inputs top_spef]
 foreach instance $instances {
   read_spef -path $instance [dict get $inputs module_spef]
 }
-with_output_to_variable text { report_parasitic_annotation }
-puts $out "parasitics [join [lmap line [split [string trim $text] \n] { string trim $line }] {, }]"
 
 # =============================================================================
 # Constraints
@@ -79,6 +77,31 @@ if { $mode eq "func" } {
   }
 }
 set_propagated_clock [all_clocks]
+
+# Drivers without parasitics. Unloaded outputs and tie cells are expected
+# here, a clock net is not.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated] } {
+  error "flat timing: report_parasitic_annotation gave no count"
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set clock_drivers {}
+foreach line [split $text \n] {
+  if { [regexp {^ (\S+)$} $line -> name] } {
+    set pin [get_pins -quiet $name]
+    if { $pin ne "" && [get_property $pin is_clock] } {
+      lappend clock_drivers $name
+    } elseif { $pin eq "" && $name in $clock_ports } {
+      lappend clock_drivers $name
+    }
+  }
+}
+puts $out "parasitics missing on $unannotated drivers, [llength $clock_drivers] of them on clock nets"
 
 # =============================================================================
 # Figures
@@ -158,6 +181,7 @@ proc worst_slack { check delay } {
 }
 
 puts $out "\nbegin figures"
+figure unannotated clock_nets design [llength $clock_drivers] [llength $clock_drivers] [join [lrange $clock_drivers 0 4]]
 worst_slack setup max
 worst_slack hold min
 
