@@ -15,7 +15,7 @@ package d2d_pkg;
   localparam int HALF_BITS  = MODULES * SLICE_BITS;
 
   // Deskew buffer
-  localparam int DESKEW_DEPTH_DEFAULT = 8;
+  localparam int DESKEW_DEPTH_DEFAULT = 11;
 
   // Alignment marker, first and second link word of each slice
   localparam logic [WORD_BITS-1:0] MARKER_WORD0 = {16{8'hB5}};
