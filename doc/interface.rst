@@ -265,7 +265,7 @@ The minimum length of each reset input is 4 ``clk_link`` cycles (3.6 ns). Any sh
 8.2 Ports during reset
 ----------------------
 
-No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` or ``rst_link_n`` and the stretch that follows, ``fdi_tx_ready`` and ``phyM_tx_valid`` are 0. ``rst_n`` also empties the receive buffer, so ``fdi_rx_valid`` is 0 and a half-flit shown and not yet taken is dropped. ``rst_link_n`` keeps the receive buffer and ``fdi_rx``, because the flits in it have already been acknowledged to the partner; they are delivered during and after the reset. During ``rst_n`` or ``rst_mgmt_n``, ``reg_ack`` is 0. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
+No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` or ``rst_link_n`` and the stretch that follows, ``fdi_tx_ready`` and ``phyM_tx_valid`` are 0. ``rst_n`` also empties the receive buffer, so ``fdi_rx_valid`` is 0 and a half-flit shown and not yet taken is dropped. Flits in the buffer, and flits accepted while the reset is on its way through the synchronizer, have already been acknowledged to the partner; they are lost with the reset, and the partner does not count them in its ``LOST_FLITS``. ``rst_link_n`` keeps the receive buffer and ``fdi_rx``, because the flits in it have already been acknowledged to the partner; they are delivered during and after the reset. During ``rst_n`` or ``rst_mgmt_n``, ``reg_ack`` is 0. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
 
 9 Registers
 ===========
