@@ -407,7 +407,8 @@ flat-timing:
 
 # Until the top is routed, its latest placed or clock-tree database stands in,
 # as a netlist with parasitics estimated from the placement. These are no
-# sign-off figures.
+# sign-off figures. The estimate is made without the constraints, because
+# with clocks defined it writes the clock nets without their wires.
 FLAT_ESTIMATE := $(BUILD)/flat/estimate
 FLAT_TOP_DB   ?= $(lastword $(wildcard $(call results,d2d_adapter)/3_place.odb $(call results,d2d_adapter)/4_cts.odb))
 
@@ -419,9 +420,7 @@ flat-estimate:
 	  'read_liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib' \
 	  'read_liberty $(MODULE_VIEWS)/d2d_module_slow.lib' \
 	  'read_db $(FLAT_TOP_DB)' \
-	  'read_sdc constraints/d2d_adapter_func.sdc' \
 	  'source $(FLOW_HOME)/platforms/asap7/setRC.tcl' \
-	  'set_wire_rc -clock -layer M5' \
 	  'set_extraction_rules_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules' \
 	  'estimate_parasitics -placement -spef_file $(FLAT_ESTIMATE)/d2d_adapter.spef' \
 	  'write_verilog -remove_cells {TAPCELL*} $(FLAT_ESTIMATE)/d2d_adapter.v' > $(FLAT_ESTIMATE)/write.tcl

@@ -101,7 +101,23 @@ foreach line [split $text \n] {
     }
   }
 }
-puts $out "parasitics missing on $unannotated drivers, [llength $clock_drivers] of them on clock nets"
+
+# Clock nets at the registers whose parasitics hold no wire. An estimate can
+# write them so, and their delay would then be taken as zero.
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+  dict set leaf_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+foreach name [dict keys $leaf_nets] {
+  with_output_to_variable text { report_net $name }
+  if { ![regexp {Wire capacitance: ([-0-9.e]+)} $text -> wire] } {
+    error "flat timing: report_net $name gave no wire capacitance"
+  }
+  if { $wire <= 0.0 } {
+    lappend clock_drivers $name
+  }
+}
+puts $out "parasitics missing on $unannotated drivers, and on [llength $clock_drivers] clock nets of [dict size $leaf_nets] at the registers"
 
 # =============================================================================
 # Figures
