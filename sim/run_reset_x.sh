@@ -26,7 +26,7 @@ fi
 mkdir -p "$build"
 
 printf '%s\n' "${rtl[@]}" $cells tb/models/fakeram_256x128.sv sim/reset_x_tb.sv > "$build/files.f"
-poppy sim -f "$build/files.f" --top reset_x_tb --seed 1 > "$build/run.log" 2>&1
+tools/four_state_sim.sh "$build/files.f" "$build/run.log" reset_x_tb
 status=$?
 grep -E "FIGURE|ERROR|PASS|FAIL" "$build/run.log" | head -10
 if [ "${1:-}" = "--fault" ]; then
