@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# eqcheck_module.sh: partition netlist against RTL with eqcheck
+# equivalence_module.sh: partition netlist against RTL with eqcheck
 # -----------------------------------------------------------------------------
-# tools/eqcheck_module.sh [--fault] NETLIST STAGES_DIR
+# tools/equivalence_module.sh [--fault] NETLIST STAGES_DIR
 #
 # With --fault, one AND2 of the netlist copy becomes an OR2, and the check
 # must fail.
@@ -86,7 +86,7 @@ fi
 
 cp -r "$stages" "$work/in/stages"
 liberty=$(printf "'%s', " "${libs[@]}")
-sed "s|@LIBERTY@|${liberty%, }|" tools/eqcheck_module.yaml > "$work/job.yaml"
+sed "s|@LIBERTY@|${liberty%, }|" tools/equivalence_module.yaml > "$work/job.yaml"
 
 # =============================================================================
 # Proof
