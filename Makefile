@@ -284,8 +284,8 @@ ci-flow:
 # CI and own checks
 # =============================================================================
 
-.PHONY: ci divider reset-x eqcheck-module eqcheck-module-fault scan-module scan-module-fault \
-        scan-adapter ci-so-module ci-so-adapter ci-flow-module ci-eqcheck ci-early-module \
+.PHONY: ci divider reset-x equiv-module equiv-module-fault scan-module scan-module-fault \
+        scan-adapter ci-so-module ci-so-adapter ci-flow-module ci-equiv ci-early-module \
         ci-early-adapter ci-check ci-divider ci-reset-x ci-scan
 
 CI_BUILD := $(BUILD)/ci
@@ -296,7 +296,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench
 
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
-CI_STEPS := so-module so-adapter flow-module eqcheck early-module early-adapter \
+CI_STEPS := so-module so-adapter flow-module equiv early-module early-adapter \
             check divider reset-x scan
 CI_KEEP_GOING ?=
 
@@ -327,7 +327,7 @@ ci-so-adapter:
 ci-flow-module:
 	$(MAKE) --no-print-directory ci-flow
 
-ci-eqcheck: eqcheck-module
+ci-equiv: equiv-module
 
 ci-early-module:
 	signoff run signoff/d2d_module.toml --early $(BUILD)/d2d_module/place/placed.def -j $(NUM_CORES) --out $(CI_BUILD)/early_module
@@ -353,11 +353,11 @@ $(CI_BUILD)/%_placed.v: $$(call results,$$*)/3_place.odb
 	printf '%s\n' 'read_db $<' 'write_verilog -remove_cells {TAPCELL*} $@' > $@.tcl
 	$(call layout_script,$@.tcl) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-eqcheck-module: $(CI_BUILD)/d2d_module_placed.v
-	tools/eqcheck_module.sh $< $(BUILD)/d2d_module/synth/stages
+equiv-module: $(CI_BUILD)/d2d_module_placed.v
+	tools/equivalence_module.sh $< $(BUILD)/d2d_module/synth/stages
 
-eqcheck-module-fault: $(CI_BUILD)/d2d_module_placed.v
-	tools/eqcheck_module.sh --fault $< $(BUILD)/d2d_module/synth/stages
+equiv-module-fault: $(CI_BUILD)/d2d_module_placed.v
+	tools/equivalence_module.sh --fault $< $(BUILD)/d2d_module/synth/stages
 
 scan-module: $(CI_BUILD)/d2d_module_placed.v
 	sim/run_scan_shift.sh d2d_module $(call logs,d2d_module)/3_3_place_gp.log $<
