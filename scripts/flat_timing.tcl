@@ -228,7 +228,9 @@ proc sink_latencies { clock } {
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if { [get_property $cell is_macro] || [dict exists $::dividers [get_full_name $cell]] } continue
+    set master [get_lib_cells -of_objects $cell]
+    if { [get_property $master is_macro] || [get_property $master is_memory] } continue
+    if { [dict exists $::dividers [get_full_name $cell]] } continue
     if { 1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { get_property $output is_clock }] } continue
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
