@@ -157,8 +157,13 @@ signoff-module:
 # Top
 # =============================================================================
 
-.PHONY: views-provisional synth-adapter floorplan-adapter place-adapter route-adapter \
-        check-adapter timing-adapter early-adapter image-adapter
+.PHONY: views-provisional synth-adapter floorplan-adapter place-adapter tracks-adapter \
+        cts-adapter grt-adapter route-adapter final-adapter views-adapter \
+        check-adapter timing-adapter early-adapter image-adapter image-adapter-final \
+        signoff-adapter-se signoff-adapter handoff
+
+ADAPTER_BUILD   := $(BUILD)/d2d_adapter
+ADAPTER_RESULTS := $(call results,d2d_adapter)
 
 # The top reads the partition's routed views once they exist, and until then
 # a provisional abstract and slow view of the placed partition
@@ -175,6 +180,30 @@ views-provisional:
 	  || { tail -20 $(PROVISIONAL_VIEWS)/views.log; exit 1; }
 	grep '^Provisional views' $(PROVISIONAL_VIEWS)/views.log
 
+# From the clock tree on, the flow reads the functional constraints and its
+# own additions, which leave scan_en free
+ADAPTER_FLOW_SDC := $(ADAPTER_BUILD)/flow.sdc
+
+$(ADAPTER_FLOW_SDC): constraints/d2d_adapter_func.sdc constraints/d2d_adapter_flow.sdc
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+adapter_flow = $(call flow,d2d_adapter,SDC_FILE=$(CURDIR)/$(ADAPTER_FLOW_SDC) CONSTRAINTS_SDC=$(CURDIR)/$(ADAPTER_FLOW_SDC) $(1))
+
+# Timing, clocks and partition crossings of a saved stage, per mode and
+# corner: $(1) stage, $(2) database, $(3) parasitics
+define adapter_report
+	mkdir -p $(ADAPTER_BUILD)/$(1)
+	for mode in func shift; do for corner in slow fast; do \
+	  LAYOUT_DB=$(2) PARASITICS=$(3) MODE=$$mode CORNER=$$corner \
+	    CONSTRAINTS_SDC=constraints/d2d_adapter_$$mode.sdc REPORT=$(ADAPTER_BUILD)/$(1)/$$mode.$$corner \
+	    $(LAYOUT_EXE) -exit scripts/adapter_report.tcl > $(ADAPTER_BUILD)/$(1)/$$mode.$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(ADAPTER_BUILD)/$(1)/*.summary.rpt; \
+	test $$status -eq 0 || { tail -n 5 $(ADAPTER_BUILD)/$(1)/*.log; exit 1; }
+endef
+
 synth-adapter: $(BUILD)/d2d_adapter/final/synth.v
 
 floorplan-adapter: $(BUILD)/d2d_adapter/final/synth.v
@@ -185,7 +214,7 @@ place-adapter:
 
 # One global route of the placed top, with the track use of its crowded regions
 ADAPTER_ROUTE := $(BUILD)/d2d_adapter/route
-route-adapter:
+tracks-adapter:
 	mkdir -p $(ADAPTER_ROUTE)
 	LAYOUT_DB=$(call results,d2d_adapter)/3_place.odb CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
 	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(d2d_adapter_check_libs)" REPORT_DIR=$(ADAPTER_ROUTE) \
@@ -195,6 +224,36 @@ route-adapter:
 	grep -E '^Global route timing|GRT-0' $(ADAPTER_ROUTE)/route.log | tail -12
 	cat $(ADAPTER_ROUTE)/track_use.rpt
 
+# Trees matched across the levels, then repair at both corners, then the
+# scan_clk spine in a session of its own in shift mode
+cts-adapter: $(ADAPTER_FLOW_SDC)
+	$(call adapter_flow,do-cts)
+	grep -h -E '^(SRAM|Divider|Tree match)' $(call logs,d2d_adapter)/4_1_cts.log
+	LAYOUT_DB=$(ADAPTER_RESULTS)/4_cts.odb CONSTRAINTS_SDC=constraints/d2d_adapter_shift.sdc \
+	  $(call layout_script,flow/scripts/adapter_scan_tree.tcl) > $(ADAPTER_BUILD)/scan_tree.log 2>&1 \
+	  || { tail -n 20 $(ADAPTER_BUILD)/scan_tree.log; exit 1; }
+	grep '^Scan tree' $(ADAPTER_BUILD)/scan_tree.log
+	$(call adapter_report,cts,$(ADAPTER_RESULTS)/4_cts.odb,placement)
+
+# Global route, with repair on its parasitics. Detailed routing is started
+# separately once this has no overflow and timing is nearly met.
+grt-adapter: $(ADAPTER_FLOW_SDC)
+	$(call adapter_flow,do-5_1_grt)
+	grep -h -E 'GRT-0(096|101|103)|overflow' $(call logs,d2d_adapter)/5_1_grt.log | tail -12
+	$(call adapter_report,grt,$(ADAPTER_RESULTS)/5_1_grt.odb,global_routing)
+
+route-adapter: $(ADAPTER_FLOW_SDC)
+	$(call adapter_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, DEF, netlist and merged GDS, at the paths that sign-off reads
+final-adapter: $(ADAPTER_FLOW_SDC)
+	$(call adapter_flow,do-finish do-gds)
+	mkdir -p $(ADAPTER_BUILD)/final
+	cp $(ADAPTER_RESULTS)/6_final.def $(ADAPTER_BUILD)/final/final.def
+	cp $(ADAPTER_RESULTS)/6_final.gds $(ADAPTER_BUILD)/final/final.gds
+	cp $(ADAPTER_RESULTS)/6_final.v $(ADAPTER_BUILD)/final/final.v
+	$(call adapter_report,final,$(ADAPTER_RESULTS)/6_final.odb,extract)
+
 ADAPTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MODULE_VIEWS)/d2d_module.lef
 image-adapter:
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
@@ -202,6 +261,10 @@ image-adapter:
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
 	  IMAGE=$(BUILD)/d2d_adapter/place/congestion.png openroad -exit scripts/adapter_congestion_image.tcl \
 	  > $(BUILD)/d2d_adapter/place/congestion.log 2>&1
+
+image-adapter-final:
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_BUILD)/final/final.def \
+	  IMAGE=$(ADAPTER_BUILD)/final/final.png openroad -exit scripts/save_image.tcl > $(ADAPTER_BUILD)/final/image.log 2>&1
 
 check-adapter:
 	$(call stage_check,d2d_adapter)
@@ -221,6 +284,56 @@ timing-adapter:
 
 early-adapter:
 	signoff run signoff/d2d_adapter.toml --early $(BUILD)/d2d_adapter/place/placed.def
+
+# Abstract, netlist, parasitics and one timing view per corner of the routed
+# top, each corner in a session of its own
+ADAPTER_VIEWS := $(ADAPTER_BUILD)/views
+views-adapter:
+	mkdir -p $(ADAPTER_VIEWS)
+	for corner in slow typical fast; do \
+	  LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb CORNER=$$corner VIEW_DIR=$(ADAPTER_VIEWS) \
+	    $(LAYOUT_EXE) -exit flow/scripts/adapter_views.tcl > $(ADAPTER_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(ADAPTER_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	grep -h '^View' $(ADAPTER_VIEWS)/*.log
+
+# Slack and electrical checks between layouts, then the whole sign-off
+signoff-adapter-se:
+	signoff run signoff/d2d_adapter.toml --only slack,electrical -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_se
+
+signoff-adapter:
+	signoff run signoff/d2d_adapter.toml -j $(NUM_CORES) --out $(BUILD)/signoff_adapter
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+# Views of both levels for chip integration, from the routed databases of
+# partition and top: layout, abstract, timing per corner, routed netlist,
+# parasitics per corner, constraints per mode and pin order
+HANDOFF := $(BUILD)/handoff
+handoff: views-adapter
+	mkdir -p $(HANDOFF)
+	cp $(ADAPTER_BUILD)/final/final.gds $(HANDOFF)/d2d_adapter.gds
+	cp $(MODULE_VIEWS)/d2d_module.gds $(HANDOFF)/d2d_module.gds
+	cp $(ADAPTER_VIEWS)/d2d_adapter.lef $(MODULE_VIEWS)/d2d_module.lef $(HANDOFF)/
+	cp $(ADAPTER_VIEWS)/d2d_adapter.v $(MODULE_VIEWS)/d2d_module.v $(HANDOFF)/
+	for corner in slow typical fast; do \
+	  cp $(ADAPTER_VIEWS)/d2d_adapter_$$corner.lib $(MODULE_VIEWS)/d2d_module_$$corner.lib $(HANDOFF)/; \
+	done
+	cp $(ADAPTER_VIEWS)/d2d_adapter_slow.spef $(ADAPTER_VIEWS)/d2d_adapter_fast.spef $(HANDOFF)/
+	for corner in slow fast; do \
+	  LAYOUT_DB=$(call results,d2d_module)/6_final.odb SPEF=$(HANDOFF)/d2d_module_$$corner.spef \
+	    $(call layout_script,flow/scripts/write_spef.tcl) > $(HANDOFF)/d2d_module_$$corner.spef.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/d2d_module_$$corner.spef.log; exit 1; }; \
+	done
+	for level in d2d_adapter d2d_module; do \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/; done; \
+	  LAYOUT_DB=$(BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.odb PIN_CSV=$(HANDOFF)/$${level}_pins.csv \
+	    $(call layout_script,scripts/pin_order.tcl) > $(HANDOFF)/$${level}_pins.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/$${level}_pins.log; exit 1; }; \
+	done
+	cd $(HANDOFF) && ls -l *.gds *.lef *.lib *.v *.spef *.sdc *.csv
 
 # =============================================================================
 # Stages

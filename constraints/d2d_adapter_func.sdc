@@ -53,7 +53,11 @@ set_case_analysis 0 [get_ports scan_clk]
 # Drivers and loads
 # ==============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views are written with abstract_views set, because the view
+# writer would add the clock port's driver to every arc
+if {![info exists ::abstract_views] || !$::abstract_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 set_load  5 [get_ports {phy*_tx_data[*] phy*_tx_valid}]
 set_load 10 [get_ports {fdi_tx_ready fdi_rx_data[*] fdi_rx_valid fdi_phase reg_ack reg_rdata[*] reg_phase scan_out[*]}]

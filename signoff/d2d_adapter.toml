@@ -54,6 +54,37 @@ gds  = "build/d2d_module/views/d2d_module.gds"
 lib  = { slow = "build/d2d_module/views/d2d_module_slow.lib", typical = "build/d2d_module/views/d2d_module_typical.lib", fast = "build/d2d_module/views/d2d_module_fast.lib" }
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The chip feeds the block from its supply bumps, which stand in a staggered
+# array of 43.2 um, four M7 straps, per rail, VDD and VSS offset by half a
+# pitch in both directions. Each bump is one feed point on the M7 strap of its
+# net beneath it, and none stands over the notch.
+[power]
+sources.VDD = [
+  ["M7", 3.088, 21.6], ["M7", 3.088, 64.8], ["M7", 3.088, 108.0], ["M7", 3.088, 151.2],
+  ["M7", 3.088, 194.4], ["M7", 3.088, 237.6], ["M7", 3.088, 280.8], ["M7", 3.088, 324.0],
+  ["M7", 46.288, 21.6], ["M7", 46.288, 64.8], ["M7", 46.288, 108.0], ["M7", 46.288, 151.2],
+  ["M7", 46.288, 194.4], ["M7", 46.288, 237.6], ["M7", 46.288, 280.8], ["M7", 46.288, 324.0],
+  ["M7", 89.488, 21.6], ["M7", 89.488, 64.8], ["M7", 89.488, 108.0], ["M7", 89.488, 151.2],
+  ["M7", 89.488, 194.4], ["M7", 89.488, 237.6], ["M7", 89.488, 280.8], ["M7", 89.488, 324.0],
+  ["M7", 132.688, 21.6], ["M7", 132.688, 64.8], ["M7", 132.688, 108.0], ["M7", 132.688, 151.2],
+  ["M7", 132.688, 194.4], ["M7", 132.688, 237.6], ["M7", 132.688, 280.8], ["M7", 132.688, 324.0],
+  ["M7", 175.888, 21.6], ["M7", 175.888, 64.8], ["M7", 219.088, 21.6], ["M7", 219.088, 64.8],
+]
+sources.VSS = [
+  ["M7", 23.600, 43.2], ["M7", 23.600, 86.4], ["M7", 23.600, 129.6], ["M7", 23.600, 172.8],
+  ["M7", 23.600, 216.0], ["M7", 23.600, 259.2], ["M7", 23.600, 302.4], ["M7", 23.600, 345.6],
+  ["M7", 66.800, 43.2], ["M7", 66.800, 86.4], ["M7", 66.800, 129.6], ["M7", 66.800, 172.8],
+  ["M7", 66.800, 216.0], ["M7", 66.800, 259.2], ["M7", 66.800, 302.4], ["M7", 66.800, 345.6],
+  ["M7", 110.000, 43.2], ["M7", 110.000, 86.4], ["M7", 110.000, 129.6], ["M7", 110.000, 172.8],
+  ["M7", 110.000, 216.0], ["M7", 110.000, 259.2], ["M7", 110.000, 302.4], ["M7", 110.000, 345.6],
+  ["M7", 153.200, 43.2], ["M7", 153.200, 86.4], ["M7", 196.400, 43.2], ["M7", 196.400, 86.4],
+  ["M7", 239.600, 43.2], ["M7", 239.600, 86.4],
+]
+
+# ------------------------------------------------------------------------------
 # Resets and scan
 # ------------------------------------------------------------------------------
 
@@ -68,3 +99,8 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0, scan_mode = 0 }
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted in the layout, and the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, inserted when the chains are stitched and behind the divider flops at the root of the link tree"

@@ -15,8 +15,13 @@ export PLATFORM        = asap7
 export ASAP7_USE_VT   = RVT LVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# With corners the flow reads only these lists, so the macros' views of each
+# corner go in here too
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(MODULE_VIEWS)/d2d_module_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(MODULE_VIEWS)/d2d_module_fast.lib
 
 # DFFHQx4 has no scan twin, and the platform would otherwise overwrite this list
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -79,7 +84,26 @@ export SCAN_FIRST_PORT        = 32
 # Clock tree and repair
 # =============================================================================
 
+# Clock wires on M4 and M5. The SRAMs are taken off the tree while it is
+# built, and adapter_post_cts.tcl hangs them on the flit tree, moves the
+# divider flops to the root of the link tree and matches the trees. The
+# clock multiplexers are not copied, because each tree starts at one.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/adapter_pre_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -no_gate_clones
+export SKIP_REPORT_METRICS    = 1
+
+# Repair after the tree runs on the constraints read again, at both corners
 export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/adapter_post_cts.tcl
+
+# =============================================================================
+# Routing and finishing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/adapter_clock_wires.tcl
+
+# The partitions' own layout goes into the merged GDS. The SRAM has an
+# abstract only, and the platform lets its cell stay empty.
+export ADDITIONAL_GDS = $(MODULE_VIEWS)/d2d_module.gds

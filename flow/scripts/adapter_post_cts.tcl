@@ -1,0 +1,284 @@
+# -----------------------------------------------------------------------------
+# adapter_post_cts.tcl: SRAM clocks, divider flops, matched top trees
+# -----------------------------------------------------------------------------
+
+# The top's four trees (its own clk_link registers, clk_flit, clk_mgmt and
+# the partitions' clock pins) are built apart, and every pair of them meets
+# at a crossing. After the tree the SRAMs join the flit tree, the divider
+# flops move to the root of the link tree, and buffers ahead of each tree
+# delay it until all arrive with the latest at the slow corner. A partition
+# counts from its pin, plus the insertion delay of its own tree, which its
+# timing view gives (max_clock_tree_path of clk_link). The partition has
+# matched its half-rate tree to that link tree.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set ::delay_master [$db findMaster BUFx4_ASAP7_75t_R]
+set ::row [ord::microns_to_dbu 0.27]
+
+source [file dirname [info script]]/adapter_tree_procs.tcl
+
+# =============================================================================
+# SRAM clock pins on the register tree
+# =============================================================================
+
+set flit_mux [instance u_clocks/u_flit_mux/u_mux]
+set flit_root [output_net $flit_mux]
+
+# Leaves of the flit tree: buffered nets that reach flop clock pins
+set leaves {}
+set nets [list $flit_root]
+while { [llength $nets] } {
+  set nets [lassign $nets net]
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [string match BUF* $master_name] } {
+      lappend nets [output_net $inst]
+    } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+      incr flops
+    }
+  }
+  if { $flops && $net ne $flit_root } {
+    lappend leaves $net
+  }
+}
+if { ![llength $leaves] } {
+  error "no buffered leaf on the clk_flit tree"
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry name old_net
+  set pin [[instance $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $pin connect $best
+  puts [format "SRAM %s clock on leaf %s, driver %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# =============================================================================
+# Divider flops at the root of the link tree
+# =============================================================================
+
+# flit_q and mgmt_q clock the flit and management trees through their
+# multiplexers. Clocked at the root, they start those trees one link tree
+# earlier, and the link registers are delayed instead. The path from the
+# root to each tree is sped up with the fastest cells of its kind.
+set link_mux [instance u_clocks/u_link_mux/u_mux]
+set link_root [output_net $link_mux]
+lassign [$link_mux getLocation] root_x root_y
+
+set dividers {}
+foreach { flop mux } { {u_clocks/flit_q$_DFF_P_} u_clocks/u_flit_mux/u_mux {u_clocks/mgmt_q$_DFF_P_} u_clocks/u_mgmt_mux/u_mux } {
+  set flop [instance $flop]
+  lappend dividers $flop
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $link_root
+  $flop swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
+  set mux [instance $mux]
+  $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+  set inverter [[[$mux findITerm A1] getNet] getITerms]
+  foreach iterm $inverter {
+    if { [$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]] } {
+      [$iterm getInst] swapMaster [$db findMaster INVx4_ASAP7_75t_SL]
+    }
+  }
+}
+set divider_names [lmap flop $dividers { string map { \\ {} } [$flop getName] }]
+
+# The flop behind a divider in its scan chain stays on the link tree, which
+# now arrives one tree later, and the divider's output is a clock source that
+# hold repair leaves alone. Each such link gets a lockup latch on the root
+# clock, as the stitching gives every change of tree.
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set lockups 0
+foreach flop $dividers {
+  set data [[$flop findITerm QN] getNet]
+  foreach iterm [$data getITerms] {
+    if { [[$iterm getMTerm] getName] ne "SI" || [$iterm getInst] in $dividers } continue
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_divider_$lockups]
+    [$latch findITerm CLK] connect $link_root
+    [$latch findITerm D] connect $data
+    set latched [odb::dbNet_create $block scan_lockup_divider_${lockups}_q]
+    [$latch findITerm Q] connect $latched
+    $iterm disconnect
+    $iterm connect $latched
+    lassign [$flop getLocation] x y
+    $latch setLocation $x [expr { $y + $::row }]
+    $latch setPlacementStatus PLACED
+    incr lockups
+  }
+}
+global_connect
+puts "Divider flops at the root of the link tree, $lockups lockup latches behind them"
+
+# =============================================================================
+# Groups of sinks
+# =============================================================================
+
+retime
+
+# Every tenth register of a clock is enough for its mean arrival
+proc register_sample { clock skip } {
+  set pins {}
+  set index 0
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if { [get_property $inst is_macro] } continue
+    if { [string map { \\ {} } [get_full_name $inst]] in $skip } continue
+    if { $index % 10 == 0 } {
+      lappend pins $pin
+    }
+    incr index
+  }
+  return $pins
+}
+
+set samples [dict create \
+  clk_link [register_sample clk_link $divider_names] \
+  clk_flit [register_sample clk_flit {}] \
+  clk_mgmt [register_sample clk_mgmt {}]]
+
+set partitions [lmap inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "d2d_module" } continue
+  $inst getName
+}]
+set partitions [lsort $partitions]
+set views [dict create slow $::env(MODULE_VIEWS)/d2d_module_slow.lib fast $::env(MODULE_VIEWS)/d2d_module_fast.lib]
+
+proc latencies { corner } {
+  upvar samples samples partitions partitions views views
+  set found {}
+  dict for { clock pins } $samples {
+    dict set found $clock [mean_arrival $pins $clock $corner]
+  }
+  foreach name $partitions {
+    set pin [get_pins $name/clk_link]
+    dict set found $name [expr { [arrival $pin clk_link $corner] + \
+      [internal_latency [dict get $views $corner] clk_link [pin_slew $pin $corner]] }]
+  }
+  return $found
+}
+
+# =============================================================================
+# Delay ahead of the earlier trees
+# =============================================================================
+
+# Where each group's delay goes: the net that feeds it and its loads there
+proc group_feed { group } {
+  upvar link_root link_root dividers dividers block block tails tails
+  if { [dict exists $tails $group] } {
+    set net [dict get $tails $group]
+    return [list $net [lmap iterm [$net getITerms] { if { [$iterm isOutputSignal] } continue; set iterm }]]
+  }
+  if { $group eq "clk_link" } {
+    set loads [lmap iterm [$link_root getITerms] {
+      if { [$iterm isOutputSignal] || [$iterm getInst] in $dividers } continue
+      set iterm
+    }]
+    return [list $link_root $loads]
+  }
+  if { $group in { clk_flit clk_mgmt } } {
+    set mux [instance [dict get { clk_flit u_clocks/u_flit_mux/u_mux clk_mgmt u_clocks/u_mgmt_mux/u_mux } $group]]
+    set net [output_net $mux]
+    return [list $net [lmap iterm [$net getITerms] { if { [$iterm isOutputSignal] } continue; set iterm }]]
+  }
+  set pin [[instance $group] findITerm clk_link]
+  return [list [$pin getNet] [list $pin]]
+}
+
+proc place_of { group } {
+  if { $group in { clk_link clk_flit clk_mgmt } } {
+    set mux [instance [dict get { clk_link u_clocks/u_link_mux/u_mux clk_flit u_clocks/u_flit_mux/u_mux clk_mgmt u_clocks/u_mgmt_mux/u_mux } $group]]
+    return [$mux getLocation]
+  }
+  lassign [[[instance $group] findITerm clk_link] getAvgXY] found x y
+  return [list $x [expr { $y + [ord::microns_to_dbu 0.54] }]]
+}
+
+set before [latencies slow]
+puts "Tree match before: [join [lmap { group value } $before { format {%s %.1f} $group $value }] {, }]"
+
+# The first round adds three quarters of the gap at a guessed stage delay,
+# the later ones the rest at the delay measured per group
+set stage_guess 30.0
+set stages {}
+set tails {}
+set round 0
+set current $before
+while { $round < 3 } {
+  set target [tcl::mathfunc::max {*}[dict values $current]]
+  set added 0
+  dict for { group latency } $current {
+    set gap [expr { $target - $latency }]
+    if { [dict exists $stages $group] && [dict get $stages $group] > 0 } {
+      set per_stage [expr { max(10.0, ([dict get $before $group] < $latency ? ($latency - [dict get $before $group]) / [dict get $stages $group] : $stage_guess)) }]
+    } else {
+      set per_stage $stage_guess
+    }
+    set count [expr { int(floor(($round ? 1.0 : 0.75) * $gap / $per_stage + 0.25)) }]
+    set count [expr { min($count, 16 - ([dict exists $stages $group] ? [dict get $stages $group] : 0)) }]
+    if { $count <= 0 } continue
+    lassign [group_feed $group] net loads
+    lassign [place_of $group] x y
+    set done [expr { [dict exists $stages $group] ? [dict get $stages $group] : 0 }]
+    set name [string map { / _ } "clock_delay_${group}_r$round"]
+    dict set tails $group [insert_delay $name $net $loads $count $x [expr { $y + ($done + 1) * $::row }]]
+    dict incr stages $group $count
+    incr added
+  }
+  if { !$added } break
+  retime
+  set current [latencies slow]
+  puts "Tree match round $round: [join [lmap { group value } $current { format {%s %.1f} $group $value }] {, }]"
+  incr round
+}
+
+# =============================================================================
+# Delay ahead of the divided trees in shift mode
+# =============================================================================
+
+# In shift mode scan_clk enters the flit and management multiplexers
+# directly, without the divider flop ahead of them, while the link tree and
+# the partitions see it as in function. Each of those multiplexers gets the
+# divider path as delay on its scan_clk input.
+set scan_net [[$block findBTerm scan_clk] getNet]
+if { [catch { expr { [arrival [get_pins u_clocks/u_flit_mux/u_mux/A1] clk_link slow] - \
+  [arrival [get_pins {u_clocks/flit_q$_DFF_P_/CLK}] clk_link slow] } } divider_path] } {
+  puts "Tree match: no divider path found ($divider_path), two stages assumed"
+  set divider_path [expr { 2 * $stage_guess }]
+}
+set scan_stages [expr { int(round($divider_path / $stage_guess)) }]
+foreach mux_name { u_clocks/u_flit_mux/u_mux u_clocks/u_mgmt_mux/u_mux } {
+  set mux [instance $mux_name]
+  lassign [$mux getLocation] x y
+  insert_delay [string map { / _ } scan_delay_$mux_name] $scan_net [list [$mux findITerm B1]] $scan_stages \
+    [expr { $x + [ord::microns_to_dbu 0.864] }] $y
+}
+
+detailed_placement
+retime
+puts [format "Tree match: divider path %.1f ps, %d scan_clk stages, delay stages %s" $divider_path $scan_stages $stages]
+foreach corner { slow fast } {
+  puts "Tree match at $corner: [join [lmap { group value } [latencies $corner] { format {%s %.1f} $group $value }] {, }]"
+}
+
+# =============================================================================
+# Timing repair on the built tree
+# =============================================================================
+
+source [file dirname [info script]]/post_cts.tcl
