@@ -213,6 +213,7 @@ foreach instance $instances {
   lappend clock_roots $instance/u_link_mux/u_mux/Y $instance/u_half_mux/u_mux/Y
 }
 set dividers {}
+set middle {}
 foreach root $clock_roots {
   foreach pin [get_fanin -to [get_pins $root] -startpoints_only -trace_arcs all] {
     if { [get_property $pin is_register_clock] } {
@@ -238,6 +239,7 @@ proc sink_latencies { clock } {
       error "flat timing: no clock arrival of $clock at [get_full_name $pin]"
     }
     dict set found [get_full_name $pin] [list [expr { $early - $rise }] [expr { $late - $rise }]]
+    dict set ::middle [get_full_name $cell] [expr { ($early + $late) / 2 - $rise }]
   }
   return $found
 }
@@ -338,7 +340,9 @@ foreach line [split $text \n] {
 # -----------------------------------------------------------------------------
 
 # Capture less launch clock latency, with the common path credit, on the worst
-# setup and hold paths between the registers of two clocks, as reported
+# setup and hold paths between the registers of two clocks, as reported. The
+# same pair's latencies midway between early and late are given beside it,
+# to tell the trees' own offset from the derates.
 proc crossing_skews { launch capture delay count } {
   with_output_to_variable text {
     report_checks -from $launch -to $capture -path_delay $delay -group_path_count $count \
@@ -359,7 +363,11 @@ proc crossing_skews { launch capture delay count } {
     set credit 0.0
     regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism$} $block -> credit
     set skew [expr { [lindex $latencies 3] + $credit - [lindex $latencies 1] }]
-    lappend skews [list $skew $start $end]
+    set nominal ""
+    if { [dict exists $::middle $start] && [dict exists $::middle $end] } {
+      set nominal [expr { [dict get $::middle $end] - [dict get $::middle $start] }]
+    }
+    lappend skews [list $skew $start $end $nominal]
   }
   return $skews
 }
@@ -384,10 +392,14 @@ proc crossing { name scope launch capture target_count } {
     }
   }
   set values [lmap item $skews { lindex $item 0 }]
-  puts $::out [format "crossing %-12s %-10s %4d paths, capture less launch %+.1f to %+.1f ps" $name $scope \
-    [llength $skews] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set nominals [lmap item $skews { if { [lindex $item 3] eq "" } continue; lindex $item 3 }]
+  set nominal_range [expr { [llength $nominals] ?
+    [format "%+.1f to %+.1f" [tcl::mathfunc::min {*}$nominals] [tcl::mathfunc::max {*}$nominals]] : "none" }]
+  puts $::out [format "crossing %-12s %-10s %4d paths, capture less launch %+.1f to %+.1f ps, without derates %s" \
+    $name $scope [llength $skews] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $nominal_range]
+  set worst_nominal [expr { [lindex $worst 3] eq "" ? "" : [format ", %+.1f without derates" [lindex $worst 3]] }]
   figure crossing_skew $name $scope [expr { abs([lindex $worst 0]) }] [llength $skews] \
-    "[format %+.1f [lindex $worst 0]] from [lindex $worst 1] to [lindex $worst 2]"
+    "[format %+.1f [lindex $worst 0]]$worst_nominal, from [lindex $worst 1] to [lindex $worst 2]"
 }
 
 # Edge-triggered registers of a clock in one scope
