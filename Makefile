@@ -539,7 +539,7 @@ flat-estimate:
 	  'write_verilog -remove_cells {TAPCELL*} $(FLAT_ESTIMATE)/d2d_adapter.v' > $(FLAT_ESTIMATE)/write.tcl
 	$(call layout_script,$(FLAT_ESTIMATE)/write.tcl) > $(FLAT_ESTIMATE)/write.log 2>&1 \
 	  || { tail -5 $(FLAT_ESTIMATE)/write.log; exit 1; }
-	echo "$(FLAT_TOP_DB)" > $(FLAT_ESTIMATE)/database.txt
+	sha256sum $(FLAT_TOP_DB) > $(FLAT_ESTIMATE)/database.txt
 
 flat-timing-estimate: flat-estimate
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_ESTIMATE) \
