@@ -1,0 +1,167 @@
+Flat timing
+===========
+
+1 Method
+--------
+
+The top is timed flat with its four partitions by ``make flat-timing``. One
+session per mode and corner links the top's netlist with the partition's
+netlist, reads the top's parasitics and the partition's parasitics once for
+each copy (``read_spef -path u_module0`` to ``u_module3``), and reads the
+top's constraints of the mode with the clock tree taken as built and every
+clock propagated. The partition's half-rate clock is not in the top's
+constraints, so each copy gets it as the partition's own constraints define
+it, on ``u_moduleN/u_half_mux/u_mux/Y`` and named ``mod_half_u_moduleN``. In
+mode ``shift`` each copy's clock gate is held open, as the partition's shift
+constraints hold it. The sessions write ``build/flat/MODE_CORNER.txt``, and
+``build/flat/summary.csv`` holds every figure with its target and result.
+The run fails on a missed target, a missing input, a crossing without paths,
+a clock net without parasitics and any line of a report that is not read.
+
+The figures are defined as follows.
+
+===================  ==========================================================================  ============
+figure               definition                                                                  target (ps)
+===================  ==========================================================================  ============
+setup, hold slack    worst of every endpoint, by capture clock, by level (endpoints in the       0
+                     top or in each copy), and from each copy's registers
+skew                 spread of the clock latency at the rising-edge register clock pins of one  80 in a level,
+                     tree, midway between early and late latency, so the derates cancel         100 across
+insertion            latest late latency at those pins, from the ``clk_link`` port, derates      600 ``clk_link``,
+                     included                                                                    715 divided
+crossing skew        capture less launch clock network delay, plus the common path credit, on   80 in a level,
+                     the 200 worst setup and the 200 worst hold paths of each direction of a    100 between
+                     crossing, in each copy; the largest in size is held                        levels
+report_clock_skew    the command's figure less the clock uncertainty that it adds                not held
+===================  ==========================================================================  ============
+
+Dividers, clock gates and SRAMs are no sinks of a tree and are left out of
+skew and insertion. The divider flops and the clock gates are clocked ahead
+of their trees by design (*Kinglet-D2D timing budgets*, section 3.2), so
+report_clock_skew, which counts them, is given for comparison only. Each
+crossing also gives the skew of the same register pairs without derates,
+which separates an offset between two trees from the derates. In mode
+``shift`` every register is on ``scan_clk``, and each tree (the link and
+half-rate trees of each copy, the top's link, flit and management trees) is
+measured on its own, since lockup latches join the trees within a chain.
+
+2 Runs
+------
+
+The runs below read the routed partition: its netlist
+``build/d2d_module/final/final.v`` (sha256 964aa820fa36eaa6) with the flow's
+extracted parasitics ``6_final.spef`` (e61886f21717e952), the same for every
+copy. Until the top is routed, its database stands in as a netlist with
+parasitics estimated from the placement (``make flat-timing-estimate``).
+Those figures are estimates and no sign-off figures.
+
+======  ===================================  ==================================  =========================
+run     top netlist                          top parasitics                      result
+======  ===================================  ==================================  =========================
+flat-1  placed top, ``3_place.odb``          placement estimate                  no clock tree at the top
+flat-2  clock tree, ``4_cts.odb``            placement estimate                  44 of 264 figures fail
+======  ===================================  ==================================  =========================
+
+3 Findings
+----------
+
+3.1 Placed top (flat-1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+flat-1 served to develop the script. The top had no clock tree yet, so its
+clocks reached 20 ns of latency and no top figure means anything. It showed
+that the estimate, written with the constraints read, left every clock net
+of the top without wire, and the top's clock latency came out 190 ps short
+against a timing session on the same database. The estimate is now written
+without the constraints, and every flat run checks that each clock net at
+the registers has wire capacitance.
+
+3.2 Clock-tree top (flat-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flat-2 reads the top's clock-tree database through its placement estimate
+(netlist sha256 f14c4c2fd0c2cfe9, parasitics 2d3f89244478e769). The
+partition's own figures hold in every copy, and its link and half-rate trees
+stay matched flat. The figures in mode ``func`` are listed below for each
+copy, in ps, with the worse direction of each crossing.
+
+=========  ======  =========  ========  ========  ===========  ===========  ==========  ==========
+copy       corner  skew link  skew half insertion link to half half to flit setup       hold
+                                        half
+=========  ======  =========  ========  ========  ===========  ===========  ==========  ==========
+u_module0  slow    6.7        5.2       550.1     43.0         **111.3**    +49.5       +40.3
+u_module1  slow    6.7        5.2       541.0     43.0         **105.7**    +4.2        +40.3
+u_module2  slow    6.7        5.2       540.7     43.0         **105.6**    **-17.8**   +40.3
+u_module3  slow    6.7        5.2       539.0     43.0         **104.0**    **-18.2**   +40.3
+u_module0  fast    7.1        5.1       311.0     23.0         48.5         +221.8      +14.8
+u_module1  fast    7.1        5.1       302.7     23.0         58.9         +190.3      +15.5
+u_module2  fast    7.1        5.1       302.5     23.0         58.5         +171.1      +15.5
+u_module3  fast    7.1        5.1       304.9     23.0         57.3         +161.3      +15.5
+=========  ======  =========  ========  ========  ===========  ===========  ==========  ==========
+
+The half-rate crossing between the partitions and the top misses its
+100 ps by 4 to 11 ps at the slow corner. Without derates the partition's
+``mod_half`` registers are clocked 34 to 54 ps after the top's ``clk_flit``
+registers there, and the derates add about 55 ps on the 450 ps of tree that
+the two ends do not share::
+
+    crossing mod_half>clk_flit u_module0   400 paths, capture less launch -111.3 to +9.6 ps, without derates -54.1 to -46.7
+    crossing clk_flit>mod_half u_module0   400 paths, capture less launch -21.7 to +110.7 ps, without derates +36.1 to +53.7
+
+At the fast corner the offset turns round (the partition's registers 6 to
+24 ps earlier), so the partition's tree and the top's scale differently
+between the corners. The top's tree was matched against the latency of the
+partition's timing view, which the flat run places about 50 ps later at the
+slow corner. The top's own crossings, ``clk_link`` to ``clk_flit`` and
+``clk_flit`` to ``clk_mgmt``, stay within 64 ps.
+
+The setup misses of ``u_module2`` and ``u_module3`` (-17.8, -18.2 ps) and
+of the top (-22.0 ps) end at scan inputs in mode ``func``, and the worst
+hold of the design (-269.1 ps, also in the top's own clock-tree report) is
+the scan input of ``u_clocks/divider_hold``. In mode ``shift`` every copy misses
+hold, by 98 to 173 ps at the slow corner, from its link tree to its
+half-rate tree::
+
+    99.5  397.3   34.9   34.9 ^ scan_clk (in)
+     0.6   64.7  613.8  652.5 ^ u_module3/scan_half_delay_0/Y (BUFx4_ASAP7_75t_R)
+    ...
+                     -172.5   slack (VIOLATED)
+
+The top's ``scan_clk`` was one unbuffered net of 100 fF with a 400 ps slew
+at the partition pins. Inside each partition that edge drives the link
+multiplexer and the first of the two buffers that delay ``scan_clk`` into
+the half-rate multiplexer, and the small buffer takes 614 ps on it against
+the multiplexer's 355. The partition was timed alone with a BUFx4 on its
+port, so the top must give ``scan_clk`` a tree of its own to each partition
+pin.
+
+4 Fault check
+-------------
+
+The check was run once on a partition netlist with one link-tree leaf buffer
+(``clkbuf_leaf_78__04969_``, BUFx10) changed to a hold buffer (HB4xp67), with
+the top of flat-2. The run failed as it must, on every copy and at both
+corners, and 52 figures that passed in flat-2 failed.
+
+=====================================  ==========  ==========
+figure (slow corner, each copy)        flat-2      fault
+=====================================  ==========  ==========
+skew of ``clk_link``                   6.7         214.8
+insertion of ``clk_link``              546.3       782.2
+crossing ``mod_half`` to ``clk_link``  43.0        277.8
+hold slack                             +40.3       -239.6
+=====================================  ==========  ==========
+
+A missing input stops the run before any session starts
+(``flat timing: build/d2d_adapter/final/final.v is missing``), and a line
+that the figures' parser did not know failed the first run of the parser.
+
+5 Not checked
+-------------
+
+The SRAMs have a typical view only, which serves both corners, and their
+figures are estimates. The partition's extraction has one set of rules for
+the slow and the fast corner. The port budgets of the top's constraints
+count from the mean arrival of all ``clk_link`` registers, partitions
+included, where sign-off at the top counts its own registers only. The
+insertion of ``scan_clk`` has no target and is given only.
