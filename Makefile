@@ -48,7 +48,7 @@ endef
 # =============================================================================
 
 .PHONY: synth-module floorplan-module place-module cts-module grt-module route-module \
-        final-module views-module check-module timing-module early-module image-module \
+        final-module views-module check-module check-module-final timing-module early-module image-module \
         signoff-module-se signoff-module
 
 MODULE_BUILD   := $(BUILD)/d2d_module
@@ -120,6 +120,7 @@ final-module: $(MODULE_FLOW_SDC)
 	cp $(MODULE_RESULTS)/6_final.gds $(MODULE_BUILD)/final/final.gds
 	cp $(MODULE_RESULTS)/6_final.v $(MODULE_BUILD)/final/final.v
 	$(call module_report,final,$(MODULE_RESULTS)/6_final.odb,extract)
+	$(MAKE) --no-print-directory check-module-final
 
 # Abstract, GDS and one timing view per corner, each corner in a session of
 # its own, from the constraints of both modes together
@@ -136,6 +137,14 @@ views-module:
 
 check-module:
 	$(call stage_check,d2d_module)
+
+# The specification's utilization, pins, band and chains on the routed layout
+check-module-final:
+	LEVEL=d2d_module STAGE=final RESULTS=$(MODULE_RESULTS) CONSTRAINTS_SDC=constraints/d2d_module_func.sdc \
+	  FLOW_CONFIG=flow/d2d_module/config.mk $(LAYOUT_EXE) -exit scripts/check_layout.tcl \
+	  > $(MODULE_BUILD)/check_final.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|      |d2d_)' $(MODULE_BUILD)/check_final.log; \
+	test $$status -eq 0 || { tail -5 $(MODULE_BUILD)/check_final.log; exit 1; }
 
 timing-module:
 	$(call stage_timing,d2d_module)

@@ -2,8 +2,9 @@
 # check_layout.tcl: floorplan, scan and constraint targets of a level
 # -----------------------------------------------------------------------------
 
-# Runs on the floorplan database (STAGE=floorplan) or the placed one
-# (STAGE=place) and exits 1 if any check fails.
+# Runs on the floorplan database (STAGE=floorplan), the placed one
+# (STAGE=place) or the routed one (STAGE=final) and exits 1 if any check
+# fails.
 
 set level   $::env(LEVEL)
 set stage   $::env(STAGE)
@@ -79,7 +80,7 @@ foreach file [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*] {
 foreach file [split [string trim [expr { [info exists ::env(MACRO_LIBS)] ? $::env(MACRO_LIBS) : "" }]]] {
   if { $file ne "" } { read_liberty $file }
 }
-read_db $results/[dict get { floorplan 2_floorplan.odb place 3_place.odb } $stage]
+read_db $results/[dict get { floorplan 2_floorplan.odb place 3_place.odb final 6_final.odb } $stage]
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -111,7 +112,7 @@ foreach command { get_ports get_pins get_cells get_nets get_clocks } {
 check "constraints match" [expr { ![llength $unmatched] }] \
   "[llength $unmatched] queries find nothing [lrange $unmatched 0 3]"
 
-if { $stage eq "place" } {
+if { $stage in { place final } } {
   set report [with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   }]
@@ -238,6 +239,7 @@ set cells 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } continue
   set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
@@ -254,8 +256,19 @@ if { $stage eq "floorplan" } {
     [format "%.1f%% of %.0f um2 (%.0f um2 of cells), target %.0f%%" \
       [expr { 100 * $utilization }] [expr { $core_area - $macro_area }] $cell_area \
       [expr { 100 * [dict get $target utilization] }]]
-} else {
+} elseif { $stage eq "place" } {
   figure "placed utilization" [format "%.1f%% (%.0f um2 of cells in %d cells)" [expr { 100 * $utilization }] $cell_area $cells]
+}
+# The specification's utilization holds for the finished layout, with the
+# clock tree, the repair and hold buffers and the taps, but not the fillers
+# and decaps
+if { $stage eq "final" } {
+  check "routed utilization" [expr { $utilization <= [dict get $target utilization] }] \
+    [format "%.1f%% of %.0f um2 (%.0f um2 in %d cells), target %.0f%%" \
+      [expr { 100 * $utilization }] [expr { $core_area - $macro_area }] $cell_area $cells \
+      [expr { 100 * [dict get $target utilization] }]]
+}
+if { $stage in { place final } } {
   check "SLVT share" [expr { $slvt <= [dict get $target slvt_share] * $cells }] \
     [format "%.1f%% of %d cells, limit %.0f%%" [expr { 100.0 * $slvt / $cells }] $cells [expr { 100 * [dict get $target slvt_share] }]]
 }
@@ -521,7 +534,7 @@ if { $level eq "d2d_adapter" } {
 # Scan chains
 # =============================================================================
 
-if { $stage eq "place" } {
+if { $stage in { place final } } {
   set plain [llength [lmap inst [$block getInsts] {
     if { ![regexp {^DFF} [[$inst getMaster] getName]] } continue
     set inst
@@ -530,6 +543,7 @@ if { $stage eq "place" } {
 
   # Each chain is traced from its input port, flop by flop, through the
   # buffers and lockup latches that placement may have put between them.
+  # Timing repair may also leave a pair of inverters on a scan link.
   proc next_scan_cells { net } {
     set found {}
     foreach iterm [$net getITerms] {
@@ -541,7 +555,7 @@ if { $stage eq "place" } {
         lappend found $inst
       } elseif { [string match DLL* $master_name] && $pin eq "D" } {
         lappend found $inst
-      } elseif { [regexp {^(BUF|HB)} $master_name] } {
+      } elseif { [regexp {^(BUF|HB|INV)} $master_name] } {
         lappend found {*}[next_scan_cells [[$inst findITerm Y] getNet]]
       }
     }
@@ -555,7 +569,7 @@ if { $stage eq "place" } {
       set drivers [lmap iterm [$net getITerms] { if { ![$iterm isOutputSignal] } continue; $iterm getInst }]
       if { [llength $drivers] != 1 } { return "" }
       set driver [lindex $drivers 0]
-      if { ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } { return $driver }
+      if { ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] } { return $driver }
       set net [[$driver findITerm A] getNet]
     }
   }

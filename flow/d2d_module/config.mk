@@ -25,12 +25,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan
 # =============================================================================
 
-# Core of 58.104 x 89.10 um (1,076 sites by 330 rows): the synthesized area
-# of 2,609 um2, 362 um2 for the scan flops and 28 um2 of taps fill 58% of it,
-# at the aspect ratio of the first estimate. Two rows of margin all round
-# hold the pins.
-export DIE_AREA  = 0 0 59.184 90.18
-export CORE_AREA = 0.54 0.54 58.644 89.64
+# Core of 64.152 x 98.01 um (1,188 sites by 363 rows), sized for the routed
+# partition: the synthesized 2,818 um2 grows by the 1.247 that the depth-8
+# layout showed from synthesis to the routed cells (2,609 to 3,254 um2), and
+# with its taps fills about 56.5% of the core, at the aspect ratio of the first
+# estimate. The die's width is 151 steps of the top's 0.432 um grid. Two rows
+# of margin all round hold the pins.
+export DIE_AREA  = 0 0 65.232 99.09
+export CORE_AREA = 0.54 0.54 64.692 98.55
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/module_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_insert.tcl
