@@ -20,20 +20,21 @@ a clock net without parasitics and any line of a report that is not read.
 
 The figures are defined as follows.
 
-===================  ==========================================================================  ============
-figure               definition                                                                  target (ps)
-===================  ==========================================================================  ============
-setup, hold slack    worst of every endpoint, by capture clock, by level (endpoints in the       0
-                     top or in each copy), and from each copy's registers
-skew                 spread of the clock latency at the rising-edge register clock pins of one  80 in a level,
-                     tree, midway between early and late latency, so the derates cancel         100 across
-insertion            latest late latency at those pins, from the ``clk_link`` port, derates      600 ``clk_link``,
-                     included                                                                    715 divided
-crossing skew        capture less launch clock network delay, plus the common path credit, on   80 in a level,
-                     the 200 worst setup and the 200 worst hold paths of each direction of a    100 between
-                     crossing, in each copy; the largest in size is held                        levels
-report_clock_skew    the command's figure less the clock uncertainty that it adds                not held
-===================  ==========================================================================  ============
+===================  ===============================================================  ==================
+figure               definition                                                       target (ps)
+===================  ===============================================================  ==================
+setup, hold slack    worst of every endpoint, by capture clock, by level (endpoints   0
+                     in the top or in each copy), and from each copy's registers
+skew                 spread of the clock latency at the rising-edge register clock    80 in a level,
+                     pins of one tree, midway between early and late latency, so      100 across levels
+                     the derates cancel
+insertion            latest late latency at those pins, from the ``clk_link`` port,   600 ``clk_link``,
+                     derates included                                                 715 divided clocks
+crossing skew        capture less launch clock network delay, plus the common path    80 in a level,
+                     credit, on the 200 worst setup and the 200 worst hold paths of   100 between levels
+                     each direction of a crossing in each copy, the largest in size
+report_clock_skew    the command's figure less the clock uncertainty that it adds     not held
+===================  ===============================================================  ==================
 
 Dividers, clock gates and SRAMs are no sinks of a tree and are left out of
 skew and insertion. The divider flops and the clock gates are clocked ahead
@@ -85,19 +86,19 @@ partition's own figures hold in every copy, and its link and half-rate trees
 stay matched flat. The figures in mode ``func`` are listed below for each
 copy, in ps, with the worse direction of each crossing.
 
-=========  ======  =========  ========  ========  ===========  ===========  ==========  ==========
-copy       corner  skew link  skew half insertion link to half half to flit setup       hold
-                                        half
-=========  ======  =========  ========  ========  ===========  ===========  ==========  ==========
-u_module0  slow    6.7        5.2       550.1     43.0         **111.3**    +49.5       +40.3
-u_module1  slow    6.7        5.2       541.0     43.0         **105.7**    +4.2        +40.3
-u_module2  slow    6.7        5.2       540.7     43.0         **105.6**    **-17.8**   +40.3
-u_module3  slow    6.7        5.2       539.0     43.0         **104.0**    **-18.2**   +40.3
-u_module0  fast    7.1        5.1       311.0     23.0         48.5         +221.8      +14.8
-u_module1  fast    7.1        5.1       302.7     23.0         58.9         +190.3      +15.5
-u_module2  fast    7.1        5.1       302.5     23.0         58.5         +171.1      +15.5
-u_module3  fast    7.1        5.1       304.9     23.0         57.3         +161.3      +15.5
-=========  ======  =========  ========  ========  ===========  ===========  ==========  ==========
+=========  ======  =========  =========  =========  =======  =========  =========  =====
+copy       corner  link skew  half skew  half       link to  half to    setup      hold
+                                         insertion  half     flit       slack      slack
+=========  ======  =========  =========  =========  =======  =========  =========  =====
+u_module0  slow    6.7        5.2        550.1      43.0     **111.3**  +49.5      +40.3
+u_module1  slow    6.7        5.2        541.0      43.0     **105.7**  +4.2       +40.3
+u_module2  slow    6.7        5.2        540.7      43.0     **105.6**  **-17.8**  +40.3
+u_module3  slow    6.7        5.2        539.0      43.0     **104.0**  **-18.2**  +40.3
+u_module0  fast    7.1        5.1        311.0      23.0     48.5       +221.8     +14.8
+u_module1  fast    7.1        5.1        302.7      23.0     58.9       +190.3     +15.5
+u_module2  fast    7.1        5.1        302.5      23.0     58.5       +171.1     +15.5
+u_module3  fast    7.1        5.1        304.9      23.0     57.3       +161.3     +15.5
+=========  ======  =========  =========  =========  =======  =========  =========  =====
 
 The half-rate crossing between the partitions and the top misses its
 100 ps by 4 to 11 ps at the slow corner. Without derates the partition's
