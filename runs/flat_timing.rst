@@ -49,19 +49,25 @@ measured on its own, since lockup latches join the trees within a chain.
 2 Runs
 ------
 
-The runs below read the routed partition: its netlist
-``build/d2d_module/final/final.v`` (sha256 964aa820fa36eaa6) with the flow's
-extracted parasitics ``6_final.spef`` (e61886f21717e952), the same for every
-copy. Until the top is routed, its database stands in as a netlist with
+Until the top is routed, its database stands in as a netlist with
 parasitics estimated from the placement (``make flat-timing-estimate``).
-Those figures are estimates and no sign-off figures.
+Those figures are estimates and no sign-off figures. The partition is read
+as routed: its netlist ``build/d2d_module/final/final.v`` with the flow's
+extracted parasitics ``6_final.spef``, the same for every copy. The runs are
+listed below with the first 16 digits of each input's sha256.
 
-======  ===================================  ==================================  =========================
-run     top netlist                          top parasitics                      result
-======  ===================================  ==================================  =========================
-flat-1  placed top, ``3_place.odb``          placement estimate                  no clock tree at the top
-flat-2  clock tree, ``4_cts.odb``            placement estimate                  44 of 264 figures fail
-======  ===================================  ==================================  =========================
+======  ======================================  ===================================  ========================
+run     top netlist and parasitics              partition netlist and parasitics     result
+======  ======================================  ===================================  ========================
+flat-1  placed top (``3_place.odb``),           964aa820fa36eaa6, e61886f21717e952   no clock tree at the top
+        placement estimate 3f21208e5403cb6b
+flat-2  clock tree (``4_cts.odb``), placement   964aa820fa36eaa6, e61886f21717e952   44 of 264 figures fail
+        estimate f14c4c2fd0c2cfe9,
+        2d3f89244478e769
+flat-3  clock tree with the ``scan_clk`` spine  1bb2c70b2c411b07, f5623b8f96e1124e   27 of 264 figures fail
+        (``4_cts.odb`` 7b08ac912f583c46),       (the partition for deskew depth 11)
+        placement estimate 40e3ca53fbd066f7
+======  ======================================  ===================================  ========================
 
 3 Findings
 ----------
@@ -136,6 +142,43 @@ the multiplexer's 355. The partition was timed alone with a BUFx4 on its
 port, so the top must give ``scan_clk`` a tree of its own to each partition
 pin.
 
+3.3 Clock-tree top with the scan clock spine (flat-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flat-3 reads the top's next clock-tree database, in which ``scan_clk`` has
+a spine of buffers to the partition pins, with the partition as routed for
+a deskew depth of 11. The figures of each copy are listed below, in ps.
+
+=========  ======  =========  =========  =========  =======  =========  =========  =====  =====
+copy       corner  link skew  half skew  half       link to  half to    setup      hold   shift
+                                         insertion  half     flit       slack      slack  hold
+=========  ======  =========  =========  =========  =======  =========  =========  =====  =====
+u_module0  slow    9.4        3.7        561.7      44.1     **123.4**  +59.1      +39.3  +39.3
+u_module1  slow    9.4        3.7        552.0      44.1     **117.9**  +37.0      +39.3  +39.3
+u_module2  slow    9.4        3.7        551.9      44.1     **117.5**  +14.2      +39.3  +39.3
+u_module3  slow    9.4        3.7        550.1      44.1     **116.5**  **-11.0**  +39.3  +39.3
+u_module0  fast    11.6       2.7        314.5      24.7     42.5       +224.3     +5.9   +13.9
+u_module1  fast    11.6       2.7        305.9      24.7     52.6       +196.7     +13.9  +11.2
+u_module2  fast    11.6       2.7        305.8      24.7     51.9       +179.9     +13.9  +8.8
+u_module3  fast    11.6       2.7        308.1      24.7     50.1       +161.6     +12.3  +3.7
+=========  ======  =========  =========  =========  =======  =========  =========  =====  =====
+
+The spine cleared the hold misses in mode ``shift`` (now +3.7 to +39.3 ps
+in the partitions). The half-rate crossing between the partitions and the
+top misses its 100 ps by 16 to 23 ps at the slow corner, more than in
+flat-2, because this top's tree was matched against the earlier partition::
+
+    crossing mod_half>clk_flit u_module0   400 paths, capture less launch -123.4 to -2.8 ps, without derates -66.7 to -59.9
+    crossing clk_flit>mod_half u_module0   400 paths, capture less launch -7.8 to +123.0 ps, without derates +50.4 to +66.0
+
+Without derates the partition's half-rate registers stand 60 to 67 ps after
+the top's flit registers at the slow corner and within 10 ps of them at the
+fast corner. The setup misses end at scan inputs in mode ``func`` (-52.8 ps
+at the top, -11.0 ps in ``u_module3``) and at the scan outputs of
+``u_module2`` and ``u_module3`` (-1.8, -36.7 ps). The worst hold of the
+design is at the top's lockup latch ``scan_lockup_divider_0`` (-175.9 ps at
+the slow corner, -92.8 ps at the fast corner).
+
 4 Fault check
 -------------
 
@@ -153,6 +196,9 @@ crossing ``mod_half`` to ``clk_link``  43.0        277.8
 hold slack                             +40.3       -239.6
 =====================================  ==========  ==========
 
+A second, unplanned case came from a partition that was routed again while
+a run read it: the parasitics of the new layout against the netlist of the
+old one. That run failed on 616 clock nets without wire at the registers.
 A missing input stops the run before any session starts
 (``flat timing: build/d2d_adapter/final/final.v is missing``), and a line
 that the figures' parser did not know failed the first run of the parser.
