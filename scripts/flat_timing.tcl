@@ -372,14 +372,14 @@ proc crossing_skews { launch capture delay count } {
   return $skews
 }
 
-proc crossing { name scope launch capture target_count } {
+proc crossing { name scope launch capture path_count } {
   if { ![llength $launch] || ![llength $capture] } {
     figure crossing_skew $name $scope none 0 "no register on one side"
     return
   }
   set skews {}
   foreach delay {max min} {
-    set skews [concat $skews [crossing_skews $launch $capture $delay $target_count]]
+    set skews [concat $skews [crossing_skews $launch $capture $delay $path_count]]
   }
   if { ![llength $skews] } {
     figure crossing_skew $name $scope none 0 "no timed path"
