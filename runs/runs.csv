@@ -30,3 +30,8 @@ module-route-6,d2d_module,GDS and whole sign-off (FAIL on coverage and mutants; 
 adapter-synth-7,d2d_adapter,synthesis,+2 (estimate),0,,,,7682,,adapter_first_placement.rst
 adapter-place-5,d2d_adapter,global route,-136.1 (scan ports; registers +65.7),-421.2,+20.1 (ideal clocks),928,,9595,51.8% with SRAMs (placed),adapter_first_placement.rst
 module-signoff-3,d2d_module,whole sign-off (FAIL on mutants and the resets gate-level run),+69.0 (sign-off),0,+15.3 (sign-off),0 (3 edges over derated capacity),0,3254,63.4%,module_signoff.rst
+module-synth-4,d2d_module,synthesis (deskew depth 11),-32.9 (estimate),,,,,2818,,module_depth11.rst
+module-place-5,d2d_module,placement check,+48.2,0,-9.4 (ideal clocks),,,3380 with taps,51.5% (floorplan) / 53.8% (placed),module_depth11.rst
+module-cts-4,d2d_module,clock tree,+45.2,0,+9.8,,,not counted,,module_depth11.rst
+module-grt-6,d2d_module,global route,+76.7 (estimate),0,+9.6 (estimate),0 (2 edges over derated capacity),,not counted,,module_depth11.rst
+module-route-7,d2d_module,GDS and views and sign-off slack and electrical and clocks,+76.2 (sign-off),0,+13.3 (sign-off),0 (2 edges over derated capacity),0,3503,56.2%,module_depth11.rst
