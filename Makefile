@@ -213,9 +213,18 @@ define adapter_report
 	test $$status -eq 0 || { tail -n 5 $(ADAPTER_BUILD)/$(1)/*.log; exit 1; }
 endef
 
+# The top places the partition from a run-time copy of its abstract, in which
+# the pins on its north edge are cleared of the obstructions around them
+ADAPTER_PARTITION_LEF := $(CURDIR)/$(ADAPTER_BUILD)/partition/d2d_module.lef
+export ADAPTER_PARTITION_LEF
+
+$(ADAPTER_PARTITION_LEF): $(MODULE_VIEWS)/d2d_module.lef flow/scripts/adapter_partition_lef.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/scripts/adapter_partition_lef.tcl $< $@
+
 synth-adapter: $(BUILD)/d2d_adapter/final/synth.v
 
-floorplan-adapter: $(BUILD)/d2d_adapter/final/synth.v
+floorplan-adapter: $(BUILD)/d2d_adapter/final/synth.v $(ADAPTER_PARTITION_LEF)
 	$(call stage_floorplan,d2d_adapter)
 
 place-adapter:
@@ -263,7 +272,7 @@ final-adapter: $(ADAPTER_FLOW_SDC)
 	cp $(ADAPTER_RESULTS)/6_final.v $(ADAPTER_BUILD)/final/final.v
 	$(call adapter_report,final,$(ADAPTER_RESULTS)/6_final.odb,extract)
 
-ADAPTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(MODULE_VIEWS)/d2d_module.lef
+ADAPTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ADAPTER_PARTITION_LEF)
 image-adapter:
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
 	  IMAGE=$(BUILD)/d2d_adapter/place/placed.png openroad -exit scripts/save_image.tcl > $(BUILD)/d2d_adapter/place/image.log 2>&1

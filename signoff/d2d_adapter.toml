@@ -46,10 +46,11 @@ output_ns = [0.0, 0.444]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Views of the hardened partition, from its own build
+# Views of the hardened partition, from its own build, and the top's copy of
+# its abstract with the edge pins cleared, which the layout was made with
 [[macro]]
 name = "d2d_module"
-lef  = "build/d2d_module/views/d2d_module.lef"
+lef  = "build/d2d_adapter/partition/d2d_module.lef"
 gds  = "build/d2d_module/views/d2d_module.gds"
 lib  = { slow = "build/d2d_module/views/d2d_module_slow.lib", typical = "build/d2d_module/views/d2d_module_typical.lib", fast = "build/d2d_module/views/d2d_module_fast.lib" }
 
@@ -71,17 +72,19 @@ sources.VDD = [
   ["M7", 89.488, 194.4], ["M7", 89.488, 237.6], ["M7", 89.488, 280.8], ["M7", 89.488, 324.0],
   ["M7", 132.688, 21.6], ["M7", 132.688, 64.8], ["M7", 132.688, 108.0], ["M7", 132.688, 151.2],
   ["M7", 132.688, 194.4], ["M7", 132.688, 237.6], ["M7", 132.688, 280.8], ["M7", 132.688, 324.0],
-  ["M7", 175.888, 21.6], ["M7", 175.888, 64.8], ["M7", 219.088, 21.6], ["M7", 219.088, 64.8],
+  ["M7", 175.888, 21.6], ["M7", 175.888, 64.8], ["M7", 175.888, 108.0], ["M7", 219.088, 21.6],
+  ["M7", 219.088, 64.8], ["M7", 219.088, 108.0], ["M7", 262.288, 21.6], ["M7", 262.288, 64.8],
+  ["M7", 262.288, 108.0],
 ]
 sources.VSS = [
   ["M7", 23.600, 43.2], ["M7", 23.600, 86.4], ["M7", 23.600, 129.6], ["M7", 23.600, 172.8],
-  ["M7", 23.600, 216.0], ["M7", 23.600, 259.2], ["M7", 23.600, 302.4], ["M7", 23.600, 345.6],
-  ["M7", 66.800, 43.2], ["M7", 66.800, 86.4], ["M7", 66.800, 129.6], ["M7", 66.800, 172.8],
-  ["M7", 66.800, 216.0], ["M7", 66.800, 259.2], ["M7", 66.800, 302.4], ["M7", 66.800, 345.6],
-  ["M7", 110.000, 43.2], ["M7", 110.000, 86.4], ["M7", 110.000, 129.6], ["M7", 110.000, 172.8],
-  ["M7", 110.000, 216.0], ["M7", 110.000, 259.2], ["M7", 110.000, 302.4], ["M7", 110.000, 345.6],
-  ["M7", 153.200, 43.2], ["M7", 153.200, 86.4], ["M7", 196.400, 43.2], ["M7", 196.400, 86.4],
-  ["M7", 239.600, 43.2], ["M7", 239.600, 86.4],
+  ["M7", 23.600, 216.0], ["M7", 23.600, 259.2], ["M7", 23.600, 302.4], ["M7", 66.800, 43.2],
+  ["M7", 66.800, 86.4], ["M7", 66.800, 129.6], ["M7", 66.800, 172.8], ["M7", 66.800, 216.0],
+  ["M7", 66.800, 259.2], ["M7", 66.800, 302.4], ["M7", 110.000, 43.2], ["M7", 110.000, 86.4],
+  ["M7", 110.000, 129.6], ["M7", 110.000, 172.8], ["M7", 110.000, 216.0], ["M7", 110.000, 259.2],
+  ["M7", 110.000, 302.4], ["M7", 153.200, 43.2], ["M7", 153.200, 86.4], ["M7", 153.200, 129.6],
+  ["M7", 153.200, 172.8], ["M7", 153.200, 216.0], ["M7", 153.200, 259.2], ["M7", 153.200, 302.4],
+  ["M7", 196.400, 43.2], ["M7", 196.400, 86.4], ["M7", 239.600, 43.2], ["M7", 239.600, 86.4],
 ]
 
 # ------------------------------------------------------------------------------

@@ -28,9 +28,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The partition's views come from MODULE_VIEWS, set by the Makefile: its routed
 # views once they exist, a provisional abstract of its placement until then.
-# The SRAM has a typical view only, which serves every corner.
+# Its abstract is read from the copy with its edge pins cleared. The SRAM has
+# a typical view only, which serves every corner.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(MODULE_VIEWS)/d2d_module.lef
+                         $(ADAPTER_PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(MODULE_VIEWS)/d2d_module_slow.lib
 
@@ -40,18 +41,18 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 
 # Bounding box of the L-shaped block, all on the grid of 0.432 um that both
 # sites and the M3 and M5 tracks share, so partition pins stay on track:
-#   partition row  4 x 59.184 + 6.048 clock channel = 242.784 um wide
-#   height         2.97 strip + 90.18 partitions + 259.47 arm = 352.62 um
+#   partition row  4 x 65.232 + 6.048 clock channel = 266.976 um wide
+#   height         2.97 strip + 99.09 partitions + 235.17 arm = 337.23 um
 # The arm's height sets the top's utilization, SRAMs counted as used area,
 # for the placed cells (scan, taps and repair buffers included):
-#   (11,236 um2 SRAMs + 9,600 um2 cells) / 40,220 um2 free = 51.8%
-export DIE_AREA  = 0 0 242.784 352.62
-export CORE_AREA = 0 0 242.784 352.62
+#   (11,236 um2 SRAMs + 9,650 um2 cells) / 40,351 um2 free = 51.8%
+export DIE_AREA  = 0 0 266.976 337.23
+export CORE_AREA = 0 0 266.976 337.23
 
 # Outline of the L, in um
 export ADAPTER_STRIP_HEIGHT   = 2.97
 export ADAPTER_CLOCK_CHANNEL  = 6.048
-export ADAPTER_ARM_WIDTH      = 145.692
+export ADAPTER_ARM_WIDTH      = 160.272
 export ADAPTER_NOTCH_CHANNEL  = 11.88
 export ADAPTER_WEST_STRIP     = 6.048
 export ADAPTER_SRAM_CHANNEL   = 10.26
@@ -89,6 +90,7 @@ export SCAN_FIRST_PORT        = 32
 # divider flops to the root of the link tree and matches the trees. The
 # clock multiplexers are not copied, because each tree starts at one.
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/adapter_pre_cts.tcl
+
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -no_gate_clones
 export SKIP_REPORT_METRICS    = 1
 

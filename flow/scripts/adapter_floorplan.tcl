@@ -89,34 +89,57 @@ foreach row [$block getRows] {
 }
 
 # =============================================================================
-# SRAMs: one column of four facing pairs on the arm's west side
+# SRAMs: two rows of two facing pairs on the arm's west side
 # =============================================================================
 
-# Turned R90 an SRAM has its pins on the south edge, turned MYR90 on the north
-# edge at the same x, so the lower SRAM of a pair faces north and the upper
-# one south across the pair's channel. Back edges abut. Each place is rounded
-# up to whole rows.
+# An SRAM's pins lie on M4 along its west edge upright (R0) and along its
+# east edge mirrored (MY), and the router reaches them along M4 only: turned
+# by 90 degrees, their pitch leaves no room for a via. Each pair stands
+# mirrored then upright, so its pin edges face across the pair's channel,
+# and the pairs' back edges abut. The upper row ends at the die's top edge,
+# and each row is rounded up to whole rows of cells.
 set srams [instances_of fakeram_256x128]
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set sram_height [um [[[lindex $srams 0] getMaster] getWidth]]
-set sram_slot [expr { ceil($sram_height / $row_height - 1e-6) * $row_height }]
-set pair_height [expr { 2 * $sram_slot + $sram_channel }]
-set pairs [expr { [llength $srams] / 2 }]
-set column_bottom [expr { $height - $pairs * $pair_height }]
+set row_height  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set sram_width  [um [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
+set sram_slot   [expr { ceil($sram_height / $row_height - 1e-6) * $row_height }]
+set pair_width  [expr { 2 * $sram_width + $sram_channel }]
+set column_bottom [expr { $height - 2 * $sram_slot }]
 
-for { set pair 0 } { $pair < $pairs } { incr pair } {
-  set lower [lindex $srams [expr { 2 * $pair }]]
-  set upper [lindex $srams [expr { 2 * $pair + 1 }]]
-  set y [expr { $column_bottom + $pair * $pair_height }]
-  place_macro -macro_name [$lower getName] -location [list $west_strip $y] -orientation MYR90 -exact
-  place_macro -macro_name [$upper getName] -location [list $west_strip [expr { $y + $sram_slot + $sram_channel }]] -orientation R90 -exact
-  $lower setPlacementStatus FIRM
-  $upper setPlacementStatus FIRM
+set index 0
+foreach sram $srams {
+  set pair [expr { ($index % 4) / 2 }]
+  set side [expr { $index % 2 }]
+  set x [expr { $west_strip + $pair * $pair_width + $side * ($sram_width + $sram_channel) }]
+  set y [expr { $column_bottom + ($index / 4) * $sram_slot }]
+  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation [expr { $side ? "R0" : "MY" }] -exact
+  $sram setPlacementStatus FIRM
+  incr index
 }
+
+# Each SRAM is moved by less than half a pitch, so that its clock pin, and
+# with it every pin, lies on an M4 track
+proc track_offset { layer value } {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set up [expr { ($step - ($value - $origin) % $step) % $step }]
+  expr { $up > $step / 2 ? $up - $step : $up }
+}
+set moves {}
+foreach sram $srams {
+  set box [[$sram findITerm clk] getBBox]
+  set dy [track_offset M4 [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  lassign [$sram getLocation] x y
+  $sram setPlacementStatus PLACED
+  $sram setLocation $x [expr { $y + $dy }]
+  $sram setPlacementStatus FIRM
+  lappend moves [format %+.3f [um $dy]]
+}
+puts "Floorplan: SRAMs moved onto the M4 tracks by $moves um"
 
 puts [format "Floorplan: die %.3f x %.3f um, arm %.3f um wide from y = %.2f, notch from y = %.2f, %d rows trimmed" \
   $width $height $arm_width $arm_bottom $notch_bottom $trimmed]
-puts [format "Floorplan: SRAM column x %.3f to %.3f, y %.2f to %.2f, channels %.2f um" \
-  $west_strip [expr { $west_strip + [um [[[lindex $srams 0] getMaster] getHeight]] }] $column_bottom $height $sram_channel]
+puts [format "Floorplan: SRAMs x %.3f to %.3f, y %.2f to %.2f, channels %.2f um" \
+  $west_strip [expr { $west_strip + 2 * $pair_width }] $column_bottom $height $sram_channel]
 
 source [file join [file dirname [info script]] adapter_pins.tcl]

@@ -42,15 +42,17 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_pitch
 
 # =============================================================================
-# SRAMs: M6 straps across their M4 supply pins
+# SRAMs: M5 straps across their M4 supply pins
 # =============================================================================
 
-# Turned R90, an SRAM's M4 supply pins run north to south, so M6 straps cross
-# them, with stacked vias down to M4, and the top's M7 straps cross those.
+# Upright or mirrored, an SRAM's M4 supply pins run east to west, so M5 straps
+# cross them, M6 straps cross those, and the top's M7 straps cross the M6.
 define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE \
   -halo { 0.54 0.27 0.54 0.27 } -grid_over_boundary
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_pitch
 
 # =============================================================================

@@ -106,6 +106,7 @@ set divider_names [lmap flop $dividers { string map { \\ {} } [$flop getName] }]
 # clock, as the stitching gives every change of tree.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
+set root_loads $dividers
 foreach flop $dividers {
   set data [[$flop findITerm QN] getNet]
   foreach iterm [$data getITerms] {
@@ -120,6 +121,7 @@ foreach flop $dividers {
     lassign [$flop getLocation] x y
     $latch setLocation $x [expr { $y + $::row }]
     $latch setPlacementStatus PLACED
+    lappend root_loads $latch
     incr lockups
   }
 }
@@ -180,14 +182,14 @@ proc latencies { corner } {
 
 # Where each group's delay goes: the net that feeds it and its loads there
 proc group_feed { group } {
-  upvar link_root link_root dividers dividers block block tails tails
+  upvar link_root link_root root_loads root_loads block block tails tails
   if { [dict exists $tails $group] } {
     set net [dict get $tails $group]
     return [list $net [lmap iterm [$net getITerms] { if { [$iterm isOutputSignal] } continue; set iterm }]]
   }
   if { $group eq "clk_link" } {
     set loads [lmap iterm [$link_root getITerms] {
-      if { [$iterm isOutputSignal] || [$iterm getInst] in $dividers } continue
+      if { [$iterm isOutputSignal] || [$iterm getInst] in $root_loads } continue
       set iterm
     }]
     return [list $link_root $loads]

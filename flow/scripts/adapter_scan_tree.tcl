@@ -40,7 +40,29 @@ source [file dirname [info script]]/adapter_tree_procs.tcl
 set scan_net [[$block findBTerm scan_clk] getNet]
 set loads [lmap iterm [$scan_net getITerms] { set iterm }]
 set spine_master [$db findMaster BUFx12_ASAP7_75t_R]
-set spine_points { {1.5 191.7 -1} {8.0 97.0 0} {59.0 97.0 1} {130.0 97.0 1} {184.0 97.0 3} }
+
+# Points from the port, the partitions' scan_clk pins and the multiplexers,
+# in um: the west strip, the multiplexers, and two points east of them
+# ahead of the last two partitions
+proc um_of { dbu } { ord::dbu_to_microns $dbu }
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set pins_x {}
+set arm_bottom 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "d2d_module" } continue
+  lassign [[$inst findITerm scan_clk] getAvgXY] found x y
+  lappend pins_x [um_of $x]
+  set arm_bottom [expr { max($arm_bottom, [um_of [[$inst getBBox] yMax]]) }]
+}
+set pins_x [lsort -real $pins_x]
+lassign [[instance u_clocks/u_link_mux/u_mux] getLocation] mux_x mux_y
+set spine_y [expr { $arm_bottom + 3.85 }]
+set spine_points [list \
+  [list [expr { [um_of [$port_box xMax]] + 1.5 }] [um_of [$port_box yMin]] -1] \
+  [list 8.0 $spine_y 0] \
+  [list [um_of $mux_x] $spine_y 1] \
+  [list [expr { [lindex $pins_x 2] - 24.0 }] $spine_y 1] \
+  [list [expr { [lindex $pins_x 3] - 29.0 }] $spine_y 3]]
 
 set points_dbu [lmap point $spine_points {
   lmap value [lrange $point 0 1] { ord::microns_to_dbu $value }

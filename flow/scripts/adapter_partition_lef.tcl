@@ -1,0 +1,94 @@
+# -----------------------------------------------------------------------------
+# adapter_partition_lef.tcl: partition abstract with its edge pins reachable
+# -----------------------------------------------------------------------------
+
+# Usage: tclsh adapter_partition_lef.tcl ABSTRACT COPY
+#
+# The partition's abstract merges the metal along its north and south edges
+# into obstructions that cover its own pins there, and the router finds no
+# access to some of them. This copy cuts each obstruction on a pin layer
+# back from each edge to one minimum spacing beyond the deepest pin that
+# ends on it. Those strips hold the pins' own stubs, and the top's router
+# enters them only to reach them.
+
+lassign $argv source_file copy_file
+set spacing 0.024
+
+set channel [open $source_file]
+set lines [split [read $channel] \n]
+close $channel
+
+# =============================================================================
+# Outline and pins
+# =============================================================================
+
+set top ""
+foreach line $lines {
+  if { [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width top] } break
+}
+if { $top eq "" } {
+  error "no SIZE in $source_file"
+}
+
+set floor {}
+set ceiling {}
+set pin ""
+set layer ""
+foreach line $lines {
+  if { [regexp {^\s*PIN\s+(\S+)} $line -> pin] } {
+    set layer ""
+  } elseif { $pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin } {
+    set pin ""
+  } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+  } elseif { $pin ne "" && $layer ne "" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2] } {
+    if { abs($y2 - $top) < 1e-4 } {
+      set low [expr { $y1 - $spacing }]
+      if { ![dict exists $floor $layer] || $low < [dict get $floor $layer] } {
+        dict set floor $layer $low
+      }
+    }
+    if { abs($y1) < 1e-4 } {
+      set high [expr { $y2 + $spacing }]
+      if { ![dict exists $ceiling $layer] || $high > [dict get $ceiling $layer] } {
+        dict set ceiling $layer $high
+      }
+    }
+  }
+}
+
+# =============================================================================
+# Obstructions cut back from the edge
+# =============================================================================
+
+set output {}
+set in_obstruction 0
+set layer ""
+set cut 0
+foreach line $lines {
+  if { [regexp {^\s*OBS\s*$} $line] } {
+    set in_obstruction 1
+  } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
+    set in_obstruction 0
+  } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+  } elseif { $in_obstruction && ([dict exists $floor $layer] || [dict exists $ceiling $layer]) && \
+             [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x1 y1 x2 y2] } {
+    set low  [expr { [dict exists $floor $layer] ? [dict get $floor $layer] : $top }]
+    set high [expr { [dict exists $ceiling $layer] ? [dict get $ceiling $layer] : 0.0 }]
+    if { $y2 > $low || $y1 < $high } {
+      incr cut
+      set y1 [expr { max($y1, $high) }]
+      set y2 [expr { min($y2, $low) }]
+      if { $y2 > $y1 } {
+        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
+      }
+      continue
+    }
+  }
+  lappend output $line
+}
+
+set channel [open $copy_file w]
+puts -nonewline $channel [join $output \n]
+close $channel
+puts "Partition abstract: obstructions cut back below y = [join [lmap { layer low } $floor { format {%.3f on %s} $low $layer }] {, }]\
+  and above y = [join [lmap { layer high } $ceiling { format {%.3f on %s} $high $layer }] {, }], $cut cut, written to $copy_file"
