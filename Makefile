@@ -155,9 +155,9 @@ early-module:
 image-module:
 	$(call stage_image,d2d_module)
 
-# Slack and electrical checks between layouts, then the whole sign-off
+# Slack, electrical and clock checks between layouts, then the whole sign-off
 signoff-module-se:
-	signoff run signoff/d2d_module.toml --only slack,electrical -j $(NUM_CORES) --out $(BUILD)/signoff_module_se
+	signoff run signoff/d2d_module.toml --only slack,electrical,clocks -j $(NUM_CORES) --out $(BUILD)/signoff_module_se
 
 signoff-module:
 	signoff run signoff/d2d_module.toml -j $(NUM_CORES) --out $(BUILD)/signoff_module
