@@ -265,7 +265,8 @@ proc arrival_figures { clock name scope latencies } {
   set count [dict size $latencies]
   figure skew $name $scope [expr { [lindex $high 0] - [lindex $low 0] }] $count \
     "[format %.1f [lindex $low 0]] at [lindex $low 1] to [format %.1f [lindex $high 0]] at [lindex $high 1]"
-  figure insertion $name $scope [lindex $latest 0] $count [lindex $latest 1]
+  figure insertion $name $scope [lindex $latest 0] $count \
+    "[lindex $latest 1], [format %.1f [lindex $high 0]] without derates"
 }
 
 proc split_by_scope { latencies } {
