@@ -67,6 +67,10 @@ flat-2  clock tree (``4_cts.odb``), placement   964aa820fa36eaa6, e61886f21717e9
 flat-3  clock tree with the ``scan_clk`` spine  1bb2c70b2c411b07, f5623b8f96e1124e   27 of 264 figures fail
         (``4_cts.odb`` 7b08ac912f583c46),       (the partition for deskew depth 11)
         placement estimate 40e3ca53fbd066f7
+flat-4  clock tree on the outline for that      1bb2c70b2c411b07, f5623b8f96e1124e   24 of 264 figures fail
+        partition (``4_cts.odb``
+        67b6e3e6e7be6b9e), placement estimate
+        19be3c73c132877f, 3160c70a1bd08a6e
 ======  ======================================  ===================================  ========================
 
 3 Findings
@@ -178,6 +182,54 @@ at the top, -11.0 ps in ``u_module3``) and at the scan outputs of
 ``u_module2`` and ``u_module3`` (-1.8, -36.7 ps). The worst hold of the
 design is at the top's lockup latch ``scan_lockup_divider_0`` (-175.9 ps at
 the slow corner, -92.8 ps at the fast corner).
+
+3.4 Clock-tree top on the new outline (flat-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flat-4 reads the clock-tree database of the top laid out again around the
+larger partition, and is the latest run. The figures of each copy are listed
+below, in ps.
+
+=========  ======  =========  =========  =========  =========  =======  =========  =========  =====  =====
+copy       corner  link skew  half skew  link       half       link to  half to    setup      hold   shift
+                                         insertion  insertion  half     flit       slack      slack  hold
+=========  ======  =========  =========  =========  =========  =======  =========  =========  =====  =====
+u_module0  slow    9.4        3.7        **600.8**  601.3      44.1     **116.3**  +23.3      +39.3  +39.3
+u_module1  slow    9.4        3.7        **601.5**  602.0      44.1     **116.9**  **-12.3**  +39.3  +39.3
+u_module2  slow    9.4        3.7        **602.1**  602.6      44.1     **119.4**  **-86.0**  +39.3  +39.3
+u_module3  slow    9.4        3.7        578.4      578.9      44.1     96.0       **-92.3**  +39.3  +39.3
+u_module0  fast    11.6       2.7        343.5      340.1      24.7     48.3       +210.9     +6.9   +13.9
+u_module1  fast    11.6       2.7        344.5      341.0      24.7     50.2       +186.7     +6.0   +11.6
+u_module2  fast    11.6       2.7        345.0      341.5      24.7     47.3       +148.5     +5.6   +7.5
+u_module3  fast    11.6       2.7        336.8      333.3      24.7     56.6       +132.7     +13.8  +0.9
+=========  ======  =========  =========  =========  =========  =======  =========  =========  =====  =====
+
+The top's own figures follow, with the skew of ``clk_link`` over the whole
+design beside them.
+
+======  =========  =========  =========  =========  =========  =========  ========  ========  =========  =====
+corner  link skew  flit skew  mgmt skew  link skew  flit       mgmt       link and  flit and  setup      hold
+                                         design     insertion  insertion  flit      mgmt      slack      slack
+======  =========  =========  =========  =========  =========  =========  ========  ========  =========  =====
+slow    3.1        42.9       4.0        56.7       588.4      551.7      48.6      47.4      **-83.4**  +25.2
+fast    3.5        38.3       4.0        35.8       380.9      342.5      64.4      35.3      +144.9     +9.6
+======  =========  =========  =========  =========  =========  =========  ========  ========  =========  =====
+
+The half-rate crossing still misses at the slow corner in ``u_module0`` to
+``u_module2``, by 15 to 19 ps. Without derates the partitions' half-rate
+registers stand 45 to 57 ps after the top's flit registers there
+(``u_module3`` 23 to 35 ps, which passes at 96.0 ps)::
+
+    crossing mod_half>clk_flit u_module2   400 paths, capture less launch -117.3 to +18.1 ps, without derates -54.2 to -46.6
+    crossing clk_flit>mod_half u_module2   400 paths, capture less launch -18.0 to +119.4 ps, without derates +46.6 to +56.6
+
+The partitions' link-clock insertion reaches 600.8 to 602.1 ps with the late
+derate, against 600, and 562 ps without derates. The hold misses of flat-3
+are gone. Setup still misses in mode ``func`` on scan paths only: the scan
+inputs of link and half-rate registers in the partitions (-12.3 to
+-92.3 ps) and the paths from the partitions' last scan flops to the top's
+``scan_out`` ports (-8.7 to -83.4 ps), worse the further east the copy
+stands.
 
 4 Fault check
 -------------
