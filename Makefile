@@ -280,9 +280,11 @@ image-adapter:
 	  IMAGE=$(BUILD)/d2d_adapter/place/congestion.png openroad -exit scripts/adapter_congestion_image.tcl \
 	  > $(BUILD)/d2d_adapter/place/congestion.log 2>&1
 
+# The routed top at about 0.44 um a pixel, small enough to be committed
 image-adapter-final:
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_BUILD)/final/final.def \
-	  IMAGE=$(ADAPTER_BUILD)/final/final.png openroad -exit scripts/save_image.tcl > $(ADAPTER_BUILD)/final/image.log 2>&1
+	  IMAGE=$(ADAPTER_BUILD)/final/final.png IMAGE_RESOLUTION=0.44 openroad -exit scripts/save_image.tcl \
+	  > $(ADAPTER_BUILD)/final/image.log 2>&1
 
 check-adapter:
 	$(call stage_check,d2d_adapter)

@@ -33,7 +33,7 @@ set targets {
     scan_chains    8
     scan_first     32
     slvt_share     0.28
-    macro_orients  { fakeram_256x128 {R0 MY} d2d_module {R0} }
+    macro_orients  { fakeram_256x128 {MY} d2d_module {R0} }
     channel_width  12
   }
 }
@@ -445,7 +445,7 @@ if { $level eq "d2d_adapter" } {
   check "partition row" [expr { $row_ok && [llength $partitions] == 4 && [lindex $gaps 2] > 0 && [lindex $gaps 0] == 0 && [lindex $gaps 1] == 0 && [lindex $gaps 3] == 0 && [lindex $gaps 4] == 0 }] \
     [format "on the %.2f um south strip, gaps west to east %s um" $strip [lmap gap $gaps { format %.3f $gap }]]
 
-  # SRAMs: two rows of two pairs, each pin edge facing its pair's channel
+  # SRAMs: two rows of four, each pin edge facing the channel east of it
   set rows {}
   foreach sram $srams {
     dict lappend rows [format %.1f [um [[$sram getBBox] yMin]]] [list [um [[$sram getBBox] xMin]] $sram]
@@ -453,17 +453,19 @@ if { $level eq "d2d_adapter" } {
   set facing 0
   set sram_channels {}
   dict for { row members } $rows {
-    foreach { left right } [lmap item [lsort -real -index 0 $members] { lindex $item 1 }] {
-      set left_pin [[$left findITerm {addr_in[0]}] getBBox]
-      set right_pin [[$right findITerm {addr_in[0]}] getBBox]
-      if { [$left_pin xMax] >= [[$left getBBox] xMax] - 1 && [$right_pin xMin] <= [[$right getBBox] xMin] + 1 } {
+    set ordered [lmap item [lsort -real -index 0 $members] { lindex $item 1 }]
+    foreach sram $ordered {
+      set pin [[$sram findITerm {addr_in[0]}] getBBox]
+      if { [$pin xMax] >= [[$sram getBBox] xMax] - 1 } {
         incr facing
       }
+    }
+    foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
       lappend sram_channels [expr { [um [[$right getBBox] xMin]] - [um [[$left getBBox] xMax]] }]
     }
   }
-  check "SRAM column" [expr { [dict size $rows] == 2 && [llength $srams] == 8 && $facing == 4 }] \
-    [format "%d SRAMs in rows at y = %s um, %d of 4 pairs with pin edges facing" [llength $srams] [dict keys $rows] $facing]
+  check "SRAM column" [expr { [dict size $rows] == 2 && [llength $srams] == 8 && $facing == 8 }] \
+    [format "%d SRAMs in rows at y = %s um, %d with the pin edge east" [llength $srams] [dict keys $rows] $facing]
 
   # Channels of the top
   set clock_channel [lindex $gaps 2]

@@ -12,4 +12,5 @@ foreach lef [split [string trim [expr { [info exists ::env(MACRO_LEFS)] ? $::env
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution 0.05 $::env(IMAGE)
+set resolution [expr { [info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.05 }]
+save_image -resolution $resolution $::env(IMAGE)

@@ -106,6 +106,17 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/adapter_post_cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/adapter_clock_wires.tcl
 
+# The design repair after the global route sharpens the edges of every net
+# into or over the partitions and SRAMs, a limit that no sign-off check
+# holds: it added 37,293 buffers and left 69,382 overflows. Timing is
+# repaired after the tree and again on the extracted routes instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Repair on the extracted routes before the fillers, under a name that the
+# route step keeps
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/adapter_routed_repair.tcl
+export ROUTED_HOLD_MARGIN    = 5
+
 # The partitions' own layout goes into the merged GDS. The SRAM has an
 # abstract only, and the platform lets its cell stay empty.
 export ADDITIONAL_GDS = $(MODULE_VIEWS)/d2d_module.gds

@@ -89,30 +89,31 @@ foreach row [$block getRows] {
 }
 
 # =============================================================================
-# SRAMs: two rows of two facing pairs on the arm's west side
+# SRAMs: two rows of four on the arm's west side, pins east
 # =============================================================================
 
 # An SRAM's pins lie on M4 along its west edge upright (R0) and along its
 # east edge mirrored (MY), and the router reaches them along M4 only: turned
-# by 90 degrees, their pitch leaves no room for a via. Each pair stands
-# mirrored then upright, so its pin edges face across the pair's channel,
-# and the pairs' back edges abut. The upper row ends at the die's top edge,
-# and each row is rounded up to whole rows of cells.
+# by 90 degrees, their pitch leaves no room for a via. Every SRAM stands
+# mirrored with a channel east of it, so the two SRAMs of a column share one
+# channel, whose vertical tracks lead their nets south of the SRAMs and whose
+# last one opens onto the datapath. Facing pairs would put four SRAMs on one
+# channel, and their nets overflowed its tracks and the M6 above the SRAMs.
+# The upper row ends at the die's top edge, and each row is rounded up to
+# whole rows of cells.
 set srams [instances_of fakeram_256x128]
 set row_height  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set sram_width  [um [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
 set sram_slot   [expr { ceil($sram_height / $row_height - 1e-6) * $row_height }]
-set pair_width  [expr { 2 * $sram_width + $sram_channel }]
+set column_pitch [expr { $sram_width + $sram_channel }]
 set column_bottom [expr { $height - 2 * $sram_slot }]
 
 set index 0
 foreach sram $srams {
-  set pair [expr { ($index % 4) / 2 }]
-  set side [expr { $index % 2 }]
-  set x [expr { $west_strip + $pair * $pair_width + $side * ($sram_width + $sram_channel) }]
+  set x [expr { $west_strip + ($index % 4) * $column_pitch }]
   set y [expr { $column_bottom + ($index / 4) * $sram_slot }]
-  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation [expr { $side ? "R0" : "MY" }] -exact
+  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY -exact
   $sram setPlacementStatus FIRM
   incr index
 }
@@ -140,6 +141,6 @@ puts "Floorplan: SRAMs moved onto the M4 tracks by $moves um"
 puts [format "Floorplan: die %.3f x %.3f um, arm %.3f um wide from y = %.2f, notch from y = %.2f, %d rows trimmed" \
   $width $height $arm_width $arm_bottom $notch_bottom $trimmed]
 puts [format "Floorplan: SRAMs x %.3f to %.3f, y %.2f to %.2f, channels %.2f um" \
-  $west_strip [expr { $west_strip + 2 * $pair_width }] $column_bottom $height $sram_channel]
+  $west_strip [expr { $west_strip + 4 * $column_pitch }] $column_bottom $height $sram_channel]
 
 source [file join [file dirname [info script]] adapter_pins.tcl]

@@ -25,28 +25,20 @@ source [file dirname [info script]]/adapter_tree_procs.tcl
 set flit_mux [instance u_clocks/u_flit_mux/u_mux]
 set flit_root [output_net $flit_mux]
 
-# Leaves of the flit tree: buffered nets that reach flop clock pins
+# Leaves of the flit tree: the nets at its registers' clock pins, each with
+# the place of its driving buffer
 set leaves {}
-set nets [list $flit_root]
-while { [llength $nets] } {
-  set nets [lassign $nets net]
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } continue
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if { [string match BUF* $master_name] } {
-      lappend nets [output_net $inst]
-    } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
-      incr flops
-    }
-  }
-  if { $flops && $net ne $flit_root } {
-    lappend leaves $net
-  }
+foreach pin [all_registers -clock [get_clocks clk_flit] -clock_pins] {
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if { [dict exists $leaves $net_name] } continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if { ![llength $driver] } continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if { $inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] } continue
+  dict set leaves $net_name [$inst getLocation]
 }
-if { ![llength $leaves] } {
-  error "no buffered leaf on the clk_flit tree"
+if { ![dict size $leaves] } {
+  error "no buffered leaf on the clk_flit tree below [$flit_root getName]"
 }
 
 foreach entry $::sram_clock_pins {
@@ -55,19 +47,16 @@ foreach entry $::sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e18
-  foreach net $leaves {
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isOutputSignal] } continue
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $distance < $best_distance } {
-        set best $net
-        set best_distance $distance
-      }
+  dict for { net_name place } $leaves {
+    lassign $place x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance < $best_distance } {
+      set best $net_name
+      set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "SRAM %s clock on leaf %s, driver %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+  $pin connect [$block findNet $best]
+  puts [format "SRAM %s clock on leaf %s, driver %.1f um away" $name $best [ord::dbu_to_microns $best_distance]]
 }
 
 # =============================================================================
