@@ -23,13 +23,20 @@ proc adapter_port_bits { name } {
   lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }
 }
 
-# Spreads ports evenly over a span of a vertical edge at x, cycling layers
+# Spreads ports evenly over a span of a vertical edge at x, cycling layers.
+# Away from the die's edge place_pin keeps the place as given, so each pin is
+# put on the nearest track of its layer itself: off the tracks, the router
+# left every wire into these pins off its grid.
 proc adapter_place_column { ports x from to layers } {
   set pitch [expr { ($to - $from) / [llength $ports] }]
   set slot 0
   foreach port $ports {
-    set y [expr { $from + ($slot + 0.5) * $pitch }]
-    place_pin -pin_name $port -layer [lindex $layers [expr { $slot % [llength $layers] }]] -location [list $x $y]
+    set layer [lindex $layers [expr { $slot % [llength $layers] }]]
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$grid getGridPatternY 0] origin count step
+    set y [ord::microns_to_dbu [expr { $from + ($slot + 0.5) * $pitch }]]
+    set y [expr { $origin + round(double($y - $origin) / $step) * $step }]
+    place_pin -pin_name $port -layer $layer -location [list $x [ord::dbu_to_microns $y]]
     incr slot
   }
 }
