@@ -49,9 +49,13 @@ measured on its own, since lockup latches join the trees within a chain.
 2 Runs
 ------
 
-Until the top is routed, its database stands in as a netlist with
-parasitics estimated from the placement (``make flat-timing-estimate``).
-Those figures are estimates and no sign-off figures. The partition is read
+Before the top was routed, its database stood in as a netlist with
+parasitics estimated from the placement (``make flat-timing-estimate``),
+in flat-1 to flat-4. Those figures are estimates and no sign-off figures.
+flat-5 reads the routed top. Its own extraction in the flow stopped on 20
+shorts between signal nets (RCX-0577), so its parasitics were extracted from
+the same database with ``extract_parasitics -allow_connection_faults``,
+which keeps them; no clock net is among the 20. The partition is read
 as routed: its netlist ``build/d2d_module/final/final.v`` with the flow's
 extracted parasitics ``6_final.spef``, the same for every copy. The runs are
 listed below with the first 16 digits of each input's sha256.
@@ -71,6 +75,11 @@ flat-4  clock tree on the outline for that      1bb2c70b2c411b07, f5623b8f96e112
         partition (``4_cts.odb``
         67b6e3e6e7be6b9e), placement estimate
         19be3c73c132877f, 3160c70a1bd08a6e
+flat-5  routed top, ``build/d2d_adapter/final/  1bb2c70b2c411b07, f5623b8f96e1124e   38 of 264 figures fail
+        final.v`` aa2094fac37d22f2, extracted
+        from ``6_final.odb`` 95ed062a830225ae
+        with its 20 shorts kept,
+        cafce33104fac8d3
 ======  ======================================  ===================================  ========================
 
 3 Findings
@@ -187,7 +196,7 @@ the slow corner, -92.8 ps at the fast corner).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 flat-4 reads the clock-tree database of the top laid out again around the
-larger partition, and is the latest run. The figures of each copy are listed
+larger partition. The figures of each copy are listed
 below, in ps.
 
 =========  ======  =========  =========  =========  =========  =======  =========  =========  =====  =====
@@ -231,6 +240,78 @@ inputs of link and half-rate registers in the partitions (-12.3 to
 ``scan_out`` ports (-8.7 to -83.4 ps), worse the further east the copy
 stands.
 
+3.5 Routed top (flat-5)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+flat-5 is the first run on the routed top and the one whose figures stand.
+The figures of each copy are listed below, in ps.
+
+=========  ======  =========  =========  =========  =========  =======  =========  =========  =====  =========
+copy       corner  link skew  half skew  link       half       link to  half to    setup      hold   shift
+                                         insertion  insertion  half     flit       slack      slack  hold
+=========  ======  =========  =========  =========  =========  =======  =========  =========  =====  =========
+u_module0  slow    9.4        3.7        580.1      580.6      44.1     **121.2**  +61.0      +39.3  +39.3
+u_module1  slow    9.4        3.7        567.6      568.1      44.1     **109.3**  +21.9      +39.3  +30.8
+u_module2  slow    9.4        3.7        570.0      570.5      44.1     **111.7**  **-23.5**  +39.3  +39.3
+u_module3  slow    9.4        3.7        552.9      553.4      44.1     94.4       **-64.4**  +39.3  **-21.3**
+u_module0  fast    11.6       2.7        329.5      326.1      24.7     52.0       +231.2     +1.0   +13.9
+u_module1  fast    11.6       2.7        319.0      315.5      24.7     62.0       +198.2     +11.6  **-7.5**
+u_module2  fast    11.6       2.7        320.9      317.5      24.7     60.5       +173.2     +9.6   +9.5
+u_module3  fast    11.6       2.7        308.0      304.6      24.7     70.4       +145.1     +13.9  **-34.6**
+=========  ======  =========  =========  =========  =========  =======  =========  =========  =====  =========
+
+The top's own figures follow, with the skew of ``clk_link`` over the whole
+design beside them.
+
+======  =========  =========  =========  =========  =========  =========  =========  =========  =========  ==========
+corner  link skew  flit skew  mgmt skew  link skew  flit       mgmt       link and   flit and   setup      hold
+                                         design     insertion  insertion  flit       mgmt       slack      slack
+======  =========  =========  =========  =========  =========  =========  =========  =========  =========  ==========
+slow    6.1        **129.0**  3.5        56.5       656.9      511.2      **148.6**  **163.0**  **-84.6**  **-71.9**
+fast    5.1        **123.8**  4.2        33.8       461.2      314.5      **159.7**  **147.9**  +144.2     **-100.5**
+======  =========  =========  =========  =========  =========  =========  =========  =========  =========  ==========
+
+The partitions' trees stay matched flat (link to half-rate within 44 ps with
+the derates, within 11 ps without), and every insertion is within its
+target, the link clock at 580 ps at most with the late derate (542 ps
+without). Three findings remain.
+
+Routing moved one branch of the top's ``clk_flit`` tree about 100 ps late.
+Its registers (``u_tx/flit_q``, ``u_tx/u_sched/sel_entry``) are clocked up to
+613 ps against 484 ps at the earliest flit register, so the flit tree's skew
+is 129 ps against 80 (43 ps on the clock-tree estimate of flat-4). Most of
+the delay is on one net of the tree, ``clknet_4_1_0__015269_`` (57.5 fF to
+three buffers), whose far load ``clkbuf_5_7__f__015269_`` switches 171 ps
+after its driver::
+
+     3   57.5   22.2   50.1 1361.0 v clkbuf_4_1_0__015269_/Y (BUFx12f_ASAP7_75t_SL)
+    14   25.2   38.7  171.0 1531.9 v clkbuf_5_7__f__015269_/Y (BUFx12f_ASAP7_75t_SL)
+    31   19.6   30.3   44.3 1576.3 v clkbuf_leaf_67__015269_/Y (BUFx8_ASAP7_75t_SL)
+
+The same branch sets the top's crossings into ``clk_flit``: 148.6 ps from
+``clk_link`` and 163.0 ps from ``clk_mgmt`` (100.5 and 114.7 ps without
+derates) against 80, and the top's worst hold, -71.9 ps at the slow corner
+and -100.5 ps at the fast corner on scan inputs of ``u_tx/entry_data``.
+
+The half-rate crossing between the partitions and the top misses at the
+slow corner in ``u_module0`` to ``u_module2``, by 9 to 21 ps; ``u_module3``
+passes at 94.4 ps. Without derates the partitions' half-rate registers stand
+36 to 58 ps after the top's flit registers there, and the derates on the
+tree that the two ends do not share add the rest::
+
+    crossing mod_half>clk_flit u_module0   400 paths, capture less launch -121.2 to +18.3 ps, without derates -58.0 to -47.4
+    crossing clk_flit>mod_half u_module0   400 paths, capture less launch -18.5 to +120.4 ps, without derates +47.2 to +54.8
+
+The remaining slack misses are on port paths. In mode ``func`` the setup
+misses are the scan inputs of the chain heads in ``u_module2`` and
+``u_module3`` (-23.5, -64.4 ps) and their last scan flops to ``scan_out``
+(-78.7, -84.6 ps). In mode ``shift`` the hold misses of ``u_module1`` and
+``u_module3`` (-7.5 to -34.6 ps) end at PHY input registers
+(``rx_phy_word``) and start outside the copy, while every path from the
+copies' own registers meets hold. The port delays count from the mean clock
+arrival of the flat design, the partitions included (section 5), so these
+port paths are not judged as the top's own sign-off judges them.
+
 4 Fault check
 -------------
 
@@ -258,8 +339,11 @@ that the figures' parser did not know failed the first run of the parser.
 5 Not checked
 -------------
 
-The SRAMs have a typical view only, which serves both corners, and their
-figures are estimates. The partition's extraction has one set of rules for
+The routed top of flat-5 holds 20 shorts between signal nets, and the flow
+wrote no parasitics of it, so ``make flat-timing`` with its default inputs
+stops on the missing file until the top is routed clean. Its figures rest on
+an extraction that kept the shorted nets. The SRAMs have a typical view
+only, which serves both corners, and their figures are estimates. The partition's extraction has one set of rules for
 the slow and the fast corner. The port budgets of the top's constraints
 count from the mean arrival of all ``clk_link`` registers, partitions
 included, where sign-off at the top counts its own registers only. The
