@@ -47,7 +47,8 @@
       "+test=skew",
       "+test=resets",
       "+test=partner_reset",
-      "+test=retry_model"
+      "+test=retry_model",
+      "+test=lane_errors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -138,8 +138,8 @@ module d2d_tb;
   // Bench state
   // ===========================================================================
 
-  string      test_name;
-  int         seed;
+  string      test_name = "";
+  int         seed = 0;
   rng_t       gen;
   flit_board  p2d;
   flit_board  d2p;
@@ -150,80 +150,110 @@ module d2d_tb;
   event       flit_tick;
   event       mgmt_tick;
 
-  longint     cycle;
+  longint     cycle = 0;
   longint     max_cycles = 3_000_000;
-  longint     trace_cycles;
-  bit         verbose;
-  bit         judging;
-  bit         fdi_phase_prev;
-  bit         reg_phase_prev;
-  longint     last_flit_edge;
-  longint     last_mgmt_edge;
-  bit         flit_edge;
-  bit         mgmt_edge;
-  int         partner_phase;
-  bit         first_flit_pending;
-  bit         first_mgmt_pending;
-  longint     flit_edges;
+  longint     trace_cycles = 0;
+  bit         verbose = 0;
+  bit         judging = 0;
+  bit         fdi_phase_prev = 0;
+  bit         reg_phase_prev = 0;
+  longint     last_flit_edge = 0;
+  longint     last_mgmt_edge = 0;
+  bit         flit_edge = 0;
+  bit         mgmt_edge = 0;
+  int         partner_phase = 0;
+  bit         first_flit_pending = 0;
+  bit         first_mgmt_pending = 0;
+  longint     flit_edges = 0;
+  bit         phase_watch = 0;
+  int         flit_rise = 0;
+  int         mgmt_rise = 0;
+  int         phase_checks = 0;
+  int         rst_length = 0;
 
   // Resets requested by the test, applied on the next falling edge
   bit         want_rst_n = 0;
   bit         want_rst_link_n = 0;
   bit         want_rst_mgmt_n = 0;
-  int         link_reset_age;
+  int         link_reset_age = 0;
   int         link_release_age = 1000;
-  int         mgmt_reset_age;
+  int         mgmt_reset_age = 0;
   int         mgmt_release_age = 1000;
-  int         full_reset_age;
-  int         full_release_age;
-  int         full_quiet_age;
-  bit         full_quiet;
+  int         full_reset_age = 0;
+  int         full_release_age = 0;
+  int         full_quiet_age = 0;
+  bit         full_quiet = 0;
 
   // Protocol side
-  int         tx_percent;
-  bit         tx_half;
+  int         tx_percent = 0;
+  bit         tx_half = 0;
   int         tx_tag = 32'h1000_0000;
-  half_t      tx_first;
-  half_t      tx_second;
+  half_t      tx_first = '0;
+  half_t      tx_second = '0;
   int         tx_cached_tag = -1;
-  longint     tx_taken;
-  int         tx_stall_run;
-  int         rx_mode;
+  longint     tx_taken = 0;
+  int         tx_stall_run = 0;
+  int         rx_mode = 0;
   int         rx_percent = 100;
-  bit         rx_hold;
-  bit         rx_release_on_tx;
-  bit         rx_half;
-  half_t      rx_first;
-  bit         rx_prev_valid;
-  bit         rx_prev_taken;
-  half_t      rx_prev_data;
-  longint     rx_delivered;
-  bit         window_check;
-  int         window_base;
+  bit         rx_hold = 0;
+  bit         rx_release_on_tx = 0;
+  bit         rx_half = 0;
+  half_t      rx_first = '0;
+  bit         rx_prev_valid = 0;
+  bit         rx_prev_taken = 0;
+  half_t      rx_prev_data = '0;
+  longint     rx_delivered = 0;
+  bit         window_check = 0;
+  int         window_base = 0;
 
   // Throughput and latency
-  int         measure_left;
-  bit         measure_done;
-  int         measure_tx;
-  int         measure_rx;
-  bit         latency_on;
-  int         latency_worst;
+  int         measure_left = 0;
+  bit         measure_done = 0;
+  int         measure_tx = 0;
+  int         measure_rx = 0;
+  bit         latency_on = 0;
+  int         latency_worst = 0;
   longint     arrival [int];
-  bit         phase_seen [2];
-  bit         narrow_check;
+  bit         phase_seen [2] = '{default: 0};
+  bit         narrow_check = 0;
+
+  // Lane source: the bench drives the PHY inputs itself
+  bit          source_on      = 0;
+  bit          source_valid   = 0;
+  bit          source_stuck   = 0;
+  bit          source_counted = 1;
+  int          source_words   = 0;
+  bit [22:0]   source_start [MODULES][PHY_LANES]   = '{default: '{default: '0}};
+  bit [22:0]   source_history [MODULES][PHY_LANES] = '{default: '{default: '0}};
+  phy_t        source_flips [int];
+  lane_checker source_model [MODULES];
+
+  // Lane-pattern runs on module 0's transmit lanes
+  bit          track_on      = 0;
+  bit          track_in_run  = 0;
+  bit          track_gap_due = 0;
+  longint      track_first   = 0;
+  longint      track_last    = 0;
+  longint      track_gap     = -1;
+  longint      track_gap_at  = 0;
+  bit [22:0]   track_history [PHY_LANES] = '{default: '0};
+  phy_t        track_start   = '0;
+  longint      run_first [$];
+  longint      run_last [$];
+  longint      run_gap [$];
 
   // Register port
-  bit         rq_valid;
-  bit         rq_write;
-  bit [15:0]  rq_addr;
-  bit [31:0]  rq_wdata;
-  bit [31:0]  rq_rdata;
+  bit         rq_valid = 0;
+  bit         rq_write = 0;
+  bit [15:0]  rq_addr = '0;
+  bit [31:0]  rq_wdata = '0;
+  bit [31:0]  rq_rdata = '0;
   event       rq_done;
-  int         reg_state;
-  int         reg_wait;
-  bit         reg_reset_seen;
-  int         reg_accesses;
-  bit         held_done;
+  int         reg_state = 0;
+  int         reg_wait = 0;
+  bit         reg_reset_seen = 0;
+  int         reg_accesses = 0;
+  bit         held_done = 0;
 
   // ===========================================================================
   // Helpers
@@ -242,6 +272,98 @@ module d2d_tb;
       half[31:0] = gen.next();
     half[1023:1008] = 16'(gen.next());
     return half;
+  endfunction
+
+  // Next word of module m's lane source. Each lane sends the 23 bits of its
+  // start value, oldest first, and then continues them as PRBS-23; planned
+  // flips change the wire only.
+  function automatic phy_t source_word(int m);
+    phy_t data;
+    bit   value;
+    data = '0;
+    if (!source_stuck) begin
+      for (int p = 0; p < PHY_LANES; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (4 * source_words + k < 23)
+            value = source_start[m][p][22 - (4 * source_words + k)];
+          else
+            value = source_history[m][p][22] ^ source_history[m][p][17];
+          source_history[m][p] = {source_history[m][p][21:0], value};
+          data[4*p + k] = value;
+        end
+      end
+    end
+    if (source_flips.exists(source_words * MODULES + m))
+      data ^= source_flips[source_words * MODULES + m];
+    return data;
+  endfunction
+
+  function automatic void flip_source(int m, int p, int bit_index);
+    phy_t mask;
+    int   key;
+    key  = (bit_index / 4) * MODULES + m;
+    mask = source_flips.exists(key) ? source_flips[key] : '0;
+    mask[4*p + bit_index % 4] ^= 1'b1;
+    source_flips[key] = mask;
+  endfunction
+
+  function automatic phy_t pattern_next(ref bit [22:0] history [PHY_LANES]);
+    phy_t      data;
+    bit [26:0] step;
+    for (int p = 0; p < PHY_LANES; p++) begin
+      step = prbs_step(history[p]);
+      history[p] = step[26:4];
+      data[4*p +: 4] = step[3:0];
+    end
+    return data;
+  endfunction
+
+  // A run of lane patterns starts from the seeds, since the generators are
+  // loaded with them outside pattern mode
+  function automatic void track_pattern(bit valid, phy_t data);
+    bit [22:0] history [PHY_LANES];
+    if (!valid) begin
+      if (track_in_run && !track_gap_due && track_last == cycle - 1) begin
+        track_gap_due = 1;
+        track_gap_at  = cycle;
+      end
+      return;
+    end
+    if (track_in_run) begin
+      history = track_history;
+      if (data === pattern_next(history)) begin
+        track_history = history;
+        track_last    = cycle;
+        if (track_gap_due && track_gap < 0)
+          track_gap = track_gap_at;
+        track_gap_due = 0;
+        return;
+      end
+      track_close();
+    end
+    if (data === track_start) begin
+      for (int p = 0; p < PHY_LANES; p++)
+        history[p] = PRBS_SEED_BASE + 23'(p);
+      void'(pattern_next(history));
+      track_history = history;
+      track_in_run  = 1;
+      track_first   = cycle;
+      track_last    = cycle;
+      track_gap     = -1;
+      track_gap_due = 0;
+    end
+  endfunction
+
+  function automatic void track_close();
+    if (track_in_run) begin
+      if (verbose)
+        $display("cycle %0d: pattern run from %0d to %0d, gap at %0d", cycle, track_first, track_last, track_gap);
+      run_first.push_back(track_first);
+      run_last.push_back(track_last);
+      run_gap.push_back(track_gap);
+    end
+    track_in_run  = 0;
+    track_gap_due = 0;
   endfunction
 
   // ===========================================================================
@@ -309,10 +431,33 @@ module d2d_tb;
     mgmt_edge = reg_phase !== reg_phase_prev;
     fdi_phase_prev = fdi_phase;
     reg_phase_prev = reg_phase;
+    // First rise of the phase outputs, counted in clk_link edges after rst_n
+    if (!rst_n) begin
+      phase_watch = judging && full_reset_age >= 4;
+      rst_length  = full_reset_age;
+      flit_rise   = 0;
+      mgmt_rise   = 0;
+    end else if (phase_watch) begin
+      if (flit_rise == 0 && fdi_phase === 1 && flit_edge)
+        flit_rise = full_release_age - 1;
+      if (mgmt_rise == 0 && reg_phase === 1 && mgmt_edge)
+        mgmt_rise = full_release_age - 1;
+      if (verbose && full_release_age == 2 && (fdi_phase !== 0 || reg_phase !== 0))
+        $display("cycle %0d: phase outputs %b%b at edge 1 after rst_n of %0d link cycles",
+                 cycle, fdi_phase, reg_phase, rst_length);
+      if (full_release_age > 2 && ((flit_rise == 0 && fdi_phase !== 0) || (mgmt_rise == 0 && reg_phase !== 0)))
+        fail($sformatf("phase outputs %b%b at edge %0d after rst_n, before their first rise",
+                       fdi_phase, reg_phase, full_release_age - 1));
+      if (full_release_age - 1 == 24) begin
+        if (!(flit_rise == 18 && mgmt_rise == 20) && !(flit_rise == 19 && mgmt_rise == 21))
+          fail($sformatf("after rst_n fdi_phase first rises at edge %0d and reg_phase at edge %0d, 18 and 20 expected",
+                         flit_rise, mgmt_rise));
+        phase_watch = 0;
+        phase_checks++;
+      end
+    end
+
     if (judging) begin
-      if (rst_n && first_flit_pending && first_mgmt_pending && !flit_edge && !mgmt_edge
-          && full_release_age >= 8 && (fdi_phase !== 0 || reg_phase !== 0))
-        fail("phase outputs not 0 after rst_n");
       if (mgmt_edge && !flit_edge && !first_mgmt_pending)
         fail("clk_mgmt edge without a clk_flit edge");
       if (flit_edge && rst_n && !first_flit_pending && cycle - last_flit_edge != 2)
@@ -372,6 +517,21 @@ module d2d_tb;
         arrival[out_word[m].tag] = cycle;
       end
     end
+    if (source_on) begin
+      for (int m = 0; m < MODULES; m++) begin
+        phy_rx_valid[m] = source_valid;
+        phy_rx_data[m]  = '0;
+        if (source_valid) begin
+          phy_rx_data[m] = source_word(m);
+          if (source_counted)
+            source_model[m].check(phy_rx_data[m]);
+        end
+      end
+      if (source_valid)
+        source_words++;
+    end
+    if (track_on)
+      track_pattern(phy_tx_valid[0] === 1, phy_tx_data[0]);
 
     // A link reset that has acted restarts both sides at a first half
     if (link_quiet)
@@ -1001,6 +1161,14 @@ module d2d_tb;
         end
         lane_a = gen.range(0, 32);
         lane_b = gen.range(lane_a + 1, 33);
+
+        // Two failed transmit lanes below lane 4, so that it moves by two
+        if (config_index == 2) begin
+          int low_pairs [MODULES][2] = '{'{1, 3}, '{0, 2}, '{2, 3}, '{1, 3}};
+          count_tx = 2;
+          lane_a   = low_pairs[m][0];
+          lane_b   = low_pairs[m][1];
+        end
         if (count_tx >= 1) begin
           tx_map[m].fail0 = 6'(lane_a);
           tx_map[m].fail0_en = 1;
@@ -1076,6 +1244,269 @@ module d2d_tb;
       traffic(70, 70, 400);
       drain("lanes");
     end
+    run_link_states();
+  endtask
+
+  // --- lane_errors ------------------------------------------------------------
+
+  // Every counter of every module against the bench's own checker model
+  task automatic expect_lane_counts(string what, int cleared, bit saturated);
+    bit [31:0] value;
+    int        want;
+    for (int m = 0; m < MODULES; m++) begin
+      for (int p = 0; p < PHY_LANES; p++) begin
+        reg_rd(module_addr(m, MOD_LANE_ERRORS + 8'(4 * p)), value);
+        want = saturated ? 16'hFFFF : (p == cleared) ? 0 : source_model[m].errors[p];
+        if (value != 32'(want))
+          fail($sformatf("%s: module %0d LANE_ERRORS of lane %0d reads %08h, %0d expected",
+                         what, m, p, value, want));
+      end
+    end
+  endtask
+
+  task automatic set_check(bit enable);
+    for (int m = 0; m < MODULES; m++)
+      reg_wr(module_addr(m, MOD_PATTERN_CTRL), 32'(enable));
+    links(8);
+  endtask
+
+  // Starts every lane afresh; half of the lanes hold 0 in bits 21 to 23, so
+  // the first checked word meets the stuck rule with 20 bits held
+  task automatic start_stream(int flips, bit keep_counts = 0);
+    source_valid = 0;
+    links(4);
+    source_words = 0;
+    source_flips.delete();
+    for (int m = 0; m < MODULES; m++) begin
+      source_model[m].clear_history();
+      if (!keep_counts)
+        source_model[m].clear_counts();
+      for (int p = 0; p < PHY_LANES; p++) begin
+        if ((m + p + flips / 2) % 2 == 0)
+          source_start[m][p] = {20'(gen.next() | 32'h1), 3'b000};
+        else
+          source_start[m][p] = 23'(gen.next() | 32'h1);
+        source_history[m][p] = '0;
+      end
+    end
+
+    // One flip in the first 30 bits and up to three later ones, per lane
+    for (int m = 0; m < MODULES; m++) begin
+      for (int p = 0; p < PHY_LANES; p++) begin
+        flip_source(m, p, (7 * p + 5 * m + flips) % 30);
+        for (int index = 0; index < (p + m + flips) % 4; index++)
+          flip_source(m, p, 4 * (16 + 12 * index + p % 3) + (p + index) % 4);
+      end
+    end
+  endtask
+
+  task automatic send_words(int count);
+    source_valid = 1;
+    while (source_words < count)
+      links(1);
+    source_valid = 0;
+    links(8);
+  endtask
+
+  task automatic run_lane_errors();
+    int first_clear;
+    int second_clear;
+    bit [31:0] value;
+    reg_wr(REG_LINK_CTRL, 0);
+    partner.enable = 0;
+    source_on = 1;
+    links(40);
+
+    // Counted: every lane on its own count, read twice
+    set_check(1);
+    for (int m = 0; m < MODULES; m++)
+      for (int p = 0; p < PHY_LANES; p++)
+        reg_wr(module_addr(m, MOD_LANE_ERRORS + 8'(4 * p)), 0);
+    start_stream(0);
+    send_words(120);
+    expect_lane_counts("single flips", -1, 0);
+    expect_lane_counts("second read", -1, 0);
+
+    // A write clears its own lane only
+    first_clear = gen.range(0, PHY_LANES - 1);
+    for (int m = 0; m < MODULES; m++)
+      reg_wr(module_addr(m, MOD_LANE_ERRORS + 8'(4 * first_clear)), 32'hFFFF);
+    expect_lane_counts($sformatf("after clearing lane %0d", first_clear), first_clear, 0);
+    for (int p = 0; p < PHY_LANES; p++) begin
+      for (int m = 0; m < MODULES; m++) begin
+        reg_wr(module_addr(m, MOD_LANE_ERRORS + 8'(4 * p)), 0);
+        if (p + 1 < PHY_LANES && p + 1 != first_clear) begin
+          reg_rd(module_addr(m, MOD_LANE_ERRORS + 8'(4 * (p + 1))), value);
+          if (value != 32'(source_model[m].errors[p + 1]))
+            fail($sformatf("module %0d: clearing lane %0d changes lane %0d to %0d", m, p, p + 1, value));
+        end
+      end
+    end
+    for (int m = 0; m < MODULES; m++)
+      source_model[m].clear_counts();
+    expect_lane_counts("after clearing every lane", -1, 0);
+
+    // Not counted with check_en = 0
+    set_check(0);
+    start_stream(1);
+    send_words(120);
+    for (int m = 0; m < MODULES; m++)
+      source_model[m].clear_counts();
+    expect_lane_counts("with check_en = 0", -1, 0);
+
+    // Clearing check_en keeps the counters, later words are not counted
+    set_check(1);
+    start_stream(2);
+    send_words(120);
+    set_check(0);
+    source_counted = 0;
+    start_stream(3, 1);
+    send_words(120);
+    source_counted = 1;
+    expect_lane_counts("after check_en cleared", -1, 0);
+    second_clear = (first_clear + 1 + gen.range(0, PHY_LANES - 2)) % PHY_LANES;
+    for (int m = 0; m < MODULES; m++)
+      reg_wr(module_addr(m, MOD_LANE_ERRORS + 8'(4 * second_clear)), 0);
+    expect_lane_counts($sformatf("after clearing lane %0d", second_clear), second_clear, 0);
+
+    // Stuck lanes saturate every counter
+    set_check(1);
+    start_stream(4);
+    source_flips.delete();
+    source_stuck   = 1;
+    source_counted = 0;
+    send_words(65600);
+    source_stuck   = 0;
+    source_counted = 1;
+    expect_lane_counts("stuck lanes", -1, 1);
+    set_check(0);
+    source_on = 0;
+  endtask
+
+  // --- link states on the PHY pins ------------------------------------------
+
+  // Pattern slices go out in pairs that start, like flits, in pacing cycles
+  // 0, 2, 4 and 6, so a state boundary is known to within the cycles between
+  // two starts. Flit cycles are counted from the run's first pacing gap.
+  function automatic int pace_of(int flit);
+    return ((flit % 9) + 9 + 8) % 9;
+  endfunction
+
+  function automatic bit pair_start(int flit);
+    return pace_of(flit) % 2 == 0 && pace_of(flit) != 8;
+  endfunction
+
+  function automatic int start_before(int flit);
+    flit--;
+    while (!pair_start(flit))
+      flit--;
+    return flit;
+  endfunction
+
+  function automatic int start_after(int flit);
+    flit++;
+    while (!pair_start(flit))
+      flit++;
+    return flit;
+  endfunction
+
+  // First and last pair start of run i, in flit cycles from the gap of run 0
+  function automatic void run_starts(int i, output int first, output int last);
+    first = int'(run_first[i] - run_gap[0]) / 2;
+    last  = int'(run_last[i] - 3 - run_gap[0]) / 2;
+  endfunction
+
+  task automatic run_link_states();
+    bit [31:0] status;
+    int        values [4] = '{5, 16, 17, 19};
+    int        want;
+    int        first;
+    int        last;
+    int        next_first;
+    int        next_last;
+    int        low;
+    int        high;
+    int        waited;
+
+    // ALIGN to ACTIVE on the partner's TRAIN flits with aligned = 1
+    reg_wr(REG_LINK_CTRL, 0);
+    partner.enable = 0;
+    flits(20);
+    channel.flush();
+    partner.eager_align = 1;
+    partner.hold_align  = 1;
+    partner.hold_train  = 0;
+    partner.enable      = 1;
+    configure(0, 0);
+    waited = 0;
+    do begin
+      reg_rd(REG_LINK_STATUS, status);
+      waited++;
+    end while (status[1:0] != LINK_ACTIVE && waited < 600);
+    if (status[1:0] != LINK_ACTIVE || partner.state != LINK_ALIGN)
+      fail($sformatf("adapter in state %0d with the partner held in ALIGN and aligned (partner state %0d)",
+                     status[1:0], partner.state));
+    flits(100);
+    reg_rd(REG_LINK_STATUS, status);
+    if (status[3:0] != 4'hF || partner.state != LINK_ALIGN)
+      fail($sformatf("LINK_STATUS %08h while the partner sends TRAIN flits with aligned = 1, ACTIVE and aligned expected",
+                     status));
+    partner.hold_align  = 0;
+    partner.eager_align = 0;
+    wait_active(4000, "after the partner's hold in ALIGN");
+    traffic(50, 50, 100);
+    drain("link states");
+
+    // TRAIN length and ALIGN timeout, with a partner that sends nothing
+    reg_wr(REG_LINK_CTRL, 0);
+    partner.enable = 0;
+    for (int index = 0; index < 4; index++) begin
+      flits(20);
+      reg_wr(REG_TRAIN_LEN, values[index]);
+      want = (values[index] < 16) ? 16 : values[index];
+      run_first.delete();
+      run_last.delete();
+      run_gap.delete();
+      track_in_run = 0;
+      track_on     = 1;
+      reg_wr(REG_LINK_CTRL, CTRL_ENABLE);
+      waited = 0;
+      while (run_first.size() < 3 && waited < 2400) begin
+        flits(8);
+        waited += 8;
+      end
+      reg_wr(REG_LINK_CTRL, 0);
+      flits(10);
+      track_close();
+      track_on = 0;
+      if (run_first.size() < 3) begin
+        fail($sformatf("TRAIN_LEN %0d: no return from ALIGN to TRAIN (%0d pattern runs)", values[index], run_first.size()));
+        continue;
+      end
+      if (run_gap[0] < 0 || (run_gap[1] - run_gap[0]) % 18 != 0 || (run_gap[2] - run_gap[0]) % 18 != 0) begin
+        fail($sformatf("TRAIN_LEN %0d: no pacing gap found in the lane patterns", values[index]));
+        continue;
+      end
+      for (int run = 0; run < 3; run++) begin
+        run_starts(run, first, last);
+        low  = last - first + 1;
+        high = start_after(last) - start_before(first) - 1;
+        $display("TRAIN_LEN %0d: TRAIN of %0d to %0d flit cycles on the PHY pins", values[index], low, high);
+        if (want < low || want > high)
+          fail($sformatf("TRAIN_LEN %0d: TRAIN lasts %0d to %0d flit cycles, %0d expected", values[index], low, high, want));
+      end
+      for (int run = 0; run < 2; run++) begin
+        run_starts(run, first, last);
+        run_starts(run + 1, next_first, next_last);
+        low  = start_before(next_first) + 1 - start_after(last);
+        high = next_first - last - 1;
+        $display("TRAIN_LEN %0d: ALIGN without a marker of %0d to %0d flit cycles", values[index], low, high);
+        if (1024 < low || 1024 > high)
+          fail($sformatf("TRAIN_LEN %0d: ALIGN without a marker lasts %0d to %0d flit cycles, 1024 expected",
+                         values[index], low, high));
+      end
+    end
+    reg_wr(REG_TRAIN_LEN, 64);
   endtask
 
   // --- window -----------------------------------------------------------------
@@ -1215,7 +1646,7 @@ module d2d_tb;
   task automatic run_skew();
     bit [31:0] value;
     int common_phase;
-    bit skew_phase [DEPTH][2];
+    bit skew_phase [DEPTH][2] = '{default: '{default: '0}};
     bring_up(0, "skew");
     rx_mode = 0;
 
@@ -1304,6 +1735,12 @@ module d2d_tb;
     if (kind == 2 || kind == 3) want_rst_mgmt_n = 0;
     if (kind != 2)
       partner.epoch_pending = 1;
+
+    // rst_n drops the receive buffer, whose flits the partner has freed
+    if (kind == 0 || kind == 3) begin
+      partner.buffer_lost = 1;
+      p2d.allow_loss();
+    end
     links(length);
     want_rst_n      = 1;
     want_rst_link_n = 1;
@@ -1324,6 +1761,20 @@ module d2d_tb;
     bit [31:0] value;
     string names [4] = '{"rst_n", "rst_link_n", "rst_mgmt_n", "all resets"};
     check_register_map();
+
+    // Phase outputs after rst_n pulses of every length from 4 to 11 link
+    // cycles, asserted in each link cycle of a clk_mgmt period
+    for (int length = 4; length < 12; length++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        @(mgmt_tick);
+        links(offset);
+        pulse_reset(0, length);
+        links(30);
+      end
+    end
+    $display("phase outputs checked after %0d releases of rst_n", phase_checks);
+    if (phase_checks != 33)
+      fail($sformatf("phase outputs checked after %0d releases of rst_n, 33 expected", phase_checks));
 
     bring_up(0, "resets");
     rx_mode = 1;
@@ -1593,6 +2044,13 @@ module d2d_tb;
     channel = new(32'(seed) + 32'hAA);
     partner_phase = gen.range(0, 1);
     partner.verbose = $test$plusargs("partner");
+    for (int m = 0; m < MODULES; m++)
+      source_model[m] = new();
+    for (int p = 0; p < PHY_LANES; p++) begin
+      bit [26:0] step;
+      step = prbs_step(PRBS_SEED_BASE + 23'(p));
+      track_start[4*p +: 4] = step[3:0];
+    end
     if (!crc_self_test())
       fail("CRC model fails its check value");
     $display("test %s, seed %0d, period %0.5f ns, deskew depth %0d", test_name, seed, period_ns, DEPTH);
@@ -1600,9 +2058,9 @@ module d2d_tb;
     want_rst_n      = 0;
     want_rst_link_n = 0;
     want_rst_mgmt_n = 0;
-    links(8);
+    links(16);
     judging = 1;
-    links(12);
+    links(4);
     want_rst_n      = 1;
     want_rst_link_n = 1;
     want_rst_mgmt_n = 1;
@@ -1618,6 +2076,7 @@ module d2d_tb;
       "module_stop":   run_module_stop();
       "skew":          run_skew();
       "resets":        run_resets();
+      "lane_errors":   run_lane_errors();
       "partner_reset": run_partner_reset();
       "retry_model":   run_retry_model();
       default: fail($sformatf("unknown test %s", test_name));

@@ -41,12 +41,12 @@ package d2d_tb_pkg;
   // Failure log
   // ===========================================================================
 
-  int    error_count;
-  string first_error;
-  longint now_cycle;
+  int     error_count = 0;
+  string  first_error = "";
+  longint now_cycle   = 0;
 
-  string last_kind;
-  int    printed;
+  string  last_kind   = "";
+  int     printed     = 0;
 
   // Repeats of one kind of message are printed once after the first twenty
   function automatic void fail(string message);
@@ -65,7 +65,7 @@ package d2d_tb_pkg;
   // ===========================================================================
 
   class rng_t;
-    bit [31:0] state;
+    bit [31:0] state = 32'h1234_5678;
 
     function new(bit [31:0] seed);
       state = (seed == 0) ? 32'h1234_5678 : seed;
@@ -92,8 +92,8 @@ package d2d_tb_pkg;
   // CRC-16 and flit fields
   // ===========================================================================
 
-  bit [15:0] crc_table [256];
-  bit        crc_table_ready;
+  bit [15:0] crc_table [256] = '{default: '0};
+  bit        crc_table_ready = 0;
 
   function automatic void crc_init();
     bit [15:0] value;
@@ -239,10 +239,10 @@ package d2d_tb_pkg;
 
   // Pattern checkers of one module's 34 physical lanes
   class lane_checker;
-    bit [22:0] history [PHY_LANES];
-    int        received [PHY_LANES];
-    int        errors [PHY_LANES];
-    int        words [PHY_LANES];
+    bit [22:0] history [PHY_LANES]  = '{default: '0};
+    int        received [PHY_LANES] = '{default: 0};
+    int        errors [PHY_LANES]   = '{default: 0};
+    int        words [PHY_LANES]    = '{default: 0};
 
     function void clear_history();
       for (int p = 0; p < PHY_LANES; p++) begin
@@ -270,13 +270,14 @@ package d2d_tb_pkg;
         bits  = physical[4*p +: 4];
         wrong = 0;
         for (int k = 0; k < 4; k++) begin
+          // Stuck lane: the 23 bits held when the word's first bit is predicted
+          if (received[p] >= 23 && (k == 0 || received[p] == 23) && history[p] == '0)
+            wrong = 1;
           if (received[p] >= 23 && bits[k] != (history[p][22] ^ history[p][17]))
             wrong = 1;
           history[p] = {history[p][21:0], bits[k]};
           received[p]++;
         end
-        if (received[p] >= 23 && history[p] == '0)
-          wrong = 1;
         if (received[p] >= 27)
           words[p]++;
         if (wrong)
@@ -290,11 +291,11 @@ package d2d_tb_pkg;
   // ===========================================================================
 
   class flit_board;
-    string name;
+    string name      = "";
     int    expected [$];
-    int    lossable;
-    int    lost;
-    int    delivered;
+    int    lossable  = 0;
+    int    lost      = 0;
+    int    delivered = 0;
 
     function new(string board_name);
       name = board_name;
@@ -305,7 +306,7 @@ package d2d_tb_pkg;
     endfunction
 
     // Flits queued now may be lost by a reset; any that arrive still come in order
-    int    keep_first;
+    int    keep_first = 0;
 
     function void allow_loss();
       lossable   = expected.size();
@@ -365,16 +366,16 @@ package d2d_tb_pkg;
   class phy_channel;
     lane_word_t fifo [MODULES][$];
     lane_word_t delay_line [MODULES][$];
-    bit         priming [MODULES];
-    int         gap_phase [MODULES];
-    int         gap_count [MODULES];
-    int         skew [MODULES];
-    int         prime_level;
-    bit         gaps_on;
-    bit         direct;
-    bit [PHY_LANES-1:0] stuck [MODULES];
+    bit         priming [MODULES]   = '{default: 1};
+    int         gap_phase [MODULES] = '{default: 0};
+    int         gap_count [MODULES] = '{default: 0};
+    int         skew [MODULES]      = '{default: 0};
+    int         prime_level         = 4;
+    bit         gaps_on             = 1;
+    bit         direct              = 0;
+    bit [PHY_LANES-1:0] stuck [MODULES] = '{default: '0};
     rng_t       gen;
-    int         noise_lanes;
+    int         noise_lanes         = 0;
 
     function new(bit [31:0] seed);
       gen         = new(seed);
@@ -453,102 +454,104 @@ package d2d_tb_pkg;
 
   class link_partner;
     // Configuration, as the far die's software sets it
-    bit      enable;
-    bit      narrow;
-    bit      hold_train;
-    int      train_len;
-    int      replay_timeout;
-    repair_t tx_map [MODULES];
-    repair_t rx_map [MODULES];
-    bit [PHY_LANES-1:0] rx_stuck [MODULES];
+    bit      enable = 0;
+    bit      narrow = 0;
+    bit      hold_train = 0;
+    int      train_len = 0;
+    int      replay_timeout = 0;
+    repair_t tx_map [MODULES] = '{default: '0};
+    repair_t rx_map [MODULES] = '{default: '0};
+    bit [PHY_LANES-1:0] rx_stuck [MODULES] = '{default: '0};
 
     // Protocol layer of the far die
-    int      send_percent;
-    int      drain_percent;
-    bit      hold_ack;
-    int      stale_ack_percent;
-    bit      no_idle;
-    bit      eager_align;
-    bit      forced_ack;
-    bit [7:0] forced_ack_seq;
-    bit      forced_nak;
-    int      duplicates;
-    bit [7:0] last_duplicate;
-    longint  last_duplicate_cycle;
+    int      send_percent = 0;
+    int      drain_percent = 0;
+    bit      hold_ack = 0;
+    int      stale_ack_percent = 0;
+    bit      no_idle = 0;
+    bit      eager_align = 0;
+    bit      hold_align = 0;
+    bit      forced_ack = 0;
+    bit [7:0] forced_ack_seq = '0;
+    bit      forced_nak = 0;
+    int      duplicates = 0;
+    bit [7:0] last_duplicate = '0;
+    longint  last_duplicate_cycle = 0;
 
     // Error injection
-    int      corrupt_tx;
-    bit      corrupt_tx_any;
-    bit      spare_naks;
-    int      corrupt_rx;
-    bit      corrupt_rx_data_only;
+    int      corrupt_tx = 0;
+    bit      corrupt_tx_any = 0;
+    bit      spare_naks = 0;
+    int      corrupt_rx = 0;
+    bit      corrupt_rx_data_only = 0;
 
     // Link state
-    bit [1:0] state;
-    bit       fresh;
-    bit       locked;
-    bit       good_after_marker;
-    bit       partner_ok;
-    int       state_count;
-    int       bad_in_row;
-    int       no_good;
-    int       active_entries;
-    int       retrains;
+    bit [1:0] state = '0;
+    bit       fresh = 0;
+    bit       locked = 0;
+    bit       good_after_marker = 0;
+    bit       partner_ok = 0;
+    int       state_count = 0;
+    int       bad_in_row = 0;
+    int       no_good = 0;
+    int       active_entries = 0;
+    int       retrains = 0;
 
     // Transmit side
-    int       pace;
+    int       pace = 0;
     slot_t    slots [$];
     slot_t    current;
-    bit       word_index;
-    int       flits_since_marker;
-    bit [22:0] prbs [MODULES][PHY_LANES];
-    bit [7:0] next_seq;
-    bit [7:0] oldest;
-    int       outstanding;
-    int       retry_tag [256];
-    bit       replaying;
-    bit [7:0] replay_ptr;
-    int       replay_timer;
-    int       next_tag;
+    bit       word_index = 0;
+    int       flits_since_marker = 0;
+    bit [22:0] prbs [MODULES][PHY_LANES] = '{default: '{default: '0}};
+    bit [7:0] next_seq = '0;
+    bit [7:0] oldest = '0;
+    int       outstanding = 0;
+    int       retry_tag [256] = '{default: 0};
+    bit       replaying = 0;
+    bit [7:0] replay_ptr = '0;
+    int       replay_timer = 0;
+    int       next_tag = 0;
 
     // Receive side
     slice_t   slice_queue [MODULES][$];
-    bit       have_first [MODULES];
-    word_t    first_word [MODULES];
-    bit       half_index;
-    half_t    first_half;
-    bit [7:0] expected_seq;
+    bit       have_first [MODULES] = '{default: '0};
+    word_t    first_word [MODULES] = '{default: '0};
+    bit       half_index = 0;
+    half_t    first_half = '0;
+    bit [7:0] expected_seq = '0;
     int       rx_buffer [$];
     half_t    rx_first [$];
     half_t    rx_second [$];
-    bit       nak_pending;
-    bit       nak_out;
-    bit       dut_ack_valid;
-    bit [7:0] dut_ack_seq;
-    bit       dut_seen_ack;
-    int       dut_acked_total;
-    int       acked_sent;
-    int       tx_window [18][MODULES];
-    int       window_index;
+    bit       nak_pending = 0;
+    bit       nak_out = 0;
+    bit       dut_ack_valid = 0;
+    bit [7:0] dut_ack_seq = '0;
+    bit       dut_seen_ack = 0;
+    int       dut_acked_total = 0;
+    int       acked_sent = 0;
+    int       tx_window [18][MODULES] = '{default: '{default: 0}};
+    int       window_index = 0;
 
     // Counters and checks
-    int       crc_errors;
-    int       naks_sent;
-    int       naks_received;
-    int       replays;
-    int       lost_flits;
-    int       clears;
-    int       pins_bad;
-    int       good_flits;
-    int       idle_flits;
-    int       data_flits;
-    int       injected_tx;
-    int       injected_rx;
-    bit       epoch_pending;
-    bit       check_pins;
-    bit       pacing_check;
-    bit       verbose;
-    bit       checkers_on;
+    int       crc_errors = 0;
+    int       naks_sent = 0;
+    int       naks_received = 0;
+    int       replays = 0;
+    int       lost_flits = 0;
+    int       clears = 0;
+    int       pins_bad = 0;
+    int       good_flits = 0;
+    int       idle_flits = 0;
+    int       data_flits = 0;
+    int       injected_tx = 0;
+    int       injected_rx = 0;
+    bit       epoch_pending = 0;
+    bit       buffer_lost = 0;
+    bit       check_pins = 0;
+    bit       pacing_check = 0;
+    bit       verbose = 0;
+    bit       checkers_on = 0;
     lane_checker lane_check [MODULES];
 
     rng_t       gen;
@@ -570,6 +573,12 @@ package d2d_tb_pkg;
         rx_stuck[m] = '0;
         lane_check[m]  = new();
       end
+      current.valid   = 0;
+      current.pattern = 0;
+      current.tag     = -1;
+      current.first   = 0;
+      for (int m = 0; m < MODULES; m++)
+        current.slice[m] = '0;
       fresh = 1;
       state = LINK_RESET;
       reset_prbs();
@@ -633,6 +642,7 @@ package d2d_tb_pkg;
       fresh       = 0;
       active_entries++;
       dut_ack_valid = 0;
+      buffer_lost   = 0;
       if (epoch_pending) begin
         from_adapter.allow_loss();
         epoch_pending = 0;
@@ -640,10 +650,15 @@ package d2d_tb_pkg;
       start_replay();
     endfunction
 
-    // Sequence, acknowledgement and retry state, as on a partner's init; the
-    // adapter keeps the flits it has acknowledged, so they still arrive
+    // Sequence, acknowledgement and retry state, as on a partner's init. The
+    // adapter keeps the flits it has acknowledged through rst_link_n, so they
+    // still arrive; its rst_n empties the buffer and loses them.
     function void clear_sequence();
-      to_adapter.allow_loss_after(to_adapter.expected.size() - outstanding);
+      if (buffer_lost)
+        to_adapter.allow_loss();
+      else
+        to_adapter.allow_loss_after(to_adapter.expected.size() - outstanding);
+      buffer_lost = 0;
       next_seq     = 0;
       oldest       = 0;
       outstanding  = 0;
@@ -867,7 +882,7 @@ package d2d_tb_pkg;
           else if (state_count >= train_len)
             enter_align();
         LINK_ALIGN:
-          if (state_count >= 1024)
+          if (state_count >= 1024 && !(hold_align && locked && good_after_marker))
             enter_train();
         LINK_ACTIVE: begin
           no_good++;
@@ -1055,7 +1070,7 @@ package d2d_tb_pkg;
       partner_ok = kind != FLIT_TRAIN || aligned;
       if (state == LINK_ALIGN && locked) begin
         good_after_marker = 1;
-        if (partner_ok)
+        if (partner_ok && !hold_align)
           enter_active();
       end else if (state == LINK_ACTIVE) begin
         if (kind == FLIT_DATA)

@@ -7,7 +7,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-build/bench}
-tests=${BENCH_TESTS:-"workload latency crc_errors rx_ready lanes window module_stop skew resets partner_reset retry_model"}
+tests=${BENCH_TESTS:-"workload latency crc_errors rx_ready lanes window module_stop skew resets partner_reset retry_model lane_errors"}
 period=${BENCH_PERIOD:-0.88889}
 mkdir -p "$build"
 
