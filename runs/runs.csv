@@ -35,3 +35,10 @@ module-place-5,d2d_module,placement check,+48.2,0,-9.4 (ideal clocks),,,3380 wit
 module-cts-4,d2d_module,clock tree,+45.2,0,+9.8,,,not counted,,module_depth11.rst
 module-grt-6,d2d_module,global route,+76.7 (estimate),0,+9.6 (estimate),0 (2 edges over derated capacity),,not counted,,module_depth11.rst
 module-route-7,d2d_module,GDS and views and sign-off slack and electrical and clocks,+76.2 (sign-off),0,+13.3 (sign-off),0 (2 edges over derated capacity),0,3503,56.2%,module_depth11.rst
+adapter-place-6,d2d_adapter,placement (macro views read by the flow),-157.2 (scan ports),-246.4,+20.0 (ideal clocks),,,not counted,,adapter_route.rst
+adapter-cts-1,d2d_adapter,clock tree,-2.1,-2.1,-175.9 (divider's lockup latch),,,not counted,,adapter_route.rst
+adapter-grt-1,d2d_adapter,global route (FAIL: 2172 pins without router access),,,,,,not counted,,adapter_route.rst
+adapter-synth-8,d2d_adapter,synthesis,+1 (estimate),0,,,,32690 with macros,,adapter_route.rst
+adapter-grt-2,d2d_adapter,global route (SRAM pairs; stopped),-15.4 (clock tree),-47.5,+25.2 (clock tree),6736,,11079,55.3% with SRAMs (placed),adapter_route.rst
+adapter-grt-3,d2d_adapter,global route (design repair; stopped),,,,69382 (after repair),,not counted,,adapter_route.rst
+adapter-route-1,d2d_adapter,GDS and sign-off slack and electrical (FAIL),-6.9 (sign-off),-8.5,-112.2 (sign-off),1977,3598,11051 (placed),55.2% with SRAMs (placed),adapter_route.rst

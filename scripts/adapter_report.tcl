@@ -39,7 +39,8 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extract {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Without -for_timing the timer sees no wires from this extraction
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   }
   default {
     error "unknown parasitics $::env(PARASITICS)"

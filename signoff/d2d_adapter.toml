@@ -78,12 +78,13 @@ sources.VDD = [
 ]
 sources.VSS = [
   ["M7", 23.600, 43.2], ["M7", 23.600, 86.4], ["M7", 23.600, 129.6], ["M7", 23.600, 172.8],
-  ["M7", 23.600, 216.0], ["M7", 23.600, 259.2], ["M7", 23.600, 302.4], ["M7", 66.800, 43.2],
-  ["M7", 66.800, 86.4], ["M7", 66.800, 129.6], ["M7", 66.800, 172.8], ["M7", 66.800, 216.0],
-  ["M7", 66.800, 259.2], ["M7", 66.800, 302.4], ["M7", 110.000, 43.2], ["M7", 110.000, 86.4],
-  ["M7", 110.000, 129.6], ["M7", 110.000, 172.8], ["M7", 110.000, 216.0], ["M7", 110.000, 259.2],
-  ["M7", 110.000, 302.4], ["M7", 153.200, 43.2], ["M7", 153.200, 86.4], ["M7", 153.200, 129.6],
-  ["M7", 153.200, 172.8], ["M7", 153.200, 216.0], ["M7", 153.200, 259.2], ["M7", 153.200, 302.4],
+  ["M7", 23.600, 216.0], ["M7", 23.600, 259.2], ["M7", 23.600, 302.4], ["M7", 23.600, 345.6],
+  ["M7", 66.800, 43.2], ["M7", 66.800, 86.4], ["M7", 66.800, 129.6], ["M7", 66.800, 172.8],
+  ["M7", 66.800, 216.0], ["M7", 66.800, 259.2], ["M7", 66.800, 302.4], ["M7", 66.800, 345.6],
+  ["M7", 110.000, 43.2], ["M7", 110.000, 86.4], ["M7", 110.000, 129.6], ["M7", 110.000, 172.8],
+  ["M7", 110.000, 216.0], ["M7", 110.000, 259.2], ["M7", 110.000, 302.4], ["M7", 110.000, 345.6],
+  ["M7", 153.200, 43.2], ["M7", 153.200, 86.4], ["M7", 153.200, 129.6], ["M7", 153.200, 172.8],
+  ["M7", 153.200, 216.0], ["M7", 153.200, 259.2], ["M7", 153.200, 302.4], ["M7", 153.200, 345.6],
   ["M7", 196.400, 43.2], ["M7", 196.400, 86.4], ["M7", 239.600, 43.2], ["M7", 239.600, 86.4],
 ]
 

@@ -42,12 +42,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Bounding box of the L-shaped block, all on the grid of 0.432 um that both
 # sites and the M3 and M5 tracks share, so partition pins stay on track:
 #   partition row  4 x 65.232 + 6.048 clock channel = 266.976 um wide
-#   height         2.97 strip + 99.09 partitions + 235.17 arm = 337.23 um
+#   height         2.97 strip + 99.09 partitions + 252.72 arm = 354.78 um
 # The arm's height sets the top's utilization, SRAMs counted as used area,
-# for the placed cells (scan, taps and repair buffers included):
-#   (11,236 um2 SRAMs + 9,650 um2 cells) / 40,351 um2 free = 51.8%
-export DIE_AREA  = 0 0 266.976 337.23
-export CORE_AREA = 0 0 266.976 337.23
+# for the placed cells (scan, taps and repair buffers included), which
+# timing-driven placement on the macros' views brought to about 11,100 um2:
+#   (11,236 um2 SRAMs + 11,100 um2 cells) / 43,163 um2 free = 51.7%
+export DIE_AREA  = 0 0 266.976 354.78
+export CORE_AREA = 0 0 266.976 354.78
 
 # Outline of the L, in um
 export ADAPTER_STRIP_HEIGHT   = 2.97

@@ -2,10 +2,12 @@
 # adapter_clock_wires.tcl: top clock wires and wire estimates
 # -----------------------------------------------------------------------------
 
-# Clock nets are routed on M4 and M5, so they keep off the M6 that carries the
-# partitions' buses over the bands. The flow drops the layer settings before
-# these steps, so they are named here.
-set_routing_layers -clock M4-M5
+# Clock nets are routed on M4 to M6 and estimated on M5. The trees stay in
+# the arm, off the partitions' bands, but over the SRAMs M4 is closed, and
+# with M4 and M5 alone the clock wires to the SRAM channels went round them:
+# one leaf buffer saw a slew of 349 ps against 320. The flow drops the layer
+# settings before these steps, so they are named here.
+set_routing_layers -clock M4-M6
 set_wire_rc -clock -layer M5
 
 # Estimates follow the extraction rules, as in the partition

@@ -50,6 +50,16 @@ foreach partition $partitions {
 }
 set arm_bottom [expr { $strip + $partition_height }]
 set notch_bottom [expr { $arm_bottom + $notch_channel }]
+
+# The last M6 track inside each partition, 28 nm below its north edge, is
+# closed. On it the router stacked vias from M7 down to the partition's M5
+# pins side by side, and their M6 ends broke the end-of-line rules 1,076
+# times. The pins are reached along M5 from the arm instead.
+set m6 [$tech findLayer M6]
+foreach partition $partitions {
+  set box [$partition getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [expr { [$box yMax] - [dbu 0.08] }] [$box xMax] [$box yMax]
+}
 if { abs($index * $partition_width + $clock_channel - $width) > 0.001 } {
   error "partition row of [expr { $index * $partition_width + $clock_channel }] um does not fill the die width $width um"
 }

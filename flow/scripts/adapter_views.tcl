@@ -23,7 +23,9 @@ read_db $::env(LAYOUT_DB)
 # Parasitics
 # =============================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Without -for_timing the timer, and with it the timing view, would see no
+# wires from this extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 if { $corner ne "typical" } {
   write_spef $view_dir/d2d_adapter_$corner.spef
 }
