@@ -52,10 +52,13 @@ measured on its own, since lockup latches join the trees within a chain.
 Before the top was routed, its database stood in as a netlist with
 parasitics estimated from the placement (``make flat-timing-estimate``),
 in flat-1 to flat-4. Those figures are estimates and no sign-off figures.
-flat-5 reads the routed top. Its own extraction in the flow stopped on 20
-shorts between signal nets (RCX-0577), so its parasitics were extracted from
-the same database with ``extract_parasitics -allow_connection_faults``,
-which keeps them; no clock net is among the 20. The partition is read
+flat-5 reads the first routed top. Its own extraction in the flow stopped
+on 20 shorts between signal nets (RCX-0577), so its parasitics were
+extracted from the same database with ``extract_parasitics
+-allow_connection_faults``, which keeps them; no clock net is among the 20.
+flat-6 is ``make flat-timing`` with its default inputs, on the next routed
+top, which the flow extracted without fault. Its figures stand, in
+``build/flat/``. The partition is read
 as routed: its netlist ``build/d2d_module/final/final.v`` with the flow's
 extracted parasitics ``6_final.spef``, the same for every copy. The runs are
 listed below with the first 16 digits of each input's sha256.
@@ -80,6 +83,10 @@ flat-5  routed top, ``build/d2d_adapter/final/  1bb2c70b2c411b07, f5623b8f96e112
         from ``6_final.odb`` 95ed062a830225ae
         with its 20 shorts kept,
         cafce33104fac8d3
+flat-6  routed top without shorts,              1bb2c70b2c411b07, f5623b8f96e1124e   25 of 264 figures fail
+        ``build/d2d_adapter/final/final.v``
+        c9f49fd027b5d2f0, the flow's
+        ``6_final.spef`` df63e9ca5041a468
 ======  ======================================  ===================================  ========================
 
 3 Findings
@@ -243,8 +250,8 @@ stands.
 3.5 Routed top (flat-5)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-flat-5 is the first run on the routed top and the one whose figures stand.
-The figures of each copy are listed below, in ps.
+flat-5 is the first run on a routed top, whose layout still held 20
+shorts. The figures of each copy are listed below, in ps.
 
 =========  ======  =========  =========  =========  =========  =======  =========  =========  =====  =========
 copy       corner  link skew  half skew  link       half       link to  half to    setup      hold   shift
@@ -312,6 +319,78 @@ copies' own registers meets hold. The port delays count from the mean clock
 arrival of the flat design, the partitions included (section 5), so these
 port paths are not judged as the top's own sign-off judges them.
 
+3.6 Routed top (flat-6)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+flat-6 reads the routed top that the flow extracted without fault, with the
+partition of deskew depth 11. These figures stand. Those of each copy are
+listed below, in ps; "setup from copy" is the worst path that starts at the
+copy's own registers.
+
+=========  ======  =========  =========  =========  =========  =======  =========  ==========  =========  =====  =========
+copy       corner  link skew  half skew  link       half       link to  half to    setup       setup      hold   shift
+                                         insertion  insertion  half     flit       slack       from copy  slack  hold
+=========  ======  =========  =========  =========  =========  =======  =========  ==========  =========  =====  =========
+u_module0  slow    9.4        3.7        560.1      560.6      44.1     **112.8**  **-124.0**  **-36.0**  +39.3  +39.3
+u_module1  slow    9.4        3.7        559.6      560.1      44.1     **111.9**  +24.7       **-49.4**  +39.3  +39.3
+u_module2  slow    9.4        3.7        561.3      561.8      44.1     **115.2**  **-31.7**   **-83.8**  +39.3  +29.6
+u_module3  slow    9.4        3.7        538.7      539.2      44.1     92.3       **-58.3**   **-79.2**  +39.3  +25.6
+u_module0  fast    11.6       2.7        320.7      317.2      24.7     48.6       +176.5      +204.0     +8.6   +13.9
+u_module1  fast    11.6       2.7        320.0      316.5      24.7     47.0       +210.5      +186.0     +9.4   +13.9
+u_module2  fast    11.6       2.7        321.1      317.7      24.7     46.9       +158.9      +161.3     +8.2   **-5.1**
+u_module3  fast    11.6       2.7        314.0      310.6      24.7     50.0       +151.9      +179.2     +13.9  **-14.1**
+=========  ======  =========  =========  =========  =========  =======  =========  ==========  =========  =====  =========
+
+The top's own figures follow, with the skew of ``clk_link`` over the whole
+design beside them.
+
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =========  =====  =========
+corner  link skew  flit skew  mgmt skew  link skew  link       flit       mgmt       link and  flit and  setup      hold   shift
+                                         design     insertion  insertion  insertion  flit      mgmt      slack      slack  hold
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =========  =====  =========
+slow    4.9        59.4       2.4        41.9       518.5      560.5      517.8      55.6      54.0      **-83.8**  +28.3  **-24.5**
+fast    6.4        39.2       4.6        23.6       300.6      356.4      322.8      51.8      30.6      +161.3     +9.6   **-6.7**
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =========  =====  =========
+
+Every skew and insertion meets its target, and so do the crossings inside
+the partitions and inside the top. The late flit branch of flat-5 is gone
+(flit skew 59.4 ps). Three groups of misses remain.
+
+The half-rate crossing misses at the slow corner in ``u_module0`` to
+``u_module2``, by 12 to 15 ps; ``u_module3`` passes at 92.3 ps. Without
+derates the partitions' half-rate registers stand 46 to 56 ps after the
+top's flit registers there::
+
+    crossing mod_half>clk_flit u_module2   400 paths, capture less launch -115.2 to +11.6 ps, without derates -55.6 to -48.5
+    crossing clk_flit>mod_half u_module2   400 paths, capture less launch -11.7 to +115.2 ps, without derates +47.9 to +56.3
+
+The offset has one cause. The top's tree was matched against the latency of
+the partition's timing view, about 241 ps from the clock pin to the
+registers at the slow corner, while flat timing puts the registers 285 to
+290 ps behind the pin. A session of the partition alone on its extracted
+parasitics agrees with the flat run (292 ps from its port, 290 ps on
+sign-off's own extraction). The partition's view, report and hold repair
+scripts run ``extract_parasitics`` without ``-for_timing``, and the tool
+then times without the wires (``Timing and power see no wires until
+write_spef and read_spef bring them this extraction``), so the view's clock
+latency lacks its wire delay. The same offset sets the functional setup miss
+from ``u_module0`` and ``u_module1`` to ``u_deskew/count[0][3]``
+(``ctl_dsk_seen``, -36.0 and -49.4 ps), which the top's own report, timed
+against the view, does not list among its failures (its one failing
+link-clock endpoint, -1.3 ps, is in ``u_module3``).
+
+The other setup misses are scan port paths in mode ``func``: the scan
+inputs of the chain heads in ``u_module0``, ``u_module2`` and ``u_module3``
+(-124.0, -31.7, -58.3 ps), the chains of ``u_module2`` and ``u_module3`` to
+``scan_out`` (-83.8, -79.2 ps), and a scan input in ``u_rx/u_buffer``
+(-18.4 ps). In mode ``shift`` hold misses at ``u_clocks/u_mgmt_sync``'s
+first stage from ``rst_mgmt_n`` (-24.5 ps at the slow corner, -6.7 ps at
+the fast corner) and at PHY input registers of ``u_module2`` and
+``u_module3`` from their ports (-5.1, -14.1 ps at the fast corner). Every
+path from the copies' own registers meets hold in both modes. The port
+delays count from the mean clock arrival of the flat design (section 5), so
+these port paths are not judged as the top's own sign-off judges them.
+
 4 Fault check
 -------------
 
@@ -339,10 +418,10 @@ that the figures' parser did not know failed the first run of the parser.
 5 Not checked
 -------------
 
-The routed top of flat-5 holds 20 shorts between signal nets, and the flow
-wrote no parasitics of it, so ``make flat-timing`` with its default inputs
-stops on the missing file until the top is routed clean. Its figures rest on
-an extraction that kept the shorted nets. The SRAMs have a typical view
+The routed top of flat-5 held 20 shorts between signal nets, and its
+figures rest on an extraction that kept the shorted nets. flat-6 read the
+flow's own extraction of the top and the flow's extraction of the partition,
+not sign-off's, which agreed within 2 ps on the partition's clock. The SRAMs have a typical view
 only, which serves both corners, and their figures are estimates. The partition's extraction has one set of rules for
 the slow and the fast corner. The port budgets of the top's constraints
 count from the mean arrival of all ``clk_link`` registers, partitions
