@@ -53,9 +53,9 @@ Before the top was routed, its database stood in as a netlist with
 parasitics estimated from the placement (``make flat-timing-estimate``),
 in flat-1 to flat-4. Those figures are estimates and no sign-off figures.
 flat-5 reads the first routed top. Its own extraction in the flow stopped
-on 20 shorts between signal nets (RCX-0577), so its parasitics were
-extracted from the same database with ``extract_parasitics
--allow_connection_faults``, which keeps them; no clock net is among the 20.
+on 20 shorts between signal nets, so its parasitics were extracted again
+from the same database with the shorted nets kept; no clock net is among
+the 20.
 flat-6 is ``make flat-timing`` with its default inputs, on the next routed
 top, which the flow extracted without fault. Its figures stand, in
 ``build/flat/``. The partition is read
@@ -370,10 +370,8 @@ registers at the slow corner, while flat timing puts the registers 285 to
 290 ps behind the pin. A session of the partition alone on its extracted
 parasitics agrees with the flat run (292 ps from its port, 290 ps on
 sign-off's own extraction). The partition's view, report and hold repair
-scripts run ``extract_parasitics`` without ``-for_timing``, and the tool
-then times without the wires (``Timing and power see no wires until
-write_spef and read_spef bring them this extraction``), so the view's clock
-latency lacks its wire delay. The same offset sets the functional setup miss
+scripts extract the parasitics without handing them to the timer, which then
+times without the wires, so the view's clock latency lacks its wire delay. The same offset sets the functional setup miss
 from ``u_module0`` and ``u_module1`` to ``u_deskew/count[0][3]``
 (``ctl_dsk_seen``, -36.0 and -49.4 ps), which the top's own report, timed
 against the view, does not list among its failures (its one failing
