@@ -398,7 +398,7 @@ the top of flat-2. The run failed as it must, on every copy and at both
 corners, and 52 figures that passed in flat-2 failed.
 
 =====================================  ==========  ==========
-figure (slow corner, each copy)        flat-2      fault
+figure (slow corner, ``u_module2``)    flat-2      fault
 =====================================  ==========  ==========
 skew of ``clk_link``                   6.7         214.8
 insertion of ``clk_link``              546.3       782.2
@@ -418,10 +418,11 @@ that the figures' parser did not know failed the first run of the parser.
 
 The routed top of flat-5 held 20 shorts between signal nets, and its
 figures rest on an extraction that kept the shorted nets. flat-6 read the
-flow's own extraction of the top and the flow's extraction of the partition,
-not sign-off's, which agreed within 2 ps on the partition's clock. The SRAMs have a typical view
-only, which serves both corners, and their figures are estimates. The partition's extraction has one set of rules for
-the slow and the fast corner. The port budgets of the top's constraints
-count from the mean arrival of all ``clk_link`` registers, partitions
-included, where sign-off at the top counts its own registers only. The
-insertion of ``scan_clk`` has no target and is given only.
+flow's own extraction of the top and of the partition, not sign-off's, which
+agreed within 2 ps on the partition's clock. The partition's extraction has
+one set of rules for the slow and the fast corner. The SRAMs have a typical
+view only, which serves both corners, and their figures are estimates. The
+port budgets of the top's constraints count from the mean arrival of all
+``clk_link`` registers, partitions included, where sign-off at the top counts
+its own registers only. The insertion of ``scan_clk`` has no target and is
+given only.
