@@ -49,6 +49,15 @@ set_load  5 [get_ports {phy*_tx_data[*] phy*_tx_valid}]
 set_load 10 [get_ports {fdi_tx_ready fdi_rx_data[*] fdi_rx_valid fdi_phase reg_ack reg_rdata[*] reg_phase scan_out[*]}]
 
 # ==============================================================================
+# Asynchronous resets
+# ==============================================================================
+
+# Each reset enters a two-stage synchronizer in u_clocks, in this mode as in
+# function. Its first stage has no hold requirement against an asynchronous
+# input, and the input budget below still bounds the setup side.
+set_false_path -hold -from [get_ports {rst_n rst_link_n rst_mgmt_n}]
+
+# ==============================================================================
 # Port budgets, half the scan clock period at every port
 # ==============================================================================
 
