@@ -39,7 +39,7 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extract {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   }
   default {
     error "unknown parasitics $::env(PARASITICS)"

@@ -15,7 +15,7 @@ foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_FF_nldm_2*
 read_db $::env(LAYOUT_DB)
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

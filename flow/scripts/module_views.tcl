@@ -23,8 +23,10 @@ read_db $::env(LAYOUT_DB)
 
 # The view writer would count a port's driving cell into every arc, so the
 # constraints are read with abstract_views set, after extraction, so that the
-# mean clock arrival exists
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# mean clock arrival exists. The extraction is handed to the timer
+# (-for_timing): without it the view was timed without wires and gave the
+# top about 45 ps too little clock latency into the partition.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set ::abstract_views 1
 set ::clock_tree_built 1
 read_sdc $constraints/d2d_module_func.sdc
