@@ -1,0 +1,325 @@
+Top clock tree, routing and first sign-off
+==========================================
+
+1 Runs
+------
+
+The top was taken from placement through the clock tree and global routing
+(``make cts-adapter grt-adapter``), and from there through detailed routing,
+fillers, the GDS merge and its views (``make route-adapter final-adapter
+handoff``). The partition changed its deskew depth from 8 to 11 during this
+work, and its routed views were written again (from 06:22), 65.232 x 99.09 um
+instead of 59.184 x 90.18 um. The table gives the inputs of each run.
+
+===============  =========  ========================================  =====================
+Run              RTL        Partition views                           Outline (um)
+===============  =========  ========================================  =====================
+adapter-place-6  af54953    deskew depth 8, routed (05:12)            242.784 x 352.62
+adapter-cts-1    af54953    deskew depth 8, routed (05:12)            242.784 x 352.62
+adapter-grt-1    af54953    deskew depth 8, routed (05:12)            242.784 x 352.62
+adapter-synth-8  20a9963    deskew depth 11, routed (06:22)           n/a
+adapter-grt-2    20a9963    deskew depth 11, routed (06:22)           266.976 x 337.23
+adapter-grt-3    20a9963    deskew depth 11, routed (06:22)           266.976 x 337.23
+adapter-route-1  20a9963    deskew depth 11, routed (06:22)           266.976 x 337.23
+adapter-route-2  20a9963    deskew depth 11, routed (06:22)           266.976 x 354.78
+===============  =========  ========================================  =====================
+
+2 Constraints and checks
+------------------------
+
+The partition's timing view holds the checks of both modes, so in mode
+``func`` its ``scan_clk`` pins, held at 0 by case analysis, have checks with
+no clock. The layout check now accepts such a pin only while case analysis
+holds it, and an endpoint that it leaves unconstrained only if another clock
+times it. On the constraints without that case analysis it fails::
+
+    FAIL  timed endpoints              4 left: {unclocked u_module0/scan_clk} ...
+    PASS  timed endpoints              every endpoint is constrained and clocked, 4 clock pins held by
+                                       case analysis (...), 1724 endpoints timed by another clock beside them
+
+The scan ports got the partition's port budget in mode ``func`` (0 to
+0.444 ns), which the early sign-off had missed. Placement had run without
+the timing views of the partitions and the SRAMs, since with corners the
+flow reads only the corner lists; both views are now in those lists.
+
+3 Clock tree
+------------
+
+The top's trees are built apart and meet at every crossing: its own
+``clk_link`` registers (114), ``clk_flit`` (12,833 registers and the eight
+SRAMs), ``clk_mgmt`` (135), and the four partition clock pins, each followed
+by the partition's own tree. The tree builder is run with a skew bound of
+30 ps and no copies of the clock multiplexers. Around it:
+
+- The SRAMs' clock pins are taken off the net before the tree, since the
+  builder gives macros a tree of their own, and each is joined afterwards to
+  the nearest leaf of the flit tree.
+- The divider flops ``flit_q`` and ``mgmt_q`` move to the root of the link
+  tree, so the flit and management trees start one link tree earlier. The
+  flop behind ``mgmt_q`` in its scan chain stays on the link tree, and that
+  link gets a lockup latch on the root clock. In the first tree the latch
+  was moved onto the delayed link tree with the other loads of the root and
+  missed hold by 142 ps at the slow corner; it is now kept on the root.
+- Buffers ahead of each tree and ahead of each partition pin delay it until
+  all arrive with the latest at the slow corner. A partition counts from its
+  pin plus the insertion delay of its own tree, read from the
+  ``max_clock_tree_path`` table of its slow view at the pin's slew (241 ps
+  at 19 ps).
+- In shift mode ``scan_clk`` enters the flit and management multiplexers
+  without the divider path, so each gets that path (54 ps, two stages) as
+  delay on its ``scan_clk`` input. The ``scan_clk`` net, which the flow
+  leaves bare because it is held in mode ``func``, gets a tree of five
+  BUFx12 from the west edge along the arm's south edge, and each partition
+  branch is delayed until its registers arrive with the top's in shift mode,
+  in a session of its own (``flow/scripts/adapter_scan_tree.tcl``).
+
+The matching of adapter-grt-3's tree, at the slow corner::
+
+    Tree match before: clk_link 298.2, clk_flit 487.6, clk_mgmt 386.2, u_module0 351.6, u_module1 346.2, u_module2 347.8, u_module3 339.3
+    Tree match: divider path 53.7 ps, 2 scan_clk stages, delay stages clk_link 6 clk_mgmt 3 u_module0 4 u_module1 4 u_module2 4 u_module3 4
+    Tree match at slow: clk_link 487.7, clk_flit 485.6, clk_mgmt 478.2, u_module0 491.1, u_module1 480.1, u_module2 482.3, u_module3 467.2
+    Scan tree: 5 spine buffers, delay stages u_module0 2 u_module1 2 u_module2 1, top registers 498.1 ps, ...
+
+The clocks after the tree and its repair, on placement estimates, are given
+below in ps (``build/d2d_adapter/cts``). A partition's registers are its
+pin arrival plus its view's insertion delay. The crossing skew is the
+capture less the launch latency over the register pairs at the partitions'
+half-rate and link ports.
+
+============  ======  =========  ======  ====================================
+clock         corner  insertion  skew    crossings with the partitions
+============  ======  =========  ======  ====================================
+``clk_link``  SS      486.7      3.9     -20.9 to +20.3
+``clk_flit``  SS      484.7      100.3   -20.9 to +21.2
+``clk_mgmt``  SS      477.6      2.8
+``clk_link``  FF      278.9      3.9     -20.1 to +20.5
+``clk_flit``  FF      313.7      70.7    -56.2 to +56.8
+``clk_mgmt``  FF      295.9      4.6
+============  ======  =========  ======  ====================================
+
+The flit tree's skew comes from the SRAM clock pins (499.6 to 576.1 ps at
+SS against the registers' mean of 484.7 ps), which hang on the nearest leaf,
+up to 64 um away for the upper row. The trees are matched at the slow
+corner, and the flit tree, with the divider and the largest tree, scales
+less towards the fast corner, so there the partitions stand 38 to 56 ps
+early against it.
+
+Flat timing of the earlier clock-tree database, in its own run record,
+placed the partition's half-rate registers about 60 ps after the top's flit
+registers at the slow corner, where the view's insertion delay had put them
+together: the partition's sign-off and flat timing give its tree about
+290 ps at the slow corner, against the view's 235 to 241 ps. The match
+follows the view, which sign-off at the top reads. Matching 55 ps earlier
+would meet the 100 ps of the flat crossing, but takes that much from the
+scan input paths into the partitions in mode ``func``, which the view then
+times 76 ps short.
+
+4 Pin access
+------------
+
+The first global route of the top (adapter-grt-1) stopped before routing,
+because the router's pin access found no way into 2,172 macro pins::
+
+    [ERROR DRT-0073] No access point for u_module2/cfg_rdata[17] (d2d_module). 2172 pins have none
+    (d2d_module/cfg_rdata[17] N: 4, ... fakeram_256x128/addr_in[0] FE: 4, fakeram_256x128/addr_in[0] W: 4, ...)
+
+Two causes were found, each tried on the placed DEF in a session of its own
+(``pin_access`` alone):
+
+- The SRAMs, turned R90 and MYR90 as the plan has them, have their M4 pins
+  in a row along a horizontal edge at a pitch of 48 nm. M4 runs along that
+  edge, so a wire can leave a pin only the wrong way, and a via's M4
+  landing reaches the next pin. Moving them onto the M4 and M5 tracks
+  changed nothing (2,120 SRAM pins still without access). Upright or
+  mirrored, their pins lie along a vertical edge, and every pin was reached.
+- The partition's abstract merges the metal along its north and south edges
+  into obstructions that cover some of its own pins (52 pins with the views
+  of deskew depth 8, 12 on the south edge with those of depth 11). A
+  run-time copy of the abstract (``flow/scripts/adapter_partition_lef.tcl``)
+  cuts each obstruction on a pin layer back to one spacing beyond the pins
+  of that edge, and every pin was reached. Windows cut around each pin
+  alone left 24 nm slivers between them and closed 2,732 pins. The
+  sign-off configuration names that copy as the partition's LEF.
+
+With the SRAMs upright or mirrored, their pins face east or west, and a
+column of SRAMs reaches the datapath only over the SRAMs east of it, on M6,
+or along its channel to the south. Two rows of two facing pairs (four SRAMs
+on one 10.26 um channel, adapter-grt-2) overflowed 6,736 times, 4,412 of
+them on M6, worst in a channel at 140%. With every SRAM mirrored and a
+channel east of each (two SRAMs a channel, adapter-grt-3), overflow fell to
+1,977. The SRAMs now stand from x 6.048 to 113.968 um and y 168.75 to
+337.23 um, and the plan's column of turned SRAMs is no longer built.
+
+5 Outline for the partition of deskew depth 11
+-----------------------------------------------
+
+The outline was derived again from the partition of 65.232 x 99.09 um, with
+every x on the grid of 0.432 um and the arm's height at 52% with the SRAMs
+for the placed cells of the earlier runs (about 9,650 um2).
+
+======================  ==========================================
+Item                    Extent (um)
+======================  ==========================================
+partition row           4 x 65.232 + 6.048 clock channel = 266.976
+die                     266.976 x 337.23
+west arm                x 0 to 160.272 (60.0%), y 102.06 to 337.23
+notch                   x 160.272 to 266.976, y 113.94 to 337.23
+======================  ==========================================
+
+Placement then took 11,051 um2 of cells instead of 9,650, because the flow
+now reads the partitions' and SRAMs' views and timing-driven placement
+added 21% of area (1,876 um2) for them. The placed check fails::
+
+    FAIL  utilization with SRAMs       55.2%: (11236 um2 SRAMs + 11051 um2 cells) / 40351 um2, target 52%
+
+About 16 um more of arm height (42,913 um2 free) meets 52% at this cell
+area. That run was not made.
+
+6 Global and detailed routing
+-----------------------------
+
+adapter-grt-3 reached 1,977 overflows on the router's derated capacity
+(25% off every layer), with 1.2% of the die above what detailed routing can
+fill, worst at (153.9, 99.2) um at ``u_module2``'s north pins. The flow's
+design repair after it then sharpened every net into or over the partitions
+and SRAMs, a limit that no sign-off check holds::
+
+    [INFO RSZ-9972] Found 25865 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 37293 buffers in 35805 nets.
+    [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 269% near (87.8, 253.1) um.
+
+That repair is now skipped (``SKIP_INCREMENTAL_REPAIR``), and adapter-grt-4
+kept the 1,977 overflows. Detailed routing was started on it although it
+had overflow, so that the top had a routed database and GDS for the first
+sign-off in the time given. It stopped after eight rounds with 3,598
+violations, in two places:
+
+=====================================  ===============================  ======
+place                                  rules                            count
+=====================================  ===============================  ======
+protocol pins on the arm's east edge   RightWayOnGridOnly on M4, M6     2,016
+                                       end of line on M7                  481
+partitions' north edge, y = 102.03     end of line, spacing on M6;      1,076
+                                       cut spacing on V6
+=====================================  ===============================  ======
+
+The protocol pins were placed on the arm's inner edge at evenly spread y,
+which place_pin keeps away from the die's edge, so they lay off the M4 and
+M6 tracks. They are now put on their layer's tracks. At the partitions, the
+router reached their M5 pins from M7 with stacked vias side by side on the
+last M6 track inside the partition, and their M6 ends broke the end-of-line
+rules. That track is now closed over each partition. With the router far
+from closing, the repair on the extracted routes did nothing::
+
+    [WARNING RCX-0943] The route is far from closing, so nothing is repaired on it.
+
+and the flow's final report stopped on 20 shorts (RCX-0577). The GDS merge
+ran on its own after it, with the partitions' GDS.
+
+7 Second routed run
+-------------------
+
+adapter-route-2 repeats the flow from the floorplan with the protocol pins
+on their tracks, the closed M6 track over the partitions, clock wires on M4
+to M6, and the arm 17.55 um taller (354.78 um die), which the placed cells
+need for the 52% of the specification::
+
+    PASS  utilization with SRAMs       51.7%: (11236 um2 SRAMs + 11083 um2 cells) / 43164 um2, target 52%
+
+Global routing left 1,301 overflows on the derated capacity (0.5% of the
+die above what detailed routing can fill, worst at 109% in the SRAM
+channels), and detailed routing closed with no violation in its 13th round.
+The repair on the extracted routes then met hold at both corners with
+2,172 hold buffers and left setup 1.6 ps short on one scan input path::
+
+    [INFO RCX-0910] Routed: setup slack -1.796, total -1.796, hold slack -12.016, pins at or over limits 5068.
+    [INFO RCX-0911] Round 1 kept: setup slack -1.640, total -1.640, hold slack 10.594, pins at or over limits 5076.
+
+The table compares the routed runs, by the top's own report on extracted
+parasitics, one session per mode and corner (worst slack in ps).
+
+==============================  ===============  ===============
+figure                          adapter-route-1  adapter-route-2
+==============================  ===============  ===============
+global route overflow           1,977            1,301
+router violations               3,598            0
+setup, func, SS                 -6.9 (sign-off)  -1.3
+hold, func, SS                  -80.7 (sign-off) +28.3
+hold, func, FF                  -112.2           +9.6
+hold, shift, SS and FF          -108.4           -41.6, -8.5
+==============================  ===============  ===============
+
+The hold misses in mode ``shift`` are the three reset inputs into their
+synchronizers, which mode ``func`` exempts and the shift constraints now
+exempt too. The clocks of adapter-route-2 on extracted parasitics are given
+below in ps, the partitions' registers by their views.
+
+============  ======  =========  =====================  ====================================
+clock         corner  insertion  skew (registers)       crossings with the partitions
+============  ======  =========  =====================  ====================================
+``clk_link``  SS      484.4      4.9                    -32.9 to +33.2
+``clk_flit``  SS      475.4      76.5 (SRAM pins last)  -22.3 to +22.4
+``clk_mgmt``  SS      484.4      2.4
+``clk_link``  FF      279.9      6.4                    -19.1 to +20.5
+``clk_flit``  FF      303.8      54.0                   -44.6 to +43.2
+``clk_mgmt``  FF      302.0      4.6
+============  ======  =========  =====================  ====================================
+
+The extraction in the top's report and views had first been read without
+its wires: laypnr's ``extract_parasitics`` gives the timer its wires only
+with ``-for_timing`` (LPN-0014), and the first report of adapter-route-2
+showed every clock 150 ps early. The partition's views are written the
+same way (``module_views.tcl``), so they carry no wire delay, which
+explains why flat timing finds its tree about 50 ps later than its view.
+
+8 Sign-off
+----------
+
+Sign-off's slack and electrical checks (``make signoff-adapter-se``) on the
+two routed layouts gave the following::
+
+    adapter-route-1
+    FAIL  electrical   7 of 13 items passed, 370 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_5_7__f__015269_/A 0.3487 ns (at most 0.32)
+    FAIL  slack        29 of 36 items passed, 371 s
+            fail setup/func/SS: -0.00691 ns (at least 0), scan_in[24] to u_module3/scan_in[0]; 2 of 28988 endpoints miss
+            fail hold/func/FF: -0.11217 ns (at least 0), scan_in[35] to u_tx/replay_data[1003]$_DFFE_PP_/SI; 572 of 28985 endpoints miss
+
+    adapter-route-2
+    PASS  electrical   13 of 13 items passed, 640 s
+    FAIL  slack        35 of 36 items passed, 642 s
+            fail hold/shift/SS: -0.04702 ns (at least 0), rst_mgmt_n to u_clocks/u_mgmt_sync/first_stage$_DFF_P_/D; 3 of 28984 endpoints miss
+    figures: period_ns=0.88889 setup_slack_ns=0.000805 hold_slack_ns=-0.04702
+
+Setup is met by 0.8 ps at the slow corner, on the scan input paths into the
+partitions in mode ``func``. The only miss is the reset inputs in mode
+``shift``, exempted since.
+
+9 Hand-off
+----------
+
+``make handoff`` collected the views of both levels from adapter-route-2
+and the partition's views of 06:22 into ``build/handoff/``: GDS, abstract,
+Liberty at the slow, typical and fast corners, routed netlist, parasitics
+at the slow and fast corners, the constraints of both modes and the pin
+order of each level (3,370 pin shapes at the top, 930 in the partition).
+The top's timing views hold arcs of both modes (6,572 related to
+``clk_link``, 6,571 to ``scan_clk``). Both corners' parasitics come from the
+one set of extraction rules that the kit has, so they are equal. The
+partition's abstract in the hand-off is its own; the top was made with its
+copy whose edge obstructions are cut back (section 4). The picture of the
+routed top is ``runs/adapter_layout.png``.
+
+10 Not checked
+--------------
+
+- The whole sign-off run was not made: the partition's whole run held the
+  machine through this work, and only one runs at a time. DRC, LVS, the
+  power grid, static drop at the bump points, antennas, the router check,
+  levels and the function checks of the top are therefore open.
+- Flat timing and its crossing skew were not run on the routed top. By the
+  views the half-rate crossings are within 23 ps at the slow corner and
+  45 ps at the fast one, but the views carry no wire delay (section 7).
+- The SRAMs have a typical view only, and their paths are estimates.
+- adapter-route-1 was routed with 1,977 global route overflows and
+  adapter-route-2 with 1,301, both on the derated capacity.
