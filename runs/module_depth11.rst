@@ -63,7 +63,10 @@ The figures of the last depth-8 layout (route-6 in the routing and sign-off
 records) and of the new layout (route-7) are compared below. Slack, skew,
 insertion and crossing skew come from the partition's own report on
 extracted parasitics, the lines marked sign-off from ``make
-signoff-module-se``. Latencies are the mean at the registers.
+signoff-module-se``. Latencies are the mean at the registers. The depth-8
+figures of the partition's own report were read before its extraction was
+handed to the timer, so they lack the wire delay. The depth-11 ones were
+read again with it, and agree with sign-off within 1.2 ps of slack.
 
 ===========================================  ========================  ========================
 figure                                       depth 8 (route-6)         depth 11 (route-7)
@@ -77,21 +80,21 @@ utilization placed                           60.5% (place-4)           53.8%
 routed cells, cell area (no taps)            20,749, 3,254 um2         22,529, 3,503 um2
 utilization routed (with taps)               63.4%                     56.2%
 hold buffers                                 1,602                     1,622
-setup SS, ``clk_link`` / ``mod_half``        +97.5 / +145.3 ps         +98.9 / +156.6 ps
-setup FF, ``clk_link`` / ``mod_half``        +207.8 / +277.6 ps        +208.6 / +281.6 ps
-hold SS, ``clk_link`` / ``mod_half``         +12.9 / +32.4 ps          -8.0 / +9.8 ps
-hold FF, ``clk_link`` / ``mod_half``         -3.0 / +8.1 ps            -14.3 / -2.4 ps
+setup SS, ``clk_link`` / ``mod_half``        +97.5 / +145.3 ps         +75.0 / +115.7 ps
+setup FF, ``clk_link`` / ``mod_half``        +207.8 / +277.6 ps        +185.4 / +250.8 ps
+hold SS, ``clk_link`` / ``mod_half``         +12.9 / +32.4 ps          +39.0 / +39.3 ps
+hold FF, ``clk_link`` / ``mod_half``         -3.0 / +8.1 ps            +15.2 / +13.8 ps
 TNS, setup at SS and FF                      0                         0
 setup sign-off, SS / TT / FF                 +69.0 / +147.3 / +186.3   +76.2 / +148.0 / +184.6
 hold sign-off, SS / TT / FF                  +40.2 / +26.3 / +15.3     +38.3 / +24.0 / +13.3
-skew SS, ``clk_link`` / ``mod_half``         4.8 / 3.6 ps              6.6 / 7.3 ps
-skew FF, ``clk_link`` / ``mod_half``         2.7 / 2.2 ps              5.3 / 3.3 ps
-insertion SS, ``clk_link`` / ``mod_half``    222.5 / 194.5 ps          228.6 / 210.9 ps
-insertion FF, ``clk_link`` / ``mod_half``    120.1 / 109.8 ps          123.9 / 117.4 ps
+skew SS, ``clk_link`` / ``mod_half``         4.8 / 3.6 ps              9.4 / 3.7 ps
+skew FF, ``clk_link`` / ``mod_half``         2.7 / 2.2 ps              11.6 / 2.7 ps
+insertion SS, ``clk_link`` / ``mod_half``    222.5 / 194.5 ps          287.5 / 292.9 ps
+insertion FF, ``clk_link`` / ``mod_half``    120.1 / 109.8 ps          157.9 / 160.0 ps
 largest clock latency, sign-off              282 ps                    291 ps
-gearbox crossing skew, SS                    -31.0 to +32.8 ps         -24.2 to +25.0 ps
-gearbox crossing skew, FF                    -11.9 to +13.0 ps         -9.9 to +10.7 ps
-port registers off the mean, SS              within 2.6 ps             within 5.4 ps
+gearbox crossing skew, SS                    -31.0 to +32.8 ps         -12.2 to +8.5 ps
+gearbox crossing skew, FF                    -11.9 to +13.0 ps         -7.9 to +4.6 ps
+port registers off the mean, SS              within 2.6 ps             within 4.9 ps
 port skew, sign-off (bar 44 ps)              15.6 ps                   8.0 ps
 clock slew at the registers, sign-off        29.2 ps                   31.1 ps
 global route                                 3 edges over derated      2 edges over derated
@@ -101,7 +104,7 @@ router violations                            0                         0
 
 The tree match put two delay stages of 33.4 ps ahead of the link tree
 (three at depth 8), and the two trees met within 4 ps on estimates and
-18 ps once extracted at the slow corner. Global routing left its busiest
+5 ps once extracted at the slow corner. Global routing left its busiest
 spot at (18.2, 87.8) um under the north pins, at 97% of what detailed
 routing can fill, with M6 at 12% of its tracks. The routed repair added 260
 hold buffers and resized 502 cells. The fast-corner session after it found
@@ -119,20 +122,61 @@ supply straps (16 band blockages taken out, 88% of the band open).
 ================================  ====================================  =================================
 view                              written                               arcs related to
 ================================  ====================================  =================================
-``d2d_module_slow.lib``           2026-12-23 06:22:42 UTC               ``clk_link`` 1,745, ``scan_clk`` 1,742
-``d2d_module.lef``                2026-12-23 06:22:42 UTC               n/a
-``d2d_module_typical.lib``        2026-12-23 06:23:03 UTC               ``clk_link`` 1,745, ``scan_clk`` 1,742
-``d2d_module_fast.lib``           2026-12-23 06:23:22 UTC               ``clk_link`` 1,745, ``scan_clk`` 1,742
-``d2d_module.gds``, ``.v``        2026-12-23 06:23:22 UTC               n/a
+``d2d_module_slow.lib``           2026-12-23 07:39:43 UTC               ``clk_link`` 1,745, ``scan_clk`` 1,742
+``d2d_module.lef``                2026-12-23 07:39:44 UTC               n/a
+``d2d_module_typical.lib``        2026-12-23 07:40:05 UTC               ``clk_link`` 1,745, ``scan_clk`` 1,742
+``d2d_module_fast.lib``           2026-12-23 07:40:26 UTC               ``clk_link`` 1,745, ``scan_clk`` 1,742
+``d2d_module.gds``, ``.v``        2026-12-23 07:40:26 UTC               n/a
 ================================  ====================================  =================================
 
 5 Not checked
 -------------
 
-The partition's own report reads hold on the port paths worse than
-sign-off, as it did at depth 8 (fast-corner ``clk_link`` -14.3 ps against
-sign-off's +13.3 ps, from ``scan_in`` and ``cfg_*`` ports to their first
-registers), so its hold figures only compare runs. The first hold figure
-printed by the fast-corner session is read before its extraction reaches
-the timer and is not used. Flat timing with the top and the cross-level
-skew were not run on these views.
+The views were written a second time at 07:39 to 07:40 UTC, with the
+extraction handed to the timer, because the first set had been timed
+without wires. Flat timing with the top and the cross-level skew were not
+run on the new views.
+
+6 Whole sign-off
+----------------
+
+The new layout was signed off whole once (``make signoff-module`` with
+``--record``, run module-signoff-4), which wrote ``runs/signoff.csv``. Every
+layout and timing check passed. The run ended in SIGNOFF FAIL on the
+testbench runs that the bench, coverage and gate-level checks make::
+
+    FAIL  bench        12 of 14 items passed
+            fail run/test=lanes: BENCH FAIL 4 errors, first: TRAIN_LEN 16: TRAIN lasts 17 to 19 flit cycles on the PHY pins
+            fail run/test=resets: BENCH FAIL 1 errors, first: after rst_n fdi_phase first rises at edge 18 and reg_phase at edge 1, 18 and 20 expected
+    ERROR coverage     1 of 2 items passed
+    FAIL  gatesim      19 of 22 items passed
+    PASS  drc          3 of 3 items passed
+            note: 14677 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed
+
+Mutants caught 80% against 85% (24 of 30, control 75%), which stays open on
+the pending list. The lanes and resets runs fail on the RTL as well as on
+both netlists, so they do not come from the layout. The testbench in the working tree at the
+time of the run was not the committed one. The misses stand on the pending
+list with their figures.
+
+The layout figures of the whole run are listed below.
+
+=====================================  ==============================
+figure                                 value
+=====================================  ==============================
+setup slack, func SS / TT / FF         +76.2 / +148.0 / +184.6 ps
+hold slack, func SS / TT / FF          +38.3 / +24.0 / +13.3 ps
+setup slack, shift SS / TT / FF        +4,273.5 / +4,405.5 / +4,479.0 ps
+clock latency (largest)                291 ps
+port skew                              8.0 ps (bar 44 ps)
+clock slew at the registers            31.1 ps (limit 60 ps)
+cells placed, area, utilization        22,529, 3,503 um2, 56.2%
+wire length, vias                      106,236 um, 202,100
+router violations, DRC                 0, 0
+power                                  11.91 mW (clock 2.76 mW)
+static IR drop                         0.38% (2.64 mV), limit 1.0%
+=====================================  ==============================
+
+Sign-off's clock skew figure (235 ps) counts the divider flop, which is
+clocked at the root, as at depth 8 (218 ps).

@@ -43,3 +43,4 @@ adapter-grt-2,d2d_adapter,global route (SRAM pairs; stopped),-15.4 (clock tree),
 adapter-grt-3,d2d_adapter,global route (design repair; stopped),,,,69382 (after repair),,not counted,,adapter_route.rst
 adapter-route-1,d2d_adapter,GDS and sign-off slack and electrical (FAIL),-6.9 (sign-off),-8.5,-112.2 (sign-off),1977,3598,11051 (placed),55.2% with SRAMs (placed),adapter_route.rst
 adapter-route-2,d2d_adapter,GDS and sign-off slack and electrical,+0.8 (sign-off),0,-47.0 (sign-off; shift reset inputs),1301,0,11083 (placed),51.7% with SRAMs (placed),adapter_route.rst
+module-signoff-4,d2d_module,whole sign-off (FAIL on bench lanes and resets runs; mutants open),+76.2 (sign-off),0,+13.3 (sign-off),0 (2 edges over derated capacity),0,3503,56.2%,module_depth11.rst
