@@ -295,6 +295,32 @@ Setup is met by 0.8 ps at the slow corner, on the scan input paths into the
 partitions in mode ``func``. The only miss is the reset inputs in mode
 ``shift``, exempted since.
 
+The partition's views were then written again with their wire delay
+(07:40), which puts its tree at 286 ps at the slow corner instead of 241 ps.
+The same checks on the same layout, with the reset exemption, now read::
+
+    FAIL  slack        29 of 36 items passed, 636 s
+            fail setup/func/SS: -0.095596 ns (at least 0), scan_in[7] to u_module0/scan_in[7]; 3 of 28988 endpoints miss
+            fail output_setup/func/SS: -0.063452 ns (at least 0), u_module2/scan_out[7] to scan_out[23]; 14 of 1633 endpoints miss
+            fail hold/func/FF: -0.01083 ns (at least 0), phy2_rx_data[80] to u_module2/phy_rx_data[80]; 303 of 28985 endpoints miss
+            fail hold/shift/FF: -0.020682 ns (at least 0), phy3_rx_data[80] to u_module3/phy_rx_data[80]; 256 of 28981 endpoints miss
+
+Every miss is at a partition port, and the reset inputs pass. The top's
+trees must be matched again to the new views, from the clock tree on.
+Placement, grid and macros pass on adapter-route-2, and antenna has no
+rules in the kit::
+
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 89 s
+    PASS  macros       11 of 11 items passed, 116 s
+    N/A   antenna      the kit has no antenna rules
+    figures: die_area_um2=94718 core_area_um2=94718 cell_area_um2=10797
+
+The levels check reads the partition's whole run, which says FAIL, and
+leaves the top open::
+
+    OPEN  levels       0 of 1 items passed, 17 s
+
 9 Hand-off
 ----------
 
@@ -313,10 +339,9 @@ routed top is ``runs/adapter_layout.png``.
 10 Not checked
 --------------
 
-- The whole sign-off run was not made: the partition's whole run held the
-  machine through this work, and only one runs at a time. DRC, LVS, the
-  power grid, static drop at the bump points, antennas, the router check,
-  levels and the function checks of the top are therefore open.
+- The whole sign-off run was started only at 07:45, once the partition's
+  whole run had ended, since one runs at a time; its result is not in this
+  record.
 - Flat timing and its crossing skew were not run on the routed top. By the
   views the half-rate crossings are within 23 ps at the slow corner and
   45 ps at the fast one, but the views carry no wire delay (section 7).
