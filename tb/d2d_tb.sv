@@ -217,30 +217,10 @@ module d2d_tb;
   bit         phase_seen [2] = '{default: 0};
   bit         narrow_check = 0;
 
-  // Lane source: the bench drives the PHY inputs itself
-  bit          source_on      = 0;
-  bit          source_valid   = 0;
-  bit          source_stuck   = 0;
-  bit          source_counted = 1;
-  int          source_words   = 0;
-  bit [22:0]   source_start [MODULES][PHY_LANES]   = '{default: '{default: '0}};
-  bit [22:0]   source_history [MODULES][PHY_LANES] = '{default: '{default: '0}};
-  phy_t        source_flips [int];
-  lane_checker source_model [MODULES];
-
-  // Lane-pattern runs on module 0's transmit lanes
-  bit          track_on      = 0;
-  bit          track_in_run  = 0;
-  bit          track_gap_due = 0;
-  longint      track_first   = 0;
-  longint      track_last    = 0;
-  longint      track_gap     = -1;
-  longint      track_gap_at  = 0;
-  bit [22:0]   track_history [PHY_LANES] = '{default: '0};
-  phy_t        track_start   = '0;
-  longint      run_first [$];
-  longint      run_last [$];
-  longint      run_gap [$];
+  // Lane source and transmit pattern runs
+  bit          source_on = 0;
+  lane_source  source;
+  pattern_runs runs;
 
   // Register port
   bit         rq_valid = 0;
@@ -272,98 +252,6 @@ module d2d_tb;
       half[31:0] = gen.next();
     half[1023:1008] = 16'(gen.next());
     return half;
-  endfunction
-
-  // Next word of module m's lane source. Each lane sends the 23 bits of its
-  // start value, oldest first, and then continues them as PRBS-23; planned
-  // flips change the wire only.
-  function automatic phy_t source_word(int m);
-    phy_t data;
-    bit   value;
-    data = '0;
-    if (!source_stuck) begin
-      for (int p = 0; p < PHY_LANES; p++) begin
-        for (int k = 0; k < 4; k++) begin
-          if (4 * source_words + k < 23)
-            value = source_start[m][p][22 - (4 * source_words + k)];
-          else
-            value = source_history[m][p][22] ^ source_history[m][p][17];
-          source_history[m][p] = {source_history[m][p][21:0], value};
-          data[4*p + k] = value;
-        end
-      end
-    end
-    if (source_flips.exists(source_words * MODULES + m))
-      data ^= source_flips[source_words * MODULES + m];
-    return data;
-  endfunction
-
-  function automatic void flip_source(int m, int p, int bit_index);
-    phy_t mask;
-    int   key;
-    key  = (bit_index / 4) * MODULES + m;
-    mask = source_flips.exists(key) ? source_flips[key] : '0;
-    mask[4*p + bit_index % 4] ^= 1'b1;
-    source_flips[key] = mask;
-  endfunction
-
-  function automatic phy_t pattern_next(ref bit [22:0] history [PHY_LANES]);
-    phy_t      data;
-    bit [26:0] step;
-    for (int p = 0; p < PHY_LANES; p++) begin
-      step = prbs_step(history[p]);
-      history[p] = step[26:4];
-      data[4*p +: 4] = step[3:0];
-    end
-    return data;
-  endfunction
-
-  // A run of lane patterns starts from the seeds, since the generators are
-  // loaded with them outside pattern mode
-  function automatic void track_pattern(bit valid, phy_t data);
-    bit [22:0] history [PHY_LANES];
-    if (!valid) begin
-      if (track_in_run && !track_gap_due && track_last == cycle - 1) begin
-        track_gap_due = 1;
-        track_gap_at  = cycle;
-      end
-      return;
-    end
-    if (track_in_run) begin
-      history = track_history;
-      if (data === pattern_next(history)) begin
-        track_history = history;
-        track_last    = cycle;
-        if (track_gap_due && track_gap < 0)
-          track_gap = track_gap_at;
-        track_gap_due = 0;
-        return;
-      end
-      track_close();
-    end
-    if (data === track_start) begin
-      for (int p = 0; p < PHY_LANES; p++)
-        history[p] = PRBS_SEED_BASE + 23'(p);
-      void'(pattern_next(history));
-      track_history = history;
-      track_in_run  = 1;
-      track_first   = cycle;
-      track_last    = cycle;
-      track_gap     = -1;
-      track_gap_due = 0;
-    end
-  endfunction
-
-  function automatic void track_close();
-    if (track_in_run) begin
-      if (verbose)
-        $display("cycle %0d: pattern run from %0d to %0d, gap at %0d", cycle, track_first, track_last, track_gap);
-      run_first.push_back(track_first);
-      run_last.push_back(track_last);
-      run_gap.push_back(track_gap);
-    end
-    track_in_run  = 0;
-    track_gap_due = 0;
   endfunction
 
   // ===========================================================================
@@ -519,19 +407,14 @@ module d2d_tb;
     end
     if (source_on) begin
       for (int m = 0; m < MODULES; m++) begin
-        phy_rx_valid[m] = source_valid;
-        phy_rx_data[m]  = '0;
-        if (source_valid) begin
-          phy_rx_data[m] = source_word(m);
-          if (source_counted)
-            source_model[m].check(phy_rx_data[m]);
-        end
+        phy_rx_valid[m] = source.valid;
+        phy_rx_data[m]  = source.valid ? source.word(m) : '0;
       end
-      if (source_valid)
-        source_words++;
+      if (source.valid)
+        source.words++;
     end
-    if (track_on)
-      track_pattern(phy_tx_valid[0] === 1, phy_tx_data[0]);
+    if (runs.on)
+      runs.sample(cycle, phy_tx_valid[0] === 1, phy_tx_data[0]);
 
     // A link reset that has acted restarts both sides at a first half
     if (link_quiet)
@@ -1256,7 +1139,7 @@ module d2d_tb;
     for (int m = 0; m < MODULES; m++) begin
       for (int p = 0; p < PHY_LANES; p++) begin
         reg_rd(module_addr(m, MOD_LANE_ERRORS + 8'(4 * p)), value);
-        want = saturated ? 16'hFFFF : (p == cleared) ? 0 : source_model[m].errors[p];
+        want = saturated ? 16'hFFFF : (p == cleared) ? 0 : source.model[m].errors[p];
         if (value != 32'(want))
           fail($sformatf("%s: module %0d LANE_ERRORS of lane %0d reads %08h, %0d expected",
                          what, m, p, value, want));
@@ -1270,41 +1153,18 @@ module d2d_tb;
     links(8);
   endtask
 
-  // Starts every lane afresh; half of the lanes hold 0 in bits 21 to 23, so
-  // the first checked word meets the stuck rule with 20 bits held
+  // Stream restart with the PHY inputs idle
   task automatic start_stream(int flips, bit keep_counts = 0);
-    source_valid = 0;
+    source.valid = 0;
     links(4);
-    source_words = 0;
-    source_flips.delete();
-    for (int m = 0; m < MODULES; m++) begin
-      source_model[m].clear_history();
-      if (!keep_counts)
-        source_model[m].clear_counts();
-      for (int p = 0; p < PHY_LANES; p++) begin
-        if ((m + p + flips / 2) % 2 == 0)
-          source_start[m][p] = {20'(gen.next() | 32'h1), 3'b000};
-        else
-          source_start[m][p] = 23'(gen.next() | 32'h1);
-        source_history[m][p] = '0;
-      end
-    end
-
-    // One flip in the first 30 bits and up to three later ones, per lane
-    for (int m = 0; m < MODULES; m++) begin
-      for (int p = 0; p < PHY_LANES; p++) begin
-        flip_source(m, p, (7 * p + 5 * m + flips) % 30);
-        for (int index = 0; index < (p + m + flips) % 4; index++)
-          flip_source(m, p, 4 * (16 + 12 * index + p % 3) + (p + index) % 4);
-      end
-    end
+    source.restart(flips, keep_counts, gen);
   endtask
 
   task automatic send_words(int count);
-    source_valid = 1;
-    while (source_words < count)
+    source.valid = 1;
+    while (source.words < count)
       links(1);
-    source_valid = 0;
+    source.valid = 0;
     links(8);
   endtask
 
@@ -1337,13 +1197,13 @@ module d2d_tb;
         reg_wr(module_addr(m, MOD_LANE_ERRORS + 8'(4 * p)), 0);
         if (p + 1 < PHY_LANES && p + 1 != first_clear) begin
           reg_rd(module_addr(m, MOD_LANE_ERRORS + 8'(4 * (p + 1))), value);
-          if (value != 32'(source_model[m].errors[p + 1]))
+          if (value != 32'(source.model[m].errors[p + 1]))
             fail($sformatf("module %0d: clearing lane %0d changes lane %0d to %0d", m, p, p + 1, value));
         end
       end
     end
     for (int m = 0; m < MODULES; m++)
-      source_model[m].clear_counts();
+      source.model[m].clear_counts();
     expect_lane_counts("after clearing every lane", -1, 0);
 
     // Not counted with check_en = 0
@@ -1351,7 +1211,7 @@ module d2d_tb;
     start_stream(1);
     send_words(120);
     for (int m = 0; m < MODULES; m++)
-      source_model[m].clear_counts();
+      source.model[m].clear_counts();
     expect_lane_counts("with check_en = 0", -1, 0);
 
     // Clearing check_en keeps the counters, later words are not counted
@@ -1359,10 +1219,10 @@ module d2d_tb;
     start_stream(2);
     send_words(120);
     set_check(0);
-    source_counted = 0;
+    source.counted = 0;
     start_stream(3, 1);
     send_words(120);
-    source_counted = 1;
+    source.counted = 1;
     expect_lane_counts("after check_en cleared", -1, 0);
     second_clear = (first_clear + 1 + gen.range(0, PHY_LANES - 2)) % PHY_LANES;
     for (int m = 0; m < MODULES; m++)
@@ -1372,12 +1232,12 @@ module d2d_tb;
     // Stuck lanes saturate every counter
     set_check(1);
     start_stream(4);
-    source_flips.delete();
-    source_stuck   = 1;
-    source_counted = 0;
+    source.flips.delete();
+    source.stuck   = 1;
+    source.counted = 0;
     send_words(65600);
-    source_stuck   = 0;
-    source_counted = 1;
+    source.stuck   = 0;
+    source.counted = 1;
     expect_lane_counts("stuck lanes", -1, 1);
     set_check(0);
     source_on = 0;
@@ -1412,8 +1272,8 @@ module d2d_tb;
 
   // First and last pair start of run i, in flit cycles from the gap of run 0
   function automatic void run_starts(int i, output int first, output int last);
-    first = int'(run_first[i] - run_gap[0]) / 2;
-    last  = int'(run_last[i] - 3 - run_gap[0]) / 2;
+    first = int'(runs.run_first[i] - runs.run_gap[0]) / 2;
+    last  = int'(runs.run_last[i] - 3 - runs.run_gap[0]) / 2;
   endfunction
 
   task automatic run_link_states();
@@ -1464,26 +1324,23 @@ module d2d_tb;
       flits(20);
       reg_wr(REG_TRAIN_LEN, values[index]);
       want = (values[index] < 16) ? 16 : values[index];
-      run_first.delete();
-      run_last.delete();
-      run_gap.delete();
-      track_in_run = 0;
-      track_on     = 1;
+      runs.clear();
+      runs.on = 1;
       reg_wr(REG_LINK_CTRL, CTRL_ENABLE);
       waited = 0;
-      while (run_first.size() < 3 && waited < 2400) begin
+      while (runs.run_first.size() < 3 && waited < 2400) begin
         flits(8);
         waited += 8;
       end
       reg_wr(REG_LINK_CTRL, 0);
       flits(10);
-      track_close();
-      track_on = 0;
-      if (run_first.size() < 3) begin
-        fail($sformatf("TRAIN_LEN %0d: no return from ALIGN to TRAIN (%0d pattern runs)", values[index], run_first.size()));
+      runs.close();
+      runs.on = 0;
+      if (runs.run_first.size() < 3) begin
+        fail($sformatf("TRAIN_LEN %0d: no return from ALIGN to TRAIN (%0d pattern runs)", values[index], runs.run_first.size()));
         continue;
       end
-      if (run_gap[0] < 0 || (run_gap[1] - run_gap[0]) % 18 != 0 || (run_gap[2] - run_gap[0]) % 18 != 0) begin
+      if (runs.run_gap[0] < 0 || (runs.run_gap[1] - runs.run_gap[0]) % 18 != 0 || (runs.run_gap[2] - runs.run_gap[0]) % 18 != 0) begin
         fail($sformatf("TRAIN_LEN %0d: no pacing gap found in the lane patterns", values[index]));
         continue;
       end
@@ -2044,13 +1901,8 @@ module d2d_tb;
     channel = new(32'(seed) + 32'hAA);
     partner_phase = gen.range(0, 1);
     partner.verbose = $test$plusargs("partner");
-    for (int m = 0; m < MODULES; m++)
-      source_model[m] = new();
-    for (int p = 0; p < PHY_LANES; p++) begin
-      bit [26:0] step;
-      step = prbs_step(PRBS_SEED_BASE + 23'(p));
-      track_start[4*p +: 4] = step[3:0];
-    end
+    source  = new();
+    runs    = new();
     if (!crc_self_test())
       fail("CRC model fails its check value");
     $display("test %s, seed %0d, period %0.5f ns, deskew depth %0d", test_name, seed, period_ns, DEPTH);

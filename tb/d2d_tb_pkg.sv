@@ -287,6 +287,179 @@ package d2d_tb_pkg;
   endclass
 
   // ===========================================================================
+  // Lane source: PHY input words made by the bench
+  // ===========================================================================
+
+  // Each lane sends the 23 bits of its start value, oldest first, and then
+  // continues them as PRBS-23. Planned flips change the wire only, and a
+  // model checker per module counts what the adapter's checkers must count.
+  class lane_source;
+    bit          valid   = 0;
+    bit          stuck   = 0;
+    bit          counted = 1;
+    int          words   = 0;
+    bit [22:0]   start [MODULES][PHY_LANES]   = '{default: '{default: '0}};
+    bit [22:0]   history [MODULES][PHY_LANES] = '{default: '{default: '0}};
+    phy_t        flips [int];
+    lane_checker model [MODULES];
+
+    function new();
+      for (int m = 0; m < MODULES; m++)
+        model[m] = new();
+    endfunction
+
+    // Half of the lanes hold 0 in bits 21 to 23, so that the first checked
+    // word meets the stuck rule with 20 bits held
+    function void restart(int round, bit keep_counts, rng_t gen);
+      words = 0;
+      flips.delete();
+      for (int m = 0; m < MODULES; m++) begin
+        model[m].clear_history();
+        if (!keep_counts)
+          model[m].clear_counts();
+        for (int p = 0; p < PHY_LANES; p++) begin
+          if ((m + p + round / 2) % 2 == 0)
+            start[m][p] = {20'(gen.next() | 32'h1), 3'b000};
+          else
+            start[m][p] = 23'(gen.next() | 32'h1);
+          history[m][p] = '0;
+        end
+      end
+
+      // One flip in the first 30 bits and up to three later ones, per lane
+      for (int m = 0; m < MODULES; m++) begin
+        for (int p = 0; p < PHY_LANES; p++) begin
+          flip(m, p, (7 * p + 5 * m + round) % 30);
+          for (int index = 0; index < (p + m + round) % 4; index++)
+            flip(m, p, 4 * (16 + 12 * index + p % 3) + (p + index) % 4);
+        end
+      end
+    endfunction
+
+    function void flip(int m, int p, int bit_index);
+      phy_t mask;
+      int   key;
+      key  = (bit_index / 4) * MODULES + m;
+      mask = flips.exists(key) ? flips[key] : '0;
+      mask[4*p + bit_index % 4] ^= 1'b1;
+      flips[key] = mask;
+    endfunction
+
+    function phy_t word(int m);
+      phy_t data;
+      bit   value;
+      data = '0;
+      if (!stuck) begin
+        for (int p = 0; p < PHY_LANES; p++) begin
+          for (int k = 0; k < 4; k++) begin
+            if (4 * words + k < 23)
+              value = start[m][p][22 - (4 * words + k)];
+            else
+              value = history[m][p][22] ^ history[m][p][17];
+            history[m][p] = {history[m][p][21:0], value};
+            data[4*p + k] = value;
+          end
+        end
+      end
+      if (flips.exists(words * MODULES + m))
+        data ^= flips[words * MODULES + m];
+      if (counted)
+        model[m].check(data);
+      return data;
+    endfunction
+  endclass
+
+  // ===========================================================================
+  // Runs of lane patterns on one module's transmit lanes
+  // ===========================================================================
+
+  // A run starts from the seeds, since the generators are loaded with them
+  // outside pattern mode. The first pacing gap inside a run is kept.
+  class pattern_runs;
+    bit        on      = 0;
+    bit        in_run  = 0;
+    bit        gap_due = 0;
+    longint    first   = 0;
+    longint    last    = 0;
+    longint    gap     = -1;
+    longint    gap_at  = 0;
+    bit [22:0] history [PHY_LANES] = '{default: '0};
+    phy_t      start_word = '0;
+    longint    run_first [$];
+    longint    run_last [$];
+    longint    run_gap [$];
+
+    function new();
+      bit [22:0] seeds [PHY_LANES];
+      for (int p = 0; p < PHY_LANES; p++)
+        seeds[p] = PRBS_SEED_BASE + 23'(p);
+      start_word = next_word(seeds);
+    endfunction
+
+    function phy_t next_word(ref bit [22:0] state [PHY_LANES]);
+      phy_t      data;
+      bit [26:0] step;
+      for (int p = 0; p < PHY_LANES; p++) begin
+        step = prbs_step(state[p]);
+        state[p] = step[26:4];
+        data[4*p +: 4] = step[3:0];
+      end
+      return data;
+    endfunction
+
+    function void clear();
+      run_first.delete();
+      run_last.delete();
+      run_gap.delete();
+      in_run = 0;
+    endfunction
+
+    function void sample(longint cycle, bit valid, phy_t data);
+      bit [22:0] state [PHY_LANES];
+      if (!valid) begin
+        if (in_run && !gap_due && last == cycle - 1) begin
+          gap_due = 1;
+          gap_at  = cycle;
+        end
+        return;
+      end
+      if (in_run) begin
+        state = history;
+        if (data == next_word(state)) begin
+          history = state;
+          last    = cycle;
+          if (gap_due && gap < 0)
+            gap = gap_at;
+          gap_due = 0;
+          return;
+        end
+        close();
+      end
+      if (data == start_word) begin
+        for (int p = 0; p < PHY_LANES; p++)
+          state[p] = PRBS_SEED_BASE + 23'(p);
+        void'(next_word(state));
+        history = state;
+        in_run  = 1;
+        first   = cycle;
+        last    = cycle;
+        gap     = -1;
+        gap_due = 0;
+      end
+    endfunction
+
+    function void close();
+      if (in_run) begin
+        run_first.push_back(first);
+        run_last.push_back(last);
+        run_gap.push_back(gap);
+      end
+      in_run  = 0;
+      gap_due = 0;
+    endfunction
+  endclass
+
+  // ===========================================================================
   // Scoreboard of one direction
   // ===========================================================================
 
