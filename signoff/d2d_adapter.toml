@@ -108,3 +108,13 @@ reason = "scan flops, chains and lockup latches are inserted in the layout, and 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, inserted when the chains are stitched and behind the divider flops at the root of the link tree"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fdi_rx_data[1008]", "fdi_rx_data[1009]", "fdi_rx_data[1010]", "fdi_rx_data[1011]", "fdi_rx_data[1012]", "fdi_rx_data[1013]", "fdi_rx_data[1014]", "fdi_rx_data[1015]", "fdi_rx_data[1016]", "fdi_rx_data[1017]", "fdi_rx_data[1018]", "fdi_rx_data[1019]", "fdi_rx_data[1020]", "fdi_rx_data[1021]", "fdi_rx_data[1022]", "fdi_rx_data[1023]"]
+reason = "each half-flit ends with its CRC in bits 1023 to 1008, which the top checks and removes, so the protocol side receives bits 1007 to 0 and these bits are held at 0, as the interface specification gives them"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fdi_tx_data[1008]", "fdi_tx_data[1009]", "fdi_tx_data[1010]", "fdi_tx_data[1011]", "fdi_tx_data[1012]", "fdi_tx_data[1013]", "fdi_tx_data[1014]", "fdi_tx_data[1015]", "fdi_tx_data[1016]", "fdi_tx_data[1017]", "fdi_tx_data[1018]", "fdi_tx_data[1019]", "fdi_tx_data[1020]", "fdi_tx_data[1021]", "fdi_tx_data[1022]", "fdi_tx_data[1023]"]
+reason = "each half-flit ends with its CRC in bits 1023 to 1008, which the top computes and inserts, so the protocol side sends bits 1007 to 0 and these bits are not read, as the interface specification gives them"
