@@ -128,3 +128,28 @@ The cases of the second review are listed below. Each held for the plan as it st
      - ``ctl_div_sync`` as a held level stops ``mod_half`` during ``rst_link_n``, which hangs a ``cfg_`` access made while the link is held in reset.
      - A ``ctl_phase`` input: while ``ctl_div_sync`` is 1 the divider loads it, so ``mod_half`` keeps running.
      - bench ``resets``; divider alignment simulation
+
+3 Changes after the review
+==========================
+
+Two changes of the plan were forced by layout runs and were checked against the failing cases above. They are listed below.
+
+.. list-table:: Changes of the plan
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R7a
+     - serious
+     - The SRAMs turned R90, the fix of R7, have their M4 pins in a row along a horizontal edge at a 48 nm pitch, along which M4 runs, so the router reached none of their 2,120 pins (top run record, pin access).
+     - Every SRAM upright and mirrored, with a routing channel east of each and two SRAMs a channel, so that no SRAM net crosses another SRAM; two rows of facing pairs on one channel overflowed 6,736 times, the column with a channel each 1,977 times, then 1,301 on the taller arm.
+     - top global and detailed routes (run record of the top's routing)
+   * - R9a
+     - serious
+     - The top synthesized to about 52,000 cells (13,076 flops), three times the planned 18,000, so the outline of 230 by 289 um cannot hold it at 52%.
+     - The outline re-derived from the measured cells and the partition of deskew depth 11, keeping the L shape, the notch and the 60% arm; the planned top size in the specification corrected to the measured count.
+     - utilization script on the placed and routed top
