@@ -203,4 +203,34 @@ Each partition has M1 and M2 rails and M5 and M6 straps at one pitch everywhere,
 7 Figures measured
 ==================
 
-The figures of the first synthesis and placement, and the size of ``DESKEW_DEPTH`` chosen from them, are recorded in the run records under ``runs/`` and in the README's table of targets.
+7.1 Sizes
+---------
+
+The first syntheses corrected the planned sizes, and the deskew depth was then chosen from them. At depth 8 the placed partition held 20,132 cells, and each entry of the deskew buffer costs about 560 synthesized cells, so depth 11, with about 22,070 placed cells, comes nearest the planned 22,000 (*deskew depth* run record). The figures of the current layouts are given below.
+
+.. list-table:: Measured sizes
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - ``d2d_module`` (module-route-7)
+     - ``d2d_adapter`` (adapter-route-2)
+   * - synthesized cells, registers
+     - 19,023, 5,354
+     - about 52,000, 13,076
+   * - routed cells
+     - 22,529 without taps
+     - see the top's routing record
+   * - die
+     - 65.232 by 99.09 um
+     - 266.976 by 354.78 um bounding box
+   * - utilization
+     - 56.2% routed
+     - 51.7% placed, SRAMs counted as used
+
+The top is about three times the planned 18,000 cells, because its registers alone are 13,076: the three-half transmit input buffer, the scheduler and output registers, the retry read register, the receive buffer of two flits, and the capture and ``fdi_rx`` registers.
+
+7.2 Outline as built
+--------------------
+
+The outline keeps the plan's shape at the measured sizes. The partition row is 4 x 65.232 um plus the 6.048 um clock channel, 266.976 um wide, and the west arm takes 60% of it (x 0 to 160.272 um). The arm was made as tall as the placed top needs at 52%, which gives a die of 354.78 um. The SRAMs are not turned: each stands upright and mirrored, with a routing channel east of it for two SRAMs a channel, because the pins of a turned SRAM lie along an edge that M4 runs along and the router reaches none of them (*Kinglet-D2D design review*, section 3). Every other figure of section 6, the pin sides, the band and the grid, is built as planned; the run records give each figure with its run.
