@@ -567,3 +567,52 @@ flat-estimate:
 flat-timing-estimate: flat-estimate
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(FLAT_ESTIMATE) \
 	  FLAT_TOP_NETLIST=$(FLAT_ESTIMATE)/d2d_adapter.v FLAT_TOP_SPEF=$(FLAT_ESTIMATE)/d2d_adapter.spef
+
+# =============================================================================
+# Protocol models and the whole sign-off
+# =============================================================================
+
+include model/model.mk
+
+.PHONY: signoff build-module build-adapter own-checks
+
+build-module:
+	$(MAKE) synth-module
+	$(MAKE) floorplan-module
+	$(MAKE) place-module
+	$(MAKE) cts-module
+	$(MAKE) grt-module
+	$(MAKE) route-module
+	$(MAKE) final-module
+	$(MAKE) views-module
+
+build-adapter:
+	$(MAKE) synth-adapter
+	$(MAKE) floorplan-adapter
+	$(MAKE) place-adapter
+	$(MAKE) cts-adapter
+	$(MAKE) grt-adapter
+	$(MAKE) route-adapter
+	$(MAKE) final-adapter
+	$(MAKE) views-adapter
+
+# The project's own checks of what the sign-off command does not measure
+own-checks:
+	$(MAKE) check-module-final
+	$(MAKE) check-adapter
+	$(MAKE) flat-timing
+	$(MAKE) divider
+	$(MAKE) reset-x
+	$(MAKE) scan-module
+	$(MAKE) scan-adapter
+
+# Every level from a clean checkout to GDS, the partition first since the top
+# reads its views; one whole sign-off at a time. A failing step stops the
+# run, and its failure is the next work.
+signoff:
+	$(MAKE) build-module
+	$(MAKE) signoff-module
+	$(MAKE) build-adapter
+	$(MAKE) signoff-adapter
+	$(MAKE) own-checks
+	$(MAKE) handoff
