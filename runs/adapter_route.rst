@@ -339,9 +339,24 @@ routed top is ``runs/adapter_layout.png``.
 10 Not checked
 --------------
 
-- The whole sign-off run was started only at 07:45, once the partition's
-  whole run had ended, since one runs at a time; its result is not in this
-  record.
+- The whole sign-off run (``make signoff-adapter``) was started at 07:45 on
+  adapter-route-2, once the partition's whole run had ended, since one runs
+  at a time. By 08:02 it had given the lines below; gatesim, mutants,
+  routing, power, ir, drc, lvs, clocks, sdc, constrained, exceptions, levels
+  and goals had not reported, and its verdict is not in this record::
+
+      PASS  lock, placement, size, grid, design, crossings, bench, equiv, macros,
+            parasitics, corners, coverage, rtl
+      FAIL  structure    5 of 7 items passed, 88 s
+              fail constant_output: 16 constant outputs not listed ...: fdi_rx_data[1008], ...
+              fail unread_input: 16 unread inputs not listed ...: fdi_tx_data[1008], ...
+      FAIL  electrical   11 of 13 items passed, 645 s
+              fail slew/func/SS: 3 pins over; worst u_module0/scan_in[7] 0.41 ns (at most 0.2627)
+      FAIL  slack        29 of 36 items passed, 652 s (as in section 8)
+
+  The sixteen CRC bits of each protocol port, held at 0 on ``fdi_rx`` and
+  not read on ``fdi_tx`` as the interface specification gives them, are now
+  listed with that reason; the run had read the configuration before.
 - Flat timing and its crossing skew were not run on the routed top. By the
   views the half-rate crossings are within 23 ps at the slow corner and
   45 ps at the fast one, but the views carry no wire delay (section 7).
