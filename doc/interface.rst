@@ -43,7 +43,7 @@ The adapter has the ports below. Every port on a divided clock is registered at 
    ``scan_out[39:0]``            out    scan_clk    chain outputs, numbered as ``scan_in``
    ============================  =====  ==========  ============================================================================
 
-The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``. After ``rst_n``, both phase outputs are 0, and ``clk_flit`` and ``clk_mgmt`` make their first rising edge on the same ``clk_link`` edge. The phase outputs start to toggle once the internal reset has ended. Counting the first ``clk_link`` rising edge after ``rst_n`` rises as edge 1, ``fdi_phase`` first rises at edge 18 and ``reg_phase`` at edge 20, or one edge later where the reset synchronizer resolves late.
+The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``. While the internal reset of ``rst_n`` is asserted, both phase outputs are 0 from the first edge of their own clock on, and ``clk_flit`` and ``clk_mgmt`` make their first rising edge on the same ``clk_link`` edge. The phase outputs start to toggle once the internal reset has ended. Counting the first ``clk_link`` rising edge after ``rst_n`` rises as edge 1, ``fdi_phase`` first rises at edge 18 and ``reg_phase`` at edge 20, or one edge later where the reset synchronizer resolves late.
 
 2 Partition ports
 =================
@@ -322,20 +322,31 @@ An access to a module whose clock is stopped, or whose stop is pending, is answe
 
 Where two requests can meet on one register, counter or resource in the same cycle, the outcome is given below.
 
-.. table:: Outcomes of colliding requests
+.. list-table:: Outcomes of colliding requests
+   :header-rows: 1
+   :widths: 45 55
 
-   =======================================================  =================================================================
-   collision                                                outcome
-   =======================================================  =================================================================
-   register write and hardware increment of one counter  t  he write wins: the counter reads 0 and that increment is lost
-   write of 1 to an ``EVENTS`` bit and a new event      th  e event wins: the bit stays 1
-   access to a stopped module                            a  nswered by the top, read data 0, write ignored
-   module stop and a ``cfg_`` handshake in flight        t  he stop waits until the handshake has ended
-   access to a module whose stop is pending              a  nswered by the top as for a stopped module
-   nak received during a replay                          t  he replay restarts from the oldest unacknowledged flit
-   replay and new flits                                  t  he replay goes first; ``fdi_tx_ready`` is 0 during it
-   good expected DATA flit and a full receive buffer     t  he flit is discarded and a nak sent; its acknowledgement is taken
-   retrain or width change with flits in flight          u  nacknowledged flits are replayed after ALIGN; none is lost
-   ``LINK_CTRL`` write during TRAIN or ALIGN             `  `narrow`` and ``retrain`` restart TRAIN at the new width
-   register request and ``rst_mgmt_n``                   t  he request is served after the reset ends
-   =======================================================  =================================================================
+   * - collision
+     - outcome
+   * - register write and hardware increment of one counter
+     - the write wins: the counter reads 0 and that increment is lost
+   * - write of 1 to an ``EVENTS`` bit and a new event
+     - the event wins: the bit stays 1
+   * - access to a stopped module
+     - answered by the top, read data 0, write ignored
+   * - module stop and a ``cfg_`` handshake in flight
+     - the stop waits until the handshake has ended
+   * - access to a module whose stop is pending
+     - answered by the top as for a stopped module
+   * - nak received during a replay
+     - the replay restarts from the oldest unacknowledged flit
+   * - replay and new flits
+     - the replay goes first; ``fdi_tx_ready`` is 0 during it
+   * - good expected DATA flit and a full receive buffer
+     - the flit is discarded and a nak sent; its acknowledgement is taken
+   * - retrain or width change with flits in flight
+     - unacknowledged flits are replayed after ALIGN; none is lost
+   * - ``LINK_CTRL`` write during TRAIN or ALIGN
+     - ``narrow`` and ``retrain`` restart TRAIN at the new width
+   * - register request and ``rst_mgmt_n``
+     - the request is served after the reset ends
