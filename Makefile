@@ -426,9 +426,9 @@ ci-flow:
 
 CI_BUILD := $(BUILD)/ci
 
-# Sign-off checks run at every landing. Mutants join the list once the
-# testbench passes, and coverage at RTL freeze.
-CI_SIGNOFF_CHECKS := lock,design,bench
+# Sign-off checks run at every landing: the testbench with its mutants, and
+# coverage from RTL freeze on
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
