@@ -67,10 +67,10 @@ set_load 10 [get_ports {fdi_tx_ready fdi_rx_data[*] fdi_rx_valid fdi_phase reg_a
 # ==============================================================================
 
 set async_resets [get_ports {rst_n rst_link_n rst_mgmt_n}]
-set_input_delay 0 -clock clk_link $async_resets
 
 # Each reset is sampled by a two-stage synchronizer on clk_link in u_clocks, so
-# only the wire to its first stage is bounded, to one link period
+# only the wire to its first stage is bounded, to one link period, and it is
+# not timed against a clock
 set_max_delay 888 -ignore_clock_latency -from $async_resets
 
 # A synchronizer's first stage has no hold requirement against an asynchronous input

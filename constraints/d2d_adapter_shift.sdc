@@ -53,9 +53,12 @@ set_load 10 [get_ports {fdi_tx_ready fdi_rx_data[*] fdi_rx_valid fdi_phase reg_a
 # ==============================================================================
 
 # Each reset enters a two-stage synchronizer in u_clocks, in this mode as in
-# function. Its first stage has no hold requirement against an asynchronous
-# input, and the input budget below still bounds the setup side.
-set_false_path -hold -from [get_ports {rst_n rst_link_n rst_mgmt_n}]
+# function, so it is bounded alone, to one link period, and not
+# timed against a clock. Its first stage has no hold requirement against an
+# asynchronous input.
+set async_resets [get_ports {rst_n rst_link_n rst_mgmt_n}]
+set_max_delay 888 -ignore_clock_latency -from $async_resets
+set_false_path -hold -from $async_resets
 
 # ==============================================================================
 # Port budgets, half the scan clock period at every port
@@ -65,7 +68,7 @@ source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
 set shift_inputs [get_ports {
-  rst_n rst_link_n rst_mgmt_n phy*_rx_data[*] phy*_rx_valid fdi_tx_data[*] fdi_tx_valid fdi_rx_ready
+  phy*_rx_data[*] phy*_rx_valid fdi_tx_data[*] fdi_tx_valid fdi_rx_ready
   reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[*]
 }]
 set shift_outputs [get_ports {
