@@ -180,3 +180,26 @@ static IR drop                         0.38% (2.64 mV), limit 1.0%
 
 Sign-off's clock skew figure (235 ps) counts the divider flop, which is
 clocked at the root, as at depth 8 (218 ps).
+
+6 Whole sign-off after the testbench's last changes
+---------------------------------------------------
+
+Once the testbench's loss accounting under ``rst_n`` and its new runs were
+committed, the whole sign-off of the same layout (module-route-7) was run
+twice (``make signoff-module``). The first run, with ``--record``, passed
+every check but coverage and gatesim, whose only failures were the pending
+rows for the lanes and resets runs, under which nothing failed any more::
+
+    fail pending/run: nothing fails under the pending row d2d_module:coverage:run: remove the row
+    fail pending/*/test=resets: nothing fails under the pending row d2d_module:gatesim:*/test=resets: remove the row
+
+The rows were removed, and the second run, without ``--record``, ended::
+
+    PASS  gatesim      24 of 24 items passed, 801 s
+    PASS  mutants      2 of 2 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS d2d_module: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The mutants left three survivors (the scan clock input of the half-rate clock
+multiplexer, one term of the receive gearbox, and the deskew buffer's armed
+flag at reset), within the bars of 26 of 30 and 14 of 20.

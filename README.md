@@ -2,39 +2,46 @@
 
 Kinglet-D2D is the UCIe die-to-die adapter of a compute chiplet, in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). It joins the protocol layer, 1,024 bits each way per flit-clock cycle, to four x32 advanced-package PHY modules at the 512 Gb/s line rate, with CRC, go-back-N retry over a retry buffer of eight SRAMs, lane repair and deskew. The top level `d2d_adapter` holds four copies of the hardened partition `d2d_module`, one per PHY module, and is signed off in modes `func` and `shift` at both levels.
 
-![Routed partition d2d_module](runs/module_layout.png)
+<img src="runs/adapter_layout.png" alt="Routed top d2d_adapter" width="320">
 
-The routed partition `d2d_module` (65.2 um by 99.1 um) is shown above, from run module-route-7.
+The routed top (run adapter-route-2, 266.976 um by 354.78 um bounding box) is shown above: the four partitions along the south edge, the SRAMs and the top's logic in the west arm, and the notch of the mesh stop to the northeast.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit `HEAD` of this README's last change; each names the run that made it, and the runs are recorded in `runs/`. What is open stands in `signoff/pending` with its figure.
+The partition `d2d_module` passes every check of the sign-off command. The top `d2d_adapter` is routed with no DRC violation, but is **not signed off**: its slack misses at the partition ports, its whole sign-off run has not been made, and the half-rate crossing skew misses its target in flat timing. Every open item stands in `signoff/pending` with its figure. RTL freeze is commit `96328cf` (deskew depth 11); a later RTL change needs a reason from a report, a review or a failing test. The figures below are those of the runs named, recorded in `runs/`, at the commit of this README's last change.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput each way | 2.25 flit-clock cycles per flit | 2.25 both ways | bench `workload` |
 | receive latency | at most 10 flit-clock cycles | 9 | bench `latency` |
-| partition setup / hold, SS to FF | met, 5% OCV | +76.2 / +13.3 ps | module-route-7, sign-off slack |
+| partition sign-off | SIGNOFF PASS | every check passes | partition whole run, `runs/module_depth11.rst` |
+| partition setup / hold, SS to FF, 5% OCV | met | +76.2 / +13.3 ps | module-route-7, sign-off |
 | partition utilization | 58% | 56.2% routed | module-route-7 |
-| partition IR drop | 1.0% | see run record | partition sign-off |
-| partition clock skew | 80 ps per domain | 6.6 / 7.3 ps (`clk_link` / `mod_half`) | module-route-7 |
-| gearbox crossing skew | 80 ps | -24.2 to +25.0 ps | module-route-7 |
-| SLVT share | at most 28% | 0.1% partition, 0.4% top | module-place-5, adapter placement |
-| half-rate crossing skew, partition to top | 100 ps | 116 to 119 ps (over) | flat-4, top on placement estimates |
-| top utilization | 52% | see `runs/` | top runs |
+| partition IR drop | 1.0% | 0.38% | partition sign-off |
+| partition clock skew per domain | 80 ps | 9.4 / 3.7 ps (`clk_link` / `mod_half`) | flat-6 |
+| gearbox crossing skew in a partition | 80 ps | 44 ps | flat-6 |
+| half-rate crossing skew, partition to top | 100 ps | 112.8, 111.9, 115.2, 92.3 ps (three over) | flat-6 |
+| insertion `clk_link` / divided clocks | 600 / 715 ps | 561 / 560 ps | flat-6 |
+| top skew across the hierarchy | 100 ps | 41.9 ps (`clk_link`) | flat-6 |
+| top setup at SS, sign-off | met | -95.6 ps at partition scan ports | adapter-route-2 with the rewritten partition views |
+| top utilization | 52% | 51.7% placed, SRAMs counted | adapter-route-2 |
+| top DRC | 0 | 0 router violations | adapter-route-2 |
+| SLVT share | at most 28% | 0.1% partition, 0.4% top | placed runs |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 top, 28 / 19 partition | sign-off mutants |
 
 ## Use
 
-The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
+The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design and bench checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, and the project's own simulations.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, and the project's own simulations.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
 | `make model` | the Murphi models of the retry protocol |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's scripts |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command, the project's own checks and the hand-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels into `build/handoff/` |
+| `make flat-timing` | flat timing of the top with its partitions: skew, insertion and crossing skew per instance |
 | `tb/run_bench.sh` | the testbench's runs in Verilator |
 
 ## Contents
