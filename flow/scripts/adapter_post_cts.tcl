@@ -272,4 +272,10 @@ foreach corner { slow fast } {
 # Timing repair on the built tree
 # =============================================================================
 
+# scan_clk is held in mode func, so repair saw its bare net as a long
+# constant wire and strung buffers along it to the partitions (the first
+# partition's pin at 238 ps, the last at 580, from the port at the slow
+# corner), ahead of the spine. The net is left to adapter_scan_tree.tcl.
+$scan_net setDoNotTouch 1
+
 source [file dirname [info script]]/post_cts.tcl

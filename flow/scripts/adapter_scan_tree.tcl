@@ -6,8 +6,8 @@
 # held in that mode, so its net from the west edge to the four partitions
 # and the top's clock multiplexers is left bare. This session reads the
 # built tree at the slow corner in shift mode, buffers that net along the
-# south edge of the arm, and delays each partition's branch until its
-# registers arrive with the top's. The database is saved in place.
+# south edge of the arm, and delays each partition's branch and the top's
+# until all arrive with the latest. The database is saved in place.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*]] {
@@ -35,15 +35,16 @@ source [file dirname [info script]]/adapter_tree_procs.tcl
 # =============================================================================
 
 # Buffers from the port down the west strip and along the arm's south edge,
-# as a tree with one branch to each side of the multiplexers, each buffer
-# feeding the loads nearest to it. Each point gives x, y and its parent.
+# about 100 um apart: at the slow corner a stage of BUFx12 and its wire
+# cost about 1 ps per um whether the stages were 50 or 140 um apart. The
+# multiplexers hang on a branch of their own, so that the top's registers
+# can be delayed as one group, as the partitions are. Each point gives x, y
+# and its parent.
 set scan_net [[$block findBTerm scan_clk] getNet]
+$scan_net setDoNotTouch 0
 set loads [lmap iterm [$scan_net getITerms] { set iterm }]
 set spine_master [$db findMaster BUFx12_ASAP7_75t_R]
 
-# Points from the port, the partitions' scan_clk pins and the multiplexers,
-# in um: the west strip, the multiplexers, and two points east of them
-# ahead of the last two partitions
 proc um_of { dbu } { ord::dbu_to_microns $dbu }
 set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set pins_x {}
@@ -57,22 +58,44 @@ foreach inst [$block getInsts] {
 set pins_x [lsort -real $pins_x]
 lassign [[instance u_clocks/u_link_mux/u_mux] getLocation] mux_x mux_y
 set spine_y [expr { $arm_bottom + 3.85 }]
-set spine_points [list \
-  [list [expr { [um_of [$port_box xMax]] + 1.5 }] [um_of [$port_box yMin]] -1] \
-  [list 8.0 $spine_y 0] \
-  [list [um_of $mux_x] $spine_y 1] \
-  [list [expr { [lindex $pins_x 2] - 24.0 }] $spine_y 1] \
-  [list [expr { [lindex $pins_x 3] - 29.0 }] $spine_y 3]]
+set port_x [expr { [um_of [$port_box xMax]] + 1.5 }]
+set port_y [um_of [$port_box yMin]]
 
+# Port, the foot of the west strip, then the repeaters east along the
+# arm's edge up to the last partition's pin
+set spine_points [list \
+  [list $port_x $port_y -1] \
+  [list 8.0 $spine_y 0]]
+set east_end [expr { [lindex $pins_x end] - 29.0 }]
+set east_count [expr { int(ceil(($east_end - 8.0) / 100.0)) }]
+for { set i 1 } { $i <= $east_count } { incr i } {
+  lappend spine_points [list [expr { 8.0 + $i * ($east_end - 8.0) / $east_count }] $spine_y [expr { [llength $spine_points] - 1 }]]
+}
+# The multiplexers' branch, fed from the repeater nearest to them
+set mux_parent 1
+for { set i 1 } { $i < [llength $spine_points] } { incr i } {
+  if { abs([lindex $spine_points $i 0] - [um_of $mux_x]) < abs([lindex $spine_points $mux_parent 0] - [um_of $mux_x]) } {
+    set mux_parent $i
+  }
+}
+set mux_point [llength $spine_points]
+lappend spine_points [list [um_of $mux_x] [expr { $spine_y + 1.08 }] $mux_parent]
+
+# Partition pins go to the nearest repeater of the edge, every other load
+# (the multiplexers and the delays ahead of them) to the multiplexers' branch
 set points_dbu [lmap point $spine_points {
   lmap value [lrange $point 0 1] { ord::microns_to_dbu $value }
 }]
 set nearest {}
 foreach load $loads {
+  if { [[[$load getInst] getMaster] getName] ne "d2d_module" } {
+    dict lappend nearest $mux_point $load
+    continue
+  }
   lassign [$load getAvgXY] found x y
-  set best 0
+  set best 1
   set best_distance 1e18
-  for { set i 0 } { $i < [llength $points_dbu] } { incr i } {
+  for { set i 1 } { $i < $mux_point } { incr i } {
     lassign [lindex $points_dbu $i] px py
     set distance [expr { abs($px - $x) + abs($py - $y) }]
     if { $distance < $best_distance } {
@@ -112,7 +135,7 @@ for { set i 0 } { $i < [llength $points_dbu] } { incr i } {
 global_connect
 
 # =============================================================================
-# Partitions against the top's registers
+# Partitions and the top's registers matched
 # =============================================================================
 
 proc register_sample { } {
@@ -129,7 +152,7 @@ proc register_sample { } {
 }
 
 proc partition_latency { name } {
-  upvar module_view module_view
+  global module_view
   set pin [get_pins $name/scan_clk]
   expr { [arrival $pin scan_clk ""] + [internal_latency $module_view scan_clk [pin_slew $pin ""]] }
 }
@@ -139,47 +162,74 @@ set partitions [lsort [lmap inst [$block getInsts] {
   $inst getName
 }]]
 
-retime
+# Latency of each group: the top's registers (sampled) and each partition
+# (its pin plus its own insertion from the view)
 set sample [register_sample]
-set top [mean_arrival $sample scan_clk ""]
-set before {}
-foreach name $partitions {
-  dict set before $name [partition_latency $name]
+proc scan_latencies { } {
+  upvar sample sample partitions partitions
+  set found [dict create top [mean_arrival $sample scan_clk ""]]
+  foreach name $partitions {
+    dict set found $name [partition_latency $name]
+  }
+  return $found
 }
-puts "Scan tree before: top registers [format %.1f $top], [join [lmap { name value } $before { format {%s %.1f} $name $value }] {, }]"
+proc scan_report { title values } {
+  puts "$title: [join [lmap { name value } $values { format {%s %.1f} $name $value }] {, }]"
+}
 
+retime
+set before [scan_latencies]
+scan_report "Scan tree before" $before
+
+# Each round delays every group towards the latest one: three quarters of
+# the gap at a guessed stage delay first, then the rest at the measured one
+set mux_net [lindex $outputs $mux_point]
 set stage_guess 30.0
 set stages {}
 set tails {}
 set current $before
-for { set round 0 } { $round < 2 } { incr round } {
+for { set round 0 } { $round < 3 } { incr round } {
+  set target [tcl::mathfunc::max {*}[dict values $current]]
   set added 0
   dict for { name latency } $current {
-    set gap [expr { $top - $latency }]
+    set gap [expr { $target - $latency }]
     set done [expr { [dict exists $stages $name] ? [dict get $stages $name] : 0 }]
     set per_stage [expr { $done ? max(10.0, ($latency - [dict get $before $name]) / $done) : $stage_guess }]
     set count [expr { int(floor(($round ? 1.0 : 0.75) * $gap / $per_stage + 0.25)) }]
     set count [expr { min($count, 16 - $done) }]
     if { $count <= 0 } continue
-    set pin [[instance $name] findITerm scan_clk]
-    if { [dict exists $tails $name] } {
-      set net [dict get $tails $name]
+    if { $name eq "top" } {
+      set net [expr { [dict exists $tails top] ? [dict get $tails top] : $mux_net }]
+      set group_loads [lmap iterm [$net getITerms] { if { [$iterm isOutputSignal] } continue; set iterm }]
+      lassign [lindex $points_dbu $mux_point] x y
     } else {
-      set net [$pin getNet]
+      set pin [[instance $name] findITerm scan_clk]
+      set net [expr { [dict exists $tails $name] ? [dict get $tails $name] : [$pin getNet] }]
+      set group_loads [list $pin]
+      lassign [$pin getAvgXY] found x y
     }
-    lassign [$pin getAvgXY] found x y
-    dict set tails $name [insert_delay scan_delay_${name}_r$round $net [list $pin] $count $x \
+    # The delays ahead of the multiplexers are dont_touch: free them while
+    # their input moves
+    set held {}
+    foreach load $group_loads {
+      set inst [$load getInst]
+      if { [$inst isDoNotTouch] } {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    dict set tails $name [insert_delay scan_delay_${name}_r$round $net $group_loads $count $x \
       [expr { $y + [ord::microns_to_dbu 0.54] + $done * $::row }]]
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
     dict incr stages $name $count
     incr added
   }
   if { !$added } break
   retime
-  set top [mean_arrival $sample scan_clk ""]
-  foreach name $partitions {
-    dict set current $name [partition_latency $name]
-  }
-  puts "Scan tree round $round: top registers [format %.1f $top], [join [lmap { name value } $current { format {%s %.1f} $name $value }] {, }]"
+  set current [scan_latencies]
+  scan_report "Scan tree round $round" $current
 }
 
 detailed_placement
