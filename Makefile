@@ -167,7 +167,7 @@ signoff-module:
 # =============================================================================
 
 .PHONY: views-provisional synth-adapter floorplan-adapter place-adapter tracks-adapter \
-        cts-adapter grt-adapter route-adapter final-adapter views-adapter \
+        cts-adapter grt-adapter route-adapter route-adapter-eco final-adapter views-adapter \
         check-adapter timing-adapter early-adapter image-adapter image-adapter-final \
         signoff-adapter-se signoff-adapter handoff
 
@@ -260,8 +260,30 @@ grt-adapter: $(ADAPTER_FLOW_SDC)
 	grep -h -E 'GRT-0(096|101|103)|overflow' $(call logs,d2d_adapter)/5_1_grt.log | tail -12
 	$(call adapter_report,grt,$(ADAPTER_RESULTS)/5_1_grt.odb,global_routing)
 
+# Detailed route with the flow's repair, then two scripted ECO sessions on
+# the routed database, each at one corner in one mode: slew on the nets that
+# case analysis hides from the repair (slow, func), and hold in shift mode on
+# the scan_clk spine (fast, with 10 ps in hand, since flat timing read the
+# PHY inputs into the partitions 6 ps worse than the views did); then the
+# fillers
+define adapter_eco
+	LAYOUT_DB=$(ADAPTER_RESULTS)/5_2_route.odb ECO_KIND=$(1) CORNER=$(2) CONSTRAINTS_SDC=$(3) HOLD_MARGIN=10 \
+	  $(LAYOUT_EXE) -exit flow/scripts/adapter_eco.tcl > $(ADAPTER_BUILD)/eco_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(ADAPTER_BUILD)/eco_$(1)_$(2).log; exit 1; }
+	grep -E -A1 '^(ECO|worst slack)' $(ADAPTER_BUILD)/eco_$(1)_$(2).log | grep -v '^--'
+endef
+
 route-adapter: $(ADAPTER_FLOW_SDC)
-	$(call adapter_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call adapter_flow,do-5_2_route)
+	$(call adapter_eco,design,slow,constraints/d2d_adapter_func.sdc)
+	$(call adapter_eco,hold,fast,constraints/d2d_adapter_shift.sdc)
+	$(call adapter_flow,do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The same without the flow's detailed route, on a routed database at hand
+route-adapter-eco: $(ADAPTER_FLOW_SDC)
+	$(call adapter_eco,design,slow,constraints/d2d_adapter_func.sdc)
+	$(call adapter_eco,hold,fast,constraints/d2d_adapter_shift.sdc)
+	$(call adapter_flow,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, DEF, netlist and merged GDS, at the paths that sign-off reads.
 # The flow's final report stops on a layout with shorts, so the merge is run
