@@ -168,7 +168,7 @@ signoff-module:
 
 .PHONY: views-provisional synth-adapter floorplan-adapter place-adapter tracks-adapter \
         cts-adapter grt-adapter route-adapter route-adapter-eco final-adapter views-adapter \
-        check-adapter timing-adapter early-adapter image-adapter image-adapter-final \
+        check-adapter check-adapter-final timing-adapter early-adapter image-adapter image-adapter-final \
         signoff-adapter-se signoff-adapter handoff
 
 ADAPTER_BUILD   := $(BUILD)/d2d_adapter
@@ -313,6 +313,13 @@ image-adapter-final:
 
 check-adapter:
 	$(call stage_check,d2d_adapter)
+
+check-adapter-final:
+	LEVEL=d2d_adapter STAGE=final RESULTS=$(ADAPTER_RESULTS) CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(d2d_adapter_check_libs)" \
+	  $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(ADAPTER_BUILD)/check_final.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|      |d2d_)' $(ADAPTER_BUILD)/check_final.log; \
+	test $$status -eq 0 || { tail -5 $(ADAPTER_BUILD)/check_final.log; exit 1; }
 
 # Placed timing with the partitions' and SRAMs' views, and the worst paths
 # of each clock by start and end point
