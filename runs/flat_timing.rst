@@ -57,8 +57,10 @@ on 20 shorts between signal nets, so its parasitics were extracted again
 from the same database with the shorted nets kept; no clock net is among
 the 20.
 flat-6 is ``make flat-timing`` with its default inputs, on the next routed
-top, which the flow extracted without fault. Its figures stand, in
-``build/flat/``. The partition is read
+top, which the flow extracted without fault. flat-7 is the same command on
+the top routed again from the clock tree on, with its trees matched to the
+partition's views written with wire delay and the routed ECO stage. Its
+figures stand, in ``build/flat/``. The partition is read
 as routed: its netlist ``build/d2d_module/final/final.v`` with the flow's
 extracted parasitics ``6_final.spef``, the same for every copy. The runs are
 listed below with the first 16 digits of each input's sha256.
@@ -87,6 +89,10 @@ flat-6  routed top without shorts,              1bb2c70b2c411b07, f5623b8f96e112
         ``build/d2d_adapter/final/final.v``
         c9f49fd027b5d2f0, the flow's
         ``6_final.spef`` df63e9ca5041a468
+flat-7  top routed again with the routed ECO,   1bb2c70b2c411b07, f5623b8f96e1124e   every one of 264 figures
+        ``build/d2d_adapter/final/final.v``                                          passes
+        16614dd5af94241a, the flow's
+        ``6_final.spef`` 8711ee64bf9329d0
 ======  ======================================  ===================================  ========================
 
 3 Findings
@@ -389,6 +395,55 @@ path from the copies' own registers meets hold in both modes. The port
 delays count from the mean clock arrival of the flat design (section 5), so
 these port paths are not judged as the top's own sign-off judges them.
 
+3.7 Top routed again (flat-7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flat-7 reads the top routed again from its clock tree on, after the
+partition's views were written with the wire delay of its tree (the cause
+found in flat-6), with the ``scan_clk`` spine rebuilt and the routed ECO
+stage of ``make route-adapter``. Every one of the 264 figures passes. Those
+of each copy are listed below, in ps.
+
+=========  ======  =========  =========  =========  =========  =======  =========  ======  =========  =====  =====
+copy       corner  link skew  half skew  link       half       link to  half to    setup   setup      hold   shift
+                                         insertion  insertion  half     flit       slack   from copy  slack  hold
+=========  ======  =========  =========  =========  =========  =======  =========  ======  =========  =====  =====
+u_module0  slow    9.4        3.7        495.9      496.4      44.1     98.5       +75.1   +27.1      +39.3  +39.3
+u_module1  slow    9.4        3.7        504.4      504.9      44.1     90.8       +41.0   +33.0      +39.3  +39.3
+u_module2  slow    9.4        3.7        501.1      501.7      44.1     97.4       +18.0   +45.6      +39.3  +39.3
+u_module3  slow    9.4        3.7        498.5      499.0      44.1     96.5       +29.0   +10.1      +39.3  +39.3
+u_module0  fast    11.6       2.7        285.0      281.5      24.7     89.5       +227.5  +245.2     +13.9  +13.9
+u_module1  fast    11.6       2.7        289.0      285.6      24.7     85.9       +213.7  +211.9     +13.0  +13.9
+u_module2  fast    11.6       2.7        286.4      283.0      24.7     91.1       +188.5  +198.0     +13.9  +13.9
+u_module3  fast    11.6       2.7        289.8      286.3      24.7     87.0       +191.5  +183.0     +13.9  +13.9
+=========  ======  =========  =========  =========  =========  =======  =========  ======  =========  =====  =====
+
+The top's own figures follow, with the skew of ``clk_link`` over the whole
+design beside them.
+
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =======  =====  =====
+corner  link skew  flit skew  mgmt skew  link skew  link       flit       mgmt       link and  flit and  setup    hold   shift
+                                         design     insertion  insertion  insertion  flit      mgmt      slack    slack  hold
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =======  =====  =====
+slow    7.6        58.6       2.2        38.8       523.3      583.7      510.4      56.6      65.6      +1.7     +31.8  +31.8
+fast    7.8        45.3       2.7        28.1       300.0      370.2      313.6      61.2      47.4      +153.3   +3.1   +6.6
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =======  =====  =====
+
+The half-rate crossing between the partitions and the top now passes, with
+1.5 ps to spare at the worst (``u_module0``, 98.5 ps against 100). Without
+derates the partitions' half-rate registers stand 30 to 43 ps ahead of the
+top's flit registers at the slow corner, where flat-6 had them 46 to 56 ps
+behind::
+
+    crossing mod_half>clk_flit u_module0   400 paths, capture less launch -26.0 to +98.1 ps, without derates +27.6 to +42.9
+    crossing clk_flit>mod_half u_module0   400 paths, capture less launch -98.5 to +29.7 ps, without derates -41.5 to -29.6
+
+The least setup slack of the design is +1.7 ps, at the slow corner in mode
+``func``, on the path to ``scan_out[39]``, whose output delay counts from
+the flat design's mean clock arrival (section 5). The margins that are
+left are narrow: 1.5 ps on the crossing skew, 1.7 ps of setup and 3.1 ps of
+hold at the fast corner.
+
 4 Fault check
 -------------
 
@@ -417,8 +472,8 @@ that the figures' parser did not know failed the first run of the parser.
 -------------
 
 The routed top of flat-5 held 20 shorts between signal nets, and its
-figures rest on an extraction that kept the shorted nets. flat-6 read the
-flow's own extraction of the top and of the partition, not sign-off's, which
+figures rest on an extraction that kept the shorted nets. flat-6 and flat-7 read
+the flow's own extraction of the top and of the partition, not sign-off's, which
 agreed within 2 ps on the partition's clock. The partition's extraction has
 one set of rules for the slow and the fast corner. The SRAMs have a typical
 view only, which serves both corners, and their figures are estimates. The

@@ -44,3 +44,4 @@ adapter-grt-3,d2d_adapter,global route (design repair; stopped),,,,69382 (after 
 adapter-route-1,d2d_adapter,GDS and sign-off slack and electrical (FAIL),-6.9 (sign-off),-8.5,-112.2 (sign-off),1977,3598,11051 (placed),55.2% with SRAMs (placed),adapter_route.rst
 adapter-route-2,d2d_adapter,GDS and sign-off slack and electrical,+0.8 (sign-off),0,-47.0 (sign-off; shift reset inputs),1301,0,11083 (placed),51.7% with SRAMs (placed),adapter_route.rst
 module-signoff-4,d2d_module,whole sign-off (FAIL on bench lanes and resets runs; mutants open),+76.2 (sign-off),0,+13.3 (sign-off),0 (2 edges over derated capacity),0,3503,56.2%,module_depth11.rst
+adapter-route-3,d2d_adapter,GDS and views and sign-off slack and electrical,+19.4 (sign-off),0,+12.2 (sign-off),1615,0,11093 (routed),51.7% with SRAMs (routed),adapter_route.rst
