@@ -450,7 +450,7 @@ ci-flow:
 # =============================================================================
 
 .PHONY: ci divider reset-x equiv-module equiv-module-fault scan-module scan-module-fault \
-        scan-adapter ci-so-module ci-so-adapter ci-flow-module ci-equiv ci-early-module \
+        scan-adapter scan-routed ci-so-module ci-so-adapter ci-flow-module ci-equiv ci-early-module \
         ci-early-adapter ci-check ci-divider ci-reset-x ci-scan
 
 CI_BUILD := $(BUILD)/ci
@@ -529,6 +529,13 @@ scan-module: $(CI_BUILD)/d2d_module_placed.v
 
 scan-module-fault: $(CI_BUILD)/d2d_module_placed.v
 	sim/run_scan_shift.sh --fault d2d_module $(call logs,d2d_module)/3_3_place_gp.log $<
+
+# The same on the routed netlists, with the lockup latches and buffers that
+# the clock tree and the repair added
+scan-routed:
+	sim/run_scan_shift.sh d2d_module $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_BUILD)/final/final.v
+	sim/run_scan_shift.sh d2d_adapter $(call logs,d2d_adapter)/3_3_place_gp.log $(ADAPTER_BUILD)/final/final.v \
+	  $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_BUILD)/final/final.v
 
 # The top's chains run through the partition's netlist
 scan-adapter: $(CI_BUILD)/d2d_adapter_placed.v $(CI_BUILD)/d2d_module_placed.v
@@ -629,11 +636,13 @@ build-adapter:
 own-checks:
 	$(MAKE) check-module-final
 	$(MAKE) check-adapter
+	$(MAKE) check-adapter-final
 	$(MAKE) flat-timing
 	$(MAKE) divider
 	$(MAKE) reset-x
 	$(MAKE) scan-module
 	$(MAKE) scan-adapter
+	$(MAKE) scan-routed
 
 # Every level from a clean checkout to GDS, the partition first since the top
 # reads its views; one whole sign-off at a time. A failing step stops the
