@@ -32,6 +32,8 @@ if { $top eq "" } {
 
 set floor {}
 set ceiling {}
+set north {}
+set south {}
 set pin ""
 set layer ""
 foreach line $lines {
@@ -42,12 +44,14 @@ foreach line $lines {
   } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $pin ne "" && $layer ne "" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2] } {
     if { abs($y2 - $top) < 1e-4 } {
+      dict lappend north $layer [list [expr { $x1 - $spacing }] [expr { $x2 + $spacing }]]
       set low [expr { $y1 - $spacing }]
       if { ![dict exists $floor $layer] || $low < [dict get $floor $layer] } {
         dict set floor $layer $low
       }
     }
     if { abs($y1) < 1e-4 } {
+      dict lappend south $layer [list [expr { $x1 - $spacing }] [expr { $x2 + $spacing }]]
       set high [expr { $y2 + $spacing }]
       if { ![dict exists $ceiling $layer] || $high > [dict get $ceiling $layer] } {
         dict set ceiling $layer $high
@@ -60,6 +64,39 @@ foreach line $lines {
 # Obstructions cut back from the edge
 # =============================================================================
 
+# Between the pins the strips stay closed: the metal that the abstract had
+# merged there stands up to 31 nm from the edge, and a top wire that ended
+# at the edge between two pins broke the M5 end-to-end spacing against it.
+# Each strip gets back the obstruction outside its pins' columns, each pin
+# widened by one minimum spacing.
+proc between { intervals width } {
+  set gaps {}
+  set at 0.0
+  foreach interval [lsort -real -index 0 $intervals] {
+    lassign $interval low high
+    if { $low > $at } {
+      lappend gaps [list $at $low]
+    }
+    set at [expr { max($at, $high) }]
+  }
+  if { $at < $width } {
+    lappend gaps [list $at $width]
+  }
+  return $gaps
+}
+
+set strips {}
+dict for { layer intervals } $north {
+  foreach gap [between $intervals $width] {
+    lappend strips $layer [list [lindex $gap 0] [dict get $floor $layer] [lindex $gap 1] $top]
+  }
+}
+dict for { layer intervals } $south {
+  foreach gap [between $intervals $width] {
+    lappend strips $layer [list [lindex $gap 0] 0.0 [lindex $gap 1] [dict get $ceiling $layer]]
+  }
+}
+
 set output {}
 set in_obstruction 0
 set layer ""
@@ -69,6 +106,10 @@ foreach line $lines {
     set in_obstruction 1
   } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
     set in_obstruction 0
+    foreach { strip_layer box } $strips {
+      lappend output "    LAYER $strip_layer ;"
+      lappend output [format "      RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
+    }
   } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $in_obstruction && ([dict exists $floor $layer] || [dict exists $ceiling $layer]) && \
              [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x1 y1 x2 y2] } {
@@ -91,4 +132,5 @@ set channel [open $copy_file w]
 puts -nonewline $channel [join $output \n]
 close $channel
 puts "Partition abstract: obstructions cut back below y = [join [lmap { layer low } $floor { format {%.3f on %s} $low $layer }] {, }]\
-  and above y = [join [lmap { layer high } $ceiling { format {%.3f on %s} $high $layer }] {, }], $cut cut, written to $copy_file"
+  and above y = [join [lmap { layer high } $ceiling { format {%.3f on %s} $high $layer }] {, }], $cut cut,\
+  [expr { [llength $strips] / 2 }] strips between pins, written to $copy_file"

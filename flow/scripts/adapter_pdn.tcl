@@ -35,7 +35,12 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.000
+# M7 at the pitch of M5 and M6: over the partitions M7 is the top's only
+# layer, and each supply bump feeds a partition through the V6 cuts of the
+# M7 straps near it onto the partition's M6 pins. At a pitch of 10.8 um the
+# drop at the partitions' pins read 21 mV at the slow corner's power, 3%
+# of the supply (sign-off run of adapter-route-3)
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.000
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -46,14 +51,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_pitch
 # =============================================================================
 
 # Upright or mirrored, an SRAM's M4 supply pins run east to west, so M5 straps
-# cross them, M6 straps cross those, and the top's M7 straps cross the M6.
+# cross them and join the core grid's M6 straps, which run on over the SRAMs
+# and their channels. An M6 grid of the SRAMs' own, as first built, joined
+# only the one or two M7 straps over each SRAM and left the SRAM columns
+# without a path across them: 175 to 184 mV of drop there (adapter-route-3).
 define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE \
   -halo { 0.54 0.27 0.54 0.27 } -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_pitch
 
 # =============================================================================
 # Partitions: joined from M7 to their M6 supply pins

@@ -35,28 +35,45 @@ foreach pin [all_registers -clock [get_clocks clk_flit] -clock_pins] {
   if { ![llength $driver] } continue
   set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
   if { $inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] } continue
-  dict set leaves $net_name [$inst getLocation]
+  dict set leaves $net_name [list [$inst getLocation] $inst]
 }
 if { ![dict size $leaves] } {
   error "no buffered leaf on the clk_flit tree below [$flit_root getName]"
 }
 
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# ahead of the nearest leaf buffer. Hung on the leaf itself, three SRAMs and
+# their wires on one leaf net gave its 33 registers a clock slew of 114 ps
+# at the typical corner, against 60.
+set sram_buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set sram_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name old_net
   set pin [[instance $name] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e18
-  dict for { net_name place } $leaves {
-    lassign $place x y
+  dict for { net_name leaf } $leaves {
+    lassign [lindex $leaf 0] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $distance < $best_distance } {
       set best $net_name
       set best_distance $distance
     }
   }
-  $pin connect [$block findNet $best]
-  puts [format "SRAM %s clock on leaf %s, driver %.1f um away" $name $best [ord::dbu_to_microns $best_distance]]
+  set leaf_buffer [lindex [dict get $leaves $best] 1]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
+  set out [odb::dbNet_create $block sram_clock_buffer_${sram_index}_out]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $out
+  $pin connect $out
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "SRAM %s clock on its own buffer from %s, ahead of leaf %s %.1f um away" $name [$parent getName] $best [ord::dbu_to_microns $best_distance]]
+  incr sram_index
 }
 
 # =============================================================================
