@@ -433,3 +433,37 @@ checks (``make check-adapter-final``) pass: 51.7% utilization with the
 SRAMs counted (11,093 um2 in 88,243 cells, 34.7% without them), SLVT 0.6%
 of cells, channels at most 11.88 um. Flat timing of this layout is flat-7,
 in its own record, with every figure passing.
+
+The whole sign-off run on adapter-route-3 (``signoff run
+signoff/d2d_adapter.toml -j 8 --record``, 5,314 s) read, without the notes::
+
+    PASS  lock, size, placement, structure, design, grid, coverage, equiv, parasitics,
+          electrical, slack, corners, bench, crossings, lvs, macros, power, rtl, routing,
+          gatesim, exceptions, sdc, constrained, mutants, levels, goals
+    FAIL  ir           0 of 2 items passed, 1990 s
+            fail drop/VDD: 26.238 % (at most 2), 184 mV at clkbuf_leaf_235__015269_ (82.62, 350.19)
+            fail drop/VSS: 25.023 % (at most 2), 175 mV at u_tx/u_retry_ram4/u_ram (14.408, 312.432)
+    FAIL  clocks       14 of 16 items passed, 3990 s
+            fail slew/func/TT: 113.93 ps (at most 60), u_tx/entry_data[1][889]$_DFFE_PP_/CLK; 33 of 13083 pins over
+            fail slew/shift/TT: 113.93 ps (at most 60), u_tx/entry_data[1][889]$_DFFE_PP_/CLK; 33 of 13083 pins over
+    FAIL  drc          3 of 4 items passed, 5314 s
+            fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (89.48, 102.06) in d2d_adapter, ...
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=112.81 period_ns=0.88889 setup_slack_ns=0.019375 hold_slack_ns=0.01219 ...
+    SIGNOFF FAIL d2d_adapter (not signed off): 26 passed; failed: ir, drc, clocks
+
+Each failure was traced on the layout:
+
+- ir: the drop map in 30 um squares put 90 to 184 mV over the SRAM columns
+  and 4 to 28 mV elsewhere. Each SRAM had an M6 grid of its own, joined only
+  to the one M7 strap of each net over it, and the core grid's M6 did not
+  join the SRAMs' M5. The partitions' pins read about 21 mV (3%): over the
+  partitions M7 is the top's only layer, each bump was one feed point on one
+  0.544 um strap, and ``u_module1`` and ``u_module2`` stand under a single
+  column of VDD bumps.
+- clocks: three SRAM clock pins hung on one leaf net, whose 33 registers
+  then saw a clock slew of 114 ps at the typical corner against 60.
+- drc: a top M5 wire ended at the partition's north edge on the track
+  between the pins ``half_tx_data[150]`` and ``half_tx_data[151]`` of
+  ``u_module1``, 30 nm from the partition's own M5 there, which the
+  abstract copy with its edge strips cleared had hidden from the router.

@@ -64,11 +64,12 @@ foreach line $lines {
 # Obstructions cut back from the edge
 # =============================================================================
 
-# Between the pins the strips stay closed: the metal that the abstract had
-# merged there stands up to 31 nm from the edge, and a top wire that ended
-# at the edge between two pins broke the M5 end-to-end spacing against it.
-# Each strip gets back the obstruction outside its pins' columns, each pin
-# widened by one minimum spacing.
+# Between the pins on the north edge, the last 48 nm of M5 stay closed: a
+# top wire that ended at the edge between two pins broke the M5 end-to-end
+# spacing against the partition's own M5, which stands 31 nm inside the edge
+# there. Each pin's column is widened by one minimum spacing. Deeper or
+# wider strips, on M3 and on the south edge too, shut 172 PHY pins in and
+# made the estimates lead wires round the partitions' north edge.
 proc between { intervals width } {
   set gaps {}
   set at 0.0
@@ -85,15 +86,11 @@ proc between { intervals width } {
   return $gaps
 }
 
+set edge_depth 0.048
 set strips {}
-dict for { layer intervals } $north {
-  foreach gap [between $intervals $width] {
-    lappend strips $layer [list [lindex $gap 0] [dict get $floor $layer] [lindex $gap 1] $top]
-  }
-}
-dict for { layer intervals } $south {
-  foreach gap [between $intervals $width] {
-    lappend strips $layer [list [lindex $gap 0] 0.0 [lindex $gap 1] [dict get $ceiling $layer]]
+if { [dict exists $north M5] } {
+  foreach gap [between [dict get $north M5] $width] {
+    lappend strips M5 [list [lindex $gap 0] [expr { $top - $edge_depth }] [lindex $gap 1] $top]
   }
 }
 
