@@ -467,3 +467,28 @@ Each failure was traced on the layout:
   between the pins ``half_tx_data[150]`` and ``half_tx_data[151]`` of
   ``u_module1``, 30 nm from the partition's own M5 there, which the
   abstract copy with its edge strips cleared had hidden from the router.
+
+12 Next layout (adapter-route-4, not finished)
+---------------------------------------------
+
+The top was laid out again from the floorplan with the changed grid, SRAM
+clock buffers and abstract copy. Its first try stopped at global route
+(DRT-0073, 172 PHY pins of the partitions' south edge without access), when
+the abstract copy closed whole strips between the pins on M3 and M5 at both
+edges; the copy now closes only the last 48 nm of M5 at the north edge. The
+second try passed the clock tree with the functional trees matched within
+21 ps at the slow corner, but the ``scan_clk`` spine read the partitions'
+pins 120 to 470 ps after the top's registers on placement estimates, where
+adapter-route-3 had read them within 35 ps, and the matching stopped at its
+limit of 16 stages with the partitions about 400 ps after the top's
+registers::
+
+    Scan tree before: top 557.4, u_module0 677.4, u_module1 848.6, u_module2 927.1, u_module3 1027.2
+    Scan tree: 5 spine buffers, delay stages top 16 u_module0 8 u_module1 4 u_module2 2, top registers 1086.2 ps,
+      u_module0 1461.2, u_module1 1493.3, u_module2 1478.9, u_module3 1489.1
+
+The cause was not found: the abstract copy is ruled out, since both tries
+read the same, so the denser M7 grid or the core M6 now over the SRAMs is
+the likely one, through the estimates' detours. That layout would miss hold
+in mode ``shift`` between the top and the partitions, and it was not taken
+to sign-off.

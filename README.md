@@ -8,7 +8,7 @@ The routed top (run adapter-route-3, 266.976 um by 354.78 um bounding box) is sh
 
 ## Status
 
-The partition `d2d_module` passes every check of the sign-off command. The top `d2d_adapter` is routed and has had a whole sign-off run (adapter-route-3, `runs/adapter_route.rst`), but is **not signed off**: 26 checks pass, slack and electrical among them, and three fail, each listed in `signoff/pending` with its figure: static IR drop (26% against 2.0%, from the SRAM columns' grid and one feed point a bump), clock slew at the typical corner (114 ps against 60 ps at one leaf that also clocked three SRAMs), and two M5 spacing markers at a partition's north edge. The scripts were changed for all three after that run (top grid, SRAM clock buffers, partition abstract copy), and the top was being laid out again with them when this README was last changed; no layout or sign-off run has judged those changes yet. Flat timing of adapter-route-3 passes every one of its 264 figures. RTL freeze is commit `96328cf` (deskew depth 11); a later RTL change needs a reason from a report, a review or a failing test. The figures below are those of the runs named, recorded in `runs/`; the top's come from commit `ec63aa1` (layout and flat timing) and `b8e459e` (whole sign-off record).
+The partition `d2d_module` passes every check of the sign-off command. The top `d2d_adapter` is routed and has had a whole sign-off run (adapter-route-3, `runs/adapter_route.rst`), but is **not signed off**: 26 checks pass, slack and electrical among them, and three fail, each listed in `signoff/pending` with its figure: static IR drop (26% against 2.0%, from the SRAM columns' grid and one feed point a bump), clock slew at the typical corner (114 ps against 60 ps at one leaf that also clocked three SRAMs), and two M5 spacing markers at a partition's north edge. The scripts were changed for all three after that run (top grid, SRAM clock buffers, partition abstract copy), and the top was laid out again with them (adapter-route-4), but that layout reached only the clock tree before this README was last changed, with its `scan_clk` spine 400 ps behind in the partitions, a new miss whose cause was not found (`runs/adapter_route.rst`, section 12); no sign-off run has judged those changes. Flat timing of adapter-route-3 passes every one of its 264 figures. RTL freeze is commit `96328cf` (deskew depth 11); a later RTL change needs a reason from a report, a review or a failing test. The figures below are those of the runs named, recorded in `runs/`; the top's come from commit `ec63aa1` (layout and flat timing) and `b8e459e` (whole sign-off record).
 
 | target | specification | measured | run |
 |---|---|---|---|
