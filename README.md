@@ -36,7 +36,7 @@ The partition `d2d_module` passes every check of the sign-off command. The top `
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci`, which `.ci/run` calls; from a fresh clone it took 1,150 s on this 15-core machine, with all ten steps passing. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, and the project's own simulations.
+The test command is `make ci`, which `.ci/run` calls; from a fresh clone it took 1,097 s on this 15-core machine (commit `b0f3a54`), with all ten steps passing. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, and the project's own simulations.
 
 | command | what it does |
 |---|---|
