@@ -265,6 +265,9 @@ while { $round < 3 } {
 # the partitions see it as in function. Each of those multiplexers gets the
 # divider path as delay on its scan_clk input.
 set scan_net [[$block findBTerm scan_clk] getNet]
+# Held since the floorplan (adapter_post_pdn.tcl); freed while the delays
+# are joined to it
+$scan_net setDoNotTouch 0
 if { [catch { expr { [arrival [get_pins u_clocks/u_flit_mux/u_mux/A1] clk_link slow] - \
   [arrival [get_pins {u_clocks/flit_q$_DFF_P_/CLK}] clk_link slow] } } divider_path] } {
   puts "Tree match: no divider path found ($divider_path), two stages assumed"

@@ -46,3 +46,13 @@ foreach net_name { VDD VSS } {
   $bpin setPlacementStatus FIRM
   puts "Grid: $net_name pins on $straps M7 straps"
 }
+
+# scan_clk is held in mode func, so timing-driven placement saw its bare net
+# as a long constant wire and kept a string of repeaters along it, from the
+# port through all four partitions' pins (adapter-route-4). The scan tree
+# script then took the first repeater for a load of the top's multiplexers,
+# and every partition came behind the top's delay stages. The net is held
+# from here on and is buffered only by adapter_scan_tree.tcl.
+set scan_net [[$block findBTerm scan_clk] getNet]
+$scan_net setDoNotTouch 1
+puts "Scan: scan_clk held with [llength [$scan_net getITerms]] loads"

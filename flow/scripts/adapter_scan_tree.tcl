@@ -42,7 +42,47 @@ source [file dirname [info script]]/adapter_tree_procs.tcl
 # and its parent.
 set scan_net [[$block findBTerm scan_clk] getNet]
 $scan_net setDoNotTouch 0
+
+# Repeaters that an earlier step strung on the net (placement did, in
+# adapter-route-4, before the net was held) are taken out, so that the
+# spine sees the partitions' pins and the multiplexers' branch as its loads.
+# The delays ahead of the multiplexers are dont_touch and stay.
+proc strip_repeaters { net } {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]] } continue
+      set out [[$inst findITerm Y] getNet]
+      foreach load [$out getITerms] {
+        if { [$load getInst] eq $inst } continue
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      set found 1
+      break
+    }
+  }
+  return $removed
+}
+set stripped [strip_repeaters $scan_net]
 set loads [lmap iterm [$scan_net getITerms] { set iterm }]
+foreach load $loads {
+  set inst [$load getInst]
+  set name [string map { \\ {} } [$inst getName]]
+  if { [[$inst getMaster] getName] ne "d2d_module" && ![string match u_clocks/u_*_mux/u_mux $name] \
+    && ![string match scan_delay_u_clocks_* $name] } {
+    error "scan_clk load $name/[[$load getMTerm] getName] is neither a partition nor a clock multiplexer"
+  }
+}
+puts "Scan tree: $stripped repeaters taken off scan_clk, [llength $loads] loads"
+
 set spine_master [$db findMaster BUFx12_ASAP7_75t_R]
 
 proc um_of { dbu } { ord::dbu_to_microns $dbu }
