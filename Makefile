@@ -214,13 +214,23 @@ define adapter_report
 endef
 
 # The top places the partition from a run-time copy of its abstract, in which
-# the pins on its north edge are cleared of the obstructions around them
 ADAPTER_PARTITION_LEF := $(CURDIR)/$(ADAPTER_BUILD)/partition/d2d_module.lef
 export ADAPTER_PARTITION_LEF
 
-$(ADAPTER_PARTITION_LEF): $(MODULE_VIEWS)/d2d_module.lef flow/scripts/adapter_partition_lef.tcl
+# the pins on its edges are cleared of the obstructions around them, and the
+# partition's own metal beside them, read from its layout, is put back. The
+# provisional views have no routed metal, and so no such list.
+ADAPTER_EDGE_METAL := $(if $(wildcard $(MODULE_VIEWS)/d2d_module.gds),$(ADAPTER_BUILD)/partition/edge_metal.txt)
+
+$(ADAPTER_BUILD)/partition/edge_metal.txt: $(MODULE_VIEWS)/d2d_module.lef $(MODULE_VIEWS)/d2d_module.gds \
+    flow/scripts/partition_edge_metal.py
 	mkdir -p $(dir $@)
-	tclsh flow/scripts/adapter_partition_lef.tcl $< $@
+	$(PYTHON_EXE) flow/scripts/partition_edge_metal.py $(MODULE_VIEWS)/d2d_module.lef $(MODULE_VIEWS)/d2d_module.gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
+
+$(ADAPTER_PARTITION_LEF): $(MODULE_VIEWS)/d2d_module.lef flow/scripts/adapter_partition_lef.tcl $(ADAPTER_EDGE_METAL)
+	mkdir -p $(dir $@)
+	tclsh flow/scripts/adapter_partition_lef.tcl $< $@ $(ADAPTER_EDGE_METAL)
 
 synth-adapter: $(BUILD)/d2d_adapter/final/synth.v
 

@@ -487,8 +487,58 @@ registers::
     Scan tree: 5 spine buffers, delay stages top 16 u_module0 8 u_module1 4 u_module2 2, top registers 1086.2 ps,
       u_module0 1461.2, u_module1 1493.3, u_module2 1478.9, u_module3 1489.1
 
-The cause was not found: the abstract copy is ruled out, since both tries
-read the same, so the denser M7 grid or the core M6 now over the SRAMs is
-the likely one, through the estimates' detours. That layout would miss hold
+The cause was not found in that session; section 13 gives it (repeaters
+that placement had put on the ``scan_clk`` net), and the guess written here
+then, the denser M7 grid, was wrong. That layout would miss hold
 in mode ``shift`` between the top and the partitions, and it was not taken
 to sign-off.
+
+13 Late scan spine explained; routed with closed strips (adapter-route-5)
+-------------------------------------------------------------------------
+
+The drivers of each partition's ``scan_clk`` pin were traced back on the
+databases of adapter-route-4. Timing-driven global placement, which was run
+again from the floorplan for the first time since adapter-route-2, had kept
+seven repeaters (``rebuffer*``) along the bare ``scan_clk`` net, which is
+held by case analysis in mode ``func``, from the port past all four
+partition pins. The scan tree script took the first repeater for a load of
+the clock multiplexers' branch, so that every partition hung behind the
+top's sixteen delay stages, and each stage added to the top delayed the
+partitions as well. The fixes:
+
+- ``adapter_post_pdn.tcl`` holds the ``scan_clk`` net (dont_touch) from the
+  floorplan on; ``adapter_post_cts.tcl`` frees it only while it joins the
+  multiplexers' delays;
+- ``adapter_scan_tree.tcl`` takes any repeater that is not dont_touch off
+  the net and stops with an error if a load is neither a partition nor a
+  clock multiplexer or its delay.
+
+Run on a copy of adapter-route-4's clock-tree database, the script took
+seven repeaters off and matched the groups as in adapter-route-3. On the
+new placement (adapter-route-5), at the slow corner on placement
+estimates::
+
+    Scan tree: 0 repeaters taken off scan_clk, 7 loads
+    Scan tree before: top 562.3, u_module0 394.3, u_module1 488.1, u_module2 591.9, u_module3 589.2
+    Scan tree: 5 spine buffers, delay stages u_module0 5 u_module1 2 top 1, top registers 580.1 ps,
+      u_module0 575.8, u_module1 567.0, u_module2 575.1, u_module3 572.5
+
+adapter-route-5 was built from the floorplan with the grid of M7 at 5.4 um,
+the SRAM clock buffers and the abstract copy whose M5 is closed for the
+last 48 nm between the north-edge pins. Global routing ended with 2,210
+overflows on the derated capacity (1,615 in adapter-route-3). Detailed
+routing ended after 23 minutes with 2,482 violations, 2,473 of them within
+0.2 um of the partitions' north edge (y = 102.06 um): M6 shorts against the
+partition's obstruction, M5 spacing to the closed strips, M4 and M6
+end-of-line keep-outs and V6 cut spacing, where the router, barred from the
+strips, reached the pins by way of M4 and M6 at the edge. Nine violations
+lay elsewhere, so the denser M7 grid did not crowd the router. The run was
+stopped at its first ECO session.
+
+The strips were replaced by the partition's own metal: the abstract copy
+now gets back, as obstructions, exactly the metal of the partition's
+layout that lies in the bands opened at each edge and does not touch a pin
+there (``partition_edge_metal.py``, 243 rectangles on M3 and M5, among them
+the M5 wire 31 nm inside the edge between ``half_tx_data[150]`` and
+``[151]`` that the M5.S.2 markers of adapter-route-3 were against).
+

@@ -45,3 +45,5 @@ adapter-route-1,d2d_adapter,GDS and sign-off slack and electrical (FAIL),-6.9 (s
 adapter-route-2,d2d_adapter,GDS and sign-off slack and electrical,+0.8 (sign-off),0,-47.0 (sign-off; shift reset inputs),1301,0,11083 (placed),51.7% with SRAMs (placed),adapter_route.rst
 module-signoff-4,d2d_module,whole sign-off (FAIL on bench lanes and resets runs; mutants open),+76.2 (sign-off),0,+13.3 (sign-off),0 (2 edges over derated capacity),0,3503,56.2%,module_depth11.rst
 adapter-route-3,d2d_adapter,GDS and views and sign-off slack and electrical,+19.4 (sign-off),0,+12.2 (sign-off),1615,0,11093 (routed),51.7% with SRAMs (routed),adapter_route.rst
+adapter-route-4,d2d_adapter,clock tree (scan_clk spine 400 ps late in the partitions; stopped),,,,,,,,adapter_route.rst
+adapter-route-5,d2d_adapter,detailed route (2482 violations at the partitions' north edges; stopped),-31.0 (global route estimate),-212.9,-9.2 (global route estimate),2210,2482 (router),,,adapter_route.rst

@@ -6,6 +6,8 @@ SYNTHESIS_EXE   := gatesyn
 LAYOUT_EXE      := /usr/local/bin/laypnr
 SIMULATOR_EXE   := poppy
 EQUIVALENCE_EXE := eqcheck
+# Python with the klayout module, for reading layouts
+PYTHON_EXE      ?= /opt/eda/bin/python3
 
 # Synthesis of one level: $(1) top, $(2) output folder, $(3) constraints,
 # $(4) Liberty of the level's hard macros

@@ -2,7 +2,7 @@
 # adapter_partition_lef.tcl: partition abstract with its edge pins reachable
 # -----------------------------------------------------------------------------
 
-# Usage: tclsh adapter_partition_lef.tcl ABSTRACT COPY
+# Usage: tclsh adapter_partition_lef.tcl ABSTRACT COPY [EDGE_METAL]
 #
 # The partition's abstract merges the metal along its north and south edges
 # into obstructions that cover its own pins there, and the router finds no
@@ -11,7 +11,7 @@
 # ends on it. Those strips hold the pins' own stubs, and the top's router
 # enters them only to reach them.
 
-lassign $argv source_file copy_file
+lassign $argv source_file copy_file metal_file
 set spacing 0.024
 
 set channel [open $source_file]
@@ -64,34 +64,23 @@ foreach line $lines {
 # Obstructions cut back from the edge
 # =============================================================================
 
-# Between the pins on the north edge, the last 48 nm of M5 stay closed: a
-# top wire that ended at the edge between two pins broke the M5 end-to-end
-# spacing against the partition's own M5, which stands 31 nm inside the edge
-# there. Each pin's column is widened by one minimum spacing. Deeper or
-# wider strips, on M3 and on the south edge too, shut 172 PHY pins in and
-# made the estimates lead wires round the partitions' north edge.
-proc between { intervals width } {
-  set gaps {}
-  set at 0.0
-  foreach interval [lsort -real -index 0 $intervals] {
-    lassign $interval low high
-    if { $low > $at } {
-      lappend gaps [list $at $low]
-    }
-    set at [expr { max($at, $high) }]
-  }
-  if { $at < $width } {
-    lappend gaps [list $at $width]
-  }
-  return $gaps
-}
-
-set edge_depth 0.048
+# The partition's own metal inside the opened bands, from its layout
+# (partition_edge_metal.py), goes back in as obstructions: a top M5 wire that
+# ended at the north edge between two pins broke the M5 end-to-end spacing
+# against a partition wire 31 nm inside the edge (adapter-route-3). Closing
+# the bands between the pins as whole strips instead, 48 nm deep on M5 or
+# deeper on M3 and at the south edge, shut pins in (adapter-route-4).
 set strips {}
-if { [dict exists $north M5] } {
-  foreach gap [between [dict get $north M5] $width] {
-    lappend strips M5 [list [lindex $gap 0] [expr { $top - $edge_depth }] [lindex $gap 1] $top]
+if { $metal_file ne "" } {
+  set channel [open $metal_file]
+  foreach line [split [read $channel] \n] {
+    if { [string match "#*" $line] || [string trim $line] eq "" } continue
+    if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)$} [string trim $line] -> strip_layer x1 y1 x2 y2] } {
+      error "unparsed line in $metal_file: $line"
+    }
+    lappend strips $strip_layer [list $x1 $y1 $x2 $y2]
   }
+  close $channel
 }
 
 set output {}
@@ -105,7 +94,7 @@ foreach line $lines {
     set in_obstruction 0
     foreach { strip_layer box } $strips {
       lappend output "    LAYER $strip_layer ;"
-      lappend output [format "      RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
+      lappend output [format "      RECT  %.4f %.4f %.4f %.4f ;" {*}$box]
     }
   } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $in_obstruction && ([dict exists $floor $layer] || [dict exists $ceiling $layer]) && \
@@ -130,4 +119,4 @@ puts -nonewline $channel [join $output \n]
 close $channel
 puts "Partition abstract: obstructions cut back below y = [join [lmap { layer low } $floor { format {%.3f on %s} $low $layer }] {, }]\
   and above y = [join [lmap { layer high } $ceiling { format {%.3f on %s} $high $layer }] {, }], $cut cut,\
-  [expr { [llength $strips] / 2 }] strips between pins, written to $copy_file"
+  [expr { [llength $strips] / 2 }] rectangles of edge metal, written to $copy_file"
