@@ -542,3 +542,29 @@ there (``partition_edge_metal.py``, 243 rectangles on M3 and M5, among them
 the M5 wire 31 nm inside the edge between ``half_tx_data[150]`` and
 ``[151]`` that the M5.S.2 markers of adapter-route-3 were against).
 
+
+14 Routed clean, ground rail on the south edge (adapter-route-6)
+----------------------------------------------------------------
+
+adapter-route-6 was built from the floorplan with that abstract copy.
+Global routing ended with 1,947 overflows on the derated capacity; detailed
+routing reached 0 violations in 75 s, and each ECO session's routing did as
+well. The ECO sessions: slow ``func`` repaired 0 nets (worst setup +9.0 ps
+on the flow's extraction); fast ``shift`` lifted hold from -11.3 to
++12.3 ps. The flow's final report at the slow corner in ``func``: setup
++14.4 ps (``clk_flit``) and +8.9 ps (``clk_link``).
+
+The project's own drop estimate (OpenROAD's analyze_power_grid on the final
+database, each cell's power from the sign-off command's power report of
+adapter-route-3, 3 mW for each SRAM, feed points as in the sign-off
+configuration) read 0.83% on VDD and 62.9% on VSS, the worst 440 mV at the
+east end of the bottom row. Rerun on the saved stages, it read 13.7 mV on
+VSS after placement and 399 mV after the clock tree: the tree stage had
+legalized 495 PHY output buffers into the bottom row (16 cells there
+after placement), whose ground rail lies on the die's south edge. The PHY
+pins on M3 and M5 along that edge bar the grid's via stacks, so the rail
+reached the M5 straps at two places only and fed the row along its own M1
+and M2 from the west. The bottom row now takes no cells beyond its taps and
+end caps (a placement blockage in ``adapter_post_pdn.tcl``), and the scan
+tree's delay stages are joined to the supply nets when they are made. The
+layout was built again from the floorplan as adapter-route-7.

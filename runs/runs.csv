@@ -47,3 +47,4 @@ module-signoff-4,d2d_module,whole sign-off (FAIL on bench lanes and resets runs;
 adapter-route-3,d2d_adapter,GDS and views and sign-off slack and electrical,+19.4 (sign-off),0,+12.2 (sign-off),1615,0,11093 (routed),51.7% with SRAMs (routed),adapter_route.rst
 adapter-route-4,d2d_adapter,clock tree (scan_clk spine 400 ps late in the partitions; stopped),,,,,,,,adapter_route.rst
 adapter-route-5,d2d_adapter,detailed route (2482 violations at the partitions' north edges; stopped),-31.0 (global route estimate),-212.9,-9.2 (global route estimate),2210,2482 (router),,,adapter_route.rst
+adapter-route-6,d2d_adapter,GDS and views (own drop estimate 62.9% VSS in the bottom row; rebuilt),+8.9 (flow extraction),0,+12.3 (flow extraction; shift FF),1947,0 (router),,,adapter_route.rst

@@ -56,3 +56,14 @@ foreach net_name { VDD VSS } {
 set scan_net [[$block findBTerm scan_clk] getNet]
 $scan_net setDoNotTouch 1
 puts "Scan: scan_clk held with [llength [$scan_net getITerms]] loads"
+
+# The south edge holds the PHY pins on M3 and M5, so the grid's via stacks
+# reach the ground rail on the die edge (y = 0) at two M5 straps only; the
+# rest of that rail is fed along its own M1 and M2 from the west. The output
+# buffers that the tree stage legalized into the bottom row (495 in
+# adapter-route-6) then read up to 440 mV of ground drop in the project's
+# own estimate, against 10 mV one row up. The bottom row takes no cells
+# beyond its taps and end caps, which draw no current.
+set bottom_row_height 0.27
+odb::dbBlockage_create $block 0 0 [[$block getDieArea] xMax] [ord::microns_to_dbu $bottom_row_height]
+puts "Grid: bottom row kept free of cells, below y = $bottom_row_height um"

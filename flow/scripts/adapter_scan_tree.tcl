@@ -272,6 +272,9 @@ for { set round 0 } { $round < 3 } { incr round } {
   scan_report "Scan tree round $round" $current
 }
 
+# The delay stages join the supply nets here; the flow's later stages did so
+# only by chance of their own global_connect
+global_connect
 detailed_placement
 retime
 set top [mean_arrival $sample scan_clk ""]
