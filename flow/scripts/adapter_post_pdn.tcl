@@ -63,7 +63,29 @@ puts "Scan: scan_clk held with [llength [$scan_net getITerms]] loads"
 # buffers that the tree stage legalized into the bottom row (495 in
 # adapter-route-6) then read up to 440 mV of ground drop in the project's
 # own estimate, against 10 mV one row up. The bottom row takes no cells
-# beyond its taps and end caps, which draw no current.
-set bottom_row_height 0.27
-odb::dbBlockage_create $block 0 0 [[$block getDieArea] xMax] [ord::microns_to_dbu $bottom_row_height]
-puts "Grid: bottom row kept free of cells, below y = $bottom_row_height um"
+# beyond its taps and end caps, which draw no current: the blockages fill
+# the gaps between them, since the placer's check fails on a fixed cell under
+# a blockage.
+set row_top [ord::microns_to_dbu 0.27]
+set fixed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$box yMin] >= $row_top || [$inst getPlacementStatus] ni { FIRM LOCKED } } continue
+  lappend fixed [list [$box xMin] [$box xMax]]
+}
+set at 0
+set gaps 0
+foreach span [lsort -integer -index 0 $fixed] {
+  lassign $span low high
+  if { $low > $at } {
+    odb::dbBlockage_create $block $at 0 $low $row_top
+    incr gaps
+  }
+  set at [expr { max($at, $high) }]
+}
+set die_right [[$block getDieArea] xMax]
+if { $at < $die_right } {
+  odb::dbBlockage_create $block $at 0 $die_right $row_top
+  incr gaps
+}
+puts "Grid: bottom row kept free of cells by $gaps blockages between its [llength $fixed] taps and end caps"
