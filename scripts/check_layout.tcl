@@ -645,6 +645,35 @@ if { $stage in { place final } } {
   }
   check "lockup latches" [expr { $tree_changes == 0 }] "$tree_changes flop-to-flop links change clock tree without a latch"
 
+  # A synchronizer's first stage drives its second stage and, through the
+  # scan path, only pins that case analysis masks in function: the SI of the
+  # next scan flop. A lockup latch, a port or any other load there is a
+  # second timed fan-out, which the crossing check rejects.
+  set sync_faults {}
+  foreach inst [$block getInsts] {
+    if { ![string match *first_stage* [$inst getName]] } continue
+    set qn [$inst findITerm QN]
+    if { $qn eq "NULL" } { set qn [$inst findITerm Q] }
+    set net [$qn getNet]
+    set extra {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } continue
+      set load [$iterm getInst]
+      if { [string match *second_stage* [$load getName]] && [[$iterm getMTerm] getName] eq "D" } continue
+      if { [string match SDFH* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI" } continue
+      if { [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] } continue
+      lappend extra "[$load getName]/[[$iterm getMTerm] getName]"
+    }
+    if { [llength [$net getBTerms]] } {
+      lappend extra "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    if { [llength $extra] } {
+      lappend sync_faults "[$inst getName] feeds [join $extra {, }]"
+    }
+  }
+  check "synchronizer first stages" [expr { ![llength $sync_faults] }] \
+    [expr { [llength $sync_faults] ? [join $sync_faults {; }] : "each feeds its second stage and scan inputs only" }]
+
   # The scan enable reaches its flops through a buffer tree
   set enable_net [[$block findBTerm scan_en] getNet]
   set direct [llength [lmap iterm [$enable_net getITerms] { if { ![$iterm isInputSignal] } continue; set iterm }]]

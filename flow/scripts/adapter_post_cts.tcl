@@ -257,6 +257,73 @@ while { $round < 3 } {
 }
 
 # =============================================================================
+# Both corners against clk_flit
+# =============================================================================
+
+# Matched at the slow corner alone, the other groups came out ahead of
+# clk_flit at the fast corner by 40 to 60 ps, since the divider and the
+# multiplexer ahead of clk_flit scale between corners unlike buffers: flat
+# timing of adapter-route-7 read the crossing skew between u_module0 and
+# clk_flit at 103.9 ps (SS) and 100.7 ps (FF) against 100, and clk_link to
+# clk_flit at 76.6 ps (FF) against 80. Every crossing of the top is one with
+# clk_flit, so each group that is ahead of it takes the number of further
+# stages, at most three, that makes the larger of its two corners' gaps the
+# smallest, as long as it stays no later than clk_flit at the slow corner.
+# Without that bound one stage of about 40 ps on each partition put
+# u_module0's register interface 7.1 ps short of setup at SS into the top's
+# clk_flit registers (adapter-route-8).
+proc stage_delay { corner } {
+  set cells [lsort [lmap inst [[ord::get_db_block] getInsts] {
+    if { ![string match clock_delay_* [$inst getName]] } continue
+    $inst getName
+  }]]
+  foreach name $cells {
+    if { ![catch { expr { [arrival [get_pins $name/Y] clk_link $corner] - [arrival [get_pins $name/A] clk_link $corner] } } delay] \
+      && $delay > 0 } {
+      return $delay
+    }
+  }
+  return [dict get { slow 30.0 fast 16.0 } $corner]
+}
+set both [dict create slow [latencies slow] fast [latencies fast]]
+set per_stage [dict create slow [stage_delay slow] fast [stage_delay fast]]
+set extra {}
+dict for { group latency } [dict get $both slow] {
+  if { $group eq "clk_flit" } continue
+  set gaps [lmap corner { slow fast } {
+    expr { [dict get $both $corner clk_flit] - [dict get $both $corner $group] }
+  }]
+  set best 0
+  set best_worst 1e9
+  for { set count 0 } { $count <= 3 } { incr count } {
+    if { [lindex $gaps 0] - $count * [dict get $per_stage slow] < 0.0 } break
+    set worst 0.0
+    foreach corner { slow fast } gap $gaps {
+      set worst [expr { max($worst, abs($gap - $count * [dict get $per_stage $corner])) }]
+    }
+    if { $worst < $best_worst - 0.5 } {
+      set best $count
+      set best_worst $worst
+    }
+  }
+  puts [format "Tree match, both corners: %s behind clk_flit by %+.1f (slow) %+.1f (fast) ps, %d more stages" \
+    $group {*}$gaps $best]
+  if { $best == 0 } continue
+  lassign [group_feed $group] net loads
+  lassign [place_of $group] x y
+  set done [expr { [dict exists $stages $group] ? [dict get $stages $group] : 0 }]
+  set name [string map { / _ } "clock_delay_${group}_both"]
+  dict set tails $group [insert_delay $name $net $loads $best $x [expr { $y + ($done + 1) * $::row }]]
+  dict incr stages $group $best
+  dict set extra $group $best
+}
+if { [dict size $extra] } {
+  retime
+}
+puts [format "Tree match, both corners: stage %.1f ps (slow) %.1f ps (fast), stages added %s" \
+  [dict get $per_stage slow] [dict get $per_stage fast] $extra]
+
+# =============================================================================
 # Delay ahead of the divided trees in shift mode
 # =============================================================================
 

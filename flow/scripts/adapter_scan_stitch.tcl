@@ -101,14 +101,24 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   foreach flop $column {
     dict lappend groups [dict get $tree_of [$flop getName]] $flop
   }
-  set order [concat \
-    [serpentine [dict get $groups clk_flit] 1] \
-    [serpentine [dict get $groups clk_link] 0] \
-    [serpentine [dict get $groups clk_mgmt] 1]]
-
-  # A chain must not end on the first stage of a synchronizer
-  if { [string match *first_stage* [[lindex $order end] getName]] } {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  # A synchronizer's first stage must feed its second stage and nothing else
+  # that the functional mode times: not the scan output port at a chain's
+  # end, and not the lockup latch after the last flop of a tree's group,
+  # whose input no case analysis masks as it masks a scan flop's SI
+  # (crossings failed on u_clocks/u_mgmt_sync in adapter-route-7). The last
+  # flop of the group that is no first stage moves to the group's end.
+  set order {}
+  foreach { tree southward } { clk_flit 1 clk_link 0 clk_mgmt 1 } {
+    set group [serpentine [dict get $groups $tree] $southward]
+    if { [llength $group] && [string match *first_stage* [[lindex $group end] getName]] } {
+      set last [llength $group]
+      while { [incr last -1] >= 0 && [string match *first_stage* [[lindex $group $last] getName]] } {}
+      if { $last < 0 } {
+        error "chain $chain: the $tree group holds only synchronizers' first stages"
+      }
+      set group [concat [lreplace $group $last $last] [list [lindex $group $last]]]
+    }
+    lappend order {*}$group
   }
 
   # Scan input to the first flop
