@@ -568,3 +568,76 @@ and M2 from the west. The bottom row now takes no cells beyond its taps and
 end caps (a placement blockage in ``adapter_post_pdn.tcl``), and the scan
 tree's delay stages are joined to the supply nets when they are made. The
 layout was built again from the floorplan as adapter-route-7.
+
+15 Bottom row kept free (adapter-route-7)
+-----------------------------------------
+
+adapter-route-7 (scripts of commit ``564e058``) was built from the
+floorplan with the bottom row blocked between its taps and end caps.
+Detailed routing reached 0 violations. The flow's final report at the slow
+corner in ``func``: setup +11.7 ps (``clk_link``); hold met at the fast
+corner in both modes. The project's own drop estimate on the clock-tree
+database read 1.13% on VDD and 1.96% on VSS (13.7 mV at ``u_module3``).
+The project's own checks on the final database:
+
+- ``check-adapter-final``: PASS (utilization 51.6% with the SRAMs, 34.5%
+  routed area of cells alone, SLVT 0.5%); clock slew at the typical corner
+  43 ps at most, 0 of 13,099 clock pins over 60 ps;
+- ``scan-routed``: PASS, 34,492 of 34,492 scan flops shifted through;
+- flat timing (flat-8): 256 of 264 figures pass. The misses: ``func`` slow
+  setup -13.0 ps at ``u_module3`` ``half_rx_data[35]``'s scan input from
+  ``scan_in[25]`` and ``shift`` fast hold -6.0 ps at
+  ``u_tx/entry_data[2][430]`` from ``fdi_tx_data[430]``, both port budgets
+  whose reference pin (the clock's mean arrival) moves into a partition in
+  flat timing; crossing skew ``mod_half`` to ``clk_flit`` at
+  ``u_module0`` 103.9 ps at the slow and 100.7 ps at the fast corner
+  against 100, since ``u_module0``'s partner registers of the top are
+  clocked about 20 ps later than the others.
+
+A whole sign-off run of adapter-route-7 was started (``-j 8 --record``) and
+cut off after about 90 minutes when the machine was replaced, before it
+wrote its record; its log, read before then, showed lock, placement,
+size, structure, grid, design, macros, equiv, parasitics, electrical,
+slack (slow setup +15.8 ps, fast hold +10.4 ps), corners, bench, coverage,
+rtl, power, lvs, routing, gatesim and ir passing, ir among them for the
+first time, and crossings failing: the top's scan stitch had ended a
+chain group on the first stage of ``u_clocks/u_mgmt_sync``, which then fed
+a lockup latch. clocks and drc had not reported. Since the record was
+lost, these results count only as the reason for the changes below, not
+as a sign-off result.
+
+The scan stitch now moves the last flop of a tree group that is not a
+synchronizer's first stage to the group's end, and stops with an error if
+there is none; the layout check ``synchronizer first stages`` in
+``check_layout.tcl`` fails when a first stage feeds a scan input or a
+lockup latch (it failed on adapter-route-7's database: "u_clocks/u_mgmt_sync/first_stage
+feeds scan_lockup_32_1/D").
+
+16 Partitions matched at both corners (adapter-route-8)
+-------------------------------------------------------
+
+adapter-route-8 was built from the floorplan with the new stitch and a
+further post-tree step, which added delay stages to each partition's
+``mod_half`` group and to ``clk_link`` so that the largest gap to
+``clk_flit`` over both corners was least (the fast corner reads the
+partitions' divided clocks 40 to 60 ps later than the slow one, relative
+to ``clk_flit``, since the divider's path scales unlike the buffers). The
+ECO sessions left ``func`` slow setup at -7.1 ps, from ``u_module0``'s
+``cfg_ack`` to the register bridge's ``access_rdata`` through hold buffers
+of the ``shift`` session: the stages had made the partition's launch later
+than the top's capture. The step is now bounded so that no group ends later
+than ``clk_flit`` at the slow corner, and the run was not taken further.
+
+17 Bounded matching (adapter-route-9)
+-------------------------------------
+
+adapter-route-9 was built from adapter-route-8's placement, from the clock
+tree on, with the bounded step; on that placement it added no stage (a
+``BUFx4`` stage is 39.6 ps at the slow and 20.2 ps at the fast corner, and
+every group was within one stage of its bound). ECO sessions: ``func`` slow
+setup +20.5 ps; ``shift`` fast hold -8.8 ps before and +15.8 ps after
+repair. The flow's final report at the slow corner in ``func``: setup
++25.0 ps (``clk_flit``) and +20.9 ps (``clk_link``). ``check-adapter-final``
+passed, the synchronizer check among its items. The machine was replaced
+before flat timing, the scan shift simulation, the drop estimate or a
+sign-off run had read it, and its databases were lost with it.

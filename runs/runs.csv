@@ -48,3 +48,6 @@ adapter-route-3,d2d_adapter,GDS and views and sign-off slack and electrical,+19.
 adapter-route-4,d2d_adapter,clock tree (scan_clk spine 400 ps late in the partitions; stopped),,,,,,,,adapter_route.rst
 adapter-route-5,d2d_adapter,detailed route (2482 violations at the partitions' north edges; stopped),-31.0 (global route estimate),-212.9,-9.2 (global route estimate),2210,2482 (router),,,adapter_route.rst
 adapter-route-6,d2d_adapter,GDS and views (own drop estimate 62.9% VSS in the bottom row; rebuilt),+8.9 (flow extraction),0,+12.3 (flow extraction; shift FF),1947,0 (router),,,adapter_route.rst
+adapter-route-7,d2d_adapter,GDS and views; whole sign-off cut off by a machine change (crossings failing in its log),+11.7 (flow final),0,hold met (flow final),,0 (router),,51.6% with SRAMs (routed),adapter_route.rst
+adapter-route-8,d2d_adapter,ECO sessions (func setup -7.1 from matching stages; stopped),-7.1 (flow extraction),,,,,,,adapter_route.rst
+adapter-route-9,d2d_adapter,GDS and views (databases lost in a machine change),+20.9 (flow final),0,+15.8 (flow extraction; shift FF),,0 (router),,,adapter_route.rst

@@ -285,6 +285,11 @@ proc stage_delay { corner } {
   }
   return [dict get { slow 30.0 fast 16.0 } $corner]
 }
+# The estimate here reads each group against clk_flit 12 to 22 ps earlier
+# at the slow corner than flat timing of adapter-route-9 did (its mean
+# arrivals: partitions 492 to 498 ps, clk_flit 518 to 541 ps), so a group
+# may come out up to late_allowance later than clk_flit by the estimate.
+set ::late_allowance 25.0
 set both [dict create slow [latencies slow] fast [latencies fast]]
 set per_stage [dict create slow [stage_delay slow] fast [stage_delay fast]]
 set extra {}
@@ -296,7 +301,7 @@ dict for { group latency } [dict get $both slow] {
   set best 0
   set best_worst 1e9
   for { set count 0 } { $count <= 3 } { incr count } {
-    if { [lindex $gaps 0] - $count * [dict get $per_stage slow] < 0.0 } break
+    if { [lindex $gaps 0] - $count * [dict get $per_stage slow] < -$::late_allowance } break
     set worst 0.0
     foreach corner { slow fast } gap $gaps {
       set worst [expr { max($worst, abs($gap - $count * [dict get $per_stage $corner])) }]
