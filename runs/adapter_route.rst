@@ -641,3 +641,84 @@ repair. The flow's final report at the slow corner in ``func``: setup
 passed, the synchronizer check among its items. The machine was replaced
 before flat timing, the scan shift simulation, the drop estimate or a
 sign-off run had read it, and its databases were lost with it.
+
+18 Rebuilt on the new machine; whole sign-off (adapter-route-9)
+---------------------------------------------------------------
+
+On the new machine both levels were built again from a clean folder with
+the scripts of commit ``b7d7c01`` (``make build-module build-adapter``, 2
+and 7 minutes on 8 threads). The partition's routed netlist and parasitics
+came out identical to those of its sign-off (sha256 prefixes
+``1bb2c70b2c411b07`` and ``f5623b8f96e1124e``), and the top's tree match,
+ECO sessions and final report repeated adapter-route-9's figures exactly:
+setup +25.0 ps (``clk_flit``) and +20.9 ps (``clk_link``) at the slow
+corner in ``func``. Own checks: ``check-adapter-final`` PASS (routed
+utilization 34.9%, 51.9% with the SRAMs, SLVT 0.6%), ``scan-routed`` PASS
+(34,492 of 34,492), flat timing flat-9 253 of 264 figures passing
+(``runs/flat_timing.rst``).
+
+Its whole sign-off run (``-j 8 --record``, 2,359 s) passed every check on
+its figures: slack (setup +27.3 ps, hold +12.5 ps), electrical, crossings,
+clocks, ir (0.99%, 6.9 mV), drc (0 markers beyond the stock block's),
+lvs, routing, gatesim, mutants and the rest. It still failed four checks:
+ir, clocks and drc because ``signoff/pending`` still held the three rows of
+adapter-route-3 ("nothing fails under the pending row ...: remove the
+row"), and levels because no sign-off run on this machine had yet judged the
+partition's GDS. Excerpt::
+
+    PASS  slack        36 of 36 items passed, 317 s
+    PASS  crossings    3 of 3 items passed, 134 s
+    FAIL  ir           2 of 3 items passed, 1150 s
+            fail pending/drop/*: nothing fails under the pending row d2d_adapter:ir:drop/*: remove the row
+    FAIL  clocks       16 of 17 items passed, 1697 s
+            fail pending/slew/*: nothing fails under the pending row d2d_adapter:clocks:slew/*: remove the row
+    FAIL  drc          3 of 4 items passed, 2359 s
+            fail pending/rule/M5.S.2: nothing fails under the pending row d2d_adapter:drc:rule/M5.S.2: remove the row
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail d2d_module: no run of its own has judged this GDS; see 'signoff help levels'
+
+19 Trim by threshold voltage, dropped (adapter-route-10)
+--------------------------------------------------------
+
+flat-9 failed the crossing skew between ``u_module1`` to ``u_module3`` and
+``clk_flit`` by up to 3.9 ps. A trial step added one stage to each group
+more than 10 ps ahead of ``clk_flit`` by the estimate and then swapped its
+stages to LVT and SLVT one at a time until it was no later than
+``clk_flit`` at the slow corner (``clk_link`` 3 swaps, each partition 2).
+The estimate moved the partitions 16 ps later, but flat timing (flat-10)
+moved them by 4 to 10 ps only, so the crossing skew at the fast corner was
+not better (100.6 to 103.9 ps), and the later ``clk_link`` tree moved the
+PHY port budgets: hold repair put eight hold cells on
+``phy0_tx_data[0]``, and the flow's final report read setup -45.1 ps
+(``clk_flit``) and -41.8 ps (``clk_link``, 29 endpoints). The step was
+taken out again and not committed.
+
+20 Partitions one stage later (adapter-route-11)
+------------------------------------------------
+
+Flat timing of adapter-route-9 (flat-9) reads, without derates at the slow
+corner, the partitions' half-rate registers between 490.2 and 499.7 ps and
+the top's ``clk_flit`` registers between 518.3 and 541.0 ps: the midpoints
+stand 31.8 to 37.6 ps apart, where the tree match's estimate (partition pin
+plus the view's insertion, against the mean of every tenth ``clk_flit``
+register) read 7.6 to 19.5 ps, 14 to 24 ps short. The both-corner step now
+lets a group end up to 25 ps later than ``clk_flit`` by the estimate
+(``late_allowance``), and on the same placement it gave ``u_module1`` to
+``u_module3`` one more stage each (39.6 ps at the slow corner, 20.2 ps at
+the fast one)::
+
+    Tree match, both corners: u_module1 behind clk_flit by +18.7 (slow) +49.4 (fast) ps, 1 more stages
+    Tree match, both corners: stage 39.6 ps (slow) 20.2 ps (fast), stages added u_module1 1 u_module2 1 u_module3 1
+
+adapter-route-11 was built from the clock tree on, from adapter-route-9's
+placement (commit ``6397007``). Detailed routing ended with 0 violations.
+The flow's final report at the slow corner in ``func``: setup +10.1 ps
+(``clk_flit``) and +6.0 ps (``clk_link``); hold +15.7 ps at the fast
+corner. Sign-off's slack and electrical checks alone (``--only``) passed:
+setup +6.3 ps at the slow corner, hold +15.1 ps at the fast corner. Flat
+timing (flat-11) passes 261 of 264 figures, every crossing skew among them
+(94.7 ps at the worst against 100); the three misses are one path, a scan
+input port to ``u_module3`` at -18.6 ps whose budget counts from the flat
+design's mean arrival. Own checks: ``check-adapter-final`` PASS (routed
+utilization 34.8%, 51.8% with the SRAMs, SLVT 0.6%), ``scan-routed`` PASS
+(34,492 of 34,492). The layout was taken to a whole sign-off run.

@@ -285,10 +285,11 @@ proc stage_delay { corner } {
   }
   return [dict get { slow 30.0 fast 16.0 } $corner]
 }
-# The estimate here reads each group against clk_flit 12 to 22 ps earlier
-# at the slow corner than flat timing of adapter-route-9 did (its mean
-# arrivals: partitions 492 to 498 ps, clk_flit 518 to 541 ps), so a group
-# may come out up to late_allowance later than clk_flit by the estimate.
+# The estimate here reads each partition 14 to 24 ps closer to clk_flit at
+# the slow corner than flat timing of adapter-route-9 did (the midpoints of
+# the registers' arrivals there: partitions 492.1 to 497.9 ps, clk_flit
+# 529.7 ps), so a group may come out up to late_allowance later than
+# clk_flit by the estimate.
 set ::late_allowance 25.0
 set both [dict create slow [latencies slow] fast [latencies fast]]
 set per_stage [dict create slow [stage_delay slow] fast [stage_delay fast]]
