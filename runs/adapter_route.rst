@@ -240,16 +240,16 @@ The repair on the extracted routes then met hold at both corners with
 The table compares the routed runs, by the top's own report on extracted
 parasitics, one session per mode and corner (worst slack in ps).
 
-==============================  ===============  ===============
-figure                          adapter-route-1  adapter-route-2
-==============================  ===============  ===============
-global route overflow           1,977            1,301
-router violations               3,598            0
-setup, func, SS                 -6.9 (sign-off)  -1.3
-hold, func, SS                  -80.7 (sign-off) +28.3
-hold, func, FF                  -112.2           +9.6
-hold, shift, SS and FF          -108.4           -41.6, -8.5
-==============================  ===============  ===============
+==============================  ================  ===============
+figure                          adapter-route-1   adapter-route-2
+==============================  ================  ===============
+global route overflow           1,977             1,301
+router violations               3,598             0
+setup, func, SS                 -6.9 (sign-off)   -1.3
+hold, func, SS                  -80.7 (sign-off)  +28.3
+hold, func, FF                  -112.2            +9.6
+hold, shift, SS and FF          -108.4            -41.6, -8.5
+==============================  ================  ===============
 
 The hold misses in mode ``shift`` are the three reset inputs into their
 synchronizers, which mode ``func`` exempts and the shift constraints now
@@ -469,7 +469,7 @@ Each failure was traced on the layout:
   abstract copy with its edge strips cleared had hidden from the router.
 
 12 Next layout (adapter-route-4, not finished)
----------------------------------------------
+----------------------------------------------
 
 The top was laid out again from the floorplan with the changed grid, SRAM
 clock buffers and abstract copy. Its first try stopped at global route
@@ -722,3 +722,66 @@ input port to ``u_module3`` at -18.6 ps whose budget counts from the flat
 design's mean arrival. Own checks: ``check-adapter-final`` PASS (routed
 utilization 34.8%, 51.8% with the SRAMs, SLVT 0.6%), ``scan-routed`` PASS
 (34,492 of 34,492). The layout was taken to a whole sign-off run.
+
+21 Sign-off of both levels (module-signoff-5, adapter-route-11)
+---------------------------------------------------------------
+
+The partition, rebuilt on the new machine with the same netlist and
+parasitics as module-route-7, was run whole (``-j 8 --record``, 450 s) and
+ended ``SIGNOFF PASS d2d_module: 26 passed``, with setup +76.2 ps, hold
++13.3 ps and the same figures as its earlier run. The top's whole run on
+adapter-route-11 followed, from commit ``ee54cf3``, with ``signoff/pending``
+holding only the flat scan port row of flat-11 (2,101 s)::
+
+    signoff 1.6d: d2d_adapter (block, asap7); logs in /var/cache/kinglet/build/signoff_adapter
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  crossings    3 of 3 items passed, 139 s
+    PASS  equiv        6 of 6 items passed, 268 s
+    PASS  parasitics   3 of 3 items passed, 272 s
+    PASS  electrical   13 of 13 items passed, 272 s
+    PASS  slack        36 of 36 items passed, 274 s
+    PASS  corners      11 of 11 items passed, 274 s
+    PASS  coverage     3 of 3 items passed, 344 s
+    PASS  bench        15 of 15 items passed, 360 s
+    PASS  macros       11 of 11 items passed, 361 s
+    PASS  rtl          7 of 7 items passed, 419 s
+    PASS  power        3 of 3 items passed, 483 s
+    PASS  lvs          7 of 7 items passed, 498 s
+    PASS  ir           2 of 2 items passed, 822 s
+    PASS  routing      6 of 6 items passed, 871 s
+    PASS  gatesim      24 of 24 items passed, 985 s
+    PASS  exceptions   3 of 3 items passed, 1401 s
+    PASS  clocks       16 of 16 items passed, 1401 s
+    PASS  constrained  19 of 19 items passed, 1406 s
+    PASS  sdc          22 of 22 items passed, 1408 s
+    PASS  mutants      2 of 2 items passed, 2006 s
+    PASS  drc          3 of 3 items passed, 2094 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS d2d_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +6.3 ps at the slow corner and hold +15.1 ps at the fast
+corner (both in mode ``func``), clock slew 31.3 ps, static drop 1.48%
+(10.4 mV) against 2.0%, 0 DRC markers beyond the stock block's, 113.1 mW at
+the typical corner (84.9 mW of it in the SRAMs and partitions), utilization
+50.9%, lines 99.6% and branches 98.2% covered, 28 of 30 mutants and 18 of
+20 control mutants caught. The check's notes that bear on what was proved:
+the top is timed with the partitions' Liberty views, not flat; the SRAMs
+have a typical view only, so their paths and power are estimates; the
+equivalence of 59 of 43,773 compare points rests on 20,000 random cycles,
+not a proof; and ASAP7 has no LVS deck, so the metal was traced to the
+cells' pins without device extraction.
+
+The whole run of adapter-route-9 had read 65.6 mW, of which 37.3 mW in the
+SRAMs and partitions, on a layout with the same netlist but for the tree's
+delay stages. The cause of that difference was not found.

@@ -59,41 +59,52 @@ the 20.
 flat-6 is ``make flat-timing`` with its default inputs, on the next routed
 top, which the flow extracted without fault. flat-7 is the same command on
 the top routed again from the clock tree on, with its trees matched to the
-partition's views written with wire delay and the routed ECO stage. Its
-figures stand, in ``build/flat/``. The partition is read
+partition's views written with wire delay and the routed ECO stage. flat-8
+to flat-11 are the same command on the later layouts of
+``runs/adapter_route.rst``; flat-11's figures stand, in ``build/flat/``. The partition is read
 as routed: its netlist ``build/d2d_module/final/final.v`` with the flow's
 extracted parasitics ``6_final.spef``, the same for every copy. The runs are
 listed below with the first 16 digits of each input's sha256.
 
-======  ======================================  ===================================  ========================
-run     top netlist and parasitics              partition netlist and parasitics     result
-======  ======================================  ===================================  ========================
-flat-1  placed top (``3_place.odb``),           964aa820fa36eaa6, e61886f21717e952   no clock tree at the top
-        placement estimate 3f21208e5403cb6b
-flat-2  clock tree (``4_cts.odb``), placement   964aa820fa36eaa6, e61886f21717e952   44 of 264 figures fail
-        estimate f14c4c2fd0c2cfe9,
-        2d3f89244478e769
-flat-3  clock tree with the ``scan_clk`` spine  1bb2c70b2c411b07, f5623b8f96e1124e   27 of 264 figures fail
-        (``4_cts.odb`` 7b08ac912f583c46),       (the partition for deskew depth 11)
-        placement estimate 40e3ca53fbd066f7
-flat-4  clock tree on the outline for that      1bb2c70b2c411b07, f5623b8f96e1124e   24 of 264 figures fail
-        partition (``4_cts.odb``
-        67b6e3e6e7be6b9e), placement estimate
-        19be3c73c132877f, 3160c70a1bd08a6e
-flat-5  routed top, ``build/d2d_adapter/final/  1bb2c70b2c411b07, f5623b8f96e1124e   38 of 264 figures fail
-        final.v`` aa2094fac37d22f2, extracted
-        from ``6_final.odb`` 95ed062a830225ae
-        with its 20 shorts kept,
-        cafce33104fac8d3
-flat-6  routed top without shorts,              1bb2c70b2c411b07, f5623b8f96e1124e   25 of 264 figures fail
-        ``build/d2d_adapter/final/final.v``
-        c9f49fd027b5d2f0, the flow's
-        ``6_final.spef`` df63e9ca5041a468
-flat-7  top routed again with the routed ECO,   1bb2c70b2c411b07, f5623b8f96e1124e   every one of 264 figures
-        ``build/d2d_adapter/final/final.v``                                          passes
-        16614dd5af94241a, the flow's
-        ``6_final.spef`` 8711ee64bf9329d0
-======  ======================================  ===================================  ========================
+=======  ======================================  ===================================  ========================
+run      top netlist and parasitics              partition netlist and parasitics     result
+=======  ======================================  ===================================  ========================
+flat-1   placed top (``3_place.odb``),           964aa820fa36eaa6, e61886f21717e952   no clock tree at the top
+         placement estimate 3f21208e5403cb6b
+flat-2   clock tree (``4_cts.odb``), placement   964aa820fa36eaa6, e61886f21717e952   44 of 264 figures fail
+         estimate f14c4c2fd0c2cfe9,
+         2d3f89244478e769
+flat-3   clock tree with the ``scan_clk`` spine  1bb2c70b2c411b07, f5623b8f96e1124e   27 of 264 figures fail
+         (``4_cts.odb`` 7b08ac912f583c46),       (the partition for deskew depth 11)
+         placement estimate 40e3ca53fbd066f7
+flat-4   clock tree on the outline for that      1bb2c70b2c411b07, f5623b8f96e1124e   24 of 264 figures fail
+         partition (``4_cts.odb``
+         67b6e3e6e7be6b9e), placement estimate
+         19be3c73c132877f, 3160c70a1bd08a6e
+flat-5   routed top, ``build/d2d_adapter/final/  1bb2c70b2c411b07, f5623b8f96e1124e   38 of 264 figures fail
+         final.v`` aa2094fac37d22f2, extracted
+         from ``6_final.odb`` 95ed062a830225ae
+         with its 20 shorts kept,
+         cafce33104fac8d3
+flat-6   routed top without shorts,              1bb2c70b2c411b07, f5623b8f96e1124e   25 of 264 figures fail
+         ``build/d2d_adapter/final/final.v``
+         c9f49fd027b5d2f0, the flow's
+         ``6_final.spef`` df63e9ca5041a468
+flat-7   top routed again with the routed ECO,   1bb2c70b2c411b07, f5623b8f96e1124e   every one of 264 figures
+         ``build/d2d_adapter/final/final.v``                                          passes
+         16614dd5af94241a, the flow's
+         ``6_final.spef`` 8711ee64bf9329d0
+flat-8   adapter-route-7, hashes not kept        1bb2c70b2c411b07, f5623b8f96e1124e   8 of 264 figures fail
+         (its databases were lost with the
+         machine)
+flat-9   adapter-route-9, ``final.v``            1bb2c70b2c411b07, f5623b8f96e1124e   11 of 264 figures fail
+         e230b442113ea2f2, ``6_final.spef``
+         cdb7dd2fbdc38d4f
+flat-10  adapter-route-10 (trim trial, dropped)  1bb2c70b2c411b07, f5623b8f96e1124e   10 of 264 figures fail
+flat-11  adapter-route-11, ``final.v``           1bb2c70b2c411b07, f5623b8f96e1124e   3 of 264 figures fail,
+         bab80ec829f9722d, ``6_final.spef``                                           one path
+         86bba6ed1620e834
+=======  ======================================  ===================================  ========================
 
 3 Findings
 ----------
@@ -443,6 +454,72 @@ The least setup slack of the design is +1.7 ps, at the slow corner in mode
 the flat design's mean clock arrival (section 5). The margins that are
 left are narrow: 1.5 ps on the crossing skew, 1.7 ps of setup and 3.1 ps of
 hold at the fast corner.
+
+3.8 Later layouts (flat-8 to flat-11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flat-8 read adapter-route-7, whose scan stitch, bottom row and edge metal
+were new. 256 of 264 figures passed. It failed the crossing skew between
+``u_module0`` and ``clk_flit`` (103.9 ps at the slow and 100.7 ps at the
+fast corner, against 100), setup at the slow corner in mode ``func`` at
+-13.0 ps from ``scan_in[25]`` into ``u_module3`` and hold at the fast
+corner in mode ``shift`` at -6.0 ps from ``fdi_tx_data[430]`` into
+``u_tx/entry_data``; the last two are port budgets, which count here from
+the flat design's mean arrival (section 5).
+
+flat-9 read adapter-route-9, the same layout built again on a new machine.
+253 of 264 figures passed; the crossing skew between ``clk_flit`` and
+``u_module1`` to ``u_module3`` failed in eight figures at 100.1 to
+103.9 ps, and hold at the fast corner in mode ``func`` at -8.1 ps, from
+``scan_in[34]`` into ``u_tx/entry_data[2][894]``, a port budget as above.
+Without derates, the partitions' half-rate registers arrived between 490.2
+and 499.7 ps at the slow corner, the top's ``clk_flit`` registers between
+518.3 and 541.0 ps, and the crossing to ``u_module1`` read +40.5 ps (slow)
+and +63.6 ps (fast) without derates, 103.9 and 100.5 ps with them.
+
+flat-10 read a trial that swapped delay stages to faster threshold
+voltages; its crossing skew was no better (100.6 to 103.9 ps at the fast
+corner) and it failed setup at -63.9 ps on PHY outputs behind new hold
+cells. The trial was dropped (``runs/adapter_route.rst``, section 19).
+
+flat-11 reads adapter-route-11, in which ``u_module1`` to ``u_module3`` got
+one more delay stage ahead of their clock pins. 261 of 264 figures pass.
+The three that fail are one path: setup at the slow corner in mode
+``func``, -18.6 ps, from ``scan_in[25]`` into the scan input of
+``u_module3/u_rx_gearbox/half_rx_data[35]``, whose input budget of 444 ps
+counts from the flat design's mean ``clk_link`` arrival (554.4 ps); the
+sign-off command's slack check of the same layout, which counts from the
+top's own registers, read +6.3 ps at the slow corner. The figures of each
+copy, in ps:
+
+=========  ======  =========  =========  =========  =========  =======  =========  ======  =========  =====  =====
+copy       corner  link skew  half skew  link       half       link to  half to    setup   setup      hold   shift
+                                         insertion  insertion  half     flit       slack   from copy  slack  hold
+=========  ======  =========  =========  =========  =========  =======  =========  ======  =========  =====  =====
+u_module0  slow    9.4        3.7        544.7      545.2      44.1     92.6       +39.0   +54.9      +39.3  +39.3
+u_module1  slow    9.4        3.7        567.8      568.3      44.1     78.4       +26.1   +18.0      +39.3  +39.3
+u_module2  slow    9.4        3.7        568.6      569.2      44.1     74.9       +0.8    +10.3      +39.3  +39.3
+u_module3  slow    9.4        3.7        559.8      560.3      44.1     80.2       -18.6   +43.6      +39.3  +39.3
+u_module0  fast    11.6       2.7        317.0      313.6      24.7     94.7       +212.2  +250.9     +13.6  +13.9
+u_module1  fast    11.6       2.7        322.0      318.6      24.7     90.2       +205.5  +218.6     +13.9  +13.9
+u_module2  fast    11.6       2.7        322.9      319.5      24.7     91.6       +178.2  +193.5     +13.9  +13.9
+u_module3  fast    11.6       2.7        318.1      314.7      24.7     94.6       +157.2  +192.2     +13.9  +13.9
+=========  ======  =========  =========  =========  =========  =======  =========  ======  =========  =====  =====
+
+The top's own figures, with the skew of ``clk_link`` over the whole design:
+
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =======  =====  =====
+corner  link skew  flit skew  mgmt skew  link skew  link       flit       mgmt       link and  flit and  setup    hold   shift
+                                         design     insertion  insertion  insertion  flit      mgmt      slack    slack  hold
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =======  =====  =====
+slow    4.5        22.3       2.0        32.7       558.0      589.5      566.9      63.4      54.4      +8.6     +39.3  +39.3
+fast    4.6        20.8       7.5        22.4       326.4      386.6      355.4      69.7      48.5      +152.3   +7.9   +9.7
+======  =========  =========  =========  =========  =========  =========  =========  ========  ========  =======  =====  =====
+
+Insertion figures include the derates (``clk_link`` 568.6 ps against 600,
+the divided clocks 589.5 ps against 715). The narrowest margins that pass
+are 5.3 ps on the crossing skew (``u_module0``, fast corner), 0.8 ps of
+setup into ``u_module2`` and 7.9 ps of hold at the fast corner.
 
 4 Fault check
 -------------

@@ -18,13 +18,13 @@ Each clock tree run below is judged by the partition's own report, one
 session per mode and corner, on placement parasitics. Latencies are the mean
 at the registers from the ``clk_link`` port, at the slow corner.
 
-=========  ===========  ===========  ==================  ============  ============  =============
-Run        ``clk_link`` ``mod_half`` crossing skew       setup (ps)    hold (ps)     hold buffers
-=========  ===========  ===========  ==================  ============  ============  =============
-cts-1      228          551          +318 to +327        +3.0          -147.2        4,052 (limit)
-cts-2      452          452          -3.5 to +2.8        -4.2          +16.4         1,395
-cts-3      325          312          -15 to +15          +67.0         +20.7         1,262
-=========  ===========  ===========  ==================  ============  ============  =============
+=========  ============  ============  ==================  ============  ============  =============
+Run        ``clk_link``  ``mod_half``  crossing skew       setup (ps)    hold (ps)     hold buffers
+=========  ============  ============  ==================  ============  ============  =============
+cts-1      228           551           +318 to +327        +3.0          -147.2        4,052 (limit)
+cts-2      452           452           -3.5 to +2.8        -4.2          +16.4         1,395
+cts-3      325           312           -15 to +15          +67.0         +20.7         1,262
+=========  ============  ============  ==================  ============  ============  =============
 
 2 Findings
 ----------

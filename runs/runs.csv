@@ -51,3 +51,7 @@ adapter-route-6,d2d_adapter,GDS and views (own drop estimate 62.9% VSS in the bo
 adapter-route-7,d2d_adapter,GDS and views; whole sign-off cut off by a machine change (crossings failing in its log),+11.7 (flow final),0,hold met (flow final),,0 (router),,51.6% with SRAMs (routed),adapter_route.rst
 adapter-route-8,d2d_adapter,ECO sessions (func setup -7.1 from matching stages; stopped),-7.1 (flow extraction),,,,,,,adapter_route.rst
 adapter-route-9,d2d_adapter,GDS and views (databases lost in a machine change),+20.9 (flow final),0,+15.8 (flow extraction; shift FF),,0 (router),,,adapter_route.rst
+adapter-route-9-signoff,d2d_adapter,whole sign-off (FAIL: ir clocks drc on stale pending rows; levels),+27.3 (sign-off),0,+12.5 (sign-off),,0 (router),10836.6,50.9% with SRAMs (sign-off),adapter_route.rst
+adapter-route-10,d2d_adapter,GDS (threshold-voltage trim trial; dropped),-45.1 (flow final),,,,0 (router),,,adapter_route.rst
+module-signoff-5,d2d_module,whole sign-off of module-route-7 rebuilt on a new machine (SIGNOFF PASS),+76.2 (sign-off),0,+13.3 (sign-off),,0,3503.2,56.2%,adapter_route.rst
+adapter-route-11,d2d_adapter,GDS and views and whole sign-off (SIGNOFF PASS),+6.3 (sign-off),0,+15.1 (sign-off),,0 (router),10807.0,50.9% with SRAMs (sign-off),adapter_route.rst

@@ -3,19 +3,19 @@ d2d_adapter,bench_cycles,6985
 d2d_adapter,bench_rx_cycles_per_flit,2.25
 d2d_adapter,bench_rx_latency_cycles,9
 d2d_adapter,bench_tx_cycles_per_flit,2.25
-d2d_adapter,cell_area_um2,10836.6
+d2d_adapter,cell_area_um2,10807
 d2d_adapter,core_area_um2,94717.7
 d2d_adapter,die_area_um2,94717.7
 d2d_adapter,excepted_endpoints,12
 d2d_adapter,exceptions,10
-d2d_adapter,hold_slack_ns,0.012463
+d2d_adapter,hold_slack_ns,0.015104
 d2d_adapter,max_delays_ns,0.888
 d2d_adapter,period_ns,0.88889
-d2d_adapter,power_mw,65.56
-d2d_adapter,setup_slack_ns,0.027318
+d2d_adapter,power_mw,113.087
+d2d_adapter,setup_slack_ns,0.006297
 d2d_adapter,synth_cells,51930
 d2d_adapter,timed_endpoints,61238
-d2d_adapter,wire_length_um,1.14196e+06
+d2d_adapter,wire_length_um,1.144e+06
 d2d_module,bench_cycles,6985
 d2d_module,bench_rx_cycles_per_flit,2.25
 d2d_module,bench_rx_latency_cycles,9

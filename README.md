@@ -4,39 +4,50 @@ Kinglet-D2D is the UCIe die-to-die adapter of a compute chiplet, in ASAP7 at 1.1
 
 <img src="runs/adapter_layout.png" alt="Routed top d2d_adapter" width="320">
 
-The routed top (run adapter-route-3, 266.976 um by 354.78 um bounding box) is shown above: the four partitions along the south edge, the SRAMs and the top's logic in the west arm, and the notch of the mesh stop to the northeast.
+The routed top (run adapter-route-11, 266.976 um by 354.78 um bounding box) is shown above: the four partitions along the south edge, the SRAMs and the top's logic in the west arm, and the notch of the mesh stop to the northeast.
 
 ## Status
 
-The partition `d2d_module` passes every check of the sign-off command. The top `d2d_adapter` is routed and has had a whole sign-off run (adapter-route-3, `runs/adapter_route.rst`), but is **not signed off**: 26 checks pass, slack and electrical among them, and three fail, each listed in `signoff/pending` with its figure: static IR drop (26% against 2.0%, from the SRAM columns' grid and one feed point a bump), clock slew at the typical corner (114 ps against 60 ps at one leaf that also clocked three SRAMs), and two M5 spacing markers at a partition's north edge. The scripts were changed for all three after that run (top grid, SRAM clock buffers, partition abstract copy), and the top was laid out again with them (adapter-route-4), but that layout reached only the clock tree before this README was last changed, with its `scan_clk` spine 400 ps behind in the partitions, a new miss whose cause was not found (`runs/adapter_route.rst`, section 12); no sign-off run has judged those changes. Flat timing of adapter-route-3 passes every one of its 264 figures. RTL freeze is commit `96328cf` (deskew depth 11); a later RTL change needs a reason from a report, a review or a failing test. The figures below are those of the runs named, recorded in `runs/`; the top's come from commit `ec63aa1` (layout and flat timing) and `b8e459e` (whole sign-off record).
+Both levels are signed off: the sign-off command's whole run ends in SIGNOFF PASS for the partition `d2d_module` (module-signoff-5) and for the top `d2d_adapter` (adapter-route-11), in modes `func` and `shift` at the slow, typical and fast corners (`runs/adapter_route.rst`, section 21). Both runs were made on layouts built from a clean folder by the scripts of commit `6397007`, and the top's run from the checkout of commit `ee54cf3`. RTL freeze is commit `96328cf` (deskew depth 11); a later RTL change needs a reason from a report, a review or a failing test.
+
+The project's own checks on the same layouts: the scan shift simulation passes through every chain of both routed netlists (34,492 of 34,492 scan flops at the top), the layout checks pass at both levels, and the divider alignment and four-state reset simulations pass. These items stay open:
+
+- Flat timing (flat-11, `runs/flat_timing.rst`) passes 261 of 264 figures, every skew, insertion and crossing skew among them. The three that fail are one path, listed in `signoff/pending`: setup at -18.6 ps at the slow corner in mode `func` from `scan_in[25]` into a chain head of `u_module3`, whose port budget counts in flat timing from the mean arrival of every `clk_link` register, the partitions' included. The sign-off command, which counts from the top's own registers, reads +6.3 ps for the same layout.
+- The top's setup margin at sign-off is small (+6.3 ps), since the partitions' trees were delayed by one stage to bring the half-rate crossings within 100 ps in flat timing.
+- The mutants check passes, but seven mutants survive at the two levels (listed in `runs/adapter_route.rst`, section 21), and each still needs a test that catches it.
+- Notes of the sign-off command that limit what was proved: the SRAMs have a typical view only, so their paths and power are estimates; 59 of 43,773 compare points of the top's equivalence rest on random simulation; the kit has no LVS deck, so wiring was traced to the cells' pins without device extraction. The top's power read 65.6 mW in the whole run of adapter-route-9 and 113.1 mW in that of adapter-route-11; the cause of the difference was not found.
+
+The figures below are those of the runs named, recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput each way | 2.25 flit-clock cycles per flit | 2.25 both ways | bench `workload` |
 | receive latency | at most 10 flit-clock cycles | 9 | bench `latency` |
-| partition sign-off | SIGNOFF PASS | every check passes | partition whole run, `runs/module_depth11.rst` |
-| partition setup / hold, SS to FF, 5% OCV | met | +76.2 / +13.3 ps | module-route-7, sign-off |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | module-signoff-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | adapter-route-11, whole run |
+| partition setup / hold, SS to FF, 5% OCV | met | +76.2 / +13.3 ps | module-signoff-5 |
+| top setup / hold, SS to FF, 5% OCV | met | +6.3 / +15.1 ps | adapter-route-11, whole run |
 | partition utilization | 58% | 56.2% routed | module-route-7 |
-| partition IR drop | 1.0% | 0.38% | partition sign-off |
-| partition clock skew per domain | 80 ps | 9.4 / 3.7 ps (`clk_link` / `mod_half`) | flat-7 |
-| gearbox crossing skew in a partition | 80 ps | 44.1 ps | flat-7 |
-| half-rate crossing skew, partition to top | 100 ps | 98.5, 90.8, 97.4, 96.5 ps | flat-7 |
-| insertion `clk_link` / divided clocks | 600 / 715 ps | 523 / 584 ps | flat-7 |
-| top skew across the hierarchy | 100 ps | 38.8 ps (`clk_link`) | flat-7 |
-| top setup / hold, sign-off | met | +19.4 / +12.2 ps | adapter-route-3, whole sign-off |
-| top static IR drop | 2.0% | 26.2% VDD, 25.0% VSS (open) | adapter-route-3, whole sign-off |
-| top clock slew at TT | 60 ps | 114 ps at 33 registers (open) | adapter-route-3, whole sign-off |
-| top DRC | none beyond a stock block's | 2 M5.S.2 markers (open); 0 router violations | adapter-route-3, whole sign-off |
-| top utilization | 52% | 51.7% routed, SRAMs counted | adapter-route-3 |
-| top power | none given | 112.8 mW | adapter-route-3, whole sign-off |
-| SLVT share | at most 28% | 0.1% partition, 0.6% top routed | module placed run, adapter-route-3 |
+| top utilization | 52% | 51.8% routed, SRAMs counted | adapter-route-11, `check-adapter-final` |
+| partition IR drop | 1.0% | 0.38% (2.6 mV) | module-signoff-5 |
+| top static IR drop | 2.0% | 1.48% (10.4 mV) | adapter-route-11, whole run |
+| top clock slew at TT | 60 ps | 31.3 ps | adapter-route-11, whole run |
+| DRC | none beyond a stock block's | 0 at both levels | module-signoff-5, adapter-route-11 |
+| partition clock skew per domain | 80 ps | 9.4 / 3.7 ps (`clk_link` / `mod_half`) | flat-11 |
+| gearbox crossing skew in a partition | 80 ps | 44.1 ps | flat-11 |
+| half-rate crossing skew, partition to top | 100 ps | 92.6, 90.2, 91.6, 94.6 ps (`u_module0` to `u_module3`, worse corner) | flat-11 |
+| insertion `clk_link` / divided clocks | 600 / 715 ps | 568.6 / 589.5 ps | flat-11 |
+| top skew across the hierarchy | 100 ps | 32.7 ps (`clk_link`) | flat-11 |
+| flat setup / hold, both modes | met | -18.6 ps (one scan port path, open) / +7.9 ps | flat-11 |
+| SLVT share | at most 28% | 0.4% partition, 0.6% top routed | module-route-7, adapter-route-11 |
+| top power | none given | 113.1 mW at TT | adapter-route-11, whole run |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 top, 28 / 19 partition | sign-off mutants |
 
 ## Use
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci`, which `.ci/run` calls; from a fresh clone it took 1,097 s on this 15-core machine (commit `b0f3a54`), with all ten steps passing. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, and the project's own simulations.
+The test command is `make ci`, which `.ci/run` calls; from a fresh clone it took 737 s on this 15-core machine (commit `b7d7c01`), with all ten steps passing. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, and the project's own simulations.
 
 | command | what it does |
 |---|---|
