@@ -785,3 +785,18 @@ cells' pins without device extraction.
 The whole run of adapter-route-9 had read 65.6 mW, of which 37.3 mW in the
 SRAMs and partitions, on a layout with the same netlist but for the tree's
 delay stages. The cause of that difference was not found.
+
+The mutants check passed at both levels, above its bars, with these
+survivors, each of which still needs a test that catches it:
+
+======  =======  ===============================================================================
+level   draw     mutant
+======  =======  ===============================================================================
+top     all      ``d2d_register_slice.sv`` line 60, reset value of ``request`` inverted (``u_module1``)
+top     all      ``d2d_module_clock_ctrl.sv`` line 135, ``hold_delay[7]`` stuck at 0 into ``module_ready``
+top     control  ``d2d_register_slice.sv`` line 118, ``done`` inverted (``u_module1``)
+top     control  ``d2d_deskew.sv`` line 47, ``error`` stuck at 0 into ``load`` (``u_module1``)
+module  all      ``d2d_clock_mux.sv`` line 19, ``scan_clk`` inverted at the half-rate multiplexer
+module  all      ``d2d_rx_gearbox.sv`` line 48, ``waiting == 2'd1`` stuck at 1 into ``newer``
+module  control  ``d2d_deskew.sv`` line 65, reset value of ``armed`` inverted
+======  =======  ===============================================================================
