@@ -214,19 +214,19 @@ The first syntheses corrected the planned sizes, and the deskew depth was then c
 
    * - figure
      - ``d2d_module`` (module-route-7)
-     - ``d2d_adapter`` (adapter-route-3)
+     - ``d2d_adapter`` (adapter-route-11)
    * - synthesized cells, registers
      - 19,023, 5,354
-     - 51,917, 13,076
+     - 51,930, 13,076
    * - routed cells
      - 22,529 without taps
-     - 88,243 with taps, fillers left out
+     - 87,719 with taps, fillers left out
    * - die
      - 65.232 by 99.09 um
      - 266.976 by 354.78 um bounding box
    * - utilization
      - 56.2% routed
-     - 51.7% routed, SRAMs counted as used
+     - 51.8% routed, SRAMs counted as used
 
 The top is about three times the planned 18,000 cells, because its registers alone are 13,076: the three-half transmit input buffer, the scheduler and output registers, the retry read register, the receive buffer of two flits, and the capture and ``fdi_rx`` registers.
 
