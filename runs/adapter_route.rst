@@ -659,7 +659,8 @@ utilization 34.9%, 51.9% with the SRAMs, SLVT 0.6%), ``scan-routed`` PASS
 
 Its whole sign-off run (``-j 8 --record``, 2,359 s) passed every check on
 its figures: slack (setup +27.3 ps, hold +12.5 ps), electrical, crossings,
-clocks, ir (0.99%, 6.9 mV), drc (0 markers beyond the stock block's),
+clocks, ir (0.99%, 6.9 mV, with the partitions' power left out, see
+section 21), drc (0 markers beyond the stock block's),
 lvs, routing, gatesim, mutants and the rest. It still failed four checks:
 ir, clocks and drc because ``signoff/pending`` still held the three rows of
 adapter-route-3 ("nothing fails under the pending row ...: remove the
@@ -783,8 +784,10 @@ not a proof; and ASAP7 has no LVS deck, so the metal was traced to the
 cells' pins without device extraction.
 
 The whole run of adapter-route-9 had read 65.6 mW, of which 37.3 mW in the
-SRAMs and partitions, on a layout with the same netlist but for the tree's
-delay stages. The cause of that difference was not found.
+SRAMs and partitions. That run came before the partition's own run on this
+machine, so each partition counted with only what its Liberty view states
+(0 mW) in place of the 11.91 mW of its own run: its power and its drop
+(0.99%) leave the four partitions out and are not comparable with these.
 
 The mutants check passed at both levels, above its bars, with these
 survivors, each of which still needs a test that catches it:

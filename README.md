@@ -15,7 +15,7 @@ The project's own checks on the same layouts: the scan shift simulation passes t
 - Flat timing (flat-11, `runs/flat_timing.rst`) passes 261 of 264 figures, every skew, insertion and crossing skew among them. The three that fail are one path, listed in `signoff/pending`: setup at -18.6 ps at the slow corner in mode `func` from `scan_in[25]` into a chain head of `u_module3`, whose port budget counts in flat timing from the mean arrival of every `clk_link` register, the partitions' included. The sign-off command, which counts from the top's own registers, reads +6.3 ps for the same layout.
 - The top's setup margin at sign-off is small (+6.3 ps), since the partitions' trees were delayed by one stage to bring the half-rate crossings within 100 ps in flat timing.
 - The mutants check passes, but seven mutants survive at the two levels (listed in `runs/adapter_route.rst`, section 21), and each still needs a test that catches it.
-- Notes of the sign-off command that limit what was proved: the SRAMs have a typical view only, so their paths and power are estimates; 59 of 43,773 compare points of the top's equivalence rest on random simulation; the kit has no LVS deck, so wiring was traced to the cells' pins without device extraction. The top's power read 65.6 mW in the whole run of adapter-route-9 and 113.1 mW in that of adapter-route-11; the cause of the difference was not found.
+- Notes of the sign-off command that limit what was proved: the SRAMs have a typical view only, so their paths and power are estimates; 59 of 43,773 compare points of the top's equivalence rest on random simulation; the kit has no LVS deck, so wiring was traced to the cells' pins without device extraction.
 
 The figures below are those of the runs named, recorded in `runs/`.
 
