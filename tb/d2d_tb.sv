@@ -1645,12 +1645,20 @@ module d2d_tb;
           continue;
         length = (round == 2) ? 4 : gen.range(4, 40);
         traffic(60, 60, gen.range(20, 300));
+
+        // Module registers are written as the last access before the reset,
+        // so that a request taken up again after the reset would show in them
+        for (int m = 0; m < MODULES; m++)
+          reg_wr(module_addr(m, MOD_PATTERN_CTRL), 1);
         links(gen.range(0, 3));
         $display("%s for %0d link cycles at cycle %0d", names[kind], length, cycle);
         pulse_reset(kind, length);
         reg_rd(REG_ID, value);
         if (value != 32'h4B44_0001)
           fail($sformatf("ID reads %08h in the first access after %s", value, names[kind]));
+        for (int m = 0; m < MODULES; m++)
+          expect_reg(module_addr(m, MOD_PATTERN_CTRL), 32'h1, (kind == 1) ? 1 : 0,
+                     $sformatf("module %0d PATTERN_CTRL after %s", m, names[kind]));
         recover_after(kind, names[kind]);
         flits(100);
       end
@@ -1689,9 +1697,15 @@ module d2d_tb;
     traffic(60, 60, 200);
     drain("resets");
 
-    // Repair maps written while the link is held in reset
+    // Deskew status: locked in ACTIVE, cleared in rst_link_n
+    for (int m = 0; m < MODULES; m++)
+      expect_reg(module_addr(m, MOD_DESKEW_STATUS), 32'h3, 32'h1, $sformatf("module %0d DESKEW_STATUS in ACTIVE", m));
     want_rst_link_n = 0;
     links(8);
+    for (int m = 0; m < MODULES; m++)
+      expect_reg(module_addr(m, MOD_DESKEW_STATUS), 32'hF3, 0, $sformatf("module %0d DESKEW_STATUS in rst_link_n", m));
+
+    // Repair maps written while the link is held in reset
     for (int m = 0; m < MODULES; m++) begin
       reg_wr(module_addr(m, MOD_RX_REPAIR), 32'h0000_0045);
       reg_wr(module_addr(m, MOD_TX_REPAIR), 32'h0000_0047);
