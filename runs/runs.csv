@@ -55,3 +55,5 @@ adapter-route-9-signoff,d2d_adapter,whole sign-off (FAIL: ir clocks drc on stale
 adapter-route-10,d2d_adapter,GDS (threshold-voltage trim trial; dropped),-45.1 (flow final),,,,0 (router),,,adapter_route.rst
 module-signoff-5,d2d_module,whole sign-off of module-route-7 rebuilt on a new machine (SIGNOFF PASS),+76.2 (sign-off),0,+13.3 (sign-off),,0,3503.2,56.2%,adapter_route.rst
 adapter-route-11,d2d_adapter,GDS and views and whole sign-off (SIGNOFF PASS),+6.3 (sign-off),0,+15.1 (sign-off),,0 (router),10807.0,50.9% with SRAMs (sign-off),adapter_route.rst
+module-signoff-6,d2d_module,whole sign-off with the extended resets test (SIGNOFF PASS),+76.2 (sign-off),0,+13.3 (sign-off),,0,3503.2,56.2%,adapter_route.rst
+adapter-route-11-signoff-2,d2d_adapter,whole sign-off with the extended resets test (SIGNOFF PASS),+6.3 (sign-off),0,+15.1 (sign-off),,0 (router),10807.0,50.9% with SRAMs (sign-off),adapter_route.rst

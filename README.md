@@ -8,13 +8,14 @@ The routed top (run adapter-route-11, 266.976 um by 354.78 um bounding box) is s
 
 ## Status
 
-Both levels are signed off: the sign-off command's whole run ends in SIGNOFF PASS for the partition `d2d_module` (module-signoff-5) and for the top `d2d_adapter` (adapter-route-11), in modes `func` and `shift` at the slow, typical and fast corners (`runs/adapter_route.rst`, section 21). Both runs were made on layouts built from a clean folder by the scripts of commit `6397007`, and the top's run from the checkout of commit `ee54cf3`. RTL freeze is commit `96328cf` (deskew depth 11); a later RTL change needs a reason from a report, a review or a failing test.
+Both levels are signed off: the sign-off command's whole run ends in SIGNOFF PASS for the partition `d2d_module` (module-signoff-6) and for the top `d2d_adapter` (adapter-route-11, second whole run), in modes `func` and `shift` at the slow, typical and fast corners (`runs/adapter_route.rst`, sections 21 and 22). Both layouts were built from a clean folder by the scripts of commit `6397007`, and both runs were made from the checkout of commit `dbcba71`. RTL freeze is commit `96328cf` (deskew depth 11); a later RTL change needs a reason from a report, a review or a failing test.
 
 The project's own checks on the same layouts: the scan shift simulation passes through every chain of both routed netlists (34,492 of 34,492 scan flops at the top), the layout checks pass at both levels, and the divider alignment and four-state reset simulations pass. These items stay open:
 
 - Flat timing (flat-11, `runs/flat_timing.rst`) passes 261 of 264 figures, every skew, insertion and crossing skew among them. The three that fail are one path, listed in `signoff/pending`: setup at -18.6 ps at the slow corner in mode `func` from `scan_in[25]` into a chain head of `u_module3`, whose port budget counts in flat timing from the mean arrival of every `clk_link` register, the partitions' included. The sign-off command, which counts from the top's own registers, reads +6.3 ps for the same layout.
 - The top's setup margin at sign-off is small (+6.3 ps), since the partitions' trees were delayed by one stage to bring the half-rate crossings within 100 ps in flat timing.
-- The mutants check passes, but seven mutants survive at the two levels (listed in `runs/adapter_route.rst`, section 21), and each still needs a test that catches it.
+- The mutants check passes, but seven mutants survived it at the two levels (`runs/adapter_route.rst`, section 21). A test now catches one of them, which the second whole run of the top confirms. Three are equivalent within the adapter, and for the other three no behaviour that the interface specification states was found to separate them, so they stay without a test.
+- Two points where the RTL may not follow the interface specification, found while testing a survivor and not changed after RTL freeze: a deskew overflow in ACTIVE returns the link to TRAIN only through the receive timeout, where the specification says the top returns it to TRAIN on a deskew error, and `DESKEW_STATUS` then reads an occupancy of 12 on a buffer of 11 entries.
 - Notes of the sign-off command that limit what was proved: the SRAMs have a typical view only, so their paths and power are estimates; 59 of 43,773 compare points of the top's equivalence rest on random simulation; the kit has no LVS deck, so wiring was traced to the cells' pins without device extraction.
 
 The figures below are those of the runs named, recorded in `runs/`.
@@ -23,8 +24,8 @@ The figures below are those of the runs named, recorded in `runs/`.
 |---|---|---|---|
 | throughput each way | 2.25 flit-clock cycles per flit | 2.25 both ways | bench `workload` |
 | receive latency | at most 10 flit-clock cycles | 9 | bench `latency` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | module-signoff-5 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | adapter-route-11, whole run |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | module-signoff-6 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | adapter-route-11, second whole run |
 | partition setup / hold, SS to FF, 5% OCV | met | +76.2 / +13.3 ps | module-signoff-5 |
 | top setup / hold, SS to FF, 5% OCV | met | +6.3 / +15.1 ps | adapter-route-11, whole run |
 | partition utilization | 58% | 56.2% routed | module-route-7 |
@@ -41,7 +42,8 @@ The figures below are those of the runs named, recorded in `runs/`.
 | flat setup / hold, both modes | met | -18.6 ps (one scan port path, open) / +7.9 ps | flat-11 |
 | SLVT share | at most 28% | 0.4% partition, 0.6% top routed | module-route-7, adapter-route-11 |
 | top power | none given | 113.1 mW at TT | adapter-route-11, whole run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 top, 28 / 19 partition | sign-off mutants |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 top, 28 / 19 partition | module-signoff-6, adapter-route-11 second whole run |
+| coverage, lines / branches | 90% / 90% | 99.9% / 98.7% top, 91.8% / 96.0% partition | same runs |
 
 ## Use
 
