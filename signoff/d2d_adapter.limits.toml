@@ -105,3 +105,16 @@ max    = 2.25
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max    = 10
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Bounding box of the L-shaped top. The frozen top's 10,807 um2 of cells and
+# the SRAMs' 11,236 um2 at 52% need 42,390 um2 outside the partitions; with
+# four partitions at 58% (6,216 um2 each), the 6 um clock channel, the south
+# strip, the 12 um channel under the notch and the arm over the west 60%, the
+# bounding box is at most 92,570 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 92570

@@ -66,3 +66,13 @@ load_ff = 5.0
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 58% utilization of the frozen partition's 3,503 um2 of cells gives a core of
+# 6,040 um2; with the 0.54 um core ring the die is at most 6,216 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 6216
