@@ -62,9 +62,9 @@ The findings of the first review are listed below.
      - sign-off IR check of the partition
    * - R9
      - serious
-     - The top's registers and CRC trees exceed the planned cells,    O and the first outline gave 54% to 57%.
-     - ne shared CRC generator and one checker; outline from about      f 4,300 um2 of top cells.
-     - irst top synthesis; utilization script
+     - The top's registers and CRC trees exceed the planned cells, and the first outline gave 54% to 57%.
+     - One shared CRC generator and one checker; outline from about 4,300 um2 of top cells.
+     - first top synthesis; utilization script
    * - R10
      - serious
      - At a skew of ``DESKEW_DEPTH`` minus 2, a marker on the wrong phase was overwritten before it was read.
