@@ -143,7 +143,7 @@ check-module-final:
 	LEVEL=d2d_module STAGE=final RESULTS=$(MODULE_RESULTS) CONSTRAINTS_SDC=constraints/d2d_module_func.sdc \
 	  FLOW_CONFIG=flow/d2d_module/config.mk $(LAYOUT_EXE) -exit scripts/check_layout.tcl \
 	  > $(MODULE_BUILD)/check_final.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|      |d2d_)' $(MODULE_BUILD)/check_final.log; \
+	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(MODULE_BUILD)/check_final.log; \
 	test $$status -eq 0 || { tail -5 $(MODULE_BUILD)/check_final.log; exit 1; }
 
 timing-module:
@@ -321,6 +321,29 @@ image-adapter-final:
 	  IMAGE=$(ADAPTER_BUILD)/final/final.png IMAGE_RESOLUTION=0.44 openroad -exit scripts/save_image.tcl \
 	  > $(ADAPTER_BUILD)/final/image.log 2>&1
 
+# Floorplan pictures as built: blocks, the cells coloured by unit and the
+# pins, without routing
+FLOORPLAN_IMAGE := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
+CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: picture-module picture-adapter
+picture-module:
+	mkdir -p $(MODULE_BUILD)/final
+	$(FLOORPLAN_IMAGE) -rd layout_def=$(MODULE_BUILD)/final/final.def -rd lefs="$(CELL_LEFS)" \
+	  -rd north_band="M6 $(shell sed -n 's/^export M6_BAND_HEIGHT *= *//p' flow/d2d_module/config.mk)" \
+	  -rd image=$(MODULE_BUILD)/final/floorplan.png -r scripts/floorplan_image.py \
+	  > $(MODULE_BUILD)/final/floorplan.log 2>&1 || { tail -5 $(MODULE_BUILD)/final/floorplan.log; exit 1; }
+	grep png $(MODULE_BUILD)/final/floorplan.log
+
+picture-adapter:
+	mkdir -p $(ADAPTER_BUILD)/final
+	$(FLOORPLAN_IMAGE) -rd layout_def=$(ADAPTER_BUILD)/final/final.def -rd lefs="$(CELL_LEFS) $(ADAPTER_LEFS)" \
+	  -rd image=$(ADAPTER_BUILD)/final/floorplan.png -rd small_image=$(ADAPTER_BUILD)/final/floorplan_small.png \
+	  -r scripts/floorplan_image.py \
+	  > $(ADAPTER_BUILD)/final/floorplan.log 2>&1 || { tail -5 $(ADAPTER_BUILD)/final/floorplan.log; exit 1; }
+	grep png $(ADAPTER_BUILD)/final/floorplan.log
+
 check-adapter:
 	$(call stage_check,d2d_adapter)
 
@@ -328,7 +351,7 @@ check-adapter-final:
 	LEVEL=d2d_adapter STAGE=final RESULTS=$(ADAPTER_RESULTS) CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
 	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(d2d_adapter_check_libs)" \
 	  $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(ADAPTER_BUILD)/check_final.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|      |d2d_)' $(ADAPTER_BUILD)/check_final.log; \
+	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(ADAPTER_BUILD)/check_final.log; \
 	test $$status -eq 0 || { tail -5 $(ADAPTER_BUILD)/check_final.log; exit 1; }
 
 # Placed timing with the partitions' and SRAMs' views, and the worst paths
@@ -426,7 +449,7 @@ define stage_check
 	  LEVEL=$(1) STAGE=$$stage RESULTS=$(call results,$(1)) CONSTRAINTS_SDC=constraints/$(1)_func.sdc \
 	    FLOW_CONFIG=flow/$(1)/config.mk MACRO_LIBS="$($(1)_check_libs)" \
 	    $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(BUILD)/$(1)/check_$$stage.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|      |d2d_)' $(BUILD)/$(1)/check_$$stage.log; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(BUILD)/$(1)/check_$$stage.log; \
 	  test $$status -eq 0 || { tail -5 $(BUILD)/$(1)/check_$$stage.log; exit 1; }; \
 	done
 endef

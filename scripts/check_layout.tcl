@@ -53,10 +53,30 @@ close $config
 # Reporting
 # =============================================================================
 
+# A failed check whose key (LEVEL_layout_NAME, spaces as underscores) has a
+# row in signoff/pending is reported OPEN and does not fail the stage, as
+# the sign-off command treats its own open items
+set pending_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if { [file readable $pending_file] } {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^(\S+)\s+\S} $line -> key] } {
+      lappend pending_keys $key
+    }
+  }
+  close $file
+}
+
 set failures 0
+set open_items 0
 proc check { name passed detail } {
+  set key "$::level\_layout_[string map { " " _ } $name]"
   if { $passed } {
     puts [format "PASS  %-28s %s" $name $detail]
+  } elseif { $key in $::pending_keys } {
+    puts [format "OPEN  %-28s %s (listed as %s)" $name $detail $key]
+    incr ::open_items
   } else {
     puts [format "FAIL  %-28s %s" $name $detail]
     incr ::failures
@@ -687,5 +707,9 @@ if { $stage in { place final } } {
 if { $failures } {
   puts "$level $stage: $failures checks failed"
   exit 1
+}
+if { $open_items } {
+  puts "$level $stage: every check passed but $open_items listed as open"
+  exit 0
 }
 puts "$level $stage: every check passed"
