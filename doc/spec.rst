@@ -233,4 +233,4 @@ The top is about three times the planned 18,000 cells, because its registers alo
 7.2 Outline as built
 --------------------
 
-The outline keeps the plan's shape at the measured sizes. The partition row is 4 x 65.232 um plus the 6.048 um clock channel, 266.976 um wide, and the west arm takes 60% of it (x 0 to 160.272 um). The arm was made as tall as the placed top needs at 52%, which gives a die of 354.78 um. The SRAMs are not turned: each stands upright and mirrored, with a routing channel east of it for two SRAMs a channel, because the pins of a turned SRAM lie along an edge that M4 runs along and the router reaches none of them (*Kinglet-D2D design review*, section 3). Every other figure of section 6, the pin sides, the band and the grid, is built as planned; the run records give each figure with its run.
+The outline keeps the plan's shape at the sizes that the specification's outline goals allow. The partition's die is at most 6,216 um2, which is 58% of its frozen cells on the core plus the core ring. The partition gives up height rather than width. Its data runs from the PHY pins on the south edge to the top-facing pins on the north edge, so a lower partition shortens those paths and keeps the pitch of about 600 pins along the west 60% of the north edge. A narrower one would also narrow the top's row of four partitions by four times as much, and the arm would have to grow taller to keep its area. The partition is 65.232 by 95.04 um (348 rows on the core, 6,200 um2), since one row more gives 6,217 um2. The partition row is 4 x 65.232 um plus the 6.048 um clock channel, 266.976 um wide, and the west arm takes 60% of it (x 0 to 160.272 um). The top's die is the tallest whole number of rows whose bounding box stays within the goal of 92,570 um2, which gives 346.68 um (92,555 um2). The SRAMs are not turned: each stands upright and mirrored, with a routing channel east of it for two SRAMs a channel, because the pins of a turned SRAM lie along an edge that M4 runs along and the router reaches none of them (*Kinglet-D2D design review*, section 3). Every other figure of section 6, the pin sides, the band and the grid, is built as planned; the run records give each figure with its run.

@@ -42,13 +42,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Bounding box of the L-shaped block, all on the grid of 0.432 um that both
 # sites and the M3 and M5 tracks share, so partition pins stay on track:
 #   partition row  4 x 65.232 + 6.048 clock channel = 266.976 um wide
-#   height         2.97 strip + 99.09 partitions + 252.72 arm = 354.78 um
-# The arm's height sets the top's utilization, SRAMs counted as used area,
-# for the placed cells (scan, taps and repair buffers included), which
-# timing-driven placement on the macros' views brought to about 11,100 um2:
-#   (11,236 um2 SRAMs + 11,100 um2 cells) / 43,163 um2 free = 51.7%
-export DIE_AREA  = 0 0 266.976 354.78
-export CORE_AREA = 0 0 266.976 354.78
+#   height         2.97 strip + 95.04 partitions + 248.67 arm = 346.68 um
+# The frozen top's 10,807 um2 of cells and the SRAMs' 11,236 um2 need
+# 42,390 um2 at 52%. The die is the tallest whole number of rows whose box
+# stays within the specification's 92,570 um2 (92,555 um2), which leaves
+# the arm 42,490 um2 outside the partitions and the notch.
+export DIE_AREA  = 0 0 266.976 346.68
+export CORE_AREA = 0 0 266.976 346.68
 
 # Outline of the L, in um
 export ADAPTER_STRIP_HEIGHT   = 2.97

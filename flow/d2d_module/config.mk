@@ -25,14 +25,16 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan
 # =============================================================================
 
-# Core of 64.152 x 98.01 um (1,188 sites by 363 rows), sized for the routed
-# partition: the synthesized 2,818 um2 grows by the 1.247 that the depth-8
-# layout showed from synthesis to the routed cells (2,609 to 3,254 um2), and
-# with its taps fills about 56.5% of the core, at the aspect ratio of the first
-# estimate. The die's width is 151 steps of the top's 0.432 um grid. Two rows
-# of margin all round hold the pins.
-export DIE_AREA  = 0 0 65.232 99.09
-export CORE_AREA = 0.54 0.54 64.692 98.55
+# Core of 64.152 x 93.96 um (1,188 sites by 348 rows): the frozen
+# partition's 3,503 um2 of cells at 58% need 6,040 um2. The partition gives
+# up height rather than width, since its data runs from the PHY pins on the
+# south edge to the top's pins on the north edge: a lower block shortens
+# those paths and keeps the pitch of the 600 north pins, and each micrometre
+# of width would cost the top's row of partitions four. The die's width is
+# 151 steps of the top's 0.432 um grid. Two rows of margin all round hold
+# the pins.
+export DIE_AREA  = 0 0 65.232 95.04
+export CORE_AREA = 0.54 0.54 64.692 94.5
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/module_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_insert.tcl

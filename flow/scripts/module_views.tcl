@@ -109,7 +109,7 @@ foreach strap [lsort -real -index 0 $straps] {
 set file [open $lef_file]
 set in_obstruction 0
 set layer ""
-set blocked 0.0
+set blocked_spans {}
 set stray {}
 foreach line [split [read $file] \n] {
   if { [regexp {^\s*OBS\s*$} $line] } {
@@ -117,21 +117,37 @@ foreach line [split [read $file] \n] {
   } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $in_obstruction && $layer eq "M6" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1] } {
     if { max($y0, $y1) <= $band_bottom + $m6_pitch } continue
+
+    # A wire below the band that the abstract merges with a strap across the
+    # band's edge blocks no band track, so only the part inside is judged
+    set low [expr { max(min($y0, $y1), $band_bottom + $m6_pitch) }]
     set on_strap 0
     foreach span $spans {
-      if { min($y0, $y1) >= [lindex $span 0] - 0.001 && max($y0, $y1) <= [lindex $span 1] + 0.001 } {
+      if { $low >= [lindex $span 0] - 0.001 && max($y0, $y1) <= [lindex $span 1] + 0.001 } {
         set on_strap 1
       }
     }
     if { !$on_strap } {
       lappend stray $line
     }
-    set blocked [expr { $blocked + abs($y1 - $y0) }]
+    lappend blocked_spans [list $low [expr { max($y0, $y1) }]]
   } elseif { [regexp {^\s*END\s*$} $line] } {
     set in_obstruction 0
   }
 }
 close $file
+# Height of the band that the obstructions cover, overlaps counted once
+set blocked 0.0
+set reach -1e9
+foreach span [lsort -real -index 0 $blocked_spans] {
+  lassign $span low high
+  set low [expr { max($low, $reach) }]
+  if { $high > $low } {
+    set blocked [expr { $blocked + $high - $low }]
+  }
+  set reach [expr { max($reach, $high) }]
+}
+
 if { [llength $stray] } {
   error "the abstract blocks M6 in the north band off the straps: [lrange $stray 0 3]"
 }
