@@ -278,6 +278,7 @@ grt-adapter: $(ADAPTER_FLOW_SDC)
 # fillers
 define adapter_eco
 	LAYOUT_DB=$(ADAPTER_RESULTS)/5_2_route.odb ECO_KIND=$(1) CORNER=$(2) CONSTRAINTS_SDC=$(3) HOLD_MARGIN=10 \
+	  SCAN_LEAD=8 SCAN_STAGE_PS=31.6 SETUP_MARGIN=25 \
 	  $(LAYOUT_EXE) -exit flow/scripts/adapter_eco.tcl > $(ADAPTER_BUILD)/eco_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(ADAPTER_BUILD)/eco_$(1)_$(2).log; exit 1; }
 	grep -E -A1 '^(ECO|worst slack)' $(ADAPTER_BUILD)/eco_$(1)_$(2).log | grep -v '^--'
@@ -285,13 +286,17 @@ endef
 
 route-adapter: $(ADAPTER_FLOW_SDC)
 	$(call adapter_flow,do-5_2_route)
+	$(call adapter_eco,scan,slow,constraints/d2d_adapter_shift.sdc)
 	$(call adapter_eco,design,slow,constraints/d2d_adapter_func.sdc)
+	$(call adapter_eco,setup,slow,constraints/d2d_adapter_func.sdc)
 	$(call adapter_eco,hold,fast,constraints/d2d_adapter_shift.sdc)
 	$(call adapter_flow,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The same without the flow's detailed route, on a routed database at hand
 route-adapter-eco: $(ADAPTER_FLOW_SDC)
+	$(call adapter_eco,scan,slow,constraints/d2d_adapter_shift.sdc)
 	$(call adapter_eco,design,slow,constraints/d2d_adapter_func.sdc)
+	$(call adapter_eco,setup,slow,constraints/d2d_adapter_func.sdc)
 	$(call adapter_eco,hold,fast,constraints/d2d_adapter_shift.sdc)
 	$(call adapter_flow,do-5_3_fillcell do-5_route do-5_route.sdc)
 

@@ -241,3 +241,11 @@ foreach delay { max min } {
   puts $paths $text
 }
 close $paths
+
+# Worst setup endpoints of every group, start and end, for sorting by class
+set worst [open $report.worst.rpt w]
+with_output_to_variable text {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary -digits 1
+}
+puts $worst $text
+close $worst

@@ -40,6 +40,56 @@ report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
 switch $::env(ECO_KIND) {
+  scan {
+    # The scan_clk tree is matched at the clock tree step on placement
+    # estimates, which read the partitions up to 53 ps early against the
+    # top's registers once routed (u_module0 at the slow corner). In shift
+    # mode an early partition fails output hold at the PHY ports, and the
+    # hold buffers that mend it lengthen the same ports' paths in func. Each
+    # partition that is early on the extracted routes gets whole delay
+    # stages ahead of its scan_clk pin, to end at most half a stage off a
+    # point SCAN_LEAD ps after the top's registers.
+    source [file join [file dirname [info script]] adapter_tree_procs.tcl]
+    set ::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set ::row [ord::microns_to_dbu 0.27]
+    set module_view $::env(MODULE_VIEWS)/d2d_module_$corner.lib
+    set sample {}
+    set index 0
+    foreach pin [all_registers -rise_clock [get_clocks scan_clk] -edge_triggered -clock_pins] {
+      if { [get_property [get_cells -of_objects $pin] is_macro] } continue
+      if { $index % 10 == 0 } {
+        lappend sample $pin
+      }
+      incr index
+    }
+    set top [mean_arrival $sample scan_clk ""]
+    set stage_delay $::env(SCAN_STAGE_PS)
+    follow_edits
+    set added {}
+    foreach inst [get_cells -filter "ref_name == d2d_module" *] {
+      set name [get_full_name $inst]
+      set pin [get_pins $name/scan_clk]
+      set latency [expr { [arrival $pin scan_clk ""] + [internal_latency $module_view scan_clk [pin_slew $pin ""]] }]
+      set count [expr { int(floor(($top + $::env(SCAN_LEAD) - $latency) / $stage_delay + 0.5)) }]
+      puts [format "ECO scan: %s at %.1f ps against the top's %.1f ps, %d stages" $name $latency $top [expr { max($count, 0) }]]
+      if { $count <= 0 } continue
+      set iterm [[instance $name] findITerm scan_clk]
+      lassign [$iterm getAvgXY] found x y
+      insert_delay scan_trim_$name [$iterm getNet] [list $iterm] $count $x [expr { $y + [ord::microns_to_dbu 1.08] }]
+      lappend added $name $count
+    }
+    if { [llength $added] } {
+      follow_edits -detailed -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    }
+    global_route -end_incremental
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    foreach inst [get_cells -filter "ref_name == d2d_module" *] {
+      set pin [get_pins [get_full_name $inst]/scan_clk]
+      puts [format "ECO scan after: %s at %.1f ps" [get_full_name $inst] \
+        [expr { [arrival $pin scan_clk ""] + [internal_latency $module_view scan_clk [pin_slew $pin ""]] }]]
+    }
+    puts [format "ECO scan after: top registers at %.1f ps" [mean_arrival $sample scan_clk ""]]
+  }
   design {
     unset_case_analysis [get_ports { scan_mode scan_en }]
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
@@ -72,8 +122,47 @@ switch $::env(ECO_KIND) {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     report_check_types -max_slew -max_capacitance -violators
   }
+  setup {
+    # The flow's repair on the routed top works at both corners in one
+    # session and aims at zero. Here the slow corner alone in func is
+    # repaired towards SETUP_MARGIN ps, for the few paths that end far below
+    # their peers (a single-drive flop on a long net to u_module3, +4.8 ps
+    # against +63 ps for the next). The hold session that follows sees
+    # shift mode, and the final report reads func hold at the fast corner.
+    repair_routed_timing -skip_hold -skip_design -setup_margin $::env(SETUP_MARGIN) \
+      -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  }
   hold {
+    # In shift mode a scan flop captures its SI pin, and the functional
+    # paths into D pins and into the partitions' top-facing inputs are also
+    # timed in func, where the func repair sees their setup at the slow
+    # corner. Hold buffers put on them here, in a session that sees no func
+    # setup, once took slow setup from +12 to -212 ps (1,345 buffers for 40
+    # endpoints), so they are held out of this repair. The PHY inputs of the
+    # partitions come straight from ports and stay in. Sign-off still times
+    # every path in shift.
+    set functional_pins {}
+    foreach pin [all_registers -edge_triggered -data_pins] {
+      if { [get_property $pin lib_pin_name] eq "D" } {
+        lappend functional_pins $pin
+      }
+    }
+    foreach inst [get_cells -filter "ref_name == d2d_module" *] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if { ![string match scan_* [get_property $pin lib_pin_name]] && ![string match phy_* [get_property $pin lib_pin_name]] } {
+          lappend functional_pins $pin
+        }
+      }
+    }
+    set_false_path -hold -to $functional_pins
+    puts "ECO hold: [llength $functional_pins] functional data pins held out"
     repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -skip_design \
+      -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+    # Then every path at a margin of 2 ps, which leaves the functional paths
+    # only the delay that their own hold in shift needs
+    unset_path_exceptions -hold -to $functional_pins
+    repair_routed_timing -hold_margin 2 -skip_design \
       -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   }
   default {

@@ -221,21 +221,61 @@ retime
 set before [scan_latencies]
 scan_report "Scan tree before" $before
 
-# Each round delays every group towards the latest one: three quarters of
-# the gap at a guessed stage delay first, then the rest at the measured one
+# Each round delays every group towards a common target: in the first,
+# three quarters of the gap to the latest group at a guessed stage delay,
+# then whole stages at the delay that each group's last stages were measured
+# to add (12 to 55 ps were seen). Since stages are that coarse, a later round
+# takes as its target the time, from the latest group to 45 ps after it,
+# whose nearest whole stages bring the groups closest together. The rounds
+# end when the groups are within 12 ps, when no stage would help, when a
+# round closed the spread by less than 5 ps, or after six rounds. With
+# stages of about 32 ps on every branch the spread can't fall much below
+# the spread of the latencies modulo one stage, and the hold repair in
+# shift mode covers the rest.
 set mux_net [lindex $outputs $mux_point]
 set stage_guess 30.0
 set stages {}
 set tails {}
+set stage_delay {}
+set last_added {}
+set last_latency {}
 set current $before
-for { set round 0 } { $round < 3 } { incr round } {
-  set target [tcl::mathfunc::max {*}[dict values $current]]
+for { set round 0 } { $round < 6 } { incr round } {
+  set latest [tcl::mathfunc::max {*}[dict values $current]]
+  if { $latest - [tcl::mathfunc::min {*}[dict values $current]] <= 12.0 } break
+  dict for { name latency } $current {
+    if { [dict exists $last_added $name] } {
+      dict set stage_delay $name [expr { max(10.0, ($latency - [dict get $last_latency $name]) / [dict get $last_added $name]) }]
+    }
+  }
+  set per_stage {}
+  dict for { name latency } $current {
+    dict set per_stage $name [expr { [dict exists $stage_delay $name] ? [dict get $stage_delay $name] : $stage_guess }]
+  }
+
+  set target $latest
+  if { $round } {
+    set best_spread [expr { $latest - [tcl::mathfunc::min {*}[dict values $current]] }]
+    for { set candidate $latest } { $candidate <= $latest + 45.0 } { set candidate [expr { $candidate + 0.5 }] } {
+      set predicted [lmap { name latency } $current {
+        set step [dict get $per_stage $name]
+        expr { $latency + $step * floor(($candidate - $latency) / $step + 0.5) }
+      }]
+      set spread [expr { [tcl::mathfunc::max {*}$predicted] - [tcl::mathfunc::min {*}$predicted] }]
+      if { $spread < $best_spread - 0.5 } {
+        set best_spread $spread
+        set target $candidate
+      }
+    }
+  }
+
   set added 0
+  set this_added {}
   dict for { name latency } $current {
     set gap [expr { $target - $latency }]
     set done [expr { [dict exists $stages $name] ? [dict get $stages $name] : 0 }]
-    set per_stage [expr { $done ? max(10.0, ($latency - [dict get $before $name]) / $done) : $stage_guess }]
-    set count [expr { int(floor(($round ? 1.0 : 0.75) * $gap / $per_stage + 0.25)) }]
+    set step [dict get $per_stage $name]
+    set count [expr { $round ? int(floor($gap / $step + 0.5)) : int(floor(0.75 * $gap / $step + 0.25)) }]
     set count [expr { min($count, 16 - $done) }]
     if { $count <= 0 } continue
     if { $name eq "top" } {
@@ -264,12 +304,17 @@ for { set round 0 } { $round < 3 } { incr round } {
       $inst setDoNotTouch 1
     }
     dict incr stages $name $count
+    dict set this_added $name $count
     incr added
   }
   if { !$added } break
+  set last_added $this_added
+  set last_latency $current
   retime
   set current [scan_latencies]
   scan_report "Scan tree round $round" $current
+  set spread [expr { [tcl::mathfunc::max {*}[dict values $current]] - [tcl::mathfunc::min {*}[dict values $current]] }]
+  if { $round && $spread > $latest - [tcl::mathfunc::min {*}[dict values $last_latency]] - 5.0 } break
 }
 
 # The delay stages join the supply nets here; the flow's later stages did so
