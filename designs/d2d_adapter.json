@@ -48,8 +48,8 @@
       "+test=lanes",
       "+test=window",
       "+test=module_stop",
-      "+test=skew",
-      "+test=resets",
+      "+test=skew,deskew_overflow",
+      "+test=resets +start_reset=4",
       "+test=partner_reset",
       "+test=retry_model",
       "+test=lane_errors"

@@ -198,7 +198,7 @@ The transitions are as follows:
 - TRAIN to ALIGN after ``TRAIN_LEN`` ``clk_flit`` cycles, counted once ``LINK_CTRL.hold_train`` is 0.
 - ALIGN to ACTIVE when the receiver is aligned (every active module has locked on a marker, the receiver has taken the marker half-flit and then a good flit) and the partner's latest good flit either has ``aligned`` = 1 or is an IDLE or DATA flit.
 - ALIGN to TRAIN when the receiver is not aligned 1,024 ``clk_flit`` cycles after entering ALIGN, or on a deskew error.
-- ACTIVE to TRAIN (retrain) on a write of 1 to ``LINK_CTRL.retrain``, on a change of ``LINK_CTRL.narrow``, after 16 bad flits in a row, when no good flit has arrived for 64 ``clk_flit`` cycles, or on a good TRAIN flit from the partner with ``aligned`` = 0. A TRAIN flit with ``aligned`` = 1 is one that the partner sent before it saw this side's first flit in ACTIVE, so it does not retrain the link.
+- ACTIVE to TRAIN (retrain) on a write of 1 to ``LINK_CTRL.retrain``, on a change of ``LINK_CTRL.narrow``, on a deskew error, after 16 bad flits in a row, when no good flit has arrived for 64 ``clk_flit`` cycles, or on a good TRAIN flit from the partner with ``aligned`` = 0. A TRAIN flit with ``aligned`` = 1 is one that the partner sent before it saw this side's first flit in ACTIVE, so it does not retrain the link.
 - Any state to RESET when ``LINK_CTRL.enable`` is 0.
 
 A retrain keeps the sequence state. Flits not acknowledged before it are replayed once the link is ACTIVE again, so every flit is delivered once and in order across a retrain or a width change.
@@ -206,7 +206,7 @@ A retrain keeps the sequence state. Flits not acknowledged before it are replaye
 6.2 Alignment
 -------------
 
-From ALIGN on, the top sets ``ctl_dsk_arm`` for every active module and keeps it set in ACTIVE, so the partitions hold their lock. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed. A write to a full buffer sets ``ctl_dsk_err``, which the top treats as a deskew error: it clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN.
+From ALIGN on, the top sets ``ctl_dsk_arm`` for every active module and keeps it set in ACTIVE, so the partitions hold their lock. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed. A write to a full buffer sets ``ctl_dsk_err``, which the top treats as a deskew error: it clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN. The link does not wait for the receive timeout, because the overflowing module has lost a word and every later slice is misaligned. In ACTIVE the deskew error is a retrain, so it sets both ``EVENTS.deskew_error`` and ``EVENTS.retrain``. The flits received between the overflow and the entry into TRAIN can be bad, and each is counted in ``CRC_ERRORS``. Unacknowledged flits are replayed once the link is ACTIVE again (section 7.1). The overflowing write replaces the oldest word, so the buffer occupancy in ``DESKEW_STATUS`` never exceeds ``DESKEW_DEPTH``.
 
 Words read in lockstep are paired from the marker on into slices, which leave the partition on ``half_rx`` in the same ``mod_half`` cycle in every active module.
 
@@ -273,7 +273,7 @@ No port accepts a transfer while the logic behind it is in reset. During ``rst_n
 9.1 Register port
 -----------------
 
-The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is 1 for one ``clk_mgmt`` cycle, and drops ``reg_req`` in the cycle after it. Each request is acknowledged once. An access to a top register is acknowledged within 4 ``clk_mgmt`` cycles, and an access to a module register within 16. Unmapped addresses read 0 and ignore writes. The ``cfg_`` port of a partition follows the same handshake on ``mod_half``.
+The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is 1 for one ``clk_mgmt`` cycle, and drops ``reg_req`` in the cycle after it. Each request is acknowledged once. Access times are counted in ``clk_mgmt`` rising edges from the edge that samples ``reg_req``. ``reg_ack`` rises at the first edge after it for any address outside the module registers (0x1000 to 0x13FF), at the fourth for a module register, and at the second for a module whose clock is stopped or whose stop is pending. A request that is held across ``rst_n`` or ``rst_mgmt_n``, or presented while either is asserted, is sampled by the first ``clk_mgmt`` rising edge from edge 18 on, counting the first ``clk_link`` rising edge after the reset input rises as edge 1. ``rst_link_n`` does not change these times. Unmapped addresses read 0 and ignore writes. The ``cfg_`` port of a partition follows the same handshake on ``mod_half``.
 
 The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF and are cleared by any write.
 

@@ -139,6 +139,7 @@ module d2d_tb;
   // ===========================================================================
 
   string      test_name = "";
+  string      tests [$];
   int         seed = 0;
   rng_t       gen;
   flit_board  p2d;
@@ -169,6 +170,7 @@ module d2d_tb;
   int         flit_rise = 0;
   int         mgmt_rise = 0;
   int         phase_checks = 0;
+  int         start_reset = 20;
   int         rst_length = 0;
 
   // Resets requested by the test, applied on the next falling edge
@@ -217,6 +219,10 @@ module d2d_tb;
   bit         phase_seen [2] = '{default: 0};
   bit         narrow_check = 0;
 
+  // Entry into TRAIN on the PHY pins
+  bit         train_watch = 0;
+  longint     train_seen = 0;
+
   // Lane source and transmit pattern runs
   bit          source_on = 0;
   lane_source  source;
@@ -234,6 +240,16 @@ module d2d_tb;
   bit         reg_reset_seen = 0;
   int         reg_accesses = 0;
   bit         held_done = 0;
+  bit         fast_master = 0;
+
+  // Access times
+  access_timing timing;
+  longint     rq_presented = 0;
+  longint     rq_sample = 0;
+  longint     rq_first_sample = 0;
+  bit         rq_sampled = 0;
+  bit         rq_resample = 0;
+  longint     block_reset_last = -1000;
 
   // ===========================================================================
   // Helpers
@@ -274,6 +290,12 @@ module d2d_tb;
     rst_n      = want_rst_n;
     rst_link_n = want_rst_link_n;
     rst_mgmt_n = want_rst_mgmt_n;
+    if (!rst_n || !rst_mgmt_n) begin
+      block_reset_last = cycle;
+      rq_resample      = reg_state == 1;
+    end
+    if (!rst_n || !rst_link_n || !rst_mgmt_n)
+      timing.reset_low(!rst_n || !rst_mgmt_n, cycle);
     // Ages count from the assertion until the stretch after release is over
     if (!rst_n || !rst_link_n) begin
       link_reset_age++;
@@ -321,7 +343,7 @@ module d2d_tb;
     reg_phase_prev = reg_phase;
     // First rise of the phase outputs, counted in clk_link edges after rst_n
     if (!rst_n) begin
-      phase_watch = judging && full_reset_age >= 4;
+      phase_watch = full_reset_age >= 4;
       rst_length  = full_reset_age;
       flit_rise   = 0;
       mgmt_rise   = 0;
@@ -333,7 +355,10 @@ module d2d_tb;
       if (verbose && full_release_age == 2 && (fdi_phase !== 0 || reg_phase !== 0))
         $display("cycle %0d: phase outputs %b%b at edge 1 after rst_n of %0d link cycles",
                  cycle, fdi_phase, reg_phase, rst_length);
-      if (full_release_age > 2 && ((flit_rise == 0 && fdi_phase !== 0) || (mgmt_rise == 0 && reg_phase !== 0)))
+      // From power-up the dividers may first run after a short rst_n has
+      // ended, so outputs are judged once 12 link cycles have passed
+      if (full_release_age > 2 && cycle > 12
+          && ((flit_rise == 0 && fdi_phase !== 0) || (mgmt_rise == 0 && reg_phase !== 0)))
         fail($sformatf("phase outputs %b%b at edge %0d after rst_n, before their first rise",
                        fdi_phase, reg_phase, full_release_age - 1));
       if (full_release_age - 1 == 24) begin
@@ -361,6 +386,9 @@ module d2d_tb;
         first_flit_pending = 1;
         first_mgmt_pending = 1;
       end
+    end else begin
+      first_flit_pending = 1;
+      first_mgmt_pending = 1;
     end
     if (flit_edge) begin
       last_flit_edge = cycle;
@@ -415,6 +443,8 @@ module d2d_tb;
     end
     if (runs.on)
       runs.sample(cycle, phy_tx_valid[0] === 1, phy_tx_data[0]);
+    if (train_watch && train_seen == 0 && phy_tx_valid[0] === 1 && phy_tx_data[0] === runs.start_word)
+      train_seen = cycle;
 
     // A link reset that has acted restarts both sides at a first half
     if (link_quiet)
@@ -533,24 +563,60 @@ module d2d_tb;
   // Register port master, on clk_mgmt edges
   // ===========================================================================
 
+  function automatic void present_request();
+    reg_req         = 1;
+    reg_write       = rq_write;
+    reg_addr        = rq_addr;
+    reg_wdata       = rq_wdata;
+    reg_state       = 1;
+    reg_wait        = 0;
+    reg_reset_seen  = 0;
+    rq_presented    = cycle;
+    rq_sampled      = 0;
+    rq_resample     = 0;
+    rq_first_sample = 0;
+  endfunction
+
+  // Acknowledge after the model's number of clk_mgmt edges from a sampling edge
+  function automatic bit on_time(longint sample);
+    int allowed [$];
+    int delay;
+    delay = int'(cycle - sample);
+    timing.edges(rq_addr, sample, allowed);
+    if (delay <= 0 || delay % 4 != 0)
+      return 0;
+    foreach (allowed[index])
+      if (allowed[index] == delay / 4)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_access_time();
+    int    allowed [$];
+    string expected;
+    if (rq_sampled && on_time(rq_sample))
+      return;
+
+    // An acknowledge given before a reset of the register block acted
+    if (rq_first_sample != 0 && on_time(rq_first_sample))
+      return;
+    timing.edges(rq_addr, rq_sampled ? rq_sample : rq_presented + 4, allowed);
+    expected = "";
+    foreach (allowed[index])
+      expected = {expected, (index == 0) ? "" : " or ", $sformatf("%0d", allowed[index])};
+    fail($sformatf("register access to %04h acknowledged %0d link cycles after the edge that samples reg_req, %s clk_mgmt cycles expected",
+                   rq_addr, rq_sampled ? cycle - rq_sample : -1, expected));
+  endfunction
+
   function automatic void register_port();
     bit ack;
-    int bound;
-    ack   = reg_ack === 1;
-    bound = (rq_addr >= 16'h1000) ? 16 : 4;
+    ack = reg_ack === 1;
     case (reg_state)
       0: begin
         if (ack && judging)
           fail("reg_ack without a request");
-        if (rq_valid) begin
-          reg_req        = 1;
-          reg_write      = rq_write;
-          reg_addr       = rq_addr;
-          reg_wdata      = rq_wdata;
-          reg_state      = 1;
-          reg_wait       = 0;
-          reg_reset_seen = 0;
-        end
+        if (rq_valid)
+          present_request();
       end
       1: begin
         reg_wait++;
@@ -561,13 +627,33 @@ module d2d_tb;
           if (verbose)
             $display("cycle %0d: %s %04h data %08h after %0d cycles", cycle, rq_write ? "write" : "read",
                      rq_addr, rq_write ? rq_wdata : reg_rdata, reg_wait);
-          if (!reg_reset_seen && reg_wait > bound)
-            fail($sformatf("register access to %04h acknowledged after %0d cycles", rq_addr, reg_wait));
+          if (judging)
+            check_access_time();
+          if (!rq_write && module_window(rq_addr) && rq_addr[7:0] == MOD_DESKEW_STATUS
+              && reg_rdata[7:4] > DEPTH)
+            fail($sformatf("DESKEW_STATUS of module %0d reads an occupancy of %0d on a buffer of %0d",
+                           rq_addr[9:8], reg_rdata[7:4], DEPTH));
+          if (rq_write && rq_addr == REG_LINK_CTRL)
+            timing.width_written(rq_wdata[2], cycle);
           reg_state = 2;
           reg_accesses++;
-        end else if (reg_wait > bound + (reg_reset_seen ? 400 : 0)) begin
+        end else if (reg_wait > 16 + (reg_reset_seen ? 400 : 0)) begin
           fail($sformatf("register access to %04h never acknowledged", rq_addr));
           finish_test();
+        end
+
+        // A request held across a reset of the register block is sampled
+        // again once that reset has ended
+        if (rq_resample) begin
+          rq_sampled  = 0;
+          rq_resample = 0;
+        end
+        if (!ack && !rq_sampled && cycle >= rq_presented + 4
+            && cycle >= block_reset_last + 1 + RESET_SAMPLE_EDGE) begin
+          rq_sample  = cycle;
+          rq_sampled = 1;
+          if (rq_first_sample == 0)
+            rq_first_sample = cycle;
         end
       end
       2: begin
@@ -583,6 +669,10 @@ module d2d_tb;
         if (ack)
           fail("reg_ack after the request was dropped");
         reg_state = 0;
+
+        // The quick master raises the next request after one cycle low
+        if (fast_master && rq_valid)
+          present_request();
       end
     endcase
   endfunction
@@ -1581,28 +1671,177 @@ module d2d_tb;
     drain("skew");
   endtask
 
+  // --- deskew_overflow --------------------------------------------------------
+
+  // While every other module drops or holds its words, nothing is read from
+  // module m's buffer, so the (DEPTH + 1)th word that m sends after the others
+  // stop overflows it at the latest. The write comes 2 link cycles after the
+  // word is on the PHY inputs (PHY input register, remap and deskew write). A
+  // deskew error in ACTIVE retrains the link at once: allowing 2 clk_flit
+  // cycles to the state machine, 2 to the next pacing slot and 10 through the
+  // transmitter (as many as the receive path may take), TRAIN's lane pattern
+  // is on the PHY pins within 32 link cycles of that word. The receive timeout
+  // of 64 clk_flit cycles could not act before 128.
+  localparam int TRAIN_PINS_BOUND = 32;
+
+  // LINK_STATUS leaves ACTIVE within 8 link cycles of that word and is
+  // sampled at least every 48 link cycles while polled with the quick master
+  localparam int TRAIN_STATUS_BOUND = 64;
+
+  // Only flits completed between the overflow and TRAIN may be bad: at most
+  // two in those 8 link cycles, at 4 link cycles a flit
+  localparam int OVERFLOW_CRC_BOUND = 2;
+
+  task automatic run_deskew_overflow();
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [31:0] deskew;
+    int        words;
+    int        mark;
+    int        neighbour;
+    int        before_state;
+    longint    overflow_word;
+    longint    left_active;
+    bit        polling;
+    bring_up(0, "deskew_overflow");
+    rx_mode = 0;
+    reg_wr(REG_REPLAY_TIMEOUT, 64);
+    partner.replay_timeout = 64;
+    reg_wr(REG_TRAIN_LEN, 64);
+    traffic(60, 60, 200);
+
+    // Module m overflows while the others drop their words (first four
+    // rounds) or hold them and catch up later (last four)
+    for (int round = 0; round < 2 * MODULES; round++) begin
+      int  m;
+      bit  keep;
+      m         = round % MODULES;
+      keep      = round >= MODULES;
+      neighbour = (m + 1) % MODULES;
+      traffic(60, 60, gen.range(50, 150));
+      clear_counters();
+      for (int other = 0; other < MODULES; other++)
+        expect_reg(module_addr(other, MOD_DESKEW_STATUS), 32'h3, 32'h1,
+                   $sformatf("module %0d DESKEW_STATUS in ACTIVE", other));
+
+      words         = DEPTH + 1 + gen.range(0, 6);
+      mark          = channel.passed[m];
+      overflow_word = 0;
+      left_active   = 0;
+      train_seen    = 0;
+      train_watch   = 1;
+      polling       = 1;
+      fast_master   = 1;
+      for (int other = 0; other < MODULES; other++) begin
+        channel.drop[other] = !keep && other != m;
+        channel.hold[other] = keep && other != m;
+      end
+      fork
+        begin
+          while (channel.passed[m] - mark < words) begin
+            links(1);
+            if (overflow_word == 0 && channel.passed[m] - mark >= DEPTH + 1)
+              overflow_word = cycle;
+          end
+          for (int other = 0; other < MODULES; other++) begin
+            channel.drop[other] = 0;
+            channel.hold[other] = 0;
+          end
+        end
+
+        // Deskew status of the overflowing module and of one that cannot
+        // overflow, each between two reads of the link state
+        begin
+          reg_rd(REG_LINK_STATUS, status);
+          while (polling) begin
+            for (int target = 0; target < 2 && polling; target++) begin
+              before_state = status[1:0];
+              reg_rd(module_addr(target ? neighbour : m, MOD_DESKEW_STATUS), deskew);
+              reg_rd(REG_LINK_STATUS, status);
+              if (target && deskew[1])
+                fail($sformatf("module %0d DESKEW_STATUS reads %08h while module %0d overflows",
+                               neighbour, deskew, m));
+              if (before_state == LINK_TRAIN && status[1:0] == LINK_TRAIN && deskew[7:0] != 0)
+                fail($sformatf("module %0d DESKEW_STATUS reads %08h in TRAIN, where the buffer is empty",
+                               target ? neighbour : m, deskew));
+              if (left_active == 0 && status[1:0] != LINK_ACTIVE) begin
+                left_active = rq_sample;
+                if (status[1:0] != LINK_TRAIN)
+                  fail($sformatf("module %0d overflow: LINK_STATUS state %0d after ACTIVE, TRAIN expected",
+                                 m, status[1:0]));
+              end
+              if (left_active != 0 && status[1:0] == LINK_ACTIVE)
+                polling = 0;
+              if (overflow_word != 0 && left_active == 0 && rq_sample - overflow_word > 4000) begin
+                fail($sformatf("module %0d overflow: link still ACTIVE", m));
+                polling = 0;
+              end
+            end
+          end
+        end
+      join
+      fast_master = 0;
+      train_watch = 0;
+      $display("%s round, module %0d: TRAIN on the PHY pins %0d and in LINK_STATUS %0d link cycles after word %0d",
+               keep ? "hold" : "drop", m, train_seen - overflow_word, left_active - overflow_word, words);
+      if (train_seen == 0 || train_seen - overflow_word > TRAIN_PINS_BOUND)
+        fail($sformatf("module %0d overflow: lane pattern of TRAIN on the PHY pins %0d link cycles after the overflowing word, %0d at most",
+                       m, train_seen == 0 ? -1 : train_seen - overflow_word, TRAIN_PINS_BOUND));
+      if (left_active - overflow_word > TRAIN_STATUS_BOUND)
+        fail($sformatf("module %0d overflow: LINK_STATUS left ACTIVE %0d link cycles after the overflowing word, %0d at most",
+                       m, left_active - overflow_word, TRAIN_STATUS_BOUND));
+      reg_rd(REG_CRC_ERRORS, value);
+      if (value[15:0] > OVERFLOW_CRC_BOUND)
+        fail($sformatf("module %0d overflow: CRC_ERRORS %0d, at most %0d expected", m, value[15:0], OVERFLOW_CRC_BOUND));
+      expect_reg(REG_EVENTS, EVENT_DESKEW | EVENT_RETRAIN, EVENT_DESKEW | EVENT_RETRAIN,
+                 $sformatf("module %0d overflow: EVENTS", m));
+
+      // Unacknowledged flits are replayed and traffic goes on
+      wait_active(4000, "deskew_overflow");
+      traffic(60, 60, 200);
+    end
+    drain("deskew_overflow");
+    for (int m = 0; m < MODULES; m++)
+      expect_reg(module_addr(m, MOD_DESKEW_STATUS), 32'h3, 32'h1, $sformatf("module %0d DESKEW_STATUS after recovery", m));
+  endtask
+
   // --- resets -----------------------------------------------------------------
 
-  // Applies one reset kind: 0 full, 1 link, 2 management, 3 all three
-  task automatic pulse_reset(int kind, int length);
+  // Resets as a mask of inputs: 1 rst_n, 2 rst_link_n, 4 rst_mgmt_n
+  function automatic int reset_mask(int kind);
+    return (kind == 3) ? 7 : (1 << kind);
+  endfunction
+
+  task automatic assert_resets(int mask);
     if (verbose)
-      $display("cycle %0d: reset kind %0d for %0d link cycles", cycle, kind, length);
-    if (kind == 0 || kind == 3) want_rst_n = 0;
-    if (kind == 1 || kind == 3) want_rst_link_n = 0;
-    if (kind == 2 || kind == 3) want_rst_mgmt_n = 0;
-    if (kind != 2)
+      $display("cycle %0d: resets %03b asserted", cycle, mask);
+    if (mask[0]) want_rst_n = 0;
+    if (mask[1]) want_rst_link_n = 0;
+    if (mask[2]) want_rst_mgmt_n = 0;
+    if (mask & 3)
       partner.epoch_pending = 1;
 
     // rst_n drops the receive buffer, whose flits the partner has freed
-    if (kind == 0 || kind == 3) begin
+    if (mask[0]) begin
       partner.buffer_lost = 1;
       p2d.allow_loss();
     end
+  endtask
+
+  task automatic release_resets(int mask);
+    if (mask[0]) want_rst_n = 1;
+    if (mask[1]) want_rst_link_n = 1;
+    if (mask[2]) want_rst_mgmt_n = 1;
+  endtask
+
+  // Applies one reset kind: 0 full, 1 link, 2 management, 3 all three
+  task automatic pulse_reset(int kind, int length);
+    int mask;
+    mask = reset_mask(kind);
+    assert_resets(mask);
     links(length);
-    want_rst_n      = 1;
-    want_rst_link_n = 1;
-    want_rst_mgmt_n = 1;
-    reset_released(kind != 2, kind != 1);
+    release_resets(mask);
+    reset_released((mask & 3) != 0, mask[0]);
   endtask
 
   task automatic recover_after(int kind, string what);
@@ -1684,6 +1923,93 @@ module d2d_tb;
         if (id != 32'h4B44_0001)
           fail($sformatf("access held across %s reads %08h", names[kind], id));
         recover_after(kind, names[kind]);
+      end
+    end
+
+    // Each reset asserted in each link cycle of a clk_mgmt period and released
+    // in each one, with a register access held across it, presented while it
+    // is asserted, or presented at the first clk_mgmt edge after it
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        for (int length = 4; length < 8; length++) begin
+          int        variant;
+          int        m;
+          bit [31:0] data;
+          variant = (offset + length + kind) % 3;
+          m       = (offset + 2 * length + kind) % MODULES;
+          traffic(60, 60, gen.range(20, 60));
+          reg_wr(module_addr(m, MOD_PATTERN_CTRL), 1);
+          @(mgmt_tick);
+          held_done = 0;
+          if (variant == 0)
+            fork
+              begin
+                reg_rd(module_addr(m, MOD_PATTERN_CTRL), data);
+                held_done = 1;
+              end
+            join_none
+          links(offset);
+          assert_resets(reset_mask(kind));
+          if (variant == 1)
+            fork
+              begin
+                reg_rd(module_addr(m, MOD_PATTERN_CTRL), data);
+                held_done = 1;
+              end
+            join_none
+          links(length);
+          release_resets(7);
+          reset_released(kind != 2, kind == 0 || kind == 3);
+          if (variant == 2) begin
+            reg_rd(module_addr(m, MOD_PATTERN_CTRL), data);
+            held_done = 1;
+          end
+          while (!held_done)
+            links(1);
+
+          // Held across, the read may be served before the reset acts
+          if (data[0] != (kind == 1) && !(variant == 0 && data[0]))
+            fail($sformatf("module %0d PATTERN_CTRL reads %08h after %s asserted at offset %0d for %0d link cycles (%s)",
+                           m, data, names[kind], offset, length,
+                           variant == 0 ? "held across" : variant == 1 ? "presented during it" : "presented after it"));
+          recover_after(kind, names[kind]);
+        end
+      end
+    end
+
+    // Two resets that overlap, released in either order
+    for (int pair = 0; pair < 3; pair++) begin
+      for (int order = 0; order < 2; order++) begin
+        int        first;
+        int        second;
+        int        both;
+        bit [31:0] id;
+        first  = (pair == 0) ? 2 : 1;
+        second = (pair == 1) ? 2 : 4;
+        both   = first | second;
+        traffic(60, 60, gen.range(20, 120));
+        @(mgmt_tick);
+        held_done = 0;
+        fork
+          begin
+            reg_rd(REG_ID, id);
+            held_done = 1;
+          end
+        join_none
+        links(gen.range(0, 3));
+        assert_resets(first);
+        links(gen.range(1, 3));
+        assert_resets(second);
+        links(4);
+        release_resets(order ? second : first);
+        links(gen.range(1, 4));
+        release_resets(both);
+        reset_released((both & 3) != 0, both[0]);
+        while (!held_done)
+          links(1);
+        if (id != 32'h4B44_0001)
+          fail($sformatf("access held across resets %03b reads %08h", both, id));
+        recover_after(both == 2 ? 1 : 0, $sformatf("resets %03b", both));
       end
     end
 
@@ -1901,6 +2227,37 @@ module d2d_tb;
   // Start
   // ===========================================================================
 
+  function automatic void split_tests(string list, ref string names [$]);
+    int first;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    $display("test %s from cycle %0d", name, cycle);
+    case (name)
+      "workload":        run_workload();
+      "latency":         run_latency();
+      "crc_errors":      run_crc_errors();
+      "rx_ready":        run_rx_ready();
+      "lanes":           run_lanes();
+      "window":          run_window();
+      "module_stop":     run_module_stop();
+      "skew":            run_skew();
+      "deskew_overflow": run_deskew_overflow();
+      "resets":          run_resets();
+      "lane_errors":     run_lane_errors();
+      "partner_reset":   run_partner_reset();
+      "retry_model":     run_retry_model();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1917,36 +2274,32 @@ module d2d_tb;
     partner.verbose = $test$plusargs("partner");
     source  = new();
     runs    = new();
+    timing  = new();
     if (!crc_self_test())
       fail("CRC model fails its check value");
     $display("test %s, seed %0d, period %0.5f ns, deskew depth %0d", test_name, seed, period_ns, DEPTH);
 
+    // Start reset of 20 link cycles unless +start_reset gives another length.
+    // Outputs are judged from 4 cycles before its end, or from its end where
+    // it is shorter than 16, since a random start may delay its effect.
+    if (!$value$plusargs("start_reset=%d", start_reset))
+      start_reset = 20;
     want_rst_n      = 0;
     want_rst_link_n = 0;
     want_rst_mgmt_n = 0;
-    links(16);
+    links((start_reset >= 16) ? start_reset - 4 : start_reset);
     judging = 1;
-    links(4);
+    if (start_reset >= 16)
+      links(4);
     want_rst_n      = 1;
     want_rst_link_n = 1;
     want_rst_mgmt_n = 1;
     links(24);
 
-    case (test_name)
-      "workload":      run_workload();
-      "latency":       run_latency();
-      "crc_errors":    run_crc_errors();
-      "rx_ready":      run_rx_ready();
-      "lanes":         run_lanes();
-      "window":        run_window();
-      "module_stop":   run_module_stop();
-      "skew":          run_skew();
-      "resets":        run_resets();
-      "lane_errors":   run_lane_errors();
-      "partner_reset": run_partner_reset();
-      "retry_model":   run_retry_model();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // One run may name several tests, separated by commas
+    split_tests(test_name, tests);
+    foreach (tests[index])
+      run_test(tests[index]);
     finish_test();
   end
 

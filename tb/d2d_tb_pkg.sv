@@ -182,6 +182,58 @@ package d2d_tb_pkg;
   endfunction
 
   // ===========================================================================
+  // Register access times
+  // ===========================================================================
+
+  // clk_mgmt edges from the edge that samples reg_req to reg_ack
+  localparam int ACK_TOP     = 1;
+  localparam int ACK_STOPPED = 2;
+  localparam int ACK_MODULE  = 4;
+
+  // A held request is sampled from this link edge after the release of rst_n
+  // or rst_mgmt_n on: two synchronizer stages and the stretch of 16
+  localparam int RESET_SAMPLE_EDGE = 18;
+
+  function automatic bit module_window(bit [15:0] addr);
+    return addr[15:10] == 6'b000100;
+  endfunction
+
+  // Modules 2 and 3 stop while the link is narrow, run during every reset and
+  // stop again after it. Around such a change either answer is right, and a
+  // restart may hold the access for the 8 link cycles of the divider sync.
+  class access_timing;
+    bit     narrow       = 0;
+    longint settle_until = 0;
+
+    function void width_written(bit value, longint cycle);
+      if (value != narrow && settle_until < cycle + 16)
+        settle_until = cycle + 16;
+      narrow = value;
+    endfunction
+
+    function void reset_low(bit clears_control, longint cycle);
+      if (clears_control)
+        narrow = 0;
+      settle_until = cycle + 32;
+    endfunction
+
+    function void edges(bit [15:0] addr, longint cycle, ref int allowed [$]);
+      int m;
+      allowed.delete();
+      if (!module_window(addr)) begin
+        allowed.push_back(ACK_TOP);
+        return;
+      end
+      m = int'(addr[9:8]);
+      if (m >= 2 && cycle < settle_until) begin
+        allowed = '{ACK_STOPPED, ACK_MODULE, ACK_MODULE + 1, ACK_MODULE + 2};
+        return;
+      end
+      allowed.push_back((m >= 2 && narrow) ? ACK_STOPPED : ACK_MODULE);
+    endfunction
+  endclass
+
+  // ===========================================================================
   // Lane repair and PRBS-23
   // ===========================================================================
 
@@ -550,6 +602,14 @@ package d2d_tb_pkg;
     rng_t       gen;
     int         noise_lanes         = 0;
 
+    // A module that drops its words loses them at the PHY. One that is held
+    // keeps them in its FIFO and afterwards sends in its gap cycles until
+    // the backlog is gone.
+    bit         drop [MODULES]      = '{default: 0};
+    bit         hold [MODULES]      = '{default: 0};
+    bit         catching [MODULES]  = '{default: 0};
+    int         passed [MODULES]    = '{default: 0};
+
     function new(bit [31:0] seed);
       gen         = new(seed);
       prime_level = 4;
@@ -602,7 +662,12 @@ package d2d_tb_pkg;
             priming[m] = 1;
           else if (priming[m] && fifo[m].size() >= prime_level)
             priming[m] = 0;
-          if (!priming[m] && !(gaps_on && gap_count[m] == gap_phase[m]) && fifo[m].size() > 0) begin
+          if (hold[m])
+            catching[m] = 1;
+          else if (catching[m] && fifo[m].size() <= prime_level)
+            catching[m] = 0;
+          if (!priming[m] && !hold[m] && !(gaps_on && !catching[m] && gap_count[m] == gap_phase[m])
+              && fifo[m].size() > 0) begin
             valid[m] = 1;
             word[m]  = fifo[m].pop_front();
           end
@@ -615,8 +680,14 @@ package d2d_tb_pkg;
           delay_line[m].push_back(word[m]);
           word[m] = delay_line[m].pop_front();
         end
-        if (valid[m])
+        if (valid[m] && drop[m]) begin
+          valid[m] = 0;
+          word[m]  = filler;
+        end
+        if (valid[m]) begin
           word[m].data = apply_faults(m, word[m].data);
+          passed[m]++;
+        end
       end
     endfunction
   endclass

@@ -7,9 +7,27 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-build/bench}
-tests=${BENCH_TESTS:-"workload latency crc_errors rx_ready lanes window module_stop skew resets partner_reset retry_model lane_errors"}
 period=${BENCH_PERIOD:-0.88889}
 mkdir -p "$build"
+
+# Runs: those of the design file (BENCH_DESIGN, the top's by default) unless
+# BENCH_TESTS names tests, where one run may take several tests joined by
+# commas (skew,deskew_overflow)
+runs=()
+if [ -n "${BENCH_TESTS:-}" ]; then
+  for test in $BENCH_TESTS; do
+    runs+=("+test=$test")
+  done
+else
+  while IFS= read -r line; do
+    runs+=("$line")
+  done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+             "${BENCH_DESIGN:-designs/d2d_adapter.json}")
+fi
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "no runs found"
+  exit 1
+fi
 
 # File list, in compile order, without repeats
 files=()
@@ -24,32 +42,38 @@ while read -r pattern; do
 done < "${BENCH_LIST:-tb/bench.f}"
 
 # Build
-if ! verilator --binary --timing -j 4 ${BENCH_FLAGS:-} --top-module d2d_tb -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" ${BENCH_FLAGS:-} --top-module d2d_tb -Wno-fatal -Wno-lint -Wno-style \
      --Mdir "$build/obj" -o d2d_tb "${files[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build failed"
   exit 1
 fi
 
-# Runs
+# Runs, each named after its plusargs; BENCH_ARGS is added to every run, for
+# example "+verilator+rand+reset+2 +verilator+seed+5" for a random start
 passed=0
 failed=0
-for test in $tests; do
+total_start=$(date +%s.%N)
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$build/$name.log"
   start=$(date +%s.%N)
-  timeout 120 "$build/obj/d2d_tb" +test="$test" +period_ns="$period" > "$build/$test.log" 2>&1
+  # shellcheck disable=SC2086
+  timeout 120 "$build/obj/d2d_tb" $plusargs ${BENCH_ARGS:-} +period_ns="$period" > "$log" 2>&1
   finish=$(date +%s.%N)
-  last=$(grep -v "^- " "$build/$test.log" | tail -n 1)
+  last=$(grep -v "^- " "$log" | tail -n 1)
   seconds=$(echo "$finish - $start" | bc)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$build/$test.log"; then
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
     passed=$((passed + 1))
     result=PASS
   else
     failed=$((failed + 1))
     result=FAIL
   fi
-  printf '%-14s %s  %6.1f s  %s\n' "$test" "$result" "$seconds" \
-    "$(grep -h '^FIGURE' "$build/$test.log" | tr '\n' ' ')"
-  [ "$result" = FAIL ] && grep -h -m 3 -e '^ERROR' -e 'BENCH FAIL' -e '%Error' "$build/$test.log" | sed 's/^/    /'
+  printf '%-34s %s  %6.1f s  %s\n' "$name" "$result" "$seconds" \
+    "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+  [ "$result" = FAIL ] && grep -h -m 3 -e '^ERROR' -e 'BENCH FAIL' -e '%Error' "$log" | sed 's/^/    /'
 done
+printf 'runs took %.1f s together\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
