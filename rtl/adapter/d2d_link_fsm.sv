@@ -134,7 +134,7 @@ module d2d_link_fsm
       end
 
       default: begin
-        if (retrain_request || width_change || partner_train
+        if (retrain_request || width_change || partner_train || dsk_error
             || bad_count == 5'(BAD_RUN) || quiet_count == 7'(RX_TIMEOUT)) begin
           state_next = LINK_TRAIN;
           retrain    = 1'b1;

@@ -82,7 +82,9 @@ module d2d_deskew
       error      <= error || overflow;
       seen       <= write;
       read_valid <= read;
-      if (write && !read) begin
+      // An overflowing write replaces the oldest word, so the count stays
+      // at DEPTH and the occupancy never reads more than the buffer holds
+      if (write && !read && !full) begin
         count <= count + COUNT_BITS'(1);
       end else if (read && !write) begin
         count <= count - COUNT_BITS'(1);
