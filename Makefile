@@ -385,7 +385,12 @@ views-adapter:
 	    $(LAYOUT_EXE) -exit flow/scripts/adapter_views.tcl > $(ADAPTER_VIEWS)/$$corner.log 2>&1 \
 	    || { tail -20 $(ADAPTER_VIEWS)/$$corner.log; exit 1; }; \
 	done
-	grep -h '^View' $(ADAPTER_VIEWS)/*.log
+	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
+	partition_height=$$(sed -n 's/^ *SIZE .* BY \([0-9.]*\) ;/\1/p' $(MODULE_VIEWS)/d2d_module.lef); \
+	tclsh flow/scripts/adapter_abstract_notch.tcl $(ADAPTER_VIEWS)/d2d_adapter.lef $$(config ADAPTER_ARM_WIDTH) \
+	  $$(awk "BEGIN { print $$(config ADAPTER_STRIP_HEIGHT) + $$partition_height + $$(config ADAPTER_NOTCH_CHANNEL) }") \
+	  > $(ADAPTER_VIEWS)/notch.log 2>&1 || { cat $(ADAPTER_VIEWS)/notch.log; exit 1; }
+	grep -h -E '^(View|Abstract)' $(ADAPTER_VIEWS)/*.log
 
 # Slack and electrical checks between layouts, then the whole sign-off
 signoff-adapter-se:
@@ -418,12 +423,49 @@ handoff: views-adapter
 	    || { tail -5 $(HANDOFF)/d2d_module_$$corner.spef.log; exit 1; }; \
 	done
 	for level in d2d_adapter d2d_module; do \
-	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/; done; \
 	  LAYOUT_DB=$(BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.odb PIN_CSV=$(HANDOFF)/$${level}_pins.csv \
 	    $(call layout_script,scripts/pin_order.tcl) > $(HANDOFF)/$${level}_pins.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/$${level}_pins.log; exit 1; }; \
 	done
 	cd $(HANDOFF) && ls -l *.gds *.lef *.lib *.v *.spef *.sdc *.csv
+
+# Hand-off: constraints resolved per mode and corner, and their read-back
+HANDOFF_CHECK  := $(BUILD)/handoff_check
+HANDOFF_SETS   := $(foreach l,d2d_module d2d_adapter,$(foreach m,func shift,$(foreach c,slow typical fast,$(l)_$(m)_$(c))))
+handoff_words   = $(subst _, ,$(1))
+handoff_level   = $(word 1,$(call handoff_words,$(1)))_$(word 2,$(call handoff_words,$(1)))
+handoff_inputs  = $(call results,$(call handoff_level,$(1)))/6_final.odb constraints/$(call handoff_level,$(1))_$(word 3,$(call handoff_words,$(1))).sdc \
+                  $(if $(filter d2d_adapter,$(call handoff_level,$(1))),$(MODULE_VIEWS)/d2d_module_$(word 4,$(call handoff_words,$(1))).lib)
+.PHONY: handoff-constraints handoff-readback
+handoff handoff-constraints: $(HANDOFF_SETS:%=$(HANDOFF)/%.sdc)
+
+# Written from the signed-off constraints, then read back in a second session
+$(HANDOFF)/%.sdc $(HANDOFF_CHECK)/%.slack: scripts/handoff_constraints.tcl $$(call handoff_inputs,$$*)
+	mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
+	set -- $(call handoff_words,$*); for check in 0 1; do \
+	  CHECK=$$check LEVEL=$$1_$$2 MODE=$$3 CORNER=$$4 LAYOUT_DB=$(call results,$$1_$$2)/6_final.odb \
+	    SDC_OUT=$(HANDOFF)/$*.sdc SLACK_OUT=$(HANDOFF_CHECK)/$*.slack $(LAYOUT_EXE) -threads 1 -exit scripts/handoff_constraints.tcl \
+	    > $(HANDOFF_CHECK)/$*.$$check.log 2>&1 || { tail -n 5 $(HANDOFF_CHECK)/$*.$$check.log; rm -f $(HANDOFF)/$*.sdc $(HANDOFF_CHECK)/$*.slack; exit 1; }; \
+	done
+	grep -h -E '^(Reference|Checked)' $(HANDOFF_CHECK)/$*.[01].log
+
+# Layout of each level in KLayout, then each set in the timer, two sessions at
+# a time; a log without its verdict line counts as failed
+TIMER_EXE    ?= sta
+HANDOFF_JOBS ?= 2
+handoff-readback:
+	mkdir -p $(HANDOFF_CHECK)
+	for level in d2d_module d2d_adapter; do $(PYTHON_EXE) scripts/handoff_readback.py $(HANDOFF) $$level \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(HANDOFF_CHECK) > $(HANDOFF_CHECK)/$$level.layout.log 2>&1 || :; done
+	for set in $(HANDOFF_SETS); do set -- $$(echo $$set | tr _ ' '); \
+	  LEVEL=$$1_$$2 MODE=$$3 CORNER=$$4 HANDOFF_DIR=$(HANDOFF) SLACK_IN=$(HANDOFF_CHECK)/$$set.slack LEF_PINS=$(HANDOFF_CHECK)/$$1_$$2_lef_pins.txt \
+	    $(TIMER_EXE) -no_splash -exit scripts/handoff_readback.tcl > $(HANDOFF_CHECK)/$$set.readback.log 2>&1 & \
+	  while [ $$(jobs -r | wc -l) -ge $(HANDOFF_JOBS) ]; do sleep 1; done; \
+	done; wait
+	failed=0; for log in $(HANDOFF_CHECK)/d2d_module.layout.log $(HANDOFF_CHECK)/d2d_adapter.layout.log $(HANDOFF_SETS:%=$(HANDOFF_CHECK)/%.readback.log); do \
+	  grep -E '^FAIL' $$log; verdict=$$(grep -E '^Read-back .*: (PASS|FAIL)' $$log || echo "Read-back $$log: FAIL, no verdict"); echo "$$verdict"; \
+	  case "$$verdict" in *PASS) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; test $$failed -eq 0 || { echo "Hand-off read-back: $$failed of 14 failed"; exit 1; }
 
 # =============================================================================
 # Stages
@@ -692,3 +734,4 @@ signoff:
 	$(MAKE) signoff-adapter
 	$(MAKE) own-checks
 	$(MAKE) handoff
+	$(MAKE) handoff-readback

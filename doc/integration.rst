@@ -2,16 +2,305 @@
 Kinglet-D2D integration notes
 ==================================
 
-The die-to-die adapter is handed to chiplet integration as one hard block, ``d2d_adapter``, that contains four copies of the hardened partition ``d2d_module``. These notes list the views that are handed over, what the chip must provide at the block's boundary and how software brings the link up. The ports and registers are specified in the *Kinglet-D2D interface specification*.
+The die-to-die adapter is handed to chiplet integration as one hard block, ``d2d_adapter``, which contains four copies of the hardened partition ``d2d_module``, one for each x32 PHY module on its south edge. A chiplet places one adapter on each edge that faces a neighbour die, with that die's PHY modules abutting the adapter's south edge and the mesh stop in its northeast notch. The ports and registers are specified in the *Kinglet-D2D interface specification*.
 
-1 Hand-off views
-================
+Every figure below names the run it comes from, and the run records hold the reports. The layouts signed off are adapter-route-11 for the top and module-route-7 for the partition (sign-off runs module-signoff-5 and module-signoff-6), and flat-11 is the flat timing of adapter-route-11. A later layout replaces these figures run by run.
 
-``make handoff`` builds the views of both levels from a clean checkout into ``build/handoff/``. They are listed below.
+1 Block
+=======
+
+1.1 Outline
+-----------
+
+The block is L-shaped. The partitions stand in a row along the whole south edge, and the west arm above them holds the SRAMs and the top's logic. The northeast notch lies outside the block and takes the mesh stop. The outline of adapter-route-11 is given below, in micrometres from the block's origin at its southwest corner.
+
+.. list-table:: Outline (adapter-route-11)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - extent
+   * - bounding box
+     - 266.976 by 354.78, 94,718 um2
+   * - south strip
+     - y 0 to 2.97, the PHY port buffers of the top
+   * - partition row
+     - y 2.97 to 102.06: ``u_module0`` to ``u_module3`` from west to east, each 65.232 by 99.09, and the 6.048 clock channel between ``u_module1`` and ``u_module2``
+   * - west arm
+     - x 0 to 160.272, from y 102.06 to the north edge
+   * - channel under the notch
+     - x 160.272 to 266.976, y 102.06 to 113.94
+   * - notch
+     - x 160.272 to 266.976, y 113.94 to 354.78, 25,699 um2, outside the block
+
+The abstract (LEF) and the GDS outline both give the bounding box. Neither draws the notch as outside the block: the abstract covers it with an obstruction on every metal layer from M1 to M9 and on the pad layer, from y 114.04 upwards (section 1.3).
+
+1.2 Pins
+--------
+
+The pins face the edges of the L, as listed below. The exact position and layer of each pin shape are in ``d2d_adapter_pins.csv`` of the hand-off.
+
+.. list-table:: Pin sides and order
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - edge
+     - layers
+     - pins, in order
+   * - south
+     - M3, M5
+     - the PHY pins of module M under ``u_moduleM``, lanes rising from west to east, each lane's four ``phyM_rx_data`` bits followed by its four ``phyM_tx_data`` bits, with ``phyM_rx_valid`` and ``phyM_tx_valid`` between lanes 16 and 17. ``clk_link`` on M5 at the centre of the clock channel.
+   * - notch, arm's east edge
+     - M4, M6
+     - ``fdi_tx_data[k]`` and ``fdi_rx_data[k]`` alternating, bit 0 at the foot of the notch and bit 1023 at the north edge, with ``fdi_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_rx_ready`` and ``fdi_phase`` between bits 511 and 512
+   * - west
+     - M4, M6
+     - from south to north: the scan chains of ``u_module3``, ``u_module2``, ``u_module1`` and ``u_module0``, each ``scan_in`` beside its ``scan_out``; ``scan_clk``, ``scan_mode``, ``scan_en``, ``rst_n``, ``rst_link_n``, ``rst_mgmt_n``; the top's chains 32 to 39; then ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata`` and ``reg_phase``
+   * - over the block
+     - M7
+     - the supply straps ``VDD`` and ``VSS`` (section 3)
+
+The protocol pins stand 0.215 um inside the arm's east edge, on the M4 and M6 tracks, and do not touch the notch.
+
+1.3 Routing over the block
+--------------------------
+
+The chip may route over the block on M8 and M9, which the abstract leaves free over the whole L, and on M7 between the block's own supply straps where the abstract leaves it open. M1 to M6 are obstructed over nearly all of the block. The share of each layer in the abstract of the current hand-off is listed below, over the 69,030 um2 of the L.
+
+.. list-table:: Obstructions of the abstract (hand-off read-back of the layouts built with adapter-route-11's scripts)
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - layer
+     - obstructed
+     - open
+     - notes
+   * - M1, M2
+     - 96%, 97%
+     - 4%, 3%
+     - rails and cell pins
+   * - M3 to M5
+     - 78% to 85%
+     - 15% to 22%
+     - PHY pins on M3 and M5, the other edge pins on M4
+   * - M6
+     - 66%
+     - 34%
+     - edge pins of the notch and the west edge
+   * - M7
+     - 69%
+     - 31%
+     - supply straps, 0.544 um wide at a pitch of 5.4 um
+   * - M8, M9
+     - none
+     - 100%
+     - free for the chip
+   * - every layer over the notch
+     - all
+     - none
+     - written from the floorplan's obstructions
+
+Two properties of this abstract stop a router at the notch. The notch is obstructed on every layer, so the mesh stop cannot be placed in it, and the strip between the protocol pins and the notch is obstructed on M4 and M6, so 2,042 of the 2,053 protocol pins of the current hand-off cannot be reached from outside. The read-back reports the first and fails on the second (section 8). The chip needs an abstract with the notch free and the protocol pins opened towards it, as the top made for the partition's abstract before the router reached its pins (run record *Top clock tree, routing and first sign-off*, section 4). Nearly every signal pin of both abstracts also lies under the block's own obstruction on its layer.
+
+1.4 Orientation
+---------------
+
+The block was placed, routed and signed off in its own orientation (R0) only. Its abstract states no symmetry, so a placer that follows it keeps R0, and no other orientation has been checked. A chiplet whose neighbour dies face two opposite edges needs the second adapter mirrored (MX) or turned (R180), so that its PHY pins face north. Either would need, before use, the merged GDS checked for design rules in that orientation, the M7 straps and pins on the chip's tracks, the static drop run again against the bump array as it then falls on the block, and the PHY lane order agreed with the neighbour die, since R180 reverses it along the edge. A turn by 90 degrees puts the rows and the preferred routing directions across the chip's, so an adapter on an east or west edge needs a block laid out for that edge.
+
+2 Clocks and timing
+===================
+
+2.1 Clock entry and insertion
+-----------------------------
+
+``clk_link`` comes from the chip PLL at 1.125 GHz and enters on the south edge in the clock channel. It is the only functional clock, and the block makes ``clk_flit`` and ``clk_mgmt`` itself and shows their phase on ``fdi_phase`` and ``reg_phase``. The protocol and register sides of the chip must be clocked from the same PLL output and time their ports against these phases. The insertion from the ``clk_link`` pin to the registers is listed below, as the latest late latency with the derates (flat-11).
+
+.. list-table:: Clock insertion (flat-11)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - registers
+     - slow
+     - fast
+     - specification's limit
+   * - top, ``clk_link``
+     - 558.0 ps
+     - 326.4 ps
+     - 600 ps
+   * - partitions, ``clk_link``
+     - 544.7 to 568.6 ps
+     - 317.0 to 322.9 ps
+     - 600 ps
+   * - top, ``clk_flit``
+     - 589.5 ps
+     - 386.6 ps
+     - 715 ps
+   * - top, ``clk_mgmt``
+     - 566.9 ps
+     - 355.4 ps
+     - 715 ps
+
+The skew of ``clk_link`` over the whole block is 32.7 ps at the slow corner (flat-11), and the clock slew at the typical corner is at most 31.3 ps (adapter-route-11, sign-off).
+
+2.2 Port budgets
+----------------
+
+A port budget is the time that the chip spends outside the block, counted from the clock arrival at the block's own registers on that clock. The sign-off constraints take that arrival at one reference register, the register nearest the mean arrival of the level's own registers of the clock, with the partitions and SRAMs left out at the top. The budgets are listed below. Every minimum delay is 0.
+
+.. list-table:: Port budgets, delay outside the block
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - mode
+     - clock
+     - budget
+   * - ``phyM_*``
+     - ``func``
+     - ``clk_link``
+     - 355 ps
+   * - ``fdi_*``
+     - ``func``
+     - ``clk_flit``
+     - 800 ps
+   * - ``reg_*``
+     - ``func``
+     - ``clk_mgmt``
+     - 1,960 ps
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - ``clk_link``
+     - 444 ps
+   * - every port but the clocks
+     - ``shift``
+     - ``scan_clk``
+     - 5,000 ps
+
+An input must therefore arrive at its pin no later than the budget after the reference register's late clock arrival, and an output is valid at its pin the budget before the next edge at that register. ``fdi_rx_ready`` drives the load enable of the receive output register directly and must arrive within its budget. It is not registered at the boundary, because valid/ready requires it to act in the cycle in which it is seen. In both modes the three resets are bounded to 888 ps from the pin to their synchronizers, without clock latency, and have no hold check.
+
+The hand-off constraints ``LEVEL_MODE_CORNER.sdc`` hold these budgets as numbers, for a timer without the sign-off installation. At each corner the reference register's arrival is added to the budget (late for ``-max`` and early for ``-min`` at an input, subtracted at an output), less the clock's own arrival at the pin where a divided clock is defined, from which a timer counts a port delay when clocks are propagated. Each file names its reference registers and their arrivals. The numbers time every port exactly as the budgets did on the routed layout, except that a timer credits the clock path that a launching register shares with the reference register, and numbers cannot carry that credit. At the outputs they are therefore pessimistic by that credit, which the hand-off of the layouts built with adapter-route-11's scripts read as at most 78 ps at the top's ``fdi_rx_data`` at the slow corner and 44 ps in the partition. The block's timing views carry no such credit either.
+
+2.3 Drivers and loads
+---------------------
+
+Both modes take the same drivers and loads, listed below.
+
+.. list-table:: Drivers and loads, both modes
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ports
+     - driver or load
+   * - every input, clocks included
+     - driven by ``BUFx4_ASAP7_75t_R``
+   * - ``phyM_tx_data``, ``phyM_tx_valid``
+     - 5 fF
+   * - every other output
+     - 10 fF
+
+The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit``), 107 ps (``clk_mgmt``) and 300 ps (``scan_clk``) and a hold uncertainty of 8 ps, with 5% derates on cells and nets, 10% on the SRAMs. Sign-off met setup by 6.3 ps and hold by 15.1 ps (adapter-route-11).
+
+3 Supply
+========
+
+3.1 Grid and bumps
+------------------
+
+The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, 0.544 um wide at a pitch of 5.4 um for each net. The chip must reach them over the whole L. The static drop figures assume the bump array below, which the sign-off configuration of the top holds as feed points on the straps.
+
+.. list-table:: Bump array of the drop figures (adapter-route-11)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - pitch
+     - 43.2 um in x and y for each rail, staggered, ``VSS`` offset from ``VDD`` by half a pitch in both directions
+   * - first bump
+     - ``VDD`` at (3.088, 21.6) um, ``VSS`` at (23.6, 43.2) um
+   * - bumps
+     - 41 ``VDD`` and 36 ``VSS``, none over the notch
+   * - pad
+     - 16 um square, joined to every M7 strap of its net beneath it, one feed point every 2.5 um along the pad
+   * - feed points
+     - 776 on ``VDD`` and 756 on ``VSS``
+
+A chip whose bumps fall elsewhere on the block, as they do under a mirrored placement, must run the drop again.
+
+3.2 Drop and power
+------------------
+
+The static drop of 3% of the supply is shared as 1.0% in each partition and 2.0% at the top, because their drops add. The chip's own grid must keep its drop at the block's M7 pins within what remains of the chip's budget. The figures are listed below.
+
+.. list-table:: Drop and power
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - run
+   * - partition static drop, limit 1.0%
+     - 0.38% (2.6 mV)
+     - module-signoff-5
+   * - top static drop, partitions included, limit 2.0%
+     - 1.48% (10.4 mV)
+     - adapter-route-11, sign-off
+   * - power at the typical corner
+     - 113.1 mW, of which 84.9 mW in the SRAMs and partitions
+     - adapter-route-11, sign-off
+   * - partition power at the typical corner
+     - 11.91 mW
+     - module-signoff-5
+
+The SRAMs have no power view, so each counts as 3 mW in the power and the drop. Two adapters draw twice the power, each from its own bumps.
+
+4 Resets
+========
+
+``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late.
+
+5 Scan
+======
+
+The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Bits 8M to 8M+7 are the eight chains of ``u_moduleM``, and bits 32 to 39 are the top's own chains. The chains shift on ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Their lengths are listed below.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - length in flops
+     - run
+   * - each partition's eight
+     - 669 six times, 670 twice
+     - module-route-7
+   * - the top's eight
+     - 1,634 or 1,635, the 13,076 flops shared evenly by the stitch
+     - adapter-route-11 (flops)
+   * - every chain
+     - 34,492 scan flops, all shifted through in simulation
+     - adapter-route-11, ``scan-routed``
+
+ASAP7's scan flops have only an inverted output, so a chain of odd length delivers its pattern inverted. A chain that passes from one clock tree to another does so through a lockup latch (``scan_lockup_*``), six in each partition. No chain ends on the first stage of a synchronizer.
+
+6 Module clocks
+===============
+
+Each partition's ``clk_link`` passes a clock gate, driven by the top's ``ctl_clk_en``, ahead of the partition's tree and its divider. While ``ctl_div_sync`` is 1 the divider loads ``ctl_phase``, which the top drives as the value that ``clk_flit`` takes at the next link edge, so each partition's ``mod_half`` stays aligned with ``clk_flit``. ``LINK_CTRL.narrow`` = 1 stops the clocks of modules 2 and 3. A module stops only once its ``cfg_`` handshake is idle, and ``ctl_clk_en`` changes at the link edge that ends a flit-start cycle, so a stopped ``mod_half`` stops and restarts low. After a restart ``ctl_div_sync`` is held for 8 link cycles before the module's first ``cfg_`` access. The clocks of stopped modules run while any reset is asserted. The divider alignment simulation passes on these rules. A stop or restart changes the current of two partitions within one link cycle, and only the static drop was analysed.
+
+7 Link bring-up
+===============
+
+Both dies run the same sequence under their own software, and the link comes up once both have done so. After ``rst_n``, software programs each module's ``RX_REPAIR`` and ``TX_REPAIR`` from the lane test of the package, then writes ``LINK_CTRL.enable`` = 1. The link then trains, aligns and becomes ACTIVE, shown in ``LINK_STATUS.state``. A lane test at power-up is made with ``LINK_CTRL.hold_train`` = 1 and ``PATTERN_CTRL.check_en`` = 1: the partner's lane patterns run until ``hold_train`` is cleared, and the ``LANE_ERRORS`` counters show the failed lanes. A width change needs ``LINK_CTRL.narrow`` written with the same value on both dies.
+
+8 Hand-off views and read-back
+==============================
+
+``make handoff`` builds the views of both levels into ``build/handoff/``, and ``make handoff-readback`` reads them back as the chip would. The views are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 20 40 40
 
    * - view
      - file
@@ -32,65 +321,46 @@ The die-to-die adapter is handed to chiplet integration as one hard block, ``d2d
      - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - extraction of the routed layout
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode, as signed off
+     - ``LEVEL_MODE_CORNER.sdc``, modes ``func`` and ``shift`` at the slow, typical and fast corners
+     - the signed-off constraints with the port budgets resolved to numbers (section 2.2)
    * - pin order
      - ``LEVEL_pins.csv``
      - pin name, side, layer and position, read from the routed layout
 
-The timing views of a partition are written from constraints without ``set_driving_cell``, because the driving cell of the clock port would otherwise be counted into every arc. The partition's views carry both ``clk_link`` and ``scan_clk``, so the top's shift mode sees the scan ports.
+The kit has one set of extraction rules, so the slow and fast parasitics are the same and serve the typical corner too. The timing views are written from constraints without ``set_driving_cell``, because the driving cell of the clock port would otherwise be counted into every arc, and they carry the arcs of both modes (``clk_link`` and ``scan_clk``). The SRAM (``fakeram_256x128``) is an empty cell in the top's GDS, because the kit's SRAM has an abstract only, so the chip must merge the SRAM's own layout.
 
-2 Boundary
-==========
+The read-back takes each level's abstract and GDS into KLayout, and its netlist, timing views, parasitics and resolved constraints into the timer, one session for each mode and corner. It fails on any of the checks below.
 
-2.1 Placement
--------------
-
-The block is L-shaped. Its bounding box and the notch, which the mesh stop occupies, are given by the layout and recorded in the run records. The four PHY modules abut the south edge, each under its own partition, with the PHY pins of module M in lane order under ``u_moduleM``. The protocol pins face the notch on the east edge of the west arm, and the register port, resets and scan ports lie on the arm's west edge. ``clk_link`` enters at the middle of the south edge, between modules 1 and 2.
-
-2.2 Supplies
-------------
-
-The block's supply pins are its M7 straps, ``VDD`` and ``VSS``. The chip grid must reach them over the whole block. The static drop is shared as 2.0% of the supply at the top and 1.0% in each partition, so the chip's own grid must keep its drop at the block's M7 pins to what is left of the chip's budget.
-
-2.3 Clock and resets
---------------------
-
-``clk_link`` comes from the chip PLL at 1.125 GHz. It is the only functional clock; the block makes ``clk_flit`` and ``clk_mgmt`` itself and shows their phase on ``fdi_phase`` and ``reg_phase``. The protocol and register sides of the chip must be clocked from the same PLL output and time their ports against these phases. The three reset inputs are asynchronous and must each be held for at least 4 ``clk_link`` cycles.
-
-2.4 Timing at the ports
------------------------
-
-The budgets below are those of the specification, counted from the mean clock arrival at the block's port registers. The chip must meet the other side of each.
-
-.. list-table:: Port budgets
+.. list-table:: Read-back checks
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 30 70
 
-   * - ports
-     - clock
-     - time inside the block, input and output
-   * - ``phyM_*``
-     - ``clk_link``
-     - 355 ps
-   * - ``fdi_*``
-     - ``clk_flit``
-     - 800 ps
-   * - ``reg_*``
-     - ``clk_mgmt``
-     - 1,960 ps
-   * - every port in shift
-     - ``scan_clk``
-     - 50% of 10 ns
+   * - check
+     - fails on
+   * - constraints stand alone
+     - a missing mode or corner, or any constraints file that needs the sign-off installation
+   * - abstract and layout
+     - a macro other than the level, an outline that differs between abstract and GDS, GDS shapes beyond the outline, a pin that the GDS does not draw and label on its layer, a signal pin that the abstract's obstructions wall in, a pin order file that differs from the abstract, an empty cell other than the SRAM
+   * - netlist and views
+     - a cell without a timing view, a port that the netlist, the timing view and the abstract do not all carry with one direction
+   * - parasitics
+     - a driver with a load and no parasitics
+   * - constraints
+     - a pattern that finds nothing, an unconstrained endpoint or register clock pin not held by case analysis, a port that the layout's session timed and the timer does not
+   * - resolved numbers
+     - a port slack that differs by more than 0.05 ps from the budgets' on the layout (checked in the layout's own session)
 
-``fdi_rx_ready`` drives the load enable of the receive output register directly and must arrive within its budget; it is not registered at the boundary, because valid/ready requires it to act in the cycle it is seen.
+The read-back was seen to fail on these bad inputs of the partition, each on the check named: a parasitics file with one net removed (parasitics, ``u_tx_lanes/phy_tx_data[99]``), constraints with one port pattern misspelled and the PHY output delays removed (constraints, 137 unconstrained endpoints), a netlist with one unknown cell (netlist and views), a pin list of the abstract without one pin (netlist and views), an abstract with a changed size, one pin without direction and a pin order file without one pin (abstract and layout), a GDS with one label removed and one empty cell added (abstract and layout), a missing hand-off folder, and constraints with one input delay 10 ps short (resolved numbers). On the hand-off of the layouts built with adapter-route-11's scripts, the timer's read-back passes in both modes at all three corners for both levels. The layout read-back fails on both levels because ``make handoff`` also copies the unresolved constraints, which need the sign-off installation, and at the top because the GDS reaches 9 to 23 nm beyond the outline (rails, straps and cell shapes along the south and north edges) and because of the protocol pins of section 1.3.
 
-2.5 Scan
---------
+9 Limits of what was checked
+============================
 
-The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Bits 8M to 8M+7 are the eight chains of module M, and bits 32 to 39 are the top's own chains. The chains shift on ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. ASAP7's scan flops have only an inverted output, so a chain of odd length delivers its pattern inverted. The chain lengths are given by the stitching report of each level.
+The points below rest on an estimate or were not checked.
 
-3 Link bring-up
-===============
-
-Both dies run the same sequence under their own software, and the link comes up once both have done so. After ``rst_n``, software programs each module's ``RX_REPAIR`` and ``TX_REPAIR`` from the lane test of the package, then writes ``LINK_CTRL.enable`` = 1. The link then trains, aligns and becomes ACTIVE, shown in ``LINK_STATUS.state``. A lane test at power-up is made with ``LINK_CTRL.hold_train`` = 1 and ``PATTERN_CTRL.check_en`` = 1: the partner's lane patterns run until ``hold_train`` is cleared, and the ``LANE_ERRORS`` counters show the failed lanes. A width change needs ``LINK_CTRL.narrow`` written with the same value on both dies.
+- The SRAMs have a typical view only. Their paths are derated by 10% at every corner and their power is taken as 3 mW each, so both are estimates.
+- 59 of the 43,773 compare points of the top's equivalence rest on 20,000 random cycles of simulation and not on a proof (adapter-route-11, sign-off).
+- The kit has no LVS deck, so the wiring was traced to the cells' pins without device extraction.
+- The kit has no antenna rules, so no antenna check was made at either level.
+- The top was timed against the partitions' timing views at sign-off. Flat timing (flat-11) passes 261 of 264 figures. Its three misses are one path, setup at -18.6 ps at the slow corner in mode ``func`` from ``scan_in[25]`` into ``u_module3``, where the flat design counts the port budget from the mean arrival of every ``clk_link`` register, partitions included.
+- Only the R0 orientation, the bump array of section 3.1 and the static drop were analysed.
+- The hand-off read-back has run on layouts built with adapter-route-11's scripts, not on the signed-off layout itself.

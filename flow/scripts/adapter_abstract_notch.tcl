@@ -1,0 +1,76 @@
+# -----------------------------------------------------------------------------
+# adapter_abstract_notch.tcl: top abstract opened over the notch
+# -----------------------------------------------------------------------------
+
+# tclsh adapter_abstract_notch.tcl LEF ARM_WIDTH NOTCH_BOTTOM
+#
+# The abstract writer covers the whole bounding box, so the notch, where the
+# chip places the mesh stop, and the strip between the protocol pins and the
+# arm's east edge came out obstructed on every layer, and the pins could not
+# be reached. Obstructions are cut back to the arm's east edge above the
+# notch's foot, and on each pin layer to one spacing west of the pins that
+# face the notch. The file is rewritten in place.
+
+lassign $argv lef_file arm_width notch_bottom
+set spacing 0.024
+
+set channel [open $lef_file]
+set lines [split [read $channel] \n]
+close $channel
+
+# Pins that face the notch, by layer
+set strip_from {}
+set pin ""
+set layer ""
+set facing 0
+foreach line $lines {
+  if { [regexp {^\s*PIN\s+(\S+)} $line -> pin] } {
+    set layer ""
+  } elseif { $pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin } {
+    set pin ""
+  } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+  } elseif { $pin ne "" && $layer ne "" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2] } {
+    if { $x2 > $arm_width - 0.5 && $x2 <= $arm_width + 1e-4 && $y1 >= $notch_bottom } {
+      set from [expr { $x1 - $spacing }]
+      if { ![dict exists $strip_from $layer] || $from < [dict get $strip_from $layer] } {
+        dict set strip_from $layer $from
+      }
+      incr facing
+    }
+  }
+}
+if { !$facing } {
+  error "no pin of $lef_file faces the notch at x = $arm_width um"
+}
+
+# Obstructions, each cut to what lies west of the open area or below it
+set output {}
+set in_obstruction 0
+set cut 0
+foreach line $lines {
+  if { [regexp {^\s*OBS\s*$} $line] } {
+    set in_obstruction 1
+  } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
+    set in_obstruction 0
+  } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+  } elseif { $in_obstruction && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x1 y1 x2 y2] } {
+    set open_from [expr { [dict exists $strip_from $layer] ? [dict get $strip_from $layer] : $arm_width }]
+    if { $x2 > $open_from && $y2 > $notch_bottom } {
+      incr cut
+      if { $x1 < $open_from } {
+        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $open_from $y2]
+      }
+      if { $y1 < $notch_bottom } {
+        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr { max($x1, $open_from) }] $y1 $x2 $notch_bottom]
+      }
+      continue
+    }
+  }
+  lappend output $line
+}
+
+set channel [open $lef_file w]
+puts -nonewline $channel [join $output \n]
+close $channel
+puts [format "Abstract notch: %d obstructions cut back from x = %.3f um above y = %.3f um, %d pins facing it, pin layers open from %s" \
+  $cut $arm_width $notch_bottom $facing [join [lmap { layer from } $strip_from { format "%s %.3f" $layer $from }] {, }]]

@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# handoff_readback.py: hand-off abstract and layout read back
+# -----------------------------------------------------------------------------
+# $PYTHON_EXE scripts/handoff_readback.py HANDOFF_DIR LEVEL TECH_LEF OUT_DIR
+#
+# Exits 1 if any check fails. The abstract's pins go to OUT_DIR for the
+# timer's read-back, and its obstructions by layer beside them.
+
+import csv
+from collections import Counter
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+# GDS layers of the kit: drawing 0, label 2, pin 251; the outline on 235/0
+GDS_LAYERS = {"M1": 19, **{f"M{n}": 10 * n for n in range(2, 10)}}
+OUTLINE = (235, 0)
+LABEL, PIN = 2, 251
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "typical", "fast")
+
+# Cells that the platform leaves without layout: the SRAM is an abstract only
+EMPTY_ALLOWED = {"d2d_adapter": {"fakeram_256x128"}, "d2d_module": set()}
+
+failures = 0
+
+
+def check(name, passed, detail):
+    global failures
+    print(f"{'PASS' if passed else 'FAIL'}  {name:<24} {detail}")
+    if not passed:
+        failures += 1
+
+
+def figure(name, value):
+    print(f"      {name:<24} {value}")
+
+
+def um(value):
+    return f"{value:.3f}"
+
+
+# =============================================================================
+# Abstract as text
+# =============================================================================
+
+def parse_lef(path):
+    """Macro statements, and pins with direction, use, layers and rectangles."""
+    macros = {}
+    macro = pin = None
+    section = None
+    layer = None
+    for raw in path.read_text().splitlines():
+        line = raw.split("#")[0].strip()
+        if not line:
+            continue
+        words = line.rstrip(";").split()
+        key = words[0]
+        if key == "MACRO":
+            macro = {"name": words[1], "pins": {}, "statements": {}}
+            macros[words[1]] = macro
+        elif macro is None:
+            continue
+        elif key == "PIN" and section is None:
+            pin = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": []}
+            macro["pins"][words[1]] = pin
+            section = "PIN"
+        elif key == "OBS":
+            section = "OBS"
+        elif key == "END":
+            if len(words) == 1:
+                if section == "OBS":
+                    section = None
+                elif section == "PORT":
+                    section = "PIN"
+            elif section == "PIN" and pin is not None and words[1] in macro["pins"]:
+                section, pin = None, None
+            elif words[1] == macro["name"]:
+                macro = None
+        elif key == "PORT":
+            section = "PORT"
+        elif key == "LAYER":
+            layer = words[1]
+            if section == "PORT":
+                pin["layers"].add(layer)
+        elif section == "PORT" and key == "RECT":
+            pin["rects"].append((layer, *map(float, words[1:5])))
+        elif section == "PIN" and key in ("DIRECTION", "USE"):
+            pin[key.lower()] = words[1]
+        elif section is None and key in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE"):
+            macro["statements"][key] = words[1:]
+    return macros
+
+
+# =============================================================================
+# Abstract and layout in KLayout
+# =============================================================================
+
+def read_abstract(path, tech_lef):
+    options = db.LoadLayoutOptions()
+    options.lefdef_config.lef_files = [str(tech_lef)]
+    layout = db.Layout()
+    layout.read(str(path), options)
+    return layout
+
+
+def layer_regions(layout, cell, suffix):
+    """Region of every layer whose name ends in suffix, flattened, in dbu of layout."""
+    found = {}
+    for index in layout.layer_indexes():
+        name = layout.get_info(index).name
+        if name.endswith(suffix):
+            found[name[: -len(suffix)]] = db.Region(cell.begin_shapes_rec(index))
+    return found
+
+
+def texts(cell, index):
+    found = {}
+    for shape in cell.shapes(index).each():
+        if shape.is_text():
+            found.setdefault(shape.text_string, []).append(shape.text_pos)
+    return found
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit("usage: handoff_readback.py HANDOFF_DIR LEVEL TECH_LEF OUT_DIR")
+    handoff, level, tech_lef, out_dir = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
+    out_dir.mkdir(parents=True, exist_ok=True)
+    lef_path, gds_path, csv_path = handoff / f"{level}.lef", handoff / f"{level}.gds", handoff / f"{level}_pins.csv"
+
+    missing = [str(p) for p in (lef_path, gds_path, csv_path, tech_lef) if not p.is_file()]
+    check("files", not missing, f"missing: {missing}" if missing else f"abstract, layout and pin order of {level}")
+    if missing:
+        return 1
+
+    # Constraints: one set per mode and corner, none of which needs the
+    # sign-off installation
+    expected = [handoff / f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    absent = [p.name for p in expected if not p.is_file()]
+    leaning = [p.name for p in sorted(handoff.glob(f"{level}_*.sdc"))
+               if re.search(r"sdc\.tcl|at_mean_arrival|mean_clock_arrival", p.read_text())]
+    check("constraints stand alone", not absent and not leaning,
+          (f"missing: {absent[:4]}; " if absent else "") + (f"need the sign-off installation: {leaning}" if leaning else "")
+          or f"{len(expected)} files, modes {', '.join(MODES)} at {', '.join(CORNERS)}")
+
+    # Macro statements
+    macros = parse_lef(lef_path)
+    macro = macros.get(level)
+    statements = macro["statements"] if macro else {}
+    size = statements.get("SIZE", [])
+    good = (len(macros) == 1 and macro is not None and statements.get("CLASS") == ["BLOCK"]
+            and statements.get("FOREIGN", [None])[0] == level and len(size) == 3 and size[1] == "BY"
+            and statements.get("ORIGIN", ["0", "0"]) in (["0", "0"], ["0.000", "0.000"]))
+    check("macro", good, f"{list(macros)}: {statements}")
+    if not good:
+        return 1
+    width, height = float(size[0]), float(size[2])
+    figure("size", f"{um(width)} x {um(height)} um")
+    figure("symmetry", " ".join(statements["SYMMETRY"]) if "SYMMETRY" in statements else "none stated, so R0 only")
+
+    # Abstract in KLayout
+    abstract = read_abstract(lef_path, tech_lef)
+    abstract_cell = abstract.cell(level)
+    outline_index = abstract.find_layer(db.LayerInfo("OUTLINE"))
+    abstract_box = abstract_cell.dbbox_per_layer(outline_index) if abstract_cell and outline_index is not None else None
+    expected_box = db.DBox(0, 0, width, height)
+    check("abstract outline", abstract_box == expected_box,
+          f"KLayout reads {abstract_box}, SIZE gives {expected_box}")
+    if abstract_cell is None:
+        return 1
+    scale = abstract.dbu
+    pins = layer_regions(abstract, abstract_cell, ".PIN")
+    obstructions = layer_regions(abstract, abstract_cell, ".OBS")
+    labels = {}
+    for index in abstract.layer_indexes():
+        name = abstract.get_info(index).name
+        if name.endswith(".LABEL"):
+            for text in texts(abstract_cell, index):
+                labels.setdefault(text, set()).add(name[: -len(".LABEL")])
+
+    lef_pins = macro["pins"]
+    unlabelled = [n for n, p in lef_pins.items() if not p["layers"] <= labels.get(n, set())]
+    undirected = [n for n, p in lef_pins.items() if p["direction"] is None]
+    check("abstract pins", lef_pins and not unlabelled and not undirected,
+          f"{len(lef_pins)} pins on {sorted(set().union(*(p['layers'] for p in lef_pins.values())))}"
+          + (f", {len(unlabelled)} not read by KLayout: {unlabelled[:4]}" if unlabelled else "")
+          + (f", {len(undirected)} without direction: {undirected[:4]}" if undirected else ""))
+
+    with open(out_dir / f"{level}_lef_pins.txt", "w") as listing:
+        for name in sorted(lef_pins):
+            pin = lef_pins[name]
+            listing.write(f"{name} {pin['direction']} {pin['use']} {','.join(sorted(pin['layers']))}\n")
+
+    # Layout
+    layout = db.Layout()
+    layout.read(str(gds_path))
+    tops = [c.name for c in layout.top_cells()]
+    check("layout top cell", tops == [level], f"top cells {tops[:4]}")
+    if tops != [level]:
+        return 1
+    top = layout.top_cell()
+    to_layout = db.ICplxTrans(scale / layout.dbu)
+
+    outline_layer = layout.find_layer(*OUTLINE)
+    outline = db.Region(top.shapes(outline_layer)) if outline_layer is not None else db.Region()
+    outline.merge()
+    outline_box = outline.bbox().to_dtype(layout.dbu)
+    check("layout outline", outline_box == expected_box,
+          f"outline {OUTLINE[0]}/{OUTLINE[1]} spans {outline_box}, the abstract {expected_box}")
+    corners = [f"({p.x * layout.dbu:g}, {p.y * layout.dbu:g})" for poly in outline.each() for p in poly.each_point_hull()]
+    figure("outline corners", " ".join(corners))
+
+    # A notch that the outline leaves out shows in the abstract as area that
+    # every metal layer obstructs
+    metals = [name for name in obstructions if re.fullmatch(r"M\d+", name)]
+    tech_metals = set(re.findall(r"^\s*LAYER\s+(M\d+)\s*$", tech_lef.read_text(), re.M))
+    walled = db.Region()
+    if metals and set(metals) >= tech_metals:
+        walled = obstructions[metals[0]].transformed(to_layout).merged()
+        for name in metals[1:]:
+            walled &= obstructions[name].transformed(to_layout).merged()
+    block = (outline - walled).merged()
+    if walled.is_empty():
+        figure("notch", "none: no area is obstructed on every metal layer")
+    else:
+        figure("notch", f"obstructed on every metal layer: {walled.bbox().to_dtype(layout.dbu)},"
+                        f" {walled.area() * layout.dbu ** 2:.0f} um2")
+
+    layout_box = top.dbbox()
+    beyond = (db.Region(top.bbox()) - db.Region(outline.bbox()))
+    check("layout within outline", beyond.is_empty(),
+          f"top cell spans {layout_box}" + ("" if beyond.is_empty() else f", {beyond.area() * layout.dbu ** 2:.3f} um2 outside the outline"))
+
+    # Every pin of the abstract is drawn and labelled in the layout on its
+    # layers, and each signal pin can be reached from outside the block, the
+    # notch counted as outside, on its layer without crossing an obstruction
+    # (wire width aside)
+    blocked = {name: region.transformed(to_layout).merged() for name, region in obstructions.items()}
+    drawn, written, reachable = {}, {}, {}
+    world = db.Region(outline.bbox().enlarged(4000))
+    outside = world - block
+    for layer, number in GDS_LAYERS.items():
+        pin_index = layout.find_layer(number, PIN)
+        label_index = layout.find_layer(number, LABEL)
+        drawn[layer] = db.Region(top.shapes(pin_index)).merged() if pin_index is not None else db.Region()
+        written[layer] = texts(top, label_index) if label_index is not None else {}
+        own = pins.get(layer, db.Region()).transformed(to_layout)
+        free = (outside + own + (block - blocked.get(layer, db.Region()))).merged()
+        reachable[layer] = free.interacting(outside)
+    unmatched, unreached, covered = [], [], []
+    for name, pin in lef_pins.items():
+        labelled = reached = clear = False
+        for layer, *corners in pin["rects"]:
+            box = db.DBox(*corners).to_itype(layout.dbu)
+            labelled = labelled or any(box.contains(p) for p in written.get(layer, {}).get(name, []))
+            if not (db.Region(box) - drawn.get(layer, db.Region())).is_empty():
+                unmatched.append(f"{name} {layer} shape at {db.DBox(*corners)}")
+            reached = reached or not db.Region(box).interacting(reachable.get(layer, db.Region())).is_empty()
+            clear = clear or (db.Region(box) & blocked.get(layer, db.Region())).is_empty()
+        if not labelled:
+            unmatched.append(f"{name} label")
+        if pin["use"] == "SIGNAL" and not reached:
+            unreached.append(name)
+        if pin["use"] == "SIGNAL" and not clear:
+            covered.append(name)
+    signals = sum(p["use"] == "SIGNAL" for p in lef_pins.values())
+    check("pins in layout", not unmatched,
+          f"{len(unmatched)} pin shapes or labels missing: {unmatched[:4]}" if unmatched
+          else "every pin of the abstract is labelled and drawn on its layers")
+    check("pins reachable", not unreached,
+          f"{len(unreached)} of {signals} signal pins walled in by the abstract's obstructions: {unreached[:4]}" if unreached
+          else f"every one of {signals} signal pins open to the outside on its layer")
+    if unreached:
+        groups = Counter(re.sub(r"\[\d+\]$", "", name) for name in unreached)
+        figure("walled in", ", ".join(f"{group} {count}" for group, count in sorted(groups.items())))
+    figure("pins under obstruction", f"{len(covered)} of {signals} signal pins lie wholly under the abstract's own obstructions")
+
+    # Pin order file against the abstract
+    with open(csv_path) as file:
+        rows = list(csv.DictReader(file))
+    listed = {}
+    for row in rows:
+        listed.setdefault(row["pin"], set()).add(row["layer"])
+    differ = sorted(n for n in set(listed) | set(lef_pins) if listed.get(n) != lef_pins.get(n, {}).get("layers"))
+    check("pin order", rows and not differ,
+          f"{len(differ)} pins differ from the abstract: {differ[:4]}" if differ else f"{len(rows)} pin shapes of {len(listed)} pins as in the abstract")
+    sides = {}
+    for row in rows:
+        sides.setdefault(row["side"], set()).add(re.sub(r"\[\d+\]$", "", row["pin"]))
+    for side in sorted(sides):
+        figure(f"pins {side}", ", ".join(sorted(sides[side]))[:150])
+
+    # Cells: none empty but the SRAM, and a partition as large as its abstract
+    empty = sorted(c.name for c in layout.each_cell() if c.is_empty())
+    unexpected = [n for n in empty if n not in EMPTY_ALLOWED.get(level, set())]
+    check("cells drawn", not unexpected,
+          f"{len(unexpected)} empty cells: {unexpected[:4]}" if unexpected
+          else f"{layout.cells()} cells, empty by design: {', '.join(empty) or 'none'}")
+    if level == "d2d_adapter":
+        partition_lef = parse_lef(handoff / "d2d_module.lef").get("d2d_module") if (handoff / "d2d_module.lef").is_file() else None
+        partition = layout.cell("d2d_module")
+        if partition_lef and partition:
+            psize = partition_lef["statements"]["SIZE"]
+            want = db.DBox(0, 0, float(psize[0]), float(psize[2]))
+            have = partition.dbbox_per_layer(outline_layer) if outline_layer is not None else None
+            placed = sum(1 for inst in top.each_inst() if inst.cell.name == "d2d_module")
+            check("partition", have == want and placed == 4,
+                  f"{placed} placed, outline {have} against its abstract {want}")
+        else:
+            check("partition", False, "no d2d_module cell or abstract in the hand-off")
+    longest = max((len(c.name) for c in layout.each_cell()), default=0)
+    figure("longest cell name", f"{longest} characters")
+
+    # Obstructions of each layer over the block and the notch
+    area = layout.dbu ** 2
+    block_area = block.area() * area
+    rows = []
+    layers = sorted(set(obstructions) | {l for p in lef_pins.values() for l in p["layers"]},
+                    key=lambda n: (0, int(n[1:])) if re.fullmatch(r"M\d+", n) else (1, n))
+    for layer in layers:
+        obstructed = blocked.get(layer, db.Region())
+        pinned = pins.get(layer, db.Region()).transformed(to_layout).merged()
+        rows.append((layer,
+                     100.0 * (obstructed & block).area() * area / block_area,
+                     100.0 * (pinned & block).area() * area / block_area,
+                     100.0 * (1 - ((obstructed | pinned) & block).area() * area / block_area),
+                     (obstructed & walled).area() * area,
+                     obstructed.count()))
+    with open(out_dir / f"{level}_abstract.txt", "w") as report:
+        report.write(f"# {level}: obstructions and pins of the abstract by layer, over the block"
+                     f" ({block_area:.0f} um2) and the notch ({walled.area() * area:.0f} um2)\n")
+        report.write(f"{'layer':<8} {'blocked %':>10} {'pins %':>8} {'open %':>8} {'notch um2':>10} {'shapes':>7}\n")
+        for layer, blocked_share, pinned_share, open_share, in_notch, count in rows:
+            report.write(f"{layer:<8} {blocked_share:>10.1f} {pinned_share:>8.1f} {open_share:>8.1f}"
+                         f" {in_notch:>10.0f} {count:>7}\n")
+    figure("open over the block", "; ".join(f"{l} {o:.0f}%" for l, _, _, o, *_ in rows if re.fullmatch(r"M\d+", l)))
+    unlisted = sorted(tech_metals - set(obstructions), key=lambda n: int(n[1:]))
+    figure("no obstruction", ", ".join(unlisted) or "every metal layer has some")
+
+    print(f"Read-back {level} layout: {'FAIL, ' + str(failures) + ' checks' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
