@@ -14,6 +14,13 @@
 lassign $argv source_file copy_file metal_file
 set spacing 0.024
 
+# On the south edge the band reaches 0.1 um past the pins. With one spacing
+# only, the abstract kept the partition's own wire above each PHY pin as an
+# obstruction 24 nm beyond the band, and the top's wire that ended in the
+# pin broke the M3 end-of-line keep-out against it (8 markers at sign-off,
+# adapter-route-16). That wire belongs to the pin's own net.
+set south_spacing 0.1
+
 set channel [open $source_file]
 set lines [split [read $channel] \n]
 close $channel
@@ -52,7 +59,7 @@ foreach line $lines {
     }
     if { abs($y1) < 1e-4 } {
       dict lappend south $layer [list [expr { $x1 - $spacing }] [expr { $x2 + $spacing }]]
-      set high [expr { $y2 + $spacing }]
+      set high [expr { $y2 + $south_spacing }]
       if { ![dict exists $ceiling $layer] || $high > [dict get $ceiling $layer] } {
         dict set ceiling $layer $high
       }

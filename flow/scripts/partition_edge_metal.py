@@ -26,6 +26,7 @@ import sys
 import klayout.db as db
 
 SPACING = 0.024
+SOUTH_SPACING = 0.1          # as the abstract copy clears it on the south edge
 
 
 def lef_pins(path):
@@ -89,7 +90,7 @@ def main():
         if north:
             bands.append(("north", min(r[1] for r in north) - SPACING, top, north))
         if south:
-            bands.append(("south", 0.0, max(r[3] for r in south) + SPACING, south))
+            bands.append(("south", 0.0, max(r[3] for r in south) + SOUTH_SPACING, south))
         if not bands:
             continue
         if layer not in numbers:
