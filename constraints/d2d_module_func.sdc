@@ -126,7 +126,24 @@ set_input_delay  {*}$link_clock -min   0 $resets
 # Scan chains, idle in this mode, on clk_link
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$link_clock -max 444 [get_ports {scan_in[*]}]
-set_input_delay  {*}$link_clock -min   0 [get_ports {scan_in[*]}]
-set_output_delay {*}$link_clock -max 444 [get_ports {scan_out[*]}]
-set_output_delay {*}$link_clock -min   0 [get_ports {scan_out[*]}]
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$link_clock -max 444 $scan_inputs
+set_input_delay  {*}$link_clock -min   0 $scan_inputs
+set_output_delay {*}$link_clock -max 444 $scan_outputs
+set_output_delay {*}$link_clock -min   0 $scan_outputs
+
+# The timing views serve both modes and keep the setup arcs of these ports,
+# so the exception below is left out when they are written
+if {![info exists ::abstract_views] || !$::abstract_views} {
+  # No setup check from scan_in or to scan_out in this mode. With scan_en held
+  # at 0 every scan flop loads its functional input, so no register takes
+  # what scan_in carries (equivalence with the RTL is proved under scan_en = 0,
+  # scan_out left out), and the test controller reads scan_out in shift mode
+  # only.
+  # Hold stays timed, because the layout flow frees scan_en under these
+  # constraints and repairs the hold of the shift paths here.
+  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to   $scan_outputs
+}

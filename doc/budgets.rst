@@ -2,7 +2,7 @@
 Kinglet-D2D timing budgets
 =====================================
 
-Both levels of the adapter are timed from one link clock of 888.9 ps and the clocks divided from it, so every crossing between functional clocks is synchronous and is timed in full. Each level has one set of constraints for mode ``func`` and one for mode ``shift``. A port budget is the delay outside the level, counted from the mean clock arrival at the level's own registers on that clock, so a budget does not move as the clock tree is built. The figures below are at the slow corner, in picoseconds. Clocks and their sources are described in the *Kinglet-D2D design specification*, section 2.
+Both levels of the adapter are timed from one link clock of 888.9 ps and the clocks divided from it, so every crossing between functional clocks is synchronous and is timed in full. Each level has one set of constraints for mode ``func`` and one for mode ``shift``. A port budget is the delay outside the level, counted from the mean clock arrival at the level's own registers on that clock, so a budget does not move as the clock tree is built. Flat timing counts the top's budgets from the same registers, the top's own, and not from the partitions' registers. The figures below are at the slow corner, in picoseconds. Clocks and their sources are described in the *Kinglet-D2D design specification*, section 2.
 
 1 Clocks and modes
 ==================
@@ -58,11 +58,11 @@ The top's port budgets are the specification's. The time left inside the top is 
    ``phy0_`` to ``phy3_``                      ``clk_link``  355          0         507
    ``fdi_``                                    ``clk_flit``  800          0         925
    ``reg_``                                    ``clk_mgmt``  1,960        0         1,489
-   ``scan_in``, ``scan_out`` (``func``)        ``clk_link``  444          0         418
+   ``scan_in``, ``scan_out`` (``func``)        ``clk_link``  444 (views)  0         no setup check
    every port but clocks (``shift``)           ``scan_clk``  5,000        0         4,700
    ==========================================  ============  ===========  ========  ===========
 
-The scan ports carry no traffic in mode ``func``. They are timed there at half a link period so that no port or register is left unconstrained.
+The scan ports carry no traffic in mode ``func``, where ``scan_en`` is 0. Setup from ``scan_in`` and to ``scan_out`` is not checked there (section 4), and their hold is checked from a minimum delay of 0, which is also where the layout flow repairs the hold of the shift paths. The timing views, which serve both modes, keep the maximum delay of 444 ps.
 
 2.2 Crossings inside the top
 ----------------------------
@@ -152,14 +152,14 @@ The partition's budgets, as its constraints set them and its sign-off configurat
    ``ctl_dsk_seen``, ``ctl_dsk_err``                           ``clk_link``  562          0         300
    ``rst_link_n``, ``rst_cfg_n``                               ``clk_link``  562          0         300
    ``ctl_clk_en``, ``ctl_div_sync``, ``ctl_phase``             ``clk_link``  300          0         562
-   ``scan_in``, ``scan_out`` (``func``)                        ``clk_link``  444          0         418
+   ``scan_in``, ``scan_out`` (``func``)                        ``clk_link``  444 (views)  0         no setup check
    every port but clocks (``shift``)                           ``scan_clk``  5,000        0         4,700
    ==========================================================  ============  ===========  ========  ===========
 
 4 Exceptions
 ============
 
-The constraints contain no false path, multicycle path or clock group on a crossing between functional clocks. Every exception is listed below with its reason.
+The constraints contain no false path, multicycle path or clock group on a crossing between functional clocks, and the setup exceptions of the scan ports hold only in mode ``func``. Every exception is listed below with its reason.
 
 .. table:: Timing exceptions
 
@@ -169,6 +169,10 @@ The constraints contain no false path, multicycle path or clock group on a cross
    both       both       divided clocks on multiplexer outputs            a clock on a divider flop's own output stops the tree builder
    both       ``func``   ``scan_mode`` and ``scan_en`` at 0               functional mode
    both       ``func``   ``scan_clk`` at 0                                the test controller runs ``scan_clk`` in shift mode only
+   both       ``func``   no setup check from ``scan_in`` or to            ``scan_en`` at 0 selects the functional input of every scan flop, so
+                         ``scan_out`` (left out of the timing views)      no register takes ``scan_in``, as the equivalence of the netlist with
+                                                                          the RTL under ``scan_en`` at 0 proves, and the test controller reads
+                                                                          ``scan_out`` in shift mode only
    both       ``shift``  ``scan_mode`` and ``scan_en`` at 1               shift mode
    both       ``shift``  ``clk_link`` at 0                                the multiplexers pass ``scan_clk``, so the link clock reaches no
                                                                           register

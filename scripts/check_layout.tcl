@@ -156,6 +156,7 @@ if { $stage in { place final } } {
   set held {}
   set unexplained {}
   set timed_elsewhere 0
+  set hold_only 0
   dict for { section items } $sections {
     if { $section eq "unclocked register/latch pins" } {
       foreach item $items {
@@ -174,9 +175,19 @@ if { $stage in { place final } } {
           dict set timed [get_full_name [$path_end pin]] 1
         }
       }
+      # The scan ports' setup is cut in mode func by exception and their
+      # hold stays timed, so an endpoint with a hold path counts as timed
+      set hold_timed {}
+      if { [llength $pins] } {
+        foreach path_end [find_timing_paths -path_delay min -to $pins -group_path_count [llength $items] -endpoint_path_count 1] {
+          dict set hold_timed [get_full_name [$path_end pin]] 1
+        }
+      }
       foreach item $items {
         if { [dict exists $timed $item] } {
           incr timed_elsewhere
+        } elseif { [dict exists $hold_timed $item] } {
+          incr hold_only
         } else {
           lappend unexplained "unconstrained $item"
         }
@@ -192,6 +203,9 @@ if { $stage in { place final } } {
       ([lrange $held 0 3]), $timed_elsewhere endpoints timed by another clock beside them"
   } else {
     set detail "every endpoint is constrained and clocked"
+  }
+  if { $hold_only } {
+    append detail ", $hold_only with hold alone under the exceptions"
   }
   check "timed endpoints" [expr { ![llength $unexplained] }] \
     [expr { [llength $unexplained] ? "[llength $unexplained] left: [lrange $unexplained 0 5]" : $detail }]

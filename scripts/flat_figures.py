@@ -23,6 +23,8 @@ def target(kind, name, scope):
         return 0.0, "above"
     if kind == "unannotated":
         return 0.0, "below"
+    if kind == "port_reference":
+        return 0.0, "below"
     if kind == "skew":
         return (100.0 if scope == "design" else 80.0), "below"
     if kind == "insertion":
@@ -47,6 +49,8 @@ def expected(mode):
         for instance in INSTANCES:
             keys.append((check, "from", instance))
     if mode == "func":
+        for clock in ["clk_link", "clk_flit", "clk_mgmt"]:
+            keys.append(("port_reference", clock, "top"))
         for check in ("setup_slack", "hold_slack"):
             for clock in ["clk_link", "clk_flit", "clk_mgmt"]:
                 keys.append((check, clock, "design"))
@@ -67,6 +71,7 @@ def expected(mode):
                      "clk_flit>clk_mgmt", "clk_mgmt>clk_flit"):
             keys.append(("crossing_skew", name, "top"))
     else:
+        keys.append(("port_reference", "scan_clk", "top"))
         for check in ("setup_slack", "hold_slack"):
             keys.append((check, "scan_clk", "design"))
         for kind in ("skew", "insertion"):

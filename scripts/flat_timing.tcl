@@ -57,8 +57,44 @@ foreach instance $instances {
 # Constraints
 # =============================================================================
 
+proc scope_of { name } {
+  foreach instance $::instances {
+    if { [string first $instance/ $name] == 0 } {
+      return $instance
+    }
+  }
+  return top
+}
+
+# Port budgets count from the mean clock arrival at the top's own registers,
+# as at the top's sign-off, where each partition is a block. The helper that
+# the constraints source finds the registers through all_registers in its own
+# namespace, so a command of that name there keeps the top's alone. The
+# reference pin of each clock is noted as the constraints set it.
+namespace eval ::clock_arrival {}
+proc ::clock_arrival::all_registers { args } {
+  lmap object [::all_registers {*}$args] {
+    if { [scope_of [get_full_name $object]] ne "top" } continue
+    set object
+  }
+}
+
+set references {}
+proc note_reference { command operation } {
+  set at [lsearch -exact $command -reference_pin]
+  set clock_at [lsearch -exact $command -clock]
+  if { $at >= 0 && $clock_at >= 0 } {
+    dict set ::references [lindex $command $clock_at+1] [get_full_name [lindex $command $at+1]]
+  }
+}
+trace add execution set_input_delay enter note_reference
+trace add execution set_output_delay enter note_reference
+
 set ::clock_tree_built 1
 read_sdc [dict get $inputs constraints]
+
+trace remove execution set_input_delay enter note_reference
+trace remove execution set_output_delay enter note_reference
 
 # Partition clocks. The top's constraints see each partition as a block, so
 # the partition's own half-rate clock is defined here on every copy, as its
@@ -131,15 +167,6 @@ proc figure { kind name scope value count where } {
   } else {
     puts $::out [format "figure %-13s %-18s %-10s %9.1f %6d %s" $kind $name $scope $value $count $where]
   }
-}
-
-proc scope_of { name } {
-  foreach instance $::instances {
-    if { [string first $instance/ $name] == 0 } {
-      return $instance
-    }
-  }
-  return top
 }
 
 # -----------------------------------------------------------------------------
@@ -277,9 +304,11 @@ proc split_by_scope { latencies } {
   return $parts
 }
 
+set clock_latencies {}
 if { $mode eq "func" } {
   foreach clock {clk_link clk_flit clk_mgmt} {
     set latencies [sink_latencies $clock]
+    dict set clock_latencies $clock $latencies
     set parts [split_by_scope $latencies]
     if { $clock eq "clk_link" } {
       arrival_figures $clock $clock design $latencies
@@ -297,6 +326,7 @@ if { $mode eq "func" } {
   # In shift mode scan_clk runs through every tree, and lockup latches join
   # the trees within a chain, so each tree is measured on its own
   set latencies [sink_latencies scan_clk]
+  dict set clock_latencies scan_clk $latencies
   foreach root $clock_roots {
     set tree {}
     foreach pin [get_fanout -from [get_pins $root] -endpoints_only] {
@@ -310,6 +340,59 @@ if { $mode eq "func" } {
     set name scan_clk/$tree_name
     arrival_figures scan_clk $name $scope $tree
   }
+}
+
+# -----------------------------------------------------------------------------
+# Reference of the port budgets
+# -----------------------------------------------------------------------------
+
+# The sign-off helper takes the register nearest the mean, so the reference
+# must be a register of the top and lie within the top's own spread of
+# latency. The figure is its distance outside that spread, with the mean of
+# every register of the clock given beside it.
+proc reference_figure { clock pin latencies } {
+  set top {}
+  set every {}
+  dict for { sink values } $latencies {
+    set middle [expr { ([lindex $values 0] + [lindex $values 1]) / 2 }]
+    lappend every $middle
+    if { [scope_of $sink] eq "top" } {
+      lappend top $middle
+    }
+  }
+  if { ![llength $top] } {
+    figure port_reference $clock top none 0 "no register of the top"
+    return
+  }
+  if { [scope_of $pin] ne "top" } {
+    figure port_reference $clock top none 0 "reference $pin is in [scope_of $pin]"
+    return
+  }
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  set early [get_property [get_pins $pin] arrival_min_rise]
+  set late  [get_property [get_pins $pin] arrival_max_rise]
+  if { ![string is double -strict $early] || ![string is double -strict $late] } {
+    error "flat timing: no clock arrival of $clock at the reference pin $pin"
+  }
+  set at [expr { ($early + $late) / 2 - $rise }]
+  set low [tcl::mathfunc::min {*}$top]
+  set high [tcl::mathfunc::max {*}$top]
+  set outside [expr { max(0.0, $low - $at, $at - $high) }]
+  set top_mean [expr { [tcl::mathop::+ {*}$top] / [llength $top] }]
+  set every_mean [expr { [tcl::mathop::+ {*}$every] / [llength $every] }]
+  figure port_reference $clock top $outside [llength $top] [format \
+    "%.1f at %s, top %.1f to %.1f with mean %.1f, all %d registers mean %.1f" \
+    $at $pin $low $high $top_mean [llength $every] $every_mean]
+}
+
+if { ![dict size $references] } {
+  error "flat timing: the constraints set no port delay with a reference pin"
+}
+dict for { clock pin } $references {
+  if { ![dict exists $clock_latencies $clock] } {
+    error "flat timing: port delays count from $clock, which has no register latencies here"
+  }
+  reference_figure $clock $pin [dict get $clock_latencies $clock]
 }
 
 # Skew as report_clock_skew gives it, less the clock uncertainty that it adds.
