@@ -542,7 +542,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
 CI_STEPS := so-module so-adapter flow-module equiv early-module early-adapter \
-            check divider reset-x scan
+            check divider reset-x scan formal
 CI_KEEP_GOING ?=
 
 ci:
@@ -591,6 +591,14 @@ ci-divider: divider
 ci-reset-x: reset-x
 
 ci-scan: scan-module
+
+ci-formal: formal
+
+# Equivalence proofs of the mutants that no test can catch, each with a
+# control that must fail
+.PHONY: formal
+formal:
+	FORMAL_BUILD=$(BUILD)/formal bash formal/run.sh
 
 # Placed netlist of a level with its scan chains, from the flow's database
 $(CI_BUILD)/%_placed.v: $$(call results,$$*)/3_place.odb
@@ -723,6 +731,7 @@ own-checks:
 	$(MAKE) scan-module
 	$(MAKE) scan-adapter
 	$(MAKE) scan-routed
+	$(MAKE) formal
 
 # Every level from a clean checkout to GDS, the partition first since the top
 # reads its views; one whole sign-off at a time. A failing step stops the

@@ -155,3 +155,59 @@ Two changes of the plan were forced by layout runs and were checked against the 
      - The top synthesized to about 52,000 cells (13,076 flops), three times the planned 18,000, so the outline of 230 by 289 um cannot hold it at 52%.
      - The outline re-derived from the measured cells and the partition of deskew depth 11, keeping the L shape, the notch and the 60% arm; the planned top size in the specification corrected to the measured count.
      - utilization script on the placed and routed top
+
+4 Cases found after RTL freeze
+==============================
+
+The cases below were found by testing after RTL freeze: two points where the RTL did not follow the interface specification, and the mutants that survived the sign-off command's mutants check at adapter-route-11. Each RTL change has a failing testbench run as its reason, and no mutant led to a change of the design.
+
+.. list-table:: Cases after RTL freeze
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - A deskew overflow in ACTIVE returned the link to TRAIN only through the receive timeout, 127 to 171 link cycles later, while every slice after the lost word was misaligned.
+     - A deskew error in ACTIVE is a retrain, as in ALIGN (interface specification, section 6.2).
+     - bench ``deskew_overflow`` (in the run ``test=skew,deskew_overflow``), failing on the frozen RTL
+   * - F2
+     - minor
+     - After an overflowing write, ``DESKEW_STATUS`` read an occupancy of 12 on a buffer of 11 entries.
+     - The overflowing write replaces the oldest word and the count stays at ``DESKEW_DEPTH``.
+     - bench ``deskew_overflow``; partition bench ``overflow``
+   * - M1
+     - minor
+     - Mutant: ``done`` inverted in the register slice, which acknowledges a ``cfg_`` access one ``mod_half`` cycle later. The top's bridge waits for a ``clk_mgmt`` edge, so ``reg_ack`` does not move.
+     - The exact ``cfg_ack`` cycle at the partition's port stated in the interface specification (section 2).
+     - partition bench ``registers``; not caught by the top's bench
+   * - M2
+     - minor
+     - Mutant: ``error`` stuck at 0 into ``load`` in the deskew unit, so the partition goes on writing after an overflow. The top drops ``ctl_dsk_arm`` within a few cycles, which hides it.
+     - No ``ctl_dsk_seen`` after an overflow until ``ctl_dsk_arm`` falls, stated in the interface specification (section 2).
+     - partition bench ``overflow``; not caught by the top's bench
+   * - M3
+     - minor
+     - Mutant: ``scan_clk`` inverted at the half-rate clock multiplexer, so the ``mod_half`` registers capture on the falling edge in scan mode.
+     - Scan-mode clocking of every register at the rising edge of ``scan_clk`` stated in the interface specification (section 2).
+     - partition bench ``scan``
+   * - M4
+     - minor
+     - Mutant: the reset value of the deskew unit's ``armed`` inverted, which the adapter hides because it drops ``ctl_dsk_arm`` before the partition's link reset.
+     - The reset table's rule (the link reset clears the deskew) tested with ``ctl_dsk_arm`` held at 1.
+     - partition bench ``resets``
+   * - M5
+     - minor
+     - Mutant: ``waiting == 2'd1`` stuck at 1 into the receive gearbox's ``newer``.
+     - None needed: equal to the original wherever ``mod_half`` is realigned only while the gearbox is cleared, which the interface specification now requires of the top (section 2).
+     - formal proof ``rx_gearbox`` with a control that must fail
+   * - M6
+     - minor
+     - Mutant: ``hold_delay[7]`` stuck at 0 into the top's ``module_ready``.
+     - None needed: once the reset has reached every register, it differs only where no bridge can start an access.
+     - formal proof ``module_ready`` with a control that must fail; that ``module_ready`` feeds only each bridge's start was read from the RTL, not proved
+

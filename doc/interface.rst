@@ -87,7 +87,9 @@ The partition ``d2d_module`` has the ports below. Its ``half_`` and ``cfg_`` por
    ``scan_out[7:0]``           out    scan_clk    chain outputs
    ==========================  =====  ==========  ==========================================================================
 
-The ``ctl_`` inputs are driven by ``clk_link`` registers of the top. ``ctl_dsk_seen`` and ``ctl_dsk_err`` are registers of the partition.
+The ``ctl_`` inputs are driven by ``clk_link`` registers of the top. ``ctl_dsk_seen`` and ``ctl_dsk_err`` are registers of the partition. The partition registers ``cfg_req`` at a ``mod_half`` rising edge and raises ``cfg_ack`` at the next one, so ``cfg_ack`` is 1 in the second ``mod_half`` cycle after the first cycle in which ``cfg_req`` is 1. It takes no new request until ``cfg_req`` has been 0 at one edge. After a deskew overflow the partition writes no further word and pulses ``ctl_dsk_seen`` no more until ``ctl_dsk_arm`` falls. ``ctl_div_sync`` may change the phase of ``mod_half`` only while ``rst_link_n`` has been asserted for at least two link cycles, because the receive gearbox pairs words by that phase.
+
+While ``scan_mode`` is 1, every register of the partition, those on ``mod_half`` included, is clocked at the rising edge of ``scan_clk`` whatever ``ctl_clk_en`` is. With ``scan_en`` at 0 each register captures its functional input, so ``cfg_ack`` is 1 in the second ``scan_clk`` cycle after ``cfg_req`` and every output changes only after a rising edge of ``scan_clk``.
 
 3 Lanes, words and lane patterns
 ================================

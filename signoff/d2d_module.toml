@@ -52,8 +52,9 @@ name      = ["rst_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.562]
 
-# Scan ports, idle in mode func, timed at half a link period there so that no
-# port or register is left unconstrained
+# Scan ports in mode func: the constraints cut setup from scan_in and to
+# scan_out there, since scan_en is held at 0, and keep hold from a minimum
+# delay of 0. The maximum of half a link period stays for the timing views.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
@@ -68,6 +69,13 @@ output_ns = [0.0, 0.444]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# The partition's own testbench, driving its ports alone
+[[extra_bench]]
+top      = "module_tb"
+files    = ["tb/module_tb.sv"]
+plusargs = ["+test=registers", "+test=transmit", "+test=lanes", "+test=receive",
+            "+test=overflow", "+test=resets", "+test=clocks", "+test=scan"]
 
 [[inserted]]
 ports  = ["scan_in*", "scan_out*"]

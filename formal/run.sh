@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# run.sh: equivalence proofs of surviving mutants, and their controls
+# -----------------------------------------------------------------------------
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=$(mkdir -p "${FORMAL_BUILD:-build/formal}" && cd "${FORMAL_BUILD:-build/formal}" && pwd)
+proofs=${FORMAL_PROOFS:-"rx_gearbox module_ready"}
+
+# Mutant copy of one RTL file: module renamed and one expression replaced,
+# which must be found exactly once
+mutate() {
+  python3 - "$1" "$2" "$3" "$4" <<'PYTHON'
+import re, sys
+source, target, old, new = sys.argv[1:]
+text = open(source).read()
+module = re.search(r"^module (\w+)", text, re.M).group(1)
+if text.count(old) != 1:
+    sys.exit(f"{source}: '{old}' found {text.count(old)} times, expected once")
+text = text.replace(old, new)
+text = re.sub(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+open(target, "w").write(text)
+PYTHON
+}
+
+failed=0
+for proof in $proofs; do
+  work="$build/$proof"
+  rm -rf "$work"
+  mkdir -p "$work"
+  cp formal/$proof.sby formal/${proof}_*.sv rtl/common/d2d_pkg.sv "$work/"
+
+  case "$proof" in
+    rx_gearbox)
+      cp rtl/module/d2d_rx_gearbox.sv "$work/"
+      mutate rtl/module/d2d_rx_gearbox.sv "$work/d2d_rx_gearbox_mutant.sv" \
+        "if (word_valid && waiting == 2'd1 && !pair_ready)" "if (word_valid && 1'b1 && !pair_ready)" || exit 1
+      ;;
+    module_ready)
+      cp rtl/common/d2d_clock_mux.sv rtl/common/d2d_sync.sv rtl/adapter/d2d_clock_reset.sv \
+         rtl/adapter/d2d_cfg_bridge.sv rtl/adapter/d2d_reg_block.sv rtl/adapter/d2d_module_clock_ctrl.sv "$work/"
+      cp formal/cells.sv "$work/"
+      mutate rtl/adapter/d2d_module_clock_ctrl.sv "$work/d2d_module_clock_ctrl_mutant.sv" \
+        "~{MODULES{divider_stop}}" "~{MODULES{1'b0}}" || exit 1
+      ;;
+    *)
+      echo "unknown proof $proof"
+      exit 1
+      ;;
+  esac
+
+  # The proof must hold, and its control must find a counterexample
+  start=$(date +%s)
+  (cd "$work" && timeout "${FORMAL_TIMEOUT:-3600}" sby -f "$proof.sby" proof control > sby.log 2>&1)
+  for task in proof control; do
+    status=""
+    for verdict in PASS FAIL UNKNOWN TIMEOUT ERROR; do
+      [ -e "$work/${proof}_$task/$verdict" ] && status=$verdict
+    done
+    want=PASS
+    [ "$task" = control ] && want=FAIL
+    if [ "$status" = "$want" ]; then
+      result=ok
+    else
+      result=MISS
+      failed=$((failed + 1))
+    fi
+    printf '%-14s %-8s %-8s expected %-5s %s\n' "$proof" "$task" "${status:-none}" "$want" "$result"
+  done
+  echo "    $(( $(date +%s) - start )) s, log $work/sby.log"
+done
+[ "$failed" -eq 0 ]
