@@ -159,8 +159,12 @@ image-module:
 signoff-module-se:
 	signoff run signoff/d2d_module.toml --only slack,electrical,clocks -j $(NUM_CORES) --out $(BUILD)/signoff_module_se
 
+# SIGNOFF_RECORD=--record writes a release run's figures to runs/signoff.csv,
+# which later runs are compared with
+SIGNOFF_RECORD ?=
+
 signoff-module:
-	signoff run signoff/d2d_module.toml -j $(NUM_CORES) --out $(BUILD)/signoff_module
+	signoff run signoff/d2d_module.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module
 
 # =============================================================================
 # Top
@@ -397,7 +401,7 @@ signoff-adapter-se:
 	signoff run signoff/d2d_adapter.toml --only slack,electrical -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_se
 
 signoff-adapter:
-	signoff run signoff/d2d_adapter.toml -j $(NUM_CORES) --out $(BUILD)/signoff_adapter
+	signoff run signoff/d2d_adapter.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter
 
 # =============================================================================
 # Hand-off
