@@ -740,11 +740,13 @@ own-checks:
 # Every level from a clean checkout to GDS, the partition first since the top
 # reads its views; one whole sign-off at a time. A failing step stops the
 # run, and its failure is the next work.
+# MODULE_VIEWS is exported, so each step after the partition's build reads
+# it again without the value that this make found before the views existed.
 signoff:
 	$(MAKE) build-module
 	$(MAKE) signoff-module
-	$(MAKE) build-adapter
-	$(MAKE) signoff-adapter
-	$(MAKE) own-checks
-	$(MAKE) handoff
-	$(MAKE) handoff-readback
+	unset MODULE_VIEWS; $(MAKE) build-adapter
+	unset MODULE_VIEWS; $(MAKE) signoff-adapter
+	unset MODULE_VIEWS; $(MAKE) own-checks
+	unset MODULE_VIEWS; $(MAKE) handoff
+	unset MODULE_VIEWS; $(MAKE) handoff-readback
