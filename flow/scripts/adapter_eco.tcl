@@ -129,8 +129,22 @@ switch $::env(ECO_KIND) {
     # their peers (a single-drive flop on a long net to u_module3, +4.8 ps
     # against +63 ps for the next). The hold session that follows sees
     # shift mode, and the final report reads func hold at the fast corner.
+    # Port buffers held, as in the repair after the clock tree
+    set port_buffers {}
+    foreach port [get_ports -filter "direction == input"] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if { $inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+          $inst setDoNotTouch 1
+          lappend port_buffers $inst
+        }
+      }
+    }
     repair_routed_timing -skip_hold -skip_design -setup_margin $::env(SETUP_MARGIN) \
       -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    foreach inst $port_buffers {
+      $inst setDoNotTouch 0
+    }
   }
   hold {
     # In shift mode a scan flop captures its SI pin, and the functional
