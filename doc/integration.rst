@@ -4,7 +4,7 @@ Kinglet-D2D integration notes
 
 The die-to-die adapter is handed to chiplet integration as one hard block, ``d2d_adapter``, which contains four copies of the hardened partition ``d2d_module``, one for each x32 PHY module on its south edge. A chiplet places one adapter on each edge that faces a neighbour die, with that die's PHY modules abutting the adapter's south edge and the mesh stop in its northeast notch. The ports and registers are specified in the *Kinglet-D2D interface specification*.
 
-Every figure below names the run it comes from, and the run records hold the reports. The layouts signed off are adapter-route-11 for the top and module-route-7 for the partition (sign-off runs module-signoff-5 and module-signoff-6), and flat-11 is the flat timing of adapter-route-11. A later layout replaces these figures run by run.
+Every figure below names the run it comes from, and the run records hold the reports. The figures are those of the release run, which built both levels from a clean checkout with ``make signoff``. Its parts are named as follows. "release, partition" is the partition's layout and sign-off, "release, top" the top's layout and sign-off, "release, flat timing" the flat timing of the two release layouts, and "release, hand-off" the read-back of the hand-off views made from them. A later layout replaces these figures run by run.
 
 1 Block
 =======
@@ -12,28 +12,28 @@ Every figure below names the run it comes from, and the run records hold the rep
 1.1 Outline
 -----------
 
-The block is L-shaped. The partitions stand in a row along the whole south edge, and the west arm above them holds the SRAMs and the top's logic. The northeast notch lies outside the block and takes the mesh stop. The outline of adapter-route-11 is given below, in micrometres from the block's origin at its southwest corner.
+The block is L-shaped. The partitions stand in a row along the whole south edge, and the west arm above them holds the SRAMs and the top's logic. The northeast notch lies outside the block and takes the mesh stop. The outline of the release layout is given below, in micrometres from the block's origin at its southwest corner.
 
-.. list-table:: Outline (adapter-route-11)
+.. list-table:: Outline (release, top)
    :header-rows: 1
    :widths: 30 70
 
    * - item
      - extent
    * - bounding box
-     - 266.976 by 354.78, 94,718 um2
+     - 266.976 by 346.68, 92,555 um2
    * - south strip
      - y 0 to 2.97, the PHY port buffers of the top
    * - partition row
-     - y 2.97 to 102.06: ``u_module0`` to ``u_module3`` from west to east, each 65.232 by 99.09, and the 6.048 clock channel between ``u_module1`` and ``u_module2``
+     - y 2.97 to 98.01: ``u_module0`` to ``u_module3`` from west to east, each 65.232 by 95.04, and the 6.048 clock channel between ``u_module1`` and ``u_module2``
    * - west arm
-     - x 0 to 160.272, from y 102.06 to the north edge
+     - x 0 to 160.272, from y 98.01 to the north edge
    * - channel under the notch
-     - x 160.272 to 266.976, y 102.06 to 113.94
+     - x 160.272 to 266.976, y 98.01 to 109.89
    * - notch
-     - x 160.272 to 266.976, y 113.94 to 354.78, 25,699 um2, outside the block
+     - x 160.272 to 266.976, y 109.89 to 346.68, 25,266 um2, outside the block
 
-The abstract (LEF) and the GDS outline both give the bounding box. Neither draws the notch as outside the block: the abstract covers it with an obstruction on every metal layer from M1 to M9 and on the pad layer, from y 114.04 upwards (section 1.3).
+The abstract (LEF) and the GDS outline both give the bounding box. The abstract stays a rectangle, because the kit's technology LEF defines no OVERLAP layer, so neither view draws the notch as outside the block. The abstract instead has no obstruction in the notch on any layer, and it is open on M4 from x 159.956 and on M6 from x 159.963 eastwards in front of the protocol pins (release, top). Section 1.3 gives the obstructions by layer. A placer that keeps blocks apart by their size still sees the notch as part of the block, so the mesh stop can only be placed there where the chip's flow allows that overlap. No such placement has been checked.
 
 1.2 Pins
 --------
@@ -60,7 +60,7 @@ The pins face the edges of the L, as listed below. The exact position and layer 
      - M7
      - the supply straps ``VDD`` and ``VSS`` (section 3)
 
-The protocol pins stand 0.215 um inside the arm's east edge, on the M4 and M6 tracks, and do not touch the notch.
+The protocol pins stand 0.208 um (M4) and 0.215 um (M6) inside the arm's east edge, on the M4 and M6 tracks, and do not touch the notch (release, top).
 
 1.3 Routing over the block
 --------------------------
@@ -113,9 +113,9 @@ The block was placed, routed and signed off in its own orientation (R0) only. It
 2.1 Clock entry and insertion
 -----------------------------
 
-``clk_link`` comes from the chip PLL at 1.125 GHz and enters on the south edge in the clock channel. It is the only functional clock, and the block makes ``clk_flit`` and ``clk_mgmt`` itself and shows their phase on ``fdi_phase`` and ``reg_phase``. The protocol and register sides of the chip must be clocked from the same PLL output and time their ports against these phases. The insertion from the ``clk_link`` pin to the registers is listed below, as the latest late latency with the derates (flat-11).
+``clk_link`` comes from the chip PLL at 1.125 GHz and enters on the south edge in the clock channel. It is the only functional clock, and the block makes ``clk_flit`` and ``clk_mgmt`` itself and shows their phase on ``fdi_phase`` and ``reg_phase``. The protocol and register sides of the chip must be clocked from the same PLL output and time their ports against these phases. The insertion from the ``clk_link`` pin to the registers is listed below, as the latest late latency with the derates (release, flat timing).
 
-.. list-table:: Clock insertion (flat-11)
+.. list-table:: Clock insertion (release, flat timing)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -124,23 +124,23 @@ The block was placed, routed and signed off in its own orientation (R0) only. It
      - fast
      - specification's limit
    * - top, ``clk_link``
-     - 558.0 ps
-     - 326.4 ps
+     - 556.1 ps
+     - 321.5 ps
      - 600 ps
    * - partitions, ``clk_link``
-     - 544.7 to 568.6 ps
-     - 317.0 to 322.9 ps
+     - 523.1 to 542.3 ps
+     - 295.1 to 311.7 ps
      - 600 ps
    * - top, ``clk_flit``
-     - 589.5 ps
-     - 386.6 ps
+     - 581.8 ps
+     - 380.7 ps
      - 715 ps
    * - top, ``clk_mgmt``
-     - 566.9 ps
-     - 355.4 ps
+     - 544.5 ps
+     - 341.3 ps
      - 715 ps
 
-The skew of ``clk_link`` over the whole block is 32.7 ps at the slow corner (flat-11), and the clock slew at the typical corner is at most 31.3 ps (adapter-route-11, sign-off).
+The skew of ``clk_link`` over the whole block is 41.1 ps at the slow corner (release, flat timing), and the clock slew at the typical corner is at most 29.6 ps (release, top). The clock reaches the partitions' ``clk_link`` pins 210.9 to 228.6 ps after the block's ``clk_link`` pin at the slow corner and 118.7 to 134.1 ps at the fast corner, taken as the mean of early and late arrival (release, top).
 
 2.2 Port budgets
 ----------------
@@ -170,13 +170,15 @@ A port budget is the time that the chip spends outside the block, counted from t
    * - ``scan_in``, ``scan_out``
      - ``func``
      - ``clk_link``
-     - 444 ps
+     - 444 ps, hold only
    * - every port but the clocks
      - ``shift``
      - ``scan_clk``
      - 5,000 ps
 
 An input must therefore arrive at its pin no later than the budget after the reference register's late clock arrival, and an output is valid at its pin the budget before the next edge at that register. ``fdi_rx_ready`` drives the load enable of the receive output register directly and must arrive within its budget. It is not registered at the boundary, because valid/ready requires it to act in the cycle in which it is seen. In both modes the three resets are bounded to 888 ps from the pin to their synchronizers, without clock latency, and have no hold check.
+
+In mode ``func`` the setup from ``scan_in`` and to ``scan_out`` is cut, because ``scan_en`` is held at 0 there and no register takes what ``scan_in`` carries. Their hold stays timed from a minimum delay of 0. The timing views serve both modes and therefore keep the 444 ps as a setup arc of these ports.
 
 The hand-off constraints ``LEVEL_MODE_CORNER.sdc`` hold these budgets as numbers, for a timer without the sign-off installation. At each corner the reference register's arrival is added to the budget (late for ``-max`` and early for ``-min`` at an input, subtracted at an output), less the clock's own arrival at the pin where a divided clock is defined, from which a timer counts a port delay when clocks are propagated. Each file names its reference registers and their arrivals. The numbers time every port exactly as the budgets did on the routed layout, except that a timer credits the clock path that a launching register shares with the reference register, and numbers cannot carry that credit. At the outputs they are therefore pessimistic by that credit, which the hand-off of the layouts built with adapter-route-11's scripts read as at most 78 ps at the top's ``fdi_rx_data`` at the slow corner and 44 ps in the partition. The block's timing views carry no such credit either.
 
@@ -198,7 +200,7 @@ Both modes take the same drivers and loads, listed below.
    * - every other output
      - 10 fF
 
-The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit``), 107 ps (``clk_mgmt``) and 300 ps (``scan_clk``) and a hold uncertainty of 8 ps, with 5% derates on cells and nets, 10% on the SRAMs. Sign-off met setup by 6.3 ps and hold by 15.1 ps (adapter-route-11).
+The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit``), 107 ps (``clk_mgmt``) and 300 ps (``scan_clk``) and a hold uncertainty of 8 ps, with 5% derates on cells and nets, 10% on the SRAMs. Sign-off met setup by 57.9 ps (slow corner, mode ``func``) and hold by 6.0 ps (fast corner, mode ``shift``) (release, top).
 
 3 Supply
 ========
@@ -206,9 +208,9 @@ The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit`
 3.1 Grid and bumps
 ------------------
 
-The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, 0.544 um wide at a pitch of 5.4 um for each net. The chip must reach them over the whole L. The static drop figures assume the bump array below, which the sign-off configuration of the top holds as feed points on the straps.
+The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, 0.544 um wide at a pitch of 5.4 um for each net. The chip must reach them over the whole L. The static drop figures assume the bump array below, which the sign-off configuration of the top holds as feed points on the straps. The feed points were generated again for the release outline, with the same pitch and first bumps.
 
-.. list-table:: Bump array of the drop figures (adapter-route-11)
+.. list-table:: Bump array of the drop figures (release, top)
    :header-rows: 1
    :widths: 40 60
 
@@ -223,7 +225,7 @@ The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, 0.544 um wide at
    * - pad
      - 16 um square, joined to every M7 strap of its net beneath it, one feed point every 2.5 um along the pad
    * - feed points
-     - 776 on ``VDD`` and 756 on ``VSS``
+     - 760 on ``VDD`` and 720 on ``VSS``
 
 A chip whose bumps fall elsewhere on the block, as they do under a mirrored placement, must run the drop again.
 
@@ -240,24 +242,24 @@ The static drop of 3% of the supply is shared as 1.0% in each partition and 2.0%
      - value
      - run
    * - partition static drop, limit 1.0%
-     - 0.38% (2.6 mV)
-     - module-signoff-5
+     - 0.40% (2.8 mV)
+     - release, partition
    * - top static drop, partitions included, limit 2.0%
-     - 1.48% (10.4 mV)
-     - adapter-route-11, sign-off
+     - 1.58% (11.1 mV)
+     - release, top
    * - power at the typical corner
-     - 113.1 mW, of which 84.9 mW in the SRAMs and partitions
-     - adapter-route-11, sign-off
+     - 113.2 mW, of which 84.9 mW in the SRAMs and partitions
+     - release, top
    * - partition power at the typical corner
      - 11.91 mW
-     - module-signoff-5
+     - release, partition
 
 The SRAMs have no power view, so each counts as 3 mW in the power and the drop. Two adapters draw twice the power, each from its own bumps.
 
 4 Resets
 ========
 
-``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late.
+``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late. A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after reset (release, ``reset-x``). It runs the RTL and not the netlist, and it does not check the data outputs.
 
 5 Scan
 ======
@@ -273,20 +275,20 @@ The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Bits 8
      - run
    * - each partition's eight
      - 669 six times, 670 twice
-     - module-route-7
+     - release, partition
    * - the top's eight
      - 1,634 or 1,635, the 13,076 flops shared evenly by the stitch
-     - adapter-route-11 (flops)
+     - release, top
    * - every chain
-     - 34,492 scan flops, all shifted through in simulation
-     - adapter-route-11, ``scan-routed``
+     - 34,492 scan flops, all shifted through in simulation of the routed netlists
+     - release, ``scan-routed``
 
 ASAP7's scan flops have only an inverted output, so a chain of odd length delivers its pattern inverted. A chain that passes from one clock tree to another does so through a lockup latch (``scan_lockup_*``), six in each partition. No chain ends on the first stage of a synchronizer.
 
 6 Module clocks
 ===============
 
-Each partition's ``clk_link`` passes a clock gate, driven by the top's ``ctl_clk_en``, ahead of the partition's tree and its divider. While ``ctl_div_sync`` is 1 the divider loads ``ctl_phase``, which the top drives as the value that ``clk_flit`` takes at the next link edge, so each partition's ``mod_half`` stays aligned with ``clk_flit``. ``LINK_CTRL.narrow`` = 1 stops the clocks of modules 2 and 3. A module stops only once its ``cfg_`` handshake is idle, and ``ctl_clk_en`` changes at the link edge that ends a flit-start cycle, so a stopped ``mod_half`` stops and restarts low. After a restart ``ctl_div_sync`` is held for 8 link cycles before the module's first ``cfg_`` access. The clocks of stopped modules run while any reset is asserted. The divider alignment simulation passes on these rules. A stop or restart changes the current of two partitions within one link cycle, and only the static drop was analysed.
+Each partition's ``clk_link`` passes a clock gate, driven by the top's ``ctl_clk_en``, ahead of the partition's tree and its divider. While ``ctl_div_sync`` is 1 the divider loads ``ctl_phase``, which the top drives as the value that ``clk_flit`` takes at the next link edge, so each partition's ``mod_half`` stays aligned with ``clk_flit``. ``LINK_CTRL.narrow`` = 1 stops the clocks of modules 2 and 3. A module stops only once its ``cfg_`` handshake is idle, and ``ctl_clk_en`` changes at the link edge that ends a flit-start cycle, so a stopped ``mod_half`` stops and restarts low. After a restart ``ctl_div_sync`` is held for 8 link cycles before the module's first ``cfg_`` access. The clocks of stopped modules run while any reset is asserted. The divider alignment simulation passes on these rules (release, ``divider``). A stop or restart changes the current of two partitions within one link cycle, and only the static drop was analysed.
 
 7 Link bring-up
 ===============
@@ -358,9 +360,9 @@ The read-back was seen to fail on these bad inputs of the partition, each on the
 The points below rest on an estimate or were not checked.
 
 - The SRAMs have a typical view only. Their paths are derated by 10% at every corner and their power is taken as 3 mW each, so both are estimates.
-- 59 of the 43,773 compare points of the top's equivalence rest on 20,000 random cycles of simulation and not on a proof (adapter-route-11, sign-off).
+- 59 of the 43,773 compare points of the top's equivalence rest on 20,000 random cycles of simulation and not on a proof (release, top).
 - The kit has no LVS deck, so the wiring was traced to the cells' pins without device extraction.
 - The kit has no antenna rules, so no antenna check was made at either level.
-- The top was timed against the partitions' timing views at sign-off. Flat timing (flat-11) passes 261 of 264 figures. Its three misses are one path, setup at -18.6 ps at the slow corner in mode ``func`` from ``scan_in[25]`` into ``u_module3``, where the flat design counts the port budget from the mean arrival of every ``clk_link`` register, partitions included.
+- The top was timed against the partitions' timing views at sign-off. Flat timing of the two release layouts reports 272 figures and misses none (release, flat timing). 234 of them are held to a target, and 38, the clock insertion in mode ``shift``, are reported without one.
 - Only the R0 orientation, the bump array of section 3.1 and the static drop were analysed.
 - The hand-off read-back has run on layouts built with adapter-route-11's scripts, not on the signed-off layout itself.

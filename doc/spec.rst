@@ -213,20 +213,20 @@ The first syntheses corrected the planned sizes, and the deskew depth was then c
    :widths: 30 35 35
 
    * - figure
-     - ``d2d_module`` (module-route-7)
-     - ``d2d_adapter`` (adapter-route-11)
+     - ``d2d_module`` (release, partition)
+     - ``d2d_adapter`` (release, top)
    * - synthesized cells, registers
-     - 19,023, 5,354
-     - 51,930, 13,076
+     - 18,984, 5,354
+     - 52,040, 13,076
    * - routed cells
-     - 22,529 without taps
-     - 87,719 with taps, fillers left out
+     - 22,643 without taps
+     - 86,513 with taps, fillers left out
    * - die
-     - 65.232 by 99.09 um
-     - 266.976 by 354.78 um bounding box
+     - 65.232 by 95.04 um
+     - 266.976 by 346.68 um bounding box
    * - utilization
-     - 56.2% routed
-     - 51.8% routed, SRAMs counted as used
+     - 58.8% routed
+     - 52.6% routed, SRAMs counted as used (50.9% by the sign-off command)
 
 The top is about three times the planned 18,000 cells, because its registers alone are 13,076: the three-half transmit input buffer, the scheduler and output registers, the retry read register, the receive buffer of two flits, and the capture and ``fdi_rx`` registers.
 

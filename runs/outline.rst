@@ -138,6 +138,57 @@ derated capacity of the global route (1,954 at the old outline). The
 layout check holds it at 52.3% with the SRAMs against 52%, listed in
 ``signoff/pending``.
 
+2.4 Sign-off of the new outline (adapter-route-17)
+--------------------------------------------------
+
+The whole sign-off run of adapter-route-16, with the testbench of that
+time, failed routing on 8 end-of-line keep-out markers on M3, two at each
+partition's last PHY pin (``phy_tx_data[135]``, x = 64.62 um from the
+partition's corner)::
+
+    Lef58EolKeepOut/M3: inst:u_module0 and net2697 at 64.620 3.020 um
+
+The partition's abstract copy had kept the partition's own wire above the
+pin as an obstruction, 24 nm beyond the cleared band, and the top's wire
+that ended in the pin came within the keep-out of it. The router does not
+count a marker against an obstruction, so it routed clean. The copy now
+clears the south band to 0.1 um past the pins and puts the other metal in
+it back as before. It also failed slack on the scan ports in func, whose
+setup exception was not yet committed, and was stopped before its last
+checks.
+
+adapter-route-17 was built from the floorplan with the new abstract copy,
+the scan exceptions and every ECO above. Its whole sign-off run (commit
+``262d180``) passed 27 checks, routing among them with 0 markers, and
+failed crossings alone: with their setup cut in func, the 32 paths from
+``scan_in`` into the partitions' chains read as asynchronous crossings with
+no entry. They are now listed as a static crossing in func, and the
+crossings check alone then passed 4 of 4 on the same layout. Its figures:
+setup +41.9 ps at the slow corner, hold +10.8 ps (shift, fast), die 92,555
+um2 against the goal's 92,570 (goals 4 of 4), static drop 1.58% (11.0 mV)
+against 2.0%, clock slew 35 ps, 113.2 mW at the typical corner, 0 DRC
+markers, 29 of 30 and 18 of 20 mutants. Flat timing of adapter-route-17
+with module-route-8 passed 272 of 272 figures, with crossing skews of 89.2
+to 94.3 ps per partition instance against 100 and 45.1 to 46.5 ps in the
+gearbox against 80.
+
+2.5 Release attempts
+--------------------
+
+The first ``make signoff`` from a clean folder stopped at the top's
+synthesis with no rule for its netlist: the make had exported the
+provisional views' path, found before the partition's views existed, to
+every later step. The steps after the partition's build now read the path
+again. The second attempt signed off the partition (SIGNOFF PASS) and
+failed the top's electrical check::
+
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: rst_mgmt_n, rst_n
+
+The repair after the clock tree had taken out the input buffers of the two
+resets, whose paths have slack to spare. Input port buffers are now held
+while that repair and the routed setup ECO run, and the release run was
+started again from a clean folder.
+
 3 Worst paths
 =============
 

@@ -57,3 +57,14 @@ module-signoff-5,d2d_module,whole sign-off of module-route-7 rebuilt on a new ma
 adapter-route-11,d2d_adapter,GDS and views and whole sign-off (SIGNOFF PASS),+6.3 (sign-off),0,+15.1 (sign-off),,0 (router),10807.0,50.9% with SRAMs (sign-off),adapter_route.rst
 module-signoff-6,d2d_module,whole sign-off with the extended resets test (SIGNOFF PASS),+76.2 (sign-off),0,+13.3 (sign-off),,0,3503.2,56.2%,adapter_route.rst
 adapter-route-11-signoff-2,d2d_adapter,whole sign-off with the extended resets test (SIGNOFF PASS),+6.3 (sign-off),0,+15.1 (sign-off),,0 (router),10807.0,50.9% with SRAMs (sign-off),adapter_route.rst
+module-route-8,d2d_module,GDS and views at the outline of the goals (65.232 x 95.04 um),+77.6 (report),0,+8.9 (report),6,0,3538,58.7% (layout check),outline.rst
+module-signoff-7,d2d_module,whole sign-off of module-route-8 (SIGNOFF PASS),+76.0 (sign-off),0,+7.2 (sign-off),,0,3508.0,58.7% (sign-off),outline.rst
+adapter-route-11r,d2d_adapter,GDS (adapter-route-11's scripts rebuilt at the old outline),-212.6 (report),-3280.2,+11.7 (report),1954,0 (router),,,outline.rst
+adapter-route-12,d2d_adapter,GDS at the new outline (shift hold repair on functional paths),-410.9 (report),-10998.9,+12.5 (report),,0 (router),,,outline.rst
+adapter-route-13,d2d_adapter,GDS (functional pins held out of the shift hold repair),+17.6 (report),0,-14.2 (report; shift),,0 (router),,,outline.rst
+adapter-route-14,d2d_adapter,GDS (scan tree rounds chased their overshoot),-163.1 (report),-19428.2,-25.6 (report; shift),,0 (router),,,outline.rst
+adapter-route-15,d2d_adapter,GDS (scan_clk trim on the extracted routes),+4.8 (report),0,+3.7 (report; shift),,0 (router),,,outline.rst
+adapter-route-16,d2d_adapter,GDS (setup ECO towards 25 ps),+63.0 (report),0,+4.0 (report; shift),2913,0 (router),,52.3% with SRAMs (layout check),outline.rst
+adapter-route-17,d2d_adapter,GDS and views (south band of the partition abstract cleared to 0.1 um; scan exceptions),+32.1 (report),0,+12.6 (report),,0 (router),11071,52.6% with SRAMs (layout check),outline.rst
+adapter-route-17-signoff,d2d_adapter,whole sign-off (FAIL: crossings; every other check passed),+41.9 (sign-off),0,+10.8 (sign-off),,0,10801.5,50.9% with SRAMs (sign-off),outline.rst
+release,both,make signoff from a clean folder at d40752d (SIGNOFF PASS at both levels; hand-off read-back 13 of 14),+57.9 top / +92.0 partition (sign-off),0,+6.0 top / +10.7 partition (sign-off),,0,10790.8 top / 3515.0 partition,50.9% / 58.8% (sign-off),release.rst

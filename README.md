@@ -2,72 +2,77 @@
 
 Kinglet-D2D is the UCIe die-to-die adapter of a compute chiplet, in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). It joins the protocol layer, 1,024 bits each way per flit-clock cycle, to four x32 advanced-package PHY modules at the 512 Gb/s line rate, with CRC, go-back-N retry over a retry buffer of eight SRAMs, lane repair and deskew. The top level `d2d_adapter` holds four copies of the hardened partition `d2d_module`, one per PHY module, and is signed off in modes `func` and `shift` at both levels.
 
-<img src="runs/adapter_layout.png" alt="Routed top d2d_adapter" width="320">
+<img src="runs/adapter_floorplan_small.png" alt="Floorplan of d2d_adapter as built" width="320">
 
-The routed top (run adapter-route-11, 266.976 um by 354.78 um bounding box) is shown above: the four partitions along the south edge, the SRAMs and the top's logic in the west arm, and the notch of the mesh stop to the northeast.
+The top as built in the release run, 266.976 um by 346.68 um with the notch of the mesh stop to the northeast: the four partitions along the south edge, the eight SRAMs and the top's cells coloured by unit in the west arm, and the pins along the edges (`runs/adapter_floorplan.png`, `runs/module_floorplan.png`).
 
 ## Status
 
-Both levels are signed off: the sign-off command's whole run ends in SIGNOFF PASS for the partition `d2d_module` (module-signoff-6) and for the top `d2d_adapter` (adapter-route-11, second whole run), in modes `func` and `shift` at the slow, typical and fast corners (`runs/adapter_route.rst`, sections 21 and 22). Both layouts were built from a clean folder by the scripts of commit `6397007`, and both runs were made from the checkout of commit `dbcba71`. RTL freeze is commit `96328cf` (deskew depth 11); a later RTL change needs a reason from a report, a review or a failing test.
+Release 1.0 (`doc/release_notes.rst`). The figures below come from one `make signoff SIGNOFF_RECORD=--record` from a clean folder at commit `d40752d`, which built both levels, ran the sign-off command whole on each and the project's own checks, and made the hand-off (`runs/release.rst`). Both levels end in SIGNOFF PASS: `d2d_module` with 27 checks passed and `d2d_adapter` with 29 passed, both outline goals met. RTL freeze is commit `96328cf`; the two RTL changes after it (`4641ddb`) each have a failing testbench run as their reason.
 
-The project's own checks on the same layouts: the scan shift simulation passes through every chain of both routed netlists (34,492 of 34,492 scan flops at the top), the layout checks pass at both levels, and the divider alignment and four-state reset simulations pass. These items stay open:
+Closed: both outline goals, the deskew overflow in ACTIVE and the occupancy read, every flat timing figure (272 of 272), the scan shift, four-state reset and divider alignment simulations, the layout checks but for the utilization below, and tests or proofs for the surviving mutants of both levels.
 
-- Flat timing (flat-11, `runs/flat_timing.rst`) passes 261 of 264 figures, every skew, insertion and crossing skew among them. The three that fail are one path, listed in `signoff/pending`: setup at -18.6 ps at the slow corner in mode `func` from `scan_in[25]` into a chain head of `u_module3`, whose port budget counts in flat timing from the mean arrival of every `clk_link` register, the partitions' included. The sign-off command, which counts from the top's own registers, reads +6.3 ps for the same layout.
-- The top's setup margin at sign-off is small (+6.3 ps), since the partitions' trees were delayed by one stage to bring the half-rate crossings within 100 ps in flat timing.
-- The mutants check passes, but seven mutants survived it at the two levels (`runs/adapter_route.rst`, section 21). A test now catches one of them, which the second whole run of the top confirms. Three are equivalent within the adapter, and for the other three no behaviour that the interface specification states was found to separate them, so they stay without a test.
-- Two points where the RTL may not follow the interface specification, found while testing a survivor and not changed after RTL freeze: a deskew overflow in ACTIVE returns the link to TRAIN only through the receive timeout, where the specification says the top returns it to TRAIN on a deskew error, and `DESKEW_STATUS` then reads an occupancy of 12 on a buffer of 11 entries.
-- Notes of the sign-off command that limit what was proved: the SRAMs have a typical view only, so their paths and power are estimates; 59 of 43,773 compare points of the top's equivalence rest on random simulation; the kit has no LVS deck, so wiring was traced to the cells' pins without device extraction.
+Open, each listed in `signoff/pending` or the run records:
 
-The figures below are those of the runs named, recorded in `runs/`.
+- Routed utilization by the layout checks' count is 58.8% in the partition against 58% and 52.6% at the top against 52%. The outline goals were derived from the frozen cells at exactly those shares, and the routed cells exceed the frozen ones, so both cannot hold at once. The sign-off command's own count reads 58.8% and 50.9%.
+- The hand-off read-back passes 13 of its 14 logs. The top's GDS reaches up to 23 nm beyond the bounding box on its south and north edges (rails, straps and cell shapes, 12.3 um2), because the top's core is the whole die, so `make signoff` ends with that one failure of `make handoff-readback`. It is listed in `signoff/pending`; moving the core inside the die changes the row grid that the partitions and pins are placed on, and was not tried.
+- At the top's own mutants check, two control mutants of the partition's RTL survive (`done` inverted in the register slice, and `error` stuck at 0 into the deskew unit's `load`). The top's bridge hides them, and the partition's testbench catches both.
+- The top's abstract is a rectangle, since the kit's technology file defines no overlap layer for an L-shaped outline. It is open over the notch on every layer.
+- Notes of the sign-off command that limit what was proved: the SRAMs have a typical view only, so their paths and power are estimates; 59 of 43,773 compare points of the top's equivalence rest on random simulation; the kit has no LVS deck or antenna rules.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput each way | 2.25 flit-clock cycles per flit | 2.25 both ways | bench `workload` |
-| receive latency | at most 10 flit-clock cycles | 9 | bench `latency` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | module-signoff-6 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | adapter-route-11, second whole run |
-| partition setup / hold, SS to FF, 5% OCV | met | +76.2 / +13.3 ps | module-signoff-5 |
-| top setup / hold, SS to FF, 5% OCV | met | +6.3 / +15.1 ps | adapter-route-11, whole run |
-| partition utilization | 58% | 56.2% routed | module-route-7 |
-| top utilization | 52% | 51.8% routed, SRAMs counted | adapter-route-11, `check-adapter-final` |
-| partition IR drop | 1.0% | 0.38% (2.6 mV) | module-signoff-5 |
-| top static IR drop | 2.0% | 1.48% (10.4 mV) | adapter-route-11, whole run |
-| top clock slew at TT | 60 ps | 31.3 ps | adapter-route-11, whole run |
-| DRC | none beyond a stock block's | 0 at both levels | module-signoff-5, adapter-route-11 |
-| partition clock skew per domain | 80 ps | 9.4 / 3.7 ps (`clk_link` / `mod_half`) | flat-11 |
-| gearbox crossing skew in a partition | 80 ps | 44.1 ps | flat-11 |
-| half-rate crossing skew, partition to top | 100 ps | 92.6, 90.2, 91.6, 94.6 ps (`u_module0` to `u_module3`, worse corner) | flat-11 |
-| insertion `clk_link` / divided clocks | 600 / 715 ps | 568.6 / 589.5 ps | flat-11 |
-| top skew across the hierarchy | 100 ps | 32.7 ps (`clk_link`) | flat-11 |
-| flat setup / hold, both modes | met | -18.6 ps (one scan port path, open) / +7.9 ps | flat-11 |
-| SLVT share | at most 28% | 0.4% partition, 0.6% top routed | module-route-7, adapter-route-11 |
-| top power | none given | 113.1 mW at TT | adapter-route-11, whole run |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 top, 28 / 19 partition | module-signoff-6, adapter-route-11 second whole run |
-| coverage, lines / branches | 90% / 90% | 99.9% / 98.7% top, 91.8% / 96.0% partition | same runs |
+| target | specification | measured | met | run |
+|---|---|---|---|---|
+| throughput each way | 2.25 flit-clock cycles per flit | 2.25 both ways | yes | bench `workload` |
+| receive latency | at most 10 flit-clock cycles | 9 | yes | bench `latency` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | yes | release, partition |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | yes | release, top |
+| partition die | at most 6,216 um2 | 6,199.6 um2 (65.232 x 95.04 um) | yes | release, partition |
+| top bounding box | at most 92,570 um2 | 92,555.2 um2 (266.976 x 346.68 um) | yes | release, top |
+| partition utilization | 58% | 58.8% (sign-off and layout check) | no, by 0.8 points | release |
+| top utilization with SRAMs | 52% | 50.9% (sign-off), 52.6% (layout check) | yes by sign-off, no by the layout check (0.6 points) | release |
+| partition setup / hold, SS to FF, 5% OCV | met | +92.0 / +10.7 ps | yes | release, partition |
+| top setup / hold, SS to FF, 5% OCV | met | +57.9 / +6.0 ps | yes | release, top |
+| partition static drop | 1.0% | 0.40% (2.8 mV) | yes | release, partition |
+| top static drop | 2.0% | 1.58% (11.1 mV) | yes | release, top |
+| top clock slew at TT | 60 ps | 29.6 ps | yes | release, top |
+| DRC | none beyond a stock block's | 0 at both levels | yes | release |
+| partition clock skew per domain | 80 ps | 9.1 / 5.6 ps (`clk_link` / `mod_half`) | yes | release, flat timing |
+| gearbox crossing skew per instance | 80 ps | 53.6 ps (every instance) | yes | release, flat timing |
+| half-rate crossing skew, partition to top, per instance | 100 ps | 77.1, 94.3, 94.8, 82.4 ps (`u_module0` to `u_module3`, worse corner) | yes | release, flat timing |
+| insertion `clk_link` / divided clocks | 600 / 715 ps | 556.1 / 581.8 ps | yes | release, flat timing |
+| top skew across the hierarchy | 100 ps | 41.1 ps (`clk_link`) | yes | release, flat timing |
+| flat setup / hold, both modes | met | +54.8 / +5.8 ps | yes | release, flat timing |
+| SLVT share | at most 28% | 1.0% partition, 0.1% top | yes | release, layout checks |
+| top power | none given | 113.2 mW at TT | - | release, top |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 top, 29 / 20 partition | yes | release |
+| coverage, lines / branches | 90% / 90% | 99.9% / 98.7% top, 91.8% / 96.0% partition | yes | release |
 
 ## Use
 
-The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
+The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, SymbiYosys for the formal proofs, KLayout's Python module, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci`, which `.ci/run` calls; from a fresh clone it took 737 s on this 15-core machine (commit `b7d7c01`), with all ten steps passing. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, and the project's own simulations.
+The test command is `make ci`, which `.ci/run` calls; from a fresh clone it took 834 s on this 15-core machine (commit `d40752d`), with all eleven steps passing. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, the project's own simulations and the formal proofs.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make model` | the Murphi models of the retry protocol |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command, the project's own checks and the hand-off |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels into `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command, the project's own checks and the hand-off with its read-back (about 80 minutes) |
+| `make handoff`, `make handoff-readback` | GDS, LEF, Liberty, netlist, SPEF, resolved SDC and pin order of both levels into `build/handoff/`, and their read-back |
 | `make flat-timing` | flat timing of the top with its partitions: skew, insertion and crossing skew per instance |
 | `make scan-routed` | the scan shift simulation through every chain of the routed netlists of both levels |
-| `tb/run_bench.sh` | the testbench's runs in Verilator |
+| `make formal` | the equivalence proofs of the two equivalent mutants, each with a control that must fail |
+| `make picture-module`, `make picture-adapter` | floorplan pictures of the routed levels |
+| `make model` | the Murphi models of the retry protocol |
+| `tb/run_bench.sh`, `tb/run_module_bench.sh` | the testbenches' runs in Verilator |
 
 ## Contents
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface specification, timing budgets, the retry models, integration notes and the design review |
+| `doc/` | the specification, the interface specification, timing budgets, the retry models, integration notes, the design review and the release notes |
 | `rtl/` | SystemVerilog of both levels and the wrappers |
-| `tb/` | the self-checking testbench and its reference model |
+| `tb/` | the self-checking testbenches of the top and the partition, and the reference model |
+| `formal/` | the equivalence proofs of mutants |
 | `model/` | the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | the layout flow's settings and hooks, and the project's own checks |
