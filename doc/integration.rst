@@ -65,9 +65,9 @@ The protocol pins stand 0.208 um (M4) and 0.215 um (M6) inside the arm's east ed
 1.3 Routing over the block
 --------------------------
 
-The chip may route over the block on M8 and M9, which the abstract leaves free over the whole L, and on M7 between the block's own supply straps where the abstract leaves it open. M1 to M6 are obstructed over nearly all of the block. The share of each layer in the abstract of the current hand-off is listed below, over the 69,030 um2 of the L.
+The chip may route over the block on M8 and M9, which the abstract leaves free over the whole L, and on M7 between the block's own supply straps where the abstract leaves it open. M1 to M6 are obstructed over most of the L. The read-back gives the share of each layer over the bounding box of 92,555 um2, in which the notch is open on every layer. The shares below are those figures taken over the 67,289 um2 of the L alone.
 
-.. list-table:: Obstructions of the abstract (hand-off read-back of the layouts built with adapter-route-11's scripts)
+.. list-table:: Obstructions of the abstract over the L (release, hand-off)
    :header-rows: 1
    :widths: 16 20 20 44
 
@@ -80,12 +80,12 @@ The chip may route over the block on M8 and M9, which the abstract leaves free o
      - 4%, 3%
      - rails and cell pins
    * - M3 to M5
-     - 78% to 85%
-     - 15% to 22%
+     - 78% to 87%
+     - 13% to 22%
      - PHY pins on M3 and M5, the other edge pins on M4
    * - M6
-     - 66%
-     - 34%
+     - 65%
+     - 35%
      - edge pins of the notch and the west edge
    * - M7
      - 69%
@@ -96,11 +96,11 @@ The chip may route over the block on M8 and M9, which the abstract leaves free o
      - 100%
      - free for the chip
    * - every layer over the notch
-     - all
      - none
-     - written from the floorplan's obstructions
+     - all
+     - cut out of the abstract
 
-Two properties of this abstract stop a router at the notch. The notch is obstructed on every layer, so the mesh stop cannot be placed in it, and the strip between the protocol pins and the notch is obstructed on M4 and M6, so 2,042 of the 2,053 protocol pins of the current hand-off cannot be reached from outside. The read-back reports the first and fails on the second (section 8). The chip needs an abstract with the notch free and the protocol pins opened towards it, as the top made for the partition's abstract before the router reached its pins (run record *Top clock tree, routing and first sign-off*, section 4). Nearly every signal pin of both abstracts also lies under the block's own obstruction on its layer.
+The notch carries no obstruction on any layer, and the strip between the protocol pins and the notch is open on M4 and M6. Every one of the 3,320 signal pins of the top's abstract can therefore be reached from outside the block on its layer, the notch counted as outside, and so can every one of the 893 signal pins of the partition's abstract (release, hand-off). 1,267 of the top's signal pins and 885 of the partition's lie wholly under the abstract's own obstruction on their layer.
 
 1.4 Orientation
 ---------------
@@ -180,7 +180,46 @@ An input must therefore arrive at its pin no later than the budget after the ref
 
 In mode ``func`` the setup from ``scan_in`` and to ``scan_out`` is cut, because ``scan_en`` is held at 0 there and no register takes what ``scan_in`` carries. Their hold stays timed from a minimum delay of 0. The timing views serve both modes and therefore keep the 444 ps as a setup arc of these ports.
 
-The hand-off constraints ``LEVEL_MODE_CORNER.sdc`` hold these budgets as numbers, for a timer without the sign-off installation. At each corner the reference register's arrival is added to the budget (late for ``-max`` and early for ``-min`` at an input, subtracted at an output), less the clock's own arrival at the pin where a divided clock is defined, from which a timer counts a port delay when clocks are propagated. Each file names its reference registers and their arrivals. The numbers time every port exactly as the budgets did on the routed layout, except that a timer credits the clock path that a launching register shares with the reference register, and numbers cannot carry that credit. At the outputs they are therefore pessimistic by that credit, which the hand-off of the layouts built with adapter-route-11's scripts read as at most 78 ps at the top's ``fdi_rx_data`` at the slow corner and 44 ps in the partition. The block's timing views carry no such credit either.
+The hand-off constraints ``LEVEL_MODE_CORNER.sdc`` hold these budgets as numbers, for a timer without the sign-off installation. At each corner the reference register's arrival is added to the budget (late for ``-max`` and early for ``-min`` at an input, subtracted at an output), less the clock's own arrival at the pin where a divided clock is defined, from which a timer counts a port delay when clocks are propagated. Each file names its reference registers and their arrivals. The numbers time every port exactly as the budgets did on the routed layout, except that a timer credits the clock path that a launching register shares with the reference register, and numbers cannot carry that credit. At the outputs they are therefore pessimistic by that credit. The release hand-off reads it as at most 82.3 ps at the top's ``fdi_rx_data`` at the slow corner in mode ``shift``. In mode ``func`` it is at most 66.9 ps at the top, and in either mode at most 45.2 ps in the partition (release, hand-off). The block's timing views carry no such credit either.
+
+The arrivals in the files of the release hand-off are listed below, from early to late arrival.
+
+.. list-table:: Reference arrivals of the port budgets, in ps (release, hand-off)
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - level, clock and mode
+     - slow
+     - typical
+     - fast
+   * - top, ``clk_link``, ``func``
+     - 485.33 to 552.35
+     - 353.08 to 400.65
+     - 280.46 to 317.70
+   * - top, ``clk_flit``, ``func``
+     - 488.66 to 561.90
+     - 372.74 to 428.07
+     - 312.27 to 357.40
+   * - top, ``clk_mgmt``, ``func``
+     - 475.28 to 542.15
+     - 359.32 to 409.91
+     - 298.68 to 339.46
+   * - top, ``scan_clk``, ``shift``
+     - 587.32 to 669.57
+     - 441.36 to 501.58
+     - 356.77 to 405.33
+   * - partition, ``clk_link``, ``func``
+     - 267.07 to 312.78
+     - 190.44 to 222.90
+     - 147.40 to 172.12
+   * - partition, ``mod_half``, ``func``
+     - 283.19 to 327.82
+     - 200.93 to 232.13
+     - 155.02 to 178.66
+   * - partition, ``scan_clk``, ``shift``
+     - 242.36 to 283.74
+     - 172.83 to 201.95
+     - 134.02 to 155.99
 
 2.3 Drivers and loads
 ---------------------
@@ -200,7 +239,7 @@ Both modes take the same drivers and loads, listed below.
    * - every other output
      - 10 fF
 
-The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit``), 107 ps (``clk_mgmt``) and 300 ps (``scan_clk``) and a hold uncertainty of 8 ps, with 5% derates on cells and nets, 10% on the SRAMs. Sign-off met setup by 57.9 ps (slow corner, mode ``func``) and hold by 6.0 ps (fast corner, mode ``shift``) (release, top).
+The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit``), 107 ps (``clk_mgmt``) and 300 ps (``scan_clk``) and a hold uncertainty of 8 ps, with 5% derates on cells and nets, 10% on the SRAMs. Sign-off met setup by 57.9 ps at the slow corner in mode ``func`` and hold by 6.0 ps at the fast corner in mode ``shift`` (release, top).
 
 3 Supply
 ========
@@ -259,7 +298,7 @@ The SRAMs have no power view, so each counts as 3 mW in the power and the drop. 
 4 Resets
 ========
 
-``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late. A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after reset (release, ``reset-x``). It runs the RTL and not the netlist, and it does not check the data outputs.
+``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late. A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after their release (release, ``reset-x``). It runs the RTL and not the netlist, and it does not check the data outputs.
 
 5 Scan
 ======
@@ -352,7 +391,7 @@ The read-back takes each level's abstract and GDS into KLayout, and its netlist,
    * - resolved numbers
      - a port slack that differs by more than 0.05 ps from the budgets' on the layout (checked in the layout's own session)
 
-The read-back was seen to fail on these bad inputs of the partition, each on the check named: a parasitics file with one net removed (parasitics, ``u_tx_lanes/phy_tx_data[99]``), constraints with one port pattern misspelled and the PHY output delays removed (constraints, 137 unconstrained endpoints), a netlist with one unknown cell (netlist and views), a pin list of the abstract without one pin (netlist and views), an abstract with a changed size, one pin without direction and a pin order file without one pin (abstract and layout), a GDS with one label removed and one empty cell added (abstract and layout), a missing hand-off folder, and constraints with one input delay 10 ps short (resolved numbers). On the hand-off of the layouts built with adapter-route-11's scripts, the timer's read-back passes in both modes at all three corners for both levels. The layout read-back fails on both levels because ``make handoff`` also copies the unresolved constraints, which need the sign-off installation, and at the top because the GDS reaches 9 to 23 nm beyond the outline (rails, straps and cell shapes along the south and north edges) and because of the protocol pins of section 1.3.
+The read-back was seen to fail on these bad inputs of the partition, each on the check named: a parasitics file with one net removed (parasitics, ``u_tx_lanes/phy_tx_data[99]``), constraints with one port pattern misspelled and the PHY output delays removed (constraints, 137 unconstrained endpoints), a netlist with one unknown cell (netlist and views), a pin list of the abstract without one pin (netlist and views), an abstract with a changed size, one pin without direction and a pin order file without one pin (abstract and layout), a GDS with one label removed and one empty cell added (abstract and layout), a missing hand-off folder, and constraints with one input delay 10 ps short (resolved numbers). On the hand-off of the release layouts, the timer's read-back passes in both modes at all three corners for both levels, and the resolved numbers give every port slack within 0.005 ps of the budgets' on the layout (release, hand-off). The layout read-back passes for the partition. It fails for the top on one check alone, because the top's GDS reaches 23 nm beyond the outline along the south and north edges, 12.3 um2 in all. These are the rails of the first and last rows, the straps and the cell shapes on them, since the top's core is its whole die (run record *Kinglet-D2D run record: release 1.0*, section 3). The release run therefore ends with 13 of the 14 read-back verdicts passing.
 
 9 Limits of what was checked
 ============================
@@ -365,4 +404,5 @@ The points below rest on an estimate or were not checked.
 - The kit has no antenna rules, so no antenna check was made at either level.
 - The top was timed against the partitions' timing views at sign-off. Flat timing of the two release layouts reports 272 figures and misses none (release, flat timing). 234 of them are held to a target, and 38, the clock insertion in mode ``shift``, are reported without one.
 - Only the R0 orientation, the bump array of section 3.1 and the static drop were analysed.
-- The hand-off read-back has run on layouts built with adapter-route-11's scripts, not on the signed-off layout itself.
+- The top's GDS reaches 23 nm beyond its outline along the south and north edges (release, hand-off). How these shapes meet the chip's own shapes at those edges has not been checked.
+- The mesh stop has not been placed in the notch, which the abstract's size covers (section 1.1).
