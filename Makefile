@@ -12,6 +12,16 @@ NUM_CORES ?= 8
 BUILD     := build
 export FLOW_HOME
 
+# Delay cells for hold repair at both levels, in the flow's steps and in the
+# ECO sessions. The platform bars every *xp* cell, yet the repair takes
+# HB1xp67 and HB2xp67 anyway and pads the rest with BUFx2 and BUFx4. At the
+# fast corner HB4xp67 gives 35 ps for 0.102 um2 and HB3xp67 27 ps for
+# 0.087 um2, where BUFx2 gives 14 ps for 0.073 um2: 1.8 and 1.6 times the
+# delay for the area. With these two freed, the partition's routed cells
+# came to 3,471 um2 from 3,546 um2 with the same 10 ps of hold in hand
+# (runs area-m0 and area-m1).
+export HOLD_DELAY_CELLS := HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # =============================================================================
 # Levels
 # =============================================================================
@@ -106,6 +116,7 @@ grt-module: $(MODULE_FLOW_SDC)
 # session of its own, then the fillers
 route-module: $(MODULE_FLOW_SDC)
 	$(call module_flow,do-5_2_route)
+	cp $(MODULE_RESULTS)/5_2_route.odb $(MODULE_RESULTS)/5_2_route_flow.odb
 	LAYOUT_DB=$(MODULE_RESULTS)/5_2_route.odb CONSTRAINTS_SDC=$(MODULE_FLOW_SDC) HOLD_MARGIN=5 \
 	  $(LAYOUT_EXE) -exit flow/scripts/module_eco.tcl > $(MODULE_BUILD)/eco.log 2>&1 \
 	  || { tail -n 20 $(MODULE_BUILD)/eco.log; exit 1; }
@@ -286,10 +297,12 @@ define adapter_eco
 	  $(LAYOUT_EXE) -exit flow/scripts/adapter_eco.tcl > $(ADAPTER_BUILD)/eco_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(ADAPTER_BUILD)/eco_$(1)_$(2).log; exit 1; }
 	grep -E -A1 '^(ECO|worst slack)' $(ADAPTER_BUILD)/eco_$(1)_$(2).log | grep -v '^--'
+	cp $(ADAPTER_RESULTS)/5_2_route.odb $(ADAPTER_RESULTS)/5_2_route_eco_$(1).odb
 endef
 
 route-adapter: $(ADAPTER_FLOW_SDC)
 	$(call adapter_flow,do-5_2_route)
+	cp $(ADAPTER_RESULTS)/5_2_route.odb $(ADAPTER_RESULTS)/5_2_route_flow.odb
 	$(call adapter_eco,scan,slow,constraints/d2d_adapter_shift.sdc)
 	$(call adapter_eco,design,slow,constraints/d2d_adapter_func.sdc)
 	$(call adapter_eco,setup,slow,constraints/d2d_adapter_func.sdc)
@@ -318,21 +331,20 @@ final-adapter: $(ADAPTER_FLOW_SDC)
 
 ADAPTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ADAPTER_PARTITION_LEF)
 image-adapter:
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
-	  IMAGE=$(BUILD)/d2d_adapter/place/placed.png openroad -exit scripts/save_image.tcl > $(BUILD)/d2d_adapter/place/image.log 2>&1
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
-	  IMAGE=$(BUILD)/d2d_adapter/place/congestion.png openroad -exit scripts/adapter_congestion_image.tcl \
+	MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
+	  IMAGE=$(BUILD)/d2d_adapter/place/placed.png $(PICTURE_EXE) scripts/save_image.tcl > $(BUILD)/d2d_adapter/place/image.log 2>&1
+	MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(BUILD)/d2d_adapter/place/placed.def \
+	  IMAGE=$(BUILD)/d2d_adapter/place/congestion.png $(PICTURE_EXE) scripts/adapter_congestion_image.tcl \
 	  > $(BUILD)/d2d_adapter/place/congestion.log 2>&1
 
 # The routed top at about 0.44 um a pixel, small enough to be committed
 image-adapter-final:
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_BUILD)/final/final.def \
-	  IMAGE=$(ADAPTER_BUILD)/final/final.png IMAGE_RESOLUTION=0.44 openroad -exit scripts/save_image.tcl \
+	MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_BUILD)/final/final.def \
+	  IMAGE=$(ADAPTER_BUILD)/final/final.png IMAGE_RESOLUTION=0.44 $(PICTURE_EXE) scripts/save_image.tcl \
 	  > $(ADAPTER_BUILD)/final/image.log 2>&1
 
 # Floorplan pictures as built: blocks, the cells coloured by unit and the
 # pins, without routing
-FLOORPLAN_IMAGE := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -392,7 +404,7 @@ views-adapter:
 	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
 	partition_height=$$(sed -n 's/^ *SIZE .* BY \([0-9.]*\) ;/\1/p' $(MODULE_VIEWS)/d2d_module.lef); \
 	tclsh flow/scripts/adapter_abstract_notch.tcl $(ADAPTER_VIEWS)/d2d_adapter.lef $$(config ADAPTER_ARM_WIDTH) \
-	  $$(awk "BEGIN { print $$(config ADAPTER_STRIP_HEIGHT) + $$partition_height + $$(config ADAPTER_NOTCH_CHANNEL) }") \
+	  $$(awk "BEGIN { print $$(config ADAPTER_CORE_INSET) + $$(config ADAPTER_STRIP_HEIGHT) + $$partition_height + $$(config ADAPTER_NOTCH_CHANNEL) }") \
 	  > $(ADAPTER_VIEWS)/notch.log 2>&1 || { cat $(ADAPTER_VIEWS)/notch.log; exit 1; }
 	grep -h -E '^(View|Abstract)' $(ADAPTER_VIEWS)/*.log
 
@@ -513,8 +525,8 @@ define stage_timing
 endef
 
 define stage_image
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/$(1)/place/placed.def IMAGE=$(BUILD)/$(1)/place/placed.png \
-	  openroad -exit scripts/save_image.tcl > $(BUILD)/$(1)/place/image.log 2>&1
+	LAYOUT_DEF=$(BUILD)/$(1)/place/placed.def IMAGE=$(BUILD)/$(1)/place/placed.png \
+	  $(PICTURE_EXE) scripts/save_image.tcl > $(BUILD)/$(1)/place/image.log 2>&1
 endef
 
 # =============================================================================
@@ -723,6 +735,58 @@ build-adapter:
 	$(MAKE) route-adapter
 	$(MAKE) final-adapter
 	$(MAKE) views-adapter
+
+# =============================================================================
+# Cell area by origin
+# =============================================================================
+
+# The cells of each saved database in turn, from the synthesized netlist to
+# the routed database before the fillers, and the area that each step
+# added, removed or resized (scripts/area_breakdown.py). The routed stage is
+# saved before each ECO session (route-module, route-adapter).
+MODULE_AREA_STAGES := \
+  "synthesis=synthesized netlist=1_synth" \
+  "floorplan=scan flops, taps and ties=2_floorplan" \
+  "global placement=port buffers, timing-driven placement and scan stitch=3_3_place_gp" \
+  "placement repair=design repair=3_4_place_resized" \
+  "clock tree=tree, its matching, repair at both corners=4_cts" \
+  "global route=repair on the global routes=5_1_grt" \
+  "detailed route=the flow's repair on the extracted routes, both corners=5_2_route_flow" \
+  "hold ECO=hold at the fast corner on the extracted routes=5_2_route"
+ADAPTER_AREA_STAGES := \
+  "synthesis=synthesized netlist=1_synth" \
+  "floorplan=scan flops, taps and ties=2_floorplan" \
+  "global placement=port buffers, timing-driven placement and scan stitch=3_3_place_gp" \
+  "placement repair=design repair=3_4_place_resized" \
+  "clock tree=trees, their matching, repair at both corners=4_1_cts" \
+  "scan tree=scan_clk spine, shift mode=4_cts" \
+  "global route=global routes, no repair=5_1_grt" \
+  "detailed route=the flow's repair on the extracted routes, both corners=5_2_route_flow" \
+  "scan ECO=scan_clk trimmed on the extracted routes, slow, shift=5_2_route_eco_scan" \
+  "design ECO=slew and capacitance, slow, func=5_2_route_eco_design" \
+  "setup ECO=setup, slow, func=5_2_route_eco_setup" \
+  "hold ECO=hold, fast, shift=5_2_route_eco_hold"
+
+# $(1) level, $(2) stages
+define area_breakdown
+	mkdir -p $(BUILD)/$(1)/area
+	for stage in $(2); do \
+	  db=$${stage##*=}; \
+	  LAYOUT_DB=$(call results,$(1))/$$db.odb DUMP=$(BUILD)/$(1)/area/$$db.txt \
+	    $(LAYOUT_EXE) -exit scripts/area_dump.tcl > $(BUILD)/$(1)/area/$$db.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { tail -n 5 $(BUILD)/$(1)/area/*.log; exit 1; }
+	args=(); for stage in $(2); do args+=("$${stage%=*}=$(BUILD)/$(1)/area/$${stage##*=}.txt"); done; \
+	python3 scripts/area_breakdown.py $(1) $(BUILD)/$(1)/area/breakdown.rst "$${args[@]}"
+endef
+
+.PHONY: area-module area-adapter
+area-module:
+	$(call area_breakdown,d2d_module,$(MODULE_AREA_STAGES))
+
+area-adapter:
+	$(call area_breakdown,d2d_adapter,$(ADAPTER_AREA_STAGES))
 
 # The project's own checks of what the sign-off command does not measure
 own-checks:

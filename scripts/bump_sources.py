@@ -16,8 +16,8 @@
 
 import sys
 
-DIE_X, DIE_Y = 266.976, 346.68
-NOTCH_X, NOTCH_Y = 160.272, 109.89        # the notch lies east and north of this corner
+DIE_X, DIE_Y = 266.976, 346.734
+NOTCH_X, NOTCH_Y = 160.272, 109.917       # the notch lies east and north of this corner
 BUMP_PITCH = 43.2
 PAD = 16.0
 POINT_STEP = 2.5

@@ -471,13 +471,13 @@ if { $level eq "d2d_adapter" } {
   set previous_x 0.0
   foreach partition $partitions {
     set box [$partition getBBox]
-    if { abs([um [$box yMin]] - $strip) > 0.001 } { set row_ok 0 }
+    if { abs([um [$box yMin]] - [um [$core yMin]] - $strip) > 0.001 } { set row_ok 0 }
     lappend gaps [expr { [um [$box xMin]] - $previous_x }]
     set previous_x [um [$box xMax]]
   }
   lappend gaps [expr { $width - $previous_x }]
   check "partition row" [expr { $row_ok && [llength $partitions] == 4 && [lindex $gaps 2] > 0 && [lindex $gaps 0] == 0 && [lindex $gaps 1] == 0 && [lindex $gaps 3] == 0 && [lindex $gaps 4] == 0 }] \
-    [format "on the %.2f um south strip, gaps west to east %s um" $strip [lmap gap $gaps { format %.3f $gap }]]
+    [format "on the %.2f um south strip above the core's edge, gaps west to east %s um" $strip [lmap gap $gaps { format %.3f $gap }]]
 
   # SRAMs: two rows of four, each pin edge facing the channel east of it
   set rows {}

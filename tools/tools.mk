@@ -8,6 +8,10 @@ SIMULATOR_EXE   := poppy
 EQUIVALENCE_EXE := eqcheck
 # Python with the klayout module, for reading layouts
 PYTHON_EXE      ?= /opt/eda/bin/python3
+# Pictures of layouts off screen: OpenROAD's view of a DEF with its routing
+# and congestion, and KLayout's floorplan pictures (scripts/floorplan_image.py)
+PICTURE_EXE     := QT_QPA_PLATFORM=offscreen openroad -exit
+FLOORPLAN_IMAGE := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 
 # Synthesis of one level: $(1) top, $(2) output folder, $(3) constraints,
 # $(4) Liberty of the level's hard macros

@@ -42,13 +42,20 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Bounding box of the L-shaped block, all on the grid of 0.432 um that both
 # sites and the M3 and M5 tracks share, so partition pins stay on track:
 #   partition row  4 x 65.232 + 6.048 clock channel = 266.976 um wide
-#   height         2.97 strip + 95.04 partitions + 248.67 arm = 346.68 um
+#   core height    2.97 strip + 95.04 partitions + 248.67 arm = 346.68 um
 # The frozen top's 10,807 um2 of cells and the SRAMs' 11,236 um2 need
-# 42,390 um2 at 52%. The die is the tallest whole number of rows whose box
-# stays within the specification's 92,570 um2 (92,555 um2), which leaves
-# the arm 42,490 um2 outside the partitions and the notch.
-export DIE_AREA  = 0 0 266.976 346.68
-export CORE_AREA = 0 0 266.976 346.68
+# 42,390 um2 at 52%. The core is the tallest whole number of rows whose box
+# stays within the specification's 92,570 um2, which leaves the arm
+# 42,490 um2 outside the partitions and the notch. The core lies 27 nm
+# inside the die at the south and north edges, so that the edge rows'
+# rails, the straps' via stacks on them and the cells' shapes end inside
+# the box (they reach up to 23 nm past a row): the die is
+# 266.976 x 346.734 um, 92,569.6 um2. adapter_tracks.tcl lays the rows and
+# tracks from the core's edge.
+export DIE_AREA  = 0 0 266.976 346.734
+export CORE_AREA = 0 0.027 266.976 346.707
+export ADAPTER_CORE_INSET = 0.027
+override export MAKE_TRACKS = $(FLOW_DIR)/scripts/adapter_tracks.tcl
 
 # Outline of the L, in um
 export ADAPTER_STRIP_HEIGHT   = 2.97
@@ -78,7 +85,9 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/adapter_scan_stitch.tcl
+# The buffers of timing-driven placement are taken out after it, and the
+# scan chains stitched (adapter_post_place.tcl)
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/adapter_post_place.tcl
 export SCAN_CHAINS            = 8
 export SCAN_FIRST_PORT        = 32
 

@@ -39,6 +39,13 @@ puts "ECO before ([file tail $::env(CONSTRAINTS_SDC)], $corner):"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
+# Delay cells that hold repair may use beside those it takes anyway
+if { [info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne "" } {
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+}
+
 switch $::env(ECO_KIND) {
   scan {
     # The scan_clk tree is matched at the clock tree step on placement

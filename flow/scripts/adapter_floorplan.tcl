@@ -23,8 +23,12 @@ proc instances_of { master_name } {
   lmap item [lsort -dictionary -index 0 $found] { lindex $item 1 }
 }
 
+# The core lies inside the die at the south and north edges
+# (adapter_tracks.tcl); heights count from the core's edges
+set core          [$block getCoreArea]
 set width         [um [$die xMax]]
-set height        [um [$die yMax]]
+set core_bottom   [um [$core yMin]]
+set height        [um [$core yMax]]
 set strip         $::env(ADAPTER_STRIP_HEIGHT)
 set clock_channel $::env(ADAPTER_CLOCK_CHANNEL)
 set arm_width     $::env(ADAPTER_ARM_WIDTH)
@@ -44,11 +48,11 @@ set partition_height [um [$partition_master getHeight]]
 set index 0
 foreach partition $partitions {
   set x [expr { $index * $partition_width + ($index >= 2 ? $clock_channel : 0) }]
-  place_macro -macro_name [$partition getName] -location [list $x $strip] -orientation R0 -exact
+  place_macro -macro_name [$partition getName] -location [list $x [expr { $core_bottom + $strip }]] -orientation R0 -exact
   $partition setPlacementStatus FIRM
   incr index
 }
-set arm_bottom [expr { $strip + $partition_height }]
+set arm_bottom [expr { $core_bottom + $strip + $partition_height }]
 set notch_bottom [expr { $arm_bottom + $notch_channel }]
 
 # The last M6 track inside each partition, 28 nm below its north edge, is
@@ -109,7 +113,7 @@ foreach row [$block getRows] {
 # channel, whose vertical tracks lead their nets south of the SRAMs and whose
 # last one opens onto the datapath. Facing pairs would put four SRAMs on one
 # channel, and their nets overflowed its tracks and the M6 above the SRAMs.
-# The upper row ends at the die's top edge, and each row is rounded up to
+# The upper row ends at the core's top edge, and each row is rounded up to
 # whole rows of cells.
 set srams [instances_of fakeram_256x128]
 set row_height  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -128,13 +132,14 @@ foreach sram $srams {
   incr index
 }
 
-# Each SRAM is moved by less than half a pitch, so that its clock pin, and
-# with it every pin, lies on an M4 track
+# Each SRAM is moved by at most half a pitch, so that its clock pin, and
+# with it every pin, lies on an M4 track; by half a pitch it goes down, so
+# that the upper row stays inside the core
 proc track_offset { layer value } {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   lassign [$grid getGridPatternY 0] origin count step
   set up [expr { ($step - ($value - $origin) % $step) % $step }]
-  expr { $up > $step / 2 ? $up - $step : $up }
+  expr { $up >= $step / 2 ? $up - $step : $up }
 }
 set moves {}
 foreach sram $srams {
@@ -148,8 +153,8 @@ foreach sram $srams {
 }
 puts "Floorplan: SRAMs moved onto the M4 tracks by $moves um"
 
-puts [format "Floorplan: die %.3f x %.3f um, arm %.3f um wide from y = %.2f, notch from y = %.2f, %d rows trimmed" \
-  $width $height $arm_width $arm_bottom $notch_bottom $trimmed]
+puts [format "Floorplan: die %.3f x %.3f um, core from y = %.3f to %.3f, arm %.3f um wide from y = %.3f, notch from y = %.3f, %d rows trimmed" \
+  $width [um [$die yMax]] $core_bottom $height $arm_width $arm_bottom $notch_bottom $trimmed]
 puts [format "Floorplan: SRAMs x %.3f to %.3f, y %.2f to %.2f, channels %.2f um" \
   $west_strip [expr { $west_strip + 4 * $column_pitch }] $column_bottom $height $sram_channel]
 

@@ -58,7 +58,7 @@ $scan_net setDoNotTouch 1
 puts "Scan: scan_clk held with [llength [$scan_net getITerms]] loads"
 
 # The south edge holds the PHY pins on M3 and M5, so the grid's via stacks
-# reach the ground rail on the die edge (y = 0) at two M5 straps only; the
+# reach the ground rail of the bottom row at two M5 straps only; the
 # rest of that rail is fed along its own M1 and M2 from the west. The output
 # buffers that the tree stage legalized into the bottom row (495 in
 # adapter-route-6) then read up to 440 mV of ground drop in the project's
@@ -66,7 +66,8 @@ puts "Scan: scan_clk held with [llength [$scan_net getITerms]] loads"
 # beyond its taps and end caps, which draw no current: the blockages fill
 # the gaps between them, since the placer's check fails on a fixed cell under
 # a blockage.
-set row_top [ord::microns_to_dbu 0.27]
+set row_bottom [[$block getCoreArea] yMin]
+set row_top [expr { $row_bottom + [ord::microns_to_dbu 0.27] }]
 set fixed {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -78,14 +79,14 @@ set gaps 0
 foreach span [lsort -integer -index 0 $fixed] {
   lassign $span low high
   if { $low > $at } {
-    odb::dbBlockage_create $block $at 0 $low $row_top
+    odb::dbBlockage_create $block $at $row_bottom $low $row_top
     incr gaps
   }
   set at [expr { max($at, $high) }]
 }
 set die_right [[$block getDieArea] xMax]
 if { $at < $die_right } {
-  odb::dbBlockage_create $block $at 0 $die_right $row_top
+  odb::dbBlockage_create $block $at $row_bottom $die_right $row_top
   incr gaps
 }
 puts "Grid: bottom row kept free of cells by $gaps blockages between its [llength $fixed] taps and end caps"

@@ -22,6 +22,12 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 
+# Delay cells that hold repair may use beside those it takes anyway
+if { [info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne "" } {
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+}
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -skip_design \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 report_worst_slack -min -digits 1

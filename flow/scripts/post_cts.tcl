@@ -26,6 +26,12 @@ foreach port [get_ports -filter "direction == input"] {
 if { [llength $port_buffers] } {
   set_dont_touch $port_buffers
 }
+# Delay cells that hold repair may use beside those it takes anyway
+if { [info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne "" } {
+  foreach cell $::env(HOLD_DELAY_CELLS) {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+}
 repair_timing_helper
 if { [llength $port_buffers] } {
   unset_dont_touch $port_buffers
