@@ -812,5 +812,6 @@ signoff:
 	unset MODULE_VIEWS; $(MAKE) build-adapter
 	unset MODULE_VIEWS; $(MAKE) signoff-adapter
 	unset MODULE_VIEWS; $(MAKE) own-checks
+	unset MODULE_VIEWS; $(MAKE) area-module area-adapter
 	unset MODULE_VIEWS; $(MAKE) handoff
 	unset MODULE_VIEWS; $(MAKE) handoff-readback
