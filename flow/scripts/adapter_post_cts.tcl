@@ -106,6 +106,55 @@ foreach { flop mux } { {u_clocks/flit_q$_DFF_P_} u_clocks/u_flit_mux/u_mux {u_cl
 }
 set divider_names [lmap flop $dividers { string map { \\ {} } [$flop getName] }]
 
+# The link multiplexer on the root of the port's tree. The tree builder
+# takes the multiplexer for one more sink of the port's net, beside the
+# partitions' clock pins, and delays it to their insertion with a string of
+# buffers (235 ps to the multiplexer in release 1.0, 274 ps in the first
+# run of 1.1, where small buffers stood in the string). Every tree of the
+# top starts behind that multiplexer, and the partitions were then matched
+# up to the flit tree behind it: insertion reached 606 ps against 600 and
+# the crossing skew between the partitions and clk_flit 109 ps against 100
+# in flat timing. Fed from the root buffer of the port's tree instead, the
+# top's trees start early, and the matching below delays whichever groups
+# come first.
+set bypassed 0
+set port_net [[$block findBTerm clk_link] getNet]
+set root_buffer ""
+foreach iterm [$port_net getITerms] {
+  if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+    set root_buffer [$iterm getInst]
+  }
+}
+if { $root_buffer eq "" } {
+  error "no root buffer on the clk_link port's net"
+}
+set root_net [output_net $root_buffer]
+foreach iterm [$link_mux getITerms] {
+  if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } continue
+  set net [$iterm getNet]
+  if { $net eq $root_net } continue
+  set driver [driver_of $net]
+  if { $driver eq "NULL" || ![string match clkbuf_*_clk_link [$driver getName]] } continue
+  $iterm disconnect
+  $iterm connect $root_net
+  incr bypassed
+  # Buffers of the string that drive nothing now
+  while { $driver ne "NULL" && ![llength [lmap load [[output_net $driver] getITerms] { if { [$load isOutputSignal] } continue; set load }]] } {
+    set input_net [[$driver findITerm A] getNet]
+    set dead_net [output_net $driver]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $dead_net
+    set driver [driver_of $input_net]
+    if { $driver ne "NULL" && ![string match clkbuf_*_clk_link [$driver getName]] } {
+      set driver NULL
+    }
+  }
+}
+if { $bypassed != 1 } {
+  error "the link multiplexer has $bypassed clock inputs on the port's tree, expected 1"
+}
+puts "Link multiplexer fed from [$root_buffer getName], the root of the clk_link port's tree"
+
 # The flop behind a divider in its scan chain stays on the link tree, which
 # now arrives one tree later, and the divider's output is a clock source that
 # hold repair leaves alone. Each such link gets a lockup latch on the root

@@ -19,6 +19,15 @@ proc output_net { inst } {
   return NULL
 }
 
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc retime { } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
