@@ -68,3 +68,18 @@ adapter-route-16,d2d_adapter,GDS (setup ECO towards 25 ps),+63.0 (report),0,+4.0
 adapter-route-17,d2d_adapter,GDS and views (south band of the partition abstract cleared to 0.1 um; scan exceptions),+32.1 (report),0,+12.6 (report),,0 (router),11071,52.6% with SRAMs (layout check),outline.rst
 adapter-route-17-signoff,d2d_adapter,whole sign-off (FAIL: crossings; every other check passed),+41.9 (sign-off),0,+10.8 (sign-off),,0,10801.5,50.9% with SRAMs (sign-off),outline.rst
 release,both,make signoff from a clean folder at d40752d (SIGNOFF PASS at both levels; hand-off read-back 13 of 14),+57.9 top / +92.0 partition (sign-off),0,+6.0 top / +10.7 partition (sign-off),,0,10790.8 top / 3515.0 partition,50.9% / 58.8% (sign-off),release.rst
+area-m0,d2d_module,GDS and layout checks (release settings at 4 threads),+92.8 (report),0,+11.7 (report),,0 (router),3546,58.8% (layout check),area.rst
+area-m1,d2d_module,GDS and layout checks (hold repair may use HB3xp67 and HB4xp67),+84.5 (report),0,+10.9 (report),,0 (router),3471,57.6% (layout check),area.rst
+area-m2,d2d_module,GDS and layout checks (hold margin of 5 ps meant; the setting did not reach the flow and the run repeated area-m1),+84.5 (report),0,+10.9 (report),,0 (router),3471,57.6% (layout check),area.rst
+area-m3,d2d_module,GDS and layout checks (area-m1 with spend_slack),+9.2 (report),0,+14.4 (report),,0 (router),3492,57.9% (layout check),area.rst
+area-m4,d2d_module,GDS and layout checks (area-m1 without buffers kept by timing-driven placement),+74.5 (report),0,+13.7 (report),,0 (router),3459,57.4% (layout check),area.rst
+area-m5,d2d_module,GDS and layout checks (area-m1 with a hold margin of 5 ps),+95.8 (report),0,+12.0 (report),,0 (router),3476,57.7% (layout check),area.rst
+area-m6,d2d_module,GDS and layout checks (area-m1 on a netlist synthesized at effort high),+52.4 (report),0,+13.1 (report),,0 (router),3468,57.5% (layout check),area.rst
+area-p1,d2d_module,GDS; views; whole sign-off (FAIL: record only; the recorded figures were those of release 1.0),+83.5 (sign-off),0,+10.3 (sign-off),,0,3441 (sign-off),57.6% (layout check),area.rst
+area-a0,d2d_adapter,global route (release settings at 4 threads),+23.1 (report),0,+2.0 (report),3336,,10958 (after the tree),,area.rst
+area-a1,d2d_adapter,global route (hold repair may use HB3xp67 and HB4xp67),-18.9 (report),-18.9,+1.7 (report),3143,,10882 (after the tree),,area.rst
+area-a2,d2d_adapter,detailed route stopped after four passes with 6054 violations (area-a1 without buffers kept by timing-driven placement),-129.4 (report; global route),-403.8,+2.9 (report; global route),10959,6054 (router; stopped),10314 (after the tree),,area.rst
+area-a3,d2d_adapter,clock tree; stopped (placement buffers kept at an overflow share of 0.2; repeat of area-a1),,,,,,,,area.rst
+area-a4,d2d_adapter,GDS and layout checks (area-a1 with the buffers of timing-driven placement taken out after it; inset core),+45.8 (report),0,+10.9 (report; shift),1966,0 (router),10518,51.3% with SRAMs (layout check),area.rst
+area-f1,d2d_adapter,floorplan (inset core: rows and tracks from the core's edge),,,,,,,,area.rst
+area-f2,d2d_adapter,floorplan; stopped as meant (inset that does not match the core),,,,,,,,area.rst
