@@ -4,7 +4,7 @@ Kinglet-D2D design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second review of the plan added cases S1 to S4. Each row below gives the failing case, its severity, the fix now in the design and the test or run that covers it. The last column names the testbench run (``+test=NAME``) or layout run that covers the row.
 
-Every testbench run named below passes on the RTL and on the netlists in the sign-off command's bench and gate simulation checks, and the divider alignment simulation passes. Of the layout runs, the release run's whole sign-off passes at both levels, which covers R8 (static drop 0.40% in the partition against 1.0% and 1.58% at the top against 2.0%) and R15 (port skew 5.2 ps against 44 ps in the partition). The top's detailed route closed with no violation. The utilization script holds the routed top at 52.6% against 52% and the partition at 58.8% against 58% (release run, R9, listed as open), since the outline goals leave no more area.
+Every testbench run named below passes on the RTL and on the netlists in the sign-off command's bench and gate simulation checks, and the divider alignment simulation passes. Of the layout runs, the release run's whole sign-off passes at both levels, which covers R8 (static drop 0.40% in the partition against 1.0% and 1.58% at the top against 2.0%) and R15 (port skew 5.2 ps against 44 ps in the partition). The top's detailed route closed with no violation. The utilization script held the routed top at 52.6% against 52% and the partition at 58.8% against 58% in release 1.0 (R9); after the area recovery of release 1.1 it holds them at 51.3% and 57.6% (*Kinglet-D2D run record: release 1.1*), since the outline goals leave no more area.
 
 1 Findings
 ==========

@@ -1,11 +1,96 @@
-=================================
-Kinglet-D2D release notes, 1.0
-=================================
+==========================
+Kinglet-D2D release notes
+==========================
+
+Each release is named by its tag and by its commit, since a clone does not always carry the tags. The figures of a release come from one ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder at the commit named as its run; the commits between that run and the release change only documents and run records.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - tag
+     - commit
+     - run of its figures
+     - record
+   * - 1.1
+     - ``v1.1``
+     - the commit that adds this 1.1 section, on top of ``e946f85``; the README names its hash, since a file cannot hold the hash of its own commit
+     - ``e946f85``
+     - *Kinglet-D2D run record: release 1.1*
+   * - 1.0
+     - ``v1.0``
+     - ``2c9678c``
+     - ``d40752d``
+     - *Kinglet-D2D run record: release 1.0*
+
+1.1
+===
+
+Release 1.1 is the area recovery of release 1.0 on the frozen RTL and testbenches. Both levels now meet the specification's utilization by the layout checks' count inside their outline goals, and the top's layout lies inside its bounding box, so the hand-off read-back passes all 14 logs. ``signoff/pending`` is empty.
+
+1.1.1 Changes
+-------------
+
+.. list-table:: Changes since 1.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - change
+   * - hold repair
+     - The layout flow's hold repair, at both levels and in the ECO sessions, may use the delay cells HB3xp67 and HB4xp67, which give 1.6 to 1.8 times the delay of BUFx2 for their area. The partition's hold buffers fell from 131.8 to 58.3 um2 with the same 10 ps of hold in hand.
+   * - top placement
+     - The buffers that timing-driven placement adds and keeps (1,905 um2 in 1.0) are taken out once the placement is done; the design repair and the repair after the tree buffer what the placed design needs.
+   * - top clock tree
+     - The link multiplexer ahead of every tree of the top is fed from the root buffer of the clock port's tree, not from a string of buffers that the tree builder laid ahead of it. Insertion fell from 556.1 / 581.8 ps to 451.4 / 472.7 ps (``clk_link`` / ``clk_flit``).
+   * - top outline
+     - The core lies 27 nm inside the die at the south and north edges, on the same 1,284 rows; the die is 266.976 by 346.734 um (92,569.7 um2, goal at most 92,570 um2). Rows and tracks are laid from the core's edge.
+   * - records and tools
+     - ``make area-module`` and ``make area-adapter`` give the cell area of each level by origin, and ``make signoff`` runs them; the routed database is saved before each ECO session; the picture tools are named in ``tools/tools.mk``.
+
+1.1.2 Figures
+-------------
+
+The figures of the release run (*Kinglet-D2D run record: release 1.1*) beside those of 1.0 (*Kinglet-D2D run record: release 1.0*). Both levels end in SIGNOFF PASS in both releases.
+
+.. table:: Release figures, 1.0 / 1.1
+
+   ===================================  =============================  =============================
+   figure                               ``d2d_module``                 ``d2d_adapter``
+   ===================================  =============================  =============================
+   die area, goal                       6,199.6 / 6,199.6 um2, 6,216   92,555.2 / 92,569.7 um2,
+                                                                       92,570
+   cells, layout checks' count          3,545.5 / 3,471.5 um2          11,060.1 / 10,535.7 um2
+   utilization, layout checks, target   58.8% / 57.6%, 58%             52.6% / 51.3% with SRAMs, 52%
+   utilization, sign-off                58.8% / 57.6%                  50.9% / 50.3% with SRAMs
+   setup at SS, func                    +92.0 / +83.5 ps               +57.9 / +27.2 ps
+   hold at FF                           +10.7 / +10.3 ps               +6.0 / +7.0 ps
+   static drop, limit                   0.40% / 0.39%, 1.0%            1.58% / 1.58%, 2.0%
+   power at TT                          11.9 / 11.7 mW                 113.2 / 111.9 mW
+   flat timing                          272 of 272 figures pass in both; crossing skew at most 94.8 / 86.1 ps
+   hand-off read-back                   13 of 14 / 14 of 14 logs pass
+   ===================================  =============================  =============================
+
+1.1.3 Known misses
+------------------
+
+- Two control mutants of the partition's RTL survive the top's own mutants check (``done`` inverted in the register slice and ``error`` stuck at 0 into the deskew unit's ``load``). The partition's testbench catches both.
+- The top's abstract is a rectangle, because the kit's technology file defines no overlap layer for an L-shaped outline. It is open over the notch and in front of the protocol pins on every layer.
+- The top's setup at the slow corner is +27.2 ps, against +57.9 ps in 1.0: the setup ECO aims at 25 ps, and the binding paths run from the arm to ``u_module3``.
+- The top's hold buffers grew from 248.4 to 293.7 um2, most of them from the hold repair of mode ``shift`` on the routed layout; they were not worked on.
+
+1.1.4 Not checked
+-----------------
+
+As for 1.0 (section 1.0.4), but for the top's GDS, which now lies inside its bounding box.
+
+1.0
+===
 
 Release 1.0 of the die-to-die adapter ``d2d_adapter`` contains the RTL of both levels, the testbenches, the constraints of modes ``func`` and ``shift``, the layout flow with its scripts, and the routed layouts of the partition ``d2d_module`` and of the top with four copies of it, built from a clean checkout by ``make signoff``. The hand-off views (GDS, abstracts, Liberty at three corners, routed netlists, parasitics per corner, resolved constraints per mode and corner, pin order) are made by ``make handoff`` and read back by ``make handoff-readback``. The integration notes (*Kinglet-D2D integration notes*) describe how the block is placed on a chiplet.
 
-1 Contents
-==========
+1.0.1 Contents
+--------------
 
 The release differs from the first signed-off layouts as listed below.
 
@@ -28,8 +113,8 @@ The release differs from the first signed-off layouts as listed below.
    * - verification
      - A testbench of the partition alone, formal proofs of the two equivalent mutants, and reset tests at every ``clk_mgmt`` phase and length.
 
-2 Figures
-=========
+1.0.2 Figures
+-------------
 
 The figures of the release run (*Kinglet-D2D run record: release 1.0*) are given below. Both levels end in SIGNOFF PASS of the sign-off command.
 
@@ -48,18 +133,18 @@ The figures of the release run (*Kinglet-D2D run record: release 1.0*) are given
    flat timing                          272 of 272 figures pass, crossing skew at most 94.8 ps
    ===================================  =========================  =========================
 
-3 Known misses
-==============
+1.0.3 Known misses
+------------------
 
-The items below are open in 1.0. Each stands in ``signoff/pending`` or in the run records with its figure.
+The items below were open in 1.0; release 1.1 closed the first and the last. Each stands in ``signoff/pending`` or in the run records with its figure.
 
 - The routed utilization by the layout checks' count is 58.8% in the partition against 58% and 52.6% with the SRAMs at the top against 52%. The outline goals were derived from the frozen cells at exactly those shares, so both cannot hold once routing adds cells. The sign-off command reads 58.8% and 50.9%.
 - Two control mutants of the partition's RTL survive the top's own mutants check (``done`` inverted in the register slice and ``error`` stuck at 0 into the deskew unit's ``load``). The partition's testbench catches both.
 - The top's abstract is a rectangle, because the kit's technology file defines no overlap layer for an L-shaped outline. It is open over the notch and in front of the protocol pins on every layer.
 - The top's GDS reaches up to 23 nm beyond the bounding box on the south and north edges (rails, straps and cell shapes), because its core is the whole die. The hand-off read-back fails on that one check of its 14 logs, so ``make signoff`` ends with a failure of ``make handoff-readback``.
 
-4 Not checked
-=============
+1.0.4 Not checked
+-----------------
 
 The sign-off command and the project's own checks leave the following unproved or estimated.
 

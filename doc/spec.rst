@@ -213,24 +213,24 @@ The first syntheses corrected the planned sizes, and the deskew depth was then c
    :widths: 30 35 35
 
    * - figure
-     - ``d2d_module`` (release, partition)
-     - ``d2d_adapter`` (release, top)
+     - ``d2d_module`` (release 1.1, partition)
+     - ``d2d_adapter`` (release 1.1, top)
    * - synthesized cells, registers
      - 18,984, 5,354
-     - 52,040, 13,076
+     - 51,975, 13,076
    * - routed cells
-     - 22,643 without taps
-     - 86,513 with taps, fillers left out
+     - 21,503 without taps
+     - 80,622 with taps, fillers left out
    * - die
      - 65.232 by 95.04 um
-     - 266.976 by 346.68 um bounding box
+     - 266.976 by 346.734 um bounding box
    * - utilization
-     - 58.8% routed
-     - 52.6% routed, SRAMs counted as used (50.9% by the sign-off command)
+     - 57.6% routed
+     - 51.3% routed, SRAMs counted as used (50.3% by the sign-off command)
 
 The top is about three times the planned 18,000 cells, because its registers alone are 13,076: the three-half transmit input buffer, the scheduler and output registers, the retry read register, the receive buffer of two flits, and the capture and ``fdi_rx`` registers.
 
 7.2 Outline as built
 --------------------
 
-The outline keeps the plan's shape at the sizes that the specification's outline goals allow. The partition's die is at most 6,216 um2, which is 58% of its frozen cells on the core plus the core ring. The partition gives up height rather than width. Its data runs from the PHY pins on the south edge to the top-facing pins on the north edge, so a lower partition shortens those paths and keeps the pitch of about 600 pins along the west 60% of the north edge. A narrower one would also narrow the top's row of four partitions by four times as much, and the arm would have to grow taller to keep its area. The partition is 65.232 by 95.04 um (348 rows on the core, 6,200 um2), since one row more gives 6,217 um2. The partition row is 4 x 65.232 um plus the 6.048 um clock channel, 266.976 um wide, and the west arm takes 60% of it (x 0 to 160.272 um). The top's die is the tallest whole number of rows whose bounding box stays within the goal of 92,570 um2, which gives 346.68 um (92,555 um2). The SRAMs are not turned: each stands upright and mirrored, with a routing channel east of it for two SRAMs a channel, because the pins of a turned SRAM lie along an edge that M4 runs along and the router reaches none of them (*Kinglet-D2D design review*, section 3). Every other figure of section 6, the pin sides, the band and the grid, is built as planned; the run records give each figure with its run.
+The outline keeps the plan's shape at the sizes that the specification's outline goals allow. The partition's die is at most 6,216 um2, which is 58% of its frozen cells on the core plus the core ring. The partition gives up height rather than width. Its data runs from the PHY pins on the south edge to the top-facing pins on the north edge, so a lower partition shortens those paths and keeps the pitch of about 600 pins along the west 60% of the north edge. A narrower one would also narrow the top's row of four partitions by four times as much, and the arm would have to grow taller to keep its area. The partition is 65.232 by 95.04 um (348 rows on the core, 6,200 um2), since one row more gives 6,217 um2. The partition row is 4 x 65.232 um plus the 6.048 um clock channel, 266.976 um wide, and the west arm takes 60% of it (x 0 to 160.272 um). The top's core is the tallest whole number of rows whose bounding box stays within the goal of 92,570 um2, 346.68 um, and it lies 27 nm inside the die at the south and north edges, so that the edge rows' rails, via stacks and cell shapes end inside the box: the die is 346.734 um tall (92,569.7 um2). The SRAMs are not turned: each stands upright and mirrored, with a routing channel east of it for two SRAMs a channel, because the pins of a turned SRAM lie along an edge that M4 runs along and the router reaches none of them (*Kinglet-D2D design review*, section 3). Every other figure of section 6, the pin sides, the band and the grid, is built as planned; the run records give each figure with its run.

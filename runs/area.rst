@@ -107,7 +107,8 @@ run         change from the release settings             routed     utilization 
 ==========  ===========================================  =========  ===========  ========  =======
 area-m0     none, at 4 threads                           3,546      58.8%        +92.8     +11.7
 area-m1     hold repair may use HB3xp67 and HB4xp67      3,471      57.6%        +84.5     +10.9
-area-m3     m1, and ``set_opt_config -spend_slack 1``    3,492      57.9%        +9.2      +14.4
+area-m3     m1, and spare slack given for area in        3,492      57.9%        +9.2      +14.4
+            placement and setup repair
 area-m4     m1, and no buffers kept by timing-driven     3,459      57.4%        +74.5     +13.7
             placement (``-keep_resize_below_overflow
             0``)
@@ -152,8 +153,9 @@ Decisions:
 - Timing-driven placement buffers (not taken at this level). Placing
   without them (area-m4) saved a further 12 um2 for 10 ps of setup; the
   partition meets its utilization without that.
-- Giving slack for area (rejected). ``-spend_slack 1`` in placement and
-  setup repair left 9.2 ps of setup and more area (area-m3).
+- Giving slack for area (rejected). The placer's and the setup repair's
+  setting that gives spare slack for area left 9.2 ps of setup and more
+  area (area-m3).
 - Synthesis (kept as it is). Effort high gave a netlist 29.8 um2 smaller
   (2,786.9 against 2,816.7 um2), but after routing only 3 um2 less and
   32 ps less setup (area-m6). The balanced goal at medium effort stays.
@@ -252,3 +254,60 @@ the M7 and M5 straps would still have ended on the die's edge.
 
 The partition's GDS lies inside its box already: its core is inset by
 0.54 um.
+
+5 The first release run and the top's clock insertion
+=====================================================
+
+The first ``make signoff SIGNOFF_RECORD=--record`` of release 1.1 (commit
+``54ec127``, from an empty build folder) built the partition as area-p1
+(SIGNOFF PASS, 27 checks) and the top on the new partition views (SIGNOFF
+PASS, 29 checks: 10,327.7 um2 of cells by the sign-off command's count,
+setup +27.4 ps, hold +8.9 ps, 112.1 mW, drop 1.60%). Flat timing then
+failed 11 of its 272 figures, and the run stopped there:
+
+- insertion of ``clk_link`` at the slow corner 606.5 ps against 600, at
+  the top's register ``u_clocks/module_link_reset_n[1]``;
+- crossing skew between each partition's ``mod_half`` and the top's
+  ``clk_flit`` 100.9 to 109.1 ps at the slow corner and 102.0 ps at the
+  fast one (``u_module2``) against 100, of which 32.9 to 42.1 ps and
+  64.3 ps without the derates.
+
+Every tree of the top starts behind the link multiplexer in ``u_clocks``,
+which clocks the flit and management dividers. The tree builder takes the
+multiplexer for one more sink of the port's net, beside the four
+partitions' clock pins, and lays a string of buffers ahead of it: 274 ps
+to the multiplexer at the slow corner in this run (small RVT buffers stood
+in the string), against 235 ps in release 1.0. The flit tree behind the
+dividers was therefore the latest group (551.4 ps against 397 to 405 ps
+for the partitions), and the matching delayed every other group up to it.
+The derates grow with that insertion, and the placement without the
+placement buffers had made the string 39 ps longer.
+
+``adapter_post_cts.tcl`` now feeds the link multiplexer from the root
+buffer of the port's tree and takes out the buffers of the string that
+drive nothing. Two trials ran from the first run's placement of the top,
+on its partition, to the end and through flat timing:
+
+==========  ==========================================  ============  ============  ==============  ==========
+run         change                                      insertion     crossing      setup, slow     flat
+                                                        clk_link /    skew,         (ps, report /   figures
+                                                        clk_flit      partitions    flat)           passing
+                                                        (ps, slow)    to clk_flit
+                                                                      (ps)
+==========  ==========================================  ============  ============  ==============  ==========
+first run   none                                        606.5 /       100.9 to      +28.8 / --      261 of 272
+                                                        627.5         109.1
+area-t1     link multiplexer on the root                451.4 /       74.1 to 86.1  +28.5 / +28.3   272 of 272
+                                                        472.7
+area-t2     t1, and one delay stage more ahead of       459.3 /       73.9 to 79.3  -- / -53.5      266 of 272
+            each partition, chosen on the gaps plus                                 (PHY ports)
+            the offset by which flat timing had read
+            the partitions earlier than the estimate
+==========  ==========================================  ============  ============  ==============  ==========
+
+After the change the groups matched at about 408 ps at the slow corner
+with 16 delay stages fewer (none ahead of the partitions). area-t2 moved
+the partitions' clocks later by one stage, and their PHY ports then
+missed setup in flat timing by up to 53.5 ps, so only the change of
+area-t1 was kept. area-t3 repeated the clock tree step of area-t1 with the
+committed script and gave the same matched arrivals.

@@ -71,7 +71,7 @@ release,both,make signoff from a clean folder at d40752d (SIGNOFF PASS at both l
 area-m0,d2d_module,GDS and layout checks (release settings at 4 threads),+92.8 (report),0,+11.7 (report),,0 (router),3546,58.8% (layout check),area.rst
 area-m1,d2d_module,GDS and layout checks (hold repair may use HB3xp67 and HB4xp67),+84.5 (report),0,+10.9 (report),,0 (router),3471,57.6% (layout check),area.rst
 area-m2,d2d_module,GDS and layout checks (hold margin of 5 ps meant; the setting did not reach the flow and the run repeated area-m1),+84.5 (report),0,+10.9 (report),,0 (router),3471,57.6% (layout check),area.rst
-area-m3,d2d_module,GDS and layout checks (area-m1 with spend_slack),+9.2 (report),0,+14.4 (report),,0 (router),3492,57.9% (layout check),area.rst
+area-m3,d2d_module,GDS and layout checks (area-m1 with spare slack given for area),+9.2 (report),0,+14.4 (report),,0 (router),3492,57.9% (layout check),area.rst
 area-m4,d2d_module,GDS and layout checks (area-m1 without buffers kept by timing-driven placement),+74.5 (report),0,+13.7 (report),,0 (router),3459,57.4% (layout check),area.rst
 area-m5,d2d_module,GDS and layout checks (area-m1 with a hold margin of 5 ps),+95.8 (report),0,+12.0 (report),,0 (router),3476,57.7% (layout check),area.rst
 area-m6,d2d_module,GDS and layout checks (area-m1 on a netlist synthesized at effort high),+52.4 (report),0,+13.1 (report),,0 (router),3468,57.5% (layout check),area.rst
@@ -83,3 +83,8 @@ area-a3,d2d_adapter,clock tree; stopped (placement buffers kept at an overflow s
 area-a4,d2d_adapter,GDS and layout checks (area-a1 with the buffers of timing-driven placement taken out after it; inset core),+45.8 (report),0,+10.9 (report; shift),1966,0 (router),10518,51.3% with SRAMs (layout check),area.rst
 area-f1,d2d_adapter,floorplan (inset core: rows and tracks from the core's edge),,,,,,,,area.rst
 area-f2,d2d_adapter,floorplan; stopped as meant (inset that does not match the core),,,,,,,,area.rst
+release-1.1-a,both,make signoff from a clean folder at 54ec127 (SIGNOFF PASS at both levels; stopped at flat timing: 261 of 272 figures pass),+27.4 top / +83.5 partition (sign-off),0,+8.9 top / +10.3 partition (sign-off),,0,10327.7 top / 3441.0 partition (sign-off),50.4% / 57.6% (sign-off),area.rst
+area-t1,d2d_adapter,GDS and flat timing from release-1.1-a's placement (link multiplexer on the root of the port's tree; 272 of 272 flat figures pass),+28.5 (report),0,+10.1 (report; shift),,0 (router),10536,51.3% with SRAMs (layout check),area.rst
+area-t2,d2d_adapter,GDS and flat timing (area-t1 and one more delay stage ahead of each partition; FAIL: flat setup at the PHY ports),-53.5 (flat),,,,0 (router),,,area.rst
+area-t3,d2d_adapter,clock tree (area-t1 with the committed script; same matched arrivals),,,,,,,,area.rst
+release-1.1,both,make signoff from a clean folder at e946f85 (SIGNOFF PASS at both levels; own checks and hand-off read-back 14 of 14 pass),+27.2 top / +83.5 partition (sign-off),0,+7.0 top / +10.3 partition (sign-off),,0,10266.2 top / 3441.0 partition (sign-off),50.3% / 57.6% (sign-off); 51.3% with SRAMs / 57.6% (layout checks),release11.rst

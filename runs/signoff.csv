@@ -3,32 +3,32 @@ d2d_adapter,bench_cycles,6985
 d2d_adapter,bench_rx_cycles_per_flit,2.25
 d2d_adapter,bench_rx_latency_cycles,9
 d2d_adapter,bench_tx_cycles_per_flit,2.25
-d2d_adapter,cell_area_um2,10790.8
+d2d_adapter,cell_area_um2,10266.2
 d2d_adapter,core_area_um2,92555.2
-d2d_adapter,die_area_um2,92555.2
+d2d_adapter,die_area_um2,92569.7
 d2d_adapter,excepted_endpoints,92
 d2d_adapter,exceptions,12
-d2d_adapter,hold_slack_ns,0.006017
+d2d_adapter,hold_slack_ns,0.006981
 d2d_adapter,max_delays_ns,0.888
 d2d_adapter,period_ns,0.88889
-d2d_adapter,power_mw,113.18
-d2d_adapter,setup_slack_ns,0.057949
-d2d_adapter,synth_cells,51844
-d2d_adapter,timed_endpoints,61158
-d2d_adapter,wire_length_um,1.15215e+06
+d2d_adapter,power_mw,111.93
+d2d_adapter,setup_slack_ns,0.027163
+d2d_adapter,synth_cells,51975
+d2d_adapter,timed_endpoints,61166
+d2d_adapter,wire_length_um,1.16091e+06
 d2d_module,bench_cycles,6985
 d2d_module,bench_rx_cycles_per_flit,2.25
 d2d_module,bench_rx_latency_cycles,9
 d2d_module,bench_tx_cycles_per_flit,2.25
-d2d_module,cell_area_um2,3515.03
+d2d_module,cell_area_um2,3440.95
 d2d_module,core_area_um2,6027.72
 d2d_module,die_area_um2,6199.65
 d2d_module,excepted_endpoints,16
 d2d_module,exceptions,9
-d2d_module,hold_slack_ns,0.010712
+d2d_module,hold_slack_ns,0.010271
 d2d_module,period_ns,0.88889
-d2d_module,power_mw,11.9142
-d2d_module,setup_slack_ns,0.091981
+d2d_module,power_mw,11.7494
+d2d_module,setup_slack_ns,0.083462
 d2d_module,synth_cells,18984
 d2d_module,timed_endpoints,22253
-d2d_module,wire_length_um,103784
+d2d_module,wire_length_um,102362
