@@ -53,12 +53,12 @@ Open, each listed in the run records:
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, SymbiYosys for the formal proofs, KLayout's Python module, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci`, which `.ci/run` calls; from a fresh clone it took 834 s on this 15-core machine (commit `d40752d`), with all eleven steps passing. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, the project's own simulations and the formal proofs.
+The test command is `make ci`, which `.ci/run` calls; from a fresh clone it took 973 s on this 15-core machine (commit `e946f85`), with all eleven steps passing. It runs the sign-off command's lock, design, bench, coverage and mutants checks at both levels, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, the project's own simulations and the formal proofs.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command, the project's own checks and the hand-off with its read-back (about 80 minutes) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command, the project's own checks, the cell area by origin and the hand-off with its read-back (71 minutes in the release 1.1 run) |
 | `make handoff`, `make handoff-readback` | GDS, LEF, Liberty, netlist, SPEF, resolved SDC and pin order of both levels into `build/handoff/`, and their read-back |
 | `make flat-timing` | flat timing of the top with its partitions: skew, insertion and crossing skew per instance |
 | `make scan-routed` | the scan shift simulation through every chain of the routed netlists of both levels |
