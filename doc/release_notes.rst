@@ -78,6 +78,8 @@ The figures of the release run (*Kinglet-D2D run record: release 1.1*) beside th
 - The top's abstract is a rectangle, because the kit's technology file defines no overlap layer for an L-shaped outline. It is open over the notch and in front of the protocol pins on every layer.
 - The top's setup at the slow corner is +27.2 ps, against +57.9 ps in 1.0: the setup ECO aims at 25 ps, and the binding paths run from the arm to ``u_module3``.
 - The top's hold buffers grew from 248.4 to 293.7 um2, most of them from the hold repair of mode ``shift`` on the routed layout; they were not worked on.
+- The top's M7 supply straps east of the arm end at y 109.945 um, 28 nm above the foot of the notch (109.917 um), so their pin shapes in the abstract reach that far into the notch. Release 1.0 had the same overlap (109.918 against 109.89). It was found by reading the hand-off abstract and was not mended.
+- The drop figures take each bump's pad as 16 um square and put feed points only on the block's straps, so the pads of the bumps nearest the foot of the notch reach over the notch. Only their feed points on the arm's straps count, which is how the chip's bumps would feed the block, but no chip-level grid was analysed.
 
 1.1.4 Not checked
 -----------------

@@ -16,6 +16,7 @@ Open, each listed in the run records:
 
 - At the top's own mutants check, two control mutants of the partition's RTL survive (`done` inverted in the register slice, and `error` stuck at 0 into the deskew unit's `load`). The top's bridge hides them, and the partition's testbench catches both.
 - The top's abstract is a rectangle, since the kit's technology file defines no overlap layer for an L-shaped outline. It is open over the notch on every layer.
+- The top's M7 supply straps east of the arm end 28 nm above the foot of the notch, so their pin shapes reach that far into it, as in 1.0 (`doc/release_notes.rst`, known misses of 1.1).
 - The top's hold buffers (293.7 um2 in 1.1) are the largest class of added cells left; most of them come from the hold repair of mode `shift` on the routed layout, and they were not worked on.
 - Notes of the sign-off command that limit what was proved: the SRAMs have a typical view only, so their paths and power are estimates; 59 of 43,773 compare points of the top's equivalence rest on random simulation (release 1.1, top); the kit has no LVS deck or antenna rules.
 
