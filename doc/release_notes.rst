@@ -2,7 +2,7 @@
 Kinglet-D2D release notes
 ==========================
 
-Each release is named by its tag and by its commit, since a clone does not always carry the tags. The figures of a release come from one ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder at the commit named as its run; the commits between that run and the release change only documents and run records.
+Each release is named by its tag and by its commit, since a clone does not always carry the tags. A commit cannot hold its own hash, so the hash of a release's commit is written in the commit after it. The figures of a release come from one ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder at the commit named as its run; the commits between that run and the release change only documents and run records.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -14,7 +14,7 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - record
    * - 1.1
      - ``v1.1``
-     - the commit that adds this 1.1 section, on top of ``e946f85``; the README names its hash, since a file cannot hold the hash of its own commit
+     - ``6070adf``
      - ``e946f85``
      - *Kinglet-D2D run record: release 1.1*
    * - 1.0

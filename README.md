@@ -8,7 +8,7 @@ The top as built in the release 1.1 run, 266.976 um by 346.734 um with the notch
 
 ## Status
 
-Release 1.1 (*Kinglet-D2D release notes*, section 1.1). The figures below come from one `make signoff SIGNOFF_RECORD=--record` from an empty build folder at commit `e946f85`, which built both levels, ran the sign-off command whole on each, the project's own checks and the cell area by origin, and made the hand-off with its read-back; it ended with exit status 0 (*Kinglet-D2D run record: release 1.1*). Both levels end in SIGNOFF PASS: `d2d_module` with 27 checks passed and `d2d_adapter` with 29 passed. RTL freeze is commit `96328cf`; the two RTL changes after it (`4641ddb`) each have a failing testbench run as their reason, and release 1.1 changes no RTL and no testbench. The commits after `e946f85` change only documents and run records.
+Release 1.1 is tag `v1.1`, commit `6070adf` (*Kinglet-D2D release notes*, section 1.1); release 1.0 is tag `v1.0`, commit `2c9678c`. The figures below come from one `make signoff SIGNOFF_RECORD=--record` from an empty build folder at commit `e946f85`, which built both levels, ran the sign-off command whole on each, the project's own checks and the cell area by origin, and made the hand-off with its read-back; it ended with exit status 0 (*Kinglet-D2D run record: release 1.1*). Both levels end in SIGNOFF PASS: `d2d_module` with 27 checks passed and `d2d_adapter` with 29 passed. RTL freeze is commit `96328cf`; the two RTL changes after it (`4641ddb`) each have a failing testbench run as their reason, and release 1.1 changes no RTL and no testbench. The commits after `e946f85` change only documents and run records.
 
 Closed: both outline goals; the specification's utilization at both levels by the layout checks' count (57.6% in the partition against 58%, 51.3% with the SRAMs at the top against 52%), after the area recovery of *Kinglet-D2D run record: area recovery*; the top's GDS inside its bounding box, so that the hand-off read-back passes all 14 logs; every flat timing figure (272 of 272); the scan shift, four-state reset and divider alignment simulations; the layout checks; tests or proofs for the surviving mutants of both levels. `signoff/pending` is empty.
 
