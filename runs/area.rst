@@ -222,7 +222,12 @@ Decisions:
   do; hold at the fast corner read +12.3 ps in ``func`` and +10.9 ps in
   ``shift``. The layout checks all passed, with 10,518 um2 of cells and
   51.3% with the SRAMs, and no shape of its GDS lay outside the box.
-- Hold margin, port buffers, clock tree, synthesis: as in the partition.
+- The scan tree's delay stages and the clock tree (kept). The scan_clk
+  spine and the trees' delay stages come to 5.5 um2 in all, and the clock
+  tree buffers to 100 um2 that set the top's insertion; they were left as
+  they are. The change of section 5 took 16 delay stages out of the
+  matching.
+- Hold margin, port buffers, synthesis: as in the partition.
   The top's 1,403 output and 1,549 input buffers are mostly BUFx2
   already. A routed downsizing was not needed once the placement buffers
   were gone.
