@@ -22,6 +22,23 @@ define synthesize
 	grep -E '^(cells|registers|area|worst slack)' $(2)/synth.log
 endef
 
+# The same from the synthesis script of another source tree, whose RTL it
+# reads: $(1) script, then as above
+define synthesize_from
+	mkdir -p $(3)
+	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS_EXE) $(1) $(2) $(3) $(4) $(NUM_CORES) $(5) > $(3)/synth.log 2>&1 \
+	  || { tail -20 $(3)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area)' $(3)/synth.log
+endef
+
+# Logic added by an ECO, mapped to cells: $(1) module, $(2) source,
+# $(3) netlist
+define map_delta
+	mkdir -p $(dir $(3))
+	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS_EXE) tools/synth_delta.tcl $(1) $(2) $(3) > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+endef
+
 # A layout script in batch: $(1) script; settings come from the environment
 define layout_script
 	$(LAYOUT_EXE) -exit $(1)
