@@ -237,6 +237,42 @@ A good flit of any type with ``ack`` = 1 acknowledges every unacknowledged flit 
 
 The receiver expects the sequence numbers in order and acknowledges the last accepted one in every flit it sends in ACTIVE. A good DATA flit with the expected number is accepted when the two-flit receive buffer has room; otherwise it is discarded and a nak is sent. A good DATA flit ahead of the expected number (by 1 to 127) is discarded and a nak is sent; one behind it (a duplicate from a replay) is discarded silently. A bad flit is discarded and a nak is sent. The acknowledgement fields of every good flit are taken, even when its payload is discarded, and IDLE and TRAIN flits never occupy the receive buffer. A nak is sent in exactly one flit; no further nak is sent until the expected flit has been received good, except that a good expected flit that finds the buffer full sends a new one. A side that is not ACTIVE discards DATA flits without a nak.
 
+7.3 CRC error injection
+-----------------------
+
+``LINK_CTRL.inject_crc`` lets software show, in a running link and without a faulty channel, that the partner's CRC check, its nak and this side's replay work. It is part of the design from release 1.2, where it was added to the layout as an ECO.
+
+A write of ``LINK_CTRL`` rewrites the whole register, so software reads it, sets bit 4 and writes it back, which also rewrites ``enable``, ``hold_train`` and ``narrow``. A write with bit 4 = 1 arms one injection, and bit 4 reads 1 from the next access on while the injection is armed. A write with bit 4 = 0 has no effect on it, and a write of 1 while armed arms no second injection. An injection can be armed in any state in which ``enable`` is 1, TRAIN and ALIGN included.
+
+An armed injection falls on the next new DATA flit that the transmitter plans once the link is ACTIVE and a good IDLE or DATA flit has been received in ACTIVE, which shows that the partner is ACTIVE too. The flit is chosen when it is planned, not by the link state at the output, because flits of ALIGN still leave a few cycles after the state becomes ACTIVE. A replayed flit, an IDLE flit, a marker, a TRAIN flit and a flit whose header carries a nak are never corrupted: a partner answers a bad flit with a nak only while it has none outstanding, and a nak leads to a replay only while flits are unacknowledged. A flit passed over for a nak leaves the injection armed for the next new DATA flit.
+
+The injection inverts bit 32 of the first half, the first payload bit, after that half's CRC has been computed and ahead of the striping register. Bit 32 lies in slice 0, so it leaves on module 0 at both widths. The retry buffer holds flits without their CRC, so the replayed copy of the flit is good. The outcome of one injection is one bad flit in the partner's ``CRC_ERRORS``, one nak from the partner, one replay here (``REPLAYS`` plus 1, ``NAKS_SENT`` unchanged), and every protocol flit delivered once and in order.
+
+An armed injection is dropped, and bit 4 reads 0 again, on any of the following:
+
+- a link reset (``rst_n`` or ``rst_link_n``);
+- the link leaving ACTIVE (a retrain, a width change or a deskew error);
+- ``enable`` written 0;
+- ``rst_mgmt_n``, which clears both ends of the request.
+
+The request crosses from ``clk_mgmt`` to ``clk_flit`` as a pulse, and the flit side arms only on its first ``clk_flit`` cycle. Both ends are reset by ``rst_mgmt_n``, so a reset of the register side alone can never arm an injection. The armed state comes back to ``clk_mgmt`` through one register for the read. A register access follows the previous one by at least two ``clk_mgmt`` cycles, so a read right after the arming write returns 1.
+
+.. table:: Outcome of an armed injection by case
+
+   ==========================================  ==============================================================================
+   case                                        outcome
+   ==========================================  ==============================================================================
+   four modules                                bit 32 of slice 0 inverted; one partner CRC error, nak and replay
+   two modules                                 the same, in the first of the half's two cycles (slices 0 and 1)
+   armed in TRAIN or ALIGN                     stays armed; falls on the first new DATA flit after a good IDLE or DATA
+                                               flit in ACTIVE
+   armed in ACTIVE with no traffic             stays armed until the protocol side sends a flit
+   armed during a replay                       waits for the first new DATA flit after the replay
+   nak pending                                 the nak-carrying flit is passed over; the next new DATA flit is corrupted
+   retry window full                           waits until acknowledgements let a new DATA flit go
+   scan shift                                  the registers shift with their chains; a reset must follow the test
+   ==========================================  ==============================================================================
+
 8 Resets
 ========
 
@@ -285,7 +321,8 @@ The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF a
    address   name                access  fields
    ========  ==================  ======  ======================================================================================
    0x0000    ``ID``              RO      0x4B440001
-   0x0004    ``LINK_CTRL``       RW      [0] ``enable``, [1] ``hold_train``, [2] ``narrow``, [3] ``retrain`` (write 1, reads 0)
+   0x0004    ``LINK_CTRL``       RW      [0] ``enable``, [1] ``hold_train``, [2] ``narrow``, [3] ``retrain`` (write 1, reads 0),
+                                         [4] ``inject_crc`` (write 1 arms one injection, reads 1 while armed, section 7.3)
    0x0008    ``LINK_STATUS``     RO      [1:0] ``state`` (0 RESET, 1 TRAIN, 2 ALIGN, 3 ACTIVE), [2] ``rx_aligned``,
                                          [3] ``partner_aligned``, [4] ``fresh``, [5] ``replaying``, [11:8] module clock running
    0x000C    ``EVENTS``          W1C     [0] ``crc_error``, [1] ``deskew_error``, [2] ``partner_reset``, [3] ``retrain``,
@@ -352,3 +389,11 @@ Where two requests can meet on one register, counter or resource in the same cyc
      - ``narrow`` and ``retrain`` restart TRAIN at the new width
    * - register request and ``rst_mgmt_n``
      - the request is served after the reset ends
+   * - write of 1 to ``inject_crc`` in the cycle in which the armed injection fires
+     - no second injection is armed; the bit reads 0 afterwards
+   * - write of 1 to ``inject_crc`` in the cycle in which the link leaves ACTIVE
+     - nothing is armed; the bit reads 0
+   * - write of 1 to ``inject_crc`` with ``enable`` = 0 in the same write
+     - nothing is armed; the bit reads 0
+   * - ``rst_mgmt_n`` with an injection armed, at any ``clk_mgmt`` phase
+     - the injection is dropped; ``LINK_CTRL`` reads 0 after the reset, and no flit is corrupted later
