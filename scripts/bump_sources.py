@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # bump_sources.py: supply feed points of the top under the chip's bumps
 # -----------------------------------------------------------------------------
-# scripts/bump_sources.py signoff/d2d_adapter.toml
+# scripts/bump_sources.py signoff/d2d_adapter.common.toml
 #
 # Writes the sources.VDD and sources.VSS lists of the [power] table into the
 # sign-off configuration of the top, between its BEGIN and END marker lines.
