@@ -575,11 +575,19 @@ if { $level eq "d2d_adapter" } {
 # =============================================================================
 
 if { $stage in { place final } } {
-  set plain [llength [lmap inst [$block getInsts] {
+  # Spare flops (spare_*) are plain flops with every input tied, kept out
+  # of the chains until a metal fix uses one
+  set plain 0
+  set spares 0
+  foreach inst [$block getInsts] {
     if { ![regexp {^DFF} [[$inst getMaster] getName]] } continue
-    set inst
-  }]]
-  check "no plain flops" [expr { $plain == 0 }] "$plain flops without scan"
+    if { [string match spare_* [$inst getName]] } {
+      incr spares
+    } else {
+      incr plain
+    }
+  }
+  check "no plain flops" [expr { $plain == 0 }] "$plain flops without scan, $spares spare flops"
 
   # Each chain is traced from its input port, flop by flop, through the
   # buffers and lockup latches that placement may have put between them.
