@@ -2,10 +2,12 @@
 # -----------------------------------------------------------------------------
 # handoff_readback.py: hand-off abstract and layout read back
 # -----------------------------------------------------------------------------
-# $PYTHON_EXE scripts/handoff_readback.py HANDOFF_DIR LEVEL TECH_LEF OUT_DIR
+# $PYTHON_EXE scripts/handoff_readback.py HANDOFF_DIR LEVEL TECH_LEF OUT_DIR [ARM_WIDTH NOTCH_BOTTOM]
 #
 # Exits 1 if any check fails. The abstract's pins go to OUT_DIR for the
-# timer's read-back, and its obstructions by layer beside them.
+# timer's read-back, and its obstructions by layer beside them. The top's
+# notch is taken from the arguments, or else as the abstract's notch script
+# takes it, from the top's layout settings and the partition's abstract.
 
 import csv
 from collections import Counter
@@ -49,7 +51,7 @@ def um(value):
 # =============================================================================
 
 def parse_lef(path):
-    """Macro statements, and pins with direction, use, layers and rectangles."""
+    """Macro statements, pins with direction, use, layers and rectangles, and obstructions."""
     macros = {}
     macro = pin = None
     section = None
@@ -61,7 +63,7 @@ def parse_lef(path):
         words = line.rstrip(";").split()
         key = words[0]
         if key == "MACRO":
-            macro = {"name": words[1], "pins": {}, "statements": {}}
+            macro = {"name": words[1], "pins": {}, "statements": {}, "obs": []}
             macros[words[1]] = macro
         elif macro is None:
             continue
@@ -89,11 +91,28 @@ def parse_lef(path):
                 pin["layers"].add(layer)
         elif section == "PORT" and key == "RECT":
             pin["rects"].append((layer, *map(float, words[1:5])))
+        elif section == "OBS" and key == "RECT":
+            macro["obs"].append((layer, *map(float, words[1:5])))
         elif section == "PIN" and key in ("DIRECTION", "USE"):
             pin[key.lower()] = words[1]
         elif section is None and key in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE"):
             macro["statements"][key] = words[1:]
     return macros
+
+
+def notch_box(handoff, width, height, given):
+    """The top's notch as arm width and foot given, or as the abstract's notch
+    script takes them, from the top's layout settings and the partition's size."""
+    if given:
+        arm, foot = map(float, given)
+        return db.DBox(arm, foot, width, height), "arm width and foot given"
+    config = Path(__file__).resolve().parent.parent / "flow" / "d2d_adapter" / "config.mk"
+    values = dict(re.findall(r"^export\s+(ADAPTER_\w+)\s*=\s*(\S+)", config.read_text(), re.M))
+    partition = parse_lef(handoff / "d2d_module.lef")["d2d_module"]["statements"]["SIZE"]
+    foot = float(partition[2]) + sum(float(values[name]) for name in
+                                     ("ADAPTER_CORE_INSET", "ADAPTER_STRIP_HEIGHT", "ADAPTER_NOTCH_CHANNEL"))
+    return (db.DBox(float(values["ADAPTER_ARM_WIDTH"]), foot, width, height),
+            f"arm width and channels from the top's config.mk, partition height {partition[2]} from its abstract")
 
 
 # =============================================================================
@@ -127,8 +146,8 @@ def texts(cell, index):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: handoff_readback.py HANDOFF_DIR LEVEL TECH_LEF OUT_DIR")
+    if len(sys.argv) not in (5, 7):
+        sys.exit("usage: handoff_readback.py HANDOFF_DIR LEVEL TECH_LEF OUT_DIR [ARM_WIDTH NOTCH_BOTTOM]")
     handoff, level, tech_lef, out_dir = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
     out_dir.mkdir(parents=True, exist_ok=True)
     lef_path, gds_path, csv_path = handoff / f"{level}.lef", handoff / f"{level}.gds", handoff / f"{level}_pins.csv"
@@ -195,6 +214,36 @@ def main():
         for name in sorted(lef_pins):
             pin = lef_pins[name]
             listing.write(f"{name} {pin['direction']} {pin['use']} {','.join(sorted(pin['layers']))}\n")
+
+    # The top's notch holds no shape of the abstract on any layer, though
+    # shapes may end on its edges. KLayout's reading catches any shape that
+    # is not a rectangle.
+    if level == "d2d_adapter":
+        try:
+            notch, source = notch_box(handoff, width, height, sys.argv[5:7])
+        except (OSError, KeyError, IndexError, ValueError) as error:
+            notch, source = None, f"no notch: {error!r}"
+        if notch is None or notch.left >= width or notch.bottom >= height or notch.left <= 0 or notch.bottom <= 0:
+            check("abstract off notch", False, f"{source}, {notch}")
+        else:
+            inside = notch.to_itype(scale)
+            shapes = [(f"{name} pin", *rect) for name, pin in lef_pins.items() for rect in pin["rects"]]
+            shapes += [("obstruction", *rect) for rect in macro["obs"]]
+            found, kinds = [], Counter()
+            for owner, layer, *corners in shapes:
+                box = db.DBox(*corners)
+                if (box.to_itype(scale) & inside).area() > 0:
+                    found.append(f"{owner} {layer} {box} {um(min(box.right - notch.left, box.top - notch.bottom))} um in")
+                    kinds[f"{owner.split()[-1]}s on {layer}"] += 1
+            read = sum((region & db.Region(inside)).count() for region in (*pins.values(), *obstructions.values()))
+            if read and not found:
+                found.append(f"{read} shapes as KLayout reads the abstract")
+            check("abstract off notch", not found,
+                  f"{len(found)} shapes overlap the notch {notch}: {found[:4]}" if found
+                  else f"none of {len(shapes)} pin and obstruction shapes overlaps the notch {notch}")
+            figure("notch from", source)
+            if kinds:
+                figure("over the notch", ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
 
     # Layout
     layout = db.Layout()
