@@ -393,11 +393,15 @@ early-adapter:
 
 # Abstract, netlist, parasitics and one timing view per corner of the routed
 # top, each corner in a session of its own
-ADAPTER_VIEWS := $(ADAPTER_BUILD)/views
+# HANDOFF_ECO=1 takes both levels from the ECO of release 1.2
+HANDOFF_ECO ?=
+handoff_db     = $(if $(HANDOFF_ECO),$(call eco_results,$(1)),$(call results,$(1)))/6_final.odb
+HANDOFF_TOP    = $(if $(HANDOFF_ECO),$(ADAPTER_ECO),$(ADAPTER_BUILD))
+ADAPTER_VIEWS  = $(HANDOFF_TOP)/views
 views-adapter:
 	mkdir -p $(ADAPTER_VIEWS)
 	for corner in slow typical fast; do \
-	  LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb CORNER=$$corner VIEW_DIR=$(ADAPTER_VIEWS) \
+	  LAYOUT_DB=$(call handoff_db,d2d_adapter) CORNER=$$corner VIEW_DIR=$(ADAPTER_VIEWS) \
 	    $(LAYOUT_EXE) -exit flow/scripts/adapter_views.tcl > $(ADAPTER_VIEWS)/$$corner.log 2>&1 \
 	    || { tail -20 $(ADAPTER_VIEWS)/$$corner.log; exit 1; }; \
 	done
@@ -425,7 +429,7 @@ signoff-adapter:
 HANDOFF := $(BUILD)/handoff
 handoff: views-adapter
 	mkdir -p $(HANDOFF)
-	cp $(ADAPTER_BUILD)/final/final.gds $(HANDOFF)/d2d_adapter.gds
+	cp $(HANDOFF_TOP)/final/final.gds $(HANDOFF)/d2d_adapter.gds
 	cp $(MODULE_VIEWS)/d2d_module.gds $(HANDOFF)/d2d_module.gds
 	cp $(ADAPTER_VIEWS)/d2d_adapter.lef $(MODULE_VIEWS)/d2d_module.lef $(HANDOFF)/
 	cp $(ADAPTER_VIEWS)/d2d_adapter.v $(MODULE_VIEWS)/d2d_module.v $(HANDOFF)/
@@ -434,12 +438,13 @@ handoff: views-adapter
 	done
 	cp $(ADAPTER_VIEWS)/d2d_adapter_slow.spef $(ADAPTER_VIEWS)/d2d_adapter_fast.spef $(HANDOFF)/
 	for corner in slow fast; do \
-	  LAYOUT_DB=$(call results,d2d_module)/6_final.odb SPEF=$(HANDOFF)/d2d_module_$$corner.spef \
+	  LAYOUT_DB=$(call handoff_db,d2d_module) SPEF=$(HANDOFF)/d2d_module_$$corner.spef \
 	    $(call layout_script,flow/scripts/write_spef.tcl) > $(HANDOFF)/d2d_module_$$corner.spef.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/d2d_module_$$corner.spef.log; exit 1; }; \
 	done
 	for level in d2d_adapter d2d_module; do \
-	  LAYOUT_DB=$(BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.odb PIN_CSV=$(HANDOFF)/$${level}_pins.csv \
+	  LAYOUT_DB=$$(case $$level in d2d_adapter) echo $(call handoff_db,d2d_adapter);; *) echo $(call handoff_db,d2d_module);; esac) \
+	    PIN_CSV=$(HANDOFF)/$${level}_pins.csv \
 	    $(call layout_script,scripts/pin_order.tcl) > $(HANDOFF)/$${level}_pins.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/$${level}_pins.log; exit 1; }; \
 	done
@@ -450,7 +455,7 @@ HANDOFF_CHECK  := $(BUILD)/handoff_check
 HANDOFF_SETS   := $(foreach l,d2d_module d2d_adapter,$(foreach m,func shift,$(foreach c,slow typical fast,$(l)_$(m)_$(c))))
 handoff_words   = $(subst _, ,$(1))
 handoff_level   = $(word 1,$(call handoff_words,$(1)))_$(word 2,$(call handoff_words,$(1)))
-handoff_inputs  = $(call results,$(call handoff_level,$(1)))/6_final.odb constraints/$(call handoff_level,$(1))_$(word 3,$(call handoff_words,$(1))).sdc \
+handoff_inputs  = $(call handoff_db,$(call handoff_level,$(1))) constraints/$(call handoff_level,$(1))_$(word 3,$(call handoff_words,$(1))).sdc \
                   $(if $(filter d2d_adapter,$(call handoff_level,$(1))),$(MODULE_VIEWS)/d2d_module_$(word 4,$(call handoff_words,$(1))).lib)
 .PHONY: handoff-constraints handoff-readback
 handoff handoff-constraints: $(HANDOFF_SETS:%=$(HANDOFF)/%.sdc)
@@ -459,7 +464,7 @@ handoff handoff-constraints: $(HANDOFF_SETS:%=$(HANDOFF)/%.sdc)
 $(HANDOFF)/%.sdc $(HANDOFF_CHECK)/%.slack: scripts/handoff_constraints.tcl $$(call handoff_inputs,$$*)
 	mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
 	set -- $(call handoff_words,$*); for check in 0 1; do \
-	  CHECK=$$check LEVEL=$$1_$$2 MODE=$$3 CORNER=$$4 LAYOUT_DB=$(call results,$$1_$$2)/6_final.odb \
+	  CHECK=$$check LEVEL=$$1_$$2 MODE=$$3 CORNER=$$4 LAYOUT_DB=$(call handoff_db,$(call handoff_level,$*)) \
 	    SDC_OUT=$(HANDOFF)/$*.sdc SLACK_OUT=$(HANDOFF_CHECK)/$*.slack $(LAYOUT_EXE) -threads 1 -exit scripts/handoff_constraints.tcl \
 	    > $(HANDOFF_CHECK)/$*.$$check.log 2>&1 || { tail -n 5 $(HANDOFF_CHECK)/$*.$$check.log; rm -f $(HANDOFF)/$*.sdc $(HANDOFF_CHECK)/$*.slack; exit 1; }; \
 	done
@@ -709,12 +714,206 @@ flat-timing-estimate: flat-estimate
 	  FLAT_TOP_NETLIST=$(FLAT_ESTIMATE)/d2d_adapter.v FLAT_TOP_SPEF=$(FLAT_ESTIMATE)/d2d_adapter.spef
 
 # =============================================================================
+# Release 1.2: ECO on the routed release 1.1 layouts
+# =============================================================================
+
+# The release 1.1 RTL, scripts and layouts stay as they are and are rebuilt
+# first. The RTL and testbench changes of the ECO are patches in eco/, applied
+# to a copy of the sources; the layouts of both levels are changed by
+# scripted sessions on their routed 1.1 databases.
+.PHONY: eco-source eco-synth eco-delta eco-module views-module-eco eco-adapter \
+        check-module-eco check-adapter-eco release11-check signoff-module-eco signoff-adapter-eco \
+        scan-eco reset-x-eco divider-eco flat-timing-eco own-checks-eco
+
+ECO_SOURCE  := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+MODULE_ECO  := $(BUILD)/d2d_module_eco
+ADAPTER_ECO := $(BUILD)/d2d_adapter_eco
+eco_results = $(BUILD)/$(1)_eco/orfs/results/asap7/$(1)/base
+eco_logs    = $(BUILD)/$(1)_eco/orfs/logs/asap7/$(1)/base
+MODULE_ECO_RESULTS  := $(call eco_results,d2d_module)
+ADAPTER_ECO_RESULTS := $(call eco_results,d2d_adapter)
+MODULE_ECO_VIEWS    := $(CURDIR)/$(MODULE_ECO)/views
+MODULE_RELEASE_VIEWS := $(CURDIR)/$(BUILD)/d2d_module/views
+
+# Sources of the ECO: a copy with the patches applied
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb sim tools designs constraints $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	grep -c 'inject' $(ECO_SOURCE)/rtl/adapter/d2d_tx_path.sv
+
+# The top synthesized from the changed RTL, which sign-off proves the ECO's
+# netlist against
+eco-synth:
+	$(call synthesize_from,$(ECO_SOURCE)/tools/synth.tcl,d2d_adapter,$(BUILD)/eco/synth,constraints/d2d_adapter_func.sdc,$(MODULE_RELEASE_VIEWS)/d2d_module_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib)
+
+# The logic that the ECO adds, mapped to cells
+eco-delta:
+	$(call map_delta,d2d_inject_delta,eco/d2d_inject_delta.sv,$(BUILD)/eco/delta.v)
+	grep -c '_ASAP7_75t_' $(BUILD)/eco/delta.v
+
+# The stock flow's last stages in a folder of the ECO: $(1) level, $(2) targets
+define eco_flow
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1)_eco/orfs FLOW_VARIANT=base \
+	  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+	  SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/flow.sdc CONSTRAINTS_SDC=$(CURDIR)/$(BUILD)/$(1)/flow.sdc \
+	  $(2)
+endef
+
+# Start of each level's ECO: the routed release 1.1 database and its
+# constraints, in the ECO's own results folder
+define eco_start
+	rm -rf $(BUILD)/$(1)_eco
+	mkdir -p $(call eco_results,$(1)) $(call eco_logs,$(1)) $(BUILD)/$(1)_eco/final
+	cp $(call results,$(1))/*.sdc $(call eco_results,$(1))/
+endef
+
+# Partition: spare cells in the routed layout, then fillers, final database
+# and GDS
+eco-module: $(MODULE_FLOW_SDC)
+	$(call eco_start,d2d_module)
+	env -u MODULE_VIEWS LAYOUT_DB=$(MODULE_RESULTS)/6_final.odb OUT_DB=$(MODULE_ECO_RESULTS)/5_2_route.odb \
+	  SPARE_GROUPS=$(MODULE_SPARE_GROUPS) SPARE_REPORT=$(MODULE_ECO)/spares.txt \
+	  CONSTRAINTS_SDC=constraints/d2d_module_func.sdc \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/spare_cells.tcl > $(MODULE_ECO)/spares.log 2>&1 \
+	  || { tail -n 20 $(MODULE_ECO)/spares.log; exit 1; }
+	grep -E '^Spare' $(MODULE_ECO)/spares.log
+	$(call eco_flow,d2d_module,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	cp $(MODULE_ECO_RESULTS)/6_final.def $(MODULE_ECO)/final/final.def
+	cp $(MODULE_ECO_RESULTS)/6_final.gds $(MODULE_ECO)/final/final.gds
+	cp $(MODULE_ECO_RESULTS)/6_final.v $(MODULE_ECO)/final/final.v
+
+MODULE_SPARE_GROUPS  ?= 15
+ADAPTER_SPARE_GROUPS ?= 120
+
+views-module-eco:
+	mkdir -p $(MODULE_ECO)/views
+	for corner in slow typical fast; do \
+	  LAYOUT_DB=$(MODULE_ECO_RESULTS)/6_final.odb CORNER=$$corner VIEW_DIR=$(MODULE_ECO)/views \
+	    M6_BAND_HEIGHT=40 $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
+	    > $(MODULE_ECO)/views/$$corner.log 2>&1 || { tail -20 $(MODULE_ECO)/views/$$corner.log; exit 1; }; \
+	done
+	cp $(MODULE_ECO)/final/final.gds $(MODULE_ECO)/views/d2d_module.gds
+	cp $(MODULE_ECO)/final/final.v $(MODULE_ECO)/views/d2d_module.v
+	grep -h '^View' $(MODULE_ECO)/views/*.log
+
+# One repair round on the cells that the ECO added and their neighbours:
+# $(1) setup or hold, $(2) corner, $(3) mode
+ECO_TOUCHED := eco_inject_* u_regs/inject_* u_tx/inject_* u_tx/active_q* u_tx/partner_active_q*
+define adapter_eco_repair
+	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb REPAIR=$(1) CORNER=$(2) MODULE_VIEWS=$(MODULE_RELEASE_VIEWS) \
+	  CONSTRAINTS_SDC=constraints/d2d_adapter_$(3).sdc TOUCHED="$(ECO_TOUCHED)" HOLD_MARGIN=10 SETUP_MARGIN=25 \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_eco_repair.tcl > $(ADAPTER_ECO)/repair_$(1)_$(3).log 2>&1 \
+	  || { tail -n 20 $(ADAPTER_ECO)/repair_$(1)_$(3).log; exit 1; }
+	grep -E -A1 '^(Repair|worst slack)' $(ADAPTER_ECO)/repair_$(1)_$(3).log | grep -v '^--'
+endef
+
+# Top: the added logic, spare cells, the supply straps cut out of the notch,
+# then one setup and one hold repair round; then fillers, final database and
+# the GDS with the partition's ECO layout
+eco-adapter: $(ADAPTER_FLOW_SDC)
+	$(call eco_start,d2d_adapter)
+	cp $(ADAPTER_RESULTS)/6_final.odb $(ADAPTER_ECO_RESULTS)/5_2_route.odb
+	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb OUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb \
+	  MODULE_VIEWS=$(MODULE_RELEASE_VIEWS) DELTA_NETLIST=$(BUILD)/eco/delta.v CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_inject_eco.tcl > $(ADAPTER_ECO)/inject.log 2>&1 \
+	  || { tail -n 20 $(ADAPTER_ECO)/inject.log; exit 1; }
+	grep -E '^ECO inject' $(ADAPTER_ECO)/inject.log
+	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb OUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb \
+	  MODULE_VIEWS=$(MODULE_RELEASE_VIEWS) SPARE_GROUPS=$(ADAPTER_SPARE_GROUPS) SPARE_UNITS="u_regs u_tx u_link u_rx u_status" \
+	  SPARE_REPORT=$(ADAPTER_ECO)/spares.txt CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/spare_cells.tcl > $(ADAPTER_ECO)/spares.log 2>&1 \
+	  || { tail -n 20 $(ADAPTER_ECO)/spares.log; exit 1; }
+	grep -E '^Spare' $(ADAPTER_ECO)/spares.log
+	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
+	partition_height=$$(sed -n 's/^ *SIZE .* BY \([0-9.]*\) ;/\1/p' $(MODULE_RELEASE_VIEWS)/d2d_module.lef); \
+	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb OUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb \
+	  MODULE_VIEWS=$(MODULE_RELEASE_VIEWS) ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) \
+	  NOTCH_BOTTOM=$$(awk "BEGIN { print $$(config ADAPTER_CORE_INSET) + $$(config ADAPTER_STRIP_HEIGHT) + $$partition_height + $$(config ADAPTER_NOTCH_CHANNEL) }") \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_notch_straps.tcl > $(ADAPTER_ECO)/notch.log 2>&1 \
+	  || { tail -n 20 $(ADAPTER_ECO)/notch.log; exit 1; }
+	grep -E '^Notch' $(ADAPTER_ECO)/notch.log
+	$(call adapter_eco_repair,setup,slow,func)
+	$(call adapter_eco_repair,hold,fast,shift)
+	$(call adapter_eco_repair,hold,fast,func)
+	MODULE_VIEWS=$(MODULE_ECO_VIEWS) $(call eco_flow,d2d_adapter,do-5_3_fillcell do-5_route do-5_route.sdc) 
+	MODULE_VIEWS=$(MODULE_ECO_VIEWS) $(call eco_flow,d2d_adapter,do-finish) || echo "final report failed" > $(ADAPTER_ECO)/final_report.failed
+	MODULE_VIEWS=$(MODULE_ECO_VIEWS) $(call eco_flow,d2d_adapter,do-gds)
+	cp $(ADAPTER_ECO_RESULTS)/6_final.def $(ADAPTER_ECO)/final/final.def
+	cp $(ADAPTER_ECO_RESULTS)/6_final.gds $(ADAPTER_ECO)/final/final.gds
+	cp $(ADAPTER_ECO_RESULTS)/6_final.v $(ADAPTER_ECO)/final/final.v
+	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/6_final.odb CHAIN_REPORT=$(ADAPTER_ECO)/chains.txt \
+	  $(LAYOUT_EXE) -exit scripts/scan_chains.tcl > $(ADAPTER_ECO)/chains.log 2>&1 \
+	  || { tail -n 5 $(ADAPTER_ECO)/chains.log; exit 1; }
+	cat $(ADAPTER_ECO)/chains.txt
+
+# Rebuilt release 1.1 against the record of the release run: cells,
+# placement, pins, routing, netlist and final timing of both levels
+release11-check:
+	mkdir -p $(BUILD)/eco
+	python3 scripts/release_digest.py $(BUILD) d2d_module d2d_adapter > $(BUILD)/eco/release11_digest.txt
+	diff runs/release11_digest.txt $(BUILD)/eco/release11_digest.txt \
+	  && echo "Release 1.1 rebuilt: $$(wc -l < runs/release11_digest.txt) lines equal to the release run"
+
+# Layout checks of the ECO's results
+check-module-eco:
+	LEVEL=d2d_module STAGE=final RESULTS=$(MODULE_ECO_RESULTS) CONSTRAINTS_SDC=constraints/d2d_module_func.sdc \
+	  FLOW_CONFIG=flow/d2d_module/config.mk $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(MODULE_ECO)/check_final.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(MODULE_ECO)/check_final.log; \
+	test $$status -eq 0 || { tail -5 $(MODULE_ECO)/check_final.log; exit 1; }
+
+check-adapter-eco:
+	LEVEL=d2d_adapter STAGE=final RESULTS=$(ADAPTER_ECO_RESULTS) CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(MODULE_ECO_VIEWS)/d2d_module_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib" \
+	  MODULE_VIEWS=$(MODULE_ECO_VIEWS) $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(ADAPTER_ECO)/check_final.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(ADAPTER_ECO)/check_final.log; \
+	test $$status -eq 0 || { tail -5 $(ADAPTER_ECO)/check_final.log; exit 1; }
+
+signoff-module-eco:
+	signoff run signoff/d2d_module_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module_eco
+
+signoff-adapter-eco:
+	signoff run signoff/d2d_adapter_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter_eco
+
+# Scan shift through every chain of the ECO's netlists. The partition's
+# chains are those of release 1.1; the top's are traced on its layout.
+scan-eco:
+	sim/run_scan_shift.sh d2d_module $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_ECO)/final/final.v
+	sim/run_scan_shift.sh d2d_adapter $(ADAPTER_ECO)/chains.txt $(ADAPTER_ECO)/final/final.v \
+	  $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_ECO)/final/final.v
+
+# Simulations of the changed RTL, in its source tree
+reset-x-eco:
+	bash $(ECO_SOURCE)/sim/run_reset_x.sh
+
+divider-eco:
+	bash $(ECO_SOURCE)/sim/run_divider.sh
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat_eco \
+	  FLAT_TOP_NETLIST=$(ADAPTER_ECO)/final/final.v FLAT_TOP_SPEF=$(ADAPTER_ECO_RESULTS)/6_final.spef \
+	  FLAT_MODULE_NETLIST=$(MODULE_ECO)/final/final.v FLAT_MODULE_SPEF=$(MODULE_ECO_RESULTS)/6_final.spef
+
+own-checks-eco:
+	$(MAKE) check-module-eco
+	$(MAKE) check-adapter-eco
+	$(MAKE) flat-timing-eco
+	$(MAKE) divider-eco
+	$(MAKE) reset-x-eco
+	$(MAKE) scan-eco
+	$(MAKE) formal
+
+# =============================================================================
 # Protocol models and the whole sign-off
 # =============================================================================
 
 include model/model.mk
 
-.PHONY: signoff build-module build-adapter own-checks
+.PHONY: signoff signoff-release11 build-module build-adapter own-checks
 
 build-module:
 	$(MAKE) synth-module
@@ -801,12 +1000,29 @@ own-checks:
 	$(MAKE) scan-routed
 	$(MAKE) formal
 
-# Every level from a clean checkout to GDS, the partition first since the top
-# reads its views; one whole sign-off at a time. A failing step stops the
-# run, and its failure is the next work.
+# Release 1.2 from a clean checkout: both levels of release 1.1 rebuilt to
+# GDS and compared with the release run, the partition's ECO and its whole
+# sign-off, the top's ECO on the partition's new views and its whole
+# sign-off, the project's own checks and the hand-off with its read-back.
+# One whole sign-off at a time; a failing step stops the run.
 # MODULE_VIEWS is exported, so each step after the partition's build reads
 # it again without the value that this make found before the views existed.
 signoff:
+	$(MAKE) build-module
+	unset MODULE_VIEWS; $(MAKE) build-adapter
+	unset MODULE_VIEWS; $(MAKE) release11-check
+	unset MODULE_VIEWS; $(MAKE) eco-source eco-delta eco-synth
+	unset MODULE_VIEWS; $(MAKE) eco-module views-module-eco
+	unset MODULE_VIEWS; $(MAKE) signoff-module-eco
+	unset MODULE_VIEWS; $(MAKE) eco-adapter
+	unset MODULE_VIEWS; $(MAKE) signoff-adapter-eco
+	unset MODULE_VIEWS; $(MAKE) own-checks-eco
+	$(MAKE) handoff HANDOFF_ECO=1 MODULE_VIEWS=$(MODULE_ECO_VIEWS)
+	$(MAKE) handoff-readback
+
+# Release 1.1 as it was made: both levels, their sign-off, own checks, area
+# by origin and hand-off
+signoff-release11:
 	$(MAKE) build-module
 	$(MAKE) signoff-module
 	unset MODULE_VIEWS; $(MAKE) build-adapter
