@@ -61,7 +61,16 @@ set_thread_count $threads
 
 # The constraints source the sign-off helper for port budgets
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -stages $out_dir/stages
+# An ECO's synthesis builds as the run that wrote SYNTH_LIKE, so that its
+# netlist can be proved against that run's layout
+set like {}
+if { [info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne "" } {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out_dir/stages {*}$like
+if { [info exists ::env(SYNTH_CHOICES)] && $::env(SYNTH_CHOICES) ne "" } {
+  report_choices > $::env(SYNTH_CHOICES)
+}
 
 # Results
 report_results

@@ -23,10 +23,10 @@ define synthesize
 endef
 
 # The same from the synthesis script of another source tree, whose RTL it
-# reads: $(1) script, then as above
+# reads: $(1) script, then as above, $(6) settings for the script
 define synthesize_from
 	mkdir -p $(3)
-	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS_EXE) $(1) $(2) $(3) $(4) $(NUM_CORES) $(5) > $(3)/synth.log 2>&1 \
+	FLOW_HOME=$(FLOW_HOME) $(6) $(SYNTHESIS_EXE) $(1) $(2) $(3) $(4) $(NUM_CORES) $(5) > $(3)/synth.log 2>&1 \
 	  || { tail -20 $(3)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area)' $(3)/synth.log
 endef
