@@ -551,7 +551,7 @@ ci-flow:
 # =============================================================================
 
 .PHONY: ci divider reset-x equiv-module equiv-module-fault scan-module scan-module-fault \
-        scan-adapter scan-routed ci-so-module ci-so-adapter ci-flow-module ci-equiv ci-early-module \
+        scan-adapter scan-routed ci-so-module ci-so-adapter ci-so-adapter-eco ci-reset-x-eco ci-flow-module ci-equiv ci-early-module \
         ci-early-adapter ci-check ci-divider ci-reset-x ci-scan
 
 CI_BUILD := $(BUILD)/ci
@@ -562,8 +562,8 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
-CI_STEPS := so-module so-adapter flow-module equiv early-module early-adapter \
-            check divider reset-x scan formal
+CI_STEPS := so-module so-adapter so-adapter-eco flow-module equiv early-module early-adapter \
+            check divider reset-x reset-x-eco scan formal
 CI_KEEP_GOING ?=
 
 ci:
@@ -589,6 +589,15 @@ ci-so-module:
 
 ci-so-adapter:
 	signoff run signoff/d2d_adapter.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter
+
+# The top of release 1.2: its changed RTL and testbench, from the patches
+ci-so-adapter-eco:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/d2d_adapter_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter_eco
+
+ci-reset-x-eco:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory reset-x-eco
 
 ci-flow-module:
 	$(MAKE) --no-print-directory ci-flow
@@ -745,9 +754,15 @@ eco-source:
 	grep -c 'inject' $(ECO_SOURCE)/rtl/adapter/d2d_tx_path.sv
 
 # The top synthesized from the changed RTL, which sign-off proves the ECO's
-# netlist against
+# netlist against. Synthesis of release 1.1 is run again to write how it
+# built its operators (its netlist must come out the same), and the changed
+# RTL is built the same way, or the CRC trees come out in another form that
+# the proof can't decide.
+ECO_SYNTH_LIBS = $(MODULE_RELEASE_VIEWS)/d2d_module_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 eco-synth:
-	$(call synthesize_from,$(ECO_SOURCE)/tools/synth.tcl,d2d_adapter,$(BUILD)/eco/synth,constraints/d2d_adapter_func.sdc,$(MODULE_RELEASE_VIEWS)/d2d_module_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib)
+	$(call synthesize_from,tools/synth.tcl,d2d_adapter,$(BUILD)/eco/release11,constraints/d2d_adapter_func.sdc,$(ECO_SYNTH_LIBS),SYNTH_CHOICES=$(CURDIR)/$(BUILD)/eco/release11/choices.txt)
+	cmp $(BUILD)/eco/release11/synth.v $(BUILD)/d2d_adapter/final/synth.v
+	$(call synthesize_from,$(ECO_SOURCE)/tools/synth.tcl,d2d_adapter,$(BUILD)/eco/synth,constraints/d2d_adapter_func.sdc,$(ECO_SYNTH_LIBS),SYNTH_LIKE=$(CURDIR)/$(BUILD)/eco/release11/choices.txt)
 
 # The logic that the ECO adds, mapped to cells
 eco-delta:
