@@ -732,7 +732,7 @@ flat-timing-estimate: flat-estimate
 # scripted sessions on their routed 1.1 databases.
 .PHONY: eco-source eco-synth eco-delta eco-module views-module-eco eco-adapter \
         check-module-eco check-adapter-eco release11-check signoff-module-eco signoff-adapter-eco \
-        scan-eco reset-x-eco divider-eco flat-timing-eco own-checks-eco
+        scan-eco reset-x-eco divider-eco flat-timing-eco own-checks-eco equiv-adapter-eco equiv-adapter-eco-fault
 
 ECO_SOURCE  := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -913,7 +913,18 @@ flat-timing-eco:
 	  FLAT_TOP_NETLIST=$(ADAPTER_ECO)/final/final.v FLAT_TOP_SPEF=$(ADAPTER_ECO_RESULTS)/6_final.spef \
 	  FLAT_MODULE_NETLIST=$(MODULE_ECO)/final/final.v FLAT_MODULE_SPEF=$(MODULE_ECO_RESULTS)/6_final.spef
 
+# The top's ECO netlist against its resynthesis, register by register: it
+# stands in for the sign-off's equivalence check on the two registers that
+# it leaves undecided (signoff/pending)
+equiv-adapter-eco:
+	tools/equivalence_adapter_eco.sh $(BUILD)/eco/synth/synth.v $(ADAPTER_ECO)/final/final.v $(MODULE_ECO_VIEWS)/d2d_module_slow.lib
+
+equiv-adapter-eco-fault:
+	tools/equivalence_adapter_eco.sh --fault $(BUILD)/eco/synth/synth.v $(ADAPTER_ECO)/final/final.v $(MODULE_ECO_VIEWS)/d2d_module_slow.lib
+
 own-checks-eco:
+	$(MAKE) equiv-adapter-eco
+	$(MAKE) equiv-adapter-eco-fault
 	$(MAKE) check-module-eco
 	$(MAKE) check-adapter-eco
 	$(MAKE) flat-timing-eco
