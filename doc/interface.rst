@@ -255,7 +255,9 @@ An armed injection is dropped, and bit 4 reads 0 again, on any of the following:
 - ``enable`` written 0;
 - ``rst_mgmt_n``, which clears both ends of the request.
 
-The request crosses from ``clk_mgmt`` to ``clk_flit`` as a pulse, and the flit side arms only on its first ``clk_flit`` cycle. Both ends are reset by ``rst_mgmt_n``, so a reset of the register side alone can never arm an injection. The armed state comes back to ``clk_mgmt`` through one register for the read. A register access follows the previous one by at least two ``clk_mgmt`` cycles, so a read right after the arming write returns 1.
+A write that sets ``inject_crc`` together with ``retrain``, or that changes ``narrow``, arms nothing, because the same write takes the link out of ACTIVE.
+
+The request crosses from ``clk_mgmt`` to ``clk_flit`` as a pulse, and the flit side arms only on its first ``clk_flit`` cycle, which follows the ``clk_mgmt`` edge that ends the write. Both ends are reset by ``rst_mgmt_n``, so a reset of the register side alone can never arm an injection. The armed state comes back to ``clk_mgmt`` through one register for the read. A register access follows the previous one by at least two ``clk_mgmt`` cycles, so a read right after the arming write returns 1.
 
 .. table:: Outcome of an armed injection by case
 
@@ -389,9 +391,11 @@ Where two requests can meet on one register, counter or resource in the same cyc
      - ``narrow`` and ``retrain`` restart TRAIN at the new width
    * - register request and ``rst_mgmt_n``
      - the request is served after the reset ends
-   * - write of 1 to ``inject_crc`` in the cycle in which the armed injection fires
+   * - write of 1 to ``inject_crc`` whose request reaches ``clk_flit`` in the cycle in which the armed injection fires
      - no second injection is armed; the bit reads 0 afterwards
-   * - write of 1 to ``inject_crc`` in the cycle in which the link leaves ACTIVE
+   * - write of 1 to ``inject_crc`` whose request reaches ``clk_flit`` in the last ``clk_flit`` cycle of ACTIVE or the first cycle after it
+     - nothing is armed; the bit reads 0; a request one cycle later arms in TRAIN
+   * - write of 1 to ``inject_crc`` together with ``retrain``, or with a change of ``narrow``
      - nothing is armed; the bit reads 0
    * - write of 1 to ``inject_crc`` with ``enable`` = 0 in the same write
      - nothing is armed; the bit reads 0
