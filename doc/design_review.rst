@@ -211,3 +211,63 @@ The cases below were found by testing after RTL freeze: two points where the RTL
      - None needed: once the reset has reached every register, it differs only where no bridge can start an access.
      - formal proof ``module_ready`` with a control that must fail; that ``module_ready`` feeds only each bridge's start was read from the RTL, not proved
 
+
+5 Release 1.2 change
+====================
+
+The change of release 1.2 (*Kinglet-D2D design specification*, section 8) was reviewed once before work, with the requirements, the plan and the landed design of release 1.1, across ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, the fix now in the design and the test or run that covers it. The bench cases run in the top's release 1.2 bench (the patch of ``eco/``), inside its twelve runs.
+
+.. list-table:: Release 1.2 review
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - An injection on the first flit in ACTIVE reaches a partner still in ALIGN, which counts the bad flit but sends no nak. One during a nak-started replay is dropped by a partner whose nak is outstanding, so recovery waits for the replay timer and about 128 flits go twice. One on an IDLE flit with nothing outstanding gets a nak but no replay, and one on the flit that carries this side's only nak loses that nak.
+     - Injection only on the next new DATA flit that the transmitter plans after a good IDLE or DATA flit was received in ACTIVE, never on a replayed, IDLE, marker, TRAIN or nak-carrying flit (interface specification, section 7.3).
+     - bench ``crc_errors``: armed in TRAIN, in ALIGN (also with the partner held in ALIGN), in ACTIVE with no traffic, during a replay of a full window and with a nak pending (a sweep in which six nak-carrying flits are passed over); each checks the partner's ``CRC_ERRORS`` and naks, ``REPLAYS``, ``NAKS_SENT``, the read-back and the scoreboard, and the partner fails any injection on another kind of flit
+   * - E2
+     - serious
+     - A toggle-based request flips when ``rst_mgmt_n`` resets only the register side after an odd number of arm writes, so the flit side arms unasked and an arm made in TRAIN survives to corrupt the first flit after the next enable.
+     - A pulse crossing with both ends reset by ``rst_mgmt_n``, retimed to ``clk_flit`` on the receiving side; ``enable`` written 0, ``rst_mgmt_n``, a link reset and leaving ACTIVE each drop the armed state.
+     - bench ``resets``: ``rst_mgmt_n`` at eight link-cycle offsets from the last arming write (each ``clk_mgmt`` phase twice), after one and after two arms, in ACTIVE and in TRAIN, with ``LINK_CTRL`` read at once and no injection after re-enable; ``rst_n`` and ``rst_link_n`` with an injection armed; the four-state reset simulation of the release 1.2 RTL
+   * - E3
+     - serious
+     - Bits 512 to 1,007 of a half leave only through modules 2 and 3 at full width, and at two modules they reach the link in the half's second cycle, so an inversion there, or one present only in the first cycle, never reaches the partner.
+     - Bit 32 of the first half, inverted after its CRC and ahead of the striping register, which leaves on module 0 at both widths.
+     - bench ``crc_errors``: one injection in traffic at four modules and one at two, each one partner CRC error, one nak, one replay; the partner checks that the bad flit differs from its replayed copy in bit 32 alone
+   * - E4
+     - serious
+     - An ECO that copies the resynthesized cones and sweeps the dead gates removes the old cones of the changed D pins and of the read multiplexer, and cutting the M7 straps changes the top's supply pins, so the ``[frozen]`` comparison fails.
+     - The logic change is additive: new flops and gates ahead of two existing D pins, with every cell of release 1.1 locked; the stage fails if one moved or went.
+     - top sign-off of the ECO: ``frozen`` with ``cells_removed`` and ``cells_moved`` 0 as goals; the supply pins can't be listed under ``except`` (``signoff/pending``)
+   * - E5
+     - serious
+     - The router moves neighbouring wires and clock trunks next to the transmit registers and CRC paths, and the new scan connections need hold buffers in ``shift``, so rerouting only the changed nets cannot hold the timing.
+     - One scripted setup and hold repair round on the new cells and their neighbours ends the ECO stage.
+     - top sign-off timing in both modes at SS and FF, flat timing of the ECO's netlists, the scan shift simulation through every chain of the ECO's netlists
+   * - E6
+     - minor
+     - The top bench already holds the twelve runs that the sign-off allows, and its partner is a model, not a second adapter.
+     - New cases go into existing runs; the partner model follows the interface specification.
+     - the bench's run list, unchanged
+   * - E7
+     - minor
+     - The partition has about 25 um2 left under 58% and the top about 280 um2 under 52%, and the plan kept the partition's netlist while adding spares to it.
+     - Spares sized to the headroom (15 groups in the partition), and an ECO of the partition with a sign-off of its own and a new GDS for the top.
+     - layout checks' utilization of both ECO layouts; partition sign-off ``frozen`` with ``spare_*`` as the exception
+   * - E8
+     - minor
+     - A write of ``LINK_CTRL`` rewrites ``enable``, ``hold_train`` and ``narrow``, and a write of 1 can meet the injection firing or the link leaving ACTIVE in the same cycle.
+     - Read-modify-write stated; one result for each collision (interface specification, section 10).
+     - bench ``crc_errors``: the write swept across the firing cycle and across the link leaving ACTIVE, both outcomes seen, a write of 1 with ``retrain`` and with ``enable`` 0; bench ``module_stop``: a write of 1 with a width change
+   * - E9
+     - minor
+     - Flits of ALIGN leave a few cycles after the state becomes ACTIVE.
+     - The injection is chosen on the flit kind that the transmitter plans.
+     - bench ``crc_errors``: armed in ALIGN

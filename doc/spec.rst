@@ -234,3 +234,106 @@ The top is about three times the planned 18,000 cells, because its registers alo
 --------------------
 
 The outline keeps the plan's shape at the sizes that the specification's outline goals allow. The partition's die is at most 6,216 um2, which is 58% of its frozen cells on the core plus the core ring. The partition gives up height rather than width. Its data runs from the PHY pins on the south edge to the top-facing pins on the north edge, so a lower partition shortens those paths and keeps the pitch of about 600 pins along the west 60% of the north edge. A narrower one would also narrow the top's row of four partitions by four times as much, and the arm would have to grow taller to keep its area. The partition is 65.232 by 95.04 um (348 rows on the core, 6,200 um2), since one row more gives 6,217 um2. The partition row is 4 x 65.232 um plus the 6.048 um clock channel, 266.976 um wide, and the west arm takes 60% of it (x 0 to 160.272 um). The top's core is the tallest whole number of rows whose bounding box stays within the goal of 92,570 um2, 346.68 um, and it lies 27 nm inside the die at the south and north edges, so that the edge rows' rails, via stacks and cell shapes end inside the box: the die is 346.734 um tall (92,569.7 um2). The SRAMs are not turned: each stands upright and mirrored, with a routing channel east of it for two SRAMs a channel, because the pins of a turned SRAM lie along an edge that M4 runs along and the router reaches none of them (*Kinglet-D2D design review*, section 3). Every other figure of section 6, the pin sides, the band and the grid, is built as planned; the run records give each figure with its run.
+
+8 Release 1.2 ECO
+=================
+
+Release 1.2 adds CRC error injection (*Kinglet-D2D interface specification*, section 7.3) to the routed top of release 1.1 as an ECO, gives both levels spare cells for later metal fixes, and takes the top's supply metal out of the notch. The RTL, scripts and layouts of release 1.1 stay as they are, and ``make signoff`` rebuilds them first.
+
+8.1 Start
+---------
+
+Both levels of release 1.1 are rebuilt from the committed files and compared with the release run: the number of cells and digests of the placement, pins, routing and netlist of each level, and the slack and clock lines of its final timing reports (``make release11-check`` against ``runs/release11_digest.txt``). Every line must be equal. The RTL and testbench changes of release 1.2 are patches in ``eco/``, applied to a copy of the sources (``make eco-source``). The top is synthesized from that copy for the equivalence proof, with its operators built as release 1.1 built them.
+
+8.2 Added logic
+---------------
+
+The change adds the eight registers below to the top and one gate ahead of each of two existing D pins. The logic between them is written as a small module of its own (``eco/d2d_inject_delta.sv``) that reads every register by its inverted output, since each register of the top is a scan flop with only QN, and it is mapped to 33 cells.
+
+.. list-table:: Registers added at the top
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - register
+     - clock
+     - function
+   * - ``u_regs/inject_request``
+     - ``clk_mgmt``
+     - request pulse, set by a write of 1 to ``LINK_CTRL[4]``
+   * - ``u_regs/inject_armed_q``
+     - ``clk_mgmt``
+     - armed state for the read of ``LINK_CTRL``
+   * - ``u_tx/inject_reset_n_q``
+     - ``clk_flit``
+     - ``rst_mgmt_n`` retimed for the receiving end of the request
+   * - ``u_tx/inject_seen_q``
+     - ``clk_flit``
+     - first cycle of the request pulse
+   * - ``u_tx/active_q``
+     - ``clk_flit``
+     - link ACTIVE in the previous cycle, for leaving ACTIVE
+   * - ``u_tx/partner_active_q``
+     - ``clk_flit``
+     - a good IDLE or DATA flit received in ACTIVE
+   * - ``u_tx/inject_armed``
+     - ``clk_flit``
+     - injection armed
+   * - ``u_tx/inject_candidate_q``
+     - ``clk_flit``
+     - the first half of a new DATA flit is in the output register
+
+The gate ahead of ``u_regs/reg_rdata[4]`` adds the armed state to the read of ``LINK_CTRL``, and the gate ahead of ``u_tx/half_tx_data[32]`` inverts bit 32 when the injection fires. The new registers take the names that synthesis gives them from the changed RTL, so that the equivalence proof pairs them. Each is clocked from the leaf of the register whose logic it serves, and goes into the shortest scan chain that holds registers of its clock tree, ahead of the register of that tree nearest to it, which keeps the chains within one flop of each other.
+
+The stage locks every cell of release 1.1, places the new cells into the nearest gaps and routes only the nets that changed. It fails if a cell of release 1.1 moved, changed or went. One repair round follows, at the slow corner in ``func`` for setup and at the fast corner in ``shift`` and ``func`` for hold, in which only the new cells and the cells on their nets may change and no cell of release 1.1 moves.
+
+8.3 Spare cells
+---------------
+
+Both levels get groups of spare cells, placed into their routed layouts with every existing cell locked, and spread over the logic by splitting the logic cells into equal shares and placing one group at the centre of each share (at the top over the units ``u_regs``, ``u_tx``, ``u_link``, ``u_rx`` and ``u_status``). A group is 12 cells, 1.283 um2: two DFFHQNx1, two NAND2x1, two NOR2x1, three INVx1, one AO22x1 and a TIELOx1 and TIEHIx1. NAND inputs are tied high and all other inputs low, so that a NAND or NOR becomes an inverter by moving one pin. Spare gates and ties are held against resizing; spare flops are not, since the tree builder stops on such a flop.
+
+A spare flop's D and clock are both tied low, so that it never toggles and no clock tree changes for it. A fix that uses one moves its clock pin to the nearest leaf of the tree it joins. Spare flops are plain flops outside the scan chains: the layout check counts them apart from the scan flops, the scan shift simulation counts scan flops only, and the timing checks see their clock pins held by a constant. The partition's spares change its netlist, so it takes an ECO of its own, and the top's sign-off reads the partition's new layout and views.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - ``d2d_module``
+     - ``d2d_adapter``
+   * - groups
+     - 15
+     - 120
+   * - cells, area
+     - 180, 19.2 um2
+     - 1,440, 154.0 um2
+   * - flops, NAND2, NOR2, inverters, AO22
+     - 30, 30, 30, 45, 15
+     - 240, 240, 240, 360, 120
+
+The functions below can be built from the cells of one group, or several of them where the cells allow.
+
+.. list-table:: What one spare group can build
+   :header-rows: 1
+   :widths: 30 70
+
+   * - function
+     - cells
+   * - flop with QN, flop with Q
+     - DFFHQNx1, and an INVx1 for Q (two a group)
+   * - flop with enable
+     - DFFHQNx1, AO22x1 and two INVx1 (one a group)
+   * - NAND2, NOR2
+     - as placed (two each)
+   * - AND2, OR2
+     - NAND2x1 or NOR2x1 with an INVx1, or AO22x1 with one pair held low for AND2
+   * - 2:1 multiplexer
+     - AO22x1 with an INVx1 on the select (one a group)
+   * - XOR2
+     - two NOR2x1 and AO22x1
+   * - inverter, buffer
+     - INVx1, or a NAND2 or NOR2 with one input moved; two INVx1 for a buffer
+
+8.4 Notch
+---------
+
+The top's M7 supply straps east of the arm ended 28 nm above the notch's foot in release 1.1, and so did their pin shapes in the abstract. The ECO cuts every supply shape from M5 up back to the foot: 39 M7 straps with their pin shapes, 20 M5 straps, and the 20 via stacks that stood on the rail along the foot. It fails if a pin or a grid shape from M5 up is left in the notch. The rail along the foot itself (M1 and M2, 9 nm over it) stays, since cut back it would be narrower than the minimum width, and so do 77 signal shapes of 12 nets that the router laid up to 59 nm over the foot in release 1.1; neither reaches the abstract, which the hand-off read-back checks for any shape in the notch.
