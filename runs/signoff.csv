@@ -16,6 +16,23 @@ d2d_adapter,setup_slack_ns,0.027163
 d2d_adapter,synth_cells,51975
 d2d_adapter,timed_endpoints,61166
 d2d_adapter,wire_length_um,1.16091e+06
+d2d_adapter_eco,bench_cycles,6985
+d2d_adapter_eco,bench_rx_cycles_per_flit,2.25
+d2d_adapter_eco,bench_rx_latency_cycles,9
+d2d_adapter_eco,bench_tx_cycles_per_flit,2.25
+d2d_adapter_eco,cell_area_um2,10428.8
+d2d_adapter_eco,core_area_um2,92555.2
+d2d_adapter_eco,die_area_um2,92569.7
+d2d_adapter_eco,excepted_endpoints,92
+d2d_adapter_eco,exceptions,12
+d2d_adapter_eco,hold_slack_ns,0.006376
+d2d_adapter_eco,max_delays_ns,0.888
+d2d_adapter_eco,period_ns,0.88889
+d2d_adapter_eco,power_mw,111.947
+d2d_adapter_eco,setup_slack_ns,0.026945
+d2d_adapter_eco,synth_cells,51933
+d2d_adapter_eco,timed_endpoints,61198
+d2d_adapter_eco,wire_length_um,1.16441e+06
 d2d_module,bench_cycles,6985
 d2d_module,bench_rx_cycles_per_flit,2.25
 d2d_module,bench_rx_latency_cycles,9
@@ -32,3 +49,19 @@ d2d_module,setup_slack_ns,0.083462
 d2d_module,synth_cells,18984
 d2d_module,timed_endpoints,22253
 d2d_module,wire_length_um,102362
+d2d_module_eco,bench_cycles,6985
+d2d_module_eco,bench_rx_cycles_per_flit,2.25
+d2d_module_eco,bench_rx_latency_cycles,9
+d2d_module_eco,bench_tx_cycles_per_flit,2.25
+d2d_module_eco,cell_area_um2,3460.2
+d2d_module_eco,core_area_um2,6027.72
+d2d_module_eco,die_area_um2,6199.65
+d2d_module_eco,excepted_endpoints,16
+d2d_module_eco,exceptions,9
+d2d_module_eco,hold_slack_ns,0.010271
+d2d_module_eco,period_ns,0.88889
+d2d_module_eco,power_mw,11.7499
+d2d_module_eco,setup_slack_ns,0.083637
+d2d_module_eco,synth_cells,18984
+d2d_module_eco,timed_endpoints,22253
+d2d_module_eco,wire_length_um,102523
