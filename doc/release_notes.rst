@@ -12,6 +12,11 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - commit
      - run of its figures
      - record
+   * - 1.2
+     - ``v1.2``
+     - written in the commit after it
+     - ``0223c82``
+     - *Kinglet-D2D run record: release 1.2*
    * - 1.1
      - ``v1.1``
      - ``6070adf``
@@ -22,6 +27,70 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - ``2c9678c``
      - ``d40752d``
      - *Kinglet-D2D run record: release 1.0*
+
+1.2
+===
+
+Release 1.2 adds CRC error injection to the routed top of release 1.1 as an ECO, gives both levels spare cells for later metal fixes, and cuts the top's supply metal back out of the notch (*Kinglet-D2D design specification*, section 8). No cell of release 1.1 moved or went at either level. The partition ends in SIGNOFF PASS; the top ends in SIGNOFF OPEN, with the equivalence check open on two registers (section 1.2.3).
+
+1.2.1 Changes
+-------------
+
+.. list-table:: Changes since 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - change
+   * - function
+     - ``LINK_CTRL[4]`` ``inject_crc`` arms one injection, which inverts bit 32 of the first half of the next new DATA flit once the partner is ACTIVE, so that the partner's CRC check, its nak and this side's replay can be shown in a running link (*Kinglet-D2D interface specification*, section 7.3). The RTL and testbench changes are patches in ``eco/``; ``rtl/`` and ``tb/`` hold release 1.1.
+   * - top ECO
+     - Eight new scan flops and 33 gates added to the routed top, with every cell of release 1.1 locked, then one setup and hold repair round limited to the new cells and their neighbours.
+   * - spare cells
+     - 15 groups in the partition and 120 at the top, each of two flops, two NAND2, two NOR2, three inverters and an AO22 with their tie cells; the partition takes an ECO and a sign-off of its own, and the top reads its new layout and views.
+   * - notch
+     - 39 M7 supply straps with their pin shapes, 20 M5 straps and 20 via stacks cut back to the notch's foot; the hand-off read-back fails an abstract with any shape in the notch.
+   * - flow
+     - ``make signoff`` rebuilds release 1.1, compares it with the release 1.1 run (``runs/release11_digest.txt``), and then makes the ECO; ``make signoff-release11`` keeps the release 1.1 run.
+
+1.2.2 Figures
+-------------
+
+The figures of the release run (*Kinglet-D2D run record: release 1.2*) beside those of 1.1.
+
+.. table:: Release figures, 1.1 / 1.2
+
+   ===================================  =============================  =============================
+   figure                               ``d2d_module``                 ``d2d_adapter``
+   ===================================  =============================  =============================
+   sign-off                             PASS 27 / PASS 28 checks       PASS 29 / OPEN, 29 checks pass
+   cells added, moved, removed by ECO   180, 0, 0                      1,523, 0, 0
+   nets rerouted by the ECO             43                             520
+   spare groups                         15 (19.25 um2)                 120 (153.96 um2)
+   utilization, layout checks, target   57.6% / 57.9%, 58%             51.3% / 51.7% with SRAMs, 52%
+   utilization, sign-off                57.6% / 57.9%                  50.3% / 50.5% with SRAMs
+   setup at SS, func                    +83.5 / +83.6 ps               +27.2 / +26.9 ps
+   hold at FF                           +10.3 / +10.3 ps               +7.0 / +6.4 ps
+   static drop, limit                   0.39% / 0.39%, 1.0%            1.58% / 1.58%, 2.0%
+   power at TT                          11.7 / 11.7 mW                 111.9 / 111.9 mW
+   flat timing, setup / hold            272 of 272 pass in both        +28.3 / +28.0, +10.1 / +10.0 ps
+   hand-off read-back                   14 of 14 / 14 of 14 logs       notch check new in 1.2
+   ===================================  =============================  =============================
+
+1.2.3 Known misses
+------------------
+
+- The sign-off's equivalence check of the top's ECO leaves ``u_tx.half_tx_data[1020]`` and ``u_tx.half_tx_data[508]`` undecided, since its solver stops at a fixed conflict limit and every resynthesis of the changed RTL builds the CRC's XOR trees in another form than release 1.1's. Three resynthesis attempts missed (*Kinglet-D2D run record: release 1.2 ECO*, section 4). eqcheck proves the ECO netlist equal to the resynthesized netlist register by register with scan held off, and the row stays in ``signoff/pending``.
+- The sign-off's ``[frozen]`` comparison of pins reads no supply pins, so the cut M7 supply pins can't be listed under ``except`` as planned; the notch step's report and the hand-off read-back stand in.
+- The rail along the notch's foot (M1 and M2, 9 nm over it) and 77 signal shapes of 12 nets, up to 59 nm over it, stay in the top's GDS as in release 1.1. They lie in no abstract.
+- The bench's collision sweeps judge each write by its outcome; the ports do not show which write met the collision cycle itself. Two mutations of the new logic change nothing at the ports, since ``rst_mgmt_n`` also clears ``enable``.
+- The ECO stage prints the slack of the new paths 10^12 times too large; the run record gives them in ps.
+- As in 1.1: two control mutants of the partition survive at the top, the top's abstract is a rectangle, the top's hold buffers were not worked on, and the drop figures' bump pads near the foot of the notch reach over it.
+
+1.2.4 Not checked
+-----------------
+
+As for 1.1 (section 1.1.4). The hand-off read-back checks the top's abstract, not its GDS, for shapes in the notch.
 
 1.1
 ===
@@ -67,7 +136,8 @@ The figures of the release run (*Kinglet-D2D run record: release 1.1*) beside th
    hold at FF                           +10.7 / +10.3 ps               +6.0 / +7.0 ps
    static drop, limit                   0.40% / 0.39%, 1.0%            1.58% / 1.58%, 2.0%
    power at TT                          11.9 / 11.7 mW                 113.2 / 111.9 mW
-   flat timing                          272 of 272 figures pass in both; crossing skew at most 94.8 / 86.1 ps
+   flat timing                          272 of 272 pass in both        crossing skew at most 94.8 /
+                                                                       86.1 ps
    hand-off read-back                   13 of 14 / 14 of 14 logs pass
    ===================================  =============================  =============================
 
@@ -132,7 +202,7 @@ The figures of the release run (*Kinglet-D2D run record: release 1.0*) are given
    power at TT                          11.9 mW                    113.2 mW
    mutants caught, all and control      29 of 30, 20 of 20         29 of 30, 18 of 20
    lines and branches covered           91.8%, 96.0%               99.9%, 98.7%
-   flat timing                          272 of 272 figures pass, crossing skew at most 94.8 ps
+   flat timing                          272 of 272 figures pass    crossing skew at most 94.8 ps
    ===================================  =========================  =========================
 
 1.0.3 Known misses

@@ -304,8 +304,8 @@ A spare flop's D and clock are both tied low, so that it never toggles and no cl
      - 15
      - 120
    * - cells, area
-     - 180, 19.2 um2
-     - 1,440, 154.0 um2
+     - 180, 19.25 um2
+     - 1,440, 153.96 um2
    * - flops, NAND2, NOR2, inverters, AO22
      - 30, 30, 30, 45, 15
      - 240, 240, 240, 360, 120

@@ -88,3 +88,13 @@ area-t1,d2d_adapter,GDS and flat timing from release-1.1-a's placement (link mul
 area-t2,d2d_adapter,GDS and flat timing (area-t1 and one more delay stage ahead of each partition; FAIL: flat setup at the PHY ports),-53.5 (flat),,,,0 (router),,,area.rst
 area-t3,d2d_adapter,clock tree (area-t1 with the committed script; same matched arrivals),,,,,,,,area.rst
 release-1.1,both,make signoff from a clean folder at e946f85 (SIGNOFF PASS at both levels; own checks and hand-off read-back 14 of 14 pass),+27.2 top / +83.5 partition (sign-off),0,+7.0 top / +10.3 partition (sign-off),,0,10266.2 top / 3441.0 partition (sign-off),50.3% / 57.6% (sign-off); 51.3% with SRAMs / 57.6% (layout checks),release11.rst
+eco-rebuild,both,release 1.1 rebuilt to GDS and views in a clean work tree (digest equal to the release 1.1 run in all lines),,,,,,,,eco.rst
+eco-t1,d2d_adapter,ECO added logic (FAIL: six cells of release 1.1 moved to make room),,,,,,,,eco.rst
+eco-t2,d2d_adapter,ECO added logic with release 1.1 locked (FAIL: chains unbalanced; a neighbour moved in the repair round),+28.2 (layout tool),,+10.0 (layout tool; shift),,0 (router),,,eco.rst
+eco-t3,d2d_adapter,ECO to GDS: added logic with chains balanced; spares; notch; repair round with release 1.1 locked,+28.2 (layout tool),0,+10.0 (layout tool; shift),,0 (router),10698,51.7% with SRAMs (layout check),eco.rst
+eco-spares,both,spare cells on the release 1.1 layouts (15 groups partition; 120 top; 0 violations),+82.5 partition / +28.0 top (layout tool),,,,0 (router),3490.7 partition / 10689.6 top,57.9% / 51.7% with SRAMs (layout check),eco.rst
+eco-notch,d2d_adapter,supply shapes cut back out of the notch (check fails on 1.1 with 98 pin and grid shapes and passes after),,,,,0 (router check),,,eco.rst
+eco-equiv,d2d_adapter,equivalence of eco-t3 against three resynthesis attempts (1; 2; 59 registers undecided); eqcheck equal,,,,,,,,eco.rst
+eco-so-module,d2d_module,whole sign-off of the partition's ECO (28 pass; record missing before a recorded run),+83.6 (sign-off),0,+10.3 (sign-off),,0,3460.2 (sign-off),57.9% (sign-off),eco.rst
+eco-so-adapter,d2d_adapter,whole sign-off of eco-t3 with the release 1.1 bench (28 pass; equiv open; levels and record before a recorded run),+26.9 (sign-off),0,+6.4 (sign-off; shift),,0,10428.8 (sign-off),50.5% (sign-off),eco.rst
+release-1.2,both,make signoff from a clean folder at 0223c82 (release 1.1 rebuilt equal; SIGNOFF PASS partition ECO; SIGNOFF OPEN top ECO with equiv open; own checks and hand-off read-back 14 of 14 pass),+26.9 top / +83.6 partition (sign-off),0,+6.4 top / +10.3 partition (sign-off),,0,10428.8 top / 3460.2 partition (sign-off),50.5% / 57.9% (sign-off); 51.7% with SRAMs / 57.9% (layout checks),release12.rst
