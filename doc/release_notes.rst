@@ -14,7 +14,7 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - record
    * - 1.2
      - ``v1.2``
-     - written in the commit after it
+     - ``fb196ba``
      - ``0223c82``
      - *Kinglet-D2D run record: release 1.2*
    * - 1.1

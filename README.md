@@ -8,7 +8,7 @@ The top as built in the release 1.1 run, 266.976 um by 346.734 um with the notch
 
 ## Status
 
-Release 1.2 is tag `v1.2` (*Kinglet-D2D release notes*, section 1.2, which names its commit); release 1.1 is tag `v1.1`, commit `6070adf`, and release 1.0 is tag `v1.0`, commit `2c9678c`. Release 1.2 adds CRC error injection (`LINK_CTRL[4]`, *Kinglet-D2D interface specification*, section 7.3) to the routed top of release 1.1 as an ECO, spare cells to both levels, and cuts the top's supply straps back out of the notch (*Kinglet-D2D design specification*, section 8). The RTL and testbench changes are patches in `eco/`; the RTL, scripts and layouts of release 1.1 stay as they were.
+Release 1.2 is tag `v1.2`, commit `fb196ba` (*Kinglet-D2D release notes*, section 1.2); release 1.1 is tag `v1.1`, commit `6070adf`, and release 1.0 is tag `v1.0`, commit `2c9678c`. Release 1.2 adds CRC error injection (`LINK_CTRL[4]`, *Kinglet-D2D interface specification*, section 7.3) to the routed top of release 1.1 as an ECO, spare cells to both levels, and cuts the top's supply straps back out of the notch (*Kinglet-D2D design specification*, section 8). The RTL and testbench changes are patches in `eco/`; the RTL, scripts and layouts of release 1.1 stay as they were.
 
 The figures below come from one `make signoff SIGNOFF_RECORD=--record` from an empty build folder at commit `0223c82` (*Kinglet-D2D run record: release 1.2*). It rebuilt release 1.1 and found it equal to the release 1.1 run in all 49 digest lines, ran the ECO of each level and the sign-off command whole on each ECO, the project's own checks and the hand-off with its read-back, and ended with exit status 0. The partition ends in SIGNOFF PASS (28 checks). The top ends in SIGNOFF OPEN: 29 checks pass and `equiv` is open with a `tool:` row in `signoff/pending`, since the check's solver leaves two CRC registers undecided; eqcheck proves the ECO netlist equal to the resynthesized netlist register by register in its place (`make equiv-adapter-eco`). The commits after `0223c82` change only documents and run records.
 
