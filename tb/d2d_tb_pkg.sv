@@ -177,6 +177,9 @@ package d2d_tb_pkg;
     return int'(first[63:32]);
   endfunction
 
+  // Bit of the first half that the adapter's CRC error injection inverts
+  localparam int INJECT_BIT = 32;
+
   function automatic bit is_marker_slice(slice_t slice);
     return slice[127:0] == MARKER_WORD0 && slice[255:128] == MARKER_WORD1;
   endfunction
@@ -798,6 +801,16 @@ package d2d_tb_pkg;
     bit       checkers_on = 0;
     lane_checker lane_check [MODULES];
 
+    // CRC error injection of the adapter. A bad flit that checks once bit 32
+    // of its first half is inverted back is an injection. Each one is kept
+    // until its replayed copy arrives, which must match it but for that bit.
+    int       injections = 0;
+    bit [7:0] new_seq = '0;
+    bit       new_nak [256] = '{default: 0};
+    bit [7:0] hit_seq [$];
+    half_t    hit_first [int];
+    half_t    hit_second [int];
+
     rng_t       gen;
     flit_board  to_adapter;
     flit_board  from_adapter;
@@ -912,6 +925,9 @@ package d2d_tb_pkg;
       nak_out      = 0;
       nak_pending  = 0;
       dut_ack_valid = 0;
+      new_seq      = 0;
+      hit_first.delete();
+      hit_second.delete();
       fresh        = 1;
       clears++;
       epoch_pending = 1;
@@ -1231,6 +1247,68 @@ package d2d_tb_pkg;
       end
     endfunction
 
+    // --------------------------------------------------------------------------
+    // Injected flits
+    // --------------------------------------------------------------------------
+
+    // The adapter numbers new DATA flits in order, so a flit at or ahead of
+    // the next number is new and one behind it is replayed
+    function bit track_data(bit [7:0] seq, bit nak);
+      if (int'(8'(seq - new_seq)) >= 128)
+        return 0;
+      new_seq      = seq + 8'd1;
+      new_nak[seq] = nak;
+      return 1;
+    endfunction
+
+    function half_t without_ack(half_t half);
+      half[HDR_ACK_BIT]          = 0;
+      half[HDR_NAK_BIT]          = 0;
+      half[HDR_ACK_SEQ_LSB +: 8] = '0;
+      half[1023:1008]            = '0;
+      return half;
+    endfunction
+
+    function void injection_seen(half_t first, half_t second);
+      bit [1:0] kind;
+      bit [7:0] seq;
+      kind = first[HDR_TYPE_LSB +: 2];
+      seq  = first[HDR_SEQ_LSB +: 8];
+      injections++;
+      if (verbose)
+        $display("cycle %0d partner rx: injected flit type %0d seq %0d nak %0d", now_cycle, kind, seq,
+                 first[HDR_NAK_BIT]);
+      if (kind != FLIT_DATA) begin
+        fail($sformatf("injection hit a flit of type %0d, a new DATA flit expected", kind));
+        return;
+      end
+      if (first[HDR_NAK_BIT])
+        fail($sformatf("injection hit flit %0d, whose header carries a nak", seq));
+      if (!track_data(seq, first[HDR_NAK_BIT]))
+        fail($sformatf("injection hit flit %0d, a replayed flit (next new flit %0d)", seq, new_seq));
+      if (state != LINK_ACTIVE)
+        fail($sformatf("injected flit %0d reached the partner in state %0d, where it is lost without a nak",
+                       seq, state));
+      hit_seq.push_back(seq);
+      hit_first[seq]  = first;
+      hit_second[seq] = second;
+    endfunction
+
+    // A good DATA flit; the copy of an injected one must differ in bit 32 only
+    function void data_seen(bit [7:0] seq, half_t first, half_t second);
+      bit fresh_flit;
+      fresh_flit = track_data(seq, first[HDR_NAK_BIT]);
+      if (!hit_first.exists(seq))
+        return;
+      if (fresh_flit)
+        fail($sformatf("flit %0d, hit by an injection, was never replayed", seq));
+      else if (without_ack(first) != without_ack(hit_first[seq]) || without_ack(second) != without_ack(hit_second[seq]))
+        fail($sformatf("flit %0d, hit by an injection, differs from its replayed copy in more than bit %0d",
+                       seq, INJECT_BIT));
+      hit_first.delete(seq);
+      hit_second.delete(seq);
+    endfunction
+
     function void receive_flit(half_t first, half_t second);
       bit       good;
       bit [1:0] kind;
@@ -1243,9 +1321,16 @@ package d2d_tb_pkg;
       int       flip;
 
       if (!(half_ok(first) && half_ok(second))) begin
-        pins_bad++;
-        if (check_pins)
-          fail($sformatf("flit on the adapter's PHY pins fails its CRC (header %08h)", first[31:0]));
+        half_t restored;
+        restored = first;
+        restored[INJECT_BIT] ^= 1'b1;
+        if (half_ok(restored) && half_ok(second)) begin
+          injection_seen(restored, second);
+        end else begin
+          pins_bad++;
+          if (check_pins)
+            fail($sformatf("flit on the adapter's PHY pins fails its CRC (header %08h)", first[31:0]));
+        end
       end
       kind = first[HDR_TYPE_LSB +: 2];
       if (corrupt_rx > 0 && (!corrupt_rx_data_only || kind == FLIT_DATA) && !(spare_naks && first[HDR_NAK_BIT])) begin
@@ -1285,6 +1370,8 @@ package d2d_tb_pkg;
         fail($sformatf("non-DATA flit with seq %0d", seq));
       if (kind == FLIT_IDLE)
         idle_flits++;
+      if (kind == FLIT_DATA)
+        data_seen(seq, first, second);
 
       // Own sequence state restarts on the adapter's init. TRAIN flits with
       // aligned set were sent before the adapter saw this side go ACTIVE.

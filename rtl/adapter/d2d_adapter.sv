@@ -101,6 +101,8 @@ module d2d_adapter
   logic               hold_train;
   logic               narrow_request;
   logic               retrain_toggle;
+  logic               inject_request;
+  logic               inject_armed;
   logic [15:0]        train_len;
   logic [15:0]        replay_timeout;
 
@@ -192,6 +194,12 @@ module d2d_adapter
     .fresh          (fresh),
     .seq_clear      (seq_clear),
     .replay_timeout (replay_timeout),
+    .mgmt_reset_n   (mgmt_reset_n),
+    .link_enable    (link_enable),
+    .inject_request (inject_request),
+    .rx_flit_good   (rx_flit_good),
+    .rx_flit_type   (rx_flit_type),
+    .inject_armed   (inject_armed),
     .ack_seq_out    (ack_seq_out),
     .nak_request    (nak_request),
     .rx_ack_valid   (rx_ack_valid),
@@ -310,6 +318,8 @@ module d2d_adapter
     .hold_train      (hold_train),
     .narrow_request  (narrow_request),
     .retrain_toggle  (retrain_toggle),
+    .inject_request  (inject_request),
+    .inject_armed    (inject_armed),
     .train_len       (train_len),
     .replay_timeout  (replay_timeout),
     .link_state      (link_state),

@@ -22,6 +22,8 @@ module d2d_reg_block
   output logic                         hold_train,
   output logic                         narrow_request,
   output logic                         retrain_toggle,
+  output logic                         inject_request,
+  input  logic                         inject_armed,
   output logic [15:0]                  train_len,
   output logic [15:0]                  replay_timeout,
 
@@ -173,6 +175,7 @@ module d2d_reg_block
 
   logic [15:0] train_len_q;
   logic [15:0] replay_timeout_q;
+  logic        inject_armed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,13 +183,15 @@ module d2d_reg_block
       hold_train       <= 1'b0;
       narrow_request   <= 1'b0;
       retrain_toggle   <= 1'b0;
+      inject_request   <= 1'b0;
       train_len_q      <= TRAIN_LEN_RESET;
       replay_timeout_q <= REPLAY_TIMEOUT_RESET;
       counter_clear    <= '0;
       event_clear      <= '0;
     end else begin
-      counter_clear <= '0;
-      event_clear   <= '0;
+      counter_clear  <= '0;
+      event_clear    <= '0;
+      inject_request <= 1'b0;
 
       if (top_write) begin
         case (top_index)
@@ -194,6 +199,7 @@ module d2d_reg_block
             link_enable    <= wdata_q[0];
             hold_train     <= wdata_q[1];
             narrow_request <= wdata_q[2];
+            inject_request <= wdata_q[4];
             if (wdata_q[3]) begin
               retrain_toggle <= !retrain_toggle;
             end
@@ -211,6 +217,17 @@ module d2d_reg_block
     end
   end
 
+  // The armed state of the transmit path comes back for the read. A read
+  // follows a write by at least two cycles of the port, which covers the
+  // crossing there and back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_armed_q <= 1'b0;
+    end else begin
+      inject_armed_q <= inject_armed;
+    end
+  end
+
   assign train_len      = (train_len_q < TRAIN_LEN_MIN) ? TRAIN_LEN_MIN : train_len_q;
   assign replay_timeout = (replay_timeout_q < REPLAY_TIMEOUT_MIN) ? REPLAY_TIMEOUT_MIN
                                                                   : replay_timeout_q;
@@ -222,7 +239,8 @@ module d2d_reg_block
   always_comb begin
     case (top_index)
       ADDR_ID:             top_rdata = ID_VALUE;
-      ADDR_LINK_CTRL:      top_rdata = {29'd0, narrow_request, hold_train, link_enable};
+      ADDR_LINK_CTRL:      top_rdata = {27'd0, inject_armed_q, 1'b0, narrow_request, hold_train,
+                                        link_enable};
       ADDR_LINK_STATUS:    top_rdata = {20'd0, clock_running, 2'd0, replaying, fresh,
                                         partner_aligned, rx_aligned, link_state};
       ADDR_EVENTS:         top_rdata = {27'd0, events};

@@ -21,6 +21,14 @@ module d2d_tx_path
   input  logic                         seq_clear,
   input  logic [15:0]                  replay_timeout,
 
+  // CRC error injection
+  input  logic                         mgmt_reset_n,
+  input  logic                         link_enable,
+  input  logic                         inject_request,
+  input  logic                         rx_flit_good,
+  input  logic [1:0]                   rx_flit_type,
+  output logic                         inject_armed,
+
   // From the receive path
   input  logic [7:0]                   ack_seq_out,
   input  logic                         nak_request,
@@ -57,8 +65,9 @@ module d2d_tx_path
   logic        data_planned;
   logic        claim_slot;
   logic        stamp_nak;
-  localparam int BANKS     = 8;
-  localparam int BANK_BITS = HALF_BITS / BANKS;
+  localparam int BANKS      = 8;
+  localparam int INJECT_BIT = 32;
+  localparam int BANK_BITS  = HALF_BITS / BANKS;
 
   logic [BANKS-1:0][2:0] sel_entry;
   logic [BANKS-1:0] sel_replay;
@@ -278,6 +287,70 @@ module d2d_tx_path
   end
 
   // ---------------------------------------------------------------------------
+  // CRC error injection
+  // ---------------------------------------------------------------------------
+
+  // The request is a pulse of clk_mgmt, two cycles here, so only its first
+  // cycle arms. Both ends of the crossing are reset by rst_mgmt_n.
+  logic inject_reset_n_q;
+  logic inject_seen_q;
+  logic active_q;
+  logic partner_active_q;
+  logic inject_candidate_q;
+  logic inject_drop;
+  logic inject_fire;
+
+  assign inject_drop = !inject_reset_n_q || !link_enable || (active_q && link_state != LINK_ACTIVE);
+  assign inject_fire = inject_armed && inject_candidate_q && !nak_sent;
+
+  always_ff @(posedge clk) begin
+    inject_reset_n_q <= mgmt_reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!inject_reset_n_q) begin
+      inject_seen_q <= 1'b0;
+    end else begin
+      inject_seen_q <= inject_request;
+    end
+  end
+
+  // A good idle or data flit in ACTIVE shows that the partner is ACTIVE too
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q         <= 1'b0;
+      partner_active_q <= 1'b0;
+    end else begin
+      active_q <= link_state == LINK_ACTIVE;
+      if (link_state != LINK_ACTIVE) begin
+        partner_active_q <= 1'b0;
+      end else if (rx_flit_good && rx_flit_type != FLIT_TRAIN) begin
+        partner_active_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || inject_drop) begin
+      inject_armed <= 1'b0;
+    end else if (inject_armed) begin
+      inject_armed <= !inject_fire;
+    end else begin
+      inject_armed <= inject_request && !inject_seen_q;
+    end
+  end
+
+  // The first half of a new data flit is planned here, and is in flit_q in
+  // the next cycle, when nak_sent tells whether its header carries a nak
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_candidate_q <= 1'b0;
+    end else begin
+      inject_candidate_q <= inject_armed && partner_active_q && plan_store && !plan_second;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // CRC and striping
   // ---------------------------------------------------------------------------
 
@@ -298,6 +371,8 @@ module d2d_tx_path
       half_tx_data[part*BANK_BITS +: BANK_BITS] <= upper_q[part] ? flit_out[HALF_BITS/2 + part*BANK_BITS +: BANK_BITS]
                                                                  : flit_out[part*BANK_BITS +: BANK_BITS];
     end
+    half_tx_data[INJECT_BIT] <= (upper_q[0] ? flit_out[HALF_BITS/2 + INJECT_BIT] : flit_out[INJECT_BIT])
+                                ^ inject_fire;
   end
 
   always_ff @(posedge clk) begin
