@@ -32,26 +32,48 @@ foreach vt {R L SL} {
 
 # Design
 set rtl [file normalize [file dirname [info script]]/../rtl]
-set sources [glob $rtl/common/d2d_pkg.sv]
-foreach file [lsort [glob $rtl/common/*.sv]] {
-  if { $file ni $sources } { lappend sources $file }
+if { [info exists ::env(SYNTH_RTL)] && $::env(SYNTH_RTL) ne "" } {
+  set rtl [file normalize $::env(SYNTH_RTL)]
 }
-if { $top eq "d2d_module" } {
+set sources [glob $rtl/common/d2d_pkg.sv]
+if { $top eq "d2d_crc16" } {
+  lappend sources $rtl/common/d2d_crc16.sv
+  read_rtl -top $top $sources
+} elseif { $top eq "d2d_module" } {
+  foreach file [lsort [glob $rtl/common/*.sv]] {
+    if { $file ni $sources } { lappend sources $file }
+  }
   lappend sources {*}[lsort [glob $rtl/module/*.sv]]
   read_rtl -top $top $sources
 } else {
+  # The CRC units come as the fixed netlist of their own run (CRC_NETLIST),
+  # so that a change of the top's text leaves their cells as they are.
+  # CRC_IN_PLACE builds them inside this run instead, as release 1.1 did,
+  # but kept as modules so that their cells can be compared.
+  set crc_in_place [expr { [info exists ::env(CRC_IN_PLACE)] && $::env(CRC_IN_PLACE) }]
+  foreach file [lsort [glob $rtl/common/*.sv]] {
+    if { $file ni $sources && ($crc_in_place || [file tail $file] ne "d2d_crc16.sv") } { lappend sources $file }
+  }
   lappend sources {*}[lsort [glob $rtl/adapter/*.sv]] $rtl/module/d2d_module.sv
+  if { !$crc_in_place } {
+    lappend sources $::env(CRC_NETLIST)
+  }
   read_rtl -top $top -blackbox d2d_module -blackbox fakeram_256x128 $sources
+  if { $crc_in_place } {
+    set_keep_hierarchy -in_place d2d_crc16
+  } else {
+    set_keep_hierarchy -ports d2d_crc16
+  }
 }
 
 # Netlist rules
 set_flatten_separator /
 set_register_policy keep
 set_keep_registers
-# The top's CRC units are written byte by byte, and synthesis keeps that form
-# as an XOR chain some 230 gates deep unless it rebuilds it as trees
+# The CRC unit is written byte by byte, and synthesis keeps that form as an
+# XOR chain some 230 gates deep unless it rebuilds it as trees
 set design_rules { -same_polarity }
-if { $top eq "d2d_adapter" } {
+if { $top eq "d2d_crc16" || ($top eq "d2d_adapter" && $crc_in_place) } {
   lappend design_rules -rebuild parities
 }
 set_design_rules {*}$design_rules
