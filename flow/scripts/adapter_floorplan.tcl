@@ -72,12 +72,12 @@ if { abs($index * $partition_width + $clock_channel - $width) > 0.001 } {
 # Notch: outside the block, so no rows, cells or wires
 # =============================================================================
 
-# The wiring obstructions start 0.1 um above the notch, so the supply rail on
-# the edge of the channel's top row stays whole.
+# The wiring obstructions start at the foot on every layer, so the router
+# keeps its own spacing to it
 odb::dbBlockage_create $block [dbu $arm_width] [dbu $notch_bottom] [$die xMax] [$die yMax]
 foreach layer [$tech getLayers] {
   if { [$layer getType] ne "ROUTING" } continue
-  odb::dbObstruction_create $block $layer [dbu $arm_width] [dbu [expr { $notch_bottom + 0.1 }]] [$die xMax] [$die yMax]
+  odb::dbObstruction_create $block $layer [dbu $arm_width] [dbu $notch_bottom] [$die xMax] [$die yMax]
 }
 
 # The channel under the notch carries the nets of modules 2 and 3 into the
@@ -87,11 +87,14 @@ foreach layer [$tech getLayers] {
 set channel_blockage [odb::dbBlockage_create $block [dbu $arm_width] [dbu $arm_bottom] [$die xMax] [dbu $notch_bottom]]
 $channel_blockage setSoft
 
-# Rows that reach into the notch end at the arm's east edge
+# Rows that reach into the notch end at the arm's east edge. The foot lies
+# on a row boundary, whose rail the row below would draw over it, so the
+# channel's top row ends there too.
 set trimmed 0
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMin] < [dbu $notch_bottom] || [$box xMax] <= [dbu $arm_width] } continue
+  if { [$box yMax] <= [dbu $notch_bottom] - $row_dbu || [$box xMax] <= [dbu $arm_width] } continue
   set site [$row getSite]
   set sites [expr { ([dbu $arm_width] - [$box xMin]) / [$site getWidth] }]
   lassign [$row getOrigin] x y

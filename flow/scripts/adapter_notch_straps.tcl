@@ -134,6 +134,16 @@ foreach blockage [$block getBlockages] {
 puts [format "Notch: x %.3f to %.3f, y %.3f to %.3f um; the placement blockage starts at %s" \
   $arm_width [expr { double([$die xMax]) / $units }] $notch_bottom [expr { double([$die yMax]) / $units }] $blockage_corner]
 
+# NOTCH_KEEPOUT (um) cuts the supply shapes back that far short of the
+# foot, so that they keep their spacing to whatever the chip puts into the
+# notch. The arm's rows end at its east edge, where the cells' own rails
+# end too, so the edge gets no keep-out. The check below reads the notch
+# itself.
+set block_notch $notch
+if { [info exists ::env(NOTCH_KEEPOUT)] && $::env(NOTCH_KEEPOUT) ne "" } {
+  set notch [lreplace $notch 1 1 [expr { [lindex $notch 1] - [notch_dbu $::env(NOTCH_KEEPOUT)] }]]
+}
+
 set check_only [expr { [info exists ::env(NOTCH_CHECK_ONLY)] && $::env(NOTCH_CHECK_ONLY) eq "1" }]
 set cut_nets {}
 set cut_terms {}
@@ -316,6 +326,7 @@ if { !$check_only } {
 
 # Each shape as kind, net or owner, layer and box. Its depth is how far its
 # far corner lies past the nearer of foot and edge.
+set notch $block_notch
 set found {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -406,17 +417,21 @@ foreach kind { special signal pin cell } {
 # foot (M1, M2 and V1, 9 nm over it) and signal wires that the router laid
 # up to 59 nm over the foot in release 1.1 are reported, not failed: they
 # appear in no abstract, and moving them needs a new floorplan or route.
+# NOTCH_STRICT=1 fails every shape, for a layout whose rows and routing
+# were made to keep out of the notch.
+set strict [expr { [info exists ::env(NOTCH_STRICT)] && $::env(NOTCH_STRICT) eq "1" }]
 set binding [lmap item $found {
   lassign $item kind owner layer
-  if { $kind eq "pin" || ($kind eq "special" && [regexp {^(M[5-9]|V[5-8]|via[5-8])} [lindex $layer 0]]) } {
+  if { $strict || $kind eq "pin" || ($kind eq "special" && [regexp {^(M[5-9]|V[5-8]|via[5-8])} [lindex $layer 0]]) } {
     set item
   } else {
     continue
   }
 }]
-puts [format "Notch check: %s, %d shapes in the notch, %d of them pins or grid from M5 up, %s, deepest %.3f um" \
-  [expr { [llength $binding] ? "FAIL" : "PASS" }] [llength $found] [llength $binding] [join $counts {; }] \
+puts [format "Notch check: %s, %d shapes in the notch, %d of them %s, %s, deepest %.3f um" \
+  [expr { [llength $binding] ? "FAIL" : "PASS" }] [llength $found] [llength $binding] \
+  [expr { $strict ? "failing" : "pins or grid from M5 up" }] [join $counts {; }] \
   [expr { double($deepest) / $units }]]
 if { [llength $binding] } {
-  error "[llength $binding] pins or grid shapes of the block overlap the notch above y = $notch_bottom um east of x = $arm_width um"
+  error "[llength $binding] shapes of the block overlap the notch above y = $notch_bottom um east of x = $arm_width um"
 }

@@ -90,3 +90,14 @@ if { $at < $die_right } {
   incr gaps
 }
 puts "Grid: bottom row kept free of cells by $gaps blockages between its [llength $fixed] taps and end caps"
+
+# =============================================================================
+# Notch
+# =============================================================================
+
+# The grid's straps and their vias are cut back short of the foot by the
+# largest minimum spacing of its layers, and nothing of the block may be
+# left in it
+set ::env(NOTCH_KEEPOUT) 0.1
+set ::env(NOTCH_STRICT) 1
+source [file dirname [info script]]/adapter_notch_straps.tcl
