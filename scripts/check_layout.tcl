@@ -24,6 +24,7 @@ set targets {
     scan_first     0
     slvt_share     0.28
     macro_orients  {}
+    plain_spares   1
   }
   d2d_adapter {
     utilization    0.52
@@ -35,6 +36,7 @@ set targets {
     slvt_share     0.28
     macro_orients  { fakeram_256x128 {MY} d2d_module {R0} }
     channel_width  12
+    plain_spares   0
   }
 }
 set target [dict get $targets $level]
@@ -575,8 +577,9 @@ if { $level eq "d2d_adapter" } {
 # =============================================================================
 
 if { $stage in { place final } } {
-  # Spare flops (spare_*) are plain flops with every input tied, kept out
-  # of the chains until a metal fix uses one
+  # The partition's spare flops (spare_*) are plain flops with every input
+  # tied, kept out of the chains until a metal fix uses one. The top's are
+  # scan flops in its chains, so a plain one there fails like a working one.
   set plain 0
   set spares 0
   foreach inst [$block getInsts] {
@@ -587,7 +590,8 @@ if { $stage in { place final } } {
       incr plain
     }
   }
-  check "no plain flops" [expr { $plain == 0 }] "$plain flops without scan, $spares spare flops"
+  check "no plain flops" [expr { $plain == 0 && ([dict get $target plain_spares] || $spares == 0) }] \
+    "$plain working flops and $spares spare flops without scan"
 
   # Each chain is traced from its input port, flop by flop, through the
   # buffers and lockup latches that placement may have put between them.
@@ -653,12 +657,20 @@ if { $stage in { place final } } {
     }
     lappend lengths $length
   }
-  set scan_flops [llength [lmap inst [$block getInsts] {
+  set scan_flops 0
+  set spare_scan_flops 0
+  foreach inst [$block getInsts] {
     if { ![string match SDFH* [[$inst getMaster] getName]] } continue
-    set inst
-  }]]
-  check "chains cover every flop" [expr { [dict size $chained] == $scan_flops }] \
-    "[dict size $chained] of $scan_flops scan flops chained, lengths $lengths"
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_scan_flops
+    } else {
+      incr scan_flops
+    }
+  }
+  set spares_chained [llength [lsearch -all [dict keys $chained] spare_*]]
+  set working_chained [expr { [dict size $chained] - $spares_chained }]
+  check "chains cover every flop" [expr { $working_chained == $scan_flops && $spares_chained == $spare_scan_flops }] \
+    "$working_chained of $scan_flops working and $spares_chained of $spare_scan_flops spare scan flops chained, lengths $lengths"
   check "chains balanced" [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1 }] "lengths $lengths"
   check "chains end at scan_out" [expr { ![llength $chain_faults] }] [expr { [llength $chain_faults] ? $chain_faults : "every chain ends at its port" }]
 
