@@ -371,7 +371,7 @@ foreach inst [concat [lmap { name stem anchor } $new_registers { instance $name 
                      [lmap { name old new } $changed { instance $name }]] {
   set pin [sta::find_pin "[$inst getName]/D"]
   puts [format "ECO inject slack: %s setup %.1f hold %.1f" [$inst getName] \
-    [sta::time_sta_ui [get_property $pin slack_max]] [sta::time_sta_ui [get_property $pin slack_min]]]
+    [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
 write_db $::env(OUT_DB)
