@@ -184,15 +184,18 @@ signoff-module:
 .PHONY: views-provisional synth-adapter floorplan-adapter place-adapter tracks-adapter \
         cts-adapter grt-adapter route-adapter route-adapter-eco final-adapter views-adapter \
         check-adapter check-adapter-final timing-adapter early-adapter image-adapter image-adapter-final \
-        signoff-adapter-se signoff-adapter handoff
+        signoff-adapter-se signoff-adapter handoff notch-adapter
 
 ADAPTER_BUILD   := $(BUILD)/d2d_adapter
 ADAPTER_RESULTS := $(call results,d2d_adapter)
 
 # The top reads the partition's routed views once they exist, and until then
 # a provisional abstract and slow view of the placed partition
+# The top reads the partition's views with spares, which it hands off, once
+# they exist; before them the views of its routed layout without spares, and
+# before those a provisional abstract and slow view of its placement
 PROVISIONAL_VIEWS := $(BUILD)/d2d_adapter/provisional
-MODULE_VIEWS ?= $(CURDIR)/$(if $(wildcard $(BUILD)/d2d_module/views/d2d_module.lef),$(BUILD)/d2d_module/views,$(PROVISIONAL_VIEWS))
+MODULE_VIEWS ?= $(CURDIR)/$(or $(if $(wildcard $(BUILD)/d2d_module_eco/views/d2d_module.lef),$(BUILD)/d2d_module_eco/views),$(if $(wildcard $(BUILD)/d2d_module/views/d2d_module.lef),$(BUILD)/d2d_module/views),$(PROVISIONAL_VIEWS))
 export MODULE_VIEWS
 
 views-provisional:
@@ -252,8 +255,20 @@ synth-adapter: $(BUILD)/d2d_adapter/final/synth.v
 floorplan-adapter: $(BUILD)/d2d_adapter/final/synth.v $(ADAPTER_PARTITION_LEF)
 	$(call stage_floorplan,d2d_adapter)
 
+# Placement, then the spare groups placed into the detailed placement and
+# stitched into the chains ahead of the clock tree
+ADAPTER_SPARE_GROUPS ?= 120
+ADAPTER_SPARE_UNITS  := u_regs u_tx u_link u_rx u_status
 place-adapter:
-	$(call stage_place,d2d_adapter)
+	$(call flow,d2d_adapter,do-place)
+	LAYOUT_DB=$(ADAPTER_RESULTS)/3_5_place_dp.odb OUT_DB=$(ADAPTER_RESULTS)/3_place.odb \
+	  SPARE_GROUPS=$(ADAPTER_SPARE_GROUPS) SPARE_UNITS="$(ADAPTER_SPARE_UNITS)" SPARE_REPORT=$(ADAPTER_BUILD)/spares.txt \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_spares.tcl > $(ADAPTER_BUILD)/spares.log 2>&1 \
+	  || { tail -n 20 $(ADAPTER_BUILD)/spares.log; exit 1; }
+	grep -E '^Spares' $(ADAPTER_BUILD)/spares.log
+	mkdir -p $(ADAPTER_BUILD)/place
+	LAYOUT_DB=$(ADAPTER_RESULTS)/3_place.odb LAYOUT_DEF=$(ADAPTER_BUILD)/place/placed.def \
+	  $(call layout_script,flow/scripts/write_def.tcl)
 
 # One global route of the placed top, with the track use of its crowded regions
 ADAPTER_ROUTE := $(BUILD)/d2d_adapter/route
@@ -328,6 +343,17 @@ final-adapter: $(ADAPTER_FLOW_SDC)
 	cp $(ADAPTER_RESULTS)/6_final.gds $(ADAPTER_BUILD)/final/final.gds
 	cp $(ADAPTER_RESULTS)/6_final.v $(ADAPTER_BUILD)/final/final.v
 	$(call adapter_report,final,$(ADAPTER_RESULTS)/6_final.odb,extract)
+	LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb CHAIN_REPORT=$(ADAPTER_BUILD)/chains.txt \
+	  $(LAYOUT_EXE) -exit scripts/scan_chains.tcl > $(ADAPTER_BUILD)/chains.log 2>&1 \
+	  || { tail -n 5 $(ADAPTER_BUILD)/chains.log; exit 1; }
+	cat $(ADAPTER_BUILD)/chains.txt
+	$(MAKE) --no-print-directory notch-adapter
+
+# Nothing of the top on any layer in the notch, on the final database
+notch-adapter:
+	LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb NOTCH_CHECK_ONLY=1 NOTCH_STRICT=1 \
+	  $(LAYOUT_EXE) -exit flow/scripts/adapter_notch_straps.tcl > $(ADAPTER_BUILD)/notch.log 2>&1; \
+	status=$$?; grep -E '^Notch (check|kept)' $(ADAPTER_BUILD)/notch.log | tail -12; exit $$status
 
 ADAPTER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ADAPTER_PARTITION_LEF)
 image-adapter:
@@ -392,11 +418,10 @@ early-adapter:
 	signoff run signoff/d2d_adapter.toml --early $(BUILD)/d2d_adapter/place/placed.def
 
 # Abstract, netlist, parasitics and one timing view per corner of the routed
-# top, each corner in a session of its own
-# HANDOFF_ECO=1 takes both levels from the ECO of release 1.2
-HANDOFF_ECO ?=
-handoff_db     = $(if $(HANDOFF_ECO),$(call eco_results,$(1)),$(call results,$(1)))/6_final.odb
-HANDOFF_TOP    = $(if $(HANDOFF_ECO),$(ADAPTER_ECO),$(ADAPTER_BUILD))
+# top, each corner in a session of its own. The partition is handed off as
+# its layout with spares.
+handoff_db     = $(if $(filter d2d_module,$(1)),$(call eco_results,$(1)),$(call results,$(1)))/6_final.odb
+HANDOFF_TOP    = $(ADAPTER_BUILD)
 ADAPTER_VIEWS  = $(HANDOFF_TOP)/views
 views-adapter:
 	mkdir -p $(ADAPTER_VIEWS)
@@ -497,6 +522,48 @@ $(BUILD)/%/final/synth.v: constraints/%_func.sdc tools/synth.tcl $$($$*_rtl) $$(
 	mkdir -p $(dir $@)
 	cp $(BUILD)/$*/synth/synth.v $@
 
+# The CRC unit in a run of its own, read by the top's synthesis as a fixed
+# netlist for both its instances
+CRC_NETLIST := $(CURDIR)/$(BUILD)/d2d_crc16/final/synth.v
+export CRC_NETLIST
+
+$(BUILD)/d2d_crc16/final/synth.v: constraints/d2d_crc16.sdc tools/synth.tcl rtl/common/d2d_pkg.sv rtl/common/d2d_crc16.sv
+	$(call synthesize,d2d_crc16,$(BUILD)/d2d_crc16/synth,constraints/d2d_crc16.sdc,)
+	mkdir -p $(dir $@)
+	cp $(BUILD)/d2d_crc16/synth/synth.v $@
+
+$(BUILD)/d2d_adapter/final/synth.v: $(BUILD)/d2d_crc16/final/synth.v
+
+# The CRC units across the change that broke release 1.2's proof: the top
+# synthesized from the release 1.1 RTL (release 1.2's RTL patch taken back)
+# must give CRC units equal to the top's, and with the CRC built inside the
+# top's run, as release 1.1 built it, the two must differ. The paths
+# through the units are timed at SS in both forms.
+CRC_TRIAL := $(BUILD)/crc_trial
+crc_trial_synth = mkdir -p $(CRC_TRIAL)/$(1) && \
+	FLOW_HOME=$(FLOW_HOME) $(2) $(SYNTHESIS_EXE) tools/synth.tcl d2d_adapter $(CRC_TRIAL)/$(1) constraints/d2d_adapter_func.sdc \
+	  $(NUM_CORES) $(d2d_adapter_macros) > $(CRC_TRIAL)/$(1)/synth.log 2>&1 || { tail -20 $(CRC_TRIAL)/$(1)/synth.log; exit 1; }
+crc_trial_timing = NETLIST=$(1) MACRO_LIBS="$(d2d_adapter_macros)" CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  REPORT=$(CRC_TRIAL)/$(2)_paths.rpt $(LAYOUT_EXE) -exit scripts/crc_timing.tcl > $(CRC_TRIAL)/$(2)_timing.log 2>&1 \
+	  || { tail -5 $(CRC_TRIAL)/$(2)_timing.log; exit 1; }; grep '^CRC timing' $(CRC_TRIAL)/$(2)_timing.log | sed 's/^/$(2): /'
+
+.PHONY: crc-units
+crc-units: $(BUILD)/d2d_adapter/final/synth.v
+	rm -rf $(CRC_TRIAL)
+	mkdir -p $(CRC_TRIAL)/release11
+	cp -r rtl $(CRC_TRIAL)/release11/
+	patch -R -p1 -s -d $(CRC_TRIAL)/release11 < eco/rtl.patch
+	! grep -q inject $(CRC_TRIAL)/release11/rtl/adapter/d2d_tx_path.sv
+	$(call crc_trial_synth,fixed_release11,SYNTH_RTL=$(CURDIR)/$(CRC_TRIAL)/release11/rtl)
+	$(call crc_trial_synth,in_place,CRC_IN_PLACE=1)
+	$(call crc_trial_synth,in_place_release11,CRC_IN_PLACE=1 SYNTH_RTL=$(CURDIR)/$(CRC_TRIAL)/release11/rtl)
+	python3 scripts/crc_compare.py $(BUILD)/d2d_adapter/final/synth.v $(CRC_TRIAL)/fixed_release11/synth.v \
+	  | tee $(CRC_TRIAL)/fixed.txt
+	python3 scripts/crc_compare.py $(CRC_TRIAL)/in_place/synth.v $(CRC_TRIAL)/in_place_release11/synth.v \
+	  | tee $(CRC_TRIAL)/in_place.txt; test $${PIPESTATUS[0]} -eq 1
+	$(call crc_trial_timing,$(BUILD)/d2d_adapter/final/synth.v,fixed)
+	$(call crc_trial_timing,$(CRC_TRIAL)/in_place/synth.v,in_place)
+
 # The flow's synthesis step only reads the netlist, so it is put in place here
 define stage_floorplan
 	mkdir -p $(call results,$(1)) $(call logs,$(1))
@@ -551,8 +618,8 @@ ci-flow:
 # =============================================================================
 
 .PHONY: ci divider reset-x equiv-module equiv-module-fault scan-module scan-module-fault \
-        scan-adapter scan-routed ci-so-module ci-so-adapter ci-so-adapter-eco ci-reset-x-eco ci-flow-module ci-equiv ci-early-module \
-        ci-early-adapter ci-check ci-divider ci-reset-x ci-scan
+        scan-adapter scan-routed ci-so-module ci-so-adapter ci-flow-module ci-equiv ci-early-module \
+        ci-early-adapter ci-crc ci-check ci-divider ci-reset-x ci-scan
 
 CI_BUILD := $(BUILD)/ci
 
@@ -562,8 +629,8 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
-CI_STEPS := so-module so-adapter so-adapter-eco flow-module equiv early-module early-adapter \
-            check divider reset-x reset-x-eco scan formal
+CI_STEPS := so-module so-adapter flow-module equiv early-module early-adapter crc \
+            check divider reset-x scan formal
 CI_KEEP_GOING ?=
 
 ci:
@@ -590,15 +657,6 @@ ci-so-module:
 ci-so-adapter:
 	signoff run signoff/d2d_adapter.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter
 
-# The top of release 1.2: its changed RTL and testbench, from the patches
-ci-so-adapter-eco:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/d2d_adapter_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter_eco
-
-ci-reset-x-eco:
-	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory reset-x-eco
-
 ci-flow-module:
 	$(MAKE) --no-print-directory ci-flow
 
@@ -613,6 +671,9 @@ ci-early-adapter:
 	$(MAKE) --no-print-directory views-provisional
 	$(MAKE) --no-print-directory synth-adapter
 	signoff run signoff/d2d_adapter.toml --early $(BUILD)/d2d_adapter/final/synth.v -j $(NUM_CORES) --out $(CI_BUILD)/early_adapter
+
+# The CRC units of the top's synthesis, with the provisional view above
+ci-crc: crc-units
 
 ci-check: check-module
 
@@ -649,15 +710,21 @@ scan-module-fault: $(CI_BUILD)/d2d_module_placed.v
 	sim/run_scan_shift.sh --fault d2d_module $(call logs,d2d_module)/3_3_place_gp.log $<
 
 # The same on the routed netlists, with the lockup latches and buffers that
-# the clock tree and the repair added
+# the clock tree and the repair added. The partition's chains are those of
+# its stitching, since its spares stay outside them; the top's, with its
+# spare flops, are traced on its routed layout.
 scan-routed:
-	sim/run_scan_shift.sh d2d_module $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_BUILD)/final/final.v
-	sim/run_scan_shift.sh d2d_adapter $(call logs,d2d_adapter)/3_3_place_gp.log $(ADAPTER_BUILD)/final/final.v \
-	  $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_BUILD)/final/final.v
+	sim/run_scan_shift.sh d2d_module $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_ECO)/final/final.v
+	sim/run_scan_shift.sh d2d_adapter $(ADAPTER_BUILD)/chains.txt $(ADAPTER_BUILD)/final/final.v \
+	  $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_ECO)/final/final.v
 
-# The top's chains run through the partition's netlist
+# The top's chains, with the spare flops, are traced on its placement, and
+# run through the partition's netlist
 scan-adapter: $(CI_BUILD)/d2d_adapter_placed.v $(CI_BUILD)/d2d_module_placed.v
-	sim/run_scan_shift.sh d2d_adapter $(call logs,d2d_adapter)/3_3_place_gp.log $< \
+	LAYOUT_DB=$(ADAPTER_RESULTS)/3_place.odb CHAIN_REPORT=$(CI_BUILD)/d2d_adapter_placed_chains.txt \
+	  $(LAYOUT_EXE) -exit scripts/scan_chains.tcl > $(CI_BUILD)/d2d_adapter_placed_chains.log 2>&1 \
+	  || { tail -n 5 $(CI_BUILD)/d2d_adapter_placed_chains.log; exit 1; }
+	sim/run_scan_shift.sh d2d_adapter $(CI_BUILD)/d2d_adapter_placed_chains.txt $< \
 	  $(call logs,d2d_module)/3_3_place_gp.log $(CI_BUILD)/d2d_module_placed.v
 
 divider:
@@ -677,8 +744,8 @@ reset-x:
 FLAT_BUILD          ?= $(BUILD)/flat
 FLAT_TOP_NETLIST    ?= $(BUILD)/d2d_adapter/final/final.v
 FLAT_TOP_SPEF       ?= $(call results,d2d_adapter)/6_final.spef
-FLAT_MODULE_NETLIST ?= $(BUILD)/d2d_module/final/final.v
-FLAT_MODULE_SPEF    ?= $(call results,d2d_module)/6_final.spef
+FLAT_MODULE_NETLIST ?= $(MODULE_ECO)/final/final.v
+FLAT_MODULE_SPEF    ?= $(call eco_results,d2d_module)/6_final.spef
 FLAT_INPUTS         := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_MODULE_NETLIST) $(FLAT_MODULE_SPEF)
 
 flat-timing:
@@ -723,51 +790,19 @@ flat-timing-estimate: flat-estimate
 	  FLAT_TOP_NETLIST=$(FLAT_ESTIMATE)/d2d_adapter.v FLAT_TOP_SPEF=$(FLAT_ESTIMATE)/d2d_adapter.spef
 
 # =============================================================================
-# Release 1.2: ECO on the routed release 1.1 layouts
+# Partition spares: the release 1.2 layout of the partition
 # =============================================================================
 
-# The release 1.1 RTL, scripts and layouts stay as they are and are rebuilt
-# first. The RTL and testbench changes of the ECO are patches in eco/, applied
-# to a copy of the sources; the layouts of both levels are changed by
-# scripted sessions on their routed 1.1 databases.
-.PHONY: eco-source eco-synth eco-delta eco-module views-module-eco eco-adapter \
-        check-module-eco check-adapter-eco release11-check signoff-module-eco signoff-adapter-eco \
-        scan-eco reset-x-eco divider-eco flat-timing-eco own-checks-eco equiv-adapter-eco equiv-adapter-eco-fault
+# The partition's RTL and layout are those of release 1.1, rebuilt and
+# compared with the release 1.1 run, with spare cells placed into the routed
+# layout by a scripted session. The top reads and hands off its views.
+.PHONY: eco-module views-module-eco check-module-eco release11-check signoff-module-eco
 
-ECO_SOURCE  := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 MODULE_ECO  := $(BUILD)/d2d_module_eco
-ADAPTER_ECO := $(BUILD)/d2d_adapter_eco
 eco_results = $(BUILD)/$(1)_eco/orfs/results/asap7/$(1)/base
 eco_logs    = $(BUILD)/$(1)_eco/orfs/logs/asap7/$(1)/base
-MODULE_ECO_RESULTS  := $(call eco_results,d2d_module)
-ADAPTER_ECO_RESULTS := $(call eco_results,d2d_adapter)
-MODULE_ECO_VIEWS    := $(CURDIR)/$(MODULE_ECO)/views
-MODULE_RELEASE_VIEWS := $(CURDIR)/$(BUILD)/d2d_module/views
-
-# Sources of the ECO: a copy with the patches applied
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb sim tools designs constraints $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	grep -c 'inject' $(ECO_SOURCE)/rtl/adapter/d2d_tx_path.sv
-
-# The top synthesized from the changed RTL, which sign-off proves the ECO's
-# netlist against. Synthesis of release 1.1 is run again to write how it
-# built its operators (its netlist must come out the same), and the changed
-# RTL is built the same way, or the CRC trees come out in another form that
-# the proof can't decide.
-ECO_SYNTH_LIBS = $(MODULE_RELEASE_VIEWS)/d2d_module_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-eco-synth:
-	$(call synthesize_from,tools/synth.tcl,d2d_adapter,$(BUILD)/eco/release11,constraints/d2d_adapter_func.sdc,$(ECO_SYNTH_LIBS),SYNTH_CHOICES=$(CURDIR)/$(BUILD)/eco/release11/choices.txt)
-	cmp $(BUILD)/eco/release11/synth.v $(BUILD)/d2d_adapter/final/synth.v
-	$(call synthesize_from,$(ECO_SOURCE)/tools/synth.tcl,d2d_adapter,$(BUILD)/eco/synth,constraints/d2d_adapter_func.sdc,$(ECO_SYNTH_LIBS),SYNTH_LIKE=$(CURDIR)/$(BUILD)/eco/release11/choices.txt)
-
-# The logic that the ECO adds, mapped to cells
-eco-delta:
-	$(call map_delta,d2d_inject_delta,eco/d2d_inject_delta.sv,$(BUILD)/eco/delta.v)
-	grep -c '_ASAP7_75t_' $(BUILD)/eco/delta.v
+MODULE_ECO_RESULTS := $(call eco_results,d2d_module)
+MODULE_ECO_VIEWS   := $(CURDIR)/$(MODULE_ECO)/views
 
 # The stock flow's last stages in a folder of the ECO: $(1) level, $(2) targets
 define eco_flow
@@ -802,8 +837,7 @@ eco-module: $(MODULE_FLOW_SDC)
 	cp $(MODULE_ECO_RESULTS)/6_final.gds $(MODULE_ECO)/final/final.gds
 	cp $(MODULE_ECO_RESULTS)/6_final.v $(MODULE_ECO)/final/final.v
 
-MODULE_SPARE_GROUPS  ?= 15
-ADAPTER_SPARE_GROUPS ?= 120
+MODULE_SPARE_GROUPS ?= 15
 
 views-module-eco:
 	mkdir -p $(MODULE_ECO)/views
@@ -816,122 +850,24 @@ views-module-eco:
 	cp $(MODULE_ECO)/final/final.v $(MODULE_ECO)/views/d2d_module.v
 	grep -h '^View' $(MODULE_ECO)/views/*.log
 
-# One repair round on the cells that the ECO added and their neighbours:
-# $(1) setup or hold, $(2) corner, $(3) mode
-ECO_TOUCHED := eco_inject_* u_regs/inject_* u_tx/inject_* u_tx/active_q* u_tx/partner_active_q*
-define adapter_eco_repair
-	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb REPAIR=$(1) CORNER=$(2) MODULE_VIEWS=$(MODULE_RELEASE_VIEWS) \
-	  CONSTRAINTS_SDC=constraints/d2d_adapter_$(3).sdc TOUCHED="$(ECO_TOUCHED)" HOLD_MARGIN=10 SETUP_MARGIN=25 \
-	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_eco_repair.tcl > $(ADAPTER_ECO)/repair_$(1)_$(3).log 2>&1 \
-	  || { tail -n 20 $(ADAPTER_ECO)/repair_$(1)_$(3).log; exit 1; }
-	grep -E -A1 '^(Repair|worst slack)' $(ADAPTER_ECO)/repair_$(1)_$(3).log | grep -v '^--'
-endef
-
-# Top: the added logic, spare cells, the supply straps cut out of the notch,
-# then one setup and one hold repair round; then fillers, final database and
-# the GDS with the partition's ECO layout
-eco-adapter: $(ADAPTER_FLOW_SDC)
-	$(call eco_start,d2d_adapter)
-	cp $(ADAPTER_RESULTS)/6_final.odb $(ADAPTER_ECO_RESULTS)/5_2_route.odb
-	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb OUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb \
-	  MODULE_VIEWS=$(MODULE_RELEASE_VIEWS) DELTA_NETLIST=$(BUILD)/eco/delta.v CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
-	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_inject_eco.tcl > $(ADAPTER_ECO)/inject.log 2>&1 \
-	  || { tail -n 20 $(ADAPTER_ECO)/inject.log; exit 1; }
-	grep -E '^ECO inject' $(ADAPTER_ECO)/inject.log
-	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb OUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb \
-	  MODULE_VIEWS=$(MODULE_RELEASE_VIEWS) SPARE_GROUPS=$(ADAPTER_SPARE_GROUPS) SPARE_UNITS="u_regs u_tx u_link u_rx u_status" \
-	  SPARE_REPORT=$(ADAPTER_ECO)/spares.txt CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
-	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/spare_cells.tcl > $(ADAPTER_ECO)/spares.log 2>&1 \
-	  || { tail -n 20 $(ADAPTER_ECO)/spares.log; exit 1; }
-	grep -E '^Spare' $(ADAPTER_ECO)/spares.log
-	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
-	partition_height=$$(sed -n 's/^ *SIZE .* BY \([0-9.]*\) ;/\1/p' $(MODULE_RELEASE_VIEWS)/d2d_module.lef); \
-	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb OUT_DB=$(ADAPTER_ECO_RESULTS)/5_2_route.odb \
-	  MODULE_VIEWS=$(MODULE_RELEASE_VIEWS) ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) \
-	  NOTCH_BOTTOM=$$(awk "BEGIN { print $$(config ADAPTER_CORE_INSET) + $$(config ADAPTER_STRIP_HEIGHT) + $$partition_height + $$(config ADAPTER_NOTCH_CHANNEL) }") \
-	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_notch_straps.tcl > $(ADAPTER_ECO)/notch.log 2>&1 \
-	  || { tail -n 20 $(ADAPTER_ECO)/notch.log; exit 1; }
-	grep -E '^Notch' $(ADAPTER_ECO)/notch.log
-	$(call adapter_eco_repair,setup,slow,func)
-	$(call adapter_eco_repair,hold,fast,shift)
-	$(call adapter_eco_repair,hold,fast,func)
-	MODULE_VIEWS=$(MODULE_ECO_VIEWS) $(call eco_flow,d2d_adapter,do-5_3_fillcell do-5_route do-5_route.sdc) 
-	MODULE_VIEWS=$(MODULE_ECO_VIEWS) $(call eco_flow,d2d_adapter,do-finish) || echo "final report failed" > $(ADAPTER_ECO)/final_report.failed
-	MODULE_VIEWS=$(MODULE_ECO_VIEWS) $(call eco_flow,d2d_adapter,do-gds)
-	cp $(ADAPTER_ECO_RESULTS)/6_final.def $(ADAPTER_ECO)/final/final.def
-	cp $(ADAPTER_ECO_RESULTS)/6_final.gds $(ADAPTER_ECO)/final/final.gds
-	cp $(ADAPTER_ECO_RESULTS)/6_final.v $(ADAPTER_ECO)/final/final.v
-	LAYOUT_DB=$(ADAPTER_ECO_RESULTS)/6_final.odb CHAIN_REPORT=$(ADAPTER_ECO)/chains.txt \
-	  $(LAYOUT_EXE) -exit scripts/scan_chains.tcl > $(ADAPTER_ECO)/chains.log 2>&1 \
-	  || { tail -n 5 $(ADAPTER_ECO)/chains.log; exit 1; }
-	cat $(ADAPTER_ECO)/chains.txt
-
-# Rebuilt release 1.1 against the record of the release run: cells,
-# placement, pins, routing, netlist and final timing of both levels
+# Rebuilt partition against the record of the release 1.1 run: cells,
+# placement, pins, routing, netlist and final timing
 release11-check:
-	mkdir -p $(BUILD)/eco
-	python3 scripts/release_digest.py $(BUILD) d2d_module d2d_adapter > $(BUILD)/eco/release11_digest.txt
-	diff runs/release11_digest.txt $(BUILD)/eco/release11_digest.txt \
-	  && echo "Release 1.1 rebuilt: $$(wc -l < runs/release11_digest.txt) lines equal to the release run"
+	mkdir -p $(MODULE_BUILD)
+	grep '^d2d_module ' runs/release11_digest.txt > $(MODULE_BUILD)/release11_digest.expected
+	python3 scripts/release_digest.py $(BUILD) d2d_module | grep '^d2d_module ' > $(MODULE_BUILD)/release11_digest.txt
+	diff $(MODULE_BUILD)/release11_digest.expected $(MODULE_BUILD)/release11_digest.txt \
+	  && echo "Partition rebuilt: $$(wc -l < $(MODULE_BUILD)/release11_digest.txt) lines equal to the release 1.1 run"
 
-# Layout checks of the ECO's results
+# Layout checks of the partition with spares
 check-module-eco:
 	LEVEL=d2d_module STAGE=final RESULTS=$(MODULE_ECO_RESULTS) CONSTRAINTS_SDC=constraints/d2d_module_func.sdc \
 	  FLOW_CONFIG=flow/d2d_module/config.mk $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(MODULE_ECO)/check_final.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(MODULE_ECO)/check_final.log; \
 	test $$status -eq 0 || { tail -5 $(MODULE_ECO)/check_final.log; exit 1; }
 
-check-adapter-eco:
-	LEVEL=d2d_adapter STAGE=final RESULTS=$(ADAPTER_ECO_RESULTS) CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
-	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(MODULE_ECO_VIEWS)/d2d_module_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib" \
-	  MODULE_VIEWS=$(MODULE_ECO_VIEWS) $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(ADAPTER_ECO)/check_final.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(ADAPTER_ECO)/check_final.log; \
-	test $$status -eq 0 || { tail -5 $(ADAPTER_ECO)/check_final.log; exit 1; }
-
 signoff-module-eco:
 	signoff run signoff/d2d_module_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module_eco
-
-signoff-adapter-eco:
-	signoff run signoff/d2d_adapter_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter_eco
-
-# Scan shift through every chain of the ECO's netlists. The partition's
-# chains are those of release 1.1; the top's are traced on its layout.
-scan-eco:
-	sim/run_scan_shift.sh d2d_module $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_ECO)/final/final.v
-	sim/run_scan_shift.sh d2d_adapter $(ADAPTER_ECO)/chains.txt $(ADAPTER_ECO)/final/final.v \
-	  $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_ECO)/final/final.v
-
-# Simulations of the changed RTL, in its source tree
-reset-x-eco:
-	bash $(ECO_SOURCE)/sim/run_reset_x.sh
-
-divider-eco:
-	bash $(ECO_SOURCE)/sim/run_divider.sh
-
-flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat_eco \
-	  FLAT_TOP_NETLIST=$(ADAPTER_ECO)/final/final.v FLAT_TOP_SPEF=$(ADAPTER_ECO_RESULTS)/6_final.spef \
-	  FLAT_MODULE_NETLIST=$(MODULE_ECO)/final/final.v FLAT_MODULE_SPEF=$(MODULE_ECO_RESULTS)/6_final.spef
-
-# The top's ECO netlist against its resynthesis, register by register: it
-# stands in for the sign-off's equivalence check on the two registers that
-# it leaves undecided (signoff/pending)
-equiv-adapter-eco:
-	tools/equivalence_adapter_eco.sh $(BUILD)/eco/synth/synth.v $(ADAPTER_ECO)/final/final.v $(MODULE_ECO_VIEWS)/d2d_module_slow.lib
-
-equiv-adapter-eco-fault:
-	tools/equivalence_adapter_eco.sh --fault $(BUILD)/eco/synth/synth.v $(ADAPTER_ECO)/final/final.v $(MODULE_ECO_VIEWS)/d2d_module_slow.lib
-
-own-checks-eco:
-	$(MAKE) equiv-adapter-eco
-	$(MAKE) equiv-adapter-eco-fault
-	$(MAKE) check-module-eco
-	$(MAKE) check-adapter-eco
-	$(MAKE) flat-timing-eco
-	$(MAKE) divider-eco
-	$(MAKE) reset-x-eco
-	$(MAKE) scan-eco
-	$(MAKE) formal
 
 # =============================================================================
 # Protocol models and the whole sign-off
@@ -1015,45 +951,35 @@ area-adapter:
 
 # The project's own checks of what the sign-off command does not measure
 own-checks:
-	$(MAKE) check-module-final
+	$(MAKE) check-module-eco
 	$(MAKE) check-adapter
 	$(MAKE) check-adapter-final
+	$(MAKE) notch-adapter
 	$(MAKE) flat-timing
 	$(MAKE) divider
 	$(MAKE) reset-x
 	$(MAKE) scan-module
 	$(MAKE) scan-adapter
 	$(MAKE) scan-routed
+	$(MAKE) crc-units
 	$(MAKE) formal
 
-# Release 1.2 from a clean checkout: both levels of release 1.1 rebuilt to
-# GDS and compared with the release run, the partition's ECO and its whole
-# sign-off, the top's ECO on the partition's new views and its whole
-# sign-off, the project's own checks and the hand-off with its read-back.
-# One whole sign-off at a time; a failing step stops the run.
-# MODULE_VIEWS is exported, so each step after the partition's build reads
-# it again without the value that this make found before the views existed.
+# Release 2.0 from a clean checkout: the partition of release 1.1 rebuilt
+# and compared with the release 1.1 run, its spares and its whole sign-off,
+# then the top laid out and signed off against the partition's views with
+# spares, the project's own checks, cell area by origin and the hand-off
+# with its read-back. One whole sign-off at a time; a failing step stops
+# the run. MODULE_VIEWS is exported, so each step after the partition's
+# views reads it again without the value that this make found before the
+# views existed.
 signoff:
 	$(MAKE) build-module
-	unset MODULE_VIEWS; $(MAKE) build-adapter
 	unset MODULE_VIEWS; $(MAKE) release11-check
-	unset MODULE_VIEWS; $(MAKE) eco-source eco-delta eco-synth
 	unset MODULE_VIEWS; $(MAKE) eco-module views-module-eco
 	unset MODULE_VIEWS; $(MAKE) signoff-module-eco
-	unset MODULE_VIEWS; $(MAKE) eco-adapter
-	unset MODULE_VIEWS; $(MAKE) signoff-adapter-eco
-	unset MODULE_VIEWS; $(MAKE) own-checks-eco
-	$(MAKE) handoff HANDOFF_ECO=1 MODULE_VIEWS=$(MODULE_ECO_VIEWS)
-	$(MAKE) handoff-readback
-
-# Release 1.1 as it was made: both levels, their sign-off, own checks, area
-# by origin and hand-off
-signoff-release11:
-	$(MAKE) build-module
-	$(MAKE) signoff-module
 	unset MODULE_VIEWS; $(MAKE) build-adapter
 	unset MODULE_VIEWS; $(MAKE) signoff-adapter
 	unset MODULE_VIEWS; $(MAKE) own-checks
-	unset MODULE_VIEWS; $(MAKE) area-module area-adapter
+	unset MODULE_VIEWS; $(MAKE) area-adapter
 	unset MODULE_VIEWS; $(MAKE) handoff
 	unset MODULE_VIEWS; $(MAKE) handoff-readback

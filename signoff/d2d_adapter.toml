@@ -10,10 +10,11 @@ synth = "build/d2d_adapter/final/synth.v"
 def   = "build/d2d_adapter/final/final.def"
 gds   = "build/d2d_adapter/final/final.gds"
 
-# Views of the hardened partition, from its own build, and the top's copy of
-# its abstract with the edge pins cleared, which the layout was made with
+# Views of the hardened partition with its spare cells, which the top hands
+# off, and the top's copy of its abstract with the edge pins cleared, which
+# the layout was made with
 [[macro]]
 name = "d2d_module"
 lef  = "build/d2d_adapter/partition/d2d_module.lef"
-gds  = "build/d2d_module/views/d2d_module.gds"
-lib  = { slow = "build/d2d_module/views/d2d_module_slow.lib", typical = "build/d2d_module/views/d2d_module_typical.lib", fast = "build/d2d_module/views/d2d_module_fast.lib" }
+gds  = "build/d2d_module_eco/views/d2d_module.gds"
+lib  = { slow = "build/d2d_module_eco/views/d2d_module_slow.lib", typical = "build/d2d_module_eco/views/d2d_module_typical.lib", fast = "build/d2d_module_eco/views/d2d_module_fast.lib" }
