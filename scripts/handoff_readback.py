@@ -30,6 +30,9 @@ EMPTY_ALLOWED = {"d2d_adapter": {"fakeram_256x128"}, "d2d_module": set()}
 
 failures = 0
 
+# The kit's boundary layer, on which the merge draws the die area
+BOUNDARY_LAYER = (235, 0)
+
 
 def check(name, passed, detail):
     global failures
@@ -218,6 +221,7 @@ def main():
     # The top's notch holds no shape of the abstract on any layer, though
     # shapes may end on its edges. KLayout's reading catches any shape that
     # is not a rectangle.
+    notch = None
     if level == "d2d_adapter":
         try:
             notch, source = notch_box(handoff, width, height, sys.argv[5:7])
@@ -225,6 +229,7 @@ def main():
             notch, source = None, f"no notch: {error!r}"
         if notch is None or notch.left >= width or notch.bottom >= height or notch.left <= 0 or notch.bottom <= 0:
             check("abstract off notch", False, f"{source}, {notch}")
+            notch = None
         else:
             inside = notch.to_itype(scale)
             shapes = [(f"{name} pin", *rect) for name, pin in lef_pins.items() for rect in pin["rects"]]
@@ -284,6 +289,63 @@ def main():
     beyond = (db.Region(top.bbox()) - db.Region(outline.bbox()))
     check("layout within outline", beyond.is_empty(),
           f"top cell spans {layout_box}" + ("" if beyond.is_empty() else f", {beyond.area() * layout.dbu ** 2:.3f} um2 outside the outline"))
+
+    # Nor does the top's GDS hold a shape in the notch, on any layer and
+    # datatype and at any depth of the hierarchy. Only the shapes that touch
+    # the notch's box are read, so the whole layout is never flattened.
+    if level == "d2d_adapter":
+        if notch is None:
+            check("GDS off notch", False, "no notch to check against")
+        else:
+            inside = notch.to_itype(layout.dbu)
+            interior = inside.enlarged(-1, -1)
+            depths, examples, nets = {}, {}, Counter()
+            for index in layout.layer_indexes():
+                info = layout.get_info(index)
+                name = f"{info.layer}/{info.datatype}"
+                # The kit's boundary layer holds the die area, which is the
+                # bounding box by the integration notes, and no mask shape
+                if (info.layer, info.datatype) == BOUNDARY_LAYER:
+                    continue
+                shapes = top.begin_shapes_rec_touching(index, inside)
+                while not shapes.at_end():
+                    shape, trans = shapes.shape(), shapes.trans()
+                    if shape.is_text():
+                        point = trans * db.Point(shape.text.x, shape.text.y)
+                        reach = db.Box(point, point) if interior.contains(point) else None
+                    elif shape.is_box() or shape.is_polygon() or shape.is_simple_polygon() or shape.is_path():
+                        piece = db.Region(shape.polygon.transformed(trans)) & db.Region(inside)
+                        reach = None if piece.is_empty() else piece.bbox()
+                    else:
+                        reach = None
+                    # Depth is taken from the nearer of the arm's edge and
+                    # the foot. Property 1 holds a routed shape's net, or
+                    # the name of the instance that holds a cell's shape.
+                    if reach is not None:
+                        depth = min(reach.right - inside.left, reach.top - inside.bottom) * layout.dbu
+                        depths.setdefault(name, []).append(depth)
+                        net = shape.property(1) if shape.prop_id else None
+                        owner = net or (shapes.path()[0].inst().property(1) if shapes.path() else None) or shapes.cell().name
+                        if net:
+                            nets[net] += 1
+                        if depth > examples.get(name, (-1,))[0]:
+                            bbox = (shape.bbox().transformed(trans) if not shape.is_text() else reach).to_dtype(layout.dbu)
+                            examples[name] = (depth, f"{owner} {name} {bbox} {um(depth)} um in")
+                    shapes.next()
+            count = sum(len(found) for found in depths.values())
+            deepest = max((depth for found in depths.values() for depth in found), default=0.0)
+            shown = [text for _, text in sorted(examples.values(), key=lambda example: -example[0])]
+            check("GDS off notch", not count,
+                  f"{count} shapes on {len(depths)} layers overlap the notch {notch}, up to {um(deepest)} um: {shown[:4]}" if count
+                  else f"no shape on any of {len(layout.layer_indexes()) - 1} layers overlaps the notch {notch}, "
+                       f"the boundary layer {BOUNDARY_LAYER[0]}/{BOUNDARY_LAYER[1]} left out")
+            order = sorted(depths, key=lambda name: tuple(map(int, name.split("/"))))
+            if count:
+                figure("GDS over the notch", "; ".join(f"{name} {len(depths[name])} to {um(max(depths[name]))} um" for name in order))
+                supplies = sorted(set(nets) & {"VDD", "VSS"})
+                signals = sorted(set(nets) - set(supplies))
+                listed = f"{', '.join(supplies) or 'no supply'}; {len(signals)} signal nets: {', '.join(signals)}"
+                figure("nets over the notch", listed[:150])
 
     # Every pin of the abstract is drawn and labelled in the layout on its
     # layers, and each signal pin can be reached from outside the block, the
