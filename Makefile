@@ -336,6 +336,8 @@ route-adapter-eco: $(ADAPTER_FLOW_SDC)
 # The flow's final report stops on a layout with shorts, so the merge is run
 # on its own after it either way, and the report's failure is kept.
 final-adapter: $(ADAPTER_FLOW_SDC)
+	LAYOUT_DB=$(ADAPTER_RESULTS)/5_route.odb $(LAYOUT_EXE) -exit flow/scripts/adapter_notch_blockage.tcl \
+	  > $(ADAPTER_BUILD)/notch_blockage.log 2>&1 || { tail -n 5 $(ADAPTER_BUILD)/notch_blockage.log; exit 1; }
 	$(call adapter_flow,do-finish) || echo "final report failed" > $(ADAPTER_BUILD)/final_report.failed
 	$(call adapter_flow,do-gds)
 	mkdir -p $(ADAPTER_BUILD)/final
@@ -351,7 +353,10 @@ final-adapter: $(ADAPTER_FLOW_SDC)
 
 # Nothing of the top on any layer in the notch, on the final database
 notch-adapter:
+	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
 	LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb NOTCH_CHECK_ONLY=1 NOTCH_STRICT=1 \
+	  ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) ADAPTER_CORE_INSET=$$(config ADAPTER_CORE_INSET) \
+	  ADAPTER_STRIP_HEIGHT=$$(config ADAPTER_STRIP_HEIGHT) ADAPTER_NOTCH_CHANNEL=$$(config ADAPTER_NOTCH_CHANNEL) \
 	  $(LAYOUT_EXE) -exit flow/scripts/adapter_notch_straps.tcl > $(ADAPTER_BUILD)/notch.log 2>&1; \
 	status=$$?; grep -E '^Notch (check|kept)' $(ADAPTER_BUILD)/notch.log | tail -12; exit $$status
 
