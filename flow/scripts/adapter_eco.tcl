@@ -55,7 +55,12 @@ switch $::env(ECO_KIND) {
     # hold buffers that mend it lengthen the same ports' paths in func. Each
     # partition that is early on the extracted routes gets whole delay
     # stages ahead of its scan_clk pin, to end at most half a stage off a
-    # point SCAN_LEAD ps after the top's registers.
+    # point SCAN_LEAD ps after the top's registers. A late partition fails
+    # input hold at the PHY ports the same way (u_module2 and u_module3
+    # came 32 and 29 ps after that point in release 1.1, which cost 409 hold
+    # buffers on phy2_rx_data and phy3_rx_data), so it loses whole stages
+    # of the scan tree ahead of its pin instead, down to the one that
+    # drives the pin.
     source [file join [file dirname [info script]] adapter_tree_procs.tcl]
     set ::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
     set ::row [ord::microns_to_dbu 0.27]
@@ -71,6 +76,31 @@ switch $::env(ECO_KIND) {
     }
     set top [mean_arrival $sample scan_clk ""]
     set stage_delay $::env(SCAN_STAGE_PS)
+
+    # Delay stages of the scan tree next to a partition's pin, taken out
+    # from the pin back; returns how many went. The first stage stays, so
+    # that the pin keeps its driver beside it.
+    proc remove_stages { partition count } {
+      set pin [$partition findITerm scan_clk]
+      set removed 0
+      while { $removed < $count } {
+        set net [$pin getNet]
+        set stage [driver_of $net]
+        if { $stage eq "NULL" || ![regexp {^scan_(delay|trim)_} [$stage getName]] \
+          || [llength [$net getITerms]] != 2 } break
+        set feed [[$stage findITerm A] getNet]
+        set before [driver_of $feed]
+        if { $before eq "NULL" || ![regexp {^scan_(delay|trim)_} [$before getName]] } break
+        $stage setDoNotTouch 0
+        $pin disconnect
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $net
+        $pin connect $feed
+        incr removed
+      }
+      return $removed
+    }
+
     follow_edits
     set added {}
     foreach inst [get_cells -filter "ref_name == d2d_module" *] {
@@ -78,12 +108,16 @@ switch $::env(ECO_KIND) {
       set pin [get_pins $name/scan_clk]
       set latency [expr { [arrival $pin scan_clk ""] + [internal_latency $module_view scan_clk [pin_slew $pin ""]] }]
       set count [expr { int(floor(($top + $::env(SCAN_LEAD) - $latency) / $stage_delay + 0.5)) }]
-      puts [format "ECO scan: %s at %.1f ps against the top's %.1f ps, %d stages" $name $latency $top [expr { max($count, 0) }]]
-      if { $count <= 0 } continue
+      if { $count < 0 } {
+        set count [expr { -[remove_stages [instance $name] [expr { -$count }]] }]
+      }
+      puts [format "ECO scan: %s at %.1f ps against the top's %.1f ps, %+d stages" $name $latency $top $count]
+      if { $count == 0 } continue
+      lappend added $name $count
+      if { $count < 0 } continue
       set iterm [[instance $name] findITerm scan_clk]
       lassign [$iterm getAvgXY] found x y
       insert_delay scan_trim_$name [$iterm getNet] [list $iterm] $count $x [expr { $y + [ord::microns_to_dbu 1.08] }]
-      lappend added $name $count
     }
     if { [llength $added] } {
       follow_edits -detailed -extract_args [list -ext_model_file $platform/rcx_patterns.rules]

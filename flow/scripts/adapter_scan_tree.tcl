@@ -43,6 +43,14 @@ source [file dirname [info script]]/adapter_tree_procs.tcl
 set scan_net [[$block findBTerm scan_clk] getNet]
 $scan_net setDoNotTouch 0
 
+# The spine's nets are clock nets, so that the router keeps them to the
+# clock layers (M4 to M6) that the estimates here assume. As signal nets,
+# u_module2 and u_module3 at the spine's east end came out 28 to 32 ps
+# later against the top's registers once routed than estimated here, at
+# both corners, and failed input hold at their PHY ports in shift mode
+# (409 hold buffers). As clock nets they came out 5 ps earlier.
+$scan_net setSigType CLOCK
+
 # Repeaters that an earlier step strung on the net (placement did, in
 # adapter-route-4, before the net was held) are taken out, so that the
 # spine sees the partitions' pins and the multiplexers' branch as its loads.
@@ -153,6 +161,7 @@ for { set i 0 } { $i < [llength $points_dbu] } { incr i } {
   set feed [expr { $parent < 0 ? $scan_net : [lindex $outputs $parent] }]
   set buffer [odb::dbInst_create $block $spine_master scan_spine_$i]
   set out [odb::dbNet_create $block scan_spine_${i}_out]
+  $out setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $out
   $buffer setLocation $x $y
@@ -221,17 +230,47 @@ retime
 set before [scan_latencies]
 scan_report "Scan tree before" $before
 
-# Each round delays every group towards a common target: in the first,
-# three quarters of the gap to the latest group at a guessed stage delay,
-# then whole stages at the delay that each group's last stages were measured
-# to add (12 to 55 ps were seen). Since stages are that coarse, a later round
-# takes as its target the time, from the latest group to 45 ps after it,
-# whose nearest whole stages bring the groups closest together. The rounds
-# end when the groups are within 12 ps, when no stage would help, when a
-# round closed the spread by less than 5 ps, or after six rounds. With
-# stages of about 32 ps on every branch the spread can't fall much below
-# the spread of the latencies modulo one stage, and the hold repair in
-# shift mode covers the rest.
+# Each round delays every group towards the latest one: in the first,
+# three quarters of the gap at a guessed stage delay, then whole stages at
+# the delay that each group's last stages were measured to add (12 to 55 ps
+# were seen), to within half a stage. The rounds end when the groups are
+# within 12 ps, when no stage would help, when a round closed the spread by
+# less than 5 ps, or after six rounds. The target never moves past the
+# latest group. Release 1.1 aimed up to 45 ps past it, for the whole
+# stages that brought the groups closest, and two such rounds took every
+# group from about 585 to 660 to 681 ps at the slow corner to close the
+# spread from 29 to 21 ps. On-chip variation takes a tenth of that common
+# delay from the hold slack of every port path in shift mode, which cost
+# more hold buffers than the spread saved. The scan ECO on the extracted
+# routes trims the partitions again. Every partition takes at least one
+# stage, which drives its pin from beside it: u_module2 and u_module3, the
+# latest, hung on the spine's last repeater without one, and their pins'
+# clock slew came to 65 and 42 ps at the fast corner once routed, against
+# 60 ps that sign-off allows at the typical one.
+#
+# A stage's delay depends on the wire that it takes over, so that a round
+# can widen the spread (one stage ahead of u_module3 added 54 ps where 30
+# were guessed). Such a round is taken back, its stages spliced out.
+proc undo_round { round } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { ![string match scan_delay_*_r${round}_* [$inst getName]] } continue
+    set feed [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    foreach load [$out getITerms] {
+      if { [$load getInst] eq $inst } continue
+      set held [[$load getInst] isDoNotTouch]
+      [$load getInst] setDoNotTouch 0
+      $load disconnect
+      $load connect $feed
+      [$load getInst] setDoNotTouch $held
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+}
+
 set mux_net [lindex $outputs $mux_point]
 set stage_guess 30.0
 set stages {}
@@ -254,20 +293,6 @@ for { set round 0 } { $round < 6 } { incr round } {
   }
 
   set target $latest
-  if { $round } {
-    set best_spread [expr { $latest - [tcl::mathfunc::min {*}[dict values $current]] }]
-    for { set candidate $latest } { $candidate <= $latest + 45.0 } { set candidate [expr { $candidate + 0.5 }] } {
-      set predicted [lmap { name latency } $current {
-        set step [dict get $per_stage $name]
-        expr { $latency + $step * floor(($candidate - $latency) / $step + 0.5) }
-      }]
-      set spread [expr { [tcl::mathfunc::max {*}$predicted] - [tcl::mathfunc::min {*}$predicted] }]
-      if { $spread < $best_spread - 0.5 } {
-        set best_spread $spread
-        set target $candidate
-      }
-    }
-  }
 
   set added 0
   set this_added {}
@@ -276,6 +301,9 @@ for { set round 0 } { $round < 6 } { incr round } {
     set done [expr { [dict exists $stages $name] ? [dict get $stages $name] : 0 }]
     set step [dict get $per_stage $name]
     set count [expr { $round ? int(floor($gap / $step + 0.5)) : int(floor(0.75 * $gap / $step + 0.25)) }]
+    if { !$round && $name ne "top" } {
+      set count [expr { max($count, 1) }]
+    }
     set count [expr { min($count, 16 - $done) }]
     if { $count <= 0 } continue
     if { $name eq "top" } {
@@ -314,7 +342,18 @@ for { set round 0 } { $round < 6 } { incr round } {
   set current [scan_latencies]
   scan_report "Scan tree round $round" $current
   set spread [expr { [tcl::mathfunc::max {*}[dict values $current]] - [tcl::mathfunc::min {*}[dict values $current]] }]
-  if { $round && $spread > $latest - [tcl::mathfunc::min {*}[dict values $last_latency]] - 5.0 } break
+  set spread_before [expr { $latest - [tcl::mathfunc::min {*}[dict values $last_latency]] }]
+  if { $spread > $spread_before } {
+    undo_round $round
+    dict for { name count } $this_added {
+      dict incr stages $name -$count
+    }
+    retime
+    set current $last_latency
+    scan_report "Scan tree round $round taken back" [scan_latencies]
+    break
+  }
+  if { $round && $spread > $spread_before - 5.0 } break
 }
 
 # The delay stages join the supply nets here; the flow's later stages did so
