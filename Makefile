@@ -924,7 +924,8 @@ ADAPTER_AREA_STAGES := \
   "floorplan=scan flops, taps and ties=2_floorplan" \
   "global placement=port buffers, timing-driven placement and scan stitch=3_3_place_gp" \
   "placement repair=design repair=3_4_place_resized" \
-  "clock tree=trees, their matching, repair at both corners=4_1_cts" \
+  "spare cells=spare groups after detailed placement=3_place" \
+  "clock tree=trees, their matching, scan chains reordered, repair at both corners=4_1_cts" \
   "scan tree=scan_clk spine, shift mode=4_cts" \
   "global route=global routes, no repair=5_1_grt" \
   "detailed route=the flow's repair on the extracted routes, both corners=5_2_route_flow" \
