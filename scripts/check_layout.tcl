@@ -260,11 +260,26 @@ check "pins under top layer" [expr { $high_pins == 0 }] "$high_pins pin shapes a
 # Utilization and macros
 # =============================================================================
 
-# Full placement blockages (the top's notch) are outside the block
-set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+# The top's notch lies east of the arm and above the channel over the
+# partitions, by the flow's settings. Its placement blockage is taken off
+# the routed database before the GDS is written, so the notch is not read
+# from it.
+set notch_area 0.0
+if { $level eq "d2d_adapter" } {
+  set partition_height [um [[[ord::get_db] findMaster d2d_module] getHeight]]
+  set notch_cfg_x [dict get $settings ADAPTER_ARM_WIDTH]
+  set notch_cfg_y [expr { [dict get $settings ADAPTER_CORE_INSET] + [dict get $settings ADAPTER_STRIP_HEIGHT] \
+    + $partition_height + [dict get $settings ADAPTER_NOTCH_CHANNEL] }]
+  set notch_area [expr { ([um [$core xMax]] - $notch_cfg_x) * ([um [$core yMax]] - $notch_cfg_y) }]
+}
+
+# Full placement blockages other than the notch's, and the notch, are
+# outside the block
+set core_area [expr { [um [$core dx]] * [um [$core dy]] - $notch_area }]
 foreach blockage [$block getBlockages] {
   if { ![$blockage isSoft] && [$blockage getMaxDensity] in { 0 0.0 100 100.0 } } {
     set box [$blockage getBBox]
+    if { $level eq "d2d_adapter" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } continue
     set core_area [expr { $core_area - [um [$box dx]] * [um [$box dy]] }]
   }
 }
@@ -431,41 +446,47 @@ if { $level eq "d2d_adapter" } {
   set srams [lmap macro $macros { if { [[$macro getMaster] getName] ne "fakeram_256x128" } continue; set macro }]
   set arm_bottom [um [[[lindex $partitions 0] getBBox] yMax]]
 
-  # Notch: a hard placement blockage and wiring obstructions on every layer
-  set notch ""
+  # Notch: a hard placement blockage until the routed database, wiring
+  # obstructions on every layer, and no rows
+  set notch [odb::Rect]
+  $notch init [ord::microns_to_dbu $notch_cfg_x] [ord::microns_to_dbu $notch_cfg_y] [$die xMax] [$die yMax]
+  set blocked 0
   foreach blockage [$block getBlockages] {
     if { [$blockage isSoft] || [$blockage getMaxDensity] ni { 0 0.0 100 100.0 } } continue
     set box [$blockage getBBox]
-    if { abs([um [$box xMin]] - $arm_width) < 0.01 && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
-      set notch $box
+    if { [$box xMin] == [$notch xMin] && [$box yMin] == [$notch yMin] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
+      set blocked 1
     }
   }
-  check "notch blockage" [expr { $notch ne "" }] \
-    [expr { $notch ne "" ? [format "x %.3f to %.3f, y %.3f to %.3f um" [um [$notch xMin]] $width [um [$notch yMin]] $height] : "none at the arm's east edge" }]
-  if { $notch ne "" } {
-    set notch_bottom [um [$notch yMin]]
-    set covered {}
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      if { abs([um [$box xMin]] - $arm_width) < 0.01 && [$box yMax] == [$die yMax] && [$box xMax] == [$die xMax] } {
-        lappend covered [[$box getTechLayer] getName]
-      }
+  check "notch blockage" [expr { $blocked || $stage eq "final" }] \
+    [format "x %.3f to %.3f, y %.3f to %.3f um, %s" [um [$notch xMin]] $width [um [$notch yMin]] $height \
+      [expr { $blocked ? "blocked for placement" : ($stage eq "final" ? "its blockage taken off the routed database" : "not blocked for placement") }]]
+  set notch_bottom [um [$notch yMin]]
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { abs([um [$box xMin]] - $arm_width) < 0.01 && [$box yMax] == [$die yMax] && [$box xMax] == [$die xMax] } {
+      lappend covered [[$box getTechLayer] getName]
     }
-    set open_layers [lmap layer [$tech getLayers] {
-      if { [$layer getType] ne "ROUTING" || [$layer getName] in $covered } continue
-      $layer getName
-    }]
-    check "notch obstructions" [expr { ![llength $open_layers] }] \
-      [expr { [llength $open_layers] ? "open on $open_layers" : "every routing layer closed" }]
-    set notch_rows 0
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if { [$box xMax] > [$notch xMin] && [$box yMin] >= [$notch yMin] } { incr notch_rows }
-    }
-    check "no rows in the notch" [expr { $notch_rows == 0 }] "$notch_rows rows reach into it"
-  } else {
-    set notch_bottom $height
   }
+  set open_layers [lmap layer [$tech getLayers] {
+    if { [$layer getType] ne "ROUTING" || [$layer getName] in $covered } continue
+    $layer getName
+  }]
+  check "notch obstructions" [expr { ![llength $open_layers] }] \
+    [expr { [llength $open_layers] ? "open on $open_layers" : "every routing layer closed" }]
+  set notch_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMax] > [$notch xMin] && [$box yMin] >= [$notch yMin] } { incr notch_rows }
+  }
+  check "no rows in the notch" [expr { $notch_rows == 0 }] "$notch_rows rows reach into it"
+  set notch_cells 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box xMax] > [$notch xMin] && [$box yMax] > [$notch yMin] } { incr notch_cells }
+  }
+  check "no cells in the notch" [expr { $notch_cells == 0 }] "$notch_cells cells reach into it"
 
   # Partitions in a row on the south strip; their gaps are the clock channel
   set row_ok 1
