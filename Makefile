@@ -751,7 +751,7 @@ FLAT_TOP_NETLIST    ?= $(BUILD)/d2d_adapter/final/final.v
 FLAT_TOP_SPEF       ?= $(call results,d2d_adapter)/6_final.spef
 FLAT_MODULE_NETLIST ?= $(MODULE_ECO)/final/final.v
 FLAT_MODULE_SPEF    ?= $(call eco_results,d2d_module)/6_final.spef
-FLAT_INPUTS         := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_MODULE_NETLIST) $(FLAT_MODULE_SPEF)
+FLAT_INPUTS          = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_MODULE_NETLIST) $(FLAT_MODULE_SPEF)
 
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
