@@ -337,3 +337,121 @@ The functions below can be built from the cells of one group, or several of them
 ---------
 
 The top's M7 supply straps east of the arm ended 28 nm above the notch's foot in release 1.1, and so did their pin shapes in the abstract. The ECO cuts every supply shape from M5 up back to the foot: 39 M7 straps with their pin shapes, 20 M5 straps, and the 20 via stacks that stood on the rail along the foot. It fails if a pin or a grid shape from M5 up is left in the notch. The rail along the foot itself (M1 and M2, 9 nm over it) stays, since cut back it would be narrower than the minimum width, and so do 77 signal shapes of 12 nets that the router laid up to 59 nm over the foot in release 1.1; neither reaches the abstract, which the hand-off read-back checks for any shape in the notch.
+
+9 Release 2.0
+=============
+
+Release 2.0 lays the top out anew from RTL that holds the function of release 1.2, with the outline, pins, partition and SRAM places, clocks and constraints of release 1.1. The partition keeps its release 1.2 layout: its release 1.1 build is rebuilt and compared with the release 1.1 run (21 digest lines of the partition, ``make release11-check``), and its spare stage is run on it as in release 1.2. The top is built and signed off against the partition's views with spares, which are the views it hands off. The top is made so that its next change can be made by metal alone and proved.
+
+9.1 CRC units
+-------------
+
+``d2d_crc16`` is synthesized in a run of its own, with its parity trees rebuilt as balanced trees and fixed budgets at its ports: the data arrives 700 ps and the result is needed 477 ps before the end of a flit-clock period, which leaves the unit 600 ps. The top's synthesis reads that netlist for both instances (``u_tx/u_crc`` and ``u_rx/u_check/u_crc``) as a kept module, whose cells no logic or timing around it changes. The unit's cells then depend only on its own text and settings. A narrower budget of 400 ps met its timing with 48% of its cells in SLVT; 600 ps leaves 0.6%.
+
+The boundary was read in a synthesis trial with timing at SS before layout (``make crc-units``). The table compares the paths through each unit with the unit built inside the top's run, as release 1.1 built it.
+
+.. list-table:: Paths through the CRC units after synthesis, SS
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - unit
+     - fixed netlist
+     - built inside the top's run
+     - cells of the unit on the path
+   * - ``u_tx/u_crc``
+     - +931.8 ps, 2,659 cells
+     - +480.9 ps, 2,185 cells
+     - 11 and 13
+   * - ``u_rx/u_check/u_crc``
+     - +876.0 ps, 2,659 cells
+     - +531.3 ps, 4,709 cells
+     - 12 and 10
+
+The same trial shows the property with the change that broke release 1.2's proof. The top synthesized from the release 1.1 RTL (release 1.2's RTL patch taken back) gives CRC units equal to the release 2.0 units, cell for cell and net for net. Built inside the top's run, the units of the two RTL versions differ (2,185 against 2,191 cells in ``u_tx/u_crc``, 4,709 against 4,632 in ``u_rx/u_check/u_crc``), which is what left two registers undecided in release 1.2.
+
+9.2 Spare cells
+---------------
+
+The top's spares are a stage of the flow, after detailed placement and before the clock tree, so they are counted in the utilization and the tree and the repairs see them. The groups are spread as in release 1.2, by equal shares of the registers of ``u_regs``, ``u_tx``, ``u_link``, ``u_rx`` and ``u_status``, and placed with every working cell locked. A group is the 14 cells below, 1.633 um2. NAND inputs are tied high and all other inputs low. Gates, buffer and delay cell are held against resizing; the flops are not, since the tree builder stops on such a flop.
+
+.. list-table:: Cells of one spare group at the top
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - cell
+     - count
+     - inputs
+   * - SDFHx1 (scan flop, QN only)
+     - 2
+     - D tied low; CLK, SE and SI as below
+   * - NAND2x1
+     - 2
+     - tied high
+   * - NOR2x1
+     - 2
+     - tied low
+   * - INVx1
+     - 3
+     - tied low
+   * - AO22x1
+     - 1
+     - tied low
+   * - BUFx4
+     - 1
+     - tied low
+   * - HB4xp67 (hold delay)
+     - 1
+     - tied low
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 
+
+A spare flop takes the clock net and the scan enable of the nearest working flop in a chain that still takes spares, and goes into that chain just ahead of it. Before the tree the clock net is its tree's ungated root, so the tree builder gives the spare flop a leaf of its own. Each chain takes an equal share of the 240 spare flops, 30 each, so the chains stay balanced, and the chain order after the tree (section 9.4) treats them as any member. A later change turns a spare flop into a working register by moving its D pin from the tie to the new logic: clock, scan enable and chain position are already in place. A spare flop is clocked by the tree of its chain neighbour, so a register of another clock needs a spare in a group of that clock's logic. Of the 120 groups, 61 lie in ``u_tx``, 56 in ``u_rx``, one in ``u_link`` and two in ``u_regs``. Of the 240 spare flops, 228 are clocked by the ``clk_flit`` tree, 10 by the ``clk_link`` tree and 2 by the ``clk_mgmt`` tree, as many as release 1.2 added in ``clk_mgmt``.
+
+.. list-table:: What one spare group at the top can build
+   :header-rows: 1
+   :widths: 30 70
+
+   * - function
+     - cells
+   * - scanned register with QN
+     - SDFHx1 with its D moved (two a group)
+   * - scanned register with Q
+     - SDFHx1 and an INVx1
+   * - register with enable
+     - SDFHx1, AO22x1 and two INVx1 (one a group)
+   * - register with synchronous reset
+     - SDFHx1 and a NOR2x1 on D (the reset and the inverted data)
+   * - NAND2, NOR2
+     - as placed (two each)
+   * - AND2, OR2
+     - NAND2x1 or NOR2x1 with an INVx1, or AO22x1 with one pair held low for AND2
+   * - 2:1 multiplexer
+     - AO22x1 with an INVx1 on the select
+   * - XOR2
+     - two NOR2x1 and AO22x1
+   * - inverter
+     - INVx1, or a NAND2 or NOR2 with one input moved
+   * - buffer for a long rewired net
+     - BUFx4
+   * - hold delay on a rewired net
+     - HB4xp67, about 35 ps at the fast corner
+
+The partition's spares are those of release 1.2 (section 8.3): plain flops with their clock and D tied, outside its chains. A partition change that needs a new register is therefore not metal-only until the partition is next laid out.
+
+9.3 Notch
+---------
+
+Nothing of the top is drawn in the notch on any layer. The notch's foot lies on a row boundary, so the channel's top row ends at the arm's east edge like the rows above it, and no rail is drawn along the foot. Wiring obstructions on every routing layer start at the foot, so the router keeps its own spacing to it. After the power grid, its straps and their vias are cut back 0.1 um short of the foot, the largest minimum spacing of the grid's layers, and a strict check fails any shape of the block in the notch. The placement blockage over the notch is taken off the routed database before the GDS is written, since the merge would draw it. The same check on the final database (``make notch-adapter``) finds no shape in the notch; on release 1.2's final database it fails with 80 shapes (the rail, 3 shapes, and 77 signal shapes of 12 nets). The hand-off read-back checks the GDS as well as the abstract.
+
+9.4 Scan and hold
+-----------------
+
+The hold buffers of the release 1.1 top, read by source, come to 294.7 um2 added, 136.9 um2 of them the scan paths' share: 4.5 um2 on scan inputs after the tree, 8.5 on the extracted routes, and the 123.9 um2 of the hold repair in ``shift`` (*Kinglet-D2D cell area by origin*, release 1.1). Only 269 of the shift repair's 2,001 buffers sat on scan inputs; the rest repaired port paths that ``shift`` times against the mean arrival of ``scan_clk``. Their causes were read from the paths:
+
+* The ``scan_clk`` spine was routed as signal nets, so the partitions at its east end, ``u_module2`` and ``u_module3``, came out 28 to 32 ps later against the top's registers than placement estimated, and their PHY inputs failed hold in ``shift`` (409 buffers). The spine's nets are now clock nets, routed on the clock layers that the estimate assumes.
+* The scan tree's rounds aimed up to 45 ps past the latest group, which took every tree from about 585 ps to 660 to 681 ps in ``shift`` at SS. On-chip variation takes a share of that common delay from every port path's hold slack. The target no longer passes the latest group, a round that widens the spread is taken back, and every partition gets one stage beside its pin.
+* The scan ECO on the extracted routes could only add delay ahead of an early partition; it now also takes stages away from a late one.
+* The chains were stitched by location before the tree, so a link often joined flops on two leaves, with the capture clock up to 14 ps later than the launch. After the tree, each run of flops between lockup latches or chain ends is reordered by fast-corner clock arrival, leaf by leaf and latest first, in 30 um bands, keeping every chain's flops, ends, length and lockup latches.
+
+No margin setting changed. The release 2.0 top's hold buffers come to 176.3 um2, 2.7 um2 of them the scan paths' share: the hold repair in ``shift`` on the extracted routes adds none.
