@@ -271,3 +271,58 @@ The change of release 1.2 (*Kinglet-D2D design specification*, section 8) was re
      - Flits of ALIGN leave a few cycles after the state becomes ACTIVE.
      - The injection is chosen on the flit kind that the transmitter plans.
      - bench ``crc_errors``: armed in ALIGN
+
+6 Release 2.0 plan
+==================
+
+The plan of release 2.0 (*Kinglet-D2D design specification*, section 9) was reviewed once before work, with the requirements, the whole plan and the landed design of release 1.2, across ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, the fix now in the design and the run or test that covers it, with the figures of the release 2.0 run (*Kinglet-D2D run record: release 2.0*).
+
+.. list-table:: Release 2.0 review
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The release 1.2 change, made again by metal alone on a release 2.0 layout, needs eight registers in their clock's chains. Spare flops with D and clock tied, outside every chain, can't become such registers, and a layout check that passes over ``spare_*`` would pass a used spare as an unscanned working register. The 1.2 change also needed 37 buffers on nets up to 78 um and 5 hold buffers.
+     - Spare flops are scan flops with D tied, clocked from a leaf of their neighbour's tree and stitched into its chain, 30 to each chain; each group holds a BUFx4 and an HB4 delay cell. The next change is a rewiring script judged by ``[frozen]`` with its base layers kept.
+     - layout checks: 240 of 240 spare scan flops chained apart from 13,084 working ones, chains of 1,665 and 1,666, a plain spare flop fails at the top; ``make scan-routed`` through the chains that hold them; the spare table (design specification, section 9.2)
+   * - G2
+     - serious
+     - The CRC unit synthesized alone came out as a chain about 230 gates deep, and kept as a module inside the top's run its trees were still drawn by the timing around it, which the release 1.2 change moved. A trial change in the register block would not have shown the property failing.
+     - ``d2d_crc16`` is synthesized in a run of its own with its trees rebuilt and fixed port budgets, and read into the top as a fixed netlist; the trial is the release 1.1 RTL against release 2.0's, the change in ``u_tx`` that broke release 1.2's proof.
+     - ``make crc-units``: both units equal between the release 1.1 and 2.0 RTL, unequal when built inside the top's run; sign-off ``equiv`` of release 2.0 with every register decided
+   * - G3
+     - serious
+     - The 293.7 um2 of the top's hold buffers in release 1.1 is every hold buffer. Half of it can't be met by fixing scan alone, and chain order, lockup latches and ``scan_clk`` arrival don't reach functional hold at the ports.
+     - The scan paths' share, in ``shift`` and on scan inputs in ``func``, comes to at most half of release 1.1's share measured the same way, and the total falls below 293.7 um2.
+     - ``make area-adapter`` by source on both releases: release 1.1 136.9 um2 of 294.7 um2 added; release 2.0 2.7 um2 of 176.3 um2
+   * - G4
+     - serious
+     - No databases are committed, so a head that builds only release 2.0 could neither build nor sign off the partition, and a top configuration that reads the release 1.1 partition views would sign off the top against a partition other than the one it hands off.
+     - The head keeps the partition's release 1.1 build, its digest check and its spare stage, and its synthesis gives the same netlist whatever the top's synthesis changes; the top is signed off against the partition's views with spares.
+     - ``make release11-check`` in the release run (21 lines equal); the partition's netlist equal byte for byte after the synthesis script changed; the top's configuration names ``build/d2d_module_eco/views``
+   * - G5
+     - minor
+     - The notch's foot lies on a row boundary, so the rail shared there can't be cut back.
+     - The channel's top row ends at the arm's edge under the notch; the ``fdi_`` pins at the foot are reached from inside.
+     - ``make notch-adapter`` (no shape in the notch; 80 on release 1.2's database); the hand-off read-back of the GDS, which fails on release 1.2's hand-off
+   * - G6
+     - minor
+     - The CRC boundary costs setup on the flit register to half-flit register paths and on the receive check, which has no stage to spare.
+     - The cost is read in a synthesis trial with timing before layout.
+     - ``make crc-units`` at SS: +931.8 ps and +876.0 ps through the fixed units, +480.9 ps and +531.3 ps built inside the top's run
+   * - G7
+     - minor
+     - The lock now holds the release 1.2 testbench, so a sign-off of the release 1.1 or 1.2 commit fails its ``lock`` check against today's lock, though both still build.
+     - The release notes say how an earlier release is rebuilt and which figures its own release run recorded.
+     - *Kinglet-D2D release notes*, section 2.0
+   * - G8
+     - minor
+     - A write that meets the firing cycle crosses from ``clk_mgmt`` to ``clk_flit`` through the pulse crossing, so neither unit alone reaches the collision.
+     - One proof with both clocks over the register block, the crossing and the transmit injection logic.
+     - ``make formal``: ``inject_collision``, whose covers reach both collisions and whose assertions hold, with failing controls; ``inject_drop`` and ``inject_request``, the two mutations that the ports don't show, proved equivalent with failing controls
