@@ -255,6 +255,8 @@ An armed injection is dropped, and bit 4 reads 0 again, on any of the following:
 - ``enable`` written 0;
 - ``rst_mgmt_n``, which clears both ends of the request.
 
+``rst_mgmt_n`` also clears ``enable``, but only at the ``clk_mgmt`` edge after the reset, which can come one ``clk_flit`` cycle later than the reset reaches ``clk_flit``. The drop therefore does not wait for ``enable``: from the second ``clk_flit`` rising edge at which the management reset, after its synchronizer, is low, nothing is armed and no flit is corrupted, at any ``clk_mgmt`` phase.
+
 A write that sets ``inject_crc`` together with ``retrain``, or that changes ``narrow``, arms nothing, because the same write takes the link out of ACTIVE.
 
 The request crosses from ``clk_mgmt`` to ``clk_flit`` as a pulse, and the flit side arms only on its first ``clk_flit`` cycle, which follows the ``clk_mgmt`` edge that ends the write. Both ends are reset by ``rst_mgmt_n``, so a reset of the register side alone can never arm an injection. The armed state comes back to ``clk_mgmt`` through one register for the read. A register access follows the previous one by at least two ``clk_mgmt`` cycles, so a read right after the arming write returns 1.

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# run.sh: equivalence proofs of surviving mutants, and their controls
+# run.sh: formal proofs and covers, each with its control
 # -----------------------------------------------------------------------------
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=$(mkdir -p "${FORMAL_BUILD:-build/formal}" && cd "${FORMAL_BUILD:-build/formal}" && pwd)
-proofs=${FORMAL_PROOFS:-"rx_gearbox module_ready"}
+proofs=${FORMAL_PROOFS:-"rx_gearbox module_ready inject_drop inject_request inject_collision"}
 
 # Mutant copy of one RTL file: module renamed and one expression replaced,
 # which must be found exactly once
@@ -31,6 +31,17 @@ for proof in $proofs; do
   rm -rf "$work"
   mkdir -p "$work"
   cp formal/$proof.sby formal/${proof}_*.sv rtl/common/d2d_pkg.sv "$work/"
+  tasks="proof control"
+
+  # Register block, clocks and transmit path for the injection proofs
+  case "$proof" in
+    inject_*)
+      cp formal/cells.sv formal/inject_clocks.sv rtl/common/d2d_clock_mux.sv rtl/common/d2d_sync.sv \
+         rtl/adapter/d2d_clock_reset.sv rtl/adapter/d2d_cfg_bridge.sv rtl/adapter/d2d_reg_block.sv \
+         rtl/common/d2d_crc16.sv rtl/common/d2d_retry_ram.sv tb/models/fakeram_256x128.sv \
+         rtl/adapter/d2d_tx_sched.sv rtl/adapter/d2d_tx_retry.sv rtl/adapter/d2d_tx_path.sv "$work/"
+      ;;
+  esac
 
   case "$proof" in
     rx_gearbox)
@@ -45,29 +56,46 @@ for proof in $proofs; do
       mutate rtl/adapter/d2d_module_clock_ctrl.sv "$work/d2d_module_clock_ctrl_mutant.sv" \
         "~{MODULES{divider_stop}}" "~{MODULES{1'b0}}" || exit 1
       ;;
+    inject_drop)
+      mutate rtl/adapter/d2d_tx_path.sv "$work/d2d_tx_path_mutant.sv" \
+        "inject_drop = !inject_reset_n_q || !link_enable" "inject_drop = !link_enable" || exit 1
+      ;;
+    inject_request)
+      mutate rtl/adapter/d2d_reg_block.sv "$work/d2d_reg_block_mutant.sv" \
+        "inject_request   <= 1'b0;" "" || exit 1
+      ;;
+    inject_collision)
+      mutate rtl/adapter/d2d_tx_path.sv "$work/d2d_tx_path_fire.sv" \
+        "inject_armed <= !inject_fire;" "inject_armed <= !inject_fire || (inject_request && !inject_seen_q);" || exit 1
+      mutate rtl/adapter/d2d_tx_path.sv "$work/d2d_tx_path_leave.sv" \
+        "(active_q && link_state != LINK_ACTIVE)" "(active_q && link_state == LINK_RESET)" || exit 1
+      tasks="cover proof control_fire control_leave control_read_fire control_read_leave"
+      ;;
     *)
       echo "unknown proof $proof"
       exit 1
       ;;
   esac
 
-  # The proof must hold, and its control must find a counterexample
+  # Proofs and covers must pass, and every control must find a counterexample
   start=$(date +%s)
-  (cd "$work" && timeout "${FORMAL_TIMEOUT:-3600}" sby -f "$proof.sby" proof control > sby.log 2>&1)
-  for task in proof control; do
+  (cd "$work" && timeout "${FORMAL_TIMEOUT:-3600}" sby -j "${FORMAL_JOBS:-4}" -f "$proof.sby" $tasks > sby.log 2>&1)
+  for task in $tasks; do
     status=""
     for verdict in PASS FAIL UNKNOWN TIMEOUT ERROR; do
       [ -e "$work/${proof}_$task/$verdict" ] && status=$verdict
     done
     want=PASS
-    [ "$task" = control ] && want=FAIL
+    case "$task" in
+      control*) want=FAIL ;;
+    esac
     if [ "$status" = "$want" ]; then
       result=ok
     else
       result=MISS
       failed=$((failed + 1))
     fi
-    printf '%-14s %-8s %-8s expected %-5s %s\n' "$proof" "$task" "${status:-none}" "$want" "$result"
+    printf '%-16s %-18s %-8s expected %-5s %s\n' "$proof" "$task" "${status:-none}" "$want" "$result"
   done
   echo "    $(( $(date +%s) - start )) s, log $work/sby.log"
 done

@@ -56,10 +56,10 @@ close $config
 # =============================================================================
 
 # A failed check whose key (LEVEL_layout_NAME, spaces as underscores) has a
-# row in signoff/pending is reported OPEN and does not fail the stage, as
-# the sign-off command treats its own open items
+# row in tb/pending, the project's one list of open items, is reported OPEN
+# and does not fail the stage, as the sign-off command treats its own
 set pending_keys {}
-set pending_file [file join [file dirname [info script]] .. signoff pending]
+set pending_file [file join [file dirname [info script]] .. tb pending]
 if { [file readable $pending_file] } {
   set file [open $pending_file]
   foreach line [split [read $file] "\n"] {
