@@ -4,7 +4,7 @@ Kinglet-D2D integration notes
 
 The die-to-die adapter is handed to chiplet integration as one hard block, ``d2d_adapter``, which contains four copies of the hardened partition ``d2d_module``, one for each x32 PHY module on its south edge. A chiplet places one adapter on each edge that faces a neighbour die, with that die's PHY modules abutting the adapter's south edge and the mesh stop in its northeast notch. The ports and registers are specified in the *Kinglet-D2D interface specification*.
 
-Every figure below names the run it comes from, and the run records hold the reports. The figures are those of the release 1.2 run, one ``make signoff`` from an empty build folder at commit ``0223c82`` (*Kinglet-D2D run record: release 1.2*). It rebuilds both levels of release 1.1, adds the release 1.2 ECO to them (*Kinglet-D2D design specification*, section 8), signs both off and makes the hand-off. Its parts are named as follows. "release 1.2, partition" is the partition's ECO layout and its sign-off, "release 1.2, top" the top's ECO layout and its sign-off, "release 1.2, flat timing" the flat timing of the two release 1.2 layouts, and "release 1.2, hand-off" the read-back of the hand-off views made from them. The other checks of the run are named by their make target. The release 1.2 layouts keep every cell of release 1.1 in place: no cell was moved, resized or removed, and 180 cells were added in the partition and 1,523 at the top (release 1.2, partition and top). A later layout replaces these figures run by run.
+Every figure below names the run it comes from, and the run records hold the reports. The figures are those of the release 2.0 run, one ``make signoff`` from an empty build folder at commit ``ca782d7`` (*Kinglet-D2D run record: release 2.0*). It rebuilds the partition of release 1.1 and compares it with the release 1.1 run, places the spare cells of release 1.2 into it, lays the top out anew (*Kinglet-D2D design specification*, section 9), signs both levels off and makes the hand-off. Both sign-offs pass. Its parts are named as follows. "release 2.0, partition" is the partition's layout with spares and its sign-off, "release 2.0, top" the top's layout and its sign-off, "release 2.0, flat timing" the flat timing of the two layouts, and "release 2.0, hand-off" the read-back of the hand-off views made from them. The other checks of the run are named by their make target. The partition's netlist and layout are those of release 1.2. The top holds the function of release 1.2 in a new layout, with the outline, signal pins, partition and SRAM places, clocks and constraints of release 1.1. A later layout replaces these figures run by run.
 
 1 Block
 =======
@@ -12,9 +12,9 @@ Every figure below names the run it comes from, and the run records hold the rep
 1.1 Outline
 -----------
 
-The block is L-shaped. The partitions stand in a row along the whole south edge, and the west arm above them holds the SRAMs and the top's logic. The northeast notch lies outside the block and takes the mesh stop. The outline of the release 1.2 layout, unchanged from release 1.1, is given below, in micrometres from the block's origin at its southwest corner.
+The block is L-shaped. The partitions stand in a row along the whole south edge, and the west arm above them holds the SRAMs and the top's logic. The northeast notch lies outside the block and takes the mesh stop. The outline of the release 2.0 layout, unchanged from release 1.1, is given below, in micrometres from the block's origin at its southwest corner.
 
-.. list-table:: Outline (release 1.2, top)
+.. list-table:: Outline (release 2.0, top)
    :header-rows: 1
    :widths: 30 70
 
@@ -29,13 +29,13 @@ The block is L-shaped. The partitions stand in a row along the whole south edge,
    * - west arm
      - x 0 to 160.272, from y 98.037 to the north edge
    * - channel under the notch
-     - x 160.272 to 266.976, y 98.037 to 109.917
+     - x 160.272 to 266.976, y 98.037 to 109.917, with rows up to y 109.647
    * - notch
      - x 160.272 to 266.976, y 109.917 to 346.734, 25,269 um2, outside the block
 
-The abstract (LEF) and the GDS outline both give the bounding box. The abstract stays a rectangle, because the kit's technology LEF defines no OVERLAP layer, so neither view draws the notch as outside the block. The abstract instead has no shape in the notch on any layer, pins included, and it is open on M4 from x 159.956 and on M6 from x 159.963 eastwards in front of the protocol pins (release 1.2, top). Section 1.3 gives the obstructions by layer. A placer that keeps blocks apart by their size still sees the notch as part of the block, so the mesh stop can only be placed there where the chip's flow allows that overlap. No such placement has been checked.
+The abstract (LEF) and the GDS outline both give the bounding box. The abstract stays a rectangle, because the kit's technology LEF defines no OVERLAP layer, so neither view draws the notch as outside the block. The abstract instead has no shape in the notch on any layer, pins included, and it is open on M4 from x 159.956 and on M6 from x 159.963 eastwards in front of the protocol pins (release 2.0, top). Section 1.3 gives the obstructions by layer. A placer that keeps blocks apart by their size still sees the notch as part of the block, so the mesh stop can only be placed there where the chip's flow allows that overlap. No such placement has been checked.
 
-Release 1.2 cut the top's supply metal from M5 up back to the foot of the notch (y = 109.917 um), so the 39 M7 pin shapes east of the arm now end at the foot, where in release 1.1 they reached 28 nm into the notch (*Kinglet-D2D design specification*, section 8.4). None of the abstract's 53,484 pin and obstruction shapes lies in the notch (release 1.2, hand-off). The GDS still reaches a little over the foot, inside no abstract. The M1 and M2 rail along the foot lies 9 nm over it, and 77 signal shapes of 12 nets on M2 to M5 and their vias reach up to 59 nm over it (release 1.2, top). The chip's check of its merged GDS must therefore include these shapes beside the mesh stop.
+The GDS is clear of the notch as well (*Kinglet-D2D design specification*, section 9.3). The top row of the channel under the notch ends at the arm's east edge like the rows above it, so no rail runs along the foot of the notch (y = 109.917 um). The router was kept out of the notch on every routing layer from the foot upwards, and the supply straps and their vias end 0.1 um short of the foot, so the 39 M7 pin shapes east of the arm end at y 109.817. None of the abstract's 56,569 pin and obstruction shapes lies in the notch, and no shape of the GDS does on any of its 42 layers, the boundary layer left out (release 2.0, hand-off). East of the arm the shapes nearest the foot are M3 wires, which end 31 nm below it, and M2 wires and their vias, 36 nm below it. The M1 rails end 261 nm below the foot (release 2.0, top).
 
 1.2 Pins
 --------
@@ -62,14 +62,14 @@ The pins face the edges of the L, as listed below. The exact position and layer 
      - M7
      - the supply straps ``VDD`` and ``VSS`` (section 3)
 
-The protocol pins stand 0.208 um (M4) and 0.215 um (M6) inside the arm's east edge, on the M4 and M6 tracks, and do not touch the notch (release 1.2, top).
+The protocol pins stand 0.208 um (M4) and 0.215 um (M6) inside the arm's east edge, on the M4 and M6 tracks, and do not touch the notch (release 2.0, top). Every signal pin lies where it lay in release 1.2.
 
 1.3 Routing over the block
 --------------------------
 
 The chip may route over the block on M8 and M9, which the abstract leaves free over the whole L, and on M7 between the block's own supply straps where the abstract leaves it open. M1 to M6 are obstructed over most of the L. The read-back gives the share of each layer over the bounding box of 92,569.7 um2, in which the notch is open on every layer. The shares below are those figures taken over the 67,300 um2 of the L alone.
 
-.. list-table:: Obstructions of the abstract over the L (release 1.2, hand-off)
+.. list-table:: Obstructions of the abstract over the L (release 2.0, hand-off)
    :header-rows: 1
    :widths: 16 20 20 44
 
@@ -82,16 +82,16 @@ The chip may route over the block on M8 and M9, which the abstract leaves free o
      - 4%, 3%
      - rails and cell pins
    * - M3 to M5
-     - 78% to 86%
-     - 14% to 22%
+     - 72% to 83%
+     - 17% to 28%
      - PHY pins on M3 and M5, the other edge pins on M4
    * - M6
-     - 65%
-     - 35%
+     - 62%
+     - 38%
      - edge pins of the notch and the west edge
    * - M7
-     - 70%
-     - 30%
+     - 64%
+     - 36%
      - supply straps, 0.544 um wide at a pitch of 5.4 um
    * - M8, M9
      - none
@@ -102,7 +102,7 @@ The chip may route over the block on M8 and M9, which the abstract leaves free o
      - all
      - no shape of the abstract, pins included
 
-The notch carries no shape of the abstract on any layer, and the strip between the protocol pins and the notch is open on M4 and M6. Every one of the 3,320 signal pins of the top's abstract can therefore be reached from outside the block on its layer, the notch counted as outside, and so can every one of the 893 signal pins of the partition's abstract (release 1.2, hand-off). 1,267 of the top's signal pins and 885 of the partition's lie wholly under the abstract's own obstruction on their layer.
+The notch carries no shape of the abstract on any layer, and the strip between the protocol pins and the notch is open on M4 and M6. Every one of the 3,320 signal pins of the top's abstract can therefore be reached from outside the block on its layer, the notch counted as outside, and so can every one of the 893 signal pins of the partition's abstract (release 2.0, hand-off). 1,267 of the top's signal pins and 885 of the partition's lie wholly under the abstract's own obstruction on their layer.
 
 1.4 Orientation
 ---------------
@@ -112,9 +112,9 @@ The block was placed, routed and signed off in its own orientation (R0) only. It
 1.5 Spare cells
 ---------------
 
-Both levels carry groups of spare cells for later fixes in the metal layers. A group holds 12 cells: two flops (DFFHQNx1), two NAND2, two NOR2, three inverters, one AO22 and a tie-low and a tie-high cell. What one group can build is given in the *Kinglet-D2D design specification*, section 8.3. The groups were placed into the routed layouts with every other cell locked, one at the centre of each equal share of the logic cells, and are named ``spare_N_*`` after their group N. Their number and place are listed below.
+Both levels carry groups of spare cells for later fixes in the metal layers, named ``spare_N_*`` after their group N. The partition keeps the groups of release 1.2, placed into its routed layout with every other cell locked, one at the centre of each equal share of the logic cells. A partition group holds 12 cells: two flops (DFFHQNx1), two NAND2, two NOR2, three inverters, one AO22 and a tie-low and a tie-high cell. The top's groups were placed after detailed placement and before the clock tree, with every working cell locked, so the clock tree, the repairs and the routes include them. A group at the top holds 14 cells: two scan flops (SDFHx1), two NAND2, two NOR2, three inverters, one AO22, a BUFx4, a hold delay cell (HB4xp67) and a tie-low and a tie-high cell. What one group can build is given in the *Kinglet-D2D design specification*, sections 8.3 (partition) and 9.2 (top). Their number and place are listed below.
 
-.. list-table:: Spare groups (release 1.2, partition and top)
+.. list-table:: Spare groups (release 2.0, partition and top)
    :header-rows: 1
    :widths: 20 15 15 50
 
@@ -129,9 +129,11 @@ Both levels carry groups of spare cells for later fixes in the metal layers. A g
    * - ``d2d_adapter``
      - 120
      - 240
-     - ``u_tx`` (58 groups), ``u_rx`` (56), ``u_regs``, ``u_link`` and ``u_status`` (2 each)
+     - ``u_tx`` (61 groups), ``u_rx`` (56), ``u_regs`` (2) and ``u_link`` (1)
 
-The D and clock pins of every spare flop are tied low, so a spare flop never toggles, no clock tree drives it and the timer sees its clock pin held by a constant. A fix that uses a spare flop moves its clock pin to the nearest leaf of the tree that it joins, and that clock must then be timed again. Spare flops are not scan flops and lie outside every scan chain (section 5).
+The inputs of the spare gates, buffer and delay cell are tied, NAND2 inputs high and all others low. In the partition the D and clock pins of every spare flop are tied low, so a spare flop never toggles, no clock tree drives it and the timer sees its clock pin held by a constant. These flops are not scan flops and lie outside every scan chain. A fix that uses one moves its clock pin to the nearest leaf of the tree that it joins, and that clock must then be timed again.
+
+At the top every spare flop is a scan flop with its D pin tied low. It takes the scan enable of a nearby working flop, is clocked from a leaf of that flop's clock tree and lies in that flop's scan chain, so it is timed, shifts with its chain and captures 0 (section 5). A fix that uses it moves only its D pin. The flop then belongs to the clock of its tree, so a new register of another clock needs a spare flop from a group in that clock's logic.
 
 2 Clocks and timing
 ===================
@@ -139,9 +141,9 @@ The D and clock pins of every spare flop are tied low, so a spare flop never tog
 2.1 Clock entry and insertion
 -----------------------------
 
-``clk_link`` comes from the chip PLL at 1.125 GHz and enters on the south edge in the clock channel. It is the only functional clock, and the block makes ``clk_flit`` and ``clk_mgmt`` itself and shows their phase on ``fdi_phase`` and ``reg_phase``. The protocol and register sides of the chip must be clocked from the same PLL output and time their ports against these phases. The insertion from the ``clk_link`` pin to the registers is listed below, as the latest late latency with the derates (release 1.2, flat timing).
+``clk_link`` comes from the chip PLL at 1.125 GHz and enters on the south edge in the clock channel. It is the only functional clock, and the block makes ``clk_flit`` and ``clk_mgmt`` itself and shows their phase on ``fdi_phase`` and ``reg_phase``. The protocol and register sides of the chip must be clocked from the same PLL output and time their ports against these phases. The insertion from the ``clk_link`` pin to the registers is listed below, as the latest late latency with the derates (release 2.0, flat timing).
 
-.. list-table:: Clock insertion (release 1.2, flat timing)
+.. list-table:: Clock insertion (release 2.0, flat timing)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -150,23 +152,23 @@ The D and clock pins of every spare flop are tied low, so a spare flop never tog
      - fast
      - specification's limit
    * - top, ``clk_link``
-     - 451.6 ps
-     - 253.7 ps
+     - 470.1 ps
+     - 262.8 ps
      - 600 ps
    * - partitions, ``clk_link``
-     - 403.5 to 418.6 ps
-     - 237.4 to 245.6 ps
+     - 421.3 to 426.0 ps
+     - 252.0 to 256.3 ps
      - 600 ps
    * - top, ``clk_flit``
-     - 472.8 ps
-     - 307.1 ps
+     - 461.5 ps
+     - 294.8 ps
      - 715 ps
    * - top, ``clk_mgmt``
-     - 433.8 ps
-     - 265.6 ps
+     - 445.4 ps
+     - 276.3 ps
      - 715 ps
 
-The skew of ``clk_link`` over the whole block is 56.9 ps at the slow corner (release 1.2, flat timing), and the clock slew at the typical corner is at most 40.3 ps (release 1.2, top). The clock reaches the partitions' ``clk_link`` pins 102.2 to 110.7 ps after the block's ``clk_link`` pin at the slow corner and 64.2 to 70.1 ps at the fast corner, taken as the mean of early and late arrival. These figures are those of release 1.1 (release 1.1, top), and they hold for release 1.2, because its ECO left every cell and wire from the ``clk_link`` pin to the partitions' pins as it was (release 1.2, top).
+The skew of ``clk_link`` over the whole block is 56.6 ps at the slow corner (release 2.0, flat timing), and the clock slew at the typical corner is at most 30.7 ps (release 2.0, top). The clock reaches the partitions' ``clk_link`` pins 114.4 to 117.8 ps after the block's ``clk_link`` pin at the slow corner and 75.7 to 78.9 ps at the fast corner, taken as the mean of early and late arrival (release 2.0, top).
 
 2.2 Port budgets
 ----------------
@@ -206,11 +208,11 @@ An input must therefore arrive at its pin no later than the budget after the ref
 
 In mode ``func`` the setup from ``scan_in`` and to ``scan_out`` is cut, because ``scan_en`` is held at 0 there and no register takes what ``scan_in`` carries. Their hold stays timed from a minimum delay of 0. The timing views serve both modes and therefore keep the 444 ps as a setup arc of these ports.
 
-The hand-off constraints ``LEVEL_MODE_CORNER.sdc`` hold these budgets as numbers, for a timer without the sign-off installation. At each corner the reference register's arrival is added to the budget (late for ``-max`` and early for ``-min`` at an input, subtracted at an output), less the clock's own arrival at the pin where a divided clock is defined, from which a timer counts a port delay when clocks are propagated. Each file names its reference registers and their arrivals. The numbers time every port exactly as the budgets did on the routed layout, except that a timer credits the clock path that a launching register shares with the reference register, and numbers cannot carry that credit. At the outputs they are therefore pessimistic by that credit. The release 1.2 hand-off reads it as at most 80.4 ps at the top's ``fdi_rx_data`` at the slow corner in mode ``shift``. In mode ``func`` it is at most 60.2 ps at the top, and in either mode at most 44.8 ps in the partition (release 1.2, hand-off). The block's timing views carry no such credit either.
+The hand-off constraints ``LEVEL_MODE_CORNER.sdc`` hold these budgets as numbers, for a timer without the sign-off installation. At each corner the reference register's arrival is added to the budget (late for ``-max`` and early for ``-min`` at an input, subtracted at an output), less the clock's own arrival at the pin where a divided clock is defined, from which a timer counts a port delay when clocks are propagated. Each file names its reference registers and their arrivals. The numbers time every port exactly as the budgets did on the routed layout, except that a timer credits the clock path that a launching register shares with the reference register, and numbers cannot carry that credit. At the outputs they are therefore pessimistic by that credit. The release 2.0 hand-off reads it as at most 79.4 ps at the top's ``fdi_rx_data`` at the slow corner in mode ``shift``. In mode ``func`` it is at most 55.4 ps at the top, and in either mode at most 44.8 ps in the partition (release 2.0, hand-off). The block's timing views carry no such credit either.
 
-The arrivals in the files of the release 1.2 hand-off are listed below, from early to late arrival.
+The arrivals in the files of the release 2.0 hand-off are listed below, from early to late arrival.
 
-.. list-table:: Reference arrivals of the port budgets, in ps (release 1.2, hand-off)
+.. list-table:: Reference arrivals of the port budgets, in ps (release 2.0, hand-off)
    :header-rows: 1
    :widths: 31 23 23 23
 
@@ -219,21 +221,21 @@ The arrivals in the files of the release 1.2 hand-off are listed below, from ear
      - typical
      - fast
    * - top, ``clk_link``, ``func``
-     - 390.71 to 444.25
-     - 277.70 to 315.08
-     - 215.96 to 244.69
+     - 406.65 to 464.17
+     - 290.03 to 330.06
+     - 226.16 to 257.03
    * - top, ``clk_flit``, ``func``
-     - 390.12 to 450.56
-     - 297.68 to 342.47
-     - 249.51 to 286.22
+     - 387.96 to 447.64
+     - 294.27 to 339.20
+     - 245.78 to 282.04
    * - top, ``clk_mgmt``, ``func``
-     - 380.40 to 432.31
-     - 284.32 to 322.67
-     - 232.90 to 263.89
+     - 387.06 to 442.41
+     - 289.75 to 330.62
+     - 238.51 to 271.95
    * - top, ``scan_clk``, ``shift``
-     - 641.42 to 730.98
-     - 476.56 to 541.76
-     - 383.22 to 435.19
+     - 572.01 to 651.77
+     - 420.98 to 478.65
+     - 335.02 to 380.71
    * - partition, ``clk_link``, ``func``
      - 267.70 to 313.38
      - 190.95 to 223.49
@@ -265,7 +267,7 @@ Both modes take the same drivers and loads, listed below.
    * - every other output
      - 10 fF
 
-The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit``), 107 ps (``clk_mgmt``) and 300 ps (``scan_clk``) and a hold uncertainty of 8 ps, with 5% derates on cells and nets, 10% on the SRAMs. Sign-off met setup by 26.9 ps at the slow corner in mode ``func`` and hold by 6.4 ps at the fast corner in mode ``shift`` (release 1.2, top).
+The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit``), 107 ps (``clk_mgmt``) and 300 ps (``scan_clk``) and a hold uncertainty of 8 ps, with 5% derates on cells and nets, 10% on the SRAMs. Sign-off met setup by 57.6 ps at the slow corner in mode ``func`` and hold by 2.2 ps at the fast corner in mode ``shift`` (release 2.0, top).
 
 3 Supply
 ========
@@ -273,9 +275,9 @@ The clocks carry a setup uncertainty of 27 ps (``clk_link``), 53 ps (``clk_flit`
 3.1 Grid and bumps
 ------------------
 
-The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, 0.544 um wide at a pitch of 5.4 um for each net. The chip must reach them over the whole L. The static drop figures assume the bump array below, which the sign-off configuration of the top holds as feed points on the straps. The feed points were generated for the release 1.0 outline and are used unchanged on the die of releases 1.1 and 1.2, which is 54 nm taller. None of them lies on the strap ends that release 1.2 cut out of the notch.
+The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, 0.544 um wide at a pitch of 5.4 um for each net. The chip must reach them over the whole L. The static drop figures assume the bump array below, which the sign-off configuration of the top holds as feed points on the straps. The feed points were generated for the release 1.0 outline and are used unchanged on the die of releases 1.1 to 2.0, which is 54 nm taller. None of them lies on a strap east of the arm above y 108.0 um, so none is affected by the straps ending short of the notch's foot.
 
-.. list-table:: Bump array of the drop figures (release 1.2, top)
+.. list-table:: Bump array of the drop figures (release 2.0, top)
    :header-rows: 1
    :widths: 40 60
 
@@ -308,23 +310,23 @@ The static drop of 3% of the supply is shared as 1.0% in each partition and 2.0%
      - run
    * - partition static drop, limit 1.0%
      - 0.39% (2.8 mV)
-     - release 1.2, partition
+     - release 2.0, partition
    * - top static drop, partitions included, limit 2.0%
-     - 1.58% (11.1 mV)
-     - release 1.2, top
+     - 1.56% (10.9 mV)
+     - release 2.0, top
    * - power at the typical corner
-     - 111.9 mW, of which 84.3 mW in the SRAMs and partitions
-     - release 1.2, top
+     - 109.9 mW, of which 84.2 mW in the SRAMs and partitions
+     - release 2.0, top
    * - partition power at the typical corner
      - 11.75 mW
-     - release 1.2, partition
+     - release 2.0, partition
 
-The SRAMs have no power view, so each counts as 3 mW in the power and the drop. Two adapters draw twice the power, each from its own bumps.
+The SRAMs have no power view of their own. Each counts in the power and the drop with the 1.65 mW that its timing view gives plus 3 mW set in the sign-off configuration, about 4.65 mW, and each partition with the 11.75 mW of its own sign-off (release 2.0, top). Two adapters draw twice the power, each from its own bumps.
 
 4 Resets
 ========
 
-``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late. A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after their release (release 1.2, ``reset-x-eco``, on the RTL with the release 1.2 changes). It runs the RTL and not the netlist, and it does not check the data outputs.
+``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late. A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after their release (``reset-x``, on the RTL of release 2.0). It runs the RTL and not the netlist, and it does not check the data outputs.
 
 5 Scan
 ======
@@ -340,32 +342,32 @@ The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Bits 8
      - run
    * - each partition's eight
      - 669 six times, 670 twice
-     - release 1.2, partition
+     - release 2.0, partition
    * - the top's eight
-     - 1,636 on chains 32 to 35, 1,635 on chains 36 to 39, 13,084 flops in all
-     - release 1.2, top
+     - 1,665 on chains 32, 34, 36 and 38, 1,666 on chains 33, 35, 37 and 39, 13,324 flops in all, 240 of them spare
+     - release 2.0, top
    * - every chain
-     - 34,500 scan flops, all shifted through in simulation of the routed netlists
-     - release 1.2, ``scan-eco``
+     - 34,740 scan flops, all shifted through in simulation of the routed netlists
+     - ``scan-routed``
 
-ASAP7's scan flops have only an inverted output, so a chain of odd length delivers its pattern inverted. A chain that passes from one clock tree to another does so through a lockup latch (``scan_lockup_*``), six in each partition. No chain ends on the first stage of a synchronizer. The eight registers that release 1.2 added at the top each went into the shortest chain that holds registers of its clock tree, so the chains stay within one flop of each other. The spare flops of section 1.5 are plain flops outside the chains, 30 in each partition and 240 at the top.
+ASAP7's scan flops have only an inverted output, so a chain of odd length delivers its pattern inverted. A chain that passes from one clock tree to another does so through a lockup latch (``scan_lockup_*``), six in each partition and nine at the top. No chain ends on the first stage of a synchronizer. The top's chains were stitched by placement and, after the clock tree, reordered by clock arrival between their lockup latches and ends. Their order and lengths differ from release 1.2's, so test patterns must be generated from the release 2.0 netlist. Each of the top's chains holds 30 of its 240 spare flops (section 1.5), which shift like any other member and capture 0. The 30 spare flops of each partition are plain flops outside its chains.
 
 6 Module clocks
 ===============
 
-Each partition's ``clk_link`` passes a clock gate, driven by the top's ``ctl_clk_en``, ahead of the partition's tree and its divider. While ``ctl_div_sync`` is 1 the divider loads ``ctl_phase``, which the top drives as the value that ``clk_flit`` takes at the next link edge, so each partition's ``mod_half`` stays aligned with ``clk_flit``. ``LINK_CTRL.narrow`` = 1 stops the clocks of modules 2 and 3. A module stops only once its ``cfg_`` handshake is idle, and ``ctl_clk_en`` changes at the link edge that ends a flit-start cycle, so a stopped ``mod_half`` stops and restarts low. After a restart ``ctl_div_sync`` is held for 8 link cycles before the module's first ``cfg_`` access. The clocks of stopped modules run while any reset is asserted. The divider alignment simulation passes on these rules (release 1.2, ``divider-eco``). A stop or restart changes the current of two partitions within one link cycle, and only the static drop was analysed.
+Each partition's ``clk_link`` passes a clock gate, driven by the top's ``ctl_clk_en``, ahead of the partition's tree and its divider. While ``ctl_div_sync`` is 1 the divider loads ``ctl_phase``, which the top drives as the value that ``clk_flit`` takes at the next link edge, so each partition's ``mod_half`` stays aligned with ``clk_flit``. ``LINK_CTRL.narrow`` = 1 stops the clocks of modules 2 and 3. A module stops only once its ``cfg_`` handshake is idle, and ``ctl_clk_en`` changes at the link edge that ends a flit-start cycle, so a stopped ``mod_half`` stops and restarts low. After a restart ``ctl_div_sync`` is held for 8 link cycles before the module's first ``cfg_`` access. The clocks of stopped modules run while any reset is asserted. The divider alignment simulation passes on these rules (``divider``, on the RTL of release 2.0). A stop or restart changes the current of two partitions within one link cycle, and only the static drop was analysed.
 
 7 Link bring-up
 ===============
 
 Both dies run the same sequence under their own software, and the link comes up once both have done so. After ``rst_n``, software programs each module's ``RX_REPAIR`` and ``TX_REPAIR`` from the lane test of the package, then writes ``LINK_CTRL.enable`` = 1. The link then trains, aligns and becomes ACTIVE, shown in ``LINK_STATUS.state``. A lane test at power-up is made with ``LINK_CTRL.hold_train`` = 1 and ``PATTERN_CTRL.check_en`` = 1: the partner's lane patterns run until ``hold_train`` is cleared, and the ``LANE_ERRORS`` counters show the failed lanes. A width change needs ``LINK_CTRL.narrow`` written with the same value on both dies.
 
-Release 1.2 adds ``LINK_CTRL.inject_crc`` (bit 4), with which software can show on a running link that the partner's CRC check, its nak and this side's replay work (*Kinglet-D2D interface specification*, section 7.3). A write with bit 4 = 1 arms one injection, and the bit reads 1 while it is armed. Once both dies are ACTIVE, the injection inverts one payload bit of the next new DATA flit. The partner then counts one error in ``CRC_ERRORS`` and sends one nak, this side replays once (``REPLAYS`` plus 1), and every protocol flit is still delivered once and in order. A write rewrites the whole register, so software must read ``LINK_CTRL``, set bit 4 and write the value back, and must write bit 4 as 0 at every other write. Software written for release 1.1 must be checked for writes of 1 to bit 4. The injection's registers shift with the scan chains, so a reset must follow a scan test.
+``LINK_CTRL.inject_crc`` (bit 4), added in release 1.2, lets software show on a running link that the partner's CRC check, its nak and this side's replay work (*Kinglet-D2D interface specification*, section 7.3). A write with bit 4 = 1 arms one injection, and the bit reads 1 while it is armed. Once both dies are ACTIVE, the injection inverts one payload bit of the next new DATA flit. The partner then counts one error in ``CRC_ERRORS`` and sends one nak, this side replays once (``REPLAYS`` plus 1), and every protocol flit is still delivered once and in order. A write rewrites the whole register, so software must read ``LINK_CTRL``, set bit 4 and write the value back, and must write bit 4 as 0 at every other write. Software written for release 1.1 must be checked for writes of 1 to bit 4. The injection's registers shift with the scan chains, so a reset must follow a scan test.
 
 8 Hand-off views and read-back
 ==============================
 
-``make handoff`` builds the views of both levels into ``build/handoff/``, and ``make handoff-readback`` reads them back as the chip would. ``make signoff`` runs the first with ``HANDOFF_ECO=1``, which takes both levels from the release 1.2 layouts. The views are listed below.
+``make handoff`` builds the views of both levels into ``build/handoff/``, and ``make handoff-readback`` reads them back as the chip would. ``make signoff`` runs both, on the top's layout and on the partition's layout with spares. The views are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -396,7 +398,7 @@ Release 1.2 adds ``LINK_CTRL.inject_crc`` (bit 4), with which software can show 
      - ``LEVEL_pins.csv``
      - pin name, side, layer and position, read from the routed layout
 
-The kit has one set of extraction rules, so the slow and fast parasitics are the same and serve the typical corner too. The timing views are written from constraints without ``set_driving_cell``, because the driving cell of the clock port would otherwise be counted into every arc, and they carry the arcs of both modes (``clk_link`` and ``scan_clk``). The SRAM (``fakeram_256x128``) is an empty cell in the top's GDS, because the kit's SRAM has an abstract only, so the chip must merge the SRAM's own layout.
+The kit has one set of extraction rules, so the slow and fast parasitics are the same and serve the typical corner too. The timing views are written from constraints without ``set_driving_cell``, because the driving cell of the clock port would otherwise be counted into every arc, and they carry the arcs of both modes (``clk_link`` and ``scan_clk``). The SRAM (``fakeram_256x128``) is an empty cell in the top's GDS, because the kit's SRAM has an abstract only, so the chip must merge the SRAM's own layout. The top's GDS also carries the layout's placement blockages on layer 31/0, which the kit's layer table does not name, over the first row along the south edge and over the channel under the notch up to its foot. The chip can drop that layer in its merge.
 
 The read-back takes each level's abstract and GDS into KLayout, and its netlist, timing views, parasitics and resolved constraints into the timer, one session for each mode and corner. It fails on any of the checks below.
 
@@ -409,7 +411,7 @@ The read-back takes each level's abstract and GDS into KLayout, and its netlist,
    * - constraints stand alone
      - a missing mode or corner, or any constraints file that needs the sign-off installation
    * - abstract and layout
-     - a macro other than the level, an outline that differs between abstract and GDS, GDS shapes beyond the outline, a pin that the GDS does not draw and label on its layer, a shape of the top's abstract in the notch, a signal pin that the abstract's obstructions wall in, a pin order file that differs from the abstract, an empty cell other than the SRAM
+     - a macro other than the level, an outline that differs between abstract and GDS, GDS shapes beyond the outline, a pin that the GDS does not draw and label on its layer, a shape of the top's abstract in the notch, a shape of the top's GDS in the notch on any layer and at any depth of its hierarchy (the boundary layer left out), a signal pin that the abstract's obstructions wall in, a pin order file that differs from the abstract, an empty cell other than the SRAM
    * - netlist and views
      - a cell without a timing view, a port that the netlist, the timing view and the abstract do not all carry with one direction
    * - parasitics
@@ -419,19 +421,19 @@ The read-back takes each level's abstract and GDS into KLayout, and its netlist,
    * - resolved numbers
      - a port slack that differs by more than 0.05 ps from the budgets' on the layout (checked in the layout's own session)
 
-The read-back was seen to fail on these bad inputs of the partition, each on the check named: a parasitics file with one net removed (parasitics, ``u_tx_lanes/phy_tx_data[99]``), constraints with one port pattern misspelled and the PHY output delays removed (constraints, 137 unconstrained endpoints), a netlist with one unknown cell (netlist and views), a pin list of the abstract without one pin (netlist and views), an abstract with a changed size, one pin without direction and a pin order file without one pin (abstract and layout), a GDS with one label removed and one empty cell added (abstract and layout), a missing hand-off folder, and constraints with one input delay 10 ps short (resolved numbers). The check of the top's abstract against the notch was seen to fail on the abstract of release 1.1, whose 39 M7 pin shapes reached 28 nm into the notch (abstract and layout). On the hand-off of the release 1.2 layouts, the timer's read-back passes in both modes at all three corners for both levels, and the resolved numbers give every port slack within 0.005 ps of the budgets' on the layout (release 1.2, hand-off). The layout read-back passes for both levels, and the top's GDS lies within its outline of 266.976 by 346.734 um (release 1.2, hand-off). The top's core lies 27 nm inside the die at the south and north edges, so that the rails of the first and last rows, the straps and the cell shapes on them end inside the outline (*Kinglet-D2D design specification*, section 7.2). All 14 read-back verdicts of the release 1.2 run pass.
+The read-back was seen to fail on these bad inputs of the partition, each on the check named: a parasitics file with one net removed (parasitics, ``u_tx_lanes/phy_tx_data[99]``), constraints with one port pattern misspelled and the PHY output delays removed (constraints, 137 unconstrained endpoints), a netlist with one unknown cell (netlist and views), a pin list of the abstract without one pin (netlist and views), an abstract with a changed size, one pin without direction and a pin order file without one pin (abstract and layout), a GDS with one label removed and one empty cell added (abstract and layout), a missing hand-off folder, and constraints with one input delay 10 ps short (resolved numbers). The check of the top's abstract against the notch was seen to fail on the abstract of release 1.1, whose 39 M7 pin shapes reached 28 nm into the notch, and the check of the top's GDS against the notch on the GDS of the release 1.2 hand-off, with 11,550 shapes on 15 layers: the rail, signal wires and cells along the foot, up to 59 nm over it, and the notch's placement blockage, which the GDS merge had drawn (abstract and layout). On the hand-off of the release 2.0 layouts, the timer's read-back passes in both modes at all three corners for both levels, and the resolved numbers give every port slack within 0.005 ps of the budgets' on the layout (release 2.0, hand-off). The layout read-back passes for both levels, and the top's GDS lies within its outline of 266.976 by 346.734 um and has no shape in the notch (release 2.0, hand-off). The top's core lies 27 nm inside the die at the south and north edges, so that the rails of the first and last rows, the straps and the cell shapes on them end inside the outline (*Kinglet-D2D design specification*, section 7.2). All 14 read-back verdicts of the release 2.0 run pass.
 
 9 Limits of what was checked
 ============================
 
 The points below rest on an estimate or were not checked.
 
-- The SRAMs have a typical view only. Their paths are derated by 10% at every corner and their power is taken as 3 mW each, so both are estimates.
-- 59 of the 43,797 compare points of the top's equivalence with the RTL rest on 20,000 random cycles of simulation and not on a proof (release 1.2, top).
-- The sign-off's equivalence check of the top's routed netlist against its synthesized netlist leaves 2 of the 13,084 registers undecided, ``u_tx.half_tx_data[1020]`` and ``u_tx.half_tx_data[508]``, whose next states run through the transmit CRC, so the top's sign-off verdict is OPEN on this one item (release 1.2, top). A second equivalence check, register by register with scan held off, proves the routed netlist equal to the synthesized one and was seen to fail with one added gate changed (release 1.2, ``equiv-adapter-eco``). The partition's sign-off passes.
+- The SRAMs have a typical view only. Their paths are derated by 10% at every corner and their power is taken as about 4.65 mW each (section 3.2), so both are estimates.
+- 59 of the 43,968 compare points of the top's equivalence with the RTL rest on 20,000 random cycles of simulation and not on a proof (release 2.0, top). The equivalence of the top's routed netlist with its synthesized netlist decides every register (release 2.0, top).
+- The equivalence checks of both levels compare with ``scan_en`` and ``scan_mode`` held at 0, so the scan paths are covered only by the shift simulation of section 5.
 - The kit has no LVS deck, so the wiring was traced to the cells' pins without device extraction.
 - The kit has no antenna rules, so no antenna check was made at either level.
-- The top was timed against the partitions' timing views at sign-off. Flat timing of the two release 1.2 layouts reports 272 figures and misses none (release 1.2, flat timing). 234 of them are held to a target. The other 38 are reported without one. They are the 22 clock insertions in mode ``shift`` and 16 skews from the timer's own report, which also counts the clock gates and dividers.
+- The top was timed against the partitions' timing views at sign-off. Flat timing of the two release 2.0 layouts reports 272 figures and misses none (release 2.0, flat timing). 234 of them are held to a target. The other 38 are reported without one. They are the 22 clock insertions in mode ``shift`` and 16 skews from the timer's own report, which also counts the clock gates and dividers.
 - Only the R0 orientation, the bump array of section 3.1 and the static drop were analysed.
-- The top's GDS lies within its outline (release 1.2, hand-off). How its shapes along the south and north edges, and those over the foot of the notch (section 1.1), meet the chip's own shapes there has not been checked.
+- The top's GDS lies within its outline and has no shape in the notch (release 2.0, hand-off). How its shapes along the south and north edges and below the foot of the notch (section 1.1) meet the chip's own shapes there, the mesh stop's included, has not been checked.
 - The mesh stop has not been placed in the notch, which the abstract's size covers (section 1.1).

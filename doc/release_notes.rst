@@ -12,6 +12,11 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - commit
      - run of its figures
      - record
+   * - 2.0
+     - ``v2.0``
+     - see the README
+     - ``ca782d7``
+     - *Kinglet-D2D run record: release 2.0*
    * - 1.2
      - ``v1.2``
      - ``fb196ba``
@@ -27,6 +32,83 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - ``2c9678c``
      - ``d40752d``
      - *Kinglet-D2D run record: release 1.0*
+
+2.0
+===
+
+Release 2.0 is the next tapeout of the top: laid out anew from RTL that holds the function of release 1.2, with the outline, pins, partition and SRAM places, clocks and constraints of release 1.1, and built so that its next change can be made by metal alone and proved (*Kinglet-D2D design specification*, section 9). The partition keeps its release 1.2 layout. Both levels end in SIGNOFF PASS, the top's equivalence check deciding every register.
+
+2.0.1 Changes
+-------------
+
+.. list-table:: Changes since 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - change
+   * - sources
+     - The RTL and testbench patches of release 1.2 are folded into ``rtl/`` and ``tb/``; the testbench equals the locked one. ``eco/`` keeps release 1.2's patches as its record, and ``make crc-units`` takes the RTL patch back to rebuild release 1.1's RTL.
+   * - CRC units
+     - ``d2d_crc16`` is synthesized in a run of its own with balanced parity trees and fixed port budgets, and read into the top's synthesis as a fixed netlist for both units. The top synthesized from the release 1.1 RTL gives the same units.
+   * - spare cells
+     - A stage of the top's flow after detailed placement: 120 groups, each of two scan flops with D tied, stitched into the chains and clocked from their neighbour's tree, two NAND2, two NOR2, three inverters, an AO22, a BUFx4 and an HB4 delay cell (195.96 um2 in all). The partition keeps its release 1.2 spares.
+   * - notch
+     - Nothing of the top is drawn in the notch on any layer: the channel's top row ends at the arm's edge, routing obstructions start at the foot, the straps are cut 0.1 um short of it, and the notch's placement blockage is taken off before the GDS. The hand-off read-back checks the GDS as well as the abstract.
+   * - scan and hold
+     - The chains are reordered after the tree by clock arrival, the ``scan_clk`` spine is routed as clock nets, the scan tree no longer overshoots its latest group, and the scan ECO can take stages away from a late partition. The scan paths' share of hold buffers fell from 136.9 um2 to 2.7 um2.
+   * - verification
+     - ``make formal`` gains three proofs of the injection logic (``inject_request``, ``inject_drop``, ``inject_collision``), each with failing controls; ``make crc-units`` compares the CRC units across releases; the layout checks count spare flops apart.
+   * - flow
+     - ``make signoff`` rebuilds the partition of release 1.1, compares it with the release 1.1 run (its 21 digest lines), places its spares, and builds and signs off the release 2.0 top against the partition's views with spares. The release 1.2 top ECO targets are gone from the Makefile; the ECO scripts stay for a change that needs new cells.
+
+2.0.2 Figures
+-------------
+
+The figures of the release run (*Kinglet-D2D run record: release 2.0*) beside those of releases 1.1 and 1.2. The partition's figures are those of its layout with spares in 1.2 and 2.0.
+
+.. table:: Release figures of the top, 1.1 / 1.2 / 2.0
+
+   ====================================  ==================================
+   figure                                ``d2d_adapter``
+   ====================================  ==================================
+   sign-off                              PASS 29 / OPEN, 29 pass / PASS 28
+   ``equiv``, registers undecided        0 / 2 / 0
+   synthesized cells                     51,975 / 51,933 / 50,623
+   utilization, layout checks, 52%       51.3% / 51.7% / 50.9% with SRAMs
+   utilization, sign-off                 50.3% / 50.5% / 50.1% with SRAMs
+   spare groups                          none / 120 / 120
+   setup at SS, ``func``, at least +25   +27.2 / +26.9 / +57.6 ps
+   hold at FF, ``func`` / ``shift``      +15.4 / +7.0; +15.4 / +6.4; +10.0 / +2.2 ps
+   hold buffers added, scan share        294.7, 136.9 / not measured / 176.3, 2.7 um2
+   static drop, limit 2.0%               1.58% / 1.58% / 1.56%
+   power at TT                           111.9 / 111.9 / 109.9 mW
+   flat timing                           272 of 272 pass in each release
+   ``clk_link`` insertion, limit 600     451.4 / 451.6 / 470.1 ps
+   shapes in the notch, GDS              rail and 77 signal shapes / the same / none
+   hand-off read-back                    14 of 14 / 14 of 14 / 14 of 14 logs
+   ====================================  ==================================
+
+The partition's figures are unchanged from release 1.2: SIGNOFF PASS (27 checks, with ``record`` not applicable in a recorded run), 57.9%, setup +83.6 ps, hold +10.3 ps, drop 0.39%, 11.7 mW.
+
+2.0.3 Known misses
+------------------
+
+- The mutation that removes the drop of an armed injection on ``rst_mgmt_n`` retimed to ``clk_flit`` was to be proved equivalent at the ports, and is not: with the reset reaching ``clk_flit`` one cycle before the ``clk_mgmt`` edge that clears ``enable``, a flit can leave with the injection one cycle later than the original allows (``make formal``, ``inject_drop``, whose control finds the trace). The bench does not catch it and is locked at release 1.2, so the case can't be added; the row stands in ``tb/pending``. ``inject_drop`` proves the original's drop cycle, which the interface specification now states.
+- Hold at the fast corner in ``shift`` is met by 2.2 ps at sign-off, on ports ``fdi_tx_data`` into the transmit entry registers, which the shift-mode ECO holds at 2 ps in hand.
+- The functional hold repairs grew by 5.4 um2 over release 1.1's, since the ``scan_clk`` spine, now routed as clock nets, lengthens the ``clk_link`` root along the arm's edge.
+- Only two of the 240 spare flops are clocked by ``clk_mgmt``; a change that needs more registers there is not metal-only.
+- As before: 59 compare points of the top's equivalence with the RTL rest on random simulation, two control mutants of the partition survive at the top, and the top's abstract is a rectangle.
+
+2.0.4 Not checked
+-----------------
+
+As for 1.1 (section 1.1.4). The next change has not been tried as a metal-only change on the release 2.0 layout, so the spare table is what the cells allow, not what a rewiring script was seen to build.
+
+2.0.5 Earlier releases
+----------------------
+
+Releases 1.1 and 1.2 still build from their own commits. For release 1.1, check out ``v1.1`` (``6070adf``) with an empty build folder and run ``make signoff``; for release 1.2, check out ``v1.2`` (``fb196ba``) and run ``make signoff``, which rebuilds release 1.1, compares it with its run and applies the ECO. The testbench that the lock now holds is release 1.2's, so the sign-off's ``lock`` check of either commit fails against today's lock (release 1.1's testbench lacks the injection cases, and release 1.2's ``tb/`` holds release 1.1's testbench with the patch applied in the build folder); every other check runs. Their figures are those that their own release runs recorded, given in sections 1.2.2 and 1.1.2 and in *Kinglet-D2D run record: release 1.2* and *release 1.1*.
 
 1.2
 ===

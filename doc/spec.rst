@@ -341,7 +341,7 @@ The top's M7 supply straps east of the arm ended 28 nm above the notch's foot in
 9 Release 2.0
 =============
 
-Release 2.0 lays the top out anew from RTL that holds the function of release 1.2, with the outline, pins, partition and SRAM places, clocks and constraints of release 1.1. The partition keeps its release 1.2 layout: its release 1.1 build is rebuilt and compared with the release 1.1 run (21 digest lines of the partition, ``make release11-check``), and its spare stage is run on it as in release 1.2. The top is built and signed off against the partition's views with spares, which are the views it hands off. The top is made so that its next change can be made by metal alone and proved.
+Release 2.0 lays the top out anew from RTL that holds the function of release 1.2, with the outline, pins, partition and SRAM places, clocks and constraints of release 1.1. The partition keeps its release 1.2 layout: its release 1.1 build is rebuilt and compared with the release 1.1 run (21 digest lines of the partition, ``make release11-check``), and its spare stage is run on it as in release 1.2. The top is built and signed off against the partition's views with spares, which are the views it hands off. The top is made so that its next change can be made by metal alone and proved. The figures below are those of the release 2.0 run (*Kinglet-D2D run record: release 2.0*), except where a trial is named.
 
 9.1 CRC units
 -------------

@@ -98,3 +98,10 @@ eco-equiv,d2d_adapter,equivalence of eco-t3 against three resynthesis attempts (
 eco-so-module,d2d_module,whole sign-off of the partition's ECO (28 pass; record missing before a recorded run),+83.6 (sign-off),0,+10.3 (sign-off),,0,3460.2 (sign-off),57.9% (sign-off),eco.rst
 eco-so-adapter,d2d_adapter,whole sign-off of eco-t3 with the release 1.1 bench (28 pass; equiv open; levels and record before a recorded run),+26.9 (sign-off),0,+6.4 (sign-off; shift),,0,10428.8 (sign-off),50.5% (sign-off),eco.rst
 release-1.2,both,make signoff from a clean folder at 0223c82 (release 1.1 rebuilt equal; SIGNOFF PASS partition ECO; SIGNOFF OPEN top ECO with equiv open; own checks and hand-off read-back 14 of 14 pass),+26.9 top / +83.6 partition (sign-off),0,+6.4 top / +10.3 partition (sign-off),,0,10428.8 top / 3460.2 partition (sign-off),50.5% / 57.9% (sign-off); 51.7% with SRAMs / 57.9% (layout checks),release12.rst
+r20-crc,d2d_adapter,synthesis trial of the CRC units (equal across the release 1.1 and 2.0 RTL; unequal built inside the top's run),+931.8 / +876.0 through the units (synthesis),,,,,,,release20_trials.rst
+r20-t1,d2d_adapter,first 2.0 layout to GDS (notch clear; spare chains unbalanced; release 1.1 scan scripts),+47.3 (own report),0,+12.4 (own report; shift),1426 (global route),0,,,release20_trials.rst
+r20-so1,d2d_adapter,whole sign-off of r20-t1 (28 pass; levels and record fail before a recorded run),+63.8 (sign-off),0,+10.6 (sign-off),,0,10170 (sign-off),,release20_trials.rst
+r20-scan,d2d_adapter,scan hold fixes rebuilt from release 1.1's placement (scan share 136.9 to 4.5 um2; hold buffers 294.7 to 217.5 um2),,,,,,,,release20_trials.rst
+r20-t2,d2d_adapter,second 2.0 layout to GDS (chains ordered by clock arrival; spine as clock nets; balanced spare chains),+64.9 (own report),0,+3.6 (own report; shift),,0,10362.0 (layout checks),50.9% with SRAMs (layout checks),release20_trials.rst
+r20-so2,d2d_adapter,sign-off of r20-t2 without bench and mutants (20 pass),+57.6 (sign-off),0,+2.2 (sign-off; shift),,0,10092.6 (sign-off),,release20.rst
+release-2.0,both,make signoff from a clean clone at ca782d7 (partition rebuilt equal; SIGNOFF PASS partition 27 and top 28 checks; own checks and hand-off read-back 14 of 14 pass),+57.6 top / +83.6 partition (sign-off),0,+2.2 top / +10.3 partition (sign-off),,0,10092.6 top / 3460.2 partition (sign-off),50.1% / 57.9% (sign-off); 50.9% with SRAMs / 57.9% (layout checks),release20.rst

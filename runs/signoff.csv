@@ -3,19 +3,19 @@ d2d_adapter,bench_cycles,6985
 d2d_adapter,bench_rx_cycles_per_flit,2.25
 d2d_adapter,bench_rx_latency_cycles,9
 d2d_adapter,bench_tx_cycles_per_flit,2.25
-d2d_adapter,cell_area_um2,10266.2
+d2d_adapter,cell_area_um2,10092.6
 d2d_adapter,core_area_um2,92555.2
 d2d_adapter,die_area_um2,92569.7
 d2d_adapter,excepted_endpoints,92
 d2d_adapter,exceptions,12
-d2d_adapter,hold_slack_ns,0.006981
+d2d_adapter,hold_slack_ns,0.002188
 d2d_adapter,max_delays_ns,0.888
 d2d_adapter,period_ns,0.88889
-d2d_adapter,power_mw,111.93
-d2d_adapter,setup_slack_ns,0.027163
-d2d_adapter,synth_cells,51975
-d2d_adapter,timed_endpoints,61166
-d2d_adapter,wire_length_um,1.16091e+06
+d2d_adapter,power_mw,109.899
+d2d_adapter,setup_slack_ns,0.057565
+d2d_adapter,synth_cells,50623
+d2d_adapter,timed_endpoints,61674
+d2d_adapter,wire_length_um,995675
 d2d_adapter_eco,bench_cycles,6985
 d2d_adapter_eco,bench_rx_cycles_per_flit,2.25
 d2d_adapter_eco,bench_rx_latency_cycles,9
