@@ -14,7 +14,7 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - record
    * - 2.0
      - ``v2.0``
-     - see the README
+     - ``be21884``
      - ``ca782d7``
      - *Kinglet-D2D run record: release 2.0*
    * - 1.2

@@ -8,7 +8,7 @@ The top as built in the release 2.0 run, 266.976 um by 346.734 um with the notch
 
 ## Status
 
-Release 2.0 is tag `v2.0` (*Kinglet-D2D release notes*, section 2.0, names its commit); release 1.2 is tag `v1.2`, commit `fb196ba`, release 1.1 is tag `v1.1`, commit `6070adf`, and release 1.0 is tag `v1.0`, commit `2c9678c`. Release 2.0 lays the top out anew from RTL that holds the function of release 1.2 (CRC error injection, `LINK_CTRL[4]`), with the outline, pins, partition and SRAM places and constraints of release 1.1, so that its next change can be made by metal alone and proved (*Kinglet-D2D design specification*, section 9). The partition keeps its release 1.2 layout with spares. Releases 1.1 and 1.2 build from their own commits (release notes, section 2.0.5).
+Release 2.0 is tag `v2.0`, commit `be21884`; release 1.2 is tag `v1.2`, commit `fb196ba`, release 1.1 is tag `v1.1`, commit `6070adf`, and release 1.0 is tag `v1.0`, commit `2c9678c`. Release 2.0 lays the top out anew from RTL that holds the function of release 1.2 (CRC error injection, `LINK_CTRL[4]`), with the outline, pins, partition and SRAM places and constraints of release 1.1, so that its next change can be made by metal alone and proved (*Kinglet-D2D design specification*, section 9). The partition keeps its release 1.2 layout with spares. Releases 1.1 and 1.2 build from their own commits (release notes, section 2.0.5).
 
 The figures below come from one `make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit `ca782d7` with an empty build folder, which ended with exit status 0 in 81 minutes (*Kinglet-D2D run record: release 2.0*). It rebuilt the partition of release 1.1 and found it equal to the release 1.1 run in its 21 digest lines, placed its spares and signed it off, laid out the top and signed it off against the partition's views with spares, and ran the project's own checks, the cell area by origin and the hand-off with its read-back. Both levels end in SIGNOFF PASS (27 checks in the partition, 28 at the top), the top's `equiv` deciding every register. The commits after `ca782d7` change only documents and run records.
 
