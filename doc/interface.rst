@@ -261,6 +261,16 @@ A write that sets ``inject_crc`` together with ``retrain``, or that changes ``na
 
 The request crosses from ``clk_mgmt`` to ``clk_flit`` as a pulse, and the flit side arms only on its first ``clk_flit`` cycle, which follows the ``clk_mgmt`` edge that ends the write. Both ends are reset by ``rst_mgmt_n``, so a reset of the register side alone can never arm an injection. The armed state comes back to ``clk_mgmt`` through one register for the read. A register access follows the previous one by at least two ``clk_mgmt`` cycles, so a read right after the arming write returns 1.
 
+From release 2.1, ``EVENTS[5]`` (``injected``, write 1 to clear) tells software that an armed injection has fallen on a flit, which ``inject_crc`` reading 0 alone does not, since it also reads 0 after a drop. The bit is set at the ``clk_flit`` edge at which the injection fires, that is, at which the inverted bit 32 enters the striping register, when the half that carries it leaves: the transmit path is out of link reset, the link state is not RESET and the half is valid, the terms that set ``phyM_tx_valid`` for the next cycle. Each case:
+
+- an injection that fires on a new DATA flit sets the bit, at both widths;
+- an injection dropped without firing leaves the bit as it was, for every drop above;
+- a firing in the same ``clk_flit`` cycle as a drop by ``enable`` written 0 or by the link leaving ACTIVE sets the bit, because the drop clears the armed state at that edge while the corrupted half still leaves;
+- a firing in a cycle in which ``rst_link_n`` or ``rst_n`` holds the transmit path in reset does not set it, because that half never leaves;
+- ``rst_n`` and ``rst_mgmt_n`` clear the bit, and ``rst_link_n`` keeps it, as for the other ``EVENTS`` bits; a reset wins over a firing in the same cycle;
+- under ``rst_mgmt_n``, the flit that the drop rule above lets be corrupted at the reset's first ``clk_flit`` edge is not recorded: the bit is cleared by the same reset and reads 0 after it;
+- a write of 1 to the bit clears it as for the other ``EVENTS`` bits, and a firing at either ``clk_flit`` edge of the clear's ``clk_mgmt`` cycle wins.
+
 .. table:: Outcome of an armed injection by case
 
    ==========================================  ==============================================================================
@@ -297,7 +307,7 @@ Each reset input is synchronized to ``clk_link`` once at the top. The synchroniz
      - nothing
    * - ``rst_link_n``
      - link state, datapaths, retry and sequence state, deskew, and the partitions' ``rst_link_n``
-     - dividers, registers, repair maps, counters and the receive buffer
+     - dividers, registers, repair maps, counters, ``EVENTS`` and the receive buffer
    * - ``rst_mgmt_n``
      - register block, every configuration register and counter, and the partitions' ``rst_cfg_n``
      - dividers; the link state until it sees ``LINK_CTRL.enable`` = 0
@@ -330,7 +340,7 @@ The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF a
    0x0008    ``LINK_STATUS``     RO      [1:0] ``state`` (0 RESET, 1 TRAIN, 2 ALIGN, 3 ACTIVE), [2] ``rx_aligned``,
                                          [3] ``partner_aligned``, [4] ``fresh``, [5] ``replaying``, [11:8] module clock running
    0x000C    ``EVENTS``          W1C     [0] ``crc_error``, [1] ``deskew_error``, [2] ``partner_reset``, [3] ``retrain``,
-                                         [4] ``rx_full``
+                                         [4] ``rx_full``, [5] ``injected`` (from release 2.1, section 7.3)
    0x0010    ``TRAIN_LEN``       RW      [15:0] TRAIN state length in ``clk_flit`` cycles, 64 after reset, 16 at least
    0x0014    ``REPLAY_TIMEOUT``  RW      [15:0] replay timer in ``clk_flit`` cycles, 512 after reset, 64 at least
    0x0018    ``CRC_ERRORS``      RC      bad flits received
@@ -338,6 +348,8 @@ The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF a
    0x0020    ``REPLAYS``         RC      replays started
    0x0024    ``LOST_FLITS``      RC      flits unacknowledged when a partner's link reset was seen
    ========  ==================  ======  ======================================================================================
+
+The ``EVENTS`` bits live on ``clk_flit``, and a write reaches them as a clear that lasts one ``clk_mgmt`` cycle, launched by the ``clk_mgmt`` edge that ends the write. From release 2.1 the clear acts only at the first ``clk_flit`` rising edge of that ``clk_mgmt`` cycle, the one half a ``clk_mgmt`` cycle after the launching edge: a bit written 1 is 0 after that edge unless an event comes at it. An event at that edge or at the cycle's second ``clk_flit`` edge, which is the next ``clk_mgmt`` edge, sets the bit, and the bit stays 1 (section 10). In release 2.0 the clear acted at both ``clk_flit`` edges, so an event at the first edge was lost for bits 0 to 4; the release notes, section 2.1, list this fault. A write of 0 to a bit, and a write to any other register, leaves it as it is. The counters' clears also last one ``clk_mgmt`` cycle and act at both ``clk_flit`` edges of it, so the write wins over an increment at either edge, as section 10 states.
 
 Values below the stated minimum of ``TRAIN_LEN`` and ``REPLAY_TIMEOUT`` are taken as the minimum. ``TRAIN_LEN`` must exceed the round trip to the partner and its lock time, and ``REPLAY_TIMEOUT`` the acknowledgement round trip; the values after reset meet both. ``LOST_FLITS`` counts flits that may have been lost: a retrain during link-up can apply the link reset rule twice, and the second time counts flits that the partner holds.
 
@@ -403,3 +415,13 @@ Where two requests can meet on one register, counter or resource in the same cyc
      - nothing is armed; the bit reads 0
    * - ``rst_mgmt_n`` with an injection armed, at any ``clk_mgmt`` phase
      - the injection is dropped; ``LINK_CTRL`` reads 0 after the reset, and no flit is corrupted later
+   * - write of 1 to an ``EVENTS`` bit and a new event at either ``clk_flit`` edge of the clear's ``clk_mgmt`` cycle (from release 2.1)
+     - the event wins: the bit stays 1
+   * - write of 1 to ``EVENTS.injected`` and a firing of the injection
+     - the firing wins: the bit stays 1
+   * - firing of the injection and a drop by ``enable`` written 0 or by the link leaving ACTIVE in the same ``clk_flit`` cycle
+     - the half leaves corrupted and ``EVENTS.injected`` is set
+   * - firing of the injection and ``rst_link_n`` holding the transmit path
+     - no half leaves; ``EVENTS.injected`` is not set
+   * - firing of the injection and ``rst_n`` or ``rst_mgmt_n`` in the same ``clk_flit`` cycle
+     - the reset wins: ``EVENTS.injected`` reads 0
