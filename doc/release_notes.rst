@@ -162,7 +162,7 @@ The figures of the release run (*Kinglet-D2D run record: release 1.2*) beside th
 1.2.3 Known misses
 ------------------
 
-- The sign-off's equivalence check of the top's ECO leaves ``u_tx.half_tx_data[1020]`` and ``u_tx.half_tx_data[508]`` undecided, since its solver stops at a fixed conflict limit and every resynthesis of the changed RTL builds the CRC's XOR trees in another form than release 1.1's. Three resynthesis attempts missed (*Kinglet-D2D run record: release 1.2 ECO*, section 4). eqcheck proves the ECO netlist equal to the resynthesized netlist register by register with scan held off, and the row stays in ``signoff/pending``.
+- The sign-off's equivalence check of the top's ECO leaves ``u_tx.half_tx_data[1020]`` and ``u_tx.half_tx_data[508]`` undecided, since its solver stops at a fixed conflict limit and every resynthesis of the changed RTL builds the CRC's XOR trees in another form than release 1.1's. Three resynthesis attempts missed (*Kinglet-D2D run record: release 1.2 ECO*, section 4). The equivalence checker proves the ECO netlist equal to the resynthesized netlist register by register with scan held off, and the row stays in ``signoff/pending``.
 - The sign-off's ``[frozen]`` comparison of pins reads no supply pins, so the cut M7 supply pins can't be listed under ``except`` as planned; the notch step's report and the hand-off read-back stand in.
 - The rail along the notch's foot (M1 and M2, 9 nm over it) and 77 signal shapes of 12 nets, up to 59 nm over it, stay in the top's GDS as in release 1.1. They lie in no abstract.
 - The bench's collision sweeps judge each write by its outcome; the ports do not show which write met the collision cycle itself. Two mutations of the new logic change nothing at the ports, since ``rst_mgmt_n`` also clears ``enable``.

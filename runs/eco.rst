@@ -102,8 +102,8 @@ Release 1.1's netlist has 1,827 XOR cells. The resynthesis builds the
 parity trees of the CRC by timing, and any change of the RTL text draws
 them anew: without the injection's XOR, with only the new registers added,
 the count was 1,750. The check stops at 50,000 conflicts. Its own remaining
-miter, rerun at 2,000,000 conflicts, had every output decided. eqcheck
-proved the ECO netlist equal to the second resynthesis register by register
+miter, rerun at 2,000,000 conflicts, had every output decided. The
+equivalence checker proved the ECO netlist equal to the second resynthesis register by register
 in 7 s, with scan held off, and found the netlist not equal with one added
 XNOR turned into an XOR. The second resynthesis was kept, and the check is
 listed in ``signoff/pending``.

@@ -138,7 +138,7 @@ and 1,635 flops long (1,634 and 1,635 in release 1.1).
    ===============================  ========================================================
    check                            result
    ===============================  ========================================================
-   equivalence, eqcheck             ECO netlist equal to its resynthesis, register by
+   equivalence checker              ECO netlist equal to its resynthesis, register by
                                     register with scan held off; not equal with one added
                                     XNOR turned into an XOR
    layout checks, partition         pass; utilization 57.9% (3,491 um2 of cells), SLVT 1.1%,

@@ -94,7 +94,7 @@ eco-t2,d2d_adapter,ECO added logic with release 1.1 locked (FAIL: chains unbalan
 eco-t3,d2d_adapter,ECO to GDS: added logic with chains balanced; spares; notch; repair round with release 1.1 locked,+28.2 (layout tool),0,+10.0 (layout tool; shift),,0 (router),10698,51.7% with SRAMs (layout check),eco.rst
 eco-spares,both,spare cells on the release 1.1 layouts (15 groups partition; 120 top; 0 violations),+82.5 partition / +28.0 top (layout tool),,,,0 (router),3490.7 partition / 10689.6 top,57.9% / 51.7% with SRAMs (layout check),eco.rst
 eco-notch,d2d_adapter,supply shapes cut back out of the notch (check fails on 1.1 with 98 pin and grid shapes and passes after),,,,,0 (router check),,,eco.rst
-eco-equiv,d2d_adapter,equivalence of eco-t3 against three resynthesis attempts (1; 2; 59 registers undecided); eqcheck equal,,,,,,,,eco.rst
+eco-equiv,d2d_adapter,equivalence of eco-t3 against three resynthesis attempts (1; 2; 59 registers undecided); the equivalence checker found them equal,,,,,,,,eco.rst
 eco-so-module,d2d_module,whole sign-off of the partition's ECO (28 pass; record missing before a recorded run),+83.6 (sign-off),0,+10.3 (sign-off),,0,3460.2 (sign-off),57.9% (sign-off),eco.rst
 eco-so-adapter,d2d_adapter,whole sign-off of eco-t3 with the release 1.1 bench (28 pass; equiv open; levels and record before a recorded run),+26.9 (sign-off),0,+6.4 (sign-off; shift),,0,10428.8 (sign-off),50.5% (sign-off),eco.rst
 release-1.2,both,make signoff from a clean folder at 0223c82 (release 1.1 rebuilt equal; SIGNOFF PASS partition ECO; SIGNOFF OPEN top ECO with equiv open; own checks and hand-off read-back 14 of 14 pass),+26.9 top / +83.6 partition (sign-off),0,+6.4 top / +10.3 partition (sign-off),,0,10428.8 top / 3460.2 partition (sign-off),50.5% / 57.9% (sign-off); 51.7% with SRAMs / 57.9% (layout checks),release12.rst
