@@ -218,17 +218,18 @@ $(ADAPTER_FLOW_SDC): constraints/d2d_adapter_func.sdc constraints/d2d_adapter_fl
 adapter_flow = $(call flow,d2d_adapter,SDC_FILE=$(CURDIR)/$(ADAPTER_FLOW_SDC) CONSTRAINTS_SDC=$(CURDIR)/$(ADAPTER_FLOW_SDC) $(1))
 
 # Timing, clocks and partition crossings of a saved stage, per mode and
-# corner: $(1) stage, $(2) database, $(3) parasitics
+# corner: $(1) stage, $(2) database, $(3) parasitics, $(4) folder of the
+# level's build (the top's by default)
 define adapter_report
-	mkdir -p $(ADAPTER_BUILD)/$(1)
+	mkdir -p $(or $(4),$(ADAPTER_BUILD))/$(1)
 	for mode in func shift; do for corner in slow fast; do \
 	  LAYOUT_DB=$(2) PARASITICS=$(3) MODE=$$mode CORNER=$$corner \
-	    CONSTRAINTS_SDC=constraints/d2d_adapter_$$mode.sdc REPORT=$(ADAPTER_BUILD)/$(1)/$$mode.$$corner \
-	    $(LAYOUT_EXE) -exit scripts/adapter_report.tcl > $(ADAPTER_BUILD)/$(1)/$$mode.$$corner.log 2>&1 & \
+	    CONSTRAINTS_SDC=constraints/d2d_adapter_$$mode.sdc REPORT=$(or $(4),$(ADAPTER_BUILD))/$(1)/$$mode.$$corner \
+	    $(LAYOUT_EXE) -exit scripts/adapter_report.tcl > $(or $(4),$(ADAPTER_BUILD))/$(1)/$$mode.$$corner.log 2>&1 & \
 	done; done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	cat $(ADAPTER_BUILD)/$(1)/*.summary.rpt; \
-	test $$status -eq 0 || { tail -n 5 $(ADAPTER_BUILD)/$(1)/*.log; exit 1; }
+	cat $(or $(4),$(ADAPTER_BUILD))/$(1)/*.summary.rpt; \
+	test $$status -eq 0 || { tail -n 5 $(or $(4),$(ADAPTER_BUILD))/$(1)/*.log; exit 1; }
 endef
 
 # The top places the partition from a run-time copy of its abstract, in which
@@ -989,3 +990,56 @@ signoff:
 	unset MODULE_VIEWS; $(MAKE) area-adapter
 	unset MODULE_VIEWS; $(MAKE) handoff
 	unset MODULE_VIEWS; $(MAKE) handoff-readback
+
+# =============================================================================
+# Release 2.1: a metal-only ECO on the routed release 2.0 top
+# =============================================================================
+
+# The release 2.0 RTL, testbench, scripts and layouts stay as they are and
+# are rebuilt first. The RTL and testbench changes of release 2.1 are the
+# patches in eco/release21, kept apart from release 1.2's (already part of
+# release 2.0), applied to a copy of the sources.
+.PHONY: eco21-source eco21-adapter eco21-synth
+
+ECO21          := $(BUILD)/eco21
+ECO21_SOURCE   := $(ECO21)/src
+ECO21_PATCHES  := $(sort $(wildcard eco/release21/*.patch))
+
+eco21-source:
+	rm -rf $(ECO21_SOURCE)
+	mkdir -p $(ECO21_SOURCE)
+	cp -r rtl tb sim tools designs constraints $(ECO21_SOURCE)/
+	for patch in $(ECO21_PATCHES); do patch -p1 -s -d $(ECO21_SOURCE) < $$patch || exit 1; done
+	grep -c 'inject_sent' $(ECO21_SOURCE)/rtl/adapter/d2d_status.sv
+
+# The ECO: spares of the routed release 2.0 top rewired as the table says,
+# the changed nets routed with every cell fixed, then the flow's final
+# report and GDS. Nothing is placed, sized or filled again.
+ADAPTER_ECO21         := $(BUILD)/d2d_adapter_eco
+ADAPTER_ECO21_RESULTS := $(call eco_results,d2d_adapter)
+
+eco21-adapter: $(ADAPTER_FLOW_SDC)
+	$(call eco_start,d2d_adapter)
+	cp $(ADAPTER_RESULTS)/6_final.sdc $(ADAPTER_ECO21_RESULTS)/6_1_fill.sdc
+	LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb OUT_DB=$(ADAPTER_ECO21_RESULTS)/6_1_fill.odb \
+	  REWIRE_TABLE=eco/release21/rewire.txt CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_metal_eco.tcl > $(ADAPTER_ECO21)/rewire.log 2>&1 \
+	  || { tail -n 20 $(ADAPTER_ECO21)/rewire.log; exit 1; }
+	grep -E '^Metal ECO(:| route| timing)|^worst slack' $(ADAPTER_ECO21)/rewire.log
+	$(call eco_flow,d2d_adapter,do-6_report) || echo "final report failed" > $(ADAPTER_ECO21)/final_report.failed
+	$(call eco_flow,d2d_adapter,do-gds)
+	cp $(ADAPTER_ECO21_RESULTS)/6_final.def $(ADAPTER_ECO21)/final/final.def
+	cp $(ADAPTER_ECO21_RESULTS)/6_final.gds $(ADAPTER_ECO21)/final/final.gds
+	cp $(ADAPTER_ECO21_RESULTS)/6_final.v $(ADAPTER_ECO21)/final/final.v
+	$(call adapter_report,final,$(ADAPTER_ECO21_RESULTS)/6_final.odb,extract,$(ADAPTER_ECO21))
+	LAYOUT_DB=$(ADAPTER_ECO21_RESULTS)/6_final.odb CHAIN_REPORT=$(ADAPTER_ECO21)/chains.txt \
+	  $(LAYOUT_EXE) -exit scripts/scan_chains.tcl > $(ADAPTER_ECO21)/chains.log 2>&1 \
+	  || { tail -n 5 $(ADAPTER_ECO21)/chains.log; exit 1; }
+	cat $(ADAPTER_ECO21)/chains.txt
+
+# The patched RTL synthesized by the release 2.0 synthesis, with the CRC
+# units read as their kept netlist, for sign-off's equivalence with the
+# ECO's netlist
+eco21-synth: $(BUILD)/d2d_crc16/final/synth.v
+	$(MAKE) --no-print-directory eco21-source
+	$(call synthesize_from,tools/synth.tcl,d2d_adapter,$(ECO21)/synth,constraints/d2d_adapter_func.sdc,$(d2d_adapter_macros),SYNTH_RTL=$(CURDIR)/$(ECO21_SOURCE)/rtl)
