@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// reset_x_tb.sv: no unknown control output after reset
+// reset_x_tb.sv: no unknown control output or register after reset
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -20,8 +20,11 @@ module reset_x_tb;
   logic       fdi_tx_ready;
   logic       fdi_rx_valid;
   logic       fdi_phase;
-  logic       reg_ack;
-  logic       reg_phase;
+  logic        reg_ack;
+  logic        reg_phase;
+  logic        reg_req  = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_rdata;
 
   d2d_adapter dut (
     .clk_link     (clk_link),
@@ -51,12 +54,12 @@ module reset_x_tb;
     .fdi_rx_valid (fdi_rx_valid),
     .fdi_rx_ready (1'b0),
     .fdi_phase    (fdi_phase),
-    .reg_req      (1'b0),
+    .reg_req      (reg_req),
     .reg_write    (1'b0),
-    .reg_addr     ('0),
+    .reg_addr     (reg_addr),
     .reg_wdata    ('0),
     .reg_ack      (reg_ack),
-    .reg_rdata    (),
+    .reg_rdata    (reg_rdata),
     .reg_phase    (reg_phase),
     .scan_clk     (1'b0),
     .scan_mode    (1'b0),
@@ -94,6 +97,23 @@ module reset_x_tb;
         errors++;
       end
     end
+
+    // Every top register read once through the port
+    for (int index = 0; index <= 9; index++) begin
+      reg_addr = 16'(4 * index);
+      reg_req  = 1'b1;
+      do @(posedge clk_link); while (reg_ack !== 1'b1);
+      #0.1;
+      checks++;
+      if ($isunknown(reg_rdata)) begin
+        $display("ERROR unknown read data %b at address 0x%04h", reg_rdata, reg_addr);
+        errors++;
+      end
+      repeat (8) @(posedge clk_link);
+      reg_req = 1'b0;
+      repeat (16) @(posedge clk_link);
+    end
+
     $display("FIGURE reset_x_checks %0d", checks);
     if (errors == 0) begin
       $display("RESET X PASS");
