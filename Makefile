@@ -426,8 +426,9 @@ early-adapter:
 # Abstract, netlist, parasitics and one timing view per corner of the routed
 # top, each corner in a session of its own. The partition is handed off as
 # its layout with spares.
-handoff_db     = $(if $(filter d2d_module,$(1)),$(call eco_results,$(1)),$(call results,$(1)))/6_final.odb
-HANDOFF_TOP    = $(ADAPTER_BUILD)
+HANDOFF_ADAPTER_RESULTS ?= $(call results,d2d_adapter)
+handoff_db     = $(if $(filter d2d_module,$(1)),$(call eco_results,$(1)),$(HANDOFF_ADAPTER_RESULTS))/6_final.odb
+HANDOFF_TOP    ?= $(ADAPTER_BUILD)
 ADAPTER_VIEWS  = $(HANDOFF_TOP)/views
 views-adapter:
 	mkdir -p $(ADAPTER_VIEWS)
@@ -457,7 +458,7 @@ signoff-adapter:
 # Views of both levels for chip integration, from the routed databases of
 # partition and top: layout, abstract, timing per corner, routed netlist,
 # parasitics per corner, constraints per mode and pin order
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 handoff: views-adapter
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TOP)/final/final.gds $(HANDOFF)/d2d_adapter.gds
@@ -482,7 +483,7 @@ handoff: views-adapter
 	cd $(HANDOFF) && ls -l *.gds *.lef *.lib *.v *.spef *.sdc *.csv
 
 # Hand-off: constraints resolved per mode and corner, and their read-back
-HANDOFF_CHECK  := $(BUILD)/handoff_check
+HANDOFF_CHECK  ?= $(BUILD)/handoff_check
 HANDOFF_SETS   := $(foreach l,d2d_module d2d_adapter,$(foreach m,func shift,$(foreach c,slow typical fast,$(l)_$(m)_$(c))))
 handoff_words   = $(subst _, ,$(1))
 handoff_level   = $(word 1,$(call handoff_words,$(1)))_$(word 2,$(call handoff_words,$(1)))
@@ -999,7 +1000,8 @@ signoff:
 # are rebuilt first. The RTL and testbench changes of release 2.1 are the
 # patches in eco/release21, kept apart from release 1.2's (already part of
 # release 2.0), applied to a copy of the sources.
-.PHONY: eco21-source eco21-adapter eco21-synth
+.PHONY: eco21-source eco21-adapter eco21-synth check-adapter-eco21 notch-adapter-eco21 flat-timing-eco21 \
+        scan-routed-eco21 reset-x-eco21 divider-eco21 handoff-eco21 handoff-readback-eco21
 
 ECO21          := $(BUILD)/eco21
 ECO21_SOURCE   := $(ECO21)/src
@@ -1043,3 +1045,46 @@ eco21-adapter: $(ADAPTER_FLOW_SDC)
 eco21-synth: $(BUILD)/d2d_crc16/final/synth.v
 	$(MAKE) --no-print-directory eco21-source
 	$(call synthesize_from,tools/synth.tcl,d2d_adapter,$(ECO21)/synth,constraints/d2d_adapter_func.sdc,$(d2d_adapter_macros),SYNTH_RTL=$(CURDIR)/$(ECO21_SOURCE)/rtl)
+
+# Layout checks and the notch on the ECO's final database
+check-adapter-eco21:
+	LEVEL=d2d_adapter STAGE=final RESULTS=$(ADAPTER_ECO21_RESULTS) CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
+	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(d2d_adapter_check_libs)" \
+	  $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(ADAPTER_ECO21)/check_final.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(ADAPTER_ECO21)/check_final.log; \
+	test $$status -eq 0 || { tail -5 $(ADAPTER_ECO21)/check_final.log; exit 1; }
+
+notch-adapter-eco21:
+	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
+	LAYOUT_DB=$(ADAPTER_ECO21_RESULTS)/6_final.odb NOTCH_CHECK_ONLY=1 NOTCH_STRICT=1 \
+	  ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) ADAPTER_CORE_INSET=$$(config ADAPTER_CORE_INSET) \
+	  ADAPTER_STRIP_HEIGHT=$$(config ADAPTER_STRIP_HEIGHT) ADAPTER_NOTCH_CHANNEL=$$(config ADAPTER_NOTCH_CHANNEL) \
+	  $(LAYOUT_EXE) -exit flow/scripts/adapter_notch_straps.tcl > $(ADAPTER_ECO21)/notch.log 2>&1; \
+	status=$$?; grep -E '^Notch (check|kept)' $(ADAPTER_ECO21)/notch.log | tail -12; exit $$status
+
+# Flat timing of the ECO's top with the partition's netlist and parasitics
+flat-timing-eco21:
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat_eco21 \
+	  FLAT_TOP_NETLIST=$(ADAPTER_ECO21)/final/final.v FLAT_TOP_SPEF=$(ADAPTER_ECO21_RESULTS)/6_final.spef
+
+# Scan shift through every chain of the ECO's routed netlist, the used
+# spare flops included
+scan-routed-eco21:
+	sim/run_scan_shift.sh d2d_adapter $(ADAPTER_ECO21)/chains.txt $(ADAPTER_ECO21)/final/final.v \
+	  $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_ECO)/final/final.v
+
+# The four-state reset and divider simulations on the patched RTL
+reset-x-eco21: eco21-source
+	$(ECO21_SOURCE)/sim/run_reset_x.sh
+
+divider-eco21: eco21-source
+	$(ECO21_SOURCE)/sim/run_divider.sh
+
+# Hand-off views of the ECO's top and their read-back, in folders of their own
+HANDOFF_ECO21 = HANDOFF_TOP=$(ADAPTER_ECO21) HANDOFF_ADAPTER_RESULTS=$(ADAPTER_ECO21_RESULTS) \
+                HANDOFF=$(BUILD)/handoff_eco21 HANDOFF_CHECK=$(BUILD)/handoff_check_eco21
+handoff-eco21:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO21)
+
+handoff-readback-eco21:
+	$(MAKE) --no-print-directory handoff-readback $(HANDOFF_ECO21)

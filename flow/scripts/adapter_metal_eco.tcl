@@ -87,6 +87,7 @@ follow_edits
 # The spares are dont_touch, which also bars their pins: each is released
 # for its edit and held again after it
 set touched {}
+set lost {}
 set created 0
 foreach edit $edits {
   lassign $edit iterm net label
@@ -96,6 +97,7 @@ foreach edit $edits {
   set old [$iterm getNet]
   if { $old ne "NULL" } {
     dict set touched [$old getName] 1
+    dict set lost [$old getName] 1
     $iterm disconnect
   }
   if { $net eq "" } {
@@ -127,7 +129,10 @@ foreach name [dict keys $touched] {
     puts "Metal ECO: net $name left without pins, removed"
     continue
   }
-  if { [$net getWire] ne "NULL" } {
+  # A net that only gains pins may keep its wire (ECO_KEEP_WIRES), so that
+  # only the branches to the new pins are drawn
+  set keep [expr { [info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES) && ![dict exists $lost $name] }]
+  if { [$net getWire] ne "NULL" && !$keep } {
     odb::dbWire_destroy [$net getWire]
   }
   lappend rerouted $name
@@ -138,6 +143,11 @@ puts "Metal ECO: [llength $edits] pins rewired, $created nets created, [llength 
 # Routing
 # =============================================================================
 
+# Each layer that a new wire touches is a mask to make again, so the ECO's
+# nets may be held to the lower layers (ECO_TOP_LAYER)
+if { [info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne "" } {
+  set_net_routing -layers M2-$::env(ECO_TOP_LAYER) [get_nets $rerouted]
+}
 set result [follow_edits -detailed -extract_args [list -ext_model_file $platform/rcx_patterns.rules]]
 global_route -end_incremental
 puts "Metal ECO route: $result"
