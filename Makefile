@@ -1000,7 +1000,7 @@ signoff:
 # are rebuilt first. The RTL and testbench changes of release 2.1 are the
 # patches in eco/release21, kept apart from release 1.2's (already part of
 # release 2.0), applied to a copy of the sources.
-.PHONY: eco21-source eco21-adapter eco21-synth check-adapter-eco21 notch-adapter-eco21 flat-timing-eco21 \
+.PHONY: eco21-source eco21-adapter eco21-synth eco21-wires eco21-paths eco21-image check-adapter-eco21 notch-adapter-eco21 flat-timing-eco21 \
         scan-routed-eco21 reset-x-eco21 divider-eco21 handoff-eco21 handoff-readback-eco21
 
 ECO21          := $(BUILD)/eco21
@@ -1038,6 +1038,34 @@ eco21-adapter: $(ADAPTER_FLOW_SDC)
 	  $(LAYOUT_EXE) -exit scripts/scan_chains.tcl > $(ADAPTER_ECO21)/chains.log 2>&1 \
 	  || { tail -n 5 $(ADAPTER_ECO21)/chains.log; exit 1; }
 	cat $(ADAPTER_ECO21)/chains.txt
+	$(MAKE) --no-print-directory eco21-wires eco21-paths
+
+# Nets and layers that the ECO changed against the release 2.0 top, the
+# worst path through each of its nets per mode and corner, and a picture
+# of its nets over the cells
+eco21-wires:
+	python3 scripts/eco_wires.py $(ADAPTER_BUILD)/final/final.def $(ADAPTER_ECO21)/final/final.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ADAPTER_ECO21)/eco_nets.txt \
+	  | tee $(ADAPTER_ECO21)/wires.txt
+
+eco21-paths:
+	for mode in func shift; do for corner in slow fast; do \
+	  CORNER=$$corner LAYOUT_DB=$(ADAPTER_ECO21_RESULTS)/6_final.odb CONSTRAINTS_SDC=constraints/d2d_adapter_$$mode.sdc \
+	    ECO_NETS=$(ADAPTER_ECO21)/eco_nets.txt REPORT=$(ADAPTER_ECO21)/paths.$$mode.$$corner.rpt \
+	    $(LAYOUT_EXE) -threads 1 -exit scripts/eco_paths.tcl > $(ADAPTER_ECO21)/paths.$$mode.$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	test $$status -eq 0 || { tail -n 5 $(ADAPTER_ECO21)/paths.*.log; exit 1; }
+	grep -h '^ECO paths' $(ADAPTER_ECO21)/paths.*.log
+
+eco21-image:
+	MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_ECO21)/final/final.def ECO_NETS=$(ADAPTER_ECO21)/eco_nets.txt \
+	  IMAGE=$(ADAPTER_ECO21)/final/eco_nets.png IMAGE_RESOLUTION=0.08 IMAGE_AREA="20 95 75 185" \
+	  $(PICTURE_EXE) -gui scripts/eco_image.tcl > $(ADAPTER_ECO21)/final/eco_image.log 2>&1
+	MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_ECO21)/final/final.def ECO_NETS=$(ADAPTER_ECO21)/eco_nets.txt \
+	  IMAGE=$(ADAPTER_ECO21)/final/final.png IMAGE_RESOLUTION=0.44 \
+	  $(PICTURE_EXE) -gui scripts/eco_image.tcl > $(ADAPTER_ECO21)/final/image.log 2>&1
+	grep '^ECO image' $(ADAPTER_ECO21)/final/eco_image.log
 
 # The patched RTL synthesized by the release 2.0 synthesis, with the CRC
 # units read as their kept netlist, for sign-off's equivalence with the
