@@ -625,7 +625,7 @@ ci-flow:
 # =============================================================================
 
 .PHONY: ci divider reset-x equiv-module equiv-module-fault scan-module scan-module-fault \
-        scan-adapter scan-routed ci-so-module ci-so-adapter ci-flow-module ci-equiv ci-early-module \
+        scan-adapter scan-routed ci-so-module ci-so-adapter ci-so-adapter-eco ci-eco-mutants ci-reset-x-eco ci-flow-module ci-equiv ci-early-module \
         ci-early-adapter ci-crc ci-check ci-divider ci-reset-x ci-scan
 
 CI_BUILD := $(BUILD)/ci
@@ -636,8 +636,8 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
-CI_STEPS := so-module so-adapter flow-module equiv early-module early-adapter crc \
-            check divider reset-x scan formal
+CI_STEPS := so-module so-adapter-eco eco-mutants flow-module equiv early-module early-adapter crc \
+            check divider reset-x reset-x-eco scan formal
 CI_KEEP_GOING ?=
 
 ci:
@@ -663,6 +663,16 @@ ci-so-module:
 
 ci-so-adapter:
 	signoff run signoff/d2d_adapter.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter
+
+# The release 2.1 top: the patched RTL under the patched testbench, and the
+# mutants of the logic that it adds
+ci-so-adapter-eco:
+	$(MAKE) --no-print-directory eco21-source
+	signoff run signoff/d2d_adapter_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter_eco
+
+ci-eco-mutants: eco21-mutants
+
+ci-reset-x-eco: reset-x-eco21
 
 ci-flow-module:
 	$(MAKE) --no-print-directory ci-flow
@@ -882,7 +892,7 @@ signoff-module-eco:
 
 include model/model.mk
 
-.PHONY: signoff signoff-release11 build-module build-adapter own-checks
+.PHONY: signoff signoff-release11 build-module build-adapter own-checks release20-check signoff-adapter-eco own-checks-eco21
 
 build-module:
 	$(MAKE) synth-module
@@ -972,25 +982,57 @@ own-checks:
 	$(MAKE) crc-units
 	$(MAKE) formal
 
-# Release 2.0 from a clean checkout: the partition of release 1.1 rebuilt
-# and compared with the release 1.1 run, its spares and its whole sign-off,
-# then the top laid out and signed off against the partition's views with
-# spares, the project's own checks, cell area by origin and the hand-off
-# with its read-back. One whole sign-off at a time; a failing step stops
-# the run. MODULE_VIEWS is exported, so each step after the partition's
-# views reads it again without the value that this make found before the
-# views existed.
+# Release 2.1 from a clean checkout: release 2.0 rebuilt (the partition of
+# release 1.1 compared with the release 1.1 run, its spares and its whole
+# sign-off, the top laid out) and compared with the release 2.0 digest,
+# then the metal-only ECO of the top and its whole sign-off, the project's
+# own checks on it, and the hand-off of the ECO's top with its read-back.
+# One whole sign-off at a time; a failing step stops the run.
+# MODULE_VIEWS is exported, so each step after the partition's views reads
+# it again without the value that this make found before the views existed.
 signoff:
 	$(MAKE) build-module
 	unset MODULE_VIEWS; $(MAKE) release11-check
 	unset MODULE_VIEWS; $(MAKE) eco-module views-module-eco
 	unset MODULE_VIEWS; $(MAKE) signoff-module-eco
 	unset MODULE_VIEWS; $(MAKE) build-adapter
-	unset MODULE_VIEWS; $(MAKE) signoff-adapter
-	unset MODULE_VIEWS; $(MAKE) own-checks
-	unset MODULE_VIEWS; $(MAKE) area-adapter
-	unset MODULE_VIEWS; $(MAKE) handoff
-	unset MODULE_VIEWS; $(MAKE) handoff-readback
+	unset MODULE_VIEWS; $(MAKE) release20-check
+	unset MODULE_VIEWS; $(MAKE) eco21-synth
+	unset MODULE_VIEWS; $(MAKE) eco21-adapter
+	unset MODULE_VIEWS; $(MAKE) signoff-adapter-eco
+	unset MODULE_VIEWS; $(MAKE) own-checks-eco21
+	unset MODULE_VIEWS; $(MAKE) eco21-image
+	unset MODULE_VIEWS; $(MAKE) handoff-eco21
+	unset MODULE_VIEWS; $(MAKE) handoff-readback-eco21
+
+# Release 2.0 rebuilt against its digest: cells, placement, pins, routing,
+# netlist and final timing of the partition, the layout of the partition
+# with spares and the top. The digest was written from a rebuild of the
+# release commit once its figures had been compared with the release run's
+# record (scripts/release_compare.py).
+release20-check:
+	mkdir -p $(ADAPTER_BUILD)
+	python3 scripts/release_digest.py $(BUILD) d2d_module d2d_module_eco:layout d2d_adapter > $(ADAPTER_BUILD)/release20_digest.txt
+	diff runs/release20_digest.txt $(ADAPTER_BUILD)/release20_digest.txt \
+	  && echo "Release 2.0 rebuilt: $$(grep -c '^d2d' runs/release20_digest.txt) lines equal to its digest"
+
+signoff-adapter-eco:
+	signoff run signoff/d2d_adapter_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter_eco
+
+# The project's own checks of release 2.1
+own-checks-eco21:
+	$(MAKE) check-module-eco
+	$(MAKE) check-adapter
+	$(MAKE) check-adapter-eco21
+	$(MAKE) notch-adapter-eco21
+	$(MAKE) flat-timing-eco21
+	$(MAKE) divider-eco21
+	$(MAKE) reset-x-eco21
+	$(MAKE) scan-module
+	$(MAKE) scan-adapter
+	$(MAKE) scan-routed-eco21
+	$(MAKE) crc-units
+	$(MAKE) formal
 
 # =============================================================================
 # Release 2.1: a metal-only ECO on the routed release 2.0 top
@@ -1000,7 +1042,7 @@ signoff:
 # are rebuilt first. The RTL and testbench changes of release 2.1 are the
 # patches in eco/release21, kept apart from release 1.2's (already part of
 # release 2.0), applied to a copy of the sources.
-.PHONY: eco21-source eco21-adapter eco21-synth eco21-wires eco21-paths eco21-image check-adapter-eco21 notch-adapter-eco21 flat-timing-eco21 \
+.PHONY: eco21-mutants signoff-adapter-eco-locked eco21-source eco21-adapter eco21-synth eco21-wires eco21-paths eco21-image check-adapter-eco21 notch-adapter-eco21 flat-timing-eco21 \
         scan-routed-eco21 reset-x-eco21 divider-eco21 handoff-eco21 handoff-readback-eco21
 
 ECO21          := $(BUILD)/eco21
@@ -1116,3 +1158,13 @@ handoff-eco21:
 
 handoff-readback-eco21:
 	$(MAKE) --no-print-directory handoff-readback $(HANDOFF_ECO21)
+
+# Mutants of the logic that release 2.1 adds, against the patched testbench
+eco21-mutants: eco21-source
+	python3 scripts/eco_mutants.py $(ECO21_SOURCE) eco/release21/mutants.txt designs/d2d_adapter_eco.json \
+	  $(ECO21)/mutants $(NUM_CORES)
+
+# The locked testbench, unpatched, on the patched RTL and on the ECO's
+# routed netlist
+signoff-adapter-eco-locked: eco21-source
+	signoff run signoff/d2d_adapter_eco_locked.toml --only bench,gatesim -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_eco_locked

@@ -455,3 +455,63 @@ The hold buffers of the release 1.1 top, read by source, come to 294.7 um2 added
 * The chains were stitched by location before the tree, so a link often joined flops on two leaves, with the capture clock up to 14 ps later than the launch. After the tree, each run of flops between lockup latches or chain ends is reordered by fast-corner clock arrival, leaf by leaf and latest first, in 30 um bands, keeping every chain's flops, ends, length and lockup latches.
 
 No margin setting changed. The release 2.0 top's hold buffers come to 176.3 um2, 2.7 um2 of them the scan paths' share: the hold repair in ``shift`` on the extracted routes adds none.
+
+10 Release 2.1
+==============
+
+Release 2.1 changes the status registers of the top by metal alone, on the routed top of release 2.0. The RTL and testbench of release 2.0 stay as they are; the change is a patch of the RTL, and the new cases a patch of the testbench, both applied to a copy (``make eco21-source``). ``make`` rebuilds release 2.0, compares it with the release 2.0 digest (``make release20-check``), and then rewires spare cells of the routed top from a table (``make eco21-adapter``). The partition is that of release 2.0. The figures below are those of the release 2.1 run (*Kinglet-D2D run record: release 2.1*), except where a trial is named.
+
+10.1 Change
+-----------
+
+The change is written in the interface specification, sections 7.3, 9.1 and 10. In RTL it is the following.
+
+* ``u_status`` keeps a copy of ``reg_phase``, the ``clk_mgmt`` phase register, taken at every ``clk_flit`` edge (``phase_q``). ``reg_phase`` changes at every ``clk_mgmt`` edge, so the two differ exactly at the first ``clk_flit`` edge of each ``clk_mgmt`` cycle, and an ``EVENTS`` clear is taken only there. The register has no reset: it follows ``reg_phase``, which is 0 under ``rst_n``, one ``clk_flit`` edge later.
+* ``EVENTS[5]`` (``injected``) is set by ``inject_sent``, the term ``inject_fire`` and the three terms that set ``half_tx_valid`` for the next cycle (transmit path out of link reset, ``valid_q``, state not RESET). It is reset with the other bits by the management reset, which ``rst_n`` and ``rst_mgmt_n`` both assert.
+* ``event_clear`` gains bit 5, a ``clk_mgmt`` register loaded from ``wdata_q[5]`` by a write of ``EVENTS``, and ``EVENTS`` reads six bits.
+
+The other ``clk_mgmt`` pulses that ``clk_flit`` logic reads were checked for the same fault. The counter clears (``counter_clear``) act at both ``clk_flit`` edges of their ``clk_mgmt`` cycle, so an increment at either edge is lost, which is the write's precedence that the interface specification gives (section 10), and they are left as they are. The injection request (``inject_request``) arms only at its first ``clk_flit`` edge already (``inject_seen_q``). Every other ``clk_mgmt`` output read on ``clk_flit`` is a level (``link_enable``, ``hold_train``, ``narrow_request``, the ``retrain_toggle`` toggle, the partition bridges' ``access_req``), which no second edge changes.
+
+10.2 Spare cells used
+---------------------
+
+Three spare flops and 21 spare gates of four groups are used, each where it stands (section 9.2). The table lists what each becomes. A flop keeps its clock, its scan enable and its place in its chain; its QN drives the logic as well as the next flop's scan input.
+
+.. list-table:: Spare cells of release 2.1
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - cells
+     - group
+     - function
+   * - ``spare_63_ff0``
+     - 63, ``clk_flit``
+     - ``phase_q``: D from ``reg_phase``
+   * - ``spare_63_inv0``, ``spare_63_mux0``, ``spare_63_buf0``
+     - 63
+     - ``eco21_first_n``, low at the first ``clk_flit`` edge of a ``clk_mgmt`` cycle: the AO22 as an XNOR of ``reg_phase`` and ``phase_q``, the BUFx4 on the 90 um to ``u_status``
+   * - ``spare_7_inv0``
+     - 7
+     - ``eco21_first``, its complement
+   * - ``spare_1_mux0``, ``spare_8_mux0``
+     - 1, 8
+     - the kept term of ``EVENTS[0]`` and ``EVENTS[2]``: the AO22 as an OR of the clear's QN and ``eco21_first_n``, into the A3 pin of the bit's AO32
+   * - ``spare_7_inv1``, ``spare_7_nand1``, ``spare_8_inv0``, ``spare_8_nand0``, ``spare_8_inv1``, ``spare_8_nand1``
+     - 7, 8
+     - the same for ``EVENTS[1]``, ``EVENTS[3]`` and ``EVENTS[4]``, as a NAND of the clear and ``eco21_first``
+   * - ``spare_1_ff0``, ``spare_1_nand0``, ``spare_1_inv0``
+     - 1, ``clk_mgmt``
+     - ``event_clear[5]``: D from the ``EVENTS`` write strobe, the AND4 that loads ``event_clear[4:0]``, and ``wdata_q[5]``
+   * - ``spare_7_ff0``, ``spare_7_nor0``, ``spare_7_nor1``, ``spare_8_nor0``, ``spare_7_mux0``
+     - 7, 8, ``clk_flit``
+     - ``EVENTS[5]``: the set term from the complements of ``inject_fire`` and of the ``half_tx_valid`` term, the clear at the first edge, the kept term, and the management reset into the AO22
+   * - ``spare_1_inv1``, ``spare_1_nand1``, ``spare_7_nand0``
+     - 1, 7
+     - read data bit 5: the ``EVENTS`` read select and ``EVENTS[5]`` joined into the term of ``reg_rdata[5]`` ahead of its AO32; the inverter that fed that pin is left with no load
+
+No cell is added, removed, moved, resized or renamed, and no delay cell was needed: the worst hold slack of a path through the ECO's nets is +25.1 ps at FF in both modes.
+
+10.3 Routing
+------------
+
+The 73 rewired pins make 21 new nets and change 24 others, among them the tie nets of the four groups. One net is left without pins and is removed (the inverter's output above). Every cell is held in place while the router draws the 45 nets, on the routed database with its fillers (``flow/scripts/adapter_metal_eco.tcl``); the flow's final report then writes the database, netlist, parasitics and GDS. Every metal and via layer from M1 to M7 carries new or changed wires, so the ECO needs 13 new masks and keeps every base layer. A trial that held the ECO's nets to M2 to M4 (``ECO_TOP_LAYER``) still changed M5 to M7: the router redraws a net whose pins change from end to end, and three long nets that gain or lose a pin (the buffered copy of ``wdata_q[5]``, the inverted copy of ``reg_phase`` and the clear of ``EVENTS[1]``) lose their pieces there.

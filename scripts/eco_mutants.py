@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# eco_mutants.py: mutants of an ECO's added logic against the testbench
+# -----------------------------------------------------------------------------
+"""Usage: eco_mutants.py SOURCES TABLE DESIGN WORK [JOBS]
+
+Copies SOURCES (the patched rtl/ and tb/) to WORK, plants every mutant of
+TABLE behind a run-time selection (+mutant=N, 0 for none), builds the
+testbench once and runs every bench run of DESIGN for the unmutated design
+and for each mutant. The unmutated design must pass every run, and a
+mutant is caught when one of its runs fails. Exits 1 unless every mutant
+is caught.
+"""
+
+import collections
+import json
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+SELECTOR = """package d2d_mutant;
+  function automatic int select();
+    int value;
+    if (!$value$plusargs("mutant=%d", value)) value = 0;
+    return value;
+  endfunction
+  int active = select();
+endpackage
+"""
+
+
+def read_table(path):
+    mutants = []
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        name, file, original, mutated = [field.strip() for field in line.split("|")]
+        mutants.append((name, file, original, mutated))
+    if not mutants:
+        raise SystemExit(f"no mutants in {path}")
+    return mutants
+
+
+def plant(work, mutants):
+    sites = collections.OrderedDict()
+    for number, (name, file, original, mutated) in enumerate(mutants, 1):
+        sites.setdefault((file, original), []).append((number, mutated))
+    for (file, original), choices in sites.items():
+        path = work / file
+        text = path.read_text()
+        if text.count(original) != 1:
+            raise SystemExit(f"{file}: '{original}' found {text.count(original)} times, not once")
+        if original.endswith(";"):
+            planted = "".join(f"if (d2d_mutant::active == {number}) begin {mutated} end else "
+                              for number, mutated in choices) + f"begin {original} end"
+        else:
+            planted = "(" + "".join(f"(d2d_mutant::active == {number}) ? ({mutated}) : "
+                                    for number, mutated in choices) + f"({original}))"
+        path.write_text(text.replace(original, planted))
+
+
+def main():
+    if len(sys.argv) < 5:
+        raise SystemExit(__doc__)
+    sources, table, design, work = (pathlib.Path(argument) for argument in sys.argv[1:5])
+    jobs = int(sys.argv[5]) if len(sys.argv) > 5 else 4
+    mutants = read_table(table)
+    runs = json.load(open(design))["bench"]["plusargs"]
+
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    for folder in ("rtl", "tb"):
+        shutil.copytree(sources / folder, work / folder)
+    plant(work, mutants)
+    (work / "tb" / "d2d_mutant.sv").write_text(SELECTOR)
+    listing = (work / "tb" / "bench.f").read_text()
+    (work / "tb" / "bench.f").write_text("tb/d2d_mutant.sv\n" + listing)
+
+    # One build, by the bench's own script, with one short run
+    build = work / "bench"
+    environment = dict(os.environ, BENCH_BUILD=str(build.resolve()), BENCH_TESTS="latency")
+    result = subprocess.run(["bash", "tb/run_bench.sh"],
+                            cwd=work, env=environment, capture_output=True, text=True)
+    (work / "build.log").write_text(result.stdout + result.stderr)
+    binary = build / "obj" / "d2d_tb"
+    if not binary.exists():
+        raise SystemExit(f"the testbench did not build; see {work / 'build.log'}")
+
+    def run(number, plusargs):
+        log = work / "runs" / f"{number}_{plusargs.replace(' ', '').replace('+', '_')}.log"
+        log.parent.mkdir(exist_ok=True)
+        try:
+            done = subprocess.run([str(binary), *plusargs.split(), f"+mutant={number}", "+period_ns=0.88889"],
+                                  cwd=work, capture_output=True, text=True, timeout=120)
+            output = done.stdout + done.stderr
+        except subprocess.TimeoutExpired:
+            output = "BENCH FAIL: time-out"
+        log.write_text(output)
+        lines = [line for line in output.splitlines() if not line.startswith("- ")]
+        passed = bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in output and "%Error" not in output
+        return number, plusargs, passed
+
+    work_items = [(number, plusargs) for number in range(len(mutants) + 1) for plusargs in runs]
+    with ThreadPoolExecutor(jobs) as pool:
+        results = list(pool.map(lambda item: run(*item), work_items))
+
+    failing = collections.defaultdict(list)
+    for number, plusargs, passed in results:
+        if not passed:
+            failing[number].append(plusargs)
+    status = 0
+    if failing[0]:
+        print(f"ECO mutants: the unmutated design fails {', '.join(failing[0])}")
+        status = 1
+    caught = 0
+    for number, (name, file, original, mutated) in enumerate(mutants, 1):
+        if failing[number]:
+            caught += 1
+            print(f"CAUGHT    {name:18s} by {', '.join(failing[number])}")
+        else:
+            print(f"SURVIVED  {name:18s} {file}: '{original}' as '{mutated}'")
+            status = 1
+    print(f"ECO mutants: {caught} of {len(mutants)} caught, {len(runs)} runs each")
+    sys.exit(status)
+
+
+main()
