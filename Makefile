@@ -1000,6 +1000,7 @@ signoff:
 	unset MODULE_VIEWS; $(MAKE) eco21-synth
 	unset MODULE_VIEWS; $(MAKE) eco21-adapter
 	unset MODULE_VIEWS; $(MAKE) signoff-adapter-eco
+	unset MODULE_VIEWS; $(MAKE) signoff-adapter-eco-locked
 	unset MODULE_VIEWS; $(MAKE) own-checks-eco21
 	unset MODULE_VIEWS; $(MAKE) eco21-image
 	unset MODULE_VIEWS; $(MAKE) handoff-eco21
@@ -1031,6 +1032,7 @@ own-checks-eco21:
 	$(MAKE) scan-module
 	$(MAKE) scan-adapter
 	$(MAKE) scan-routed-eco21
+	$(MAKE) eco21-mutants
 	$(MAKE) crc-units
 	$(MAKE) formal
 
