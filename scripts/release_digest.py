@@ -4,15 +4,17 @@
 # -----------------------------------------------------------------------------
 """Usage: release_digest.py BUILD LEVEL[:layout]..
 
-Prints, for each level, the number of cells and digests of the placement,
-the routing and the routed netlist read from BUILD/LEVEL/final, and the
-slack and clock lines of the level's final timing reports; LEVEL:layout
-leaves the timing out, for a layout that has no reports of its own. Two
-builds with the same lines have the same cells, places, wires and figures.
+Prints, for each level, the number of cells, digests of the placement, the
+routing, the routed netlist and the GDS (without its dates) read from
+BUILD/LEVEL/final, and the slack and clock lines of the level's final
+timing reports; LEVEL:layout leaves the timing out, for a layout that has
+no reports of its own. Two builds with the same lines have the same cells,
+places, wires, shapes and figures.
 """
 
 import hashlib
 import pathlib
+import struct
 import sys
 
 
@@ -26,6 +28,26 @@ def section(text, name):
 
 def digest(text):
     return hashlib.sha256(text.encode()).hexdigest()[:16]
+
+
+def gds_digest(path):
+    """Digest of a GDS with the dates of its library and cells blanked,
+    which each stream-out sets anew"""
+    data = path.read_bytes()
+    kept = bytearray()
+    offset = 0
+    while offset + 4 <= len(data):
+        length = struct.unpack(">H", data[offset:offset + 2])[0]
+        if length < 4:
+            break
+        record = data[offset:offset + length]
+        if record[2:4] in (b"\x01\x02", b"\x05\x02"):
+            record = record[:4] + bytes(length - 4)
+        kept += record
+        offset += length
+    if not kept:
+        raise SystemExit(f"no records in {path}")
+    return hashlib.sha256(bytes(kept)).hexdigest()[:16]
 
 
 def main():
@@ -46,6 +68,7 @@ def main():
         print(f"{level} pins {digest(section(def_text, 'PINS'))}")
         print(f"{level} routing {digest(section(def_text, 'SPECIALNETS') + section(def_text, 'NETS'))}")
         print(f"{level} netlist {digest((final / 'final.v').read_text())}")
+        print(f"{level} gds {gds_digest(final / 'final.gds')}")
         if part == "layout":
             continue
         reports = sorted(final.glob("*.summary.rpt"))
