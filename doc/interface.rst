@@ -255,7 +255,7 @@ An armed injection is dropped, and bit 4 reads 0 again, on any of the following:
 - ``enable`` written 0;
 - ``rst_mgmt_n``, which clears both ends of the request.
 
-``rst_mgmt_n`` also clears ``enable``, but only at the ``clk_mgmt`` edge after the reset, which can come one ``clk_flit`` cycle later than the reset reaches ``clk_flit``. The drop therefore does not wait for ``enable``: from the second ``clk_flit`` rising edge at which the management reset, after its synchronizer, is low, nothing is armed and no flit is corrupted, at any ``clk_mgmt`` phase.
+``rst_mgmt_n`` also clears ``enable``, but only at the ``clk_mgmt`` edge after the reset, which can come one ``clk_flit`` cycle later than the reset reaches ``clk_flit``. The drop therefore does not wait for ``enable``. Take the internal management reset, the synchronized ``rst_mgmt_n`` as the register block and the status unit receive it: after the second ``clk_flit`` rising edge at which it is low, nothing is armed and nothing fires, at any ``clk_mgmt`` phase. A half that fires in the cycle that ends at that second edge is still corrupted (it enters the striping register at that edge and leaves in the next cycle), so one flit can be corrupted after the reset has reached ``clk_flit``; no later flit is.
 
 A write that sets ``inject_crc`` together with ``retrain``, or that changes ``narrow``, arms nothing, because the same write takes the link out of ACTIVE.
 
@@ -268,7 +268,7 @@ From release 2.1, ``EVENTS[5]`` (``injected``, write 1 to clear) tells software 
 - a firing in the same ``clk_flit`` cycle as a drop by ``enable`` written 0 or by the link leaving ACTIVE sets the bit, because the drop clears the armed state at that edge while the corrupted half still leaves;
 - a firing in a cycle in which ``rst_link_n`` or ``rst_n`` holds the transmit path in reset does not set it, because that half never leaves;
 - ``rst_n`` and ``rst_mgmt_n`` clear the bit, and ``rst_link_n`` keeps it, as for the other ``EVENTS`` bits; a reset wins over a firing in the same cycle;
-- under ``rst_mgmt_n``, the flit that the drop rule above lets be corrupted at the reset's first ``clk_flit`` edge is not recorded: the bit is cleared by the same reset and reads 0 after it;
+- under ``rst_mgmt_n``, the one flit that the drop rule above lets be corrupted after the reset has reached ``clk_flit`` is not recorded: the bit is held cleared by the same reset and reads 0 after it;
 - a write of 1 to the bit clears it as for the other ``EVENTS`` bits, and a firing at either ``clk_flit`` edge of the clear's ``clk_mgmt`` cycle wins.
 
 .. table:: Outcome of an armed injection by case
