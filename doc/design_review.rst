@@ -326,3 +326,53 @@ The plan of release 2.0 (*Kinglet-D2D design specification*, section 9) was revi
      - A write that meets the firing cycle crosses from ``clk_mgmt`` to ``clk_flit`` through the pulse crossing, so neither unit alone reaches the collision.
      - One proof with both clocks over the register block, the crossing and the transmit injection logic.
      - ``make formal``: ``inject_collision``, whose covers reach both collisions and whose assertions hold, with failing controls; ``inject_drop`` and ``inject_request``, the two mutations that the ports don't show, proved equivalent with failing controls
+
+7 Release 2.1 plan
+==================
+
+The plan of release 2.1 (*Kinglet-D2D design specification*, section 10) was reviewed once before work, with the requirements, the plan and the landed design of release 2.0, across ordinary operation, limits, resets and mode changes, and the checks and budgets. Each row gives the failing case, the fix and the run or test that covers it, with the figures of the release 2.1 run (*Kinglet-D2D run record: release 2.1*).
+
+.. list-table:: Release 2.1 review
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - With an injection armed and the link idle, software writes ``EVENTS`` = 0x20. The clear is a ``clk_mgmt`` register, so ``u_status`` sees it at two ``clk_flit`` edges; a firing at the first edge sets the bit and the second clears it, so software reads 0 while the partner counts a CRC error. Bits 0 to 4 of release 2.0 lose an event the same way, against the interface specification's rule that the event wins.
+     - The clear of every ``EVENTS`` bit acts at the first ``clk_flit`` edge of its ``clk_mgmt`` cycle only, found by a ``clk_flit`` copy of ``reg_phase``. The other ``clk_mgmt`` pulses read on ``clk_flit`` were checked: the counter clears keep their two edges, which the specification's write precedence asks for, and ``inject_request`` already arms at its first edge (design specification, section 10.1).
+     - the patched bench's sweep of each event across both edges of a clearing write, which fails on the release 2.0 RTL; ECO mutants ``clear_both_edges``, ``clear_never`` and ``clear_second_edge``; sign-off ``equiv`` of the ECO deciding every register; the row of the release 2.0 fault in ``tb/pending``
+   * - H2
+     - serious
+     - ``inject_fire`` is masked by no drop or reset. Under ``rst_link_n`` the inverted half sits in a register whose valid is cleared, so nothing leaves, yet a bit set on ``inject_fire`` would report an injection; with ``enable`` written 0 the drop comes in the firing cycle while the half still leaves; at ``rst_mgmt_n`` section 7.3 allows one corrupted flit at the reset's first edge, while the reset clears the bit.
+     - ``EVENTS[5]`` is set on ``inject_fire`` with the terms behind ``half_tx_valid``; a reset wins over a firing in the same cycle; the interface specification states every case (sections 7.3 and 10).
+     - the patched bench's cases of each drop swept across the firing cycle, the resets and the clear; ECO mutants ``sent_in_reset``, ``sent_not_valid``, ``sent_state_reset``, ``sent_on_nak``, ``injected_never``, ``injected_kept``, ``clear5_from_bit4`` and ``read5_zero``
+   * - H3
+     - serious
+     - The release 2.0 run recorded no digest. A digest written from a new rebuild would compare the rebuild with itself, and ``[frozen]`` would judge the ECO against a base other than the one released.
+     - A rebuild of the release commit at its thread count was compared with every figure of the release run's record before the digest was committed with its generator; ``make signoff`` compares each rebuild with it.
+     - ``runs/release20_compare.txt`` (33 of 33 figures equal, the quoted log lines found but the two verdict lines, which differ only in the record check); ``make release20-check`` in the release run
+   * - H4
+     - serious
+     - The design has the 12 bench runs that the bench check takes, so new cases must go into existing runs, and existing checks mask and clear ``EVENTS`` with 0x1F, which would leave bit 5 set into later cases. The bench patch is a patch of locked code, so a patch that dropped a check would pass unseen.
+     - The bench patch is written from the interface specification apart from the RTL patch; every line of the locked bench that it changes is listed in the run record; the locked bench runs unpatched on the ECO's RTL and routed netlist.
+     - ``make signoff-adapter-eco-locked`` (bench and gatesim of the locked bench on the 2.1 RTL and routed netlist); the list of changed lines (*Kinglet-D2D run record: release 2.1*)
+   * - H5
+     - minor
+     - ``tb/pending`` is one file for every configuration, so the row of the drop on ``rst_mgmt_n`` can't leave it while the release 2.0 bench lacks the case.
+     - The row stays and says that the patched bench covers it.
+     - ``tb/pending``
+   * - H6
+     - minor
+     - ``eco/`` holds release 1.2's patches, already part of release 2.0, so a step that applied every patch there would fail.
+     - The release 2.1 patches are kept apart in ``eco/release21``.
+     - ``make eco21-source`` in the release run from a clean checkout
+   * - H7
+     - minor
+     - The ``shift`` hold on ``fdi_tx_data`` is met by 2.2 ps, and an incremental route that touched those nets would have no repair if delay cells served new paths only.
+     - A spare delay cell may be used on any path that the ECO's routing moves.
+     - sign-off timing of the ECO in both modes; the worst path through each ECO net (hold +25.1 ps at FF in both modes), so no delay cell was used
