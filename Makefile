@@ -625,7 +625,7 @@ ci-flow:
 # =============================================================================
 
 .PHONY: ci divider reset-x equiv-module equiv-module-fault scan-module scan-module-fault \
-        scan-adapter scan-routed ci-so-module ci-so-adapter ci-so-adapter-eco ci-eco-mutants ci-reset-x-eco ci-flow-module ci-equiv ci-early-module \
+        scan-adapter scan-routed ci-so-module ci-so-adapter ci-so-adapter-eco ci-eco-bench ci-eco-mutants ci-reset-x-eco ci-flow-module ci-equiv ci-early-module \
         ci-early-adapter ci-crc ci-check ci-divider ci-reset-x ci-scan
 
 CI_BUILD := $(BUILD)/ci
@@ -636,7 +636,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
-CI_STEPS := so-module so-adapter-eco eco-mutants flow-module equiv early-module early-adapter crc \
+CI_STEPS := so-module so-adapter-eco eco-bench eco-mutants flow-module equiv early-module early-adapter crc \
             check divider reset-x reset-x-eco scan formal
 CI_KEEP_GOING ?=
 
@@ -669,6 +669,8 @@ ci-so-adapter:
 ci-so-adapter-eco:
 	$(MAKE) --no-print-directory eco21-source
 	signoff run signoff/d2d_adapter_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter_eco
+
+ci-eco-bench: eco21-bench-whitebox
 
 ci-eco-mutants: eco21-mutants
 
@@ -1032,6 +1034,7 @@ own-checks-eco21:
 	$(MAKE) scan-module
 	$(MAKE) scan-adapter
 	$(MAKE) scan-routed-eco21
+	$(MAKE) eco21-bench-whitebox
 	$(MAKE) eco21-mutants
 	$(MAKE) crc-units
 	$(MAKE) formal
@@ -1044,7 +1047,7 @@ own-checks-eco21:
 # are rebuilt first. The RTL and testbench changes of release 2.1 are the
 # patches in eco/release21, kept apart from release 1.2's (already part of
 # release 2.0), applied to a copy of the sources.
-.PHONY: eco21-mutants signoff-adapter-eco-locked eco21-source eco21-adapter eco21-synth eco21-wires eco21-paths eco21-image check-adapter-eco21 notch-adapter-eco21 flat-timing-eco21 \
+.PHONY: eco21-bench-whitebox eco21-mutants signoff-adapter-eco-locked eco21-source eco21-adapter eco21-synth eco21-wires eco21-paths eco21-image check-adapter-eco21 notch-adapter-eco21 flat-timing-eco21 \
         scan-routed-eco21 reset-x-eco21 divider-eco21 handoff-eco21 handoff-readback-eco21
 
 ECO21          := $(BUILD)/eco21
@@ -1163,10 +1166,20 @@ handoff-readback-eco21:
 
 # Mutants of the logic that release 2.1 adds, against the patched testbench
 eco21-mutants: eco21-source
-	python3 scripts/eco_mutants.py $(ECO21_SOURCE) eco/release21/mutants.txt designs/d2d_adapter_eco.json \
+	BENCH_FLAGS="$(ECO21_WHITEBOX_FLAGS)" BENCH_JOBS=$(NUM_CORES) \
+	  python3 scripts/eco_mutants.py $(ECO21_SOURCE) eco/release21/mutants.txt designs/d2d_adapter_eco.json \
 	  $(ECO21)/mutants $(NUM_CORES)
 
 # The locked testbench, unpatched, on the patched RTL and on the ECO's
 # routed netlist
 signoff-adapter-eco-locked: eco21-source
 	signoff run signoff/d2d_adapter_eco_locked.toml --only bench,gatesim -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_eco_locked
+
+# The whole release 2.1 testbench, its white-box sweeps included, on the
+# patched RTL. Those sweeps read inside the adapter to aim at clk_flit
+# edges, which a testbench for the netlist can't, so the sign-off's bench
+# is built without D2D_TB_WHITEBOX and runs the rest.
+ECO21_WHITEBOX_FLAGS := +define+D2D_TB_WHITEBOX
+eco21-bench-whitebox: eco21-source
+	cd $(ECO21_SOURCE) && BENCH_BUILD=$(CURDIR)/$(ECO21)/bench_whitebox BENCH_JOBS=$(NUM_CORES) \
+	  BENCH_FLAGS="$(ECO21_WHITEBOX_FLAGS)" BENCH_DESIGN=designs/d2d_adapter_eco.json bash tb/run_bench.sh

@@ -8,8 +8,8 @@ Copies SOURCES (the patched rtl/ and tb/) to WORK, plants every mutant of
 TABLE behind a run-time selection (+mutant=N, 0 for none), builds the
 testbench once and runs every bench run of DESIGN for the unmutated design
 and for each mutant. The unmutated design must pass every run, and a
-mutant is caught when one of its runs fails. Exits 1 unless every mutant
-is caught.
+mutant is caught when one of its runs fails or runs over 30 s, three times
+the sign-off's time for a run. Exits 1 unless every mutant is caught.
 """
 
 import collections
@@ -66,7 +66,7 @@ def plant(work, mutants):
 def main():
     if len(sys.argv) < 5:
         raise SystemExit(__doc__)
-    sources, table, design, work = (pathlib.Path(argument) for argument in sys.argv[1:5])
+    sources, table, design, work = (pathlib.Path(argument).resolve() for argument in sys.argv[1:5])
     jobs = int(sys.argv[5]) if len(sys.argv) > 5 else 4
     mutants = read_table(table)
     runs = json.load(open(design))["bench"]["plusargs"]
@@ -95,7 +95,7 @@ def main():
         log.parent.mkdir(exist_ok=True)
         try:
             done = subprocess.run([str(binary), *plusargs.split(), f"+mutant={number}", "+period_ns=0.88889"],
-                                  cwd=work, capture_output=True, text=True, timeout=120)
+                                  cwd=work, capture_output=True, text=True, timeout=30)
             output = done.stdout + done.stderr
         except subprocess.TimeoutExpired:
             output = "BENCH FAIL: time-out"
