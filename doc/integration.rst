@@ -4,6 +4,8 @@ Kinglet-D2D integration notes
 
 The die-to-die adapter is handed to chiplet integration as one hard block, ``d2d_adapter``, which contains four copies of the hardened partition ``d2d_module``, one for each x32 PHY module on its south edge. A chiplet places one adapter on each edge that faces a neighbour die, with that die's PHY modules abutting the adapter's south edge and the mesh stop in its northeast notch. The ports and registers are specified in the *Kinglet-D2D interface specification*.
 
+Release 2.1 changes the top by metal alone: the clear of an ``EVENTS`` bit now acts at the first ``clk_flit`` edge of its ``clk_mgmt`` cycle only, so an event at either edge stays, and ``EVENTS[5]`` (``injected``, write 1 to clear) tells that an armed CRC injection has fallen on a flit (interface specification, sections 7.3, 9.1 and 10). Software that reads ``EVENTS`` must mask six bits. The ECO rewires spare cells of the routed release 2.0 top and adds, removes, moves or resizes none, so the block's outline, pins, pin order, placement, clock tree and every base layer are those of release 2.0; the metal and via layers M1 to M7 change. Its sign-off figures equal release 2.0's within a few tenths of a picosecond (*Kinglet-D2D run record: release 2.1*): setup +57.9 ps at SS, hold +10.0 ps in ``func`` and +2.5 ps in ``shift`` at FF, drop 1.56%, power 109.9 mW, and flat timing passes 272 of 272 figures with the same skews and insertions as below. The hand-off views of release 2.1 are those of the ECO's top, read back as for release 2.0. Figures that the ECO did not change are given below as release 2.0's.
+
 Every figure below names the run it comes from, and the run records hold the reports. The figures are those of the release 2.0 run, one ``make signoff`` from an empty build folder at commit ``ca782d7`` (*Kinglet-D2D run record: release 2.0*). It rebuilds the partition of release 1.1 and compares it with the release 1.1 run, places the spare cells of release 1.2 into it, lays the top out anew (*Kinglet-D2D design specification*, section 9), signs both levels off and makes the hand-off. Both sign-offs pass. Its parts are named as follows. "release 2.0, partition" is the partition's layout with spares and its sign-off, "release 2.0, top" the top's layout and its sign-off, "release 2.0, flat timing" the flat timing of the two layouts, and "release 2.0, hand-off" the read-back of the hand-off views made from them. The other checks of the run are named by their make target. The partition's netlist and layout are those of release 1.2. The top holds the function of release 1.2 in a new layout, with the outline, signal pins, partition and SRAM places, clocks and constraints of release 1.1. A later layout replaces these figures run by run.
 
 1 Block
@@ -132,6 +134,8 @@ Both levels carry groups of spare cells for later fixes in the metal layers, nam
      - ``u_tx`` (61 groups), ``u_rx`` (56), ``u_regs`` (2) and ``u_link`` (1)
 
 The inputs of the spare gates, buffer and delay cell are tied, NAND2 inputs high and all others low. In the partition the D and clock pins of every spare flop are tied low, so a spare flop never toggles, no clock tree drives it and the timer sees its clock pin held by a constant. These flops are not scan flops and lie outside every scan chain. A fix that uses one moves its clock pin to the nearest leaf of the tree that it joins, and that clock must then be timed again.
+
+Release 2.1 used three spare flops (``spare_1_ff0`` on ``clk_mgmt``, ``spare_7_ff0`` and ``spare_63_ff0`` on ``clk_flit``) and 21 spare gates of groups 1, 7, 8 and 63 (*Kinglet-D2D design specification*, section 10.2). The other 116 groups, and the unused cells of those four, remain for later fixes; one spare flop on ``clk_mgmt`` is left.
 
 At the top every spare flop is a scan flop with its D pin tied low. It takes the scan enable of a nearby working flop, is clocked from a leaf of that flop's clock tree and lies in that flop's scan chain, so it is timed, shifts with its chain and captures 0 (section 5). A fix that uses it moves only its D pin. The flop then belongs to the clock of its tree, so a new register of another clock needs a spare flop from a group in that clock's logic.
 
