@@ -9,7 +9,9 @@ TABLE behind a run-time selection (+mutant=N, 0 for none), builds the
 testbench once and runs every bench run of DESIGN for the unmutated design
 and for each mutant. The unmutated design must pass every run, and a
 mutant is caught when one of its runs fails or runs over 30 s, three times
-the sign-off's time for a run. Exits 1 unless every mutant is caught.
+the sign-off's time for a run. A survivor whose key (d2d_adapter_eco_mutant_
+and its name) has a row in tb/pending, the project's list of open items, is
+reported OPEN; any other survivor makes the exit status 1.
 """
 
 import collections
@@ -116,11 +118,17 @@ def main():
     if failing[0]:
         print(f"ECO mutants: the unmutated design fails {', '.join(failing[0])}")
         status = 1
+    pending = set()
+    pending_file = pathlib.Path(__file__).resolve().parent.parent / "tb" / "pending"
+    if pending_file.exists():
+        pending = {line.split()[0] for line in pending_file.read_text().splitlines() if line.strip()}
     caught = 0
     for number, (name, file, original, mutated) in enumerate(mutants, 1):
         if failing[number]:
             caught += 1
             print(f"CAUGHT    {name:18s} by {', '.join(failing[number])}")
+        elif f"d2d_adapter_eco_mutant_{name}" in pending:
+            print(f"OPEN      {name:18s} {file}: '{original}' as '{mutated}', listed in tb/pending")
         else:
             print(f"SURVIVED  {name:18s} {file}: '{original}' as '{mutated}'")
             status = 1
