@@ -625,7 +625,7 @@ ci-flow:
 # =============================================================================
 
 .PHONY: ci divider reset-x equiv-module equiv-module-fault scan-module scan-module-fault \
-        scan-adapter scan-routed ci-so-module ci-so-adapter ci-so-adapter-eco ci-eco-bench ci-eco-mutants ci-reset-x-eco ci-flow-module ci-equiv ci-early-module \
+        scan-adapter scan-routed ci-so-module ci-so-adapter ci-so-adapter-eco ci-eco-mutants ci-reset-x-eco ci-flow-module ci-equiv ci-early-module \
         ci-early-adapter ci-crc ci-check ci-divider ci-reset-x ci-scan
 
 CI_BUILD := $(BUILD)/ci
@@ -636,7 +636,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
-CI_STEPS := so-module so-adapter-eco eco-bench eco-mutants flow-module equiv early-module early-adapter crc \
+CI_STEPS := so-module so-adapter-eco eco-mutants flow-module equiv early-module early-adapter crc \
             check divider reset-x reset-x-eco scan formal
 CI_KEEP_GOING ?=
 
@@ -670,8 +670,8 @@ ci-so-adapter-eco:
 	$(MAKE) --no-print-directory eco21-source
 	signoff run signoff/d2d_adapter_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter_eco
 
-ci-eco-bench: eco21-bench-whitebox
-
+# The mutant runner's unmutated design runs the whole release 2.1
+# testbench, the white-box sweeps included, so CI needs no other build of it
 ci-eco-mutants: eco21-mutants
 
 ci-reset-x-eco: reset-x-eco21
