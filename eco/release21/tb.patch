@@ -143,7 +143,7 @@ diff -ruN a/tb/d2d_tb.sv b/tb/d2d_tb.sv
    endtask
  
    // --- crc_errors: transmit CRC error injection -------------------------------
-@@ -1511,6 +1605,534 @@
+@@ -1511,6 +1605,579 @@
      partner.check_pins = 0;
    endtask
  
@@ -446,6 +446,51 @@ diff -ruN a/tb/d2d_tb.sv b/tb/d2d_tb.sv
 +    partner.narrow = 0;
 +    partner.enter_train();
 +    wait_active(4000, "EVENTS.injected, widen");
++    injected_nak_passed();
++  endtask
++
++  // A first DATA flit whose header carries a nak is passed over and leaves
++  // the bit as it was. The adapter's nak is due from a bad IDLE flit of the
++  // partner, swept against the one protocol flit, and a retrain then drops
++  // the injection before any other flit. Each case starts with DATA flits
++  // from the partner, since the adapter sends no new nak until it has taken
++  // the expected flit.
++  task automatic injected_nak_passed();
++    bit [31:0] value;
++    int        passed;
++    string     what;
++    passed = 0;
++    partner.check_pins = 0;
++    for (int offset = 8; offset < 58; offset += 2) begin
++      what = $sformatf("EVENTS.injected with a nak due, flit offered %0d link cycles after a bad flit", offset);
++      traffic(0, 50, 40);
++      drain(what);
++      reg_wr(REG_EVENTS, 32'h20);
++      inject_start();
++      arm_injection();
++      @(flit_tick);
++      partner.corrupt_tx     = 1;
++      partner.corrupt_tx_any = 1;
++      links(offset);
++      protocol_flit();
++      flits(40);
++      partner.corrupt_tx_any = 0;
++      reg_rd(REG_EVENTS, value);
++      if (value[5] != (pin_hits > 0))
++        fail($sformatf("%s: EVENTS.injected reads %0d, %0d halves left with bit %0d inverted", what, value[5],
++                       pin_hits, INJECT_BIT));
++      if (pin_hits == 0 && pin_clean_cycle != 0)
++        passed++;
++      reg_wr(REG_LINK_CTRL, CTRL_ENABLE | CTRL_RETRAIN);
++      partner.enter_train();
++      wait_active(4000, what);
++      expect_armed(0, {what, ", after a retrain"});
++      drain(what);
++      pin_watch = 0;
++    end
++    $display("EVENTS.injected with a nak due: %0d first DATA flits passed over", passed);
++    if (passed == 0)
++      fail("EVENTS.injected with a nak due: no first DATA flit passed over");
 +  endtask
 +
 +  // --- crc_errors and resets: drops met by the firing -----------------------
@@ -678,7 +723,7 @@ diff -ruN a/tb/d2d_tb.sv b/tb/d2d_tb.sv
    // --- rx_ready ---------------------------------------------------------------
  
    task automatic run_rx_ready();
-@@ -2610,6 +3232,7 @@
+@@ -2610,6 +3277,7 @@
        partner.rx_stuck[m] = '0;
      end
      inject_resets();
@@ -686,7 +731,7 @@ diff -ruN a/tb/d2d_tb.sv b/tb/d2d_tb.sv
    endtask
  
    // Every reset drops an armed injection, and LINK_CTRL reads as the reset
-@@ -2693,6 +3316,61 @@
+@@ -2693,6 +3361,61 @@
      reg_wr(REG_LINK_CTRL, 0);
      partner.enable = 0;
    endtask
