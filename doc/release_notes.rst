@@ -12,6 +12,11 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - commit
      - run of its figures
      - record
+   * - 2.1
+     - ``v2.1``
+     - named in the commit after it
+     - ``b0c707c``
+     - *Kinglet-D2D run record: release 2.1*
    * - 2.0
      - ``v2.0``
      - ``be21884``
@@ -32,6 +37,74 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - ``2c9678c``
      - ``d40752d``
      - *Kinglet-D2D run record: release 1.0*
+
+2.1
+===
+
+Release 2.1 changes the status registers of the top by metal alone, on the routed top of release 2.0 (*Kinglet-D2D design specification*, section 10). The clear of an ``EVENTS`` bit now acts at the first ``clk_flit`` edge of its ``clk_mgmt`` cycle only, so an event at either edge stays, and ``EVENTS[5]`` (``injected``) tells that an armed injection has fallen on a flit (interface specification, sections 7.3, 9.1 and 10). Spare cells are rewired where they stand; no cell is added, removed, moved, resized or renamed. The partition is that of release 2.0. Both levels end in SIGNOFF PASS, the ECO's ``equiv`` deciding every register, the used spare flops included.
+
+2.1.1 Changes
+-------------
+
+.. list-table:: Changes since 2.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - change
+   * - fault of release 2.0
+     - A write of 1 to an ``EVENTS`` bit reaches ``u_status`` as a ``clk_mgmt`` register, 1 at two ``clk_flit`` edges, so an event at the first edge was set and cleared again. Bits 0 to 4 of release 2.0 have this fault (``tb/pending``). The patched bench's sweep of each event across both edges fails on the release 2.0 RTL.
+   * - sources
+     - ``rtl/`` and ``tb/`` stay release 2.0's. The RTL change and the new bench cases are patches in ``eco/release21``, kept apart from release 1.2's, applied to a copy by ``make eco21-source``.
+   * - layout
+     - ``make eco21-adapter`` rewires 73 pins of three spare flops and 21 spare gates in groups 1, 7, 8 and 63 from a table, routes the 45 changed nets with every cell fixed, and writes the final database, netlist, parasitics and GDS. Every metal and via layer from M1 to M7 carries new or changed wires, so 13 masks change; no base layer does.
+   * - flow
+     - ``make signoff`` rebuilds release 2.0 and compares it with its digest (``runs/release20_digest.txt``, written from a rebuild once its figures matched the release run's record), makes the ECO and signs it off as ``d2d_adapter_eco``, runs the locked bench on the ECO's RTL and netlist, the project's own checks and the ECO's mutants, and hands off the ECO's top.
+   * - verification
+     - The four-state reset simulation reads every top register after reset. ``scripts/eco_mutants.py`` plants 11 mutants of the added logic. Top-level cases catch the two partition control mutants that survived at the top in earlier releases.
+
+2.1.2 Figures
+-------------
+
+The figures of the release run (*Kinglet-D2D run record: release 2.1*) beside those of release 2.0. The partition is release 2.0's and its figures are unchanged.
+
+.. table:: Release figures of the top, 2.0 / 2.1
+
+   ====================================  ========================================
+   figure                                ``d2d_adapter`` / ``d2d_adapter_eco``
+   ====================================  ========================================
+   sign-off                              PASS 28 / PASS 30
+   ``equiv``, registers decided          13,084 of 13,084 / 13,087 of 13,087
+   ``frozen``: cells added, removed,     - / 0, 0, 0, 0; 46 nets rerouted
+   resized, moved
+   layers with new or changed wires      - / 13 (M1 to M7, V1 to V6)
+   utilization, sign-off                 50.1% / 50.1% with SRAMs
+   setup at SS, ``func``, at least +25   +57.6 / +57.9 ps
+   hold at FF, ``func`` / ``shift``      +10.0 / +2.2; +10.0 / +2.5 ps
+   ECO paths, setup at SS / hold at FF   - / +335.0 / +25.1 ps
+   static drop, limit 2.0%               1.56% / 1.56%
+   power at TT                           109.9 / 109.9 mW
+   flat timing                           272 of 272 / 272 of 272 pass
+   mutants, all / control                29 of 30, 18 of 20 / 28 of 30, 20 of 20
+   coverage, lines / branches            99.9% / 98.8% in both
+   hand-off read-back                    14 of 14 / 14 of 14 logs
+   ====================================  ========================================
+
+2.1.3 Known misses
+------------------
+
+- The sweeps of the ``EVENTS`` clears and of the drops read inside the adapter to aim at ``clk_flit`` edges. The sign-off's ``design`` check refuses a testbench that does, and its gate simulation can't build one, so they run on the patched RTL only (``make eco21-bench-whitebox``), outside the sign-off testbench and not on the routed netlist (``tb/pending``).
+- The sign-off's own mutant of the added logic, ``clear_first`` stuck at 1 (the release 2.0 clear), survives the sign-off testbench, since the sweeps that catch it are white-box; the whole testbench catches it (``clear_both_edges`` in ``make eco21-mutants``).
+- Three mutants of the added logic survive the whole release 2.1 testbench, all in the set term of ``EVENTS[5]``: without ``valid_q``, without the state term, and without the nak term of ``inject_fire`` (``tb/pending``). The first is probably equivalent; no case or proof was made for any.
+- The ECO changes every metal and via layer from M1 to M7, so it needs 13 new masks. Holding its nets to M4 did not reduce them, since the router redraws every net whose pins change.
+- The interface specification's sentence on the drop at ``rst_mgmt_n`` (section 7.3) was ambiguous and is now stated edge by edge; the release 2.1 testbench first failed on it at five sweep offsets, and the RTL is unchanged.
+- As in 2.0: hold at FF in ``shift`` is met by a few picoseconds on ``fdi_tx_data``; the release 2.0 testbench can't catch the mutation of the drop on the retimed ``rst_mgmt_n``; 59 compare points of the top's ``rtl`` check rest on random simulation; the top's abstract is a rectangle.
+
+2.1.4 Not checked
+-----------------
+
+As for 1.1 (section 1.1.4). The white-box sweeps were not run on the routed netlist. No second metal-only change has been tried on release 2.1.
+
 
 2.0
 ===

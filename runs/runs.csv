@@ -105,3 +105,8 @@ r20-scan,d2d_adapter,scan hold fixes rebuilt from release 1.1's placement (scan 
 r20-t2,d2d_adapter,second 2.0 layout to GDS (chains ordered by clock arrival; spine as clock nets; balanced spare chains),+64.9 (own report),0,+3.6 (own report; shift),,0,10362.0 (layout checks),50.9% with SRAMs (layout checks),release20_trials.rst
 r20-so2,d2d_adapter,sign-off of r20-t2 without bench and mutants (20 pass),+57.6 (sign-off),0,+2.2 (sign-off; shift),,0,10092.6 (sign-off),,release20.rst
 release-2.0,both,make signoff from a clean clone at ca782d7 (partition rebuilt equal; SIGNOFF PASS partition 27 and top 28 checks; own checks and hand-off read-back 14 of 14 pass),+57.6 top / +83.6 partition (sign-off),0,+2.2 top / +10.3 partition (sign-off),,0,10092.6 top / 3460.2 partition (sign-off),50.1% / 57.9% (sign-off); 50.9% with SRAMs / 57.9% (layout checks),release20.rst
+r21-base,both,make signoff at be21884 in a fresh clone (release 2.0 rebuilt; 33 of 33 recorded figures equal; 56 digest lines equal to the kept release build),+57.6 top / +83.6 partition (sign-off),0,+2.2 top / +10.3 partition (sign-off),,0,10092.6 top / 3460.2 partition (sign-off),50.1% / 57.9% (sign-off),release21.rst
+eco21-t1,d2d_adapter,metal-only ECO on the routed 2.0 top (73 pins rewired; 45 nets routed; 0 cells changed; 13 layers changed),+57.9 (sign-off without function group),0,+2.5 (sign-off; shift),0,0,10092.6 (sign-off),50.1% (sign-off),eco21.rst
+eco21-t2,d2d_adapter,ECO with the router's signal layers set to M2 to M4 for the whole design (stopped: 319592 violations in the first pass),,,,,319592,,,eco21.rst
+eco21-t3,d2d_adapter,ECO with the ECO's nets held to M2 to M4 (M5 to M7 still changed by three redrawn nets),+65.4 (own report),0,+27.5 (own report; slow),0,0,,,eco21.rst
+eco21-t4,d2d_adapter,as eco21-t3 with kept wires on nets that only gain pins (no change),+65.4 (own report),0,+27.5 (own report; slow),0,0,,,eco21.rst

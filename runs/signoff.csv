@@ -20,19 +20,19 @@ d2d_adapter_eco,bench_cycles,6985
 d2d_adapter_eco,bench_rx_cycles_per_flit,2.25
 d2d_adapter_eco,bench_rx_latency_cycles,9
 d2d_adapter_eco,bench_tx_cycles_per_flit,2.25
-d2d_adapter_eco,cell_area_um2,10428.8
+d2d_adapter_eco,cell_area_um2,10092.6
 d2d_adapter_eco,core_area_um2,92555.2
 d2d_adapter_eco,die_area_um2,92569.7
 d2d_adapter_eco,excepted_endpoints,92
 d2d_adapter_eco,exceptions,12
-d2d_adapter_eco,hold_slack_ns,0.006376
+d2d_adapter_eco,hold_slack_ns,0.002486
 d2d_adapter_eco,max_delays_ns,0.888
 d2d_adapter_eco,period_ns,0.88889
-d2d_adapter_eco,power_mw,111.947
-d2d_adapter_eco,setup_slack_ns,0.026945
-d2d_adapter_eco,synth_cells,51933
-d2d_adapter_eco,timed_endpoints,61198
-d2d_adapter_eco,wire_length_um,1.16441e+06
+d2d_adapter_eco,power_mw,109.904
+d2d_adapter_eco,setup_slack_ns,0.057928
+d2d_adapter_eco,synth_cells,50693
+d2d_adapter_eco,timed_endpoints,61680
+d2d_adapter_eco,wire_length_um,996196
 d2d_module,bench_cycles,6985
 d2d_module,bench_rx_cycles_per_flit,2.25
 d2d_module,bench_rx_latency_cycles,9
