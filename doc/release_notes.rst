@@ -14,7 +14,7 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - record
    * - 2.1
      - ``v2.1``
-     - named in the commit after it
+     - ``b0c707c``, the run's own commit
      - ``b0c707c``
      - *Kinglet-D2D run record: release 2.1*
    * - 2.0

@@ -110,3 +110,4 @@ eco21-t1,d2d_adapter,metal-only ECO on the routed 2.0 top (73 pins rewired; 45 n
 eco21-t2,d2d_adapter,ECO with the router's signal layers set to M2 to M4 for the whole design (stopped: 319592 violations in the first pass),,,,,319592,,,eco21.rst
 eco21-t3,d2d_adapter,ECO with the ECO's nets held to M2 to M4 (M5 to M7 still changed by three redrawn nets),+65.4 (own report),0,+27.5 (own report; slow),0,0,,,eco21.rst
 eco21-t4,d2d_adapter,as eco21-t3 with kept wires on nets that only gain pins (no change),+65.4 (own report),0,+27.5 (own report; slow),0,0,,,eco21.rst
+release-2.1,both,make signoff from a clean clone at b0c707c (release 2.0 rebuilt equal to its digest; ECO; SIGNOFF PASS partition 28 and d2d_adapter_eco 30 checks; locked testbench on the ECO; own checks and hand-off read-back 14 of 14 pass),+57.9 top / +83.6 partition (sign-off),0,+2.5 top / +10.3 partition (sign-off),,0,10092.6 top / 3460.2 partition (sign-off),50.1% / 57.9% (sign-off); 50.9% with SRAMs / 57.9% (layout checks),release21.rst
