@@ -95,7 +95,7 @@ The figures of the release run (*Kinglet-D2D run record: release 2.1*) beside th
 
 - The sweeps of the ``EVENTS`` clears and of the drops read inside the adapter to aim at ``clk_flit`` edges. The sign-off's ``design`` check refuses a testbench that does, and its gate simulation can't build one, so they run on the patched RTL only (``make eco21-bench-whitebox``), outside the sign-off testbench and not on the routed netlist (``tb/pending``).
 - The sign-off's own mutant of the added logic, ``clear_first`` stuck at 1 (the release 2.0 clear), survives the sign-off testbench, since the sweeps that catch it are white-box; the whole testbench catches it (``clear_both_edges`` in ``make eco21-mutants``).
-- Three mutants of the added logic survive the whole release 2.1 testbench, all in the set term of ``EVENTS[5]``: without ``valid_q``, without the state term, and without the nak term of ``inject_fire`` (``tb/pending``). The first is probably equivalent; no case or proof was made for any.
+- Three mutants of the added logic survived the release run's testbench, all in the set term of ``EVENTS[5]``: without ``valid_q``, without the state term, and without the nak term of ``inject_fire``. A case added after the release run (commit ``551b9f1``) catches the third. The first is probably equivalent; no case or proof was made for the first two (``tb/pending``).
 - The ECO changes every metal and via layer from M1 to M7, so it needs 13 new masks. Holding its nets to M4 did not reduce them, since the router redraws every net whose pins change.
 - The interface specification's sentence on the drop at ``rst_mgmt_n`` (section 7.3) was ambiguous and is now stated edge by edge; the release 2.1 testbench first failed on it at five sweep offsets, and the RTL is unchanged.
 - As in 2.0: hold at FF in ``shift`` is met by a few picoseconds on ``fdi_tx_data``; the release 2.0 testbench can't catch the mutation of the drop on the retimed ``rst_mgmt_n``; 59 compare points of the top's ``rtl`` check rest on random simulation; the top's abstract is a rectangle.

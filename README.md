@@ -19,7 +19,7 @@ Open, each listed in `tb/pending` or the run records:
 - Release 2.0's `EVENTS` clear loses an event at the first `clk_flit` edge of a clearing write, bits 0 to 4 (`tb/pending`; fixed in 2.1).
 - The drop of an armed injection on the retimed `rst_mgmt_n`: the release 2.0 testbench can't catch its mutation (`tb/pending`); the 2.1 testbench does.
 - The release 2.1 sweeps of the `EVENTS` clears and of the drops read inside the adapter to aim at `clk_flit` edges, so they run on the patched RTL only (`make eco21-bench-whitebox`), not in the sign-off testbench or on the routed netlist (`tb/pending`). The sign-off's mutant `clear_first` stuck at 1 survives there for that reason; the whole testbench catches it.
-- Three mutants of the added logic survive the whole testbench, all in the set term of `EVENTS[5]` (`valid_q`, the state term, the nak term of `inject_fire`); no case or proof was made (`tb/pending`).
+- Mutants of the added logic, in the set term of `EVENTS[5]`: the release run's testbench caught 8 of 11. The nak-term mutant is caught since commit `551b9f1`, which added a case after the release run; the `valid_q` and state-term mutants survive with no case or proof (`tb/pending`).
 - Every metal layer changes in the ECO, so it needs 13 new masks. Holding the new wires to M4 did not help, because the router redraws whole nets whose pins change (*Kinglet-D2D run record: release 2.1 ECO*).
 - Hold at FF in `shift` is met by 2.5 ps, on `fdi_tx_data` ports into the transmit entry registers, which the ECO does not touch.
 - Only two spare flops are clocked by `clk_mgmt`; release 2.1 used one. The partition's spare flops are plain flops outside its chains.
@@ -52,7 +52,7 @@ Open, each listed in `tb/pending` or the run records:
 | SLVT share | at most 28% | 1.1% partition, 2.0% top | 1.1% partition, 2.0% top | yes | release 2.1, layout checks |
 | partition / top power | recorded | 11.7 / 109.9 mW at TT | 11.7 / 109.9 mW at TT | - | release 2.1 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 top, 29 / 20 partition | 28 of 30 / 20 of 20 top (survivor: `clear_first` stuck at 1, caught only by the white-box sweeps), 29 / 20 partition | yes | release 2.1 |
-| mutants of the added logic | caught | - | 8 of 11; 3 listed in `tb/pending` | no | `make eco21-mutants` |
+| mutants of the added logic | caught | - | 8 of 11 (9 of 11 at `551b9f1`); the rest listed in `tb/pending` | no | `make eco21-mutants` |
 | coverage, lines / branches | 90% / 90% | 99.9% / 98.8% top | 99.9% / 98.8% top | yes | release 2.1 |
 | locked testbench on the 2.1 RTL / routed netlist | passes | - | 15 of 15 / 24 of 24 | yes | `make signoff-adapter-eco-locked` |
 | hand-off read-back | every log | 14 of 14 | 14 of 14, from the ECO's top | yes | release 2.1, hand-off |
@@ -61,7 +61,7 @@ Open, each listed in `tb/pending` or the run records:
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, SymbiYosys for the formal proofs, KLayout's Python module, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci`, which `.ci/run` calls; from a fresh clone of `b0c707c` it passed all 15 steps in 3,145 s on this 15-core machine while the release run ran beside it (`make ci`'s steps then built the whole release 2.1 testbench twice; that step, 854 s of it, has since left CI, since the ECO mutant runner runs the same testbench). CI_FINAL It runs the sign-off command's lock, design, bench, coverage and mutants checks on the partition and on the release 2.1 top (`d2d_adapter_eco`, the patched RTL under the patched testbench), the whole release 2.1 testbench with its white-box sweeps and the mutants of the added logic, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, the comparison of the CRC units across releases, the project's own simulations and the formal proofs.
+The test command is `make ci`, which `.ci/run` calls; from a fresh clone of `b0c707c` it passed all 15 steps in 3,145 s on this 15-core machine while the release run ran beside it (`make ci`'s steps then built the whole release 2.1 testbench twice; that step, 854 s of it, has since left CI, since the ECO mutant runner runs the same testbench). From a fresh clone of `551b9f1`, the last commit that changes more than documents, it passed all 14 steps in 1,953 s (the ECO's mutant runner 679 s and the top's sign-off checks 545 s, each building the release 2.1 testbench in the simulator), which is over the 20 minutes aimed at. It runs the sign-off command's lock, design, bench, coverage and mutants checks on the partition and on the release 2.1 top (`d2d_adapter_eco`, the patched RTL under the patched testbench), the whole release 2.1 testbench with its white-box sweeps and the mutants of the added logic, the partition's flow through global placement with its layout checks, the equivalence of that netlist with the RTL, the early sign-off of both levels, the comparison of the CRC units across releases, the project's own simulations and the formal proofs.
 
 | command | what it does |
 |---|---|
