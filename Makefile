@@ -9,8 +9,30 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-BUILD     := build
 export FLOW_HOME
+
+# Two layouts of the same design. LAYOUT=south (the default) is the layout
+# of releases 1.0 to 2.1, with its partitions on the south edge, built in
+# build/. LAYOUT=east is the layout of release 3.0, with its partitions on
+# the east edge, built in build/east under the same module names from its
+# own flow settings (flow/<level>_east) and scripts (design specification,
+# section 11).
+LAYOUT ?= south
+ifeq ($(LAYOUT),east)
+BUILD       := build/east
+FLOW_SUFFIX := _east
+else ifeq ($(LAYOUT),south)
+BUILD       := build
+FLOW_SUFFIX :=
+else
+$(error LAYOUT is south or east, not $(LAYOUT))
+endif
+export LAYOUT
+
+# Flow settings of a level in this layout: $(1) level
+flow_config = flow/$(1)$(FLOW_SUFFIX)/config.mk
+# One setting of them: $(1) level, $(2) name
+flow_setting = $(shell sed -n 's/^export $(2) *= *//p' $(call flow_config,$(1)))
 
 # Delay cells for hold repair at both levels, in the flow's steps and in the
 # ECO sessions. The platform bars every *xp* cell, yet the repair takes
@@ -45,7 +67,7 @@ d2d_adapter_macros = $(MODULE_VIEWS)/d2d_module_slow.lib \
 # $(1) level, $(2) targets
 define flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  DESIGN_CONFIG=$(CURDIR)/$(call flow_config,$(1)) \
 	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs FLOW_VARIANT=base \
 	  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
 	  SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc \
@@ -139,7 +161,7 @@ views-module:
 	mkdir -p $(MODULE_BUILD)/views
 	for corner in slow typical fast; do \
 	  LAYOUT_DB=$(MODULE_RESULTS)/6_final.odb CORNER=$$corner VIEW_DIR=$(MODULE_BUILD)/views \
-	    M6_BAND_HEIGHT=40 $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
+	    M6_BAND_HEIGHT=$(call flow_setting,d2d_module,M6_BAND_HEIGHT) $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
 	    > $(MODULE_BUILD)/views/$$corner.log 2>&1 || { tail -20 $(MODULE_BUILD)/views/$$corner.log; exit 1; }; \
 	done
 	cp $(MODULE_BUILD)/final/final.gds $(MODULE_BUILD)/views/d2d_module.gds
@@ -152,7 +174,7 @@ check-module:
 # The specification's utilization, pins, band and chains on the routed layout
 check-module-final:
 	LEVEL=d2d_module STAGE=final RESULTS=$(MODULE_RESULTS) CONSTRAINTS_SDC=constraints/d2d_module_func.sdc \
-	  FLOW_CONFIG=flow/d2d_module/config.mk $(LAYOUT_EXE) -exit scripts/check_layout.tcl \
+	  FLOW_CONFIG=$(call flow_config,d2d_module) $(LAYOUT_EXE) -exit scripts/check_layout.tcl \
 	  > $(MODULE_BUILD)/check_final.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(MODULE_BUILD)/check_final.log; \
 	test $$status -eq 0 || { tail -5 $(MODULE_BUILD)/check_final.log; exit 1; }
@@ -202,7 +224,7 @@ views-provisional:
 	mkdir -p $(PROVISIONAL_VIEWS)
 	cp $(call results,d2d_module)/3_place.odb $(PROVISIONAL_VIEWS)/d2d_module_place.odb
 	PARTITION_DB=$(PROVISIONAL_VIEWS)/d2d_module_place.odb PARTITION_SDC=constraints/d2d_module_func.sdc \
-	  VIEW_DIR=$(PROVISIONAL_VIEWS) M6_BAND_HEIGHT=40 \
+	  VIEW_DIR=$(PROVISIONAL_VIEWS) M6_BAND_HEIGHT=$(call flow_setting,d2d_module,M6_BAND_HEIGHT) \
 	  $(call layout_script,flow/scripts/adapter_provisional_views.tcl) > $(PROVISIONAL_VIEWS)/views.log 2>&1 \
 	  || { tail -20 $(PROVISIONAL_VIEWS)/views.log; exit 1; }
 	grep '^Provisional views' $(PROVISIONAL_VIEWS)/views.log
@@ -276,8 +298,8 @@ ADAPTER_ROUTE := $(BUILD)/d2d_adapter/route
 tracks-adapter:
 	mkdir -p $(ADAPTER_ROUTE)
 	LAYOUT_DB=$(call results,d2d_adapter)/3_place.odb CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
-	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(d2d_adapter_check_libs)" REPORT_DIR=$(ADAPTER_ROUTE) \
-	  M6_BAND_HEIGHT=$(shell sed -n 's/^export M6_BAND_HEIGHT *= *//p' flow/d2d_module/config.mk) \
+	  FLOW_CONFIG=$(call flow_config,d2d_adapter) MACRO_LIBS="$(d2d_adapter_check_libs)" REPORT_DIR=$(ADAPTER_ROUTE) \
+	  M6_BAND_HEIGHT=$(call flow_setting,d2d_module,M6_BAND_HEIGHT) \
 	  $(call layout_script,flow/scripts/adapter_global_route.tcl) > $(ADAPTER_ROUTE)/route.log 2>&1 \
 	  || { tail -30 $(ADAPTER_ROUTE)/route.log; exit 1; }
 	grep -E '^Global route timing|GRT-0' $(ADAPTER_ROUTE)/route.log | tail -12
@@ -354,7 +376,7 @@ final-adapter: $(ADAPTER_FLOW_SDC)
 
 # Nothing of the top on any layer in the notch, on the final database
 notch-adapter:
-	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
+	config() { sed -n "s/^export $$1 *= *//p" $(call flow_config,d2d_adapter); }; \
 	LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb NOTCH_CHECK_ONLY=1 NOTCH_STRICT=1 \
 	  ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) ADAPTER_CORE_INSET=$$(config ADAPTER_CORE_INSET) \
 	  ADAPTER_STRIP_HEIGHT=$$(config ADAPTER_STRIP_HEIGHT) ADAPTER_NOTCH_CHANNEL=$$(config ADAPTER_NOTCH_CHANNEL) \
@@ -384,7 +406,7 @@ CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 picture-module:
 	mkdir -p $(MODULE_BUILD)/final
 	$(FLOORPLAN_IMAGE) -rd layout_def=$(MODULE_BUILD)/final/final.def -rd lefs="$(CELL_LEFS)" \
-	  -rd north_band="M6 $(shell sed -n 's/^export M6_BAND_HEIGHT *= *//p' flow/d2d_module/config.mk)" \
+	  -rd north_band="M6 $(call flow_setting,d2d_module,M6_BAND_HEIGHT)" \
 	  -rd image=$(MODULE_BUILD)/final/floorplan.png -r scripts/floorplan_image.py \
 	  > $(MODULE_BUILD)/final/floorplan.log 2>&1 || { tail -5 $(MODULE_BUILD)/final/floorplan.log; exit 1; }
 	grep png $(MODULE_BUILD)/final/floorplan.log
@@ -402,7 +424,7 @@ check-adapter:
 
 check-adapter-final:
 	LEVEL=d2d_adapter STAGE=final RESULTS=$(ADAPTER_RESULTS) CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
-	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(d2d_adapter_check_libs)" \
+	  FLOW_CONFIG=$(call flow_config,d2d_adapter) MACRO_LIBS="$(d2d_adapter_check_libs)" \
 	  $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(ADAPTER_BUILD)/check_final.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(ADAPTER_BUILD)/check_final.log; \
 	test $$status -eq 0 || { tail -5 $(ADAPTER_BUILD)/check_final.log; exit 1; }
@@ -437,7 +459,7 @@ views-adapter:
 	    $(LAYOUT_EXE) -exit flow/scripts/adapter_views.tcl > $(ADAPTER_VIEWS)/$$corner.log 2>&1 \
 	    || { tail -20 $(ADAPTER_VIEWS)/$$corner.log; exit 1; }; \
 	done
-	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
+	config() { sed -n "s/^export $$1 *= *//p" $(call flow_config,d2d_adapter); }; \
 	partition_height=$$(sed -n 's/^ *SIZE .* BY \([0-9.]*\) ;/\1/p' $(MODULE_VIEWS)/d2d_module.lef); \
 	tclsh flow/scripts/adapter_abstract_notch.tcl $(ADAPTER_VIEWS)/d2d_adapter.lef $$(config ADAPTER_ARM_WIDTH) \
 	  $$(awk "BEGIN { print $$(config ADAPTER_CORE_INSET) + $$(config ADAPTER_STRIP_HEIGHT) + $$partition_height + $$(config ADAPTER_NOTCH_CHANNEL) }") \
@@ -589,7 +611,7 @@ endef
 define stage_check
 	for stage in floorplan place; do \
 	  LEVEL=$(1) STAGE=$$stage RESULTS=$(call results,$(1)) CONSTRAINTS_SDC=constraints/$(1)_func.sdc \
-	    FLOW_CONFIG=flow/$(1)/config.mk MACRO_LIBS="$($(1)_check_libs)" \
+	    FLOW_CONFIG=$(call flow_config,$(1)) MACRO_LIBS="$($(1)_check_libs)" \
 	    $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(BUILD)/$(1)/check_$$stage.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(BUILD)/$(1)/check_$$stage.log; \
 	  test $$status -eq 0 || { tail -5 $(BUILD)/$(1)/check_$$stage.log; exit 1; }; \
@@ -826,7 +848,7 @@ MODULE_ECO_VIEWS   := $(CURDIR)/$(MODULE_ECO)/views
 # The stock flow's last stages in a folder of the ECO: $(1) level, $(2) targets
 define eco_flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  DESIGN_CONFIG=$(CURDIR)/$(call flow_config,$(1)) \
 	  WORK_HOME=$(CURDIR)/$(BUILD)/$(1)_eco/orfs FLOW_VARIANT=base \
 	  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
 	  SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/flow.sdc CONSTRAINTS_SDC=$(CURDIR)/$(BUILD)/$(1)/flow.sdc \
@@ -862,7 +884,7 @@ views-module-eco:
 	mkdir -p $(MODULE_ECO)/views
 	for corner in slow typical fast; do \
 	  LAYOUT_DB=$(MODULE_ECO_RESULTS)/6_final.odb CORNER=$$corner VIEW_DIR=$(MODULE_ECO)/views \
-	    M6_BAND_HEIGHT=40 $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
+	    M6_BAND_HEIGHT=$(call flow_setting,d2d_module,M6_BAND_HEIGHT) $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
 	    > $(MODULE_ECO)/views/$$corner.log 2>&1 || { tail -20 $(MODULE_ECO)/views/$$corner.log; exit 1; }; \
 	done
 	cp $(MODULE_ECO)/final/final.gds $(MODULE_ECO)/views/d2d_module.gds
@@ -881,7 +903,7 @@ release11-check:
 # Layout checks of the partition with spares
 check-module-eco:
 	LEVEL=d2d_module STAGE=final RESULTS=$(MODULE_ECO_RESULTS) CONSTRAINTS_SDC=constraints/d2d_module_func.sdc \
-	  FLOW_CONFIG=flow/d2d_module/config.mk $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(MODULE_ECO)/check_final.log 2>&1; \
+	  FLOW_CONFIG=$(call flow_config,d2d_module) $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(MODULE_ECO)/check_final.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(MODULE_ECO)/check_final.log; \
 	test $$status -eq 0 || { tail -5 $(MODULE_ECO)/check_final.log; exit 1; }
 
@@ -1124,13 +1146,13 @@ eco21-synth: $(BUILD)/d2d_crc16/final/synth.v
 # Layout checks and the notch on the ECO's final database
 check-adapter-eco21:
 	LEVEL=d2d_adapter STAGE=final RESULTS=$(ADAPTER_ECO21_RESULTS) CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
-	  FLOW_CONFIG=flow/d2d_adapter/config.mk MACRO_LIBS="$(d2d_adapter_check_libs)" \
+	  FLOW_CONFIG=$(call flow_config,d2d_adapter) MACRO_LIBS="$(d2d_adapter_check_libs)" \
 	  $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(ADAPTER_ECO21)/check_final.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(ADAPTER_ECO21)/check_final.log; \
 	test $$status -eq 0 || { tail -5 $(ADAPTER_ECO21)/check_final.log; exit 1; }
 
 notch-adapter-eco21:
-	config() { sed -n "s/^export $$1 *= *//p" flow/d2d_adapter/config.mk; }; \
+	config() { sed -n "s/^export $$1 *= *//p" $(call flow_config,d2d_adapter); }; \
 	LAYOUT_DB=$(ADAPTER_ECO21_RESULTS)/6_final.odb NOTCH_CHECK_ONLY=1 NOTCH_STRICT=1 \
 	  ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) ADAPTER_CORE_INSET=$$(config ADAPTER_CORE_INSET) \
 	  ADAPTER_STRIP_HEIGHT=$$(config ADAPTER_STRIP_HEIGHT) ADAPTER_NOTCH_CHANNEL=$$(config ADAPTER_NOTCH_CHANNEL) \
