@@ -10,7 +10,7 @@ Kinglet-D2D is the die-to-die adapter of a compute chiplet, built in ASAP7 for 1
 1.1 Levels
 ----------
 
-The design has two levels. The top level ``d2d_adapter`` holds the flit datapath, the retry buffer of eight SRAMs and the control units. The partition ``d2d_module`` holds the lane side of one PHY module; it is hardened once and placed four times, as ``u_module0`` to ``u_module3`` from west to east. The planned sizes below are estimates from the requirements and are corrected by the first synthesis (section 7).
+The design has two levels. The top level ``d2d_adapter`` holds the flit datapath, the retry buffer of eight SRAMs and the control units. The partition ``d2d_module`` holds the lane side of one PHY module; it is hardened once and placed four times, as ``u_module0`` to ``u_module3`` from west to east in the south layout and from south to north in the east layout (section 11). The planned sizes below are estimates from the requirements and are corrected by the first synthesis (section 7).
 
 .. table:: Planned sizes
 
@@ -515,3 +515,340 @@ No cell is added, removed, moved, resized or renamed, and no delay cell was need
 ------------
 
 The 73 rewired pins make 21 new nets and change 24 others, among them the tie nets of the four groups. One net is left without pins and is removed (the inverter's output above). Every cell is held in place while the router draws the 45 nets, on the routed database with its fillers (``flow/scripts/adapter_metal_eco.tcl``); the flow's final report then writes the database, netlist, parasitics and GDS. Every metal and via layer from M1 to M7 carries new or changed wires, so the ECO needs 13 new masks and keeps every base layer. A trial that held the ECO's nets to M2 to M4 (``ECO_TOP_LAYER``) still changed M5 to M7: the router redraws a net whose pins change from end to end, and three long nets that gain or lose a pin (the buffered copy of ``wdata_q[5]``, the inverted copy of ``reg_phase`` and the clear of ``EVENTS[1]``) lose their pieces there.
+
+11 Release 3.0: east layout
+===========================
+
+A chiplet places one adapter on each edge that faces a neighbour die. ASAP7 cells have symmetry X and Y only, so the south layout can't be turned by 90 degrees for an east or west edge. Release 3.0 is a second layout of the same design with its four partitions on its east edge, placed and signed off in R0. Its RTL is that of release 2.1 (the release 2.0 RTL with the release 2.1 patch), so the release 2.1 change is ordinary logic here and uses no spare cell. Its clocks, modes, port names, limits and targets are those of the south layout. It is built and signed off under the RTL's module names, ``d2d_adapter`` and ``d2d_module``, in a build folder of its own (``LAYOUT=east``). Only the hand-off views carry the names ``d2d_adapter_east`` and ``d2d_module_east``, which one scripted rename gives them, so that a chip holding both layouts sees two distinct modules. The instances ``u_module0`` to ``u_module3`` stand from south to north.
+
+The east layout starts from the south layout turned counterclockwise by 90 degrees with its rows kept horizontal. The PHY edge moves from south to east, the arm from the west side to the south side, and the notch from the northeast to the northwest. Every size is then derived again on the grid and within the goals of the south layout, as below. Turned by 180 degrees, the east layout would serve a west edge, after the checks that the *Kinglet-D2D integration notes* give for a turned block (section 1.4). What this section does not name, among it the CRC units and the scan and hold scheme, is built as in release 2.0 (sections 9.1 to 9.4). The figures were derived before the first layout run.
+
+11.1 Grid
+---------
+
+The partitions abut in y, so the pins of each instance lie on the top's tracks only if its offset from the top's core edge is a multiple of the row height (0.27 um) and of the M4 and M6 pitches (0.048 and 0.064 um). The least common multiple is 8.64 um, which is 32 rows, 180 M4 tracks and 135 M6 tracks. The partition pitch and the clock channel are both multiples of it. The top lays its rows and tracks from its core's south edge at y = 0.027 um and the partition from its own origin, so the partition's pins on M4 and M6 meet the top's tracks in all four instances. In x every edge stays on the top's 0.432 um grid, which the sites (0.054 um) and the M3 and M5 tracks (0.036 and 0.048 um) share, as in the south layout (section 7.2).
+
+11.2 Partition
+--------------
+
+The partition is the south partition turned. Its PHY pins are on its east edge and its top-facing pins on its west edge, so its data runs along the rows. Its height of 69.12 um (8 x 8.64 um, 256 rows) is the multiple of the grid nearest the south partition's pin edge of 65.232 um, which keeps the pin pitch close to the south layout's. Its width is then the largest multiple of 0.432 um whose die stays within the goal of 6,216 um2. This is 89.856 um (208 steps), 6,210.8 um2, since 90.288 um would give 6,240.7 um2. The core lies 0.54 um inside the die on every side. The two partitions are compared below.
+
+.. list-table:: Partition, south and east layouts
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - south layout
+     - east layout
+   * - die
+     - 65.232 by 95.04 um, 6,199.6 um2
+     - 89.856 by 69.12 um, 6,210.8 um2
+   * - core
+     - 64.152 by 93.96 um, 6,027.7 um2
+     - 88.776 by 68.04 um, 6,040.3 um2
+   * - sites by rows
+     - 1,188 by 348
+     - 1,644 by 252
+   * - frozen cells of 3,503 um2 on the core
+     - 58.1%
+     - 58.0%
+   * - PHY pins (274)
+     - south edge, M3 and M5
+     - east edge, M4 and M6
+   * - top-facing pins (617)
+     - west 60% of the north edge, M3 and M5
+     - south 60% of the west edge, M4 and M6
+   * - ``clk_link`` and ``scan_clk``
+     - centre of the north edge, M5
+     - centre of the west edge, M4
+   * - M6 band for the top's nets
+     - north, 40 um deep, full width
+     - west, from the core's edge to 40 um (39.46 um deep), full height (section 11.6)
+   * - supply pins
+     - M6 straps
+     - M6 straps
+
+The PHY pins cover the whole east edge with the lanes rising from south to north, each lane's four ``phy_rx_data`` bits followed by its four ``phy_tx_data`` bits, and ``phy_rx_valid`` and ``phy_tx_valid`` between lanes 16 and 17. The top-facing pins fill the west edge from y = 2.5 to 41.272 um in the south layout's order, split by the two clock pins at the centre of the edge. They start 2.5 um above the south edge, since in the top the south corner of ``u_module2`` meets the west end of the clock channel, and with pins from 0.5 um the router left 30 violations in that corner (*Kinglet-D2D run record: east layout trials*). Every pin lies on a track of its layer, so the top's wires into it stay on their grid.
+
+11.3 Outline
+------------
+
+The partition column sets the top's height. It is 4 x 69.12 + 8.64 = 285.12 um tall, which is the core's height of 1,056 rows. The core lies 27 nm inside the die at the south and north edges as in the south layout, so the die is 285.174 um tall. The width is the largest multiple of 0.432 um whose bounding box stays within the goal of 92,570 um2. This is 324.432 um (751 steps), 92,519.6 um2, since 324.864 um would give 92,642.8 um2. The outline is given below, in micrometres from the block's origin at its southwest corner.
+
+.. list-table:: Outline of the east layout
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - extent
+   * - bounding box
+     - 324.432 by 285.174, 92,519.6 um2; core from y 0.027 to 285.147
+   * - partition column
+     - x 231.552 to 321.408: ``u_module0`` y 0.027 to 69.147, ``u_module1`` 69.147 to 138.267, clock channel 138.267 to 146.907, ``u_module2`` 146.907 to 216.027, ``u_module3`` 216.027 to 285.147
+   * - east strip
+     - x 321.408 to 324.432 (3.024), full height, the PHY port buffers of the top
+   * - arm
+     - x 0 to 231.552, y 0 to 170.667
+   * - south strip
+     - y 0.027 to 5.967 across the arm (22 rows), the register port, the register block and the scan ports
+   * - SRAM row
+     - y 5.967 to 90.207 across the arm (section 11.4)
+   * - datapath
+     - y 90.207 to 170.667 across the arm, and x 216.704 to 231.552 beside the SRAM row
+   * - channel beside the notch
+     - x 219.888 to 231.552 (11.664), y 170.667 to the north edge
+   * - notch
+     - x 0 to 219.888, y 170.667 to 285.174, 114.507 tall, 25,178.7 um2, outside the block
+
+The notch's foot lies on the row boundary 632 rows above the core's edge, the one that keeps the area on the core outside the partitions and the notch nearest the south layout's. At y = 170.667 um that area is 42,486 um2 against the south layout's 42,490 um2. One row lower it would be 42,427 um2, and one row higher 42,545 um2. It is divided as listed below.
+
+.. list-table:: Free area on the core
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - part
+     - size (um)
+     - area (um2)
+   * - south strip
+     - 231.552 by 5.94
+     - 1,375.4
+   * - SRAMs
+     - 8 x 16.72 by 84
+     - 11,235.8
+   * - SRAM channels
+     - 8 x 10.26 by 84.24
+     - 6,914.4
+   * - rest of the SRAM row
+     - 0.864 west of it, 14.848 east of it, 0.24 above each SRAM
+     - 1,355.7
+   * - datapath above the SRAM row
+     - 231.552 by 80.46
+     - 18,630.7
+   * - channel beside the notch
+     - 11.664 by 114.48
+     - 1,335.3
+   * - clock channel
+     - 89.856 by 8.64
+     - 776.4
+   * - east strip
+     - 3.024 by 285.12
+     - 862.2
+   * - total
+     - 
+     - 42,485.9
+
+The top's 10,807 um2 of cells (release 2.0's frozen figure) and the SRAMs' 11,236 um2 stand at 22,043 / 42,486 = 51.9% of it, as in the south layout.
+
+11.4 SRAMs and datapath
+-----------------------
+
+The arm is laid out by the flow of the data. Transmit half-flits enter on the protocol pins along the arm's north edge. Each DATA flit is numbered and written into the SRAMs, and every flit then passes the scheduler and gains its acknowledgement fields and CRC on its way to the partitions (sections 1.3 and 4.3). The SRAMs are read only on replay, towards the partitions. Received slices come from the partitions and leave on ``fdi_rx`` at the north edge. The datapath therefore lies between the protocol pins and the SRAMs, across the whole arm, and the SRAMs stand in one row south of it, off the through paths.
+
+A turned SRAM's pins lie along an edge that M4 runs along, and the router reaches none of them (section 7.2). Every SRAM therefore stands upright and mirrored (MY), with its M4 pins on its east edge, as in the south layout. The eight SRAMs stand in one row from x = 0.864 um at a pitch of 26.98 um, each 16.72 um wide with a channel of 10.26 um east of it, so the row ends at x = 216.704 um. They stand from y = 5.967 um in slots of 84.24 um (312 rows), each moved by at most half an M4 pitch (0.024 um) so that every pin lies on an M4 track. Each SRAM has a channel of its own, where the south layout shares one between two SRAMs. The channel holds the SRAM's drivers and hold buffers and opens north onto the datapath, so no SRAM net crosses another SRAM.
+
+The datapath also fills the 14.848 um between the last channel and the partitions. The pins of ``u_module0`` and of the south half of ``u_module1`` face the SRAM row, and their nets reach the datapath along that strip and over the SRAMs on M5 to M7, since the SRAMs obstruct M1 to M4 only.
+
+11.5 Pins
+---------
+
+The pins of the top face the edges of the L as listed below. The order along each edge is the south layout's, turned with the block, so the lanes rise from south to north.
+
+.. list-table:: Pin sides and order of the east layout
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - edge
+     - layers
+     - pins, in order
+   * - east
+     - M4, M6
+     - the PHY pins of module M beside ``u_moduleM``, each at the y of its partition pin and on the same layer, lanes rising from south to north, each lane's four ``phyM_rx_data`` bits followed by its four ``phyM_tx_data`` bits, with ``phyM_rx_valid`` and ``phyM_tx_valid`` between lanes 16 and 17. ``clk_link`` on M4 at y = 142.599 um, the track nearest the middle of the clock channel.
+   * - notch, arm's north edge
+     - M3, M5
+     - ``fdi_tx_data[k]`` and ``fdi_rx_data[k]`` alternating, bit 0 at the east end and bit 1023 at the west end, with ``fdi_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_rx_ready`` and ``fdi_phase`` between bits 511 and 512
+   * - south, arm only
+     - M3, M5
+     - from east to west: the scan chains of ``u_module3``, ``u_module2``, ``u_module1`` and ``u_module0``, each ``scan_in`` beside its ``scan_out``; ``scan_clk``, ``scan_mode``, ``scan_en``, ``rst_n``, ``rst_link_n``, ``rst_mgmt_n``; the top's chains 32 to 39; then ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata`` and ``reg_phase``
+   * - over the block
+     - M7
+     - the supply straps ``VDD`` and ``VSS``
+
+The 2,053 protocol pins stand 0.25 um inside the arm, from x = 0.5 to 219.388 um, about 9.4 a micrometre against 8.7 on the south layout's arm edge. They are reached from the notch on their own layer. The partitions' chains sit at the east end of the south edge, nearest the partitions, because they only pass through the top and run furthest, and the register port, which has the longest budget, sits at the west end. On the arm's edges a pin whose slot falls within 0.1 um of an M5 strap pair goes on M3.
+
+11.6 Routing channels
+---------------------
+
+The channel beside the notch is 11.664 um wide (27 steps of the grid), against the 11.88 um of the south layout's channel under the notch. Its rows start at the notch's east side, and the row below the foot starts there too, so that no rail runs along the foot (section 9.3). A soft blockage keeps global placement out of it and still takes repair buffers and taps, as in the south layout.
+
+The channel carries south into the arm the nets of every partition pin above the foot. These are the 617 top-facing pins of ``u_module3``, about 250 of ``u_module2`` and the four clock pins of the two, about 870 nets in all. It has about 690 vertical tracks after the straps (324 on M3, 229 on M5 and 136 on M7), of which about 500 can be used, as many as the south layout's channel was planned to take (section 6.2). The other nets, about 370, cross ``u_module3`` and ``u_module2`` on the top's M7 between its straps and turn into the arm over ``u_module2`` below the foot or in the clock channel. M7 runs north and south, so a net from a pin on a partition's west edge reaches the M7 tracks over the partition only along M6. Each partition therefore keeps a west band, from its core's edge to 40 um over its whole height, free of its own M6 signal wiring, and its abstract leaves those M6 tracks open between the straps (87% of the band). The band runs the full height, so that nets which come south on M7 can also turn west into the arm along the M6 tracks of ``u_module1``'s north part, where no pin lies. It starts at the core's edge, so that the partition still reaches its own M6 pins in the margin. Without it, the first global route of the top overflowed by 4,414 tracks, most of them at the channel's foot (*Kinglet-D2D run record: east layout trials*). The band covers 2,727 um2 of the partition, against the 2,609 um2 of the south layout's band.
+
+The clock channel is 8.64 um tall and 89.856 um long. It holds the entry of ``clk_link`` and takes nets that come south on M7 over ``u_module2`` west into the arm on M4 and M6.
+
+The notch has two edges inside the bounding box, its foot and its east side, and both are treated as the south layout treats its foot (section 9.3). Nothing of the top is drawn in the notch, the wiring obstructions on every routing layer start at both edges, and the straps and their vias are cut back 0.1 um short of them. No M7 strap crosses the east side. The nearest strap west of it, at x = 219.228 to 219.772 um, ends at the foot, and the nearest east of it, at x = 220.316 to 220.86 um, runs the full height.
+
+11.7 Power grid and clock tree
+------------------------------
+
+The power grid is that of the south layout. The top has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um in the arm and the channels, M5 straps at 2.7 um across each SRAM's M4 supply pins joined to the M6 straps, and M7 straps at 5.4 um over the whole block, which are its supply pins. The rows of the east strip join no other strap, since partitions and die edge cut them off, so the first M5 and M7 straps are centred 4.2 and 3.5 um from the west edge instead of 0.3 and 2.0 um. One VDD and VSS pair of each then lies over the strip (M5 at x = 322.74 to 323.052 um, M7 at 321.828 to 323.46 um), joined by the strip's pieces of the M6 straps. At 3.0 um an M7 strap straddled the notch's east side, and the notch cut left a sliver of it 72 nm wide. The M6 straps stop 0.3 um short of the partitions, since their ends in the east strip broke the M6 spacing to the PHY wires beside the partitions' pins 25 times in the first detailed route. The partitions are joined from the top's M7 straps to their own M6 straps, which run along their rows, so every M7 strap crosses them as in the south layout. The 3% static drop is shared as in section 6.3.
+
+``clk_link`` enters on the east edge in the clock channel, runs 92.88 um west along it and branches north and south along the partitions' west edges to their clock pins and into the arm. From the channel's west end the clock pins of ``u_module0`` and ``u_module3`` lie about 108 um away and those of ``u_module1`` and ``u_module2`` about 39 um. In the south layout the clock rose about 98 um in its channel and branched 101 and 36 um. The divided clocks, the trees and their matching are built as in release 2.0.
+
+11.8 Control paths
+------------------
+
+The ``ctl_`` paths between the top and its farthest partition were the top's longest nets in the south layout. In the trial of its outline at the goals, the clock control paths into ``u_module3`` read +63 ps, driven from the arm's southwest (*Kinglet-D2D run record: outline at the goals*, section 3). In the east layout the partitions' ``ctl_`` pins lie at about y = 41, 110, 188 and 257 um, 216 um apart at the ends against 202 um along the south layout's row. Those of ``u_module2`` and ``u_module3`` face the channel beside the notch, 17 and 86 um north of the arm.
+
+The paths keep their budgets (*Kinglet-D2D timing budgets*, section 3.2). The top has 200 ps for ``ctl_clk_en``, ``ctl_div_sync`` and ``ctl_phase``, 362 ps for ``ctl_dsk_arm`` and ``ctl_dsk_go``, and 462 ps for ``ctl_dsk_seen``, ``ctl_dsk_err`` and the two resets. The plan placed the top's flops on these paths by partition, beside each partition's pins. In the trials that did so, the flops' own input paths, which have a ``clk_link`` period or less and start at the clock and reset logic in the arm, missed by up to 85 ps, and the inverter behind a moved flop, which also feeds the deskew logic, stayed in the arm and sent the path back and forth (*Kinglet-D2D run record: east layout trials*). The crossings that missed when left to the placer were instead the ``half_tx`` inputs of ``u_module3``, whose flops stood about 100 um south of its pins and whose input paths have a whole ``clk_flit`` period. So the flops that drive the partitions' ``half_tx`` inputs, with the buffers and inverters between them and the pins, are placed beside their partition's pins after global placement, and the ``ctl_`` flops are left to the timing-driven placer. The ``ctl_`` class is listed from sign-off and flat timing in the release run record.
+
+11.9 Spare cells
+----------------
+
+The spares are built as in release 2.0 (section 9.2), with two changes. The partition's spare flops become scan flops in its chains, and the top's spare flops are shared out by clock.
+
+The partition's spares become a stage of its flow, after detailed placement and before the clock tree, as at the top. Its 16 groups are each the release 2.0 partition group with SDFHx1 scan flops in place of the two plain flops, 12 cells of 1.429 um2. One group is placed at the centre of each of 16 equal shares of the partition's logic cells, with every working cell locked. A spare flop takes the clock net and the scan enable of the nearest working flop in a chain that still takes spares, and goes into that chain just ahead of it. The 32 spare flops give each of the eight chains four, so the chains stay balanced. A partition change that needs a new register can then be made by metal alone, which the plain flops of release 2.0, outside the chains and with their clock tied, did not allow.
+
+The top keeps release 2.0's 120 groups of 14 cells, spread by equal shares of the registers of ``u_regs``, ``u_tx``, ``u_link``, ``u_rx`` and ``u_status``, and 30 spare flops in each chain. Its spare flops are shared out by clock rather than each taking its nearest flop's clock, which gave ``clk_mgmt`` 2 of 240 in release 2.0. Each clock net of the chained flops gets a share of the 240 in proportion to its flops, at least one, and its spare flops go to the free group places nearest its flops. The clock with the most flops takes the rest. ``clk_mgmt`` thus gets spare flops in proportion to the top's ``clk_mgmt`` registers. In the first placement 138 of the 13,087 chained flops are clocked by ``clk_mgmt`` and 116 by ``clk_link``, so 3 of the 240 spare flops are clocked by the ``clk_mgmt`` tree, 2 by the ``clk_link`` tree and 235 by the ``clk_flit`` tree (release 2.0: 2, 10 and 228). The groups of both levels are listed below.
+
+.. list-table:: Spare groups of the east layout
+   :header-rows: 1
+   :widths: 16 10 22 14 38
+
+   * - level
+     - groups
+     - cells, area
+     - flops
+     - placed over
+   * - ``d2d_module``
+     - 16
+     - 192, 22.86 um2
+     - 32, 4 a chain
+     - the partition's logic cells, in equal shares
+   * - ``d2d_adapter``
+     - 120
+     - 1,680, 195.96 um2
+     - 240, 30 a chain
+     - the registers of ``u_regs``, ``u_tx``, ``u_link``, ``u_rx`` and ``u_status``, in equal shares
+
+A partition group lacks the top's buffer and hold delay cell. The functions below can be built from the cells of one group at each level.
+
+.. list-table:: What one spare group of the east layout can build
+   :header-rows: 1
+   :widths: 26 46 14 14
+
+   * - function
+     - cells
+     - partition
+     - top
+   * - scanned register with QN
+     - SDFHx1 with its D moved
+     - two
+     - two
+   * - scanned register with Q
+     - SDFHx1 and an INVx1
+     - two
+     - two
+   * - register with enable
+     - SDFHx1, AO22x1 and two INVx1
+     - one
+     - one
+   * - register with synchronous reset
+     - SDFHx1 and a NOR2x1 on D (the reset and the inverted data)
+     - two
+     - two
+   * - NAND2, NOR2
+     - as placed
+     - two each
+     - two each
+   * - AND2, OR2
+     - NAND2x1 or NOR2x1 with an INVx1, or AO22x1 with one pair held low for AND2
+     - yes
+     - yes
+   * - 2:1 multiplexer
+     - AO22x1 with an INVx1 on the select
+     - one
+     - one
+   * - XOR2
+     - two NOR2x1 and AO22x1
+     - one
+     - one
+   * - inverter
+     - INVx1, or a NAND2 or NOR2 with one input moved
+     - yes
+     - yes
+   * - buffer for a long rewired net
+     - BUFx4 at the top, two INVx1 in the partition
+     - one
+     - one
+   * - hold delay on a rewired net
+     - HB4xp67, about 35 ps at the fast corner
+     - none
+     - one
+
+A spare flop at either level is clocked by the tree of its chain neighbour, so a register of another clock needs a spare in a group of that clock's logic. The partition's trees are those of ``clk_link`` and ``mod_half``.
+
+11.10 South and east layouts compared
+-------------------------------------
+
+The two layouts differ as listed below. Everything else is the same design.
+
+.. list-table:: South and east layouts
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - figure
+     - south layout
+     - east layout
+   * - bounding box
+     - 266.976 by 346.734 um, 92,569.7 um2
+     - 324.432 by 285.174 um, 92,519.6 um2
+   * - core rows
+     - 1,284
+     - 1,056
+   * - partition die
+     - 65.232 by 95.04 um, 6,199.6 um2
+     - 89.856 by 69.12 um, 6,210.8 um2
+   * - partition core, sites by rows
+     - 1,188 by 348
+     - 1,644 by 252
+   * - partitions
+     - row along the south edge, west to east
+     - column along the east edge, south to north
+   * - clock channel
+     - 6.048 um wide, between ``u_module1`` and ``u_module2``
+     - 8.64 um tall, between ``u_module1`` and ``u_module2``
+   * - strip for the PHY port buffers
+     - south, 2.97 um
+     - east, 3.024 um
+   * - arm
+     - west, x 0 to 160.272 um, above the partitions
+     - south, y 0 to 170.667 um, west of the partitions
+   * - notch channel
+     - under the notch, 11.88 um
+     - beside the notch, 11.664 um
+   * - notch
+     - northeast, 106.704 by 236.817 um, 25,269.3 um2
+     - northwest, 219.888 by 114.507 um, 25,178.7 um2
+   * - free area on the core
+     - 42,490 um2
+     - 42,486 um2
+   * - utilization, top with SRAMs
+     - 51.9%
+     - 51.9%
+   * - utilization, partition
+     - 58.1%
+     - 58.0%
+   * - SRAMs
+     - two rows of four on the arm's west side, two a channel
+     - one row of eight along the arm's south side, one a channel
+   * - partition's M6 band
+     - north, 40 um deep
+     - west, 40 um deep, full height
+   * - PHY pins and ``clk_link``
+     - south edge, M3 and M5
+     - east edge, M4 and M6
+   * - protocol pins
+     - arm's east edge, M4 and M6
+     - arm's north edge, M3 and M5
+   * - register port, resets, scan
+     - west edge, M4 and M6
+     - south edge of the arm, M3 and M5
