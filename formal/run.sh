@@ -7,7 +7,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=$(mkdir -p "${FORMAL_BUILD:-build/formal}" && cd "${FORMAL_BUILD:-build/formal}" && pwd)
-proofs=${FORMAL_PROOFS:-"rx_gearbox module_ready inject_drop inject_request inject_collision"}
+proofs=${FORMAL_PROOFS:-"rx_gearbox module_ready inject_drop inject_request inject_collision inject_sent"}
 
 # Mutant copy of one RTL file: module renamed and one expression replaced,
 # which must be found exactly once
@@ -70,6 +70,19 @@ for proof in $proofs; do
       mutate rtl/adapter/d2d_tx_path.sv "$work/d2d_tx_path_leave.sv" \
         "(active_q && link_state != LINK_ACTIVE)" "(active_q && link_state == LINK_RESET)" || exit 1
       tasks="cover proof control_fire control_leave control_read_fire control_read_leave"
+      ;;
+    inject_sent)
+      # Release 2.1 RTL, patched in the work folder
+      cp -r rtl "$work/rtl"
+      patch -p1 -s -d "$work" < eco/release21/rtl.patch || exit 1
+      cp "$work/rtl/adapter/d2d_tx_path.sv" "$work/rtl/adapter/d2d_link_fsm.sv" "$work/"
+      mutate "$work/d2d_tx_path.sv" "$work/d2d_tx_path_not_valid.sv" \
+        "inject_fire && rst_n && valid_q && link_state != LINK_RESET" \
+        "inject_fire && rst_n && link_state != LINK_RESET" || exit 1
+      mutate "$work/d2d_tx_path.sv" "$work/d2d_tx_path_state_reset.sv" \
+        "inject_fire && rst_n && valid_q && link_state != LINK_RESET" \
+        "inject_fire && rst_n && valid_q" || exit 1
+      tasks="proof_valid control_valid proof_state control_state"
       ;;
     *)
       echo "unknown proof $proof"

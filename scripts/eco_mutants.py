@@ -11,7 +11,10 @@ and for each mutant. The unmutated design must pass every run, and a
 mutant is caught when one of its runs fails or runs over 30 s, three times
 the sign-off's time for a run. A survivor whose key (d2d_adapter_eco_mutant_
 and its name) has a row in tb/pending, the project's list of open items, is
-reported OPEN; any other survivor makes the exit status 1.
+reported OPEN, and one that equivalent.txt beside TABLE names, with the
+formal proof that it cannot change the ports (make formal), is reported
+EQUIVALENT; any other survivor makes the exit status 1, and so does a
+mutant named equivalent that a run tells apart.
 """
 
 import collections
@@ -122,17 +125,33 @@ def main():
     pending_file = pathlib.Path(__file__).resolve().parent.parent / "tb" / "pending"
     if pending_file.exists():
         pending = {line.split()[0] for line in pending_file.read_text().splitlines() if line.strip()}
+    equivalent = {}
+    equivalent_file = table.parent / "equivalent.txt"
+    if equivalent_file.exists():
+        for line in equivalent_file.read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            name, _, proof = (part.strip() for part in line.partition("|"))
+            if not proof:
+                raise SystemExit(f"{equivalent_file}: no proof named for {name}")
+            equivalent[name] = proof
     caught = 0
     for number, (name, file, original, mutated) in enumerate(mutants, 1):
-        if failing[number]:
+        if failing[number] and name in equivalent:
+            print(f"CONFLICT  {name:18s} told apart by {', '.join(failing[number])}, yet named equivalent by {equivalent[name]}")
+            status = 1
+        elif failing[number]:
             caught += 1
             print(f"CAUGHT    {name:18s} by {', '.join(failing[number])}")
+        elif name in equivalent:
+            print(f"EQUIVALENT {name:17s} {file}: '{original}' as '{mutated}', proved by {equivalent[name]}")
         elif f"d2d_adapter_eco_mutant_{name}" in pending:
             print(f"OPEN      {name:18s} {file}: '{original}' as '{mutated}', listed in tb/pending")
         else:
             print(f"SURVIVED  {name:18s} {file}: '{original}' as '{mutated}'")
             status = 1
-    print(f"ECO mutants: {caught} of {len(mutants)} caught, {len(runs)} runs each")
+    proved = sum(1 for name, *_ in mutants if name in equivalent and not failing[[m[0] for m in mutants].index(name) + 1])
+    print(f"ECO mutants: {caught} of {len(mutants)} caught, {proved} proved equivalent, {len(runs)} runs each")
     sys.exit(status)
 
 
