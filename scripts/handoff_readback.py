@@ -8,9 +8,15 @@
 # timer's read-back, and its obstructions by layer beside them. The top's
 # notch is taken from the arguments, or else as the abstract's notch script
 # takes it, from the top's layout settings and the partition's abstract.
+#
+# HANDOFF_SUFFIX (_east) reads the views of LEVEL<suffix>, as the rename
+# script writes them, and checks that no file names an old level. LAYOUT=east
+# takes the notch from the east layout's settings, in the northwest corner,
+# and then the two optional arguments are the notch's east edge and foot.
 
 import csv
 from collections import Counter
+import os
 import re
 import sys
 from pathlib import Path
@@ -27,6 +33,12 @@ CORNERS = ("slow", "typical", "fast")
 
 # Cells that the platform leaves without layout: the SRAM is an abstract only
 EMPTY_ALLOWED = {"d2d_adapter": {"fakeram_256x128"}, "d2d_module": set()}
+
+# Cell names of the views: the levels' own, or with the layout's suffix
+LEVELS = ("d2d_adapter", "d2d_module")
+SUFFIX = os.environ.get("HANDOFF_SUFFIX", "")
+PARTITION = "d2d_module" + SUFFIX
+LAYOUT = os.environ.get("LAYOUT") or "south"
 
 failures = 0
 
@@ -105,13 +117,22 @@ def parse_lef(path):
 
 def notch_box(handoff, width, height, given):
     """The top's notch as arm width and foot given, or as the abstract's notch
-    script takes them, from the top's layout settings and the partition's size."""
+    script takes them, from the top's layout settings and the partition's size.
+    The east layout's notch lies west of the arm's channel, above its foot."""
+    if given and LAYOUT == "east":
+        east, foot = map(float, given)
+        return db.DBox(0, foot, east, height), "east edge and foot given"
     if given:
         arm, foot = map(float, given)
         return db.DBox(arm, foot, width, height), "arm width and foot given"
-    config = Path(__file__).resolve().parent.parent / "flow" / "d2d_adapter" / "config.mk"
+    folder = "d2d_adapter_east" if LAYOUT == "east" else "d2d_adapter"
+    config = Path(__file__).resolve().parent.parent / "flow" / folder / "config.mk"
     values = dict(re.findall(r"^export\s+(ADAPTER_\w+)\s*=\s*(\S+)", config.read_text(), re.M))
-    partition = parse_lef(handoff / "d2d_module.lef")["d2d_module"]["statements"]["SIZE"]
+    if LAYOUT == "east":
+        east = float(values["ADAPTER_ARM_WIDTH"]) - float(values["ADAPTER_NOTCH_CHANNEL"])
+        return (db.DBox(0, float(values["ADAPTER_NOTCH_BOTTOM"]), east, height),
+                f"arm width, channel and foot from {folder}/config.mk")
+    partition = parse_lef(handoff / f"{PARTITION}.lef")[PARTITION]["statements"]["SIZE"]
     foot = float(partition[2]) + sum(float(values[name]) for name in
                                      ("ADAPTER_CORE_INSET", "ADAPTER_STRIP_HEIGHT", "ADAPTER_NOTCH_CHANNEL"))
     return (db.DBox(float(values["ADAPTER_ARM_WIDTH"]), foot, width, height),
@@ -140,6 +161,114 @@ def layer_regions(layout, cell, suffix):
     return found
 
 
+def notch_depth(box, notch, die):
+    """How far a box reaches into the notch past the nearest of its inner
+    edges, those that do not lie on the die's boundary."""
+    reaches = []
+    if notch.left > die.left:
+        reaches.append(box.right - notch.left)
+    if notch.right < die.right:
+        reaches.append(notch.right - box.left)
+    if notch.bottom > die.bottom:
+        reaches.append(box.top - notch.bottom)
+    if notch.top < die.top:
+        reaches.append(notch.top - box.bottom)
+    return min(reaches)
+
+
+# =============================================================================
+# Cell names of a renamed hand-off
+# =============================================================================
+
+def old_names(text, where):
+    """Whole identifiers in text that are a level's name without the suffix.
+    Inside a longer escaped identifier (\\u_x/d2d_module) a name is not one."""
+    found = []
+    for match in re.finditer(rf"(?<![\w$.])({'|'.join(LEVELS)})(?![\w$.])", text):
+        start = max(text.rfind(space, 0, match.start()) for space in " \t\n") + 1
+        lead = text[start:match.start()]
+        if lead.startswith("\\") and (lead != "\\" or not text[match.end():match.end() + 1].isspace()):
+            continue
+        found.append(f"{where} line {text.count(chr(10), 0, match.start()) + 1} {match.group(1)}")
+    return found
+
+
+def names_problems(handoff, level, layout):
+    """Each view of the level names its cell with the suffix where its format
+    names a cell, and no file names either level without it."""
+    cell = level + SUFFIX
+    problems = []
+    stray = sorted(path.name for path in handoff.iterdir()
+                   if re.match(rf"{level}[._]", path.name) and not re.match(rf"{cell}[._]", path.name))
+    if stray:
+        problems.append(f"files of the old name: {stray[:3]}")
+    read = 3
+
+    # Layout, abstract and netlist
+    problems += [f"{cell}.gds has cell {c.name}" for c in layout.each_cell() if c.name in LEVELS]
+    if level == "d2d_adapter" and layout.cell(PARTITION) is None:
+        problems.append(f"{cell}.gds has no cell {PARTITION}")
+    path = handoff / f"{cell}.lef"
+    text = re.sub(r"#[^\n]*", "", path.read_text())
+    named = re.findall(r"^\s*(?:MACRO|FOREIGN)\s+(\S+)", text, re.M)
+    if set(named) != {cell}:
+        problems.append(f"{path.name} names {sorted(set(named))}")
+    problems += old_names(text, path.name)
+    path = handoff / f"{cell}.v"
+    if path.is_file():
+        text = path.read_text()
+        modules = [name.lstrip("\\") for name in re.findall(r"^\s*module\s+(\S+?)[\s(;]", text, re.M)]
+        placed = len(re.findall(rf"^\s*\\?{PARTITION}\s+\S+\s*\(", text, re.M))
+        if modules != [cell] or (level == "d2d_adapter" and placed != 4):
+            problems.append(f"{path.name} has modules {modules[:3]} and {placed} instances of {PARTITION}")
+        problems += old_names(text, path.name)
+        read += 1
+
+    # Timing views and parasitics
+    for corner in CORNERS:
+        path = handoff / f"{cell}_{corner}.lib"
+        if not path.is_file():
+            continue
+        text = re.sub(r"/\*.*?\*/", lambda m: "\n" * m.group().count("\n"), path.read_text(), flags=re.S)
+        libraries = re.findall(r"^\s*library\s*\(\s*\"?([^\"()\s]+)", text, re.M)
+        cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\"()\s]+)", text, re.M)
+        if libraries != [f"{cell}_{corner}"] or cells != [cell]:
+            problems.append(f"{path.name} has library {libraries} and cells {cells[:3]}")
+        problems += old_names(text, path.name)
+        read += 1
+    for corner in ("slow", "fast"):
+        path = handoff / f"{cell}_{corner}.spef"
+        if not path.is_file():
+            continue
+        header = []
+        with open(path) as file:
+            for line in file:
+                if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                    break
+                header.append(line)
+        designs = re.findall(r'^\*DESIGN\s+"([^"]*)"', "".join(header), re.M)
+        if designs != [cell]:
+            problems.append(f"{path.name} has *DESIGN {designs}")
+        problems += old_names("".join(header), path.name)
+        read += 1
+
+    # Constraints, outside their comments, and pin order
+    for mode in MODES:
+        for corner in CORNERS:
+            path = handoff / f"{cell}_{mode}_{corner}.sdc"
+            if not path.is_file():
+                continue
+            text = re.sub(r"(?m)^\s*#.*$", "", path.read_text())
+            designs = re.findall(r"current_design\s+\{?([^\s{}]+)", text)
+            if set(designs) - {cell}:
+                problems.append(f"{path.name} sets current_design {designs}")
+            problems += old_names(text, path.name)
+            read += 1
+    path = handoff / f"{cell}_pins.csv"
+    problems += old_names(path.read_text(), path.name)
+    return problems, read
+
+
 def texts(cell, index):
     found = {}
     for shape in cell.shapes(index).each():
@@ -152,19 +281,20 @@ def main():
     if len(sys.argv) not in (5, 7):
         sys.exit("usage: handoff_readback.py HANDOFF_DIR LEVEL TECH_LEF OUT_DIR [ARM_WIDTH NOTCH_BOTTOM]")
     handoff, level, tech_lef, out_dir = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
+    cell = level + SUFFIX
     out_dir.mkdir(parents=True, exist_ok=True)
-    lef_path, gds_path, csv_path = handoff / f"{level}.lef", handoff / f"{level}.gds", handoff / f"{level}_pins.csv"
+    lef_path, gds_path, csv_path = handoff / f"{cell}.lef", handoff / f"{cell}.gds", handoff / f"{cell}_pins.csv"
 
     missing = [str(p) for p in (lef_path, gds_path, csv_path, tech_lef) if not p.is_file()]
-    check("files", not missing, f"missing: {missing}" if missing else f"abstract, layout and pin order of {level}")
+    check("files", not missing, f"missing: {missing}" if missing else f"abstract, layout and pin order of {cell}")
     if missing:
         return 1
 
     # Constraints: one set per mode and corner, none of which needs the
     # sign-off installation
-    expected = [handoff / f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    expected = [handoff / f"{cell}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     absent = [p.name for p in expected if not p.is_file()]
-    leaning = [p.name for p in sorted(handoff.glob(f"{level}_*.sdc"))
+    leaning = [p.name for p in sorted(handoff.glob(f"{cell}_*.sdc"))
                if re.search(r"sdc\.tcl|at_mean_arrival|mean_clock_arrival", p.read_text())]
     check("constraints stand alone", not absent and not leaning,
           (f"missing: {absent[:4]}; " if absent else "") + (f"need the sign-off installation: {leaning}" if leaning else "")
@@ -172,11 +302,11 @@ def main():
 
     # Macro statements
     macros = parse_lef(lef_path)
-    macro = macros.get(level)
+    macro = macros.get(cell)
     statements = macro["statements"] if macro else {}
     size = statements.get("SIZE", [])
     good = (len(macros) == 1 and macro is not None and statements.get("CLASS") == ["BLOCK"]
-            and statements.get("FOREIGN", [None])[0] == level and len(size) == 3 and size[1] == "BY"
+            and statements.get("FOREIGN", [None])[0] == cell and len(size) == 3 and size[1] == "BY"
             and statements.get("ORIGIN", ["0", "0"]) in (["0", "0"], ["0.000", "0.000"]))
     check("macro", good, f"{list(macros)}: {statements}")
     if not good:
@@ -187,7 +317,7 @@ def main():
 
     # Abstract in KLayout
     abstract = read_abstract(lef_path, tech_lef)
-    abstract_cell = abstract.cell(level)
+    abstract_cell = abstract.cell(cell)
     outline_index = abstract.find_layer(db.LayerInfo("OUTLINE"))
     abstract_box = abstract_cell.dbbox_per_layer(outline_index) if abstract_cell and outline_index is not None else None
     expected_box = db.DBox(0, 0, width, height)
@@ -227,7 +357,10 @@ def main():
             notch, source = notch_box(handoff, width, height, sys.argv[5:7])
         except (OSError, KeyError, IndexError, ValueError) as error:
             notch, source = None, f"no notch: {error!r}"
-        if notch is None or notch.left >= width or notch.bottom >= height or notch.left <= 0 or notch.bottom <= 0:
+        # A corner of the die, its foot above the bottom and with an arm
+        # left beside it
+        if (notch is None or not notch.left < notch.right or not 0 < notch.bottom < height
+                or notch.left < 0 or notch.right > width or not (notch.left > 0 or notch.right < width)):
             check("abstract off notch", False, f"{source}, {notch}")
             notch = None
         else:
@@ -238,7 +371,7 @@ def main():
             for owner, layer, *corners in shapes:
                 box = db.DBox(*corners)
                 if (box.to_itype(scale) & inside).area() > 0:
-                    found.append(f"{owner} {layer} {box} {um(min(box.right - notch.left, box.top - notch.bottom))} um in")
+                    found.append(f"{owner} {layer} {box} {um(notch_depth(box, notch, expected_box))} um in")
                     kinds[f"{owner.split()[-1]}s on {layer}"] += 1
             read = sum((region & db.Region(inside)).count() for region in (*pins.values(), *obstructions.values()))
             if read and not found:
@@ -254,8 +387,8 @@ def main():
     layout = db.Layout()
     layout.read(str(gds_path))
     tops = [c.name for c in layout.top_cells()]
-    check("layout top cell", tops == [level], f"top cells {tops[:4]}")
-    if tops != [level]:
+    check("layout top cell", tops == [cell], f"top cells {tops[:4]}")
+    if tops != [cell]:
         return 1
     top = layout.top_cell()
     to_layout = db.ICplxTrans(scale / layout.dbu)
@@ -298,6 +431,7 @@ def main():
             check("GDS off notch", False, "no notch to check against")
         else:
             inside = notch.to_itype(layout.dbu)
+            die = expected_box.to_itype(layout.dbu)
             interior = inside.enlarged(-1, -1)
             depths, examples, nets = {}, {}, Counter()
             for index in layout.layer_indexes():
@@ -322,7 +456,7 @@ def main():
                     # the foot. Property 1 holds a routed shape's net, or
                     # the name of the instance that holds a cell's shape.
                     if reach is not None:
-                        depth = min(reach.right - inside.left, reach.top - inside.bottom) * layout.dbu
+                        depth = notch_depth(reach, inside, die) * layout.dbu
                         depths.setdefault(name, []).append(depth)
                         net = shape.property(1) if shape.prop_id else None
                         owner = net or (shapes.path()[0].inst().property(1) if shapes.path() else None) or shapes.cell().name
@@ -413,17 +547,24 @@ def main():
           f"{len(unexpected)} empty cells: {unexpected[:4]}" if unexpected
           else f"{layout.cells()} cells, empty by design: {', '.join(empty) or 'none'}")
     if level == "d2d_adapter":
-        partition_lef = parse_lef(handoff / "d2d_module.lef").get("d2d_module") if (handoff / "d2d_module.lef").is_file() else None
-        partition = layout.cell("d2d_module")
+        partition_path = handoff / f"{PARTITION}.lef"
+        partition_lef = parse_lef(partition_path).get(PARTITION) if partition_path.is_file() else None
+        partition = layout.cell(PARTITION)
         if partition_lef and partition:
             psize = partition_lef["statements"]["SIZE"]
             want = db.DBox(0, 0, float(psize[0]), float(psize[2]))
             have = partition.dbbox_per_layer(outline_layer) if outline_layer is not None else None
-            placed = sum(1 for inst in top.each_inst() if inst.cell.name == "d2d_module")
+            placed = sum(1 for inst in top.each_inst() if inst.cell.name == PARTITION)
             check("partition", have == want and placed == 4,
                   f"{placed} placed, outline {have} against its abstract {want}")
         else:
-            check("partition", False, "no d2d_module cell or abstract in the hand-off")
+            check("partition", False, f"no {PARTITION} cell or abstract in the hand-off")
+    if SUFFIX:
+        problems, read = names_problems(handoff, level, layout)
+        partition_named = f" and {PARTITION}" if level == "d2d_adapter" else ""
+        check("names", not problems,
+              f"{len(problems)} old or wrong names: {problems[:4]}" if problems
+              else f"{read} files name {cell}{partition_named} and no level without {SUFFIX}")
     longest = max((len(c.name) for c in layout.each_cell()), default=0)
     figure("longest cell name", f"{longest} characters")
 
@@ -443,7 +584,7 @@ def main():
                      (obstructed & walled).area() * area,
                      obstructed.count()))
     with open(out_dir / f"{level}_abstract.txt", "w") as report:
-        report.write(f"# {level}: obstructions and pins of the abstract by layer, over the block"
+        report.write(f"# {cell}: obstructions and pins of the abstract by layer, over the block"
                      f" ({block_area:.0f} um2) and the notch ({walled.area() * area:.0f} um2)\n")
         report.write(f"{'layer':<8} {'blocked %':>10} {'pins %':>8} {'open %':>8} {'notch um2':>10} {'shapes':>7}\n")
         for layer, blocked_share, pinned_share, open_share, in_notch, count in rows:
@@ -453,7 +594,7 @@ def main():
     unlisted = sorted(tech_metals - set(obstructions), key=lambda n: int(n[1:]))
     figure("no obstruction", ", ".join(unlisted) or "every metal layer has some")
 
-    print(f"Read-back {level} layout: {'FAIL, ' + str(failures) + ' checks' if failures else 'PASS'}")
+    print(f"Read-back {cell} layout: {'FAIL, ' + str(failures) + ' checks' if failures else 'PASS'}")
     return 1 if failures else 0
 
 

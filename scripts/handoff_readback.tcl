@@ -6,12 +6,17 @@
 # CORNER, HANDOFF_DIR, SLACK_IN (the port slacks that the layout's session
 # wrote with the constraints) and LEF_PINS (the abstract's pins, written by
 # the layout read-back). Nothing of the sign-off installation is read.
+# HANDOFF_SUFFIX (_east) reads the views of both levels under their names
+# with the suffix, as the rename script writes them.
 
-set level    $::env(LEVEL)
-set mode     $::env(MODE)
-set corner   $::env(CORNER)
-set handoff  $::env(HANDOFF_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
+set level     $::env(LEVEL)
+set mode      $::env(MODE)
+set corner    $::env(CORNER)
+set handoff   $::env(HANDOFF_DIR)
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set suffix    [expr { [info exists ::env(HANDOFF_SUFFIX)] ? $::env(HANDOFF_SUFFIX) : "" }]
+set design    $level$suffix
+set partition d2d_module$suffix
 
 set failures 0
 proc check { name passed detail } {
@@ -28,14 +33,14 @@ proc figure { name value } {
 # one set of extraction rules, so both are the same and typical reads slow.
 set spef_corner [dict get { slow slow typical slow fast fast } $corner]
 set files [dict create \
-  netlist     $handoff/$level.v \
-  view        $handoff/${level}_$corner.lib \
-  parasitics  $handoff/${level}_$spef_corner.spef \
-  constraints $handoff/${level}_${mode}_$corner.sdc \
+  netlist     $handoff/$design.v \
+  view        $handoff/${design}_$corner.lib \
+  parasitics  $handoff/${design}_$spef_corner.spef \
+  constraints $handoff/${design}_${mode}_$corner.sdc \
   slacks      $::env(SLACK_IN) \
   abstract    $::env(LEF_PINS)]
 if { $level eq "d2d_adapter" } {
-  dict set files partition $handoff/d2d_module_$corner.lib
+  dict set files partition $handoff/${partition}_$corner.lib
 }
 set missing {}
 dict for { name file } $files {
@@ -44,7 +49,7 @@ dict for { name file } $files {
   }
 }
 check "files" [expr { ![llength $missing] }] \
-  [expr { [llength $missing] ? "missing: $missing" : "[dict size $files] files of $level at $corner" }]
+  [expr { [llength $missing] ? "missing: $missing" : "[dict size $files] files of $design at $corner" }]
 if { [llength $missing] } {
   exit 1
 }
@@ -66,8 +71,8 @@ if { $level eq "d2d_adapter" } {
 }
 
 read_verilog [dict get $files netlist]
-set linked [expr { ![catch { link_design $level } message] }]
-check "netlist links" $linked [expr { $linked ? "top $level" : $message }]
+set linked [expr { ![catch { link_design $design } message] }]
+check "netlist links" $linked [expr { $linked ? "top $design" : $message }]
 if { !$linked } {
   exit 1
 }
@@ -85,7 +90,7 @@ foreach cell $cells {
 }
 check "cells have views" [expr { ![llength $unbound] }] \
   [expr { [llength $unbound] ? "[llength $unbound] without: [lrange $unbound 0 3]" : "[llength $cells] cells of [dict size $masters] kinds" }]
-foreach macro { d2d_module fakeram_256x128 } {
+foreach macro [list $partition fakeram_256x128] {
   if { [dict exists $masters $macro] } {
     figure "macro $macro" "[dict get $masters $macro] placed"
   }
@@ -98,10 +103,10 @@ foreach macro { d2d_module fakeram_256x128 } {
 # The level's own view must carry exactly the netlist's ports, with their
 # directions, and the abstract's pins
 read_liberty [dict get $files view]
-set view_cell [get_lib_cells -quiet ${level}_$corner/$level]
+set view_cell [get_lib_cells -quiet ${design}_$corner/$design]
 set view_pins {}
 if { [llength $view_cell] } {
-  foreach pin [get_lib_pins ${level}_$corner/$level/*] {
+  foreach pin [get_lib_pins ${design}_$corner/$design/*] {
     if { [$pin is_bus] || [$pin is_pwr_gnd] } continue
     dict set view_pins [get_name $pin] [get_property $pin direction]
   }
@@ -139,7 +144,7 @@ foreach name [concat [dict keys $view_pins] [dict keys $lef_pins]] {
 }
 set differ [lsort -unique $differ]
 check "view and abstract pins" [expr { [llength $view_cell] && ![llength $differ] }] \
-  [expr { ![llength $view_cell] ? "no cell $level in [dict get $files view]" : \
+  [expr { ![llength $view_cell] ? "no cell $design in [dict get $files view]" : \
           [llength $differ] ? "[llength $differ] differences: [lrange $differ 0 3]" : \
           "[dict size $ports] ports in netlist, view and abstract" }]
 
@@ -367,5 +372,5 @@ dict for { name slacks } $expected {
 }
 figure "ports below zero" "[llength $negative] [lrange [lsort -real -index 2 $negative] 0 2]"
 
-puts "Read-back $level $mode $corner: [expr { $failures ? "FAIL, $failures checks" : "PASS" }]"
+puts "Read-back $design $mode $corner: [expr { $failures ? "FAIL, $failures checks" : "PASS" }]"
 exit [expr { $failures ? 1 : 0 }]
