@@ -2,7 +2,8 @@
 # -----------------------------------------------------------------------------
 # bump_sources.py: supply feed points of the top under the chip's bumps
 # -----------------------------------------------------------------------------
-# scripts/bump_sources.py signoff/d2d_adapter.common.toml
+# scripts/bump_sources.py signoff/d2d_adapter.power.toml
+# scripts/bump_sources.py signoff/d2d_adapter_east.power.toml east
 #
 # Writes the sources.VDD and sources.VSS lists of the [power] table into the
 # sign-off configuration of the top, between its BEGIN and END marker lines.
@@ -16,8 +17,15 @@
 
 import sys
 
-DIE_X, DIE_Y = 266.976, 346.734
-NOTCH_X, NOTCH_Y = 160.272, 109.917       # the notch lies east and north of this corner
+# Outline and notch corner of each layout: the south layout's notch lies
+# east and north of its corner, the east layout's west and north of it
+LAYOUTS = {
+    "south": {"die": (266.976, 346.734), "notch": (160.272, 109.917), "notch_side": "east", "shift": 0.0},
+    "east":  {"die": (324.432, 285.174), "notch": (219.888, 170.667), "notch_side": "west", "shift": 1.5},
+}
+DIE_X, DIE_Y = LAYOUTS["south"]["die"]
+NOTCH_X, NOTCH_Y = LAYOUTS["south"]["notch"]
+NOTCH_SIDE = "east"
 BUMP_PITCH = 43.2
 PAD = 16.0
 POINT_STEP = 2.5
@@ -35,6 +43,8 @@ END = "# END bump sources"
 def in_block(x, y):
     if not (0.0 < x < DIE_X and 0.0 < y < DIE_Y):
         return False
+    if NOTCH_SIDE == "west":
+        return not (x < NOTCH_X and y > NOTCH_Y)
     return not (x > NOTCH_X and y > NOTCH_Y)
 
 
@@ -70,6 +80,17 @@ def points(net):
 
 
 def main():
+    global DIE_X, DIE_Y, NOTCH_X, NOTCH_Y, NOTCH_SIDE
+    if len(sys.argv) not in (2, 3) or (len(sys.argv) == 3 and sys.argv[2] not in LAYOUTS):
+        sys.exit("usage: bump_sources.py CONFIG [south|east]")
+    layout = LAYOUTS[sys.argv[2] if len(sys.argv) == 3 else "south"]
+    DIE_X, DIE_Y = layout["die"]
+    NOTCH_X, NOTCH_Y = layout["notch"]
+    NOTCH_SIDE = layout["notch_side"]
+    # The east layout's M7 straps start 1.5 um further east (ADAPTER_M7_OFFSET)
+    for net in NETS.values():
+        net["strap"] += layout["shift"]
+        net["bump"] = (net["bump"][0] + layout["shift"], net["bump"][1])
     path = sys.argv[1]
     text = open(path).read()
     if BEGIN not in text or END not in text:

@@ -2,7 +2,7 @@
 # d2d_adapter.toml: adapter top-level sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml"]
+include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml", "signoff/d2d_adapter.power.toml"]
 design  = "designs/d2d_adapter.json"
 
 [files]

@@ -2,7 +2,7 @@
 # d2d_adapter_eco.toml: top sign-off of the release 2.1 metal-only ECO
 # ------------------------------------------------------------------------------
 
-include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml"]
+include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml", "signoff/d2d_adapter.power.toml"]
 design  = "designs/d2d_adapter_eco.json"
 
 # The RTL of release 2.1 is the release 2.0 RTL with the patches of

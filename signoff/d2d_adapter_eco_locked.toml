@@ -2,7 +2,7 @@
 # d2d_adapter_eco_locked.toml: release 2.1 ECO under the locked testbench
 # ------------------------------------------------------------------------------
 
-include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml"]
+include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml", "signoff/d2d_adapter.power.toml"]
 design  = "designs/d2d_adapter_eco_locked.json"
 
 # Run for its bench and gatesim checks only (make signoff-adapter-eco-locked):
