@@ -19,7 +19,8 @@ proc um { dbu } {
 # the cells are halved along the longer side of their extent until one
 # share is left, and its group goes to the cell nearest the share's centre.
 # Synthesis names only registers by unit, so the unit's flops stand for its
-# logic.
+# logic. With no units listed, every logic cell counts, under the block's
+# name.
 set units $::env(SPARE_UNITS)
 set points {}
 set unit_cells {}
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] ne "CORE" || [regexp {^(BUF|INV|HB|TIE|TAP|DLL)} [$master getName]] } continue
   set name [string map { \\ {} } [$inst getName]]
-  set unit ""
+  set unit [expr { [llength $units] ? "" : [$block getName] }]
   foreach prefix $units {
     if { [string match $prefix/* $name] } {
       set unit $prefix
@@ -153,8 +154,9 @@ foreach chain [dict keys $chain_lengths] {
 }
 puts "Spares: [dict size $chain_lengths] chains of [join [dict values $chain_lengths] {, }] flops, [dict get $quota [lindex [dict keys $quota] 0]] spare flops each"
 
-# The nearest working flop of the nearest chain that still takes spares
-proc nearest_flop { x y } {
+# The nearest working flop of the nearest chain that still takes spares,
+# of one clock net if given
+proc nearest_flop { x y { clock "" } } {
   set best ""
   set best_chain ""
   set best_distance inf
@@ -162,6 +164,7 @@ proc nearest_flop { x y } {
     if { [dict get $::quota $chain] == 0 } continue
     foreach item $flops {
       lassign $item flop_x flop_y inst
+      if { $clock ne "" && [[[$inst findITerm CLK] getNet] getName] ne $clock } continue
       set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
       if { $distance < $best_distance } {
         set best $inst
@@ -172,6 +175,81 @@ proc nearest_flop { x y } {
   }
   dict incr ::quota $best_chain -1
   return [list $best $best_distance]
+}
+
+# =============================================================================
+# Spare flops by clock
+# =============================================================================
+
+# With SPARE_CLOCK_SHARE=1 each clock net of the chained flops gets a share
+# of the spare flops in proportion to its flops, at least one. The smaller
+# shares go first, each spare flop to the free group place nearest a flop
+# of its clock; the largest clock takes the rest. Otherwise a spare flop
+# takes the clock of its nearest flop, which left the top's clk_mgmt tree
+# with 2 of 240.
+set preset {}
+set largest_clock ""
+if { [info exists ::env(SPARE_CLOCK_SHARE)] && $::env(SPARE_CLOCK_SHARE) eq "1" } {
+  set clock_flops {}
+  dict for { chain flops } $chain_flops {
+    foreach item $flops {
+      set net [[[lindex $item 2] findITerm CLK] getNet]
+      dict lappend clock_flops [$net getName] [list {*}$item $chain]
+    }
+  }
+  set shares {}
+  set remainders {}
+  dict for { net items } $clock_flops {
+    set exact [expr { double($spare_flops) * [llength $items] / $chained }]
+    dict set shares $net [expr { max(1, int(floor($exact))) }]
+    lappend remainders [list $net [expr { $exact - floor($exact) }]]
+  }
+  foreach item [lsort -real -decreasing -index 1 $remainders] {
+    if { [tcl::mathop::+ {*}[dict values $shares]] >= $spare_flops } break
+    dict incr shares [lindex $item 0]
+  }
+  set by_size [lsort -integer -index 1 [lmap { net items } $clock_flops { list $net [llength $items] }]]
+  set largest_clock [lindex $by_size end 0]
+  dict set shares $largest_clock [expr { $spare_flops - [tcl::mathop::+ {*}[lmap { net share } $shares { expr { $net eq $largest_clock ? 0 : $share } }]] }]
+
+  set free_slots {}
+  set group 0
+  foreach target $targets {
+    lassign $target x y
+    foreach index { 0 1 } {
+      dict set free_slots "$group,$index" [list $x $y]
+    }
+    incr group
+  }
+  foreach item [lrange $by_size 0 end-1] {
+    set net [lindex $item 0]
+    for { set unit 0 } { $unit < [dict get $shares $net] } { incr unit } {
+      set best ""
+      set best_distance inf
+      dict for { slot place } $free_slots {
+        lassign $place x y
+        foreach flop [dict get $clock_flops $net] {
+          lassign $flop flop_x flop_y inst chain
+          if { [dict get $quota $chain] == 0 } continue
+          set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
+          if { $distance < $best_distance } {
+            set best [list $slot $inst $chain]
+            set best_distance $distance
+          }
+        }
+      }
+      if { $best eq "" } {
+        error "no chain takes another spare flop of $net"
+      }
+      lassign $best slot inst chain
+      dict set preset $slot [list $inst $best_distance]
+      dict unset free_slots $slot
+      dict incr quota $chain -1
+    }
+  }
+  dict for { net items } $clock_flops {
+    puts [format "Spares: clock net %-28s %6d flops, %3d spare flops" $net [llength $items] [dict get $shares $net]]
+  }
 }
 
 # =============================================================================
@@ -195,6 +273,24 @@ set contents {
 }
 set tie_masters { lo TIELOx1_ASAP7_75t_R hi TIEHIx1_ASAP7_75t_R }
 set tie_pins    { lo L hi H }
+
+# SPARE_KINDS may narrow a group to some of these kinds. The flops stay,
+# since the chains were shared out for two a group.
+if { [info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS) ne "" } {
+  set kinds [lmap { kind master_name count pins } $contents { set kind }]
+  foreach kind $::env(SPARE_KINDS) {
+    if { $kind ni $kinds } {
+      error "no spare kind $kind"
+    }
+  }
+  if { "ff" ni $::env(SPARE_KINDS) } {
+    error "spare groups need their flops"
+  }
+  set contents [concat {*}[lmap { kind master_name count pins } $contents {
+    if { $kind ni $::env(SPARE_KINDS) } continue
+    list $kind $master_name $count $pins
+  }]]
+}
 
 set spares {}
 set stitched {}
@@ -222,7 +318,11 @@ foreach target $targets {
       }
       if { $kind eq "ff" } {
         # Clock, enable and chain from the working flop
-        lassign [nearest_flop $x $y] working distance
+        if { [dict exists $preset "$group,$index"] } {
+          lassign [dict get $preset "$group,$index"] working distance
+        } else {
+          lassign [nearest_flop $x $y $largest_clock] working distance
+        }
         set farthest [expr { max($farthest, $distance) }]
         foreach pin { CLK SE } {
           [$inst findITerm $pin] connect [[$working findITerm $pin] getNet]

@@ -80,6 +80,84 @@ foreach obstruction [$block getObstructions] {
 set lef_file $view_dir/d2d_module.lef
 write_abstract_lef $lef_file
 
+# West band of the east layout: in it, M6 obstructions may only cover the
+# supply straps; wires east of it may reach into it by less than a pitch
+if { [info exists ::env(M6_WEST_BAND)] && $::env(M6_WEST_BAND) ne "" && $::env(M6_WEST_BAND) > 0 } {
+  set die [$block getDieArea]
+  set m6_pitch [ord::dbu_to_microns [$m6 getPitch]]
+  set band_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+  set band_right [expr { [ord::dbu_to_microns [$die xMin]] + $::env(M6_WEST_BAND) }]
+  set spans {}
+  foreach net_name { VDD VSS } {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box getTechLayer] eq $m6 && [$box getDX] > [$box getDY] } {
+          lappend spans [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+      }
+    }
+  }
+  set merged {}
+  foreach strap [lsort -real -index 0 $spans] {
+    lassign $strap low high
+    if { [llength $merged] && $low <= [lindex $merged end 1] + 0.1 } {
+      lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  set spans $merged
+  set file [open $lef_file]
+  set in_obstruction 0
+  set layer ""
+  set blocked_spans {}
+  set stray {}
+  foreach line [split [read $file] \n] {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obstruction 1
+    } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+    } elseif { $in_obstruction && $layer eq "M6" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1] } {
+      if { min($x0, $x1) >= $band_right - $m6_pitch || max($x0, $x1) <= $band_left } continue
+      set on_strap 0
+      foreach span $spans {
+        if { min($y0, $y1) >= [lindex $span 0] - 0.001 && max($y0, $y1) <= [lindex $span 1] + 0.001 } {
+          set on_strap 1
+        }
+      }
+      if { !$on_strap } {
+        lappend stray $line
+      }
+      lappend blocked_spans [list [expr { min($y0, $y1) }] [expr { max($y0, $y1) }]]
+    } elseif { [regexp {^\s*END\s*$} $line] } {
+      set in_obstruction 0
+    }
+  }
+  close $file
+  set blocked 0.0
+  set reach -1e9
+  foreach span [lsort -real -index 0 $blocked_spans] {
+    lassign $span low high
+    set low [expr { max($low, $reach) }]
+    if { $high > $low } {
+      set blocked [expr { $blocked + $high - $low }]
+    }
+    set reach [expr { max($reach, $high) }]
+  }
+  if { [llength $stray] } {
+    error "the abstract blocks M6 in the west band off the straps: [lrange $stray 0 3]"
+  }
+  set height [ord::dbu_to_microns [$die dy]]
+  puts [format "View abstract: %s, %d band blockages taken out, M6 from x = %.2f to %.2f um open but for the straps (%.0f%% of the band)" \
+    $lef_file $removed $band_left $band_right [expr { 100.0 * (1.0 - $blocked / $height) }]]
+  exit
+}
+
+# A layout without a band closes M6 like the layers below it
+if { $::env(M6_BAND_HEIGHT) == 0 } {
+  puts "View abstract: $lef_file, no M6 band"
+  exit
+}
+
 # In the band, M6 obstructions may only cover the supply straps, whose pairs
 # of VDD and VSS the abstract merges into one shape. Wires below the band may
 # reach into it by less than one track pitch, as grown by the abstract.
