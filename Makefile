@@ -79,6 +79,20 @@ endef
 # Partition
 # =============================================================================
 
+# The east layout places its spare groups after detailed placement, each
+# with two scan flops stitched into the chains, and every logic cell counts
+# toward their spread. Its picture leaves out the north band, which it does
+# not have, and its sign-off reads its own layout.
+ifeq ($(LAYOUT),east)
+MODULE_SPARE_GROUPS ?= 16
+MODULE_SPARE_KINDS  := ff nand nor inv mux
+MODULE_SIGNOFF      := signoff/d2d_module_east.toml
+MODULE_PICTURE_BAND :=
+else
+MODULE_SIGNOFF      := signoff/d2d_module.toml
+MODULE_PICTURE_BAND  = -rd north_band="M6 $(call flow_setting,d2d_module,M6_BAND_HEIGHT)"
+endif
+
 .PHONY: synth-module floorplan-module place-module cts-module grt-module route-module \
         final-module views-module check-module check-module-final timing-module early-module image-module \
         signoff-module-se signoff-module
@@ -120,6 +134,14 @@ floorplan-module: $(BUILD)/d2d_module/final/synth.v $(MODULE_FLOW_SDC)
 
 place-module: $(MODULE_FLOW_SDC)
 	$(call module_flow,do-place)
+ifeq ($(LAYOUT),east)
+	LAYOUT_DB=$(MODULE_RESULTS)/3_5_place_dp.odb OUT_DB=$(MODULE_RESULTS)/3_place.odb \
+	  SPARE_GROUPS=$(MODULE_SPARE_GROUPS) SPARE_UNITS="" SPARE_KINDS="$(MODULE_SPARE_KINDS)" \
+	  SPARE_REPORT=$(MODULE_BUILD)/spares.txt \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_spares.tcl > $(MODULE_BUILD)/spares.log 2>&1 \
+	  || { tail -n 20 $(MODULE_BUILD)/spares.log; exit 1; }
+	grep -E '^Spares' $(MODULE_BUILD)/spares.log
+endif
 	mkdir -p $(MODULE_BUILD)/place
 	LAYOUT_DB=$(MODULE_RESULTS)/3_place.odb LAYOUT_DEF=$(MODULE_BUILD)/place/placed.def \
 	  $(call layout_script,flow/scripts/write_def.tcl)
@@ -161,7 +183,7 @@ views-module:
 	mkdir -p $(MODULE_BUILD)/views
 	for corner in slow typical fast; do \
 	  LAYOUT_DB=$(MODULE_RESULTS)/6_final.odb CORNER=$$corner VIEW_DIR=$(MODULE_BUILD)/views \
-	    M6_BAND_HEIGHT=$(call flow_setting,d2d_module,M6_BAND_HEIGHT) $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
+	    M6_BAND_HEIGHT=$(call flow_setting,d2d_module,M6_BAND_HEIGHT)$(if $(filter east,$(LAYOUT)), M6_WEST_BAND=$(call flow_setting,d2d_module,M6_WEST_BAND)) $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
 	    > $(MODULE_BUILD)/views/$$corner.log 2>&1 || { tail -20 $(MODULE_BUILD)/views/$$corner.log; exit 1; }; \
 	done
 	cp $(MODULE_BUILD)/final/final.gds $(MODULE_BUILD)/views/d2d_module.gds
@@ -183,21 +205,21 @@ timing-module:
 	$(call stage_timing,d2d_module)
 
 early-module:
-	signoff run signoff/d2d_module.toml --early $(BUILD)/d2d_module/place/placed.def
+	signoff run $(MODULE_SIGNOFF) --early $(BUILD)/d2d_module/place/placed.def
 
 image-module:
 	$(call stage_image,d2d_module)
 
 # Slack, electrical and clock checks between layouts, then the whole sign-off
 signoff-module-se:
-	signoff run signoff/d2d_module.toml --only slack,electrical,clocks -j $(NUM_CORES) --out $(BUILD)/signoff_module_se
+	signoff run $(MODULE_SIGNOFF) --only slack,electrical,clocks -j $(NUM_CORES) --out $(BUILD)/signoff_module_se
 
 # SIGNOFF_RECORD=--record writes a release run's figures to runs/signoff.csv,
 # which later runs are compared with
 SIGNOFF_RECORD ?=
 
 signoff-module:
-	signoff run signoff/d2d_module.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module
+	signoff run $(MODULE_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module
 
 # =============================================================================
 # Top
@@ -209,6 +231,7 @@ signoff-module:
         signoff-adapter-se signoff-adapter handoff notch-adapter
 
 ADAPTER_BUILD   := $(BUILD)/d2d_adapter
+ADAPTER_SIGNOFF := signoff/d2d_adapter$(FLOW_SUFFIX).toml
 ADAPTER_RESULTS := $(call results,d2d_adapter)
 
 # The top reads the partition's routed views once they exist, and until then
@@ -267,11 +290,11 @@ $(ADAPTER_BUILD)/partition/edge_metal.txt: $(MODULE_VIEWS)/d2d_module.lef $(MODU
     flow/scripts/partition_edge_metal.py
 	mkdir -p $(dir $@)
 	$(PYTHON_EXE) flow/scripts/partition_edge_metal.py $(MODULE_VIEWS)/d2d_module.lef $(MODULE_VIEWS)/d2d_module.gds \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ $(filter east,$(LAYOUT))
 
 $(ADAPTER_PARTITION_LEF): $(MODULE_VIEWS)/d2d_module.lef flow/scripts/adapter_partition_lef.tcl $(ADAPTER_EDGE_METAL)
 	mkdir -p $(dir $@)
-	tclsh flow/scripts/adapter_partition_lef.tcl $< $@ $(ADAPTER_EDGE_METAL)
+	tclsh flow/scripts/adapter_partition_lef.tcl $< $@ $(if $(filter east,$(LAYOUT)),"$(ADAPTER_EDGE_METAL)" east,$(ADAPTER_EDGE_METAL))
 
 synth-adapter: $(BUILD)/d2d_adapter/final/synth.v
 
@@ -286,6 +309,7 @@ place-adapter:
 	$(call flow,d2d_adapter,do-place)
 	LAYOUT_DB=$(ADAPTER_RESULTS)/3_5_place_dp.odb OUT_DB=$(ADAPTER_RESULTS)/3_place.odb \
 	  SPARE_GROUPS=$(ADAPTER_SPARE_GROUPS) SPARE_UNITS="$(ADAPTER_SPARE_UNITS)" SPARE_REPORT=$(ADAPTER_BUILD)/spares.txt \
+	  $(if $(filter east,$(LAYOUT)),SPARE_CLOCK_SHARE=1) \
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_spares.tcl > $(ADAPTER_BUILD)/spares.log 2>&1 \
 	  || { tail -n 20 $(ADAPTER_BUILD)/spares.log; exit 1; }
 	grep -E '^Spares' $(ADAPTER_BUILD)/spares.log
@@ -380,6 +404,7 @@ notch-adapter:
 	LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb NOTCH_CHECK_ONLY=1 NOTCH_STRICT=1 \
 	  ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) ADAPTER_CORE_INSET=$$(config ADAPTER_CORE_INSET) \
 	  ADAPTER_STRIP_HEIGHT=$$(config ADAPTER_STRIP_HEIGHT) ADAPTER_NOTCH_CHANNEL=$$(config ADAPTER_NOTCH_CHANNEL) \
+	  $(if $(filter east,$(LAYOUT)),ADAPTER_NOTCH_SIDE=$$(config ADAPTER_NOTCH_SIDE) ADAPTER_NOTCH_BOTTOM=$$(config ADAPTER_NOTCH_BOTTOM)) \
 	  $(LAYOUT_EXE) -exit flow/scripts/adapter_notch_straps.tcl > $(ADAPTER_BUILD)/notch.log 2>&1; \
 	status=$$?; grep -E '^Notch (check|kept)' $(ADAPTER_BUILD)/notch.log | tail -12; exit $$status
 
@@ -406,7 +431,7 @@ CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 picture-module:
 	mkdir -p $(MODULE_BUILD)/final
 	$(FLOORPLAN_IMAGE) -rd layout_def=$(MODULE_BUILD)/final/final.def -rd lefs="$(CELL_LEFS)" \
-	  -rd north_band="M6 $(call flow_setting,d2d_module,M6_BAND_HEIGHT)" \
+	  $(MODULE_PICTURE_BAND) \
 	  -rd image=$(MODULE_BUILD)/final/floorplan.png -r scripts/floorplan_image.py \
 	  > $(MODULE_BUILD)/final/floorplan.log 2>&1 || { tail -5 $(MODULE_BUILD)/final/floorplan.log; exit 1; }
 	grep png $(MODULE_BUILD)/final/floorplan.log
@@ -443,7 +468,7 @@ timing-adapter:
 	cat $(BUILD)/d2d_adapter/place/timing_summary.rpt
 
 early-adapter:
-	signoff run signoff/d2d_adapter.toml --early $(BUILD)/d2d_adapter/place/placed.def
+	signoff run $(ADAPTER_SIGNOFF) --early $(BUILD)/d2d_adapter/place/placed.def
 
 # Abstract, netlist, parasitics and one timing view per corner of the routed
 # top, each corner in a session of its own. The partition is handed off as
@@ -461,17 +486,19 @@ views-adapter:
 	done
 	config() { sed -n "s/^export $$1 *= *//p" $(call flow_config,d2d_adapter); }; \
 	partition_height=$$(sed -n 's/^ *SIZE .* BY \([0-9.]*\) ;/\1/p' $(MODULE_VIEWS)/d2d_module.lef); \
-	tclsh flow/scripts/adapter_abstract_notch.tcl $(ADAPTER_VIEWS)/d2d_adapter.lef $$(config ADAPTER_ARM_WIDTH) \
-	  $$(awk "BEGIN { print $$(config ADAPTER_CORE_INSET) + $$(config ADAPTER_STRIP_HEIGHT) + $$partition_height + $$(config ADAPTER_NOTCH_CHANNEL) }") \
+	$(if $(filter east,$(LAYOUT)),tclsh flow/scripts/adapter_abstract_notch.tcl $(ADAPTER_VIEWS)/d2d_adapter.lef $$(config ADAPTER_ARM_WIDTH) \
+	  $$(config ADAPTER_NOTCH_BOTTOM) $$(awk "BEGIN { print $$(config ADAPTER_ARM_WIDTH) - $$(config ADAPTER_NOTCH_CHANNEL) }") \
+	  ,tclsh flow/scripts/adapter_abstract_notch.tcl $(ADAPTER_VIEWS)/d2d_adapter.lef $$(config ADAPTER_ARM_WIDTH) \
+	  $$(awk "BEGIN { print $$(config ADAPTER_CORE_INSET) + $$(config ADAPTER_STRIP_HEIGHT) + $$partition_height + $$(config ADAPTER_NOTCH_CHANNEL) }")) \
 	  > $(ADAPTER_VIEWS)/notch.log 2>&1 || { cat $(ADAPTER_VIEWS)/notch.log; exit 1; }
 	grep -h -E '^(View|Abstract)' $(ADAPTER_VIEWS)/*.log
 
 # Slack and electrical checks between layouts, then the whole sign-off
 signoff-adapter-se:
-	signoff run signoff/d2d_adapter.toml --only slack,electrical -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_se
+	signoff run $(ADAPTER_SIGNOFF) --only slack,electrical -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_se
 
 signoff-adapter:
-	signoff run signoff/d2d_adapter.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter
+	signoff run $(ADAPTER_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter
 
 # =============================================================================
 # Hand-off
@@ -561,7 +588,19 @@ $(BUILD)/d2d_crc16/final/synth.v: constraints/d2d_crc16.sdc tools/synth.tcl rtl/
 	mkdir -p $(dir $@)
 	cp $(BUILD)/d2d_crc16/synth/synth.v $@
 
+ifeq ($(LAYOUT),south)
 $(BUILD)/d2d_adapter/final/synth.v: $(BUILD)/d2d_crc16/final/synth.v
+else
+# The east layout lays out the netlist that the release 2.1 steps synthesize
+# from the patched sources in the south layout's build (eco21-synth)
+SOUTH_ECO21_NETLIST := build/eco21/synth/synth.v
+$(BUILD)/d2d_adapter/final/synth.v: $(SOUTH_ECO21_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(SOUTH_ECO21_NETLIST):
+	env -u MODULE_VIEWS $(MAKE) --no-print-directory LAYOUT=south eco21-synth
+endif
 
 # The CRC units across the change that broke release 1.2's proof: the top
 # synthesized from the release 1.1 RTL (release 1.2's RTL patch taken back)
@@ -659,7 +698,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 # Steps in order. CI stops at the first failure, and reports the steps that
 # were not run, unless CI_KEEP_GOING is set.
 CI_STEPS := so-module so-adapter-eco eco-mutants flow-module equiv early-module early-adapter crc \
-            check divider reset-x reset-x-eco scan formal
+            check divider reset-x reset-x-eco scan formal flow-module-east early-module-east early-adapter-east
 CI_KEEP_GOING ?=
 
 ci:
@@ -686,11 +725,16 @@ ci-so-module:
 ci-so-adapter:
 	signoff run signoff/d2d_adapter.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter
 
-# The release 2.1 top: the patched RTL under the patched testbench, and the
-# mutants of the logic that it adds
+# The release 2.1 top, which both layouts now carry: the lock and the
+# design checks of the patched RTL. Its testbench is built once, by the
+# mutant runner below, whose unmutated design runs the whole patched
+# testbench; the sign-off's own bench, coverage and mutant checks of the top
+# run in the release run only, since a second build of the same testbench
+# took about nine minutes of CI (ci-so-adapter-eco at 551b9f1: 545 s).
+CI_TOP_SIGNOFF_CHECKS := lock,design
 ci-so-adapter-eco:
 	$(MAKE) --no-print-directory eco21-source
-	signoff run signoff/d2d_adapter_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter_eco
+	signoff run signoff/d2d_adapter_eco.toml --only $(CI_TOP_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter_eco
 
 # The mutant runner's unmutated design runs the whole release 2.1
 # testbench, the white-box sweeps included, so CI needs no other build of it
@@ -725,6 +769,19 @@ ci-reset-x: reset-x
 ci-scan: scan-module
 
 ci-formal: formal
+
+# The east layout's partition to placement, and the early checks of both
+# east levels: the partition's placement and the release 2.1 netlist, which
+# the east top lays out
+ci-flow-module-east:
+	$(MAKE) --no-print-directory LAYOUT=east ci-flow
+
+ci-early-module-east:
+	signoff run signoff/d2d_module_east.toml --early build/east/d2d_module/place/placed.def -j $(NUM_CORES) --out $(CI_BUILD)/early_module_east
+
+ci-early-adapter-east:
+	$(MAKE) --no-print-directory eco21-synth
+	signoff run signoff/d2d_adapter_east.toml --early build/eco21/synth/synth.v -j $(NUM_CORES) --out $(CI_BUILD)/early_adapter_east
 
 # Equivalence proofs of the mutants that no test can catch, each with a
 # control that must fail
@@ -884,7 +941,7 @@ views-module-eco:
 	mkdir -p $(MODULE_ECO)/views
 	for corner in slow typical fast; do \
 	  LAYOUT_DB=$(MODULE_ECO_RESULTS)/6_final.odb CORNER=$$corner VIEW_DIR=$(MODULE_ECO)/views \
-	    M6_BAND_HEIGHT=$(call flow_setting,d2d_module,M6_BAND_HEIGHT) $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
+	    M6_BAND_HEIGHT=$(call flow_setting,d2d_module,M6_BAND_HEIGHT)$(if $(filter east,$(LAYOUT)), M6_WEST_BAND=$(call flow_setting,d2d_module,M6_WEST_BAND)) $(LAYOUT_EXE) -exit flow/scripts/module_views.tcl \
 	    > $(MODULE_ECO)/views/$$corner.log 2>&1 || { tail -20 $(MODULE_ECO)/views/$$corner.log; exit 1; }; \
 	done
 	cp $(MODULE_ECO)/final/final.gds $(MODULE_ECO)/views/d2d_module.gds
@@ -1006,7 +1063,56 @@ own-checks:
 	$(MAKE) crc-units
 	$(MAKE) formal
 
-# Release 2.1 from a clean checkout: release 2.0 rebuilt (the partition of
+# Release 3.0 from a clean checkout. The south layout is rebuilt and
+# compared with its digests: the partition of release 1.1 with the release
+# 1.1 run, its spares and the release 2.0 top with the release 2.0 digest,
+# the release 2.1 ECO with its own. The east layout is built beside it from
+# the same release 2.1 netlist, then signed off one level at a time, with
+# the locked testbench on its netlists, the project's own checks, its
+# pictures and its hand-off under the east names with the read-back. The
+# release 2.1 logic's own checks run on the patched RTL, which both layouts
+# share. The south top and the east layout are built side by side in
+# folders of their own; a failing step stops the run.
+# MODULE_VIEWS is exported, so each step after the partition's views reads
+# it again without the value that this make found before the views existed.
+signoff:
+	$(MAKE) build-module
+	unset MODULE_VIEWS; $(MAKE) release11-check
+	unset MODULE_VIEWS; $(MAKE) eco-module views-module-eco
+	unset MODULE_VIEWS; $(MAKE) eco21-synth
+	unset MODULE_VIEWS; status=0; \
+	  $(MAKE) release-south > $(BUILD)/release_south.log 2>&1 & south=$$!; \
+	  $(MAKE) build-east > $(BUILD)/release_east_build.log 2>&1 & east=$$!; \
+	  wait $$south || status=1; wait $$east || status=1; \
+	  grep -h -E '^(Partition rebuilt|Release 2\.[01] rebuilt|Metal ECO|Spares|Boundary|worst slack)' $(BUILD)/release_south.log $(BUILD)/release_east_build.log; \
+	  test $$status -eq 0 || { tail -n 20 $(BUILD)/release_south.log $(BUILD)/release_east_build.log; exit 1; }
+	unset MODULE_VIEWS; $(MAKE) LAYOUT=east signoff-module
+	unset MODULE_VIEWS; $(MAKE) LAYOUT=east signoff-adapter
+	unset MODULE_VIEWS; $(MAKE) LAYOUT=east signoff-adapter-locked
+	unset MODULE_VIEWS; $(MAKE) own-checks-east
+	unset MODULE_VIEWS; $(MAKE) own-checks-rtl21
+	unset MODULE_VIEWS; $(MAKE) pictures-east
+	unset MODULE_VIEWS; $(MAKE) handoff-east
+	unset MODULE_VIEWS; $(MAKE) handoff-readback-east
+
+# The south layout's top rebuilt and compared with the release 2.0 digest,
+# then the release 2.1 ECO made on it and compared with its own digest
+.PHONY: release-south own-checks-rtl21
+release-south:
+	unset MODULE_VIEWS; $(MAKE) build-adapter
+	unset MODULE_VIEWS; $(MAKE) release20-check
+	unset MODULE_VIEWS; $(MAKE) eco21-adapter
+	unset MODULE_VIEWS; $(MAKE) release21-check
+
+# The checks of the release 2.1 logic on the patched RTL
+own-checks-rtl21:
+	$(MAKE) divider-eco21
+	$(MAKE) reset-x-eco21
+	$(MAKE) eco21-bench-whitebox
+	$(MAKE) eco21-mutants
+	$(MAKE) formal
+
+# Release 2.1 as its release run made it (make signoff-release21): release 2.0 rebuilt (the partition of
 # release 1.1 compared with the release 1.1 run, its spares and its whole
 # sign-off, the top laid out) and compared with the release 2.0 digest,
 # then the metal-only ECO of the top and its whole sign-off, the project's
@@ -1014,7 +1120,7 @@ own-checks:
 # One whole sign-off at a time; a failing step stops the run.
 # MODULE_VIEWS is exported, so each step after the partition's views reads
 # it again without the value that this make found before the views existed.
-signoff:
+signoff-release21:
 	$(MAKE) build-module
 	unset MODULE_VIEWS; $(MAKE) release11-check
 	unset MODULE_VIEWS; $(MAKE) eco-module views-module-eco
@@ -1040,6 +1146,16 @@ release20-check:
 	python3 scripts/release_digest.py $(BUILD) d2d_module d2d_module_eco:layout d2d_adapter > $(ADAPTER_BUILD)/release20_digest.txt
 	diff runs/release20_digest.txt $(ADAPTER_BUILD)/release20_digest.txt \
 	  && echo "Release 2.0 rebuilt: $$(grep -c '^d2d' runs/release20_digest.txt) lines equal to its digest"
+
+# The release 2.1 ECO rebuilt against its digest: cells, placement, pins,
+# routing, netlist, GDS and final timing of the ECO's top. The digest was
+# written from a rebuild of release 2.1 once its figures had been compared
+# with the release 2.1 run's record (scripts/release_compare.py).
+release21-check:
+	mkdir -p $(ADAPTER_ECO21)
+	python3 scripts/release_digest.py $(BUILD) d2d_adapter_eco > $(ADAPTER_ECO21)/release21_digest.txt
+	diff runs/release21_digest.txt $(ADAPTER_ECO21)/release21_digest.txt \
+	  && echo "Release 2.1 rebuilt: $$(grep -c '^d2d' runs/release21_digest.txt) lines equal to its digest"
 
 signoff-adapter-eco:
 	signoff run signoff/d2d_adapter_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter_eco
@@ -1156,6 +1272,7 @@ notch-adapter-eco21:
 	LAYOUT_DB=$(ADAPTER_ECO21_RESULTS)/6_final.odb NOTCH_CHECK_ONLY=1 NOTCH_STRICT=1 \
 	  ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) ADAPTER_CORE_INSET=$$(config ADAPTER_CORE_INSET) \
 	  ADAPTER_STRIP_HEIGHT=$$(config ADAPTER_STRIP_HEIGHT) ADAPTER_NOTCH_CHANNEL=$$(config ADAPTER_NOTCH_CHANNEL) \
+	  $(if $(filter east,$(LAYOUT)),ADAPTER_NOTCH_SIDE=$$(config ADAPTER_NOTCH_SIDE) ADAPTER_NOTCH_BOTTOM=$$(config ADAPTER_NOTCH_BOTTOM)) \
 	  $(LAYOUT_EXE) -exit flow/scripts/adapter_notch_straps.tcl > $(ADAPTER_ECO21)/notch.log 2>&1; \
 	status=$$?; grep -E '^Notch (check|kept)' $(ADAPTER_ECO21)/notch.log | tail -12; exit $$status
 
@@ -1205,3 +1322,74 @@ ECO21_WHITEBOX_FLAGS := +define+D2D_TB_WHITEBOX
 eco21-bench-whitebox: eco21-source
 	cd $(ECO21_SOURCE) && BENCH_BUILD=$(CURDIR)/$(ECO21)/bench_whitebox BENCH_JOBS=$(NUM_CORES) \
 	  BENCH_FLAGS="$(ECO21_WHITEBOX_FLAGS)" BENCH_DESIGN=designs/d2d_adapter_eco.json bash tb/run_bench.sh
+
+# =============================================================================
+# Release 3.0: the east layout (LAYOUT=east)
+# =============================================================================
+
+# The east partition is laid out with its spares from the start, so its own
+# layout and views are what the top reads, times flat and hands off
+ifeq ($(LAYOUT),east)
+handoff_db          = $(if $(filter d2d_module,$(1)),$(call results,$(1)),$(HANDOFF_ADAPTER_RESULTS))/6_final.odb
+FLAT_MODULE_NETLIST := $(MODULE_BUILD)/final/final.v
+FLAT_MODULE_SPEF    := $(MODULE_RESULTS)/6_final.spef
+endif
+
+.PHONY: chains-module signoff-adapter-locked scan-routed-east own-checks-east handoff-east handoff-readback-east \
+        pictures-east build-east
+
+# The partition's chains on its routed layout, its spare flops included
+chains-module:
+	LAYOUT_DB=$(MODULE_RESULTS)/6_final.odb CHAIN_REPORT=$(MODULE_BUILD)/chains.txt \
+	  $(LAYOUT_EXE) -exit scripts/scan_chains.tcl > $(MODULE_BUILD)/chains.log 2>&1 \
+	  || { tail -n 5 $(MODULE_BUILD)/chains.log; exit 1; }
+	cat $(MODULE_BUILD)/chains.txt
+
+# The locked testbench, unpatched, on the release 2.1 RTL and the east
+# layout's routed netlist
+signoff-adapter-locked: eco21-source
+	signoff run signoff/d2d_adapter$(FLOW_SUFFIX)_locked.toml --only bench,gatesim -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_locked
+
+# Scan shift through every chain of both routed netlists, spare flops included
+scan-routed-east: chains-module
+	sim/run_scan_shift.sh d2d_module $(MODULE_BUILD)/chains.txt $(MODULE_BUILD)/final/final.v
+	sim/run_scan_shift.sh d2d_adapter $(ADAPTER_BUILD)/chains.txt $(ADAPTER_BUILD)/final/final.v \
+	  $(MODULE_BUILD)/chains.txt $(MODULE_BUILD)/final/final.v
+
+# The project's own checks of the east layout. The four-state reset and
+# divider simulations, the white-box sweeps and the mutants of the release
+# 2.1 logic run on the patched RTL, which both layouts share (own-checks-eco21).
+own-checks-east:
+	$(MAKE) LAYOUT=east check-module-final
+	$(MAKE) LAYOUT=east check-adapter
+	$(MAKE) LAYOUT=east check-adapter-final
+	$(MAKE) LAYOUT=east notch-adapter
+	$(MAKE) LAYOUT=east flat-timing
+	$(MAKE) LAYOUT=east scan-routed-east
+
+# Hand-off of the east layout: the views under the RTL's names, then one
+# rename to d2d_adapter_east and d2d_module_east, and the read-back. The
+# constraints' read-back slacks of the views before the rename serve the
+# renamed ones, which carry the same figures.
+HANDOFF_SUFFIX ?=
+export HANDOFF_SUFFIX
+handoff-east:
+	$(MAKE) LAYOUT=east handoff
+	rm -rf build/east/handoff_east
+	$(PYTHON_EXE) scripts/handoff_rename.py build/east/handoff build/east/handoff_east _east
+
+handoff-readback-east:
+	mkdir -p build/east/handoff_east_check
+	cp build/east/handoff_check/*.slack build/east/handoff_east_check/
+	$(MAKE) LAYOUT=east handoff-readback HANDOFF=build/east/handoff_east HANDOFF_CHECK=build/east/handoff_east_check HANDOFF_SUFFIX=_east
+
+# Pictures of the east layout: the placed top and its congestion map, the
+# routed top, and the floorplans of both levels as built
+pictures-east:
+	$(MAKE) LAYOUT=east image-adapter image-adapter-final picture-module picture-adapter
+
+# Every stage of the east layout, from synthesis to views, partition first
+build-east:
+	$(MAKE) LAYOUT=east build-module
+	unset MODULE_VIEWS; $(MAKE) LAYOUT=east chains-module
+	unset MODULE_VIEWS; $(MAKE) LAYOUT=east build-adapter

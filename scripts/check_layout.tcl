@@ -41,6 +41,14 @@ set targets {
 }
 set target [dict get $targets $level]
 
+# The partition of the east layout has its band along the west edge, checked
+# below, and its spare flops are scan flops in the chains
+set east [expr { [info exists ::env(LAYOUT)] && $::env(LAYOUT) eq "east" }]
+if { $level eq "d2d_module" && $east } {
+  dict set target band_height  0
+  dict set target plain_spares 0
+}
+
 # Settings of the flow, read from its configuration
 set settings {}
 set config [open $::env(FLOW_CONFIG)]
@@ -265,7 +273,12 @@ check "pins under top layer" [expr { $high_pins == 0 }] "$high_pins pin shapes a
 # the routed database before the GDS is written, so the notch is not read
 # from it.
 set notch_area 0.0
-if { $level eq "d2d_adapter" } {
+if { $level eq "d2d_adapter" && $east } {
+  # The east layout's notch lies west of its channel above the foot
+  set notch_cfg_y [dict get $settings ADAPTER_NOTCH_BOTTOM]
+  set notch_cfg_east [expr { [dict get $settings ADAPTER_ARM_WIDTH] - [dict get $settings ADAPTER_NOTCH_CHANNEL] }]
+  set notch_area [expr { ($notch_cfg_east - [um [$core xMin]]) * ([um [$core yMax]] - $notch_cfg_y) }]
+} elseif { $level eq "d2d_adapter" } {
   set partition_height [um [[[ord::get_db] findMaster d2d_module] getHeight]]
   set notch_cfg_x [dict get $settings ADAPTER_ARM_WIDTH]
   set notch_cfg_y [expr { [dict get $settings ADAPTER_CORE_INSET] + [dict get $settings ADAPTER_STRIP_HEIGHT] \
@@ -280,6 +293,7 @@ foreach blockage [$block getBlockages] {
   if { ![$blockage isSoft] && [$blockage getMaxDensity] in { 0 0.0 100 100.0 } } {
     set box [$blockage getBBox]
     if { $level eq "d2d_adapter" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } continue
+    if { $level eq "d2d_adapter" && $east && [$box xMin] == [$die xMin] && [$box yMax] == [$die yMax] } continue
     set core_area [expr { $core_area - [um [$box dx]] * [um [$box dy]] }]
   }
 }
@@ -365,7 +379,7 @@ proc ports_matching { pattern } {
 set width  [um [$die xMax]]
 set height [um [$die yMax]]
 
-if { $level eq "d2d_module" } {
+if { $level eq "d2d_module" && !$east } {
   # PHY lanes along the south edge, in lane order
   set south_off 0
   set lane_order_ok 1
@@ -431,10 +445,109 @@ if { $level eq "d2d_module" } {
 }
 
 # =============================================================================
+# Partition of the east layout: PHY pins east, top-facing pins west
+# =============================================================================
+
+if { $level eq "d2d_module" && $east } {
+  # PHY lanes along the east edge, in lane order from the south
+  set east_off 0
+  set lane_order_ok 1
+  set previous -1.0
+  set bits [llength [ports_matching {phy_rx_data\[*}]]
+  for { set bit 0 } { $bit < $bits } { incr bit } {
+    foreach port [list "phy_rx_data\[$bit\]" "phy_tx_data\[$bit\]"] {
+      lassign [pin_centre $port] x y
+      if { $x < $width - 0.1 } { incr east_off }
+    }
+    if { $bit % 4 == 0 } {
+      lassign [pin_centre "phy_rx_data\[$bit\]"] x lane_y
+      if { $lane_y < $previous } { set lane_order_ok 0 }
+      set previous $lane_y
+    }
+  }
+  set phy_span [lmap port [ports_matching phy_*] { lindex [pin_centre $port] 1 }]
+  set spread [expr { ([tcl::mathfunc::max {*}$phy_span] - [tcl::mathfunc::min {*}$phy_span]) / $height }]
+  check "PHY pins east" [expr { $east_off == 0 && $spread > 0.9 }] \
+    [format "%d off the edge, %.0f%% of the height" $east_off [expr { 100 * $spread }]]
+  check "PHY lane order" [expr { $lane_order_ok && $bits > 0 }] "lanes rise from south to north"
+
+  # Top-facing ports in the south 60% of the west edge, clocks at the centre
+  set west_off 0
+  foreach pattern { half_* cfg_* ctl_* rst_* scan_* } {
+    foreach port [ports_matching $pattern] {
+      if { $port eq "scan_clk" } continue
+      lassign [pin_centre $port] x y
+      if { $x > 0.1 || $y > 0.6 * $height } { incr west_off }
+    }
+  }
+  check "top-facing pins west" [expr { $west_off == 0 }] "$west_off outside the south 60% of the west edge"
+  set clock_off 0
+  foreach port { clk_link scan_clk } {
+    lassign [pin_centre $port] x y
+    if { $x > 0.1 || abs($y - $height / 2) > 1.0 } { incr clock_off }
+  }
+  check "clock pins west centre" [expr { $clock_off == 0 }] "$clock_off clock pins away from the centre"
+
+  # Signal pins on the horizontal layers M4 and M6, each on a track of its
+  # layer, so the top's wires meet them on their grid
+  set off_track {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in { POWER GROUND } } continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    set centre_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { [$layer getName] ni { M4 M6 } } {
+      lappend off_track "[$bterm getName] on [$layer getName]"
+      continue
+    }
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+    if { ($centre_y - $origin) % $step != 0 } {
+      lappend off_track "[$bterm getName] at y = [um $centre_y]"
+    }
+  }
+  check "pins on tracks" [expr { ![llength $off_track] }] \
+    [expr { [llength $off_track] ? "[llength $off_track] off: [lrange $off_track 0 3]" : "every signal pin on an M4 or M6 track" }]
+
+  # West band: no M6 signal track left open between the straps, from the
+  # core's edge to the band's depth
+  set m6 [$tech findLayer M6]
+  set band_depth [expr { [dict exists $settings M6_WEST_BAND] ? [dict get $settings M6_WEST_BAND] : 0 }]
+  set band_left [[$block getCoreArea] xMin]
+  set band_right [expr { [$die xMin] + [ord::microns_to_dbu $band_depth] }]
+  set spans {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] eq $m6 && [$box xMin] <= $band_left && [$box xMax] >= $band_right } {
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  foreach net_name { VDD VSS } {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box getTechLayer] eq $m6 && [$box xMin] <= $band_left && [$box xMax] >= $band_right && [$box getDX] > [$box getDY] } {
+          lappend spans [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set covered 0
+  set reach [$die yMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    set low [expr { max($low, $reach) }]
+    if { $high > $low } { incr covered [expr { $high - $low }] }
+    set reach [expr { max($reach, $high) }]
+  }
+  set covered [expr { double($covered) / [$die dy] }]
+  check "M6 band" [expr { $band_depth > 0 && $covered > 0.999 && [dict get $settings M6_BAND_HEIGHT] == 0 }] \
+    [format "%.1f%% of the west %s um blocked for signals or held by straps" [expr { 100 * $covered }] $band_depth]
+}
+
+# =============================================================================
 # Top: L-shaped outline, partition row, SRAM column, channels and pin sides
 # =============================================================================
 
-if { $level eq "d2d_adapter" } {
+if { $level eq "d2d_adapter" && !$east } {
   set strip         [dict get $settings ADAPTER_STRIP_HEIGHT]
   set arm_width     [dict get $settings ADAPTER_ARM_WIDTH]
   set channel_limit [dict get $target channel_width]
@@ -591,6 +704,175 @@ if { $level eq "d2d_adapter" } {
     }
   }
   check "register, reset, scan pins west" [expr { $west_off == 0 }] "$west_off of $west_count off the arm's west edge"
+}
+
+# =============================================================================
+# Top of the east layout: partition column, notch northwest, SRAM row
+# =============================================================================
+
+if { $level eq "d2d_adapter" && $east } {
+  set arm_width     [dict get $settings ADAPTER_ARM_WIDTH]
+  set east_strip    [dict get $settings ADAPTER_EAST_STRIP]
+  set south_strip   [dict get $settings ADAPTER_SOUTH_STRIP]
+  set channel_limit [dict get $target channel_width]
+  set partitions [lsort -dictionary -index 0 [lmap macro $macros {
+    if { [[$macro getMaster] getName] ne "d2d_module" } continue
+    list [$macro getName] $macro
+  }]]
+  set partitions [lmap item $partitions { lindex $item 1 }]
+  set srams [lmap macro $macros { if { [[$macro getMaster] getName] ne "fakeram_256x128" } continue; set macro }]
+
+  # Notch
+  set notch [odb::Rect]
+  $notch init [$die xMin] [ord::microns_to_dbu $notch_cfg_y] [ord::microns_to_dbu $notch_cfg_east] [$die yMax]
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] || [$blockage getMaxDensity] ni { 0 0.0 100 100.0 } } continue
+    set box [$blockage getBBox]
+    if { [$box xMin] == [$notch xMin] && [$box yMin] == [$notch yMin] && [$box xMax] == [$notch xMax] && [$box yMax] == [$die yMax] } {
+      set blocked 1
+    }
+  }
+  check "notch blockage" [expr { $blocked || $stage eq "final" }] \
+    [format "x %.3f to %.3f, y %.3f to %.3f um, %s" [um [$notch xMin]] [um [$notch xMax]] [um [$notch yMin]] $height \
+      [expr { $blocked ? "blocked for placement" : ($stage eq "final" ? "its blockage taken off the routed database" : "not blocked for placement") }]]
+  set notch_bottom [um [$notch yMin]]
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box xMin] == [$notch xMin] && [$box xMax] == [$notch xMax] && [$box yMin] == [$notch yMin] && [$box yMax] == [$die yMax] } {
+      lappend covered [[$box getTechLayer] getName]
+    }
+  }
+  set open_layers [lmap layer [$tech getLayers] {
+    if { [$layer getType] ne "ROUTING" || [$layer getName] in $covered } continue
+    $layer getName
+  }]
+  check "notch obstructions" [expr { ![llength $open_layers] }] \
+    [expr { [llength $open_layers] ? "open on $open_layers" : "every routing layer closed" }]
+  set notch_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] < [$notch xMax] && [$box yMin] >= [$notch yMin] } { incr notch_rows }
+  }
+  check "no rows in the notch" [expr { $notch_rows == 0 }] "$notch_rows rows reach into it"
+  set notch_cells 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box xMin] < [$notch xMax] && [$box yMax] > [$notch yMin] } { incr notch_cells }
+  }
+  check "no cells in the notch" [expr { $notch_cells == 0 }] "$notch_cells cells reach into it"
+
+  # Partitions in a column along the east strip; their one gap is the clock channel
+  set column_ok 1
+  set gaps {}
+  set previous_y [um [$core yMin]]
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    if { abs([um [$box xMin]] - $arm_width) > 0.001 || abs($width - [um [$box xMax]] - $east_strip) > 0.001 } { set column_ok 0 }
+    lappend gaps [expr { [um [$box yMin]] - $previous_y }]
+    set previous_y [um [$box yMax]]
+  }
+  lappend gaps [expr { [um [$core yMax]] - $previous_y }]
+  check "partition column" [expr { $column_ok && [llength $partitions] == 4 && [lindex $gaps 2] > 0 && abs([lindex $gaps 0]) < 0.001 && abs([lindex $gaps 1]) < 0.001 && abs([lindex $gaps 3]) < 0.001 && abs([lindex $gaps 4]) < 0.001 }] \
+    [format "from x = %.3f beside the %.3f um east strip, gaps south to north %s um" $arm_width $east_strip [lmap gap $gaps { format %.3f $gap }]]
+  set pitch_ok 1
+  foreach partition $partitions {
+    set offset [expr { fmod([um [[$partition getBBox] yMin]] - [um [$core yMin]] + 1e-4, 8.64) }]
+    if { $offset > 2e-4 } { set pitch_ok 0 }
+  }
+  check "partitions on the 8.64 um grid" $pitch_ok "each partition's south edge a multiple of 8.64 um above the core's"
+
+  # SRAMs: one row of eight, each pin edge facing the channel east of it
+  set rows {}
+  foreach sram $srams {
+    dict lappend rows [format %.1f [um [[$sram getBBox] yMin]]] [list [um [[$sram getBBox] xMin]] $sram]
+  }
+  set facing 0
+  set sram_channels {}
+  dict for { row members } $rows {
+    set ordered [lmap item [lsort -real -index 0 $members] { lindex $item 1 }]
+    foreach sram $ordered {
+      set pin [[$sram findITerm {addr_in[0]}] getBBox]
+      if { [$pin xMax] >= [[$sram getBBox] xMax] - 1 } {
+        incr facing
+      }
+    }
+    foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
+      lappend sram_channels [expr { [um [[$right getBBox] xMin]] - [um [[$left getBBox] xMax]] }]
+    }
+  }
+  check "SRAM row" [expr { [dict size $rows] == 1 && [llength $srams] == 8 && $facing == 8 }] \
+    [format "%d SRAMs in rows at y = %s um, %d with the pin edge east" [llength $srams] [dict keys $rows] $facing]
+
+  # Channels of the top
+  set clock_channel [lindex $gaps 2]
+  set notch_channel [expr { $arm_width - [um [$notch xMax]] }]
+  set sram_south [tcl::mathfunc::min {*}[lmap sram $srams { um [[$sram getBBox] yMin] }]]
+  set strip [expr { $sram_south - [um [$core yMin]] }]
+  set widths [concat [list $clock_channel $notch_channel $east_strip $strip] $sram_channels]
+  set widest [tcl::mathfunc::max {*}$widths]
+  check "channels" [expr { $widest <= $channel_limit }] \
+    [format "clock %.3f, beside the notch %.3f, east strip %.3f, south strip %.2f, SRAMs %s um; limit %s" \
+      $clock_channel $notch_channel $east_strip $strip [lmap channel $sram_channels { format %.2f $channel }] $channel_limit]
+
+  # Utilization of the specification
+  set sram_area 0.0
+  foreach sram $srams {
+    set box [$sram getBBox]
+    set sram_area [expr { $sram_area + [um [$box dx]] * [um [$box dy]] }]
+  }
+  set partition_area 0.0
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set partition_area [expr { $partition_area + [um [$box dx]] * [um [$box dy]] }]
+  }
+  set free_area [expr { $core_area - $partition_area }]
+  set top_utilization [expr { ($sram_area + $cell_area) / $free_area }]
+  check "utilization with SRAMs" [expr { $top_utilization <= [dict get $target utilization] }] \
+    [format "%.1f%%: (%.0f um2 SRAMs + %.0f um2 cells) / %.0f um2, target %.0f%%" [expr { 100 * $top_utilization }] \
+      $sram_area $cell_area $free_area [expr { 100 * [dict get $target utilization] }]]
+
+  # PHY ports on the east edge, each beside its partition pin
+  set phy_off 0
+  set phy_count 0
+  set module 0
+  foreach partition $partitions {
+    foreach iterm [$partition getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { ![string match phy_* $pin] } continue
+      set box [$iterm getBBox]
+      lassign [pin_centre [string map [list phy_ phy${module}_] $pin]] x y
+      if { $x < $width - 0.1 || abs($y - [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]) > 0.05 } { incr phy_off }
+      incr phy_count
+    }
+    incr module
+  }
+  check "PHY pins beside partitions" [expr { $phy_off == 0 && $phy_count > 0 }] "$phy_off of $phy_count away from their partition pin"
+
+  lassign [pin_centre clk_link] x y
+  set channel_south [um [[[lindex $partitions 1] getBBox] yMax]]
+  check "clock pin mid-east" [expr { $x > $width - 0.1 && $y > $channel_south && $y < $channel_south + $clock_channel }] \
+    [format "clk_link at (%.3f, %.3f)" $x $y]
+
+  set fdi_off 0
+  set fdi_ports [ports_matching fdi_*]
+  foreach port $fdi_ports {
+    lassign [pin_centre $port] x y
+    if { abs($y - $notch_bottom) > 0.5 || $y > $notch_bottom || $x > [um [$notch xMax]] } { incr fdi_off }
+  }
+  check "protocol pins facing notch" [expr { $fdi_off == 0 }] "$fdi_off of [llength $fdi_ports] off the arm's north edge"
+
+  set south_off 0
+  set south_count 0
+  foreach pattern { reg_* rst_* scan_* } {
+    foreach port [ports_matching $pattern] {
+      lassign [pin_centre $port] x y
+      if { $y > 0.1 || $x > $arm_width } { incr south_off }
+      incr south_count
+    }
+  }
+  check "register, reset, scan pins south" [expr { $south_off == 0 }] "$south_off of $south_count off the arm's south edge"
 }
 
 # =============================================================================

@@ -2,7 +2,7 @@
 # adapter_abstract_notch.tcl: top abstract opened over the notch
 # -----------------------------------------------------------------------------
 
-# tclsh adapter_abstract_notch.tcl LEF ARM_WIDTH NOTCH_BOTTOM
+# tclsh adapter_abstract_notch.tcl LEF ARM_WIDTH NOTCH_BOTTOM [NOTCH_EAST]
 #
 # The abstract writer covers the whole bounding box, so the notch, where the
 # chip places the mesh stop, and the strip between the protocol pins and the
@@ -11,8 +11,26 @@
 # notch's foot, and on each pin layer to one spacing west of the pins that
 # face the notch. The file is rewritten in place.
 
-lassign $argv lef_file arm_width notch_bottom
+lassign $argv lef_file arm_width notch_bottom notch_east
 set spacing 0.024
+
+# The east layout's notch lies west of NOTCH_EAST above its foot, and its
+# protocol pins face the foot from the south. Its rectangles are read in a
+# frame turned by 90 degrees (x' = y, y' = -x), in which that notch and its
+# pins stand as the south layout's do, and turned back when written.
+set turned [expr { $notch_east ne "" }]
+if { $turned } {
+  set arm_width $notch_bottom
+  set notch_bottom [expr { -$notch_east }]
+}
+proc frame_in { x1 y1 x2 y2 } {
+  if { !$::turned } { return [list $x1 $y1 $x2 $y2] }
+  list $y1 [expr { -$x2 }] $y2 [expr { -$x1 }]
+}
+proc frame_out { x1 y1 x2 y2 } {
+  if { !$::turned } { return [list $x1 $y1 $x2 $y2] }
+  list [expr { -$y2 }] $x1 [expr { -$y1 }] $x2
+}
 
 set channel [open $lef_file]
 set lines [split [read $channel] \n]
@@ -30,6 +48,7 @@ foreach line $lines {
     set pin ""
   } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $pin ne "" && $layer ne "" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2] } {
+    lassign [frame_in $x1 $y1 $x2 $y2] x1 y1 x2 y2
     if { $x2 > $arm_width - 0.5 && $x2 <= $arm_width + 1e-4 && $y1 >= $notch_bottom } {
       set from [expr { $x1 - $spacing }]
       if { ![dict exists $strip_from $layer] || $from < [dict get $strip_from $layer] } {
@@ -54,14 +73,15 @@ foreach line $lines {
     set in_obstruction 0
   } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $in_obstruction && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x1 y1 x2 y2] } {
+    lassign [frame_in $x1 $y1 $x2 $y2] x1 y1 x2 y2
     set open_from [expr { [dict exists $strip_from $layer] ? [dict get $strip_from $layer] : $arm_width }]
     if { $x2 > $open_from && $y2 > $notch_bottom } {
       incr cut
       if { $x1 < $open_from } {
-        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $open_from $y2]
+        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}[frame_out $x1 $y1 $open_from $y2]]
       }
       if { $y1 < $notch_bottom } {
-        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr { max($x1, $open_from) }] $y1 $x2 $notch_bottom]
+        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}[frame_out [expr { max($x1, $open_from) }] $y1 $x2 $notch_bottom]]
       }
       continue
     }
@@ -72,5 +92,5 @@ foreach line $lines {
 set channel [open $lef_file w]
 puts -nonewline $channel [join $output \n]
 close $channel
-puts [format "Abstract notch: %d obstructions cut back from x = %.3f um above y = %.3f um, %d pins facing it, pin layers open from %s" \
+puts [format "Abstract notch[expr { $turned ? " (east, in the turned frame)" : "" }]: %d obstructions cut back from x = %.3f um above y = %.3f um, %d pins facing it, pin layers open from %s" \
   $cut $arm_width $notch_bottom $facing [join [lmap { layer from } $strip_from { format "%s %.3f" $layer $from }] {, }]]

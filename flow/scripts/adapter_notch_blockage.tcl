@@ -12,12 +12,13 @@ set die   [$block getDieArea]
 set removed 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if { [$blockage isSoft] || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax] } continue
+  if { [$blockage isSoft] || [$box yMax] != [$die yMax] } continue
+  if { [$box xMax] != [$die xMax] && [$box xMin] != [$die xMin] } continue
   odb::dbBlockage_destroy $blockage
   incr removed
 }
 if { $removed > 1 } {
-  error "$removed hard blockages at the die's northeast corner, expected the notch's one"
+  error "$removed hard blockages at the die's north corners, expected the notch's one"
 }
 puts "Notch: $removed placement blockage taken off"
 

@@ -40,12 +40,21 @@ proc notch_overlap { box notch } {
   return [list $left $bottom $right $top]
 }
 
-# What is left of a box outside the notch: the part west of the arm's edge
+# What is left of a box outside the notch: the part beside the arm's edge
 # and the part below the foot, as at most two boxes
 proc notch_remainder { box notch } {
   lassign $box x1 y1 x2 y2
-  lassign $notch nx1 ny1
+  lassign $notch nx1 ny1 nx2
   set pieces {}
+  if { $::notch_west } {
+    if { $x2 > $nx2 } {
+      lappend pieces [list [expr { max($x1, $nx2) }] $y1 $x2 $y2]
+    }
+    if { $y1 < $ny1 && $x1 < $nx2 } {
+      lappend pieces [list $x1 $y1 [expr { min($x2, $nx2) }] [expr { min($y2, $ny1) }]]
+    }
+    return $pieces
+  }
   if { $x1 < $nx1 } {
     lappend pieces [list $x1 $y1 [expr { min($x2, $nx1) }] $y2]
   }
@@ -107,10 +116,15 @@ proc notch_via_name { sbox } {
 # Notch
 # =============================================================================
 
-# The foot lies one notch channel above the partitions, as in the abstract
+# The foot lies one notch channel above the partitions, as in the abstract.
+# The east layout's notch lies in the northwest, west of its channel.
+set notch_west [expr { [info exists ::env(ADAPTER_NOTCH_SIDE)] && $::env(ADAPTER_NOTCH_SIDE) eq "west" }]
+set ::notch_west $notch_west
 set arm_width $::env(ADAPTER_ARM_WIDTH)
 if { [info exists ::env(NOTCH_BOTTOM)] && $::env(NOTCH_BOTTOM) ne "" } {
   set notch_bottom $::env(NOTCH_BOTTOM)
+} elseif { [info exists ::env(ADAPTER_NOTCH_BOTTOM)] } {
+  set notch_bottom $::env(ADAPTER_NOTCH_BOTTOM)
 } else {
   set partition [[ord::get_db] findMaster d2d_module]
   if { $partition eq "NULL" } {
@@ -119,7 +133,11 @@ if { [info exists ::env(NOTCH_BOTTOM)] && $::env(NOTCH_BOTTOM) ne "" } {
   set notch_bottom [expr { $::env(ADAPTER_CORE_INSET) + $::env(ADAPTER_STRIP_HEIGHT) \
     + double([$partition getHeight]) / $units + $::env(ADAPTER_NOTCH_CHANNEL) }]
 }
-set notch [list [notch_dbu $arm_width] [notch_dbu $notch_bottom] [$die xMax] [$die yMax]]
+if { $notch_west } {
+  set notch [list [$die xMin] [notch_dbu $notch_bottom] [notch_dbu [expr { $arm_width - $::env(ADAPTER_NOTCH_CHANNEL) }]] [$die yMax]]
+} else {
+  set notch [list [notch_dbu $arm_width] [notch_dbu $notch_bottom] [$die xMax] [$die yMax]]
+}
 if { [lindex $notch 0] >= [$die xMax] || [lindex $notch 1] >= [$die yMax] } {
   error "notch [notch_box_text $notch] lies outside the die"
 }
@@ -128,11 +146,11 @@ if { [lindex $notch 0] >= [$die xMax] || [lindex $notch 1] >= [$die yMax] } {
 set blockage_corner "none"
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if { [$blockage isSoft] || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax] } continue
+  if { [$blockage isSoft] || [$box xMax] != [lindex $notch 2] || [$box yMax] != [$die yMax] } continue
   set blockage_corner [format "(%.3f, %.3f)" [expr { double([$box xMin]) / $units }] [expr { double([$box yMin]) / $units }]]
 }
 puts [format "Notch: x %.3f to %.3f, y %.3f to %.3f um; the placement blockage starts at %s" \
-  $arm_width [expr { double([$die xMax]) / $units }] $notch_bottom [expr { double([$die yMax]) / $units }] $blockage_corner]
+  [expr { double([lindex $notch 0]) / $units }] [expr { double([lindex $notch 2]) / $units }] $notch_bottom [expr { double([$die yMax]) / $units }] $blockage_corner]
 
 # NOTCH_KEEPOUT (um) cuts the supply shapes back that far short of the
 # foot, so that they keep their spacing to whatever the chip puts into the
@@ -162,8 +180,13 @@ set trimmed {}
 set removed {}
 set kept {}
 set vias_checked 0
-set window [list [expr { [lindex $notch 0] - [notch_dbu 1] }] [expr { [lindex $notch 1] - [notch_dbu 1] }] \
-  [lindex $notch 2] [lindex $notch 3]]
+if { $notch_west } {
+  set window [list [lindex $notch 0] [expr { [lindex $notch 1] - [notch_dbu 1] }] \
+    [expr { [lindex $notch 2] + [notch_dbu 1] }] [lindex $notch 3]]
+} else {
+  set window [list [expr { [lindex $notch 0] - [notch_dbu 1] }] [expr { [lindex $notch 1] - [notch_dbu 1] }] \
+    [lindex $notch 2] [lindex $notch 3]]
+}
 foreach net $cut_nets {
   if { ![$net isSpecial] } continue
   set name [$net getName]
@@ -190,7 +213,7 @@ foreach net $cut_nets {
       continue
     }
     set via_text "$name [notch_via_name $sbox] at [notch_box_text [notch_sbox_box $sbox]]"
-    if { [$sbox xMin] < [lindex $notch 0] } {
+    if { $notch_west ? [$sbox xMax] > [lindex $notch 2] : [$sbox xMin] < [lindex $notch 0] } {
       lappend kept "$via_text: it also serves the arm"
       lappend near_vias [list $sbox $shapes]
       continue
@@ -389,7 +412,11 @@ set deepest 0
 foreach item $found {
   lassign $item kind owner layer box
   dict lappend kinds $kind "$owner [lindex $layer 0]"
-  set depth [expr { min([lindex $box 2] - [lindex $notch 0], [lindex $box 3] - [lindex $notch 1]) }]
+  if { $notch_west } {
+    set depth [expr { min([lindex $notch 2] - [lindex $box 0], [lindex $box 3] - [lindex $notch 1]) }]
+  } else {
+    set depth [expr { min([lindex $box 2] - [lindex $notch 0], [lindex $box 3] - [lindex $notch 1]) }]
+  }
   set deepest [expr { max($deepest, $depth) }]
   if { [llength [dict get $kinds $kind]] <= 10 } {
     puts [format "Notch check: %-7s %-12s %-26s %s, %.3f um in" $kind $owner $layer [notch_box_text $box] [expr { double($depth) / $units }]]
@@ -433,5 +460,8 @@ puts [format "Notch check: %s, %d shapes in the notch, %d of them %s, %s, deepes
   [expr { $strict ? "failing" : "pins or grid from M5 up" }] [join $counts {; }] \
   [expr { double($deepest) / $units }]]
 if { [llength $binding] } {
+  if { $notch_west } {
+    error "[llength $binding] shapes of the block overlap the notch [notch_box_text $notch]"
+  }
   error "[llength $binding] shapes of the block overlap the notch above y = $notch_bottom um east of x = $arm_width um"
 }

@@ -2,7 +2,7 @@
 # adapter_partition_lef.tcl: partition abstract with its edge pins reachable
 # -----------------------------------------------------------------------------
 
-# Usage: tclsh adapter_partition_lef.tcl ABSTRACT COPY [EDGE_METAL]
+# Usage: tclsh adapter_partition_lef.tcl ABSTRACT COPY [EDGE_METAL] [east]
 #
 # The partition's abstract merges the metal along its north and south edges
 # into obstructions that cover its own pins there, and the router finds no
@@ -11,8 +11,22 @@
 # ends on it. Those strips hold the pins' own stubs, and the top's router
 # enters them only to reach them.
 
-lassign $argv source_file copy_file metal_file
+lassign $argv source_file copy_file metal_file layout
 set spacing 0.024
+
+# The east layout's partition has its top-facing pins on the west edge and
+# its PHY pins on the east edge. Its rectangles are read in a frame turned
+# so that those edges stand where the south layout's north and south edges
+# do (x' = y, y' = width - x), and turned back when written.
+set east [expr { $layout eq "east" }]
+proc frame_in { x1 y1 x2 y2 } {
+  if { !$::east } { return [list $x1 $y1 $x2 $y2] }
+  list $y1 [expr { $::width - $x2 }] $y2 [expr { $::width - $x1 }]
+}
+proc frame_out { x1 y1 x2 y2 } {
+  if { !$::east } { return [list $x1 $y1 $x2 $y2] }
+  list [expr { $::width - $y2 }] $x1 [expr { $::width - $y1 }] $x2
+}
 
 # On the south edge the band reaches 0.1 um past the pins. With one spacing
 # only, the abstract kept the partition's own wire above each PHY pin as an
@@ -36,6 +50,9 @@ foreach line $lines {
 if { $top eq "" } {
   error "no SIZE in $source_file"
 }
+if { $east } {
+  set top $width
+}
 
 set floor {}
 set ceiling {}
@@ -50,6 +67,7 @@ foreach line $lines {
     set pin ""
   } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $pin ne "" && $layer ne "" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2] } {
+    lassign [frame_in $x1 $y1 $x2 $y2] x1 y1 x2 y2
     if { abs($y2 - $top) < 1e-4 } {
       dict lappend north $layer [list [expr { $x1 - $spacing }] [expr { $x2 + $spacing }]]
       set low [expr { $y1 - $spacing }]
@@ -106,6 +124,7 @@ foreach line $lines {
   } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $in_obstruction && ([dict exists $floor $layer] || [dict exists $ceiling $layer]) && \
              [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x1 y1 x2 y2] } {
+    lassign [frame_in $x1 $y1 $x2 $y2] x1 y1 x2 y2
     set low  [expr { [dict exists $floor $layer] ? [dict get $floor $layer] : $top }]
     set high [expr { [dict exists $ceiling $layer] ? [dict get $ceiling $layer] : 0.0 }]
     if { $y2 > $low || $y1 < $high } {
@@ -113,7 +132,7 @@ foreach line $lines {
       set y1 [expr { max($y1, $high) }]
       set y2 [expr { min($y2, $low) }]
       if { $y2 > $y1 } {
-        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
+        lappend output [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}[frame_out $x1 $y1 $x2 $y2]]
       }
       continue
     }
@@ -124,6 +143,6 @@ foreach line $lines {
 set channel [open $copy_file w]
 puts -nonewline $channel [join $output \n]
 close $channel
-puts "Partition abstract: obstructions cut back below y = [join [lmap { layer low } $floor { format {%.3f on %s} $low $layer }] {, }]\
+puts "Partition abstract[expr { $east ? " (east, in the turned frame)" : "" }]: obstructions cut back below y = [join [lmap { layer low } $floor { format {%.3f on %s} $low $layer }] {, }]\
   and above y = [join [lmap { layer high } $ceiling { format {%.3f on %s} $high $layer }] {, }], $cut cut,\
   [expr { [llength $strips] / 2 }] rectangles of edge metal, written to $copy_file"

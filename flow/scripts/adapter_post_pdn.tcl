@@ -6,23 +6,25 @@
 # the grid alone, so the top's signals may cross their M6 bands
 set block [ord::get_db_block]
 set partition_boxes {}
+set m6_gap [ord::microns_to_dbu [expr { [info exists ::env(ADAPTER_M6_PARTITION_GAP)] ? $::env(ADAPTER_M6_PARTITION_GAP) : 0 }]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "d2d_module" } continue
   set box [$inst getBBox]
-  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend partition_boxes [list M5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend partition_boxes [list M6 [expr { [$box xMin] - $m6_gap }] [$box yMin] [expr { [$box xMax] + $m6_gap }] [$box yMax]]
 }
 
 set removed 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if { [[$box getTechLayer] getName] ni { M5 M6 } } continue
-  if { [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $partition_boxes } {
+  if { [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $partition_boxes } {
     odb::dbObstruction_destroy $obstruction
     incr removed
   }
 }
-if { $removed != 2 * [llength $partition_boxes] } {
-  error "removed $removed grid obstructions, expected [expr { 2 * [llength $partition_boxes] }]"
+if { $removed != [llength $partition_boxes] } {
+  error "removed $removed grid obstructions, expected [llength $partition_boxes]"
 }
 puts "Grid: $removed obstructions over the partitions removed"
 

@@ -26,4 +26,8 @@ if { [llength $names] } {
 }
 puts "Placement: [llength $names] buffers of timing-driven placement removed"
 
+if { [info exists ::env(ADAPTER_BOUNDARY_PINS)] && $::env(ADAPTER_BOUNDARY_PINS) ne "" } {
+  source [file join [file dirname [info script]] adapter_boundary_flops.tcl]
+}
+
 source [file join [file dirname [info script]] adapter_scan_stitch.tcl]

@@ -95,39 +95,75 @@ set spine_master [$db findMaster BUFx12_ASAP7_75t_R]
 
 proc um_of { dbu } { ord::dbu_to_microns $dbu }
 set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
-set pins_x {}
-set arm_bottom 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "d2d_module" } continue
-  lassign [[$inst findITerm scan_clk] getAvgXY] found x y
-  lappend pins_x [um_of $x]
-  set arm_bottom [expr { max($arm_bottom, [um_of [[$inst getBBox] yMax]]) }]
-}
-set pins_x [lsort -real $pins_x]
+set east_layout [expr { [info exists ::env(LAYOUT)] && $::env(LAYOUT) eq "east" }]
 lassign [[instance u_clocks/u_link_mux/u_mux] getLocation] mux_x mux_y
-set spine_y [expr { $arm_bottom + 3.85 }]
-set port_x [expr { [um_of [$port_box xMax]] + 1.5 }]
-set port_y [um_of [$port_box yMin]]
-
-# Port, the foot of the west strip, then the repeaters east along the
-# arm's edge up to the last partition's pin
-set spine_points [list \
-  [list $port_x $port_y -1] \
-  [list 8.0 $spine_y 0]]
-set east_end [expr { [lindex $pins_x end] - 29.0 }]
-set east_count [expr { int(ceil(($east_end - 8.0) / 100.0)) }]
-for { set i 1 } { $i <= $east_count } { incr i } {
-  lappend spine_points [list [expr { 8.0 + $i * ($east_end - 8.0) / $east_count }] $spine_y [expr { [llength $spine_points] - 1 }]]
-}
-# The multiplexers' branch, fed from the repeater nearest to them
-set mux_parent 1
-for { set i 1 } { $i < [llength $spine_points] } { incr i } {
-  if { abs([lindex $spine_points $i 0] - [um_of $mux_x]) < abs([lindex $spine_points $mux_parent 0] - [um_of $mux_x]) } {
-    set mux_parent $i
+if { !$east_layout } {
+  set pins_x {}
+  set arm_bottom 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "d2d_module" } continue
+    lassign [[$inst findITerm scan_clk] getAvgXY] found x y
+    lappend pins_x [um_of $x]
+    set arm_bottom [expr { max($arm_bottom, [um_of [[$inst getBBox] yMax]]) }]
   }
+  set pins_x [lsort -real $pins_x]
+  set spine_y [expr { $arm_bottom + 3.85 }]
+  set port_x [expr { [um_of [$port_box xMax]] + 1.5 }]
+  set port_y [um_of [$port_box yMin]]
+
+  # Port, the foot of the west strip, then the repeaters east along the
+  # arm's edge up to the last partition's pin
+  set spine_points [list \
+    [list $port_x $port_y -1] \
+    [list 8.0 $spine_y 0]]
+  set east_end [expr { [lindex $pins_x end] - 29.0 }]
+  set east_count [expr { int(ceil(($east_end - 8.0) / 100.0)) }]
+  for { set i 1 } { $i <= $east_count } { incr i } {
+    lappend spine_points [list [expr { 8.0 + $i * ($east_end - 8.0) / $east_count }] $spine_y [expr { [llength $spine_points] - 1 }]]
+  }
+  # The multiplexers' branch, fed from the repeater nearest to them
+  set mux_parent 1
+  for { set i 1 } { $i < [llength $spine_points] } { incr i } {
+    if { abs([lindex $spine_points $i 0] - [um_of $mux_x]) < abs([lindex $spine_points $mux_parent 0] - [um_of $mux_x]) } {
+      set mux_parent $i
+    }
+  }
+  set mux_point [llength $spine_points]
+  lappend spine_points [list [um_of $mux_x] [expr { $spine_y + 1.08 }] $mux_parent]
+
+} else {
+  # East layout: the port on the south edge, then the repeaters north along
+  # the arm's east edge, beside the partitions' west edges, up to the last
+  # partition's pin
+  set pins_y {}
+  set arm_east 1e9
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "d2d_module" } continue
+    lassign [[$inst findITerm scan_clk] getAvgXY] found x y
+    lappend pins_y [um_of $y]
+    set arm_east [expr { min($arm_east, [um_of [[$inst getBBox] xMin]]) }]
+  }
+  set pins_y [lsort -real $pins_y]
+  set spine_x [expr { $arm_east - 3.85 }]
+  set port_x [um_of [$port_box xMin]]
+  set port_y [expr { [um_of [$port_box yMax]] + 1.5 }]
+  set spine_points [list \
+    [list $port_x $port_y -1] \
+    [list $spine_x 8.0 0]]
+  set north_end [expr { [lindex $pins_y end] - 29.0 }]
+  set north_count [expr { int(ceil(($north_end - 8.0) / 100.0)) }]
+  for { set i 1 } { $i <= $north_count } { incr i } {
+    lappend spine_points [list $spine_x [expr { 8.0 + $i * ($north_end - 8.0) / $north_count }] [expr { [llength $spine_points] - 1 }]]
+  }
+  set mux_parent 1
+  for { set i 1 } { $i < [llength $spine_points] } { incr i } {
+    if { abs([lindex $spine_points $i 1] - [um_of $mux_y]) < abs([lindex $spine_points $mux_parent 1] - [um_of $mux_y]) } {
+      set mux_parent $i
+    }
+  }
+  set mux_point [llength $spine_points]
+  lappend spine_points [list [expr { $spine_x - 1.08 }] [um_of $mux_y] $mux_parent]
 }
-set mux_point [llength $spine_points]
-lappend spine_points [list [um_of $mux_x] [expr { $spine_y + 1.08 }] $mux_parent]
 
 # Partition pins go to the nearest repeater of the edge, every other load
 # (the multiplexers and the delays ahead of them) to the multiplexers' branch
