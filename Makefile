@@ -136,7 +136,7 @@ place-module: $(MODULE_FLOW_SDC)
 	$(call module_flow,do-place)
 ifeq ($(LAYOUT),east)
 	LAYOUT_DB=$(MODULE_RESULTS)/3_5_place_dp.odb OUT_DB=$(MODULE_RESULTS)/3_place.odb \
-	  SPARE_GROUPS=$(MODULE_SPARE_GROUPS) SPARE_UNITS="" SPARE_KINDS="$(MODULE_SPARE_KINDS)" \
+	  SPARE_GROUPS=$(MODULE_SPARE_GROUPS) SPARE_UNITS="" SPARE_KINDS="$(MODULE_SPARE_KINDS)" SPARE_CLOCK_SHARE=1 \
 	  SPARE_REPORT=$(MODULE_BUILD)/spares.txt \
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_spares.tcl > $(MODULE_BUILD)/spares.log 2>&1 \
 	  || { tail -n 20 $(MODULE_BUILD)/spares.log; exit 1; }

@@ -705,7 +705,7 @@ The paths keep their budgets (*Kinglet-D2D timing budgets*, section 3.2). The to
 
 The spares are built as in release 2.0 (section 9.2), with two changes. The partition's spare flops become scan flops in its chains, and the top's spare flops are shared out by clock.
 
-The partition's spares become a stage of its flow, after detailed placement and before the clock tree, as at the top. Its 16 groups are each the release 2.0 partition group with SDFHx1 scan flops in place of the two plain flops, 12 cells of 1.429 um2. One group is placed at the centre of each of 16 equal shares of the partition's logic cells, with every working cell locked. A spare flop takes the clock net and the scan enable of the nearest working flop in a chain that still takes spares, and goes into that chain just ahead of it. The 32 spare flops give each of the eight chains four, so the chains stay balanced. A partition change that needs a new register can then be made by metal alone, which the plain flops of release 2.0, outside the chains and with their clock tied, did not allow.
+The partition's spares become a stage of its flow, after detailed placement and before the clock tree, as at the top. Its 16 groups are each the release 2.0 partition group with SDFHx1 scan flops in place of the two plain flops, 12 cells of 1.429 um2. One group is placed at the centre of each of 16 equal shares of the partition's logic cells, with every working cell locked. A spare flop takes the clock net and the scan enable of a working flop in a chain that still takes spares, and goes into that chain just ahead of it. The spare flops are shared out by clock as at the top (below): of the partition's 5,354 chained flops, 614 are clocked by ``mod_half`` and 4,740 by ``clk_link``, so 4 of the 32 spare flops take the ``mod_half`` tree and 28 the ``clk_link`` tree, where the nearest flop alone gave all 32 to ``clk_link``. The 32 spare flops give each of the eight chains four, so the chains stay balanced. A partition change that needs a new register can then be made by metal alone, which the plain flops of release 2.0, outside the chains and with their clock tied, did not allow.
 
 The top keeps release 2.0's 120 groups of 14 cells, spread by equal shares of the registers of ``u_regs``, ``u_tx``, ``u_link``, ``u_rx`` and ``u_status``, and 30 spare flops in each chain. Its spare flops are shared out by clock rather than each taking its nearest flop's clock, which gave ``clk_mgmt`` 2 of 240 in release 2.0. Each clock net of the chained flops gets a share of the 240 in proportion to its flops, at least one, and its spare flops go to the free group places nearest its flops. The clock with the most flops takes the rest. ``clk_mgmt`` thus gets spare flops in proportion to the top's ``clk_mgmt`` registers. In the first placement 138 of the 13,087 chained flops are clocked by ``clk_mgmt`` and 116 by ``clk_link``, so 3 of the 240 spare flops are clocked by the ``clk_mgmt`` tree, 2 by the ``clk_link`` tree and 235 by the ``clk_flit`` tree (release 2.0: 2, 10 and 228). The groups of both levels are listed below.
 
