@@ -376,3 +376,74 @@ The plan of release 2.1 (*Kinglet-D2D design specification*, section 10) was rev
      - The ``shift`` hold on ``fdi_tx_data`` is met by 2.2 ps, and an incremental route that touched those nets would have no repair if delay cells served new paths only.
      - A spare delay cell may be used on any path that the ECO's routing moves.
      - sign-off timing of the ECO in both modes; the worst path through each ECO net (hold +25.1 ps at FF in both modes), so no delay cell was used
+
+8 Release 3.0 plan
+==================
+
+The first plan of release 3.0 was a faster grade of the same block, with ``clk_link`` at 1.25 GHz. It was reviewed once before work, with the requirements, the plan, its draft limits and the landed design of release 2.1, and it was dropped because the grade changes the function (J1). The plan that replaced it, a second layout of the release 2.1 design for an east edge (*Kinglet-D2D design specification*, section 11), was reviewed once across ordinary operation, limits and errors, and the budgets. The findings of the first review that bear on the east layout are kept with those of the second. Each row gives the failing case, the fix as built and the run or test that covers it. The release 3.0 run has not been made yet, so a row that it covers names the check of that run. Figures of the trial runs come from *Kinglet-D2D run record: east layout trials*.
+
+.. list-table:: Release 3.0 review
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - J1
+     - serious
+     - The transmitter sends 16 link words in 18 link cycles, and the PHY's transmit port has no ready. At 1.25 GHz that is 4.44 Gb/s a lane into a 4 GT/s module, whose FIFO overflows within microseconds. A grade that keeps the function in cycles needs faster modules, which the requirements don't have.
+     - The faster grade is dropped. Release 3.0 is the east layout, with the clocks of the south layout.
+     - none needed: the grade was not built
+   * - J2
+     - serious
+     - The grade's draft port budgets scaled the delays outside the block with the period (720 ps and 1,764 ps for 800 ps and 1,960 ps), although the block would sit beside the same mesh stop and wires.
+     - None needed: the east layout keeps the clocks and the locked port budgets.
+     - the sign-off configurations ``d2d_module_east`` and ``d2d_adapter_east``, which include the locked limits of both levels unchanged
+   * - J3
+     - serious
+     - At the kept outline the partition stands at 57.9% of 58%, and the draft raised the top's cell ceiling from 36,000 to 40,000, which relaxes a limit.
+     - None needed: the east layout reuses the locked limits unchanged, so no ceiling moves.
+     - the sign-off configurations ``d2d_module_east`` and ``d2d_adapter_east``, as for J2
+   * - J4
+     - serious
+     - The ``ctl_`` paths from the top's clock leaves, at about 470 ps of insertion, to the partitions' clock roots read +63 ps in the trial of the south outline at the goals and are the top's longest nets. They don't scale with the period, and a column of partitions can lengthen them.
+     - The class is named with its budgets from the timing budgets (design specification, section 11.8). The flops that drive the partitions' ``half_tx`` inputs stand beside their partition pins (``ADAPTER_BOUNDARY_PINS``). The ``ctl_`` flops are placed by the timing-driven placer, not by partition as planned (see below).
+     - sign-off timing of ``d2d_adapter_east`` and flat timing of the east layout in the release 3.0 run, with the ``ctl_`` paths listed as a class from the sign-off timing
+   * - J5
+     - serious
+     - Cells renamed to ``d2d_adapter_east`` and ``d2d_module_east`` at synthesis break the locked testbench (``d2d_adapter dut``), the partition's sign-off testbench at ``dut.u_module0``, the sign-off's ``levels``, ``rtl`` and ``gatesim`` checks, the synthesis blackbox and the project's scripts, which all find the design by module name.
+     - The east layout is built and signed off under the RTL's names in a build folder of its own (``LAYOUT=east``, ``build/east``). Only the hand-off views get the ``_east`` names, from one scripted rename (``scripts/handoff_rename.py``) that refuses a view it can't rename completely. The read-back with ``HANDOFF_SUFFIX=_east`` checks that every view names the new cells and that no file names a level without the suffix.
+     - sign-off of ``d2d_module_east`` and ``d2d_adapter_east``, ``make handoff-east`` and ``make handoff-readback-east`` in the release 3.0 run
+   * - J6
+     - serious
+     - Partitions abutting in y at 65.34 um (242 rows) put every instance but one off the M4 (0.048 um) and M6 (0.064 um) tracks. Off-track pins on those layers gave 2,016 violations in an earlier top route, and a clock channel of 6.048 um is not a whole number of rows either.
+     - The partition is 69.12 um tall and the clock channel 8.64 um, both multiples of 8.64 um, the least common multiple of the row height and the M4 and M6 pitches. The top lays its rows and tracks from its core's south edge and the partition from its origin, so every instance's M4 and M6 pins lie on the top's tracks (design specification, section 11.1). The floorplan stops if the column does not fill the core's height.
+     - global and detailed route of ``d2d_adapter_east`` with no off-track pin access, and DRC in its sign-off, in the release 3.0 run
+   * - J7
+     - serious
+     - Folding the release 2.1 patches into ``rtl/`` and ``tb/`` leaves the head unable to rebuild release 2.0 against its digest or to make the release 2.1 ECO, though the south layout stays in use.
+     - ``rtl/``, ``tb/``, the lock and the release 2.1 steps stay. The east layout lays out the netlist that ``make eco21-synth`` makes from the patched copy and is signed off with the patched testbench. The locked testbench, unpatched, also runs on its RTL and routed netlist (``make signoff-adapter-locked LAYOUT=east``). The release 2.1 ECO gets a digest of its own.
+     - ``make signoff`` in the release 3.0 run: ``make release20-check`` and ``make release21-check`` on the rebuilt south layout, and SIGNOFF PASS of the east layout
+   * - J8
+     - minor
+     - A turned copy of the south block stands the SRAMs at R90, whose pins the router could not reach (R7a).
+     - The SRAMs stand upright and mirrored (MY) in one row of eight along the arm's south side, each with a channel of its own that opens north onto the datapath, which lies between them and the protocol pins. Each is moved by at most 0.024 um so that its pins lie on M4 tracks (design specification, section 11.4).
+     - global and detailed route of ``d2d_adapter_east`` in the release 3.0 run, with no SRAM pin left unreached
+   * - J9
+     - minor
+     - The nets of the modules beside the notch now run north to south, which M6 can't carry over the partitions, and the mesh stop can't be turned either.
+     - The crossing nets run on vertical layers in the 11.664 um channel beside the notch and over the partitions on the top's M7. Unlike the plan, each partition keeps a west M6 band over its full height, and its top-facing pins start 2.5 um above its south edge (see below). The integration notes say that the notch needs a mesh stop laid out for it.
+     - global route congestion (overflow of 4,414 tracks without the band in adapter-east-grt-1, 349 with it in adapter-east-grt-5); detailed route and DRC of ``d2d_adapter_east`` in the release 3.0 run; *Kinglet-D2D integration notes*, section 9.3
+   * - J10
+     - minor
+     - The first draft held the partition only to setup met, below the +25 ps that release 2.0 set for both levels, and its rule for a missed target did not say that the design would then not be signed off.
+     - The partition's setup target is +25 ps at SS in ``func``, as at the top. A target missed after three different, well-founded attempts is listed with its best figure and its limiting path, and the README then says that the east layout is not signed off.
+     - sign-off timing of ``d2d_module_east`` in the release 3.0 run, read against +25 ps (the trial east-c1 gave +40.8 ps on ``clk_link`` and +104.1 ps on ``mod_half`` after routing); the README
+
+The layout departs from the reviewed fix in two rows, both after trial runs.
+
+In J9 the plan gave the partition no M6 band, since the crossing nets were to pass over the partitions on the top's M7. M7 runs north and south, so a net from a pin on a partition's west edge reaches the M7 tracks over the partition only along M6, and the partition's own M6 wiring left it no room there. The first global route of the top overflowed by 4,414 tracks, most of them at the foot of the channel beside the notch (adapter-east-grt-1). Each partition therefore keeps a west band over its full height, from its core's edge to 40 um from its west edge, free of its own M6 signal wiring but with its M6 straps, and its abstract leaves those tracks open between the straps. Through the band the nets from the pins of ``u_module2`` and ``u_module3`` cross the partitions on the top's M7 instead of crowding the channel. With the band and the ``half_tx`` flops moved, the overflow was 349 tracks (adapter-east-grt-5), left at the channel's foot and at the west end of the clock channel for the detailed router. The partition's top-facing pins also start 2.5 um above its south edge instead of 0.5 um, because the detailed router left 30 violations where the south corner of ``u_module2`` meets the west end of the clock channel (adapter-east-route-1).
+
+In J4 the plan placed the top's flops on the ``ctl_`` paths by partition. The layout moves only the flops that drive the partitions' ``half_tx`` inputs, with the buffers and inverters between flop and pin, beside their partition pins, and leaves the ``ctl_``, ``cfg_`` and ``rst_`` flops to the timing-driven placer. Left to the placer, the flops of ``u_module3``'s ``half_tx`` inputs stood about 100 um south of its pins, beside the logic that feeds them, and the crossing into the partition missed by up to 185 ps at global route (adapter-east-grt-4). Moving the ``ctl_``, ``cfg_`` and ``rst_`` flops as well made their own input paths, which have a ``clk_link`` period or less, fail by up to 85 ps (adapter-east-grt-2 and -3). With the ``half_tx`` flops alone moved, ``clk_link`` met by +31.2 ps at global route (adapter-east-grt-5). The ``ctl_`` paths are therefore held by timing rather than by placement, and the release 3.0 run lists them as a class from the sign-off timing.

@@ -4,6 +4,8 @@ Kinglet-D2D integration notes
 
 The die-to-die adapter is handed to chiplet integration as one hard block, ``d2d_adapter``, which contains four copies of the hardened partition ``d2d_module``, one for each x32 PHY module on its south edge. A chiplet places one adapter on each edge that faces a neighbour die, with that die's PHY modules abutting the adapter's south edge and the mesh stop in its northeast notch. The ports and registers are specified in the *Kinglet-D2D interface specification*.
 
+Release 3.0 adds a second layout of the same design for a neighbour die to the east or west, ``d2d_adapter_east`` with four copies of ``d2d_module_east``, whose PHY modules abut its east edge and whose mesh stop sits in its northwest notch. Section 9 describes it. The other sections describe the south layout, and they hold for the east layout where section 9 says so.
+
 Release 2.1 changes the top by metal alone: the clear of an ``EVENTS`` bit now acts at the first ``clk_flit`` edge of its ``clk_mgmt`` cycle only, so an event at either edge stays, and ``EVENTS[5]`` (``injected``, write 1 to clear) tells that an armed CRC injection has fallen on a flit (interface specification, sections 7.3, 9.1 and 10). Software that reads ``EVENTS`` must mask six bits. The ECO rewires spare cells of the routed release 2.0 top and adds, removes, moves or resizes none, so the block's outline, pins, pin order, placement, clock tree and every base layer are those of release 2.0; the metal and via layers M1 to M7 change. Its sign-off figures equal release 2.0's within a few tenths of a picosecond (*Kinglet-D2D run record: release 2.1*): setup +57.9 ps at SS, hold +10.0 ps in ``func`` and +2.5 ps in ``shift`` at FF, drop 1.56%, power 109.9 mW, and flat timing passes 272 of 272 figures with the same skews and insertions as below. The hand-off views of release 2.1 are those of the ECO's top, read back as for release 2.0. Figures that the ECO did not change are given below as release 2.0's.
 
 Every figure below names the run it comes from, and the run records hold the reports. The figures are those of the release 2.0 run, one ``make signoff`` from an empty build folder at commit ``ca782d7`` (*Kinglet-D2D run record: release 2.0*). It rebuilds the partition of release 1.1 and compares it with the release 1.1 run, places the spare cells of release 1.2 into it, lays the top out anew (*Kinglet-D2D design specification*, section 9), signs both levels off and makes the hand-off. Both sign-offs pass. Its parts are named as follows. "release 2.0, partition" is the partition's layout with spares and its sign-off, "release 2.0, top" the top's layout and its sign-off, "release 2.0, flat timing" the flat timing of the two layouts, and "release 2.0, hand-off" the read-back of the hand-off views made from them. The other checks of the run are named by their make target. The partition's netlist and layout are those of release 1.2. The top holds the function of release 1.2 in a new layout, with the outline, signal pins, partition and SRAM places, clocks and constraints of release 1.1. A later layout replaces these figures run by run.
@@ -110,6 +112,27 @@ The notch carries no shape of the abstract on any layer, and the strip between t
 ---------------
 
 The block was placed, routed and signed off in its own orientation (R0) only. Its abstract states no symmetry, so a placer that follows it keeps R0, and no other orientation has been checked. A chiplet whose neighbour dies face two opposite edges needs the second adapter mirrored (MX) or turned (R180), so that its PHY pins face north. Either would need, before use, the merged GDS checked for design rules in that orientation, the M7 straps and pins on the chip's tracks, the static drop run again against the bump array as it then falls on the block, and the PHY lane order agreed with the neighbour die, since R180 reverses it along the edge. A turn by 90 degrees puts the rows and the preferred routing directions across the chip's, so an adapter on an east or west edge needs a block laid out for that edge.
+
+Release 3.0's east layout is that block. The edges that each layout serves are listed below. ASAP7 cells have symmetry X and Y only, so neither layout can be turned by 90 degrees, and each is placed, routed and signed off in R0 only.
+
+.. list-table:: Edges and orientations of the two layouts
+   :header-rows: 1
+   :widths: 16 22 28 34
+
+   * - layout
+     - hand-off cell
+     - in R0
+     - turned R180
+   * - south
+     - ``d2d_adapter``
+     - south edge, notch in the northeast
+     - north edge, notch in the southwest, after the checks above
+   * - east (section 9)
+     - ``d2d_adapter_east``
+     - east edge, notch in the northwest
+     - west edge, notch in the southeast, after the same checks
+
+Turned R180, the east layout puts lane 0 of each module at the north end of its partition on the west edge.
 
 1.5 Spare cells
 ---------------
@@ -371,7 +394,7 @@ Both dies run the same sequence under their own software, and the link comes up 
 8 Hand-off views and read-back
 ==============================
 
-``make handoff`` builds the views of both levels into ``build/handoff/``, and ``make handoff-readback`` reads them back as the chip would. ``make signoff`` runs both, on the top's layout and on the partition's layout with spares. The views are listed below.
+``make handoff`` builds the views of both levels into ``build/handoff/``, and ``make handoff-readback`` reads them back as the chip would. ``make signoff`` runs both, on the top's layout and on the partition's layout with spares. The east layout's views carry cell names of their own (section 9.9). The views are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -427,8 +450,201 @@ The read-back takes each level's abstract and GDS into KLayout, and its netlist,
 
 The read-back was seen to fail on these bad inputs of the partition, each on the check named: a parasitics file with one net removed (parasitics, ``u_tx_lanes/phy_tx_data[99]``), constraints with one port pattern misspelled and the PHY output delays removed (constraints, 137 unconstrained endpoints), a netlist with one unknown cell (netlist and views), a pin list of the abstract without one pin (netlist and views), an abstract with a changed size, one pin without direction and a pin order file without one pin (abstract and layout), a GDS with one label removed and one empty cell added (abstract and layout), a missing hand-off folder, and constraints with one input delay 10 ps short (resolved numbers). The check of the top's abstract against the notch was seen to fail on the abstract of release 1.1, whose 39 M7 pin shapes reached 28 nm into the notch, and the check of the top's GDS against the notch on the GDS of the release 1.2 hand-off, with 11,550 shapes on 15 layers: the rail, signal wires and cells along the foot, up to 59 nm over it, and the notch's placement blockage, which the GDS merge had drawn (abstract and layout). On the hand-off of the release 2.0 layouts, the timer's read-back passes in both modes at all three corners for both levels, and the resolved numbers give every port slack within 0.005 ps of the budgets' on the layout (release 2.0, hand-off). The layout read-back passes for both levels, and the top's GDS lies within its outline of 266.976 by 346.734 um and has no shape in the notch (release 2.0, hand-off). The top's core lies 27 nm inside the die at the south and north edges, so that the rails of the first and last rows, the straps and the cell shapes on them end inside the outline (*Kinglet-D2D design specification*, section 7.2). All 14 read-back verdicts of the release 2.0 run pass.
 
-9 Limits of what was checked
-============================
+9 East layout
+=============
+
+Release 3.0 lays out the release 2.1 design a second time for a neighbour die on the east edge (*Kinglet-D2D design specification*, section 11). The four partitions stand in a column along the whole east edge, ``u_module0`` at the south and ``u_module3`` at the north, and the arm west of them holds the SRAMs and the top's logic. The notch for the mesh stop lies in the northwest. The function, ports, registers, clocks, modes, port budgets, drivers and loads, resets, scan ports and module clocks are those of sections 2 to 7, and the release 2.1 change of ``EVENTS`` is ordinary logic in this layout. The block is handed off as ``d2d_adapter_east`` with four copies of ``d2d_module_east`` (section 9.9). Where a section of the south layout gives figures of its layout, sign-off or hand-off, the east layout's figures are those of its release run (*Kinglet-D2D run record: release 3.0*).
+
+9.1 Outline
+-----------
+
+The outline is given below, in micrometres from the block's origin at its southwest corner.
+
+.. list-table:: Outline of the east layout
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - extent
+   * - bounding box
+     - 324.432 by 285.174, 92,519.6 um2, core from y 0.027 to 285.147
+   * - partition column
+     - x 231.552 to 321.408, each partition 89.856 by 69.12: ``u_module0`` y 0.027 to 69.147, ``u_module1`` 69.147 to 138.267, the clock channel 138.267 to 146.907, ``u_module2`` 146.907 to 216.027, ``u_module3`` 216.027 to 285.147
+   * - east strip
+     - x 321.408 to 324.432 over the full height, the PHY port buffers of the top
+   * - arm
+     - x 0 to 231.552, y 0 to 170.667
+   * - channel beside the notch
+     - x 219.888 to 231.552, from y 170.667 to the north edge
+   * - notch
+     - x 0 to 219.888, y 170.667 to 285.174, 25,178.7 um2, outside the block
+
+As in the south layout, the abstract and the GDS outline both give the bounding box, and the abstract is a rectangle with no shape in the notch on any layer, pins included. It is open on M3 and M5 between the protocol pins and the notch. The notch has two edges inside the bounding box, its foot and its east side, and both are kept as the south layout keeps its foot. The rows beside the notch start at its east side, and so does the row below the foot, so no rail runs along either edge. The router is kept out of the notch on every routing layer, and the supply straps and their vias end 0.1 um short of both edges. No M7 strap crosses the east side. The nearest strap west of it ends at the foot, and the nearest strap east of it runs the full height. The shape counts of the abstract and the GDS and the distances of the shapes nearest the notch are those of the release 3.0 run.
+
+9.2 Pins
+--------
+
+The pins face the edges of the L as listed below. The exact position and layer of each pin shape are in ``d2d_adapter_east_pins.csv`` of the hand-off.
+
+.. list-table:: Pin sides and order of the east layout
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - edge
+     - layers
+     - pins, in order
+   * - east
+     - M4, M6
+     - the PHY pins of module M beside ``u_moduleM``, lanes rising from south to north, each lane's four ``phyM_rx_data`` bits followed by its four ``phyM_tx_data`` bits, with ``phyM_rx_valid`` and ``phyM_tx_valid`` between lanes 16 and 17. ``clk_link`` on M4 in the clock channel.
+   * - notch, arm's north edge
+     - M3, M5
+     - ``fdi_tx_data[k]`` and ``fdi_rx_data[k]`` alternating, bit 0 at the east end and bit 1023 at the west end, with ``fdi_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_rx_ready`` and ``fdi_phase`` between bits 511 and 512
+   * - south, arm only
+     - M3, M5
+     - from east to west: the scan chains of ``u_module3``, ``u_module2``, ``u_module1`` and ``u_module0``, each ``scan_in`` beside its ``scan_out``; ``scan_clk``, ``scan_mode``, ``scan_en``, ``rst_n``, ``rst_link_n``, ``rst_mgmt_n``; the top's chains 32 to 39; then ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata`` and ``reg_phase``
+   * - over the block
+     - M7
+     - the supply straps ``VDD`` and ``VSS`` (section 9.6)
+
+Each PHY pin lies at the height of its partition's pin and on the same layer, across the east strip from it. ``clk_link`` is at y = 142.599 um, on the M4 track nearest the middle of the clock channel. The 2,053 protocol pins are centred 0.25 um below the notch's foot, from x = 219.388 to 0.5 um, about 9.4 a micrometre, and the mesh stop reaches each on its own layer. The pins of the south edge are spread from x = 231.052 to 0.5 um, so none lies under the partitions. On the arm's edges a pin that would fall within 0.1 um of an M5 strap pair is placed on M3. Every group keeps the order of the south layout, turned with the block.
+
+9.3 Notch and mesh stop
+-----------------------
+
+The notch is 219.888 um wide and 114.507 um tall. The protocol pins face it along its foot, and the channel of the crossing nets runs along its east side. The south layout's notch is 106.704 um wide and 236.817 um tall, with the protocol pins along its west side. Neither the block nor the mesh stop can be turned by 90 degrees, so the mesh stop that fits the south layout does not fit the east layout. The east layout needs a mesh stop laid out for its notch, with the protocol side along the mesh stop's south edge in the order of section 9.2. As in the south layout, a placer that keeps blocks apart by their size sees the notch as part of the block (section 1.1).
+
+9.4 Routing over the block
+--------------------------
+
+As in the south layout, the chip may route over the block on M8 and M9, which the abstract leaves free over the whole L, and on M7 between the block's supply straps where the abstract leaves it open. The top's own nets from ``u_module2`` and ``u_module3`` cross the partitions on M7 between the straps, and each partition keeps an M6 band along its west edge for them (design specification, section 11.6). The obstructed and open share of each layer and the count of pins walled in by the abstract's own obstructions are those of the release 3.0 hand-off.
+
+9.5 Clocks and timing
+---------------------
+
+``clk_link`` enters on the east edge in the clock channel, runs west along it and branches north and south along the partitions' west edges to their clock pins and into the arm. The clocks, their uncertainties and derates, the port budgets, the drivers and loads and the bounds of the resets are those of sections 2.2 and 2.3, since both layouts are signed off against the same limits and constraints. The hand-off constraints are resolved from the east layout's own reference arrivals. Its clock insertion and skew, its reference arrivals, the credit at its outputs and its sign-off slacks are those of the release 3.0 run, and none of the south layout's figures applies to it.
+
+9.6 Supply
+----------
+
+The supply pins are the M7 straps, ``VDD`` and ``VSS``, 0.544 um wide at a pitch of 5.4 um for each net as in the south layout. They lie 1.5 um further east, so that one pair stands over the east strip, whose rows no other strap reaches. The drop figures assume the bump array of section 3.1 moved 1.5 um east with the straps and kept off the notch, as listed below.
+
+.. list-table:: Bump array of the east layout's drop figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - pitch
+     - 43.2 um in x and y for each rail, staggered, ``VSS`` offset from ``VDD`` by half a pitch in both directions
+   * - first bump
+     - ``VDD`` at (4.588, 21.6) um, ``VSS`` at (25.1, 43.2) um
+   * - bumps
+     - 41 ``VDD`` and 27 ``VSS``, none over the notch
+   * - pad
+     - 16 um square, joined to every M7 strap of its net beneath it, one feed point every 2.5 um along the pad
+   * - feed points
+     - 796 on ``VDD`` and 567 on ``VSS``
+
+The static drop is shared as in section 3.2, 1.0% in each partition and 2.0% at the top. The drop and power figures are those of the release 3.0 run. A chip whose bumps fall elsewhere on the block must run the drop again.
+
+9.7 Scan, resets and module clocks
+----------------------------------
+
+The scan ports, the numbering of the chains, the shift clock and the rules of sections 4 and 6 are those of the south layout. The partition's 32 spare flops are scan flops in its chains, four in each (section 9.8), and the top's chains are stitched and reordered on the east layout's placement, so test patterns must be generated from the east layout's netlists. The chain lengths, the lockup latches and the scan shift simulation through every chain of the routed netlists (``make scan-routed-east``) are those of the release 3.0 run. The four-state reset and divider simulations run on the release 2.1 RTL, which both layouts share.
+
+9.8 Spare cells
+---------------
+
+Both levels carry groups of spare cells named ``spare_N_*`` after their group N. At both levels the groups are placed after detailed placement and before the clock tree with every working cell locked, so the clock tree, the repairs and the routes include them. The release 2.1 change is part of the logic here, so every spare cell is unused. The groups are listed below.
+
+.. list-table:: Spare groups of the east layout
+   :header-rows: 1
+   :widths: 18 10 38 12 22
+
+   * - level
+     - groups
+     - cells of a group
+     - flops
+     - placed over
+   * - ``d2d_module``
+     - 16
+     - 12: two scan flops (SDFHx1), two NAND2, two NOR2, three inverters, one AO22, a tie-low and a tie-high cell
+     - 32, four in each chain
+     - the partition's logic cells, in equal shares
+   * - ``d2d_adapter``
+     - 120
+     - 14, as in section 1.5
+     - 240, 30 in each chain
+     - the registers of ``u_regs``, ``u_tx``, ``u_link``, ``u_rx`` and ``u_status``, in equal shares
+
+Every spare flop at either level is a scan flop with its D pin tied low, clocked from a leaf of the tree of the working flop that follows it in its chain, so it is timed, shifts with its chain and captures 0. A fix that uses it moves only its D pin. In the partition that clock is ``clk_link`` or ``mod_half``. At the top the spare flops are shared among the clocks in proportion to their chained flops, at least one each, where release 2.0 gave each spare flop the clock of its nearest flop. The shares are listed below.
+
+.. list-table:: The top's spare flops by clock
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - chained flops
+     - spare flops
+     - release 2.0
+   * - ``clk_flit``
+     - 12,833
+     - 235
+     - 228
+   * - ``clk_mgmt``
+     - 138
+     - 3
+     - 2
+   * - ``clk_link``
+     - 116
+     - 2
+     - 10
+
+A new register of another clock needs a spare flop from a group in that clock's logic, since a used spare flop keeps the clock of its tree. What one group can build at each level is given in the *Kinglet-D2D design specification*, section 11.9.
+
+9.9 Hand-off views and read-back
+--------------------------------
+
+``make handoff-east`` builds the views of both levels under the RTL's names into ``build/east/handoff/``, as section 8 describes, and then writes them with one scripted rename (``scripts/handoff_rename.py``) into ``build/east/handoff_east/``. There they carry the cell names ``d2d_adapter_east`` and ``d2d_module_east``, so a chip that holds both layouts sees two distinct blocks. The views are listed below, where CELL is ``d2d_adapter_east`` or ``d2d_module_east``.
+
+.. list-table:: Hand-off views of the east layout
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - file
+   * - layout
+     - ``d2d_adapter_east.gds``, ``d2d_module_east.gds``
+   * - abstract
+     - ``d2d_adapter_east.lef``, ``d2d_module_east.lef``
+   * - timing
+     - ``CELL_slow.lib``, ``CELL_typical.lib``, ``CELL_fast.lib``, with libraries named ``CELL_slow``, ``CELL_typical`` and ``CELL_fast``
+   * - netlist
+     - ``CELL.v``
+   * - parasitics
+     - ``CELL_slow.spef``, ``CELL_fast.spef``
+   * - constraints
+     - ``CELL_MODE_CORNER.sdc``, modes ``func`` and ``shift`` at the slow, typical and fast corners
+   * - pin order
+     - ``CELL_pins.csv``
+
+The rename changes the cell names only: the GDS structures of both levels and the four references to the partition, the abstract's macro and its FOREIGN, the Liberty library and cell, the netlist's module and the cell of its four partition instances, the parasitics' design and the constraints' ``current_design``. Instance, net and pin names stay as they are, and so does the SRAM's cell, ``fakeram_256x128``, which both layouts share. The rename refuses a view that it can't rename completely and leaves no file for it.
+
+``make handoff-readback-east`` reads the renamed views back with the checks of section 8, against the east layout's notch (x 0 to 219.888 um above y = 170.667 um). The resolved numbers are compared with the port slacks of the layout's own session, written for the views before the rename, which carry the same figures. The read-back adds the check listed below.
+
+.. list-table:: Read-back check of the renamed views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - fails on
+   * - names
+     - a file of either level under its old name, a GDS top cell, partition cell, abstract macro, netlist module, Liberty library or cell, parasitics design or ``current_design`` other than the renamed cell, a top netlist without four instances of ``d2d_module_east``, or any view that still names ``d2d_adapter`` or ``d2d_module``
+
+The verdicts of the read-back are those of the release 3.0 run.
+
+10 Limits of what was checked
+=============================
 
 The points below rest on an estimate or were not checked.
 
@@ -441,3 +657,4 @@ The points below rest on an estimate or were not checked.
 - Only the R0 orientation, the bump array of section 3.1 and the static drop were analysed.
 - The top's GDS lies within its outline and has no shape in the notch (release 2.0, hand-off). How its shapes along the south and north edges and below the foot of the notch (section 1.1) meet the chip's own shapes there, the mesh stop's included, has not been checked.
 - The mesh stop has not been placed in the notch, which the abstract's size covers (section 1.1).
+- The east layout is analysed in R0 only, with the bump array of section 9.6 and the static drop. No mesh stop has been laid out for its notch or placed in it (section 9.3).
