@@ -62,6 +62,16 @@ if { abs($column_top - $height) > 0.001 } {
   error "partition column of [expr { $column_top - $core_bottom }] um does not fill the core height [expr { $height - $core_bottom }] um"
 }
 
+# The nets that come south over the partitions on M7 turn west into the arm
+# through the clock channel, beside the south corner of u_module2, and the
+# router left 23 violations there with cells up to the corner
+# (adapter-east-c1). A soft blockage keeps global placement out of the arm
+# at the channel's west end; the taps stay, and repair may still buffer there.
+set channel_bottom [expr { $core_bottom + 2 * $partition_height }]
+set mouth_blockage [odb::dbBlockage_create $block [dbu [expr { $arm_width - 9.072 }]] [dbu [expr { $channel_bottom - 4.32 }]] \
+  [dbu $arm_width] [dbu [expr { $channel_bottom + $clock_channel + 8.64 }]]]
+$mouth_blockage setSoft
+
 # =============================================================================
 # Notch: northwest, outside the block, so no rows, cells or wires
 # =============================================================================
