@@ -1086,14 +1086,19 @@ signoff:
 	  wait $$south || status=1; wait $$east || status=1; \
 	  grep -h -E '^(Partition rebuilt|Release 2\.[01] rebuilt|Metal ECO|Spares|Boundary|worst slack)' $(BUILD)/release_south.log $(BUILD)/release_east_build.log; \
 	  test $$status -eq 0 || { tail -n 20 $(BUILD)/release_south.log $(BUILD)/release_east_build.log; exit 1; }
-	unset MODULE_VIEWS; $(MAKE) LAYOUT=east signoff-module
-	unset MODULE_VIEWS; $(MAKE) LAYOUT=east signoff-adapter
-	unset MODULE_VIEWS; $(MAKE) LAYOUT=east signoff-adapter-locked
-	unset MODULE_VIEWS; $(MAKE) own-checks-east
-	unset MODULE_VIEWS; $(MAKE) own-checks-rtl21
-	unset MODULE_VIEWS; $(MAKE) pictures-east
-	unset MODULE_VIEWS; $(MAKE) handoff-east
+	unset MODULE_VIEWS; $(call beside,$(MAKE) LAYOUT=east signoff-module,$(MAKE) own-checks-rtl21 NUM_CORES=4,own_checks_rtl21)
+	unset MODULE_VIEWS; $(call beside,$(MAKE) LAYOUT=east signoff-adapter,$(MAKE) own-checks-east NUM_CORES=4,own_checks_east)
+	unset MODULE_VIEWS; $(call beside,$(MAKE) LAYOUT=east signoff-adapter-locked,$(MAKE) pictures-east handoff-east,pictures_handoff_east)
 	unset MODULE_VIEWS; $(MAKE) handoff-readback-east
+
+# One sign-off with another step beside it, whose log goes to the build
+# folder: $(1) the sign-off, $(2) the step beside it, $(3) the step's log name
+define beside
+	status=0; $(2) > $(BUILD)/release_$(3).log 2>&1 & beside=$$!; \
+	  $(1) || status=1; wait $$beside || { status=1; tail -n 30 $(BUILD)/release_$(3).log; }; \
+	  grep -h -E '^(PASS|FAIL|OPEN|d2d_|Scan|scan shift|Notch check|FIGURE|ECO mutants|Flat|Read-back|[a-z_]+ +(PASS|FAIL))' $(BUILD)/release_$(3).log | tail -n 60; \
+	  test $$status -eq 0
+endef
 
 # The south layout's top rebuilt and compared with the release 2.0 digest,
 # then the release 2.1 ECO made on it and compared with its own digest
