@@ -57,7 +57,8 @@ foreach port $ports {
     } elseif { [string match DLL* $master] || [string match DHL* $master] } {
       incr latches
       set input D
-    } elseif { [regexp {^(BUF|HB)} $master] } {
+    } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+      # Timing repair may leave a pair of inverters on a scan link
       set input A
     } elseif { $master eq "d2d_module" } {
       set through_partition 1
