@@ -133,6 +133,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/adapter_clock_wires.tcl
 # of the clock channel, for the detailed router to resolve
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# The nets over a slew or load limit on the global routes, and only those,
+# are repaired before the detailed route (adapter_grt_repair.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/adapter_grt_repair.tcl
+
 # The design repair after the global route sharpens the edges of every net
 # into or over the partitions and SRAMs, a limit that no sign-off check
 # holds: it added 37,293 buffers and left 69,382 overflows. Timing is
