@@ -47,7 +47,9 @@ foreach line $lines {
   } elseif { $pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin } {
     set pin ""
   } elseif { $pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
-  } elseif { $pin ne "" && $layer ne "" && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2] } {
+  } elseif { $pin ne "" && $layer ne "" && $pin ni { VDD VSS } && [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2] } {
+    # The supply pins are the M7 straps, which in the east layout end at
+    # the notch's foot, and would otherwise count as pins facing it
     lassign [frame_in $x1 $y1 $x2 $y2] x1 y1 x2 y2
     if { $x2 > $arm_width - 0.5 && $x2 <= $arm_width + 1e-4 && $y1 >= $notch_bottom } {
       set from [expr { $x1 - $spacing }]
