@@ -436,9 +436,11 @@ picture-module:
 	  > $(MODULE_BUILD)/final/floorplan.log 2>&1 || { tail -5 $(MODULE_BUILD)/final/floorplan.log; exit 1; }
 	grep png $(MODULE_BUILD)/final/floorplan.log
 
+# The east layout's notch, which its final layout no longer marks
+ADAPTER_PICTURE_NOTCH = $(if $(filter east,$(LAYOUT)),-rd notch="0 $(call flow_setting,d2d_adapter,ADAPTER_NOTCH_BOTTOM) $(shell awk 'BEGIN { print $(call flow_setting,d2d_adapter,ADAPTER_ARM_WIDTH) - $(call flow_setting,d2d_adapter,ADAPTER_NOTCH_CHANNEL) }') $(word 4,$(call flow_setting,d2d_adapter,DIE_AREA))")
 picture-adapter:
 	mkdir -p $(ADAPTER_BUILD)/final
-	$(FLOORPLAN_IMAGE) -rd layout_def=$(ADAPTER_BUILD)/final/final.def -rd lefs="$(CELL_LEFS) $(ADAPTER_LEFS)" \
+	$(FLOORPLAN_IMAGE) -rd layout_def=$(ADAPTER_BUILD)/final/final.def -rd lefs="$(CELL_LEFS) $(ADAPTER_LEFS)" $(ADAPTER_PICTURE_NOTCH) \
 	  -rd image=$(ADAPTER_BUILD)/final/floorplan.png -rd small_image=$(ADAPTER_BUILD)/final/floorplan_small.png \
 	  -r scripts/floorplan_image.py \
 	  > $(ADAPTER_BUILD)/final/floorplan.log 2>&1 || { tail -5 $(ADAPTER_BUILD)/final/floorplan.log; exit 1; }

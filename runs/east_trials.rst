@@ -78,3 +78,35 @@ The detailed route of grt-5's layout (adapter-east-route-1) ended with 64 violat
 * a sliver of an M7 VDD strap, 72 nm wide, left where the notch's east side cut the strap that straddled it (``Rect Only``).
 
 So the M6 straps stop 0.3 um short of the partitions, the M5 and M7 strap offsets moved to 4.2 and 3.5 um (one pair of each over the east strip, none across the notch's side), and the partition's pins start 2.5 um above its south edge (east-c1).
+
+4 Top: the layout of the release
+================================
+
+The trial east-c3 took every change above and the soft blockage at the clock channel's west end, and went from synthesis to GDS and views at 6 threads. Its detailed route ended without violations. The flow's repair on the extracted routes read setup at +42.0 ps, and the ECO sessions then changed it as listed below.
+
+.. list-table:: ECO sessions of east-c3 at SS in ``func`` (``shift`` at FF for the hold session)
+   :header-rows: 1
+
+   * - session
+     - change
+     - setup / hold after
+   * - scan
+     - one delay stage each ahead of ``u_module0`` to ``u_module2``
+     - +779.7 / +24.2 ps (``shift``, SS)
+   * - design
+     - 63 nets over their slew limit, 145 buffers, then rounds of routing until no violation was left
+     - +8.4 / +22.8 ps
+   * - setup
+     - repair towards +25 ps
+     - +26.3 / +24.3 ps
+   * - hold
+     - ``shift`` at FF, functional pins at 2 ps
+     - +2.7 ps (``shift``, FF)
+
+The design session cost 34 ps of setup and left 7 pins over the slew limit, up to 13.3 ps, all on crossing nets that detour through the two funnels. So the nets over a limit on the global routes, and only those, are now repaired before the detailed route (``adapter_grt_repair.tcl``): on east-c3's global routes 73 nets took 197 buffers, 4 stayed over, and setup on the global routes rose from -175.8 to -5.1 ps.
+
+East-c3 at final read setup +26.2 ps (``clk_flit``) and +34.3 ps (``clk_link``) at SS in ``func``, hold +5.3 ps at FF in ``func`` and +2.7 ps in ``shift``. Its layout checks, the notch check and the scan shift simulation through every chain of both routed netlists (34,871 flops, spare flops included) passed. Its flat timing passed 270 of 272 figures: the crossing skew between ``u_module2``'s ``mod_half`` and the top's ``clk_flit`` read 101.5 and 107.2 ps against 100 with derates (49.7 and 56.7 ps without), and the other partitions 89.2 to 97.3 ps, where the south layout reads 64 to 69 ps. The top's ``clk_flit`` flops that exchange data with the partitions stand near the clock's entry and arrive early against the partitions, which are matched to the mean of the whole ``clk_flit`` tree.
+
+Two faults of the scripts showed in east-c3 and were mended before the release run: the top's abstract counted the M7 supply straps that end at the notch's foot as pins facing the notch, which opened M7 over the whole arm (2,134 pins counted for 2,053), and ``scan_chains.tcl`` stopped at an inverter pair on a partition chain.
+
+The first release run of the east layout (at ``a61902c``) read the ``shift`` hold at FF at +2.1 ps, on ``fdi_tx_data[559]`` into ``u_tx/entry_data[2][559]``, as in the south layout. The ports' delays in ``shift`` start from the mean arrival of ``scan_clk`` at the registers, and that register's clock arrives 45.5 ps after it. The hold ECO held every functional data pin at 2 ps in hand, so as not to lengthen its functional paths, and that rule, not the clock, kept these paths at a few picoseconds: their func budgets of 800 ps (protocol) and 1,960 ps (register port) leave them hundreds of picoseconds of setup. The east layout's hold ECO now repairs the 4,127 endpoints of the protocol and register inputs at the full margin of 10 ps. Run again on east-c3's database before its hold session, it gave +9.3 ps at FF in ``shift``, with setup at SS (+26.2 / +34.3 ps) and hold in ``func`` unchanged. That run was stopped and made again from ``ae767fe`` with the change.

@@ -111,3 +111,13 @@ eco21-t2,d2d_adapter,ECO with the router's signal layers set to M2 to M4 for the
 eco21-t3,d2d_adapter,ECO with the ECO's nets held to M2 to M4 (M5 to M7 still changed by three redrawn nets),+65.4 (own report),0,+27.5 (own report; slow),0,0,,,eco21.rst
 eco21-t4,d2d_adapter,as eco21-t3 with kept wires on nets that only gain pins (no change),+65.4 (own report),0,+27.5 (own report; slow),0,0,,,eco21.rst
 release-2.1,both,make signoff from a clean clone at b0c707c (release 2.0 rebuilt equal to its digest; ECO; SIGNOFF PASS partition 28 and d2d_adapter_eco 30 checks; locked testbench on the ECO; own checks and hand-off read-back 14 of 14 pass),+57.9 top / +83.6 partition (sign-off),0,+2.5 top / +10.3 partition (sign-off),,0,10092.6 top / 3460.2 partition (sign-off),50.1% / 57.9% (sign-off); 50.9% with SRAMs / 57.9% (layout checks),release21.rst
+east-1,d2d_module (east),GDS and layout checks (no band; routed repair added 357 hold buffers),+61.8 (flow report),0,+11.5 (flow report),0,0,3509,58.1% (layout checks; fails 58%),east_trials.rst
+east-2,d2d_module (east),GDS and views (routed hold margin 5 ps),+61.7 (flow report),0,+9.6 (flow report),0,0,3490,57.8% (layout checks),east_trials.rst
+east-c1,d2d_module (east),GDS and views (west M6 band of 40 um; pins from 2.5 um),+40.8 (flow report),0,+35.0 (slow; flow report),0,0,,every layout check passed,east_trials.rst
+adapter-east-grt-1,d2d_adapter (east),global route (partitions without band),-54.3,,,4414 tracks,,,,east_trials.rst
+adapter-east-grt-2,d2d_adapter (east),global route (west band; ctl_ flops beside their partitions),-122.0,-714.1,,396 tracks,,,,east_trials.rst
+adapter-east-grt-3,d2d_adapter (east),global route (every partition input's flop beside its partition),-85.4,,,904 tracks,,,,east_trials.rst
+adapter-east-grt-4,d2d_adapter (east),global route (no flop moved),-184.8,-249.1,,739 tracks,,,,east_trials.rst
+adapter-east-grt-5,d2d_adapter (east),global route (half_tx flops beside their partitions),+31.2,0,,349 tracks,,,,east_trials.rst
+adapter-east-route-1,d2d_adapter (east),detailed route of grt-5 (64 violations left),,,,,64 (router),,,east_trials.rst
+adapter-east-c3,d2d_adapter (east),GDS and views (strap offsets 4.2/3.5 um; M6 gap; soft blockage at the clock channel's west end),+26.2 (flow report),0,+2.7 shift / +5.3 func (flow report),336 tracks at global route,0 (router),,every layout check passed; flat timing 270 of 272,east_trials.rst

@@ -300,11 +300,16 @@ class Picture:
 
 
 class Floorplan:
-    def __init__(self, level, lef, north_band):
+    def __init__(self, level, lef, north_band, notch=None):
         self.level = level
         self.picture = Picture()
         scale = pya.ICplxTrans(1.0 / level.units_per_um / DBU)
-        self.outline = outline_of(level.die, level.hard_blockages).transformed(scale)
+        outline = outline_of(level.die, level.hard_blockages)
+        # A routed layout no longer holds its notch's blockage, so the notch
+        # may be given in um
+        if notch:
+            outline -= pya.Region(pya.Box(*[round(value * level.units_per_um) for value in notch]))
+        self.outline = outline.transformed(scale)
         self.bounds = self.outline.bbox()
         self.north_band = north_band
 
@@ -517,7 +522,10 @@ for path in [inputs["layout_def"]] + lef_paths:
         raise RuntimeError(f"missing input {path}")
 
 band = inputs.get("north_band", "").split()
+notch = [float(value) for value in inputs.get("notch", "").split()]
+if notch and len(notch) != 4:
+    raise RuntimeError(f"notch needs x1 y1 x2 y2 in um, not {inputs['notch']}")
 floorplan = Floorplan(Level(inputs["layout_def"]), read_lef(lef_paths),
-                      (band[0], float(band[1])) if band else None)
+                      (band[0], float(band[1])) if band else None, notch)
 floorplan.report()
 floorplan.save(inputs["image"], inputs.get("small_image"))
