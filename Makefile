@@ -1363,16 +1363,20 @@ scan-routed-east: chains-module
 	sim/run_scan_shift.sh d2d_adapter $(ADAPTER_BUILD)/chains.txt $(ADAPTER_BUILD)/final/final.v \
 	  $(MODULE_BUILD)/chains.txt $(MODULE_BUILD)/final/final.v
 
+# The make that runs these steps has found and exported the south layout's
+# partition views, so each east step reads MODULE_VIEWS again without them:
+# inherited, they put the south partition's views into the east hand-off
+# and the top's layout checks of the release 3.0 run at ae767fe.
 # The project's own checks of the east layout. The four-state reset and
 # divider simulations, the white-box sweeps and the mutants of the release
 # 2.1 logic run on the patched RTL, which both layouts share (own-checks-eco21).
 own-checks-east:
-	$(MAKE) LAYOUT=east check-module-final
-	$(MAKE) LAYOUT=east check-adapter
-	$(MAKE) LAYOUT=east check-adapter-final
-	$(MAKE) LAYOUT=east notch-adapter
-	$(MAKE) LAYOUT=east flat-timing
-	$(MAKE) LAYOUT=east scan-routed-east
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east check-module-final
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east check-adapter
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east check-adapter-final
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east notch-adapter
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east flat-timing
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east scan-routed-east
 
 # Hand-off of the east layout: the views under the RTL's names, then one
 # rename to d2d_adapter_east and d2d_module_east, and the read-back. The
@@ -1381,22 +1385,22 @@ own-checks-east:
 HANDOFF_SUFFIX ?=
 export HANDOFF_SUFFIX
 handoff-east:
-	$(MAKE) LAYOUT=east handoff
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east handoff
 	rm -rf build/east/handoff_east
 	$(PYTHON_EXE) scripts/handoff_rename.py build/east/handoff build/east/handoff_east _east
 
 handoff-readback-east:
 	mkdir -p build/east/handoff_east_check
 	cp build/east/handoff_check/*.slack build/east/handoff_east_check/
-	$(MAKE) LAYOUT=east handoff-readback HANDOFF=build/east/handoff_east HANDOFF_CHECK=build/east/handoff_east_check HANDOFF_SUFFIX=_east
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east handoff-readback HANDOFF=build/east/handoff_east HANDOFF_CHECK=build/east/handoff_east_check HANDOFF_SUFFIX=_east
 
 # Pictures of the east layout: the placed top and its congestion map, the
 # routed top, and the floorplans of both levels as built
 pictures-east:
-	$(MAKE) LAYOUT=east image-adapter image-adapter-final picture-module picture-adapter
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east image-adapter image-adapter-final picture-module picture-adapter
 
 # Every stage of the east layout, from synthesis to views, partition first
 build-east:
-	$(MAKE) LAYOUT=east build-module
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east build-module
 	unset MODULE_VIEWS; $(MAKE) LAYOUT=east chains-module
 	unset MODULE_VIEWS; $(MAKE) LAYOUT=east build-adapter
