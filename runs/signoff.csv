@@ -65,3 +65,36 @@ d2d_module_eco,setup_slack_ns,0.083637
 d2d_module_eco,synth_cells,18984
 d2d_module_eco,timed_endpoints,22253
 d2d_module_eco,wire_length_um,102523
+d2d_adapter_east,bench_cycles,6985
+d2d_adapter_east,bench_rx_cycles_per_flit,2.25
+d2d_adapter_east,bench_rx_latency_cycles,9
+d2d_adapter_east,bench_tx_cycles_per_flit,2.25
+d2d_adapter_east,cell_area_um2,10077
+d2d_adapter_east,core_area_um2,92502.1
+d2d_adapter_east,die_area_um2,92519.6
+d2d_adapter_east,excepted_endpoints,92
+d2d_adapter_east,exceptions,12
+d2d_adapter_east,hold_slack_ns,0.005527
+d2d_adapter_east,max_delays_ns,0.888
+d2d_adapter_east,period_ns,0.88889
+d2d_adapter_east,power_mw,111.277
+d2d_adapter_east,setup_slack_ns,0.052377
+d2d_adapter_east,synth_cells,50693
+d2d_adapter_east,timed_endpoints,61692
+d2d_adapter_east,wire_length_um,1.1537e+06
+d2d_module_east,bench_cycles,6985
+d2d_module_east,bench_rx_cycles_per_flit,2.25
+d2d_module_east,bench_rx_latency_cycles,9
+d2d_module_east,bench_tx_cycles_per_flit,2.25
+d2d_module_east,cell_area_um2,3459.48
+d2d_module_east,core_area_um2,6040.32
+d2d_module_east,die_area_um2,6210.85
+d2d_module_east,excepted_endpoints,16
+d2d_module_east,exceptions,9
+d2d_module_east,hold_slack_ns,0.01029
+d2d_module_east,period_ns,0.88889
+d2d_module_east,power_mw,11.77
+d2d_module_east,setup_slack_ns,0.055311
+d2d_module_east,synth_cells,18984
+d2d_module_east,timed_endpoints,22319
+d2d_module_east,wire_length_um,102777
