@@ -455,6 +455,8 @@ The read-back was seen to fail on these bad inputs of the partition, each on the
 
 Release 3.0 lays out the release 2.1 design a second time for a neighbour die on the east edge (*Kinglet-D2D design specification*, section 11). The four partitions stand in a column along the whole east edge, ``u_module0`` at the south and ``u_module3`` at the north, and the arm west of them holds the SRAMs and the top's logic. The notch for the mesh stop lies in the northwest. The function, ports, registers, clocks, modes, port budgets, drivers and loads, resets, scan ports and module clocks are those of sections 2 to 7, and the release 2.1 change of ``EVENTS`` is ordinary logic in this layout. The block is handed off as ``d2d_adapter_east`` with four copies of ``d2d_module_east`` (section 9.9). Where a section of the south layout gives figures of its layout, sign-off or hand-off, the east layout's figures are those of its release run (*Kinglet-D2D run record: release 3.0*).
 
+The east layout of release 3.0 is not signed off at the top. Its partition passes the sign-off; its top meets setup (+52.4 ps at SS), hold in both modes, flat timing and every other check, but its static drop reads 24.2% on VDD and 4.78% on VSS against 2.0%, along the row below the notch's foot, in the east strip and in the channel beside the notch, and the DRC finds 40 markers at the partitions' edges (release 3.0 run). A chip can't take the east top until these are closed; the south layout is unaffected.
+
 9.1 Outline
 -----------
 

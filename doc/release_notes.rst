@@ -12,6 +12,11 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - commit
      - run of its figures
      - record
+   * - 3.0
+     - ``v3.0``
+     - ``ae767fe``, the run's own commit
+     - ``ae767fe``, its last steps at ``a6c40cf``
+     - *Kinglet-D2D run record: release 3.0*
    * - 2.1
      - ``v2.1``
      - ``b0c707c``, the run's own commit
@@ -37,6 +42,79 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - ``2c9678c``
      - ``d40752d``
      - *Kinglet-D2D run record: release 1.0*
+
+3.0
+===
+
+Release 3.0 is a second layout of the design of release 2.1 for a chiplet whose neighbour die lies to its east: ``d2d_adapter_east`` with four ``d2d_module_east`` on its east edge, signed off in R0 (*Kinglet-D2D design specification*, section 11). ASAP7 cells can't be turned by 90 degrees, so the south layout could not serve that edge. Function, clocks, modes, port names, limits and targets are release 2.1's. The south layout stays in use and is rebuilt unchanged against its digests by every release run.
+
+3.0.1 Changes
+-------------
+
+.. list-table:: Changes since 2.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - change
+   * - names and sources
+     - The east layout is built and signed off under the RTL's module names in ``build/east`` (``make LAYOUT=east``), with its own flow settings (``flow/d2d_module_east``, ``flow/d2d_adapter_east``) and sign-off configurations (``d2d_module_east``, ``d2d_adapter_east``, ``d2d_adapter_east_locked``), which include the locked limits unchanged. It lays out the netlist that ``make eco21-synth`` makes from the patched sources. Only its hand-off views carry the names ``d2d_adapter_east`` and ``d2d_module_east``, from one rename (``scripts/handoff_rename.py``) that the read-back checks.
+   * - partition
+     - 89.856 by 69.12 um, on the 8.64 um grid of rows, M4 and M6; PHY pins on its east edge and top-facing pins on its west edge, both on M4 and M6; a west M6 band of 40 um that lets the top's nets reach M7 over the partitions; spare groups placed after detailed placement, whose 32 spare flops are scan flops in its chains, shared out by clock (28 ``clk_link``, 4 ``mod_half``).
+   * - top
+     - 324.432 by 285.174 um, the partitions in a column on the east edge with the clock channel between ``u_module1`` and ``u_module2``, the notch in the northwest with an 11.664 um channel beside it, the SRAMs upright in one row along the arm's south side, the protocol pins along the notch's foot and the register, reset and scan pins along the arm's south edge. The flops that drive the partitions' ``half_tx`` inputs stand beside their partition's pins; the nets over a slew limit on the global routes are repaired before the detailed route; M5 and M7 straps are offset so that a pair of each lies over the east strip; the top's 240 spare flops are shared out by clock (235 ``clk_flit``, 3 ``clk_mgmt``, 2 ``clk_link``).
+   * - hold in ``shift``
+     - The east layout's hold ECO repairs the paths from the protocol and register inputs at the full margin, since their func budgets leave them hundreds of ps of setup; the ``shift`` hold on ``fdi_tx_data`` no longer rests on a few picoseconds.
+   * - release 2.1
+     - The two surviving mutants of the added logic on ``inject_sent`` are proved equivalent by ``make formal`` (``inject_sent``, with failing controls), and the mutant runner reports them as such (``eco/release21/equivalent.txt``). The release 2.1 ECO has a digest of its own (``runs/release21_digest.txt``), written after a rebuild was compared with its run's record (``runs/release21_compare.txt``).
+   * - flow
+     - ``make signoff`` rebuilds the south layout against its three digests (release 1.1's partition, release 2.0, the release 2.1 ECO) beside the east layout's build, then signs off the east partition and top, runs the locked testbench on the east netlists, the project's own checks, pictures and the hand-off with its read-back. The top's supply bumps are a file per layout (``signoff/d2d_adapter.power.toml``, ``signoff/d2d_adapter_east.power.toml``).
+   * - CI
+     - The top's sign-off checks in CI are ``lock`` and ``design``, since the mutant runner builds the same release 2.1 testbench; CI adds the east partition's flow to placement and the early sign-off of both east levels.
+
+3.0.2 Figures
+-------------
+
+The figures of the release run (*Kinglet-D2D run record: release 3.0*) beside those of the south layout in release 2.1.
+
+.. table:: Release figures, south layout (2.1) / east layout (3.0)
+
+   ====================================  =============================================
+   figure                                south / east
+   ====================================  =============================================
+   partition sign-off                    PASS 28 / PASS 27
+   top sign-off                          PASS 30 / FAIL on ``ir`` and ``drc``, 27 passed
+   ``equiv``, registers decided          13,087 of 13,087 in both
+   partition setup / hold                +83.6 / +10.3 ps; +55.3 / +10.3 ps
+   top setup at SS, ``func``             +57.9 / +52.4 ps
+   top hold at FF, ``func`` / ``shift``  +10.0 / +2.5; +5.5 / +7.9 ps
+   utilization, sign-off                 57.9% / 57.7% partition; 50.1% / 50.2% top
+   static drop, top (limit 2.0%)         1.56% / 24.2% VDD, 4.78% VSS
+   static drop, partition (1.0%)         0.39% / 0.31%
+   DRC                                   0 / 0 partition; 0 / 40 markers top
+   clock slew at TT (60 ps)              30.7 / 47.3 ps top
+   power at TT                           109.9 / 111.3 mW top
+   flat timing                           272 of 272 in both
+   crossing skew, partition to top       69 / 93.1 ps (limit 100)
+   mutants, all / control                28 of 30, 20 of 20 in both
+   hand-off read-back                    14 of 14 / 14 of 14 under the east names
+   hold buffers, top                     176.3 / 73.75 um2
+   ====================================  =============================================
+
+3.0.3 Known misses
+------------------
+
+- ``d2d_adapter_east`` is not signed off. Its static drop reads 24.2% on VDD and 4.78% on VSS against 2.0%: the row just below the notch's foot is fed only from the channel, the east strip has one strap pair and no VDD bump over it, and the channel beside the notch no VSS bump. Its DRC reads 40 markers, 38 of V5 spacing at the east edge of ``u_module2`` and 2 of M3 corner spacing at the west edge of ``u_module1``. Both are listed in ``tb/pending``; no fix was tried within the release.
+- The plan's J4 placed the ``ctl_`` flops by partition; the layout places the ``half_tx`` flops by partition instead, after trials in which the moved ``ctl_`` flops' own paths missed (*Kinglet-D2D run record: east layout trials*). The ``ctl_`` class reads +43.4 ps at SS.
+- The plan's J9 gave the partition no M6 band; the east partition keeps a west band of 40 um, without which the top's first global route overflowed by 4,414 tracks.
+- The run at ``ae767fe`` gave the east steps the south partition's views; the east top's layout checks, the locked testbench, pictures, hand-off and read-back were run again at ``a6c40cf`` on the release build.
+- CI took 2,533 s from a fresh clone of ``a61902c``, with the release run beside it, above the 20 minutes aimed at.
+- As in 2.1: the white-box sweeps run on the patched RTL only; the sign-off's mutant ``clear_first`` stuck at 1 survives the sign-off testbench; 59 compare points of the top's ``rtl`` check rest on random simulation; the south top's abstract is a rectangle.
+
+3.0.4 Not checked
+-----------------
+
+As for 1.1 (section 1.1.4). No metal-only change has been tried on the east layout's spares. The east partition's hand-off views were read back in r30b only. A turn of the east layout by 180 degrees for a west edge has not been laid out.
 
 2.1
 ===

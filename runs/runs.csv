@@ -121,3 +121,5 @@ adapter-east-grt-4,d2d_adapter (east),global route (no flop moved),-184.8,-249.1
 adapter-east-grt-5,d2d_adapter (east),global route (half_tx flops beside their partitions),+31.2,0,,349 tracks,,,,east_trials.rst
 adapter-east-route-1,d2d_adapter (east),detailed route of grt-5 (64 violations left),,,,,64 (router),,,east_trials.rst
 adapter-east-c3,d2d_adapter (east),GDS and views (strap offsets 4.2/3.5 um; M6 gap; soft blockage at the clock channel's west end),+26.2 (flow report),0,+2.7 shift / +5.3 func (flow report),336 tracks at global route,0 (router),,every layout check passed; flat timing 270 of 272,east_trials.rst
+release-3.0,both,make signoff from a clean clone at ae767fe (south layout equal to its three digests; east layout built; SIGNOFF PASS d2d_module_east 27 checks; d2d_adapter_east SIGNOFF FAIL on ir and drc; stopped there),+52.4 east top / +55.3 east partition (sign-off),0,+5.5 func / +7.9 shift east top; +10.3 east partition (sign-off),369 tracks at global route (east top),40 markers east top / 0 east partition,10077.0 east top / 3459.5 east partition (sign-off),50.2% / 57.7% (sign-off); 50.9% with SRAMs / 57.7% (layout checks),release30.rst
+release-3.0b,both,the steps after the east top's sign-off at a6c40cf on the release build (locked testbench 15 of 15 and 24 of 24; layout checks; pictures; hand-off renamed and read back 14 of 14; flat timing 272 of 272),,,,,,,,release30.rst
