@@ -103,7 +103,7 @@ The partition passed; the top failed on static drop and DRC::
      - 6,210.8 um2
      - 92,519.6 um2
 
-The drop has three places. The row just below the notch's foot: the arm's M5 straps stop one rail short of the foot, so that row's VDD rail is fed only from the channel beside the notch, 220 um away at its far end (352 cells over 2%). The east strip: its rows join no other strap, and of its one M5 and M7 pair only the VSS strap has a bump over it, so its VDD is fed along the strip from the clock channel (5,167 cells over 2% on VDD, 5,017 on VSS). The channel beside the notch: the staggered bumps put no VSS bump over it, and its VSS comes along two M7 and M5 straps from the arm (6,877 cells over 2%). The DRC markers lie at the partitions' edges: 38 V5 spacings 58 nm inside the east edge of ``u_module2``, where the top's PHY wires meet the partition's pins, and 2 M3 corner spacings on the west edge of ``u_module1``. No fix was tried within the release.
+The drop has three places, read from the sign-off's voltages of every cell. The row just below the notch's foot, VDD 24.2%: the arm's M5 straps stop one rail short of the foot, so that row's VDD rail is fed only from the channel beside the notch, 220 um away at its far end (352 cells over 2%). The channel beside the notch, VSS 4.78% (VDD 1.27%): the staggered bumps put no VSS bump over it, and its VSS comes along two M7 and M5 straps from the arm (6,877 cells over 2%). The east strip, VDD 3.40% and VSS 3.27%: its rows join no other strap, and of its one M5 and M7 pair only the VSS strap has a bump over it, so its VDD is fed along the strip from the clock channel (5,167 cells over 2% on VDD, 5,017 on VSS). Elsewhere the drop is at most 1.74% on VDD and 1.95% on VSS. The DRC markers lie at the partitions' edges: 38 V5 spacings 58 nm inside the east edge of ``u_module2``, where the top's PHY wires meet the partition's pins, and 2 M3 corner spacings on the west edge of ``u_module1``. No fix was tried within the release.
 
 The worst path of each class, from the top's final timing reports (extracted parasitics):
 
