@@ -74,6 +74,14 @@ export ADAPTER_M5_OFFSET      = 4.2
 export ADAPTER_M7_OFFSET      = 3.5
 export ADAPTER_M6_PARTITION_GAP = 0.3
 
+# The east strip and the channel beside the notch meet the rest of the grid
+# along their own straps only (east strip: in the clock channel; channel:
+# at the notch's foot). A VSS strap of M7 is widened over the seam between
+# each and the partitions beside it, and joined to the partitions' VSS pins;
+# the east strip's VDD strap is widened to the die's edge (adapter_post_pdn.tcl)
+export ADAPTER_SEAMS     = west:u_module0,u_module1,u_module2,u_module3 east:u_module0,u_module1,u_module2,u_module3
+export ADAPTER_STRIP_VDD = 322.6 324.35
+
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/adapter_floorplan_east.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_insert.tcl
 export PDN_TCL            = $(FLOW_DIR)/scripts/adapter_pdn.tcl

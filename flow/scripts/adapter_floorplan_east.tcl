@@ -89,12 +89,16 @@ $channel_blockage setSoft
 
 # Rows beside the notch start at its east edge. The foot lies on a row
 # boundary, whose rail the row below would draw along it, so that row starts
-# there too.
+# there too. So does the row below that: the grid's via stacks stop short
+# of the notch's obstructions, so the VDD rail between the two rows joins
+# no strap west of the notch's channel, and that row's cells read 24.2% of
+# static drop at sign-off (release 3.0 run), fed only along the rail from
+# the channel.
 set trimmed 0
 set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMax] <= [dbu $notch_bottom] - $row_dbu || [$box xMin] >= [dbu $notch_east] } continue
+  if { [$box yMax] <= [dbu $notch_bottom] - 2 * $row_dbu || [$box xMin] >= [dbu $notch_east] } continue
   set site [$row getSite]
   set sites [expr { ([$box xMax] - [dbu $notch_east]) / [$site getWidth] }]
   lassign [$row getOrigin] x y

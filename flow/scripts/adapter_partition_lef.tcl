@@ -50,6 +50,7 @@ foreach line $lines {
 if { $top eq "" } {
   error "no SIZE in $source_file"
 }
+set edge_length $top
 if { $east } {
   set top $width
 }
@@ -108,6 +109,16 @@ if { $metal_file ne "" } {
   close $channel
 }
 
+# The abstract holds no cut layers. In the east layout the top's router put
+# its V5 cuts on an M5 track 36 nm inside the PHY edge, 24 nm from the
+# partition's own V5 cuts on the next track (38 markers of V5.S.1-2-3), and
+# an M3 wire inside the west edge broke the M3 corner spacing to the
+# partition's own (2 of M3.S.6; release 3.0 run). The layers that carry no
+# pin on those edges are closed in a band along each of them, so that the
+# top reaches the pins on their own layers and changes layer outside.
+set guard_layers [expr { $east ? { M2 M3 M5 } : {} }]
+set guard_depth 0.1
+
 set output {}
 set in_obstruction 0
 set layer ""
@@ -120,6 +131,12 @@ foreach line $lines {
     foreach { strip_layer box } $strips {
       lappend output "    LAYER $strip_layer ;"
       lappend output [format "      RECT  %.4f %.4f %.4f %.4f ;" {*}$box]
+    }
+    foreach guard_layer $guard_layers {
+      lappend output "    LAYER $guard_layer ;"
+      foreach { low high } [list 0.0 $guard_depth [expr { $top - $guard_depth }] $top] {
+        lappend output [format "      RECT  %.4f %.4f %.4f %.4f ;" {*}[frame_out 0.0 $low $edge_length $high]]
+      }
     }
   } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
   } elseif { $in_obstruction && ([dict exists $floor $layer] || [dict exists $ceiling $layer]) && \
@@ -145,4 +162,4 @@ puts -nonewline $channel [join $output \n]
 close $channel
 puts "Partition abstract[expr { $east ? " (east, in the turned frame)" : "" }]: obstructions cut back below y = [join [lmap { layer low } $floor { format {%.3f on %s} $low $layer }] {, }]\
   and above y = [join [lmap { layer high } $ceiling { format {%.3f on %s} $high $layer }] {, }], $cut cut,\
-  [expr { [llength $strips] / 2 }] rectangles of edge metal, written to $copy_file"
+  [expr { [llength $strips] / 2 }] rectangles of edge metal, [llength $guard_layers] layers closed along the pin edges, written to $copy_file"
