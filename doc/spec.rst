@@ -691,6 +691,34 @@ The notch has two edges inside the bounding box, its foot and its east side, and
 
 The power grid is that of the south layout. The top has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um in the arm and the channels, M5 straps at 2.7 um across each SRAM's M4 supply pins joined to the M6 straps, and M7 straps at 5.4 um over the whole block, which are its supply pins. The rows of the east strip join no other strap, since partitions and die edge cut them off, so the first M5 and M7 straps are centred 4.2 and 3.5 um from the west edge instead of 0.3 and 2.0 um. One VDD and VSS pair of each then lies over the strip (M5 at x = 322.74 to 323.052 um, M7 at 321.828 to 323.46 um), joined by the strip's pieces of the M6 straps. At 3.0 um an M7 strap straddled the notch's east side, and the notch cut left a sliver of it 72 nm wide. The M6 straps stop 0.3 um short of the partitions, since their ends in the east strip broke the M6 spacing to the PHY wires beside the partitions' pins 25 times in the first detailed route. The partitions are joined from the top's M7 straps to their own M6 straps, which run along their rows, so every M7 strap crosses them as in the south layout. The 3% static drop is shared as in section 6.3.
 
+Release 3.0.1 changes the grid in two kinds of place, where the release 3.0 run read more than the top's 2.0% of static drop (*Kinglet-D2D run record: east layout trials*, trials east-fix-1 to east-fix-3):
+
+- **The arm's last row below the notch's foot.** The grid's via stacks stop short of the notch's obstructions, so the VDD rail at y = 170.397 um, between the two rows below the foot, joined no strap west of the channel beside the notch. The cells of the row below it were fed along that rail from the channel and read 24.2%. That row is now trimmed to the channel as the row above it was, and the arm's top row is 169.857 to 170.127 um, between rails that both join the straps.
+- **The east strip and the channel beside the notch.** Each meets the rest of the grid along its own straps only: the east strip, whose rows the partitions cut off from the arm, in the clock channel alone, and the channel beside the notch at the notch's foot alone, with no VSS bump over it. They read 3.40% VDD and 3.27% VSS, and 4.78% VSS, highest at the ends farthest from those feeds. M7 can't join them sideways to the partitions' grid: no M7 shape may be wider than 0.64 um (M7.W.2), and a first trial that widened the VSS straps over the seams of the column to 2.1 and 2.7 um broke that rule (east-fix-1). M6 over the partitions is theirs, except in the insets along their north and south edges, where a partition has no M6 at all: its M6 lies between 0.832 and 68.512 um of its height, the ends being PHY pins. So six M6 supply straps of 0.288 um cross the partition column there, from x = 220.0 um, 0.1 um east of the notch's side, to 324.35 um:
+
+  .. list-table:: Supply straps across the partition column
+     :header-rows: 1
+
+     * - where
+       - free heights (um)
+       - straps (um)
+     * - die's south edge, below ``u_module0``
+       - up to 0.82
+       - VSS 0.396 to 0.684, the grid's first VSS strap carried across the column
+     * - between ``u_module0`` and ``u_module1``
+       - 68.58 to 69.94
+       - VSS 68.75 to 69.038, VDD 69.134 to 69.422
+     * - between ``u_module2`` and ``u_module3``
+       - 215.50 to 216.82
+       - VSS 215.6 to 215.888, VDD 215.984 to 216.272
+     * - die's north edge, above ``u_module3``
+       - from 284.58
+       - VSS 284.7 to 284.988
+
+  Each clears the partitions' M6 by at least 40 nm and the grid's own M6 straps by 96 nm, and is joined by V6 arrays of 0.544 by 0.288 um to every M7 strap of its net that crosses it, which the bumps above the partitions feed, and by V5 arrays to the M5 straps of its net in the channel and the east strip. The east strip and the channel are then fed every 70 um or less of their length instead of from one place.
+
+The top's copy of the partition's abstract also closes M2, M3 and M5 in a band 0.1 um deep along the partition's west and east edges, which carry pins on M4 and M6 only. The abstract has no cut layers, and in the release 3.0 run the top's router put V5 cuts on an M5 track 36 nm inside the east edge, 24 nm from the partition's own V5 cuts on the next track (38 markers of V5.S.1-2-3), and an M3 wire inside the west edge within the M3 corner spacing of the partition's own (2 markers of M3.S.6). The top now reaches those pins on their own layers and changes layer outside the partition.
+
 ``clk_link`` enters on the east edge in the clock channel, runs 92.88 um west along it and branches north and south along the partitions' west edges to their clock pins and into the arm. From the channel's west end the clock pins of ``u_module0`` and ``u_module3`` lie about 108 um away and those of ``u_module1`` and ``u_module2`` about 39 um. In the south layout the clock rose about 98 um in its channel and branched 101 and 36 um. The divided clocks, the trees and their matching are built as in release 2.0.
 
 11.8 Control paths

@@ -75,12 +75,21 @@ export ADAPTER_M7_OFFSET      = 3.5
 export ADAPTER_M6_PARTITION_GAP = 0.3
 
 # The east strip and the channel beside the notch meet the rest of the grid
-# along their own straps only (east strip: in the clock channel; channel:
-# at the notch's foot). A VSS strap of M7 is widened over the seam between
-# each and the partitions beside it, and joined to the partitions' VSS pins;
-# the east strip's VDD strap is widened to the die's edge (adapter_post_pdn.tcl)
-export ADAPTER_SEAMS     = west:u_module0,u_module1,u_module2,u_module3 east:u_module0,u_module1,u_module2,u_module3
-export ADAPTER_STRIP_VDD = 322.6 324.35
+# along their own straps only (east strip: in the clock channel; channel: at
+# the notch's foot). M6 supply straps cross the partition column in the
+# partitions' insets, where they have no M6: along the die's south edge (the
+# grid's first VSS strap, carried across), across each pair of abutting
+# partitions, and along the north edge (adapter_post_pdn.tcl). A partition's
+# M6 lies between 0.832 and 68.512 um of its own height (PHY pins at its
+# east edge), so the free heights are 68.58 to 69.94 um between u_module0
+# and u_module1, 215.50 to 216.82 um between u_module2 and u_module3, up to
+# 0.82 um and from 284.58 um; each strap clears them by 40 nm and the grid's
+# own M6 straps (216.396 um) by 96 nm. From x = 220.0 um, 0.1 um east of the
+# notch's side, to 324.35 um.
+export ADAPTER_CORRIDORS = VSS:0.396:0.684:220.0:324.35 \
+                           VSS:68.75:69.038:220.0:324.35 VDD:69.134:69.422:220.0:324.35 \
+                           VSS:215.6:215.888:220.0:324.35 VDD:215.984:216.272:220.0:324.35 \
+                           VSS:284.7:284.988:220.0:324.35
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/adapter_floorplan_east.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_insert.tcl

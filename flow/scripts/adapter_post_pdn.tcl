@@ -29,156 +29,152 @@ if { $removed != [llength $partition_boxes] } {
 puts "Grid: $removed obstructions over the partitions removed"
 
 # =============================================================================
-# Joints to the partitions' grid (east layout)
+# Corridors across the partition column (east layout)
 # =============================================================================
 
-# Two strips of the east layout join the rest of the grid along their own
-# straps only: the east strip, east of the partitions, meets the grid only
-# in the clock channel, and the channel beside the notch only at the notch's
-# foot, with no VSS bump over it. Their rows read up to 3.40% and 4.78% of
-# static drop at sign-off (release 3.0 run). The partitions' M6 supply pins
-# run across each partition at 5.4 um, joined by the top's M7 straps and
-# fed by the bumps above them. A VSS strap of M7 is widened over each seam
-# between such a strip and the partitions, and V6 cuts join it to each VSS
-# pin of the partitions beside it. Only one net can cross a seam on M7, the
-# only layer that the top owns there; the strip's VDD strap is widened
-# instead, up to the die's edge.
-if { [info exists ::env(ADAPTER_SEAMS)] && $::env(ADAPTER_SEAMS) ne "" } {
+# Two strips of the east layout meet the rest of the grid along their own
+# straps only: the east strip, east of the partitions, in the clock channel
+# alone, and the channel beside the notch at the notch's foot alone, with no
+# VSS bump over it. Their rows read up to 3.40% and 4.78% of static drop at
+# sign-off (release 3.0 run). M7 can't join them sideways (no M7 shape may
+# be wider than 0.64 um, M7.W.2), and M6 over the partitions is theirs,
+# except in the insets along their north and south edges, where they have
+# no M6 at all. ADAPTER_CORRIDORS lists M6 supply straps there, each
+# "NET:Y1:Y2:X1:X2" in um, across the column from the channel to the die's
+# east edge. Each is joined by V6 to every M7 strap of its net that crosses
+# it, which the bumps feed, and by V5 to every M5 strap of its net. A
+# corridor that meets an M6 strap of the grid at the same height replaces
+# it, so that M6 stays in rectangles (LEF58_RECTONLY).
+if { [info exists ::env(ADAPTER_CORRIDORS)] && $::env(ADAPTER_CORRIDORS) ne "" } {
   set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
   set m6 [$tech findLayer M6]
   set m7 [$tech findLayer M7]
-  proc seam_um { value } { format %.3f [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }] }
+  proc corridor_um { value } { format %.3f [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }] }
 
-  # M7 boxes and V6 vias of a net: {sbox swire x1 y1 x2 y2}
-  proc seam_boxes { net_name kind } {
+  # Wires and vias of a net as {sbox swire x1 y1 x2 y2}; vias by their layers
+  proc corridor_shapes { net_name layer_name } {
     set found {}
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
-        if { $kind eq "strap" } {
-          if { [$box isVia] || [[$box getTechLayer] getName] ne "M7" } continue
-        } else {
-          if { ![$box isVia] } continue
+        if { [$box isVia] } {
           set via [$box getTechVia]
           if { $via eq "NULL" } { set via [$box getBlockVia] }
-          if { [[$via getTopLayer] getName] ne "M7" } continue
+          set name "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+        } else {
+          set name [[$box getTechLayer] getName]
         }
+        if { $name ne $layer_name } continue
         lappend found [list $box $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
     return $found
   }
 
-  # The cut array that the grid puts between an M7 strap and a partition's
-  # M6 pin, 0.544 x 0.288 um, and where its origin lies in its box
-  set partition_via ""
-  foreach entry [seam_boxes VSS via] {
-    lassign $entry box swire x1 y1 x2 y2
-    set via [$box getBlockVia]
-    if { $via eq "NULL" || [[$via getBottomLayer] getName] ne "M6" } continue
-    if { $x2 - $x1 == [ord::microns_to_dbu 0.544] && $y2 - $y1 == [ord::microns_to_dbu 0.288] } {
-      set partition_via $via
-      set via_box [$via getBBox]
-      set via_dx [expr { -[$via_box xMin] }]
-      set via_dy [expr { -[$via_box yMin] }]
-      break
-    }
-  }
-  if { $partition_via eq "" } {
-    error "Seams: no V6 array of 0.544 x 0.288 um on the partitions' VSS pins"
-  }
-  set via_w [ord::microns_to_dbu 0.544]
-  set inset [ord::microns_to_dbu 0.01]
-  set margin [ord::microns_to_dbu 0.054]
-  set vss_swire ""
-  foreach swire [[$block findNet VSS] getSWires] { set vss_swire $swire; break }
-
-  foreach seam $::env(ADAPTER_SEAMS) {
-    lassign [split $seam :] side names
-    set names [split $names ,]
-    set insts [lmap name $names { $block findInst $name }]
-    set ylo [tcl::mathfunc::min {*}[lmap inst $insts { [$inst getBBox] yMin }]]
-    set yhi [tcl::mathfunc::max {*}[lmap inst $insts { [$inst getBBox] yMax }]]
-    set edge [[[lindex $insts 0] getBBox] [expr { $side eq "west" ? "xMin" : "xMax" }]]
-
-    # The partitions' VSS pins, in the top's frame (every instance in R0)
-    set pins {}
-    foreach inst $insts {
-      if { [$inst getOrient] ne "R0" } { error "Seams: [$inst getName] is not in R0" }
-      lassign [$inst getLocation] ox oy
-      foreach mpin [[[$inst getMaster] findMTerm VSS] getMPins] {
-        foreach geometry [$mpin getGeometry] {
-          if { [$geometry getTechLayer] ne $m6 } continue
-          lappend pins [list [expr { $ox + [$geometry xMin] }] [expr { $oy + [$geometry yMin] }] \
-                             [expr { $ox + [$geometry xMax] }] [expr { $oy + [$geometry yMax] }]]
+  # The grid's own via arrays, by the strap widths they join: M7 (0.544 um)
+  # over M6 (0.288 um), and M6 over M5 (0.120 um)
+  proc corridor_via { bottom top width height } {
+    foreach net { VSS VDD } {
+      foreach entry [corridor_shapes $net $bottom-$top] {
+        lassign $entry box swire x1 y1 x2 y2
+        set via [$box getBlockVia]
+        if { $via eq "NULL" } continue
+        if { $x2 - $x1 == [ord::microns_to_dbu $width] && $y2 - $y1 == [ord::microns_to_dbu $height] } {
+          return $via
         }
       }
     }
-    if { ![llength $pins] } { error "Seams: no M6 VSS pins on $names" }
-    # The cuts stand 10 nm inside the pins' end nearest the seam
-    if { $side eq "west" } {
-      set pin_end [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 0 }]]
-      set via_x1 [expr { $pin_end + $inset }]
-    } else {
-      set pin_end [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 2 }]]
-      set via_x1 [expr { $pin_end - $inset - $via_w }]
-    }
-
-    # The strip's VSS strap nearest the seam, outside the partitions. M7
-    # takes rectangles only (RECTONLY), so the strap is widened over its
-    # whole length, which covers the partitions' column.
-    set strap ""
-    foreach entry [seam_boxes VSS strap] {
-      lassign $entry box swire x1 y1 x2 y2
-      if { $y1 > $ylo || $y2 < $yhi } continue
-      if { $side eq "west" && $x2 <= $edge && ($strap eq "" || $x2 > [lindex $strap 4]) } { set strap $entry }
-      if { $side eq "east" && $x1 >= $edge && ($strap eq "" || $x1 < [lindex $strap 2]) } { set strap $entry }
-    }
-    if { $strap eq "" } { error "Seams: no VSS strap of M7 beside the $side seam of $names" }
-    lassign $strap strap_box strap_swire sx1 sy1 sx2 sy2
-    if { $side eq "west" } {
-      set seam_box [list $sx1 $sy1 [expr { $via_x1 + $via_w + $margin }] $sy2]
-    } else {
-      set seam_box [list [expr { $via_x1 - $margin }] $sy1 $sx2 $sy2]
-    }
-    lassign $seam_box bx1 by1 bx2 by2
-
-    # VDD straps under the seam give way, with their V6 cuts
-    set cleared 0
-    set spacing [ord::microns_to_dbu 0.3]
-    foreach entry [concat [seam_boxes VDD strap] [seam_boxes VDD via]] {
-      lassign $entry box swire x1 y1 x2 y2
-      if { $x2 <= $bx1 - $spacing || $x1 >= $bx2 + $spacing || $y2 <= $by1 - $spacing || $y1 >= $by2 + $spacing } continue
-      if { ![$box isVia] && ($y1 < $by1 - $spacing || $y2 > $by2 + $spacing) } {
-        error "Seams: VDD strap at x [seam_um $x1] to [seam_um $x2] runs beyond the $side seam"
-      }
-      odb::dbSBox_destroy $box
-      incr cleared
-    }
-    odb::dbSBox_destroy $strap_box
-    odb::dbSBox_create $strap_swire $m7 $bx1 $by1 $bx2 $by2 STRIPE
-    set cuts 0
-    foreach pin $pins {
-      lassign $pin px1 py1 px2 py2
-      if { $py2 - $py1 != [ord::microns_to_dbu 0.288] } continue
-      odb::dbSBox_create $strap_swire $partition_via [expr { $via_x1 + $via_dx }] [expr { $py1 + $via_dy }] STRIPE
-      incr cuts
-    }
-    puts "Seams: $side of $names, VSS M7 x [seam_um $bx1] to [seam_um $bx2], y [seam_um $by1] to [seam_um $by2], $cuts V6 arrays on the partitions' VSS pins, $cleared VDD shapes cut back"
+    error "Corridors: no $bottom-$top via array of $width x $height um in the grid"
   }
+  set via6 [corridor_via M6 M7 0.544 0.288]
+  set via5 [corridor_via M5 M6 0.120 0.288]
 
-  # The east strip's VDD strap widened from the VSS strap's spacing to the die's edge
-  if { [info exists ::env(ADAPTER_STRIP_VDD)] } {
-    lassign $::env(ADAPTER_STRIP_VDD) strip_x1 strip_x2
-    set widened 0
-    foreach entry [seam_boxes VDD strap] {
-      lassign $entry box swire x1 y1 x2 y2
-      if { $x1 < [ord::microns_to_dbu $strip_x1] || $x2 > [ord::microns_to_dbu $strip_x2] } continue
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $m7 [ord::microns_to_dbu $strip_x1] $y1 [ord::microns_to_dbu $strip_x2] $y2 STRIPE
-      incr widened
+  # Metal of the partitions' abstracts on M6, in the top's frame, which a
+  # corridor must clear by 40 nm
+  set partition_m6 {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getName] ne "d2d_module" } continue
+    if { [$inst getOrient] ne "R0" } { error "Corridors: [$inst getName] is not in R0" }
+    lassign [$inst getLocation] ox oy
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] { lappend boxes $geometry }
+      }
     }
-    if { $widened == 0 } { error "Seams: no VDD strap of M7 within x $strip_x1 to $strip_x2" }
-    puts "Seams: east strip's VDD strap widened to x $strip_x1 to $strip_x2 ($widened boxes)"
+    foreach geometry [$master getObstructions] { lappend boxes $geometry }
+    foreach geometry $boxes {
+      if { [$geometry getTechLayer] ne $m6 } continue
+      lappend partition_m6 [list [expr { $ox + [$geometry xMin] }] [expr { $oy + [$geometry yMin] }] \
+                                 [expr { $ox + [$geometry xMax] }] [expr { $oy + [$geometry yMax] }]]
+    }
+  }
+  set clearance [ord::microns_to_dbu 0.04]
+  set spacing [ord::microns_to_dbu 0.096]
+
+  foreach corridor $::env(ADAPTER_CORRIDORS) {
+    lassign [split $corridor :] net y1 y2 x1 x2
+    lassign [lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }] cx1 cy1 cx2 cy2
+    set other [expr { $net eq "VSS" ? "VDD" : "VSS" }]
+    foreach box $partition_m6 {
+      lassign $box bx1 by1 bx2 by2
+      if { $bx1 < $cx2 && $bx2 > $cx1 && $by1 < $cy2 + $clearance && $by2 > $cy1 - $clearance } {
+        error "Corridors: $corridor comes within 40 nm of a partition's M6 at ([join [lmap v $box { corridor_um $v }] { }])"
+      }
+    }
+    # The grid's M6 of the other net must keep its spacing; of the same net
+    # at the same height, it is taken into the corridor
+    set merged 0
+    foreach entry [corridor_shapes $other M6] {
+      lassign $entry box swire bx1 by1 bx2 by2
+      if { $bx1 < $cx2 + $spacing && $bx2 > $cx1 - $spacing && $by1 < $cy2 + $spacing && $by2 > $cy1 - $spacing } {
+        error "Corridors: $corridor comes within spacing of the $other strap at ([join [lmap v [list $bx1 $by1 $bx2 $by2] { corridor_um $v }] { }])"
+      }
+    }
+    set swire ""
+    foreach entry [corridor_shapes $net M6] {
+      lassign $entry box strap_swire bx1 by1 bx2 by2
+      if { $by1 == $cy1 && $by2 == $cy2 } {
+        set cx1 [expr { min($cx1, $bx1) }]
+        set cx2 [expr { max($cx2, $bx2) }]
+        set swire $strap_swire
+        odb::dbSBox_destroy $box
+        incr merged
+      } elseif { $bx1 < $cx2 + $spacing && $bx2 > $cx1 - $spacing && $by1 < $cy2 + $spacing && $by2 > $cy1 - $spacing } {
+        error "Corridors: $corridor overlaps the $net strap at ([join [lmap v [list $bx1 $by1 $bx2 $by2] { corridor_um $v }] { }]) at another height"
+      }
+    }
+    if { $swire eq "" } {
+      set swire [lindex [[$block findNet $net] getSWires] 0]
+    }
+    odb::dbSBox_create $swire $m6 $cx1 $cy1 $cx2 $cy2 STRIPE
+    set centre_y [expr { ($cy1 + $cy2) / 2 }]
+
+    # Cuts to the straps of the net that cross it, where the grid has none
+    set cuts { M7 0 M5 0 }
+    foreach { layer via width } [list M7 $via6 0.544 M5 $via5 0.120] {
+      set existing [corridor_shapes $net [expr { $layer eq "M7" ? "M6-M7" : "M5-M6" }]]
+      foreach entry [corridor_shapes $net $layer] {
+        lassign $entry box strap_swire bx1 by1 bx2 by2
+        if { $bx1 < $cx1 || $bx2 > $cx2 || $by1 > $cy1 || $by2 < $cy2 } continue
+        if { $bx2 - $bx1 != [ord::microns_to_dbu $width] } {
+          error "Corridors: the $net strap of $layer at x [corridor_um $bx1] is not $width um wide"
+        }
+        set centre_x [expr { ($bx1 + $bx2) / 2 }]
+        set taken 0
+        foreach cut $existing {
+          lassign $cut vbox vswire vx1 vy1 vx2 vy2
+          if { $vx1 < $centre_x && $vx2 > $centre_x && $vy1 < $centre_y && $vy2 > $centre_y } { set taken 1 }
+        }
+        if { $taken } continue
+        set via_box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr { $centre_x - ([$via_box xMin] + [$via_box xMax]) / 2 }] \
+          [expr { $centre_y - ([$via_box yMin] + [$via_box yMax]) / 2 }] STRIPE
+        dict incr cuts $layer
+      }
+    }
+    puts "Corridors: $net M6 y [corridor_um $cy1] to [corridor_um $cy2], x [corridor_um $cx1] to [corridor_um $cx2], [dict get $cuts M7] V6 and [dict get $cuts M5] V5 arrays[expr { $merged ? ", $merged grid straps taken in" : "" }]"
   }
 }
 
