@@ -697,29 +697,53 @@ CI_BUILD := $(BUILD)/ci
 # coverage from RTL freeze on
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-# Steps in order. CI stops at the first failure, and reports the steps that
-# were not run, unless CI_KEEP_GOING is set.
-CI_STEPS := so-module so-adapter-eco eco-mutants flow-module equiv early-module early-adapter crc \
-            check divider reset-x reset-x-eco scan formal flow-module-east early-module-east early-adapter-east
+# Steps in order. A group of steps joined by "+" runs in lanes side by
+# side, and "/" chains steps within a lane; each step keeps its own log,
+# printed once its group ends. CI stops after the first group with a
+# failure, and reports the steps that were not run, unless CI_KEEP_GOING
+# is set. The lanes beside the mutant runner and the partition's sign-off
+# share no file with them: at 679a4a3 the steps ran one after another in
+# 1,813 s, 775 s of it the mutant runner and 293 s the formal proofs. The
+# east steps come after the mutant runner, since the release 2.1 synthesis
+# makes the patched sources afresh, and after the south partition's
+# placement, whose provisional views the top's synthesis reads.
+CI_STEPS := so-module+formal so-adapter-eco \
+            eco-mutants+flow-module/equiv/early-module/early-adapter/crc/check/divider/reset-x/scan \
+            reset-x-eco flow-module-east early-module-east early-adapter-east
 CI_KEEP_GOING ?=
 
 ci:
-	@mkdir -p $(CI_BUILD); rm -f $(CI_BUILD)/steps.txt; passed=0; failed=0; stopped=; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_BUILD); rm -f $(CI_BUILD)/steps.txt; stopped=; begin=$$(date +%s); \
+	run_lane() { \
+	  for step in $$(echo $$1 | tr '/' ' '); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory ci-$$step > $(CI_BUILD)/$$step.log 2>&1; status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	    printf '%-18s %s %6d s\n' $$step $$result $$seconds >> $(CI_BUILD)/steps.txt; \
+	    test $$status -eq 0 || return 1; \
+	  done; \
+	}; \
+	for group in $(CI_STEPS); do \
+	  steps=$$(echo $$group | tr '+/' '  '); \
 	  if [ -n "$$stopped" ]; then \
-	    echo "== ci $$step: FAIL, not run after the failure of $$stopped"; failed=$$((failed + 1)); continue; \
+	    for step in $$steps; do echo "== ci $$step: FAIL, not run after the failure of $$stopped"; done; continue; \
 	  fi; \
-	  echo "== ci $$step"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI_BUILD)/$$step.log; status=$${PIPESTATUS[0]}; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if [ $$status -eq 0 ]; then result=PASS; passed=$$((passed + 1)); \
-	  else result=FAIL; failed=$$((failed + 1)); [ -n "$(CI_KEEP_GOING)" ] || stopped=$$step; fi; \
-	  echo "== ci $$step: $$result in $$seconds s"; \
-	  printf '%-14s %s %6d s\n' $$step $$result $$seconds >> $(CI_BUILD)/steps.txt; \
+	  echo "== ci $$group"; pids=; \
+	  for lane in $$(echo $$group | tr '+' ' '); do run_lane $$lane & pids="$$pids $$!"; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for step in $$steps; do \
+	    line=$$(grep "^$$step " $(CI_BUILD)/steps.txt); \
+	    if [ -z "$$line" ]; then echo "== ci $$step: FAIL, not run after a failure in its lane"; continue; fi; \
+	    echo "== ci $$step"; cat $(CI_BUILD)/$$step.log; \
+	    echo "== ci $$step: $$(echo $$line | awk '{print $$2 " in " $$3 " s"}')"; \
+	  done; \
+	  if [ $$status -ne 0 ] && [ -z "$(CI_KEEP_GOING)" ]; then stopped=$$group; fi; \
 	done; \
+	all=$$(echo $(CI_STEPS) | tr '+/' '  ' | wc -w); passed=$$(grep -c ' PASS ' $(CI_BUILD)/steps.txt || true); \
 	echo "== ci: $$(( $$(date +%s) - begin )) s in all"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed passed, $$(( all - passed )) failed"; \
+	test $$passed -eq $$all
 
 ci-so-module:
 	signoff run signoff/d2d_module.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_module
