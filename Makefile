@@ -369,6 +369,7 @@ route-adapter: $(ADAPTER_FLOW_SDC)
 	$(call adapter_eco,design,slow,constraints/d2d_adapter_func.sdc)
 	$(call adapter_eco,setup,slow,constraints/d2d_adapter_func.sdc)
 	$(call adapter_eco,hold,fast,constraints/d2d_adapter_shift.sdc)
+	$(if $(filter east,$(LAYOUT)),$(call adapter_eco,phy_hold,fast,constraints/d2d_adapter_func.sdc))
 	$(call adapter_flow,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The same without the flow's detailed route, on a routed database at hand
@@ -1071,8 +1072,12 @@ endef
 area-module:
 	$(call area_breakdown,d2d_module,$(MODULE_AREA_STAGES))
 
+# The east layout adds a hold session on the partitions' PHY inputs in func
+ADAPTER_AREA_STAGES_east := $(ADAPTER_AREA_STAGES) \
+  "PHY hold ECO=hold on the partitions' PHY inputs, fast, func=5_2_route_eco_phy_hold"
+
 area-adapter:
-	$(call area_breakdown,d2d_adapter,$(ADAPTER_AREA_STAGES))
+	$(call area_breakdown,d2d_adapter,$(if $(filter east,$(LAYOUT)),$(ADAPTER_AREA_STAGES_east),$(ADAPTER_AREA_STAGES)))
 
 # The project's own checks of what the sign-off command does not measure
 own-checks:

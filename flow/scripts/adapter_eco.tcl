@@ -236,6 +236,35 @@ switch $::env(ECO_KIND) {
     repair_routed_timing -hold_margin 2 -skip_design \
       -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   }
+  phy_hold {
+    # The partitions' PHY inputs come from the ports through one input
+    # buffer, and their func hold at FF rests on the flow's repair on the
+    # extracted routes, at 5 ps in hand. On the east layout's trial
+    # east-fix-3 that repair read +4.0 ps, and sign-off -1.2 ps on 53 of
+    # them (phy1_rx_data[74] into u_module1). This session, in func at the
+    # fast corner, repairs those endpoints alone at HOLD_MARGIN and holds
+    # every other endpoint out.
+    set held [all_registers -data_pins]
+    foreach inst [get_cells -filter "ref_name == d2d_module" *] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if { ![string match phy_* [get_property $pin lib_pin_name]] } {
+          lappend held $pin
+        }
+      }
+    }
+    foreach inst [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        lappend held $pin
+      }
+    }
+    set_false_path -hold -to $held
+    set_false_path -hold -to [all_outputs]
+    puts "ECO PHY hold: [llength $held] endpoints and the output ports held out"
+    repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -skip_design \
+      -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    unset_path_exceptions -hold -to $held
+    unset_path_exceptions -hold -to [all_outputs]
+  }
   default {
     error "unknown ECO_KIND $::env(ECO_KIND)"
   }
