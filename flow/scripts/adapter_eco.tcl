@@ -244,7 +244,14 @@ switch $::env(ECO_KIND) {
     # them (phy1_rx_data[74] into u_module1). This session, in func at the
     # fast corner, repairs those endpoints alone at HOLD_MARGIN and holds
     # every other endpoint out.
-    set held [all_registers -data_pins]
+    # The partitions count as registers, since their views have timing
+    # checks, so their PHY pins are taken out of the register data pins
+    set held {}
+    foreach pin [all_registers -data_pins] {
+      if { [get_property [get_property $pin instance] ref_name] eq "d2d_module" && \
+           [string match phy_* [get_property $pin lib_pin_name]] } continue
+      lappend held $pin
+    }
     foreach inst [get_cells -filter "ref_name == d2d_module" *] {
       foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
         if { ![string match phy_* [get_property $pin lib_pin_name]] } {
