@@ -110,3 +110,65 @@ East-c3 at final read setup +26.2 ps (``clk_flit``) and +34.3 ps (``clk_link``) 
 Two faults of the scripts showed in east-c3 and were mended before the release run: the top's abstract counted the M7 supply straps that end at the notch's foot as pins facing the notch, which opened M7 over the whole arm (2,134 pins counted for 2,053), and ``scan_chains.tcl`` stopped at an inverter pair on a partition chain.
 
 The first release run of the east layout (at ``a61902c``) read the ``shift`` hold at FF at +2.1 ps, on ``fdi_tx_data[559]`` into ``u_tx/entry_data[2][559]``, as in the south layout. The ports' delays in ``shift`` start from the mean arrival of ``scan_clk`` at the registers, and that register's clock arrives 45.5 ps after it. The hold ECO held every functional data pin at 2 ps in hand, so as not to lengthen its functional paths, and that rule, not the clock, kept these paths at a few picoseconds: their func budgets of 800 ps (protocol) and 1,960 ps (register port) leave them hundreds of picoseconds of setup. The east layout's hold ECO now repairs the 4,127 endpoints of the protocol and register inputs at the full margin of 10 ps. Run again on east-c3's database before its hold session, it gave +9.3 ps at FF in ``shift``, with setup at SS (+26.2 / +34.3 ps) and hold in ``func`` unchanged. That run was stopped and made again from ``ae767fe`` with the change.
+
+5 Static drop and DRC after release 3.0
+=======================================
+
+The release 3.0 run failed the east top's sign-off on static drop (24.2% VDD, 4.78% VSS) and DRC (40 markers), and no fix was tried in it (*Kinglet-D2D run record: release 3.0*). The trials below started from that run's synthesis and partition views, copied into a trial folder, and ran the top from its floorplan (``make LAYOUT=east floorplan-adapter place-adapter cts-adapter grt-adapter route-adapter final-adapter``) at 8 threads, with sign-off runs of their own (``signoff run signoff/d2d_adapter_east.toml``, whole or ``--only``) into folders of their own.
+
+What the release run showed, read from its drop maps and the GDS:
+
+* The VDD rail at y = 170.397 um, between the two rows below the notch's foot, joined no strap west of the channel beside the notch: the grid's via stacks in the arm stop at the rail below it (169.857 um), short of the notch's obstructions, and the row above it was already cut back to the channel. The cells of the row below it read up to 24.2%.
+* The east strip's rows meet the grid only in the clock channel: the partitions fill the column from the die's south edge to its north edge, and the strip's one M5 and M7 pair runs 140 um each way from there. Its drop rose from 1.3% at the clock channel to 3.40% VDD and 3.27% VSS at its ends.
+* The channel beside the notch meets the grid only at the notch's foot, and no VSS bump lies over it (a VDD bump does). Its VSS drop rose from 1.9% at the foot to 4.78% at y = 216 um.
+* The 38 V5 markers lie at x = 321.35 um in ``u_module2``: the top's router took an M5 track 36 nm inside the partition's PHY edge to change layer onto the M6 pins, and its V5 cuts stood 24 nm from the partition's own on the next track. The abstract holds no cut layers. The 2 M3 markers are of the same kind on the west edge of ``u_module1``.
+
+.. list-table:: Trials after release 3.0
+   :header-rows: 1
+
+   * - run
+     - change
+     - global route: overflow, setup ``clk_flit`` / ``clk_link`` / ``clk_mgmt`` at SS
+     - result
+   * - east-fix-1
+     - the arm's second row below the foot trimmed; M2, M3 and M5 closed 0.1 um deep along the partitions' pin edges in the top's copy of the abstract; the VSS straps of M7 beside both seams of the partition column widened over the seams and joined by V6 to the partitions' VSS pins; the east strip's VDD strap widened to 1.75 um
+     - 472 tracks, +90.0 / +70.5 / +101.3 ps
+     - detailed route: 4 RECTONLY violations on M7, where the widened pieces met the straps; DRC (default windows): the V5 and M3 markers gone, 3 markers of M7.W.2 (M7 at most 0.64 um wide)
+   * - east-fix-2
+     - the widened straps over their whole length
+     - 458 tracks, +29.0 / +49.9 / +95.7 ps
+     - routed without violations; its sign-off was stopped once east-fix-1's DRC showed that M7 may not be widened
+   * - east-fix-3
+     - in place of the widened M7 straps, six M6 supply straps across the partition column in the partitions' insets (design specification, section 11.7)
+     - 409 tracks, +97.5 / +46.5 / +106.4 ps
+     - routed without violations; whole sign-off: 27 checks passed, ``drc`` and ``ir`` among them; ``slack`` failed on func hold at FF, -1.2 ps on 53 PHY inputs of the partitions (``phy1_rx_data[74]`` into ``u_module1``)
+   * - east-fix-4
+     - east-fix-3's routed database with a hold session in func at FF on the partitions' PHY inputs alone, at 10 ps in hand
+     - (routed database of east-fix-3)
+     - ``slack`` passed: setup +95.2 ps, hold +4.8 ps; static drop 1.70% VDD and 1.68% VSS with the partitions' power (below)
+
+The sign-off figures of static drop in east-fix-1 and east-fix-3 leave out the partitions' power: the top counts each partition with the power of the partition's own sign-off run, which the trial runs did not find, so the partitions counted 0 W (``u_module0`` 0.0 W in the drop runs' power lists, against 11.77 mW in the release 3.0 run). Without it east-fix-3 read at most 0.96% VDD and 0.45% VSS in the east strip, 1.66% VSS in the channel beside the notch and 1.30% VSS elsewhere; east-fix-1 at most 1.50% VDD and 1.62% VSS. A trial configuration, not committed, that names the release 3.0 partition run's report under the partition's ``[[macro]]`` then gave each partition its 11.77 mW, and the drop of east-fix-4 (``--only levels,power,ir``) read:
+
+.. list-table:: Static drop of east-fix-4, partitions' power included (limit 2.0%)
+   :header-rows: 1
+
+   * - place
+     - release 3.0 run, VDD / VSS
+     - east-fix-4, VDD / VSS
+   * - arm's last row below the notch's foot
+     - 24.2% / 1.65%
+     - 0.42% / 1.05%
+   * - channel beside the notch
+     - 1.27% / 4.78%
+     - 0.78% / 1.68%
+   * - east strip
+     - 3.40% / 3.27%
+     - 1.03% / 0.78%
+   * - elsewhere
+     - 1.74% / 1.95%
+     - 1.70% / 1.31%
+   * - worst
+     - 24.2% at ``max_length22932`` / 4.78% at ``clkbuf_leaf_1_clk_link``
+     - 1.70% (11.9 mV) at ``u_module3`` / 1.68% (11.8 mV) at ``clkbuf_leaf_1_clk_link``
+
+East-fix-3's flow read func hold at FF +4.0 ps on those PHY inputs, where sign-off read -1.2 ps. They come from the ports through one input buffer, and only the flow's repair on the extracted routes, at 5 ps in hand, had covered their func hold. The hold ECO runs in ``shift``, which times them against ``scan_clk``. The east layout now ends its ECO with a session in func at FF that repairs those endpoints alone at 10 ps in hand (``ECO_KIND=phy_hold``); on east-fix-3's routed database it raised the flow's func hold at FF from +4.0 to +9.5 ps, setup unchanged.
