@@ -123,3 +123,7 @@ adapter-east-route-1,d2d_adapter (east),detailed route of grt-5 (64 violations l
 adapter-east-c3,d2d_adapter (east),GDS and views (strap offsets 4.2/3.5 um; M6 gap; soft blockage at the clock channel's west end),+26.2 (flow report),0,+2.7 shift / +5.3 func (flow report),336 tracks at global route,0 (router),,every layout check passed; flat timing 270 of 272,east_trials.rst
 release-3.0,both,make signoff from a clean clone at ae767fe (south layout equal to its three digests; east layout built; SIGNOFF PASS d2d_module_east 27 checks; d2d_adapter_east SIGNOFF FAIL on ir and drc; stopped there),+52.4 east top / +55.3 east partition (sign-off),0,+5.5 func / +7.9 shift east top; +10.3 east partition (sign-off),369 tracks at global route (east top),40 markers east top / 0 east partition,10077.0 east top / 3459.5 east partition (sign-off),50.2% / 57.7% (sign-off); 50.9% with SRAMs / 57.7% (layout checks),release30.rst
 release-3.0b,both,the steps after the east top's sign-off at a6c40cf on the release build (locked testbench 15 of 15 and 24 of 24; layout checks; pictures; hand-off renamed and read back 14 of 14; flat timing 272 of 272),,,,,,,,release30.rst
+east-fix-1,d2d_adapter (east),GDS and sign-off DRC (row trimmed below the notch's foot; abstract closed on M2/M3/M5 along the pin edges; M7 VSS straps widened over the column's seams),+90.0 (global route),,,472 tracks at global route,4 (router); 3 M7.W.2 markers (sign-off),,,east_trials.rst
+east-fix-2,d2d_adapter (east),GDS (widened M7 straps over their whole length; sign-off stopped),+29.0 (global route),,,458 tracks at global route,0 (router),,,east_trials.rst
+east-fix-3,d2d_adapter (east),whole sign-off (M6 straps across the partition column; 27 passed; slack failed; partitions counted at 0 W in ir),+97.5 (global route),,-1.2 (sign-off; func FF),409 tracks at global route,0 (router); drc passed (sign-off),,,east_trials.rst
+east-fix-4,d2d_adapter (east),sign-off slack and levels/power/ir only (east-fix-3 with a func hold session on the PHY inputs; ir from an uncommitted configuration with the partitions' power: 1.70% VDD / 1.68% VSS),+95.2 (sign-off),0,+4.8 (sign-off),,not run,,,east_trials.rst

@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling: twice the planned 18,000 top cells
-cells = 36000
+# Planned size of the top
+cells = 18000
 
 # Top share of the 3% static drop; each partition holds the other 1%
 [limits]

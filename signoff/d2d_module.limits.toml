@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling: twice the planned 22,000 cells
-cells = 44000
+# Planned size of one partition
+cells = 22000
 
 # Partition share of the 3% static drop; the top holds the other 2%
 [limits]
