@@ -43,7 +43,7 @@ The adapter has the ports below. Every port on a divided clock is registered at 
    ``scan_out[39:0]``            out    scan_clk    chain outputs, numbered as ``scan_in``
    ============================  =====  ==========  ============================================================================
 
-The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``. While the internal reset of ``rst_n`` is asserted, both phase outputs are 0 from the first edge of their own clock on, and ``clk_flit`` and ``clk_mgmt`` make their first rising edge on the same ``clk_link`` edge. The phase outputs start to toggle once the internal reset has ended. Counting the first ``clk_link`` rising edge after ``rst_n`` rises as edge 1, ``fdi_phase`` first rises at edge 18 and ``reg_phase`` at edge 20, or one edge later where the reset synchronizer resolves late.
+The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``, also while a reset is asserted. While the internal reset of ``rst_n`` is asserted, ``fdi_phase`` is 0 from the first ``clk_flit`` edge on and ``reg_phase`` from the second ``clk_mgmt`` edge on (section 8.2), and ``clk_flit`` and ``clk_mgmt`` make their first rising edge after it on the same ``clk_link`` edge. The phase outputs start to toggle once the internal reset has ended. Counting the first ``clk_link`` rising edge after ``rst_n`` rises as edge 1, ``fdi_phase`` first rises at edge 18 and ``reg_phase`` at edge 20, or one edge later where the reset synchronizer resolves late.
 
 2 Partition ports
 =================
@@ -111,7 +111,7 @@ The receive remap gives logical lane J the J-th physical lane that is not failed
 
 While ``half_tx_mode`` is 1, every physical lane carries its own PRBS-23 sequence (x^23 + x^18 + 1) instead of data, after the transmit remap, so spare and failed lanes carry a pattern too. The generator of physical lane P holds the last 23 bits sent, H[0] being the latest. Each next bit is H[22] xor H[17]; four bits are sent per link cycle, the first in bit 4P. While ``half_tx_mode`` is 0, each generator is loaded with the seed 0x0A5A5A + P, which is taken as H. Words are sent in pattern mode at the same pace as data: two link words for each ``half_tx_valid`` slice.
 
-Each physical lane has a checker, enabled by ``PATTERN_CTRL.check_en``. It is self-synchronizing: it keeps the last 23 received bits of its lane from valid words, and from the 24th received bit on it predicts each bit as above. A valid word counts one error when any of its four bits differs from the prediction, or when all 23 bits held are 0 (a lane stuck at 0). The lane's 16-bit error counter saturates at 0xFFFF. Clearing ``check_en`` empties the history and keeps the counters.
+Each physical lane has a checker, enabled by ``PATTERN_CTRL.check_en``. It is self-synchronizing: it keeps the last 23 received bits of its lane from valid words, and from the 24th received bit on it predicts each bit as above. A valid word counts one error when any of its four bits differs from the prediction, or when the 23 bits held after its four bits are taken are all 0 (a lane stuck at 0). The lane's 16-bit error counter saturates at 0xFFFF. Clearing ``check_en`` empties the history and keeps the counters.
 
 4 Half-flits, markers and flits
 ===============================
@@ -129,7 +129,7 @@ The transmitter sends in a cycle of nine ``clk_flit`` cycles. Cycles 0 to 7 can 
 4.3 Alignment marker
 --------------------
 
-The marker is a half-flit whose every slice holds ``MARKER_WORD0`` (the byte 0xB5 sixteen times) in bits [127:0] and ``MARKER_WORD1`` (the byte 0x4A sixteen times) in bits [255:128]. It is sent only in the ALIGN state, once every 16 flits, in cycle 0 or 4 of the pacing cycle; the slot after it carries no slice, so the next half-flit is the first half of a flit. A receiver in ALIGN takes the marker to set its half-flit phase. A receiver in ACTIVE recognizes and drops markers, which a partner still in ALIGN can send, without changing its phase.
+The marker is a half-flit whose every slice holds ``MARKER_WORD0`` (the byte 0xB5 sixteen times) in bits [127:0] and ``MARKER_WORD1`` (the byte 0x4A sixteen times) in bits [255:128]. It is sent only in the ALIGN state, once every 16 flits, in cycle 0 or 4 of the pacing cycle; the slot after it carries no slice, so the next half-flit is the first half of a flit. A marker takes the place of one flit, so 15 TRAIN flits lie between two markers, and the first marker comes at most 16 flits after the start of ALIGN. A receiver in ALIGN takes the marker to set its half-flit phase. A receiver in ACTIVE recognizes and drops markers, which a partner still in ALIGN can send, without changing its phase.
 
 4.4 Flit format
 ---------------
@@ -142,13 +142,18 @@ A flit is two half-flits, sent first half first. The header lies in bits [31:0] 
    field                 bits           meaning
    ====================  =============  ===============================================================
    ``type``              H0[1:0]        0 IDLE, 1 DATA, 2 TRAIN, 3 reserved (the flit counts as bad)
-   ``ack``               H0[2]          ``ack_seq`` is valid
+   ``ack``               H0[2]          ``ack_seq`` is valid, 0 until the sender's receiver has
+                                        accepted a DATA flit since its link reset or the clear of
+                                        section 6.4
    ``nak``               H0[3]          the sender asks for a replay from ``ack_seq`` + 1
-   ``aligned``           H0[4]          the sender's receiver is aligned and has taken a good flit
+   ``aligned``           H0[4]          the sender's receiver is aligned and has taken a good flit,
+                                        set in TRAIN flits only and 0 in IDLE and DATA flits, which
+                                        no rule reads
    ``init``              H0[5]          the sender's sequence state is new since its last link reset
    reserved              H0[7:6]        0
    ``seq``               H0[15:8]       sequence number of a DATA flit, 0 otherwise
-   ``ack_seq``           H0[23:16]      last sequence number accepted by the sender's receiver
+   ``ack_seq``           H0[23:16]      last sequence number accepted by the sender's receiver,
+                                        0xFF while ``ack`` is 0
    reserved              H0[31:24]      0
    ``crc``               Hn[1023:1008]  CRC of bits [1007:0] of the same half
    ====================  =============  ===============================================================
@@ -198,29 +203,33 @@ The transitions are as follows:
 
 - RESET to TRAIN when ``LINK_CTRL.enable`` is 1 and no reset is asserted.
 - TRAIN to ALIGN after ``TRAIN_LEN`` ``clk_flit`` cycles, counted once ``LINK_CTRL.hold_train`` is 0.
-- ALIGN to ACTIVE when the receiver is aligned (every active module has locked on a marker, the receiver has taken the marker half-flit and then a good flit) and the partner's latest good flit either has ``aligned`` = 1 or is an IDLE or DATA flit.
+- ALIGN to ACTIVE when the receiver is aligned (every active module has locked on a marker, the receiver has taken the marker half-flit and then a good flit) and the partner's latest good flit either has ``aligned`` = 1 or is an IDLE or DATA flit. Once aligned, the receiver stays aligned until the link leaves ALIGN, whatever it receives.
 - ALIGN to TRAIN when the receiver is not aligned 1,024 ``clk_flit`` cycles after entering ALIGN, or on a deskew error.
 - ACTIVE to TRAIN (retrain) on a write of 1 to ``LINK_CTRL.retrain``, on a change of ``LINK_CTRL.narrow``, on a deskew error, after 16 bad flits in a row, when no good flit has arrived for 64 ``clk_flit`` cycles, or on a good TRAIN flit from the partner with ``aligned`` = 0. A TRAIN flit with ``aligned`` = 1 is one that the partner sent before it saw this side's first flit in ACTIVE, so it does not retrain the link.
 - Any state to RESET when ``LINK_CTRL.enable`` is 0.
 
-A retrain keeps the sequence state. Flits not acknowledged before it are replayed once the link is ACTIVE again, so every flit is delivered once and in order across a retrain or a width change.
+A retrain keeps the sequence and retry state, and so does ``LINK_CTRL.enable`` = 0. Flits not acknowledged before either are replayed once the link is ACTIVE again, so every flit is delivered once and in order across a retrain, a width change or a period with ``enable`` at 0.
 
 6.2 Alignment
 -------------
 
-From ALIGN on, the top sets ``ctl_dsk_arm`` for every active module and keeps it set in ACTIVE, so the partitions hold their lock. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed. A write to a full buffer sets ``ctl_dsk_err``, which the top treats as a deskew error: it clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN. The link does not wait for the receive timeout, because the overflowing module has lost a word and every later slice is misaligned. In ACTIVE the deskew error is a retrain, so it sets both ``EVENTS.deskew_error`` and ``EVENTS.retrain``. The flits received between the overflow and the entry into TRAIN can be bad, and each is counted in ``CRC_ERRORS``. Unacknowledged flits are replayed once the link is ACTIVE again (section 7.1). The overflowing write replaces the oldest word, so the buffer occupancy in ``DESKEW_STATUS`` never exceeds ``DESKEW_DEPTH``.
+From ALIGN on, the top sets ``ctl_dsk_arm`` for every active module, all in the same link cycle, and keeps it set in ACTIVE, so the partitions hold their lock. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed.
+
+A write to a full buffer sets ``ctl_dsk_err``. Where ``ctl_dsk_arm`` rises within the skew of a marker, some modules lock on that marker and the others on the next one, 16 flits later, and a buffer overflows. The first overflow before the first ``ctl_dsk_go`` since ``ctl_dsk_arm`` rose is therefore not a deskew error. The top clears ``ctl_dsk_arm`` of every active module for 4 link cycles and then sets it again, once per entry into ALIGN. This second hunt starts well before the next marker, so every module locks on the same one. A skew of up to ``DESKEW_DEPTH`` minus 2 link cycles thus gives no deskew error, whatever the link cycle in which ``ctl_dsk_arm`` rises, and a larger skew gives one after the second hunt.
+
+An overflow after the second hunt or after the first ``ctl_dsk_go`` is a deskew error. The top clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN. The link does not wait for the receive timeout, because the overflowing module has lost a word and every later slice is misaligned. In ACTIVE the deskew error is a retrain, so it sets both ``EVENTS.deskew_error`` and ``EVENTS.retrain``. The flits received between the overflow and the entry into TRAIN can be bad, and each is counted in ``CRC_ERRORS``. Unacknowledged flits are replayed once the link is ACTIVE again (section 7.1). The overflowing write replaces the oldest word, so the buffer occupancy in ``DESKEW_STATUS`` never exceeds ``DESKEW_DEPTH``.
 
 Words read in lockstep are paired from the marker on into slices, which leave the partition on ``half_rx`` in the same ``mod_half`` cycle in every active module.
 
 6.3 Width change
 ----------------
 
-``LINK_CTRL.narrow`` = 1 runs the link on modules 0 and 1. A change of the bit retrains the link at the new width. While the bit is 1, the clocks of modules 2 and 3 are stopped (``ctl_clk_en`` = 0); each stops only once its ``cfg_`` handshake is idle, and the register block starts no access to a module whose stop is pending. After a restart, ``ctl_div_sync`` is held for 8 link cycles, so the module's ``mod_half`` is back in phase before its first ``cfg_`` access; an access to the module in those cycles waits. The clocks of stopped modules run while any reset is asserted, so that every partition sees the reset, and stop again afterwards. ``ctl_clk_en`` changes at the link edge that ends a flit-start cycle, so a stopped ``mod_half`` stops and restarts low. Both dies must be given the same width by their own software.
+``LINK_CTRL.narrow`` = 1 runs the link on modules 0 and 1. A change of the bit retrains the link at the new width. The flit under way when the bit changes can leave at either width or off the pacing grid of section 4.2. The partner takes it as bad, and if it is a DATA flit it is replayed after ALIGN. While the bit is 1, the clocks of modules 2 and 3 are stopped (``ctl_clk_en`` = 0); each stops only once its ``cfg_`` handshake is idle, and the register block starts no access to a module whose stop is pending. After a restart, ``ctl_div_sync`` is held for 8 link cycles, so the module's ``mod_half`` is back in phase before its first ``cfg_`` access; an access to the module in those cycles waits. The clocks of stopped modules run while any reset is asserted, so that every partition sees the reset, and stop again afterwards. ``ctl_clk_en`` changes at the link edge that ends a flit-start cycle, so a stopped ``mod_half`` stops and restarts low. Both dies must be given the same width by their own software.
 
 6.4 Link reset of one side
 --------------------------
 
-Each side keeps a bit ``fresh``, set by its own link reset and cleared on entering ACTIVE, and sends it as ``init`` in its TRAIN flits. A side that is not fresh and takes a good TRAIN flit with ``init`` = 1 and ``aligned`` = 0 clears its sequence, acknowledgement and retry state, counts its unacknowledged flits in ``LOST_FLITS``, sets ``EVENTS.partner_reset``, sets ``fresh`` and retrains if it was ACTIVE. Flits already in its receive buffer are kept. No DATA flit is sent until both sides have entered ACTIVE after this exchange, so both restart from sequence number 0.
+Each side keeps a bit ``fresh``, set by its own link reset and cleared on entering ACTIVE, and sends it as ``init`` in its TRAIN flits. A side that is not fresh and takes a good TRAIN flit with ``init`` = 1, outside ACTIVE or with ``aligned`` = 0, clears its sequence, acknowledgement and retry state, counts its unacknowledged flits in ``LOST_FLITS``, sets ``EVENTS.partner_reset``, sets ``fresh`` and retrains if it was ACTIVE. The clear is applied before the acknowledgement fields of the same flit, which then find no unacknowledged flit and have no effect. After the clear, the side sends ``ack`` = 0 until its receiver has accepted a DATA flit. Flits already in its receive buffer are kept. No DATA flit is sent until both sides have entered ACTIVE after this exchange, so both restart from sequence number 0.
 
 7 Retry
 =======
@@ -230,12 +239,16 @@ Each side keeps a bit ``fresh``, set by its own link reset and cleared on enteri
 
 DATA flits get 8-bit sequence numbers in order from 0 after a link reset. At most 128 flits are unacknowledged. Each half of a DATA flit is written to the retry buffer at address {``seq``[6:0], half} as it goes out, without its ``ack``, ``nak``, ``ack_seq`` and CRC fields, and no write ever hits an address that holds an unacknowledged flit. Every flit that leaves, whether new, replayed, IDLE or TRAIN, carries the current ``ack``, ``nak`` and ``ack_seq`` and a fresh CRC.
 
-A good flit of any type with ``ack`` = 1 acknowledges every unacknowledged flit up to ``ack_seq``. An ``ack_seq`` outside the unacknowledged window is stale and ignored, so acknowledgements only move forward. A good flit with ``nak`` = 1 starts a replay from the oldest unacknowledged flit, after its acknowledgement has been taken. A nak during a replay restarts the replay. ``REPLAY_TIMEOUT`` ``clk_flit`` cycles with flits unacknowledged and no acknowledgement progress also start a replay. A replay sends again, in order and ahead of new flits, every unacknowledged flit that has been written to the retry buffer; flits already numbered but still in the transmit pipeline leave after it as new flits. Acknowledgements that arrive during a replay move its start past the freed flits at the next flit boundary. ``fdi_tx_ready`` is 0 while a replay is requested or running.
+A good flit of any type with ``ack`` = 1 acknowledges every unacknowledged flit up to ``ack_seq``. An ``ack_seq`` outside the unacknowledged window is stale and ignored, so acknowledgements only move forward. A good flit with ``nak`` = 1 starts a replay from the oldest unacknowledged flit, after its acknowledgement has been taken. A nak during a replay restarts the replay. ``REPLAY_TIMEOUT`` ``clk_flit`` cycles with flits unacknowledged and no acknowledgement progress also start a replay. The timer restarts at every replay start, so without acknowledgement progress a replay starts every ``REPLAY_TIMEOUT`` cycles. A replay sends again, in order and ahead of new flits, every unacknowledged flit that has been written to the retry buffer; flits already numbered but still in the transmit pipeline leave after it as new flits. Acknowledgements that arrive during a replay move its start past the freed flits at the next flit boundary. ``fdi_tx_ready`` is 0 while a replay is requested or running.
 
 7.2 Receiver
 ------------
 
-The receiver expects the sequence numbers in order and acknowledges the last accepted one in every flit it sends in ACTIVE. A good DATA flit with the expected number is accepted when the two-flit receive buffer has room; otherwise it is discarded and a nak is sent. A good DATA flit ahead of the expected number (by 1 to 127) is discarded and a nak is sent; one behind it (a duplicate from a replay) is discarded silently. A bad flit is discarded and a nak is sent. The acknowledgement fields of every good flit are taken, even when its payload is discarded, and IDLE and TRAIN flits never occupy the receive buffer. A nak is sent in exactly one flit; no further nak is sent until the expected flit has been received good, except that a good expected flit that finds the buffer full sends a new one. A side that is not ACTIVE discards DATA flits without a nak.
+The receiver expects the sequence numbers in order and acknowledges the last accepted one in every flit it sends. A good DATA flit with the expected number is accepted when the two-flit receive buffer has room; otherwise it is discarded and a nak is sent. A good DATA flit ahead of the expected number (by 1 to 127) is discarded and a nak is sent; one behind it (a duplicate from a replay) is discarded silently. A bad flit is discarded and a nak is sent. The acknowledgement fields of every good flit are taken, even when its payload is discarded, and IDLE and TRAIN flits never occupy the receive buffer. A nak is sent in exactly one flit; no further nak is sent until the expected flit has been received good, except that a good expected flit that finds the buffer full sends a new one. A nak requested before an earlier one has left goes out in the same flit. A side that is not ACTIVE discards DATA flits without a nak.
+
+When the link leaves ACTIVE, an outstanding nak is cleared and a nak requested but not yet placed in a flit header is dropped, so no TRAIN flit carries a nak. After any return to ACTIVE, the first DATA flit ahead of the expected number gets a nak, so the flits owed are replayed without waiting for the partner's replay timer.
+
+The acknowledgement or nak of a received flit leaves at most 22 link cycles after the flit's last link word is on the PHY inputs with four modules, and at most 26 with two. The time is counted from that word, on the module that receives it last, to the first link word of the answering flit on the PHY outputs. The partner's ``REPLAY_TIMEOUT`` and retry buffer must allow for it.
 
 7.3 CRC error injection
 -----------------------
@@ -317,7 +330,11 @@ The minimum length of each reset input is 4 ``clk_link`` cycles (3.6 ns). Any sh
 8.2 Ports during reset
 ----------------------
 
-No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` or ``rst_link_n`` and the stretch that follows, ``fdi_tx_ready`` and ``phyM_tx_valid`` are 0. ``rst_n`` also empties the receive buffer, so ``fdi_rx_valid`` is 0 and a half-flit shown and not yet taken is dropped. Flits in the buffer, and flits accepted while the reset is on its way through the synchronizer, have already been acknowledged to the partner; they are lost with the reset, and the partner does not count them in its ``LOST_FLITS``. ``rst_link_n`` keeps the receive buffer and ``fdi_rx``, because the flits in it have already been acknowledged to the partner; they are delivered during and after the reset. During ``rst_n`` or ``rst_mgmt_n``, ``reg_ack`` is 0. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
+No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` or ``rst_link_n`` and the stretch that follows, ``fdi_tx_ready`` and ``phyM_tx_valid`` are 0, and during ``rst_n`` or ``rst_mgmt_n``, ``reg_ack`` is 0. Counting the first ``clk_link`` rising edge after the reset input falls as edge 1, each of these outputs is 0 from edge 7 on, or from edge 8 where the reset synchronizer resolves late. A ``LINK_STATUS`` read sampled before that edge can return some fields from before the reset and some from after it.
+
+``rst_n`` also empties the receive buffer, so ``fdi_rx_valid`` is 0 and a half-flit shown and not yet taken is dropped. Flits in the buffer, and flits accepted while the reset is on its way through the synchronizer, have already been acknowledged to the partner; they are lost with the reset, and the partner does not count them in its ``LOST_FLITS``. ``rst_link_n`` keeps the receive buffer and ``fdi_rx``, because the flits in it have already been acknowledged to the partner; they are delivered during and after the reset.
+
+Under ``rst_n``, at the first ``clk_mgmt`` edge at which the internal reset is asserted, ``reg_phase`` changes as at any edge if ``reg_ack`` was 1 in the cycle before, and becomes 0 otherwise. From the next ``clk_mgmt`` edge it is 0 until the reset has ended. Both edges come before the dividers stop. Under ``rst_mgmt_n`` alone, ``reg_phase`` keeps toggling. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
 
 9 Registers
 ===========
@@ -325,9 +342,9 @@ No port accepts a transfer while the logic behind it is in reset. During ``rst_n
 9.1 Register port
 -----------------
 
-The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is 1 for one ``clk_mgmt`` cycle, and drops ``reg_req`` in the cycle after it. Each request is acknowledged once. Access times are counted in ``clk_mgmt`` rising edges from the edge that samples ``reg_req``. ``reg_ack`` rises at the first edge after it for any address outside the module registers (0x1000 to 0x13FF), at the fourth for a module register, and at the second for a module whose clock is stopped or whose stop is pending. A request that is held across ``rst_n`` or ``rst_mgmt_n``, or presented while either is asserted, is sampled by the first ``clk_mgmt`` rising edge from edge 18 on, counting the first ``clk_link`` rising edge after the reset input rises as edge 1. ``rst_link_n`` does not change these times. Unmapped addresses read 0 and ignore writes. The ``cfg_`` port of a partition follows the same handshake on ``mod_half``.
+The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is 1 for one ``clk_mgmt`` cycle, and drops ``reg_req`` in the cycle after it. Each request is acknowledged once. Access times are counted in ``clk_mgmt`` rising edges from the edge that samples ``reg_req``. ``reg_ack`` rises at the first edge after it for any address outside the module registers (0x1000 to 0x13FF), at the fourth for a module register, and at the second for a module whose clock is stopped or whose stop is pending. A request that is held across ``rst_n`` or ``rst_mgmt_n``, or presented while either is asserted, is sampled by the first ``clk_mgmt`` rising edge from edge 18 on, counting the first ``clk_link`` rising edge after the reset input rises as edge 1. ``rst_link_n`` does not change these times. A master whose request was acknowledged at the last ``clk_mgmt`` edge before ``rst_n`` reached the register block drops ``reg_req`` at the change of ``reg_phase`` that follows (section 8.2), so the request is not served again. Unmapped addresses read 0 and ignore writes. The ``cfg_`` port of a partition follows the same handshake on ``mod_half``.
 
-The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF and are cleared by any write.
+The top's registers are listed below. Bits outside the listed fields read 0 and ignore writes. Counters are 16 bits, saturate at 0xFFFF and are cleared by any write.
 
 .. table:: Top registers
 
@@ -349,9 +366,13 @@ The top's registers are listed below. Counters are 16 bits, saturate at 0xFFFF a
    0x0024    ``LOST_FLITS``      RC      flits unacknowledged when a partner's link reset was seen
    ========  ==================  ======  ======================================================================================
 
+``LINK_STATUS.partner_aligned`` is 1 when the partner's latest good flit since the marker had ``aligned`` = 1 or was an IDLE or DATA flit, and it is 0 in RESET and TRAIN.
+
 The ``EVENTS`` bits live on ``clk_flit``, and a write reaches them as a clear that lasts one ``clk_mgmt`` cycle, launched by the ``clk_mgmt`` edge that ends the write. From release 2.1 the clear acts only at the first ``clk_flit`` rising edge of that ``clk_mgmt`` cycle, the one half a ``clk_mgmt`` cycle after the launching edge: a bit written 1 is 0 after that edge unless an event comes at it. An event at that edge or at the cycle's second ``clk_flit`` edge, which is the next ``clk_mgmt`` edge, sets the bit, and the bit stays 1 (section 10). In release 2.0 the clear acted at both ``clk_flit`` edges, so an event at the first edge was lost for bits 0 to 4; the release notes, section 2.1, list this fault. A write of 0 to a bit, and a write to any other register, leaves it as it is. The counters' clears also last one ``clk_mgmt`` cycle and act at both ``clk_flit`` edges of it, so the write wins over an increment at either edge, as section 10 states.
 
-Values below the stated minimum of ``TRAIN_LEN`` and ``REPLAY_TIMEOUT`` are taken as the minimum. ``TRAIN_LEN`` must exceed the round trip to the partner and its lock time, and ``REPLAY_TIMEOUT`` the acknowledgement round trip; the values after reset meet both. ``LOST_FLITS`` counts flits that may have been lost: a retrain during link-up can apply the link reset rule twice, and the second time counts flits that the partner holds.
+Values below the stated minimum of ``TRAIN_LEN`` and ``REPLAY_TIMEOUT`` are taken as the minimum, and both registers read back the value written. ``TRAIN_LEN`` must exceed the round trip to the partner and its lock time, and ``REPLAY_TIMEOUT`` the acknowledgement round trip; the values after reset meet both. ``LOST_FLITS`` counts flits that may have been lost: a retrain during link-up can apply the link reset rule twice, and the second time counts flits that the partner holds.
+
+``REPLAYS`` counts every replay start (a nak, the replay timer, or a return to ACTIVE with numbered flits unacknowledged), also one that resends nothing because acknowledgements have freed every flit first. ``NAKS_SENT`` counts a nak when it is placed in a flit header, also when a reset or a change of state cuts that flit afterwards. ``LOST_FLITS`` counts every numbered flit not acknowledged, those still in the transmit pipeline included. ``EVENTS.crc_error`` and ``CRC_ERRORS`` take a bad flit at the same ``clk_flit`` edge.
 
 9.2 Module registers
 --------------------

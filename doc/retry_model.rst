@@ -206,7 +206,10 @@ seeing them has arrived, so ``TRAIN_LEN`` must exceed the round trip. The
 receiver's aligned flag and the partner's latest flit are cleared on leaving
 TRAIN. With both facts, every flit that a side takes in ALIGN from a fresh
 partner carries ``init=1``, which is what makes the init rule sufficient. Both
-are modelled as assumptions and no failing run demonstrates them.
+are modelled as assumptions and no failing run demonstrates them. The design
+differs from the model in the first fact. Its receiver keeps its alignment in
+ALIGN until it leaves ALIGN, whatever it receives, the partner's lane patterns
+included (*Kinglet-D2D interface specification*, section 6.1).
 
 5.5 Receive buffer through rst_link_n (decision, RM6)
 -----------------------------------------------------
