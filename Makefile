@@ -11,6 +11,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export FLOW_HOME
 
+# Threads of the sign-off command, which change no result
+SIGNOFF_JOBS ?= $(NUM_CORES)
+
 # Two layouts of the same design. LAYOUT=south (the default) is the layout
 # of releases 1.0 to 2.1, with its partitions on the south edge, built in
 # build/. LAYOUT=east is the layout of release 3.0, with its partitions on
@@ -219,7 +222,7 @@ signoff-module-se:
 SIGNOFF_RECORD ?=
 
 signoff-module:
-	signoff run $(MODULE_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module
+	signoff run $(MODULE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module
 
 # =============================================================================
 # Top
@@ -501,7 +504,7 @@ signoff-adapter-se:
 	signoff run $(ADAPTER_SIGNOFF) --only slack,electrical -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_se
 
 signoff-adapter:
-	signoff run $(ADAPTER_SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter
+	signoff run $(ADAPTER_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter
 
 # =============================================================================
 # Hand-off
@@ -591,11 +594,8 @@ $(BUILD)/d2d_crc16/final/synth.v: constraints/d2d_crc16.sdc tools/synth.tcl rtl/
 	mkdir -p $(dir $@)
 	cp $(BUILD)/d2d_crc16/synth/synth.v $@
 
-ifeq ($(LAYOUT),south)
-$(BUILD)/d2d_adapter/final/synth.v: $(BUILD)/d2d_crc16/final/synth.v
-else
-# The east layout lays out the netlist that the release 2.1 steps synthesize
-# from the patched sources in the south layout's build (eco21-synth)
+# Both layouts lay out the netlist that is synthesized from the patched
+# sources in the south layout's build (eco21-synth)
 SOUTH_ECO21_NETLIST := build/eco21/synth/synth.v
 $(BUILD)/d2d_adapter/final/synth.v: $(SOUTH_ECO21_NETLIST)
 	mkdir -p $(dir $@)
@@ -603,7 +603,6 @@ $(BUILD)/d2d_adapter/final/synth.v: $(SOUTH_ECO21_NETLIST)
 
 $(SOUTH_ECO21_NETLIST):
 	env -u MODULE_VIEWS $(MAKE) --no-print-directory LAYOUT=south eco21-synth
-endif
 
 # The CRC units across the change that broke release 1.2's proof: the top
 # synthesized from the release 1.1 RTL (release 1.2's RTL patch taken back)
@@ -689,7 +688,7 @@ ci-flow:
 # =============================================================================
 
 .PHONY: ci divider reset-x equiv-module equiv-module-fault scan-module scan-module-fault \
-        scan-adapter scan-routed ci-so-module ci-so-adapter ci-so-adapter-eco ci-eco-mutants ci-reset-x-eco ci-flow-module ci-equiv ci-early-module \
+        scan-adapter scan-routed ci-so-module ci-so-adapter ci-eco-mutants ci-reset-x-eco ci-divider-eco ci-flow-module ci-equiv ci-early-module \
         ci-early-adapter ci-crc ci-check ci-divider ci-reset-x ci-scan
 
 CI_BUILD := $(BUILD)/ci
@@ -705,12 +704,13 @@ CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 # is set. The lanes beside the mutant runner and the partition's sign-off
 # share no file with them: at 679a4a3 the steps ran one after another in
 # 1,813 s, 775 s of it the mutant runner and 293 s the formal proofs. The
-# east steps come after the mutant runner, since the release 2.1 synthesis
-# makes the patched sources afresh, and after the south partition's
-# placement, whose provisional views the top's synthesis reads.
-CI_STEPS := so-module+formal so-adapter-eco \
-            eco-mutants+flow-module/equiv/early-module/early-adapter/crc/check/divider/reset-x/scan \
-            reset-x-eco flow-module-east early-module-east early-adapter-east
+# steps that make the patched sources afresh (the simulations on them and
+# the top's synthesis) come after the mutant runner, in one lane, and after
+# the south partition's placement, whose provisional views the top's
+# synthesis reads.
+CI_STEPS := so-module+formal so-adapter \
+            eco-mutants+flow-module/equiv/early-module/check/scan \
+            reset-x-eco/divider-eco/early-adapter/crc flow-module-east early-module-east early-adapter-east
 CI_KEEP_GOING ?=
 
 ci:
@@ -749,25 +749,24 @@ ci:
 ci-so-module:
 	signoff run signoff/d2d_module.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_module
 
-ci-so-adapter:
-	signoff run signoff/d2d_adapter.toml --only $(CI_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter
-
-# The release 2.1 top, which both layouts now carry: the lock and the
-# design checks of the patched RTL. Its testbench is built once, by the
-# mutant runner below, whose unmutated design runs the whole patched
-# testbench; the sign-off's own bench, coverage and mutant checks of the top
-# run in the release run only, since a second build of the same testbench
-# took about nine minutes of CI (ci-so-adapter-eco at 551b9f1: 545 s).
+# The top, which both layouts carry: the lock and the design checks of the
+# patched RTL. Its testbench is built once, by the mutant runner below,
+# whose unmutated design runs the whole patched testbench; the sign-off's
+# own bench, coverage and mutant checks of the top run in the release run
+# only, since a second build of the same testbench took about nine minutes
+# of CI (at 551b9f1: 545 s).
 CI_TOP_SIGNOFF_CHECKS := lock,design
-ci-so-adapter-eco:
+ci-so-adapter:
 	$(MAKE) --no-print-directory eco21-source
-	signoff run signoff/d2d_adapter_eco.toml --only $(CI_TOP_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter_eco
+	signoff run signoff/d2d_adapter.toml --only $(CI_TOP_SIGNOFF_CHECKS) -j $(NUM_CORES) --out $(CI_BUILD)/so_adapter
 
 # The mutant runner's unmutated design runs the whole release 2.1
 # testbench, the white-box sweeps included, so CI needs no other build of it
 ci-eco-mutants: eco21-mutants
 
 ci-reset-x-eco: reset-x-eco21
+
+ci-divider-eco: divider-eco21
 
 ci-flow-module:
 	$(MAKE) --no-print-directory ci-flow
@@ -807,7 +806,7 @@ ci-early-module-east:
 	signoff run signoff/d2d_module_east.toml --early build/east/d2d_module/place/placed.def -j $(NUM_CORES) --out $(CI_BUILD)/early_module_east
 
 ci-early-adapter-east:
-	$(MAKE) --no-print-directory eco21-synth
+	$(MAKE) --no-print-directory $(SOUTH_ECO21_NETLIST)
 	signoff run signoff/d2d_adapter_east.toml --early build/eco21/synth/synth.v -j $(NUM_CORES) --out $(CI_BUILD)/early_adapter_east
 
 # Equivalence proofs of the mutants that no test can catch, each with a
@@ -992,7 +991,7 @@ check-module-eco:
 	test $$status -eq 0 || { tail -5 $(MODULE_ECO)/check_final.log; exit 1; }
 
 signoff-module-eco:
-	signoff run signoff/d2d_module_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module_eco
+	signoff run signoff/d2d_module_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_module_eco
 
 # =============================================================================
 # Protocol models and the whole sign-off
@@ -1000,7 +999,7 @@ signoff-module-eco:
 
 include model/model.mk
 
-.PHONY: signoff signoff-release11 build-module build-adapter own-checks release20-check signoff-adapter-eco own-checks-eco21
+.PHONY: signoff signoff-release11 build-module build-adapter own-checks
 
 build-module:
 	$(MAKE) synth-module
@@ -1086,26 +1085,23 @@ own-checks:
 	$(MAKE) check-adapter-final
 	$(MAKE) notch-adapter
 	$(MAKE) flat-timing
-	$(MAKE) divider
-	$(MAKE) reset-x
-	$(MAKE) scan-module
-	$(MAKE) scan-adapter
 	$(MAKE) scan-routed
 	$(MAKE) crc-units
-	$(MAKE) formal
 
-# Release 3.0 from a clean checkout. The south layout is rebuilt and
-# compared with its digests: the partition of release 1.1 with the release
-# 1.1 run, its spares and the release 2.0 top with the release 2.0 digest,
-# the release 2.1 ECO with its own. The east layout is built beside it from
-# the same release 2.1 netlist, then signed off one level at a time, with
-# the locked testbench on its netlists, the project's own checks, its
-# pictures and its hand-off under the east names with the read-back. The
-# release 2.1 logic's own checks run on the patched RTL, which both layouts
-# share. The south top and the east layout are built side by side in
-# folders of their own; a failing step stops the run.
-# MODULE_VIEWS is exported, so each step after the partition's views reads
-# it again without the value that this make found before the views existed.
+# Release 3.1 from a clean checkout. The south partition of release 1.1 is
+# rebuilt and compared with the release 1.1 run, and its spares are placed
+# as in release 1.2. The top's netlist is synthesized once from the patched
+# sources (eco/release21 and eco/release31). The two layouts then go on side
+# by side, each in a chain of its own: its top laid out (the east partition
+# first) while its partition is signed off, its top signed off with the
+# project's own checks beside it, the locked testbench on its netlists with
+# its pictures and hand-off beside it, and the hand-off's read-back. Every
+# sign-off, and every step that makes the patched sources afresh, holds one
+# lock, so one whole sign-off runs at a time while layouts go on. A failing
+# step stops its chain, and the run fails at the end. MODULE_VIEWS is
+# exported, so each step after the partition's views reads it again without
+# the value that this make found before the views existed.
+SIGNOFF_LOCK = flock $(CURDIR)/$(BUILD)/signoff.lock
 signoff:
 	$(MAKE) build-module
 	unset MODULE_VIEWS; $(MAKE) release11-check
@@ -1113,13 +1109,38 @@ signoff:
 	unset MODULE_VIEWS; $(MAKE) eco21-synth
 	unset MODULE_VIEWS; status=0; \
 	  $(MAKE) release-south > $(BUILD)/release_south.log 2>&1 & south=$$!; \
-	  $(MAKE) build-east > $(BUILD)/release_east_build.log 2>&1 & east=$$!; \
+	  $(MAKE) release-east > $(BUILD)/release_east.log 2>&1 & east=$$!; \
 	  wait $$south || status=1; wait $$east || status=1; \
-	  grep -h -E '^(Partition rebuilt|Release 2\.[01] rebuilt|Metal ECO|Spares|Boundary|worst slack)' $(BUILD)/release_south.log $(BUILD)/release_east_build.log; \
-	  test $$status -eq 0 || { tail -n 20 $(BUILD)/release_south.log $(BUILD)/release_east_build.log; exit 1; }
-	unset MODULE_VIEWS; $(call beside,$(MAKE) LAYOUT=east signoff-module,$(MAKE) own-checks-rtl21 NUM_CORES=4,own_checks_rtl21)
-	unset MODULE_VIEWS; $(call beside,$(MAKE) LAYOUT=east signoff-adapter,$(MAKE) own-checks-east NUM_CORES=4,own_checks_east)
-	unset MODULE_VIEWS; $(call beside,$(MAKE) LAYOUT=east signoff-adapter-locked,$(MAKE) pictures-east handoff-east,pictures_handoff_east)
+	  grep -h -E '^(Spares|Boundary|worst slack|Scan tree|PASS|FAIL|OPEN|SIGNOFF|d2d_|scan shift|Notch check|Flat|Read-back|ECO mutants|[a-z_]+ +(PASS|FAIL))' \
+	    $(BUILD)/release_south.log $(BUILD)/release_east.log; \
+	  test $$status -eq 0 || { tail -n 30 $(BUILD)/release_south.log $(BUILD)/release_east.log; exit 1; }
+
+# The south layout's chain of the release run
+.PHONY: release-south release-east
+release-south:
+	unset MODULE_VIEWS; status=0; \
+	  $(MAKE) build-adapter > $(BUILD)/release_south_build.log 2>&1 & build=$$!; \
+	  $(SIGNOFF_LOCK) $(MAKE) signoff-module-eco SIGNOFF_JOBS=4 || status=1; \
+	  wait $$build || status=1; grep -h -E '^(Spares|worst slack|Scan tree)' $(BUILD)/release_south_build.log; \
+	  test $$status -eq 0 || { tail -n 20 $(BUILD)/release_south_build.log; exit 1; }
+	unset MODULE_VIEWS; $(call beside,$(SIGNOFF_LOCK) $(MAKE) signoff-adapter,$(MAKE) own-checks NUM_CORES=4,own_checks_south)
+	unset MODULE_VIEWS; $(call beside,$(SIGNOFF_LOCK) $(MAKE) signoff-adapter-locked,$(MAKE) pictures-south handoff,pictures_handoff_south)
+	unset MODULE_VIEWS; $(MAKE) handoff-readback
+
+# The east layout's chain, which also runs the checks of the patched RTL
+release-east:
+	env -u MODULE_VIEWS $(MAKE) LAYOUT=east build-module
+	unset MODULE_VIEWS; $(MAKE) LAYOUT=east chains-module
+	unset MODULE_VIEWS; status=0; \
+	  $(MAKE) LAYOUT=east build-adapter > $(BUILD)/release_east_build.log 2>&1 & build=$$!; \
+	  $(SIGNOFF_LOCK) $(MAKE) LAYOUT=east signoff-module SIGNOFF_JOBS=4 || status=1; \
+	  $(SIGNOFF_LOCK) $(MAKE) own-checks-rtl21 NUM_CORES=4 > $(BUILD)/release_own_checks_rtl21.log 2>&1 \
+	    || { status=1; tail -n 30 $(BUILD)/release_own_checks_rtl21.log; }; \
+	  grep -h -E '^(PASS|FAIL|OPEN|ECO mutants|CAUGHT|EQUIVALENT|[a-z_]+ +(PASS|FAIL))|passed|failed' $(BUILD)/release_own_checks_rtl21.log | tail -n 60; \
+	  wait $$build || status=1; grep -h -E '^(Spares|Boundary|worst slack|Scan tree)' $(BUILD)/release_east_build.log; \
+	  test $$status -eq 0 || { tail -n 20 $(BUILD)/release_east_build.log; exit 1; }
+	unset MODULE_VIEWS; $(call beside,$(SIGNOFF_LOCK) $(MAKE) LAYOUT=east signoff-adapter,$(MAKE) own-checks-east NUM_CORES=4,own_checks_east)
+	unset MODULE_VIEWS; $(call beside,$(SIGNOFF_LOCK) $(MAKE) LAYOUT=east signoff-adapter-locked,$(MAKE) pictures-east handoff-east,pictures_handoff_east)
 	unset MODULE_VIEWS; $(MAKE) handoff-readback-east
 
 # One sign-off with another step beside it, whose log goes to the build
@@ -1131,14 +1152,11 @@ define beside
 	  test $$status -eq 0
 endef
 
-# The south layout's top rebuilt and compared with the release 2.0 digest,
-# then the release 2.1 ECO made on it and compared with its own digest
-.PHONY: release-south own-checks-rtl21
-release-south:
-	unset MODULE_VIEWS; $(MAKE) build-adapter
-	unset MODULE_VIEWS; $(MAKE) release20-check
-	unset MODULE_VIEWS; $(MAKE) eco21-adapter
-	unset MODULE_VIEWS; $(MAKE) release21-check
+# Pictures of the south layout: the placed top and its congestion map, the
+# routed top, and the floorplans of both levels as built
+.PHONY: pictures-south
+pictures-south:
+	$(MAKE) image-adapter image-adapter-final picture-module picture-adapter
 
 # The checks of the release 2.1 logic on the patched RTL
 own-checks-rtl21:
@@ -1148,85 +1166,22 @@ own-checks-rtl21:
 	$(MAKE) eco21-mutants
 	$(MAKE) formal
 
-# Release 2.1 as its release run made it (make signoff-release21): release 2.0 rebuilt (the partition of
-# release 1.1 compared with the release 1.1 run, its spares and its whole
-# sign-off, the top laid out) and compared with the release 2.0 digest,
-# then the metal-only ECO of the top and its whole sign-off, the project's
-# own checks on it, and the hand-off of the ECO's top with its read-back.
-# One whole sign-off at a time; a failing step stops the run.
-# MODULE_VIEWS is exported, so each step after the partition's views reads
-# it again without the value that this make found before the views existed.
-signoff-release21:
-	$(MAKE) build-module
-	unset MODULE_VIEWS; $(MAKE) release11-check
-	unset MODULE_VIEWS; $(MAKE) eco-module views-module-eco
-	unset MODULE_VIEWS; $(MAKE) signoff-module-eco
-	unset MODULE_VIEWS; $(MAKE) build-adapter
-	unset MODULE_VIEWS; $(MAKE) release20-check
-	unset MODULE_VIEWS; $(MAKE) eco21-synth
-	unset MODULE_VIEWS; $(MAKE) eco21-adapter
-	unset MODULE_VIEWS; $(MAKE) signoff-adapter-eco
-	unset MODULE_VIEWS; $(MAKE) signoff-adapter-eco-locked
-	unset MODULE_VIEWS; $(MAKE) own-checks-eco21
-	unset MODULE_VIEWS; $(MAKE) eco21-image
-	unset MODULE_VIEWS; $(MAKE) handoff-eco21
-	unset MODULE_VIEWS; $(MAKE) handoff-readback-eco21
-
-# Release 2.0 rebuilt against its digest: cells, placement, pins, routing,
-# netlist and final timing of the partition, the layout of the partition
-# with spares and the top. The digest was written from a rebuild of the
-# release commit once its figures had been compared with the release run's
-# record (scripts/release_compare.py).
-release20-check:
-	mkdir -p $(ADAPTER_BUILD)
-	python3 scripts/release_digest.py $(BUILD) d2d_module d2d_module_eco:layout d2d_adapter > $(ADAPTER_BUILD)/release20_digest.txt
-	diff runs/release20_digest.txt $(ADAPTER_BUILD)/release20_digest.txt \
-	  && echo "Release 2.0 rebuilt: $$(grep -c '^d2d' runs/release20_digest.txt) lines equal to its digest"
-
-# The release 2.1 ECO rebuilt against its digest: cells, placement, pins,
-# routing, netlist, GDS and final timing of the ECO's top. The digest was
-# written from a rebuild of release 2.1 once its figures had been compared
-# with the release 2.1 run's record (scripts/release_compare.py).
-release21-check:
-	mkdir -p $(ADAPTER_ECO21)
-	python3 scripts/release_digest.py $(BUILD) d2d_adapter_eco > $(ADAPTER_ECO21)/release21_digest.txt
-	diff runs/release21_digest.txt $(ADAPTER_ECO21)/release21_digest.txt \
-	  && echo "Release 2.1 rebuilt: $$(grep -c '^d2d' runs/release21_digest.txt) lines equal to its digest"
-
-signoff-adapter-eco:
-	signoff run signoff/d2d_adapter_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff_adapter_eco
-
-# The project's own checks of release 2.1
-own-checks-eco21:
-	$(MAKE) check-module-eco
-	$(MAKE) check-adapter
-	$(MAKE) check-adapter-eco21
-	$(MAKE) notch-adapter-eco21
-	$(MAKE) flat-timing-eco21
-	$(MAKE) divider-eco21
-	$(MAKE) reset-x-eco21
-	$(MAKE) scan-module
-	$(MAKE) scan-adapter
-	$(MAKE) scan-routed-eco21
-	$(MAKE) eco21-bench-whitebox
-	$(MAKE) eco21-mutants
-	$(MAKE) crc-units
-	$(MAKE) formal
-
 # =============================================================================
-# Release 2.1: a metal-only ECO on the routed release 2.0 top
+# Patched sources: the RTL and testbench that both layouts lay out and test
 # =============================================================================
 
-# The release 2.0 RTL, testbench, scripts and layouts stay as they are and
-# are rebuilt first. The RTL and testbench changes of release 2.1 are the
-# patches in eco/release21, kept apart from release 1.2's (already part of
-# release 2.0), applied to a copy of the sources.
-.PHONY: eco21-bench-whitebox eco21-mutants signoff-adapter-eco-locked eco21-source eco21-adapter eco21-synth eco21-wires eco21-paths eco21-image check-adapter-eco21 notch-adapter-eco21 flat-timing-eco21 \
-        scan-routed-eco21 reset-x-eco21 divider-eco21 handoff-eco21 handoff-readback-eco21
+# The release 2.0 RTL and the locked testbench stay as they are. The changes
+# of release 2.1 (eco/release21) and release 3.1 (eco/release31) are
+# patches, applied in that order to a copy of the sources; both layouts'
+# tops are synthesized from that copy. The release 2.1 metal-only ECO of the
+# south top, its wires, paths, pictures, hand-off and digests (rewire.txt,
+# runs/release20_digest.txt and runs/release21_digest.txt) run at v3.0, the
+# last commit whose south top carries that ECO.
+.PHONY: eco21-bench-whitebox eco21-mutants eco21-source eco21-synth reset-x-eco21 divider-eco21
 
 ECO21          := $(BUILD)/eco21
 ECO21_SOURCE   := $(ECO21)/src
-ECO21_PATCHES  := $(sort $(wildcard eco/release21/*.patch))
+ECO21_PATCHES  := $(sort $(wildcard eco/release21/*.patch)) $(sort $(wildcard eco/release31/*.patch))
 
 eco21-source:
 	rm -rf $(ECO21_SOURCE)
@@ -1235,93 +1190,11 @@ eco21-source:
 	for patch in $(ECO21_PATCHES); do patch -p1 -s -d $(ECO21_SOURCE) < $$patch || exit 1; done
 	grep -c 'inject_sent' $(ECO21_SOURCE)/rtl/adapter/d2d_status.sv
 
-# The ECO: spares of the routed release 2.0 top rewired as the table says,
-# the changed nets routed with every cell fixed, then the flow's final
-# report and GDS. Nothing is placed, sized or filled again.
-ADAPTER_ECO21         := $(BUILD)/d2d_adapter_eco
-ADAPTER_ECO21_RESULTS := $(call eco_results,d2d_adapter)
-
-eco21-adapter: $(ADAPTER_FLOW_SDC)
-	$(call eco_start,d2d_adapter)
-	cp $(ADAPTER_RESULTS)/6_final.sdc $(ADAPTER_ECO21_RESULTS)/6_1_fill.sdc
-	LAYOUT_DB=$(ADAPTER_RESULTS)/6_final.odb OUT_DB=$(ADAPTER_ECO21_RESULTS)/6_1_fill.odb \
-	  REWIRE_TABLE=eco/release21/rewire.txt CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
-	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_metal_eco.tcl > $(ADAPTER_ECO21)/rewire.log 2>&1 \
-	  || { tail -n 20 $(ADAPTER_ECO21)/rewire.log; exit 1; }
-	grep -E '^Metal ECO(:| route| timing)|^worst slack' $(ADAPTER_ECO21)/rewire.log
-	$(call eco_flow,d2d_adapter,do-6_report) || echo "final report failed" > $(ADAPTER_ECO21)/final_report.failed
-	$(call eco_flow,d2d_adapter,do-gds)
-	cp $(ADAPTER_ECO21_RESULTS)/6_final.def $(ADAPTER_ECO21)/final/final.def
-	cp $(ADAPTER_ECO21_RESULTS)/6_final.gds $(ADAPTER_ECO21)/final/final.gds
-	cp $(ADAPTER_ECO21_RESULTS)/6_final.v $(ADAPTER_ECO21)/final/final.v
-	$(call adapter_report,final,$(ADAPTER_ECO21_RESULTS)/6_final.odb,extract,$(ADAPTER_ECO21))
-	LAYOUT_DB=$(ADAPTER_ECO21_RESULTS)/6_final.odb CHAIN_REPORT=$(ADAPTER_ECO21)/chains.txt \
-	  $(LAYOUT_EXE) -exit scripts/scan_chains.tcl > $(ADAPTER_ECO21)/chains.log 2>&1 \
-	  || { tail -n 5 $(ADAPTER_ECO21)/chains.log; exit 1; }
-	cat $(ADAPTER_ECO21)/chains.txt
-	$(MAKE) --no-print-directory eco21-wires eco21-paths
-
-# Nets and layers that the ECO changed against the release 2.0 top, the
-# worst path through each of its nets per mode and corner, and a picture
-# of its nets over the cells
-eco21-wires:
-	python3 scripts/eco_wires.py $(ADAPTER_BUILD)/final/final.def $(ADAPTER_ECO21)/final/final.def \
-	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ADAPTER_ECO21)/eco_nets.txt \
-	  | tee $(ADAPTER_ECO21)/wires.txt
-
-eco21-paths:
-	for mode in func shift; do for corner in slow fast; do \
-	  CORNER=$$corner LAYOUT_DB=$(ADAPTER_ECO21_RESULTS)/6_final.odb CONSTRAINTS_SDC=constraints/d2d_adapter_$$mode.sdc \
-	    ECO_NETS=$(ADAPTER_ECO21)/eco_nets.txt REPORT=$(ADAPTER_ECO21)/paths.$$mode.$$corner.rpt \
-	    $(LAYOUT_EXE) -threads 1 -exit scripts/eco_paths.tcl > $(ADAPTER_ECO21)/paths.$$mode.$$corner.log 2>&1 & \
-	done; done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	test $$status -eq 0 || { tail -n 5 $(ADAPTER_ECO21)/paths.*.log; exit 1; }
-	grep -h '^ECO paths' $(ADAPTER_ECO21)/paths.*.log
-
-eco21-image:
-	MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_ECO21)/final/final.def ECO_NETS=$(ADAPTER_ECO21)/eco_nets.txt \
-	  IMAGE=$(ADAPTER_ECO21)/final/eco_nets.png IMAGE_RESOLUTION=0.08 IMAGE_AREA="20 95 75 185" \
-	  $(PICTURE_EXE) -gui scripts/eco_image.tcl > $(ADAPTER_ECO21)/final/eco_image.log 2>&1
-	MACRO_LEFS="$(ADAPTER_LEFS)" LAYOUT_DEF=$(ADAPTER_ECO21)/final/final.def ECO_NETS=$(ADAPTER_ECO21)/eco_nets.txt \
-	  IMAGE=$(ADAPTER_ECO21)/final/final.png IMAGE_RESOLUTION=0.44 \
-	  $(PICTURE_EXE) -gui scripts/eco_image.tcl > $(ADAPTER_ECO21)/final/image.log 2>&1
-	grep '^ECO image' $(ADAPTER_ECO21)/final/eco_image.log
-
-# The patched RTL synthesized by the release 2.0 synthesis, with the CRC
-# units read as their kept netlist, for sign-off's equivalence with the
-# ECO's netlist
+# The top's netlist of both layouts, from the patched RTL, with the CRC
+# units read as their kept netlist
 eco21-synth: $(BUILD)/d2d_crc16/final/synth.v
 	$(MAKE) --no-print-directory eco21-source
 	$(call synthesize_from,tools/synth.tcl,d2d_adapter,$(ECO21)/synth,constraints/d2d_adapter_func.sdc,$(d2d_adapter_macros),SYNTH_RTL=$(CURDIR)/$(ECO21_SOURCE)/rtl)
-
-# Layout checks and the notch on the ECO's final database
-check-adapter-eco21:
-	LEVEL=d2d_adapter STAGE=final RESULTS=$(ADAPTER_ECO21_RESULTS) CONSTRAINTS_SDC=constraints/d2d_adapter_func.sdc \
-	  FLOW_CONFIG=$(call flow_config,d2d_adapter) MACRO_LIBS="$(d2d_adapter_check_libs)" \
-	  $(LAYOUT_EXE) -exit scripts/check_layout.tcl > $(ADAPTER_ECO21)/check_final.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|OPEN|      |d2d_)' $(ADAPTER_ECO21)/check_final.log; \
-	test $$status -eq 0 || { tail -5 $(ADAPTER_ECO21)/check_final.log; exit 1; }
-
-notch-adapter-eco21:
-	config() { sed -n "s/^export $$1 *= *//p" $(call flow_config,d2d_adapter); }; \
-	LAYOUT_DB=$(ADAPTER_ECO21_RESULTS)/6_final.odb NOTCH_CHECK_ONLY=1 NOTCH_STRICT=1 \
-	  ADAPTER_ARM_WIDTH=$$(config ADAPTER_ARM_WIDTH) ADAPTER_CORE_INSET=$$(config ADAPTER_CORE_INSET) \
-	  ADAPTER_STRIP_HEIGHT=$$(config ADAPTER_STRIP_HEIGHT) ADAPTER_NOTCH_CHANNEL=$$(config ADAPTER_NOTCH_CHANNEL) \
-	  $(if $(filter east,$(LAYOUT)),ADAPTER_NOTCH_SIDE=$$(config ADAPTER_NOTCH_SIDE) ADAPTER_NOTCH_BOTTOM=$$(config ADAPTER_NOTCH_BOTTOM)) \
-	  $(LAYOUT_EXE) -exit flow/scripts/adapter_notch_straps.tcl > $(ADAPTER_ECO21)/notch.log 2>&1; \
-	status=$$?; grep -E '^Notch (check|kept)' $(ADAPTER_ECO21)/notch.log | tail -12; exit $$status
-
-# Flat timing of the ECO's top with the partition's netlist and parasitics
-flat-timing-eco21:
-	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat_eco21 \
-	  FLAT_TOP_NETLIST=$(ADAPTER_ECO21)/final/final.v FLAT_TOP_SPEF=$(ADAPTER_ECO21_RESULTS)/6_final.spef
-
-# Scan shift through every chain of the ECO's routed netlist, the used
-# spare flops included
-scan-routed-eco21:
-	sim/run_scan_shift.sh d2d_adapter $(ADAPTER_ECO21)/chains.txt $(ADAPTER_ECO21)/final/final.v \
-	  $(call logs,d2d_module)/3_3_place_gp.log $(MODULE_ECO)/final/final.v
 
 # The four-state reset and divider simulations on the patched RTL
 reset-x-eco21: eco21-source
@@ -1330,25 +1203,14 @@ reset-x-eco21: eco21-source
 divider-eco21: eco21-source
 	$(ECO21_SOURCE)/sim/run_divider.sh
 
-# Hand-off views of the ECO's top and their read-back, in folders of their own
-HANDOFF_ECO21 = HANDOFF_TOP=$(ADAPTER_ECO21) HANDOFF_ADAPTER_RESULTS=$(ADAPTER_ECO21_RESULTS) \
-                HANDOFF=$(BUILD)/handoff_eco21 HANDOFF_CHECK=$(BUILD)/handoff_check_eco21
-handoff-eco21:
-	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO21)
-
-handoff-readback-eco21:
-	$(MAKE) --no-print-directory handoff-readback $(HANDOFF_ECO21)
-
-# Mutants of the logic that release 2.1 adds, against the patched testbench
+# Mutants of the logic that releases 2.1 and 3.1 change, against the
+# patched testbench, in one build
 eco21-mutants: eco21-source
+	cat eco/release21/mutants.txt eco/release31/mutants.txt > $(ECO21)/mutants.txt
+	cp eco/release21/equivalent.txt $(ECO21)/equivalent.txt
 	BENCH_FLAGS="$(ECO21_WHITEBOX_FLAGS)" BENCH_JOBS=$(NUM_CORES) \
-	  python3 scripts/eco_mutants.py $(ECO21_SOURCE) eco/release21/mutants.txt designs/d2d_adapter_eco.json \
+	  python3 scripts/eco_mutants.py $(ECO21_SOURCE) $(ECO21)/mutants.txt designs/d2d_adapter_eco.json \
 	  $(ECO21)/mutants $(NUM_CORES)
-
-# The locked testbench, unpatched, on the patched RTL and on the ECO's
-# routed netlist
-signoff-adapter-eco-locked: eco21-source
-	signoff run signoff/d2d_adapter_eco_locked.toml --only bench,gatesim -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_eco_locked
 
 # The whole release 2.1 testbench, its white-box sweeps included, on the
 # patched RTL. Those sweeps read inside the adapter to aim at clk_flit
@@ -1384,7 +1246,7 @@ chains-module:
 # The locked testbench, unpatched, on the release 2.1 RTL and the east
 # layout's routed netlist
 signoff-adapter-locked: eco21-source
-	signoff run signoff/d2d_adapter$(FLOW_SUFFIX)_locked.toml --only bench,gatesim -j $(NUM_CORES) --out $(BUILD)/signoff_adapter_locked
+	signoff run signoff/d2d_adapter$(FLOW_SUFFIX)_locked.toml --only bench,gatesim -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_adapter_locked
 
 # Scan shift through every chain of both routed netlists, spare flops included
 scan-routed-east: chains-module

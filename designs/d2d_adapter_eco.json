@@ -52,7 +52,12 @@
       "+test=resets +start_reset=4",
       "+test=partner_reset",
       "+test=retry_model",
-      "+test=lane_errors"
+      "+test=lane_errors",
+      "+test=deskew_arm",
+      "+test=nak_retrain",
+      "+test=replay_return",
+      "+test=ack_init",
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/spec.rst",

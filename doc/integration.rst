@@ -353,7 +353,7 @@ The SRAMs have no power view of their own. Each counts in the power and the drop
 4 Resets
 ========
 
-``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late. A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after their release (``reset-x``, on the RTL of release 2.0). It runs the RTL and not the netlist, and it does not check the data outputs.
+``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late. During ``rst_n``, ``reg_phase`` changes once more at the first ``clk_mgmt`` edge of the internal reset when ``reg_ack`` was 1 at the edge before, so that the register master can drop ``reg_req`` (interface specification, section 8.2). A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after their release (``make reset-x-eco21``, on the patched RTL that both layouts lay out). It runs the RTL and not the netlist, and it does not check the data outputs.
 
 5 Scan
 ======

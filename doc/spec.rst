@@ -131,7 +131,7 @@ The line rate of 512 Gb/s fills 8 of every 9 link cycles of a module. The transm
 4.2 Deskew
 ----------
 
-Each partition writes valid words into its deskew buffer from the alignment marker on and reports each write on ``ctl_dsk_seen``. The top's ``u_deskew`` counts the reports of each active module and raises the common read enable ``ctl_dsk_go`` when every count is nonzero, so that all active modules read one word in the same link cycle. The round trip of two link cycles means that a skew of ``DESKEW_DEPTH`` minus 2 link cycles is absorbed. A module whose buffer would overflow reports a deskew error, and the link trains again.
+Each partition writes valid words into its deskew buffer from the alignment marker on and reports each write on ``ctl_dsk_seen``. The top's ``u_deskew`` counts the reports of each active module and raises the common read enable ``ctl_dsk_go`` when every count is nonzero, so that all active modules read one word in the same link cycle. The round trip of two link cycles means that a skew of ``DESKEW_DEPTH`` minus 2 link cycles is absorbed. The arm rises for every module in one link cycle at any phase of the partner's markers, so where it rises within the skew of a marker, the modules lock on markers 16 flits apart and a buffer overflows. ``u_deskew`` therefore takes the first overflow before the first common read since the arm rose as a second hunt: it drops every arm for 4 link cycles and raises them again, long before the next marker. A later overflow is a deskew error, and the link trains again.
 
 4.3 Retry
 ---------
@@ -459,7 +459,7 @@ No margin setting changed. The release 2.0 top's hold buffers come to 176.3 um2,
 10 Release 2.1
 ==============
 
-Release 2.1 changes the status registers of the top by metal alone, on the routed top of release 2.0. The RTL and testbench of release 2.0 stay as they are; the change is a patch of the RTL, and the new cases a patch of the testbench, both applied to a copy (``make eco21-source``). ``make`` rebuilds release 2.0, compares it with the release 2.0 digest (``make release20-check``), and then rewires spare cells of the routed top from a table (``make eco21-adapter``). The partition is that of release 2.0. The figures below are those of the release 2.1 run (*Kinglet-D2D run record: release 2.1*), except where a trial is named.
+Release 2.1 changed the status registers of the top by metal alone, on the routed top of release 2.0. From release 3.1 both layouts lay out the patched RTL anew (section 12), and the south top no longer carries this ECO; its scripts and tables stay in the tree and run at ``v3.0``. The RTL and testbench of release 2.0 stay as they are; the change is a patch of the RTL, and the new cases a patch of the testbench, both applied to a copy (``make eco21-source``). ``make`` rebuilds release 2.0, compares it with the release 2.0 digest (``make release20-check``), and then rewires spare cells of the routed top from a table (``make eco21-adapter``). The partition is that of release 2.0. The figures below are those of the release 2.1 run (*Kinglet-D2D run record: release 2.1*), except where a trial is named.
 
 10.1 Change
 -----------
@@ -880,3 +880,33 @@ The two layouts differ as listed below. Everything else is the same design.
    * - register port, resets, scan
      - west edge, M4 and M6
      - south edge of the arm, M3 and M5
+
+
+12 Release 3.1
+==============
+
+Release 3.1 mends five faults of the top's RTL that are seen at the ports, and lays out both layouts anew from the mended RTL. The release 2.0 RTL and the locked testbench stay as they are. The mends are the patch ``eco/release31/rtl.patch``, applied after the release 2.1 patches to a copy of the sources (``make eco21-source``), and their cases the patches ``eco/release31/tb_*.patch``. One synthesis of that copy (``make eco21-synth``) gives the top's netlist, which the south top (``make build-adapter``) and the east top (``make LAYOUT=east build-adapter``) lay out with the flow settings of releases 2.0 and 3.0. The partitions are unchanged: the south layout keeps the partition of release 1.1 with the spares of release 1.2, and the east layout the east partition of release 3.0, each rebuilt by ``make``.
+
+.. list-table:: Mends of release 3.1
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - unit
+     - rule (interface specification)
+     - change
+   * - ``u_deskew``
+     - no deskew error at a skew up to ``DESKEW_DEPTH`` minus 2, whatever the phase of the arm (section 6.2)
+     - the first overflow before the first common read since the arm rose drops every arm for 4 link cycles and hunts again, once per arm (``REHUNT_CYCLES``)
+   * - ``u_rx/u_check``, ``u_tx``
+     - ``ack`` = 0 until the receiver has accepted a flit after its link reset or the clear (sections 4.4 and 6.4)
+     - ``ack_valid_out`` is cleared with ``ack_seq_out`` and set by the first acceptance, and the header's ``ack`` bit takes it in place of a constant 1
+   * - ``u_clocks``
+     - one ``reg_ack`` for each request around ``rst_n`` (sections 1, 8.2 and 9.1)
+     - after an acknowledgement at the last ``clk_mgmt`` edge before the internal reset, ``reg_phase`` changes once more at the first edge of the reset
+   * - ``u_rx/u_check``, ``u_tx/u_sched``
+     - an outstanding nak does not outlive ACTIVE, and no TRAIN flit carries a nak (section 7.2)
+     - ``nak_pending`` is cleared while the link is not ACTIVE, and a waiting nak is dropped there and stamped only into IDLE, DATA and replayed flits
+   * - ``u_tx/u_retry``
+     - a replay starts with the oldest unacknowledged flit (section 7.1)
+     - no replay read is claimed in the cycle of a replay start, which moves the pointer to the oldest flit
+

@@ -21,6 +21,7 @@ import collections
 import json
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -43,7 +44,11 @@ def read_table(path):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        name, file, original, mutated = [field.strip() for field in line.split("|")]
+        # Fields are parted by a bar with spaces round it, so "||" may stand in the texts
+        fields = re.split(r"\s+\|\s+", line)
+        if len(fields) != 4:
+            raise SystemExit(f"{path}: four fields expected: {line}")
+        name, file, original, mutated = [field.strip() for field in fields]
         mutants.append((name, file, original, mutated))
     if not mutants:
         raise SystemExit(f"no mutants in {path}")

@@ -5,9 +5,8 @@
 include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml", "signoff/d2d_adapter_east.power.toml"]
 design  = "designs/d2d_adapter_eco.json"
 
-# The design of release 2.1: the release 2.0 RTL with the patches of
-# eco/release21, synthesized by the release 2.0 synthesis, laid out anew
-# with its partitions on the east edge
+# The release 2.0 RTL with the patches of eco/release21 and eco/release31,
+# laid out with its partitions on the east edge
 [files]
 synth = "build/eco21/synth/synth.v"
 def   = "build/east/d2d_adapter/final/final.def"

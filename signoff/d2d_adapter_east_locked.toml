@@ -6,7 +6,7 @@ include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml",
 design  = "designs/d2d_adapter_eco_locked.json"
 
 # Run for its bench and gatesim checks only (make signoff-adapter-locked
-# LAYOUT=east): the release 2.1 RTL and the east layout's routed netlist
+# LAYOUT=east): the patched RTL and the east layout's routed netlist
 # under the locked testbench, unpatched
 [files]
 synth = "build/eco21/synth/synth.v"
