@@ -46,18 +46,13 @@
       "+test=crc_errors",
       "+test=rx_ready",
       "+test=lanes",
-      "+test=window",
+      "+test=deskew_arm,window",
       "+test=module_stop",
       "+test=skew,deskew_overflow",
       "+test=resets +start_reset=4",
-      "+test=partner_reset",
-      "+test=retry_model",
-      "+test=lane_errors",
-      "+test=deskew_arm",
-      "+test=nak_retrain",
-      "+test=replay_return",
-      "+test=ack_init",
-      "+test=reg_reset"
+      "+test=ack_init,partner_reset",
+      "+test=nak_retrain,replay_return,retry_model",
+      "+test=reg_reset,lane_errors"
     ]
   },
   "spec": "doc/spec.rst",
