@@ -83,8 +83,12 @@ foreach layer [$tech getLayers] {
 }
 
 # The channel beside the notch carries the nets of modules 2 and 3 south into
-# the arm; a soft blockage keeps global placement out of it
-set channel_blockage [odb::dbBlockage_create $block [dbu $notch_east] [dbu $notch_bottom] [dbu $arm_width] [$die yMax]]
+# the arm; a soft blockage keeps global placement out of it. It reaches 4.32
+# um below the foot, where those nets fan out west into the arm: with cells
+# up to the foot, the router left 70 violations at the channel's mouth
+# (x 220 to 229 um, y 167 to 173 um) on the release 3.1 netlist.
+set channel_blockage [odb::dbBlockage_create $block [dbu $notch_east] [dbu [expr { $notch_bottom - 4.32 }]] \
+  [dbu $arm_width] [$die yMax]]
 $channel_blockage setSoft
 
 # Rows beside the notch start at its east edge. The foot lies on a row
