@@ -215,7 +215,7 @@ A retrain keeps the sequence and retry state, and so does ``LINK_CTRL.enable`` =
 
 From ALIGN on, the top sets ``ctl_dsk_arm`` for every active module, all in the same link cycle, and keeps it set in ACTIVE, so the partitions hold their lock. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed.
 
-A write to a full buffer sets ``ctl_dsk_err``. Where ``ctl_dsk_arm`` rises within the skew of a marker, some modules lock on that marker and the others on the next one, 16 flits later, and a buffer overflows. The first overflow before the first ``ctl_dsk_go`` since ``ctl_dsk_arm`` rose is therefore not a deskew error. The top clears ``ctl_dsk_arm`` of every active module for 4 link cycles and then sets it again, once per entry into ALIGN. This second hunt starts well before the next marker, so every module locks on the same one. A skew of up to ``DESKEW_DEPTH`` minus 2 link cycles thus gives no deskew error, whatever the link cycle in which ``ctl_dsk_arm`` rises, and a larger skew gives one after the second hunt.
+A write to a full buffer sets ``ctl_dsk_err``. Where ``ctl_dsk_arm`` rises within the skew of a marker, some modules lock on that marker and the others on the next one, 16 flits later, and a buffer overflows. The first overflow before the first ``ctl_dsk_go`` since ``ctl_dsk_arm`` rose is therefore not a deskew error. The top clears ``ctl_dsk_arm`` of every active module for 4 link cycles and then sets it again, once per entry into ALIGN. This second hunt starts well before the next marker, so every module locks on the same one. A skew of up to ``DESKEW_DEPTH`` minus 2 link cycles thus gives no deskew error, whatever the link cycle in which ``ctl_dsk_arm`` rises, and a larger skew gives one after the second hunt. With two modules, where each module receives a marker half-flit as two ``MARKER_WORD0`` and ``MARKER_WORD1`` pairs, an arm that rises between the two ``MARKER_WORD0`` words locks the modules on the second one. Nothing overflows, no whole marker half-flit is taken, and ALIGN ends by its timeout and trains again.
 
 An overflow after the second hunt or after the first ``ctl_dsk_go`` is a deskew error. The top clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN. The link does not wait for the receive timeout, because the overflowing module has lost a word and every later slice is misaligned. In ACTIVE the deskew error is a retrain, so it sets both ``EVENTS.deskew_error`` and ``EVENTS.retrain``. The flits received between the overflow and the entry into TRAIN can be bad, and each is counted in ``CRC_ERRORS``. Unacknowledged flits are replayed once the link is ACTIVE again (section 7.1). The overflowing write replaces the oldest word, so the buffer occupancy in ``DESKEW_STATUS`` never exceeds ``DESKEW_DEPTH``.
 

@@ -127,3 +127,6 @@ east-fix-1,d2d_adapter (east),GDS and sign-off DRC (row trimmed below the notch'
 east-fix-2,d2d_adapter (east),GDS (widened M7 straps over their whole length; sign-off stopped),+29.0 (global route),,,458 tracks at global route,0 (router),,,east_trials.rst
 east-fix-3,d2d_adapter (east),whole sign-off (M6 straps across the partition column; 27 passed; slack failed; partitions counted at 0 W in ir),+97.5 (global route),,-1.2 (sign-off; func FF),409 tracks at global route,0 (router); drc passed (sign-off),,,east_trials.rst
 east-fix-4,d2d_adapter (east),sign-off slack and levels/power/ir only (east-fix-3 with a func hold session on the PHY inputs; ir from an uncommitted configuration with the partitions' power: 1.70% VDD / 1.68% VSS),+95.2 (sign-off),0,+4.8 (sign-off),,not run,,,east_trials.rst
+south31-t1,d2d_adapter,GDS of the south top from the release 3.1 netlist with the release 2.0 flow; sign-off slack only,+32.5 (sign-off),0,+10.3 (sign-off),,,,,release31.rst
+east31-1,d2d_adapter (east),detailed route of the release 3.1 netlist with the release 3.0 floorplan (stopped in the ECO sessions),-66.7 (global route),-192.4,,954 tracks at global route,70 after the routed repair (router),,,release31.rst
+east31-2,d2d_adapter (east),global route with the channel's soft blockage 4.32 um below the notch's foot (its route was the r31e run's),+16.9 (global route),0,,705 tracks at global route,,,,release31.rst
