@@ -47,7 +47,7 @@
       "+test=rx_ready",
       "+test=lanes",
       "+test=deskew_arm,window",
-      "+test=module_stop",
+      "+test=nak_exit,module_stop",
       "+test=skew,deskew_overflow",
       "+test=resets +start_reset=4",
       "+test=ack_init,partner_reset",
