@@ -447,3 +447,33 @@ The layout departs from the reviewed fix in two rows, both after trial runs.
 In J9 the plan gave the partition no M6 band, since the crossing nets were to pass over the partitions on the top's M7. M7 runs north and south, so a net from a pin on a partition's west edge reaches the M7 tracks over the partition only along M6, and the partition's own M6 wiring left it no room there. The first global route of the top overflowed by 4,414 tracks, most of them at the foot of the channel beside the notch (adapter-east-grt-1). Each partition therefore keeps a west band over its full height, from its core's edge to 40 um from its west edge, free of its own M6 signal wiring but with its M6 straps, and its abstract leaves those tracks open between the straps. Through the band the nets from the pins of ``u_module2`` and ``u_module3`` cross the partitions on the top's M7 instead of crowding the channel. With the band and the ``half_tx`` flops moved, the overflow was 349 tracks (adapter-east-grt-5), left at the channel's foot and at the west end of the clock channel for the detailed router. The partition's top-facing pins also start 2.5 um above its south edge instead of 0.5 um, because the detailed router left 30 violations where the south corner of ``u_module2`` meets the west end of the clock channel (adapter-east-route-1).
 
 In J4 the plan placed the top's flops on the ``ctl_`` paths by partition. The layout moves only the flops that drive the partitions' ``half_tx`` inputs, with the buffers and inverters between flop and pin, beside their partition pins, and leaves the ``ctl_``, ``cfg_`` and ``rst_`` flops to the timing-driven placer. Left to the placer, the flops of ``u_module3``'s ``half_tx`` inputs stood about 100 um south of its pins, beside the logic that feeds them, and the crossing into the partition missed by up to 185 ps at global route (adapter-east-grt-4). Moving the ``ctl_``, ``cfg_`` and ``rst_`` flops as well made their own input paths, which have a ``clk_link`` period or less, fail by up to 85 ps (adapter-east-grt-2 and -3). With the ``half_tx`` flops alone moved, ``clk_link`` met by +31.2 ps at global route (adapter-east-grt-5). The ``ctl_`` paths are therefore held by timing rather than by placement, and the release 3.0 run lists them as a class from the sign-off timing.
+
+9 Release 3.1 mends
+===================
+
+The five mends of release 3.1 were reviewed once, against the interface specification and the faults that they answer, with the RTL before and after them and the testbench, by working cases through the RTL and in simulation. The review's own stimuli ran outside the tree. Each row gives the failing case, the fix or the reason for none, and what covers it.
+
+.. list-table:: Release 3.1 review
+   :header-rows: 1
+   :widths: 5 8 30 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - medium
+     - With two modules a marker half-flit brings each module two ``MARKER_WORD0`` and ``MARKER_WORD1`` pairs. An arm that rises between the two ``MARKER_WORD0`` words locks the modules on the second, nothing overflows, so the second hunt does not start, and ALIGN ends by its timeout (2 of 80 narrow link-ups at skew 0, on the RTL before the mends and after them).
+     - none in release 3.1: a second hunt on a lower marker pair without its upper pair in narrow ALIGN was tried outside the tree; the interface specification, section 6.2, states the behaviour
+     - ``tb/pending`` (``d2d_adapter_narrow_marker_lock``)
+   * - K2
+     - high
+     - After an acknowledgement at the last ``clk_mgmt`` edge before a ``rst_n`` of 4 to 7 link cycles, the extra change of ``reg_phase`` falls after ``rst_n`` rises, which the locked testbench's phase rule of release 1.2 fails (7 of 36 cases of a stimulus that aims the acknowledgement at the reset); after a power-up reset ``reg_phase`` is unknown for one ``clk_mgmt`` cycle in four-state simulation.
+     - none in release 3.1: no change of the RTL alone keeps the phase rule, the sampling of a held request at edge 20 and the access times together; the interface specification, sections 1 and 8.2, states the rule as built, and the project's testbench checks it
+     - ``tb/pending`` (``d2d_adapter_reg_phase_locked_rule``, ``d2d_adapter_reg_phase_power_up``); ``reg_reset`` and the phase monitor
+   * - K3
+     - none
+     - The second hunt at skews up to ``DESKEW_DEPTH`` minus 2 with and without receive gaps, a skew of ``DESKEW_DEPTH`` minus 1, retrains and width changes during the 4-cycle drop, the ``ack`` bit against every acceptance over about 100,000 headers, naks around the exit from ACTIVE and ``NAKS_SENT``, and the replay's first flit at each return to ACTIVE held in every case tried.
+     - none needed
+     - ``deskew_arm``, ``ack_init``, ``nak_retrain``, ``nak_exit``, ``replay_return``
