@@ -12,6 +12,11 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - commit
      - run of its figures
      - record
+   * - 3.1
+     - ``v3.1``
+     - ``4635440``
+     - ``84be451`` for the shared steps, its two chains at ``4635440``
+     - *Kinglet-D2D run record: release 3.1*
    * - 3.0
      - ``v3.0``
      - ``ae767fe``, the run's own commit
@@ -42,6 +47,76 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - ``2c9678c``
      - ``d40752d``
      - *Kinglet-D2D run record: release 1.0*
+
+3.1
+===
+
+Release 3.1 mends five faults of the top's RTL that are seen at the ports, and lays out both layouts anew from the mended RTL (*Kinglet-D2D design specification*, section 12). The partitions, clocks, modes, port names and limits are release 3.0's; the locked limits now hold the planned sizes of the levels.
+
+3.1.1 Changes
+-------------
+
+.. list-table:: Changes since 3.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - change
+   * - RTL
+     - ``eco/release31/rtl.patch``, applied after the release 2.1 patches: a second deskew hunt after an overflow before the first common read; ``ack`` = 0 until the first acceptance after a link reset or the clear of the init rule; ``reg_phase`` changes at the first ``clk_mgmt`` edge of ``rst_n`` after an acknowledgement; no nak outlives ACTIVE or leaves in a TRAIN flit; no replay read is claimed in the cycle of a replay start. The interface specification states the mended rules (sections 4.4, 6.2, 6.4, 7.2, 1, 8.2 and 9.1) and fifteen points that it had left open or stated wrongly.
+   * - testbench
+     - ``eco/release31/tb_reset.patch`` and ``tb_retry.patch`` add the cases ``deskew_arm``, ``ack_init``, ``reg_reset``, ``nak_retrain`` and ``replay_return``, each first in one of the 12 bench runs, each failing on the RTL of release 3.0, and the phase monitor's rule for ``reg_phase`` during ``rst_n``; ``eco/release31/mutants.txt`` adds eight mutants of the mends to the mutant runner.
+   * - south layout
+     - The south top is laid out anew from the patched netlist by its release 2.0 flow, in place of the release 2.1 metal ECO on the routed release 2.0 top. That ECO, its wires, paths, pictures, hand-off and the digests of releases 2.0 and 2.1 run at ``v3.0``. The partition stays that of release 1.1 with the spares of release 1.2, checked against the release 1.1 run.
+   * - east layout
+     - The east top lays out the patched netlist. The soft placement blockage of the channel beside the notch reaches 4.32 um below the notch's foot, where the channel's nets fan out into the arm (trials east31-1 and east31-2).
+   * - limits
+     - The locked limits give the planned sizes (18,000 cells for the top, 22,000 for the partition), so the size check fails above 1.5 times the plan. The top's 45,690 cells stand open in ``tb/pending`` for both layouts.
+   * - flow
+     - ``make signoff`` runs the two layouts as chains side by side after the shared steps, every sign-off under one lock. CI runs the lock and design checks of the top's configuration and the simulations of the patched RTL after the mutant runner.
+
+3.1.2 Figures
+-------------
+
+The figures of the release run (*Kinglet-D2D run record: release 3.1*), south layout in r31s and east layout in r31e.
+
+.. table:: Release figures, south / east layout (3.1)
+
+   ====================================  =============================================
+   figure                                south / east
+   ====================================  =============================================
+   partition sign-off                    PASS 28 / PASS 27
+   top sign-off                          OPEN on ``size``, 28 passed / FAIL on ``routing``, ``lvs``, ``electrical``, 23 passed
+   ``equiv``, registers decided          13,254 of 13,254 / 13,231 of 13,231
+   partition setup / hold                +83.6 / +10.3 ps; +55.3 / +10.3 ps
+   top setup at SS / hold at FF          +32.5 / +10.3 ps; +90.4 / +4.4 ps
+   static drop, top (limit 2.0%)         1.33% VDD, 1.55% VSS / 1.70% VDD, 1.43% VSS
+   DRC, top                              0 / 0 in 192 of 957 windows
+   router's violations, top              0 / 16
+   clock slew at TT (60 ps)              33.4 / 39.7 ps top
+   power at TT                           110.9 / 111.9 mW top
+   flat timing                           262 of 272 / not run
+   mutants, all / control                28 of 30, 20 of 20 / 28 of 30, 20 of 20
+   locked testbench, RTL and netlist     15 of 15, 24 of 24 in both
+   hand-off read-back                    14 of 14 / not made: extraction refuses the shorts
+   ====================================  =============================================
+
+3.1.3 Known misses
+------------------
+
+- Neither top is signed off. Both fail ``size`` (45,690 cells against 1.5 times the planned 18,000), which the locked limits now hold.
+- The east top's detailed route leaves violations where the nets of ``u_module2`` and ``u_module3`` enter the arm (57 after the routed repair, 16 after the ECO sessions), so ``lvs`` finds 14 shorts and ``electrical`` 63 slew misses and 2 unbuffered ports, and ``routing`` reads 17 violations, and its hand-off can't be extracted. No scripted repair of the routed database was tried within the release.
+- The south layout's flat timing misses 10 of 272 figures: ``clk_link`` insertion 605.3 ps against 600, crossing skew between partition and top up to 109.1 ps against 100, and 83.9 ps between ``clk_flit`` and ``clk_mgmt`` against 80.
+- In narrow mode, an arm that rises between a marker's two ``MARKER_WORD0`` words ends ALIGN by its timeout; this has the cause of the mended deskew fault and is not mended.
+- ``reg_phase`` after an acknowledgement just before a short ``rst_n`` breaks the locked testbench's phase rule, which the locked testbench's cases do not reach, and it is unknown in four-state simulation for one ``clk_mgmt`` cycle after a power-up reset.
+- The mutant ``nak_in_train`` of the nak mend survives; a hand argument, not a proof, holds it equivalent.
+- The run's first chains were stopped, the east one to take in the channel's soft blockage and the south one by mistake with it; both ran again by make at ``4635440``. The steps after the top sign-offs (the locked testbench, pictures, hand-off) were run by make beside the east top's sign-off, outside the chains.
+- CI took 1,429 s with the release run beside it, above the 20 minutes aimed at.
+
+3.1.4 Not checked
+-----------------
+
+As for 3.0 (section 3.0.4). The review sweeps of the mends (narrow mode, skews up to ``DESKEW_DEPTH`` minus 2 with gaps, retrains in the second hunt) ran outside the tree and are not part of the testbench. The south top's clock tree was not rebuilt to bring the flat timing back within its targets.
 
 3.0
 ===

@@ -130,3 +130,4 @@ east-fix-4,d2d_adapter (east),sign-off slack and levels/power/ir only (east-fix-
 south31-t1,d2d_adapter,GDS of the south top from the release 3.1 netlist with the release 2.0 flow; sign-off slack only,+32.5 (sign-off),0,+10.3 (sign-off),,,,,release31.rst
 east31-1,d2d_adapter (east),detailed route of the release 3.1 netlist with the release 3.0 floorplan (stopped in the ECO sessions),-66.7 (global route),-192.4,,954 tracks at global route,70 after the routed repair (router),,,release31.rst
 east31-2,d2d_adapter (east),global route with the channel's soft blockage 4.32 um below the notch's foot (its route was the r31e run's),+16.9 (global route),0,,705 tracks at global route,,,,release31.rst
+release-3.1,both,make signoff at 84be451 (shared steps: partition rebuilt equal; top synthesized) with its chains at 4635440 (r31s: SIGNOFF PASS south partition 28; south top OPEN on size with 28 passed; flat timing 262 of 272; read-back 14 of 14. r31e: SIGNOFF PASS east partition 27; east top FAIL on routing lvs and electrical with 14 shorts; ir 1.70% and drc 0 in 192 windows pass; no hand-off),+32.5 south top / +90.4 east top (sign-off),0,+10.3 south top / +4.4 east top (sign-off),567 south / 705 east tracks at global route,0 south / 17 east (router),10341.9 south / 10165.0 east top (sign-off),50.4% / 50.3% (sign-off),release31.rst

@@ -3,19 +3,36 @@ d2d_adapter,bench_cycles,6985
 d2d_adapter,bench_rx_cycles_per_flit,2.25
 d2d_adapter,bench_rx_latency_cycles,9
 d2d_adapter,bench_tx_cycles_per_flit,2.25
-d2d_adapter,cell_area_um2,10092.6
+d2d_adapter,cell_area_um2,10341.9
 d2d_adapter,core_area_um2,92555.2
 d2d_adapter,die_area_um2,92569.7
 d2d_adapter,excepted_endpoints,92
 d2d_adapter,exceptions,12
-d2d_adapter,hold_slack_ns,0.002188
+d2d_adapter,hold_slack_ns,0.010272
 d2d_adapter,max_delays_ns,0.888
 d2d_adapter,period_ns,0.88889
-d2d_adapter,power_mw,109.899
-d2d_adapter,setup_slack_ns,0.057565
-d2d_adapter,synth_cells,50623
-d2d_adapter,timed_endpoints,61674
-d2d_adapter,wire_length_um,995675
+d2d_adapter,power_mw,110.936
+d2d_adapter,setup_slack_ns,0.032532
+d2d_adapter,synth_cells,45840
+d2d_adapter,timed_endpoints,61712
+d2d_adapter,wire_length_um,1.02348e+06
+d2d_adapter_east,bench_cycles,6985
+d2d_adapter_east,bench_rx_cycles_per_flit,2.25
+d2d_adapter_east,bench_rx_latency_cycles,9
+d2d_adapter_east,bench_tx_cycles_per_flit,2.25
+d2d_adapter_east,cell_area_um2,10165
+d2d_adapter_east,core_area_um2,92502.1
+d2d_adapter_east,die_area_um2,92519.6
+d2d_adapter_east,excepted_endpoints,92
+d2d_adapter_east,exceptions,12
+d2d_adapter_east,hold_slack_ns,0.004437
+d2d_adapter_east,max_delays_ns,0.888
+d2d_adapter_east,period_ns,0.88889
+d2d_adapter_east,power_mw,111.889
+d2d_adapter_east,setup_slack_ns,0.090381
+d2d_adapter_east,synth_cells,45840
+d2d_adapter_east,timed_endpoints,61718
+d2d_adapter_east,wire_length_um,1.16938e+06
 d2d_adapter_eco,bench_cycles,6985
 d2d_adapter_eco,bench_rx_cycles_per_flit,2.25
 d2d_adapter_eco,bench_rx_latency_cycles,9
@@ -49,39 +66,6 @@ d2d_module,setup_slack_ns,0.083462
 d2d_module,synth_cells,18984
 d2d_module,timed_endpoints,22253
 d2d_module,wire_length_um,102362
-d2d_module_eco,bench_cycles,6985
-d2d_module_eco,bench_rx_cycles_per_flit,2.25
-d2d_module_eco,bench_rx_latency_cycles,9
-d2d_module_eco,bench_tx_cycles_per_flit,2.25
-d2d_module_eco,cell_area_um2,3460.2
-d2d_module_eco,core_area_um2,6027.72
-d2d_module_eco,die_area_um2,6199.65
-d2d_module_eco,excepted_endpoints,16
-d2d_module_eco,exceptions,9
-d2d_module_eco,hold_slack_ns,0.010271
-d2d_module_eco,period_ns,0.88889
-d2d_module_eco,power_mw,11.7499
-d2d_module_eco,setup_slack_ns,0.083637
-d2d_module_eco,synth_cells,18984
-d2d_module_eco,timed_endpoints,22253
-d2d_module_eco,wire_length_um,102523
-d2d_adapter_east,bench_cycles,6985
-d2d_adapter_east,bench_rx_cycles_per_flit,2.25
-d2d_adapter_east,bench_rx_latency_cycles,9
-d2d_adapter_east,bench_tx_cycles_per_flit,2.25
-d2d_adapter_east,cell_area_um2,10077
-d2d_adapter_east,core_area_um2,92502.1
-d2d_adapter_east,die_area_um2,92519.6
-d2d_adapter_east,excepted_endpoints,92
-d2d_adapter_east,exceptions,12
-d2d_adapter_east,hold_slack_ns,0.005527
-d2d_adapter_east,max_delays_ns,0.888
-d2d_adapter_east,period_ns,0.88889
-d2d_adapter_east,power_mw,111.277
-d2d_adapter_east,setup_slack_ns,0.052377
-d2d_adapter_east,synth_cells,50693
-d2d_adapter_east,timed_endpoints,61692
-d2d_adapter_east,wire_length_um,1.1537e+06
 d2d_module_east,bench_cycles,6985
 d2d_module_east,bench_rx_cycles_per_flit,2.25
 d2d_module_east,bench_rx_latency_cycles,9
@@ -98,3 +82,19 @@ d2d_module_east,setup_slack_ns,0.055311
 d2d_module_east,synth_cells,18984
 d2d_module_east,timed_endpoints,22319
 d2d_module_east,wire_length_um,102777
+d2d_module_eco,bench_cycles,6985
+d2d_module_eco,bench_rx_cycles_per_flit,2.25
+d2d_module_eco,bench_rx_latency_cycles,9
+d2d_module_eco,bench_tx_cycles_per_flit,2.25
+d2d_module_eco,cell_area_um2,3460.2
+d2d_module_eco,core_area_um2,6027.72
+d2d_module_eco,die_area_um2,6199.65
+d2d_module_eco,excepted_endpoints,16
+d2d_module_eco,exceptions,9
+d2d_module_eco,hold_slack_ns,0.010271
+d2d_module_eco,period_ns,0.88889
+d2d_module_eco,power_mw,11.7499
+d2d_module_eco,setup_slack_ns,0.083637
+d2d_module_eco,synth_cells,18984
+d2d_module_eco,timed_endpoints,22253
+d2d_module_eco,wire_length_um,102523
