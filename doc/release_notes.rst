@@ -111,7 +111,7 @@ The figures of the release run (*Kinglet-D2D run record: release 3.1*), south la
 - ``reg_phase`` after an acknowledgement just before a short ``rst_n`` breaks the locked testbench's phase rule, which the locked testbench's cases do not reach, and it is unknown in four-state simulation for one ``clk_mgmt`` cycle after a power-up reset.
 - The mutant ``nak_in_train`` of the nak mend survives; a hand argument, not a proof, holds it equivalent.
 - The run's first chains were stopped, the east one to take in the channel's soft blockage and the south one by mistake with it; both ran again by make at ``4635440``. The steps after the top sign-offs (the locked testbench, pictures, hand-off) were run by make beside the east top's sign-off, outside the chains.
-- CI took 1,429 s with the release run beside it, above the 20 minutes aimed at.
+- CI took 1,427 s from a fresh clone of ``79c3255``, above the 20 minutes aimed at.
 
 3.1.4 Not checked
 -----------------

@@ -25,7 +25,7 @@ Open, each listed in `tb/pending` or the run records:
 - `reg_phase` after an acknowledgement just before a short `rst_n` breaks the locked testbench's phase rule of release 1.2, which its own cases do not reach, and is unknown in four-state simulation for one `clk_mgmt` cycle after a power-up reset.
 - The mutant `nak_in_train` of the nak mend survives; by a hand argument no test can tell it apart, and no formal proof was made.
 - The plan placed the `ctl_` flops by partition (design review, J4); the east layout places the `half_tx` flops by partition instead. The plan gave the east partition no M6 band (J9); it keeps a west band of 40 um.
-- CI took 1,429 s from a fresh clone of `84be451` with the release run beside it, above the 20 minutes aimed at.
+- CI took 1,427 s from a fresh clone of `79c3255`, above the 20 minutes aimed at; the mutant runner, which builds the top's testbench once and runs 20 designs through its 12 runs, takes 827 s of it.
 - As before: the release 2.1 white-box sweeps run on the patched RTL only, and the sign-off's mutant `clear_first` stuck at 1 survives the sign-off testbench; 60 compare points of the top's `rtl` check rest on random simulation (r31s); the south top's abstract is a rectangle.
 
 | target | specification | south layout (3.1, r31s) | east layout (3.1, r31e) | met | run |
@@ -62,7 +62,7 @@ Open, each listed in `tb/pending` or the run records:
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, SymbiYosys for the formal proofs, KLayout's Python module, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci`, which `.ci/run` calls. From a fresh clone of `84be451` it passed all 16 steps in 1,429 s on this 15-core machine at 4 threads, while the release 3.1 run ran beside it, which is over the 20 minutes aimed at; the partition's sign-off checks took 363 s, the formal proofs 388 s and the mutant runner 754 s there. It runs the sign-off command's lock, design, bench, coverage and mutants checks on the partition and the lock and design checks on the top: the top's testbench is built once in CI, by the mutant runner, whose unmutated design runs the whole patched testbench with its white-box sweeps and whose mutants are those of the release 2.1 and 3.1 changes, and the top's own sign-off bench, coverage and mutants run in the release run. It also runs the partition's flow through global placement with its layout checks and the equivalence of that netlist with the RTL, the early sign-off of both levels of both layouts, the east partition's flow through placement, the comparison of the CRC units across releases, the four-state reset, divider and scan simulations and the formal proofs.
+The test command is `make ci`, which `.ci/run` calls. From a fresh clone of `79c3255` it passed all 16 steps in 1,427 s on this 15-core machine at 4 threads, with nothing else running, which is over the 20 minutes aimed at; the mutant runner took 827 s, the partition's sign-off checks 328 s and the formal proofs 285 s there. It runs the sign-off command's lock, design, bench, coverage and mutants checks on the partition and the lock and design checks on the top: the top's testbench is built once in CI, by the mutant runner, whose unmutated design runs the whole patched testbench with its white-box sweeps and whose mutants are those of the release 2.1 and 3.1 changes, and the top's own sign-off bench, coverage and mutants run in the release run. It also runs the partition's flow through global placement with its layout checks and the equivalence of that netlist with the RTL, the early sign-off of both levels of both layouts, the east partition's flow through placement, the comparison of the CRC units across releases, the four-state reset, divider and scan simulations and the formal proofs.
 
 | command | what it does |
 |---|---|
