@@ -1181,7 +1181,8 @@ own-checks-rtl21:
 
 ECO21          := $(BUILD)/eco21
 ECO21_SOURCE   := $(ECO21)/src
-ECO21_PATCHES  := $(sort $(wildcard eco/release21/*.patch)) $(sort $(wildcard eco/release31/*.patch))
+ECO21_PATCHES  := $(sort $(wildcard eco/release21/*.patch)) $(sort $(wildcard eco/release31/*.patch)) \
+                  $(sort $(wildcard eco/release32/*.patch))
 
 eco21-source:
 	rm -rf $(ECO21_SOURCE)
@@ -1206,7 +1207,7 @@ divider-eco21: eco21-source
 # Mutants of the logic that releases 2.1 and 3.1 change, against the
 # patched testbench, in one build
 eco21-mutants: eco21-source
-	cat eco/release21/mutants.txt eco/release31/mutants.txt > $(ECO21)/mutants.txt
+	cat eco/release21/mutants.txt eco/release31/mutants.txt eco/release32/mutants.txt > $(ECO21)/mutants.txt
 	cp eco/release21/equivalent.txt $(ECO21)/equivalent.txt
 	BENCH_FLAGS="$(ECO21_WHITEBOX_FLAGS)" BENCH_JOBS=$(NUM_CORES) \
 	  python3 scripts/eco_mutants.py $(ECO21_SOURCE) $(ECO21)/mutants.txt designs/d2d_adapter_eco.json \

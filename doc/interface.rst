@@ -215,7 +215,7 @@ A retrain keeps the sequence and retry state, and so does ``LINK_CTRL.enable`` =
 
 From ALIGN on, the top sets ``ctl_dsk_arm`` for every active module, all in the same link cycle, and keeps it set in ACTIVE, so the partitions hold their lock. A partition with ``ctl_dsk_arm`` = 1 writes nothing until it receives a valid word equal to ``MARKER_WORD0`` after the receive remap. It writes that word and every later valid word into its deskew buffer of ``DESKEW_DEPTH`` entries, and pulses ``ctl_dsk_seen`` one cycle after each write. The top counts the pulses of each active module and sets ``ctl_dsk_go`` for all active modules in the cycle after every count is nonzero, which reads one word from each. With this round trip of two link cycles, a skew between modules of up to ``DESKEW_DEPTH`` minus 2 link cycles of valid words is absorbed.
 
-A write to a full buffer sets ``ctl_dsk_err``. Where ``ctl_dsk_arm`` rises within the skew of a marker, some modules lock on that marker and the others on the next one, 16 flits later, and a buffer overflows. The first overflow before the first ``ctl_dsk_go`` since ``ctl_dsk_arm`` rose is therefore not a deskew error. The top clears ``ctl_dsk_arm`` of every active module for 4 link cycles and then sets it again, once per entry into ALIGN. This second hunt starts well before the next marker, so every module locks on the same one. A skew of up to ``DESKEW_DEPTH`` minus 2 link cycles thus gives no deskew error, whatever the link cycle in which ``ctl_dsk_arm`` rises, and a larger skew gives one after the second hunt. With two modules, where each module receives a marker half-flit as two ``MARKER_WORD0`` and ``MARKER_WORD1`` pairs, an arm that rises between the two ``MARKER_WORD0`` words locks the modules on the second one. Nothing overflows, no whole marker half-flit is taken, and ALIGN ends by its timeout and trains again.
+A write to a full buffer sets ``ctl_dsk_err``. Where ``ctl_dsk_arm`` rises within the skew of a marker, some modules lock on that marker and the others on the next one, 16 flits later, and a buffer overflows. The first overflow before the first ``ctl_dsk_go`` since ``ctl_dsk_arm`` rose is therefore not a deskew error. The top clears ``ctl_dsk_arm`` of every active module for 4 link cycles and then sets it again, once per entry into ALIGN. This second hunt starts well before the next marker, so every module locks on the same one. A skew of up to ``DESKEW_DEPTH`` minus 2 link cycles thus gives no deskew error, whatever the link cycle in which ``ctl_dsk_arm`` rises, and a larger skew gives one after the second hunt. With two modules, each module receives a marker half-flit as two ``MARKER_WORD0`` and ``MARKER_WORD1`` pairs, and an arm that rises between the two ``MARKER_WORD0`` words locks the modules on the second one. Nothing overflows, but the receiver then finds a lower pair of marker words that no upper pair of marker words follows, before it has taken a marker in ALIGN. It starts the same second hunt on that, and its pairing starts again from the lower pair. The second hunt is made once per entry into ALIGN, for the split or the late lock, whichever comes first.
 
 An overflow after the second hunt or after the first ``ctl_dsk_go`` is a deskew error. The top clears ``ctl_dsk_arm`` for at least four link cycles and returns the link to TRAIN. The link does not wait for the receive timeout, because the overflowing module has lost a word and every later slice is misaligned. In ACTIVE the deskew error is a retrain, so it sets both ``EVENTS.deskew_error`` and ``EVENTS.retrain``. The flits received between the overflow and the entry into TRAIN can be bad, and each is counted in ``CRC_ERRORS``. Unacknowledged flits are replayed once the link is ACTIVE again (section 7.1). The overflowing write replaces the oldest word, so the buffer occupancy in ``DESKEW_STATUS`` never exceeds ``DESKEW_DEPTH``.
 
@@ -334,7 +334,7 @@ No port accepts a transfer while the logic behind it is in reset. During ``rst_n
 
 ``rst_n`` also empties the receive buffer, so ``fdi_rx_valid`` is 0 and a half-flit shown and not yet taken is dropped. Flits in the buffer, and flits accepted while the reset is on its way through the synchronizer, have already been acknowledged to the partner; they are lost with the reset, and the partner does not count them in its ``LOST_FLITS``. ``rst_link_n`` keeps the receive buffer and ``fdi_rx``, because the flits in it have already been acknowledged to the partner; they are delivered during and after the reset.
 
-Under ``rst_n``, at the first ``clk_mgmt`` edge at which the internal reset is asserted, ``reg_phase`` changes as at any edge if ``reg_ack`` was 1 in the cycle before, and becomes 0 otherwise. From the next ``clk_mgmt`` edge it is 0 until the reset has ended. Both edges come before the dividers stop. Under ``rst_mgmt_n`` alone, ``reg_phase`` keeps toggling. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
+Under ``rst_n``, at the first ``clk_mgmt`` edge at which the internal reset is asserted, ``reg_phase`` changes as at any edge if ``reg_ack`` was 1 in the cycle before, and becomes 0 otherwise. After power-up the register block has not yet left a reset, so its ``reg_ack`` does not count, and ``reg_phase`` is 0 from the first ``clk_mgmt`` edge on. From the next ``clk_mgmt`` edge it is 0 until the reset has ended. Both edges come before the dividers stop. Under ``rst_mgmt_n`` alone, ``reg_phase`` keeps toggling. A register request that is held across a reset, or presented in the first cycle after it, is served once the reset has ended. ``rst_link_n`` alone leaves the register port working, so repair maps can be written while the link is held in reset. ``rst_mgmt_n`` alone clears ``LINK_CTRL.enable``, so the link goes to RESET a few cycles later. ``ctl_div_sync`` is held during ``rst_n`` and ``rst_link_n``; the partitions' dividers keep running during ``rst_link_n`` because they load ``ctl_phase``, which follows the top's divider.
 
 9 Registers
 ===========

@@ -131,7 +131,7 @@ The line rate of 512 Gb/s fills 8 of every 9 link cycles of a module. The transm
 4.2 Deskew
 ----------
 
-Each partition writes valid words into its deskew buffer from the alignment marker on and reports each write on ``ctl_dsk_seen``. The top's ``u_deskew`` counts the reports of each active module and raises the common read enable ``ctl_dsk_go`` when every count is nonzero, so that all active modules read one word in the same link cycle. The round trip of two link cycles means that a skew of ``DESKEW_DEPTH`` minus 2 link cycles is absorbed. The arm rises for every module in one link cycle at any phase of the partner's markers, so where it rises within the skew of a marker, the modules lock on markers 16 flits apart and a buffer overflows. ``u_deskew`` therefore takes the first overflow before the first common read since the arm rose as a second hunt: it drops every arm for 4 link cycles and raises them again, long before the next marker. A later overflow is a deskew error, and the link trains again.
+Each partition writes valid words into its deskew buffer from the alignment marker on and reports each write on ``ctl_dsk_seen``. The top's ``u_deskew`` counts the reports of each active module and raises the common read enable ``ctl_dsk_go`` when every count is nonzero, so that all active modules read one word in the same link cycle. The round trip of two link cycles means that a skew of ``DESKEW_DEPTH`` minus 2 link cycles is absorbed. The arm rises for every module in one link cycle at any phase of the partner's markers, so where it rises within the skew of a marker, the modules lock on markers 16 flits apart and a buffer overflows. ``u_deskew`` therefore takes the first overflow before the first common read since the arm rose as a second hunt: it drops every arm for 4 link cycles and raises them again, long before the next marker. In narrow mode an arm between a marker's two ``MARKER_WORD0`` words locks both modules on the second one instead, which overflows nothing. The capture in ``u_rx`` sees that as a lower pair of marker words without its upper pair before any marker has been taken in ALIGN (``mislock``), and ``u_deskew`` makes the same second hunt on it, during which the capture's pair pointer is held on the lower pair (``rehunting``). Only one second hunt is made per arm. A later overflow is a deskew error, and the link trains again.
 
 4.3 Retry
 ---------
@@ -910,3 +910,22 @@ Release 3.1 mends five faults of the top's RTL that are seen at the ports, and l
      - a replay starts with the oldest unacknowledged flit (section 7.1)
      - no replay read is claimed in the cycle of a replay start, which moves the pointer to the oldest flit
 
+
+13 Release 3.2
+==============
+
+Release 3.2 mends the narrow-mode case of the deskew fault of release 3.1 and the unknown ``reg_phase`` after power-up, and lays out both tops anew. The mends are the patch ``eco/release32/rtl.patch``, applied after those of release 3.1, and their checks the testbench patch ``eco/release32/tb_narrow.patch`` and the four-state reset simulation. The partitions are unchanged.
+
+.. list-table:: Mends of release 3.2
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - unit
+     - rule (interface specification)
+     - change
+   * - ``u_rx/u_capture``, ``u_deskew``
+     - in narrow mode too, every module locks on the same marker whatever the phase of the arm (section 6.2)
+     - a lower pair of marker words without its upper pair in ALIGN, before a marker is taken, starts the second hunt, and the pair pointer is held on the lower pair while it runs
+   * - ``u_clocks``
+     - ``reg_phase`` is known from the first ``clk_mgmt`` edge after power-up (sections 1 and 8.2)
+     - ``reg_ack`` counts in the first edge of a reset only once the register block has left a reset since the dividers last stopped (``mgmt_live``, a ``clk_link`` register)

@@ -9,4 +9,4 @@ nak_kept           | rtl/adapter/d2d_rx_check.sv    | accept || !link_active | a
 nak_in_train       | rtl/adapter/d2d_tx_sched.sv    | kind_next != SLOT_TRAIN | 1'b1
 nak_waits          | rtl/adapter/d2d_tx_sched.sv    | (nak_waiting || nak_request) && !stamp_nak && !seq_clear && link_state == LINK_ACTIVE | (nak_waiting || nak_request) && !stamp_nak && !seq_clear
 claim_at_start     | rtl/adapter/d2d_tx_retry.sv    | store_wait == 2'd0 && !seq_clear && !start | store_wait == 2'd0 && !seq_clear
-phase_held         | rtl/adapter/d2d_clock_reset.sv | (full_reset_n || reg_ack) && !reg_phase | full_reset_n && !reg_phase
+phase_held         | rtl/adapter/d2d_clock_reset.sv | (full_reset_n || (reg_ack && mgmt_live)) && !reg_phase | full_reset_n && !reg_phase
