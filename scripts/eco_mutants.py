@@ -7,9 +7,9 @@
 Copies SOURCES (the patched rtl/ and tb/) to WORK, plants every mutant of
 TABLE behind a run-time selection (+mutant=N, 0 for none), builds the
 testbench once and runs every bench run of DESIGN for the unmutated design
-and for each mutant. The unmutated design must pass every run, and a
-mutant is caught when one of its runs fails or runs over 30 s, three times
-the sign-off's time for a run. A survivor whose key (d2d_adapter_eco_mutant_
+and for each mutant, run by run. The unmutated design must pass every run,
+and a mutant is caught when one of its runs fails or runs over 30 s, three
+times the sign-off's time for a run; its later runs are then skipped. A survivor whose key (d2d_adapter_eco_mutant_
 and its name) has a row in tb/pending, the project's list of open items, is
 reported OPEN, and one that equivalent.txt beside TABLE names, with the
 formal proof that it cannot change the ports (make formal), is reported
@@ -100,9 +100,15 @@ def main():
     if not binary.exists():
         raise SystemExit(f"the testbench did not build; see {work / 'build.log'}")
 
+    # A mutant's later runs are skipped once one of its runs has failed
+    caught_numbers = set()
+
     def run(number, plusargs):
         log = work / "runs" / f"{number}_{plusargs.replace(' ', '').replace('+', '_')}.log"
         log.parent.mkdir(exist_ok=True)
+        if number in caught_numbers:
+            log.write_text("skipped: the mutant was caught by an earlier run\n")
+            return number, plusargs, None
         try:
             done = subprocess.run([str(binary), *plusargs.split(), f"+mutant={number}", "+period_ns=0.88889"],
                                   cwd=work, capture_output=True, text=True, timeout=30)
@@ -112,15 +118,21 @@ def main():
         log.write_text(output)
         lines = [line for line in output.splitlines() if not line.startswith("- ")]
         passed = bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in output and "%Error" not in output
+        if not passed and number != 0:
+            caught_numbers.add(number)
         return number, plusargs, passed
 
-    work_items = [(number, plusargs) for number in range(len(mutants) + 1) for plusargs in runs]
+    # Run by run, so that each mutant's first runs come early
+    work_items = [(number, plusargs) for plusargs in runs for number in range(len(mutants) + 1)]
     with ThreadPoolExecutor(jobs) as pool:
         results = list(pool.map(lambda item: run(*item), work_items))
 
     failing = collections.defaultdict(list)
+    skipped = collections.Counter()
     for number, plusargs, passed in results:
-        if not passed:
+        if passed is None:
+            skipped[number] += 1
+        elif not passed:
             failing[number].append(plusargs)
     status = 0
     if failing[0]:
@@ -147,7 +159,8 @@ def main():
             status = 1
         elif failing[number]:
             caught += 1
-            print(f"CAUGHT    {name:18s} by {', '.join(failing[number])}")
+            later = f" ({skipped[number]} later runs skipped)" if skipped[number] else ""
+            print(f"CAUGHT    {name:18s} by {', '.join(failing[number])}{later}")
         elif name in equivalent:
             print(f"EQUIVALENT {name:17s} {file}: '{original}' as '{mutated}', proved by {equivalent[name]}")
         elif f"d2d_adapter_eco_mutant_{name}" in pending:
