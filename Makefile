@@ -1197,9 +1197,11 @@ eco21-synth: $(BUILD)/d2d_crc16/final/synth.v
 	$(MAKE) --no-print-directory eco21-source
 	$(call synthesize_from,tools/synth.tcl,d2d_adapter,$(ECO21)/synth,constraints/d2d_adapter_func.sdc,$(d2d_adapter_macros),SYNTH_RTL=$(CURDIR)/$(ECO21_SOURCE)/rtl)
 
-# The four-state reset and divider simulations on the patched RTL
+# The four-state reset and divider simulations on the patched RTL, the
+# reset simulation also with its planted faults
 reset-x-eco21: eco21-source
 	$(ECO21_SOURCE)/sim/run_reset_x.sh
+	$(ECO21_SOURCE)/sim/run_reset_x.sh --fault
 
 divider-eco21: eco21-source
 	$(ECO21_SOURCE)/sim/run_divider.sh

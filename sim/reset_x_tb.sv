@@ -82,8 +82,52 @@ module reset_x_tb;
                      dut.u_module3.ctl_dsk_seen, dut.u_module3.ctl_dsk_err,
                      dut.ctl_clk_en, dut.ctl_div_sync};
 
+  // Phase outputs from the first clk_mgmt edge after the release of rst_n.
+  // From power-up the dividers are unknown until their hold, so before the
+  // divided clocks start together (link edge 12, or 13 with a late
+  // synchronizer) no phase register has seen a clock edge.
+  localparam int MGMT_START_LAST = 13;
+
+  initial begin
+    int   link_edge;
+    logic mgmt_before;
+    bit   started;
+    wait (rst_n === 1'b1);
+    link_edge   = 0;
+    mgmt_before = dut.clk_mgmt;
+    started     = 0;
+
+    // Start of the divided clocks
+    do begin
+      @(posedge clk_link);
+      #0.1;
+      link_edge++;
+      started     = mgmt_before === 1'b0 && dut.clk_mgmt === 1'b1;
+      mgmt_before = dut.clk_mgmt;
+    end while (!started && link_edge < MGMT_START_LAST);
+    if (!started) begin
+      $display("ERROR no clk_mgmt edge by link edge %0d after the release of rst_n", link_edge);
+      errors++;
+    end
+
+    // Every link edge from there on
+    forever begin
+      checks++;
+      if ($isunknown({fdi_phase, reg_phase})) begin
+        $display("ERROR unknown phase output fdi_phase %b reg_phase %b at link edge %0d after the release of rst_n",
+                 fdi_phase, reg_phase, link_edge);
+        errors++;
+      end
+      @(posedge clk_link);
+      #0.1;
+      link_edge++;
+    end
+  end
+
+  // Release at a falling edge, so that link edge 1 is the next rising one
   initial begin
     repeat (40) @(posedge clk_link);
+    @(negedge clk_link);
     rst_n      = 1'b1;
     rst_link_n = 1'b1;
     rst_mgmt_n = 1'b1;

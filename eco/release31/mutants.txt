@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 # name | file under the patched sources | original text | mutated text
 rehunt_never       | rtl/adapter/d2d_deskew_ctrl.sv | overflow && !read_seen && !rehunted | 1'b0
-rehunt_no_drop     | rtl/adapter/d2d_deskew_ctrl.sv | dsk_arm && !split && rehunt_count == '0 | dsk_arm
+rehunt_no_drop     | rtl/adapter/d2d_deskew_ctrl.sv | dsk_arm && !restart && rehunt_count == '0 | dsk_arm
 ack_always         | rtl/adapter/d2d_tx_path.sv     | {stamp_nak, ack_valid_out} | {stamp_nak, 1'b1}
 nak_kept           | rtl/adapter/d2d_rx_check.sv    | accept || !link_active | accept
 nak_in_train       | rtl/adapter/d2d_tx_sched.sv    | kind_next != SLOT_TRAIN | 1'b1
