@@ -350,16 +350,17 @@ grt-adapter: $(ADAPTER_FLOW_SDC)
 	grep -h -E 'GRT-0(096|101|103)|overflow' $(call logs,d2d_adapter)/5_1_grt.log | tail -12
 	$(call adapter_report,grt,$(ADAPTER_RESULTS)/5_1_grt.odb,global_routing)
 
-# Detailed route with the flow's repair, then two scripted ECO sessions on
-# the routed database, each at one corner in one mode: slew on the nets that
+# Detailed route with the flow's repair, then scripted ECO sessions on the
+# routed database, each at one corner in one mode: slew on the nets that
 # case analysis hides from the repair (slow, func), and hold in shift mode on
 # the scan_clk spine (fast, with 10 ps in hand, since flat timing read the
 # PHY inputs into the partitions 6 ps worse than the views did); then the
-# fillers
+# fillers. Each session routes its changes on NUM_CORES threads: on one
+# thread the hold session's route took 40 minutes in the release 3.1 run.
 define adapter_eco
 	LAYOUT_DB=$(ADAPTER_RESULTS)/5_2_route.odb ECO_KIND=$(1) CORNER=$(2) CONSTRAINTS_SDC=$(3) HOLD_MARGIN=10 \
 	  SCAN_LEAD=8 SCAN_STAGE_PS=31.6 SETUP_MARGIN=25 \
-	  $(LAYOUT_EXE) -exit flow/scripts/adapter_eco.tcl > $(ADAPTER_BUILD)/eco_$(1)_$(2).log 2>&1 \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit flow/scripts/adapter_eco.tcl > $(ADAPTER_BUILD)/eco_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(ADAPTER_BUILD)/eco_$(1)_$(2).log; exit 1; }
 	grep -E -A1 '^(ECO|worst slack)' $(ADAPTER_BUILD)/eco_$(1)_$(2).log | grep -v '^--'
 	cp $(ADAPTER_RESULTS)/5_2_route.odb $(ADAPTER_RESULTS)/5_2_route_eco_$(1).odb
@@ -381,6 +382,7 @@ route-adapter-eco: $(ADAPTER_FLOW_SDC)
 	$(call adapter_eco,design,slow,constraints/d2d_adapter_func.sdc)
 	$(call adapter_eco,setup,slow,constraints/d2d_adapter_func.sdc)
 	$(call adapter_eco,hold,fast,constraints/d2d_adapter_shift.sdc)
+	$(if $(filter east,$(LAYOUT)),$(call adapter_eco,phy_hold,fast,constraints/d2d_adapter_func.sdc))
 	$(call adapter_flow,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, DEF, netlist and merged GDS, at the paths that sign-off reads.

@@ -115,8 +115,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # scan chains stitched (adapter_post_place.tcl)
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/adapter_post_place.tcl
 # The flops that drive the partitions' half_tx inputs go beside their pins
-# (adapter_boundary_flops.tcl)
-export ADAPTER_BOUNDARY_PINS  = half_tx_
+# (adapter_boundary_flops.tcl), in three columns 3.24 um apart across the
+# channel beside the notch, and at least 8.64 um above a partition's south
+# edge
+export ADAPTER_BOUNDARY_PINS    = half_tx_
+export ADAPTER_BOUNDARY_COLUMNS = 3
+export ADAPTER_BOUNDARY_PITCH   = 3.24
+export ADAPTER_BOUNDARY_MOUTH   = 8.64
 export SCAN_CHAINS            = 8
 export SCAN_FIRST_PORT        = 32
 
