@@ -101,7 +101,17 @@ export SCAN_FIRST_PORT        = 32
 # clock multiplexers are not copied, because each tree starts at one.
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/adapter_pre_cts.tcl
 
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -no_gate_clones
+# The trees are built of LVT buffers. Left to pick its own cells, the tree
+# builder built the flit tree of the release 3.1 run of RVT buffers alone,
+# seven levels deep, and that tree set the latency that every other group
+# is matched to (539 ps at the slow corner before the match). On the same
+# placement the LVT buffers gave five levels and 406 ps. SLVT buffers gave
+# 364 ps, but that tree scales less between the corners than the
+# partitions' own trees, and at the fast corner it came 15 to 21 ps after
+# them where the LVT tree came 6 to 8 ps after.
+export CTS_BUF_LIST           = $(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -no_gate_clones \
+                                -buf_list {$(CTS_BUF_LIST)}
 export SKIP_REPORT_METRICS    = 1
 
 # Repair after the tree runs on the constraints read again, at both corners

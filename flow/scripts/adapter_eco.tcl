@@ -209,22 +209,21 @@ switch $::env(ECO_KIND) {
         }
       }
     }
-    # In the east layout the registers behind the protocol and register
-    # inputs are not held out: their func budgets of 800 and 1,960 ps leave
-    # those paths hundreds of ps of setup, and held at 2 ps they kept the
-    # shift hold of fdi_tx_data at +2.1 to +2.7 ps against a capture clock
-    # 45 ps after the mean arrival that the ports' delays start from
-    if { [info exists ::env(LAYOUT)] && $::env(LAYOUT) eq "east" } {
-      set protocol_ends {}
-      foreach pin [get_fanout -from [get_ports {fdi_tx_data[*] fdi_tx_valid fdi_rx_ready reg_*}] -endpoints_only] {
-        dict set protocol_ends [get_full_name $pin] 1
-      }
-      set functional_pins [lmap pin $functional_pins {
-        if { [dict exists $protocol_ends [get_full_name $pin]] } continue
-        set pin
-      }]
-      puts "ECO hold: [dict size $protocol_ends] endpoints of the protocol and register inputs repaired at the full margin"
+    # The registers behind the protocol and register inputs are not held
+    # out: their func budgets of 800 and 1,960 ps leave those paths hundreds
+    # of ps of setup, and held at 2 ps they kept the shift hold of
+    # fdi_tx_data at +2.1 to +2.7 ps in the east layout and at +1.6 ps in
+    # the south one, against a capture clock 45 to 49 ps after the mean
+    # arrival that the ports' delays start from
+    set protocol_ends {}
+    foreach pin [get_fanout -from [get_ports {fdi_tx_data[*] fdi_tx_valid fdi_rx_ready reg_*}] -endpoints_only] {
+      dict set protocol_ends [get_full_name $pin] 1
     }
+    set functional_pins [lmap pin $functional_pins {
+      if { [dict exists $protocol_ends [get_full_name $pin]] } continue
+      set pin
+    }]
+    puts "ECO hold: [dict size $protocol_ends] endpoints of the protocol and register inputs repaired at the full margin"
     set_false_path -hold -to $functional_pins
     puts "ECO hold: [llength $functional_pins] functional data pins held out"
     repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -skip_design \
