@@ -914,7 +914,7 @@ Release 3.1 mends five faults of the top's RTL that are seen at the ports, and l
 13 Release 3.2
 ==============
 
-Release 3.2 mends the narrow-mode case of the deskew fault of release 3.1 and the unknown ``reg_phase`` after power-up, and lays out both tops anew. The mends are the patch ``eco/release32/rtl.patch``, applied after those of release 3.1, and their checks the testbench patch ``eco/release32/tb_narrow.patch`` and the four-state reset simulation. The partitions are unchanged.
+Release 3.2 mends the narrow-mode case of the deskew fault of release 3.1 and the unknown ``reg_phase`` after power-up, and lays out both tops anew. The mends are the patch ``eco/release32/rtl.patch``, applied after those of release 3.1, and their checks the testbench patches ``eco/release32/tb_narrow.patch`` and ``tb_narrow_gaps.patch`` and the four-state reset simulation. The partitions are unchanged. Two settings of the layouts change with it. The east top takes the soft blockages of its channels off after global placement, so that the flops that drive the partitions' ``half_tx`` inputs, moved beside their pins, stay in the channel beside the notch, in three columns at least 8.64 um above their partition's south edge. The south top builds its clock trees of LVT buffers, which keeps its ``clk_flit`` tree, to which the other trees and the partitions' clock pins are matched, at about 400 ps at SS.
 
 .. list-table:: Mends of release 3.2
    :header-rows: 1

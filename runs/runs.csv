@@ -131,3 +131,15 @@ south31-t1,d2d_adapter,GDS of the south top from the release 3.1 netlist with th
 east31-1,d2d_adapter (east),detailed route of the release 3.1 netlist with the release 3.0 floorplan (stopped in the ECO sessions),-66.7 (global route),-192.4,,954 tracks at global route,70 after the routed repair (router),,,release31.rst
 east31-2,d2d_adapter (east),global route with the channel's soft blockage 4.32 um below the notch's foot (its route was the r31e run's),+16.9 (global route),0,,705 tracks at global route,,,,release31.rst
 release-3.1,both,make signoff at 84be451 (shared steps: partition rebuilt equal; top synthesized) with its chains at 4635440 (r31s: SIGNOFF PASS south partition 28; south top OPEN on size with 28 passed; flat timing 262 of 272; read-back 14 of 14. r31e: SIGNOFF PASS east partition 27; east top FAIL on routing lvs and electrical with 14 shorts; ir 1.70% and drc 0 in 192 windows pass; no hand-off),+32.5 south top / +90.4 east top (sign-off),0,+10.3 south top / +4.4 east top (sign-off),567 south / 705 east tracks at global route,0 south / 17 east (router),10341.9 south / 10165.0 east top (sign-off),50.4% / 50.3% (sign-off),release31.rst
+east32-t0,d2d_adapter (east),global route of the release 3.1 netlist with the channels' soft blockages taken off before the boundary flops move,-26.6 (global route),,,258 tracks at global route,,,,release32.rst
+east32-t1,d2d_adapter (east),global route of the release 3.2 netlist with the soft blockages taken off (one column of boundary flops),-119.9 (global route),,,624 tracks at global route,,,,release32.rst
+east32-t2,d2d_adapter (east),GDS of the release 3.2 netlist with the boundary flops in three columns at least 8.64 um above their partition's south edge (6 threads),+69.7 (global route),0,+10.1 (flow final; func FF),295 tracks at global route,0 (router; 0 after each ECO session),,,release32.rst
+east32-t3,d2d_adapter (east),clean build of east32-t2's flow; sign-off routing lvs electrical slack only (all clean; setup +112.2 ps),+112.2 (sign-off),0,+1.8 (sign-off; shift FF),295 tracks at global route,0 (router),,,release32.rst
+south32-t0,d2d_adapter,clock tree on a copy of r31s's placement with the release 3.1 flow; flat timing on placement parasitics 100.9 ps crossing skew,+29.0 (estimate),,+9.5 (estimate),,,,,release32.rst
+south32-t1,d2d_adapter,clock tree on r31s's placement of SLVT buffers (clk_flit 363.7 ps before the match),+58.9 (estimate),,+9.6 (estimate),,,,,release32.rst
+south32-t2,d2d_adapter,clock tree on r31s's placement of LVT buffers (clk_flit 405.8 ps before the match),+60.0 (estimate),,+10.5 (estimate),,,,,release32.rst
+south32-t3,d2d_adapter,clock tree on r31s's placement without timing (still RVT; clk_flit 543.5 ps),,,,,,,,release32.rst
+south32-t4,d2d_adapter,clock tree on r31s's placement of LVT and SLVT buffers (clk_flit 369.7 ps),+30.3 (estimate),,+10.3 (estimate),,,,,release32.rst
+south32-b0,d2d_adapter,GDS of the release 3.2 netlist with the release 3.1 flow (4 threads); flat timing 270 of 272 (clk_flit to clk_mgmt 80.4 ps),+26.6 (flow final),0,+12.9 (flow final; shift FF),716 tracks at global route,0 (router),,,release32.rst
+south32-run1,d2d_adapter,GDS of the release 3.2 netlist with LVT tree buffers (4 threads); flat timing 272 of 272; sign-off slack hold +1.6 ps on fdi_tx_data,+94.0 (sign-off),0,+1.6 (sign-off; shift FF),903 tracks at global route,0 (router),,,release32.rst
+south32-run2,d2d_adapter,south32-run1 with the fdi_ and reg_ input registers repaired at the full margin in the shift hold session; flat timing 272 of 272 (insertion 447.5 ps; crossing skew 77.9 ps),+94.4 (sign-off),0,+7.2 (sign-off; shift FF),903 tracks at global route,0 (router),,,release32.rst
