@@ -6,6 +6,8 @@ The die-to-die adapter is handed to chiplet integration as one hard block, ``d2d
 
 Release 3.0 adds a second layout of the same design for a neighbour die to the east or west, ``d2d_adapter_east`` with four copies of ``d2d_module_east``, whose PHY modules abut its east edge and whose mesh stop sits in its northwest notch. Section 9 describes it. The other sections describe the south layout, and they hold for the east layout where section 9 says so.
 
+Release 3.2 mends the narrow-mode case of the deskew fault (interface specification, section 6.2) and gives ``reg_phase`` a known value from the first ``clk_mgmt`` edge after power-up (section 8.2), and lays out both tops anew with the floorplans, pins, pin order, power grid, partitions and SRAM places of release 3.1. In the east top the flops that drive the partitions' ``half_tx`` inputs now stand in the channel beside the notch, and the south top's clock trees are built of LVT buffers; the hand-off views change with the layouts. The release 3.2 layouts' figures are in *Kinglet-D2D run record: release 3.2*, and where they differ they replace those of release 3.1 and below; the south top's ``clk_link`` insertion is 447.5 ps with the late derate and its partition-to-top crossing skew at most 77.9 ps, within the targets of 600 and 100 ps again.
+
 Release 3.1 mends five faults of the top's RTL (interface specification, sections 4.4, 6.2, 6.4, 7.2, 8.2 and 9.1) and lays out both tops anew from the mended netlist, with the floorplans, pins, pin order, power grid, partitions and SRAM places of releases 2.0 and 3.0. Software sees ``ack`` = 0 in the flit headers until the first acceptance after a link reset, and a register master sees one more change of ``reg_phase`` at the first ``clk_mgmt`` edge of ``rst_n`` after an acknowledgement (interface specification, section 8.2). The figures of sections 2 to 9 that come from a layout (clock insertion and skew, sign-off slacks, drop, power, the abstract's shape counts and the read-back verdicts) are those of the runs named there, of the release 2.0 and 3.0 layouts. The release 3.1 layouts' own figures are in *Kinglet-D2D run record: release 3.1*, and where they differ they replace those below; among them, the south top's ``clk_link`` insertion is 605.3 ps with the late derate and its partition-to-top crossing skew up to 109.1 ps, over the targets of 600 and 100 ps.
 
 Release 2.1 changes the top by metal alone: the clear of an ``EVENTS`` bit now acts at the first ``clk_flit`` edge of its ``clk_mgmt`` cycle only, so an event at either edge stays, and ``EVENTS[5]`` (``injected``, write 1 to clear) tells that an armed CRC injection has fallen on a flit (interface specification, sections 7.3, 9.1 and 10). Software that reads ``EVENTS`` must mask six bits. The ECO rewires spare cells of the routed release 2.0 top and adds, removes, moves or resizes none, so the block's outline, pins, pin order, placement, clock tree and every base layer are those of release 2.0; the metal and via layers M1 to M7 change. Its sign-off figures equal release 2.0's within a few tenths of a picosecond (*Kinglet-D2D run record: release 2.1*): setup +57.9 ps at SS, hold +10.0 ps in ``func`` and +2.5 ps in ``shift`` at FF, drop 1.56%, power 109.9 mW, and flat timing passes 272 of 272 figures with the same skews and insertions as below. The hand-off views of release 2.1 are those of the ECO's top, read back as for release 2.0. Figures that the ECO did not change are given below as release 2.0's.

@@ -12,6 +12,11 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - commit
      - run of its figures
      - record
+   * - 3.2
+     - ``v3.2``
+     - the commit that records its run
+     - ``3acf5ab``
+     - *Kinglet-D2D run record: release 3.2*
    * - 3.1
      - ``v3.1``
      - ``4635440``
@@ -47,6 +52,69 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - ``2c9678c``
      - ``d40752d``
      - *Kinglet-D2D run record: release 1.0*
+
+3.2
+===
+
+Release 3.2 mends the narrow-mode case of the release 3.1 deskew fault and the unknown ``reg_phase`` after power-up, and lays out both tops anew from the mended RTL with two flow changes (*Kinglet-D2D design specification*, section 13). The partitions, clocks, modes, port names and limits are release 3.1's.
+
+3.2.1 Changes
+-------------
+
+.. list-table:: Changes since 3.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - change
+   * - RTL
+     - ``eco/release32/rtl.patch``, applied after the release 3.1 patches: in narrow mode a lower pair of marker words without its upper pair, in ALIGN before a marker is taken, starts the second hunt, and the capture's pair pointer is held on the lower pair while it runs; ``reg_ack`` counts at the first ``clk_mgmt`` edge of a reset only once the register block has left a reset since the dividers last stopped. The interface specification states both rules (sections 6.2 and 8.2).
+   * - testbench and checks
+     - ``eco/release32/tb_narrow.patch`` and ``tb_narrow_gaps.patch`` add 416 narrow link-ups to ``deskew_arm`` (with and without receive valid gaps, skews 0, 1 and ``DESKEW_DEPTH`` minus 2), and every link-up there also fails on the partner's own ALIGN timeout. The four-state reset simulation judges both phase outputs from the first ``clk_mgmt`` edge after a power-up release, and its fault run plants a ``reg_phase`` fault too. ``eco/release32/mutants.txt`` adds three mutants; the mutant runner skips a caught mutant's later runs.
+   * - east layout
+     - The soft blockages of the channels are taken off after global placement, before the ``half_tx`` boundary flops move, and the flops stand in three columns in the channel beside the notch, at least 8.64 um above their partition's south edge. The ECO sessions route on the flow's threads, and ``route-adapter-eco`` runs the PHY hold session too.
+   * - south layout
+     - The clock trees are built of LVT buffers. The shift hold session repairs the registers behind the ``fdi_`` and ``reg_`` inputs at the full margin in both layouts.
+
+3.2.2 Figures
+-------------
+
+The figures of the release run (*Kinglet-D2D run record: release 3.2*), south layout in r32s and east layout in r32e.
+
+.. table:: Release figures, south / east layout (3.2)
+
+   ====================================  =============================================
+   figure                                south / east
+   ====================================  =============================================
+   partition sign-off                    PASS 28 / PASS 27
+   top sign-off                          OPEN on ``size``, 28 passed / OPEN on ``size``, 28 passed
+   top cells (limit 27,000)              50,438 / 50,438
+   ``equiv``, registers decided          13,266 of 13,266 / 13,244 of 13,244
+   partition setup / hold                +83.6 / +10.3 ps; +55.3 / +10.3 ps
+   top setup at SS / hold at FF          +94.4 / +7.2 ps; +112.2 / +1.8 ps (``shift``; ``func`` +7.0)
+   static drop, top (limit 2.0%)         1.33% VDD, 1.55% VSS / 1.70% VDD, 1.49% VSS
+   DRC, top                              0 in 189 of 945 windows / 0 in 192 of 957 windows
+   router's violations, top              0 / 0
+   clock slew at TT (60 ps)              29.7 / 41.3 ps top
+   power at TT                           109.6 / 111.4 mW top
+   flat timing                           272 of 272 / 272 of 272
+   mutants, all / control                28 of 30, 20 of 20 / 28 of 30, 20 of 20
+   locked testbench, RTL and netlist     15 of 15, 24 of 24 in both
+   hand-off read-back                    14 of 14 / 14 of 14
+   ====================================  =============================================
+
+3.2.3 Known misses
+------------------
+
+- Neither top is signed off: both are open on ``size`` (50,438 cells against 1.5 times the planned 18,000), which the locked limits hold. The mended RTL synthesizes to 4,730 more cells than release 3.1's for nearly the same area.
+- ``reg_phase`` after an acknowledgement just before a short ``rst_n`` breaks the locked testbench's phase rule of release 1.2, which the locked testbench's cases do not reach.
+- The mutant ``nak_in_train`` of the release 3.1 nak mend survives; a hand argument, not a proof, holds it equivalent.
+- CI took 1,558 s from a fresh clone of ``3acf5ab``, with the release run beside it, above the 20 minutes aimed at.
+
+3.2.4 Not checked
+-----------------
+
+As for 3.0 (section 3.0.4). The east top's trials ran at 6 threads and the south top's at 4; the release run builds both at 8.
 
 3.1
 ===

@@ -3,36 +3,36 @@ d2d_adapter,bench_cycles,6985
 d2d_adapter,bench_rx_cycles_per_flit,2.25
 d2d_adapter,bench_rx_latency_cycles,9
 d2d_adapter,bench_tx_cycles_per_flit,2.25
-d2d_adapter,cell_area_um2,10341.9
+d2d_adapter,cell_area_um2,10168.2
 d2d_adapter,core_area_um2,92555.2
 d2d_adapter,die_area_um2,92569.7
 d2d_adapter,excepted_endpoints,92
 d2d_adapter,exceptions,12
-d2d_adapter,hold_slack_ns,0.010272
+d2d_adapter,hold_slack_ns,0.007213
 d2d_adapter,max_delays_ns,0.888
 d2d_adapter,period_ns,0.88889
-d2d_adapter,power_mw,110.936
-d2d_adapter,setup_slack_ns,0.032532
-d2d_adapter,synth_cells,45840
-d2d_adapter,timed_endpoints,61712
-d2d_adapter,wire_length_um,1.02348e+06
+d2d_adapter,power_mw,109.64
+d2d_adapter,setup_slack_ns,0.094426
+d2d_adapter,synth_cells,50570
+d2d_adapter,timed_endpoints,61720
+d2d_adapter,wire_length_um,989479
 d2d_adapter_east,bench_cycles,6985
 d2d_adapter_east,bench_rx_cycles_per_flit,2.25
 d2d_adapter_east,bench_rx_latency_cycles,9
 d2d_adapter_east,bench_tx_cycles_per_flit,2.25
-d2d_adapter_east,cell_area_um2,10165
+d2d_adapter_east,cell_area_um2,10107.8
 d2d_adapter_east,core_area_um2,92502.1
 d2d_adapter_east,die_area_um2,92519.6
 d2d_adapter_east,excepted_endpoints,92
 d2d_adapter_east,exceptions,12
-d2d_adapter_east,hold_slack_ns,0.004437
+d2d_adapter_east,hold_slack_ns,0.00184
 d2d_adapter_east,max_delays_ns,0.888
 d2d_adapter_east,period_ns,0.88889
-d2d_adapter_east,power_mw,111.889
-d2d_adapter_east,setup_slack_ns,0.090381
-d2d_adapter_east,synth_cells,45840
-d2d_adapter_east,timed_endpoints,61718
-d2d_adapter_east,wire_length_um,1.16938e+06
+d2d_adapter_east,power_mw,111.404
+d2d_adapter_east,setup_slack_ns,0.112161
+d2d_adapter_east,synth_cells,50570
+d2d_adapter_east,timed_endpoints,61724
+d2d_adapter_east,wire_length_um,1.15645e+06
 d2d_adapter_eco,bench_cycles,6985
 d2d_adapter_eco,bench_rx_cycles_per_flit,2.25
 d2d_adapter_eco,bench_rx_latency_cycles,9
