@@ -14,7 +14,7 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - record
    * - 3.2
      - ``v3.2``
-     - the commit that records its run
+     - ``3edec79``
      - ``3acf5ab``
      - *Kinglet-D2D run record: release 3.2*
    * - 3.1

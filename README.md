@@ -10,7 +10,7 @@ The south and east layouts as built in the release 3.2 run: the south layout 266
 
 Release 3.2 mends the narrow-mode case of the release 3.1 deskew fault (an arm between a marker's two `MARKER_WORD0` words locked the modules on the second, and ALIGN ended by its timeout) and the unknown `reg_phase` after power-up, and lays out both tops anew from the mended RTL (*Kinglet-D2D design specification*, section 13). Two flow changes came with it: the east top keeps the flops that drive the partitions' `half_tx` inputs in the channel beside the notch, which lets it route without violations, and the south top builds its clock trees of LVT buffers, which brings its flat timing within every target. Release 3.1 mended five faults of the top's RTL that are seen at the ports (section 12). `rtl/` and the locked testbench in `tb/` stay release 2.0's; the changes of releases 2.1, 3.1 and 3.2 are patches (`eco/release21`, `eco/release31`, `eco/release32`) that make applies to a copy. The release 2.1 metal ECO of the south top, its digests and its scripts stay in the tree and run at `v3.0` (commit `ae767fe`). Release 3.1 is tag `v3.1` (`4635440`), release 3.0 tag `v3.0`, release 2.1 tag `v2.1` (`b0c707c`), release 2.0 tag `v2.0` (`be21884`), release 1.2 tag `v1.2` (`fb196ba`), release 1.1 tag `v1.1` (`6070adf`) and release 1.0 tag `v1.0` (`2c9678c`).
 
-Release 3.2 is tag `v3.2`. Its figures come from one `make signoff SIGNOFF_RECORD=--record` in a fresh clone of `3acf5ab` with an empty build folder and 8 threads (run r32, with its chains r32s and r32e), *Kinglet-D2D run record: release 3.2*; the later commits change only documents and run records.
+Release 3.2 is tag `v3.2`, commit `3edec79`. Its figures come from one `make signoff SIGNOFF_RECORD=--record` in a fresh clone of `3acf5ab` with an empty build folder and 8 threads (run r32, with its chains r32s and r32e), *Kinglet-D2D run record: release 3.2*; the later commits change only documents and run records.
 
 **Neither top is signed off.** Both tops pass every sign-off check but `size`, which the locked limits fail at 50,438 cells against 1.5 times the planned 18,000 (SIGNOFF OPEN, 28 checks passed each), and the project's flat timing of both layouts passes 272 of 272 figures. Both partitions are signed off. Each miss stands in `tb/pending` with its figure and cause.
 
