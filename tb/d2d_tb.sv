@@ -170,6 +170,8 @@ module d2d_tb;
   bit         phase_watch = 0;
   int         flit_rise = 0;
   int         mgmt_rise = 0;
+  bit         mgmt_ack = 0;
+  longint     mgmt_extra = 0;
   int         phase_checks = 0;
   int         start_reset = 20;
   int         rst_length = 0;
@@ -349,6 +351,14 @@ module d2d_tb;
     mgmt_edge = reg_phase !== reg_phase_prev;
     fdi_phase_prev = fdi_phase;
     reg_phase_prev = reg_phase;
+    // At the first clk_mgmt edge of rst_n, reg_phase changes as at any edge if
+    // reg_ack was 1 before it (interface specification, section 8.2). Such a
+    // rise is not the first rise, and reg_phase falls again at the next edge.
+    if (full_reset_age == 1)
+      mgmt_extra = 0;
+    else if (mgmt_extra == 0 && mgmt_edge && reg_phase === 1 && mgmt_ack && cycle - last_mgmt_edge == 4)
+      mgmt_extra = cycle;
+
     // First rise of the phase outputs, counted in clk_link edges after rst_n
     if (!rst_n) begin
       phase_watch = full_reset_age >= 4;
@@ -358,7 +368,7 @@ module d2d_tb;
     end else if (phase_watch) begin
       if (flit_rise == 0 && fdi_phase === 1 && flit_edge)
         flit_rise = full_release_age - 1;
-      if (mgmt_rise == 0 && reg_phase === 1 && mgmt_edge)
+      if (mgmt_rise == 0 && reg_phase === 1 && mgmt_edge && mgmt_extra != cycle)
         mgmt_rise = full_release_age - 1;
       if (verbose && full_release_age == 2 && (fdi_phase !== 0 || reg_phase !== 0))
         $display("cycle %0d: phase outputs %b%b at edge 1 after rst_n of %0d link cycles",
@@ -366,7 +376,8 @@ module d2d_tb;
       // From power-up the dividers may first run after a short rst_n has
       // ended, so outputs are judged once 12 link cycles have passed
       if (full_release_age > 2 && cycle > 12
-          && ((flit_rise == 0 && fdi_phase !== 0) || (mgmt_rise == 0 && reg_phase !== 0)))
+          && ((flit_rise == 0 && fdi_phase !== 0)
+              || (mgmt_rise == 0 && reg_phase !== 0 && cycle - mgmt_extra >= 4)))
         fail($sformatf("phase outputs %b%b at edge %0d after rst_n, before their first rise",
                        fdi_phase, reg_phase, full_release_age - 1));
       if (full_release_age - 1 == 24) begin
@@ -402,8 +413,10 @@ module d2d_tb;
       last_flit_edge = cycle;
       flit_edges++;
     end
-    if (mgmt_edge)
+    if (mgmt_edge) begin
       last_mgmt_edge = cycle;
+      mgmt_ack       = reg_ack === 1;
+    end
 
     // Ports held quiet by reset
     if (judging && link_quiet) begin
