@@ -1090,19 +1090,19 @@ own-checks:
 	$(MAKE) scan-routed
 	$(MAKE) crc-units
 
-# Release 3.1 from a clean checkout. The south partition of release 1.1 is
+# Release 3.2 from a clean checkout. The south partition of release 1.1 is
 # rebuilt and compared with the release 1.1 run, and its spares are placed
 # as in release 1.2. The top's netlist is synthesized once from the patched
-# sources (eco/release21 and eco/release31). The two layouts then go on side
-# by side, each in a chain of its own: its top laid out (the east partition
-# first) while its partition is signed off, its top signed off with the
-# project's own checks beside it, the locked testbench on its netlists with
-# its pictures and hand-off beside it, and the hand-off's read-back. Every
-# sign-off, and every step that makes the patched sources afresh, holds one
-# lock, so one whole sign-off runs at a time while layouts go on. A failing
-# step stops its chain, and the run fails at the end. MODULE_VIEWS is
-# exported, so each step after the partition's views reads it again without
-# the value that this make found before the views existed.
+# sources (eco/release21, eco/release31 and eco/release32). The two layouts
+# then go on side by side, each in a chain of its own: its top laid out (the
+# east partition first) while its partition is signed off, its top signed
+# off with the project's own checks beside it, the locked testbench on its
+# netlists with its pictures and hand-off beside it, and the hand-off's
+# read-back. Every sign-off, and every step that makes the patched sources
+# afresh, holds one lock, so one whole sign-off runs at a time while layouts
+# go on. A failing step stops its chain, and the run fails at the end.
+# MODULE_VIEWS is exported, so each step after the partition's views reads
+# it again without the value that this make found before the views existed.
 SIGNOFF_LOCK = flock $(CURDIR)/$(BUILD)/signoff.lock
 signoff:
 	$(MAKE) build-module
@@ -1160,7 +1160,9 @@ endef
 pictures-south:
 	$(MAKE) image-adapter image-adapter-final picture-module picture-adapter
 
-# The checks of the release 2.1 logic on the patched RTL
+# The checks of the patched RTL: the divider and four-state reset
+# simulations, the whole patched testbench, the mutants of the release 2.1,
+# 3.1 and 3.2 changes and the formal proofs
 own-checks-rtl21:
 	$(MAKE) divider-eco21
 	$(MAKE) reset-x-eco21
@@ -1173,12 +1175,13 @@ own-checks-rtl21:
 # =============================================================================
 
 # The release 2.0 RTL and the locked testbench stay as they are. The changes
-# of release 2.1 (eco/release21) and release 3.1 (eco/release31) are
-# patches, applied in that order to a copy of the sources; both layouts'
-# tops are synthesized from that copy. The release 2.1 metal-only ECO of the
-# south top, its wires, paths, pictures, hand-off and digests (rewire.txt,
-# runs/release20_digest.txt and runs/release21_digest.txt) run at v3.0, the
-# last commit whose south top carries that ECO.
+# of release 2.1 (eco/release21), release 3.1 (eco/release31) and release
+# 3.2 (eco/release32) are patches, applied in that order to a copy of the
+# sources; both layouts' tops are synthesized from that copy. The release
+# 2.1 metal-only ECO of the south top, its wires, paths, pictures, hand-off
+# and digests (rewire.txt, runs/release20_digest.txt and
+# runs/release21_digest.txt) run at v3.0, the last commit whose south top
+# carries that ECO.
 .PHONY: eco21-bench-whitebox eco21-mutants eco21-source eco21-synth reset-x-eco21 divider-eco21
 
 ECO21          := $(BUILD)/eco21
@@ -1208,7 +1211,7 @@ reset-x-eco21: eco21-source
 divider-eco21: eco21-source
 	$(ECO21_SOURCE)/sim/run_divider.sh
 
-# Mutants of the logic that releases 2.1 and 3.1 change, against the
+# Mutants of the logic that releases 2.1, 3.1 and 3.2 change, against the
 # patched testbench, in one build
 eco21-mutants: eco21-source
 	cat eco/release21/mutants.txt eco/release31/mutants.txt eco/release32/mutants.txt > $(ECO21)/mutants.txt
@@ -1217,8 +1220,8 @@ eco21-mutants: eco21-source
 	  python3 scripts/eco_mutants.py $(ECO21_SOURCE) $(ECO21)/mutants.txt designs/d2d_adapter_eco.json \
 	  $(ECO21)/mutants $(NUM_CORES)
 
-# The whole release 2.1 testbench, its white-box sweeps included, on the
-# patched RTL. Those sweeps read inside the adapter to aim at clk_flit
+# The whole patched testbench, its white-box sweeps of release 2.1
+# included, on the patched RTL. Those sweeps read inside the adapter to aim at clk_flit
 # edges, which a testbench for the netlist can't, so the sign-off's bench
 # is built without D2D_TB_WHITEBOX and runs the rest.
 ECO21_WHITEBOX_FLAGS := +define+D2D_TB_WHITEBOX
@@ -1248,8 +1251,9 @@ chains-module:
 	  || { tail -n 5 $(MODULE_BUILD)/chains.log; exit 1; }
 	cat $(MODULE_BUILD)/chains.txt
 
-# The locked testbench, unpatched, on the release 2.1 RTL and the east
-# layout's routed netlist
+# The locked testbench, unpatched, on the patched RTL (eco/release21,
+# eco/release31 and eco/release32) and the routed netlist of the layout
+# that LAYOUT names
 signoff-adapter-locked: eco21-source
 	signoff run signoff/d2d_adapter$(FLOW_SUFFIX)_locked.toml --only bench,gatesim -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_adapter_locked
 

@@ -357,7 +357,7 @@ The SRAMs have no power view of their own. Each counts in the power and the drop
 4 Resets
 ========
 
-``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late. During ``rst_n``, ``reg_phase`` changes once more at the first ``clk_mgmt`` edge of the internal reset when ``reg_ack`` was 1 at the edge before, so that the register master can drop ``reg_req`` (interface specification, section 8.2). A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after their release (``make reset-x-eco21``, on the patched RTL that both layouts lay out). It runs the RTL and not the netlist, and it does not check the data outputs.
+``rst_n``, ``rst_link_n`` and ``rst_mgmt_n`` are asynchronous and active low. Each is synchronized once in ``u_clocks`` and held inside for 16 further link cycles. Each must be held for at least 4 ``clk_link`` cycles (3.6 ns), and a shorter pulse may be ignored. Resets may overlap in any way. What each reset clears and how the ports behave during it are given in section 8 of the interface specification. After ``rst_n``, ``fdi_phase`` first rises at ``clk_link`` edge 18 and ``reg_phase`` at edge 20, counted from the first rising edge after ``rst_n`` rises, or one edge later where the synchronizer resolves late, apart from the one change of section 8.2 of the interface specification: ``reg_phase`` changes once more at the first ``clk_mgmt`` edge of the internal reset when ``reg_ack`` was 1 at the edge before, so that the register master can drop ``reg_req``. With an ``rst_n`` of 4 to 7 link cycles that edge can come after ``rst_n`` has risen; ``reg_phase`` is then 0 again from the next ``clk_mgmt`` edge, and that change is not its first rise. A four-state simulation of the RTL, with the three resets held for 40 link cycles, finds no unknown value on the control outputs of the top (``phyM_tx_valid``, ``fdi_tx_ready``, ``fdi_rx_valid``, ``fdi_phase``, ``reg_ack``, ``reg_phase``) or of the partitions in the 200 link cycles that it checks from 60 cycles after their release (``make reset-x-eco21``, on the patched RTL that both layouts lay out). It runs the RTL and not the netlist, and it does not check the data outputs.
 
 5 Scan
 ======
@@ -556,7 +556,7 @@ The static drop is shared as in section 3.2, 1.0% in each partition and 2.0% at 
 9.7 Scan, resets and module clocks
 ----------------------------------
 
-The scan ports, the numbering of the chains, the shift clock and the rules of sections 4 and 6 are those of the south layout. The partition's 32 spare flops are scan flops in its chains, four in each (section 9.8), and the top's chains are stitched and reordered on the east layout's placement, so test patterns must be generated from the east layout's netlists. The chain lengths, the lockup latches and the scan shift simulation through every chain of the routed netlists (``make scan-routed-east``) are those of the release 3.0 run. The four-state reset and divider simulations run on the release 2.1 RTL, which both layouts share.
+The scan ports, the numbering of the chains, the shift clock and the rules of sections 4 and 6 are those of the south layout. The partition's 32 spare flops are scan flops in its chains, four in each (section 9.8), and the top's chains are stitched and reordered on the east layout's placement, so test patterns must be generated from the east layout's netlists. The chain lengths, the lockup latches and the scan shift simulation through every chain of the routed netlists (``make scan-routed-east``) are those of the release 3.0 run. The four-state reset and divider simulations run on the patched RTL (the patches of releases 2.1, 3.1 and 3.2), which both layouts share.
 
 9.8 Spare cells
 ---------------

@@ -43,7 +43,7 @@ The adapter has the ports below. Every port on a divided clock is registered at 
    ``scan_out[39:0]``            out    scan_clk    chain outputs, numbered as ``scan_in``
    ============================  =====  ==========  ============================================================================
 
-The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``, also while a reset is asserted. While the internal reset of ``rst_n`` is asserted, ``fdi_phase`` is 0 from the first ``clk_flit`` edge on and ``reg_phase`` from the second ``clk_mgmt`` edge on (section 8.2), and ``clk_flit`` and ``clk_mgmt`` make their first rising edge after it on the same ``clk_link`` edge. The phase outputs start to toggle once the internal reset has ended. Counting the first ``clk_link`` rising edge after ``rst_n`` rises as edge 1, ``fdi_phase`` first rises at edge 18 and ``reg_phase`` at edge 20, or one edge later where the reset synchronizer resolves late.
+The divided clocks are not ports. ``clk_flit`` (562.5 MHz) and ``clk_mgmt`` (281.25 MHz) rise with ``clk_link``. Outside logic finds their phase from ``fdi_phase`` and ``reg_phase``: a port on ``clk_flit`` is sampled and driven on the ``clk_link`` rising edges after which ``fdi_phase`` has changed, and likewise for ``clk_mgmt`` with ``reg_phase``, also while a reset is asserted. While the internal reset of ``rst_n`` is asserted, ``fdi_phase`` is 0 from the first ``clk_flit`` edge on and ``reg_phase`` from the second ``clk_mgmt`` edge on (section 8.2), and ``clk_flit`` and ``clk_mgmt`` make their first rising edge after it on the same ``clk_link`` edge. The phase outputs start to toggle once the internal reset has ended. Counting the first ``clk_link`` rising edge after ``rst_n`` rises as edge 1, ``fdi_phase`` first rises at edge 18 and ``reg_phase`` at edge 20, or one edge later where the reset synchronizer resolves late, apart from the one change of section 8.2: after an acknowledgement at the last ``clk_mgmt`` edge before the internal reset, ``reg_phase`` changes at that reset's first ``clk_mgmt`` edge, which can come after a short ``rst_n`` has risen, and is 0 again from the next ``clk_mgmt`` edge; that change is not its first rise.
 
 2 Partition ports
 =================

@@ -5,8 +5,8 @@
 include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml", "signoff/d2d_adapter.power.toml"]
 design  = "designs/d2d_adapter_eco.json"
 
-# The release 2.0 RTL with the patches of eco/release21 and eco/release31,
-# laid out with its partitions on the south edge
+# The release 2.0 RTL with the patches of eco/release21, eco/release31 and
+# eco/release32, laid out with its partitions on the south edge
 [files]
 synth = "build/eco21/synth/synth.v"
 def   = "build/d2d_adapter/final/final.def"
