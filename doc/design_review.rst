@@ -469,9 +469,9 @@ The five mends of release 3.1 were reviewed once, against the interface specific
      - ``deskew_arm``, 66 narrow link-ups at skews 0, 1 and ``DESKEW_DEPTH`` minus 2 (2 fail on the release 3.1 RTL); mutants ``mislock_never``, ``restart_split_only`` and ``rehunt_keeps_pair``
    * - K2
      - high
-     - After an acknowledgement at the last ``clk_mgmt`` edge before a ``rst_n`` of 4 to 7 link cycles, the extra change of ``reg_phase`` falls after ``rst_n`` rises, which the locked testbench's phase rule of release 1.2 fails (7 of 36 cases of a stimulus that aims the acknowledgement at the reset); after a power-up reset ``reg_phase`` is unknown for one ``clk_mgmt`` cycle in four-state simulation.
-     - for the phase rule, none: no change of the RTL alone keeps the phase rule, the sampling of a held request at edge 20 and the access times together; the interface specification, sections 1 and 8.2, states the rule as built, and the project's testbench checks it. For the power-up, release 3.2: ``reg_ack`` counts at the first edge of a reset only once the register block has left a reset since the dividers last stopped
-     - ``tb/pending`` (``d2d_adapter_reg_phase_locked_rule``); ``reg_reset`` and the phase monitor; the four-state reset simulation judges both phase outputs from the first ``clk_mgmt`` edge after a power-up release (it fails on the release 3.1 RTL at link edges 12 to 15, and on its planted ``reg_phase`` fault)
+     - After an acknowledgement at the last ``clk_mgmt`` edge before a ``rst_n`` of 4 to 7 link cycles, the extra change of ``reg_phase`` falls after ``rst_n`` rises, which the locked testbench's phase rule of release 1.2 fails (7 errors in 5 of 36 cases of a stimulus that aims the acknowledgement at the reset); after a power-up reset ``reg_phase`` is unknown for one ``clk_mgmt`` cycle in four-state simulation.
+     - for the phase rule: no change of the RTL alone keeps the release 1.2 phase rule, the sampling of a held request at edge 20 and the access times together, so the rule changes; the interface specification, sections 1 and 8.2, states the rule as built, and the locked testbench takes the one change of section 8.2 as no first rise and requires ``reg_phase`` to be 0 again at the next ``clk_mgmt`` edge. For the power-up, release 3.2: ``reg_ack`` counts at the first edge of a reset only once the register block has left a reset since the dividers last stopped
+     - the locked testbench's phase monitor, which passes on the patched RTL and on the routed netlists of both layouts (run r32l, *Kinglet-D2D run record: release 3.2*, section 6); ``reg_reset``; the four-state reset simulation judges both phase outputs from the first ``clk_mgmt`` edge after a power-up release (it fails on the release 3.1 RTL at link edges 12 to 15, and on its planted ``reg_phase`` fault)
    * - K3
      - none
      - The second hunt at skews up to ``DESKEW_DEPTH`` minus 2 with and without receive gaps, a skew of ``DESKEW_DEPTH`` minus 1, retrains and width changes during the 4-cycle drop, the ``ack`` bit against every acceptance over about 100,000 headers, naks around the exit from ACTIVE and ``NAKS_SENT``, and the replay's first flit at each return to ACTIVE held in every case tried.

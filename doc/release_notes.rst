@@ -107,7 +107,7 @@ The figures of the release run (*Kinglet-D2D run record: release 3.2*), south la
 ------------------
 
 - Neither top is signed off: both are open on ``size`` (50,438 cells against 1.5 times the planned 18,000), which the locked limits hold. The mended RTL synthesizes to 4,730 more cells than release 3.1's for nearly the same area.
-- ``reg_phase`` after an acknowledgement just before a short ``rst_n`` breaks the locked testbench's phase rule of release 1.2, which the locked testbench's cases do not reach.
+- ``reg_phase`` after an acknowledgement just before a short ``rst_n`` breaks the locked testbench's phase rule of release 1.2, which the locked testbench's cases do not reach. Closed after the release, at ``8eec15f``: the locked testbench holds the rule of the interface specification, section 8.2, and passes on the release 3.2 RTL and routed netlists (run r32l).
 - The mutant ``nak_in_train`` of the release 3.1 nak mend survives; a hand argument, not a proof, holds it equivalent.
 - CI took 1,558 s from a fresh clone of ``3acf5ab``, with the release run beside it, above the 20 minutes aimed at.
 

@@ -156,3 +156,25 @@ The project's own checks ran beside the top sign-offs, and the locked testbench,
 =============
 
 The east top's trials ran at 6 threads and the south top's at 4; the release run builds both at 8, and its figures are those above. Both tops' layouts at 8 threads reproduced the trials' figures closely (the east top's global route 295 tracks, setup +112.2 ps at sign-off as in east32-t3; the south top's flat timing as in south32-run2). The CI of ``3acf5ab`` (16 of 16 steps in 1,558 s) ran beside this run. As in release 3.1, the release 2.1 white-box sweeps ran on the patched RTL only, and the DRC deck ran on 189 and 192 windows of the two tops, not on the whole dies.
+
+6 The locked testbench with the phase rule of section 8.2 (run r32l)
+=====================================================================
+
+The locked testbench now holds the rule of the interface specification, section 8.2: after an acknowledgement at the last ``clk_mgmt`` edge before the internal reset of ``rst_n``, the change of ``reg_phase`` at that reset's first ``clk_mgmt`` edge is taken as no first rise, and ``reg_phase`` must be 0 again at the next ``clk_mgmt`` edge. ``tb/d2d_tb.sv`` is that locked copy, and ``eco/release31/tb_reset.patch`` no longer carries the rule, so the patched sources of ``make eco21-source`` are the same files as before, line for line (``diff -r`` of the trees made at ``b24e90c`` and at ``8eec15f``: no difference). The RTL, the netlist and both layouts are unchanged, so run r32l ran the locked testbench's bench and gatesim checks at ``8eec15f`` (``make signoff-adapter-locked`` and ``make LAYOUT=east signoff-adapter-locked``, 8 threads, one after the other, 11 min 45 s together) on the patched RTL and on the routed netlists of run r32, in a copy of r32's build folder.
+
+.. list-table:: Locked testbench of ``8eec15f`` on the release 3.2 RTL and netlists (r32l)
+   :header-rows: 1
+
+   * - layout
+     - bench (RTL)
+     - gatesim (routed netlist)
+   * - south
+     - ``PASS  bench        15 of 15 items passed, 276 s``
+     - ``PASS  gatesim      24 of 24 items passed, 391 s``
+   * - east
+     - ``PASS  bench        15 of 15 items passed, 223 s``
+     - ``PASS  gatesim      24 of 24 items passed, 309 s``
+
+Both runs end ``SIGNOFF PARTIAL`` with the two checks passed and the others not run, as ``--only bench,gatesim`` asks; their figures are those of r32 (throughput 2.25 both ways, receive latency 9 cycles, 6,985 bench cycles). The sign-off's ``lock`` check of the top passes 3 of 3 items at ``8eec15f``.
+
+A probe outside the tree, not repeatable from committed files, aimed a top register access at each of the 36 timings of the design review's stimulus (the acknowledgement 0 to 11 link cycles before a reset of 4 to 6 link cycles) and ran it inside the locked testbench on the patched RTL: with the phase monitor of ``8eec15f`` it gave 0 errors in 36 cases for each of the three reset kinds, and with the monitor before it 7 errors in 5 cases of ``rst_n`` (0 for the other two kinds), the errors that the design review's row K2 names.

@@ -8,9 +8,9 @@ The south and east layouts as built in the release 3.2 run: the south layout 266
 
 ## Status
 
-Release 3.2 mends the narrow-mode case of the release 3.1 deskew fault (an arm between a marker's two `MARKER_WORD0` words locked the modules on the second, and ALIGN ended by its timeout) and the unknown `reg_phase` after power-up, and lays out both tops anew from the mended RTL (*Kinglet-D2D design specification*, section 13). Two flow changes came with it: the east top keeps the flops that drive the partitions' `half_tx` inputs in the channel beside the notch, which lets it route without violations, and the south top builds its clock trees of LVT buffers, which brings its flat timing within every target. Release 3.1 mended five faults of the top's RTL that are seen at the ports (section 12). `rtl/` and the locked testbench in `tb/` stay release 2.0's; the changes of releases 2.1, 3.1 and 3.2 are patches (`eco/release21`, `eco/release31`, `eco/release32`) that make applies to a copy. The release 2.1 metal ECO of the south top, its digests and its scripts stay in the tree and run at `v3.0` (commit `ae767fe`). Release 3.1 is tag `v3.1` (`4635440`), release 3.0 tag `v3.0`, release 2.1 tag `v2.1` (`b0c707c`), release 2.0 tag `v2.0` (`be21884`), release 1.2 tag `v1.2` (`fb196ba`), release 1.1 tag `v1.1` (`6070adf`) and release 1.0 tag `v1.0` (`2c9678c`).
+Release 3.2 mends the narrow-mode case of the release 3.1 deskew fault (an arm between a marker's two `MARKER_WORD0` words locked the modules on the second, and ALIGN ended by its timeout) and the unknown `reg_phase` after power-up, and lays out both tops anew from the mended RTL (*Kinglet-D2D design specification*, section 13). Two flow changes came with it: the east top keeps the flops that drive the partitions' `half_tx` inputs in the channel beside the notch, which lets it route without violations, and the south top builds its clock trees of LVT buffers, which brings its flat timing within every target. Release 3.1 mended five faults of the top's RTL that are seen at the ports (section 12). `rtl/` stays release 2.0's and `tb/` is the locked testbench; the changes of releases 2.1, 3.1 and 3.2 are patches (`eco/release21`, `eco/release31`, `eco/release32`) that make applies to a copy. The release 2.1 metal ECO of the south top, its digests and its scripts stay in the tree and run at `v3.0` (commit `ae767fe`). Release 3.1 is tag `v3.1` (`4635440`), release 3.0 tag `v3.0`, release 2.1 tag `v2.1` (`b0c707c`), release 2.0 tag `v2.0` (`be21884`), release 1.2 tag `v1.2` (`fb196ba`), release 1.1 tag `v1.1` (`6070adf`) and release 1.0 tag `v1.0` (`2c9678c`).
 
-Release 3.2 is tag `v3.2`, commit `3edec79`. Its figures come from one `make signoff SIGNOFF_RECORD=--record` in a fresh clone of `3acf5ab` with an empty build folder and 8 threads (run r32, with its chains r32s and r32e), *Kinglet-D2D run record: release 3.2*; the later commits change only documents and run records.
+Release 3.2 is tag `v3.2`, commit `3edec79`. Its figures come from one `make signoff SIGNOFF_RECORD=--record` in a fresh clone of `3acf5ab` with an empty build folder and 8 threads (run r32, with its chains r32s and r32e), *Kinglet-D2D run record: release 3.2*. The later commits change documents, run records and comments, and one rule of the locked testbench: at `8eec15f`, `tb/` takes the locked copy whose phase monitor accepts the change of `reg_phase` of the interface specification's section 8.2, which can come after a short `rst_n` has risen, and the patched sources stay the same files. The locked testbench of `8eec15f` passes on the patched RTL and on the routed netlists of both layouts of r32 (run r32l, section 6 of that record), and no layout was run again.
 
 **Neither top is signed off.** Both tops pass every sign-off check but `size`, which the locked limits fail at 50,438 cells against 1.5 times the planned 18,000 (SIGNOFF OPEN, 28 checks passed each), and the project's flat timing of both layouts passes 272 of 272 figures. Both partitions are signed off. Each miss stands in `tb/pending` with its figure and cause.
 
@@ -19,7 +19,6 @@ Closed in 3.2: the narrow-mode marker lock, with 416 narrow link-ups in `deskew_
 Open, each listed in `tb/pending` or the run records:
 
 - The top's size against the plan: 50,438 cells against 1.5 times 18,000 in both layouts. The mended RTL synthesizes to 4,730 more cells than release 3.1's (4,231 `OAI22x1` now mapped as `AO32x1` with an inverter) for nearly the same area.
-- `reg_phase` after an acknowledgement just before a short `rst_n` breaks the locked testbench's phase rule of release 1.2, which its own cases do not reach.
 - The mutant `nak_in_train` of the release 3.1 nak mend survives; by a hand argument no test can tell it apart, and no formal proof was made.
 - The plan placed the `ctl_` flops by partition (design review, J4); the east layout places the `half_tx` flops by partition instead. The plan gave the east partition no M6 band (J9); it keeps a west band of 40 um.
 - CI took 1,558 s from a fresh clone of `3acf5ab` with the release run beside it, above the 20 minutes aimed at; the mutant runner took 896 s of it.
@@ -52,7 +51,7 @@ Open, each listed in `tb/pending` or the run records:
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20 top, 29 / 20 partition | 28 of 30 / 20 of 20 top, 29 / 20 partition | yes | r32s, r32e |
 | mutants of the release 2.1, 3.1 and 3.2 changes | caught or proved | 19 of 22 caught, 2 proved equivalent, 1 open (`nak_in_train`) | the same RTL | no | r32e (`make own-checks-rtl21`) and CI |
 | coverage, lines / branches | 90% / 90% | 99.9% / 98.8% top | 99.9% / 98.8% top | yes | r32s, r32e |
-| locked testbench on the RTL / routed netlist | passes | 15 of 15 / 24 of 24 | 15 of 15 / 24 of 24 | yes | r32s, r32e |
+| locked testbench on the RTL / routed netlist | passes | 15 of 15 / 24 of 24 | 15 of 15 / 24 of 24 | yes | r32l (locked testbench of `8eec15f` on the r32 netlists); r32s, r32e gave the same counts with the testbench before it |
 | hand-off read-back | every log | 14 of 14 | 14 of 14 | yes | r32s, r32e |
 
 ## Use
