@@ -21,7 +21,7 @@ Open, each listed in `tb/pending` or the run records:
 - The top's size against the plan: 50,438 cells against 1.5 times 18,000 in both layouts. The mended RTL synthesizes to 4,730 more cells than release 3.1's (4,231 `OAI22x1` now mapped as `AO32x1` with an inverter) for nearly the same area.
 - The mutant `nak_in_train` of the release 3.1 nak mend survives; by a hand argument no test can tell it apart, and no formal proof was made.
 - The plan placed the `ctl_` flops by partition (design review, J4); the east layout places the `half_tx` flops by partition instead. The plan gave the east partition no M6 band (J9); it keeps a west band of 40 um.
-- CI took 1,558 s from a fresh clone of `3acf5ab` with the release run beside it, above the 20 minutes aimed at; the mutant runner took 896 s of it.
+- CI took 1,479 s from a fresh clone of `6d2bd95` with nothing else running, above the 20 minutes aimed at; the mutant runner took 973 s of it.
 - As before: the release 2.1 white-box sweeps run on the patched RTL only, and the sign-off's mutants `clear_first` stuck at 1 and `hold_delay[7]` stuck at 0 in the partitions' clock control survive the sign-off testbench; 60 compare points of the top's `rtl` check rest on random simulation (r32s); the south top's abstract is a rectangle.
 
 | target | specification | south layout (3.2, r32s) | east layout (3.2, r32e) | met | run |
@@ -58,7 +58,7 @@ Open, each listed in `tb/pending` or the run records:
 
 The project needs the installed tools listed in `tools/README.rst` (synthesis, place and route, simulation, equivalence), OpenROAD-flow-scripts with its ASAP7 platform, Verilator, SymbiYosys for the formal proofs, KLayout's Python module, Debian's rumur for the protocol models, and the sign-off command `signoff`, which is the project's sign-off.
 
-The test command is `make ci`, which `.ci/run` calls. From a fresh clone of `3acf5ab` it passed all 16 steps in 1,558 s on this 15-core machine at 4 threads, with the release run beside it, which is over the 20 minutes aimed at; the mutant runner took 896 s, the partition's sign-off checks 387 s and the formal proofs 400 s there. It runs the sign-off command's lock, design, bench, coverage and mutants checks on the partition and the lock and design checks on the top: the top's testbench is built once in CI, by the mutant runner, whose unmutated design runs the whole patched testbench with its white-box sweeps and whose mutants are those of the release 2.1, 3.1 and 3.2 changes, and the top's own sign-off bench, coverage and mutants run in the release run. It also runs the partition's flow through global placement with its layout checks and the equivalence of that netlist with the RTL, the early sign-off of both levels of both layouts, the east partition's flow through placement, the comparison of the CRC units across releases, the four-state reset, divider and scan simulations and the formal proofs.
+The test command is `make ci`, which `.ci/run` calls. From a fresh clone of `6d2bd95` with an empty `HOME` and nothing else running, it passed all 16 steps in 1,479 s on this 15-core machine at 4 threads, which is over the 20 minutes aimed at; the mutant runner took 973 s, the partition's sign-off checks 259 s and the formal proofs 220 s there. It runs the sign-off command's lock, design, bench, coverage and mutants checks on the partition and the lock and design checks on the top: the top's testbench is built once in CI, by the mutant runner, whose unmutated design runs the whole patched testbench with its white-box sweeps and whose mutants are those of the release 2.1, 3.1 and 3.2 changes, and the top's own sign-off bench, coverage and mutants run in the release run. It also runs the partition's flow through global placement with its layout checks and the equivalence of that netlist with the RTL, the early sign-off of both levels of both layouts, the east partition's flow through placement, the comparison of the CRC units across releases, the four-state reset, divider and scan simulations and the formal proofs.
 
 | command | what it does |
 |---|---|
