@@ -1093,7 +1093,8 @@ own-checks:
 # Release 3.2 from a clean checkout. The south partition of release 1.1 is
 # rebuilt and compared with the release 1.1 run, and its spares are placed
 # as in release 1.2. The top's netlist is synthesized once from the patched
-# sources (eco/release21, eco/release31 and eco/release32). The two layouts
+# sources (eco/release21, eco/release31, eco/release32 and eco/release33,
+# whose patch changes the testbench alone). The two layouts
 # then go on side by side, each in a chain of its own: its top laid out (the
 # east partition first) while its partition is signed off, its top signed
 # off with the project's own checks beside it, the locked testbench on its
@@ -1162,7 +1163,7 @@ pictures-south:
 
 # The checks of the patched RTL: the divider and four-state reset
 # simulations, the whole patched testbench, the mutants of the release 2.1,
-# 3.1 and 3.2 changes and the formal proofs
+# 3.1 and 3.2 changes and of the counter clears, and the formal proofs
 own-checks-rtl21:
 	$(MAKE) divider-eco21
 	$(MAKE) reset-x-eco21
@@ -1176,7 +1177,8 @@ own-checks-rtl21:
 
 # The release 2.0 RTL and the locked testbench stay as they are. The changes
 # of release 2.1 (eco/release21), release 3.1 (eco/release31) and release
-# 3.2 (eco/release32) are patches, applied in that order to a copy of the
+# 3.2 (eco/release32), and the testbench case added after release 3.2
+# (eco/release33), are patches, applied in that order to a copy of the
 # sources; both layouts' tops are synthesized from that copy. The release
 # 2.1 metal-only ECO of the south top, its wires, paths, pictures, hand-off
 # and digests (rewire.txt, runs/release20_digest.txt and
@@ -1187,7 +1189,7 @@ own-checks-rtl21:
 ECO21          := $(BUILD)/eco21
 ECO21_SOURCE   := $(ECO21)/src
 ECO21_PATCHES  := $(sort $(wildcard eco/release21/*.patch)) $(sort $(wildcard eco/release31/*.patch)) \
-                  $(sort $(wildcard eco/release32/*.patch))
+                  $(sort $(wildcard eco/release32/*.patch)) $(sort $(wildcard eco/release33/*.patch))
 
 eco21-source:
 	rm -rf $(ECO21_SOURCE)
@@ -1211,10 +1213,11 @@ reset-x-eco21: eco21-source
 divider-eco21: eco21-source
 	$(ECO21_SOURCE)/sim/run_divider.sh
 
-# Mutants of the logic that releases 2.1, 3.1 and 3.2 change, against the
-# patched testbench, in one build
+# Mutants of the logic that releases 2.1, 3.1 and 3.2 change, and of the
+# counters' clears (eco/release33), against the patched testbench, in one
+# build
 eco21-mutants: eco21-source
-	cat eco/release21/mutants.txt eco/release31/mutants.txt eco/release32/mutants.txt > $(ECO21)/mutants.txt
+	cat eco/release21/mutants.txt eco/release31/mutants.txt eco/release32/mutants.txt eco/release33/mutants.txt > $(ECO21)/mutants.txt
 	cp eco/release21/equivalent.txt $(ECO21)/equivalent.txt
 	BENCH_FLAGS="$(ECO21_WHITEBOX_FLAGS)" BENCH_JOBS=$(NUM_CORES) \
 	  python3 scripts/eco_mutants.py $(ECO21_SOURCE) $(ECO21)/mutants.txt designs/d2d_adapter_eco.json \

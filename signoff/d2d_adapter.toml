@@ -6,7 +6,8 @@ include = ["signoff/d2d_adapter.limits.toml", "signoff/d2d_adapter.common.toml",
 design  = "designs/d2d_adapter_eco.json"
 
 # The release 2.0 RTL with the patches of eco/release21, eco/release31 and
-# eco/release32, laid out with its partitions on the south edge
+# eco/release32, laid out with its partitions on the south edge; the
+# testbench also takes the patch of eco/release33
 [files]
 synth = "build/eco21/synth/synth.v"
 def   = "build/d2d_adapter/final/final.def"

@@ -14,7 +14,7 @@ design  = "designs/d2d_adapter_eco_locked.json"
 # equivalence proof. This configuration runs at v3.0, the last commit that
 # builds the release 2.1 metal ECO; at later commits no make target runs it,
 # and build/eco21 holds the sources with the patches of eco/release21,
-# eco/release31 and eco/release32
+# eco/release31, eco/release32 and eco/release33
 [files]
 synth = "build/eco21/synth/synth.v"
 def   = "build/d2d_adapter_eco/final/final.def"
