@@ -344,7 +344,7 @@ Under ``rst_n``, at the first ``clk_mgmt`` edge at which the internal reset is a
 
 The master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, which is 1 for one ``clk_mgmt`` cycle, and drops ``reg_req`` in the cycle after it. Each request is acknowledged once. Access times are counted in ``clk_mgmt`` rising edges from the edge that samples ``reg_req``. ``reg_ack`` rises at the first edge after it for any address outside the module registers (0x1000 to 0x13FF), at the fourth for a module register, and at the second for a module whose clock is stopped or whose stop is pending. A request that is held across ``rst_n`` or ``rst_mgmt_n``, or presented while either is asserted, is sampled by the first ``clk_mgmt`` rising edge from edge 18 on, counting the first ``clk_link`` rising edge after the reset input rises as edge 1. ``rst_link_n`` does not change these times. A master whose request was acknowledged at the last ``clk_mgmt`` edge before ``rst_n`` reached the register block drops ``reg_req`` at the change of ``reg_phase`` that follows (section 8.2), so the request is not served again. Unmapped addresses read 0 and ignore writes. The ``cfg_`` port of a partition follows the same handshake on ``mod_half``.
 
-The top's registers are listed below. Bits outside the listed fields read 0 and ignore writes. Counters are 16 bits, saturate at 0xFFFF and are cleared by any write.
+The top's registers are listed below. Bits outside the listed fields read 0 and ignore writes. Counters are 16 bits and saturate at 0xFFFF, and a write of any value to a counter clears that counter and no other.
 
 .. table:: Top registers
 
