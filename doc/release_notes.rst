@@ -53,6 +53,24 @@ Each release is named by its tag and by its commit, since a clone does not alway
      - ``d40752d``
      - *Kinglet-D2D run record: release 1.0*
 
+Since 3.2
+=========
+
+Changes on ``main`` after release 3.2 that no release has taken yet. The RTL, the netlists and both layouts are release 3.2's.
+
+.. list-table:: Changes since 3.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - area
+     - change
+   * - testbench
+     - ``eco/release33/tb_counter_clear.patch``, applied after the release 3.2 patches: the four counters are written one at a time and all four read after each write, at two points of ``crc_errors`` and at the end of ``partner_reset``, where each counter is above 0 before a write to each of the other three. Before it, a clear of ``CRC_ERRORS`` taken from the write to ``NAKS_SENT`` passed every test. ``eco/release33/mutants.txt`` adds the 24 one-line faults of the counters' clears to the mutant runner (*Kinglet-D2D run record: release 3.2*, section 7).
+   * - interface specification
+     - Section 9.1 states that a write to a counter clears that counter and no other.
+
+The case has run on the patched RTL, in the sign-off's bench and in the mutant runner, and not on the routed netlists.
+
 3.2
 ===
 

@@ -178,3 +178,41 @@ The locked testbench now holds the rule of the interface specification, section 
 Both runs end ``SIGNOFF PARTIAL`` with the two checks passed and the others not run, as ``--only bench,gatesim`` asks; their figures are those of r32 (throughput 2.25 both ways, receive latency 9 cycles, 6,985 bench cycles). The sign-off's ``lock`` check of the top passes 3 of 3 items at ``8eec15f``.
 
 A probe outside the tree, not repeatable from committed files, aimed a top register access at each of the 36 timings of the design review's stimulus (the acknowledgement 0 to 11 link cycles before a reset of 4 to 6 link cycles) and ran it inside the locked testbench on the patched RTL: with the phase monitor of ``8eec15f`` it gave 0 errors in 36 cases for each of the three reset kinds, and with the monitor before it 7 errors in 5 cases of ``rst_n`` (0 for the other two kinds), the errors that the design review's row K2 names.
+
+7 The counters' clears (runs r32c and CI at ``4465acd``)
+=========================================================
+
+A write to one of the four counters ``CRC_ERRORS``, ``NAKS_SENT``, ``REPLAYS`` and ``LOST_FLITS`` clears that counter and no other (interface specification, section 9.1). Before ``c7781a2`` no case of the testbench told the counters' clears apart: every write to ``CRC_ERRORS`` came with one to ``NAKS_SENT``, so a ``crc_errors`` cleared by ``counter_clear[1]`` in place of ``counter_clear[0]`` (``d2d_status``, line 44) passed every test of CI. ``eco/release33/tb_counter_clear.patch``, applied after the release 3.2 patches, writes the four counters one at a time and reads all four after each write, at three points of the bench:
+
+.. list-table:: Points of the counter clear case, with the counters read before the writes (run r32c)
+   :header-rows: 1
+
+   * - point
+     - counters before (``CRC_ERRORS``, ``NAKS_SENT``, ``REPLAYS``, ``LOST_FLITS``)
+     - order of the writes
+   * - ``crc_errors``, adapter idle, after the drain
+     - 4, 4, 0, 0
+     - ``LOST_FLITS``, ``REPLAYS``, ``NAKS_SENT``, ``CRC_ERRORS``
+   * - ``crc_errors``, partner idle, after a drain added there
+     - 4, 1, 4, 0
+     - ``LOST_FLITS``, ``CRC_ERRORS``, ``NAKS_SENT``, ``REPLAYS``
+   * - end of ``partner_reset``, after its drain
+     - 17, 3, 0, 14
+     - ``CRC_ERRORS``, ``NAKS_SENT``, ``REPLAYS``, ``LOST_FLITS``
+
+Each counter is above 0 at one point at least before a write to each of the other three, so a write that misses its own counter and a write that clears another one as well are both seen. The case fails where a counter that it needs above 0 reads 0. ``eco/release33/mutants.txt`` lists the 24 one-line faults of the clears in ``d2d_status``: each counter's clear taken from another write's bit in place of its own (``_from_``) or as well (``_also_``), ``crc_from_bit1`` being the fault of line 44.
+
+.. list-table:: Runs of the counter clear case
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - r32c
+     - the sign-off's bench of the top (``signoff run signoff/d2d_adapter.toml --only bench -j 4``) on the patched sources of ``4465acd``, built without the white-box sweeps
+     - ``PASS  bench        15 of 15 items passed, 322 s``; the figures of r32 (throughput 2.25 both ways, receive latency 9 cycles, 6,985 bench cycles); the counters before the writes as in the table above
+   * - CI at ``4465acd``
+     - the mutant runner (``make eco21-mutants``), whose unmutated design runs all 12 runs of the patched testbench with the white-box sweeps, and the rest of ``make ci``
+     - ``ECO mutants: 43 of 46 caught, 2 proved equivalent, 12 runs each``; all 24 mutants of the clears caught, 18 by ``crc_errors`` and the 6 of ``LOST_FLITS`` by ``ack_init,partner_reset``; the unmutated design passes all 12 runs; ``nak_in_train`` open and ``sent_not_valid`` and ``sent_state_reset`` proved equivalent as before; CI 16 of 16 steps in 1,886 s, the mutant runner 1,141 s
+
+The RTL, the netlists and both layouts are those of r32, so no layout ran again. The case ran on the patched RTL only: the sign-off's gate simulation of the top, which runs the patched testbench on the routed netlists, runs in the release run, and none ran after ``4465acd``. The locked testbench, which is unchanged, has no such case.

@@ -145,3 +145,4 @@ south32-run1,d2d_adapter,GDS of the release 3.2 netlist with LVT tree buffers (4
 south32-run2,d2d_adapter,south32-run1 with the fdi_ and reg_ input registers repaired at the full margin in the shift hold session; flat timing 272 of 272 (insertion 447.5 ps; crossing skew 77.9 ps),+94.4 (sign-off),0,+7.2 (sign-off; shift FF),903 tracks at global route,0 (router),,,release32.rst
 release-3.2,both,make signoff at 3acf5ab (shared steps: partition rebuilt equal; top synthesized; r32s: SIGNOFF PASS south partition 28; south top OPEN on size with 28 passed; flat timing 272 of 272; read-back 14 of 14. r32e: SIGNOFF PASS east partition 27; east top OPEN on size with 28 passed; flat timing 272 of 272),+94.4 south top / +112.2 east top (sign-off),0,+7.2 south top / +1.8 east top (sign-off),903 south / 295 east tracks at global route,0 south / 0 east (router),10168.2 south / 10107.8 east top (sign-off),50.2% / 50.2% (sign-off),release32.rst
 r32l,d2d_adapter,locked testbench of 8eec15f (phase rule of interface specification section 8.2) on the patched RTL and the routed netlists of r32: south bench 15 of 15 and gatesim 24 of 24; east bench 15 of 15 and gatesim 24 of 24,,,,,,,,release32.rst
+r32c,d2d_adapter,sign-off bench of the top on the patched sources of 4465acd (counter clear case of eco/release33): 15 of 15 in 322 s; counters before the writes 4 4 0 0 / 4 1 4 0 / 17 3 0 14,,,,,,,,release32.rst
